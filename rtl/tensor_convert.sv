@@ -51,7 +51,7 @@ module tensor_convert #(
         .gated_clk   (unit_clk)
     );
 
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge clk) begin
         wake_out <= wake | busy;
     end
 
