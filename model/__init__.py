@@ -1,0 +1,38 @@
+# ----------------------------------------------------------------------------
+# __init__.py    Reference model package
+# ----------------------------------------------------------------------------
+
+from .bufflehead_model import (
+    COEFFICIENT_TABLE,
+    FORMAT_FP16,
+    FORMAT_INT8,
+    STEP_MAX,
+    STEP_MIN,
+    STEP_ONE,
+    Descriptor,
+    Engine,
+    Frame,
+    PixelStream,
+    Request,
+    Result,
+    axis_plan,
+    coefficients,
+    color_matrix,
+    descriptor_beats,
+    descriptor_ok,
+    frame_beats,
+    horizontal_pixel,
+    horizontal_row,
+    needed_rows,
+    output_slot,
+    pack_beats,
+    parse_descriptor,
+    phase,
+    positions,
+    queue_descriptors,
+    request_beats,
+    taps,
+    to_fp16,
+    to_int8,
+    vertical_pixel,
+)
