@@ -1,0 +1,235 @@
+// ----------------------------------------------------------------------------
+// color_matrix.sv    Per-request 3x3 matrix and offset
+// ----------------------------------------------------------------------------
+
+module color_matrix #(
+    parameter int LANES = 2
+) (
+    input  logic                  clk,
+    input  logic                  core_reset,
+    input  logic                  scan_en,
+    input  logic                  wake,
+    output logic                  wake_out,
+
+    input  logic                  params_valid,
+    output logic                  params_ready,
+    input  logic [143:0]          params_matrix,
+    input  logic [53:0]           params_offset,
+    input  logic                  params_format,
+
+    input  logic                  in_valid,
+    input  logic [LANES*30-1:0]   in_pixel,
+    input  logic [LANES-1:0]      in_lane_valid,
+    input  logic                  in_request_end,
+
+    output logic                  out_valid,
+    output logic [LANES*84-1:0]   sums,
+    output logic                  out_format,
+    output logic [LANES-1:0]      out_lane_valid,
+    output logic                  out_request_end
+);
+
+    localparam int CHANNELS = 3;
+
+    // ------------------------------------------------------------------------
+    // Parameter handshake
+    // ------------------------------------------------------------------------
+
+    logic staging_full;
+    logic active_full;
+    logic params_load;
+    logic active_load;
+    logic request_leaving;
+
+    assign params_ready    = ~staging_full;
+    assign params_load     = params_valid & ~staging_full;
+    assign request_leaving = in_valid & in_request_end;
+    assign active_load     = staging_full & (~active_full | request_leaving);
+
+    // ------------------------------------------------------------------------
+    // Clock gates
+    // ------------------------------------------------------------------------
+
+    logic unit_enable;
+    logic unit_clk;
+    logic staging_clk;
+    logic active_clk;
+    logic product_valid;
+    logic product_clk;
+    logic sum_clk;
+    logic busy;
+
+    assign busy = in_valid | product_valid | out_valid | params_load
+                | (staging_full & ~active_full);
+
+    always_ff @(posedge clk) begin
+        unit_enable <= core_reset | wake | busy;
+        wake_out    <= ~core_reset & (wake | busy);
+    end
+
+    clock_gate u_unit_gate (
+        .clk         (clk),
+        .enable      (unit_enable),
+        .test_enable (scan_en),
+        .gated_clk   (unit_clk)
+    );
+
+    // The staging register and its flag run from the free clock, because
+    // parameters can arrive while the unit clock is stopped.
+    clock_gate u_staging_gate (
+        .clk         (clk),
+        .enable      (core_reset | params_load),
+        .test_enable (scan_en),
+        .gated_clk   (staging_clk)
+    );
+
+    clock_gate u_active_gate (
+        .clk         (unit_clk),
+        .enable      (core_reset | active_load),
+        .test_enable (scan_en),
+        .gated_clk   (active_clk)
+    );
+
+    clock_gate u_product_gate (
+        .clk         (unit_clk),
+        .enable      (core_reset | in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (product_clk)
+    );
+
+    clock_gate u_sum_gate (
+        .clk         (unit_clk),
+        .enable      (core_reset | product_valid),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Control and valid pipeline
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (core_reset) begin
+            staging_full <= 1'b0;
+        end else if (params_load) begin
+            staging_full <= 1'b1;
+        end else if (active_load) begin
+            staging_full <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge unit_clk) begin
+        if (core_reset) begin
+            active_full   <= 1'b0;
+            product_valid <= 1'b0;
+            out_valid     <= 1'b0;
+        end else begin
+            product_valid <= in_valid;
+            out_valid     <= product_valid;
+            if (active_load) begin
+                active_full <= 1'b1;
+            end else if (request_leaving) begin
+                active_full <= 1'b0;
+            end
+        end
+    end
+
+    no_parameters: assert property (@(posedge clk) disable iff (core_reset)
+        !in_valid || active_full);
+
+    // The staging flag clears on the free clock, so the active set must
+    // load on the same edge
+    active_clocked: assert property (@(posedge clk) disable iff (core_reset)
+        !active_load || unit_enable);
+
+    // ------------------------------------------------------------------------
+    // Staging and active parameters
+    // ------------------------------------------------------------------------
+
+    logic [143:0] staging_matrix;
+    logic [53:0]  staging_offset;
+    logic         staging_format;
+    logic [143:0] active_matrix;
+    logic [53:0]  active_offset;
+    logic         active_format;
+
+    always_ff @(posedge staging_clk) begin
+        staging_matrix <= params_matrix;
+        staging_offset <= params_offset;
+        staging_format <= params_format;
+    end
+
+    always_ff @(posedge active_clk) begin
+        active_matrix <= staging_matrix;
+        active_offset <= staging_offset;
+        active_format <= staging_format;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 1: products
+    // ------------------------------------------------------------------------
+
+    // A 10-bit sample times an s1.14 coefficient fits 26 bits signed
+    logic signed [25:0] product_next [LANES][CHANNELS][CHANNELS];
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int row = 0; row < CHANNELS; row++) begin
+                for (int column = 0; column < CHANNELS; column++) begin
+                    logic signed [15:0] coefficient;
+                    logic signed [10:0] sample;
+
+                    coefficient = active_matrix[(row*3 + column)*16 +: 16];
+                    sample      = {1'b0, in_pixel[lane*30 + column*10 +: 10]};
+
+                    product_next[lane][row][column] = 26'(coefficient * sample);
+                end
+            end
+        end
+    end
+
+    // The offset travels with the pixel because the active set may already
+    // hold the next request when the last pixel reaches the sum.
+    logic signed [25:0] product [LANES][CHANNELS][CHANNELS];
+    logic [53:0]        product_offset;
+    logic               product_format;
+    logic [LANES-1:0]   product_lane_valid;
+    logic               product_request_end;
+
+    always_ff @(posedge product_clk) begin
+        product             <= product_next;
+        product_offset      <= active_offset;
+        product_format      <= active_format;
+        product_lane_valid  <= in_lane_valid;
+        product_request_end <= in_request_end;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 2: exact sums in units of 2^-16
+    // ------------------------------------------------------------------------
+
+    logic [LANES*84-1:0] sum_next;
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int row = 0; row < CHANNELS; row++) begin
+                logic signed [17:0] offset;
+
+                offset = product_offset[row*18 +: 18];
+
+                sum_next[(lane*3 + row)*28 +: 28] = 28'(product[lane][row][0])
+                                                  + 28'(product[lane][row][1])
+                                                  + 28'(product[lane][row][2])
+                                                  + {{2{offset[17]}}, offset, 8'd0};
+            end
+        end
+    end
+
+    always_ff @(posedge sum_clk) begin
+        sums            <= sum_next;
+        out_format      <= product_format;
+        out_lane_valid  <= product_lane_valid;
+        out_request_end <= product_request_end;
+    end
+
+endmodule

@@ -1,0 +1,162 @@
+// ----------------------------------------------------------------------------
+// vertical_filter.sv    Vertical 4-tap cubic filter on line buffer rows
+// ----------------------------------------------------------------------------
+
+module vertical_filter #(
+    parameter int LANES = 2
+) (
+    input  logic                  clk,
+    input  logic                  core_reset,
+    input  logic                  scan_en,
+    input  logic                  wake,
+    output logic                  wake_out,
+
+    input  logic                  in_valid,
+    input  logic [4*60-1:0]       in_tap,
+    input  logic [4*10-1:0]       in_coefficient,
+    input  logic [LANES-1:0]      in_lane_valid,
+    // Used only when LANES is 1
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic                  in_select,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic                  in_request_start,
+    input  logic                  in_request_end,
+
+    output logic                  out_valid,
+    output logic [LANES*30-1:0]   out_pixel,
+    output logic [LANES-1:0]      out_lane_valid,
+    output logic                  out_request_start,
+    output logic                  out_request_end
+);
+
+    localparam int TAPS     = 4;
+    localparam int CHANNELS = 3;
+
+    // ------------------------------------------------------------------------
+    // Clock gates
+    // ------------------------------------------------------------------------
+
+    logic unit_enable;
+    logic unit_clk;
+    logic product_valid;
+    logic product_clk;
+    logic sum_clk;
+    logic busy;
+
+    assign busy = in_valid | product_valid | out_valid;
+
+    always_ff @(posedge clk) begin
+        unit_enable <= core_reset | wake | busy;
+        wake_out    <= ~core_reset & (wake | busy);
+    end
+
+    clock_gate u_unit_gate (
+        .clk         (clk),
+        .enable      (unit_enable),
+        .test_enable (scan_en),
+        .gated_clk   (unit_clk)
+    );
+
+    always_ff @(posedge unit_clk) begin
+        if (core_reset) begin
+            product_valid <= 1'b0;
+            out_valid     <= 1'b0;
+        end else begin
+            product_valid <= in_valid;
+            out_valid     <= product_valid;
+        end
+    end
+
+    clock_gate u_product_gate (
+        .clk         (unit_clk),
+        .enable      (core_reset | in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (product_clk)
+    );
+
+    clock_gate u_sum_gate (
+        .clk         (unit_clk),
+        .enable      (core_reset | product_valid),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Stage 1: products
+    // ------------------------------------------------------------------------
+
+    // Coefficient times sample fits 20 bits signed for any 10-bit coefficient
+    logic signed [19:0] product_next [LANES][CHANNELS][TAPS];
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int tap = 0; tap < TAPS; tap++) begin
+                logic        [29:0] pixel;
+                logic signed [9:0]  coefficient;
+
+                if (LANES == 1) begin
+                    pixel = in_select ? in_tap[tap*60+30 +: 30] : in_tap[tap*60 +: 30];
+                end else begin
+                    pixel = in_tap[tap*60+lane*30 +: 30];
+                end
+                coefficient = in_coefficient[tap*10 +: 10];
+
+                for (int channel = 0; channel < CHANNELS; channel++) begin
+                    logic signed [10:0] sample;
+
+                    sample                           = {1'b0, pixel[channel*10 +: 10]};
+                    product_next[lane][channel][tap] = 20'(coefficient * sample);
+                end
+            end
+        end
+    end
+
+    logic signed [19:0] product [LANES][CHANNELS][TAPS];
+    logic [LANES-1:0]   product_lane_valid;
+    logic               product_request_start;
+    logic               product_request_end;
+
+    always_ff @(posedge product_clk) begin
+        product               <= product_next;
+        product_lane_valid    <= in_lane_valid;
+        product_request_start <= in_request_start;
+        product_request_end   <= in_request_end;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 2: sum, round half up and saturate
+    // ------------------------------------------------------------------------
+
+    logic [LANES*30-1:0] pixel_next;
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+                logic signed [21:0] sum;
+                logic signed [13:0] rounded;
+
+                sum = 22'(product[lane][channel][0])
+                    + 22'(product[lane][channel][1])
+                    + 22'(product[lane][channel][2])
+                    + 22'(product[lane][channel][3]);
+                rounded = 14'((sum + 22'sd128) >>> 8);
+
+                if (rounded < 14'sd0) begin
+                    pixel_next[lane*30 + channel*10 +: 10] = 10'd0;
+                end else if (rounded > 14'sd1023) begin
+                    pixel_next[lane*30 + channel*10 +: 10] = 10'd1023;
+                end else begin
+                    pixel_next[lane*30 + channel*10 +: 10] = rounded[9:0];
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge sum_clk) begin
+        out_pixel         <= pixel_next;
+        out_lane_valid    <= product_lane_valid;
+        out_request_start <= product_request_start;
+        out_request_end   <= product_request_end;
+    end
+
+endmodule
