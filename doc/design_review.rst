@@ -1,0 +1,321 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst    Review findings on the plan and their cover
+.. ----------------------------------------------------------------------------
+
+============================
+Bufflehead-RSZ Design Review
+============================
+
+1 Findings
+==========
+
+The plan was reviewed before design work against the requirements, by working
+concrete cases through it and recomputing its budgets. Findings DR-01 to DR-11
+come from that review, DR-12 and DR-13 from a later reading of the plan, and
+DR-14 to DR-27 from a review of the plan as refined. Each finding was fixed in
+the Bufflehead-RSZ Specification, and no target was relaxed. The findings are
+listed below with their failing case, severity, fix and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 33 28 26
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-01
+     - serious
+     - After power-up from a random state, a unit whose gate enable starts at
+       0 gets no clock edge during reset, and its synchronous reset never
+       acts. The output FIFO can keep a credit count of 0 with pointers 3 and
+       0, send three undefined beats, and hang once the banks fill.
+     - All clock-gate enables are forced to 1 while the domain's synchronized
+       reset is asserted.
+     - Bench run ``test=resets``, which resets both domains at the minimum
+       length from an unknown state. A gate-level run from a random start is
+       planned.
+   * - DR-02
+     - serious
+     - A frame one row too long leaves the next request without its
+       ``pix_tuser``. That frame is dropped as an error, and each later
+       descriptor is paired with the frame before its own. An early
+       ``pix_tlast`` in row 200 of 256 arrives after 6,336 output beats have
+       left, and the request cannot end without output.
+     - Beats with no frame open and no ``pix_tuser`` are dropped and counted.
+       Missing rows read as zero, and a request that is not discarded emits
+       its full output with one ``ten_tlast``. A frame without its first
+       ``pix_tuser`` is dropped whole, and its descriptor pairs with the next
+       frame.
+     - Model test ``test_stream_error_then_good_requests`` (long frame, short
+       frame, early ``pix_tlast``, missing ``pix_tuser``, stray beats). Bench
+       run ``test=errors``.
+   * - DR-03
+     - serious
+     - ``rst_n`` after descriptor beat 3, with the source holding beat 4,
+       built each later descriptor from beats 4 to 8 of one and 1 to 3 of the
+       next. A reset with ``ten_tready`` low dropped ``ten_tvalid`` in the
+       middle of a handshake and left a tensor without ``ten_tlast``. The
+       outputs were not 0 in the edges before the synchronized reset.
+     - ``desc_last`` marks beat 7, and a cut or misframed descriptor is
+       counted and queued to be discarded. The stream and descriptor partners
+       share ``rst_n``. The output rule counts from the third ``clk`` edge
+       after ``rst_n`` falls.
+     - Bench run ``test=resets`` (core reset after beat 3 with beat 4 held,
+       core reset with a beat waiting for ``ten_tready``). Stream protocol
+       checks on ``pix_*`` and ``ten_*`` in all bench runs.
+   * - DR-04
+     - serious
+     - ``rst_n`` in the middle of a 16-beat write-back burst dropped beats 4
+       to 15, although the bus owner was not reset. A single-beat burst with
+       both stages gated by ``wbk_in_valid`` left stale data in stage 2 when
+       ``wbk_out_valid`` rose.
+     - The bus registers have no reset. The valid bits are not gated and are
+       flushed by the neighbour holding ``wbk_in_valid`` at 0. Stage 1 data is
+       gated by ``wbk_in_valid`` and stage 2 data by the registered stage 1
+       valid.
+     - Pass-through scoreboard in all bench runs, with single-beat bursts.
+       Bench run ``test=resets`` (core reset during a burst).
+   * - DR-05
+     - serious
+     - An upscale from an ROI at column or row 0 starts at a negative
+       position (step 0.5 gives -0.25). With unsigned positions, floor,
+       truncation and wrap-around gave 107.00, 79.75 and 0 for the same
+       pixel, and an odd step needed a 17th fraction bit for its half step.
+     - Positions are two's complement with 17 fraction bits from
+       p(0) = (step - 1)/2. The tap index is the floor, the phase is the top
+       six fraction bits, and clamping follows the floor.
+     - Model tests ``test_positions_from_negative_start``,
+       ``test_positions_640_to_224``, ``test_upscale_from_origin``,
+       ``test_roi_touching_frame_edges`` and
+       ``test_640_to_224_matches_reference``. Bench run ``test=edges``.
+   * - DR-06
+     - serious
+     - The kit's SRAM models OR a write into the old word. Row 8 written over
+       row 0 read 0x2FF for 0x0FF, and a first write read X wherever it wrote
+       0. Descriptor 65 would be corrupted the same way.
+     - The project has overwrite models of both macros under their module
+       names, used in all RTL and netlist simulations. The kit's models are
+       not compiled.
+     - Bench runs ``test=workload`` (256 source rows) and ``test=apb``
+       (72 descriptors).
+   * - DR-07
+     - serious
+     - The throughput case did not fix the frame. A 256x256 ROI in a 640x480
+       frame needs 38,400 input beats, far over 17,000, and a mixed run
+       reports its slowest request.
+     - The sustained run uses identical 256x256 frames taken whole, with the
+       source valid and the sink ready on all cycles. The specification
+       states the general bound.
+     - Bench run ``test=workload``, which prints ``FIGURE request_cycles``
+       against the limit of 17,000. A run on 640x480 frames against the bound
+       is planned.
+   * - DR-08
+     - serious
+     - At 250 x 125 um the units planned below the north band need about 104%
+       local utilization before scan and repair growth, while the band above
+       the array holds about 11%.
+     - Regions are budgeted per unit from the first synthesis at no more than
+       65% local utilization. The west and east units extend into the north
+       band.
+     - Global placement of the first netlist in the scripted floorplan, with
+       cell area per region and overflow per layer in its run record
+       (planned).
+   * - DR-09
+     - serious
+     - Two descriptor macros facing each other put all 512 read pins in the
+       same 12.3 um of one channel. Registering them there needs a 25 um
+       channel, and the write pins need hold buffers in the next stretch.
+     - Both descriptor macros are stacked against the east edge in R0, with
+       their pins facing the logic. No two macros' read pins share a channel.
+     - The placement run of DR-08 and the detailed router's pin-access report
+       (planned).
+   * - DR-10
+     - serious
+     - Unit gates beside the clock root with enables from the sequencer leave
+       about 209 ps for the enable path at SS. An east unit's enable travels
+       about 315 um and misses by up to 85 ps.
+     - Unit gates sit at the root of each unit's subtree. Their enables are
+       computed two cycles early and registered again beside the gate.
+     - Setup at all clock-gate enables at SS after the clock tree is built,
+       in the run record (planned).
+   * - DR-11
+     - minor
+     - Sizing the outline before the scan swap misses 0.073 um2 per flop, and
+       60% becomes about 63% at the first placement.
+     - The outline is sized with the flops counted as scan flops.
+     - The floorplan check in CI, which reports the starting utilization of
+       the placed design.
+   * - DR-12
+     - serious
+     - Under the plan's rule a malformed descriptor (``desc_last`` on beat 6,
+       for example) was dropped without consuming its frame. Its frame went to
+       the next descriptor, and each later descriptor was paired with the
+       frame before its own.
+     - A malformed descriptor is queued to be discarded and consumes one
+       frame, like a descriptor that fails its checks.
+     - Model test ``test_malformed_descriptor_consumes_frame``. Bench run
+       ``test=errors``.
+   * - DR-13
+     - serious
+     - A row whose ``pix_tlast`` comes one beat early or late shifts the beats
+       of all later rows. The rest of the frame is read from the wrong
+       columns, and the frame ends at the wrong beat.
+     - ``pix_tlast`` ends a row. Missing pixels of a short row read as zero,
+       and extra beats of a long row are dropped up to and including its
+       ``pix_tlast``.
+     - Model tests ``test_stream_error_then_good_requests`` (early and
+       missing ``pix_tlast``) and ``test_frame_error_counted_once``. Bench run
+       ``test=errors``.
+   * - DR-14
+     - serious
+     - With 6-bit pointers the queue aliases when full. A discarded request
+       retired at once (v = h) while the horizontal stage still drops a
+       1920x1080 frame lets the host send 64 descriptors. Then wr = h + 64
+       aliases to h, no load is possible, the level is 64 and ``desc_ready``
+       stays 0. Pause with 64 descriptors accepted deadlocks the same way.
+     - Pointers have 7 bits, a wrap bit above the address. A load needs
+       h != wr or v != h, and the queue is full at wr - v = 64.
+     - Bench run ``test=apb`` (64 descriptors queued while paused, then
+       resumed).
+   * - DR-15
+     - serious
+     - A descriptor could enter a full queue. At level 63, descriptor A
+       commits in cycle t, and beat 0 of B is accepted at t+1 on the
+       registered ``entry_available`` of cycle t. B's first half is written at
+       t+4 to wr = v and overwrites the oldest waiting descriptor.
+     - An entry is reserved at beat 0, and beat 0 is accepted only on the
+       next-state count of committed and assembling entries.
+     - Bench run ``test=apb`` (queue filled to 64).
+   * - DR-16
+     - serious
+     - The horizontal window deadlocks when the output does not cover the
+       ROI. With ``roi_width`` 256 (32 beats), ``out_width`` 16 and step 1.0,
+       the last pair needs beats 1 to 3, beats 1 to 8 fill the eight entries,
+       and the first beat of the next row waits behind beat 9.
+     - Only the needed beats of each needed row are pushed, from the clamped
+       taps of the first and last output pixels, and the sequencer numbers
+       the same beats.
+     - A bench case with ``roi_width`` 256, ``out_width`` 16 and step 1.0 is
+       planned.
+   * - DR-17
+     - serious
+     - Credits were lost when two returns fell in one cycle, as with
+       ``out_width`` 3 at two lanes, where a held pixel and a sent beat
+       return together.
+     - The output unit keeps a count of pending returns and returns at most
+       one credit per cycle.
+     - Bench run ``test=edges`` (odd output widths such as 5, 9 and 11).
+   * - DR-18
+     - serious
+     - The sequencer's unit gate closed while credits were out. After the
+       last request retired with an empty queue and beats held by
+       ``ten_tready`` = 0, returns arrived on a stopped clock and were lost.
+       Two requests later no credit was left.
+     - The credit counter and the pulse receivers run on the ungated clock,
+       or their gate stays open while credits are out (credits other than 16
+       count as busy).
+     - Bench runs ``test=random`` (sink busy at random) and ``test=resets``
+       (a beat waiting for ``ten_tready``).
+   * - DR-19
+     - serious
+     - Some inputs had no wake source. A descriptor beat at a closed gate was
+       lost, event pulses into a gated APB core side were lost, and
+       ``params_valid`` in the load cycle met a closed colour-matrix gate. A
+       ``wake_out`` register on the gated clock added two cycles per unit.
+     - Enable and ``wake_out`` registers are on the ungated clock. The
+       descriptor port inputs and the APB core side are ungated, and the
+       parameter registers are gated by an enable that covers each transfer.
+     - Bench runs ``test=idle`` (a request after 4,000 idle cycles) and
+       ``test=apb`` (counters and interrupts).
+   * - DR-20
+     - serious
+     - The last pixel of a request took the next request's offset. The active
+       parameters were freed when ``request_end`` passed stage 1, but the
+       offset was read in stage 2. With offset 0 for request k and 100.0 for
+       k+1, the last pixel of k was off by 100.
+     - The offset and format travel with each pixel to the sum stage.
+     - Bench runs ``test=random`` and ``test=edges`` (back-to-back requests
+       with different matrices and offsets).
+   * - DR-21
+     - serious
+     - Unsigned samples were multiplied as signed. v = 1023 at phase 0 read
+       as -1 and gave 0 instead of 1023, and each v of 512 or more was wrong.
+     - Samples enter the multipliers zero-extended, as 9-bit signed operands
+       horizontally and 11-bit signed operands vertically and in the matrix.
+     - All bench runs with random pixels, and ``test=edges`` (saturation
+       cases).
+   * - DR-22
+     - serious
+     - A discarded frame depended on stale, unknown or zero fields. A
+       malformed descriptor that ends before beat 4 leaves its first half
+       stale, or X after reset. ``frame_width`` 0 gives no beats per row.
+       Dropping up to ``pix_tlast`` can swallow the next frame's
+       ``pix_tuser`` beat and shift all later pairings.
+     - A discarded request ignores its fields and consumes its frame from its
+       ``pix_tuser`` beat up to the next one. ``pix_tuser`` takes precedence
+       over all other stream rules.
+     - Model tests ``test_discarded_frame_runs_to_next_tuser``,
+       ``test_rejected_descriptor_consumes_frame`` and
+       ``test_malformed_descriptor_consumes_frame``. Bench run
+       ``test=errors`` (zero sizes, ``desc_last`` before beat 4).
+   * - DR-23
+     - minor
+     - The plan dropped a malformed descriptor without queueing it, while its
+       refinement queued it to be discarded. A nine-beat descriptor consumed
+       no frame under one rule and two under the other.
+     - The specification keeps the rule that a malformed descriptor is queued
+       to be discarded (section 5.2).
+     - Model test ``test_malformed_descriptor_consumes_frame`` (nine beats).
+       Bench run ``test=errors``.
+   * - DR-24
+     - minor
+     - Widths were not stated. ``out_height`` 8191 at step 8 needs a 35-bit
+       vertical position, and n = 65,523 wraps in 16 bits. The horizontal
+       position needs 30 bits. ``roi_x`` 8000 with ``roi_width`` 500 wraps in
+       13 bits and passes the check.
+     - The widths are stated in the specification (section 4.6), with the
+       ROI sums in 14 bits.
+     - Bench run ``test=edges`` (ROI at column 8175 of an 8191-wide frame).
+       Cases with ``out_height`` 8191 at step 8 and with a wrapping ROI sum
+       are planned.
+   * - DR-25
+     - minor
+     - At LANES = 1 the line-buffer writes lost pixels, because a word holds
+       two pixels and the macro has no write mask.
+     - At LANES = 1 the horizontal filter holds the even pixel and writes the
+       word with the odd one, or with zero at the end of a row.
+     - A LANES = 1 build of the bench runs is planned.
+   * - DR-26
+     - minor
+     - v_oldest stayed at t0 of the row just read while the reader waited for
+       the next row. For steps of 5 or more, t3(j+1) - t0(j) is at least 8,
+       and the row could never be written.
+     - v_oldest moves to t0 of row j+1 when the last read of row j issues.
+     - Bench runs ``test=edges`` (step 8, such as 256x64 to 32x8) and
+       ``test=random``.
+   * - DR-27
+     - minor
+     - An IRQ_STATUS bit set by an event and cleared by a W1C write in the
+       same cycle had no stated outcome.
+     - The set wins.
+     - A directed case in ``test=apb`` is planned.
+
+2 Checks without a finding
+==========================
+
+The reviews also recomputed the following and found no fault: the throughput
+case (16,384 horizontal cycles with 616 to spare), the distance between the
+written and the oldest read row at request boundaries, the read rate against
+the 16 credits, the width of the matrix sum, the coefficients at phases 0 and
+32, FP16 overflow and subnormals, and the separation of the banks written and
+read in one cycle.
+
+3 Status
+========
+
+The model tests and the testbench runs named above exist. Entries marked
+planned name a case, build or layout run that does not exist yet. No
+placement or routing run has been recorded, and the testbench runs have no
+recorded result in this document.

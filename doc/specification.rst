@@ -1,0 +1,909 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst    Bufflehead-RSZ block specification
+.. ----------------------------------------------------------------------------
+
+============================
+Bufflehead-RSZ Specification
+============================
+
+1 Design
+========
+
+Bufflehead-RSZ is the batched resize, crop and normalize engine at the front
+end of the inference accelerator. For each request it crops a region of
+interest (ROI) out of a source frame, resizes it with a separable 4-tap Keys
+cubic filter (a = -0.5), applies a 3x3 matrix and an offset, and writes the
+result as FP16 or INT8 tensors in HWC order. Requests arrive as eight-beat
+descriptors and are held 64 deep. Each descriptor is paired with one source
+frame, in order.
+
+The block is one flat level named ``bufflehead_rsz`` in ASAP7, with ten SRAM
+macros and about 80,000 placed cells, timed at 678 ps (1.475 GHz) at the SS
+corner. The accelerator carries four copies that are idle most of the time,
+so clock gating is part of the architecture and not a flow option. The
+parameter ``LANES`` (1 or 2, 2 in the product) sets the number of pixels that
+each stage produces per cycle. The macros do not depend on it. The output is
+bit-exact against the Python reference model.
+
+The matrix cluster's 512-bit write-back bus also crosses the block from west
+to east through two register stages on the core clock.
+
+1.1 Targets
+-----------
+
+The block is signed off against the following targets.
+
+======================  ==========================================================
+Target                  Value
+======================  ==========================================================
+Core clock              678 ps at SS, 0.63 V, 100 C, with hold also checked at FF
+APB clock               10 ns, asynchronous to the core clock
+Clock uncertainty       20 ps setup, 8 ps hold, on both clocks
+Derates                 5% OCV, 10% on the SRAM macros
+Throughput              at most 17,000 cycles per 256x256 to 128x128 request
+Static IR drop          3% of the supply on each rail
+Threshold voltage mix   SLVT at most 35% of cells
+Idle power              at most 15% of full-load standard-cell power
+Half-load power         at most 60% of full-load standard-cell power
+Clock gating            at least 90% of flops behind a clock gate
+Scan                    32 chains whose lengths differ by at most one flop
+Signal routing          M1 to M7
+Outline                 rectangle, 2:1 east-west, 60% starting utilization
+======================  ==========================================================
+
+The power and gating figures exclude the pass-through bus stages. Idle power
+is measured with the clocks running and no request, and half load is half the
+sustained request rate of section 9.
+
+2 Interfaces
+============
+
+Each port belongs to one interface, and the interface decides its edge of the
+outline, its clock and its delay budget. Delays count from the mean clock
+arrival at the registers, and the minimum delay is 0 on all ports. The
+interfaces are listed below.
+
+=================  ===========================================  =====  =====  ======
+Interface          Ports                                        Edge   Clock  Delay
+=================  ===========================================  =====  =====  ======
+Pixel in           ``pix_tdata[255:0]`` ``pix_tvalid``          west   clk    270 ps
+                   ``pix_tready`` ``pix_tlast`` ``pix_tuser``
+Bus entry          ``wbk_in_data[511:0]`` ``wbk_in_valid``      west   clk    370 ps
+Bus exit           ``wbk_out_data[511:0]`` ``wbk_out_valid``    east   clk    370 ps
+Tensor out         ``ten_tdata[127:0]`` ``ten_tkeep[15:0]``     north  clk    305 ps
+                   ``ten_tvalid`` ``ten_tready`` ``ten_tlast``
+Descriptors        ``desc_data[63:0]`` ``desc_last``            south  clk    240 ps
+                   ``desc_valid`` ``desc_ready``
+APB slave          ``apb_*``                                    south  pclk   4 ns
+Interrupt          ``irq``                                      south  pclk   4 ns
+Clocks and resets  ``clk`` ``rst_n`` ``pclk`` ``presetn``       south
+Test               ``scan_en`` ``scan_mode`` ``scan_in[31:0]``  south  shift  4 ns
+                   ``scan_out[31:0]``
+=================  ===========================================  =====  =====  ======
+
+Ports are driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF in both modes.
+In shift mode all ports are held to 4 ns at 100 MHz. Each output is driven by
+a register, or by a register through one buffer, and each input is captured
+in a register before it reaches any wide fan-out. The partners on the pixel,
+tensor and descriptor ports are reset by ``rst_n`` together with the block.
+Each port and register, and the outcome of each transfer, is given in the
+Bufflehead-RSZ Interface Specification.
+
+3 Data formats
+==============
+
+3.1 Source pixels
+-----------------
+
+A beat of ``pix_tdata`` carries eight pixels in 32-bit slots. Slot s occupies
+bits [32s+31:32s], and slot 0 is the leftmost pixel. Within a slot, channel 0
+is in bits [7:0], channel 1 in [15:8] and channel 2 in [23:16], and bits
+[31:24] are ignored. A row of width W takes B = ceil(W/8) beats, and the slots
+of its last beat beyond W are ignored. ``pix_tuser`` marks the first beat of a
+frame and ``pix_tlast`` the last beat of each row. The channels can be RGB or
+YCbCr 4:4:4, since the block treats them alike.
+
+3.2 Descriptor
+--------------
+
+A descriptor is eight 64-bit beats on ``desc_data``, beat 0 first, and
+``desc_last`` marks beat 7. Its fields are listed below. All other bits are
+reserved and ignored, including bit 63 of beat 7, which the queue uses for the
+discard flag.
+
+====  ======================  ==========================  ===============================================
+Beat  Bits                    Field                       Meaning
+====  ======================  ==========================  ===============================================
+0     [12:0]                  ``frame_width``             source frame width in pixels
+0     [28:16]                 ``frame_height``            source frame height in rows
+0     [44:32]                 ``roi_x``                   first ROI column
+0     [60:48]                 ``roi_y``                   first ROI row
+1     [12:0]                  ``roi_width``               ROI width in pixels
+1     [28:16]                 ``roi_height``              ROI height in rows
+1     [41:32]                 ``out_width``               output width in pixels, 1 to 512
+1     [60:48]                 ``out_height``              output height in rows
+2     [19:0]                  ``step_x``                  horizontal step, unsigned with 16 fraction bits
+2     [51:32]                 ``step_y``                  vertical step, same format
+3     [0]                     ``format``                  0 for FP16, 1 for INT8
+4     [15:0] [31:16] [47:32]  ``m00`` ``m01`` ``m02``     matrix row 0, s1.14 two's complement
+5     [15:0] [31:16] [47:32]  ``m10`` ``m11`` ``m12``     matrix row 1, s1.14 two's complement
+6     [15:0] [31:16] [47:32]  ``m20`` ``m21`` ``m22``     matrix row 2, s1.14 two's complement
+7     [17:0] [37:20] [57:40]  ``off0`` ``off1`` ``off2``  offsets, s9.8 two's complement, 18 bits each
+====  ======================  ==========================  ===============================================
+
+A step of 0x10000 is 1.0 source pixel per output pixel. Output channel c is
+the sum over k of m[c][k] times input channel k, plus off[c].
+
+3.3 Line-buffer word
+--------------------
+
+A line-buffer word holds two horizontally filtered pixels of one source row.
+Word a of a bank holds output columns 2a and 2a+1. The even column is in bits
+[29:0], the odd column in [59:30], and bits [63:60] are 0. Within a pixel,
+channel 0 is in bits [9:0], channel 1 in [19:10] and channel 2 in [29:20],
+each an unsigned 8.2 value. At the end of a row of odd width the odd column is
+written as zero.
+
+3.4 Output tensor
+-----------------
+
+An output pixel occupies a 64-bit slot of ``ten_tdata``. Slot 0 in bits
+[63:0] holds the earlier pixel and slot 1 in [127:64] the later one. The slot
+layouts are given below.
+
+======  ============  ============  ============  ============
+Format  Channel 0     Channel 1     Channel 2     Zero
+======  ============  ============  ============  ============
+FP16    [15:0]        [31:16]       [47:32]       [63:48]
+INT8    [7:0]         [15:8]        [23:16]       [63:24]
+======  ============  ============  ============  ============
+
+Pixels are packed densely in raster order across row ends, two per beat, and
+a request does not share a beat with the next one. ``ten_tlast`` marks the last
+beat of a request. A final beat that carries one pixel has ``ten_tkeep`` =
+16'h00FF and slot 1 all zero. All other beats have ``ten_tkeep`` = 16'hFFFF.
+
+4 Arithmetic
+============
+
+All arithmetic is exact integer arithmetic, and the model and the RTL compute
+the same bits. In the formulas below, ``>>`` is an arithmetic shift of a two's
+complement value, which is a floor division.
+
+4.1 Positions and taps
+----------------------
+
+Source positions use half-pixel centres. Positions are relative to the ROI,
+in units of 2^-17 of a source pixel, and start at p(0) = (step - 1)/2 pixels.
+An upscale therefore starts at a negative position (a step of 0.5 gives
+p(0) = -0.25). For output pixel i on one axis:
+
+::
+
+    p(i)     = (step - 65536) + 2 * i * step        i = 0 .. out - 1
+    n(i)     = p(i) >> 17                           tap index, floor
+    phase(i) = (p(i) >> 11) & 63                    top 6 fraction bits
+    t_k      = clamp(n(i) - 1 + k, 0, size - 1)     k = 0 .. 3
+
+Horizontally, step is ``step_x``, out is ``out_width`` and size is
+``roi_width``. Vertically they are ``step_y``, ``out_height`` and
+``roi_height``, and the taps are ROI rows. Tap k is frame column
+``roi_x`` + t_k, or frame row ``roi_y`` + t_k. Clamping follows the floor, so
+taps outside the ROI repeat its edge pixel or row.
+
+4.2 Coefficients
+----------------
+
+The Keys coefficients are s1.8 values (10-bit two's complement) computed from
+the 6-bit phase ph with floor division:
+
+::
+
+    c0 = floor((-ph^3 + 128*ph^2 - 4096*ph + 1024) / 2048)      tap n-1
+    c2 = floor((-3*ph^3 + 256*ph^2 + 4096*ph + 1024) / 2048)    tap n+1
+    c3 = floor((ph^3 - 64*ph^2 + 1024) / 2048)                  tap n+2
+    c1 = 256 - c0 - c2 - c3                                      tap n
+
+Each set therefore sums to 256. The coefficients lie between -19 and
+256. Reference values for checking are given below.
+
+=====  ====  ====  ====  ====
+Phase  c0    c1    c2    c3
+=====  ====  ====  ====  ====
+0      0     256   0     0
+16     -18   222   58    -6
+32     -16   144   144   -16
+48     -6    58    222   -18
+=====  ====  ====  ====  ====
+
+4.3 Filters
+-----------
+
+The horizontal filter works on 8-bit unsigned samples s_k of one channel, and
+the vertical filter on 10-bit unsigned 8.2 samples v_k from the line buffer.
+Both round half up and saturate to an unsigned 8.2 result:
+
+::
+
+    horizontal   h = clamp((c0*s0 + c1*s1 + c2*s2 + c3*s3 +  32) >> 6, 0, 1023)
+    vertical     v = clamp((c0*v0 + c1*v1 + c2*v2 + c3*v3 + 128) >> 8, 0, 1023)
+
+All samples are unsigned. They enter the multipliers zero-extended, as 9-bit
+signed operands in the horizontal filter and as 11-bit signed operands in the
+vertical filter and the colour matrix.
+
+4.4 Colour matrix
+-----------------
+
+For each output channel c, with vertical results X_k, matrix entries M[c][k]
+(s1.14) and offsets O_c (s9.8), the sum is exact and signed, in units of
+2^-16:
+
+::
+
+    S_c = M[c][0]*X_0 + M[c][1]*X_1 + M[c][2]*X_2 + 256*O_c
+
+4.5 Conversion
+--------------
+
+INT8 output is S/65536 rounded to the nearest integer with ties to even, then
+saturated to -128 to 127 and written as 8-bit two's complement. FP16 output is
+S/65536 rounded to binary16 with round to nearest even. Subnormal results
+(S between -3 and 3) are exact, and S = 0 gives 0x0000. The largest magnitude is
+2046.5, well inside the FP16 range.
+
+4.6 Widths
+----------
+
+The widths below cover the full range of the descriptor fields.
+
+=====================  ================  ================================================
+Quantity               Width             Largest value
+=====================  ================  ================================================
+Vertical position      35 bits signed    8,588,296,192 (``out_height`` 8191 at step 8)
+Horizontal position    30 bits signed    536,281,088 (``out_width`` 512 at step 8)
+Tap index n            full width        65,523 before clamping
+ROI sums               14 bits           16,382 (``roi_x`` + ``roi_width``)
+Horizontal sum         18 bits signed    -8,160 to 73,440
+Vertical sum           20 bits signed    -32,736 to 294,624
+Matrix sum S           28 bits signed    134,119,424 in magnitude, below 2^27
+=====================  ================  ================================================
+
+5 Requests
+==========
+
+5.1 Descriptor checks
+---------------------
+
+A descriptor is rejected if any of the following holds:
+
+* ``frame_width``, ``frame_height``, ``roi_width``, ``roi_height``,
+  ``out_width`` or ``out_height`` is 0,
+* ``out_width`` is greater than 512,
+* ``roi_x`` + ``roi_width`` is greater than ``frame_width``,
+* ``roi_y`` + ``roi_height`` is greater than ``frame_height``,
+* ``step_x`` or ``step_y`` is below 0x02000 (1/8) or above 0x80000 (8).
+
+A rejected descriptor is still queued, marked to be discarded, and counted
+once as rejected. Its frame is read and dropped, and descriptors keep their
+pairing with frames.
+
+5.2 Descriptor framing
+----------------------
+
+A descriptor ends at the beat with ``desc_last`` or at its eighth beat,
+whichever comes first. A descriptor that ends with ``desc_last`` on a beat
+other than the eighth, or whose eighth beat lacks ``desc_last``, is malformed.
+It is queued marked to be discarded and counted once as rejected, like a
+descriptor that fails its checks. After an eighth beat without ``desc_last``,
+the next beat starts a new descriptor. A core reset clears a partly received
+descriptor without counting it.
+
+An entry of the queue is reserved when beat 0 of a descriptor is accepted.
+Beat 0 is accepted only while an entry is free, counting both committed
+entries and the one being assembled. A descriptor therefore cannot enter a
+full queue.
+
+5.3 Source stream rules
+-----------------------
+
+Descriptors are served in order, and each queued descriptor, discarded or
+not, consumes one frame. The rules below are independent of timing, and the
+model implements the same rules.
+
+1. ``pix_tready`` is 0 unless a request is loaded for the next frame and there
+   is room. Beats wait while no request is loaded.
+2. While a loaded request waits for its frame, a beat with ``pix_tuser`` opens
+   the frame. A beat without ``pix_tuser`` is dropped and counts one stream
+   error.
+3. A frame has ``frame_height`` rows, and ``pix_tlast`` ends a row. A row
+   normally has B = ceil(``frame_width``/8) beats.
+4. An early ``pix_tlast``, on beat k < B-1 of a row, ends the row. Its missing
+   pixels read as zero.
+5. A missing ``pix_tlast`` on beat B-1 makes the following beats, up to and
+   including the next beat with ``pix_tlast``, part of this row. They are
+   dropped.
+6. A beat with ``pix_tuser`` inside an open frame, other than its first beat,
+   ends the frame. The missing rows read as zero. The beat is not consumed by
+   this frame and opens the frame of the next request.
+7. The frame closes when its last row ends.
+8. A discarded request ignores all descriptor fields apart from the discard
+   flag. Its frame opens at a ``pix_tuser`` beat as usual and consumes all
+   beats up to, but not including, the next beat with ``pix_tuser``. No stream
+   error is counted inside it.
+
+Rule 6 takes precedence over all other rules. A beat with ``pix_tuser``
+always ends an open frame, also while beats are being dropped under rule 5.
+A request that is not discarded emits exactly ``out_width`` x
+``out_height`` pixels and one ``ten_tlast``, whatever its frame did.
+
+5.4 Event counters
+------------------
+
+Three 16-bit counters count events and wrap at 2^16. They are listed below.
+
+=====================  ===================================================================
+Counter                Increment
+=====================  ===================================================================
+Requests completed     one per ``ten_tlast`` handshake
+Descriptors rejected   one per descriptor queued to be discarded (section 5.1 or 5.2)
+Stream errors          one per frame with an early ``pix_tlast``, a missing ``pix_tlast``
+                       or an early end by ``pix_tuser``, and one per beat dropped under
+                       rule 2
+=====================  ===================================================================
+
+A frame counts at most one stream error, whatever number of faults it has.
+The counters live in the core domain as Gray-coded counters and cross into
+the APB domain (section 7.3), where each change sets a bit of IRQ_STATUS.
+
+5.5 Pause
+---------
+
+While CONTROL.pause is 1, no new request is loaded into the horizontal stage.
+Requests already loaded complete, and descriptors are still accepted until
+the queue is full.
+
+6 Data path
+===========
+
+A request flows through the units below in data-flow order. Stalls exist
+only at the pixel, tensor and descriptor ports. Inside the pipelines a stage
+advances whenever its input is valid, and output backpressure is handled with
+credits (section 6.4), which keeps stall signals off the clock-gate enables
+and multiplier inputs. SRAMs, clock gates and synchronizers sit behind the
+wrappers ``descriptor_ram``, ``linebuf_ram``, ``clock_gate``, ``sync_2ff``
+and ``reset_sync``.
+
+The pipeline depth of each unit is given below in clk edges from input to
+output, with an empty FIFO where the unit has one.
+
+=====================  ================================  ===================================================
+Unit                   Depth                             Function
+=====================  ================================  ===================================================
+``descriptor_port``    2 to the queue write              assembles, checks and writes descriptors
+``descriptor_queue``   2 from a read to the load         64 entries in two 64x256 macros
+``sequencer``          4 to a pair command, 1 to a read  crops, steps positions, picks rows and banks
+``pixel_input``        2                                 skid buffer, beat FIFO, stream rules
+``horizontal_filter``  4 after a pair command issues     window, taps, multiply, round, write
+``coefficient_table``  0 (combinational)                 Keys coefficients from a 6-bit phase
+``line_buffer``        2 for a write, 3 for a read       eight 256x64 banks, registered pins
+``bank_crossbar``      1                                 four of eight banks into the taps, row coefficients
+``vertical_filter``    2                                 products, then sum, round and saturate
+``color_matrix``       2                                 products, then sum with the offset
+``tensor_convert``     3                                 rounding, leading one, normalize and pack
+``tensor_output``      3 to ``ten_tvalid``               packer, 16-beat FIFO, stream master
+``bus_pipeline``       2                                 pass-through bus stages
+=====================  ================================  ===================================================
+
+The sequencer needs four edges from a needed row to its first pair command
+and one from a read decision to ``read_valid``. The horizontal filter has four
+stages after a pair command issues: window extract, tap select with
+coefficients, multiply, and sum with rounding and saturation into the write
+register. The line buffer registers commands at the macro pins, the macro
+reads or writes at the next edge, and the read data is registered at the pins
+of the banks that were read. From ``read_valid`` to ``ten_tvalid`` there are
+14 clk edges when the output FIFO is empty.
+
+6.1 Descriptor queue
+--------------------
+
+Each entry holds 512 bits, beats 0 to 3 in one macro and beats 4 to 7 in the
+other, at the same address. Bit 511 is the discard flag. A descriptor that
+ends before beat 4 writes only its second half, with the flag set. The queue
+has three 7-bit pointers (a 6-bit address and a wrap bit): wr for the next
+write, h for the next load into the horizontal context, and v for the next
+load into the vertical context and retirement. The horizontal context can load
+when h != wr, the vertical context when v != h, and the queue is full when
+wr - v = 64. A write is performed in the cycle it is presented, and a read
+uses a cycle with no write. The queue level is the number of committed
+entries not yet retired (0 to 64).
+
+6.2 Sequencer
+-------------
+
+The sequencer has a horizontal context and a vertical context, each loaded
+from the queue in order. The vertical context loads an entry only after the
+horizontal context has.
+
+A global row counter G (16 bits, wrapping) numbers the source rows across
+requests. A request that is not discarded occupies global rows base to
+base + ``roi_height`` - 1, with ROI row q at global row base + q in bank
+(base + q) mod 8. The next request starts at base + ``roi_height``, and a
+discarded request adds nothing. Both contexts track base alike.
+
+ROI row q is needed when some output row j has clamp(n_j - 1) <= q <=
+clamp(n_j + 2). For each request, the horizontal context sends one frame
+command to ``pixel_input``, then one row decision per ROI row, and for each
+needed row ceil(``out_width``/LANES) pair commands to the horizontal filter.
+Only beats first_beat to last_beat of each needed row are pushed to the
+filter, where
+
+::
+
+    first_beat = (roi_x + t0 of output pixel 0) >> 3
+    last_beat  = (roi_x + t3 of output pixel out_width - 1) >> 3
+
+and the taps are the clamped horizontal taps of section 4.1. The top beat of
+a pair whose second pixel is not valid (the last pair of an odd row) comes
+from the taps of its valid pixel. Beats are numbered globally in the order they are pushed, and the filter's
+window holds eight of them.
+
+The vertical context hands the matrix, offsets and format to the colour
+matrix in its load cycle, then issues one read command per output pair (per
+output pixel when LANES = 1), each taking one credit. It retires the queue
+entry after the last read command of the request. A discarded request is
+retired at once.
+
+6.3 Line-buffer banking and flow control
+----------------------------------------
+
+The horizontal filter writes ROI row q of a request into bank G mod 8. The
+writer and the reader are coupled by two rules:
+
+* Before the first pair of global row G, the writer waits until
+  G - v_oldest < 8, as a signed 16-bit difference.
+* Before output row j, the reader waits until written_upto - (base + t3) > 0,
+  where written_upto is one more than the last global row written.
+
+v_oldest is base + t0 of the output row being read. It moves to base + t0 of
+row j + 1 as soon as the last read command of row j issues, before the reader
+waits for the rows of j + 1. Without this, a step of 5 or more would wait for
+a row that is not allowed to be written yet, because t3 of row j + 1 is then
+at least eight rows above t0 of row j.
+
+The four taps of an output row lie within four consecutive rows from
+v_oldest, and the row being written is above all of them and at most seven
+rows above v_oldest. Their banks therefore differ, and a write and a read
+cannot hit the same bank in one cycle. The first rows of a request are written
+while the last rows of the previous one are still read.
+
+6.4 Credits
+-----------
+
+The sequencer holds 16 credits at reset, one per entry of the output FIFO. A
+read command takes one credit. ``tensor_output`` returns one credit per beat
+sent and one per command that produced no beat (a pixel held for packing). It
+pulses ``credit_return`` at most once per cycle and keeps a count of returns
+still pending. A read command yields at most one beat, and the FIFO cannot
+overflow. Because the read is issued only when there is room for everything in
+flight, ``ten_tready`` does not stall any pipeline stage.
+
+6.5 Colour matrix parameters
+----------------------------
+
+The colour matrix takes a request's parameters into a staging register in the
+vertical load cycle and moves them to its active register when the previous
+request has left its first stage. The offset and format travel with each
+pixel to the sum stage. The last pixel of a request therefore cannot see the
+next request's offset.
+
+7 Clocks, modes and resets
+==========================
+
+7.1 Modes
+---------
+
+The two modes are given below. Their names are used unchanged in the
+constraints and the sign-off configuration.
+
+=========  ===========  ===============================  ==================================
+Mode       ``clk``      ``pclk``                         Case analysis
+=========  ===========  ===============================  ==================================
+func       678 ps       10 ns, asynchronous to ``clk``   ``scan_en`` = 0, ``scan_mode`` = 0
+shift      10 ns        10 ns, in phase with ``clk``     ``scan_en`` = 1, ``scan_mode`` = 1
+=========  ===========  ===============================  ==================================
+
+7.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through a reset
+synchronizer (two flops with asynchronous clear) in its domain. Each is
+also synchronized into the other domain. Control registers use a synchronous
+reset after the synchronizer, and datapath registers have no reset, because
+no ASAP7 scan flop has an asynchronous reset. The reset controller drives the
+signals below, each registered once after its synchronizer.
+
+======================  ======  =========================================
+Signal                  Clock   Asserted while
+======================  ======  =========================================
+``core_reset``          clk     ``rst_n`` is low
+``apb_reset``           pclk    ``presetn`` is low
+``core_cross_reset``    clk     ``rst_n`` or ``presetn`` is low
+``apb_cross_reset``     pclk    ``presetn`` or ``rst_n`` is low
+======================  ======  =========================================
+
+The crossing logic on both sides (the Gray counters, the pause synchronizer,
+the APB mirrors of the counters and the event detection) uses the cross
+resets. A reset of one domain alone therefore cannot leave a half-finished
+crossing. All clock-gate enables are forced to 1 while ``core_reset`` is
+asserted, because a synchronous reset needs clock edges.
+
+A core reset alone empties the descriptor queue, drops a partly received
+descriptor, the request in flight and its partial output. The APB registers
+keep their values, apart from the counters and the queue level, which follow
+the core and read 0. An APB reset alone clears the APB registers and the
+interrupt state, restarts the event counters at 0 and returns pause to 0.
+The core keeps processing. When both resets are asserted, everything above is
+cleared, and the crossing logic stays in reset until both are released.
+
+``pix_tready``, ``desc_ready`` and ``ten_tvalid`` are 0 from the third
+``clk`` edge after ``rst_n`` falls until the block leaves reset. In practice
+they fall at the second edge. The distribution register takes the asserted
+synchronizer output at the first edge and the port registers clear at the
+second. The third edge applies when ``rst_n`` falls inside the recovery window
+of the first. ``core_reset`` is released at the third ``clk`` edge after
+``rst_n`` rises (two synchronizer flops and the distribution register), or at
+the fourth when the rise falls inside the synchronizer's resolution window.
+The port outputs can rise from the next edge. The APB outputs follow the same
+count in ``pclk`` edges after ``presetn``.
+
+``rst_n`` and ``presetn`` must each be held low for at least 8 ``pclk``
+periods (80 ns). The slowest chain either reset must clear runs through the
+``pclk`` side. The synchronized reset reaches the distribution register within
+two ``pclk`` edges, or three when the pin falls in the recovery window, and
+the registers behind it clear one edge later. Eight periods are twice this
+chain, so both domains are in reset together for several ``pclk`` periods
+before either leaves it, from any phase of a crossing transfer. The core side
+needs at most four ``clk`` edges. Both clocks must run while either reset is
+asserted.
+
+7.3 Crossings
+-------------
+
+Apart from the resets, four signals cross between the clocks. They are listed
+below.
+
+=============================  ===========  ====================================
+Signal                         Direction    Form
+=============================  ===========  ====================================
+Requests completed             clk to pclk  16-bit Gray counter, ``sync_2ff``
+Descriptors rejected           clk to pclk  16-bit Gray counter, ``sync_2ff``
+Stream errors                  clk to pclk  16-bit Gray counter, ``sync_2ff``
+Queue level                    clk to pclk  7-bit Gray count, ``sync_2ff``
+pause                          pclk to clk  one bit, ``sync_2ff``
+=============================  ===========  ====================================
+
+A counter changes by at most one per ``clk`` cycle. The queue level also
+changes by at most one per cycle, because a commit and a retirement in the
+same cycle cancel. Each crossing path is bounded by a maximum delay of one
+core period (678 ps) that ignores clock latency, with hold not checked. The
+bits of a Gray word then settle within one ``clk`` period of each other, and
+the sampled word is one of two consecutive values.
+
+8 Clock gating
+==============
+
+Clock gating has two levels, and each gate is a ``clock_gate`` wrapper around
+``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable.
+
+A unit gate sits at the root of each unit's clock subtree and is placed in the
+unit. It stops the whole unit when no request is in flight. Its enable is a
+register E in the unit, clocked by the ungated clock:
+
+::
+
+    E        <= core_reset | wake | busy
+    wake_out <= wake | busy
+
+busy is the unit's input valid or any valid register inside it. wake is a
+registered input from the unit upstream. It must be asserted at least two
+cycles before the unit's first input valid and held until at least the cycle
+before its last. The sequencer starts the chain with ``h_wake`` for the
+horizontal side and ``v_wake`` for the vertical side, and each unit passes
+``wake_out`` to the next. E and ``wake_out`` are clocked by the ungated clock
+in all units, because a ``wake_out`` on the gated clock would add two cycles
+per unit. The enables are thus computed two cycles early and registered again
+beside the gate. A flag from the sequencer cannot cross the die within the
+cycle that a gate near the clock root would leave it.
+
+A stage gate clocks each pipeline register group k. Its enable is the
+registered valid of the previous stage, or ``core_reset``. Valid bits and
+control state are clocked by the unit's gated clock without a stage gate.
+Multiplier operands come straight from gated registers. They do not toggle
+when idle and need no isolation gates.
+
+Registers that receive pulses from other units must not miss them behind a
+closed gate. The following are clocked by the ungated clock, or their gate is
+held open while a pulse can arrive:
+
+* the sequencer's credit counter and the registers that take ``credit_return``
+  and ``row_written`` (credits other than 16 count as busy),
+* the input registers of ``descriptor_port`` and the core side of
+  ``apb_registers``,
+* the colour matrix parameter registers, whose gate is on the ungated clock
+  with an enable that covers each parameter transfer.
+
+The pass-through bus is the one exception to the look-ahead enables. Its valid
+bits are not gated, the stage 1 data is gated directly by ``wbk_in_valid``,
+and the stage 2 data by the registered stage 1 valid. Its registers have no
+reset. The neighbour's reset holds ``wbk_in_valid`` at 0, which flushes
+both stages in two cycles.
+
+9 Throughput
+============
+
+A request takes at least the largest of three counts, plus the gap between
+requests. Frame beats pass the pixel port at one per cycle, each needed row
+takes ceil(``out_width``/LANES) pair commands in the horizontal
+filter, and each output row takes as many read commands:
+
+::
+
+    cycles >= max(ceil(frame_width/8) * frame_height,
+                  needed_rows * ceil(out_width/LANES),
+                  out_height  * ceil(out_width/LANES)) + gap
+
+The stated case is a 256x256 frame taken whole as the ROI and resized to
+128x128 at two lanes, with requests back to back. The step is 2.0 on both
+axes. Then p(j) = 0.5 + 2j, and the taps of output row j are rows 2j-1 to
+2j+2, so all 256 rows are needed. The counts are as follows.
+
+=================================  ==========================  ========
+Work                               Count                       Cycles
+=================================  ==========================  ========
+Input beats                        32 beats x 256 rows         8,192
+Horizontal pair commands           256 rows x 64 pairs         16,384
+Vertical read commands             128 rows x 64 pairs         8,192
+Limit                                                          17,000
+Spare                                                          616
+=================================  ==========================  ========
+
+The horizontal filter is the bottleneck. The 616 spare cycles allow no idle
+cycle at a row change (256 row changes) and at most 300 cycles between
+requests in the horizontal filter. The vertical side needs half a read command
+per cycle, which the 16 credits cover.
+
+The sustained testbench run sends identical such requests on 256x256 frames,
+with the source valid and the sink ready on all cycles. It prints
+``FIGURE request_cycles N``, the largest number of cycles between the last
+output beats of two consecutive requests, which the limit
+``bench_request_cycles`` holds to 17,000. A 640x480 frame resized to 224x224
+needs 38,400 input beats, 480 needed rows and 53,760 horizontal cycles. Such a
+request takes at least 53,760 cycles.
+
+10 Memories
+===========
+
+The ten macros are the kit's fake SRAMs, with one read-write port each. Clock
+to output is 218 ps, and setup and hold are 50 ps. The instances are given
+below.
+
+==================================  ===================  ========  ============  ================================
+Instances                           Macro                Words     Size (um)     Use
+==================================  ===================  ========  ============  ================================
+``u_line_buffer.bank[0..7]``        ``fakeram_256x64``   256 x 64  16.72 x 42.0  one filtered source row per bank
+``u_descriptor_queue.ram[0..1]``    ``fakeram7_64x256``  64 x 256  33.25 x 46.8  half of each of 64 descriptors
+==================================  ===================  ========  ============  ================================
+
+The kit's behavioural models OR a write into the old word, and the kit has
+none for ``fakeram7_64x256``. The project has models of both macros
+under their module names, with overwrite on write, the old word on a read
+during a write, and X on ``rd_out`` after an edge with ``ce_in`` low. They are
+used in all RTL and netlist simulations, and the kit's models are not
+compiled. The simulation starts the macros at X, and no X from an unwritten
+word may reach control state. The SRAM Liberty has a typical view only, so
+figures on SRAM paths are estimates. The wrappers hold the chip
+enables off while ``scan_en`` is 1.
+
+11 Timing plan
+==============
+
+After 20 ps of uncertainty a stage has 658 ps for clock to output, logic,
+wire and setup, all derated by 5%, which leaves about 627 ps of nominal delay.
+A stage holds at most one of the following, with scan flops and clock gates
+in:
+
+* a 10x16 multiply to carry-save form,
+* a carry-propagate add of up to four terms with rounding and saturation,
+* an 8-to-1 selection over 100 um of wire,
+* a leading-zero count,
+* a normalizing shift with rounding.
+
+The SRAM read is registered at the macro pins, and the bank-to-tap selection
+takes the next cycle. The bank rotation changes with each output row, and this
+selection pulls 512 bits from eight macros into the vertical taps at the
+centre of the block, where the pass-through bus also needs tracks. With the
+10% derate the macro's clock to output is about 240 ps, which leaves about
+400 ps for the wire to the read-data registers. Clock-gate enables are
+registered beside the gate (section 8). Port budgets are derived in
+section 15.1.
+
+12 Power plan
+=============
+
+Power is planned around the idle state, because the four engines are idle
+most of the time. Unit gates stop the clock of each unit without a request,
+and stage gates stop each register group whose input is not valid. Idle power
+is then mainly the clock root, the ungated enable registers, the pass-through
+bus and leakage. At least 90% of the flops outside
+``bus_pipeline`` must be behind a gate.
+
+Cells are LVT by default and SLVT only where a path needs it, up to 35% of
+cells. Paths with slack after routing are moved to RVT to recover leakage.
+Idle power with the clocks running must be at most 15% of full-load
+standard-cell power, and at half the sustained request rate at most 60%, both
+without ``bus_pipeline``. The figures are measured from the activity of the
+testbench's idle, half-load and sustained runs. SRAM power for the IR-drop
+analysis is 1.2 mW per 256x64 macro and 1.5 mW per 64x256 macro.
+
+13 Test
+=======
+
+The block has full scan in 32 chains whose lengths differ by at most one flop.
+All flops are on chains apart from the reset synchronizer stages, which need
+their asynchronous clear. Flops are swapped to scan flops (``SDFH``) after the
+floorplan and stitched by location after global placement. A chain that
+passes from the ``pclk`` domain to the ``clk`` domain does so once, through a
+lockup latch. ``scan_en`` is the test enable of all clock gates and is
+distributed by a buffer tree. It also holds the SRAM chip enables off during shift. In
+``scan_mode`` the synchronized resets are bypassed by ``rst_n`` and
+``presetn``. In the RTL, ``scan_in`` is unused and ``scan_out`` is tied to 0,
+and the chains drive it after stitching.
+
+14 Floorplan and power grid
+===========================
+
+The outline is a rectangle twice as wide (east-west) as it is tall. It is
+sized so that cells and macros fill 60% of the core, counting the first
+synthesis with its flops already swapped to scan flops. The first estimate is
+250 x 125 um, and it is replaced by the outline derived from the first
+synthesis (section 15.2). Data flows from west to east. Each region is
+budgeted per unit from the first synthesis at no more than 65% local
+utilization, and the west and east units extend into the north band where
+they need to. The arrangement is sketched below.
+
+::
+
+            +----------------+------------------------------+-----------------+
+     north  | pixel input,   | sequencer, request registers | colour matrix,  |
+            | horizontal     | (bus crosses on M6)          | convert, tensor |
+            | filter         +------------------------------+ output  +-------+
+      west  |                | LB  ch  LB  vertical LB ch LB|         | desc  |  east
+     pix_*  | bus stage 1    | MY      R0  filter,  MY    R0| bus     | R0    | wbk_out_*
+    wbk_in  |                | LB  ch  LB  crossbar LB ch LB| stage 2 +-------+
+            | APB, resets    | MY      R0           MY    R0| descr.  | desc  |
+     south  |                |                              | port    | R0    |
+            +----------------+------------------------------+---------+-------+
+
+The eight line-buffer macros form two rows of four against the south edge.
+Each pair faces a shared pin channel, with the west macro in MY and the east
+macro in R0, and the vertical filter and crossbar sit between the two pairs.
+The two descriptor macros are stacked against the east edge, both R0, so
+their pins face the descriptor port and sequencer logic to the west. Their
+read pins lie in the lowest 12.3 um of each macro and must not share a pin
+channel with another macro's. Macros use R0 and MY only, so their M4 pins stay
+on the preferred direction. Rows beside a macro are removed or at least 14 um
+tall, and each macro has a 2 um halo.
+
+The bus enters on the west edge and is registered by stage 1 within a few
+micrometres of its pins. It crosses the block on M6 and is registered by
+stage 2 just west of the descriptor macros. Its exit pins are on M6 along the
+whole east edge, over the macros where needed. The bus and the crossbar share
+the M6 tracks over the array, and the router's congestion map decides the
+split. Tensor out leaves on the north edge above the output unit.
+
+The power grid has M1 and M2 rails, M5 and M6 straps over the whole core and
+the macros, and M7 and M8 straps above them. The M8 straps are the block's
+supply pins. Signals route on M1 to M7. Static IR drop must stay within 3% of
+the supply on each rail, measured from the supply pins.
+
+15 Sizes and margins
+====================
+
+15.1 Port budgets
+-----------------
+
+The internal budget of a port is the clock period less the external delay and
+the 20 ps setup uncertainty. It covers the path from the pin to the first
+register, or from the last register to the pin, derated by 5%. The budgets
+are given below.
+
+======================  ========  ===========  ========  =======================================
+Interface               Period    External     Internal  Path inside the block
+======================  ========  ===========  ========  =======================================
+Pixel in                678 ps    270 ps       388 ps    pin to input register, ``pix_tready``
+Tensor out              678 ps    305 ps       353 ps    output registers to pin, ``ten_tready``
+Descriptors             678 ps    240 ps       418 ps    pin to input register, ``desc_ready``
+Pass-through bus        678 ps    370 ps       288 ps    ``wbk_in_valid`` to its gate, stage 2
+                                                         to the east pins
+APB and interrupt       10 ns     4 ns         5,980 ps  pin to register, register to pin
+Shift mode, all ports   10 ns     4 ns         5,980 ps  pin to register, register to pin
+======================  ========  ===========  ========  =======================================
+
+The bus entry has the tightest budget, 678 - 370 - 20 = 288 ps from
+``wbk_in_valid`` to the enable of the stage 1 data gate, including the gate's
+setup. This is why stage 1 sits at the west pins. The path between the stages
+crosses the block on M6 with a full period.
+
+15.2 Outline
+------------
+
+The core area is the standard-cell area, with flops counted as scan flops,
+plus the macro area, divided by 0.60. The width is the square root of twice
+that area and the height half the width. Counting the flops as scan flops
+matters, since the swap adds 0.073 um2 per flop and would otherwise raise 60%
+to about 63% at the first placement. The figures of the estimate are given
+below.
+
+=================================  ==============
+Quantity                           Estimate
+=================================  ==============
+Outline                            250 x 125 um
+Core area                          31,250 um2
+Cells and macros at 60%            18,750 um2
+Line-buffer macros                 8 x 702.2 um2
+Descriptor macros                  2 x 1,556.1 um2
+Macro total                        8,730 um2
+Standard cells                     10,020 um2
+=================================  ==============
+
+10,020 um2 is about 0.125 um2 per cell at the planned 80,000 cells. The two
+rows of line-buffer macros take 84 um of the 125 um height, and the descriptor
+stack 93.6 um.
+
+15.3 Pins
+---------
+
+The pins per edge are counted below against the routing tracks of the
+estimated outline. Edges facing east or west use the horizontal layers (M4 at
+48 nm, M6 at 64 nm), and edges facing north or south the vertical layers (M5
+at 48 nm, M7 at 64 nm).
+
+======  ==========================================  =====  ======  =======================
+Edge    Interfaces                                  Pins   Length  Tracks
+======  ==========================================  =====  ======  =======================
+West    pixel in, bus entry                         773    125 um  2,604 on M4, 1,953 on M6
+East    bus exit                                    513    125 um  1,953 on M6
+North   tensor out                                  147    250 um  5,208 on M5, 3,906 on M7
+South   descriptors, APB, interrupt, clocks,        219    250 um  5,208 on M5, 3,906 on M7
+        resets, test
+======  ==========================================  =====  ======  =======================
+
+15.4 Buffers
+------------
+
+The buffer sizes follow from the formats and the throughput case.
+
+* A line-buffer bank holds 512 pixels, the widest output row, as 256 words of
+  two pixels.
+* Eight banks hold the four taps of a row and up to three rows written ahead,
+  and the writer may run seven rows ahead of v_oldest (section 6.3).
+* The descriptor queue holds 64 descriptors of 512 bits, one word of each
+  macro per descriptor.
+* A pair command reads a window of three beats. Two lanes at step 8 reach 12
+  consecutive pixels (taps n-1 of the first to n+10), which touch at most
+  three beats of eight, so tap offsets lie between 0 and 23. The horizontal
+  window buffer holds eight beats.
+* The output FIFO holds 16 beats, matched by 16 credits. The credit loop,
+  from a read decision through the pipeline, the FIFO, the handshake and the
+  registered return to the counter, is 18 cycles with the sink ready. 16
+  credits therefore sustain 16 reads in 18 cycles, and the throughput case
+  needs 9 in 18.
+
+15.5 Power grid
+---------------
+
+The IR-drop limit is 3% of the supply, 18.9 mV at the 0.63 V slow corner,
+measured from the M8 supply pins to the rails. The macros take 12.6 mW
+(8 x 1.2 mW and 2 x 1.5 mW), about 20 mA at 0.63 V. The standard-cell current
+is taken from the sustained run.
