@@ -234,15 +234,25 @@ module tensor_output #(
         end
     end
 
-    always_ff @(posedge unit_clk) begin
-        if (pop) begin
-            ten_tdata <= entry_data[read_pointer];
-            ten_tlast <= entry_last[read_pointer];
-            if (entry_half[read_pointer]) begin
-                ten_tkeep <= 16'h00FF;
-            end else begin
-                ten_tkeep <= 16'hFFFF;
-            end
+    // The output beat register is loaded through its own gate, so ten_tready
+    // reaches one gate enable and a few pointer flops instead of a
+    // 145-bit load multiplexer.
+    logic output_clk;
+
+    clock_gate u_output_gate (
+        .clk         (unit_clk),
+        .enable      (core_reset | pop),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+        ten_tdata <= entry_data[read_pointer];
+        ten_tlast <= entry_last[read_pointer];
+        if (entry_half[read_pointer]) begin
+            ten_tkeep <= 16'h00FF;
+        end else begin
+            ten_tkeep <= 16'hFFFF;
         end
     end
 
