@@ -1,0 +1,589 @@
+// ----------------------------------------------------------------------------
+// pixel_input.sv    Source pixel stream slave and frame tracking
+// ----------------------------------------------------------------------------
+
+module pixel_input (
+    input  logic         clk,
+    input  logic         core_reset,
+    input  logic         scan_en,
+    input  logic         wake,
+    output logic         wake_out,
+
+    input  logic [255:0] pix_tdata,
+    input  logic         pix_tvalid,
+    output logic         pix_tready,
+    input  logic         pix_tlast,
+    input  logic         pix_tuser,
+
+    input  logic         frame_valid,
+    output logic         frame_ready,
+    input  logic [12:0]  frame_width,
+    input  logic [12:0]  frame_height,
+    input  logic [12:0]  roi_x,
+    input  logic [12:0]  roi_y,
+    input  logic [12:0]  roi_width,
+    input  logic [12:0]  roi_height,
+    input  logic         frame_discard,
+
+    input  logic         row_valid,
+    input  logic         row_needed,
+    output logic         row_ready,
+
+    output logic         beat_valid,
+    input  logic         beat_ready,
+    output logic [191:0] beat_data,
+    output logic         beat_row_end,
+
+    output logic         stream_error
+);
+
+    localparam int FIFO_DEPTH = 4;
+
+    // ------------------------------------------------------------------------
+    // Unit clock gate
+    // ------------------------------------------------------------------------
+
+    logic       unit_enable;
+    logic       unit_clk;
+    logic       command_valid;
+    logic [1:0] skid_count;
+    logic [2:0] fifo_count;
+    logic       busy;
+
+    assign busy = frame_valid | row_valid | command_valid | (skid_count != 2'd0) | (fifo_count != 3'd0);
+
+    // wake_out is clocked ahead of the gate so that it does not lag wake by
+    // the extra cycle the gate takes to open.
+    always_ff @(posedge clk) begin
+        unit_enable <= core_reset | wake | busy;
+        wake_out    <= ~core_reset & (wake | busy);
+    end
+
+    clock_gate u_unit_gate (
+        .clk         (clk),
+        .enable      (unit_enable),
+        .test_enable (scan_en),
+        .gated_clk   (unit_clk)
+    );
+
+    // ------------------------------------------------------------------------
+    // Frame command
+    // ------------------------------------------------------------------------
+
+    logic        command_load;
+    logic        command_close;
+    logic        command_valid_next;
+    logic        command_gate_enable;
+    logic        command_clk;
+
+    logic        discard;
+    logic [9:0]  last_frame_beat;
+    logic [7:0]  last_beat_slots;
+    logic [12:0] last_row;
+    logic [9:0]  first_beat;
+    logic [9:0]  last_roi_beat;
+    logic [12:0] roi_first_row;
+    logic [12:0] roi_last_row;
+
+    logic [9:0]  width_beats;
+    logic [2:0]  width_low;
+
+    assign command_load       = frame_valid & frame_ready;
+    assign command_valid_next = command_load | (command_valid & ~command_close);
+
+    always_ff @(posedge unit_clk) begin
+        if (core_reset) begin
+            command_valid       <= 1'b0;
+            frame_ready         <= 1'b0;
+            command_gate_enable <= 1'b1;
+        end else begin
+            command_valid       <= command_valid_next;
+            frame_ready         <= ~command_valid_next;
+            command_gate_enable <= ~command_valid_next;
+        end
+    end
+
+    clock_gate u_command_gate (
+        .clk         (unit_clk),
+        .enable      (command_gate_enable),
+        .test_enable (scan_en),
+        .gated_clk   (command_clk)
+    );
+
+    // A zero frame width or height is consumed as one beat or one row, so
+    // a discarded descriptor with zero sizes still takes exactly one frame.
+    assign width_beats = (frame_width == 13'd0) ? 10'd0 : 10'((frame_width - 13'd1) >> 3);
+    assign width_low   = (frame_width == 13'd0) ? 3'd0 : frame_width[2:0] - 3'd1;
+
+    always_ff @(posedge command_clk) begin
+        discard         <= frame_discard;
+        last_frame_beat <= width_beats;
+        last_row        <= (frame_height == 13'd0) ? 13'd0 : frame_height - 13'd1;
+        first_beat      <= roi_x[12:3];
+        last_roi_beat   <= 10'((roi_x + roi_width - 13'd1) >> 3);
+        roi_first_row   <= roi_y;
+        roi_last_row    <= roi_y + roi_height - 13'd1;
+        for (int slot = 0; slot < 8; slot++) begin
+            last_beat_slots[slot] <= (3'(slot) <= width_low);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Port frame tracking
+    // ------------------------------------------------------------------------
+
+    // The port follows frame boundaries on the handshake itself, so that
+    // pix_tready falls right after the beat that closes a frame and no beat
+    // of the next frame is taken before its command is held.
+    logic        port_open;
+    logic        port_done;
+    logic [12:0] port_rows;
+    logic [12:0] row_count;
+    logic        prior_accept;
+    logic        prior_user;
+    logic        prior_last;
+    logic        accept;
+    logic        on_last_row;
+    logic        single_row;
+    logic        port_close;
+    logic        port_load_close;
+    logic        port_open_next;
+    logic        port_done_next;
+    logic        skid_full_next;
+    logic        skid_pop;
+    logic        ready_next;
+
+    // The row count trails the port by one beat, and the handshake bits enter
+    // the terms below last, because pix_tvalid, pix_tlast and pix_tuser arrive
+    // late in the cycle. row_count holds the rows ended before this beat.
+    always_comb begin
+        if (!prior_accept) begin
+            row_count = port_rows;
+        end else if (prior_user) begin
+            row_count = {12'd0, prior_last};
+        end else begin
+            row_count = port_rows + {12'd0, prior_last};
+        end
+    end
+
+    assign accept      = pix_tvalid & pix_tready;
+    assign on_last_row = row_count == last_row;
+    assign single_row  = last_row == 13'd0;
+    assign port_close  = accept & (pix_tuser ? port_open | (pix_tlast & single_row)
+                                             : port_open & pix_tlast & on_last_row);
+
+    // A frame opened early by pix_tuser, before its command arrived, may
+    // already be complete when that command is loaded.
+    assign port_load_close = command_load & port_open & (row_count != 13'd0) & (frame_height[12:1] == 12'd0);
+
+    always_comb begin
+        if (port_load_close) begin
+            port_open_next = 1'b0;
+        end else if (!accept) begin
+            port_open_next = port_open;
+        end else if (pix_tuser) begin
+            port_open_next = port_open | ~(pix_tlast & single_row);
+        end else begin
+            port_open_next = port_open & ~(pix_tlast & on_last_row);
+        end
+    end
+
+    always_comb begin
+        if (command_load) begin
+            port_done_next = port_load_close;
+        end else if (command_valid_next) begin
+            port_done_next = port_done | port_close;
+        end else begin
+            port_done_next = 1'b0;
+        end
+    end
+
+    assign skid_full_next = ~skid_pop & ((skid_count == 2'd2) | ((skid_count == 2'd1) & accept));
+    assign ready_next     = command_valid_next & ~port_done_next & ~skid_full_next;
+
+    always_ff @(posedge unit_clk) begin
+        if (core_reset) begin
+            port_open    <= 1'b0;
+            port_done    <= 1'b0;
+            port_rows    <= 13'd0;
+            prior_accept <= 1'b0;
+            prior_user   <= 1'b0;
+            prior_last   <= 1'b0;
+            pix_tready   <= 1'b0;
+        end else begin
+            port_open    <= port_open_next;
+            port_done    <= port_done_next;
+            port_rows    <= row_count;
+            prior_accept <= accept;
+            prior_user   <= pix_tuser;
+            prior_last   <= pix_tlast;
+            pix_tready   <= ready_next;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Skid buffer
+    // ------------------------------------------------------------------------
+
+    logic                  skid_write;
+    logic                  skid_read;
+    logic                  skid_write_next;
+    logic [1:0]            skid_gate_enable;
+    logic [193:0]          skid_entry [2];
+    logic [191:0]          port_pixels;
+
+    // Byte 3 of every 32-bit pixel slot is padding.
+    // verilator lint_off UNUSEDSIGNAL
+    logic [255:0]          port_word;
+    // verilator lint_on UNUSEDSIGNAL
+
+    assign port_word = pix_tdata;
+
+    for (genvar slot = 0; slot < 8; slot++) begin : g_port_slot
+        assign port_pixels[24*slot +: 24] = port_word[32*slot +: 24];
+    end
+
+    assign skid_write_next = skid_write ^ accept;
+
+    always_ff @(posedge unit_clk) begin
+        if (core_reset) begin
+            skid_count       <= 2'd0;
+            skid_write       <= 1'b0;
+            skid_read        <= 1'b0;
+            skid_gate_enable <= '1;
+        end else begin
+            skid_count <= skid_count + {1'b0, accept} - {1'b0, skid_pop};
+            skid_write <= skid_write_next;
+            skid_read  <= skid_read ^ skid_pop;
+            for (int entry = 0; entry < 2; entry++) begin
+                skid_gate_enable[entry] <= ready_next & (skid_write_next == 1'(entry));
+            end
+        end
+    end
+
+    // Each entry is clocked only while it is the free entry and the port is
+    // ready, and then takes the port word whether or not pix_tvalid is set.
+    for (genvar entry = 0; entry < 2; entry++) begin : g_skid
+        logic         entry_clk;
+        logic [193:0] stored;
+
+        clock_gate u_gate (
+            .clk         (unit_clk),
+            .enable      (skid_gate_enable[entry]),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            stored <= {pix_tuser, pix_tlast, port_pixels};
+        end
+
+        assign skid_entry[entry] = stored;
+    end
+
+    logic         head_valid;
+    logic [191:0] head_data;
+    logic         head_last;
+    logic         head_user;
+
+    assign head_valid = skid_count != 2'd0;
+    assign {head_user, head_last, head_data} = skid_entry[skid_read];
+
+    // ------------------------------------------------------------------------
+    // Row decisions
+    // ------------------------------------------------------------------------
+
+    logic       decision_push;
+    logic       decision_pop;
+    logic [1:0] decision_count;
+    logic [1:0] decision_count_next;
+    logic       decision_slot;
+    logic [1:0] decision_needed;
+    logic       decision_present;
+    logic       decision_head;
+
+    assign decision_push       = row_valid & row_ready;
+    assign decision_count_next = decision_count + {1'b0, decision_push} - {1'b0, decision_pop};
+    assign decision_present    = decision_count != 2'd0;
+    assign decision_head       = decision_needed[0];
+    assign decision_slot       = decision_count[0] & ~decision_pop;
+
+    always_ff @(posedge unit_clk) begin
+        if (core_reset) begin
+            decision_count <= 2'd0;
+            row_ready      <= 1'b0;
+        end else begin
+            decision_count <= decision_count_next;
+            row_ready      <= decision_count_next != 2'd2;
+        end
+    end
+
+    always_ff @(posedge unit_clk) begin
+        if (decision_pop) begin
+            decision_needed[0] <= decision_needed[1];
+        end
+        if (decision_push) begin
+            decision_needed[decision_slot] <= row_needed;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Frame state machine
+    // ------------------------------------------------------------------------
+
+    logic        frame_open;
+    logic [12:0] row;
+    logic [9:0]  beat;
+    logic        row_kept;
+    logic        tail_drop;
+    logic        frame_error;
+    logic        filling_row;
+    logic        filling_frame;
+
+    logic        fifo_room;
+    logic        roi_row;
+    logic        row_begin;
+    logic        needed;
+    logic        decision_wait;
+    logic [9:0]  fill_beat;
+    logic        beat_push;
+    logic        fill_push;
+    logic        early_last;
+    logic        missing_last;
+
+    logic        push;
+    logic        push_zero;
+    logic        push_row_end;
+    logic        stray;
+    logic        error_event;
+    logic        row_done;
+    logic        frame_open_next;
+    logic [12:0] row_next;
+    logic [9:0]  beat_next;
+    logic        row_kept_next;
+    logic        tail_drop_next;
+    logic        filling_row_next;
+    logic        filling_frame_next;
+
+    assign fifo_room     = fifo_count != 3'(FIFO_DEPTH);
+    assign roi_row       = ~discard & (row >= roi_first_row) & (row <= roi_last_row);
+    assign row_begin     = (beat == 10'd0) & ~tail_drop;
+    assign needed        = row_begin ? decision_head : row_kept;
+    assign decision_wait = row_begin & roi_row & ~decision_present;
+    assign fill_beat     = (beat > first_beat) ? beat : first_beat;
+    assign beat_push     = roi_row & needed & ~tail_drop & (beat >= first_beat) & (beat <= last_roi_beat);
+    assign fill_push     = needed & (fill_beat <= last_roi_beat);
+    assign early_last    = head_last & ~tail_drop & (beat < last_frame_beat);
+    assign missing_last  = ~head_last & ~tail_drop & (beat == last_frame_beat);
+
+    always_comb begin
+        skid_pop           = 1'b0;
+        decision_pop       = 1'b0;
+        push               = 1'b0;
+        push_zero          = 1'b0;
+        push_row_end       = 1'b0;
+        stray              = 1'b0;
+        error_event        = 1'b0;
+        row_done           = 1'b0;
+        command_close      = 1'b0;
+        frame_open_next    = frame_open;
+        row_next           = row;
+        beat_next          = beat;
+        row_kept_next      = row_kept;
+        tail_drop_next     = tail_drop;
+        filling_row_next   = filling_row;
+        filling_frame_next = filling_frame;
+
+        if (!command_valid) begin
+            // Beats wait in the skid buffer for the next command
+        end else if (filling_frame && (discard || row > roi_last_row)) begin
+            command_close = 1'b1;
+        end else if (filling_frame && row < roi_first_row) begin
+            row_next       = roi_first_row;
+            beat_next      = 10'd0;
+            tail_drop_next = 1'b0;
+        end else if (filling_frame && tail_drop) begin
+            row_done = 1'b1;
+        end else if (filling_row || filling_frame) begin
+
+            // Zero fill of missing beats and rows
+            if (!decision_wait && (!fill_push || fifo_room)) begin
+                if (row_begin) begin
+                    decision_pop  = 1'b1;
+                    row_kept_next = decision_head;
+                end
+                if (fill_push) begin
+                    push         = 1'b1;
+                    push_zero    = 1'b1;
+                    push_row_end = fill_beat == last_roi_beat;
+                    row_done     = fill_beat == last_roi_beat;
+                    beat_next    = fill_beat + 10'd1;
+                end else begin
+                    row_done = 1'b1;
+                end
+            end
+
+        end else if (!head_valid) begin
+            // Waiting for a beat
+        end else if (!frame_open && !head_user) begin
+            skid_pop = 1'b1;
+            stray    = 1'b1;
+        end else if (frame_open && head_user) begin
+            filling_frame_next = 1'b1;
+            error_event        = 1'b1;
+        end else if (!decision_wait && (!beat_push || fifo_room)) begin
+
+            // Beat inside the frame, or the beat that opens it
+            skid_pop        = 1'b1;
+            frame_open_next = 1'b1;
+            push            = beat_push;
+            push_row_end    = beat == last_roi_beat;
+            error_event     = early_last | missing_last;
+            if (row_begin && roi_row) begin
+                decision_pop  = 1'b1;
+                row_kept_next = decision_head;
+            end
+            if (head_last && early_last && roi_row && needed && beat < last_roi_beat) begin
+                filling_row_next = 1'b1;
+                beat_next        = beat + 10'd1;
+            end else if (head_last) begin
+                row_done = 1'b1;
+            end else if (missing_last) begin
+                tail_drop_next = 1'b1;
+            end else if (!tail_drop) begin
+                beat_next = beat + 10'd1;
+            end
+
+        end
+
+        // Row end, and frame end after the last row
+        if (row_done && filling_frame) begin
+            row_next       = row + 13'd1;
+            beat_next      = 10'd0;
+            tail_drop_next = 1'b0;
+        end else if (row_done && row == last_row) begin
+            command_close = 1'b1;
+        end else if (row_done) begin
+            row_next         = row + 13'd1;
+            beat_next        = 10'd0;
+            tail_drop_next   = 1'b0;
+            filling_row_next = 1'b0;
+        end
+
+        if (command_close) begin
+            frame_open_next    = 1'b0;
+            row_next           = 13'd0;
+            beat_next          = 10'd0;
+            tail_drop_next     = 1'b0;
+            filling_row_next   = 1'b0;
+            filling_frame_next = 1'b0;
+        end
+    end
+
+    always_ff @(posedge unit_clk) begin
+        if (core_reset) begin
+            frame_open    <= 1'b0;
+            row           <= 13'd0;
+            beat          <= 10'd0;
+            row_kept      <= 1'b0;
+            tail_drop     <= 1'b0;
+            frame_error   <= 1'b0;
+            filling_row   <= 1'b0;
+            filling_frame <= 1'b0;
+            stream_error  <= 1'b0;
+        end else begin
+            frame_open    <= frame_open_next;
+            row           <= row_next;
+            beat          <= beat_next;
+            row_kept      <= row_kept_next;
+            tail_drop     <= tail_drop_next;
+            frame_error   <= (frame_error | error_event) & ~command_close;
+            filling_row   <= filling_row_next;
+            filling_frame <= filling_frame_next;
+            stream_error  <= stray | (error_event & ~frame_error);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Beat FIFO
+    // ------------------------------------------------------------------------
+
+    logic                  pop;
+    logic [1:0]            fifo_write;
+    logic [1:0]            fifo_read;
+    logic [1:0]            fifo_write_next;
+    logic [2:0]            fifo_count_next;
+    logic [FIFO_DEPTH-1:0] fifo_gate_enable;
+    logic [192:0]          fifo_entry [FIFO_DEPTH];
+    logic [191:0]          push_data;
+    logic [191:0]          slot_mask;
+
+    // Slots beyond the frame width are cleared on the last beat of a row.
+    for (genvar slot = 0; slot < 8; slot++) begin : g_push_slot
+        assign slot_mask[24*slot +: 24] = {24{~push_zero & (last_beat_slots[slot] | (beat != last_frame_beat))}};
+    end
+
+    assign push_data       = head_data & slot_mask;
+    assign pop             = beat_valid & beat_ready;
+    assign fifo_write_next = fifo_write + {1'b0, push};
+    assign fifo_count_next = fifo_count + {2'd0, push} - {2'd0, pop};
+
+    always_ff @(posedge unit_clk) begin
+        if (core_reset) begin
+            fifo_count       <= 3'd0;
+            fifo_write       <= 2'd0;
+            fifo_read        <= 2'd0;
+            beat_valid       <= 1'b0;
+            fifo_gate_enable <= '1;
+        end else begin
+            fifo_count <= fifo_count_next;
+            fifo_write <= fifo_write_next;
+            fifo_read  <= fifo_read + {1'b0, pop};
+            beat_valid <= fifo_count_next != 3'd0;
+            for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+                fifo_gate_enable[entry] <= command_valid_next
+                                         & (fifo_count_next != 3'(FIFO_DEPTH))
+                                         & (fifo_write_next == 2'(entry));
+            end
+        end
+    end
+
+    // The free entry under the write pointer takes the push data on every
+    // clock it gets, so the pointer alone decides what is kept.
+    for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_fifo
+        logic         entry_clk;
+        logic [192:0] stored;
+
+        clock_gate u_gate (
+            .clk         (unit_clk),
+            .enable      (fifo_gate_enable[entry]),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            stored <= {push_row_end, push_data};
+        end
+
+        assign fifo_entry[entry] = stored;
+    end
+
+    assign {beat_row_end, beat_data} = fifo_entry[fifo_read];
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+
+    skid_overflow : assert property (@(posedge clk) disable iff (core_reset)
+        !accept || skid_count != 2'd2);
+
+    fifo_overflow : assert property (@(posedge clk) disable iff (core_reset)
+        !push || fifo_room);
+
+    decision_overflow : assert property (@(posedge clk) disable iff (core_reset)
+        !decision_push || decision_count != 2'd2);
+
+    decision_underflow : assert property (@(posedge clk) disable iff (core_reset)
+        !decision_pop || decision_present);
+
+endmodule
