@@ -110,15 +110,13 @@ module pixel_input (
         .gated_clk   (command_clk)
     );
 
-    // A zero frame width or height is consumed as one beat or one row, so
-    // a discarded descriptor with zero sizes still takes exactly one frame.
-    assign width_beats = (frame_width == 13'd0) ? 10'd0 : 10'((frame_width - 13'd1) >> 3);
-    assign width_low   = (frame_width == 13'd0) ? 3'd0 : frame_width[2:0] - 3'd1;
+    assign width_beats = 10'((frame_width - 13'd1) >> 3);
+    assign width_low   = frame_width[2:0] - 3'd1;
 
     always_ff @(posedge command_clk) begin
         discard         <= frame_discard;
         last_frame_beat <= width_beats;
-        last_row        <= (frame_height == 13'd0) ? 13'd0 : frame_height - 13'd1;
+        last_row        <= frame_height - 13'd1;
         first_beat      <= roi_x[12:3];
         last_roi_beat   <= 10'((roi_x + roi_width - 13'd1) >> 3);
         roi_first_row   <= roi_y;
@@ -145,6 +143,8 @@ module pixel_input (
     logic        accept;
     logic        on_last_row;
     logic        single_row;
+    logic        row_close;
+    logic        single_close;
     logic        port_close;
     logic        port_load_close;
     logic        port_open_next;
@@ -166,15 +166,19 @@ module pixel_input (
         end
     end
 
-    assign accept      = pix_tvalid & pix_tready;
-    assign on_last_row = row_count == last_row;
-    assign single_row  = last_row == 13'd0;
-    assign port_close  = accept & (pix_tuser ? port_open | (pix_tlast & single_row)
-                                             : port_open & pix_tlast & on_last_row);
+    // The frame of a discarded descriptor ends only at the next pix_tuser,
+    // because its sizes may be zero or out of range.
+    assign accept       = pix_tvalid & pix_tready;
+    assign on_last_row  = row_count == last_row;
+    assign single_row   = last_row == 13'd0;
+    assign row_close    = pix_tlast & on_last_row & ~discard;
+    assign single_close = pix_tlast & single_row & ~discard;
+    assign port_close   = accept & (pix_tuser ? port_open | single_close : port_open & row_close);
 
     // A frame opened early by pix_tuser, before its command arrived, may
     // already be complete when that command is loaded.
-    assign port_load_close = command_load & port_open & (row_count != 13'd0) & (frame_height[12:1] == 12'd0);
+    assign port_load_close = command_load & port_open & ~frame_discard & (row_count != 13'd0)
+                           & (frame_height[12:1] == 12'd0);
 
     always_comb begin
         if (port_load_close) begin
@@ -182,9 +186,9 @@ module pixel_input (
         end else if (!accept) begin
             port_open_next = port_open;
         end else if (pix_tuser) begin
-            port_open_next = port_open | ~(pix_tlast & single_row);
+            port_open_next = port_open | ~single_close;
         end else begin
-            port_open_next = port_open & ~(pix_tlast & on_last_row);
+            port_open_next = port_open & ~row_close;
         end
     end
 
@@ -430,7 +434,10 @@ module pixel_input (
             stray    = 1'b1;
         end else if (frame_open && head_user) begin
             filling_frame_next = 1'b1;
-            error_event        = 1'b1;
+            error_event        = ~discard;
+        end else if (discard) begin
+            skid_pop        = 1'b1;
+            frame_open_next = 1'b1;
         end else if (!decision_wait && (!beat_push || fifo_room)) begin
 
             // Beat inside the frame, or the beat that opens it
