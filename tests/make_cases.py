@@ -288,6 +288,14 @@ def case_workload():
     return case
 
 
+def case_large():
+    case = Case("large")
+    d = whole(640, 480, (224, 224), fmt=0, matrix=NORMALIZE, offset=NORMALIZE_OFFSET)
+    for _ in range(2):
+        case.request(d, seed=0x8002)
+    return case
+
+
 def case_idle():
     case = Case("idle")
     case.request(make((24, 10), (3, 2, 17, 7), (9, 5), matrix=YCBCR, offset=YCBCR_OFFSET))
@@ -545,7 +553,7 @@ def case_resets():
 
 
 CASES = [
-    (case_workload, True), (case_idle, True), (lambda: case_random(1), False),
+    (case_workload, True), (case_large, False), (case_idle, True), (lambda: case_random(1), False),
     (lambda: case_random(2), False), (lambda: case_random(3), False),
     (case_edges, False), (case_errors, False), (case_apb, True), (case_resets, True),
 ]
