@@ -1,0 +1,119 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# run.sh    Build and run the testbench runs
+# ----------------------------------------------------------------------------
+# Usage: tb/run.sh [verilator|simulator] [RUN ...]
+#
+# The sources and runs come from design.json (DESIGN_JSON overrides it). A RUN
+# is named after its plusargs, for example test=random,seed=2. The simulator
+# is the team's four-state simulator, called through tools/simulate_bench.sh.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+engine=${1:-verilator}
+shift || true
+case "$engine" in
+    verilator|simulator) ;;
+    *) echo "usage: tb/run.sh [verilator|simulator] [RUN ...]" >&2; exit 2 ;;
+esac
+
+design=${DESIGN_JSON:-design.json}
+if [[ ! -f "$design" ]]; then
+    echo "run.sh: $design not found" >&2
+    exit 1
+fi
+
+out=build/tb/$engine
+mkdir -p "$out"
+
+# ----------------------------------------------------------------------------
+# Sources and runs from the design description
+# ----------------------------------------------------------------------------
+
+python3 - "$design" "$out" <<'EOF'
+import json, sys
+design = json.load(open(sys.argv[1]))
+bench = design["bench"]
+out = sys.argv[2]
+with open(f"{out}/files.f", "w") as files:
+    for folder in design.get("inc") or []:
+        files.write(f"+incdir+{folder}\n")
+    for folder in bench.get("inc") or []:
+        files.write(f"+incdir+{folder}\n")
+    for name, value in (design.get("defines") or {}).items():
+        files.write(f"+define+{name}={value}\n")
+    for name, value in (bench.get("defines") or {}).items():
+        files.write(f"+define+{name}={value}\n")
+    # The kit's clock gate model relies on timing checks, so RTL runs take a
+    # behavioural one unless the design lists its own.
+    cells = ["tb/ICGx1_ASAP7_75t_R.sv"]
+    sources = design["files"] + bench["files"]
+    for path in [cell for cell in cells if cell not in sources] + sources:
+        files.write(path + "\n")
+with open(f"{out}/runs.txt", "w") as runs:
+    for entry in bench["plusargs"]:
+        runs.write(entry + "\n")
+with open(f"{out}/settings.sh", "w") as settings:
+    settings.write(f"bench_top={bench['top']}\n")
+    settings.write(f"period_ns={design['clocks'][0]['period_ns']}\n")
+    settings.write(f"timescale={bench.get('timescale') or '1ns/1ps'}\n")
+EOF
+source "$out/settings.sh"
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+
+if [[ $engine == verilator ]]; then
+    echo "building the testbench in Verilator"
+    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+        --timescale "$timescale" --top-module "$bench_top" \
+        -j 4 --Mdir "$out/obj" -o bench -f "$out/files.f" > "$out/build.log" 2>&1 || {
+        tail -20 "$out/build.log"
+        exit 1
+    }
+else
+    source tools/simulate_bench.sh
+fi
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+
+failed=0
+count=0
+while read -r plusargs; do
+    name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
+    if (($# > 0)) && [[ " $* " != *" $name "* ]]; then
+        continue
+    fi
+    count=$((count + 1))
+    log="$out/${name//[=,]/_}.log"
+    start=$(date +%s%N)
+    if [[ $engine == verilator ]]; then
+        # shellcheck disable=SC2086
+        "$out/obj/bench" $plusargs "+period_ns=$period_ns" > "$log" 2>&1 || true
+    else
+        # shellcheck disable=SC2086
+        simulate_bench "$out/files.f" "$bench_top" "$timescale" "$log" \
+            $plusargs "+period_ns=$period_ns" || true
+    fi
+    milliseconds=$((($(date +%s%N) - start) / 1000000))
+    figure=$(grep -h '^FIGURE request_cycles' "$log" | awk '{print $3}' || true)
+    # Verilator closes with report lines that start with a dash. A failed
+    # assertion of the design fails the run even when the bench passes.
+    if [[ $(grep -v '^- ' "$log" | tail -n 1) == "BENCH PASS" ]] \
+        && ! grep -q -E 'BENCH FAIL|ERROR|%Error|%Fatal|Assertion failed' "$log"; then
+        printf '%-34s pass  %7d ms  %s\n' "$name" "$milliseconds" "${figure:+request_cycles $figure}"
+    else
+        printf '%-34s FAIL  %7d ms  (%s)\n' "$name" "$milliseconds" "$log"
+        grep -m 5 -E 'ERROR|%Error' "$log" || tail -n 5 "$log"
+        failed=1
+    fi
+done < "$out/runs.txt"
+
+if ((count == 0)); then
+    echo "run.sh: no run matches" >&2
+    exit 1
+fi
+exit $failed
