@@ -37,8 +37,8 @@ module bufflehead_rsz_tb;
   // Half load offers one request every two sustained request periods
   localparam longint HALF_LOAD_INTERVAL = 32768;
 
-  // A 640x480 frame resized to 224x224 needs 480 rows of 112 pairs, and the
-  // horizontal filter may add 300 cycles between requests
+  // A 640x480 frame resized to 224x224 needs 480 rows of 112 pairs. The
+  // limit adds the 300 cycles allowed between requests for the pipeline.
   localparam longint LARGE_REQUEST_LIMIT = 53760 + 300;
 
   // ==========================================================================
@@ -322,6 +322,7 @@ module bufflehead_rsz_tb;
   logic         pixel_last;
   int           pixel_beats_accepted = 0;
   int           frames_opened = 0;
+  longint       first_frame_cycle = 0;
 
   function automatic void next_pixel_beat();
     int kind;
@@ -385,6 +386,9 @@ module bufflehead_rsz_tb;
           pixel_presenting = 1'b0;
           pixel_beats_accepted++;
           if (pixel_user) begin
+            if (frames_opened == 0) begin
+              first_frame_cycle = cycle + 1;
+            end
             frames_opened++;
           end
         end
@@ -771,11 +775,11 @@ module bufflehead_rsz_tb;
   task automatic run_large();
     load_case("large");
     send_whole_case();
-    wait_outputs(150000, "large");
-    $display("FIGURE large_request_cycles %0d", longest_interval);
-    if (longest_interval > LARGE_REQUEST_LIMIT) begin
-      error($sformatf("a 640x480 request took %0d cycles, more than %0d", longest_interval,
-                      LARGE_REQUEST_LIMIT));
+    wait_outputs(80000, "large");
+    $display("FIGURE large_request_cycles %0d", last_done_cycle - first_frame_cycle);
+    if (last_done_cycle - first_frame_cycle > LARGE_REQUEST_LIMIT) begin
+      error($sformatf("a 640x480 request took %0d cycles, more than %0d",
+                      last_done_cycle - first_frame_cycle, LARGE_REQUEST_LIMIT));
     end
     check_model_totals();
   endtask
@@ -1184,10 +1188,10 @@ module bufflehead_rsz_tb;
 
     step("each reset swept across a counter update");
     resets_completed = requests_done;
-    for (int offset = 0; offset < 72; offset += 3) begin
+    for (int offset = 0; offset < 64; offset++) begin
       counter_sweep(1'b1, offset);
     end
-    for (int offset = 0; offset < 72; offset += 3) begin
+    for (int offset = 0; offset < 64; offset++) begin
       counter_sweep(1'b0, offset);
     end
 
@@ -1256,7 +1260,7 @@ module bufflehead_rsz_tb;
     case (test_name)
       "workload": cycle_limit = 70000;
       "halfload": cycle_limit = 4 * HALF_LOAD_INTERVAL;
-      "large":    cycle_limit = 130000;
+      "large":    cycle_limit = 70000;
       "idle":     cycle_limit = 20000;
       "apb":      cycle_limit = 60000;
       "resets":   cycle_limit = 120000;

@@ -290,9 +290,8 @@ def case_workload():
 
 def case_large():
     case = Case("large")
-    d = whole(640, 480, (224, 224), fmt=0, matrix=NORMALIZE, offset=NORMALIZE_OFFSET)
-    for _ in range(2):
-        case.request(d, seed=0x8002)
+    case.request(whole(640, 480, (224, 224), fmt=0, matrix=NORMALIZE, offset=NORMALIZE_OFFSET),
+                 seed=0x8002)
     return case
 
 
