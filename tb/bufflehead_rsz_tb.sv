@@ -276,6 +276,9 @@ module bufflehead_rsz_tb;
   bit           descriptor_presenting = 1'b0;
   bit           descriptor_hold = 1'b0;
 
+  // Sources drive on the falling edge. desc_ready and pix_tready are
+  // registered, so the value seen there holds at the next rising edge, and a
+  // beat presented with ready high is taken there.
   always @(negedge clk) begin
     descriptor_random = xorshift(descriptor_random);
     if (!rst_n && !descriptor_hold) begin
@@ -1022,6 +1025,7 @@ module bufflehead_rsz_tb;
   task automatic counter_sweep(input bit apb_side, input int offset);
     logic [31:0] value;
     int          waited;
+    bit          kept;
 
     // A stray beat, a rejected descriptor and a request whose one beat waits
     sink_mode = SINK_HOLD;
@@ -1047,16 +1051,23 @@ module bufflehead_rsz_tb;
       core_reset(minimum_reset_ns());
     end
     pclk_cycles(6);
+
+    // A core reset keeps IRQ_STATUS. The completion may cross before the
+    // reset reaches the APB side, and it must have crossed after 60 cycles.
     apb_read(ADDR_IRQ_STATUS, value);
-    if (apb_side ? value !== 32'h0 : (value[31:1] !== 31'h0 || (offset >= 60 && value[0] !== 1'b1)))
-    begin
+    if (apb_side) begin
+      kept = value === 32'h0;
+    end else begin
+      kept = value[31:1] === 31'h0 && (offset < 60 || value[0] === 1'b1);
+    end
+    if (!kept) begin
       error($sformatf("%s reset %0d cycles after a completion: IRQ_STATUS %h",
                       apb_side ? "APB" : "core", offset, value));
     end
-    apb_read(ADDR_REQUESTS_COMPLETED, value);
-    if (value !== 32'h0) begin
-      error($sformatf("%s reset %0d cycles after a completion: REQUESTS_COMPLETED %h",
-                      apb_side ? "APB" : "core", offset, value));
+    if (offset % 16 == 0) begin
+      check_counters(0, 0, 0);
+    end else begin
+      apb_check(ADDR_REQUESTS_COMPLETED, 32'h0);
     end
   endtask
 
