@@ -56,12 +56,28 @@
     "files": [
       "tb/sram/fakeram_256x64.sv",
       "tb/sram/fakeram7_64x256.sv",
+      "tb/passthrough_agent.sv",
       "tb/bufflehead_rsz_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=halfload",
+      "+test=large",
+      "+test=idle",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +pclk_ns=10.07",
+      "+test=random +seed=3",
+      "+test=edges",
+      "+test=errors",
+      "+test=apb",
+      "+test=resets",
+      "+test=resets +seed=2 +pclk_ns=9.95"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
