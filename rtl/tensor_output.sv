@@ -166,7 +166,7 @@ module tensor_output #(
     logic [POINTER_BITS-1:0] next_write_slot;
     logic [DEPTH-1:0]        entry_enable;
     logic [DEPTH-1:0]        entry_clk;
-    logic [127:0]            entry_data [DEPTH];
+    logic [DEPTH-1:0][127:0] entry_data;
     logic [DEPTH-1:0]        entry_half;
     logic [DEPTH-1:0]        entry_last;
     logic                    pop;
