@@ -101,6 +101,8 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 678 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# The scan chain ends carry data only while scan_en is high, which the shift
-# mode times at 100 MHz.
-set_false_path -to [get_ports {scan_out[*]}]
+# The scan ports are static while scan_en is low, and the shift mode times
+# them at 100 MHz. Here their paths are bounded like those of an asynchronous
+# pin, because a chain may start on either clock.
+set_max_delay 678 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay 678 -ignore_clock_latency -to   [get_ports {scan_out[*]}]
