@@ -1,0 +1,98 @@
+# ----------------------------------------------------------------------------
+# pins.tcl    Ports by interface and edge
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+
+set die     [$block getDieArea]
+set die_x1  [to_microns [$die xMax]]
+set die_y1  [to_microns [$die yMax]]
+set core    [$block getCoreArea]
+set core_x0 [to_microns [$core xMin]]
+set core_y0 [to_microns [$core yMin]]
+set core_x1 [to_microns [$core xMax]]
+set core_y1 [to_microns [$core yMax]]
+
+# Edges of the macro array, which set the stretches of the south edge
+proc macro_span {master_name} {
+    set xs {}
+    foreach inst [instances_of $master_name] {
+        lappend xs [to_microns [[$inst getBBox] xMin]] [to_microns [[$inst getBBox] xMax]]
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+lassign [macro_span fakeram_256x64] array_x0 array_x1
+lassign [macro_span fakeram7_64x256] queue_x0 queue_x1
+
+proc port_names {pattern} {
+    set names [lmap port [get_ports $pattern] {get_full_name $port}]
+    if {![llength $names]} {
+        error "no port matches $pattern"
+    }
+    return $names
+}
+
+# ----------------------------------------------------------------------------
+# Pass-through bus
+# ----------------------------------------------------------------------------
+
+# Entry on the west edge and exit on the east edge, both on M6, with bit i of
+# both ports on one track so that each bit crosses the block on a straight
+# line. The bits spread over the whole edge, over the macros where needed.
+set layer      [[$db getTech] findLayer $bus_pin_layer]
+set track_grid [$block findTrackGrid $layer]
+set track_ys   [$track_grid getGridY]
+set first_track [lsearch -bisect -integer $track_ys [to_dbu [expr {$core_y0 + 1.0}]]]
+set last_track  [lsearch -bisect -integer $track_ys [to_dbu [expr {$core_y1 - 1.0}]]]
+
+set bus_bits [concat [lmap bit [lsort -dictionary [port_names {wbk_in_data[*]}]] {
+                          regsub {^wbk_in_data} $bit {}}] valid]
+set step [expr {double($last_track - $first_track) / ([llength $bus_bits] - 1)}]
+set pin_length 0.4
+set index 0
+foreach bit $bus_bits {
+    set y [to_microns [lindex $track_ys [expr {$first_track + round($index * $step)}]]]
+    incr index
+    if {$bit eq "valid"} {
+        set entry wbk_in_valid
+        set exit  wbk_out_valid
+    } else {
+        set entry wbk_in_data$bit
+        set exit  wbk_out_data$bit
+    }
+    place_pin -pin_name $entry -layer $bus_pin_layer -pin_size [list $pin_length 0.032] \
+        -location [list [expr {$pin_length / 2}] $y]
+    place_pin -pin_name $exit -layer $bus_pin_layer -pin_size [list $pin_length 0.032] \
+        -location [list [expr {$die_x1 - $pin_length / 2}] $y]
+}
+
+# ----------------------------------------------------------------------------
+# Other interfaces
+# ----------------------------------------------------------------------------
+
+# Pixel in on the west edge above the bus entry stage
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$die_y1 / 2}] $core_y1] \
+    -pin_names [port_names pix_*]
+
+# Tensor out on the north edge above the output unit
+set_io_pin_constraint -region [format "top:%.2f-%.2f" $array_x1 $core_x1] \
+    -pin_names [port_names ten_*]
+
+# Descriptors on the south edge between the line buffers and the queue
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $array_x1 $queue_x0] \
+    -pin_names [port_names desc_*]
+
+# Core clock at the middle of the south edge, below the filter channel
+set middle [expr {($array_x0 + $array_x1) / 2}]
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$middle - 2}] [expr {$middle + 2}]] \
+    -pin_names clk
+
+# APB, interrupt, test, reset and APB clock pins on the south edge of the
+# west band
+set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $core_x0 $array_x0] \
+    -pin_names [concat [port_names apb_*] irq pclk presetn rst_n \
+                       scan_en scan_mode [port_names scan_in*] [port_names scan_out*]]
+
+place_pins -hor_layers $pin_layer_edge -ver_layers $pin_layer_top
+
+write_db $output

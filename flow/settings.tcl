@@ -1,0 +1,78 @@
+# ----------------------------------------------------------------------------
+# settings.tcl    Layout settings by stage of the flow
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+set top_module            bufflehead_rsz
+set corner                SS
+set vt_flavors            {LVT SLVT RVT}
+set sram_masters          {fakeram_256x64 fakeram7_64x256}
+set tap_master            TAPCELL_ASAP7_75t_L
+
+# Cells barred from every stage. DFFHQx4 has no scan twin.
+set dont_use              {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core sized for 60% utilization by the first synthesis at LANES = 2, with
+# its flops counted as scan flops: 10,249 um2 of cells and 8,730 um2 of
+# macros. Zero sizes derive the core from the netlist instead.
+set site                  asap7sc7p5t
+set core_utilization      0.60
+set core_aspect           0.5
+set core_margin           2.16
+set core_width            251.532
+set core_height           125.82
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The west band holds the pixel input, the horizontal filter, bus stage 1,
+# the APB registers and reset control. The channel between the bank pairs
+# holds the crossbar and the vertical filter, each pin channel the bank
+# registers and their hold buffers. Widths run from macro edge to macro edge.
+set macro_halo            2.0
+set west_band_width       47.0
+set pin_channel_width     14.0
+set filter_channel_width  26.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer_edge        M4
+set pin_layer_top         M5
+set bus_pin_layer         M6
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width            0.018
+set m5_strap              {0.12  5.4}
+set m6_strap              {0.288 5.4}
+set m7_strap              {0.544 10.8}
+set m8_strap              {1.6   21.6}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers         {M2 M7}
+set clock_layers          {M4 M7}
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+
+set place_density         0.65
+set scan_chains           32
+set scan_buffer           BUFx4_ASAP7_75t_L
+set scan_fanout           24
+set lockup_master         DLLx1_ASAP7_75t_L

@@ -1,0 +1,83 @@
+# ----------------------------------------------------------------------------
+# setup.tcl    Libraries and design for every layout stage
+# ----------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+set stage    $::env(FLOW_STAGE)
+set input    $::env(FLOW_INPUT)
+set output   $::env(FLOW_OUTPUT)
+set reports  $::env(FLOW_REPORTS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir $reports
+
+source $platform/liberty_suppressions.tcl
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+
+set lib_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+foreach vt $vt_flavors {
+    dict for {group date} $lib_dates {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+    }
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach master $sram_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+if {[file extension $input] eq ".v"} {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach tag {L SL R} {
+        read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+    }
+    foreach master $sram_masters {
+        read_lef $platform/lef/$master.lef
+    }
+    read_verilog $input
+    link_design $top_module
+} else {
+    read_db $input
+    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
+
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDefUnits]
+
+# Router settings of this stage, kept with the tools
+if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$stage.tcl]} {
+    source $::env(FLOW_HOOKS)/$stage.tcl
+}
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+
+proc to_microns {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc to_dbu {value} {
+    return [expr {round($value * $::dbu)}]
+}
+
+proc instances_of {master_name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
