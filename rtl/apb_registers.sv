@@ -190,19 +190,16 @@ module apb_registers (
     assign respond      = apb_psel & ~apb_pready;
     assign write_access = apb_psel & apb_penable & apb_pready & apb_pwrite;
 
-    always_comb begin
-        case (apb_paddr)
-            ADDRESS_ID,
-            ADDRESS_CONTROL,
-            ADDRESS_STATUS,
-            ADDRESS_IRQ_STATUS,
-            ADDRESS_IRQ_ENABLE,
-            ADDRESS_REQUESTS_COMPLETED,
-            ADDRESS_DESCRIPTORS_REJECTED,
-            ADDRESS_STREAM_ERRORS: mapped = 1'b1;
-            default:               mapped = 1'b0;
-        endcase
-    end
+    // Written as comparisons, not a case, so that it is not read as a
+    // 4096-entry ROM
+    assign mapped = (apb_paddr == ADDRESS_ID)
+                  | (apb_paddr == ADDRESS_CONTROL)
+                  | (apb_paddr == ADDRESS_STATUS)
+                  | (apb_paddr == ADDRESS_IRQ_STATUS)
+                  | (apb_paddr == ADDRESS_IRQ_ENABLE)
+                  | (apb_paddr == ADDRESS_REQUESTS_COMPLETED)
+                  | (apb_paddr == ADDRESS_DESCRIPTORS_REJECTED)
+                  | (apb_paddr == ADDRESS_STREAM_ERRORS);
 
     // ------------------------------------------------------------------------
     // Control, interrupt status and enable

@@ -150,8 +150,8 @@ module sequencer_pairs #(
     // Command generator
     // ------------------------------------------------------------------------
 
-    logic [31:0]  command_position [LANES];
-    logic [31:0]  row_position     [LANES];
+    logic [LANES-1:0][31:0] command_position;
+    logic [LANES-1:0][31:0] row_position;
     logic [22:0]  position_step;
     logic [12:0]  column_low;
     logic [12:0]  column_high;
@@ -217,7 +217,7 @@ module sequencer_pairs #(
     logic [6:0]        column_index [LANES];
     logic [3:0]        column_below [LANES];
     logic [3:0]        column_above [LANES];
-    logic [5:0]        column_phase [LANES];
+    logic [LANES-1:0][5:0] column_phase;
     logic [LANES-1:0]  column_lane_valid;
     logic [6:0]        column_low_bits;
     logic [6:0]        column_high_bits;
@@ -265,7 +265,7 @@ module sequencer_pairs #(
     // Window offsets and global beats
     // ------------------------------------------------------------------------
 
-    logic [6:0]                column [LANES][4];
+    logic [LANES-1:0][3:0][6:0] column;
     logic [3:0]                top_beat;
     logic [COMMAND_WIDTH-1:0]  command;
     logic [LANES*20-1:0]       offsets;
@@ -348,7 +348,7 @@ module sequencer_pairs #(
     // Written rows
     // ------------------------------------------------------------------------
 
-    logic [15:0]  written_row [WRITTEN_DEPTH];
+    logic [WRITTEN_DEPTH-1:0][15:0] written_row;
     logic [2:0]   written_head;
     logic [2:0]   written_tail;
     logic         row_written_seen;

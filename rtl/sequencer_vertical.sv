@@ -202,7 +202,7 @@ module sequencer_vertical #(
     // Row taps
     // ------------------------------------------------------------------------
 
-    logic [12:0]        tap_row [4];
+    logic [3:0][12:0]   tap_row;
     logic [5:0]         tap_phase;
     logic               tap_first;
     logic               tap_last;
