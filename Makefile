@@ -64,9 +64,9 @@ endef
 
 $(eval $(call stage_rules,floorplan,$(NETLIST)))
 $(eval $(call stage_rules,macros,$(FLOW_DIR)/floorplan.odb))
-$(eval $(call stage_rules,pins,$(FLOW_DIR)/macros.odb))
-$(eval $(call stage_rules,power,$(FLOW_DIR)/pins.odb))
-$(eval $(call stage_rules,scan_swap,$(FLOW_DIR)/power.odb))
+$(eval $(call stage_rules,power,$(FLOW_DIR)/macros.odb))
+$(eval $(call stage_rules,pins,$(FLOW_DIR)/power.odb))
+$(eval $(call stage_rules,scan_swap,$(FLOW_DIR)/pins.odb))
 $(eval $(call stage_rules,global_place,$(FLOW_DIR)/scan_swap.odb,flow/placement_reports.tcl))
 $(eval $(call stage_rules,scan_stitch,$(FLOW_DIR)/global_place.odb))
 $(eval $(call stage_rules,detail_place,$(FLOW_DIR)/scan_stitch.odb,flow/placement_reports.tcl))

@@ -5,9 +5,38 @@
 source flow/setup.tcl
 source flow/placement_reports.tcl
 
-# A buffer on every switching port, then slew, load and fan-out repair with
-# the scan nets in
+# A buffer on every switching port. Those of the bus join the region of
+# their stage, which detailed placement would otherwise push them out of.
 buffer_ports
+foreach bterm [$block getBTerms] {
+    if {![string match wbk_* [$bterm getName]]} {
+        continue
+    }
+    set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+    set pin [expr {[$bterm getIoType] eq "OUTPUT" ? "A" : "Y"}]
+    foreach iterm [[[$buffer findITerm $pin] getNet] getITerms] {
+        set region [[$iterm getInst] getRegion]
+        if {$region ne "NULL" && [$iterm getInst] ne $buffer} {
+            $region addInst $buffer
+            break
+        }
+    }
+}
+
+# The buffer of each scan output moves beside the last flop of its chain, so
+# that the flop's functional net stays short and the buffer drives the long
+# wire to the pin.
+foreach port [get_ports {scan_out[*]}] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $buffer setLocation {*}[[$iterm getInst] getLocation]
+        }
+    }
+}
+
+# Slew, load and fan-out, the scan nets included
 estimate_parasitics -placement
 repair_design
 

@@ -38,20 +38,45 @@ proc port_names {pattern} {
 
 # Entry on the west edge and exit on the east edge, both on M6, with bit i of
 # both ports on one track so that each bit crosses the block on a straight
-# line. The bits spread over the whole edge, over the macros where needed.
-set layer      [[$db getTech] findLayer $bus_pin_layer]
-set track_grid [$block findTrackGrid $layer]
-set track_ys   [$track_grid getGridY]
-set first_track [lsearch -bisect -integer $track_ys [to_dbu [expr {$core_y0 + 1.0}]]]
-set last_track  [lsearch -bisect -integer $track_ys [to_dbu [expr {$core_y1 - 1.0}]]]
+# line. The bits spread over the whole edge, over the macros where needed,
+# on tracks clear of the M6 supply straps.
+set layer     [[$db getTech] findLayer $bus_pin_layer]
+set clearance [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
+set straps {}
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [$wire getTechLayer] eq $layer} {
+                dict set straps [list [$wire yMin] [$wire yMax]] 1
+            }
+        }
+    }
+}
+set tracks {}
+foreach y [[$block findTrackGrid $layer] getGridY] {
+    if {$y < [to_dbu [expr {$core_y0 + 1.0}]] || $y > [to_dbu [expr {$core_y1 - 1.0}]]} {
+        continue
+    }
+    set clear 1
+    foreach strap [dict keys $straps] {
+        lassign $strap low high
+        if {$y > $low - $clearance && $y < $high + $clearance} {
+            set clear 0
+            break
+        }
+    }
+    if {$clear} {
+        lappend tracks $y
+    }
+}
 
 set bus_bits [concat [lmap bit [lsort -dictionary [port_names {wbk_in_data[*]}]] {
                           regsub {^wbk_in_data} $bit {}}] valid]
-set step [expr {double($last_track - $first_track) / ([llength $bus_bits] - 1)}]
+set step [expr {double([llength $tracks] - 1) / ([llength $bus_bits] - 1)}]
 set pin_length 0.4
 set index 0
 foreach bit $bus_bits {
-    set y [to_microns [lindex $track_ys [expr {$first_track + round($index * $step)}]]]
+    set y [to_microns [lindex $tracks [expr {round($index * $step)}]]]
     incr index
     if {$bit eq "valid"} {
         set entry wbk_in_valid

@@ -150,25 +150,35 @@ foreach flop $flops {
 # ----------------------------------------------------------------------------
 
 # The die is cut into one stripe a chain, west to east, with flop counts that
-# differ by one at most. Each stripe is cut again into an even number of
-# columns about 4 um wide, which the chain runs up and down in turn, so that
-# links stay short and both ends lie near the south edge. APB flops come
+# differ by one at most. Each stripe is cut again into columns of equal
+# width, about 4 um, which the chain runs up and down in turn, so that links
+# stay short. APB flops come
 # first, then a lockup latch, then the core flops.
 proc stripe_order {members} {
     if {![llength $members]} {
         return {}
     }
-    set by_x [lsort -integer -index 1 [lmap flop $members {list $flop {*}[centre $flop]}]]
-    set span [to_microns [expr {[lindex $by_x end 1] - [lindex $by_x 0 1]}]]
-    set columns [expr {2 * max(1, round($span / 8.0))}]
-    set order {}
+    set points [lmap flop $members {list $flop {*}[centre $flop]}]
+    set xs [lmap point $points {lindex $point 1}]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - $x0 + 1}]
+    set columns [expr {2 * max(1, round([to_microns $span] / 8.0))}]
     for {set column 0} {$column < $columns} {incr column} {
-        set first [expr {$column * [llength $by_x] / $columns}]
-        set last  [expr {($column + 1) * [llength $by_x] / $columns - 1}]
-        set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
-        foreach entry [lsort -integer $direction -index 2 [lrange $by_x $first $last]] {
-            lappend order [lindex $entry 0]
+        set in_column($column) {}
+    }
+    foreach point $points {
+        lappend in_column([expr {int(double([lindex $point 1] - $x0) / $span * $columns)}]) $point
+    }
+    set order {}
+    set direction -increasing
+    for {set column 0} {$column < $columns} {incr column} {
+        if {![llength $in_column($column)]} {
+            continue
         }
+        foreach point [lsort -integer $direction -index 2 $in_column($column)] {
+            lappend order [lindex $point 0]
+        }
+        set direction [expr {$direction eq "-increasing" ? "-decreasing" : "-increasing"}]
     }
     return $order
 }

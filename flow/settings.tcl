@@ -72,6 +72,7 @@ set clock_layers          {M4 M7}
 # ----------------------------------------------------------------------------
 
 set place_density         0.65
+set bus_stage_width       8.0
 set scan_chains           32
 set scan_buffer           BUFx4_ASAP7_75t_L
 set scan_fanout           24
