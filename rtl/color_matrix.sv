@@ -56,10 +56,12 @@ module color_matrix #(
     logic active_clk;
     logic product_valid;
     logic product_clk;
+    logic partial_valid;
+    logic partial_clk;
     logic sum_clk;
     logic busy;
 
-    assign busy = in_valid | product_valid | out_valid | params_load
+    assign busy = in_valid | product_valid | partial_valid | out_valid | params_load
                 | (staging_full & ~active_full);
 
     always_ff @(posedge clk) begin
@@ -97,9 +99,16 @@ module color_matrix #(
         .gated_clk   (product_clk)
     );
 
-    clock_gate u_sum_gate (
+    clock_gate u_partial_gate (
         .clk         (unit_clk),
         .enable      (core_reset | product_valid),
+        .test_enable (scan_en),
+        .gated_clk   (partial_clk)
+    );
+
+    clock_gate u_sum_gate (
+        .clk         (unit_clk),
+        .enable      (core_reset | partial_valid),
         .test_enable (scan_en),
         .gated_clk   (sum_clk)
     );
@@ -122,10 +131,12 @@ module color_matrix #(
         if (core_reset) begin
             active_full   <= 1'b0;
             product_valid <= 1'b0;
+            partial_valid <= 1'b0;
             out_valid     <= 1'b0;
         end else begin
             product_valid <= in_valid;
-            out_valid     <= product_valid;
+            partial_valid <= product_valid;
+            out_valid     <= partial_valid;
             if (active_load) begin
                 active_full <= 1'b1;
             end else if (request_leaving) begin
@@ -166,38 +177,47 @@ module color_matrix #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage 1: products
+    // Stage 1: short products
     // ------------------------------------------------------------------------
 
-    // A 10-bit sample times an s1.14 coefficient fits 26 bits signed
-    logic signed [25:0] product_next [LANES][CHANNELS][CHANNELS];
+    // The coefficient is taken as 256 * high + low, with a signed high byte
+    // and an unsigned low byte, to keep each multiply down to 10x8 bits.
+    logic signed [17:0] product_high_next [LANES][CHANNELS][CHANNELS];
+    logic        [17:0] product_low_next  [LANES][CHANNELS][CHANNELS];
 
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
             for (int row = 0; row < CHANNELS; row++) begin
                 for (int column = 0; column < CHANNELS; column++) begin
-                    logic signed [15:0] coefficient;
+                    logic signed [7:0]  coefficient_high;
+                    logic        [7:0]  coefficient_low;
+                    logic        [9:0]  pixel;
                     logic signed [10:0] sample;
 
-                    coefficient = active_matrix[(row*3 + column)*16 +: 16];
-                    sample      = {1'b0, in_pixel[lane*30 + column*10 +: 10]};
+                    coefficient_high = active_matrix[(row*3 + column)*16 + 8 +: 8];
+                    coefficient_low  = active_matrix[(row*3 + column)*16 +: 8];
+                    pixel            = in_pixel[lane*30 + column*10 +: 10];
+                    sample           = {1'b0, pixel};
 
-                    product_next[lane][row][column] = 26'(coefficient * sample);
+                    product_high_next[lane][row][column] = 18'(sample * coefficient_high);
+                    product_low_next[lane][row][column]  = 18'(pixel * coefficient_low);
                 end
             end
         end
     end
 
     // The offset travels with the pixel because the active set may already
-    // hold the next request when the last pixel reaches the sum.
-    logic signed [25:0] product [LANES][CHANNELS][CHANNELS];
+    // hold the next request when the last pixel reaches the partial sums.
+    logic signed [17:0] product_high [LANES][CHANNELS][CHANNELS];
+    logic        [17:0] product_low  [LANES][CHANNELS][CHANNELS];
     logic [53:0]        product_offset;
     logic               product_format;
     logic [LANES-1:0]   product_lane_valid;
     logic               product_request_end;
 
     always_ff @(posedge product_clk) begin
-        product             <= product_next;
+        product_high        <= product_high_next;
+        product_low         <= product_low_next;
         product_offset      <= active_offset;
         product_format      <= active_format;
         product_lane_valid  <= in_lane_valid;
@@ -205,10 +225,12 @@ module color_matrix #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage 2: exact sums in units of 2^-16
+    // Stage 2: partial sums of each half
     // ------------------------------------------------------------------------
 
-    logic [LANES*84-1:0] sum_next;
+    // The offset has the weight of the high half (2^-8)
+    logic signed [19:0] partial_high_next [LANES][CHANNELS];
+    logic        [19:0] partial_low_next  [LANES][CHANNELS];
 
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
@@ -217,19 +239,56 @@ module color_matrix #(
 
                 offset = product_offset[row*18 +: 18];
 
-                sum_next[(lane*3 + row)*28 +: 28] = 28'(product[lane][row][0])
-                                                  + 28'(product[lane][row][1])
-                                                  + 28'(product[lane][row][2])
-                                                  + {{2{offset[17]}}, offset, 8'd0};
+                partial_high_next[lane][row] = 20'(product_high[lane][row][0])
+                                             + 20'(product_high[lane][row][1])
+                                             + 20'(product_high[lane][row][2])
+                                             + 20'(offset);
+                partial_low_next[lane][row]  = 20'(product_low[lane][row][0])
+                                             + 20'(product_low[lane][row][1])
+                                             + 20'(product_low[lane][row][2]);
+            end
+        end
+    end
+
+    logic signed [19:0] partial_high [LANES][CHANNELS];
+    logic        [19:0] partial_low  [LANES][CHANNELS];
+    logic               partial_format;
+    logic [LANES-1:0]   partial_lane_valid;
+    logic               partial_request_end;
+
+    always_ff @(posedge partial_clk) begin
+        partial_high        <= partial_high_next;
+        partial_low         <= partial_low_next;
+        partial_format      <= product_format;
+        partial_lane_valid  <= product_lane_valid;
+        partial_request_end <= product_request_end;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 3: exact sums in units of 2^-16
+    // ------------------------------------------------------------------------
+
+    // Only the upper 20 bits need an add, because the low byte of the sum
+    // is the low byte of the low half.
+    logic [LANES*84-1:0] sum_next;
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int row = 0; row < CHANNELS; row++) begin
+                logic signed [19:0] upper;
+
+                upper = partial_high[lane][row] + 20'($signed({1'b0, partial_low[lane][row][19:8]}));
+
+                sum_next[(lane*3 + row)*28 +: 28] = {upper, partial_low[lane][row][7:0]};
             end
         end
     end
 
     always_ff @(posedge sum_clk) begin
         sums            <= sum_next;
-        out_format      <= product_format;
-        out_lane_valid  <= product_lane_valid;
-        out_request_end <= product_request_end;
+        out_format      <= partial_format;
+        out_lane_valid  <= partial_lane_valid;
+        out_request_end <= partial_request_end;
     end
 
 endmodule

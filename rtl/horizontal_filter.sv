@@ -34,10 +34,9 @@ module horizontal_filter #(
     output logic                 row_written
 );
 
-    localparam int TAPS    = 4;
-    localparam int WINDOW  = 8;
-    localparam int TAG     = 5;
-    localparam int PRODUCT = 18;
+    localparam int TAPS   = 4;
+    localparam int WINDOW = 8;
+    localparam int TAG    = 5;
 
     typedef struct packed {
         logic [3:0]              window_beat;
@@ -60,12 +59,14 @@ module horizontal_filter #(
     logic       extract_valid;
     logic       tap_valid;
     logic       product_valid;
+    logic       partial_valid;
     logic       busy;
 
     // Beats left in the window after a request do not keep the unit awake.
     // They are only read again after a new command or beat arrives.
     assign busy = beat_valid | hcmd_valid | (command_count != 2'd0)
-                | extract_valid | tap_valid | product_valid | write_valid | row_written;
+                | extract_valid | tap_valid | product_valid | partial_valid
+                | write_valid | row_written;
 
     // wake_out is clocked ahead of the gate so that it does not lag wake by
     // the extra cycle the gate takes to open.
@@ -365,16 +366,20 @@ module horizontal_filter #(
     end
 
     // ------------------------------------------------------------------------
-    // Multiply
+    // Short products
     // ------------------------------------------------------------------------
 
-    logic                      product_gate_enable;
-    logic                      product_clk;
-    logic [LANES-1:0][2:0][TAPS-1:0][PRODUCT-1:0] product;
-    logic [LANES-1:0]          product_lane_valid;
-    logic [2:0]                product_bank;
-    logic [7:0]                product_address;
-    logic                      product_row_end;
+    // The coefficient is taken as 32 * high + low, with a signed high part
+    // (bits 9:5) and an unsigned low part (bits 4:0), to keep each multiply
+    // down to 8x5 bits.
+    logic                                  product_gate_enable;
+    logic                                  product_clk;
+    logic [LANES-1:0][2:0][TAPS-1:0][12:0] product_high;
+    logic [LANES-1:0][2:0][TAPS-1:0][12:0] product_low;
+    logic [LANES-1:0]                      product_lane_valid;
+    logic [2:0]                            product_bank;
+    logic [7:0]                            product_address;
+    logic                                  product_row_end;
 
     always_ff @(posedge unit_clk) begin
         if (core_reset) begin
@@ -397,8 +402,10 @@ module horizontal_filter #(
         for (int lane = 0; lane < LANES; lane++) begin
             for (int channel = 0; channel < 3; channel++) begin
                 for (int tap = 0; tap < TAPS; tap++) begin
-                    product[lane][channel][tap] <= PRODUCT'($signed({1'b0, tap_pixel[lane][tap][8*channel +: 8]}))
-                                                 * PRODUCT'($signed(tap_coefficient[lane][tap]));
+                    product_high[lane][channel][tap] <= 13'($signed({1'b0, tap_pixel[lane][tap][8*channel +: 8]})
+                                                           * $signed(tap_coefficient[lane][tap][9:5]));
+                    product_low[lane][channel][tap]  <= 13'(tap_pixel[lane][tap][8*channel +: 8]
+                                                           * tap_coefficient[lane][tap][4:0]);
                 end
             end
         end
@@ -409,27 +416,79 @@ module horizontal_filter #(
     end
 
     // ------------------------------------------------------------------------
-    // Sum, round and saturate
+    // Partial sums
     // ------------------------------------------------------------------------
 
-    logic signed [PRODUCT+1:0] sum [LANES][3];
-    logic signed [PRODUCT-5:0] rounded [LANES][3];
-    logic [LANES*30-1:0]       result;
+    logic                        partial_gate_enable;
+    logic                        partial_clk;
+    logic [LANES-1:0][2:0][14:0] partial_high;
+    logic [LANES-1:0][2:0][14:0] partial_low;
+    logic [LANES-1:0]            partial_lane_valid;
+    logic [2:0]                  partial_bank;
+    logic [7:0]                  partial_address;
+    logic                        partial_row_end;
+
+    always_ff @(posedge unit_clk) begin
+        if (core_reset) begin
+            partial_valid       <= 1'b0;
+            partial_gate_enable <= 1'b1;
+        end else begin
+            partial_valid       <= product_valid;
+            partial_gate_enable <= tap_valid;
+        end
+    end
+
+    clock_gate u_partial_gate (
+        .clk         (unit_clk),
+        .enable      (partial_gate_enable),
+        .test_enable (scan_en),
+        .gated_clk   (partial_clk)
+    );
+
+    always_ff @(posedge partial_clk) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int channel = 0; channel < 3; channel++) begin
+                partial_high[lane][channel] <= 15'($signed(product_high[lane][channel][0]))
+                                             + 15'($signed(product_high[lane][channel][1]))
+                                             + 15'($signed(product_high[lane][channel][2]))
+                                             + 15'($signed(product_high[lane][channel][3]));
+                partial_low[lane][channel]  <= 15'(product_low[lane][channel][0])
+                                             + 15'(product_low[lane][channel][1])
+                                             + 15'(product_low[lane][channel][2])
+                                             + 15'(product_low[lane][channel][3]);
+            end
+        end
+        partial_lane_valid <= product_lane_valid;
+        partial_bank       <= product_bank;
+        partial_address    <= product_address;
+        partial_row_end    <= product_row_end;
+    end
+
+    // ------------------------------------------------------------------------
+    // Combine, round and saturate
+    // ------------------------------------------------------------------------
+
+    logic [LANES*30-1:0] result;
 
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
             for (int channel = 0; channel < 3; channel++) begin
-                sum[lane][channel] = (PRODUCT+2)'($signed(product[lane][channel][0]))
-                                   + (PRODUCT+2)'($signed(product[lane][channel][1]))
-                                   + (PRODUCT+2)'($signed(product[lane][channel][2]))
-                                   + (PRODUCT+2)'($signed(product[lane][channel][3]));
-                rounded[lane][channel] = (PRODUCT-4)'((sum[lane][channel] + (PRODUCT+2)'(32)) >>> 6);
-                if (!product_lane_valid[lane] || rounded[lane][channel] < 0) begin
+                logic signed [19:0] high_scaled;
+                logic signed [15:0] low;
+                logic signed [20:0] total;
+                logic signed [14:0] rounded;
+
+                high_scaled = {partial_high[lane][channel], 5'd0};
+                low         = {1'b0, partial_low[lane][channel]};
+                total       = 21'(high_scaled) + 21'(low) + 21'sd32;
+                rounded     = 15'(total >>> 6);
+
+                if (!partial_lane_valid[lane] || rounded < 0) begin
                     result[30*lane+10*channel +: 10] = 10'd0;
-                end else if (rounded[lane][channel] > 1023) begin
+                end else if (rounded > 1023) begin
                     result[30*lane+10*channel +: 10] = 10'd1023;
                 end else begin
-                    result[30*lane+10*channel +: 10] = rounded[lane][channel][9:0];
+                    result[30*lane+10*channel +: 10] = rounded[9:0];
                 end
             end
         end
@@ -446,7 +505,7 @@ module horizontal_filter #(
         if (core_reset) begin
             write_gate_enable <= 1'b1;
         end else begin
-            write_gate_enable <= tap_valid;
+            write_gate_enable <= product_valid;
         end
     end
 
@@ -458,8 +517,8 @@ module horizontal_filter #(
     );
 
     always_ff @(posedge write_clk) begin
-        write_bank    <= product_bank;
-        write_address <= product_address;
+        write_bank    <= partial_bank;
+        write_address <= partial_address;
     end
 
     if (LANES == 2) begin : g_pair_write
@@ -468,8 +527,8 @@ module horizontal_filter #(
                 write_valid <= 1'b0;
                 row_written <= 1'b0;
             end else begin
-                write_valid <= product_valid;
-                row_written <= product_valid & product_row_end;
+                write_valid <= partial_valid;
+                row_written <= partial_valid & partial_row_end;
             end
         end
 
@@ -489,10 +548,10 @@ module horizontal_filter #(
                 row_written <= 1'b0;
                 odd         <= 1'b0;
             end else begin
-                write_valid <= product_valid & (odd | product_row_end);
-                row_written <= product_valid & product_row_end;
-                if (product_valid) begin
-                    odd <= ~odd & ~product_row_end;
+                write_valid <= partial_valid & (odd | partial_row_end);
+                row_written <= partial_valid & partial_row_end;
+                if (partial_valid) begin
+                    odd <= ~odd & ~partial_row_end;
                 end
             end
         end

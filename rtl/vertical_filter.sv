@@ -40,10 +40,12 @@ module vertical_filter #(
     logic unit_clk;
     logic product_valid;
     logic product_clk;
+    logic sum_valid;
     logic sum_clk;
+    logic output_clk;
     logic busy;
 
-    assign busy = in_valid | product_valid | out_valid;
+    assign busy = in_valid | product_valid | sum_valid | out_valid;
 
     always_ff @(posedge clk) begin
         unit_enable <= core_reset | wake | busy;
@@ -60,10 +62,12 @@ module vertical_filter #(
     always_ff @(posedge unit_clk) begin
         if (core_reset) begin
             product_valid <= 1'b0;
+            sum_valid     <= 1'b0;
             out_valid     <= 1'b0;
         end else begin
             product_valid <= in_valid;
-            out_valid     <= product_valid;
+            sum_valid     <= product_valid;
+            out_valid     <= sum_valid;
         end
     end
 
@@ -81,50 +85,101 @@ module vertical_filter #(
         .gated_clk   (sum_clk)
     );
 
+    clock_gate u_output_gate (
+        .clk         (unit_clk),
+        .enable      (core_reset | sum_valid),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
     // ------------------------------------------------------------------------
-    // Stage 1: products
+    // Stage 1: short products
     // ------------------------------------------------------------------------
 
-    // Coefficient times sample fits 20 bits signed for any 10-bit coefficient
-    logic signed [19:0] product_next [LANES][CHANNELS][TAPS];
+    // The coefficient is taken as 32 * high + low, with a signed high part
+    // (bits 9:5) and an unsigned low part (bits 4:0), to keep each multiply
+    // down to 10x5 bits.
+    logic signed [14:0] product_high_next [LANES][CHANNELS][TAPS];
+    logic        [14:0] product_low_next  [LANES][CHANNELS][TAPS];
 
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
             for (int tap = 0; tap < TAPS; tap++) begin
                 logic        [29:0] pixel;
-                logic signed [9:0]  coefficient;
+                logic signed [4:0]  coefficient_high;
+                logic        [4:0]  coefficient_low;
 
                 if (LANES == 1) begin
                     pixel = in_select ? in_tap[tap*60+30 +: 30] : in_tap[tap*60 +: 30];
                 end else begin
                     pixel = in_tap[tap*60+lane*30 +: 30];
                 end
-                coefficient = in_coefficient[tap*10 +: 10];
+                coefficient_high = in_coefficient[tap*10+5 +: 5];
+                coefficient_low  = in_coefficient[tap*10 +: 5];
 
                 for (int channel = 0; channel < CHANNELS; channel++) begin
                     logic signed [10:0] sample;
 
-                    sample                           = {1'b0, pixel[channel*10 +: 10]};
-                    product_next[lane][channel][tap] = 20'(coefficient * sample);
+                    sample                                = {1'b0, pixel[channel*10 +: 10]};
+                    product_high_next[lane][channel][tap] = 15'(sample * coefficient_high);
+                    product_low_next[lane][channel][tap]  = 15'(pixel[channel*10 +: 10] * coefficient_low);
                 end
             end
         end
     end
 
-    logic signed [19:0] product [LANES][CHANNELS][TAPS];
+    logic signed [14:0] product_high [LANES][CHANNELS][TAPS];
+    logic        [14:0] product_low  [LANES][CHANNELS][TAPS];
     logic [LANES-1:0]   product_lane_valid;
     logic               product_request_start;
     logic               product_request_end;
 
     always_ff @(posedge product_clk) begin
-        product               <= product_next;
+        product_high          <= product_high_next;
+        product_low           <= product_low_next;
         product_lane_valid    <= in_lane_valid;
         product_request_start <= in_request_start;
         product_request_end   <= in_request_end;
     end
 
     // ------------------------------------------------------------------------
-    // Stage 2: sum, round half up and saturate
+    // Stage 2: tap sums of each half
+    // ------------------------------------------------------------------------
+
+    logic signed [16:0] sum_high_next [LANES][CHANNELS];
+    logic        [16:0] sum_low_next  [LANES][CHANNELS];
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            for (int channel = 0; channel < CHANNELS; channel++) begin
+                sum_high_next[lane][channel] = 17'(product_high[lane][channel][0])
+                                             + 17'(product_high[lane][channel][1])
+                                             + 17'(product_high[lane][channel][2])
+                                             + 17'(product_high[lane][channel][3]);
+                sum_low_next[lane][channel]  = 17'(product_low[lane][channel][0])
+                                             + 17'(product_low[lane][channel][1])
+                                             + 17'(product_low[lane][channel][2])
+                                             + 17'(product_low[lane][channel][3]);
+            end
+        end
+    end
+
+    logic signed [16:0] sum_high [LANES][CHANNELS];
+    logic        [16:0] sum_low  [LANES][CHANNELS];
+    logic [LANES-1:0]   sum_lane_valid;
+    logic               sum_request_start;
+    logic               sum_request_end;
+
+    always_ff @(posedge sum_clk) begin
+        sum_high          <= sum_high_next;
+        sum_low           <= sum_low_next;
+        sum_lane_valid    <= product_lane_valid;
+        sum_request_start <= product_request_start;
+        sum_request_end   <= product_request_end;
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 3: combine, round half up and saturate
     // ------------------------------------------------------------------------
 
     logic [LANES*30-1:0] pixel_next;
@@ -132,18 +187,19 @@ module vertical_filter #(
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
             for (int channel = 0; channel < CHANNELS; channel++) begin
-                logic signed [21:0] sum;
-                logic signed [13:0] rounded;
+                logic signed [21:0] high_scaled;
+                logic signed [17:0] low;
+                logic signed [22:0] total;
+                logic signed [14:0] rounded;
 
-                sum = 22'(product[lane][channel][0])
-                    + 22'(product[lane][channel][1])
-                    + 22'(product[lane][channel][2])
-                    + 22'(product[lane][channel][3]);
-                rounded = 14'((sum + 22'sd128) >>> 8);
+                high_scaled = {sum_high[lane][channel], 5'd0};
+                low         = {1'b0, sum_low[lane][channel]};
+                total       = 23'(high_scaled) + 23'(low) + 23'sd128;
+                rounded     = 15'(total >>> 8);
 
-                if (rounded < 14'sd0) begin
+                if (rounded < 15'sd0) begin
                     pixel_next[lane*30 + channel*10 +: 10] = 10'd0;
-                end else if (rounded > 14'sd1023) begin
+                end else if (rounded > 15'sd1023) begin
                     pixel_next[lane*30 + channel*10 +: 10] = 10'd1023;
                 end else begin
                     pixel_next[lane*30 + channel*10 +: 10] = rounded[9:0];
@@ -152,11 +208,11 @@ module vertical_filter #(
         end
     end
 
-    always_ff @(posedge sum_clk) begin
+    always_ff @(posedge output_clk) begin
         out_pixel         <= pixel_next;
-        out_lane_valid    <= product_lane_valid;
-        out_request_start <= product_request_start;
-        out_request_end   <= product_request_end;
+        out_lane_valid    <= sum_lane_valid;
+        out_request_start <= sum_request_start;
+        out_request_end   <= sum_request_end;
     end
 
 endmodule
