@@ -15,7 +15,8 @@ module bufflehead_rsz_tb;
   localparam int EXPECTED_DEPTH       = 65536;
   localparam int SUMMARY_DEPTH        = 1024;
   localparam int SUMMARY_REQUEST_BASE = 16;
-  localparam int REQUEST_LIMIT        = (SUMMARY_DEPTH - SUMMARY_REQUEST_BASE) / 4;
+  localparam int REQUEST_WORDS        = 5;
+  localparam int REQUEST_LIMIT        = (SUMMARY_DEPTH - SUMMARY_REQUEST_BASE) / REQUEST_WORDS;
 
   localparam logic [11:0] ADDR_ID                   = 12'h000;
   localparam logic [11:0] ADDR_CONTROL              = 12'h004;
@@ -36,10 +37,6 @@ module bufflehead_rsz_tb;
 
   // Half load offers one request every two sustained request periods
   localparam longint HALF_LOAD_INTERVAL = 32768;
-
-  // A 640x480 frame resized to 224x224 needs 480 rows of 112 pairs. The
-  // limit adds the 300 cycles allowed between requests for the pipeline.
-  localparam longint LARGE_REQUEST_LIMIT = 53760 + 300;
 
   // ==========================================================================
   // Ports of the design
@@ -139,9 +136,18 @@ module bufflehead_rsz_tb;
   longint       cycle_limit = 200000;
   int           errors = 0;
   bit           checks_on = 1'b0;
+  int           core_reset_edges = 0;
+  int           core_release_edges = 99;
+  int           apb_release_edges = 99;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
+    core_release_edges <= !rst_n ? 0 : (core_release_edges < 99 ? core_release_edges + 1 : 99);
+  end
+
+  always @(posedge pclk) begin
+    apb_release_edges <= !presetn ? 0 : (apb_release_edges < 99 ? apb_release_edges + 1 : 99);
   end
 
   function automatic void error(input string message);
@@ -221,6 +227,7 @@ module bufflehead_rsz_tb;
   int           request_first_beat [0:REQUEST_LIMIT-1];
   int           request_descriptor [0:REQUEST_LIMIT-1];
   int           request_record [0:REQUEST_LIMIT-1];
+  int           request_cycle_limit [0:REQUEST_LIMIT-1];
 
   task automatic load_case(input string name);
     string base;
@@ -251,11 +258,14 @@ module bufflehead_rsz_tb;
 
     first_beat = 0;
     for (int r = 0; r < request_count; r++) begin
-      request_pixels[r] = int'(summary_memory[SUMMARY_REQUEST_BASE + 4*r]);
-      request_beats[r] = int'(summary_memory[SUMMARY_REQUEST_BASE + 4*r + 1][23:0]);
-      request_discarded[r] = summary_memory[SUMMARY_REQUEST_BASE + 4*r + 1][31];
-      request_descriptor[r] = int'(summary_memory[SUMMARY_REQUEST_BASE + 4*r + 2]);
-      request_record[r] = int'(summary_memory[SUMMARY_REQUEST_BASE + 4*r + 3]);
+      int word;
+      word = SUMMARY_REQUEST_BASE + REQUEST_WORDS * r;
+      request_pixels[r] = int'(summary_memory[word]);
+      request_beats[r] = int'(summary_memory[word + 1][23:0]);
+      request_discarded[r] = summary_memory[word + 1][31];
+      request_descriptor[r] = int'(summary_memory[word + 2]);
+      request_record[r] = int'(summary_memory[word + 3]);
+      request_cycle_limit[r] = int'(summary_memory[word + 4]);
       request_first_beat[r] = first_beat;
       first_beat += request_beats[r];
     end
@@ -275,12 +285,17 @@ module bufflehead_rsz_tb;
   int           descriptor_beats_sent = 0;
   bit           descriptor_presenting = 1'b0;
   bit           descriptor_hold = 1'b0;
+  bit           descriptor_after_reset = 1'b0;
+  int           descriptor_first_edge = 0;
 
   // Sources drive on the falling edge. desc_ready and pix_tready are
   // registered, so the value seen there holds at the next rising edge, and a
   // beat presented with ready high is taken there.
   always @(negedge clk) begin
     descriptor_random = xorshift(descriptor_random);
+    if (!rst_n) begin
+      descriptor_after_reset = 1'b1;
+    end
     if (!rst_n && !descriptor_hold) begin
       descriptor_queue.delete();
       descriptor_presenting = 1'b0;
@@ -298,6 +313,10 @@ module bufflehead_rsz_tb;
         void'(descriptor_queue.pop_front());
         descriptor_beats_sent++;
         descriptor_presenting = 1'b0;
+        if (descriptor_after_reset) begin
+          descriptor_after_reset = 1'b0;
+          descriptor_first_edge = core_release_edges + 1;
+        end
       end
     end
   end
@@ -325,7 +344,7 @@ module bufflehead_rsz_tb;
   logic         pixel_last;
   int           pixel_beats_accepted = 0;
   int           frames_opened = 0;
-  longint       first_frame_cycle = 0;
+  longint       frame_start_cycle = 0;
 
   function automatic void next_pixel_beat();
     int kind;
@@ -389,9 +408,7 @@ module bufflehead_rsz_tb;
           pixel_presenting = 1'b0;
           pixel_beats_accepted++;
           if (pixel_user) begin
-            if (frames_opened == 0) begin
-              first_frame_cycle = cycle + 1;
-            end
+            frame_start_cycle = cycle + 1;
             frames_opened++;
           end
         end
@@ -510,17 +527,10 @@ module bufflehead_rsz_tb;
   // Ports in core reset and pixel source rules
   // ==========================================================================
 
-  int           core_reset_edges = 0;
-  int           core_release_edges = 99;
   logic         source_valid_before = 1'b0;
   logic         source_taken_before = 1'b0;
   logic         source_ready_seen = 1'b0;
   logic [257:0] source_beat_before;
-
-  always @(posedge clk) begin
-    core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
-    core_release_edges <= !rst_n ? 0 : (core_release_edges < 99 ? core_release_edges + 1 : 99);
-  end
 
   always @(negedge clk) begin
     // Ready and valid are low from the third edge of a core reset until the
@@ -592,6 +602,8 @@ module bufflehead_rsz_tb;
 
   int           apb_wait_limit = 64;
   int           apb_most_waits = 0;
+  int           apb_last_waits = 0;
+  int           apb_ready_edge = 0;
   logic [11:0]  unmapped [4] = '{12'h020, 12'h024, 12'h100, 12'hFFC};
   logic         pslverr_seen;
 
@@ -617,6 +629,8 @@ module bufflehead_rsz_tb;
     if (waits > apb_most_waits) begin
       apb_most_waits = waits;
     end
+    apb_last_waits = waits;
+    apb_ready_edge = apb_release_edges;
     rdata = apb_prdata;
     slverr = apb_pslverr;
     @(negedge pclk);
@@ -775,14 +789,23 @@ module bufflehead_rsz_tb;
     check_model_totals();
   endtask
 
+  // Each request runs alone at full rate and is timed from its first beat
+  // to its last output beat. Request 0 is the 640x480 to 224x224 case.
   task automatic run_large();
+    longint took;
     load_case("large");
-    send_whole_case();
-    wait_outputs(80000, "large");
-    $display("FIGURE large_request_cycles %0d", last_done_cycle - first_frame_cycle);
-    if (last_done_cycle - first_frame_cycle > LARGE_REQUEST_LIMIT) begin
-      error($sformatf("a 640x480 request took %0d cycles, more than %0d",
-                      last_done_cycle - first_frame_cycle, LARGE_REQUEST_LIMIT));
+    for (int r = 0; r < request_count; r++) begin
+      send_request(r);
+      wait_outputs(request_cycle_limit[r] == 0 ? 80000 : request_cycle_limit[r] + 2000, "large");
+      took = last_done_cycle - frame_start_cycle;
+      if (r == 0) begin
+        $display("FIGURE large_request_cycles %0d", took);
+      end
+      $display("request %0d took %0d cycles, limit %0d", r, took, request_cycle_limit[r]);
+      if (request_cycle_limit[r] != 0 && took > longint'(request_cycle_limit[r])) begin
+        error($sformatf("request %0d took %0d cycles, more than %0d", r, took,
+                        request_cycle_limit[r]));
+      end
     end
     check_model_totals();
   endtask
@@ -980,6 +1003,104 @@ module bufflehead_rsz_tb;
     irq_check(1'b1, "completion");
     apb_check(ADDR_IRQ_STATUS, 32'h1);
     apb_check(ADDR_REQUESTS_COMPLETED, 32'(model_completed + 1));
+
+    irq_clear_sweep(request_count - 1);
+    apb_check(ADDR_REQUESTS_COMPLETED, 32'(model_completed + 1 + CLEAR_SWEEP_STEPS));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // IRQ_STATUS clear against its own event
+  // --------------------------------------------------------------------------
+
+  // The completion is released one clk cycle later in each step, which moves
+  // the edge that sets IRQ_STATUS.completed across a W1C write of that bit.
+  // irq rises at that edge whatever the write does, because the set wins.
+  localparam int CLEAR_SWEEP_STEPS = 48;
+
+  bit           irq_watch = 1'b0;
+  longint       pclk_edges = 0;
+  longint       irq_rise_edge;
+  longint       clear_edge;
+
+  // The edge count and the write it records share one process, so that the
+  // count is never read half updated
+  always @(posedge pclk) begin
+    pclk_edges++;
+    if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1
+        && apb_pwrite === 1'b1 && apb_paddr == ADDR_IRQ_STATUS && apb_pwdata[0] === 1'b1) begin
+      clear_edge = pclk_edges;
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (irq_watch && irq_rise_edge < 0 && irq === 1'b1) begin
+      irq_rise_edge = pclk_edges;
+    end
+  end
+
+  task automatic irq_clear_sweep(input int r);
+    logic [31:0] value;
+    bit          kept;
+    int          waited;
+    int          coincident = 0;
+    int          clear_before = 0;
+    int          clear_after = 0;
+    apb_write(ADDR_IRQ_ENABLE, 32'h1);
+    for (int offset = 0; offset < CLEAR_SWEEP_STEPS; offset++) begin
+
+      // A one-beat request waits for ten_tready
+      sink_mode = SINK_HOLD;
+      send_request(r);
+      waited = 0;
+      while (ten_tvalid !== 1'b1 && waited < 2000) begin
+        clk_cycles(1);
+        waited++;
+      end
+      apb_write(ADDR_IRQ_STATUS, 32'h7);
+      pclk_cycles(2);
+      irq_check(1'b0, "before the clear sweep step");
+
+      // Release the beat and clear the bit at a fixed pclk edge
+      irq_rise_edge = -1;
+      clear_edge = -1;
+      irq_watch = 1'b1;
+      @(negedge pclk);
+      fork
+        begin
+          clk_cycles(offset);
+          sink_mode = SINK_READY;
+        end
+        begin
+          pclk_cycles(2);
+          apb_write(ADDR_IRQ_STATUS, 32'h1);
+        end
+      join
+      wait_outputs(2000, "clear sweep request");
+      pclk_cycles(6);
+      irq_watch = 1'b0;
+
+      apb_read(ADDR_IRQ_STATUS, value);
+      kept = clear_edge <= irq_rise_edge;
+      if (irq_rise_edge < 0 || clear_edge < 0) begin
+        error($sformatf("clear sweep step %0d: irq never rose (clear at edge %0d)", offset,
+                        clear_edge));
+      end else if (value !== {31'd0, kept} || irq !== kept) begin
+        error($sformatf("clear sweep step %0d: set at edge %0d, W1C at edge %0d, IRQ_STATUS %h, irq %b",
+                        offset, irq_rise_edge, clear_edge, value, irq));
+      end
+      if (clear_edge == irq_rise_edge) begin
+        coincident++;
+      end else if (clear_edge == irq_rise_edge - 1) begin
+        clear_before++;
+      end else if (clear_edge == irq_rise_edge + 1) begin
+        clear_after++;
+      end
+    end
+    $display("clear sweep: W1C one edge before the set %0d times, with it %0d, one after %0d",
+             clear_before, coincident, clear_after);
+    if (coincident == 0 || clear_before == 0 || clear_after == 0) begin
+      error("the clear sweep missed the edge that sets IRQ_STATUS");
+    end
   endtask
 
   task automatic irq_check(input logic expected, input string what);
@@ -1003,8 +1124,10 @@ module bufflehead_rsz_tb;
 
   // Called as a reset ends, so that the descriptor and pixel sources present
   // their first beats and the APB master its setup phase at the next edges.
+  // Ready rises at the fourth edge after the reset pin, or at the fifth when
+  // the pin meets the synchronizer, so the first beat is taken at edge 5 or 6.
   task automatic first_cycle_accesses(input int r, input logic [11:0] address,
-                                      input logic [31:0] expected);
+                                      input logic [31:0] expected, input bit core_released);
     logic [31:0] value;
     send_request(r);
     apb_read(address, value);
@@ -1012,7 +1135,28 @@ module bufflehead_rsz_tb;
       error($sformatf("first APB read after reset: %h reads %h, expected %h", address, value,
                       expected));
     end
+    apb_release_check();
+    if (core_released) begin
+      while (descriptor_after_reset && core_release_edges < 99) begin
+        clk_cycles(1);
+      end
+      if (descriptor_after_reset) begin
+        error("no descriptor beat taken after a core reset");
+      end else if (descriptor_first_edge < 5 || descriptor_first_edge > 6) begin
+        error($sformatf("first descriptor beat after a core reset taken at edge %0d",
+                        descriptor_first_edge));
+      end
+    end
   endtask
+
+  // Only an access that waits for the end of an APB reset has wait states,
+  // and it sees apb_pready at the fourth or fifth edge after presetn rises.
+  function automatic void apb_release_check();
+    if (apb_last_waits != 0 && (apb_ready_edge < 4 || apb_ready_edge > 5)) begin
+      error($sformatf("APB access took %0d wait states and was answered at edge %0d after presetn rose",
+                      apb_last_waits, apb_ready_edge));
+    end
+  endfunction
 
   task automatic wait_output_beats(input int count);
     int start;
@@ -1050,11 +1194,11 @@ module bufflehead_rsz_tb;
     end else begin
       core_reset(minimum_reset_ns());
     end
-    pclk_cycles(6);
 
     // A core reset keeps IRQ_STATUS. The completion may cross before the
     // reset reaches the APB side, and it must have crossed after 60 cycles.
     apb_read(ADDR_IRQ_STATUS, value);
+    apb_release_check();
     if (apb_side) begin
       kept = value === 32'h0;
     end else begin
@@ -1072,7 +1216,8 @@ module bufflehead_rsz_tb;
   endtask
 
   task automatic run_resets();
-    int start;
+    int          start;
+    logic [31:0] value;
     load_case("resets");
     resets_completed = 0;
 
@@ -1094,7 +1239,7 @@ module bufflehead_rsz_tb;
     apb_write(ADDR_CONTROL, 32'h1);
     pclk_cycles(3);
     core_reset(minimum_reset_ns());
-    first_cycle_accesses(R_FIRST + 1, ADDR_CONTROL, 32'h1);
+    first_cycle_accesses(R_FIRST + 1, ADDR_CONTROL, 32'h1, 1'b1);
     apb_check(ADDR_IRQ_ENABLE, 32'h5);
     apb_check(ADDR_IRQ_STATUS, 32'h7);
     irq_check(1'b1, "kept through a core reset");
@@ -1111,7 +1256,7 @@ module bufflehead_rsz_tb;
     @(negedge clk);
     #0.2;
     core_reset(minimum_reset_ns() + 3.3);
-    first_cycle_accesses(R_FIRST + 3, ADDR_IRQ_ENABLE, 32'h5);
+    first_cycle_accesses(R_FIRST + 3, ADDR_IRQ_ENABLE, 32'h5, 1'b1);
     wait_outputs(3000, "request after a core reset in traffic");
     clk_cycles(40);
     pclk_cycles(4);
@@ -1127,7 +1272,7 @@ module bufflehead_rsz_tb;
     end
     core_reset(minimum_reset_ns());
     sink_mode = SINK_READY;
-    send_request(R_FIRST + 4);
+    first_cycle_accesses(R_FIRST + 4, ADDR_ID, ID_VALUE, 1'b1);
     wait_outputs(3000, "request after a reset with ten_tready low");
 
     step("core reset after descriptor beat 3 with beat 4 held");
@@ -1150,9 +1295,10 @@ module bufflehead_rsz_tb;
     descriptor_presenting = 1'b0;
     descriptor_hold = 1'b0;
     rst_n = 1'b1;
-    for (int r = R_FIRST; r < R_FIRST + 10; r++) begin
+    for (int r = R_FIRST + 1; r < R_FIRST + 10; r++) begin
       send_request(r);
     end
+    first_cycle_accesses(R_FIRST, ADDR_IRQ_ENABLE, 32'h5, 1'b1);
     wait_outputs(20000, "ten requests after a cut descriptor");
     clk_cycles(40);
     pclk_cycles(4);
@@ -1165,7 +1311,7 @@ module bufflehead_rsz_tb;
     @(negedge pclk);
     #1.3;
     apb_reset(minimum_reset_ns());
-    first_cycle_accesses(R_FIRST + 6, ADDR_ID, ID_VALUE);
+    first_cycle_accesses(R_FIRST + 6, ADDR_ID, ID_VALUE, 1'b0);
     apb_check(ADDR_CONTROL, 32'h0);
     apb_check(ADDR_IRQ_ENABLE, 32'h0);
     wait_outputs(8000, "requests across an APB reset");
@@ -1174,11 +1320,26 @@ module bufflehead_rsz_tb;
     check_counters(3, 0, 0);
     apb_check(ADDR_IRQ_STATUS, 32'h1);
 
+    step("APB read started while presetn is low");
+    presetn = 1'b0;
+    fork
+      apb_read(ADDR_IRQ_STATUS, value);
+      begin
+        #(minimum_reset_ns());
+        presetn = 1'b1;
+      end
+    join
+    if (value !== 32'h0 || apb_last_waits == 0) begin
+      error($sformatf("APB read across the end of an APB reset: IRQ_STATUS %h, %0d wait states",
+                      value, apb_last_waits));
+    end
+    apb_release_check();
+
     step("both resets at the minimum length in mid-traffic");
     send_request(R_LONG);
     wait_output_beats(150);
     both_resets(minimum_reset_ns());
-    first_cycle_accesses(R_FIRST + 7, ADDR_ID, ID_VALUE);
+    first_cycle_accesses(R_FIRST + 7, ADDR_ID, ID_VALUE, 1'b1);
     wait_outputs(3000, "request after both resets");
 
     step("overlapping resets, core first");
@@ -1191,7 +1352,24 @@ module bufflehead_rsz_tb;
     rst_n = 1'b1;
     #(0.5 * minimum_reset_ns());
     presetn = 1'b1;
-    first_cycle_accesses(R_FIRST + 8, ADDR_IRQ_ENABLE, 32'h0);
+    first_cycle_accesses(R_FIRST + 8, ADDR_IRQ_ENABLE, 32'h0, 1'b0);
+    wait_outputs(3000, "request after overlapping resets");
+    clk_cycles(40);
+    pclk_cycles(4);
+    check_counters(1, 0, 0);
+
+    step("overlapping resets, APB first");
+    apb_write(ADDR_IRQ_ENABLE, 32'h3);
+    send_request(R_LONG);
+    wait_output_beats(150);
+    presetn = 1'b0;
+    #(0.5 * minimum_reset_ns());
+    rst_n = 1'b0;
+    #(minimum_reset_ns());
+    presetn = 1'b1;
+    #(0.5 * minimum_reset_ns());
+    rst_n = 1'b1;
+    first_cycle_accesses(R_FIRST + 2, ADDR_IRQ_ENABLE, 32'h0, 1'b1);
     wait_outputs(3000, "request after overlapping resets");
     clk_cycles(40);
     pclk_cycles(4);
@@ -1271,9 +1449,9 @@ module bufflehead_rsz_tb;
     case (test_name)
       "workload": cycle_limit = 70000;
       "halfload": cycle_limit = 4 * HALF_LOAD_INTERVAL;
-      "large":    cycle_limit = 70000;
+      "large":    cycle_limit = 200000;
       "idle":     cycle_limit = 20000;
-      "apb":      cycle_limit = 60000;
+      "apb":      cycle_limit = 120000;
       "resets":   cycle_limit = 120000;
       default:    cycle_limit = 100000;
     endcase

@@ -20,6 +20,7 @@ from model.bufflehead_model import (  # noqa: E402
     Engine,
     descriptor_beats,
     descriptor_ok,
+    needed_rows,
 )
 
 # ----------------------------------------------------------------------------
@@ -40,7 +41,12 @@ STREAM_DEPTH = 16384
 EXPECTED_DEPTH = 65536
 SUMMARY_DEPTH = 1024
 SUMMARY_REQUEST_BASE = 16
+REQUEST_WORDS = 5
 NO_INDEX = 0xFFFF_FFFF
+
+# Cycles a request sent alone may take beyond the count of its busiest unit,
+# the same allowance as between back-to-back requests
+REQUEST_SLACK = 300
 
 IDENTITY = [[16384, 0, 0], [0, 16384, 0], [0, 0, 16384]]
 NO_OFFSET = [0, 0, 0]
@@ -147,6 +153,13 @@ def work_cycles(d):
     return max(beats, rows * ((d.out_width + 1) // 2)) + 200
 
 
+def cycle_limit(d):
+    """Longest time of a request sent alone at full rate, from its first beat."""
+    pairs = (d.out_width + 1) // 2
+    beats = (d.frame_width + 7) // 8 * d.frame_height
+    return max(beats, len(needed_rows(d)) * pairs, d.out_height * pairs) + REQUEST_SLACK
+
+
 # ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
@@ -164,11 +177,12 @@ class Case:
         self.seed = (self.seed * 75 + 74) % 0x7FF1 + 1
         return self.seed
 
-    def request(self, d, seed=None, frame=None):
+    def request(self, d, seed=None, frame=None, timed=False):
         """One descriptor and its well-formed frame (frame = sent size)."""
         seed = self.next_seed() if seed is None else seed
         width, height = frame or (d.frame_width, d.frame_height)
-        self.requests.append((len(self.descriptors), len(self.records)))
+        limit = cycle_limit(d) if timed else 0
+        self.requests.append((len(self.descriptors), len(self.records), limit))
         self.add_descriptor(d)
         self.records.append(frame_record(width, height, seed))
 
@@ -188,19 +202,24 @@ class Case:
         self.records.append(frame_record(width, height, seed))
 
     def beats(self, width, rows, seed=None, first_row=0, tuser_first=True,
-              early_last=None, late_last=None):
-        """A frame written beat by beat, with faults placed by row."""
+              early_last=None, late_last=None, open_end=False):
+        """A frame written beat by beat, with faults placed by row.
+
+        open_end leaves pix_tlast off the final beat, so that the next
+        frame's pix_tuser arrives while the rest of the row is dropped.
+        """
         seed = self.next_seed() if seed is None else seed
         beats_per_row = (width + 7) // 8
         early_last = early_last or {}
         late_last = late_last or {}
+        final_row = first_row + rows - 1
         for row in range(first_row, first_row + rows):
             count = early_last.get(row, beats_per_row - 1) + 1
             count += late_last.get(row, 0)
             for beat in range(count):
                 tuser = tuser_first and row == first_row and beat == 0
-                self.records.append(
-                    beat_record(seed, row, beat, tuser, beat == count - 1))
+                tlast = beat == count - 1 and not (open_end and row == final_row)
+                self.records.append(beat_record(seed, row, beat, tuser, tlast))
 
     def stray(self, count, seed=None):
         seed = self.next_seed() if seed is None else seed
@@ -221,7 +240,7 @@ class Case:
         assert len(self.descriptors) <= DESCRIPTOR_DEPTH
         assert len(self.records) <= STREAM_DEPTH
         assert len(expected) <= EXPECTED_DEPTH
-        assert SUMMARY_REQUEST_BASE + 4 * len(requests) <= SUMMARY_DEPTH
+        assert SUMMARY_REQUEST_BASE + REQUEST_WORDS * len(requests) <= SUMMARY_DEPTH
         assert result.out_beats == expected
 
         summary = [len(self.descriptors), len(self.records), len(expected),
@@ -231,11 +250,11 @@ class Case:
         summary += [0] * (SUMMARY_REQUEST_BASE - len(summary))
         for index, (discarded, beats) in enumerate(requests):
             pixels = sum(2 if keep == 0xFFFF else 1 for _, keep, _ in beats)
-            first_descriptor, first_record = NO_INDEX, NO_INDEX
+            first_descriptor, first_record, limit = NO_INDEX, NO_INDEX, 0
             if self.regular and len(requests) == len(self.requests):
-                first_descriptor, first_record = self.requests[index]
+                first_descriptor, first_record, limit = self.requests[index]
             summary += [pixels, (int(discarded) << 31) | len(beats),
-                        first_descriptor, first_record]
+                        first_descriptor, first_record, limit]
 
         write_hex(out_dir / f"{self.name}_descriptors.hex",
                   "descriptor beats, {desc_last, desc_data}",
@@ -247,7 +266,7 @@ class Case:
                   [(last << 144) | (keep << 128) | data
                    for data, keep, last in expected], 37)
         write_hex(out_dir / f"{self.name}_summary.hex",
-                  "counts, then per request: pixels, beats, descriptor, record",
+                  "counts, then per request: pixels, beats, descriptor, record, cycle limit",
                   summary, 8)
         return result
 
@@ -263,7 +282,7 @@ def request_view(item):
 def check_library(case, requests):
     """Requests used one at a time by the testbench must not depend on order."""
     assert len(requests) == len(case.requests)
-    for index, (descriptor_index, record_index) in enumerate(case.requests):
+    for index, (descriptor_index, record_index, _) in enumerate(case.requests):
         alone = Engine().run(case.descriptors[descriptor_index:descriptor_index + 8],
                              list(expand(case.records[record_index])))
         assert [request_view(item) for item in alone.requests] == [requests[index]]
@@ -291,7 +310,24 @@ def case_workload():
 def case_large():
     case = Case("large")
     case.request(whole(640, 480, (224, 224), fmt=0, matrix=NORMALIZE, offset=NORMALIZE_OFFSET),
-                 seed=0x8002)
+                 seed=0x8002, timed=True)
+
+    # Sixteen columns of a 256-pixel ROI, so most beats of a row are freed at its end
+    case.request(whole(256, 128, (16, 32), step=(ONE, 4 * ONE)), timed=True)
+
+    # Eight beats and eight pairs a row: the row fills the window as its last
+    # pair issues, and the pixel port and the filter are equally loaded.
+    case.request(whole(64, 1024, (16, 256), step=(ONE, 4 * ONE), matrix=YCBCR,
+                       offset=YCBCR_OFFSET), timed=True)
+
+    # Step 1/8 into the left 64 columns of a 2048-pixel ROI. It is not timed,
+    # because every beat of the ROI passes the filter window.
+    case.request(whole(2048, 16, (512, 4), step=(STEP_MIN, 4 * ONE), fmt=0,
+                       matrix=YCBCR, offset=YCBCR_OFFSET))
+
+    # The widest positions: 8191 rows and 512 columns at step 8 from small ROIs
+    case.request(make((16, 8), (5, 2, 9, 5), (1, 8191), step=(ONE, STEP_MAX)))
+    case.request(make((40, 3), (17, 0, 20, 3), (512, 3), step=(STEP_MAX, ONE), fmt=0))
     return case
 
 
@@ -472,6 +508,14 @@ def case_errors():
         goods(1)
     assert descriptor_ok(base)
 
+    # ROI ends past 8191, which a 13-bit sum would wrap inside the frame
+    for roi in [(8000, 0, 500, 4), (0, 8000, 16, 500)]:
+        d = make((8191, 8191), roi, (8, 2), step=(ONE, ONE))
+        assert not descriptor_ok(d)
+        case.descriptor(d)
+        case.frame(16, 4)
+        goods(1)
+
     # desc_last early and missing
     case.descriptor(whole(16, 4, (8, 2)), last_beat=5, length=6)
     case.frame(16, 4)
@@ -485,6 +529,8 @@ def case_errors():
     goods(3)
     case.request(whole(24, 4, (12, 2)), frame=(24, 3))
     goods(3)
+    case.request(whole(24, 8, (12, 4)), frame=(24, 3))
+    goods(3)
     case.descriptor(whole(32, 4, (16, 2)))
     case.beats(32, 4, early_last={2: 1})
     goods(3)
@@ -493,6 +539,10 @@ def case_errors():
     goods(3)
     case.descriptor(whole(32, 4, (16, 2)))
     case.beats(32, 4, late_last={1: 4})
+    goods(3)
+    # pix_tuser while a row tail is dropped, so rows 3 to 5 read as zero
+    case.descriptor(whole(32, 6, (16, 3)))
+    case.beats(32, 3, late_last={2: 3}, open_end=True)
     goods(3)
     case.descriptor(whole(16, 4, (8, 2)))
     case.beats(16, 4, tuser_first=False)
@@ -552,7 +602,7 @@ def case_resets():
 
 
 CASES = [
-    (case_workload, True), (case_large, False), (case_idle, True), (lambda: case_random(1), False),
+    (case_workload, True), (case_large, True), (case_idle, True), (lambda: case_random(1), False),
     (lambda: case_random(2), False), (lambda: case_random(3), False),
     (case_edges, False), (case_errors, False), (case_apb, True), (case_resets, True),
 ]
