@@ -534,8 +534,9 @@ module bufflehead_rsz_tb;
 
   always @(negedge clk) begin
     // Ready and valid are low from the third edge of a core reset until the
-    // third edge after its release, where the distribution register lets go
-    if ((!rst_n && core_reset_edges >= 3) || (rst_n && core_release_edges <= 3)) begin
+    // third edge after its release, where the distribution register lets go.
+    // In scan_mode that register follows rst_n at the first edge.
+    if ((!rst_n && core_reset_edges >= 3) || (rst_n && core_release_edges <= (scan_mode ? 1 : 3))) begin
       if (pix_tready !== 1'b0) begin
         error($sformatf("pix_tready is %b at edge %0d of a core reset or %0d after it", pix_tready,
                         core_reset_edges, core_release_edges));
@@ -1126,9 +1127,12 @@ module bufflehead_rsz_tb;
   // their first beats and the APB master its setup phase at the next edges.
   // Ready rises at the fourth edge after the reset pin, or at the fifth when
   // the pin meets the synchronizer, so the first beat is taken at edge 5 or 6.
+  // scan_mode bypasses the two synchronizer flops and takes two edges off.
   task automatic first_cycle_accesses(input int r, input logic [11:0] address,
                                       input logic [31:0] expected, input bit core_released);
     logic [31:0] value;
+    int          first_edge;
+    first_edge = scan_mode ? 3 : 5;
     send_request(r);
     apb_read(address, value);
     if (value !== expected) begin
@@ -1142,7 +1146,7 @@ module bufflehead_rsz_tb;
       end
       if (descriptor_after_reset) begin
         error("no descriptor beat taken after a core reset");
-      end else if (descriptor_first_edge < 5 || descriptor_first_edge > 6) begin
+      end else if (descriptor_first_edge < first_edge || descriptor_first_edge > first_edge + 1) begin
         error($sformatf("first descriptor beat after a core reset taken at edge %0d",
                         descriptor_first_edge));
       end
@@ -1150,9 +1154,12 @@ module bufflehead_rsz_tb;
   endtask
 
   // Only an access that waits for the end of an APB reset has wait states,
-  // and it sees apb_pready at the fourth or fifth edge after presetn rises.
+  // and it sees apb_pready at the fourth or fifth edge after presetn rises,
+  // or two edges earlier in scan_mode.
   function automatic void apb_release_check();
-    if (apb_last_waits != 0 && (apb_ready_edge < 4 || apb_ready_edge > 5)) begin
+    int first_edge;
+    first_edge = scan_mode ? 2 : 4;
+    if (apb_last_waits != 0 && (apb_ready_edge < first_edge || apb_ready_edge > first_edge + 1)) begin
       error($sformatf("APB access took %0d wait states and was answered at edge %0d after presetn rose",
                       apb_last_waits, apb_ready_edge));
     end
@@ -1374,6 +1381,25 @@ module bufflehead_rsz_tb;
     clk_cycles(40);
     pclk_cycles(4);
     check_counters(1, 0, 0);
+
+    step("both resets in scan_mode, with the synchronizers bypassed");
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(minimum_reset_ns());
+    scan_mode = 1'b1;
+    #(minimum_reset_ns());
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    first_cycle_accesses(R_FIRST + 3, ADDR_STATUS, 32'h0, 1'b1);
+    wait_outputs(3000, "request in scan_mode");
+    clk_cycles(40);
+    pclk_cycles(4);
+    check_counters(1, 0, 0);
+    both_resets(minimum_reset_ns());
+    scan_mode = 1'b0;
+    both_resets(minimum_reset_ns());
+    first_cycle_accesses(R_FIRST + 4, ADDR_ID, ID_VALUE, 1'b1);
+    wait_outputs(3000, "request after scan_mode");
 
     step("each reset swept across a counter update");
     resets_completed = requests_done;

@@ -531,6 +531,11 @@ def case_errors():
     goods(3)
     case.request(whole(24, 8, (12, 4)), frame=(24, 3))
     goods(3)
+    # Frames cut above the ROI, and across rows that no output row needs
+    case.request(make((24, 8), (0, 4, 24, 4), (12, 2)), frame=(24, 2))
+    goods(3)
+    case.request(whole(24, 16, (12, 2), step=(2 * ONE, 8 * ONE)), frame=(24, 3))
+    goods(3)
     case.descriptor(whole(32, 4, (16, 2)))
     case.beats(32, 4, early_last={2: 1})
     goods(3)
