@@ -40,10 +40,12 @@ module color_matrix #(
     logic params_load;
     logic active_load;
     logic request_leaving;
+    logic capture_valid;
+    logic capture_request_end;
 
     assign params_ready    = ~staging_full;
     assign params_load     = params_valid & ~staging_full;
-    assign request_leaving = in_valid & in_request_end;
+    assign request_leaving = capture_valid & capture_request_end;
     assign active_load     = staging_full & (~active_full | request_leaving);
 
     // ------------------------------------------------------------------------
@@ -54,6 +56,7 @@ module color_matrix #(
     logic unit_clk;
     logic staging_clk;
     logic active_clk;
+    logic capture_clk;
     logic product_valid;
     logic product_clk;
     logic partial_valid;
@@ -61,8 +64,8 @@ module color_matrix #(
     logic sum_clk;
     logic busy;
 
-    assign busy = in_valid | product_valid | partial_valid | out_valid | params_load
-                | (staging_full & ~active_full);
+    assign busy = in_valid | capture_valid | product_valid | partial_valid | out_valid
+                | params_load | (staging_full & ~active_full);
 
     always_ff @(posedge clk) begin
         unit_enable <= core_reset | wake | busy;
@@ -92,9 +95,16 @@ module color_matrix #(
         .gated_clk   (active_clk)
     );
 
-    clock_gate u_product_gate (
+    clock_gate u_capture_gate (
         .clk         (unit_clk),
         .enable      (core_reset | in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    clock_gate u_product_gate (
+        .clk         (unit_clk),
+        .enable      (core_reset | capture_valid),
         .test_enable (scan_en),
         .gated_clk   (product_clk)
     );
@@ -130,11 +140,13 @@ module color_matrix #(
     always_ff @(posedge unit_clk) begin
         if (core_reset) begin
             active_full   <= 1'b0;
+            capture_valid <= 1'b0;
             product_valid <= 1'b0;
             partial_valid <= 1'b0;
             out_valid     <= 1'b0;
         end else begin
-            product_valid <= in_valid;
+            capture_valid <= in_valid;
+            product_valid <= capture_valid;
             partial_valid <= product_valid;
             out_valid     <= partial_valid;
             if (active_load) begin
@@ -146,7 +158,7 @@ module color_matrix #(
     end
 
     no_parameters: assert property (@(posedge clk) disable iff (core_reset)
-        !in_valid || active_full);
+        !capture_valid || active_full);
 
     // The staging flag clears on the free clock, so the active set must
     // load on the same edge
@@ -177,6 +189,21 @@ module color_matrix #(
     end
 
     // ------------------------------------------------------------------------
+    // Input capture
+    // ------------------------------------------------------------------------
+
+    // The vertical filter is placed at the centre of the block, so its
+    // outputs are registered here before they fan out to the multipliers.
+    logic [LANES*30-1:0] capture_pixel;
+    logic [LANES-1:0]    capture_lane_valid;
+
+    always_ff @(posedge capture_clk) begin
+        capture_pixel       <= in_pixel;
+        capture_lane_valid  <= in_lane_valid;
+        capture_request_end <= in_request_end;
+    end
+
+    // ------------------------------------------------------------------------
     // Stage 1: short products
     // ------------------------------------------------------------------------
 
@@ -196,7 +223,7 @@ module color_matrix #(
 
                     coefficient_high = active_matrix[(row*3 + column)*16 + 8 +: 8];
                     coefficient_low  = active_matrix[(row*3 + column)*16 +: 8];
-                    pixel            = in_pixel[lane*30 + column*10 +: 10];
+                    pixel            = capture_pixel[lane*30 + column*10 +: 10];
                     sample           = {1'b0, pixel};
 
                     product_high_next[lane][row][column] = 18'(sample * coefficient_high);
@@ -220,8 +247,8 @@ module color_matrix #(
         product_low         <= product_low_next;
         product_offset      <= active_offset;
         product_format      <= active_format;
-        product_lane_valid  <= in_lane_valid;
-        product_request_end <= in_request_end;
+        product_lane_valid  <= capture_lane_valid;
+        product_request_end <= capture_request_end;
     end
 
     // ------------------------------------------------------------------------

@@ -31,14 +31,16 @@ module tensor_convert #(
 
     logic unit_enable;
     logic unit_clk;
+    logic capture_valid;
     logic magnitude_valid;
     logic count_valid;
     logic busy;
+    logic capture_clk;
     logic stage1_clk;
     logic stage2_clk;
     logic stage3_clk;
 
-    assign busy = in_valid | magnitude_valid | count_valid | out_valid;
+    assign busy = in_valid | capture_valid | magnitude_valid | count_valid | out_valid;
 
     always_ff @(posedge clk) begin
         unit_enable <= core_reset | wake | busy;
@@ -56,9 +58,16 @@ module tensor_convert #(
     end
 
     // Each stage is clocked only when the valid one stage up is set
-    clock_gate u_stage1_gate (
+    clock_gate u_capture_gate (
         .clk         (unit_clk),
         .enable      (core_reset | in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    clock_gate u_stage1_gate (
+        .clk         (unit_clk),
+        .enable      (core_reset | capture_valid),
         .test_enable (scan_en),
         .gated_clk   (stage1_clk)
     );
@@ -83,14 +92,34 @@ module tensor_convert #(
 
     always_ff @(posedge unit_clk) begin
         if (core_reset) begin
+            capture_valid   <= 1'b0;
             magnitude_valid <= 1'b0;
             count_valid     <= 1'b0;
             out_valid       <= 1'b0;
         end else begin
-            magnitude_valid <= in_valid;
+            capture_valid   <= in_valid;
+            magnitude_valid <= capture_valid;
             count_valid     <= magnitude_valid;
             out_valid       <= count_valid;
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Input capture
+    // ------------------------------------------------------------------------
+
+    // The matrix sums are registered on arrival, so that the wire from the
+    // matrix does not share a cycle with the negation.
+    logic [LANES*84-1:0]       capture_sum;
+    logic                      capture_format;
+    logic [LANES-1:0]          capture_lane_valid;
+    logic                      capture_request_end;
+
+    always_ff @(posedge capture_clk) begin
+        capture_sum         <= in_sum;
+        capture_format      <= in_format;
+        capture_lane_valid  <= in_lane_valid;
+        capture_request_end <= in_request_end;
     end
 
     // ------------------------------------------------------------------------
@@ -104,14 +133,14 @@ module tensor_convert #(
     always_comb begin
         for (int channel = 0; channel < CHANNELS; channel++) begin
             logic signed [27:0] sum;
-            logic        [27:0] negated;
+            logic        [26:0] negated;
             logic signed [12:0] whole;
             logic        [15:0] fraction;
             logic               round_up;
             logic signed [12:0] rounded;
 
-            sum      = in_sum[channel*28 +: 28];
-            negated  = -sum;
+            sum      = capture_sum[channel*28 +: 28];
+            negated  = 27'(-sum);
             whole    = 13'($signed(sum[27:16]));
             fraction = sum[15:0];
 
@@ -121,7 +150,7 @@ module tensor_convert #(
 
             sign_next[channel] = sum[27];
             if (sum[27]) begin
-                magnitude_next[channel] = negated[26:0];
+                magnitude_next[channel] = negated;
             end else begin
                 magnitude_next[channel] = sum[26:0];
             end
@@ -147,9 +176,9 @@ module tensor_convert #(
         sign_1        <= sign_next;
         magnitude_1   <= magnitude_next;
         integer_1     <= integer_next;
-        format_1      <= in_format;
-        lane_valid_1  <= in_lane_valid;
-        request_end_1 <= in_request_end;
+        format_1      <= capture_format;
+        lane_valid_1  <= capture_lane_valid;
+        request_end_1 <= capture_request_end;
     end
 
     // ------------------------------------------------------------------------
@@ -199,18 +228,18 @@ module tensor_convert #(
 
     always_comb begin
         for (int channel = 0; channel < CHANNELS; channel++) begin
-            logic [26:0] normalized;
+            logic [25:0] normalized;
             logic [10:0] mantissa;
             logic        guard;
             logic        sticky;
-            logic [5:0]  exponent;
+            logic [4:0]  exponent;
 
-            // Leading one moved to bit 26
-            normalized = magnitude_2[channel] << (5'd26 - leading_2[channel]);
+            // Leading one moved to bit 26 and dropped
+            normalized = 26'(magnitude_2[channel] << (5'd26 - leading_2[channel]));
             guard      = normalized[15];
             sticky     = |normalized[14:0];
             mantissa   = {1'b0, normalized[25:16]} + {10'd0, guard & (sticky | normalized[16])};
-            exponent   = {1'b0, leading_2[channel]} - 6'd1 + {5'd0, mantissa[10]};
+            exponent   = leading_2[channel] - 5'd1 + {4'd0, mantissa[10]};
 
             if (zero_2[channel]) begin
                 half_word[channel] = 16'h0000;
@@ -218,7 +247,7 @@ module tensor_convert #(
                 // Below 2^-14 the value is an exact subnormal
                 half_word[channel] = {sign_2[channel], 5'd0, magnitude_2[channel][1:0], 8'd0};
             end else begin
-                half_word[channel] = {sign_2[channel], exponent[4:0], mantissa[9:0]};
+                half_word[channel] = {sign_2[channel], exponent, mantissa[9:0]};
             end
         end
     end
