@@ -45,12 +45,14 @@ module pixel_input (
 
     logic       unit_enable;
     logic       unit_clk;
+    logic       pending_valid;
     logic       command_valid;
     logic [1:0] skid_count;
     logic [2:0] fifo_count;
     logic       busy;
 
-    assign busy = frame_valid | row_valid | command_valid | (skid_count != 2'd0) | (fifo_count != 3'd0);
+    assign busy = frame_valid | row_valid | pending_valid | command_valid | (skid_count != 2'd0)
+                | (fifo_count != 3'd0);
 
     // wake_out is clocked ahead of the gate so that it does not lag wake by
     // the extra cycle the gate takes to open.
@@ -67,10 +69,61 @@ module pixel_input (
     );
 
     // ------------------------------------------------------------------------
+    // Next frame command
+    // ------------------------------------------------------------------------
+
+    // The sequencer is placed far from this unit, so its frame command is
+    // taken into a local register as it stands and used from there.
+    logic        frame_load;
+    logic        command_load;
+    logic        pending_valid_next;
+    logic        pending_clk;
+
+    logic        pending_discard;
+    logic [12:0] pending_width;
+    logic [12:0] pending_height;
+    logic        pending_single_row;
+    logic [12:0] pending_roi_x;
+    logic [12:0] pending_roi_y;
+    logic [12:0] pending_roi_width;
+    logic [12:0] pending_roi_height;
+
+    assign frame_load         = frame_valid & frame_ready;
+    assign command_load       = pending_valid & ~command_valid;
+    assign pending_valid_next = frame_load | (pending_valid & ~command_load);
+
+    always_ff @(posedge unit_clk) begin
+        if (core_reset) begin
+            pending_valid <= 1'b0;
+            frame_ready   <= 1'b0;
+        end else begin
+            pending_valid <= pending_valid_next;
+            frame_ready   <= ~pending_valid_next;
+        end
+    end
+
+    clock_gate u_pending_gate (
+        .clk         (unit_clk),
+        .enable      (core_reset | frame_load),
+        .test_enable (scan_en),
+        .gated_clk   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk) begin
+        pending_discard    <= frame_discard;
+        pending_width      <= frame_width;
+        pending_height     <= frame_height;
+        pending_single_row <= frame_height[12:1] == 12'd0;
+        pending_roi_x      <= roi_x;
+        pending_roi_y      <= roi_y;
+        pending_roi_width  <= roi_width;
+        pending_roi_height <= roi_height;
+    end
+
+    // ------------------------------------------------------------------------
     // Frame command
     // ------------------------------------------------------------------------
 
-    logic        command_load;
     logic        command_close;
     logic        command_valid_next;
     logic        command_gate_enable;
@@ -80,25 +133,32 @@ module pixel_input (
     logic [9:0]  last_frame_beat;
     logic [7:0]  last_beat_slots;
     logic [12:0] last_row;
+    logic        single_row;
     logic [9:0]  first_beat;
     logic [9:0]  last_roi_beat;
+    logic        single_roi_beat;
     logic [12:0] roi_first_row;
     logic [12:0] roi_last_row;
 
-    logic [9:0]  width_beats;
+    // Limits of the next command
+    logic [9:0]  next_last_frame_beat;
+    logic [9:0]  next_first_beat;
+    logic [9:0]  next_last_roi_beat;
     logic [2:0]  width_low;
 
-    assign command_load       = frame_valid & frame_ready;
+    assign next_last_frame_beat = 10'((pending_width - 13'd1) >> 3);
+    assign next_first_beat      = pending_roi_x[12:3];
+    assign next_last_roi_beat   = 10'((pending_roi_x + pending_roi_width - 13'd1) >> 3);
+    assign width_low            = pending_width[2:0] - 3'd1;
+
     assign command_valid_next = command_load | (command_valid & ~command_close);
 
     always_ff @(posedge unit_clk) begin
         if (core_reset) begin
             command_valid       <= 1'b0;
-            frame_ready         <= 1'b0;
             command_gate_enable <= 1'b1;
         end else begin
             command_valid       <= command_valid_next;
-            frame_ready         <= ~command_valid_next;
             command_gate_enable <= ~command_valid_next;
         end
     end
@@ -110,17 +170,16 @@ module pixel_input (
         .gated_clk   (command_clk)
     );
 
-    assign width_beats = 10'((frame_width - 13'd1) >> 3);
-    assign width_low   = frame_width[2:0] - 3'd1;
-
     always_ff @(posedge command_clk) begin
-        discard         <= frame_discard;
-        last_frame_beat <= width_beats;
-        last_row        <= frame_height - 13'd1;
-        first_beat      <= roi_x[12:3];
-        last_roi_beat   <= 10'((roi_x + roi_width - 13'd1) >> 3);
-        roi_first_row   <= roi_y;
-        roi_last_row    <= roi_y + roi_height - 13'd1;
+        discard         <= pending_discard;
+        last_frame_beat <= next_last_frame_beat;
+        last_row        <= pending_height - 13'd1;
+        single_row      <= pending_single_row;
+        first_beat      <= next_first_beat;
+        last_roi_beat   <= next_last_roi_beat;
+        single_roi_beat <= next_first_beat == next_last_roi_beat;
+        roi_first_row   <= pending_roi_y;
+        roi_last_row    <= pending_roi_y + pending_roi_height - 13'd1;
         for (int slot = 0; slot < 8; slot++) begin
             last_beat_slots[slot] <= (3'(slot) <= width_low);
         end
@@ -142,7 +201,6 @@ module pixel_input (
     logic        prior_last;
     logic        accept;
     logic        on_last_row;
-    logic        single_row;
     logic        row_close;
     logic        single_close;
     logic        port_close;
@@ -170,15 +228,14 @@ module pixel_input (
     // because its sizes may be zero or out of range.
     assign accept       = pix_tvalid & pix_tready;
     assign on_last_row  = row_count == last_row;
-    assign single_row   = last_row == 13'd0;
     assign row_close    = pix_tlast & on_last_row & ~discard;
     assign single_close = pix_tlast & single_row & ~discard;
     assign port_close   = accept & (pix_tuser ? port_open | single_close : port_open & row_close);
 
     // A frame opened early by pix_tuser, before its command arrived, may
     // already be complete when that command is loaded.
-    assign port_load_close = command_load & port_open & ~frame_discard & (row_count != 13'd0)
-                           & (frame_height[12:1] == 12'd0);
+    assign port_load_close = command_load & port_open & ~pending_discard & (row_count != 13'd0)
+                           & pending_single_row;
 
     always_comb begin
         if (port_load_close) begin
@@ -335,6 +392,20 @@ module pixel_input (
     // Frame state machine
     // ------------------------------------------------------------------------
 
+    typedef enum logic [1:0] {
+        ROW_HOLD,
+        ROW_JUMP,
+        ROW_STEP,
+        ROW_CLEAR
+    } row_move_t;
+
+    typedef enum logic [1:0] {
+        BEAT_HOLD,
+        BEAT_CLEAR,
+        BEAT_STEP,
+        BEAT_FIRST_STEP
+    } beat_move_t;
+
     logic        frame_open;
     logic [12:0] row;
     logic [9:0]  beat;
@@ -344,55 +415,65 @@ module pixel_input (
     logic        filling_row;
     logic        filling_frame;
 
+    // Each position flag equals a compare of row or beat with the limits of
+    // the command held, so the state machine sees no magnitude compare.
+    logic        row_below;
+    logic        row_above;
+    logic        row_last;
+    logic        beat_zero;
+    logic        beat_from_first;
+    logic        beat_to_last_roi;
+    logic        beat_last_roi;
+    logic        beat_last_frame;
+
     logic        fifo_room;
     logic        roi_row;
     logic        row_begin;
     logic        needed;
     logic        decision_wait;
-    logic [9:0]  fill_beat;
+    logic        fill_last;
     logic        beat_push;
     logic        fill_push;
     logic        early_last;
     logic        missing_last;
 
     logic        push;
-    logic        push_zero;
-    logic        push_row_end;
     logic        stray;
     logic        error_event;
     logic        row_done;
+    row_move_t   row_move;
+    beat_move_t  beat_move;
     logic        frame_open_next;
-    logic [12:0] row_next;
-    logic [9:0]  beat_next;
     logic        row_kept_next;
     logic        tail_drop_next;
     logic        filling_row_next;
     logic        filling_frame_next;
 
     assign fifo_room     = fifo_count != 3'(FIFO_DEPTH);
-    assign roi_row       = ~discard & (row >= roi_first_row) & (row <= roi_last_row);
-    assign row_begin     = (beat == 10'd0) & ~tail_drop;
+    assign roi_row       = ~discard & ~row_below & ~row_above;
+    assign row_begin     = beat_zero & ~tail_drop;
     assign needed        = row_begin ? decision_head : row_kept;
     assign decision_wait = row_begin & roi_row & ~decision_present;
-    assign fill_beat     = (beat > first_beat) ? beat : first_beat;
-    assign beat_push     = roi_row & needed & ~tail_drop & (beat >= first_beat) & (beat <= last_roi_beat);
-    assign fill_push     = needed & (fill_beat <= last_roi_beat);
-    assign early_last    = head_last & ~tail_drop & (beat < last_frame_beat);
-    assign missing_last  = ~head_last & ~tail_drop & (beat == last_frame_beat);
+    assign beat_push     = roi_row & needed & ~tail_drop & beat_from_first & beat_to_last_roi;
+    assign early_last    = head_last & ~tail_drop & ~beat_last_frame;
+    assign missing_last  = ~head_last & ~tail_drop & beat_last_frame;
+
+    // Zero fill runs from the later of beat and first_beat, which never lies
+    // beyond last_roi_beat in a request that is not discarded.
+    assign fill_push = needed & (~beat_from_first | beat_to_last_roi);
+    assign fill_last = beat_from_first ? beat_last_roi : single_roi_beat;
 
     always_comb begin
         skid_pop           = 1'b0;
         decision_pop       = 1'b0;
         push               = 1'b0;
-        push_zero          = 1'b0;
-        push_row_end       = 1'b0;
         stray              = 1'b0;
         error_event        = 1'b0;
         row_done           = 1'b0;
         command_close      = 1'b0;
+        row_move           = ROW_HOLD;
+        beat_move          = BEAT_HOLD;
         frame_open_next    = frame_open;
-        row_next           = row;
-        beat_next          = beat;
         row_kept_next      = row_kept;
         tail_drop_next     = tail_drop;
         filling_row_next   = filling_row;
@@ -400,11 +481,11 @@ module pixel_input (
 
         if (!command_valid) begin
             // Beats wait in the skid buffer for the next command
-        end else if (filling_frame && (discard || row > roi_last_row)) begin
+        end else if (filling_frame && (discard || row_above)) begin
             command_close = 1'b1;
-        end else if (filling_frame && row < roi_first_row) begin
-            row_next       = roi_first_row;
-            beat_next      = 10'd0;
+        end else if (filling_frame && row_below) begin
+            row_move       = ROW_JUMP;
+            beat_move      = BEAT_CLEAR;
             tail_drop_next = 1'b0;
         end else if (filling_frame && tail_drop) begin
             row_done = 1'b1;
@@ -417,11 +498,9 @@ module pixel_input (
                     row_kept_next = decision_head;
                 end
                 if (fill_push) begin
-                    push         = 1'b1;
-                    push_zero    = 1'b1;
-                    push_row_end = fill_beat == last_roi_beat;
-                    row_done     = fill_beat == last_roi_beat;
-                    beat_next    = fill_beat + 10'd1;
+                    push      = 1'b1;
+                    row_done  = fill_last;
+                    beat_move = beat_from_first ? BEAT_STEP : BEAT_FIRST_STEP;
                 end else begin
                     row_done = 1'b1;
                 end
@@ -444,70 +523,191 @@ module pixel_input (
             skid_pop        = 1'b1;
             frame_open_next = 1'b1;
             push            = beat_push;
-            push_row_end    = beat == last_roi_beat;
             error_event     = early_last | missing_last;
             if (row_begin && roi_row) begin
                 decision_pop  = 1'b1;
                 row_kept_next = decision_head;
             end
-            if (head_last && early_last && roi_row && needed && beat < last_roi_beat) begin
+            if (head_last && early_last && roi_row && needed && beat_to_last_roi && !beat_last_roi) begin
                 filling_row_next = 1'b1;
-                beat_next        = beat + 10'd1;
+                beat_move        = BEAT_STEP;
             end else if (head_last) begin
                 row_done = 1'b1;
             end else if (missing_last) begin
                 tail_drop_next = 1'b1;
             end else if (!tail_drop) begin
-                beat_next = beat + 10'd1;
+                beat_move = BEAT_STEP;
             end
 
         end
 
         // Row end, and frame end after the last row
         if (row_done && filling_frame) begin
-            row_next       = row + 13'd1;
-            beat_next      = 10'd0;
+            row_move       = ROW_STEP;
+            beat_move      = BEAT_CLEAR;
             tail_drop_next = 1'b0;
-        end else if (row_done && row == last_row) begin
+        end else if (row_done && row_last) begin
             command_close = 1'b1;
         end else if (row_done) begin
-            row_next         = row + 13'd1;
-            beat_next        = 10'd0;
+            row_move         = ROW_STEP;
+            beat_move        = BEAT_CLEAR;
             tail_drop_next   = 1'b0;
             filling_row_next = 1'b0;
         end
 
         if (command_close) begin
             frame_open_next    = 1'b0;
-            row_next           = 13'd0;
-            beat_next          = 10'd0;
+            row_move           = ROW_CLEAR;
+            beat_move          = BEAT_CLEAR;
             tail_drop_next     = 1'b0;
             filling_row_next   = 1'b0;
             filling_frame_next = 1'b0;
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Row and beat position
+    // ------------------------------------------------------------------------
+
+    // The flags of the next position are formed beside the state machine
+    // from the registers alone, and the moves only select among them.
+    logic [12:0] row_next;
+    logic [12:0] row_step;
+    logic        row_below_next;
+    logic        row_above_next;
+    logic        row_last_next;
+    logic [9:0]  beat_next;
+    logic [9:0]  beat_step;
+    logic [9:0]  first_step;
+    logic        beat_zero_next;
+    logic        beat_from_first_next;
+    logic        beat_to_last_roi_next;
+    logic        beat_last_roi_next;
+    logic        beat_last_frame_next;
+
+    assign row_step   = row + 13'd1;
+    assign beat_step  = beat + 10'd1;
+    assign first_step = first_beat + 10'd1;
+
+    always_comb begin
+        row_next       = row;
+        row_below_next = row_below;
+        row_above_next = row_above;
+        row_last_next  = row_last;
+        if (command_load) begin
+            row_next       = 13'd0;
+            row_below_next = pending_roi_y != 13'd0;
+            row_above_next = 1'b0;
+            row_last_next  = pending_single_row;
+        end else begin
+            case (row_move)
+                ROW_JUMP: begin
+                    row_next       = roi_first_row;
+                    row_below_next = 1'b0;
+                    row_above_next = 1'b0;
+                    row_last_next  = roi_first_row == last_row;
+                end
+                ROW_STEP: begin
+                    row_next       = row_step;
+                    row_below_next = row_below & (row_step != roi_first_row);
+                    row_above_next = row_above | (row == roi_last_row);
+                    row_last_next  = row_step == last_row;
+                end
+                ROW_CLEAR: begin
+                    row_next       = 13'd0;
+                    row_below_next = roi_first_row != 13'd0;
+                    row_above_next = 1'b0;
+                    row_last_next  = single_row;
+                end
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    always_comb begin
+        beat_next             = beat;
+        beat_zero_next        = beat_zero;
+        beat_from_first_next  = beat_from_first;
+        beat_to_last_roi_next = beat_to_last_roi;
+        beat_last_roi_next    = beat_last_roi;
+        beat_last_frame_next  = beat_last_frame;
+        if (command_load) begin
+            beat_next             = 10'd0;
+            beat_zero_next        = 1'b1;
+            beat_from_first_next  = next_first_beat == 10'd0;
+            beat_to_last_roi_next = 1'b1;
+            beat_last_roi_next    = next_last_roi_beat == 10'd0;
+            beat_last_frame_next  = next_last_frame_beat == 10'd0;
+        end else begin
+            case (beat_move)
+                BEAT_CLEAR: begin
+                    beat_next             = 10'd0;
+                    beat_zero_next        = 1'b1;
+                    beat_from_first_next  = first_beat == 10'd0;
+                    beat_to_last_roi_next = 1'b1;
+                    beat_last_roi_next    = last_roi_beat == 10'd0;
+                    beat_last_frame_next  = last_frame_beat == 10'd0;
+                end
+                BEAT_STEP: begin
+                    beat_next             = beat_step;
+                    beat_zero_next        = 1'b0;
+                    beat_from_first_next  = beat_from_first | (beat_step == first_beat);
+                    beat_to_last_roi_next = beat_to_last_roi & ~beat_last_roi;
+                    beat_last_roi_next    = beat_step == last_roi_beat;
+                    beat_last_frame_next  = beat_step == last_frame_beat;
+                end
+                BEAT_FIRST_STEP: begin
+                    beat_next             = first_step;
+                    beat_zero_next        = 1'b0;
+                    beat_from_first_next  = 1'b1;
+                    beat_to_last_roi_next = ~single_roi_beat;
+                    beat_last_roi_next    = first_step == last_roi_beat;
+                    beat_last_frame_next  = first_step == last_frame_beat;
+                end
+                default: begin
+                end
+            endcase
+        end
+    end
+
     always_ff @(posedge unit_clk) begin
         if (core_reset) begin
-            frame_open    <= 1'b0;
-            row           <= 13'd0;
-            beat          <= 10'd0;
-            row_kept      <= 1'b0;
-            tail_drop     <= 1'b0;
-            frame_error   <= 1'b0;
-            filling_row   <= 1'b0;
-            filling_frame <= 1'b0;
-            stream_error  <= 1'b0;
+            frame_open       <= 1'b0;
+            row              <= 13'd0;
+            beat             <= 10'd0;
+            row_below        <= 1'b0;
+            row_above        <= 1'b0;
+            row_last         <= 1'b0;
+            beat_zero        <= 1'b0;
+            beat_from_first  <= 1'b0;
+            beat_to_last_roi <= 1'b0;
+            beat_last_roi    <= 1'b0;
+            beat_last_frame  <= 1'b0;
+            row_kept         <= 1'b0;
+            tail_drop        <= 1'b0;
+            frame_error      <= 1'b0;
+            filling_row      <= 1'b0;
+            filling_frame    <= 1'b0;
+            stream_error     <= 1'b0;
         end else begin
-            frame_open    <= frame_open_next;
-            row           <= row_next;
-            beat          <= beat_next;
-            row_kept      <= row_kept_next;
-            tail_drop     <= tail_drop_next;
-            frame_error   <= (frame_error | error_event) & ~command_close;
-            filling_row   <= filling_row_next;
-            filling_frame <= filling_frame_next;
-            stream_error  <= stray | (error_event & ~frame_error);
+            frame_open       <= frame_open_next;
+            row              <= row_next;
+            beat             <= beat_next;
+            row_below        <= row_below_next;
+            row_above        <= row_above_next;
+            row_last         <= row_last_next;
+            beat_zero        <= beat_zero_next;
+            beat_from_first  <= beat_from_first_next;
+            beat_to_last_roi <= beat_to_last_roi_next;
+            beat_last_roi    <= beat_last_roi_next;
+            beat_last_frame  <= beat_last_frame_next;
+            row_kept         <= row_kept_next;
+            tail_drop        <= tail_drop_next;
+            frame_error      <= (frame_error | error_event) & ~command_close;
+            filling_row      <= filling_row_next;
+            filling_frame    <= filling_frame_next;
+            stream_error     <= stray | (error_event & ~frame_error);
         end
     end
 
@@ -516,6 +716,7 @@ module pixel_input (
     // ------------------------------------------------------------------------
 
     logic                  pop;
+    logic                  filling;
     logic [1:0]            fifo_write;
     logic [1:0]            fifo_read;
     logic [1:0]            fifo_write_next;
@@ -523,11 +724,17 @@ module pixel_input (
     logic [FIFO_DEPTH-1:0] fifo_gate_enable;
     logic [192:0]          fifo_entry [FIFO_DEPTH];
     logic [191:0]          push_data;
+    logic                  push_row_end;
     logic [191:0]          slot_mask;
+
+    // A push while a fill flag is set always comes from the zero fill, so the
+    // entry data is formed from registers without waiting for the push.
+    assign filling      = filling_row | filling_frame;
+    assign push_row_end = filling ? fill_last : beat_last_roi;
 
     // Slots beyond the frame width are cleared on the last beat of a row.
     for (genvar slot = 0; slot < 8; slot++) begin : g_push_slot
-        assign slot_mask[24*slot +: 24] = {24{~push_zero & (last_beat_slots[slot] | (beat != last_frame_beat))}};
+        assign slot_mask[24*slot +: 24] = {24{~filling & (last_beat_slots[slot] | ~beat_last_frame)}};
     end
 
     assign push_data       = head_data & slot_mask;
@@ -548,7 +755,7 @@ module pixel_input (
             fifo_read  <= fifo_read + {1'b0, pop};
             beat_valid <= fifo_count_next != 3'd0;
             for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
-                fifo_gate_enable[entry] <= command_valid_next
+                fifo_gate_enable[entry] <= (pending_valid | command_valid)
                                          & (fifo_count_next != 3'(FIFO_DEPTH))
                                          & (fifo_write_next == 2'(entry));
             end
@@ -592,5 +799,18 @@ module pixel_input (
 
     decision_underflow : assert property (@(posedge clk) disable iff (core_reset)
         !decision_pop || decision_present);
+
+    // Position flags against their compares
+    row_flags : assert property (@(posedge clk) disable iff (core_reset)
+        !command_valid || discard
+        || (row_below == (row < roi_first_row) && row_above == (row > roi_last_row)
+            && row_last == (row == last_row)));
+
+    beat_flags : assert property (@(posedge clk) disable iff (core_reset)
+        !command_valid || discard
+        || (beat_zero == (beat == 10'd0) && beat_from_first == (beat >= first_beat)
+            && beat_to_last_roi == (beat <= last_roi_beat) && beat_last_roi == (beat == last_roi_beat)
+            && beat_last_frame == (beat == last_frame_beat) && beat <= last_frame_beat
+            && single_roi_beat == (first_beat == last_roi_beat) && first_beat <= last_roi_beat));
 
 endmodule
