@@ -165,30 +165,38 @@ module horizontal_filter #(
     logic [TAG-1:0]       beat_row;
     logic [TAG-1:0]       head_row;
     logic [TAG-1:0]       head_row_next;
-    logic [TAG-1:0]       arrival_lag;
+    logic                 row_issue;
+    logic [TAG-1:0]       lag_same_row;
+    logic [TAG-1:0]       lag_next_row;
     logic                 accept;
     logic                 discard;
-    logic [3:0]           row_share;
+    logic [WINDOW-1:0]    row_slot;
+    logic [3:0]           row_end_low;
     logic [WINDOW-1:0]    slot_gate_enable;
     logic [191:0]         slot_data [WINDOW];
     logic [TAG-1:0]       slot_row [WINDOW];
 
     assign window_fill   = window_high - window_low;
     assign accept        = beat_valid & beat_ready;
-    assign head_row_next = head_row + TAG'(issue & head.row_end);
-    assign arrival_lag   = beat_row - head_row_next;
+    assign row_issue     = issue & head.row_end;
+    assign head_row_next = head_row + TAG'(row_issue);
 
     // Beats of a row whose last command has issued are never read. Dropping
     // them on arrival lets a row with unused trailing beats pass through a
-    // full window.
-    assign discard = accept & arrival_lag[TAG-1];
+    // full window. Both lags are formed before the issue is known, and the
+    // issue then selects one.
+    assign lag_same_row = beat_row - head_row;
+    assign lag_next_row = beat_row - head_row - TAG'(1);
+    assign discard      = accept & (row_issue ? lag_next_row[TAG-1] : lag_same_row[TAG-1]);
 
+    // The head row holds the first live slots, and a row end frees them all.
+    // Each slot is tested in place, so window_low drives no rotation mux.
     always_comb begin
-        row_share = 4'd0;
-        for (int offset = 0; offset < WINDOW; offset++) begin
-            if (4'(offset) < window_fill && slot_row[3'(window_low + 4'(offset))] == head_row) begin
-                row_share = row_share + 4'd1;
-            end
+        row_end_low = window_low;
+        for (int slot = 0; slot < WINDOW; slot++) begin
+            row_slot[slot] = ({1'b0, 3'(3'(slot) - window_low[2:0])} < window_fill)
+                           & (slot_row[slot] == head_row);
+            row_end_low    = row_end_low + 4'(row_slot[slot]);
         end
     end
 
@@ -197,8 +205,8 @@ module horizontal_filter #(
     always_comb begin
         if (discard) begin
             window_low_next = window_high_next;
-        end else if (issue && head.row_end) begin
-            window_low_next = window_low + row_share;
+        end else if (row_issue) begin
+            window_low_next = row_end_low;
         end else if (issue) begin
             window_low_next = head.window_beat;
         end else begin
@@ -207,9 +215,9 @@ module horizontal_filter #(
     end
 
     // An issue that ends a row always frees at least the entry at
-    // window_low, so room for the next beat is known without row_share.
+    // window_low, so room for the next beat is known without row_end_low.
     assign issue_low = issue ? head.window_beat : window_low;
-    assign room_next = discard | (issue & head.row_end) | (window_high_next - issue_low != 4'(WINDOW));
+    assign room_next = discard | row_issue | (window_high_next - issue_low != 4'(WINDOW));
 
     always_ff @(posedge unit_clk) begin
         if (core_reset) begin
@@ -314,8 +322,6 @@ module horizontal_filter #(
     logic                    tap_clk;
     logic [23:0]             window_pixel [24];
     logic signed [9:0]       coefficient [LANES][TAPS];
-    logic [LANES-1:0][TAPS-1:0][23:0] tap_pixel;
-    logic [LANES-1:0][TAPS-1:0][9:0]  tap_coefficient;
     logic [LANES-1:0]        tap_lane_valid;
     logic [2:0]              tap_bank;
     logic [7:0]              tap_address;
@@ -352,11 +358,23 @@ module horizontal_filter #(
         .gated_clk   (tap_clk)
     );
 
+    // Every multiplier has operand registers of its own, so that a register
+    // drives one short wire instead of ten multiplier inputs spread over the
+    // product rows.
+    logic [LANES-1:0][TAPS-1:0][23:0]      tap_pixel_high;
+    logic [LANES-1:0][TAPS-1:0][23:0]      tap_pixel_low;
+    logic [LANES-1:0][2:0][TAPS-1:0][4:0]  tap_coefficient_high;
+    logic [LANES-1:0][2:0][TAPS-1:0][4:0]  tap_coefficient_low;
+
     always_ff @(posedge tap_clk) begin
         for (int lane = 0; lane < LANES; lane++) begin
             for (int tap = 0; tap < TAPS; tap++) begin
-                tap_pixel[lane][tap]       <= window_pixel[extract_offset[(lane*TAPS+tap)*5 +: 5]];
-                tap_coefficient[lane][tap] <= coefficient[lane][tap];
+                tap_pixel_high[lane][tap] <= window_pixel[extract_offset[(lane*TAPS+tap)*5 +: 5]];
+                tap_pixel_low[lane][tap]  <= window_pixel[extract_offset[(lane*TAPS+tap)*5 +: 5]];
+                for (int channel = 0; channel < 3; channel++) begin
+                    tap_coefficient_high[lane][channel][tap] <= coefficient[lane][tap][9:5];
+                    tap_coefficient_low[lane][channel][tap]  <= coefficient[lane][tap][4:0];
+                end
             end
         end
         tap_lane_valid <= extract_lane_valid;
@@ -402,10 +420,10 @@ module horizontal_filter #(
         for (int lane = 0; lane < LANES; lane++) begin
             for (int channel = 0; channel < 3; channel++) begin
                 for (int tap = 0; tap < TAPS; tap++) begin
-                    product_high[lane][channel][tap] <= 13'($signed({1'b0, tap_pixel[lane][tap][8*channel +: 8]})
-                                                           * $signed(tap_coefficient[lane][tap][9:5]));
-                    product_low[lane][channel][tap]  <= 13'(tap_pixel[lane][tap][8*channel +: 8]
-                                                           * tap_coefficient[lane][tap][4:0]);
+                    product_high[lane][channel][tap] <= 13'($signed({1'b0, tap_pixel_high[lane][tap][8*channel +: 8]})
+                                                           * $signed(tap_coefficient_high[lane][channel][tap]));
+                    product_low[lane][channel][tap]  <= 13'(tap_pixel_low[lane][tap][8*channel +: 8]
+                                                           * tap_coefficient_low[lane][channel][tap]);
                 end
             end
         end
