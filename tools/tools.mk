@@ -32,3 +32,6 @@ layout = FLOW_HOOKS=$(FLOW_HOOKS) $(PNR) $(PNR_FLAGS) -log $(2) $(1)
 
 SIM           := poppy
 EQUIV         := eqcheck
+
+# $(call check_equivalence,TOP,NETLIST,SYNTH_DIR,WORK_DIR)
+check_equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4)
