@@ -12,9 +12,10 @@ FLOW_DIR  := $(BUILD)/flow
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth layout place placed-def check-floorplan early ci clean-flow FORCE
+.PHONY: all synth layout place placed-def route final picture check-floorplan check-route \
+        early equivalence ci clean-flow FORCE
 
-all: place
+all: final
 
 # Writes the sorted list of a stage's inputs and their sums, and touches the
 # file only when that content changes, so that stages rerun on content and
@@ -42,10 +43,11 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 synth: $(NETLIST)
 
 # ----------------------------------------------------------------------------
-# Layout through placement
+# Layout
 # ----------------------------------------------------------------------------
 
-LAYOUT_INPUTS := flow/setup.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk
+LAYOUT_INPUTS  := flow/setup.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk
+REPORT_SCRIPTS := flow/placement_reports.tcl flow/clock_reports.tcl
 
 # $(call stage_rules,STAGE,INPUT,OTHER_SCRIPTS)
 define stage_rules
@@ -70,6 +72,11 @@ $(eval $(call stage_rules,scan_swap,$(FLOW_DIR)/pins.odb))
 $(eval $(call stage_rules,global_place,$(FLOW_DIR)/scan_swap.odb,flow/placement_reports.tcl))
 $(eval $(call stage_rules,scan_stitch,$(FLOW_DIR)/global_place.odb))
 $(eval $(call stage_rules,detail_place,$(FLOW_DIR)/scan_stitch.odb,flow/placement_reports.tcl))
+$(eval $(call stage_rules,clock_tree,$(FLOW_DIR)/detail_place.odb,$(REPORT_SCRIPTS)))
+$(eval $(call stage_rules,scan_hold,$(FLOW_DIR)/clock_tree.odb,constraints/shift.sdc))
+$(eval $(call stage_rules,global_route,$(FLOW_DIR)/scan_hold.odb,$(REPORT_SCRIPTS)))
+$(eval $(call stage_rules,detail_route,$(FLOW_DIR)/global_route.odb))
+$(eval $(call stage_rules,final,$(FLOW_DIR)/detail_route.odb,$(REPORT_SCRIPTS) flow/slack_report.tcl))
 
 # DEF views for sign-off and checks
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb flow/write_def.tcl
@@ -81,6 +88,56 @@ PLACED_DEF := $(FLOW_DIR)/detail_place.def
 
 layout place: detail_place
 placed-def: $(PLACED_DEF)
+route: detail_route
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+# The final stage writes its DEF, netlist, abstract and parasitics itself,
+# the DEF before extraction changes the database.
+FINAL_VIEWS := $(addprefix $(FLOW_DIR)/final.,def v lef spef)
+$(FINAL_VIEWS): $(FLOW_DIR)/final.odb
+	@test -f $@
+
+SHIFT_SLACK := $(FLOW_DIR)/reports/final_shift_slack.rpt
+$(SHIFT_SLACK): $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/shift_timing.tcl \
+                flow/slack_report.tcl constraints/shift.sdc $(LAYOUT_INPUTS)
+	FLOW_STAGE=final_shift FLOW_MODE=shift FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_REPORTS=$(FLOW_DIR)/reports \
+	    $(call layout,flow/shift_timing.tcl,$(FLOW_DIR)/logs/final_shift.log) > /dev/null \
+	    || { tail -20 $(FLOW_DIR)/logs/final_shift.log; exit 1; }
+
+$(FLOW_DIR)/final_%.sdc: constraints/%.sdc
+	cp $< $@
+
+# Stream merge by the platform's KLayout scripts. Its technology file finds
+# the LEFs relative to the DEF's folder. The kit has no GDS of the fake
+# SRAMs, which stay empty cells.
+PLATFORM     := $(FLOW_HOME)/platforms/asap7
+CELL_GDS     := $(foreach tag,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+LAYOUT_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                $(foreach tag,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+                $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_64x256.lef
+
+$(FLOW_DIR)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(LAYOUT_LEFS) --reference-dir $(FLOW_DIR)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$< \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ \
+	    -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/final_gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/final_gds.log; exit 1; }
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd layout=$< -rd picture=$@ \
+	    -r scripts/layout_picture.py > $(FLOW_DIR)/logs/final_png.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/final_png.log; exit 1; }
+
+final: $(FINAL_VIEWS) $(SHIFT_SLACK) $(FLOW_DIR)/final.gds \
+       $(FLOW_DIR)/final_func.sdc $(FLOW_DIR)/final_shift.sdc
+picture: $(FLOW_DIR)/final.png
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -90,10 +147,23 @@ check-floorplan: $(FLOW_DIR)/scan_swap.def $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --start $(FLOW_DIR)/scan_swap.def \
 	    --placed $(PLACED_DEF) --settings flow/settings.tcl
 
+check-route: $(FLOW_DIR)/final.odb $(SHIFT_SLACK)
+	python3 scripts/check_route.py --route $(FLOW_DIR)/reports/detail_route.rpt \
+	    --slack $(FLOW_DIR)/reports/final_slack.rpt $(SHIFT_SLACK) --pending signoff/pending
+
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
-ci: check-floorplan early
+equivalence: $(FLOW_DIR)/final.v
+	$(call check_equivalence,$(TOP),$<,$(SYNTH_DIR),$(BUILD)/equivalence)
+
+ci:
+	python3 -m pytest -q tests/test_model.py tests/test_cases.py
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	$(MAKE) check-route
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) equivalence
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -40,6 +40,9 @@ foreach port [get_ports {scan_out[*]}] {
 estimate_parasitics -placement
 repair_design
 
+# Setup at SS, with margin for the clock tree and the wires to come
+repair_timing -setup -setup_margin $place_setup_margin
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -52,7 +52,7 @@ proc overlap {box x0 y0 x1 y1} {
     return [expr {$dx > 0 && $dy > 0 ? double($dx) * $dy : 0.0}]
 }
 
-proc report_placement {name} {
+proc report_placement {name {parasitics -placement}} {
     set regions [floorplan_regions]
     set square  [expr {double($::dbu) * $::dbu}]
 
@@ -119,7 +119,9 @@ proc report_placement {name} {
             group_path -name $unit -to [get_cells $unit.*]
         }
     }
-    estimate_parasitics -placement
+    if {$parasitics ne ""} {
+        estimate_parasitics $parasitics
+    }
     report_worst_slack -max -digits 1              > $::reports/${name}_timing.rpt
     report_tns -digits 1                           >> $::reports/${name}_timing.rpt
     report_checks -group_path_count 1 -format end  >> $::reports/${name}_timing.rpt

@@ -7,7 +7,9 @@
 # ----------------------------------------------------------------------------
 
 set top_module            bufflehead_rsz
-set corner                SS
+set setup_corner          SS
+set hold_corner           FF
+set tree_stages           {clock_tree scan_hold global_route detail_route final final_shift}
 set vt_flavors            {LVT SLVT RVT}
 set sram_masters          {fakeram_256x64 fakeram7_64x256}
 set tap_master            TAPCELL_ASAP7_75t_L
@@ -19,15 +21,15 @@ set dont_use              {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core sized for 60% utilization by the first synthesis at LANES = 2, with
-# its flops counted as scan flops: 10,249 um2 of cells and 8,730 um2 of
-# macros. Zero sizes derive the core from the netlist instead.
+# Core sized for 60% utilization by the synthesis at LANES = 2 with 16,050
+# flops, counted as scan flops: 11,221 um2 of cells and 8,730 um2 of macros.
+# Zero sizes derive the core from the netlist instead.
 set site                  asap7sc7p5t
 set core_utilization      0.60
 set core_aspect           0.5
 set core_margin           2.16
-set core_width            251.532
-set core_height           125.82
+set core_width            257.904
+set core_height           129.06
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -61,13 +63,6 @@ set pin_layer_top         M5
 set bus_pin_layer         M6
 
 # ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-set signal_layers         {M2 M7}
-set clock_layers          {M4 M7}
-
-# ----------------------------------------------------------------------------
 # Placement and scan
 # ----------------------------------------------------------------------------
 
@@ -77,3 +72,35 @@ set scan_chains           32
 set scan_buffer           BUFx4_ASAP7_75t_L
 set scan_fanout           24
 set lockup_master         DLLx1_ASAP7_75t_L
+set place_setup_margin    10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_wire_layer      M5
+set clock_root_buffer     BUFx12_ASAP7_75t_L
+set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_skew            30
+set tree_setup_margin     10
+set hold_margin           10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers         {M2 M7}
+set clock_layers          {M4 M7}
+set route_adjustment      0.10
+set route_setup_margin    5
+
+# Fillers go in after detailed routing, so only those without metal of
+# their own beyond the rails are used.
+set fill_masters          {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Cells without logic, left out of the netlist
+set physical_masters      {TAPCELL_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

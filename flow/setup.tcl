@@ -17,15 +17,26 @@ source $platform/liberty_suppressions.tcl
 # Timing views
 # ----------------------------------------------------------------------------
 
-set lib_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
-foreach vt $vt_flavors {
-    dict for {group date} $lib_dates {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
-    }
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+# Setup at the slow corner throughout. Stages from the clock tree on also
+# load the fast corner, for hold.
+set corners [list $setup_corner]
+if {$stage in $tree_stages} {
+    lappend corners $hold_corner
+    define_corners {*}$corners
 }
-foreach master $sram_masters {
-    read_liberty $platform/lib/NLDM/$master.lib
+
+set lib_dates {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120}
+foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt $vt_flavors {
+        dict for {group date} $lib_dates {
+            read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib.gz
+        }
+        read_liberty {*}$scope $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    foreach master $sram_masters {
+        read_liberty {*}$scope $platform/lib/NLDM/$master.lib
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -47,7 +58,15 @@ if {[file extension $input] eq ".v"} {
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 }
 
-read_sdc constraints/func.sdc
+# Port budgets count from the mean clock arrival once the tree is built.
+if {$stage in $tree_stages && $stage ne "clock_tree"} {
+    set ::clock_tree_built 1
+}
+set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
+read_sdc constraints/$mode.sdc
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 set_dont_use $dont_use
 

@@ -1,0 +1,48 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl    Clock tree and repair at both corners
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+source flow/placement_reports.tcl
+source flow/clock_reports.tcl
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+# The unit gates and stage gates stay where synthesis put them, and the tree
+# is built through them, so each unit keeps its own subtree. The SRAM clock
+# pins stay on their nets, because the tree builder balances them with the
+# registers. The clock report gives each SRAM's offset from the mean.
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_skew
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+report_tree clock_tree_built
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $tree_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement -verbose
+
+report_placement clock_tree
+report_tree clock_tree
+report_design_area > $reports/clock_tree_design.rpt
+
+write_db $output
