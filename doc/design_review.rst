@@ -12,9 +12,10 @@ Bufflehead-RSZ Design Review
 The plan was reviewed before design work against the requirements, by working
 concrete cases through it and recomputing its budgets. Findings DR-01 to DR-11
 come from that review, DR-12 and DR-13 from a later reading of the plan, and
-DR-14 to DR-27 from a review of the plan as refined. Each finding was fixed in
-the Bufflehead-RSZ Specification, and no target was relaxed. The findings are
-listed below with their failing case, severity, fix and cover.
+DR-14 to DR-27 from a review of the plan as refined. Each of these was fixed
+in the Bufflehead-RSZ Specification, and no target was relaxed. DR-28 records
+a place where the RTL departs from the refined plan and is left open. The
+findings are listed below with their failing case, severity, fix and cover.
 
 .. list-table::
    :header-rows: 1
@@ -109,8 +110,9 @@ listed below with their failing case, severity, fix and cover.
        source valid and the sink ready on all cycles. The specification
        states the general bound.
      - Bench run ``test=workload``, which prints ``FIGURE request_cycles``
-       against the limit of 17,000. A run on 640x480 frames against the bound
-       is planned.
+       against the limit of 17,000 (16,384 measured). Bench run
+       ``test=large``, which times a 640x480 to 224x224 request alone against
+       its bound of 53,760 cycles plus 300 (53,980 measured).
    * - DR-08
      - serious
      - At 250 x 125 um the units planned below the north band need about 104%
@@ -119,9 +121,9 @@ listed below with their failing case, severity, fix and cover.
      - Regions are budgeted per unit from the first synthesis at no more than
        65% local utilization. The west and east units extend into the north
        band.
-     - Global placement of the first netlist in the scripted floorplan, with
-       cell area per region and overflow per layer in its run record
-       (planned).
+     - Run record: first placements at SS, in which the cell area per region
+       was 54 to 60% with every unit in its planned region. The flow now
+       routes the block with no router violation.
    * - DR-09
      - serious
      - Two descriptor macros facing each other put all 512 read pins in the
@@ -129,8 +131,8 @@ listed below with their failing case, severity, fix and cover.
        channel, and the write pins need hold buffers in the next stretch.
      - Both descriptor macros are stacked against the east edge in R0, with
        their pins facing the logic. No two macros' read pins share a channel.
-     - The placement run of DR-08 and the detailed router's pin-access report
-       (planned).
+     - The placements of DR-08, and detailed routing of the present layout
+       (``make route``), which ends with every net routed and no violation.
    * - DR-10
      - serious
      - Unit gates beside the clock root with enables from the sequencer leave
@@ -138,8 +140,9 @@ listed below with their failing case, severity, fix and cover.
        about 315 um and misses by up to 85 ps.
      - Unit gates sit at the root of each unit's subtree. Their enables are
        computed two cycles early and registered again beside the gate.
-     - Setup at all clock-gate enables at SS after the clock tree is built,
-       in the run record (planned).
+     - The final stage of the flow reports setup at every clock-gate enable
+       at SS with the built tree and extracted parasitics. All are met, the
+       unit gates by 164 ps or more. No run record holds it yet.
    * - DR-11
      - minor
      - Sizing the outline before the scan swap misses 0.073 um2 per flop, and
@@ -194,11 +197,12 @@ listed below with their failing case, severity, fix and cover.
        ROI. With ``roi_width`` 256 (32 beats), ``out_width`` 16 and step 1.0,
        the last pair needs beats 1 to 3, beats 1 to 8 fill the eight entries,
        and the first beat of the next row waits behind beat 9.
-     - Only the needed beats of each needed row are pushed, from the clamped
-       taps of the first and last output pixels, and the sequencer numbers
-       the same beats.
-     - A bench case with ``roi_width`` 256, ``out_width`` 16 and step 1.0 is
-       planned.
+     - The refined plan pushed only the needed beats of each row. The RTL
+       instead marks the last beat of each row (``beat_row_end``). When the
+       last pair of a row issues, the window frees all beats of that row and
+       drops its later beats as they arrive. DR-28 gives the cost.
+     - Bench run ``test=large`` (``roi_width`` 256, ``out_width`` 16, step
+       1.0 across, timed at 4,110 cycles against a limit of 4,396).
    * - DR-17
      - serious
      - Credits were lost when two returns fell in one cycle, as with
@@ -206,7 +210,7 @@ listed below with their failing case, severity, fix and cover.
        return together.
      - The output unit keeps a count of pending returns and returns at most
        one credit per cycle.
-     - Bench run ``test=edges`` (odd output widths such as 5, 9 and 11).
+     - Bench run ``test=edges`` (odd output widths such as 5, 11 and 33).
    * - DR-18
      - serious
      - The sequencer's unit gate closed while credits were out. After the
@@ -278,15 +282,16 @@ listed below with their failing case, severity, fix and cover.
      - The widths are stated in the specification (section 4.6), with the
        ROI sums in 14 bits.
      - Bench run ``test=edges`` (ROI at column 8175 of an 8191-wide frame).
-       Cases with ``out_height`` 8191 at step 8 and with a wrapping ROI sum
-       are planned.
+       Bench run ``test=large`` (``out_height`` 8191 at step 8, and
+       ``out_width`` 512 at step 8). Bench run ``test=errors`` (ROI sums of
+       8,500 in both axes, which wrap in 13 bits).
    * - DR-25
      - minor
      - At LANES = 1 the line-buffer writes lost pixels, because a word holds
        two pixels and the macro has no write mask.
      - At LANES = 1 the horizontal filter holds the even pixel and writes the
        word with the odd one, or with zero at the end of a row.
-     - A LANES = 1 build of the bench runs is planned.
+     - A LANES = 1 run of the top-level testbench is planned.
    * - DR-26
      - minor
      - v_oldest stayed at t0 of the row just read while the reader waited for
@@ -300,7 +305,21 @@ listed below with their failing case, severity, fix and cover.
      - An IRQ_STATUS bit set by an event and cleared by a W1C write in the
        same cycle had no stated outcome.
      - The set wins.
-     - A directed case in ``test=apb`` is planned.
+     - Bench run ``test=apb``, which moves a completion across a W1C write
+       of its IRQ_STATUS bit in 48 steps of one ``clk`` cycle.
+   * - DR-28
+     - minor
+     - ``pixel_input`` and the sequencer push and number every ROI beat of
+       each needed row, not only the beats that the first and last output
+       pixels need (the refined plan's needed-beat range). A step of 1/8 into
+       the left 64 columns of a 2048-pixel ROI took 8,102 cycles for 16 rows,
+       where its pair commands need 4,096.
+     - None yet. The output stays bit exact, the window cannot deadlock
+       (DR-16), and requests that read their whole ROI, the sustained case
+       among them, are not affected. The weakness is stated in the
+       specification (section 9.3).
+     - Bench run ``test=large``, which prints the cycles of that request
+       without a limit.
 
 2 Checks without a finding
 ==========================
@@ -312,10 +331,28 @@ the 16 credits, the width of the matrix sum, the coefficients at phases 0 and
 32, FP16 overflow and subnormals, and the separation of the banks written and
 read in one cycle.
 
+With the arithmetic stages split and the capture stages added, the credit
+loop of the RTL is 22 cycles. 16 credits then allow 0.73 reads per cycle
+against the 0.5 of the sustained case, so the output FIFO stays 16 deep.
+
 3 Status
 ========
 
-The model tests and the testbench runs named above exist. Entries marked
-planned name a case, build or layout run that does not exist yet. No
-placement or routing run has been recorded, and the testbench runs have no
-recorded result in this document.
+The model tests and the twelve testbench runs of the design description
+exist, and all twelve pass on the present RTL in the sign-off checks. Entries
+marked planned name a run that does not exist yet: a LANES = 1 run of the
+top-level testbench and gate-level runs from a random start state. The scan
+shift simulation through every chain is not written yet either.
+
+The mutation check catches 25 of 30 mutants over all modules, where 26 are
+needed, and 16 of 20 in the control logic. The five survivors change only
+clock gating or power: a wake output inverted, a stage-gate enable stuck at
+1, a clock pin inverted on one gate of an output FIFO entry, the first stage
+of a reset synchronizer without its reset, and a FIFO count bit that matters
+only at a count the FIFO never reaches. No test at the ports can see them,
+and they stand open in the sign-off pending list.
+
+The first placements have a run record (Run record: first placements at SS).
+The flow now runs through the clock tree, routing and the final views, and
+the figures quoted above for those stages come from its reports. Those runs
+have no run record yet.

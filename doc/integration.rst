@@ -11,10 +11,12 @@ Bufflehead-RSZ Integration Notes
 
 Bufflehead-RSZ is delivered as one flat hard block, ``bufflehead_rsz``, with
 ten SRAM macros inside. Its outline is a rectangle twice as wide as it is
-tall, estimated at 250 x 125 um until the first synthesis fixes it. Data
-enters on the west edge and leaves on the north edge, and the matrix
-cluster's write-back bus crosses it from west to east. The block has two
-clocks, two resets and a full-scan test mode. Its function, formats and
+tall. The present die is 262.224 x 133.38 um, a core of 257.904 x 129.06 um
+with a margin of 2.16 um, derived from the present netlist as the
+Bufflehead-RSZ Specification, section 15.2, describes. It can still change
+until the RTL is frozen. Data enters on the west edge and leaves on the north
+edge, and the matrix cluster's write-back bus crosses it from west to east.
+The block has two clocks, two resets and a full-scan test mode. Its function, formats and
 budgets are given in the Bufflehead-RSZ Specification, and its ports and
 registers in the Bufflehead-RSZ Interface Specification.
 
@@ -36,6 +38,17 @@ Uncertainty is 20 ps for setup and 8 ps for hold on both clocks. The two
 clocks have no phase relation in func mode, and the block synchronizes all
 signals between them. The clock gates are inside the block, so ``clk`` is
 delivered ungated.
+
+The block's own trees add the latencies below, from the clock pin to the
+register clock pins, in the present layout. The SRAM clock pins are balanced
+with the registers.
+
+=======  =========  ==============  =========  ==========================================
+Clock    Corner     Registers (ps)  Mean (ps)  SRAM clock pins against the mean (ps)
+=======  =========  ==============  =========  ==========================================
+``clk``  SS, late   296.0 to 327.6  313.8      line buffer +7 to +11, descriptor queue -6
+``clk``  FF, early  147.4 to 172.3  160.5      +1 to +3
+=======  =========  ==============  =========  ==========================================
 
 3 Resets
 ========
@@ -109,9 +122,10 @@ capture     0            1              resets taken directly from ``rst_n`` and
 ==========  ===========  =============  ==============================================================
 
 In shift mode both clocks run at 10 ns in phase, and all ports are timed at
-4 ns. A chain that passes from the ``pclk`` domain to the ``clk`` domain does
-so through a lockup latch. The reset synchronizer flops are not on any chain.
-The SRAM macros have no built-in test, and scan does not cover their
+4 ns. The present layout has 16,050 scan flops in chains of 501 or 502 flops.
+A chain that passes from the ``pclk`` domain to the ``clk`` domain does so
+through a lockup latch. The eight reset synchronizer flops are not on any
+chain. The SRAM macros have no built-in test, and scan does not cover their
 contents. In the RTL netlist ``scan_out`` is tied to 0, and the chains exist
 only in the placed netlist.
 
@@ -130,9 +144,14 @@ North  147   ``ten_*``
 South  219   ``desc_*``, ``apb_*``, ``irq``, ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_*``
 =====  ====  =====================================================================================
 
-Signal pins are on M4 or M6 on the west and east edges, and on M5 or M7 on
-the north and south edges. Pin positions along each edge follow the block's
-internal data flow, and the chip floorplan should place each partner on the
+The pixel pins are on M4 in the upper half of the west edge. The bus pins are
+on M6 along the whole west and east edges, with bit i of ``wbk_in_data`` and
+``wbk_out_data`` on the same track, so that each bit crosses the block in a
+straight line. The north and south pins are on M5. Tensor out lies above the
+output unit, east of the line-buffer array. On the south edge, ``clk`` sits
+at the middle of the line-buffer array, the descriptor pins between the array
+and the descriptor macros, and the APB, interrupt, test, reset and ``pclk``
+pins below the west band. The chip floorplan should place each partner on the
 matching side.
 
 7 Power
@@ -156,26 +175,46 @@ at most 15% of its full-load standard-cell power with the clocks running.
 8 Hand-off views
 ================
 
-The views below are handed to the chip team. Their status is given for the
-current state of the flow, which runs from synthesis through detailed
-placement.
+The flow now runs from synthesis through the clock tree, routing and the
+final stage, and ``make final`` writes the views into ``build/flow``. Their
+status is given below.
 
-=============  ===================================================  ================================================================================
-View           Content                                              Status
-=============  ===================================================  ================================================================================
-GDS            merged layout of the routed block                    not produced yet, the routing stage does not exist
-LEF            abstract with pins, obstructions and M8 supply pins  not produced yet, needs the routed block
-Liberty        timing model at the slow and fast corners            not produced yet, needs the routed block
-Netlist        synthesized, then routed Verilog netlist             ``make synth`` writes the synthesized netlist, the routed one does not exist yet
-SPEF           parasitics of the routed block                       not produced yet, needs the routed block
-SDC            constraints of the func and shift modes              written by hand as ``constraints/func.sdc`` and ``constraints/shift.sdc``
-Power reports  idle, half-load and sustained runs                   not produced yet, needs the routed block and the testbench activity
-=============  ===================================================  ================================================================================
+=============  =========================================  ==================================================================
+View           File                                       Status
+=============  =========================================  ==================================================================
+GDS            ``final.gds``                              written by a stream merge of the routed DEF with the kit's cell
+                                                          layouts. The SRAM macros are empty cells, because the kit has no
+                                                          layout of them.
+DEF            ``final.def``                              routed layout, with tap and filler cells
+Netlist        ``final.v``                                routed netlist without tap and filler cells. The equivalence check
+                                                          (``make equivalence``) proves it equal to the RTL in func mode.
+SDC            ``final_func.sdc``, ``final_shift.sdc``    copies of the constraints of each mode
+LEF            ``final.lef``                              abstract with pins, obstructions and the M8 supply pins, written
+                                                          by the router. It is not yet checked against the GDS.
+SPEF           ``final.spef``                             extracted with the kit's RC rules, and read back by the final
+                                                          timing at both corners. Not yet compared with another extractor.
+Liberty        none                                       not produced yet
+Power reports  none                                       not produced yet, needs the activity of the idle, half-load and
+                                                          sustained runs
+=============  =========================================  ==================================================================
 
 The SDC files compute the port delays from the mean clock arrival with a
 helper of the sign-off installation. A self-contained copy for the chip's
-timing is to be written out with the other views. The block is not signed
-off.
+timing is still to be written. The final stage times the routed block on its
+extracted parasitics, with the results below.
+
+=====  =====  ======  ===========  =================
+Check  Mode   Corner  Worst slack  Failing endpoints
+=====  =====  ======  ===========  =================
+Setup  func   SS      11.9 ps      0
+Hold   func   FF      6.8 ps       0
+Setup  shift  SS      4,852.2 ps   0
+Hold   shift  FF      6.8 ps       0
+=====  =====  ======  ===========  =================
+
+Detailed routing ends with all 87,058 signal nets routed and no router
+violation. DRC, LVS, IR drop and power of the routed block have no recorded
+result yet, and the block is not signed off.
 
 9 Neighbours
 ============

@@ -322,6 +322,10 @@ Event              Ports                                         Outcome
                                                                  after that completes normally.
 =================  ============================================  =================================================================
 
+With ``scan_mode`` at 1 the reset synchronizers are bypassed by the pins, and
+each release count above is two edges shorter. The counts after a falling
+reset pin do not change.
+
 Each reset pin must be held low for at least the minimum length given in the
 Bufflehead-RSZ Specification, section 7.2, with both clocks running. Resets
 may be asserted and released in any order, alone or together.

@@ -18,9 +18,9 @@ descriptors and are held 64 deep. Each descriptor is paired with one source
 frame, in order.
 
 The block is one flat level named ``bufflehead_rsz`` in ASAP7, with ten SRAM
-macros and about 80,000 placed cells, timed at 678 ps (1.475 GHz) at the SS
-corner. The accelerator carries four copies that are idle most of the time,
-so clock gating is part of the architecture and not a flow option. The
+macros, timed at 678 ps (1.475 GHz) at the SS corner. The accelerator
+carries four copies that are idle most of the time, so clock gating is part
+of the architecture and not a flow option. The
 parameter ``LANES`` (1 or 2, 2 in the product) sets the number of pixels that
 each stage produces per cycle. The macros do not depend on it. The output is
 bit-exact against the Python reference model.
@@ -377,32 +377,38 @@ and ``reset_sync``.
 The pipeline depth of each unit is given below in clk edges from input to
 output, with an empty FIFO where the unit has one.
 
-=====================  ================================  ===================================================
+=====================  ================================  ==========================================================
 Unit                   Depth                             Function
-=====================  ================================  ===================================================
+=====================  ================================  ==========================================================
 ``descriptor_port``    2 to the queue write              assembles, checks and writes descriptors
 ``descriptor_queue``   2 from a read to the load         64 entries in two 64x256 macros
 ``sequencer``          4 to a pair command, 1 to a read  crops, steps positions, picks rows and banks
-``pixel_input``        2                                 skid buffer, beat FIFO, stream rules
-``horizontal_filter``  4 after a pair command issues     window, taps, multiply, round, write
+``pixel_input``        2                                 frame command register, skid buffer, beat FIFO, stream rules
+``horizontal_filter``  5 after a pair command issues     window, taps, short products, partial sums, round, write
 ``coefficient_table``  0 (combinational)                 Keys coefficients from a 6-bit phase
 ``line_buffer``        2 for a write, 3 for a read       eight 256x64 banks, registered pins
 ``bank_crossbar``      1                                 four of eight banks into the taps, row coefficients
-``vertical_filter``    2                                 products, then sum, round and saturate
-``color_matrix``       2                                 products, then sum with the offset
-``tensor_convert``     3                                 rounding, leading one, normalize and pack
+``vertical_filter``    3                                 short products, partial sums, round and saturate
+``color_matrix``       4                                 input capture, short products, partial sums, exact sum
+``tensor_convert``     4                                 input capture, rounding, leading one, normalize and pack
 ``tensor_output``      3 to ``ten_tvalid``               packer, 16-beat FIFO, stream master
 ``bus_pipeline``       2                                 pass-through bus stages
-=====================  ================================  ===================================================
+=====================  ================================  ==========================================================
 
 The sequencer needs four edges from a needed row to its first pair command
-and one from a read decision to ``read_valid``. The horizontal filter has four
-stages after a pair command issues: window extract, tap select with
-coefficients, multiply, and sum with rounding and saturation into the write
-register. The line buffer registers commands at the macro pins, the macro
-reads or writes at the next edge, and the read data is registered at the pins
-of the banks that were read. From ``read_valid`` to ``ten_tvalid`` there are
-14 clk edges when the output FIFO is empty.
+and one from a read decision to ``read_valid``. The horizontal filter has five
+stages after a pair command issues: window extract, tap select into the
+operand registers of each multiplier, short products, partial sums, and the
+combination with rounding and saturation into the write register. The line
+buffer registers commands at the macro pins, the macro reads or writes at the
+next edge, and the read data is registered at the pins of the banks that
+were read. From ``read_valid`` to ``ten_tvalid`` there are 18 clk edges when
+the output FIFO is empty.
+
+``pixel_input`` takes each frame command into a local register as it arrives
+and starts the frame from there. The next command waits in that register
+while the current frame is read, so the first frame command after an idle
+period costs one cycle more than later ones.
 
 6.1 Descriptor queue
 --------------------
@@ -435,18 +441,21 @@ ROI row q is needed when some output row j has clamp(n_j - 1) <= q <=
 clamp(n_j + 2). For each request, the horizontal context sends one frame
 command to ``pixel_input``, then one row decision per ROI row, and for each
 needed row ceil(``out_width``/LANES) pair commands to the horizontal filter.
-Only beats first_beat to last_beat of each needed row are pushed to the
-filter, where
 
-::
-
-    first_beat = (roi_x + t0 of output pixel 0) >> 3
-    last_beat  = (roi_x + t3 of output pixel out_width - 1) >> 3
-
-and the taps are the clamped horizontal taps of section 4.1. The top beat of
-a pair whose second pixel is not valid (the last pair of an odd row) comes
-from the taps of its valid pixel. Beats are numbered globally in the order they are pushed, and the filter's
-window holds eight of them.
+``pixel_input`` pushes every beat of the ROI in each needed row, from beat
+``roi_x`` >> 3 to beat (``roi_x`` + ``roi_width`` - 1) >> 3, and marks the
+last beat of the row (``beat_row_end``). The sequencer numbers the same beats
+globally, modulo 16, in the order they are pushed, and the filter's window
+holds eight of them. A pair command names the window beat of its lowest tap
+and the top beat it needs. The top beat of a pair whose second pixel is not
+valid (the last pair of an odd row) comes from the taps of its valid pixel.
+When the last pair command of a row issues, the window frees all beats of
+that row, and beats of the row that arrive later are dropped on arrival.
+Unused beats of a row therefore cannot hold back the next row.
+The lowest tap of the first output pixel lies within the first three pixels
+of the ROI, so at most one beat at the start of a row goes unused, and it is
+freed when the first pair issues. All other unused beats lie at the end of
+the row. Section 9.3 gives their cost.
 
 The vertical context hands the matrix, offsets and format to the colour
 matrix in its load cycle, then issues one read command per output pair (per
@@ -486,16 +495,20 @@ sent and one per command that produced no beat (a pixel held for packing). It
 pulses ``credit_return`` at most once per cycle and keeps a count of returns
 still pending. A read command yields at most one beat, and the FIFO cannot
 overflow. Because the read is issued only when there is room for everything in
-flight, ``ten_tready`` does not stall any pipeline stage.
+flight, ``ten_tready`` does not stall any pipeline stage. A credit comes back
+22 cycles after its read with the sink ready (section 15.4), so the reads run
+at most 16 in any 22 cycles.
 
 6.5 Colour matrix parameters
 ----------------------------
 
 The colour matrix takes a request's parameters into a staging register in the
-vertical load cycle and moves them to its active register when the previous
-request has left its first stage. The offset and format travel with each
-pixel to the sum stage. The last pixel of a request therefore cannot see the
-next request's offset.
+vertical load cycle. They move to its active register when the last pixel of
+the previous request leaves the input capture stage for the product stage,
+which is the only stage that reads the active matrix. The offset and format
+are taken into the product stage with each pixel and travel with it to the
+sum stage. The last pixel of a request therefore cannot see the next
+request's offset.
 
 7 Clocks, modes and resets
 ==========================
@@ -590,6 +603,18 @@ core period (678 ps) that ignores clock latency, with hold not checked. The
 bits of a Gray word then settle within one ``clk`` period of each other, and
 the sampled word is one of two consecutive values.
 
+7.4 Clock trees
+---------------
+
+Each clock gets its tree after detailed placement. The tree is built through
+the unit gates and stage gates where synthesis placed them, so each unit
+keeps its own subtree, and the SRAM clock pins stay on the tree to be
+balanced with the registers. The tree uses ``BUFx4`` to ``BUFx12`` buffers
+with a skew bound of 30 ps and is routed on M4 to M7. Port budgets count from
+the mean arrival at the registers, so the depth of the tree does not reduce
+them. The latencies of the present layout are given in the Bufflehead-RSZ
+Integration Notes, section 2.
+
 8 Clock gating
 ==============
 
@@ -642,44 +667,91 @@ both stages in two cycles.
 9 Throughput
 ============
 
+9.1 Bound
+---------
+
 A request takes at least the largest of three counts, plus the gap between
-requests. Frame beats pass the pixel port at one per cycle, each needed row
-takes ceil(``out_width``/LANES) pair commands in the horizontal
-filter, and each output row takes as many read commands:
+requests. Frame beats pass the pixel port at one per cycle. Each needed row
+takes ceil(``out_width``/LANES) pair commands in the horizontal filter, and
+each output row takes as many read commands, of which at most 16 issue in any
+22 cycles (section 6.4):
 
 ::
 
     cycles >= max(ceil(frame_width/8) * frame_height,
                   needed_rows * ceil(out_width/LANES),
-                  out_height  * ceil(out_width/LANES)) + gap
+                  out_height  * ceil(out_width/LANES) * 22/16) + gap
+
+The third count decides for upscales, in which several output rows read the
+same source rows. Requests whose output covers only part of the ROI also pay
+for the unused beats of section 9.3.
+
+9.2 Sustained case
+------------------
 
 The stated case is a 256x256 frame taken whole as the ROI and resized to
 128x128 at two lanes, with requests back to back. The step is 2.0 on both
 axes. Then p(j) = 0.5 + 2j, and the taps of output row j are rows 2j-1 to
 2j+2, so all 256 rows are needed. The counts are as follows.
 
-=================================  ==========================  ========
-Work                               Count                       Cycles
-=================================  ==========================  ========
-Input beats                        32 beats x 256 rows         8,192
-Horizontal pair commands           256 rows x 64 pairs         16,384
-Vertical read commands             128 rows x 64 pairs         8,192
-Limit                                                          17,000
-Spare                                                          616
-=================================  ==========================  ========
+=================================  ==============================  ========
+Work                               Count                           Cycles
+=================================  ==============================  ========
+Input beats                        32 beats x 256 rows             8,192
+Horizontal pair commands           256 rows x 64 pairs             16,384
+Vertical read commands             128 rows x 64 pairs x 22/16     11,264
+Limit                                                              17,000
+Spare                                                              616
+=================================  ==============================  ========
 
 The horizontal filter is the bottleneck. The 616 spare cycles allow no idle
 cycle at a row change (256 row changes) and at most 300 cycles between
-requests in the horizontal filter. The vertical side needs half a read command
-per cycle, which the 16 credits cover.
+requests in the horizontal filter. The vertical side needs 0.5 read commands
+per cycle, against the 0.73 that the credits allow.
 
-The sustained testbench run sends identical such requests on 256x256 frames,
-with the source valid and the sink ready on all cycles. It prints
-``FIGURE request_cycles N``, the largest number of cycles between the last
-output beats of two consecutive requests, which the limit
+The sustained testbench run (``test=workload``) sends identical such requests
+on 256x256 frames, with the source valid and the sink ready on all cycles. It
+prints ``FIGURE request_cycles N``, the largest number of cycles between the
+last output beats of two consecutive requests, which the limit
 ``bench_request_cycles`` holds to 17,000. A 640x480 frame resized to 224x224
-needs 38,400 input beats, 480 needed rows and 53,760 horizontal cycles. Such a
-request takes at least 53,760 cycles.
+needs 38,400 input beats, 480 needed rows and 53,760 horizontal cycles, so it
+takes at least 53,760 cycles.
+
+The run ``test=large`` sends each of its requests alone, with the source valid
+and the sink ready, and counts the cycles from the first source beat to the
+last output beat. A timed request fails the run when it takes more than its
+bound from section 9.1 plus 300 cycles. The measured figures are given below.
+
+=================  ==========================================  ======  ========
+Run                Request                                     Limit   Measured
+=================  ==========================================  ======  ========
+``test=workload``  256x256 to 128x128, back to back            17,000  16,384
+``test=large``     640x480 to 224x224                          54,060  53,980
+``test=large``     256x128 to 16x32, step 1 across             4,396   4,110
+``test=large``     64x1024 to 16x256, step 1 across            8,492   8,230
+``test=large``     2048x16 to 512x4, step 1/8 across           none    8,102
+=================  ==========================================  ======  ========
+
+9.3 Unused ROI beats
+--------------------
+
+``pixel_input`` and the sequencer push and number every ROI beat of each
+needed row, not only the beats between the lowest tap of the first output
+pixel and the highest tap of the last. This is a known weakness of the
+present RTL. The output stays bit exact, and because the window frees a
+row's beats at its row end (section 6.2), it cannot deadlock. Throughput
+drops when the output covers only the left part of a wide ROI, as in a zoom.
+The beats beyond the reach of a row's last pair pass the window at one per
+cycle only after that pair issues, so such a row takes about its pair
+commands plus those beats.
+
+The last request of the table in section 9.2 is a step of 1/8 into the left
+64 columns of a 2048-pixel ROI. Its 16 rows need 4,096 cycles of pair
+commands, and it took 8,102 cycles, because each row also passed about 250
+unused beats. ``test=large`` prints the cycles of this request but holds it to
+no limit. Requests that read their whole ROI, the sustained case among them,
+are not affected. Pushing only the needed beats of each row would remove the
+cost.
 
 10 Memories
 ===========
@@ -719,6 +791,23 @@ in:
 * a leading-zero count,
 * a normalizing shift with rounding.
 
+The arithmetic is split finer than this list requires. Each coefficient is
+taken as a signed high part and an unsigned low part, 5 + 5 bits in the
+filters and 8 + 8 bits in the matrix. One stage forms the short products
+(8x5 bits in the horizontal filter, 10x5 in the vertical filter and 10x8 in
+the matrix), the next adds the products of each half, and a third combines
+the two halves with rounding and saturation, or into the exact matrix sum.
+
+The first placements showed that the wire between distant units and the weak
+drivers left by synthesis cost more than the arithmetic (Run record: first
+placements at SS). Units fed across the die therefore register their inputs
+on arrival. The colour matrix and the conversion each start with an input
+capture stage, because the vertical filter sits at the centre of the block
+and the matrix in the east. ``pixel_input`` holds the frame command in a
+local register (section 6). In the horizontal filter, each multiplier has
+operand registers of its own, so that a register drives one short wire
+instead of a row of multiplier inputs.
+
 The SRAM read is registered at the macro pins, and the bank-to-tap selection
 takes the next cycle. The bank rotation changes with each output row, and this
 selection pulls 512 bits from eight macros into the vertical taps at the
@@ -755,22 +844,21 @@ their asynchronous clear. Flops are swapped to scan flops (``SDFH``) after the
 floorplan and stitched by location after global placement. A chain that
 passes from the ``pclk`` domain to the ``clk`` domain does so once, through a
 lockup latch. ``scan_en`` is the test enable of all clock gates and is
-distributed by a buffer tree. It also holds the SRAM chip enables off during shift. In
-``scan_mode`` the synchronized resets are bypassed by ``rst_n`` and
+distributed by a buffer tree. It also holds the SRAM chip enables off during
+shift. In ``scan_mode`` the synchronized resets are bypassed by ``rst_n`` and
 ``presetn``. In the RTL, ``scan_in`` is unused and ``scan_out`` is tied to 0,
-and the chains drive it after stitching.
+and the chains drive it after stitching. In the present layout, 16,050 scan
+flops form chains of 501 or 502 flops.
 
 14 Floorplan and power grid
 ===========================
 
 The outline is a rectangle twice as wide (east-west) as it is tall. It is
-sized so that cells and macros fill 60% of the core, counting the first
-synthesis with its flops already swapped to scan flops. The first estimate is
-250 x 125 um, and it is replaced by the outline derived from the first
-synthesis (section 15.2). Data flows from west to east. Each region is
-budgeted per unit from the first synthesis at no more than 65% local
-utilization, and the west and east units extend into the north band where
-they need to. The arrangement is sketched below.
+sized so that cells and macros fill 60% of the core, counting the netlist
+with its flops already swapped to scan flops (section 15.2). Data flows from
+west to east. Each region is budgeted per unit from the first synthesis at
+no more than 65% local utilization, and the west and east units extend into
+the north band where they need to. The arrangement is sketched below.
 
 ::
 
@@ -785,15 +873,17 @@ they need to. The arrangement is sketched below.
      south  |                |                              | port    | R0    |
             +----------------+------------------------------+---------+-------+
 
-The eight line-buffer macros form two rows of four against the south edge.
-Each pair faces a shared pin channel, with the west macro in MY and the east
-macro in R0, and the vertical filter and crossbar sit between the two pairs.
+The eight line-buffer macros form two rows of four against the south edge,
+starting 47 um east of the west core edge. Each pair faces a shared pin
+channel 14 um wide, with the west macro in MY and the east macro in R0. The
+vertical filter and crossbar sit in the 26 um channel between the two pairs.
 The two descriptor macros are stacked against the east edge, both R0, so
 their pins face the descriptor port and sequencer logic to the west. Their
 read pins lie in the lowest 12.3 um of each macro and must not share a pin
 channel with another macro's. Macros use R0 and MY only, so their M4 pins stay
-on the preferred direction. Rows beside a macro are removed or at least 14 um
-tall, and each macro has a 2 um halo.
+on the preferred direction. Each macro has a 2 um halo. The rows left in a
+pin channel are 9.94 um long, and each carries an end cap, which is a well
+tap, at both ends.
 
 The bus enters on the west edge and is registered by stage 1 within a few
 micrometres of its pins. It crosses the block on M6 and is registered by
@@ -803,9 +893,11 @@ the M6 tracks over the array, and the router's congestion map decides the
 split. Tensor out leaves on the north edge above the output unit.
 
 The power grid has M1 and M2 rails, M5 and M6 straps over the whole core and
-the macros, and M7 and M8 straps above them. The M8 straps are the block's
-supply pins. Signals route on M1 to M7. Static IR drop must stay within 3% of
-the supply on each rail, measured from the supply pins.
+the macros, and M7 and M8 straps above them. M5 straps over each macro reach
+its M4 supply rails. The M8 straps are the block's supply pins. Signals may
+route on M1 to M7, and the router uses M2 to M7 for signals and M4 to M7 for
+the clock trees. Static IR drop must stay within 3% of the supply on each
+rail, measured from the supply pins.
 
 15 Sizes and margins
 ====================
@@ -840,44 +932,57 @@ crosses the block on M6 with a full period.
 
 The core area is the standard-cell area, with flops counted as scan flops,
 plus the macro area, divided by 0.60. The width is the square root of twice
-that area and the height half the width. Counting the flops as scan flops
-matters, since the swap adds 0.073 um2 per flop and would otherwise raise 60%
-to about 63% at the first placement. The figures of the estimate are given
-below.
+that area, rounded up to whole sites (0.054 um), and the height half the
+width, rounded up to whole rows (0.27 um). The die adds a margin of 2.16 um
+on each side. Counting the flops as scan flops matters, since the swap adds
+0.073 um2 per flop and would otherwise raise 60% to about 63% at the first
+placement. The eight reset synchronizer flops keep their plain cells.
 
-=================================  ==============
-Quantity                           Estimate
-=================================  ==============
-Outline                            250 x 125 um
-Core area                          31,250 um2
-Cells and macros at 60%            18,750 um2
-Line-buffer macros                 8 x 702.2 um2
-Descriptor macros                  2 x 1,556.1 um2
-Macro total                        8,730 um2
-Standard cells                     10,020 um2
-=================================  ==============
+An estimate of 250 x 125 um served until the first synthesis of the whole
+block at ``LANES`` = 2, whose outline replaced it (Run record: first
+placements at SS, section 1). The RTL has grown since, with the split
+arithmetic and the capture stages of section 11, and the layout settings now
+hold the outline derived from the present netlist. The outline is frozen in
+those settings when the RTL is frozen. Both derivations are given below.
 
-10,020 um2 is about 0.125 um2 per cell at the planned 80,000 cells. The two
-rows of line-buffer macros take 84 um of the 125 um height, and the descriptor
-stack 93.6 um.
+=================================  ==================  ==================
+Quantity                           First synthesis     Present netlist
+=================================  ==================  ==================
+Cells                              61,134              65,760
+Registers                          14,137              16,058
+Standard cells, scan flops         10,249 um2          11,221 um2
+Line-buffer macros                 8 x 702.2 um2       8 x 702.2 um2
+Descriptor macros                  2 x 1,556.1 um2     2 x 1,556.1 um2
+Core area at 60%                   31,632 um2          33,252 um2
+Core (um)                          251.532 x 125.82    257.904 x 129.06
+Rows                               466                 478
+Die (um)                           255.852 x 130.14    262.224 x 133.38
+=================================  ==================  ==================
+
+The block was planned at about 80,000 placed cells. The first synthesis came
+to 61,134, and since the throughput needs two lanes, ``LANES`` stays at 2.
+With the present core, the starting utilization is 59.9%. The two rows of
+line-buffer macros reach 88 um up the 129 um core, which leaves a north band
+of about 39 um above the array, and the descriptor stack is 97.6 um tall.
 
 15.3 Pins
 ---------
 
-The pins per edge are counted below against the routing tracks of the
-estimated outline. Edges facing east or west use the horizontal layers (M4 at
-48 nm, M6 at 64 nm), and edges facing north or south the vertical layers (M5
-at 48 nm, M7 at 64 nm).
+The pins per edge are counted below against the routing tracks along the
+present core. The pixel pins are on M4 (48 nm pitch) in the upper half of the
+west edge. The bus pins are on M6 (64 nm pitch) on both the west and the east
+edge, with bit i of entry and exit on the same track, on the tracks clear of
+the M6 supply straps. The north and south pins are on M5 (48 nm pitch).
 
-======  ==========================================  =====  ======  =======================
+======  ==========================================  =====  ======  =========================
 Edge    Interfaces                                  Pins   Length  Tracks
-======  ==========================================  =====  ======  =======================
-West    pixel in, bus entry                         773    125 um  2,604 on M4, 1,953 on M6
-East    bus exit                                    513    125 um  1,953 on M6
-North   tensor out                                  147    250 um  5,208 on M5, 3,906 on M7
-South   descriptors, APB, interrupt, clocks,        219    250 um  5,208 on M5, 3,906 on M7
+======  ==========================================  =====  ======  =========================
+West    pixel in, bus entry                         773    129 um  2,688 on M4, 2,016 on M6
+East    bus exit                                    513    129 um  2,016 on M6
+North   tensor out                                  147    258 um  5,373 on M5
+South   descriptors, APB, interrupt, clocks,        219    258 um  5,373 on M5
         resets, test
-======  ==========================================  =====  ======  =======================
+======  ==========================================  =====  ======  =========================
 
 15.4 Buffers
 ------------
@@ -892,13 +997,15 @@ The buffer sizes follow from the formats and the throughput case.
   macro per descriptor.
 * A pair command reads a window of three beats. Two lanes at step 8 reach 12
   consecutive pixels (taps n-1 of the first to n+10), which touch at most
-  three beats of eight, so tap offsets lie between 0 and 23. The horizontal
-  window buffer holds eight beats.
-* The output FIFO holds 16 beats, matched by 16 credits. The credit loop,
-  from a read decision through the pipeline, the FIFO, the handshake and the
-  registered return to the counter, is 18 cycles with the sink ready. 16
-  credits therefore sustain 16 reads in 18 cycles, and the throughput case
-  needs 9 in 18.
+  three beats of eight. Measured from the start of the window's first beat,
+  the tap offsets lie between 0 and 18, inside the 24 pixels of the window.
+  The horizontal window buffer holds eight beats.
+* The output FIFO holds 16 beats, matched by 16 credits. The credit loop runs
+  from a read decision through the 18 edges to ``ten_tvalid``, the
+  handshake, and the registered return to the counter. It is 22 cycles with
+  the sink ready, so 16 credits allow 16 reads in 22 cycles (0.73 per cycle),
+  and the throughput case needs 0.5 per cycle. The FIFO therefore stays 16
+  deep.
 
 15.5 Power grid
 ---------------
