@@ -5,6 +5,16 @@
 source flow/setup.tcl
 source flow/placement_reports.tcl
 
+# The scan enable tree is complete once the chains are stitched, so its nets
+# are opened to port buffering and design repair. The test inputs are freed
+# for port buffering, because case analysis would leave them without one.
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [regexp {^(scan_en$|scan_enable_)} [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
+unset_case_analysis [get_ports $test_ports]
+
 # A buffer on every switching port. Those of the bus join the region of
 # their stage, which detailed placement would otherwise push them out of.
 buffer_ports
@@ -38,7 +48,7 @@ foreach port [get_ports {scan_out[*]}] {
 
 # Slew, load and fan-out, the scan nets included
 estimate_parasitics -placement
-repair_design
+repair_design_in_both_modes
 
 # Setup at SS, with margin for the clock tree and the wires to come
 repair_timing -setup -setup_margin $place_setup_margin

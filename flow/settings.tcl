@@ -72,7 +72,13 @@ set scan_chains           32
 set scan_buffer           BUFx4_ASAP7_75t_L
 set scan_fanout           24
 set lockup_master         DLLx1_ASAP7_75t_L
+set test_ports            {scan_en scan_mode}
 set place_setup_margin    10
+
+# Slew and load margins of design repair, in percent, for the wires that
+# routing adds
+set slew_margin           10
+set cap_margin            10
 
 # ----------------------------------------------------------------------------
 # Clock tree

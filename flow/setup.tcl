@@ -100,3 +100,14 @@ proc instances_of {master_name} {
     }
     return $found
 }
+
+# Design repair with the test inputs free as well as held, because nets that
+# switch only in shift mode (the scan enable tree and the SRAM enable gating
+# behind it) keep no slew under case analysis
+proc repair_design_in_both_modes {} {
+    set ports [get_ports $::test_ports]
+    unset_case_analysis $ports
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+    set_case_analysis [expr {$::mode eq "shift" ? 1 : 0}] $ports
+    repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+}
