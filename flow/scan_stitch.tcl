@@ -341,8 +341,10 @@ while {[llength $loads] > $scan_fanout} {
         set centres [lmap iterm $group {centre [$iterm getInst]}]
         set x [expr {[tcl::mathop::+ {*}[lmap point $centres {lindex $point 0}]] / [llength $group]}]
         set y [expr {[tcl::mathop::+ {*}[lmap point $centres {lindex $point 1}]] / [llength $group]}]
+        # Buffer and net get different names, because a netlist that holds a
+        # cell and a net of one name cannot be read back.
         set name scan_enable_${level}_$group_index
-        set buffer [new_cell $scan_buffer $name $x $y]
+        set buffer [new_cell $scan_buffer scan_enable_buffer_${level}_$group_index $x $y]
         set net [odb::dbNet_create $block $name]
         [$buffer findITerm Y] connect $net
         foreach iterm $group {
