@@ -169,3 +169,18 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Scan shift and reset checks
+# ----------------------------------------------------------------------------
+
+.PHONY: scan-shift xcheck xcheck-netlist
+
+scan-shift: $(FLOW_DIR)/final.v
+	python3 scripts/scan_shift.py --netlist $< --work $(BUILD)/scan_shift
+
+xcheck:
+	scripts/xcheck.sh
+
+xcheck-netlist: $(FLOW_DIR)/final.v
+	scripts/xcheck.sh --netlist $<
