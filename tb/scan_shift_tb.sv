@@ -110,23 +110,20 @@ module scan_shift_tb;
         segment_length = longest + 16;
         cycles = 3 * segment_length + longest;
 
-        // Data goes in at the falling edge. The output seen at the falling
-        // edge after rising edge n carries the bit that went in before rising
-        // edge n - length + 1.
+        // A bit driven at a falling edge is seen at scan_out exactly length
+        // falling edges later.
         for (int cycle = 0; cycle < cycles; cycle++) begin
             @(negedge shift_clock);
-            if (cycle > 0) begin
-                for (int chain = 0; chain < chains; chain++) begin
-                    sent = cycle - length[chain];
-                    if (sent < 0) continue;
-                    expected = pattern(chain, sent, segment_length) ^ logic'(invert[chain]);
-                    if (scan_out[chain] !== expected) begin
-                        if (errors[chain] < 3) begin
-                            $display("MISMATCH chain %0d cycle %0d bit %0d: scan_out %b, expected %b",
-                                     chain, cycle, sent, scan_out[chain], expected);
-                        end
-                        errors[chain]++;
+            for (int chain = 0; chain < chains; chain++) begin
+                sent = cycle - length[chain];
+                if (sent < 0) continue;
+                expected = pattern(chain, sent, segment_length) ^ logic'(invert[chain]);
+                if (scan_out[chain] !== expected) begin
+                    if (errors[chain] < 3) begin
+                        $display("MISMATCH chain %0d cycle %0d bit %0d: scan_out %b, expected %b",
+                                 chain, cycle, sent, scan_out[chain], expected);
                     end
+                    errors[chain]++;
                 end
             end
             for (int chain = 0; chain < chains; chain++) begin
