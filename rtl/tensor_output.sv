@@ -246,10 +246,12 @@ module tensor_output #(
         .gated_clk   (output_clk)
     );
 
+    // The gate is open in reset, so last and keep are cleared there rather
+    // than loaded from entries that are never reset.
     always_ff @(posedge output_clk) begin
         ten_tdata <= entry_data[read_pointer];
-        ten_tlast <= entry_last[read_pointer];
-        if (entry_half[read_pointer]) begin
+        ten_tlast <= entry_last[read_pointer] & ~core_reset;
+        if (entry_half[read_pointer] & ~core_reset) begin
             ten_tkeep <= 16'h00FF;
         end else begin
             ten_tkeep <= 16'hFFFF;
