@@ -184,3 +184,27 @@ xcheck:
 
 xcheck-netlist: $(FLOW_DIR)/final.v
 	scripts/xcheck.sh --netlist $<
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: targets gated-flops vt-share power-ratios
+
+gated-flops: $(FLOW_DIR)/final.v
+	python3 scripts/gated_flops.py $<
+
+vt-share: $(FLOW_DIR)/final.def
+	python3 scripts/vt_share.py $<
+
+power-ratios: $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef scripts/power_ratios.tcl
+	python3 scripts/power_ratios.py --netlist $(FLOW_DIR)/final.v \
+	    --spef $(FLOW_DIR)/final.spef --work $(BUILD)/power
+
+# Runs every check even when one misses, and fails if any did.
+targets:
+	@status=0; \
+	for check in gated-flops vt-share power-ratios; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
