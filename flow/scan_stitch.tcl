@@ -187,12 +187,53 @@ set by_x [lmap entry [lsort -integer -index 1 [lmap flop $flops {list $flop {*}[
     lindex $entry 0
 }]
 set total [llength $by_x]
-set chains {}
+set stripes {}
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set end [expr {($chain + 1) * $total / $scan_chains}]
-    set members [lrange $by_x $start [expr {$end - 1}]]
+    lappend stripes [lrange $by_x $start [expr {$end - 1}]]
     set start $end
+}
+
+# A stripe whose APB flops are all synchronizer first stages would end its
+# APB part on one. Its first stages are swapped for APB flops of another
+# stripe that has some to spare, which keeps every chain's length.
+proc spare_apb {members} {
+    global domain first_stages
+    lmap flop $members {
+        expr {$domain($flop) eq "pclk" && ![dict exists $first_stages $flop] ? $flop : [continue]}
+    }
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set members [lindex $stripes $chain]
+    set apb_first [lmap flop $members {
+        expr {$domain($flop) eq "pclk" && [dict exists $first_stages $flop] ? $flop : [continue]}
+    }]
+    if {![llength $apb_first] || [llength [spare_apb $members]]} {
+        continue
+    }
+    set donor -1
+    for {set other 0} {$other < $scan_chains} {incr other} {
+        if {$other != $chain && [llength [spare_apb [lindex $stripes $other]]] > 1} {
+            set donor $other
+            break
+        }
+    }
+    if {$donor < 0} {
+        error "no chain has APB flops to spare for chain $chain"
+    }
+    set moved  [lindex $apb_first 0]
+    set given  [lindex [spare_apb [lindex $stripes $donor]] 0]
+    set donor_members [lindex $stripes $donor]
+    lset donor_members [lsearch -exact $donor_members $given] $moved
+    lset members [lsearch -exact $members $moved] $given
+    lset stripes $donor $donor_members
+    lset stripes $chain $members
+}
+
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set members [lindex $stripes $chain]
 
     set apb  {}
     set core {}
@@ -203,14 +244,21 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             lappend core $flop
         }
     }
-    set order [concat [stripe_order $apb] [stripe_order $core]]
-
-    # A synchronizer's first stage must not drive the scan output.
-    for {set last [expr {[llength $order] - 1}]} {[dict exists $first_stages [lindex $order $last]]} {incr last -1} {}
-    if {$last < 0} {
-        error "chain $chain holds only synchronizer first stages"
+    # A synchronizer's first stage must not drive the scan output or the
+    # lockup latch at the end of the APB part, which are not flops of its own
+    # clock, so a flop that is not a first stage is moved to each end.
+    set ends {}
+    foreach part [list [stripe_order $apb] [stripe_order $core]] {
+        if {[llength $part]} {
+            for {set last [expr {[llength $part] - 1}]} {$last >= 0 && [dict exists $first_stages [lindex $part $last]]} {incr last -1} {}
+            if {$last < 0} {
+                error "chain $chain has a part of synchronizer first stages only"
+            }
+            set part [concat [lreplace $part $last $last] [list [lindex $part $last]]]
+        }
+        lappend ends {*}$part
     }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    set order $ends
     lappend chains $order
 }
 
