@@ -5,6 +5,7 @@
 
 import argparse
 import gzip
+import json
 import os
 import re
 import subprocess
@@ -95,7 +96,7 @@ def cell_models(netlist, work):
     missing = sorted(used - defined - set(gates))
     if missing:
         raise CannotRun("no model for " + ", ".join(missing))
-    models.write_text("`timescale 1ns/1ps\n" + raw.read_text()
+    models.write_text("`timescale 1ns/1ps\n/*verilator tracing_off*/\n" + raw.read_text()
                       + "".join(CLOCK_GATE_MODEL.format(name=name) for name in gates))
     return models
 
@@ -132,15 +133,14 @@ endmodule
 """
 
 
-# Tracing stops at the third level (wrapper, bench, block), so the nets of
-# the block are traced and the cell models are not. Traced cell internals
-# gave half a gigabyte of C++.
+# The cell models are compiled with tracing off, so only the nets of the
+# block are traced. Traced cell internals gave half a gigabyte of C++.
 def build_bench(netlist, models, work):
     wrapper = work / "power_bench.sv"
     wrapper.write_text(TRACE_WRAPPER)
     binary = work / "obj" / "bench"
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
-               "--trace-saif", "--trace-underscore", "--trace-depth", "3",
+               "--trace-saif", "--trace-underscore",
                "--x-initial", "unique", "--x-assign", "unique", "-j", THREADS,
                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
                *VERILATOR_WARNINGS, "--top-module", "power_bench",
@@ -219,7 +219,7 @@ def pin_saif(path, netlist):
               if "." not in name]
     lines.append("    )")
     annotated = 0
-    for master, instance, pins in INSTANCE.findall(netlist.read_text()):
+    for _, instance, pins in INSTANCE.findall(netlist.read_text()):
         records = []
         for pin, net in PIN.findall(pins):
             states = nets.get(net.strip().lstrip("\\"))
@@ -235,9 +235,8 @@ def pin_saif(path, netlist):
 
 
 def period_ns():
-    text = (ROOT / "constraints/func.sdc").read_text()
-    match = re.search(r"create_clock\s.*-period\s+([\d.]+).*\[get_ports\s+\{?clk\}?\]", text)
-    return match.group(1) if match else "0.678"
+    design = json.loads((ROOT / "design.json").read_text())
+    return str(design["clocks"][0]["period_ns"])
 
 
 # ============================================================================
@@ -272,7 +271,7 @@ def measure(work, netlist, spef):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Idle and half-load power against full load")
     parser.add_argument("--netlist", default="build/flow/final.v")
     parser.add_argument("--spef", default="build/flow/final.spef")
     parser.add_argument("--work", default="build/power")
@@ -318,8 +317,9 @@ def main():
                  f"+trace_start_ns={start}", f"+trace_end_ns={end}",
                  f"+trace_file={work / (name + '.saif')}", "+verilator+rand+reset+2"],
                 stdout=open(log, "w"), stderr=subprocess.STDOUT, cwd=ROOT), log)
-        for name, (process, log) in gates.items():
+        for process, _ in gates.values():
             process.wait()
+        for name, (process, log) in gates.items():
             text = log.read_text(errors="replace")
             if "TRACE end" not in text or re.search(r"ERROR|%Error|Assertion failed", text):
                 raise CannotRun(f"the gate-level {name} run stopped early, see {log}")

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# power_ratios.tcl    Power of one activity window, split by group
+# power_ratios.tcl    Power of each activity window by group
 # ----------------------------------------------------------------------------
 
 # Design at the typical corner
