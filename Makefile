@@ -131,13 +131,15 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt
 	    || { tail -20 $(FLOW_DIR)/logs/final_gds.log; exit 1; }
 
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_picture.py
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd layout=$< -rd picture=$@ \
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd layout=$< -rd picture=$@ -rd width=800 \
 	    -r scripts/layout_picture.py > $(FLOW_DIR)/logs/final_png.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/final_png.log; exit 1; }
 
 final: $(FINAL_VIEWS) $(SHIFT_SLACK) $(FLOW_DIR)/final.gds \
        $(FLOW_DIR)/final_func.sdc $(FLOW_DIR)/final_shift.sdc
+# The README's picture is this file, committed with its generator.
 picture: $(FLOW_DIR)/final.png
+	cp $< doc/layout.png
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -205,6 +207,22 @@ power-ratios: $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef scripts/power_ratios.tc
 targets:
 	@status=0; \
 	for check in gated-flops vt-share power-ratios; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+
+# The whole sign-off run on the final layout, then the project's own checks.
+# Every check runs even when an earlier one misses.
+signoff: final
+	@status=0; \
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff || status=1; \
+	for check in scan-shift xcheck xcheck-netlist targets; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -2,7 +2,7 @@
 # layout_picture.py    Picture of a placed or routed layout
 # ----------------------------------------------------------------------------
 #
-# Run as: klayout -zz -rd layout=LAYOUT.def -rd picture=PICTURE.png -r scripts/layout_picture.py
+# Run as: klayout -zz -rd layout=LAYOUT.def -rd picture=PICTURE.png -rd width=1600 -r scripts/layout_picture.py
 
 import os
 
@@ -25,4 +25,4 @@ view = pya.LayoutView()
 view.load_layout(layout, options, True)
 view.max_hier()
 view.zoom_fit()
-view.save_image(picture, 1600, 800)
+view.save_image(picture, int(width), int(width) // 2)
