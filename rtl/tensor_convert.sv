@@ -127,8 +127,8 @@ module tensor_convert #(
     // ------------------------------------------------------------------------
 
     logic [CHANNELS-1:0]       sign_next;
-    logic [26:0]               magnitude_next [CHANNELS];
-    logic [7:0]                integer_next [CHANNELS];
+    logic [CHANNELS-1:0][26:0] magnitude_next;
+    logic [CHANNELS-1:0][7:0] integer_next;
 
     always_comb begin
         for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -166,8 +166,8 @@ module tensor_convert #(
     end
 
     logic [CHANNELS-1:0]       sign_1;
-    logic [26:0]               magnitude_1 [CHANNELS];
-    logic [7:0]                integer_1 [CHANNELS];
+    logic [CHANNELS-1:0][26:0] magnitude_1;
+    logic [CHANNELS-1:0][7:0] integer_1;
     logic                      format_1;
     logic [LANES-1:0]          lane_valid_1;
     logic                      request_end_1;
@@ -185,7 +185,7 @@ module tensor_convert #(
     // Stage 2: leading one position
     // ------------------------------------------------------------------------
 
-    logic [4:0]                leading_next [CHANNELS];
+    logic [CHANNELS-1:0][4:0] leading_next;
     logic [CHANNELS-1:0]       zero_next;
 
     always_comb begin
@@ -201,10 +201,10 @@ module tensor_convert #(
     end
 
     logic [CHANNELS-1:0]       sign_2;
-    logic [26:0]               magnitude_2 [CHANNELS];
-    logic [4:0]                leading_2 [CHANNELS];
+    logic [CHANNELS-1:0][26:0] magnitude_2;
+    logic [CHANNELS-1:0][4:0] leading_2;
     logic [CHANNELS-1:0]       zero_2;
-    logic [7:0]                integer_2 [CHANNELS];
+    logic [CHANNELS-1:0][7:0] integer_2;
     logic                      format_2;
     logic [LANES-1:0]          lane_valid_2;
     logic                      request_end_2;
@@ -224,7 +224,7 @@ module tensor_convert #(
     // Stage 3: normalize, round and pack
     // ------------------------------------------------------------------------
 
-    logic [15:0] half_word [CHANNELS];
+    logic [CHANNELS-1:0][15:0] half_word;
 
     always_comb begin
         for (int channel = 0; channel < CHANNELS; channel++) begin
