@@ -22,6 +22,7 @@ Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    Ar
 5     261a663  detailed placement  -39.8    -0.1     n/r     n/r       n/r    20,319  routing
 6     261a663  detailed routing    +13.7    0.0      -208.5  0         0      21,500  routing
 7     fd3433e  final views         +15.3    0.0      +7.7    0         0      21,500  routing
+8     c2dd7ae  sign-off            +17.5    0.0      +8.6    0         0      n/r     signoff
 ====  =======  ==================  =======  =======  ======  ========  =====  ======  =========================
 
 Runs 1 to 3 have no timing repair and ideal clocks. Run 5 is run 4 with

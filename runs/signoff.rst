@@ -1,0 +1,75 @@
+.. ----------------------------------------------------------------------------
+.. signoff.rst    Whole sign-off runs on the routed layout
+.. ----------------------------------------------------------------------------
+
+======================================
+Run record: sign-off on the routed block
+======================================
+
+1. First runs
+=============
+
+The first whole run (on run 6's layout) stopped five checks, because the
+final netlist held a cell and a net both named ``scan_enable_0_0``. With the
+names apart (run 7), the next run found three kinds of miss.
+
+* structure: nine lockup latches and 93 unread inputs (byte 3 of every pixel
+  slot and the APB write bits above bit 2) had no entry. They are now listed
+  with their reasons.
+* crossings: the five crossings had no entry. After they were listed, a new
+  layout showed synchronizer first stages feeding a lockup latch at the end of
+  a chain's APB part::
+
+     stage 1 of 2 (u_apb_registers.u_counter_sync.meta[5]) must feed one
+     flip-flop of its own clock and nothing else, and feeds scan_chain_1_lockup
+
+  The scan stitch now keeps first stages off the ends of each chain part,
+  swapping them with APB flops of another chain where a part holds nothing
+  else (the scan stitch commit after fd3433e).
+* rtl: 15 output bits of ``tensor_convert`` were reported different from the
+  RTL. The check could not match the bits of an unpacked register array by
+  name, and treated them as free. Packed arrays (commit c2dd7ae) give both
+  sides the same names.
+
+The four-state reset check of the project also found ``ten_tlast`` unknown
+after reset, which commit c697d78 fixed.
+
+2. Run on the frozen RTL
+========================
+
+The whole run on commit c2dd7ae (run 8) gave the results below. Slack is the
+worst over every path group of each mode and corner, read from the timing
+reports of the run.
+
+==========  =====  ===========  ==========
+Mode        Corner Setup (ps)   Hold (ps)
+==========  =====  ===========  ==========
+func        SS     +17.5        +21.6
+func        TT     +117.1       +15.1
+func        FF     +161.0       +8.6
+shift       SS     +4,831       +21.6
+shift       TT     +4,877       +15.1
+shift       FF     +4,903       +8.6
+==========  =====  ===========  ==========
+
+Every check that had finished when this record was written passed, apart
+from the mutation figure, which is open in the pending list: size,
+structure, placement, design, bench, grid, coverage, crossings, macros,
+parasitics, electrical, slack, corners, lvs, equiv, routing, gatesim, drc,
+power and ir (static drop 1.27 % on VDD and 1.13 % on VSS, fed from the M8
+supply pins). Lock is judged in a checkout beside the locked limits, as CI runs it.
+The remaining checks and the verdict are in ``runs/signoff.csv`` where the
+run finished before landing.
+
+The layout figures of the run are 65,750 synthesized cells, a core of
+257.904 x 129.06 um, no router violation and no unrouted net. The SRAM paths
+rest on typical-only views, so their slack is an estimate.
+
+3. Own checks on the same layout
+================================
+
+The project's own checks ran on the final views of run 8:
+``make scan-shift`` (SCAN PASS, 32 chains), ``make xcheck`` and
+``make xcheck-netlist`` (XCHECK PASS on the RTL and the routed netlist),
+``make gated-flops`` (98.3 %) and ``make vt-share`` (9.2 % SLVT). The power
+ratios were measured on run 7's layout (``runs/power.rst``).

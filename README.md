@@ -18,28 +18,33 @@ The picture is `doc/layout.png`, drawn from the routed DEF by
 
 The block is **not signed off**. The routed layout meets setup at SS and hold
 at FF in both modes, with no router violation, and the final netlist is proved
-equal to the RTL. Every miss of the sign-off command and of the project's own
+equal to the RTL. The half-load power ratio and the mutation figure miss their
+targets. Every miss of the sign-off command and of the project's own
 checks stands in `signoff/pending` with its figure and cause.
 
 The table gives each target against the measured result. Layout figures come
-from the sign-off run on commit fd3433e (run 7 in `runs/runs.rst`), bench
-figures from the testbench on the same commit.
+from the sign-off run on commit c2dd7ae (run 8 in `runs/runs.rst`, record in
+`runs/signoff.rst`), bench figures from the testbench on the same commit, and
+the power ratios from the routed layout of commit fd3433e (`runs/power.rst`).
 
 | Target                                   | Limit                 | Measured                               | Met |
 |------------------------------------------|-----------------------|----------------------------------------|-----|
-| Setup, func, SS (678 ps, 20 ps unc.)     | slack >= 0            | +16.0 ps                               | yes |
-| Hold, func and shift, FF (8 ps unc.)     | slack >= 0            | +7.4 ps                                | yes |
+| Setup, func and shift, SS (678 ps)       | slack >= 0            | +17.5 ps (func), +4.8 ns (shift)      | yes |
+| Hold, func and shift, FF                 | slack >= 0            | +8.6 ps                                | yes |
 | Sustained 256x256 to 128x128 request     | <= 17,000 cycles      | 16,384 cycles                          | yes |
 | Router violations, unrouted nets         | 0                     | 0, 0                                   | yes |
 | Signal routing layers                    | M1 to M7              | M1 to M7                               | yes |
 | Outline                                  | 2:1, 60 % at start    | 257.904 x 129.06 um core, 60.4 %       | yes |
-| Scan                                     | 32 balanced chains    | 32 chains, lengths differ by at most 1 | yes |
-| SLVT share                               | <= 35 % of cells      | 9.6 % (flow report)                    | yes |
-| Flops behind clock gates (no bus stages) | >= 90 %               | see `signoff/pending`                  | see |
-| Idle / full-load cell power              | <= 15 %               | see `signoff/pending`                  | see |
-| Half-load / full-load cell power         | <= 60 %               | see `signoff/pending`                  | see |
-| Static IR drop per rail                  | <= 3 %                | see `signoff/pending`                  | see |
+| Scan                                     | 32 balanced chains    | 32 chains of 501 or 502 flops          | yes |
+| Static IR drop per rail                  | <= 3 %                | 1.27 % (VDD), 1.13 % (VSS)            | yes |
+| SLVT share                               | <= 35 % of cells      | 9.2 %                                  | yes |
+| Flops behind clock gates (no bus stages) | >= 90 %               | 98.3 %                                 | yes |
+| Idle / full-load cell power              | <= 15 %               | 7.7 %                                  | yes |
+| Half-load / full-load cell power         | <= 60 %               | 66.0 %                                 | no  |
 | Mutants caught (all modules)             | >= 85 %               | 83.3 % (25 of 30)                      | no  |
+
+RTL freeze is declared at commit c2dd7ae. Later RTL changes need a reason from
+a report, a review or a failing test.
 
 ## Building and testing
 
