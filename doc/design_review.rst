@@ -35,8 +35,9 @@ findings are listed below with their failing case, severity, fix and cover.
      - All clock-gate enables are forced to 1 while the domain's synchronized
        reset is asserted.
      - Bench run ``test=resets``, which resets both domains at the minimum
-       length from an unknown state. A gate-level run from a random start is
-       planned.
+       length from an unknown state, and the sign-off gate-level simulation,
+       which runs every bench run on the synthesized and the routed netlist
+       from three random start states and from all ones (run 8).
    * - DR-02
      - serious
      - A frame one row too long leaves the next request without its
@@ -341,8 +342,9 @@ against the 0.5 of the sustained case, so the output FIFO stays 16 deep.
 The model tests and the twelve testbench runs of the design description
 exist, and all twelve pass on the present RTL in the sign-off checks. Entries
 marked planned name a run that does not exist yet: a LANES = 1 run of the
-top-level testbench and gate-level runs from a random start state. The scan
-shift simulation through every chain is not written yet either.
+top-level testbench. The gate-level runs from random start states are those
+of the sign-off gate-level simulation, and the scan shift simulation through
+every chain passes on the routed netlist (``make scan-shift``, run 8).
 
 The mutation check catches 25 of 30 mutants over all modules, where 26 are
 needed, and 16 of 20 in the control logic. The five survivors change only
