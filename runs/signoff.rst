@@ -52,16 +52,24 @@ shift       TT     +4,877       +15.1
 shift       FF     +4,903       +8.6
 ==========  =====  ===========  ==========
 
-Every check that had finished when this record was written passed, apart
-from the mutation figure, which is open in the pending list: size,
-structure, placement, design, bench, grid, coverage, crossings, macros,
-parasitics, electrical, slack, corners, lvs, equiv, routing, gatesim, drc,
-power and ir (static drop 1.27 % on VDD and 1.13 % on VSS, fed from the M8
-supply pins). Lock is judged in a checkout beside the locked limits, as CI runs it.
-The remaining checks and the verdict are in ``runs/signoff.csv`` where the
-run finished before landing.
+The run ended with SIGNOFF OPEN: 26 checks passed and the only failing
+item, the mutation figure, stands in the pending list. The passing checks
+are size, structure, placement, design, bench, grid, coverage, crossings,
+macros, parasitics, electrical, slack, corners, lvs, equiv, routing, gatesim,
+drc, power, ir (static drop 1.27 % on VDD and 1.13 % on VSS, fed from the M8
+supply pins), rtl, exceptions, clocks, constrained, sdc and goals. Lock was
+not applicable in that checkout, which had no locked limits beside it, and
+passes in CI. The run's figures are recorded in ``runs/signoff.csv``.
 
-The layout figures of the run are 65,750 synthesized cells, a core of
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 314 s
+   PASS  rtl          7 of 7 items passed, 1232 s
+   PASS  clocks       16 of 16 items passed, 1532 s
+   SIGNOFF OPEN bufflehead_rsz (not signed off): 26 passed; open: mutants
+
+The layout figures of the run are 66,009 synthesized cells, 73.0 mW in the
+sustained workload at the typical corner, a core of
 257.904 x 129.06 um, no router violation and no unrouted net. The SRAM paths
 rest on typical-only views, so their slack is an estimate.
 
