@@ -97,3 +97,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_request_cycles"
 max    = 17000
+
+# Outline frozen with the RTL: a 257.904 x 129.06 um core (2:1) at 60%
+# starting utilization, inside a 2.16 um margin
+[[goal]]
+figure = "die_area_um2"
+max    = 34976
