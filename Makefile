@@ -131,7 +131,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt
 	    || { tail -20 $(FLOW_DIR)/logs/final_gds.log; exit 1; }
 
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_picture.py
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd layout=$< -rd picture=$@ -rd width=800 \
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd layout=$< -rd picture=$@ -rd width=900 \
 	    -r scripts/layout_picture.py > $(FLOW_DIR)/logs/final_png.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/final_png.log; exit 1; }
 
