@@ -188,6 +188,17 @@ xcheck-netlist: $(FLOW_DIR)/final.v
 	scripts/xcheck.sh --netlist $<
 
 # ----------------------------------------------------------------------------
+# Bench runs outside sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: bench-lanes1
+
+# The twelve runs at LANES = 1 in the simulator. The request cycle limits are
+# left out, because the throughput target is stated for two lanes only.
+bench-lanes1:
+	tb/run.sh simulator --lanes 1
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 

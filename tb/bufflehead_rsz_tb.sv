@@ -140,6 +140,12 @@ module bufflehead_rsz_tb;
   int           core_release_edges = 99;
   int           apb_release_edges = 99;
 
+  // The request cycle limits of the vectors and the waits are set for two
+  // lanes, the width that the throughput target is stated for. With
+  // +lanes=1 the limits are skipped and every wait is three times longer.
+  int           lanes = 2;
+  int           wait_factor = 1;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
@@ -722,11 +728,12 @@ module bufflehead_rsz_tb;
   task automatic wait_outputs(input int limit, input string what);
     int waited;
     waited = 0;
-    while ((expected_queue.size() != 0 || descriptor_queue.size() != 0) && waited < limit) begin
+    while ((expected_queue.size() != 0 || descriptor_queue.size() != 0)
+           && waited < limit * wait_factor) begin
       clk_cycles(1);
       waited++;
     end
-    if (waited >= limit) begin
+    if (waited >= limit * wait_factor) begin
       error($sformatf("%s: %0d requests and %0d descriptor beats still outstanding", what,
                       expected_queue.size(), descriptor_queue.size()));
       expected_queue.delete();
@@ -803,7 +810,7 @@ module bufflehead_rsz_tb;
         $display("FIGURE large_request_cycles %0d", took);
       end
       $display("request %0d took %0d cycles, limit %0d", r, took, request_cycle_limit[r]);
-      if (request_cycle_limit[r] != 0 && took > longint'(request_cycle_limit[r])) begin
+      if (lanes == 2 && request_cycle_limit[r] != 0 && took > longint'(request_cycle_limit[r])) begin
         error($sformatf("request %0d took %0d cycles, more than %0d", r, took,
                         request_cycle_limit[r]));
       end
@@ -1445,6 +1452,11 @@ module bufflehead_rsz_tb;
     void'($value$plusargs("period_ns=%f", clk_period_ns));
     void'($value$plusargs("pclk_ns=%f", pclk_period_ns));
     void'($value$plusargs("cases=%s", case_folder));
+    void'($value$plusargs("lanes=%d", lanes));
+    wait_factor = lanes == 1 ? 3 : 1;
+    if (lanes != 2) begin
+      $display("%0d lane, request cycle limits skipped, waits %0d times longer", lanes, wait_factor);
+    end
     pclk_phase_ns = 1.0 + 0.001 * real'((seed * 3217) % 8000);
     descriptor_random = xorshift(64'(seed) + 64'h1234_5678_9ABC_DEF1);
     pixel_random = xorshift(64'(seed) + 64'h0FED_CBA9_8765_4321);
@@ -1481,6 +1493,7 @@ module bufflehead_rsz_tb;
       "resets":   cycle_limit = 120000;
       default:    cycle_limit = 100000;
     endcase
+    cycle_limit *= wait_factor;
 
     // Reset both domains from an unknown state
     #0.05;
