@@ -191,12 +191,18 @@ xcheck-netlist: $(FLOW_DIR)/final.v
 # Bench runs outside sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: bench-lanes1
+.PHONY: bench-lanes1 bench-limits
 
 # The twelve runs at LANES = 1 in the simulator. The request cycle limits are
 # left out, because the throughput target is stated for two lanes only.
 bench-lanes1:
 	tb/run.sh simulator --lanes 1
+
+# Times the requests that the known limits hold back, each against the cycles
+# that its commands alone need.
+bench-limits:
+	tb/run.sh simulator +test=limits
+	@grep '^FIGURE limits_' build/tb/simulator/test_limits.log
 
 # ----------------------------------------------------------------------------
 # Targets

@@ -818,6 +818,22 @@ module bufflehead_rsz_tb;
     check_model_totals();
   endtask
 
+  // The same timing for requests that a known limit holds back. The cycle
+  // limit word of these vectors holds the cycles that the commands alone
+  // need, which is printed beside the measured time and not enforced.
+  task automatic run_limits();
+    longint took;
+    load_case("limits");
+    for (int r = 0; r < request_count; r++) begin
+      send_request(r);
+      wait_outputs(80000, "limits");
+      took = last_done_cycle - frame_start_cycle;
+      $display("FIGURE limits_request_%0d_cycles %0d commands %0d", r, took,
+               request_cycle_limit[r]);
+    end
+    check_model_totals();
+  endtask
+
   task automatic run_halfload();
     longint first;
     real    start_ns;
@@ -1511,6 +1527,7 @@ module bufflehead_rsz_tb;
       "workload": run_workload();
       "halfload": run_halfload();
       "large":    run_large();
+      "limits":   run_limits();
       "idle":     run_idle();
       "random":   run_mix($sformatf("random_%0d", seed));
       "edges":    run_mix("edges");

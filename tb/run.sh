@@ -5,7 +5,8 @@
 # Usage: tb/run.sh [verilator|simulator] [--lanes 1] [RUN ...]
 #
 # The sources and runs come from design.json (DESIGN_JSON overrides it). A RUN
-# is named after its plusargs, for example test=random,seed=2. The simulator
+# is named after its plusargs, for example test=random,seed=2, or given as
+# plusargs, for example +test=limits. The simulator
 # is the team's four-state simulator, called through tools/simulate_bench.sh.
 # --lanes 1 runs the same bench at one lane in the simulator, through a
 # wrapper that sets the parameter, because the sign-off bench may not
@@ -110,11 +111,26 @@ fi
 # Runs
 # ----------------------------------------------------------------------------
 
+run_name() {
+    echo "$1" | sed 's/^+//; s/ +/,/g'
+}
+
+# A RUN given as plusargs, such as +test=limits, runs although the list in
+# the design description does not hold it.
+wanted=()
+for run in "$@"; do
+    if [[ $run == +* ]]; then
+        echo "$run" >> "$out/runs.txt"
+        run=$(run_name "$run")
+    fi
+    wanted+=("$run")
+done
+
 failed=0
 count=0
 while read -r plusargs; do
-    name=$(echo "$plusargs" | sed 's/^+//; s/ +/,/g')
-    if (($# > 0)) && [[ " $* " != *" $name "* ]]; then
+    name=$(run_name "$plusargs")
+    if ((${#wanted[@]} > 0)) && [[ " ${wanted[*]} " != *" $name "* ]]; then
         continue
     fi
     count=$((count + 1))

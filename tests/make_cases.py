@@ -153,11 +153,16 @@ def work_cycles(d):
     return max(beats, rows * ((d.out_width + 1) // 2)) + 200
 
 
-def cycle_limit(d):
-    """Longest time of a request sent alone at full rate, from its first beat."""
+def command_cycles(d):
+    """Cycles of the busiest unit at one command a cycle, at two lanes."""
     pairs = (d.out_width + 1) // 2
     beats = (d.frame_width + 7) // 8 * d.frame_height
-    return max(beats, len(needed_rows(d)) * pairs, d.out_height * pairs) + REQUEST_SLACK
+    return max(beats, len(needed_rows(d)) * pairs, d.out_height * pairs)
+
+
+def cycle_limit(d):
+    """Longest time of a request sent alone at full rate, from its first beat."""
+    return command_cycles(d) + REQUEST_SLACK
 
 
 # ----------------------------------------------------------------------------
@@ -177,11 +182,11 @@ class Case:
         self.seed = (self.seed * 75 + 74) % 0x7FF1 + 1
         return self.seed
 
-    def request(self, d, seed=None, frame=None, timed=False):
+    def request(self, d, seed=None, frame=None, timed=False, limit=0):
         """One descriptor and its well-formed frame (frame = sent size)."""
         seed = self.next_seed() if seed is None else seed
         width, height = frame or (d.frame_width, d.frame_height)
-        limit = cycle_limit(d) if timed else 0
+        limit = cycle_limit(d) if timed else limit
         self.requests.append((len(self.descriptors), len(self.records), limit))
         self.add_descriptor(d)
         self.records.append(frame_record(width, height, seed))
@@ -328,6 +333,28 @@ def case_large():
     # The widest positions: 8191 rows and 512 columns at step 8 from small ROIs
     case.request(make((16, 8), (5, 2, 9, 5), (1, 8191), step=(ONE, STEP_MAX)))
     case.request(make((40, 3), (17, 0, 20, 3), (512, 3), step=(STEP_MAX, ONE), fmt=0))
+    return case
+
+
+def case_limits():
+    """Requests held back by a known limit, each with its command cycles.
+
+    The summary's cycle limit word carries the command cycles here, which the
+    limits run prints beside the measured time and does not enforce.
+    """
+    case = Case("limits")
+
+    # A 2x upscale reads each output pair once and is held to 16 reads in 22
+    # cycles by the output credits.
+    d = whole(128, 64, (256, 128), step=(ONE // 2, ONE // 2), fmt=0, matrix=NORMALIZE,
+              offset=NORMALIZE_OFFSET)
+    case.request(d, seed=0x8003, limit=command_cycles(d))
+
+    # Step 1/8 into the left 64 columns of a 2048-pixel ROI, where every beat
+    # of each row passes the filter window.
+    d = whole(2048, 16, (512, 4), step=(STEP_MIN, 4 * ONE), fmt=0, matrix=YCBCR,
+              offset=YCBCR_OFFSET)
+    case.request(d, seed=0x8004, limit=command_cycles(d))
     return case
 
 
@@ -607,7 +634,7 @@ def case_resets():
 
 
 CASES = [
-    (case_workload, True), (case_large, True), (case_idle, True), (lambda: case_random(1), False),
+    (case_workload, True), (case_large, True), (case_limits, True), (case_idle, True), (lambda: case_random(1), False),
     (lambda: case_random(2), False), (lambda: case_random(3), False),
     (case_edges, False), (case_errors, False), (case_apb, True), (case_resets, True),
 ]
