@@ -319,8 +319,8 @@ findings are listed below with their failing case, severity, fix and cover.
        (DR-16), and requests that read their whole ROI, the sustained case
        among them, are not affected. The weakness is stated in the
        specification (section 9.3).
-     - Bench run ``test=large``, which prints the cycles of that request
-       without a limit.
+     - Bench runs ``test=large`` and ``test=limits``, which print the cycles
+       of that request without a limit (``make bench-limits``).
 
 2 Checks without a finding
 ==========================

@@ -732,26 +732,71 @@ Run                Request                                     Limit   Measured
 ``test=large``     2048x16 to 512x4, step 1/8 across           none    8,102
 =================  ==========================================  ======  ========
 
-9.3 Unused ROI beats
---------------------
+9.3 Known limits
+----------------
+
+Two limits of the present RTL stay. Both keep the output bit exact and cost
+time only on some request shapes, and neither touches the sustained case. The
+bench run ``test=limits``, which is not in the sign-off run list, sends one
+request for each limit alone with the source valid and the sink ready. It
+prints the cycles from the first source beat to the last output beat beside
+the cycles that the request's commands alone need at one command per cycle
+in the busiest unit (section 9.1 without the credit factor). ``make
+bench-limits`` runs it and prints the figures again. The figures below were
+measured at commit 25941c0.
+
+=======================  =========================================  ========  ========
+Limit                    Request                                    Commands  Measured
+=======================  =========================================  ========  ========
+Vertical read rate       128x64 to 256x128, step 1/2 on both axes   16,384    22,808
+Whole-beat row fetch     2048x16 to 512x4, step 1/8 across          4,096     8,102
+=======================  =========================================  ========  ========
+
+The vertical side issues at most 16 read commands in any 22 cycles, 0.73 per
+cycle, because each read takes one of the 16 credits and a credit returns 22
+cycles after its read (section 15.4). An upscale reads each source row for
+several output rows, so its read commands outnumber its pair commands. The
+2x upscale above has 128 output rows of 128 pairs, 16,384 reads, which take
+16,384 x 22/16 = 22,528 cycles at the credit rate. The measured 22,808
+cycles are that bound plus the pipeline depth. Downscales and the sustained
+case need at most 0.5 reads per cycle and are not affected. With 22 credits
+and a 22-entry output FIFO the reads could run at one per cycle.
 
 ``pixel_input`` and the sequencer push and number every ROI beat of each
 needed row, not only the beats between the lowest tap of the first output
-pixel and the highest tap of the last. This is a known weakness of the
-present RTL. The output stays bit exact, and because the window frees a
-row's beats at its row end (section 6.2), it cannot deadlock. Throughput
-drops when the output covers only the left part of a wide ROI, as in a zoom.
-The beats beyond the reach of a row's last pair pass the window at one per
-cycle only after that pair issues, so such a row takes about its pair
-commands plus those beats.
-
-The last request of the table in section 9.2 is a step of 1/8 into the left
-64 columns of a 2048-pixel ROI. Its 16 rows need 4,096 cycles of pair
-commands, and it took 8,102 cycles, because each row also passed about 250
-unused beats. ``test=large`` prints the cycles of this request but holds it to
-no limit. Requests that read their whole ROI, the sustained case among them,
+pixel and the highest tap of the last (review item DR-28 in the
+Bufflehead-RSZ Design Review). Because the window frees a row's beats at its
+row end (section 6.2), this cannot deadlock. The beats beyond the reach of a
+row's last pair pass the window at one per cycle only after that pair
+issues, so such a row takes about its pair commands plus those beats. The
+zoom above reads the left 64 columns of a 2048-pixel ROI. Its 16 rows need
+4,096 cycles of pair commands, and each row also passes about 250 unused
+beats, which brings it to 8,102 cycles. Requests that read their whole ROI
 are not affected. Pushing only the needed beats of each row would remove the
 cost.
+
+9.4 One lane
+------------
+
+``LANES`` = 1 is in the accepted range. It halves the pair and read commands
+per cycle, and the throughput target of section 9.2 is stated for two lanes
+only. ``make bench-lanes1`` runs the twelve runs of the sign-off list in the
+simulator at one lane, through a wrapper that sets the parameter, because the
+sign-off bench keeps the design's own. The wrapper passes ``+lanes=1``, with
+which the bench skips the request cycle limits of ``test=large`` and allows
+three times the cycles for every wait and its watchdog. All other checks
+apply. At commit 25941c0 all twelve runs pass at one lane. The request times
+of both lane counts are given below.
+
+=================  ==========================================  =========  ========
+Run                Request                                     Two lanes  One lane
+=================  ==========================================  =========  ========
+``test=workload``  256x256 to 128x128, back to back            16,384     32,768
+``test=large``     640x480 to 224x224                          53,980     107,899
+``test=large``     256x128 to 16x32, step 1 across             4,110      5,142
+``test=large``     64x1024 to 16x256, step 1 across            8,230      16,430
+``test=large``     2048x16 to 512x4, step 1/8 across           8,102      12,507
+=================  ==========================================  =========  ========
 
 10 Memories
 ===========
@@ -961,6 +1006,21 @@ Die (um)                           255.852 x 130.14    262.224 x 133.38
 
 The block was planned at about 80,000 placed cells. The first synthesis came
 to 61,134, and since the throughput needs two lanes, ``LANES`` stays at 2.
+Synthesis of commit 1384511 at both lane counts, with the same script and
+constraints, gives the sizes below. Cells include the ten macros, and the
+standard-cell area excludes them. The macros are the same at both counts.
+
+=========================  =============  ============
+Quantity                   ``LANES`` = 2  ``LANES`` = 1
+=========================  =============  ============
+Cells                      66,019         48,685
+Registers                  16,058         13,707
+Standard-cell area         10,105.2 um2   7,649.8 um2
+Area with macros           18,643.7 um2   16,188.4 um2
+=========================  =============  ============
+
+One lane saves 26% of the cells and 24% of the standard-cell area, but it
+misses the throughput target (section 9.4).
 With the present core, the starting utilization is 59.9%. The two rows of
 line-buffer macros reach 88 um up the 129 um core, which leaves a north band
 of about 39 um above the array, and the descriptor stack is 97.6 um tall.
