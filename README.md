@@ -62,7 +62,10 @@ full flow through detailed routing with its route and timing check, the early
 sign-off run on the placed design, the floorplan check and the equivalence
 check of the final netlist. `make final` builds the layout to GDS, and
 `make signoff` runs the whole sign-off command and the project's own checks
-on it.
+on it. Two bench targets stay outside sign-off: `make bench-lanes1` runs
+the twelve bench runs at `LANES` = 1, and `make bench-limits` times the
+requests that the known limits hold back (specification, sections 9.3 and
+9.4).
 
 The project needs the sign-off command `signoff`, which judges everything the
 project builds, and the team's synthesis, place-and-route, simulation and
@@ -74,7 +77,7 @@ versions and the step that each runs are listed in `tools/README.rst`.
 | Folder        | Contents                                                        |
 |---------------|-----------------------------------------------------------------|
 | `rtl/`        | SystemVerilog of the block, one module per file                 |
-| `tb/`         | Top-level testbench, pass-through agent, SRAM models             |
+| `tb/`         | Testbench, one-lane wrapper, pass-through agent, SRAM models    |
 | `model/`      | Bit-exact Python reference model                                |
 | `tests/`      | Model tests, vector generator and vectors (`tests/cases/`)      |
 | `constraints/`| Functional and shift-mode SDC                                   |
