@@ -131,7 +131,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt
 	    || { tail -20 $(FLOW_DIR)/logs/final_gds.log; exit 1; }
 
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_picture.py
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd layout=$< -rd picture=$@ -rd width=800 \
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd layout=$< -rd picture=$@ -rd width=900 \
 	    -r scripts/layout_picture.py > $(FLOW_DIR)/logs/final_png.log 2>&1 \
 	    || { tail -20 $(FLOW_DIR)/logs/final_png.log; exit 1; }
 
@@ -186,6 +186,23 @@ xcheck:
 
 xcheck-netlist: $(FLOW_DIR)/final.v
 	scripts/xcheck.sh --netlist $<
+
+# ----------------------------------------------------------------------------
+# Bench runs outside sign-off
+# ----------------------------------------------------------------------------
+
+.PHONY: bench-lanes1 bench-limits
+
+# The twelve runs at LANES = 1 in the simulator. The request cycle limits are
+# left out, because the throughput target is stated for two lanes only.
+bench-lanes1:
+	tb/run.sh simulator --lanes 1
+
+# Times the requests that the known limits hold back, each against the cycles
+# that its commands alone need.
+bench-limits:
+	tb/run.sh simulator +test=limits
+	@grep '^FIGURE limits_' build/tb/simulator/test_limits.log
 
 # ----------------------------------------------------------------------------
 # Targets
