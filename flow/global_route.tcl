@@ -16,7 +16,7 @@ global_route
 estimate_parasitics -global_routing
 repair_design_in_both_modes
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 detailed_placement
 check_placement -verbose

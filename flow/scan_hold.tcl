@@ -10,7 +10,7 @@ source flow/setup.tcl
 
 estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 1 -format end > $reports/scan_hold_before.rpt
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 detailed_placement
 check_placement -verbose

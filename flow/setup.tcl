@@ -111,3 +111,11 @@ proc repair_design_in_both_modes {} {
     set_case_analysis [expr {$::mode eq "shift" ? 1 : 0}] $ports
     repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
 }
+
+# Hold repair with the delay cells freed for this step only
+proc repair_hold {margin} {
+    set cells [get_lib_cells [lmap name $::hold_cells {string cat */ $name}]]
+    unset_dont_use $cells
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $cells
+}
