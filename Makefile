@@ -12,7 +12,7 @@ FLOW_DIR  := $(BUILD)/flow
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth layout place placed-def route final picture check-floorplan check-route \
+.PHONY: all synth layout place placed-def route final picture views check-floorplan check-route \
         early equivalence ci clean-flow FORCE
 
 all: final
@@ -140,6 +140,148 @@ final: $(FINAL_VIEWS) $(SHIFT_SLACK) $(FLOW_DIR)/final.gds \
 # The README's picture is this file, committed with its generator.
 picture: $(FLOW_DIR)/final.png
 	cp $< doc/layout.png
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Every view is written from the final database, one corner per session. The
+# timing sessions rerun on content like the layout stages. The checks read
+# each view back and compare it with the flat timing of the routed block.
+VIEWS_DIR    := $(BUILD)/views
+VIEWS_WORK   := $(VIEWS_DIR)/work
+VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func shift
+FINAL_DB     := $(FLOW_DIR)/final.odb
+VIEW_INPUTS  := $(FINAL_DB) $(FLOW_DIR)/final.spef flow/settings.tcl flow/views_setup.tcl tools/tools.mk
+
+# $(call view_session,SCRIPT,OUTPUT,VARIABLES)
+view_session = @mkdir -p $(VIEWS_WORK); \
+    $(3) FLOW_OUTPUT=$(2) $(call layout,$(1),$(basename $(2)).log) > /dev/null \
+    || { tail -20 $(basename $(2)).log; exit 1; }
+
+# $(call view_check,CHECK,OUTPUT,OPTIONS)
+view_check = python3 scripts/check_views.py $(1) $(3) --output $(basename $(2)).txt && touch $(2)
+
+# Flat timing and the constraints as applied, for each mode and corner
+define flat_rules
+$(VIEWS_WORK)/flat_$(1)_$(2).sha: constraints/$(1).sdc flow/views_flat.tcl $(VIEW_INPUTS) FORCE
+	$$(call hash_inputs,$$@,$$(filter-out FORCE,$$^),$(PNR_VERSION))
+
+$(VIEWS_WORK)/flat_$(1)_$(2).rpt: $(VIEWS_WORK)/flat_$(1)_$(2).sha
+	$$(call view_session,flow/views_flat.tcl,$$@,VIEW_MODE=$(1) VIEW_CORNER=$(2) FLOW_INPUT=$(FINAL_DB))
+endef
+
+# Integration constraints read back on the block
+define sdc_rules
+$(VIEWS_WORK)/sdc_$(1)_$(2).sha: $(VIEWS_DIR)/$(TOP)_$(1).sdc flow/views_sdc_check.tcl $(VIEW_INPUTS) FORCE
+	$$(call hash_inputs,$$@,$$(filter-out FORCE,$$^),$(PNR_VERSION))
+
+$(VIEWS_WORK)/sdc_$(1)_$(2).rpt: $(VIEWS_WORK)/sdc_$(1)_$(2).sha
+	$$(call view_session,flow/views_sdc_check.tcl,$$@,VIEW_CORNER=$(2) \
+	    VIEW_SDC=$(VIEWS_DIR)/$(TOP)_$(1).sdc FLOW_INPUT=$(FINAL_DB))
+
+$(VIEWS_WORK)/sdc_$(1)_$(2).pass: $(VIEWS_WORK)/sdc_$(1)_$(2).rpt $(VIEWS_WORK)/flat_$(1)_$(2).rpt \
+                                  scripts/check_views.py scripts/view_reports.py
+	$$(call view_check,sdc,$$@,--flat $(VIEWS_WORK)/flat_$(1)_$(2).rpt --view $$< \
+	    --log $(VIEWS_WORK)/sdc_$(1)_$(2).log)
+endef
+
+# Timing model of each corner, and its read-back in a small top
+define model_rules
+$(VIEWS_WORK)/model_$(1).sha: $(VIEWS_WORK)/model_func.sdc flow/views_model.tcl $(VIEW_INPUTS) FORCE
+	$$(call hash_inputs,$$@,$$(filter-out FORCE,$$^),$(PNR_VERSION))
+
+$(VIEWS_DIR)/$(TOP)_$(1).lib: $(VIEWS_WORK)/model_$(1).sha
+	$$(call view_session,flow/views_model.tcl,$$@,VIEW_CORNER=$(1) \
+	    VIEW_SDC=$(VIEWS_WORK)/model_func.sdc FLOW_INPUT=$(FINAL_DB))
+
+$(VIEWS_WORK)/top_$(1).sha: $(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_func.sdc $(FLOW_DIR)/final.v \
+                            flow/views_top.tcl flow/settings.tcl flow/views_setup.tcl tools/tools.mk FORCE
+	$$(call hash_inputs,$$@,$$(filter-out FORCE,$$^),$(PNR_VERSION))
+
+$(VIEWS_WORK)/top_$(1).rpt: $(VIEWS_WORK)/top_$(1).sha
+	$$(call view_session,flow/views_top.tcl,$$@,VIEW_CORNER=$(1) VIEW_MODEL=$(VIEWS_DIR)/$(TOP)_$(1).lib \
+	    VIEW_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc VIEW_NETLIST=$(FLOW_DIR)/final.v)
+
+$(VIEWS_WORK)/model_$(1).pass: $(VIEWS_WORK)/top_$(1).rpt $(VIEWS_WORK)/flat_func_$(1).rpt \
+                               scripts/check_views.py scripts/view_reports.py
+	$$(call view_check,model,$$@,--flat $(VIEWS_WORK)/flat_func_$(1).rpt --view $$<)
+endef
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call flat_rules,$(mode),$(corner)))))
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call sdc_rules,$(mode),$(corner)))))
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rules,$(corner))))
+
+# The model is written without a driving cell on the ports, because the
+# clock port's driver would otherwise be counted into every arc.
+$(VIEWS_WORK)/model_func.sdc: constraints/func.sdc
+	@mkdir -p $(VIEWS_WORK)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/flat_%_$(corner).rpt) \
+                           scripts/integration_sdc.py scripts/view_reports.py
+	python3 scripts/integration_sdc.py --mode $* --written $(VIEWS_WORK)/flat_$*_SS.sdc \
+	    --reports $(wordlist 1,3,$^) --output $@
+
+# Abstract placed, routed and checked in a small top
+$(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/final.lef
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_WORK)/lef.sha: $(VIEWS_DIR)/$(TOP).lef flow/views_lef.tcl flow/settings.tcl tools/tools.mk \
+                       $(FLOW_HOOKS)/lef_opens.tcl FORCE
+	$(call hash_inputs,$@,$(filter-out FORCE,$^),$(PNR_VERSION))
+
+$(VIEWS_WORK)/lef.rpt: $(VIEWS_WORK)/lef.sha
+	$(call view_session,flow/views_lef.tcl,$@,VIEW_LEF=$(VIEWS_DIR)/$(TOP).lef)
+
+$(VIEWS_WORK)/lef.pass: $(VIEWS_WORK)/lef.rpt scripts/check_views.py
+	$(call view_check,lef,$@,--view $<)
+
+# The kit has one set of RC rules, so the parasitics are the same at every
+# corner.
+$(VIEWS_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/final.spef
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# The netlist is handed over only once it is proved equal to the RTL.
+$(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/final.v
+	$(call check_equivalence,$(TOP),$<,$(SYNTH_DIR),$(BUILD)/equivalence)
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Power reports of the three windows. A missed power ratio still leaves
+# complete reports, and its own check reports the miss, so only that outcome
+# is let through here.
+POWER_INPUTS := $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef scripts/power_ratios.py scripts/power_ratios.tcl \
+                design.json rtl/files.f $(RTL_FILES) $(wildcard tb/*.sv tb/sram/*.sv tests/cases/*)
+
+$(VIEWS_WORK)/power.sha: $(POWER_INPUTS) FORCE
+	$(call hash_inputs,$@,$(filter-out FORCE,$^),power)
+
+$(VIEWS_WORK)/power.pass: $(VIEWS_WORK)/power.sha scripts/check_views.py
+	rm -rf $(BUILD)/power/*.rpt $(VIEWS_DIR)/power
+	$(MAKE) --no-print-directory power-ratios > $(VIEWS_WORK)/power.log 2>&1 \
+	    || grep -q '^power ratios missed' $(VIEWS_WORK)/power.log \
+	    || { tail -20 $(VIEWS_WORK)/power.log; exit 1; }
+	mkdir -p $(VIEWS_DIR)/power
+	cp $(BUILD)/power/*.rpt $(VIEWS_DIR)/power/
+	$(call view_check,power,$@,--view $(VIEWS_DIR)/power)
+
+VIEW_FILES  := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v) \
+               $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+               $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+VIEW_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/model_$(corner).pass) \
+               $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/sdc_$(mode)_$(corner).pass)) \
+               $(VIEWS_WORK)/lef.pass $(VIEWS_WORK)/power.pass
+
+views: $(VIEW_FILES) $(VIEW_CHECKS)
+	@grep -h '^\(PASS\|FAIL\)' $(VIEW_CHECKS:.pass=.txt)
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# views_top.tcl    Liberty model timed in a small top
+# ----------------------------------------------------------------------------
+
+source flow/views_setup.tcl
+
+set model   $::env(VIEW_MODEL)
+set netlist $::env(VIEW_NETLIST)
+set sdc     $::env(VIEW_SDC)
+read_liberty $model
+
+# ----------------------------------------------------------------------------
+# Top netlist
+# ----------------------------------------------------------------------------
+
+# Every port of the block becomes a top port of the same name and width.
+set channel [open $netlist]
+set declarations {}
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+);} $line -> direction width name]} {
+        lappend declarations $direction $width $name
+    } elseif {[llength $declarations]} {
+        break
+    }
+}
+close $channel
+
+set ports {}
+set lines {}
+foreach {direction width name} $declarations {
+    lappend ports $name
+    lappend lines "  $direction $width$name;"
+}
+set top_netlist [file rootname $output].v
+set channel [open $top_netlist w]
+puts $channel "module model_top ([join $ports {, }]);"
+puts $channel [join $lines \n]
+puts $channel "  $top_module u_block ([join [lmap name $ports {string cat . $name ( $name )}] {, }]);"
+puts $channel "endmodule"
+close $channel
+
+read_verilog $top_netlist
+link_design model_top
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The model's arcs are nominal, so the block's derates apply to them here
+# as they do in the flat timing.
+set block_corner $corner
+read_sdc $sdc
+
+set report [open $output w]
+report_interfaces $report
+close $report

@@ -1,0 +1,171 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# check_views.py    Read-back checks of the hand-off views
+# ----------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+from view_reports import read_report
+
+# Slack of a view against the flat timing, in ps. A view may be pessimistic
+# by the clock reconvergence credit that the flat timing takes between the
+# reference register and a port register (10.6 ps at most at SS), and
+# optimistic by rounding alone.
+PESSIMISM_PS = 12.0
+OPTIMISM_PS = 1.0
+
+POWER_RUNS = ("idle", "halfload", "workload")
+EDGES = ("west", "east", "north", "south")
+
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+def compare(flat, view, keys):
+    rows = []
+    faults = []
+    for key in keys:
+        reference = flat["slack"].get(key)
+        value = view["slack"].get(key)
+        name = " ".join(key)
+        if reference is None or value is None:
+            faults.append(f"{name}: no timed path (flat {reference}, view {value})")
+            rows.append((key, reference, value, None))
+            continue
+        difference = value - reference
+        rows.append((key, reference, value, difference))
+        if not -PESSIMISM_PS <= difference <= OPTIMISM_PS:
+            faults.append(f"{name}: {value:.1f} ps against {reference:.1f} ps flat")
+    return rows, faults
+
+
+def table(rows):
+    lines = [f"{'interface':<11} {'side':<7} {'check':<6} {'flat':>9} {'view':>9} {'diff':>7}"]
+    for (name, side, check), reference, value, difference in rows:
+        cells = [f"{x:9.1f}" if x is not None else f"{'none':>9}" for x in (reference, value)]
+        change = f"{difference:+7.1f}" if difference is not None else f"{'-':>7}"
+        lines.append(f"{name:<11} {side:<7} {check:<6} {cells[0]} {cells[1]} {change}")
+    return lines
+
+
+def check_model(options):
+    flat = read_report(options.flat)
+    top = read_report(options.view)
+    keys = [key for key in flat["slack"] if key[0] != "block"]
+    rows, faults = compare(flat, top, keys)
+    return table(rows), faults
+
+
+# Messages of the timing tool while it reads the constraints, between the two
+# lines that the session prints around read_sdc
+def constraint_messages(log):
+    text = Path(log).read_text(errors="replace")
+    start = text.find("views: reading constraints")
+    end = text.find("views: constraints read")
+    if start < 0 or end < start:
+        raise ValueError(f"{log} does not show the constraints read to the end")
+    return [line for line in text[start:end].splitlines()
+            if re.search(r"\b(WARNING|ERROR|Error|Warning)\b", line)]
+
+
+def check_sdc(options):
+    flat = read_report(options.flat)
+    view = read_report(options.view)
+    rows, faults = compare(flat, view, list(flat["slack"]))
+    messages = constraint_messages(options.log)
+    faults += [f"while reading: {line}" for line in messages]
+    return table(rows) + [f"messages while reading: {len(messages)}"], faults
+
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+def check_lef(options):
+    lines = Path(options.view).read_text().splitlines()
+    values = {}
+    for line in lines:
+        words = line.split(None, 1)
+        if len(words) == 2:
+            values.setdefault(words[0], []).append(words[1])
+    faults = []
+    needed = ("size", "routed_nets", "unrouted_nets", "violations", "opens",
+              "interior_pins", "supply_vias")
+    missing = [key for key in needed if key not in values]
+    if missing:
+        raise ValueError(f"{options.view} lacks {', '.join(missing)}")
+    for edge in EDGES:
+        if not any(entry.split()[0] == edge for entry in values.get("edge", [])):
+            faults.append(f"no pin on the {edge} edge")
+        if not any(entry.split()[0] == edge for entry in values.get("net", [])):
+            faults.append(f"no net to the {edge} edge")
+    for key in ("unrouted_nets", "violations", "opens", "interior_pins"):
+        if int(values[key][0].split()[0]) != 0:
+            faults.append(f"{key.replace('_', ' ')}: {values[key][0]}")
+    if int(values["routed_nets"][0]) < len(EDGES):
+        faults.append(f"only {values['routed_nets'][0]} nets routed")
+    for entry in values["supply_vias"]:
+        net, count = entry.split()[:2]
+        if int(count) == 0:
+            faults.append(f"no via reaches the {net} pins")
+    for entry in values.get("supply_pin", []):
+        words = entry.split()
+        if int(words[-1]) == 0:
+            faults.append(f"supply pin shape {' '.join(words[:-1])} has no via")
+    if "supply_pin" not in values:
+        faults.append("no supply pin shape found")
+    return lines, faults
+
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+def check_power(options):
+    folder = Path(options.view)
+    reports = sorted(folder.glob("*.rpt"))
+    names = [path.stem for path in reports]
+    faults = [f"no {run}.rpt" for run in POWER_RUNS if run not in names]
+    lines = []
+    for path in reports:
+        text = path.read_text()
+        if not text.strip():
+            faults.append(f"{path.name} is empty")
+        lines.append(f"{path.name:<20} {len(text.splitlines()):6d} lines")
+    return lines, faults
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+CHECKS = {"model": check_model, "sdc": check_sdc, "lef": check_lef, "power": check_power}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("check", choices=sorted(CHECKS))
+    parser.add_argument("--view", required=True, help="report or folder of the view's read-back")
+    parser.add_argument("--flat", help="flat timing of the routed block")
+    parser.add_argument("--log", help="log of the session that read the constraints")
+    parser.add_argument("--output", help="file for the comparison and the verdict")
+    options = parser.parse_args()
+
+    try:
+        lines, faults = CHECKS[options.check](options)
+    except (OSError, ValueError, IndexError) as error:
+        lines, faults = [], [f"cannot run: {error}"]
+    verdict = "PASS" if not faults else "FAIL"
+    lines = lines + [f"FAULT {fault}" for fault in faults] + [f"{verdict} {options.check} {options.view}"]
+    if options.output:
+        Path(options.output).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines[-1 - len(faults):]))
+    return 0 if not faults else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

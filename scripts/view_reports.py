@@ -1,0 +1,38 @@
+# ----------------------------------------------------------------------------
+# view_reports.py    Reader of the hand-off views' timing reports
+# ----------------------------------------------------------------------------
+
+from pathlib import Path
+
+COLUMNS = ("kind", "name", "side", "check", "value")
+
+
+def number(text):
+    return None if text == "none" else float(text)
+
+
+def read_report(path):
+    """Slacks, clock arrivals and reference registers of one timing report.
+    A line that does not parse is an error, and so is a report without a
+    slack row."""
+    lines = Path(path).read_text().splitlines()
+    if not lines or tuple(lines[0].split()) != COLUMNS:
+        raise ValueError(f"{path} does not start with the columns {' '.join(COLUMNS)}")
+    report = {"slack": {}, "insertion": {}, "reference": {}, "register": {}}
+    for line in lines[1:]:
+        words = line.split()
+        if len(words) != len(COLUMNS) or words[0] not in report:
+            raise ValueError(f"{path}: cannot read '{line}'")
+        kind, name, side, check, value = words
+        try:
+            if kind == "slack":
+                report["slack"][(name, side, check)] = number(value)
+            elif kind == "register":
+                report["register"][name] = value
+            else:
+                report[kind].setdefault(name, {})[side] = float(value)
+        except ValueError:
+            raise ValueError(f"{path}: cannot read '{line}'")
+    if not report["slack"]:
+        raise ValueError(f"{path} holds no slack")
+    return report
