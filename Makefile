@@ -157,8 +157,8 @@ VIEW_INPUTS  := $(FINAL_DB) $(FLOW_DIR)/final.spef flow/settings.tcl flow/views_
 
 # $(call view_session,SCRIPT,OUTPUT,VARIABLES)
 view_session = @mkdir -p $(VIEWS_WORK); \
-    $(3) FLOW_OUTPUT=$(2) $(call layout,$(1),$(basename $(2)).log) > /dev/null \
-    || { tail -20 $(basename $(2)).log; exit 1; }
+    $(3) FLOW_OUTPUT=$(2) $(call layout,$(1),$(VIEWS_WORK)/$(notdir $(basename $(2))).log) > /dev/null \
+    || { tail -20 $(VIEWS_WORK)/$(notdir $(basename $(2))).log; exit 1; }
 
 # $(call view_check,CHECK,OUTPUT,OPTIONS)
 view_check = python3 scripts/check_views.py $(1) $(3) --output $(basename $(2)).txt && touch $(2)

@@ -33,7 +33,8 @@ def compare(flat, view, keys):
         value = view["slack"].get(key)
         name = " ".join(key)
         if reference is None or value is None:
-            faults.append(f"{name}: no timed path (flat {reference}, view {value})")
+            shown = ["none" if x is None else f"{x:.1f}" for x in (reference, value)]
+            faults.append(f"{name}: no timed path (flat {shown[0]}, view {shown[1]})")
             rows.append((key, reference, value, None))
             continue
         difference = value - reference
