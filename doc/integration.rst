@@ -11,51 +11,188 @@ Bufflehead-RSZ Integration Notes
 
 Bufflehead-RSZ is delivered as one flat hard block, ``bufflehead_rsz``, with
 ten SRAM macros inside. Its outline is a rectangle twice as wide as it is
-tall. The present die is 262.224 x 133.38 um, a core of 257.904 x 129.06 um
-with a margin of 2.16 um, derived from the present netlist as the
-Bufflehead-RSZ Specification, section 15.2, describes. It can still change
-until the RTL is frozen. Data enters on the west edge and leaves on the north
-edge, and the matrix cluster's write-back bus crosses it from west to east.
-The block has two clocks, two resets and a full-scan test mode. Its function, formats and
-budgets are given in the Bufflehead-RSZ Specification, and its ports and
-registers in the Bufflehead-RSZ Interface Specification.
+tall, 262.224 x 133.38 um, with a core of 257.904 x 129.06 um inside a
+margin of 2.16 um, derived as the Bufflehead-RSZ Specification, section 15.2,
+describes. Data enters on the west edge and leaves on the north edge, and the
+matrix cluster's write-back bus crosses the block from west to east. The
+block has two clocks, two resets and a full-scan test mode. Its function,
+formats and budgets are given in the Bufflehead-RSZ Specification, and its
+ports and registers in the Bufflehead-RSZ Interface Specification.
 
-2 Clocks
+The figures in these notes come from the layout and views built on commit
+6a0a2be, whose design inputs equal those of commit 1384511, unless a table
+names another run. The release run replaces them, and each table names the
+run that it comes from.
+
+2 Hand-off views
+================
+
+``make views`` writes every view into ``build/views`` from the final routed
+database and reads each one back. Nothing in that folder is committed. The
+files are listed below.
+
+==================================  ==============================================================
+File                                Contents
+==================================  ==============================================================
+``bufflehead_rsz.gds``              Layout, merged from the routed DEF and the kit's cell layouts
+``bufflehead_rsz.lef``              Abstract with pins, obstructions and the M8 supply pins
+``bufflehead_rsz.v``                Final netlist without tap and filler cells
+``bufflehead_rsz_SS.lib``           Timing model at SS (0.63 V, 100 C), functional mode
+``bufflehead_rsz_TT.lib``           Timing model at TT, functional mode
+``bufflehead_rsz_FF.lib``           Timing model at FF, functional mode
+``bufflehead_rsz_SS.spef``          Parasitics for the SS corner
+``bufflehead_rsz_TT.spef``          Parasitics for the TT corner
+``bufflehead_rsz_FF.spef``          Parasitics for the FF corner
+``bufflehead_rsz_func.sdc``         Functional mode constraints, self-contained
+``bufflehead_rsz_shift.sdc``        Scan shift mode constraints, self-contained
+``power/*.rpt``                     Power of the idle, half-load and sustained windows
+==================================  ==============================================================
+
+The netlist is copied only after the equivalence check has proved it equal to
+the RTL in functional mode. The kit has one set of RC rules, so the three
+SPEF files are the same extraction under three names. The timing models and
+the SRAM power rest on the kit's typical-only SRAM views and are estimates
+(section 10).
+
+The timing models cover the functional mode only. Each holds the arcs and
+the setup and hold checks of every port against ``clk`` or ``pclk``, with
+the block's clock insertion inside the arcs. The arcs are nominal, so the
+chip must apply the block's derates to the model (5 % early and late, as in
+the constraints). The models were written from constraints without a driving
+cell, and the chip's own driver of ``clk`` and ``pclk`` is timed at the top.
+
+The constraint files read without the sign-off installation and source no
+other file. Each must be read once for each corner, with the Tcl variable
+``block_corner`` set to ``SS``, ``TT`` or ``FF`` beforehand, because the port
+delays include that corner's clock arrival (section 5).
+
+3 Pins
+======
+
+Each interface has its pins on one edge. The table gives the pins of each
+edge and layer, read from the abstract.
+
+=====  =====  ====  =========================================================================
+Edge   Layer  Pins  Interfaces
+=====  =====  ====  =========================================================================
+West   M4     260   ``pix_*``, from y = 66.7 to 129.7 um
+West   M6     513   ``wbk_in_data``, ``wbk_in_valid``
+East   M6     513   ``wbk_out_data``, ``wbk_out_valid``
+North  M5     147   ``ten_*``, from x = 170.1 to 244.1 um
+South  M5     219   ``desc_*`` (x = 215.4 to 224.1 um), ``apb_*``, ``irq``, clocks, resets, scan
+=====  =====  ====  =========================================================================
+
+Signal pins are 24 nm wide on M4 and M5 (84 nm deep) and 32 nm wide on M6
+(400 nm deep), on the kit's routing tracks. The bus pins run on M6 tracks
+from y = 3.216 to 130.192 um, with bit i of ``wbk_in_data`` and
+``wbk_out_data`` on the same track, so that each bit crosses the block in a
+straight line. The chip must route the bus to and from those tracks on M6.
+On the south edge ``clk`` is at x = 111.56 um, below the middle of the
+line-buffer array, and ``pclk`` at x = 39.28 um. The APB, interrupt, reset
+and scan pins lie between x = 2.2 and 49.1 um, and the descriptor pins
+between the array and the descriptor macros.
+
+The abstract carries the block's own shapes on M1 to M7 as obstructions,
+grown until they merge, and on M8 the supply straps alone. The chip may route
+over the block on M8 between the straps and on M9. The gaps left in the
+obstructions on M1 to M7 are not reserved for the chip and must not be used.
+
+4 Power grid and IR drop
+========================
+
+The block's supply pins are its M8 straps, 1.6 um wide and 257.904 um long
+(x = 2.16 to 260.064 um), which the table lists.
+
+=======  =====================================================
+Supply   Strap centres (y, um)
+=======  =====================================================
+VDD      16.96, 38.56, 60.16, 81.76, 103.36, 124.96
+VSS      6.16, 27.76, 49.36, 70.96, 92.56, 114.16
+=======  =====================================================
+
+Below them the grid has M7 straps (0.544 um at 10.8 um), M5 and M6 straps
+(at 5.4 um) over the core and the macros, and M1 and M2 rails. The chip must
+strap every M8 pin from M9. The abstract check did so with M9 straps of
+1.6 um at a 21.6 um pitch, which placed 12 vias on each of the twelve M8
+straps.
+
+Static IR drops of the levels add. The block takes 3 % of the supply on
+each rail (18.9 mV at the 0.63 V slow corner), measured from its M8 pins,
+so the chip's drop from its bumps to those pins must stay within the chip's
+total budget less 3 %. The sign-off run on commit c2dd7ae measured 1.27 %
+on VDD and 1.13 % on VSS inside the block, with each of the ten macros taken
+at its specified power (1.2 mW per 256x64, 1.5 mW per 64x256).
+
+5 Clocks
 ========
 
-The block needs the clocks listed below. Delays at the ports count from the
-mean arrival of the clock at the block's registers. The chip's clock tree must
-therefore balance its registers at the interfaces against that arrival.
+The block needs the clocks below. The clock gates are inside the block, so
+``clk`` is delivered ungated.
 
-========  ==============================  ============================  =============================================
-Clock     Func mode                       Shift mode                    Notes
-========  ==============================  ============================  =============================================
-``clk``   678 ps (1.475 GHz)              10 ns                         core, pixel, tensor, descriptor and bus ports
-``pclk``  10 ns, asynchronous to ``clk``  10 ns, in phase with ``clk``  APB slave and ``irq``
-========  ==============================  ============================  =============================================
+========  ==============================  ============================
+Clock     Functional mode                 Shift mode
+========  ==============================  ============================
+``clk``   678 ps (1.475 GHz)              10 ns
+``pclk``  10 ns, asynchronous to ``clk``  10 ns, in phase with ``clk``
+========  ==============================  ============================
 
-Uncertainty is 20 ps for setup and 8 ps for hold on both clocks. The two
-clocks have no phase relation in func mode, and the block synchronizes all
-signals between them. The clock gates are inside the block, so ``clk`` is
-delivered ungated.
+Uncertainty is 20 ps for setup and 8 ps for hold on both clocks. The block's
+own trees delay each clock from its pin to the registers by the insertion
+delay below, which is the same in both modes. The mean is taken over the
+register clock pins, midway between early and late arrival. The reference
+register is the register nearest that mean, whose early and late arrivals
+the constraint files use.
 
-The block's own trees add the latencies below, from the clock pin to the
-register clock pins, in the present layout. The SRAM clock pins are balanced
-with the registers.
+=========  ======  =========  ==================  =========  ==================
+Corner     Mode    ``clk``    ``clk`` reference   ``pclk``   ``pclk`` reference
+                   mean (ps)  early/late (ps)     mean (ps)  early/late (ps)
+=========  ======  =========  ==================  =========  ==================
+SS         both    317.5      294.5 / 342.0       124.8      114.9 / 133.4
+TT         both    234.8      218.2 / 253.6       90.9       84.1 / 97.2
+FF         both    187.8      175.5 / 203.0       71.4       66.6 / 76.4
+=========  ======  =========  ==================  =========  ==================
 
-=======  =========  ==============  =========  ==========================================
-Clock    Corner     Registers (ps)  Mean (ps)  SRAM clock pins against the mean (ps)
-=======  =========  ==============  =========  ==========================================
-``clk``  SS, late   296.0 to 327.6  313.8      line buffer +7 to +11, descriptor queue -6
-``clk``  FF, early  147.4 to 172.3  160.5      +1 to +3
-=======  =========  ==============  =========  ==========================================
+Every port budget counts from the clock edge at the block's registers, not
+at its clock pin. The chip's tree must therefore deliver ``clk`` and
+``pclk`` to the block's pins earlier than to the neighbouring registers by
+the insertion delay of the corner, so that both sides are clocked together.
+Any skew that remains comes off the budgets: a neighbour register clocked
+10 ps late shortens the input budget by 10 ps and lengthens the output
+budget by 10 ps. Because the block's insertion scales from 317.5 ps at SS to
+187.8 ps at FF, a chip tree balanced at one corner must be checked at the
+others.
 
-3 Resets
+6 Port budgets
+==============
+
+The block's constraints give each interface the external delays below. The
+minimum is 0 ps on every port, so the neighbour may launch and capture with
+no hold margin of its own beyond the block's.
+
+============  =================================================  =====  =========  ==========
+Interface     Ports                                              Clock  Input max  Output max
+============  =================================================  =====  =========  ==========
+Pixel in      ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``,      clk    270 ps     270 ps
+              ``pix_tuser``, ``pix_tready``
+Tensor out    ``ten_tdata``, ``ten_tkeep``, ``ten_tvalid``,      clk    305 ps     305 ps
+              ``ten_tlast``, ``ten_tready``
+Descriptors   ``desc_data``, ``desc_last``, ``desc_valid``,      clk    240 ps     240 ps
+              ``desc_ready``
+Bus           ``wbk_in_*``, ``wbk_out_*``                        clk    370 ps     370 ps
+APB           ``apb_*``, ``irq``                                 pclk   4 ns       4 ns
+============  =================================================  =====  =========  ==========
+
+In functional mode ``scan_en`` and ``scan_mode`` are held at 0, and
+``rst_n``, ``presetn``, ``scan_in`` and ``scan_out`` have no budget. Their paths inside the block are bounded to 678 ps without clock
+latency, as for asynchronous pins. In shift mode every port has a budget of
+4 ns on its own clock, with a minimum of 0 ps.
+
+7 Resets
 ========
 
 The block has two active-low resets, each asserted asynchronously and
-released through a synchronizer in its domain. Their requirements are
-given below.
+released through a synchronizer in its domain. Their requirements are given
+below.
 
 ===========  ========  ==========================  ============================================
 Reset        Domain    Minimum low time            Shared with
@@ -74,44 +211,25 @@ The following rules apply to the reset sequence:
 * ``rst_n`` and ``presetn`` may be asserted and released in any order, alone
   or together. A reset of the APB domain alone leaves the core processing,
   and a core reset alone leaves the APB registers apart from the counters and
-  the queue level.
+  the queue level. With both asserted, the crossing logic stays in reset
+  until both are released.
 * At power-up both resets must be applied at the minimum length before the
   first transfer.
-* The pass-through bus is outside both reset domains (section 4).
+* The pass-through bus is outside both reset domains (section 9).
 
-``pix_tready``, ``desc_ready`` and ``ten_tvalid`` fall within three ``clk``
-edges of ``rst_n`` falling and stay 0 until the block leaves reset. The exact
-edge counts are given in the Bufflehead-RSZ Specification, section 7.2.
+``core_reset`` is released at the third ``clk`` edge after ``rst_n`` rises,
+or at the fourth when the rise falls inside the synchronizer's resolution
+window, and the ports can accept a transfer from the next edge. The APB side
+follows the same count in ``pclk`` edges after ``presetn``. ``pix_tready``,
+``desc_ready`` and ``ten_tvalid`` are 0 from the third ``clk`` edge after
+``rst_n`` falls until the block leaves reset. The exact edge counts are given
+in the Bufflehead-RSZ Specification, section 7.2.
 
-4 Pass-through bus
-==================
-
-The write-back bus (``wbk_in_*`` on the west edge, ``wbk_out_*`` on the east
-edge) belongs to the matrix cluster. The block passes it through exactly two
-register stages on ``clk``, with no flow control and no reset. Stage 1 sits
-at the west pins and stage 2 just west of the descriptor macros, and the bus
-crosses the block on M6. The exit pins lie on M6 along the whole east edge.
-
-The neighbour must meet the following:
-
-* drive ``wbk_in_data`` and ``wbk_in_valid`` from registers, with at most
-  370 ps of external delay, and capture ``wbk_out_*`` with at most 370 ps,
-* hold ``wbk_in_valid`` at 0 during its reset and after power-up, which
-  flushes both stages in two cycles,
-* ignore ``wbk_out_*`` in shift mode, when the bus registers are on the scan
-  chains.
-
-The bus keeps passing beats while either reset of the block is asserted.
-Stage 1 data is clock-gated directly by ``wbk_in_valid``, which is the
-tightest path of the block (288 ps inside). The valid must therefore come
-straight from a register. The bus stages are excluded from the block's power figures.
-
-5 Test
+8 Test
 ======
 
-The block has full scan in 32 chains whose lengths differ by at most one
-flop, on the ports ``scan_in[31:0]`` and ``scan_out[31:0]``. The modes are
-set by the two control pins as below.
+The block has full scan in 32 chains on the ports ``scan_in[31:0]`` and
+``scan_out[31:0]``. The modes are set by the two control pins as below.
 
 ==========  ===========  =============  ==============================================================
 Mode        ``scan_en``  ``scan_mode``  Behaviour
@@ -121,103 +239,136 @@ shift       1            1              chains shift, all clock gates open, SRAM
 capture     0            1              resets taken directly from ``rst_n`` and ``presetn``
 ==========  ===========  =============  ==============================================================
 
-In shift mode both clocks run at 10 ns in phase, and all ports are timed at
-4 ns. The present layout has 16,050 scan flops in chains of 501 or 502 flops.
-A chain that passes from the ``pclk`` domain to the ``clk`` domain does so
+The layout of commit 6a0a2be has 16,050 scan flops in 14 chains of 501 and
+18 chains of 502 flops. In shift mode both clocks run at 10 ns in phase. A
+chain that passes from the ``pclk`` domain to the ``clk`` domain does so
 through a lockup latch. The eight reset synchronizer flops are not on any
 chain. The SRAM macros have no built-in test, and scan does not cover their
-contents. In the RTL netlist ``scan_out`` is tied to 0, and the chains exist
-only in the placed netlist.
+contents. In the RTL ``scan_out`` is tied to 0, and the chains exist only in
+the netlist of the layout.
 
-6 Pins
-======
+9 Pass-through bus
+==================
 
-Each interface has its pins on one edge of the outline. The edges are given
-below.
+The write-back bus (``wbk_in_*`` on the west edge, ``wbk_out_*`` on the east
+edge) belongs to the matrix cluster. The block passes it through exactly two
+register stages on ``clk``, with no flow control and no reset. Stage 1 sits
+at the west pins and stage 2 just west of the descriptor macros.
 
-=====  ====  =====================================================================================
-Edge   Pins  Interfaces
-=====  ====  =====================================================================================
-West   773   ``pix_*``, ``wbk_in_*``
-East   513   ``wbk_out_*`` on M6
-North  147   ``ten_*``
-South  219   ``desc_*``, ``apb_*``, ``irq``, ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_*``
-=====  ====  =====================================================================================
+The neighbour must meet the following:
 
-The pixel pins are on M4 in the upper half of the west edge. The bus pins are
-on M6 along the whole west and east edges, with bit i of ``wbk_in_data`` and
-``wbk_out_data`` on the same track, so that each bit crosses the block in a
-straight line. The north and south pins are on M5. Tensor out lies above the
-output unit, east of the line-buffer array. On the south edge, ``clk`` sits
-at the middle of the line-buffer array, the descriptor pins between the array
-and the descriptor macros, and the APB, interrupt, test, reset and ``pclk``
-pins below the west band. The chip floorplan should place each partner on the
-matching side.
+* drive ``wbk_in_data`` and ``wbk_in_valid`` from registers, within the
+  budget of section 6, and capture ``wbk_out_*`` within it,
+* hold ``wbk_in_valid`` at 0 during its reset and after power-up, which
+  flushes both stages in two cycles,
+* ignore ``wbk_out_*`` in shift mode, when the bus registers are on the scan
+  chains.
 
-7 Power
-=======
+The bus keeps passing beats while either reset of the block is asserted.
+Stage 1 data is clock-gated directly by ``wbk_in_valid``, which is the
+tightest input of the block, so the valid must come straight from a
+register. The bus stages are excluded from the block's power targets.
 
-The block's supply pins are its M8 straps (VDD and VSS), which run across the
-whole block. Below them the grid has M7 straps, M5 and M6 straps over the core
-and the macros, and M1 and M2 rails. The chip grid must connect to each M8
-strap from above. Signals inside the block use M1 to M7, so the chip can
-route over the block only above M8.
+10 Power
+========
 
-The block meets a static IR drop of 3% of the supply on each rail, measured
-from its M8 pins. The drop in the chip grid up to those pins adds to it. The
-chip's IR budget must therefore be shared out between the levels, with 3%
-given to the block and the drop of the chip grid to the block's pins kept
-within the rest. The ten macros draw 12.6 mW. The standard-cell current comes
-from the sustained testbench run and has not been measured yet. The four copies in the
-accelerator are idle most of the time, and an idle block is specified to draw
-at most 15% of its full-load standard-cell power with the clocks running.
+The table gives the power of one block in each activity window at TT, from
+the gate-level runs of the testbench on the routed netlist of commit 6a0a2be
+with its extracted parasitics, and for the four copies in the accelerator.
+Cells are the standard cells without the bus stages. The SRAM figures rest on
+the kit's typical-only SRAM views and are estimates.
 
-8 Hand-off views
-================
+=========  ==============  ========  ======  ==========  ========  ===========  ==============
+Run        Window (ns)     Cells     Bus     SRAMs       Block     Four         Cells against
+                           (mW)      (mW)    (mW, est.)  (mW)      copies (mW)  full load
+=========  ==============  ========  ======  ==========  ========  ===========  ==============
+Idle       118 to 2,999    2.95      0.21    9.22        12.39     49.5         8.2 %
+Half load  111 to 66,795   23.79     3.98    15.16       42.92     171.7        66.1 %
+Sustained  105 to 33,537   35.96     3.98    21.06       61.01     244.0        100 %
+=========  ==============  ========  ======  ==========  ========  ===========  ==============
 
-The flow now runs from synthesis through the clock tree, routing and the
-final stage, and ``make final`` writes the views into ``build/flow``. Their
-status is given below.
+The idle ratio meets its limit of 15 %, and the half-load ratio misses its
+limit of 60 %, as the pending list records. The chip's power budget assumes
+that the four copies are idle most of the time. The sustained row bounds the
+case in which all four run at once.
 
-=============  =========================================  ==================================================================
-View           File                                       Status
-=============  =========================================  ==================================================================
-GDS            ``final.gds``                              written by a stream merge of the routed DEF with the kit's cell
-                                                          layouts. The SRAM macros are empty cells, because the kit has no
-                                                          layout of them.
-DEF            ``final.def``                              routed layout, with tap and filler cells
-Netlist        ``final.v``                                routed netlist without tap and filler cells. The equivalence check
-                                                          (``make equivalence``) proves it equal to the RTL in func mode.
-SDC            ``final_func.sdc``, ``final_shift.sdc``    copies of the constraints of each mode
-LEF            ``final.lef``                              abstract with pins, obstructions and the M8 supply pins, written
-                                                          by the router. It is not yet checked against the GDS.
-SPEF           ``final.spef``                             extracted with the kit's RC rules, and read back by the final
-                                                          timing at both corners. Not yet compared with another extractor.
-Liberty        none                                       not produced yet
-Power reports  none                                       not produced yet, needs the activity of the idle, half-load and
-                                                          sustained runs
-=============  =========================================  ==================================================================
+11 Read-back of the views
+=========================
 
-The SDC files compute the port delays from the mean clock arrival with a
-helper of the sign-off installation. A self-contained copy for the chip's
-timing is still to be written. The final stage times the routed block on its
-extracted parasitics, with the results below.
+Each view is read back by ``make views``, which fails when a check fails.
+The timing checks compare the worst slack of each interface with the flat
+timing of the routed block under the flow's own constraints, one corner per
+session. A view passes when its slack is at most 12 ps below the flat slack
+and at most 1 ps above it. The flat timing counts the port budgets from the
+reference register's clock pin and removes the pessimism of the clock path
+that this register shares with the port register. A number at the port
+cannot do that, so the views read up to 10.6 ps pessimistic on outputs at
+SS. Inputs agree to 0.1 ps.
 
-=====  =====  ======  ===========  =================
-Check  Mode   Corner  Worst slack  Failing endpoints
-=====  =====  ======  ===========  =================
-Setup  func   SS      11.9 ps      0
-Hold   func   FF      6.8 ps       0
-Setup  shift  SS      4,852.2 ps   0
-Hold   shift  FF      6.8 ps       0
-=====  =====  ======  ===========  =================
+The table gives the worst slacks in ps at SS (setup) and FF (hold) for the
+views of commit 6a0a2be. The model column times the Liberty model in a small
+top under the functional constraint file, and the constraint column times
+the flat block under that file.
 
-Detailed routing ends with all 87,058 signal nets routed and no router
-violation. DRC, LVS, IR drop and power of the routed block have no recorded
-result yet, and the block is not signed off.
+===========  ======  ========  =========  ==========  ================
+Interface    Side    Check     Flat (ps)  Model (ps)  Constraints (ps)
+===========  ======  ========  =========  ==========  ================
+Pixel in     input   SS setup  36.9       36.9        36.8
+Pixel in     output  SS setup  97.6       87.4        87.7
+Tensor out   input   SS setup  42.1       42.0        42.0
+Tensor out   output  SS setup  93.0       82.8        83.2
+Descriptors  input   SS setup  82.8       82.7        82.7
+Descriptors  output  SS setup  186.5      175.9       176.6
+Bus          input   SS setup  17.0       16.9        16.9
+Bus          output  SS setup  50.6       40.4        40.7
+APB          input   SS setup  5410.6     5410.6      5410.6
+APB          output  SS setup  5784.6     5778.2      5778.4
+Pixel in     input   FF hold   19.9       19.9        19.9
+Pixel in     output  FF hold   85.4       79.9        80.0
+Tensor out   input   FF hold   14.4       14.4        14.4
+Tensor out   output  FF hold   31.3       25.8        25.9
+Descriptors  input   FF hold   15.8       15.8        15.8
+Descriptors  output  FF hold   51.6       46.1        46.2
+Bus          input   FF hold   10.4       10.3        10.4
+Bus          output  FF hold   21.5       16.1        16.1
+APB          input   FF hold   13.7       13.6        13.7
+APB          output  FF hold   46.0       43.2        43.0
+===========  ======  ========  =========  ==========  ================
 
-9 Neighbours
-============
+Every interface at TT, and hold at SS and setup at FF, fall within the same
+range. The constraint files also time the whole block in both modes at all
+three corners to the flat slack (functional setup +13.2 ps at SS, hold
++8.8 ps at FF), read with no warning and no unmatched name.
+
+The abstract was placed in a top 21.6 um larger on each side, with one net
+from a pin on each edge to a top port and M9 straps over the M8 supply pins.
+Routing left no violation, no unrouted net and no open.
+
+12 Not checked
+==============
+
+The following was not run or cannot be judged from the views:
+
+* The GDS holds the SRAM macros as empty cells, because the kit has no
+  layout of them. DRC and LVS of the block cover the standard cells only.
+* The SPEF comes from the router's extraction with the kit's RC rules. It
+  has not been compared with another extractor.
+* The abstract was routed against but not compared with the GDS, shape by
+  shape.
+* The timing models have no power, noise or shift-mode data. They leave out
+  the exceptions that end at a port or pass through a pin, which in the
+  functional mode are the clock crossing bounds and the bound on
+  ``scan_out``. Timed through a model, that bound includes the block's
+  clock insertion and reads up to 102 ps short at SS. Those paths must be
+  timed on the netlist or in shift mode.
+* The constraint files hold one corner's clock arrival at a time. A session
+  that loads several corners at once would time all of them with one.
+* The slacks in section 11 come from sessions of one corner each. The flow's
+  final report, which loads SS and FF together, reads functional hold at FF
+  as +6.5 ps against +8.8 ps here.
+
+13 Neighbours
+=============
 
 The block expects the following of the units around it:
 
@@ -233,4 +384,4 @@ The block expects the following of the units around it:
 * The APB master uses APB with ``apb_pready`` and ``apb_pslverr``, and issues
   accesses only while ``presetn`` is high.
 * The interrupt controller takes ``irq`` as a level in the ``pclk`` domain.
-* The matrix cluster meets the bus rules of section 4.
+* The matrix cluster meets the bus rules of section 9.

@@ -8,6 +8,7 @@ set output   $::env(FLOW_OUTPUT)
 set lef      $::env(VIEW_LEF)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
+# Technology, a cell library for the site, and the block
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $lef

@@ -23,6 +23,7 @@ Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    Ar
 6     261a663  detailed routing    +13.7    0.0      -208.5  0         0      21,500  routing
 7     fd3433e  final views         +15.3    0.0      +7.7    0         0      21,500  routing
 8     c2dd7ae  sign-off            +17.5    0.0      +8.6    0         0      n/r     signoff
+9     6a0a2be  hand-off views      +13.2    0.0      +6.5    0         0      21,533  views
 ====  =======  ==================  =======  =======  ======  ========  =====  ======  =========================
 
 Runs 1 to 3 have no timing repair and ideal clocks. Run 5 is run 4 with

@@ -28,7 +28,7 @@ from the sign-off run on commit c2dd7ae (run 8 in `runs/runs.rst`, record in
 the power ratios from the routed layout of commit fd3433e (`runs/power.rst`).
 
 | Target                                   | Limit                 | Measured                               | Met |
-|------------------------------------------|-----------------------|----------------------------------------|-----|
+|-----------------------------------|----------------------------------------------------|
 | Setup, func and shift, SS (678 ps)       | slack >= 0            | +17.5 ps (func), +4.8 ns (shift)      | yes |
 | Hold, func and shift, FF                 | slack >= 0            | +8.6 ps                                | yes |
 | Sustained 256x256 to 128x128 request     | <= 17,000 cycles      | 16,384 cycles                          | yes |
@@ -60,6 +60,21 @@ check of the final netlist. `make final` builds the layout to GDS, and
 `make signoff` runs the whole sign-off command and the project's own checks
 on it.
 
+`make views` writes the hand-off views of the routed block into `build/views`
+and reads each one back:
+
+| File                              | View                                               |
+|-----------------------------------|----------------------------------------------------|
+| `bufflehead_rsz.gds`              | layout                                             |
+| `bufflehead_rsz.lef`              | abstract                                           |
+| `bufflehead_rsz.v`                | final netlist, proved equal to the RTL             |
+| `bufflehead_rsz_{SS,TT,FF}.lib`   | timing model of each corner (estimate)             |
+| `bufflehead_rsz_{SS,TT,FF}.spef`  | parasitics of each corner                          |
+| `bufflehead_rsz_{func,shift}.sdc` | self-contained constraints of each mode            |
+| `power/*.rpt`                     | power of the idle, half-load and sustained windows |
+
+`doc/integration.rst` describes the views and what the chip must meet.
+
 The project needs the sign-off command `signoff`, which judges everything the
 project builds, and the team's synthesis, place-and-route, simulation and
 equivalence tools, with OpenROAD, Yosys, Verilator and KLayout. The tools, their
@@ -68,7 +83,7 @@ versions and the step that each runs are listed in `tools/README.rst`.
 ## Contents
 
 | Folder        | Contents                                                        |
-|---------------|-----------------------------------------------------------------|
+|-----------------------------------|----------------------------------------------------|
 | `rtl/`        | SystemVerilog of the block, one module per file                 |
 | `tb/`         | Top-level testbench, pass-through agent, SRAM models             |
 | `model/`      | Bit-exact Python reference model                                |
