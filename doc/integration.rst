@@ -362,7 +362,8 @@ The following was not run or cannot be judged from the views:
   clock insertion and reads up to 102 ps short at SS. Those paths must be
   timed on the netlist or in shift mode.
 * The constraint files hold one corner's clock arrival at a time. A session
-  that loads several corners at once would time all of them with one.
+  that loads several corners at once would time all of them with one. They
+  were read by the flow's own timing tool only.
 * The slacks in section 11 come from sessions of one corner each. The flow's
   final report, which loads SS and FF together, reads functional hold at FF
   as +6.5 ps against +8.8 ps here.
