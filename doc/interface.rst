@@ -60,10 +60,12 @@ pixel, tensor and descriptor ports use the AXI4-Stream handshake. A transfer
 takes place on a ``clk`` edge where valid and ready are both 1, valid does not
 depend on ready, and a source holds its valid and data until the transfer. The
 block holds ``ten_tvalid``, ``ten_tdata``, ``ten_tkeep`` and ``ten_tlast``
-stable until the beat is taken. ``ten_tdata``, ``ten_tkeep`` and ``ten_tlast``
-are undefined while ``ten_tvalid`` is 0, ``wbk_out_data`` while
-``wbk_out_valid`` is 0, and ``apb_prdata`` and ``apb_pslverr`` outside the
-access cycle.
+stable until the beat is taken. While ``ten_tvalid`` is 0, ``ten_tdata``,
+``ten_tkeep`` and ``ten_tlast`` hold the last beat sent. A core reset loads
+them with undefined values up to the fourth ``clk`` edge after ``rst_n``
+rises, and these are then held until the first beat. ``wbk_out_data`` is
+undefined while ``wbk_out_valid`` is 0, and ``apb_prdata`` and
+``apb_pslverr`` are undefined outside the access cycle.
 
 2 Registers
 ===========
@@ -314,6 +316,11 @@ Event              Ports                                         Outcome
 ``rst_n`` rises    ``desc_ready``                                can rise from the fourth ``clk`` edge, or the fifth when the
                                                                  rise meets the synchronizer's resolution window. The first beat
                                                                  after that is accepted normally.
+``rst_n`` rises    ``irq``, STATUS, IRQ_STATUS and the counters  show no core event before the fourth ``pclk`` edge, or the fifth
+                                                                 when the rise meets the synchronizer's resolution window, even
+                                                                 one from the first ``clk`` cycles after the release. A read whose
+                                                                 setup cycle ends at the fourth edge returns STATUS and the
+                                                                 counters as 0.
 ``presetn`` falls  ``apb_pready`` ``irq``                        0 from the third ``pclk`` edge, in practice the second
 ``presetn`` low    ``apb_*`` ``irq``                             no access completes, registers hold their reset values
 ``presetn`` low    ``pix_*`` ``desc_*`` ``ten_*`` ``wbk_*``      unaffected, the core keeps processing

@@ -568,7 +568,10 @@ of the first. ``core_reset`` is released at the third ``clk`` edge after
 ``rst_n`` rises (two synchronizer flops and the distribution register), or at
 the fourth when the rise falls inside the synchronizer's resolution window.
 The port outputs can rise from the next edge. The APB outputs follow the same
-count in ``pclk`` edges after ``presetn``.
+count in ``pclk`` edges after ``presetn``. The cross resets are released with
+the same count in their own clock after the later of the two pins rises, so
+the APB side of the crossings leaves reset at the third ``pclk`` edge after
+``rst_n`` rises, while the core can already count events.
 
 ``rst_n`` and ``presetn`` must each be held low for at least 8 ``pclk``
 periods (80 ns). The slowest chain either reset must clear runs through the

@@ -505,6 +505,12 @@ module bufflehead_rsz_tb;
       if (ten_tvalid !== 1'b0 && ten_tvalid !== 1'b1) begin
         error("ten_tvalid is unknown");
       end
+
+      // A core reset loads the outputs up to the fourth edge after it
+      if (ten_tvalid === 1'b0 && core_release_edges >= 5
+          && {ten_tlast, ten_tkeep, ten_tdata} !== previous_beat) begin
+        error("ten_tdata, ten_tkeep or ten_tlast changed while ten_tvalid is 0");
+      end
       if (ten_tvalid === 1'b1) begin
         if (!(ten_tkeep === 16'hFFFF || (ten_tkeep === 16'h00FF && ten_tlast === 1'b1))) begin
           error($sformatf("ten_tkeep %h with ten_tlast %b", ten_tkeep, ten_tlast));
@@ -1222,6 +1228,50 @@ module bufflehead_rsz_tb;
     end
   endtask
 
+  // A one-beat descriptor is rejected about eight clk edges after the
+  // release. Early in a pclk period that is before the first pclk edge, so
+  // the event already waits in the crossing while the APB side is in reset.
+  task automatic release_against_event(input real phase);
+    logic [31:0] value;
+    apb_write(ADDR_IRQ_STATUS, 32'h7);
+    pclk_cycles(2);
+    irq_check(1'b0, "before a core release against an event");
+    rst_n = 1'b0;
+    #(minimum_reset_ns());
+    @(posedge pclk);
+    #(phase * pclk_period_ns);
+    rst_n = 1'b1;
+    descriptor_queue.push_back({1'b1, descriptor_memory[request_descriptor[R_REJECTED]][63:0]});
+    send_record(request_record[R_REJECTED]);
+
+    fork
+      begin
+        for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+          @(posedge pclk);
+          #0.1;
+          if (irq !== 1'b0) begin
+            error($sformatf("irq rose at pclk edge %0d after rst_n rose %0.1f periods after a pclk edge",
+                            edge_index, phase));
+          end
+        end
+      end
+      begin
+        repeat (3) @(posedge pclk);
+        #0.1;
+        apb_read(ADDR_DESCRIPTORS_REJECTED, value);
+        if (value !== 32'h0) begin
+          error($sformatf("DESCRIPTORS_REJECTED reads %h at pclk edge 4 after rst_n rose %0.1f periods after a pclk edge",
+                          value, phase));
+        end
+      end
+    join
+
+    pclk_cycles(6);
+    apb_check(ADDR_DESCRIPTORS_REJECTED, 32'h1);
+    apb_check(ADDR_IRQ_STATUS, 32'h2, 32'h2);
+    irq_check(1'b1, "rejection after a core release");
+  endtask
+
   task automatic run_resets();
     int          start;
     logic [31:0] value;
@@ -1400,6 +1450,17 @@ module bufflehead_rsz_tb;
     both_resets(minimum_reset_ns());
     first_cycle_accesses(R_FIRST + 4, ADDR_ID, ID_VALUE, 1'b1);
     wait_outputs(3000, "request after scan_mode");
+
+    step("core release at five phases of pclk, with a rejection in its first cycles");
+    apb_write(ADDR_IRQ_ENABLE, 32'h2);
+    for (int phase = 0; phase < 5; phase++) begin
+      release_against_event(0.1 + 0.2 * real'(phase));
+    end
+    send_request(R_FIRST + 5);
+    wait_outputs(3000, "request after the release sweep");
+    clk_cycles(40);
+    pclk_cycles(4);
+    check_counters(1, 1, 0);
 
     step("each reset swept across a counter update");
     resets_completed = requests_done;
