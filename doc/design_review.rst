@@ -14,8 +14,10 @@ concrete cases through it and recomputing its budgets. Findings DR-01 to DR-11
 come from that review, DR-12 and DR-13 from a later reading of the plan, and
 DR-14 to DR-27 from a review of the plan as refined. Each of these was fixed
 in the Bufflehead-RSZ Specification, and no target was relaxed. DR-28 records
-a place where the RTL departs from the refined plan and is left open. The
-findings are listed below with their failing case, severity, fix and cover.
+a place where the RTL departs from the refined plan and is left open. DR-29 to
+DR-33 come from the survivors of the mutation check (Run record: mutant
+survivors, section 2). The findings are listed below with their failing case,
+severity, fix and cover.
 
 .. list-table::
    :header-rows: 1
@@ -321,6 +323,55 @@ findings are listed below with their failing case, severity, fix and cover.
        specification (section 9.3).
      - Bench run ``test=large``, which prints the cycles of that request
        without a limit.
+   * - DR-29
+     - minor
+     - The APB side of the crossings could leave reset one ``pclk`` edge
+       early after ``rst_n`` rises, and no run saw it. A descriptor rejected
+       in the first ``clk`` cycles after the release then set ``irq`` and
+       DESCRIPTORS_REJECTED at the third ``pclk`` edge. The interface gave no
+       earliest edge for a core event on the APB side.
+     - The interface states that ``irq``, STATUS, IRQ_STATUS and the counters
+       show no core event before the fourth ``pclk`` edge after ``rst_n``
+       rises (section 5).
+     - Bench runs ``test=resets`` and ``test=resets,seed=2,pclk_ns=9.95``,
+       which release ``rst_n`` at five phases of ``pclk`` with a one-beat
+       rejected descriptor waiting.
+   * - DR-30
+     - minor
+     - ``ten_tdata``, ``ten_tkeep`` and ``ten_tlast`` were undefined in every
+       cycle without a beat, so a write into an output FIFO entry that
+       reached the output register while ``ten_tvalid`` was 0 could not be
+       judged. A write and a read of one entry in the same cycle were left
+       unstated.
+     - While ``ten_tvalid`` is 0 the outputs hold the last beat, or the
+       values a core reset left (interface, section 1). A same-cycle write
+       and read of one entry cannot happen outside reset, because it needs 17
+       beats against 16 credits.
+     - Output hold check in the sink of every bench run. An entry clocked on
+       the falling edge still differs only in a reset cycle and stays a
+       survivor.
+   * - DR-31
+     - minor
+     - The colour matrix partial-sum gate held open loads the partial sums in
+       every cycle.
+     - None. The sum stage reads them only with ``partial_valid``, when they
+       equal the gated ones, or in reset, when nothing reaches a FIFO entry.
+       No output can differ.
+     - Run record: mutant survivors, section 2.3.
+   * - DR-32
+     - minor
+     - The horizontal ``wake_out`` inverted keeps the line buffer clocked
+       while idle and drops its look-ahead wake from the writer.
+     - None. ``v_wake`` is 1 from the horizontal load of a request to its last
+       read command, which covers every write. The effect is power alone.
+     - Run record: mutant survivors, section 2.4.
+   * - DR-33
+     - minor
+     - Bit 0 of the pixel FIFO count forced to 0 in the room flag changes the
+       flag only at a count of 5.
+     - None. Every push needs room, so the count stays at 4 or below, which
+       the ``fifo_overflow`` assertion checks in every run.
+     - Run record: mutant survivors, section 2.5.
 
 2 Checks without a finding
 ==========================
@@ -346,13 +397,11 @@ top-level testbench. The gate-level runs from random start states are those
 of the sign-off gate-level simulation, and the scan shift simulation through
 every chain passes on the routed netlist (``make scan-shift``, run 8).
 
-The mutation check catches 25 of 30 mutants over all modules, where 26 are
-needed, and 16 of 20 in the control logic. The five survivors change only
-clock gating or power: a wake output inverted, a stage-gate enable stuck at
-1, a clock pin inverted on one gate of an output FIFO entry, the first stage
-of a reset synchronizer without its reset, and a FIFO count bit that matters
-only at a count the FIFO never reaches. No test at the ports can see them,
-and they stand open in the sign-off pending list.
+The mutation check catches 26 of 30 mutants over all modules, where 26 are
+needed, and 17 of 20 in the control logic, where 14 are needed (commit
+40a5182). The survivor that could change the ports, a reset synchronizer
+stage without its clear, is caught by the resets runs (DR-29). The four that
+stay change no defined output (DR-30 to DR-33).
 
 The first placements have a run record (Run record: first placements at SS).
 The flow now runs through the clock tree, routing and the final views, and

@@ -1,0 +1,185 @@
+.. ----------------------------------------------------------------------------
+.. mutants.rst    Run record of the mutant survivors
+.. ----------------------------------------------------------------------------
+
+==================================
+Run record: mutant survivors
+==================================
+
+1. Starting point
+=================
+
+The sign-off mutants check on commit 1384511 caught 25 of 30 mutants drawn
+over all modules, where 26 are needed, and 16 of 20 in the control logic,
+where 14 are needed. The five survivors of the first draw are listed below
+with the check's own description.
+
+======  ==================================================================================
+Mutant  Change
+======  ==================================================================================
+7       ``rtl/color_matrix.sv:114: u_color_matrix.u_partial_gate.enable stuck at 1``
+15      ``rtl/clock_gate.sv:14: ... clk inverted at pin CLK of
+        u_tensor_output.g_entry[7].u_entry_gate.u_icg``
+17      ``rtl/reset_sync.sv:15: u_reset_control.u_core_in_apb_sync.meta_n is never reset``
+25      ``rtl/horizontal_filter.sv:73: u_horizontal_filter.wake_out inverted``
+29      ``rtl/pixel_input.sv:452: u_pixel_input.fifo_count[0] stuck at 0 in
+        'fifo_count != 3'(FIFO_DEPTH)'``
+======  ==================================================================================
+
+Each case was worked through cycle by cycle. One of them changes the ports
+and is now caught. The other four change no output in any cycle that the
+interface defines, and they stay.
+
+2. Cases
+========
+
+2.1 Core reset synchronizer in the APB domain (mutant 17)
+---------------------------------------------------------
+
+Without its clear, the first flop of the ``rst_n`` synchronizer in the
+``pclk`` domain stays at 1 through the reset. After ``rst_n`` rises,
+``apb_cross_reset`` then falls at the second ``pclk`` edge instead of the
+third. The mirror of the core counters and the event detection load at the
+third edge, one edge early. This shows at the ports only when the core counts
+an event before the first ``pclk`` edge after the release. The existing runs
+sent eight-beat descriptors after each reset, whose rejection or completion
+comes more than one ``pclk`` period after the release.
+
+The Bufflehead-RSZ Interface Specification, section 5, now states that
+``irq``, STATUS, IRQ_STATUS and the counters show no core event before the
+fourth ``pclk`` edge after ``rst_n`` rises. The resets runs release ``rst_n``
+at 0.1, 0.3, 0.5, 0.7 and 0.9 of a ``pclk`` period after a ``pclk`` edge,
+with a one-beat descriptor carrying ``desc_last`` presented from the first
+cycle. That descriptor is rejected about eight ``clk`` edges after the
+release. The run checks ``irq`` after each of the first three ``pclk`` edges
+and reads DESCRIPTORS_REJECTED with its setup cycle ending at the fourth,
+then expects the count of 1 and ``irq`` a few edges later. The mutant is
+caught at the two earliest phases in ``test=resets`` and in
+``test=resets,seed=2,pclk_ns=9.95``::
+
+   ERROR 9224.317 ns (cycle 13605): irq rose at pclk edge 3 after rst_n rose 0.1 periods after a pclk edge
+   ERROR 9249.217 ns (cycle 13642): DESCRIPTORS_REJECTED reads 00000001 at pclk edge 4 after rst_n rose 0.1 periods after a pclk edge
+
+The rule is a lower bound and holds whatever the core latency. Catching this
+fault, though, needs the rejection to land within one ``pclk`` period of the
+release (section 5).
+
+2.2 Output FIFO entry clocked on the falling edge (mutant 15)
+-------------------------------------------------------------
+
+With its clock inverted, entry 7 of the output FIFO takes the same data
+under the same enable, half a cycle early. Only a read of entry 7 at the edge
+that ends its write cycle can see this. Outside reset that read never meets
+the write. The 16 credits bound the beats in the FIFO, in the output register
+and in the packed register to 16 in total, and a write and a read of one
+entry in the same cycle need equal pointers with a count of 16 and another
+beat arriving, which makes 17.
+
+During a core reset the output register is loaded in every cycle. If a beat
+lands in entry 7 of an empty FIFO at the first reset edge, ``ten_tdata``
+shows the new beat instead of the old content of the entry for one cycle,
+with ``ten_tvalid`` at 0. The interface leaves ``ten_tdata`` undefined in a
+core reset, so no test may judge that cycle, and the mutant stays.
+
+The case did show that the interface left ``ten_*`` undefined in every
+cycle without a beat. It now states that they hold the last beat sent, and
+after a core reset the values it left. The sink of every bench run checks
+this from the fifth ``clk`` edge after each core reset. On a copy of the
+output stage whose output register also loaded on each packed beat, the
+check failed in ``test=random,seed=1`` and ``test=resets``::
+
+   ERROR 191.874 ns (cycle 283): ten_tdata, ten_tkeep or ten_tlast changed while ten_tvalid is 0
+
+2.3 Colour matrix partial-sum gate held open (mutant 7)
+-------------------------------------------------------
+
+The partial-sum registers then load in every cycle of the unit clock. Their
+inputs are the product registers, which load only at edges where
+``capture_valid`` or ``core_reset`` is 1. Outside reset, an edge that loads
+the products also sets ``product_valid``, so the unchanged design loads the
+partial sums at the next edge as well. The two differ only from the last edge
+of a reset until the first valid product.
+
+The sum stage loads only where ``partial_valid`` is 1, at which point both
+hold the same partial sums, or in reset. Values that pass down the pipeline
+in reset never reach a FIFO entry, because an entry is written only with
+``packed_valid``, which the reset clears. No output can differ. The
+equivalence proof of the check ran out of time on this mutant.
+
+2.4 Horizontal filter wake inverted (mutant 25)
+-----------------------------------------------
+
+The horizontal ``wake_out`` drives only the ``write_wake`` input of the line
+buffer, whose unit gate also opens for ``v_wake`` and for its own writes.
+The horizontal filter writes rows of a request only after the horizontal
+context has loaded it. From then until the last read command of the request,
+either the vertical context has not yet loaded it (the queue's vertical
+pointer is behind the horizontal one, so ``v_available`` is 1) or it is
+loaded and not idle. The last read command waits for the last needed row to
+be written. ``v_wake`` is therefore 1 at least two cycles before every write,
+and the inverted wake only keeps the line buffer clocked while idle, where
+every register behind its stage gates holds. The effect is power alone.
+
+2.5 Pixel FIFO count bit (mutant 29)
+------------------------------------
+
+``FIFO_DEPTH`` is 4. With bit 0 of the count forced to 0, the counts 0 to 4
+compare as 0, 0, 2, 2 and 4, which gives the same room flag as before. Only
+a count of 5 would compare as 4. The count is cleared in reset and changes
+by the push less the pop, and both places that push require room, which the
+``fifo_overflow`` assertion checks in every run. The count never exceeds 4,
+so no test can reach the mutant.
+
+3. Results
+==========
+
+The mutants check on commit 40a5182 gave the figures below, against those of
+commit 1384511.
+
+=================  ===============  ===============  ======
+Draw               Commit 1384511   Commit 40a5182   Needed
+=================  ===============  ===============  ======
+All modules        25 of 30         26 of 30         26
+Control logic      16 of 20         17 of 20         14
+=================  ===============  ===============  ======
+
+::
+
+   PASS  mutants      2 of 2 items passed, 230 s
+           note: survivor 7 (all): rtl/color_matrix.sv:114: u_color_matrix.u_partial_gate.enable stuck at 1
+           note: survivor 15 (all): rtl/clock_gate.sv:14: u_tensor_output.g_entry[0].u_entry_gate.clk ...
+           note: survivor 25 (all): rtl/horizontal_filter.sv:73: u_horizontal_filter.wake_out inverted
+           note: survivor 29 (all): rtl/pixel_input.sv:452: u_pixel_input.fifo_count[0] stuck at 0 ...
+
+The control draw changed without a test. Mutant 99 (an entry write
+condition of the output FIFO held at 1) survived in the first run and was set
+aside by the check's rule in this one, and its replacement (mutant 113,
+``tail_drop`` inverted in the pixel input) was caught by ``test=errors``.
+Mutant 17 is caught by ``test=resets``, the first run in which it fails.
+The design, bench and coverage checks pass on the same commit, with line
+coverage at 99.4 % and branch coverage at 99.2 %. The twelve runs take about
+7 s in Verilator.
+
+4. Gate-level runs
+==================
+
+The RTL is unchanged, so the layout was rebuilt from it (``make final``) and
+the gate-level check run on commit 40a5182. Every bench run passes on the
+synthesized and the routed netlist, from three random start states and from
+all ones::
+
+   PASS  gatesim      24 of 24 items passed, 436 s
+
+``test=resets`` also passes in the four-state simulator (``tb/run.sh
+simulator test=resets``). The other runs were not repeated there.
+
+5. Open points
+==============
+
+The draw over all modules is exactly at its bar, so any new survivor fails
+it. The control survivors 103, 110 and 112 (the output unit's busy term, a
+vertical filter busy term and a horizontal product gate) were not worked
+through, because that draw passes. A change to the clock-gate enables or to
+the descriptor port that delays the rejection beyond one ``pclk`` period
+after the release leaves the rule of section 2.1 checked, but mutant 17
+uncaught.

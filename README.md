@@ -18,14 +18,15 @@ The picture is `doc/layout.png`, drawn from the routed DEF by
 
 The block is **not signed off**. The routed layout meets setup at SS and hold
 at FF in both modes, with no router violation, and the final netlist is proved
-equal to the RTL. The half-load power ratio and the mutation figure miss their
-targets. Every miss of the sign-off command and of the project's own
+equal to the RTL. The half-load power ratio misses its target. Every miss of the sign-off command and of the project's own
 checks stands in `signoff/pending` with its figure and cause.
 
 The table gives each target against the measured result. Layout figures come
 from the sign-off run on commit c2dd7ae (run 8 in `runs/runs.rst`, record in
 `runs/signoff.rst`), bench figures from the testbench on the same commit, and
 the power ratios from the routed layout of commit fd3433e (`runs/power.rst`).
+The mutation figure comes from the mutants check on commit 40a5182
+(`runs/mutants.rst`).
 
 | Target                                   | Limit                 | Measured                               | Met |
 |------------------------------------------|-----------------------|----------------------------------------|-----|
@@ -41,7 +42,7 @@ the power ratios from the routed layout of commit fd3433e (`runs/power.rst`).
 | Flops behind clock gates (no bus stages) | >= 90 %               | 98.3 %                                 | yes |
 | Idle / full-load cell power              | <= 15 %               | 7.7 %                                  | yes |
 | Half-load / full-load cell power         | <= 60 %               | 66.0 %                                 | no  |
-| Mutants caught (all modules)             | >= 85 %               | 83.3 % (25 of 30)                      | no  |
+| Mutants caught (all modules)             | >= 85 %               | 86.7 % (26 of 30)                      | yes |
 
 RTL freeze is declared at commit c2dd7ae. Later RTL changes need a reason from
 a report, a review or a failing test.
