@@ -332,7 +332,7 @@ severity, fix and cover.
        earliest edge for a core event on the APB side.
      - The interface states that ``irq``, STATUS, IRQ_STATUS and the counters
        show no core event before the fourth ``pclk`` edge after ``rst_n``
-       rises (section 5).
+       rises (Bufflehead-RSZ Interface Specification, section 5).
      - Bench runs ``test=resets`` and ``test=resets,seed=2,pclk_ns=9.95``,
        which release ``rst_n`` at five phases of ``pclk`` with a one-beat
        rejected descriptor waiting.
@@ -344,7 +344,8 @@ severity, fix and cover.
        judged. A write and a read of one entry in the same cycle were left
        unstated.
      - While ``ten_tvalid`` is 0 the outputs hold the last beat, or the
-       values a core reset left (interface, section 1). A same-cycle write
+       values a core reset left (Bufflehead-RSZ Interface Specification,
+       section 1). A same-cycle write
        and read of one entry cannot happen outside reset, because it needs 17
        beats against 16 credits.
      - Output hold check in the sink of every bench run. An entry clocked on
