@@ -76,7 +76,9 @@ $(eval $(call stage_rules,clock_tree,$(FLOW_DIR)/detail_place.odb,$(REPORT_SCRIP
 $(eval $(call stage_rules,scan_hold,$(FLOW_DIR)/clock_tree.odb,constraints/shift.sdc))
 $(eval $(call stage_rules,global_route,$(FLOW_DIR)/scan_hold.odb,$(REPORT_SCRIPTS)))
 $(eval $(call stage_rules,detail_route,$(FLOW_DIR)/global_route.odb))
-$(eval $(call stage_rules,final,$(FLOW_DIR)/detail_route.odb,$(REPORT_SCRIPTS) flow/slack_report.tcl))
+$(eval $(call stage_rules,route_extract,$(FLOW_DIR)/detail_route.odb))
+$(eval $(call stage_rules,eco_hold,$(FLOW_DIR)/route_extract.odb,constraints/shift.sdc))
+$(eval $(call stage_rules,final,$(FLOW_DIR)/eco_hold.odb,$(REPORT_SCRIPTS) flow/slack_report.tcl))
 
 # DEF views for sign-off and checks
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb flow/write_def.tcl
@@ -292,7 +294,7 @@ check-floorplan: $(FLOW_DIR)/scan_swap.def $(PLACED_DEF)
 	    --placed $(PLACED_DEF) --settings flow/settings.tcl
 
 check-route: $(FLOW_DIR)/final.odb $(SHIFT_SLACK)
-	python3 scripts/check_route.py --route $(FLOW_DIR)/reports/detail_route.rpt \
+	python3 scripts/check_route.py --route $(FLOW_DIR)/reports/eco_hold_route.rpt \
 	    --slack $(FLOW_DIR)/reports/final_slack.rpt $(SHIFT_SLACK) --pending signoff/pending
 
 early: $(PLACED_DEF)

@@ -20,38 +20,6 @@ check_placement -verbose
 # Route summary
 # ----------------------------------------------------------------------------
 
-# Signal nets with two or more pins and no wire
-set unrouted {}
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if {$pins < 2} {
-        continue
-    }
-    if {[$net getWire] eq "NULL"} {
-        lappend unrouted [$net getName]
-    } else {
-        incr routed
-    }
-}
-
-set violations [detailed_route_num_drvs]
-if {[file exists $reports/detail_route_drc.rpt]} {
-    set channel [open $reports/detail_route_drc.rpt]
-    set violations [expr {max($violations, [regexp -all -line {^violation type:} [read $channel]])}]
-    close $channel
-}
-
-set report [open $reports/detail_route.rpt w]
-puts $report [format "%-24s %8d" "routed nets" $routed]
-puts $report [format "%-24s %8d" "unrouted nets" [llength $unrouted]]
-puts $report [format "%-24s %8d" "router violations" $violations]
-foreach name [lrange $unrouted 0 99] {
-    puts $report "unrouted $name"
-}
-close $report
+report_route $reports/detail_route_drc.rpt $reports/detail_route.rpt
 
 write_db $output

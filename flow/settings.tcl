@@ -9,7 +9,7 @@
 set top_module            bufflehead_rsz
 set setup_corner          SS
 set hold_corner           FF
-set tree_stages           {clock_tree scan_hold global_route detail_route final final_shift}
+set tree_stages           {clock_tree scan_hold global_route detail_route route_extract eco_hold final final_shift}
 set vt_flavors            {LVT SLVT RVT}
 set sram_masters          {fakeram_256x64 fakeram7_64x256}
 set tap_master            TAPCELL_ASAP7_75t_L
@@ -98,6 +98,11 @@ set hold_margin           10
 # drives (*xp*) excludes everywhere else. One gives about three times the
 # delay of the BUFx2 that repair picks otherwise.
 set hold_cells            {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# The hold ECO on the routed layout fixes endpoints below this margin, with
+# one delay cell a step larger for each step of deficit
+set eco_hold_margin       3
+set eco_hold_step         8
 
 # ----------------------------------------------------------------------------
 # Routing

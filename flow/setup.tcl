@@ -119,3 +119,40 @@ proc repair_hold {margin} {
     repair_timing -hold -hold_margin $margin
     set_dont_use $cells
 }
+
+# Route summary after each routing step: routed and unrouted signal nets
+# (two pins or more) and the router's violations
+proc report_route {drc_file file} {
+    set unrouted {}
+    set routed 0
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$pins < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        } else {
+            incr routed
+        }
+    }
+
+    set violations [detailed_route_num_drvs]
+    if {[file exists $drc_file]} {
+        set channel [open $drc_file]
+        set violations [expr {max($violations, [regexp -all -line {^violation type:} [read $channel]])}]
+        close $channel
+    }
+
+    set report [open $file w]
+    puts $report [format "%-24s %8d" "routed nets" $routed]
+    puts $report [format "%-24s %8d" "unrouted nets" [llength $unrouted]]
+    puts $report [format "%-24s %8d" "router violations" $violations]
+    foreach name [lrange $unrouted 0 99] {
+        puts $report "unrouted $name"
+    }
+    close $report
+}

@@ -1,0 +1,94 @@
+# ----------------------------------------------------------------------------
+# eco_hold.tcl    Delay cells on the last hold misses of the routed layout
+# ----------------------------------------------------------------------------
+
+# The shift mode's constraints check every hold path of the functional mode
+# too, because hold does not depend on the period, and add the scan ports and
+# the paths between the two clocks.
+set ::env(FLOW_MODE) shift
+source flow/setup.tcl
+
+foreach corner $corners {
+    read_spef -corner $corner [file rootname $input].spef
+}
+
+# ----------------------------------------------------------------------------
+# Endpoints below the margin
+# ----------------------------------------------------------------------------
+
+# Both settings of the test ports, so that functional data inputs and scan
+# inputs are seen alike
+proc hold_misses {} {
+    set misses {}
+    foreach value {0 1} {
+        set_case_analysis $value [get_ports $::test_ports]
+        with_output_to_variable text {
+            report_checks -path_delay min -slack_max $::eco_hold_margin \
+                -group_path_count 10000 -endpoint_path_count 1 -format end
+        }
+        foreach line [split $text "\n"] {
+            if {![regexp {\((VIOLATED|MET)\)$} [string trim $line]]} {
+                continue
+            }
+            if {![regexp {^(\S+)\s+(?:\(\S+\)\s+)?[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \((?:VIOLATED|MET)\)$} [string trim $line] -> pin slack]} {
+                error "hold ECO: cannot read the endpoint line '$line'"
+            }
+            if {![dict exists $misses $pin] || [dict get $misses $pin] > $slack} {
+                dict set misses $pin $slack
+            }
+        }
+    }
+    set_case_analysis 1 [get_ports $::test_ports]
+    return $misses
+}
+
+set misses [hold_misses]
+set report [open $reports/eco_hold.rpt w]
+puts $report [format "%-24s %8d" "hold endpoints" [dict size $misses]]
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+# One delay cell for each endpoint, sized by its deficit. The cells go in
+# on free sites next to the endpoint, and only they are legalized.
+remove_fillers
+global_route -start_incremental
+set index 0
+dict for {pin slack} $misses {
+    set deficit [expr {$eco_hold_margin - $slack}]
+    set cell [lindex $hold_cells [expr {min(3, int($deficit / $eco_hold_step))}]]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    puts $report [format "%-64s %8.1f  %s" $pin $slack $cell]
+    incr index
+}
+
+set fixed {}
+foreach inst [$block getInsts] {
+    if {![string match eco_hold_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend fixed $inst
+    }
+}
+detailed_placement
+foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routes of the edited nets
+# ----------------------------------------------------------------------------
+
+lassign $signal_layers bottom_layer top_layer
+detailed_route -output_drc $reports/eco_hold_drc.rpt -verbose 1 \
+    -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+close $report
+report_route $reports/eco_hold_drc.rpt $reports/eco_hold_route.rpt
+
+write_db $output
