@@ -249,7 +249,8 @@ def measure(work, netlist, spef):
     libraries_tt += [str(path) for path in sorted(platform.glob("fakeram*.lib"))]
     runs = []
     for name in RUNS:
-        runs += [str(work / f"{name}.saif"), str(work / f"{name}.rpt")]
+        runs += [str(work / f"{name}.saif"), str(work / f"{name}.rpt"),
+                 str(work / f"{name}_instances.txt")]
     environment = dict(os.environ, POWER_LIBS=" ".join(libraries_tt),
                        POWER_NETLIST=str(netlist), POWER_SPEF=str(spef),
                        POWER_SDC=str(ROOT / "constraints/func.sdc"),
@@ -268,6 +269,256 @@ def measure(work, netlist, spef):
         values = re.findall(r"^(\w+)\s+([-\d.eE+]+)\s*$", report.read_text(), re.M)
         results[name] = {key: float(value) for key, value in values}
     return results
+
+
+# ============================================================================
+# Breakdown by unit and class
+# ============================================================================
+
+CLASSES = ("clock buffers", "clock gates", "registers", "combinational",
+           "hold buffers", "other buffers")
+CLOCK_TREE = ("clock buffers", "clock gates")
+REGISTER_CELL = re.compile(r"^(S?DFF|SDF|DHL|DLL|ASYNC)")
+CLOCK_CELL = re.compile(r"^(BUF|INV|CKINV)")
+OTHER_BUFFER = re.compile(r"^(rebuffer|input|output|scan_enable_buffer|split|wire|max_cap)\d*")
+UNIT = re.compile(r"^(u_\w+)\.")
+PORT = re.compile(r"^\s*(input|output)\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", re.M)
+
+
+def cell_outputs(models):
+    outputs = {}
+    for module, body in re.findall(r"^module\s+(\w+)\s*\(.*?\);(.*?)^endmodule",
+                                   models.read_text(), re.M | re.S):
+        outputs[module] = set(re.findall(r"^\s*output\s+(\w+)", body, re.M))
+    return outputs
+
+
+class Netlist:
+    """Instances, their pins and the nets between them, read from the flat netlist."""
+
+    def __init__(self, path, outputs):
+        text = path.read_text()
+        self.master = {}
+        self.drivers = {}
+        self.loads = {}
+        self.inputs = {}
+        self.output_nets = {}
+        for master, instance, pins in INSTANCE.findall(text):
+            if master == "module":
+                continue
+            name = instance.lstrip("\\")
+            self.master[name] = master
+            driven = outputs.get(master)
+            self.inputs[name] = []
+            self.output_nets[name] = []
+            for pin, net in PIN.findall(pins):
+                net = net.strip().lstrip("\\")
+                if not net:
+                    continue
+                is_output = pin in driven if driven is not None else pin.startswith("rd_out")
+                if is_output:
+                    self.drivers[net] = name
+                    self.output_nets[name].append(net)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+                    self.inputs[name].append(net)
+        self.clock_ports = [name for direction, name in PORT.findall(text)
+                            if direction == "input" and name in ("clk", "pclk")]
+
+    def clock_network(self):
+        """Clock buffers, inverters and gates reached from the clock ports."""
+        found = set()
+        nets = list(self.clock_ports)
+        seen = set(nets)
+        while nets:
+            net = nets.pop()
+            for instance, pin in self.loads.get(net, []):
+                master = self.master[instance]
+                if master.startswith("ICG") and pin != "CLK":
+                    continue
+                if not (master.startswith("ICG") or CLOCK_CELL.match(master)):
+                    continue
+                found.add(instance)
+                for output in self.output_nets[instance]:
+                    if output not in seen:
+                        seen.add(output)
+                        nets.append(output)
+        return found
+
+    def sink_units(self, instance, through):
+        """Units of the named cells reached from an instance through unnamed ones."""
+        units = set()
+        stack = list(self.output_nets[instance])
+        seen = set(stack)
+        while stack and len(seen) < 20000:
+            net = stack.pop()
+            for load, _ in self.loads.get(net, []):
+                match = UNIT.match(load)
+                if match:
+                    units.add(match.group(1))
+                elif through(load):
+                    for output in self.output_nets[load]:
+                        if output not in seen:
+                            seen.add(output)
+                            stack.append(output)
+        return units
+
+    def source_units(self, instance):
+        units = set()
+        stack = list(self.inputs[instance])
+        seen = set(stack)
+        while stack and len(seen) < 20000:
+            driver = self.drivers.get(stack.pop())
+            if driver is None:
+                continue
+            match = UNIT.match(driver)
+            if match:
+                units.add(match.group(1))
+                continue
+            for net in self.inputs[driver]:
+                if net not in seen:
+                    seen.add(net)
+                    stack.append(net)
+        return units
+
+
+def classify(netlist):
+    """Class and unit of every instance."""
+    clock = netlist.clock_network()
+    placed = {}
+    for instance, master in netlist.master.items():
+        if master.startswith("ICG"):
+            kind = "clock gates"
+        elif instance in clock:
+            kind = "clock buffers"
+        elif REGISTER_CELL.match(master):
+            kind = "registers"
+        elif re.match(r"^hold\d+$", instance):
+            kind = "hold buffers"
+        elif OTHER_BUFFER.match(instance) and CLOCK_CELL.match(master):
+            kind = "other buffers"
+        else:
+            kind = "combinational"
+
+        match = UNIT.match(instance)
+        if match:
+            unit = match.group(1)
+        else:
+            if instance in clock:
+                units = netlist.sink_units(instance, lambda load: load in clock)
+            else:
+                units = netlist.sink_units(instance, lambda load: not UNIT.match(load))
+                if not units:
+                    units = netlist.source_units(instance)
+            if len(units) == 1:
+                unit = units.pop()
+            elif instance in clock:
+                unit = "clock root"
+            elif units:
+                unit = "shared"
+            else:
+                unit = "ports"
+        placed[instance] = (unit, kind)
+    return placed
+
+
+def read_instances(path):
+    powers = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 6:
+            raise CannotRun(f"unparsed line in {path}: {line}")
+        powers[fields[0].replace("\\", "")] = (fields[1], float(fields[5]))
+    return powers
+
+
+def excluded(instance, master):
+    return master.startswith("fakeram") or "u_bus_pipeline" in instance
+
+
+def tabulate(title, rows, columns, totals=True):
+    width = max([len(row) for row in rows] + [len(title), 5])
+    lines = [f"{title:<{width}}" + "".join(f"{column:>14}" for column in columns)]
+    lines.append("-" * len(lines[0]))
+    for row, values in rows.items():
+        lines.append(f"{row:<{width}}" + "".join(f"{value:>14.3f}" for value in values))
+    if totals:
+        lines.append("-" * len(lines[0]))
+        sums = [sum(values[index] for values in rows.values()) for index in range(len(columns))]
+        lines.append(f"{'total':<{width}}" + "".join(f"{value:>14.3f}" for value in sums))
+    return lines
+
+
+def breakdown(work, netlist_path, models, results):
+    """Writes the power by unit and class of each window, and the summary."""
+    netlist = Netlist(netlist_path, cell_outputs(models))
+    placed = classify(netlist)
+    by_unit = {}
+    by_class = {}
+    tables = {}
+    for name in RUNS:
+        powers = read_instances(work / f"{name}_instances.txt")
+        missing = [instance for instance in powers if instance not in placed]
+        if missing:
+            raise CannotRun(f"{len(missing)} instances of the timer not in the netlist, "
+                            f"first {missing[0]}")
+        table = {}
+        for instance, (master, power) in powers.items():
+            if excluded(instance, master):
+                continue
+            unit, kind = placed[instance]
+            table.setdefault(unit, dict.fromkeys(CLASSES, 0.0))[kind] += power * 1e3
+        tables[name] = table
+        by_unit[name] = {unit: sum(values.values()) for unit, values in table.items()}
+        by_class[name] = {kind: sum(values[kind] for values in table.values()) for kind in CLASSES}
+
+        units = sorted(table, key=lambda unit: (not unit.startswith("u_"), unit))
+        rows = {unit: [table[unit][kind] for kind in CLASSES] + [by_unit[name][unit]]
+                for unit in units}
+        columns = ["clock buf", "clock gate", "registers", "comb", "hold buf", "other buf",
+                   "total"]
+        lines = [f"Standard-cell power of the {name} window in mW, by unit and class,",
+                 "without the pass-through bus stages and the macros.", ""]
+        lines += tabulate("unit", rows, columns)
+        total = sum(by_unit[name].values())
+        if abs(total - results[name]["cells_mw"]) > 1e-3 * max(total, 1.0):
+            raise CannotRun(f"the {name} breakdown sums to {total:.3f} mW, "
+                            f"not {results[name]['cells_mw']:.3f} mW")
+        (work / f"{name}_breakdown.rpt").write_text("\n".join(lines) + "\n")
+
+    # Summary: ratios, and each group against the share it would have if the
+    # block drew idle power between frames and full-load power on them
+    full = results["workload"]["cells_mw"]
+    lines = ["Standard-cell power of the three windows in mW, without the pass-through",
+             "bus stages and the macros. The excess is half-load power less the mean of",
+             "idle and full-load power.", ""]
+    for name in RUNS:
+        lines.append(f"{name:<10} {results[name]['cells_mw']:>10.3f} mW  "
+                     f"{100.0 * results[name]['cells_mw'] / full:>6.1f} %")
+    lines.append("")
+    lines.append(f"idle_ratio_pct      {100.0 * results['idle']['cells_mw'] / full:.1f}")
+    lines.append(f"halfload_ratio_pct  {100.0 * results['halfload']['cells_mw'] / full:.1f}")
+    lines.append("")
+    columns = ["idle", "halfload", "workload", "excess"]
+
+    def rows_of(groups, keys):
+        rows = {}
+        for key in keys:
+            values = [groups[name].get(key, 0.0) for name in RUNS]
+            rows[key] = values + [values[1] - (values[0] + values[2]) / 2.0]
+        return rows
+
+    units = sorted(set().union(*[by_unit[name] for name in RUNS]),
+                   key=lambda unit: (not unit.startswith("u_"), unit))
+    lines += tabulate("unit", rows_of(by_unit, units), columns)
+    lines.append("")
+    classes = rows_of(by_class, CLASSES)
+    classes["clock tree"] = [classes["clock buffers"][index] + classes["clock gates"][index]
+                             for index in range(4)]
+    lines += tabulate("class", {key: classes[key] for key in CLASSES}, columns)
+    lines += tabulate("of which clock tree", {"clock tree": classes["clock tree"]}, columns,
+                      totals=False)[2:]
+    (work / "summary.rpt").write_text("\n".join(lines) + "\n")
 
 
 def main():
@@ -333,6 +584,7 @@ def main():
         for name in RUNS:
             (work / f"{name}.rpt").unlink(missing_ok=True)
         results = measure(work, netlist, spef)
+        breakdown(work, netlist, work / "cells.v", results)
         full = results["workload"]["cells_mw"]
         idle_pct = 100.0 * results["idle"]["cells_mw"] / full
         half_pct = 100.0 * results["halfload"]["cells_mw"] / full

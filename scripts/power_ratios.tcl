@@ -14,11 +14,11 @@ if {$env(POWER_SPEF) ne ""} {
     read_spef $env(POWER_SPEF)
 }
 
-# Power of each window by group
+# Power of each window by group, and of each instance
 # The tree buffers below the bus clock gates carry the gated net's name
 # (clkbuf_leaf_3_u_bus_pipeline__0514_), so they are counted with the bus.
 set instances [get_cells *]
-foreach {saif report_file} $env(POWER_RUNS) {
+foreach {saif report_file instance_file} $env(POWER_RUNS) {
     read_saif -scope $env(POWER_SCOPE) $saif
     report_activity_annotation
     report_power
@@ -26,9 +26,13 @@ foreach {saif report_file} $env(POWER_RUNS) {
     set cells 0.0
     set bus 0.0
     set macros 0.0
+    set listing [open $instance_file w]
     foreach instance $instances {
-        set total [lindex [sta::instance_power $instance [sta::cmd_scene]] 3]
+        set power [sta::instance_power $instance [sta::cmd_scene]]
+        set total [lindex $power 3]
         set master [get_property [get_lib_cells -of_objects $instance] name]
+        puts $listing [format "%s %s %.6e %.6e %.6e %.6e" [get_full_name $instance] $master \
+            [lindex $power 0] [lindex $power 1] [lindex $power 2] $total]
         if {[string match fakeram* $master]} {
             set macros [expr {$macros + $total}]
         } elseif {[string match *u_bus_pipeline* [get_full_name $instance]]} {
@@ -37,6 +41,8 @@ foreach {saif report_file} $env(POWER_RUNS) {
             set cells [expr {$cells + $total}]
         }
     }
+
+    close $listing
 
     set report [open $report_file w]
     puts $report [format "cells_mw   %.6f" [expr {$cells * 1e3}]]
