@@ -135,6 +135,8 @@ module bufflehead_rsz #(
 
     logic         h_available;
     logic         v_available;
+    logic         h_wake;
+    logic         v_wake;
     logic         h_load_request;
     logic         v_load_request;
     logic         h_load_valid;
@@ -147,6 +149,7 @@ module bufflehead_rsz #(
         .core_reset      (core_reset),
         .scan_en         (scan_en),
         .wake            (descriptor_wake),
+        .read_wake       (v_wake),
         .write_valid     (queue_write_valid),
         .write_half      (queue_write_half),
         .write_data      (queue_write_data),
@@ -167,6 +170,7 @@ module bufflehead_rsz #(
     // Sequencer
     // ------------------------------------------------------------------------
 
+    logic                 frame_offered;
     logic                 frame_valid;
     logic                 frame_ready;
     logic [12:0]          frame_width;
@@ -210,9 +214,6 @@ module bufflehead_rsz #(
     logic                 read_request_end;
     logic                 credit_return;
 
-    logic                 h_wake;
-    logic                 v_wake;
-
     sequencer #(
         .LANES (LANES)
     ) u_sequencer (
@@ -228,6 +229,7 @@ module bufflehead_rsz #(
         .v_load_valid       (v_load_valid),
         .load_data          (load_data),
         .v_retire           (v_retire),
+        .frame_offered      (frame_offered),
         .frame_valid        (frame_valid),
         .frame_ready        (frame_ready),
         .frame_width        (frame_width),
@@ -291,6 +293,7 @@ module bufflehead_rsz #(
         .pix_tready    (pix_tready),
         .pix_tlast     (pix_tlast),
         .pix_tuser     (pix_tuser),
+        .frame_offered (frame_offered),
         .frame_valid   (frame_valid),
         .frame_ready   (frame_ready),
         .frame_width   (frame_width),

@@ -7,6 +7,7 @@ module descriptor_queue (
     input  logic          core_reset,
     input  logic          scan_en,
     input  logic          wake,
+    input  logic          read_wake,
 
     input  logic          write_valid,
     input  logic          write_half,
@@ -36,10 +37,13 @@ module descriptor_queue (
     logic [1:0] read_quiet;
     logic       busy;
 
-    assign busy = write_valid | (queue_level != 7'd0) | (read_quiet != 2'd0);
+    // Entries that wait for their frame do not keep the unit awake. Reads are
+    // issued only in a cycle whose edge the gate passes, and the vertical
+    // wake covers the retirement at the end of each request's reads.
+    assign busy = write_valid | (read_quiet != 2'd0) | h_load_request | v_load_request;
 
     always_ff @(posedge clk) begin
-        unit_enable <= core_reset | wake | busy;
+        unit_enable <= core_reset | wake | read_wake | busy;
     end
 
     clock_gate u_unit_gate (
@@ -114,7 +118,7 @@ module descriptor_queue (
     assign arbiter_free = (read_quiet == 2'd0) & ~write_valid;
     assign h_wants      = h_load_request & h_available;
     assign v_wants      = v_load_request & v_available;
-    assign read_issue   = arbiter_free & (h_wants | v_wants);
+    assign read_issue   = unit_enable & arbiter_free & (h_wants | v_wants);
     assign read_for_v   = v_wants;
 
     logic pending_for_v;
@@ -134,6 +138,9 @@ module descriptor_queue (
             v_load_valid  <= read_pending & pending_for_v;
         end
     end
+
+    retire_clocked : assert property (@(posedge clk) disable iff (core_reset)
+        !v_retire || unit_enable);
 
     // ------------------------------------------------------------------------
     // Macros

@@ -24,6 +24,7 @@ module pixel_input (
     input  logic [12:0]  roi_width,
     input  logic [12:0]  roi_height,
     input  logic         frame_discard,
+    output logic         frame_offered,
 
     input  logic         row_valid,
     input  logic         row_needed,
@@ -280,6 +281,18 @@ module pixel_input (
             prior_last   <= pix_tlast;
             pix_tready   <= ready_next;
         end
+    end
+
+    // ------------------------------------------------------------------------
+    // Frame offer
+    // ------------------------------------------------------------------------
+
+    // A beat waiting outside an open frame, or held in the skid buffer with
+    // no command, is what lets the sequencer load the next request. The flag
+    // runs on the free clock because the unit clock is stopped between frames.
+    always_ff @(posedge clk) begin
+        frame_offered <= ~core_reset
+                       & ((pix_tvalid & ~port_open) | ((skid_count != 2'd0) & ~command_valid));
     end
 
     // ------------------------------------------------------------------------

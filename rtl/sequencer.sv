@@ -19,6 +19,7 @@ module sequencer #(
     input  logic [511:0]          load_data,
     output logic                  v_retire,
 
+    input  logic                  frame_offered,
     output logic                  frame_valid,
     input  logic                  frame_ready,
     output logic [12:0]           frame_width,
@@ -75,9 +76,12 @@ module sequencer #(
     logic  rows_busy;
     logic  pairs_busy;
     logic  vertical_busy;
+    logic  vertical_wake;
     logic  h_wanted;
 
-    assign h_wanted = h_available & ~pause;
+    // The next request is loaded only once its frame is offered, so that a
+    // request waiting for its frame holds no gate open.
+    assign h_wanted = h_available & ~pause & frame_offered;
 
     always_ff @(posedge clk) begin
         unit_enable <= core_reset | h_wanted | v_available | rows_busy | pairs_busy | vertical_busy;
@@ -89,7 +93,7 @@ module sequencer #(
             v_wake <= 1'b0;
         end else begin
             h_wake <= h_wanted | rows_busy | pairs_busy;
-            v_wake <= v_available | vertical_busy;
+            v_wake <= vertical_wake;
         end
     end
 
@@ -127,9 +131,8 @@ module sequencer #(
         .clk                   (unit_clk),
         .core_reset            (core_reset),
         .scan_en               (scan_en),
-        .pause                 (pause),
         .busy                  (rows_busy),
-        .h_available           (h_available),
+        .h_wanted              (h_wanted),
         .h_load_request        (h_load_request),
         .h_load_valid          (h_load_valid),
         .load_data             (load_data),
@@ -208,6 +211,7 @@ module sequencer #(
         .core_reset         (core_reset),
         .scan_en            (scan_en),
         .wake               (v_wake),
+        .wake_next          (vertical_wake),
         .busy               (vertical_busy),
         .v_available        (v_available),
         .v_load_request     (v_load_request),

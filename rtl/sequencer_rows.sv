@@ -8,10 +8,9 @@ module sequencer_rows #(
     input  logic                  clk,
     input  logic                  core_reset,
     input  logic                  scan_en,
-    input  logic                  pause,
     output logic                  busy,
 
-    input  logic                  h_available,
+    input  logic                  h_wanted,
     output logic                  h_load_request,
     input  logic                  h_load_valid,
     // Reserved descriptor bits are ignored.
@@ -166,7 +165,7 @@ module sequencer_rows #(
 
             case (state)
                 IDLE: begin
-                    if (h_available && !pause && !request_valid) begin
+                    if (h_wanted && !request_valid) begin
                         state <= LOAD;
                     end
                 end

@@ -9,6 +9,7 @@ module sequencer_vertical #(
     input  logic                  core_reset,
     input  logic                  scan_en,
     input  logic                  wake,
+    output logic                  wake_next,
     output logic                  busy,
 
     input  logic                  v_available,
@@ -62,6 +63,8 @@ module sequencer_vertical #(
     logic         current_valid;
 
     logic         loaded;
+    logic         read_wanted;
+    logic         read_awake;
     logic         issue;
     logic         row_done;
     logic         next_take;
@@ -275,7 +278,8 @@ module sequencer_vertical #(
     // that is written_upto - newest > 0 (mod 2^16, signed).
     assign written_distance = written_upto - current_newest;
     assign rows_written     = ~written_distance[15] & (written_distance != 16'd0);
-    assign issue            = current_valid & rows_written & (credits != 5'd0);
+    assign read_wanted      = current_valid & rows_written;
+    assign issue            = read_wanted & read_awake & (credits != 5'd0);
     assign row_done         = (current_reads_left == 9'd0);
     assign next_take        = next_valid & (~current_valid | (issue & row_done));
     assign row_advance      = ~next_valid | next_take;
@@ -319,12 +323,21 @@ module sequencer_vertical #(
     assign busy = (state != IDLE) | read_valid | v_retire | credit_return_seen
                 | (credits != 5'(CREDITS));
 
+    // The units behind the reads are woken by a read that waits only for
+    // its wake, not by a request that waits for its rows. A read issues only
+    // after wake has been asserted for a cycle and will still be asserted in
+    // the next, which keeps the line buffer awake for its first read.
+    assign wake_next = ((state == IDLE) & v_available) | (state == LOAD) | (state == SETUP)
+                     | read_wanted | read_valid | v_retire | credit_return_seen
+                     | (credits != 5'(CREDITS));
+
     always_ff @(posedge clk) begin
         if (core_reset) begin
             state              <= IDLE;
             base               <= 16'd0;
             credits            <= 5'(CREDITS);
             credit_return_seen <= 1'b0;
+            read_awake         <= 1'b0;
             position_valid     <= 1'b0;
             tap_valid          <= 1'b0;
             next_valid         <= 1'b0;
@@ -335,6 +348,7 @@ module sequencer_vertical #(
         end else begin
             credit_return_seen <= credit_return;
             credits            <= credits - {4'd0, issue} + {4'd0, credit_return_seen};
+            read_awake         <= wake & read_wanted;
             read_valid         <= issue;
             v_retire           <= 1'b0;
 
