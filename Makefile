@@ -188,6 +188,21 @@ xcheck-netlist: $(FLOW_DIR)/final.v
 	scripts/xcheck.sh --netlist $<
 
 # ----------------------------------------------------------------------------
+# Gate timing
+# ----------------------------------------------------------------------------
+
+.PHONY: gate-timing
+
+# Clock gates closed between requests, on the RTL and both netlists. Every
+# level runs even when an earlier one misses.
+gate-timing: $(NETLIST) $(FLOW_DIR)/final.v
+	@status=0; \
+	python3 scripts/gate_timing.py --work $(BUILD)/gate_timing/rtl || status=1; \
+	python3 scripts/gate_timing.py --netlist $(NETLIST) --work $(BUILD)/gate_timing/synth || status=1; \
+	python3 scripts/gate_timing.py --netlist $(FLOW_DIR)/final.v --work $(BUILD)/gate_timing/final || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
@@ -222,7 +237,7 @@ targets:
 signoff: final
 	@status=0; \
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff || status=1; \
-	for check in scan-shift xcheck xcheck-netlist targets; do \
+	for check in scan-shift xcheck xcheck-netlist gate-timing targets; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -160,7 +160,11 @@ is always one that the core held, because the words cross as Gray codes.
 A beat is transferred on a ``clk`` edge with ``pix_tvalid`` and
 ``pix_tready`` both 1. ``pix_tready`` can be 1 only while a request that has
 been loaded into the horizontal stage is waiting for its frame or reading it.
-It can also fall at any time for flow control. The outcome of each beat is
+It can also fall at any time for flow control. A request is loaded only after
+a beat has been offered outside an open frame, so after a gap ``pix_tready``
+rises 11 ``clk`` cycles after the first offered beat, when a request is
+queued and the queue is otherwise idle. At full load the next frame is loaded
+as soon as the previous one closes. The outcome of each beat is
 given below, where B = ceil(``frame_width``/8) is the number of beats in a
 row.
 

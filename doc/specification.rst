@@ -312,7 +312,8 @@ not, consumes one frame. The rules below are independent of timing, and the
 model implements the same rules.
 
 1. ``pix_tready`` is 0 unless a request is loaded for the next frame and there
-   is room. Beats wait while no request is loaded.
+   is room. Beats wait while no request is loaded. A request is loaded only
+   after a beat is offered outside an open frame.
 2. While a loaded request waits for its frame, a beat with ``pix_tuser`` opens
    the frame. A beat without ``pix_tuser`` is dropped and counts one stream
    error.
@@ -406,9 +407,10 @@ were read. From ``read_valid`` to ``ten_tvalid`` there are 18 clk edges when
 the output FIFO is empty.
 
 ``pixel_input`` takes each frame command into a local register as it arrives
-and starts the frame from there. The next command waits in that register
-while the current frame is read, so the first frame command after an idle
-period costs one cycle more than later ones.
+and starts the frame from there. A command that arrives while the last beats
+of the previous frame are still processed waits in that register, so the
+first frame command after an idle period costs one cycle more than later
+ones.
 
 6.1 Descriptor queue
 --------------------
@@ -429,7 +431,11 @@ entries not yet retired (0 to 64).
 
 The sequencer has a horizontal context and a vertical context, each loaded
 from the queue in order. The vertical context loads an entry only after the
-horizontal context has.
+horizontal context has. The horizontal context loads the next entry only once
+a beat is offered outside an open frame (section 8), so a request that waits
+for its frame holds no unit awake. At full load the next frame is offered as
+soon as the previous one closes at the port, and the load is hidden behind
+the filter work still queued.
 
 A global row counter G (16 bits, wrapping) numbers the source rows across
 requests. A request that is not discarded occupies global rows base to
@@ -622,8 +628,8 @@ Clock gating has two levels, and each gate is a ``clock_gate`` wrapper around
 ``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable.
 
 A unit gate sits at the root of each unit's clock subtree and is placed in the
-unit. It stops the whole unit when no request is in flight. Its enable is a
-register E in the unit, clocked by the ungated clock:
+unit. It stops the whole unit when no data is in flight through it. Its enable
+is a register E in the unit, clocked by the ungated clock:
 
 ::
 
@@ -641,6 +647,21 @@ per unit. The enables are thus computed two cycles early and registered again
 beside the gate. A flag from the sequencer cannot cross the die within the
 cycle that a gate near the clock root would leave it.
 
+A request in the queue does not wake anything until its data arrives. The
+horizontal context loads the next request only when ``frame_offered`` is set,
+a flag that ``pixel_input`` registers on the ungated clock while a beat is
+offered outside an open frame, or while a beat waits in the skid buffer with
+no frame command. ``h_wake`` is asserted from the cycle after the flag until
+the horizontal context and its pair commands are done. ``v_wake`` is asserted
+while the vertical context loads a request, while a read waits only for its
+wake (its rows written), and while reads are in flight (credits other than
+16). A read issues only when ``v_wake`` was asserted in the previous cycle
+and the read was already waiting then, so the line buffer sees ``v_wake`` two
+cycles before ``read_valid``. The descriptor queue is woken by descriptor
+beats, by a load request of either context, and by ``v_wake``, which covers
+the retirement after each request's last read. It issues a read only in a
+cycle whose edge its gate passes.
+
 A stage gate clocks each pipeline register group k. Its enable is the
 registered valid of the previous stage, or ``core_reset``. Valid bits and
 control state are clocked by the unit's gated clock without a stage gate.
@@ -656,13 +677,76 @@ held open while a pulse can arrive:
 * the input registers of ``descriptor_port`` and the core side of
   ``apb_registers``,
 * the colour matrix parameter registers, whose gate is on the ungated clock
-  with an enable that covers each parameter transfer.
+  with an enable that covers each parameter transfer,
+* the queue level, which takes ``v_retire`` while ``v_wake`` holds the queue
+  awake.
 
 The pass-through bus is the one exception to the look-ahead enables. Its valid
 bits are not gated, the stage 1 data is gated directly by ``wbk_in_valid``,
 and the stage 2 data by the registered stage 1 valid. Its registers have no
 reset. The neighbour's reset holds ``wbk_in_valid`` at 0, which flushes
 both stages in two cycles.
+
+8.1 Opening and closing
+-----------------------
+
+A gap runs from the output beat with ``ten_tlast`` of a request to the next
+beat offered on the pixel or descriptor port, when no other request is in
+flight. In a gap every gate closes in the cycles below and stays closed. A
+gate counts as open in a cycle whose closing edge it passes, so a stage gate
+below a closed unit gate is closed. Cycle 0 is the first cycle after the edge
+that takes the last output beat.
+
+The read side closes along the wake chain. The last credit returns in cycle
+0, the sequencer sees it in cycle 1, and ``v_wake`` falls after cycle 2. Each
+unit of the read chain then closes one cycle after the unit before it. The
+horizontal side has closed before the last output beat, because that beat
+leaves at least 18 cycles after the last read, which follows the last write.
+
+After a gap the gates open in data-flow order. With a request queued, the
+cycles from the first offered pixel beat are as follows: the sequencer gate
+opens in cycle 1, the ``pixel_input`` and horizontal filter gates in cycle 2
+and 3, the descriptor queue gate in cycle 2, and ``pix_tready`` rises in
+cycle 11. The read chain opens for a few cycles while the vertical context
+loads the request (cycles 4 to 11) and again two cycles before the first
+read, which waits for the request's first rows. Each stage gate opens on the
+edge that takes its first valid input and closes after the edge that takes
+its last.
+
+Gate timing
+~~~~~~~~~~~
+
+The table gives the first gap cycle from which each gate stays closed. The
+patterns are matched in order, and the first match applies.
+
+============================================  ======  ==========================================
+Gates                                         Closed  Last term to fall
+============================================  ======  ==========================================
+``u_apb_registers.*``                         2       event seen (``request_done``)
+``u_descriptor_port.*``                       0       descriptor beat
+``u_descriptor_queue.u_unit_gate``            4       ``v_wake``
+``u_descriptor_queue.*``                      0       read pending
+``u_sequencer.u_unit_gate``                   3       credit return seen
+``u_sequencer.*``                             0       stage valid
+``u_pixel_input.*``                           0       frame command
+``u_horizontal_filter.*``                     0       line-buffer write
+``u_line_buffer.u_unit_gate``                 4       ``v_wake``
+``u_line_buffer.*``                           0       read and write valids
+``u_bank_crossbar.u_unit_gate``               5       wake
+``u_bank_crossbar.*``                         0       read data valid
+``u_vertical_filter.u_unit_gate``             6       wake
+``u_vertical_filter.*``                       0       stage valid
+``u_color_matrix.u_unit_gate``                7       wake
+``u_color_matrix.*``                          0       stage valid
+``u_tensor_convert.u_unit_gate``              8       wake
+``u_tensor_convert.*``                        0       stage valid
+``u_tensor_output.u_unit_gate``               9       wake
+``u_tensor_output.*``                         0       output beat
+``u_bus_pipeline.*``                          none    ``wbk_in_valid``, not checked
+============================================  ======  ==========================================
+
+The pass-through stages follow ``wbk_in_valid`` and are excluded from the
+power figures. The check that runs these rules is described in section 13.
 
 9 Throughput
 ============
@@ -849,6 +933,11 @@ shift. In ``scan_mode`` the synchronized resets are bypassed by ``rst_n`` and
 ``presetn``. In the RTL, ``scan_in`` is unused and ``scan_out`` is tied to 0,
 and the chains drive it after stitching. In the present layout, 16,050 scan
 flops form chains of 501 or 502 flops.
+
+The gate timing of section 8.1 is checked by a monitor bound to every clock
+gate cell, outside the sign-off testbench, in the half-load and idle runs on
+the RTL, the synthesized netlist and the final netlist (``make gate-timing``).
+A gate open in a gap cycle at or after its limit fails the check.
 
 14 Floorplan and power grid
 ===========================
