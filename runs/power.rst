@@ -47,3 +47,12 @@ These figures were measured on the layout before the last two RTL changes
 (commits c697d78 and c2dd7ae), which clear two output bits in reset and
 rename register arrays and do not change the activity of the data path. The
 SRAM figures rest on the kit's typical-only SRAM views and are estimates.
+
+4. Later measurement
+====================
+
+The half-load ratio was traced to requests that waited for their frames with
+their gates open, and fixed in the RTL. The routed layout of commit ae39c21
+(run 10) gives 7.5 % idle and 58.3 % half load, with 36.51 mW of cells at full
+load. The cause, the fix and the figures by unit and class are in the Run
+record: half-load power, sections 2 to 4.

@@ -23,6 +23,8 @@ Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    Ar
 6     261a663  detailed routing    +13.7    0.0      -208.5  0         0      21,500  routing
 7     fd3433e  final views         +15.3    0.0      +7.7    0         0      21,500  routing
 8     c2dd7ae  sign-off            +17.5    0.0      +8.6    0         0      n/r     signoff
+9     1384511  final views         +13.2    0.0      +6.5    n/r       0      n/r     half-load power
+10    ae39c21  final views         +11.8    0.0      +8.9    0         0      21,539  half-load power
 ====  =======  ==================  =======  =======  ======  ========  =====  ======  =========================
 
 Runs 1 to 3 have no timing repair and ideal clocks. Run 5 is run 4 with
@@ -31,4 +33,5 @@ hold of run 6 is the shift mode's, before the shift hold stage. Areas up to
 run 2 count only the cells of the synthesized netlist with scan flops, later
 ones include repair, clock tree and hold buffers. n/r means not run at that
 stage. The sign-off command's own figures for run 7 are in the routing
-record.
+record. Runs 9 and 10 were built with four threads, run 9 to measure the
+power of the frozen RTL before the half-load fix of run 10.

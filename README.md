@@ -18,14 +18,14 @@ The picture is `doc/layout.png`, drawn from the routed DEF by
 
 The block is **not signed off**. The routed layout meets setup at SS and hold
 at FF in both modes, with no router violation, and the final netlist is proved
-equal to the RTL. The half-load power ratio and the mutation figure miss their
-targets. Every miss of the sign-off command and of the project's own
+equal to the RTL. The mutation figure misses its target. Every miss of the sign-off command and of the project's own
 checks stands in `signoff/pending` with its figure and cause.
 
 The table gives each target against the measured result. Layout figures come
 from the sign-off run on commit c2dd7ae (run 8 in `runs/runs.rst`, record in
 `runs/signoff.rst`), bench figures from the testbench on the same commit, and
-the power ratios from the routed layout of commit fd3433e (`runs/power.rst`).
+the power ratios from the routed layout of commit ae39c21 (run 10, record in
+`runs/halfload_power.rst`).
 
 | Target                                   | Limit                 | Measured                               | Met |
 |------------------------------------------|-----------------------|----------------------------------------|-----|
@@ -39,8 +39,8 @@ the power ratios from the routed layout of commit fd3433e (`runs/power.rst`).
 | Static IR drop per rail                  | <= 3 %                | 1.27 % (VDD), 1.13 % (VSS)            | yes |
 | SLVT share                               | <= 35 % of cells      | 9.2 %                                  | yes |
 | Flops behind clock gates (no bus stages) | >= 90 %               | 98.3 %                                 | yes |
-| Idle / full-load cell power              | <= 15 %               | 7.7 %                                  | yes |
-| Half-load / full-load cell power         | <= 60 %               | 66.0 %                                 | no  |
+| Idle / full-load cell power              | <= 15 %               | 7.5 %                                  | yes |
+| Half-load / full-load cell power         | <= 60 %               | 58.3 %                                 | yes |
 | Mutants caught (all modules)             | >= 85 %               | 83.3 % (25 of 30)                      | no  |
 
 RTL freeze is declared at commit c2dd7ae. Later RTL changes need a reason from
@@ -58,7 +58,9 @@ full flow through detailed routing with its route and timing check, the early
 sign-off run on the placed design, the floorplan check and the equivalence
 check of the final netlist. `make final` builds the layout to GDS, and
 `make signoff` runs the whole sign-off command and the project's own checks
-on it.
+on it. Among them, `make power-ratios` writes the power of the idle, half-load
+and sustained windows by unit and class, and `make gate-timing` checks that
+every clock gate closes between requests on the RTL and both netlists.
 
 The project needs the sign-off command `signoff`, which judges everything the
 project builds, and the team's synthesis, place-and-route, simulation and
@@ -70,7 +72,7 @@ versions and the step that each runs are listed in `tools/README.rst`.
 | Folder        | Contents                                                        |
 |---------------|-----------------------------------------------------------------|
 | `rtl/`        | SystemVerilog of the block, one module per file                 |
-| `tb/`         | Top-level testbench, pass-through agent, SRAM models             |
+| `tb/`         | Testbench, pass-through agent, SRAM models, gate monitor        |
 | `model/`      | Bit-exact Python reference model                                |
 | `tests/`      | Model tests, vector generator and vectors (`tests/cases/`)      |
 | `constraints/`| Functional and shift-mode SDC                                   |
