@@ -167,10 +167,12 @@ The block meets a static IR drop of 3% of the supply on each rail, measured
 from its M8 pins. The drop in the chip grid up to those pins adds to it. The
 chip's IR budget must therefore be shared out between the levels, with 3%
 given to the block and the drop of the chip grid to the block's pins kept
-within the rest. The ten macros draw 12.6 mW. The standard-cell current comes
-from the sustained testbench run and has not been measured yet. The four copies in the
-accelerator are idle most of the time, and an idle block is specified to draw
-at most 15% of its full-load standard-cell power with the clocks running.
+within the rest. The ten macros draw 12.6 mW. The standard cells draw
+36.5 mW in the sustained testbench run at the typical corner, without the bus
+stages (layout of commit ae39c21), and this has not yet been used for the IR
+drop. The four copies in the accelerator are idle most of the time, and an
+idle block is specified to draw at most 15% of its full-load standard-cell
+power with the clocks running.
 
 8 Hand-off views
 ================
@@ -194,8 +196,9 @@ LEF            ``final.lef``                              abstract with pins, ob
 SPEF           ``final.spef``                             extracted with the kit's RC rules, and read back by the final
                                                           timing at both corners. Not yet compared with another extractor.
 Liberty        none                                       not produced yet
-Power reports  none                                       not produced yet, needs the activity of the idle, half-load and
-                                                          sustained runs
+Power reports  ``summary.rpt``, ``idle_breakdown.rpt``,   written into ``build/power`` by ``make power-ratios`` from the
+               ``halfload_breakdown.rpt``,                activity of the idle, half-load and sustained runs, at the
+               ``workload_breakdown.rpt``                 typical corner, by unit and class
 =============  =========================================  ==================================================================
 
 The SDC files compute the port delays from the mean clock arrival with a
@@ -225,7 +228,11 @@ The block expects the following of the units around it:
   ``pix_tuser`` on the first beat of each frame and ``pix_tlast`` on the last
   beat of each row of ceil(``frame_width``/8) beats. The block tolerates
   faults in the framing (Bufflehead-RSZ Specification, section 5.3), but a
-  missing frame shifts the pairing of all later descriptors.
+  missing frame shifts the pairing of all later descriptors. A request is
+  loaded only once its frame's first beat is offered, so after a gap
+  ``pix_tready`` rises about 11 cycles after that beat. The source must
+  therefore assert ``pix_tvalid`` without waiting for ``pix_tready``, as
+  AXI4-Stream requires.
 * The descriptor source sends descriptors of eight beats with ``desc_last``
   on beat 7, and holds a beat while ``desc_ready`` is 0.
 * The tensor sink may hold ``ten_tready`` at 0 for any time. The block then
