@@ -709,9 +709,12 @@ opens in cycle 1, the ``pixel_input`` and horizontal filter gates in cycle 2
 and 3, the descriptor queue gate in cycle 2, and ``pix_tready`` rises in
 cycle 11. The read chain opens for a few cycles while the vertical context
 loads the request (cycles 4 to 11) and again two cycles before the first
-read, which waits for the request's first rows. Each stage gate opens on the
-edge that takes its first valid input and closes after the edge that takes
-its last.
+read, which waits for the request's first rows. Most stage gates pass the
+edge that takes their first valid input and close after the edge that takes
+their last. The entry gates of the skid buffer, the beat FIFO, the filter
+window and the command queue instead pass every edge for the free entry while
+their unit is awake, and the filter's extract stage every edge while a
+command is queued. In a gap they are closed with their unit gate.
 
 Gate timing
 ~~~~~~~~~~~
