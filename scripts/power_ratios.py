@@ -277,7 +277,6 @@ def measure(work, netlist, spef):
 
 CLASSES = ("clock buffers", "clock gates", "registers", "combinational",
            "hold buffers", "other buffers")
-CLOCK_TREE = ("clock buffers", "clock gates")
 REGISTER_CELL = re.compile(r"^(S?DFF|SDF|DHL|DLL|ASYNC)")
 CLOCK_CELL = re.compile(r"^(BUF|INV|CKINV)")
 OTHER_BUFFER = re.compile(r"^(rebuffer|input|output|scan_enable_buffer|split|wire|max_cap)\d*")
