@@ -377,7 +377,11 @@ The block expects the following of the units around it:
   ``pix_tuser`` on the first beat of each frame and ``pix_tlast`` on the last
   beat of each row of ceil(``frame_width``/8) beats. The block tolerates
   faults in the framing (Bufflehead-RSZ Specification, section 5.3), but a
-  missing frame shifts the pairing of all later descriptors.
+  missing frame shifts the pairing of all later descriptors. A request is
+  loaded only once its frame's first beat is offered, so after a gap
+  ``pix_tready`` rises about 11 cycles after that beat. The source must
+  therefore assert ``pix_tvalid`` without waiting for ``pix_tready``, as
+  AXI4-Stream requires.
 * The descriptor source sends descriptors of eight beats with ``desc_last``
   on beat 7, and holds a beat while ``desc_ready`` is 0.
 * The tensor sink may hold ``ten_tready`` at 0 for any time. The block then

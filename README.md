@@ -22,13 +22,14 @@ outlined and the ports are drawn on their edges.
 
 The block is **not signed off**. The routed layout meets setup at SS and hold
 at FF in both modes, with no router violation, and the final netlist is proved
-equal to the RTL. The half-load power ratio misses its target. Every miss of the sign-off command and of the project's own
+equal to the RTL. Every miss of the sign-off command and of the project's own
 checks stands in `signoff/pending` with its figure and cause.
 
 The table gives each target against the measured result. Layout figures come
 from the sign-off run on commit c2dd7ae (run 8 in `runs/runs.rst`, record in
 `runs/signoff.rst`), bench figures from the testbench on the same commit, and
-the power ratios from the routed layout of commit fd3433e (`runs/power.rst`).
+the power ratios from the routed layout of commit ae39c21 (run 10, record in
+`runs/halfload_power.rst`).
 The mutation figure comes from the mutants check on commit 40a5182
 (`runs/mutants.rst`).
 
@@ -44,8 +45,8 @@ The mutation figure comes from the mutants check on commit 40a5182
 | Static IR drop per rail                  | <= 3 %                | 1.27 % (VDD), 1.13 % (VSS)            | yes |
 | SLVT share                               | <= 35 % of cells      | 9.2 %                                  | yes |
 | Flops behind clock gates (no bus stages) | >= 90 %               | 98.3 %                                 | yes |
-| Idle / full-load cell power              | <= 15 %               | 7.7 %                                  | yes |
-| Half-load / full-load cell power         | <= 60 %               | 66.0 %                                 | no  |
+| Idle / full-load cell power              | <= 15 %               | 7.5 %                                  | yes |
+| Half-load / full-load cell power         | <= 60 %               | 58.3 %                                 | yes |
 | Mutants caught (all modules)             | >= 85 %               | 86.7 % (26 of 30)                      | yes |
 
 RTL freeze is declared at commit c2dd7ae. Later RTL changes need a reason from
@@ -83,6 +84,10 @@ and reads each one back:
 
 `doc/integration.rst` describes the views and what the chip must meet.
 
+Among the project's own checks, `make power-ratios` writes the power of the idle, half-load
+and sustained windows by unit and class, and `make gate-timing` checks that
+every clock gate closes between requests on the RTL and both netlists.
+
 The project needs the sign-off command `signoff`, which judges everything the
 project builds, and the team's synthesis, place-and-route, simulation and
 equivalence tools, with OpenROAD, Yosys, Verilator and KLayout. The tools, their
@@ -93,7 +98,7 @@ versions and the step that each runs are listed in `tools/README.rst`.
 | Folder        | Contents                                                        |
 |-----------------------------------|----------------------------------------------------|
 | `rtl/`        | SystemVerilog of the block, one module per file                 |
-| `tb/`         | Testbench, one-lane wrapper, pass-through agent, SRAM models    |
+| `tb/`         | Testbench, one-lane wrapper, pass-through agent, SRAM models, gate monitor |
 | `model/`      | Bit-exact Python reference model                                |
 | `tests/`      | Model tests, vector generator and vectors (`tests/cases/`)      |
 | `constraints/`| Functional and shift-mode SDC                                   |
