@@ -268,7 +268,7 @@ $(VIEWS_WORK)/power.sha: $(POWER_INPUTS) FORCE
 
 $(VIEWS_WORK)/power.pass: $(VIEWS_WORK)/power.sha scripts/check_views.py
 	rm -rf $(BUILD)/power/*.rpt $(VIEWS_DIR)/power
-	$(MAKE) --no-print-directory power-ratios > $(VIEWS_WORK)/power.log 2>&1 \
+	$(MAKE) --no-print-directory power-run > $(VIEWS_WORK)/power.log 2>&1 \
 	    || grep -q '^power ratios missed' $(VIEWS_WORK)/power.log \
 	    || { tail -20 $(VIEWS_WORK)/power.log; exit 1; }
 	mkdir -p $(VIEWS_DIR)/power
@@ -305,6 +305,7 @@ equivalence: $(FLOW_DIR)/final.v
 
 ci:
 	python3 -m pytest -q tests/test_model.py tests/test_cases.py
+	python3 scripts/gate_timing.py --work $(BUILD)/gate_timing/rtl
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) check-route
 	$(MAKE) early
@@ -367,7 +368,7 @@ gate-timing: $(NETLIST) $(FLOW_DIR)/final.v
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: targets gated-flops vt-share power-ratios
+.PHONY: targets gated-flops vt-share power-run power-ratios
 
 gated-flops: $(FLOW_DIR)/final.v
 	python3 scripts/gated_flops.py $<
@@ -375,9 +376,17 @@ gated-flops: $(FLOW_DIR)/final.v
 vt-share: $(FLOW_DIR)/final.def
 	python3 scripts/vt_share.py $<
 
-power-ratios: $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef scripts/power_ratios.tcl
+# The power run writes the reports of the three windows and misses when a
+# ratio does. power-ratios reruns it only when its inputs change, and judges
+# the ratios from the last run's log.
+power-run: $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef scripts/power_ratios.tcl
 	python3 scripts/power_ratios.py --netlist $(FLOW_DIR)/final.v \
 	    --spef $(FLOW_DIR)/final.spef --work $(BUILD)/power
+
+power-ratios: $(VIEWS_WORK)/power.pass
+	@grep '^FIGURE idle_power_pct' $(VIEWS_WORK)/power.log
+	@grep '^FIGURE halfload_power_pct' $(VIEWS_WORK)/power.log
+	@if grep '^power ratios missed' $(VIEWS_WORK)/power.log; then exit 1; fi
 
 # Runs every check even when one misses, and fails if any did.
 targets:
@@ -397,8 +406,8 @@ targets:
 # Every check runs even when an earlier one misses.
 signoff: final
 	@status=0; \
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff || status=1; \
-	for check in scan-shift xcheck xcheck-netlist gate-timing targets; do \
+	signoff run signoff/$(TOP).toml --record --out $(BUILD)/signoff || status=1; \
+	for check in scan-shift xcheck xcheck-netlist gate-timing targets views; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
