@@ -16,7 +16,10 @@ DR-14 to DR-27 from a review of the plan as refined. Each of these was fixed
 in the Bufflehead-RSZ Specification, and no target was relaxed. DR-28 records
 a place where the RTL departs from the refined plan and is left open. DR-29 to
 DR-33 come from the survivors of the mutation check (Run record: mutant
-survivors, section 2). The findings are listed below with their failing case,
+survivors, section 2). DR-34 and DR-35 come from the closure runs after RTL
+freeze, the half-load power and the hold cells. DR-36 to DR-43 come from a
+review of the plan as changed by DR-34, made against the requirements and the
+changed plan alone. The findings are listed below with their failing case,
 severity, fix and cover.
 
 .. list-table::
@@ -373,6 +376,98 @@ severity, fix and cover.
      - None. Every push needs room, so the count stays at 4 or below, which
        the ``fifo_overflow`` assertion checks in every run.
      - Run record: mutant survivors, section 2.5.
+   * - DR-34
+     - major
+     - In the half-load run (one 256x256 to 128x128 frame every 32,768
+       cycles, descriptors queued ahead) the cells drew 66.1 % of full-load
+       power against the 60 % limit. A queued request was loaded and walked
+       as soon as the one before it was walked, so 25 unit and stage gates
+       stayed open through each gap while the request waited for its frame.
+     - A request is loaded only once its frame's first beat is offered, the
+       vertical wake follows reads, and the descriptor queue sleeps with
+       entries waiting. The Bufflehead-RSZ Specification, section 8.1, gives
+       when each gate opens and closes.
+     - ``make gate-timing`` on the RTL and both netlists, and the power
+       measurement of runs 10 and 16 (Run record: half-load power).
+   * - DR-35
+     - minor
+     - The routed layout held 8,001 hold buffers, a tenth of its cells, 3,501
+       of them at the input ports and 2,100 at the SRAM inputs. An input
+       port needed about 52 ps of delay at FF, 20 ps of it derate over the
+       199 ps clock insertion.
+     - SLVT clock buffers cut the insertion by a fifth, hold repair uses the
+       kit's delay cells, and a hold ECO on the routed database fixes the
+       last misses.
+     - Runs 9, 12, 15 and 16 (Run record: hold cells, clock tree and the hold
+       ECO).
+   * - DR-36
+     - major
+     - A reset of the APB domain alone while the core sleeps would leave the
+       core-side event counters at their old count, the queue level word
+       cleared with entries waiting, and a pause written in a gap unseen, if
+       those registers sat behind closed gates. The plan did not say which
+       clock they use.
+     - None in the RTL. The level word and the pause synchronizer run on the
+       ungated clock and ``core_cross_reset`` holds the counter gates open.
+       The specification, section 8, now states it.
+     - Bench run ``test=resets`` (APB reset in mid-traffic, counters restart
+       from 0). The level word after an APB reset alone with entries waiting
+       is not tested.
+   * - DR-37
+     - minor
+     - After a discarded request, ``frame_offered`` stays set until the
+       discarded request's own frame opens, so the next request loads early
+       and keeps the horizontal side awake until its frame arrives.
+     - None. Power only, in the rare case of a discarded request before a
+       gap. The output stays bit exact.
+     - Listed as a known weakness, not tested.
+   * - DR-38
+     - minor
+     - ``h_wake`` stays asserted while a frame is offered before its
+       descriptor, or while CONTROL.pause is 1 with a request queued, so the
+       horizontal side stays awake with nothing to load.
+     - None. Power only, while the source is ahead of the descriptors or the
+       block is paused.
+     - Listed as a known weakness, not tested.
+   * - DR-39
+     - minor
+     - The retirement of a discarded request, which has no read, has a
+       margin of one cycle in the queue's wake.
+     - None. The assertion ``retire_clocked`` requires the queue's gate to
+       pass every retirement.
+     - The assertion in every bench run on the RTL, with rejected and
+       discarded requests in ``test=errors`` and ``test=resets``.
+   * - DR-40
+     - minor
+     - The opening cycles after a gap in section 8.1 count from the offered
+       beat, while the flag that starts them is registered. Counted from
+       the plan's text, ``pix_tready`` rises in cycle 12 rather than 11.
+     - None. The figure is measured: ``pix_tready`` rises 11 to 21 cycles
+       after an offer in the half-load and idle runs.
+     - ``make gate-timing`` (READY line of its report). The opening cycles of
+       the individual gates are not checked.
+   * - DR-41
+     - minor
+     - Read literally, the read issue rule allows a read only every second
+       cycle, which would take the 2x upscale to 32,768 cycles.
+     - The specification, section 8, now says that reads issue back to back
+       while ``v_wake`` stays asserted.
+     - Bench run ``test=limits`` (22,810 cycles for the 2x upscale).
+   * - DR-42
+     - minor
+     - The request times of sections 9.2 and 9.3 predated the change to the
+       request start.
+     - Measured again at commit ab0b745. Each timed request takes two cycles
+       more, within its limit.
+     - Bench runs ``test=large`` and ``test=limits``.
+   * - DR-43
+     - minor
+     - The interface did not give the outcome of horizontal and vertical
+       loads meeting on the queue's read port in one cycle.
+     - The Bufflehead-RSZ Interface Specification lists it: both are served
+       and the order is free.
+     - Not tested. Whether the two loads meet in one cycle in any bench run
+       was not measured.
 
 2 Checks without a finding
 ==========================

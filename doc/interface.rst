@@ -279,6 +279,8 @@ queue commit and retirement in one cycle          both take effect, STATUS.level
 queue write against queue read                    the write is performed in its cycle and the read waits for a cycle
                                                   without a write. Only the load latency changes.
 load of an entry being written                    cannot happen, because an entry becomes loadable after its commit.
+horizontal and vertical loads in one cycle        both are served, one after the other, and the order is free. Only the
+                                                  load latency changes.
 pixel beats with no request loaded                they wait with ``pix_tready`` = 0.
 ``pix_tuser`` inside an open frame                ends the frame and opens the next one, as in section 3.1. It also
                                                   ends the dropping of beats after a missing ``pix_tlast``.

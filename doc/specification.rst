@@ -658,9 +658,10 @@ no frame command. ``h_wake`` is asserted from the cycle after the flag until
 the horizontal context and its pair commands are done. ``v_wake`` is asserted
 while the vertical context loads a request, while a read waits only for its
 wake (its rows written), and while reads are in flight (credits other than
-16). A read issues only when ``v_wake`` was asserted in the previous cycle
-and the read was already waiting then, so the line buffer sees ``v_wake`` two
-cycles before ``read_valid``. The descriptor queue is woken by descriptor
+16). A read that waited while ``v_wake`` was low issues only once ``v_wake``
+has been asserted for a cycle, so the line buffer sees ``v_wake`` two cycles
+before ``read_valid``. While ``v_wake`` stays asserted, reads issue back to
+back at the credit rate. The descriptor queue is woken by descriptor
 beats, by a load request of either context, and by ``v_wake``, which covers
 the retirement after each request's last read. It issues a read only in a
 cycle whose edge its gate passes.
@@ -678,7 +679,10 @@ held open while a pulse can arrive:
 * the sequencer's credit counter and the registers that take ``credit_return``
   and ``row_written`` (credits other than 16 count as busy),
 * the input registers of ``descriptor_port`` and the core side of
-  ``apb_registers``,
+  ``apb_registers``. The queue level word and the pause synchronizer run on
+  the ungated clock, and the gates of the core-side event counters are held
+  open by ``core_cross_reset``, so that a reset of the APB domain alone
+  clears the counters while the core sleeps,
 * the colour matrix parameter registers, whose gate is on the ungated clock
   with an enable that covers each parameter transfer,
 * the queue level, which takes ``v_retire`` while ``v_wake`` holds the queue
@@ -810,16 +814,17 @@ takes at least 53,760 cycles.
 The run ``test=large`` sends each of its requests alone, with the source valid
 and the sink ready, and counts the cycles from the first source beat to the
 last output beat. A timed request fails the run when it takes more than its
-bound from section 9.1 plus 300 cycles. The measured figures are given below.
+bound from section 9.1 plus 300 cycles. The figures below were measured at
+commit ab0b745.
 
 =================  ==========================================  ======  ========
 Run                Request                                     Limit   Measured
 =================  ==========================================  ======  ========
 ``test=workload``  256x256 to 128x128, back to back            17,000  16,384
-``test=large``     640x480 to 224x224                          54,060  53,980
-``test=large``     256x128 to 16x32, step 1 across             4,396   4,110
-``test=large``     64x1024 to 16x256, step 1 across            8,492   8,230
-``test=large``     2048x16 to 512x4, step 1/8 across           none    8,102
+``test=large``     640x480 to 224x224                          54,060  53,982
+``test=large``     256x128 to 16x32, step 1 across             4,396   4,112
+``test=large``     64x1024 to 16x256, step 1 across            8,492   8,232
+``test=large``     2048x16 to 512x4, step 1/8 across           none    8,104
 =================  ==========================================  ======  ========
 
 9.3 Known limits
@@ -833,13 +838,13 @@ prints the cycles from the first source beat to the last output beat beside
 the cycles that the request's commands alone need at one command per cycle
 in the busiest unit (section 9.1 without the credit factor). ``make
 bench-limits`` runs it and prints the figures again. The figures below were
-measured at commit 25941c0.
+measured at commit ab0b745.
 
 =======================  =========================================  ========  ========
 Limit                    Request                                    Commands  Measured
 =======================  =========================================  ========  ========
-Vertical read rate       128x64 to 256x128, step 1/2 on both axes   16,384    22,808
-Whole-beat row fetch     2048x16 to 512x4, step 1/8 across          4,096     8,102
+Vertical read rate       128x64 to 256x128, step 1/2 on both axes   16,384    22,810
+Whole-beat row fetch     2048x16 to 512x4, step 1/8 across          4,096     8,104
 =======================  =========================================  ========  ========
 
 The vertical side issues at most 16 read commands in any 22 cycles, 0.73 per
@@ -847,7 +852,7 @@ cycle, because each read takes one of the 16 credits and a credit returns 22
 cycles after its read (section 15.4). An upscale reads each source row for
 several output rows, so its read commands outnumber its pair commands. The
 2x upscale above has 128 output rows of 128 pairs, 16,384 reads, which take
-16,384 x 22/16 = 22,528 cycles at the credit rate. The measured 22,808
+16,384 x 22/16 = 22,528 cycles at the credit rate. The measured 22,810
 cycles are that bound plus the pipeline depth. Downscales and the sustained
 case need at most 0.5 reads per cycle and are not affected. With 22 credits
 and a 22-entry output FIFO the reads could run at one per cycle.
@@ -861,7 +866,7 @@ row's last pair pass the window at one per cycle only after that pair
 issues, so such a row takes about its pair commands plus those beats. The
 zoom above reads the left 64 columns of a 2048-pixel ROI. Its 16 rows need
 4,096 cycles of pair commands, and each row also passes about 250 unused
-beats, which brings it to 8,102 cycles. Requests that read their whole ROI
+beats, which brings it to 8,104 cycles. Requests that read their whole ROI
 are not affected. Pushing only the needed beats of each row would remove the
 cost.
 
@@ -875,8 +880,10 @@ simulator at one lane, through a wrapper that sets the parameter, because the
 sign-off bench keeps the design's own. The wrapper passes ``+lanes=1``, with
 which the bench skips the request cycle limits of ``test=large`` and allows
 three times the cycles for every wait and its watchdog. All other checks
-apply. At commit 25941c0 all twelve runs pass at one lane. The request times
-of both lane counts are given below.
+apply. All twelve runs pass at one lane at commits 25941c0 and ab0b745. The
+request times of both lane counts below were measured at commit 25941c0,
+before a request waited for its frame's first beat (section 8), which adds
+two cycles to each timed request at two lanes.
 
 =================  ==========================================  =========  ========
 Run                Request                                     Two lanes  One lane
@@ -1101,6 +1108,11 @@ Die (um)                           255.852 x 130.14    262.224 x 133.38
 
 The block was planned at about 80,000 placed cells. The first synthesis came
 to 61,134, and since the throughput needs two lanes, ``LANES`` stays at 2.
+The routed layout of run 16 (commit ab0b745) holds 82,329 placed cells with
+the ten macros, taps and fillers aside. Synthesis gave 65,654 of them, and
+scan lockups, design and timing repair, 1,239 clock buffers and 5,739 hold
+cells add the rest. The plan of about 80,000 stands, 3 % under the measured
+count.
 Synthesis of commit 1384511 at both lane counts, with the same script and
 constraints, gives the sizes below. Cells include the ten macros, and the
 standard-cell area excludes them. The macros are the same at both counts.
