@@ -65,7 +65,9 @@ uncertainty and the two fixed margins.
 The tree of run 9 was built from LVT buffers with the root on ``clk``, five
 buffer levels down to the unit gates, a leaf buffer, the stage gate and a
 last leaf buffer, ten cells from the port to a register. It held 1,036
-buffers and 126 clock gates. The mean insertion was 341 ps at SS and 174 ps
+buffers and 126 clock gates. In run 16 the clock buffers and gates draw
+0.78 of the 1.78 mW of idle cell power (44 %) and 8.44 of 35.24 mW at full
+load (24 %). The mean insertion was 341 ps at SS and 174 ps
 at FF, so every port path paid about 34 ps of derate at SS and 17 ps at FF
 on each side of the path.
 
@@ -124,29 +126,38 @@ router violation and no unrouted net.
 6. Before and after
 ===================
 
-The table compares run 9 with the layout of the SLVT tree, the delay cells
-and the ECO, both on the frozen RTL. Power is from the project's power script
-on the routed netlist (typical corner, cells without the bus stages).
+The table compares run 9, the frozen RTL as it was, with run 15, the same
+RTL with the SLVT tree, the delay cells and the hold ECO, and with run 16,
+which adds the half-load fix of the RTL (commit ab0b745). All three were
+built by the flow from synthesis. Power is from the project's power script on
+the routed netlist (typical corner, cells without the bus stages), the run 9
+figures from the half-load power record.
 
-=============================  ==============  ==============
-Figure                         Run 9           Tree and cells
-=============================  ==============  ==============
-Hold cells                     8,001           5,819
-Clock buffers                  1,036           861
-Placed cells                   84,478          82,181
-Standard-cell area (um2)       12,803          12,489
-Setup, func, SS (ps)           +13.2           +9.4
-Hold, func, FF (ps)            +6.5            +3.9
-Hold, shift, FF (ps)           +6.5            +3.9
-Mean insertion, SS / FF (ps)   341 / 174       269 / 146
-Idle cell power (mW)           2.95            1.73
-Half-load cell power (mW)      23.78           22.39
-Full-load cell power (mW)      35.96           34.42
-=============================  ==============  ==============
+=============================  ==============  ==============  ==============
+Figure                         Run 9           Run 15          Run 16
+=============================  ==============  ==============  ==============
+Hold cells                     8,001           5,819           5,739
+Clock buffers                  1,036           861             1,239
+Placed cells                   84,478          82,181          82,329
+Standard-cell area (um2)       12,803          12,489          12,504
+Setup, func, SS (ps)           +13.2           +9.4            +10.9
+Setup, func, FF (ps)           +151.2          +151.5          +147.7
+Hold, func, SS (ps)            +22.2           +22.6           +25.9
+Hold, func, FF (ps)            +6.5            +3.9            +9.1
+Setup, shift, SS (ns)          +4.83           +4.83           +4.82
+Hold, shift, SS (ps)           +22.2           +13.4           +25.9
+Hold, shift, FF (ps)           +6.5            +3.9            +9.1
+Mean insertion, SS / FF (ps)   341 / 174       269 / 146       288 / 157
+Idle cell power (mW)           2.95            1.73            1.78
+Half-load cell power (mW)      23.78           22.39           20.14
+Full-load cell power (mW)      35.96           34.42           35.24
+=============================  ==============  ==============  ==============
 
-The run 9 power figures are from the half-load power record. Both layouts
-were built by the flow at 8 threads. The area counts standard cells alone,
-without the 8,730 um2 of the ten macros.
+The area counts standard cells alone, without the 8,730 um2 of the ten
+macros. The tree of run 16 came out with more and smaller buffers for the
+changed RTL (494 BUFx4 of 1,239), and its insertion is 19 ps longer than run
+15's at SS. The power of run 15 is that of run 12, whose netlist differs from
+run 15's by the one ECO cell.
 
 7. Not done
 ===========

@@ -8,30 +8,48 @@ Layout runs
 
 Every run below is of the full-size block at ``LANES`` = 2, timed at SS
 (0.63 V, 100 C) for setup and FF for hold, with 5 % derate and the
-specification's uncertainty. Slack is in ps, TNS in ns and area is the
-standard-cell area in um2. The record column names the file in this folder
-that explains the run.
+specification's uncertainty. Slack is in ps and TNS in ns. The hold column
+gives the worst hold slack of both modes once the shift-mode repair exists
+(run 7 on). Areas are in um2, standard cells apart from the ten macros,
+which take 8,730 um2 in every run. Placed cells count every standard cell of
+the layout except taps and fillers, so repair, clock tree and hold cells are
+in. The record column names the file in this folder that explains the run.
 
-====  =======  ==================  =======  =======  ======  ========  =====  ======  =========================
-Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    Area    Record
-====  =======  ==================  =======  =======  ======  ========  =====  ======  =========================
-1     6c95481  detailed placement  -109.4   -10.6    n/r     n/r       n/r    10,249  first placement
-2     4f9a05b  detailed placement  -141.8   -20.4    n/r     n/r       n/r    10,924  first placement
-3     801f88b  detailed placement  -80.3    -2.5     n/r     n/r       n/r    n/r     first placement
-4     261a663  detailed placement  +16.6    0.0      n/r     n/r       n/r    20,358  routing
-5     261a663  detailed placement  -39.8    -0.1     n/r     n/r       n/r    20,319  routing
-6     261a663  detailed routing    +13.7    0.0      -208.5  0         0      21,500  routing
-7     fd3433e  final views         +15.3    0.0      +7.7    0         0      21,500  routing
-8     c2dd7ae  sign-off            +17.5    0.0      +8.6    0         0      n/r     signoff
-9     1384511  final views         +13.2    0.0      +6.5    0         0      21,533  views, half-load power
-10    ae39c21  final views         +11.8    0.0      +8.9    0         0      21,539  half-load power
-====  =======  ==================  =======  =======  ======  ========  =====  ======  =========================
+====  =======  ==================  =======  =======  ======  ========  =====  ==========  ========  ======  ======  =======================
+Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    Std cells   Macros    Placed  Hold    Record
+                                                                              (um2)       (um2)     cells   cells
+====  =======  ==================  =======  =======  ======  ========  =====  ==========  ========  ======  ======  =======================
+1     6c95481  detailed placement  -109.4   -10.6    n/r     n/r       n/r    10,249      8,730     n/r     n/r     first placement
+2     4f9a05b  detailed placement  -141.8   -20.4    n/r     n/r       n/r    10,924      8,730     n/r     n/r     first placement
+3     801f88b  detailed placement  -80.3    -2.5     n/r     n/r       n/r    n/r         8,730     n/r     n/r     first placement
+4     261a663  detailed placement  +16.6    0.0      n/r     n/r       n/r    11,628      8,730     n/r     n/r     routing
+5     261a663  detailed placement  -39.8    -0.1     n/r     n/r       n/r    11,589      8,730     n/r     n/r     routing
+6     261a663  detailed routing    +13.7    0.0      -208.5  0         0      12,770      8,730     n/r     n/r     routing
+7     fd3433e  final views         +15.3    0.0      +7.7    0         0      12,770      8,730     n/r     n/r     routing
+8     c2dd7ae  sign-off            +17.5    0.0      +8.6    0         0      n/r         8,730     n/r     n/r     signoff
+9     1384511  final views         +13.2    0.0      +6.5    0         0      12,803      8,730     84,478  8,001   views, half-load power
+10    ae39c21  final views         +11.8    0.0      +1.5    0         0      12,809      8,730     83,841  7,363   half-load power
+11    1384511  final views         +12.1    0.0      -1.4    0         0      12,593      8,730     83,180  6,660   hold and clock tree
+12    51e02b2  final views         +9.4     0.0      -0.1    0         0      12,489      8,730     82,180  5,818   hold and clock tree
+13    51e02b2  final views         -6.1     -0.0     +9.1    0         0      12,548      8,730     n/r     6,834   hold and clock tree
+14    51e02b2  final views         -60.5    -0.9     +9.0    0         0      12,682      8,730     84,739  8,219   hold and clock tree
+15    07206a7  hold ECO            +9.4     0.0      +3.9    0         0      12,489      8,730     82,181  5,819   hold and clock tree
+16    ab0b745  final views         +10.9    0.0      +9.1    0         0      12,504      8,730     82,329  5,739   hold and clock tree
+====  =======  ==================  =======  =======  ======  ========  =====  ==========  ========  ======  ======  =======================
 
 Runs 1 to 3 have no timing repair and ideal clocks. Run 5 is run 4 with
 40 ps of extra setup uncertainty in synthesis only, which was rejected. The
 hold of run 6 is the shift mode's, before the shift hold stage. Areas up to
-run 2 count only the cells of the synthesized netlist with scan flops, later
-ones include repair, clock tree and hold buffers. n/r means not run at that
-stage. The sign-off command's own figures for run 7 are in the routing
-record. Runs 9 and 10 were built with four threads, run 9 to measure the
-power of the frozen RTL before the half-load fix of run 10.
+run 2 count only the cells of the synthesized netlist with scan flops. n/r
+means not recorded. The sign-off command's own figures for run 7 are in the
+routing record. Runs 9 and 10 were built with four threads, run 9 to measure
+the power of the frozen RTL before the half-load fix of run 10, and run 10's
+hold is its shift mode's.
+
+Runs 11 to 14 were trials of the flow on the frozen RTL, each from the
+commit named with one setting changed in the working tree: run 11 is the
+delay cells with the LVT tree, run 12 the SLVT tree as committed, and runs 13
+and 14 add a shift-mode hold repair on global routing estimates to the SLVT
+and the LVT tree. Runs 13 and 14 were rejected. Run 15 is the hold ECO on
+run 12's routed database, and run 16 the whole flow with the half-load fix,
+the SLVT tree and the hold ECO.
