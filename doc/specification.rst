@@ -1108,11 +1108,11 @@ Die (um)                           255.852 x 130.14    262.224 x 133.38
 
 The block was planned at about 80,000 placed cells. The first synthesis came
 to 61,134, and since the throughput needs two lanes, ``LANES`` stays at 2.
-The routed layout of run 16 (commit ab0b745) holds 82,329 placed cells with
-the ten macros, taps and fillers aside. Synthesis gave 65,654 of them, and
-scan lockups, design and timing repair, 1,239 clock buffers and 5,739 hold
-cells add the rest. The plan of about 80,000 stands, 3 % under the measured
-count.
+The routed layout of run 16 (commit ab0b745) holds 78,691 placed standard
+cells, with taps, fillers and the ten macros aside. Synthesis gave 65,644
+cells with the macros, and design and timing repair, 1,239 clock buffers and
+5,739 hold cells add the rest. The plan of about 80,000 stands, within 2 % of
+the measured count.
 Synthesis of commit 1384511 at both lane counts, with the same script and
 constraints, gives the sizes below. Cells include the ten macros, and the
 standard-cell area excludes them. The macros are the same at both counts.

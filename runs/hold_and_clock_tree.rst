@@ -10,7 +10,7 @@ Run record: hold cells, clock tree and the hold ECO
 =================
 
 The routed layout of run 9 (commit 1384511, the frozen RTL) held 8,001 hold
-buffers (BUFx2 and BUFx4 in RVT), close to a tenth of its 84,478 placed
+buffers (BUFx2 and BUFx4 in RVT), close to a tenth of its 80,840 placed
 cells. Each buffer was traced to the endpoint at the end of its chain. The
 table gives where they sat.
 
@@ -138,7 +138,7 @@ Figure                         Run 9           Run 15          Run 16
 =============================  ==============  ==============  ==============
 Hold cells                     8,001           5,819           5,739
 Clock buffers                  1,036           861             1,239
-Placed cells                   84,478          82,181          82,329
+Placed cells                   80,840          78,543          78,691
 Standard-cell area (um2)       12,803          12,489          12,504
 Setup, func, SS (ps)           +13.2           +9.4            +10.9
 Setup, func, FF (ps)           +151.2          +151.5          +147.7

@@ -13,7 +13,7 @@ gives the worst hold slack of both modes once the shift-mode repair exists
 (run 7 on). Areas are in um2, standard cells apart from the ten macros,
 which take 8,730 um2 in every run. Placed cells count every standard cell of
 the layout except taps and fillers, so repair, clock tree and hold cells are
-in. The record column names the file in this folder that explains the run.
+in and the macros are not. The record column names the file in this folder that explains the run.
 
 ====  =======  ==================  =======  =======  ======  ========  =====  ==========  ========  ======  ======  =======================
 Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    Std cells   Macros    Placed  Hold    Record
@@ -27,14 +27,14 @@ Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    St
 6     261a663  detailed routing    +13.7    0.0      -208.5  0         0      12,770      8,730     n/r     n/r     routing
 7     fd3433e  final views         +15.3    0.0      +7.7    0         0      12,770      8,730     n/r     n/r     routing
 8     c2dd7ae  sign-off            +17.5    0.0      +8.6    0         0      n/r         8,730     n/r     n/r     signoff
-9     1384511  final views         +13.2    0.0      +6.5    0         0      12,803      8,730     84,478  8,001   views, half-load power
-10    ae39c21  final views         +11.8    0.0      +1.5    0         0      12,809      8,730     83,841  7,363   half-load power
-11    1384511  final views         +12.1    0.0      -1.4    0         0      12,593      8,730     83,180  6,660   hold and clock tree
-12    51e02b2  final views         +9.4     0.0      -0.1    0         0      12,489      8,730     82,180  5,818   hold and clock tree
+9     1384511  final views         +13.2    0.0      +6.5    0         0      12,803      8,730     80,840  8,001   views, half-load power
+10    ae39c21  final views         +11.8    0.0      +1.5    0         0      12,809      8,730     80,203  7,363   half-load power
+11    1384511  final views         +12.1    0.0      -1.4    0         0      12,593      8,730     79,542  6,660   hold and clock tree
+12    51e02b2  final views         +9.4     0.0      -0.1    0         0      12,489      8,730     78,542  5,818   hold and clock tree
 13    51e02b2  final views         -6.1     -0.0     +9.1    0         0      12,548      8,730     n/r     6,834   hold and clock tree
-14    51e02b2  final views         -60.5    -0.9     +9.0    0         0      12,682      8,730     84,739  8,219   hold and clock tree
-15    07206a7  hold ECO            +9.4     0.0      +3.9    0         0      12,489      8,730     82,181  5,819   hold and clock tree
-16    ab0b745  final views         +10.9    0.0      +9.1    0         0      12,504      8,730     82,329  5,739   hold and clock tree
+14    51e02b2  final views         -60.5    -0.9     +9.0    0         0      12,682      8,730     81,101  8,219   hold and clock tree
+15    07206a7  hold ECO            +9.4     0.0      +3.9    0         0      12,489      8,730     78,543  5,819   hold and clock tree
+16    ab0b745  sign-off            +11.5    0.0      +8.5    0         0      12,504      8,730     78,691  5,739   hold and clock tree, signoff
 ====  =======  ==================  =======  =======  ======  ========  =====  ==========  ========  ======  ======  =======================
 
 Runs 1 to 3 have no timing repair and ideal clocks. Run 5 is run 4 with
@@ -52,4 +52,6 @@ delay cells with the LVT tree, run 12 the SLVT tree as committed, and runs 13
 and 14 add a shift-mode hold repair on global routing estimates to the SLVT
 and the LVT tree. Runs 13 and 14 were rejected. Run 15 is the hold ECO on
 run 12's routed database, and run 16 the whole flow with the half-load fix,
-the SLVT tree and the hold ECO.
+the SLVT tree and the hold ECO, with its whole sign-off run (SIGNOFF PASS,
+record in the sign-off file), whose slack is the one given. The flow's own
+final report had +10.9 ps setup and +9.1 ps hold.

@@ -1,20 +1,20 @@
 name,figure,value
 bufflehead_rsz,bench_idle_end_ns,2999
 bufflehead_rsz,bench_idle_start_ns,118
-bufflehead_rsz,bench_large_request_cycles,53980
-bufflehead_rsz,bench_load_end_ns,33537
+bufflehead_rsz,bench_large_request_cycles,53982
+bufflehead_rsz,bench_load_end_ns,33539
 bufflehead_rsz,bench_load_start_ns,105
 bufflehead_rsz,bench_request_cycles,16384
-bufflehead_rsz,cell_area_um2,12662
+bufflehead_rsz,cell_area_um2,12363.4
 bufflehead_rsz,core_area_um2,33285.1
 bufflehead_rsz,die_area_um2,34975.4
 bufflehead_rsz,excepted_endpoints,218
 bufflehead_rsz,exceptions,12
-bufflehead_rsz,hold_slack_ns,0.008551
+bufflehead_rsz,hold_slack_ns,0.008502
 bufflehead_rsz,max_delays_ns,0.678
 bufflehead_rsz,period_ns,0.678
-bufflehead_rsz,power_mw,73.005
-bufflehead_rsz,setup_slack_ns,0.017468
-bufflehead_rsz,synth_cells,66009
-bufflehead_rsz,timed_endpoints,68045
-bufflehead_rsz,wire_length_um,662157
+bufflehead_rsz,power_mw,72.2569
+bufflehead_rsz,setup_slack_ns,0.011458
+bufflehead_rsz,synth_cells,65644
+bufflehead_rsz,timed_endpoints,68053
+bufflehead_rsz,wire_length_um,658579
