@@ -19,10 +19,10 @@ block has two clocks, two resets and a full-scan test mode. Its function,
 formats and budgets are given in the Bufflehead-RSZ Specification, and its
 ports and registers in the Bufflehead-RSZ Interface Specification.
 
-The figures in these notes come from the layout and views built on commit
-6a0a2be, whose design inputs equal those of commit 1384511, unless a table
-names another run. The release run replaces them, and each table names the
-run that it comes from.
+The figures in these notes come from run 16, the layout of commit ab0b745,
+and from the views built on it with commit 99277ca, whose design and layout
+inputs are the same. The release run of commit 99277ca rebuilt the same
+layout from a clean checkout.
 
 2 Hand-off views
 ================
@@ -119,9 +119,9 @@ straps.
 Static IR drops of the levels add. The block takes 3 % of the supply on
 each rail (18.9 mV at the 0.63 V slow corner), measured from its M8 pins,
 so the chip's drop from its bumps to those pins must stay within the chip's
-total budget less 3 %. The sign-off run on commit c2dd7ae measured 1.27 %
-on VDD and 1.13 % on VSS inside the block, with each of the ten macros taken
-at its specified power (1.2 mW per 256x64, 1.5 mW per 64x256).
+total budget less 3 %. The sign-off run of run 16 measured 1.46 % on VDD
+and 1.21 % on VSS inside the block, with each of the ten macros taken at its
+specified power (1.2 mW per 256x64, 1.5 mW per 64x256).
 
 5 Clocks
 ========
@@ -147,9 +147,9 @@ the constraint files use.
 Corner     Mode    ``clk``    ``clk`` reference   ``pclk``   ``pclk`` reference
                    mean (ps)  early/late (ps)     mean (ps)  early/late (ps)
 =========  ======  =========  ==================  =========  ==================
-SS         both    317.5      294.5 / 342.0       124.8      114.9 / 133.4
-TT         both    234.8      218.2 / 253.6       90.9       84.1 / 97.2
-FF         both    187.8      175.5 / 203.0       71.4       66.6 / 76.4
+SS         both    267.4      247.5 / 282.3       72.7       66.3 / 78.2
+TT         both    203.9      186.8 / 218.1       53.8       49.2 / 57.7
+FF         both    169.2      153.2 / 178.1       43.3       39.7 / 46.2
 =========  ======  =========  ==================  =========  ==================
 
 Every port budget counts from the clock edge at the block's registers, not
@@ -158,8 +158,8 @@ at its clock pin. The chip's tree must therefore deliver ``clk`` and
 the insertion delay of the corner, so that both sides are clocked together.
 Any skew that remains comes off the budgets: a neighbour register clocked
 10 ps late shortens the input budget by 10 ps and lengthens the output
-budget by 10 ps. Because the block's insertion scales from 317.5 ps at SS to
-187.8 ps at FF, a chip tree balanced at one corner must be checked at the
+budget by 10 ps. Because the block's insertion scales from 267.4 ps at SS to
+169.2 ps at FF, a chip tree balanced at one corner must be checked at the
 others.
 
 6 Port budgets
@@ -239,8 +239,8 @@ shift       1            1              chains shift, all clock gates open, SRAM
 capture     0            1              resets taken directly from ``rst_n`` and ``presetn``
 ==========  ===========  =============  ==============================================================
 
-The layout of commit 6a0a2be has 16,050 scan flops in 14 chains of 501 and
-18 chains of 502 flops. In shift mode both clocks run at 10 ns in phase. A
+The layout of run 16 has 16,052 scan flops in 12 chains of 501 and 20 chains
+of 502 flops, each shifted end to end by the scan shift simulation. In shift mode both clocks run at 10 ns in phase. A
 chain that passes from the ``pclk`` domain to the ``clk`` domain does so
 through a lockup latch. The eight reset synchronizer flops are not on any
 chain. The SRAM macros have no built-in test, and scan does not cover their
@@ -273,8 +273,8 @@ register. The bus stages are excluded from the block's power targets.
 ========
 
 The table gives the power of one block in each activity window at TT, from
-the gate-level runs of the testbench on the routed netlist of commit 6a0a2be
-with its extracted parasitics, and for the four copies in the accelerator.
+the gate-level runs of the testbench on the routed netlist of run 16 with its
+extracted parasitics, and for the four copies in the accelerator.
 Cells are the standard cells without the bus stages. The SRAM figures rest on
 the kit's typical-only SRAM views and are estimates.
 
@@ -282,13 +282,15 @@ the kit's typical-only SRAM views and are estimates.
 Run        Window (ns)     Cells     Bus     SRAMs       Block     Four         Cells against
                            (mW)      (mW)    (mW, est.)  (mW)      copies (mW)  full load
 =========  ==============  ========  ======  ==========  ========  ===========  ==============
-Idle       118 to 2,999    2.95      0.21    9.22        12.39     49.5         8.2 %
-Half load  111 to 66,795   23.79     3.98    15.16       42.92     171.7        66.1 %
-Sustained  105 to 33,537   35.96     3.98    21.06       61.01     244.0        100 %
+Idle       118 to 2,999    1.78      0.20    9.22        11.20     44.8         5.0 %
+Half load  111 to 66,806   20.14     3.92    15.16       39.21     156.9        57.2 %
+Sustained  105 to 33,539   35.24     3.92    21.06       60.22     240.9        100 %
 =========  ==============  ========  ======  ==========  ========  ===========  ==============
 
-The idle ratio meets its limit of 15 %, and the half-load ratio misses its
-limit of 60 %, as the pending list records. The chip's power budget assumes
+The idle ratio meets its limit of 15 % and the half-load ratio its limit of
+60 %. The cell column still holds about 3.7 mW of the bus's port and hold
+buffers at half and full load, which lie outside the bus stages' instances.
+The power by unit and by class of each window is in ``power/*.rpt``. The chip's power budget assumes
 that the four copies are idle most of the time. The sustained row bounds the
 case in which all four run at once.
 
@@ -306,39 +308,39 @@ cannot do that, so the views read up to 10.6 ps pessimistic on outputs at
 SS. Inputs agree to 0.1 ps.
 
 The table gives the worst slacks in ps at SS (setup) and FF (hold) for the
-views of commit 6a0a2be. The model column times the Liberty model in a small
+views of run 16. The model column times the Liberty model in a small
 top under the functional constraint file, and the constraint column times
 the flat block under that file.
 
 ===========  ======  ========  =========  ==========  ================
 Interface    Side    Check     Flat (ps)  Model (ps)  Constraints (ps)
 ===========  ======  ========  =========  ==========  ================
-Pixel in     input   SS setup  36.9       36.9        36.8
-Pixel in     output  SS setup  97.6       87.4        87.7
-Tensor out   input   SS setup  42.1       42.0        42.0
-Tensor out   output  SS setup  93.0       82.8        83.2
-Descriptors  input   SS setup  82.8       82.7        82.7
-Descriptors  output  SS setup  186.5      175.9       176.6
-Bus          input   SS setup  17.0       16.9        16.9
-Bus          output  SS setup  50.6       40.4        40.7
-APB          input   SS setup  5410.6     5410.6      5410.6
-APB          output  SS setup  5784.6     5778.2      5778.4
-Pixel in     input   FF hold   19.9       19.9        19.9
-Pixel in     output  FF hold   85.4       79.9        80.0
-Tensor out   input   FF hold   14.4       14.4        14.4
-Tensor out   output  FF hold   31.3       25.8        25.9
-Descriptors  input   FF hold   15.8       15.8        15.8
-Descriptors  output  FF hold   51.6       46.1        46.2
-Bus          input   FF hold   10.4       10.3        10.4
-Bus          output  FF hold   21.5       16.1        16.1
-APB          input   FF hold   13.7       13.6        13.7
-APB          output  FF hold   46.0       43.2        43.0
+Pixel in     input   SS setup  60.0       60.0        60.0
+Pixel in     output  SS setup  92.7       82.8        83.4
+Tensor out   input   SS setup  31.4       31.4        31.4
+Tensor out   output  SS setup  93.0       83.4        83.7
+Descriptors  input   SS setup  104.4      104.4       104.4
+Descriptors  output  SS setup  216.2      206.6       206.9
+Bus          input   SS setup  11.4       11.5        11.5
+Bus          output  SS setup  34.9       25.3        25.6
+APB          input   SS setup  5400.5     5400.5      5400.5
+APB          output  SS setup  5794.3     5787.4      5787.8
+Pixel in     input   FF hold   17.2       17.1        17.2
+Pixel in     output  FF hold   94.4       89.3        89.2
+Tensor out   input   FF hold   18.6       18.4        18.5
+Tensor out   output  FF hold   36.8       27.3        27.2
+Descriptors  input   FF hold   16.8       16.7        16.8
+Descriptors  output  FF hold   46.9       37.6        37.4
+Bus          input   FF hold   14.4       14.2        14.4
+Bus          output  FF hold   36.1       30.8        30.8
+APB          input   FF hold   11.0       10.8        11.0
+APB          output  FF hold   51.0       47.9        47.8
 ===========  ======  ========  =========  ==========  ================
 
 Every interface at TT, and hold at SS and setup at FF, fall within the same
 range. The constraint files also time the whole block in both modes at all
-three corners to the flat slack (functional setup +13.2 ps at SS, hold
-+8.8 ps at FF), read with no warning and no unmatched name.
+three corners to the flat slack (functional setup +11.0 ps at SS, hold
++9.1 ps at FF), read with no warning and no unmatched name.
 
 The abstract was placed in a top 21.6 um larger on each side, with one net
 from a pin on each edge to a top port and M9 straps over the M8 supply pins.
@@ -364,9 +366,9 @@ The following was not run or cannot be judged from the views:
 * The constraint files hold one corner's clock arrival at a time. A session
   that loads several corners at once would time all of them with one. They
   were read by the flow's own timing tool only.
-* The slacks in section 11 come from sessions of one corner each. The flow's
-  final report, which loads SS and FF together, reads functional hold at FF
-  as +6.5 ps against +8.8 ps here.
+* The slacks in section 11 come from sessions of one corner each. The
+  sign-off run of run 16 read functional setup at SS as +11.5 ps and hold at
+  FF as +8.5 ps, against +11.0 and +9.1 ps here.
 
 13 Neighbours
 =============

@@ -188,3 +188,15 @@ standard cells, because the excluded group is matched by instance name. The
 RTL windows of both runs came from the RTL of this commit, whose half-load
 window ends 11 ns later than the frozen RTL's. The SRAM figures rest on the
 kit's typical-only SRAM views and are estimates.
+
+6. Run 16
+=========
+
+Run 16 (commit ab0b745, with the SLVT clock tree and the hold ECO) measured
+1.776 mW idle (5.0 %), 20.141 mW at half load (57.2 %) and 35.239 mW at full
+load, and its whole sign-off run passed, mutants and IR drop included (Run
+record: sign-off on the routed block, section 4). From commit 0ae9e43 on,
+``make power-ratios`` judges the ratios from the log of the power run that
+``make views`` keeps, and reruns that power run only when its inputs change.
+Fed a log without the half-load figure, and a log with a missed ratio, the
+check failed both times.
