@@ -618,11 +618,16 @@ the sampled word is one of two consecutive values.
 Each clock gets its tree after detailed placement. The tree is built through
 the unit gates and stage gates where synthesis placed them, so each unit
 keeps its own subtree, and the SRAM clock pins stay on the tree to be
-balanced with the registers. The tree uses ``BUFx4`` to ``BUFx12`` buffers
-with a skew bound of 30 ps and is routed on M4 to M7. Port budgets count from
-the mean arrival at the registers, so the depth of the tree does not reduce
-them. The latencies of the present layout are given in the Bufflehead-RSZ
-Integration Notes, section 2.
+balanced with the registers. The tree uses SLVT ``BUFx4`` to ``BUFx12``
+buffers with a skew bound of 30 ps and is routed on M4 to M7. Port budgets
+count from the mean arrival at the registers, so the depth of the tree does
+not reduce them, but the 5 % derates act on the whole insertion on both
+sides of a port path. SLVT buffers cut the insertion by about a fifth against
+LVT. Hold is repaired with the kit's delay cells, and a hold ECO on the
+routed database fixes the last endpoints within 3 ps of a miss. Together
+they took the hold cells from 8,001 to 5,739 (Run record: hold cells, clock
+tree and the hold ECO). The latencies of the present layout are given in the
+Bufflehead-RSZ Integration Notes, section 5.
 
 8 Clock gating
 ==============
