@@ -486,20 +486,18 @@ against the 0.5 of the sustained case, so the output FIFO stays 16 deep.
 3 Status
 ========
 
-The model tests and the twelve testbench runs of the design description
-exist, and all twelve pass on the present RTL in the sign-off checks. Entries
-marked planned name a run that does not exist yet: a LANES = 1 run of the
-top-level testbench. The gate-level runs from random start states are those
-of the sign-off gate-level simulation, and the scan shift simulation through
-every chain passes on the routed netlist (``make scan-shift``, run 8).
+Every finding above names its cover. The twelve testbench runs pass on the
+RTL and, in the sign-off gate-level simulation, on the synthesized and the
+routed netlist from random start states. ``make bench-lanes1`` runs them at
+``LANES`` = 1, and the scan shift simulation passes through every chain of
+the routed netlist (``make scan-shift``).
 
-The mutation check catches 26 of 30 mutants over all modules, where 26 are
-needed, and 17 of 20 in the control logic, where 14 are needed (commit
-40a5182). The survivor that could change the ports, a reset synchronizer
-stage without its clear, is caught by the resets runs (DR-29). The four that
-stay change no defined output (DR-30 to DR-33).
+In the release run (commit 99277ca, Run record: sign-off on the routed block,
+section 5) the mutation check caught 28 of 30 mutants over all modules and 16
+of 20 in the control logic. The two that stay over all modules change no
+defined output (DR-30 and DR-31). The pixel FIFO count mutant (DR-33) was
+proved equivalent in that run, and left undecided in run 16.
 
-The first placements have a run record (Run record: first placements at SS).
-The flow now runs through the clock tree, routing and the final views, and
-the figures quoted above for those stages come from its reports. Those runs
-have no run record yet.
+Open weaknesses stay listed in their rows: DR-28 (whole-beat fetch of zoom
+rows), DR-37 and DR-38 (power in two rare cases), and the untested parts of
+DR-36, DR-40 and DR-43.

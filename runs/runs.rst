@@ -35,6 +35,7 @@ Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    St
 14    51e02b2  final views         -60.5    -0.9     +9.0    0         0      12,682      8,730     81,101  8,219   hold and clock tree
 15    07206a7  hold ECO            +9.4     0.0      +3.9    0         0      12,489      8,730     78,543  5,819   hold and clock tree
 16    ab0b745  sign-off            +11.5    0.0      +8.5    0         0      12,504      8,730     78,691  5,739   hold and clock tree, signoff
+17    99277ca  sign-off, release   +11.5    0.0      +8.5    0         0      12,504      8,730     78,691  5,739   signoff
 ====  =======  ==================  =======  =======  ======  ========  =====  ==========  ========  ======  ======  =======================
 
 Runs 1 to 3 have no timing repair and ideal clocks. Run 5 is run 4 with
@@ -54,4 +55,7 @@ and the LVT tree. Runs 13 and 14 were rejected. Run 15 is the hold ECO on
 run 12's routed database, and run 16 the whole flow with the half-load fix,
 the SLVT tree and the hold ECO, with its whole sign-off run (SIGNOFF PASS,
 record in the sign-off file), whose slack is the one given. The flow's own
-final report had +10.9 ps setup and +9.1 ps hold.
+final report had +10.9 ps setup and +9.1 ps hold. Run 17 is ``make signoff``
+from a clean checkout of commit 99277ca, whose layout inputs equal run 16's.
+It rebuilt the same layout (equal final netlist and slack reports) and is
+the release run.
