@@ -117,3 +117,43 @@ RTL and the routed netlist, gate timing on the RTL and both netlists, 98.3 %
 of the flops gated, 10.9 % SLVT cells, and power ratios of 5.0 % idle and
 57.2 % half load.
 
+5. Release run
+==============
+
+``make signoff`` ran from a clean checkout of commit 99277ca, beside the
+locked limits, with ``build/`` a link to an empty folder (run 17). It
+rebuilt the layout of run 16, with an equal final netlist and equal slack
+reports, and the sign-off command ended as below.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 819 s
+   PASS  ir           2 of 2 items passed, 848 s
+   SIGNOFF PASS bufflehead_rsz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of run 16 and were recorded again into
+``runs/signoff.csv``, unchanged. The mutation check caught 28 of 30 over all
+modules, because its prover showed the pixel FIFO count mutant (DR-33)
+equivalent this time and drew a caught one in its place, where run 16's
+prover had left it undecided. The control draw stayed at 16 of 20. The
+project's checks in the same run passed: scan shift through 32 chains of 501
+or 502 flops, the four-state checks on the RTL and the routed netlist, gate
+timing on the RTL and both netlists, 98.3 % of the flops gated, 10.9 % SLVT
+cells, power ratios of 5.0 % idle and 57.2 % half load, and the read-back of
+every hand-off view.
+
+``signoff run --release`` on the same checkout, with nothing pending, ended
+as below. Its figures equal those of the ``make signoff`` run, and its record
+check compared all of them with ``runs/signoff.csv``. Its prover left the
+pixel FIFO count mutant undecided again, so that draw caught 27 of 30, with
+26 needed.
+
+.. code-block:: text
+
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS bufflehead_rsz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0 is declared on commit 99277ca.
+
