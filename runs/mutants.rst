@@ -183,3 +183,39 @@ through, because that draw passes. A change to the clock-gate enables or to
 the descriptor port that delays the rejection beyond one ``pclk`` period
 after the release leaves the rule of section 2.1 checked, but mutant 17
 uncaught.
+
+6. Survivors after the half-load fix
+====================================
+
+The half-load fix (commit ae39c21) changed the draw. In the sign-off runs of
+run 16 and of the release, all modules gave 27 or 28 of 30 (the pixel FIFO
+count mutant, DR-33, was proved equivalent in one and left undecided in the
+other), and the control logic 16 of 20. The survivors of the control draw are
+gating mutants. Each was applied by hand to a copy of the RTL in the build
+folder and run through the clock gate timing check (``make gate-timing``,
+whose RTL level also runs in CI), with the results below.
+
+=======  ===========================================  ============================================
+Mutant   Change                                       Outcome
+=======  ===========================================  ============================================
+99       output FIFO entry write condition stuck at   survives. The entry's gate passes only the
+         1 (``tensor_output.sv``, line 193)           edge of its own write, or edges in a core
+                                                      reset, so the condition is redundant outside
+                                                      reset.
+103      output unit busy term stuck at 0             survives. The wake chain covers every cycle
+         (``tensor_output.sv``, line 42)              in which the unit has work, so the gate
+                                                      closes no later and misses no pulse in any
+                                                      run. It changes power only.
+110      vertical filter ``sum_valid`` inverted in    caught by the gate timing check: 8 gates stay
+         the busy term (``vertical_filter.sv``,       open after their closing cycle in the gaps.
+         line 48)                                     The sign-off bench cannot see it.
+112      horizontal product stage gate enable stuck   survives. The stage gate passes every edge
+         at 1 (``horizontal_filter.sv``, line 402)    while its unit gate is open, and closes with
+                                                      it in a gap. The product registers then load
+                                                      data that no valid bit marks.
+=======  ===========================================  ============================================
+
+Mutants 103 and 112 change only the power while the units work, which
+neither the bench nor the gate timing check measures. Mutant 99 differs only
+inside a core reset, when the outputs are undefined.
+
