@@ -410,9 +410,11 @@ severity, fix and cover.
      - None in the RTL. The level word and the pause synchronizer run on the
        ungated clock and ``core_cross_reset`` holds the counter gates open.
        The specification, section 8, now states it.
-     - Bench run ``test=resets`` (APB reset in mid-traffic, counters restart
-       from 0). The level word after an APB reset alone with entries waiting
-       is not tested.
+     - Bench runs ``test=resets`` and ``test=resets,seed=2,pclk_ns=9.95``:
+       an APB reset in mid-traffic, after which the counters restart from 0,
+       and an APB reset alone while the core sleeps with three descriptors
+       queued, after which STATUS reads a level of 3 and the requests
+       complete.
    * - DR-37
      - minor
      - After a discarded request, ``frame_offered`` stays set until the
@@ -500,4 +502,4 @@ proved equivalent in that run, and left undecided in run 16.
 
 Open weaknesses stay listed in their rows: DR-28 (whole-beat fetch of zoom
 rows), DR-37 and DR-38 (power in two rare cases), and the untested parts of
-DR-36, DR-40 and DR-43.
+DR-40 and DR-43.

@@ -1415,6 +1415,23 @@ module bufflehead_rsz_tb;
     end
     apb_release_check();
 
+    step("APB reset alone while the core sleeps with three descriptors queued");
+    start = int'(cycle);
+    for (int r = R_FIRST + 5; r < R_FIRST + 8; r++) begin
+      send_request(r, longint'(start) + 4000);
+    end
+    while (descriptor_queue.size() != 0) begin
+      clk_cycles(1);
+    end
+    clk_cycles(100);
+    apb_reset(minimum_reset_ns());
+    pclk_cycles(8);
+    apb_check(ADDR_STATUS, 32'h0000_0301);
+    wait_outputs(8000, "requests queued across an APB reset");
+    clk_cycles(40);
+    pclk_cycles(4);
+    apb_check(ADDR_STATUS, 32'h0);
+
     step("both resets at the minimum length in mid-traffic");
     send_request(R_LONG);
     wait_output_beats(150);
