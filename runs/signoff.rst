@@ -157,3 +157,13 @@ pixel FIFO count mutant undecided again, so that draw caught 27 of 30, with
 
 Release 1.0 is declared on commit 99277ca.
 
+6. After the release
+====================
+
+The resets runs gained a step after the release, an APB reset alone while
+the core sleeps with three descriptors queued (review item DR-36). The
+sign-off command with ``--only design,bench,coverage,mutants,gatesim`` passed
+on it: every bench run passes on the RTL and on both netlists from random
+start states, and 28 of 30 and 16 of 20 mutants are caught. The whole run was
+not repeated, because the RTL and the layout are those of the release.
+
