@@ -29,7 +29,9 @@ RTL and the routed netlist, the clock gate timing on the RTL and both
 netlists, the gated-flop share, the SLVT share, the power ratios and the
 read-back of the hand-off views. `signoff run --release` on the same checkout
 gave SIGNOFF PASS with the release bars (29 checks passed, the record of `runs/signoff.csv` among them). The block is signed off at the targets below, and
-`signoff/pending` is empty.
+`signoff/pending` is empty. The commits after the release change documents
+and add one step to the bench's reset runs, whose checks are recorded in
+`runs/signoff.rst`, section 6.
 
 The table gives each target against the result of the release run. Layout,
 timing, mutation and coverage figures are the sign-off command's, the others
