@@ -45,15 +45,20 @@ Static IR drop          3% of the supply on each rail
 Threshold voltage mix   SLVT at most 35% of cells
 Idle power              at most 15% of full-load standard-cell power
 Half-load power         at most 60% of full-load standard-cell power
+Idle block power        at most one third of release 1.0's, macros included
+Sustained block power   at least 15% below release 1.0's, macros included
 Clock gating            at least 90% of flops behind a clock gate
 Scan                    32 chains whose lengths differ by at most one flop
 Signal routing          M1 to M7
 Outline                 rectangle, 2:1 east-west, 60% starting utilization
 ======================  ==========================================================
 
-The power and gating figures exclude the pass-through bus stages. Idle power
-is measured with the clocks running and no request, and half load is half the
-sustained request rate of section 9.
+The power and gating figures exclude the pass-through bus stages, which are
+every cell on the paths from ``wbk_in_*`` to ``wbk_out_*`` (section 12). Idle
+power is measured with the clocks running and no request, and half load is
+half the sustained request rate of section 9. Block power is the power of the
+standard cells and the macros together. Its two targets are set against the
+release 1.0 layout and are given in section 12.
 
 2 Interfaces
 ============
@@ -426,6 +431,13 @@ wr - v = 64. A write is performed in the cycle it is presented, and a read
 uses a cycle with no write. The queue level is the number of committed
 entries not yet retired (0 to 64).
 
+Each macro is clocked through a macro gate of its own, below the unit gate.
+The enable is the macro's chip enable, a write of its half or a read of both,
+so a macro sees a clock edge only in a cycle that accesses it. The enable is
+formed in the cycle of the access and is taken by the gate's latch while the
+clock is low, like the chip enable at the macro pin. The gate has no reset
+term, because the queue reads nothing during reset.
+
 6.2 Sequencer
 -------------
 
@@ -619,7 +631,10 @@ Each clock gets its tree after detailed placement. The tree is built through
 the unit gates and stage gates where synthesis placed them, so each unit
 keeps its own subtree, and the SRAM clock pins stay on the tree to be
 balanced with the registers. The tree uses SLVT ``BUFx4`` to ``BUFx12``
-buffers with a skew bound of 30 ps and is routed on M4 to M7. Port budgets
+buffers with a skew bound of 30 ps and is routed on M4 to M7. Sink
+clusters hold up to 48 registers within 80 um, which cuts the buffers that
+drive them by about a quarter against the tree builder's own clusters at no
+cost in insertion or skew. Port budgets
 count from the mean arrival at the registers, so the depth of the tree does
 not reduce them, but the 5 % derates act on the whole insertion on both
 sides of a port path. SLVT buffers cut the insertion by about a fifth against
@@ -693,6 +708,13 @@ held open while a pulse can arrive:
 * the queue level, which takes ``v_retire`` while ``v_wake`` holds the queue
   awake.
 
+Every SRAM has a macro gate, because the kit's SRAM view charges a fixed
+energy for each clock edge whether the chip enable is set or not. At
+1.475 GHz an ungated ``fakeram7_64x256`` draws 4.0 mW of clock-pin power
+(estimate from the typical view), about 30 times its leakage. A line-buffer
+bank's gate takes the registered chip enable of its bank, and each
+descriptor macro's gate the chip enable of the access (section 6.1).
+
 The pass-through bus is the one exception to the look-ahead enables. Its valid
 bits are not gated, the stage 1 data is gated directly by ``wbk_in_valid``,
 and the stage 2 data by the registered stage 1 valid. Its registers have no
@@ -731,34 +753,44 @@ command is queued. In a gap they are closed with their unit gate.
 Gate timing
 ~~~~~~~~~~~
 
-The table gives the first gap cycle from which each gate stays closed. The
-patterns are matched in order, and the first match applies.
+The table gives, for each gate, the first gap cycle from which it stays
+closed and the first cycle after the offer that ends a gap in which it may
+open. The opening cycles are those of a pixel beat offered with a request
+queued, which is the earliest case, and follow the wake chain: the sequencer
+sees ``frame_offered`` in cycle 1 and each unit downstream opens one or more
+cycles after the unit before it. A gate that opens earlier wastes power, and
+one that opens later than its unit's first input valid loses data, which the
+testbench sees. The patterns are matched in order, and the first match
+applies.
 
-============================================  ======  ==========================================
-Gates                                         Closed  Last term to fall
-============================================  ======  ==========================================
-``u_apb_registers.*``                         2       event seen (``request_done``)
-``u_descriptor_port.*``                       0       descriptor beat
-``u_descriptor_queue.u_unit_gate``            4       ``v_wake``
-``u_descriptor_queue.*``                      0       read pending
-``u_sequencer.u_unit_gate``                   3       credit return seen
-``u_sequencer.*``                             0       stage valid
-``u_pixel_input.*``                           0       frame command
-``u_horizontal_filter.*``                     0       line-buffer write
-``u_line_buffer.u_unit_gate``                 4       ``v_wake``
-``u_line_buffer.*``                           0       read and write valids
-``u_bank_crossbar.u_unit_gate``               5       wake
-``u_bank_crossbar.*``                         0       read data valid
-``u_vertical_filter.u_unit_gate``             6       wake
-``u_vertical_filter.*``                       0       stage valid
-``u_color_matrix.u_unit_gate``                7       wake
-``u_color_matrix.*``                          0       stage valid
-``u_tensor_convert.u_unit_gate``              8       wake
-``u_tensor_convert.*``                        0       stage valid
-``u_tensor_output.u_unit_gate``               9       wake
-``u_tensor_output.*``                         0       output beat
-``u_bus_pipeline.*``                          none    ``wbk_in_valid``, not checked
-============================================  ======  ==========================================
+============================================  ======  =====  ==========================================
+Gates                                         Closed  Opens  Last term to fall
+============================================  ======  =====  ==========================================
+``u_apb_registers.*``                         2       any    event seen (``request_done``)
+``u_descriptor_port.*``                       0       0      descriptor beat
+``u_descriptor_queue.u_unit_gate``            4       2      ``v_wake``
+``u_descriptor_queue.*``                      0       2      read pending, macro access
+``u_sequencer.u_unit_gate``                   3       1      credit return seen
+``u_sequencer.*``                             0       1      stage valid
+``u_pixel_input.*``                           0       2      frame command
+``u_horizontal_filter.*``                     0       3      line-buffer write
+``u_line_buffer.u_unit_gate``                 4       4      ``v_wake``
+``u_line_buffer.*``                           0       4      read and write valids
+``u_bank_crossbar.u_unit_gate``               5       7      wake
+``u_bank_crossbar.*``                         0       7      read data valid
+``u_vertical_filter.u_unit_gate``             6       8      wake
+``u_vertical_filter.*``                       0       8      stage valid
+``u_color_matrix.u_unit_gate``                7       9      wake
+``u_color_matrix.*``                          0       9      stage valid
+``u_tensor_convert.u_unit_gate``              8       10     wake
+``u_tensor_convert.*``                        0       10     stage valid
+``u_tensor_output.u_unit_gate``               9       11     wake
+``u_tensor_output.*``                         0       11     output beat
+``u_bus_pipeline.*``                          none    none   ``wbk_in_valid``, not checked
+============================================  ======  =====  ==========================================
+
+The APB registers open on APB accesses, which do not end a gap, so their
+opening is not bound.
 
 The pass-through stages follow ``wbk_in_valid`` and are excluded from the
 power figures. The check that runs these rules is described in section 13.
@@ -961,26 +993,51 @@ selection pulls 512 bits from eight macros into the vertical taps at the
 centre of the block, where the pass-through bus also needs tracks. With the
 10% derate the macro's clock to output is about 240 ps, which leaves about
 400 ps for the wire to the read-data registers. Clock-gate enables are
-registered beside the gate (section 8). Port budgets are derived in
-section 15.1.
+registered beside the gate (section 8), apart from the descriptor macro
+gates, whose enable is the chip enable of the access (section 6.1). Port
+budgets are derived in section 15.1.
 
 12 Power plan
 =============
 
 Power is planned around the idle state, because the four engines are idle
 most of the time. Unit gates stop the clock of each unit without a request,
-and stage gates stop each register group whose input is not valid. Idle power
-is then mainly the clock root, the ungated enable registers, the pass-through
-bus and leakage. At least 90% of the flops outside
-``bus_pipeline`` must be behind a gate.
+and stage gates stop each register group whose input is not valid. Macro
+gates stop the clock of every SRAM that is not accessed. Idle power is then
+mainly the clock root, the ungated enable registers, the pass-through bus and
+leakage. At least 90% of the flops outside the pass-through stages must be
+behind a gate.
+
+The pass-through stages are found by connectivity. They are every cell on a
+path from a ``wbk_in_*`` port to a ``wbk_out_*`` port through functional pins
+(scan pins excluded), which includes the two register stages, their gates and
+the clock buffers below those gates, and the port, repair and hold buffers
+that the layout adds on the bus. Every other cell counts as a block cell.
 
 Cells are LVT by default and SLVT only where a path needs it, up to 35% of
 cells. Paths with slack after routing are moved to RVT to recover leakage.
 Idle power with the clocks running must be at most 15% of full-load
 standard-cell power, and at half the sustained request rate at most 60%, both
-without ``bus_pipeline``. The figures are measured from the activity of the
-testbench's idle, half-load and sustained runs. SRAM power for the IR-drop
-analysis is 1.2 mW per 256x64 macro and 1.5 mW per 64x256 macro.
+without the pass-through stages. The figures are measured from the activity
+of the testbench's idle, half-load and sustained runs at the typical corner
+on the routed netlist. SRAM power for the IR-drop analysis is 1.2 mW per
+256x64 macro and 1.5 mW per 64x256 macro.
+
+Block power, standard cells and macros without the pass-through stages, is
+held to two targets against the release 1.0 layout, measured in the same way
+with the same windows. The table gives them.
+
+=========================  =====================  ===========================
+Window                     Release 1.0            Target
+=========================  =====================  ===========================
+Idle                       10.19 mW               at most one third, 3.40 mW
+Sustained                  52.58 mW               at least 15% less, 44.69 mW
+=========================  =====================  ===========================
+
+In release 1.0 the two descriptor macros were clocked on every edge and drew
+7.94 mW of clock-pin power in both windows, 78% of the idle block power. Their
+macro gates (section 6.1) remove it. The clock tree is built with larger sink
+clusters (section 7.4), which takes out about a quarter of its buffers.
 
 13 Test
 =======
@@ -1000,7 +1057,8 @@ flops form chains of 501 or 502 flops.
 The gate timing of section 8.1 is checked by a monitor bound to every clock
 gate cell, outside the sign-off testbench, in the half-load and idle runs on
 the RTL, the synthesized netlist and the final netlist (``make gate-timing``).
-A gate open in a gap cycle at or after its limit fails the check.
+A gate open in a gap cycle at or after its closing limit fails the check, and
+so does a gate that opens after an offer before its opening cycle.
 
 14 Floorplan and power grid
 ===========================
