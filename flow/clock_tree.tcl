@@ -16,7 +16,8 @@ source flow/clock_reports.tcl
 # registers. The clock report gives each SRAM's offset from the mean.
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_skew
+    -max_skew $clock_skew -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_span
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement
