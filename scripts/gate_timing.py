@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# gate_timing.py    Clock gate closing check against the specification
+# gate_timing.py    Clock gate closing and opening check
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -33,7 +33,7 @@ class CannotRun(Exception):
 # ============================================================================
 
 def read_rules():
-    """Gate patterns and the gap cycle from which each group stays closed."""
+    """Gate patterns, the gap cycle from which each stays closed and its first open cycle."""
     text = SPEC.read_text()
     start = text.find(f"\n{SECTION}\n")
     if start < 0:
@@ -47,11 +47,12 @@ def read_rules():
         raise CannotRun(f"the first table of {SECTION} does not list gates")
     rules = []
     for line in rows.splitlines():
-        match = re.match(r"^``(\S+)``\s+(\d+|none)(\s|$)", line)
+        match = re.match(r"^``(\S+)``\s+(\d+|none)\s+(\d+|none|any)(\s|$)", line)
         if not match:
             raise CannotRun(f"unparsed row in {SECTION}: {line}")
         closed = None if match.group(2) == "none" else int(match.group(2))
-        rules.append((match.group(1), closed))
+        opens = int(match.group(3)) if match.group(3).isdigit() else None
+        rules.append((match.group(1), closed, opens))
     return rules
 
 
@@ -134,24 +135,31 @@ def check(text, rules, run, expected):
     failures = []
     lines = []
     for name, last, first, cycles in sorted(gates):
-        matches = [closed for pattern, closed in rules if fnmatch.fnmatchcase(name, pattern)]
+        matches = [(closed, opens) for pattern, closed, opens in rules
+                   if fnmatch.fnmatchcase(name, pattern)]
         if not matches:
             raise CannotRun(f"no rule in {SECTION} for {name}")
-        closed = matches[0]
-        if closed is None:
-            verdict = "unchecked"
-        elif last < closed:
-            verdict = "ok"
-        else:
-            verdict = "LATE"
+        closed, opens = matches[0]
+        verdicts = []
+        if closed is not None and last >= closed:
+            verdicts.append("LATE")
             failures.append(f"{run}: {name} open in gap cycle {last}, closed from {closed}")
+        if opens is not None and 0 <= first < opens:
+            verdicts.append("EARLY")
+            failures.append(f"{run}: {name} opened {first} cycles after an offer, opens from {opens}")
+        if verdicts:
+            verdict = " ".join(verdicts)
+        elif closed is None and opens is None:
+            verdict = "unchecked"
+        else:
+            verdict = "ok"
         lines.append(f"{run:<9} {name:<50} closed_from {str(closed):>4}  last_open {last:>6}  "
-                     f"first_open {first:>6}  {verdict}")
+                     f"opens_from {str(opens):>4}  first_open {first:>6}  {verdict}")
     return lines, failures
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Clock gate closing check")
+    parser = argparse.ArgumentParser(description="Clock gate closing and opening check")
     parser.add_argument("--netlist", help="gate-level netlist, otherwise the RTL")
     parser.add_argument("--work", default="build/gate_timing/rtl")
     parser.add_argument("--runs", nargs="+", default=list(RUNS))
@@ -187,7 +195,7 @@ def main():
     (work / "gate_timing.rpt").write_text("\n".join(report) + "\n")
     for line in failures:
         print(line)
-    print(f"{len(report)} gate checks, {len(failures)} late, report {work / 'gate_timing.rpt'}")
+    print(f"{len(report)} gate checks, {len(failures)} failed, report {work / 'gate_timing.rpt'}")
     print("GATE TIMING FAIL" if failures else "GATE TIMING PASS")
     return 1 if failures else 0
 
