@@ -9,8 +9,9 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+import bus_scope
+
 TARGET_PCT = 90.0
-EXCLUDED_UNIT = "u_bus_pipeline"
 CLOCK_PORTS = ("clk", "pclk")
 
 FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
@@ -66,11 +67,21 @@ def main():
         print(f"gated_flops: {path} not found", file=sys.stderr)
         return 2
     cells, drivers = read_netlist(path)
+    try:
+        bus = bus_scope.bus_cells(bus_scope.Netlist(path))
+    except bus_scope.ScopeError as error:
+        print(f"gated_flops: {error}", file=sys.stderr)
+        return 2
 
+    # Clock source of each block flop
     sources = Counter()
     ungated = Counter()
+    excluded = 0
     for name, (master, connections) in cells.items():
-        if not FLOP.match(master) or unit_of(name) == EXCLUDED_UNIT:
+        if not FLOP.match(master):
+            continue
+        if bus_scope.clean(name) in bus:
+            excluded += 1
             continue
         if "CLK" not in connections:
             print(f"gated_flops: {name} has no clock pin", file=sys.stderr)
@@ -87,7 +98,8 @@ def main():
 
     # Report
     share = 100.0 * sources["gate"] / total
-    print(f"flops outside {EXCLUDED_UNIT}: {total}")
+    print(f"flops on the pass-through bus: {excluded}")
+    print(f"flops of the block: {total}")
     print(f"clock source   {'flops':>7}")
     for source in ("gate", "port", "logic", "undriven", "loop"):
         if sources[source]:
