@@ -12,6 +12,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import bus_scope
+
 ROOT = Path(__file__).resolve().parent.parent
 RUNS = ("idle", "halfload", "workload")
 IDLE_MAX_PCT = 15.0
@@ -243,7 +245,7 @@ def period_ns():
 # Power
 # ============================================================================
 
-def measure(work, netlist, spef):
+def measure(work, netlist, spef, scope):
     platform = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lib/NLDM"
     libraries_tt = [str(path) for path in libraries("TT")]
     libraries_tt += [str(path) for path in sorted(platform.glob("fakeram*.lib"))]
@@ -253,7 +255,7 @@ def measure(work, netlist, spef):
                  str(work / f"{name}_instances.txt")]
     environment = dict(os.environ, POWER_LIBS=" ".join(libraries_tt),
                        POWER_NETLIST=str(netlist), POWER_SPEF=str(spef),
-                       POWER_SDC=str(ROOT / "constraints/func.sdc"),
+                       POWER_SDC=str(ROOT / "constraints/func.sdc"), POWER_GROUPS=str(scope),
                        POWER_SCOPE="power_bench/bench/dut", POWER_RUNS=" ".join(runs))
     log = work / "power.log"
     with open(log, "w") as handle:
@@ -266,68 +268,145 @@ def measure(work, netlist, spef):
         report = work / f"{name}.rpt"
         if result.returncode != 0 or not report.exists():
             raise CannotRun(f"power analysis failed, see {log}")
-        values = re.findall(r"^(\w+)\s+([-\d.eE+]+)\s*$", report.read_text(), re.M)
-        results[name] = {key: float(value) for key, value in values}
+        results[name] = bus_scope.read_sums(report)
     return results
+
+
+def check_scope(netlist, groups, work, results):
+    """Bus cells by a second walk, and the timer's sums over the scope list."""
+    _, faults = bus_scope.check_connectivity(netlist, groups)
+    for name in RUNS:
+        _, run_faults = bus_scope.check_sums(
+            groups, bus_scope.read_listing(work / f"{name}_instances.txt"), results[name])
+        faults += [f"{name} {fault}" for fault in run_faults]
+    if faults:
+        raise CannotRun("bus scope check failed\n" + "\n".join(faults))
+
+
+# ============================================================================
+# SRAM power split
+# ============================================================================
+
+# The fake SRAM views charge a fixed energy on each clk transition whatever
+# ce_in, so the clock-pin share is that energy times the toggles of the pin.
+# The internal energy unit is the capacitance unit times the voltage unit
+# squared, as the timer reads it. The listing keeps seven digits, so the
+# split is allowed 0.1 % of the SRAM total.
+def clock_energy_pj(master):
+    path = Path(os.environ["FLOW_HOME"]) / f"platforms/asap7/lib/NLDM/{master}.lib"
+    if not path.exists():
+        raise CannotRun(f"no Liberty file {path}")
+    text = path.read_text()
+    capacitance = re.search(r"capacitive_load_unit\s*\(\s*([\d.]+)\s*,\s*(\w+)\s*\)", text)
+    voltage = re.search(r"voltage_unit\s*:\s*\"([\d.]+)(m?V)\"", text)
+    clock = re.search(r"pin\(clk\)\s*\{(.*?)\n    \}", text, re.S)
+    if not (capacitance and voltage and clock):
+        raise CannotRun(f"no capacitance unit, voltage unit or clk pin in {path}")
+    scale = float(capacitance.group(1)) * {"pf": 1.0, "ff": 1e-3}[capacitance.group(2).lower()]
+    scale *= (float(voltage.group(1)) * (1e-3 if voltage.group(2) == "mV" else 1.0)) ** 2
+    energies = []
+    for edge in ("rise_power", "fall_power"):
+        found = re.search(edge + r"\(\w+\)\s*\{[^}]*values\s*\(\s*\"([^\"]+)\"", clock.group(1))
+        if not found:
+            raise CannotRun(f"no clk {edge} in {path}")
+        values = {float(value) for value in found.group(1).split(",")}
+        if len(values) != 1:
+            raise CannotRun(f"clk {edge} of {master} depends on the slew")
+        energies.append(values.pop() * scale)
+    return sum(energies) / 2.0
+
+
+def clock_toggles(saif, macros):
+    """Duration in ps and clk toggle count of each macro in a pin-annotated SAIF."""
+    text = saif.read_text()
+    duration = re.search(r"\(DURATION\s+(\d+)\)", text)
+    if not duration or not re.search(r"\(TIMESCALE\s+1\s*ps\)", text):
+        raise CannotRun(f"{saif} has no 1 ps timescale or no duration")
+    toggles = {}
+    for macro in macros:
+        start = text.find(f"(INSTANCE {macro}\n")
+        end = text.find("(INSTANCE", start + 1)
+        record = re.search(r"\(clk\s+\(T0.*?\(TC\s+(\d+)\)", text[start:end]) if start >= 0 else None
+        if not record:
+            raise CannotRun(f"{saif} has no clk record for {macro}")
+        toggles[macro] = int(record.group(1))
+    return int(duration.group(1)), toggles
+
+
+def split_macros(work, listings):
+    """Leakage, clock-pin and access power of each SRAM and window, in mW."""
+    split = {}
+    for name in RUNS:
+        macros = {instance: power for instance, (master, power) in listings[name].items()
+                  if bus_scope.MACRO.match(master)}
+        duration_ps, toggles = clock_toggles(work / f"{name}.saif", macros)
+        for instance, (master, power) in listings[name].items():
+            if instance not in macros:
+                continue
+            internal, _, leakage, total = [value * 1e3 for value in power]
+            clock = clock_energy_pj(master) * toggles[instance] / duration_ps * 1e3
+            access = total - leakage - clock
+            tolerance = 1e-3 * total + 1e-6
+            if clock > internal + tolerance or access < -tolerance or leakage > total + tolerance:
+                raise CannotRun(f"{instance} {name}: clock pin {clock:.4f} mW, internal "
+                                f"{internal:.4f} mW, leakage {leakage:.4f} mW, total "
+                                f"{total:.4f} mW do not add up")
+            split[(instance, name)] = {"macro leakage": leakage, "macro clock": clock,
+                                       "macro access": access, "total": total,
+                                       "toggles": toggles[instance], "master": master}
+    return split
+
+
+def macro_report(work, split):
+    lines = ["SRAM power of each window in mW at TT. The SRAM views are typical-only",
+             "estimates, so these figures are estimates too. The clock-pin power is the",
+             "view's clk energy times the clk toggles of the window's activity file, and",
+             "access power is the rest above leakage.", ""]
+    header = f"{'instance':<42}{'window':>10}{'clk toggles':>13}{'leakage':>10}" \
+             f"{'clock pin':>11}{'access':>10}{'total':>10}"
+    lines += [header, "-" * len(header)]
+    order = sorted(split, key=lambda key: (key[0], RUNS.index(key[1])))
+    for instance, name in order:
+        values = split[(instance, name)]
+        lines.append(f"{instance:<42}{WINDOW_NAMES[name]:>10}{values['toggles']:>13}"
+                     f"{values['macro leakage']:>10.3f}{values['macro clock']:>11.3f}"
+                     f"{values['macro access']:>10.3f}{values['total']:>10.3f}")
+    lines += ["-" * len(header)]
+    for name in RUNS:
+        parts = [sum(values[part] for (_, window), values in split.items() if window == name)
+                 for part in ("macro leakage", "macro clock", "macro access", "total")]
+        lines.append(f"{'all SRAMs':<42}{WINDOW_NAMES[name]:>10}{'':>13}{parts[0]:>10.3f}"
+                     f"{parts[1]:>11.3f}{parts[2]:>10.3f}{parts[3]:>10.3f}")
+    (work / "macros.rpt").write_text("\n".join(lines) + "\n")
 
 
 # ============================================================================
 # Breakdown by unit and class
 # ============================================================================
 
-CLASSES = ("clock buffers", "clock gates", "registers", "combinational",
-           "hold buffers", "other buffers")
+CELL_CLASSES = ("clock buffers", "clock gates", "registers", "combinational",
+                "hold cells", "other buffers")
+MACRO_CLASSES = ("macro clock", "macro access", "macro leakage")
+CLASSES = CELL_CLASSES + MACRO_CLASSES
+COLUMNS = ["clock buf", "clock gate", "registers", "comb", "hold", "other buf",
+           "sram clock", "sram access", "sram leak"]
+WINDOW_NAMES = {"idle": "idle", "halfload": "halfload", "workload": "sustained"}
 REGISTER_CELL = re.compile(r"^(S?DFF|SDF|DHL|DLL|ASYNC)")
 CLOCK_CELL = re.compile(r"^(BUF|INV|CKINV)")
 OTHER_BUFFER = re.compile(r"^(rebuffer|input|output|scan_enable_buffer|split|wire|max_cap)\d*")
 UNIT = re.compile(r"^(u_\w+)\.")
-PORT = re.compile(r"^\s*(input|output)\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", re.M)
 
 
-def cell_outputs(models):
-    outputs = {}
-    for module, body in re.findall(r"^module\s+(\w+)\s*\(.*?\);(.*?)^endmodule",
-                                   models.read_text(), re.M | re.S):
-        outputs[module] = set(re.findall(r"^\s*output\s+(\w+)", body, re.M))
-    return outputs
+class Netlist(bus_scope.Netlist):
+    """The flat netlist, with the clock network and the units around a cell."""
 
-
-class Netlist:
-    """Instances, their pins and the nets between them, read from the flat netlist."""
-
-    def __init__(self, path, outputs):
-        text = path.read_text()
-        self.master = {}
-        self.drivers = {}
-        self.loads = {}
-        self.inputs = {}
-        self.output_nets = {}
-        for master, instance, pins in INSTANCE.findall(text):
-            if master == "module":
-                continue
-            name = instance.lstrip("\\")
-            self.master[name] = master
-            driven = outputs.get(master)
-            self.inputs[name] = []
-            self.output_nets[name] = []
-            for pin, net in PIN.findall(pins):
-                net = net.strip().lstrip("\\")
-                if not net:
-                    continue
-                is_output = pin in driven if driven is not None else pin.startswith("rd_out")
-                if is_output:
-                    self.drivers[net] = name
-                    self.output_nets[name].append(net)
-                else:
-                    self.loads.setdefault(net, []).append((name, pin))
-                    self.inputs[name].append(net)
-        self.clock_ports = [name for direction, name in PORT.findall(text)
-                            if direction == "input" and name in ("clk", "pclk")]
+    def nets_in(self, instance):
+        return [net for _, net in self.inputs[instance]]
 
     def clock_network(self):
         """Clock buffers, inverters and gates reached from the clock ports."""
         found = set()
-        nets = list(self.clock_ports)
+        nets = [port for port in self.ports["input"] if port in ("clk", "pclk")]
         seen = set(nets)
         while nets:
             net = nets.pop()
@@ -338,7 +417,7 @@ class Netlist:
                 if not (master.startswith("ICG") or CLOCK_CELL.match(master)):
                     continue
                 found.add(instance)
-                for output in self.output_nets[instance]:
+                for output in self.outputs[instance]:
                     if output not in seen:
                         seen.add(output)
                         nets.append(output)
@@ -347,7 +426,7 @@ class Netlist:
     def sink_units(self, instance, through):
         """Units of the named cells reached from an instance through unnamed ones."""
         units = set()
-        stack = list(self.output_nets[instance])
+        stack = list(self.outputs[instance])
         seen = set(stack)
         while stack and len(seen) < 20000:
             net = stack.pop()
@@ -356,7 +435,7 @@ class Netlist:
                 if match:
                     units.add(match.group(1))
                 elif through(load):
-                    for output in self.output_nets[load]:
+                    for output in self.outputs[load]:
                         if output not in seen:
                             seen.add(output)
                             stack.append(output)
@@ -364,17 +443,17 @@ class Netlist:
 
     def source_units(self, instance):
         units = set()
-        stack = list(self.inputs[instance])
+        stack = self.nets_in(instance)
         seen = set(stack)
         while stack and len(seen) < 20000:
-            driver = self.drivers.get(stack.pop())
+            driver = self.driver.get(stack.pop())
             if driver is None:
                 continue
             match = UNIT.match(driver)
             if match:
                 units.add(match.group(1))
                 continue
-            for net in self.inputs[driver]:
+            for net in self.nets_in(driver):
                 if net not in seen:
                     seen.add(net)
                     stack.append(net)
@@ -393,7 +472,7 @@ def classify(netlist):
         elif REGISTER_CELL.match(master):
             kind = "registers"
         elif re.match(r"^hold\d+$", instance):
-            kind = "hold buffers"
+            kind = "hold cells"
         elif OTHER_BUFFER.match(instance) and CLOCK_CELL.match(master):
             kind = "other buffers"
         else:
@@ -421,84 +500,75 @@ def classify(netlist):
     return placed
 
 
-def read_instances(path):
-    powers = {}
-    for line in path.read_text().splitlines():
-        fields = line.split()
-        if len(fields) != 6:
-            raise CannotRun(f"unparsed line in {path}: {line}")
-        powers[fields[0].replace("\\", "")] = (fields[1], float(fields[5]))
-    return powers
-
-
-def excluded(instance, master):
-    return master.startswith("fakeram") or "u_bus_pipeline" in instance
-
-
 def tabulate(title, rows, columns, totals=True):
     width = max([len(row) for row in rows] + [len(title), 5])
-    lines = [f"{title:<{width}}" + "".join(f"{column:>14}" for column in columns)]
+    lines = [f"{title:<{width}}" + "".join(f"{column:>12}" for column in columns)]
     lines.append("-" * len(lines[0]))
     for row, values in rows.items():
-        lines.append(f"{row:<{width}}" + "".join(f"{value:>14.3f}" for value in values))
+        lines.append(f"{row:<{width}}" + "".join(f"{value:>12.3f}" for value in values))
     if totals:
         lines.append("-" * len(lines[0]))
         sums = [sum(values[index] for values in rows.values()) for index in range(len(columns))]
-        lines.append(f"{'total':<{width}}" + "".join(f"{value:>14.3f}" for value in sums))
+        lines.append(f"{'total':<{width}}" + "".join(f"{value:>12.3f}" for value in sums))
     return lines
 
 
-def breakdown(work, netlist_path, models, results):
-    """Writes the power by unit and class of each window, and the summary."""
-    netlist = Netlist(netlist_path, cell_outputs(models))
+def unit_order(units):
+    return sorted(units, key=lambda unit: (not unit.startswith("u_"), unit))
+
+
+def breakdown(work, netlist, groups, listings, split, results):
+    """Block power of each window by unit and class, without the bus."""
     placed = classify(netlist)
-    by_unit = {}
-    by_class = {}
     tables = {}
     for name in RUNS:
-        powers = read_instances(work / f"{name}_instances.txt")
-        missing = [instance for instance in powers if instance not in placed]
-        if missing:
-            raise CannotRun(f"{len(missing)} instances of the timer not in the netlist, "
-                            f"first {missing[0]}")
         table = {}
-        for instance, (master, power) in powers.items():
-            if excluded(instance, master):
+        for instance, (master, power) in listings[name].items():
+            if groups[instance] == "bus":
                 continue
             unit, kind = placed[instance]
-            table.setdefault(unit, dict.fromkeys(CLASSES, 0.0))[kind] += power * 1e3
+            row = table.setdefault(unit, dict.fromkeys(CLASSES, 0.0))
+            if groups[instance] == "macros":
+                for part in MACRO_CLASSES:
+                    row[part] += split[(instance, name)][part]
+            else:
+                row[kind] += power[3] * 1e3
         tables[name] = table
-        by_unit[name] = {unit: sum(values.values()) for unit, values in table.items()}
-        by_class[name] = {kind: sum(values[kind] for values in table.values()) for kind in CLASSES}
 
-        units = sorted(table, key=lambda unit: (not unit.startswith("u_"), unit))
-        rows = {unit: [table[unit][kind] for kind in CLASSES] + [by_unit[name][unit]]
-                for unit in units}
-        columns = ["clock buf", "clock gate", "registers", "comb", "hold buf", "other buf",
-                   "total"]
-        lines = [f"Standard-cell power of the {name} window in mW, by unit and class,",
-                 "without the pass-through bus stages and the macros.", ""]
-        lines += tabulate("unit", rows, columns)
-        total = sum(by_unit[name].values())
-        if abs(total - results[name]["cells_mw"]) > 1e-3 * max(total, 1.0):
-            raise CannotRun(f"the {name} breakdown sums to {total:.3f} mW, "
-                            f"not {results[name]['cells_mw']:.3f} mW")
+        rows = {unit: [table[unit][kind] for kind in CLASSES] + [sum(table[unit].values())]
+                for unit in unit_order(table)}
+        lines = [f"Block power of the {WINDOW_NAMES[name]} window in mW by unit and class:",
+                 "standard cells and SRAMs, without the pass-through bus. SRAM columns are",
+                 "estimates from typical-only views.", ""]
+        lines += tabulate("unit", rows, COLUMNS + ["total"])
+        total = sum(values[-1] for values in rows.values())
+        expected = results[name]["cells"] + results[name]["macros"]
+        if abs(total - expected) > 1e-3 * max(expected, 1.0):
+            raise CannotRun(f"the {name} breakdown sums to {total:.3f} mW, not {expected:.3f} mW")
         (work / f"{name}_breakdown.rpt").write_text("\n".join(lines) + "\n")
+    return tables
 
-    # Summary: ratios, and each group against the share it would have if the
-    # block drew idle power between frames and full-load power on them
-    full = results["workload"]["cells_mw"]
-    lines = ["Standard-cell power of the three windows in mW, without the pass-through",
-             "bus stages and the macros. The excess is half-load power less the mean of",
-             "idle and full-load power.", ""]
+
+def summary(work, tables, results, targets):
+    full = results["workload"]["cells"]
+    lines = ["Power of the three windows in mW at TT. Block power is standard cells and",
+             "SRAMs without the pass-through bus. The ratios take standard cells only.",
+             "SRAM figures are estimates from typical-only views.", ""]
+    header = f"{'window':<12}{'cells':>10}{'bus':>10}{'SRAMs':>10}{'block':>10}{'of full':>10}"
+    lines += [header, "-" * len(header)]
     for name in RUNS:
-        lines.append(f"{name:<10} {results[name]['cells_mw']:>10.3f} mW  "
-                     f"{100.0 * results[name]['cells_mw'] / full:>6.1f} %")
+        values = results[name]
+        lines.append(f"{WINDOW_NAMES[name]:<12}{values['cells']:>10.3f}{values['bus']:>10.3f}"
+                     f"{values['macros']:>10.3f}{values['cells'] + values['macros']:>10.3f}"
+                     f"{100.0 * values['cells'] / full:>9.1f}%")
     lines.append("")
-    lines.append(f"idle_ratio_pct      {100.0 * results['idle']['cells_mw'] / full:.1f}")
-    lines.append(f"halfload_ratio_pct  {100.0 * results['halfload']['cells_mw'] / full:.1f}")
+    lines.append(f"idle_ratio_pct      {100.0 * results['idle']['cells'] / full:.1f}")
+    lines.append(f"halfload_ratio_pct  {100.0 * results['halfload']['cells'] / full:.1f}")
+    lines += [f"{key:<34}{value:.3f}" for key, value in targets]
     lines.append("")
-    columns = ["idle", "halfload", "workload", "excess"]
+
+    # Excess: half-load power less the mean of idle and full-load power
+    columns = ["idle", "halfload", "sustained", "excess"]
 
     def rows_of(groups, keys):
         rows = {}
@@ -507,16 +577,14 @@ def breakdown(work, netlist_path, models, results):
             rows[key] = values + [values[1] - (values[0] + values[2]) / 2.0]
         return rows
 
-    units = sorted(set().union(*[by_unit[name] for name in RUNS]),
-                   key=lambda unit: (not unit.startswith("u_"), unit))
+    by_unit = {name: {unit: sum(row.values()) for unit, row in tables[name].items()}
+               for name in RUNS}
+    by_class = {name: {kind: sum(row[kind] for row in tables[name].values()) for kind in CLASSES}
+                for name in RUNS}
+    units = unit_order(set().union(*[by_unit[name] for name in RUNS]))
     lines += tabulate("unit", rows_of(by_unit, units), columns)
     lines.append("")
-    classes = rows_of(by_class, CLASSES)
-    classes["clock tree"] = [classes["clock buffers"][index] + classes["clock gates"][index]
-                             for index in range(4)]
-    lines += tabulate("class", {key: classes[key] for key in CLASSES}, columns)
-    lines += tabulate("of which clock tree", {"clock tree": classes["clock tree"]}, columns,
-                      totals=False)[2:]
+    lines += tabulate("class", rows_of(by_class, CLASSES), columns)
     (work / "summary.rpt").write_text("\n".join(lines) + "\n")
 
 
@@ -578,22 +646,45 @@ def main():
             print(f"{name}: {windows[name][0]:.0f} to {windows[name][1]:.0f} ns, "
                   f"activity on {pins} cells")
 
-    # Power per window
+    # Bus scope
     if options.stage in ("all", "power"):
         for name in RUNS:
             (work / f"{name}.rpt").unlink(missing_ok=True)
-        results = measure(work, netlist, spef)
-        breakdown(work, netlist, work / "cells.v", results)
-        full = results["workload"]["cells_mw"]
-        idle_pct = 100.0 * results["idle"]["cells_mw"] / full
-        half_pct = 100.0 * results["halfload"]["cells_mw"] / full
-        print(f"{'run':<10} {'cells mW':>10} {'bus mW':>10} {'macros mW':>10} {'total mW':>10}")
+        cells = Netlist(netlist)
+        groups = bus_scope.groups(cells)
+        bus_scope.write_scope(work / "scope.txt", groups)
+        print(f"scope: {sum(group == 'bus' for group in groups.values())} bus cells, "
+              f"{sum(group == 'macros' for group in groups.values())} SRAMs, "
+              f"{sum(group == 'cells' for group in groups.values())} block cells")
+
+        # Power per window
+        results = measure(work, netlist, spef, work / "scope.txt")
+        check_scope(cells, groups, work, results)
+        listings = {name: bus_scope.read_listing(work / f"{name}_instances.txt") for name in RUNS}
+        split = split_macros(work, listings)
+        macro_report(work, split)
+        tables = breakdown(work, cells, groups, listings, split, results)
+
+        full = results["workload"]["cells"]
+        idle_pct = 100.0 * results["idle"]["cells"] / full
+        half_pct = 100.0 * results["halfload"]["cells"] / full
+        block = {name: results[name]["cells"] + results[name]["macros"] for name in RUNS}
+        targets = []
+        summary(work, tables, results, targets)
+
+        print(f"{'window':<10} {'cells mW':>10} {'bus mW':>10} {'SRAMs mW':>10} {'block mW':>10}")
         for name in RUNS:
             values = results[name]
-            print(f"{name:<10} {values['cells_mw']:>10.3f} {values['bus_mw']:>10.3f} "
-                  f"{values['macros_mw']:>10.3f} {values['total_mw']:>10.3f}")
+            print(f"{WINDOW_NAMES[name]:<10} {values['cells']:>10.3f} {values['bus']:>10.3f} "
+                  f"{values['macros']:>10.3f} {block[name]:>10.3f}")
         print(f"FIGURE idle_power_pct {idle_pct:.1f}")
         print(f"FIGURE halfload_power_pct {half_pct:.1f}")
+        for name in RUNS:
+            window_name = WINDOW_NAMES[name]
+            print(f"FIGURE {window_name}_block_mw {block[name]:.3f}")
+            for group in bus_scope.GROUPS:
+                print(f"FIGURE {window_name}_{group}_mw {results[name][group]:.3f}")
+
         missed = []
         if idle_pct > options.idle_max:
             missed.append(f"idle {idle_pct:.1f}% over {options.idle_max}%")
@@ -608,6 +699,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except CannotRun as error:
+    except (CannotRun, bus_scope.ScopeError) as error:
         print(f"power_ratios: {error}", file=sys.stderr)
         sys.exit(2)
