@@ -257,10 +257,11 @@ $(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/final.v
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-# Power reports of the three windows. A missed power ratio still leaves
-# complete reports, and its own check reports the miss, so only that outcome
-# is let through here.
+# Power reports of the three windows. A missed power ratio or target still
+# leaves complete reports, and its own check reports the miss, so only that
+# outcome is let through here.
 POWER_INPUTS := $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef scripts/power_ratios.py scripts/power_ratios.tcl \
+                scripts/bus_scope.py \
                 design.json rtl/files.f $(RTL_FILES) $(wildcard tb/*.sv tb/sram/*.sv tests/cases/*)
 
 $(VIEWS_WORK)/power.sha: $(POWER_INPUTS) FORCE
@@ -269,7 +270,7 @@ $(VIEWS_WORK)/power.sha: $(POWER_INPUTS) FORCE
 $(VIEWS_WORK)/power.pass: $(VIEWS_WORK)/power.sha scripts/check_views.py
 	rm -rf $(BUILD)/power/*.rpt $(VIEWS_DIR)/power
 	$(MAKE) --no-print-directory power-run > $(VIEWS_WORK)/power.log 2>&1 \
-	    || grep -q '^power ratios missed' $(VIEWS_WORK)/power.log \
+	    || grep -q '^power \(ratios\|targets\) missed' $(VIEWS_WORK)/power.log \
 	    || { tail -20 $(VIEWS_WORK)/power.log; exit 1; }
 	mkdir -p $(VIEWS_DIR)/power
 	cp $(BUILD)/power/*.rpt $(VIEWS_DIR)/power/
@@ -377,16 +378,17 @@ vt-share: $(FLOW_DIR)/final.def
 	python3 scripts/vt_share.py $<
 
 # The power run writes the reports of the three windows and misses when a
-# ratio does. power-ratios reruns it only when its inputs change, and judges
-# the ratios from the last run's log.
-power-run: $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef scripts/power_ratios.tcl
+# ratio or a target does. power-ratios reruns it only when its inputs change,
+# and judges both from the last run's log.
+power-run: $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef scripts/power_ratios.tcl scripts/bus_scope.py
 	python3 scripts/power_ratios.py --netlist $(FLOW_DIR)/final.v \
 	    --spef $(FLOW_DIR)/final.spef --work $(BUILD)/power
 
 power-ratios: $(VIEWS_WORK)/power.pass
 	@grep '^FIGURE idle_power_pct' $(VIEWS_WORK)/power.log
 	@grep '^FIGURE halfload_power_pct' $(VIEWS_WORK)/power.log
-	@if grep '^power ratios missed' $(VIEWS_WORK)/power.log; then exit 1; fi
+	@grep '^FIGURE \(idle\|sustained\)_block_' $(VIEWS_WORK)/power.log
+	@if grep '^power \(ratios\|targets\) missed' $(VIEWS_WORK)/power.log; then exit 1; fi
 
 # Runs every check even when one misses, and fails if any did.
 targets:

@@ -20,6 +20,14 @@ IDLE_MAX_PCT = 15.0
 HALFLOAD_MAX_PCT = 60.0
 THREADS = "4"
 
+# Block power (standard cells and SRAMs, bus excluded) of the release 1.0
+# layout rebuilt from commit 4b3f815, measured by the power stage of this
+# script at commit 19e3d96 on that layout's activity files
+BASELINE_IDLE_BLOCK_MW = 10.256
+BASELINE_SUSTAINED_BLOCK_MW = 52.650
+IDLE_TARGET_SHARE = 1.0 / 3.0
+SUSTAINED_TARGET_SAVING_PCT = 15.0
+
 LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 THRESHOLDS = ("RVT", "LVT", "SLVT")
 
@@ -562,8 +570,8 @@ def summary(work, tables, results, targets):
                      f"{values['macros']:>10.3f}{values['cells'] + values['macros']:>10.3f}"
                      f"{100.0 * values['cells'] / full:>9.1f}%")
     lines.append("")
-    lines.append(f"idle_ratio_pct      {100.0 * results['idle']['cells'] / full:.1f}")
-    lines.append(f"halfload_ratio_pct  {100.0 * results['halfload']['cells'] / full:.1f}")
+    lines.append(f"{'idle_ratio_pct':<34}{100.0 * results['idle']['cells'] / full:.1f}")
+    lines.append(f"{'halfload_ratio_pct':<34}{100.0 * results['halfload']['cells'] / full:.1f}")
     lines += [f"{key:<34}{value:.3f}" for key, value in targets]
     lines.append("")
 
@@ -669,7 +677,12 @@ def main():
         idle_pct = 100.0 * results["idle"]["cells"] / full
         half_pct = 100.0 * results["halfload"]["cells"] / full
         block = {name: results[name]["cells"] + results[name]["macros"] for name in RUNS}
-        targets = []
+        idle_share_pct = 100.0 * block["idle"] / BASELINE_IDLE_BLOCK_MW
+        saving_pct = 100.0 * (1.0 - block["workload"] / BASELINE_SUSTAINED_BLOCK_MW)
+        targets = [("idle_block_baseline_mw", BASELINE_IDLE_BLOCK_MW),
+                   ("sustained_block_baseline_mw", BASELINE_SUSTAINED_BLOCK_MW),
+                   ("idle_block_of_baseline_pct", idle_share_pct),
+                   ("sustained_block_saving_pct", saving_pct)]
         summary(work, tables, results, targets)
 
         print(f"{'window':<10} {'cells mW':>10} {'bus mW':>10} {'SRAMs mW':>10} {'block mW':>10}")
@@ -684,6 +697,8 @@ def main():
             print(f"FIGURE {window_name}_block_mw {block[name]:.3f}")
             for group in bus_scope.GROUPS:
                 print(f"FIGURE {window_name}_{group}_mw {results[name][group]:.3f}")
+        for key, value in targets:
+            print(f"FIGURE {key} {value:.3f}")
 
         missed = []
         if idle_pct > options.idle_max:
@@ -692,6 +707,19 @@ def main():
             missed.append(f"half-load {half_pct:.1f}% over {options.halfload_max}%")
         if missed:
             print("power ratios missed: " + ", ".join(missed))
+
+        # Targets of the next release
+        short = []
+        if idle_share_pct > 100.0 * IDLE_TARGET_SHARE:
+            short.append(f"idle block {block['idle']:.3f} mW over a third of "
+                         f"{BASELINE_IDLE_BLOCK_MW:.3f} mW")
+        if saving_pct < SUSTAINED_TARGET_SAVING_PCT:
+            short.append(f"sustained block {block['workload']:.3f} mW is {saving_pct:.1f}% "
+                         f"below {BASELINE_SUSTAINED_BLOCK_MW:.3f} mW, not "
+                         f"{SUSTAINED_TARGET_SAVING_PCT:.0f}%")
+        if short:
+            print("power targets missed: " + ", ".join(short))
+        if missed or short:
             return 1
     return 0
 
