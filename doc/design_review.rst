@@ -19,8 +19,11 @@ DR-33 come from the survivors of the mutation check (Run record: mutant
 survivors, section 2). DR-34 and DR-35 come from the closure runs after RTL
 freeze, the half-load power and the hold cells. DR-36 to DR-43 come from a
 review of the plan as changed by DR-34, made against the requirements and the
-changed plan alone. The findings are listed below with their failing case,
-severity, fix and cover.
+changed plan alone. DR-44 to DR-51 come from a review, made in the same way,
+of the plan as changed for the power of release 1.1 (macro gates on the
+descriptor SRAMs, gate opening cycles, larger sink clusters, the bus scope by
+connectivity and the block power targets). The findings are listed below with
+their failing case, severity, fix and cover.
 
 .. list-table::
    :header-rows: 1
@@ -446,8 +449,8 @@ severity, fix and cover.
        the plan's text, ``pix_tready`` rises in cycle 12 rather than 11.
      - None. The figure is measured: ``pix_tready`` rises 11 to 21 cycles
        after an offer in the half-load and idle runs.
-     - ``make gate-timing`` (READY line of its report). The opening cycles of
-       the individual gates are not checked.
+     - ``make gate-timing`` (READY line of its report). Since release 1.1 the
+       same check also holds every gate to its opening cycle (DR-44).
    * - DR-41
      - minor
      - Read literally, the read issue rule allows a read only every second
@@ -470,6 +473,84 @@ severity, fix and cover.
        and the order is free.
      - Not tested. Whether the two loads meet in one cycle in any bench run
        was not measured.
+   * - DR-44
+     - major
+     - The opening cycles first given for the read side (crossbar to tensor
+       output, 7 to 11) were two cycles later than the wake chain allows.
+       Each unit there opens one cycle after the one before, so a design that
+       follows the chain from the line buffer's cycle 4 opens the crossbar in
+       cycle 5 and would fail the check.
+     - The table gives 5 to 9 on the read side. They are lower bounds, and
+       the RTL opens two cycles later.
+     - ``make gate-timing`` on the RTL and both netlists, half-load and idle
+       runs. The check was seen to fail with one opening cycle set a cycle
+       too late.
+   * - DR-45
+     - minor
+     - The horizontal side's opening cycles (sequencer 1, ``pixel_input`` 2,
+       horizontal filter 3) are one cycle earlier than the wake chain as
+       written reaches, so a gate one cycle early would pass.
+     - None. They are the cycles that the RTL reaches with a request queued
+       (half-load run), and the specification says so.
+     - ``make gate-timing``, half-load run.
+   * - DR-46
+     - major
+     - The sustained target (44.75 mW) is met by 0.06 mW from the macro gates
+       alone, and the clock tree's share was not quantified.
+     - A trial layout of the changed RTL and tree was measured before the
+       release run: idle 2.17 mW and sustained 43.55 mW of block power, with
+       the tree at 810 buffers against 1,239 and its buffers drawing 6.48 mW
+       against 7.75 mW at full load.
+     - The power run of the release 1.1 sign-off (``make power-ratios``),
+       which judges both targets.
+   * - DR-47
+     - minor
+     - The idle limit was written as 3.40 mW, above one third of the
+       baseline.
+     - The baseline was measured with the new scope (10.256 mW), and the
+       limit is written as 3.418 mW. The script computes it from the
+       baseline.
+     - ``make power-ratios``.
+   * - DR-48
+     - major
+     - A one-beat descriptor in a gap is written two edges after it is
+       accepted. If the queue's unit gate were woken through the generic
+       chain it would open a cycle late, the macro would miss the write and
+       a stale entry would run as a request.
+     - None in the RTL. ``descriptor_port`` asserts ``wake_out`` one edge
+       after it accepts a beat, so the queue's gate is open for every write.
+       The specification states it, and an assertion in the queue checks it.
+     - Assertion ``write_clocked`` in every bench run on the RTL. No bench run
+       sends a descriptor of one beat, and the testbench is locked for this
+       release, so that case is covered by the assertion only where a run
+       reaches it.
+   * - DR-49
+     - minor
+     - A descriptor accepted just before the last output beat is written in
+       the first gap cycle, which the macro gates' closing cycle of 0 does
+       not allow. ``descriptor_port`` had the same exposure.
+     - The specification counts a descriptor as in flight until its queue
+       write, so no gap starts before it.
+     - Not tested. The gate monitor starts a gap at the last output beat
+       and does not follow descriptors, and no bench run sends a descriptor
+       in the two cycles before a last output beat.
+   * - DR-50
+     - minor
+     - The reset rule forces every gate enable to 1 in reset, which
+       contradicts the macro gates without a reset term.
+     - The specification names the descriptor queue's load and macro gates
+       as the exceptions.
+     - Four-state simulation (``make xcheck``), no control output unknown
+       after reset.
+   * - DR-51
+     - minor
+     - The gate check runs only in gaps, so a gate left open after a
+       discarded request, which sends no last output beat, is not checked.
+     - None. The gate monitor also starts a gap at the release of both
+       resets, and the specification now says so. Gaps after a discarded
+       request stay unchecked.
+     - ``make gate-timing`` (idle and half-load runs). Open for discarded
+       requests.
 
 2 Checks without a finding
 ==========================
@@ -501,5 +582,5 @@ defined output (DR-30 and DR-31). The pixel FIFO count mutant (DR-33) was
 proved equivalent in that run, and left undecided in run 16.
 
 Open weaknesses stay listed in their rows: DR-28 (whole-beat fetch of zoom
-rows), DR-37 and DR-38 (power in two rare cases), and the untested parts of
-DR-40 and DR-43.
+rows), DR-37 and DR-38 (power in two rare cases), the untested part of
+DR-43, and the cases of DR-48, DR-49 and DR-51 that no bench run reaches.

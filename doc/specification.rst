@@ -438,6 +438,11 @@ formed in the cycle of the access and is taken by the gate's latch while the
 clock is low, like the chip enable at the macro pin. The gate has no reset
 term, because the queue reads nothing during reset.
 
+A write needs the unit gate open as well. ``descriptor_port`` asserts its
+``wake_out`` one edge after it accepts a beat and ``write_valid`` two edges
+after, so the queue's enable register is set in the cycle of every write,
+a descriptor of one beat included. The queue asserts this in simulation.
+
 6.2 Sequencer
 -------------
 
@@ -567,7 +572,10 @@ The crossing logic on both sides (the Gray counters, the pause synchronizer,
 the APB mirrors of the counters and the event detection) uses the cross
 resets. A reset of one domain alone therefore cannot leave a half-finished
 crossing. All clock-gate enables are forced to 1 while ``core_reset`` is
-asserted, because a synchronous reset needs clock edges.
+asserted, because a synchronous reset needs clock edges. The gates of the
+descriptor queue's load register and macros are the exception. They clock
+no register with a reset, and a macro clocked in reset with its chip enable
+low would only put X on its read data.
 
 A core reset alone empties the descriptor queue, drops a partly received
 descriptor, the request in flight and its partial output. The APB registers
@@ -632,9 +640,9 @@ the unit gates and stage gates where synthesis placed them, so each unit
 keeps its own subtree, and the SRAM clock pins stay on the tree to be
 balanced with the registers. The tree uses SLVT ``BUFx4`` to ``BUFx12``
 buffers with a skew bound of 30 ps and is routed on M4 to M7. Sink
-clusters hold up to 48 registers within 80 um, which cuts the buffers that
-drive them by about a quarter against the tree builder's own clusters at no
-cost in insertion or skew. Port budgets
+clusters hold up to 48 registers within 80 um, which cuts the tree's
+buffers by about a third against the tree builder's own clusters with no
+more insertion or skew. Port budgets
 count from the mean arrival at the registers, so the depth of the tree does
 not reduce them, but the 5 % derates act on the whole insertion on both
 sides of a port path. SLVT buffers cut the insertion by about a fifth against
@@ -724,9 +732,10 @@ both stages in two cycles.
 8.1 Opening and closing
 -----------------------
 
-A gap runs from the output beat with ``ten_tlast`` of a request to the next
-beat offered on the pixel or descriptor port, when no other request is in
-flight. In a gap every gate closes in the cycles below and stays closed. A
+A gap runs from the output beat with ``ten_tlast`` of a request, or from the
+release of both resets, to the next beat offered on the pixel or descriptor
+port, when no other request is in flight. A descriptor counts as in flight
+until its queue write. In a gap every gate closes in the cycles below and stays closed. A
 gate counts as open in a cycle whose closing edge it passes, so a stage gate
 below a closed unit gate is closed. Cycle 0 is the first cycle after the edge
 that takes the last output beat.
@@ -755,12 +764,14 @@ Gate timing
 
 The table gives, for each gate, the first gap cycle from which it stays
 closed and the first cycle after the offer that ends a gap in which it may
-open. The opening cycles are those of a pixel beat offered with a request
-queued, which is the earliest case, and follow the wake chain: the sequencer
-sees ``frame_offered`` in cycle 1 and each unit downstream opens one or more
-cycles after the unit before it. A gate that opens earlier wastes power, and
-one that opens later than its unit's first input valid loses data, which the
-testbench sees. The patterns are matched in order, and the first match
+open. The opening cycles are lower bounds for a pixel beat offered with a
+request queued, which is the earliest case. On the horizontal side they are
+the cycles that the RTL reaches in that case (the sequencer in cycle 1). On
+the read side they follow the wake chain, one cycle a unit from the line
+buffer's cycle 4, as the closing cycles do, and the RTL opens two cycles
+later than that. A gate that opens earlier wastes power, and one that opens
+later than its unit's first input valid loses data, which the testbench
+sees. The patterns are matched in order, and the first match
 applies.
 
 ============================================  ======  =====  ==========================================
@@ -776,16 +787,16 @@ Gates                                         Closed  Opens  Last term to fall
 ``u_horizontal_filter.*``                     0       3      line-buffer write
 ``u_line_buffer.u_unit_gate``                 4       4      ``v_wake``
 ``u_line_buffer.*``                           0       4      read and write valids
-``u_bank_crossbar.u_unit_gate``               5       7      wake
-``u_bank_crossbar.*``                         0       7      read data valid
-``u_vertical_filter.u_unit_gate``             6       8      wake
-``u_vertical_filter.*``                       0       8      stage valid
-``u_color_matrix.u_unit_gate``                7       9      wake
-``u_color_matrix.*``                          0       9      stage valid
-``u_tensor_convert.u_unit_gate``              8       10     wake
-``u_tensor_convert.*``                        0       10     stage valid
-``u_tensor_output.u_unit_gate``               9       11     wake
-``u_tensor_output.*``                         0       11     output beat
+``u_bank_crossbar.u_unit_gate``               5       5      wake
+``u_bank_crossbar.*``                         0       5      read data valid
+``u_vertical_filter.u_unit_gate``             6       6      wake
+``u_vertical_filter.*``                       0       6      stage valid
+``u_color_matrix.u_unit_gate``                7       7      wake
+``u_color_matrix.*``                          0       7      stage valid
+``u_tensor_convert.u_unit_gate``              8       8      wake
+``u_tensor_convert.*``                        0       8      stage valid
+``u_tensor_output.u_unit_gate``               9       9      wake
+``u_tensor_output.*``                         0       9      output beat
 ``u_bus_pipeline.*``                          none    none   ``wbk_in_valid``, not checked
 ============================================  ======  =====  ==========================================
 
@@ -1030,14 +1041,16 @@ with the same windows. The table gives them.
 =========================  =====================  ===========================
 Window                     Release 1.0            Target
 =========================  =====================  ===========================
-Idle                       10.19 mW               at most one third, 3.40 mW
-Sustained                  52.58 mW               at least 15% less, 44.69 mW
+Idle                       10.256 mW              at most one third, 3.418 mW
+Sustained                  52.650 mW              at least 15% less, 44.752 mW
 =========================  =====================  ===========================
 
 In release 1.0 the two descriptor macros were clocked on every edge and drew
-7.94 mW of clock-pin power in both windows, 78% of the idle block power. Their
-macro gates (section 6.1) remove it. The clock tree is built with larger sink
-clusters (section 7.4), which takes out about a quarter of its buffers.
+7.94 mW of clock-pin power in both windows, 77% of the idle block power.
+Their macro gates (section 6.1) remove it, which alone would leave the
+sustained target met by 0.06 mW. The clock tree is therefore built with
+larger sink clusters (section 7.4), which takes out about a third of the
+tree's buffers and the power they draw.
 
 13 Test
 =======
