@@ -142,6 +142,9 @@ module descriptor_queue (
     retire_clocked : assert property (@(posedge clk) disable iff (core_reset)
         !v_retire || unit_enable);
 
+    write_clocked : assert property (@(posedge clk) disable iff (core_reset)
+        !write_valid || unit_enable);
+
     // ------------------------------------------------------------------------
     // Macros
     // ------------------------------------------------------------------------
@@ -156,12 +159,23 @@ module descriptor_queue (
     for (genvar half = 0; half < 2; half++) begin : ram
         logic chip_enable;
         logic write_enable;
+        logic macro_clk;
 
         assign write_enable = write_valid & (write_half == 1'(half));
         assign chip_enable  = write_enable | read_issue;
 
+        // The macro's view charges every clock edge, so the macro is
+        // clocked only on its accesses. The enable is not registered, and
+        // the gate's latch takes it while the clock is low.
+        clock_gate u_macro_gate (
+            .clk         (unit_clk),
+            .enable      (chip_enable),
+            .test_enable (scan_en),
+            .gated_clk   (macro_clk)
+        );
+
         descriptor_ram u_wrap (
-            .clk          (clk),
+            .clk          (macro_clk),
             .scan_en      (scan_en),
             .chip_enable  (chip_enable),
             .write_enable (write_enable),
