@@ -105,8 +105,9 @@ set hold_margin           10
 set hold_cells            {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # The hold ECO on the routed layout fixes endpoints below this margin, with
-# one delay cell a step larger for each step of deficit
-set eco_hold_margin       3
+# one delay cell a step larger for each step of deficit. At 3 ps the routed
+# hold came out at +7.4 ps at FF, at 10 ps it is +10.0 ps for 13 cells.
+set eco_hold_margin       10
 set eco_hold_step         8
 
 # ----------------------------------------------------------------------------
@@ -116,7 +117,10 @@ set eco_hold_step         8
 set signal_layers         {M2 M7}
 set clock_layers          {M4 M7}
 set route_adjustment      0.10
-set route_setup_margin    5
+
+# Setup repair at global routing aims 15 ps above zero, because the routed
+# slack came out 8.6 ps with a 5 ps aim and the smaller tree
+set route_setup_margin    15
 
 # Fillers go in after detailed routing, so only those without metal of
 # their own beyond the rails are used.
