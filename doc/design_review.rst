@@ -22,8 +22,10 @@ review of the plan as changed by DR-34, made against the requirements and the
 changed plan alone. DR-44 to DR-51 come from a review, made in the same way,
 of the plan as changed for the power of release 1.1 (macro gates on the
 descriptor SRAMs, gate opening cycles, larger sink clusters, the bus scope by
-connectivity and the block power targets). The findings are listed below with
-their failing case, severity, fix and cover.
+connectivity and the block power targets), and DR-52 from the power
+baseline of the release layout, which the RTL change of release 1.1 answers.
+The findings are listed below with their failing case, severity, fix and
+cover.
 
 .. list-table::
    :header-rows: 1
@@ -551,6 +553,17 @@ their failing case, severity, fix and cover.
        request stay unchecked.
      - ``make gate-timing`` (idle and half-load runs). Open for discarded
        requests.
+   * - DR-52
+     - major
+     - The release 1.0 layout clocked both descriptor SRAMs on every edge, and
+       the kit's SRAM view charges each edge: 7.935 mW of clock-pin power in
+       every window, 77 % of the idle block power (Run record: power
+       baseline).
+     - Each descriptor SRAM has a macro gate enabled by its chip enable
+       (Bufflehead-RSZ Specification, section 6.1). The review of DR-44 to
+       DR-51 covered this change.
+     - The twelve bench runs, ``make gate-timing`` and the power run of the
+       release 1.1 sign-off (Run record: release 1.1 power).
 
 2 Checks without a finding
 ==========================

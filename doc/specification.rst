@@ -641,8 +641,9 @@ keeps its own subtree, and the SRAM clock pins stay on the tree to be
 balanced with the registers. The tree uses SLVT ``BUFx4`` to ``BUFx12``
 buffers with a skew bound of 30 ps and is routed on M4 to M7. Sink
 clusters hold up to 48 registers within 80 um, which cuts the tree's
-buffers by about a third against the tree builder's own clusters with no
-more insertion or skew. Port budgets
+buffers by about a third against the tree builder's own clusters, with
+about the same insertion and skew (6 ps more mean insertion at SS on the
+routed layout, 1 ps less at FF). Port budgets
 count from the mean arrival at the registers, so the depth of the tree does
 not reduce them, but the 5 % derates act on the whole insertion on both
 sides of a port path. SLVT buffers cut the insertion by about a fifth against
