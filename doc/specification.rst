@@ -917,19 +917,21 @@ simulator at one lane, through a wrapper that sets the parameter, because the
 sign-off bench keeps the design's own. The wrapper passes ``+lanes=1``, with
 which the bench skips the request cycle limits of ``test=large`` and allows
 three times the cycles for every wait and its watchdog. All other checks
-apply. All twelve runs pass at one lane at commits 25941c0 and ab0b745. The
-request times of both lane counts below were measured at commit 25941c0,
-before a request waited for its frame's first beat (section 8), which adds
-two cycles to each timed request at two lanes.
+apply. All twelve runs pass at one lane at commit 8501c7b. The request
+times of both lane counts below were measured at that commit, after a request
+began to wait for its frame's first beat (section 8). That wait adds two
+cycles to each timed request of ``test=large`` at either lane count against
+the figures of commit 25941c0, and leaves the back-to-back figures of
+``test=workload`` unchanged.
 
 =================  ==========================================  =========  ========
 Run                Request                                     Two lanes  One lane
 =================  ==========================================  =========  ========
 ``test=workload``  256x256 to 128x128, back to back            16,384     32,768
-``test=large``     640x480 to 224x224                          53,980     107,899
-``test=large``     256x128 to 16x32, step 1 across             4,110      5,142
-``test=large``     64x1024 to 16x256, step 1 across            8,230      16,430
-``test=large``     2048x16 to 512x4, step 1/8 across           8,102      12,507
+``test=large``     640x480 to 224x224                          53,982     107,901
+``test=large``     256x128 to 16x32, step 1 across             4,112      5,144
+``test=large``     64x1024 to 16x256, step 1 across            8,232      16,432
+``test=large``     2048x16 to 512x4, step 1/8 across           8,104      12,509
 =================  ==========================================  =========  ========
 
 10 Memories
