@@ -156,6 +156,8 @@ VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift
 FINAL_DB     := $(FLOW_DIR)/final.odb
 VIEW_INPUTS  := $(FINAL_DB) $(FLOW_DIR)/final.spef flow/settings.tcl flow/views_setup.tcl tools/tools.mk
+MODEL_SDC    := $(VIEWS_DIR)/$(TOP)_func_model.sdc
+MODEL_INSERTION := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/model_$(corner)_insertion.rpt)
 
 # $(call view_session,SCRIPT,OUTPUT,VARIABLES)
 view_session = @mkdir -p $(VIEWS_WORK); \
@@ -196,15 +198,20 @@ $(VIEWS_WORK)/model_$(1).sha: $(VIEWS_WORK)/model_func.sdc flow/views_model.tcl 
 
 $(VIEWS_DIR)/$(TOP)_$(1).lib: $(VIEWS_WORK)/model_$(1).sha
 	$$(call view_session,flow/views_model.tcl,$$@,VIEW_CORNER=$(1) \
-	    VIEW_SDC=$(VIEWS_WORK)/model_func.sdc FLOW_INPUT=$(FINAL_DB))
+	    VIEW_SDC=$(VIEWS_WORK)/model_func.sdc VIEW_INSERTION=$(VIEWS_WORK)/model_$(1)_insertion.rpt \
+	    FLOW_INPUT=$(FINAL_DB))
 
-$(VIEWS_WORK)/top_$(1).sha: $(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_func.sdc $(FLOW_DIR)/final.v \
-                            flow/views_top.tcl flow/settings.tcl flow/views_setup.tcl tools/tools.mk FORCE
+$(VIEWS_WORK)/model_$(1)_insertion.rpt: $(VIEWS_DIR)/$(TOP)_$(1).lib
+	@test -f $$@
+
+$(VIEWS_WORK)/top_$(1).sha: $(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_func.sdc $(MODEL_SDC) \
+                            $(FLOW_DIR)/final.v flow/views_top.tcl flow/settings.tcl flow/views_setup.tcl \
+                            tools/tools.mk FORCE
 	$$(call hash_inputs,$$@,$$(filter-out FORCE,$$^),$(PNR_VERSION))
 
 $(VIEWS_WORK)/top_$(1).rpt: $(VIEWS_WORK)/top_$(1).sha
 	$$(call view_session,flow/views_top.tcl,$$@,VIEW_CORNER=$(1) VIEW_MODEL=$(VIEWS_DIR)/$(TOP)_$(1).lib \
-	    VIEW_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc VIEW_NETLIST=$(FLOW_DIR)/final.v)
+	    VIEW_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc VIEW_MODEL_SDC=$(MODEL_SDC) VIEW_NETLIST=$(FLOW_DIR)/final.v)
 
 $(VIEWS_WORK)/model_$(1).pass: $(VIEWS_WORK)/top_$(1).rpt $(VIEWS_WORK)/flat_func_$(1).rpt \
                                scripts/check_views.py scripts/view_reports.py
@@ -224,7 +231,15 @@ $(VIEWS_WORK)/model_func.sdc: constraints/func.sdc
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/flat_%_$(corner).rpt) \
                            scripts/integration_sdc.py scripts/view_reports.py
 	python3 scripts/integration_sdc.py --mode $* --written $(VIEWS_WORK)/flat_$*_SS.sdc \
-	    --reports $(wordlist 1,3,$^) --output $@
+	    --reports $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/flat_$*_$(corner).rpt) --output $@ \
+	    $(if $(filter func,$*),--fragment $(MODEL_SDC) --insertion $(MODEL_INSERTION))
+
+# The port bounds that a top sets around the model come with the functional
+# constraints.
+$(VIEWS_DIR)/$(TOP)_func.sdc: $(MODEL_INSERTION)
+
+$(MODEL_SDC): $(VIEWS_DIR)/$(TOP)_func.sdc
+	@test -f $@
 
 # Abstract placed, routed and checked in a small top
 $(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/final.lef
@@ -277,7 +292,7 @@ $(VIEWS_WORK)/power.pass: $(VIEWS_WORK)/power.sha scripts/check_views.py
 
 VIEW_FILES  := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v) \
                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
-               $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc)
+               $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(MODEL_SDC)
 VIEW_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/model_$(corner).pass) \
                $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/sdc_$(mode)_$(corner).pass)) \
                $(VIEWS_WORK)/lef.pass $(VIEWS_WORK)/power.pass

@@ -46,4 +46,7 @@ foreach clock [lsort [dict keys $references]] {
                       [get_property $pin arrival_max_rise]]
     puts $report [format "%-10s %-10s %-6s %-5s %s" register $clock pin - [lindex $pins 0]]
 }
+if {$mode eq "func"} {
+    report_bounded_insertion $report input
+}
 close $report

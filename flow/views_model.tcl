@@ -10,6 +10,15 @@ set database $::env(FLOW_INPUT)
 read_routed_block $database $::env(VIEW_SDC) [file rootname $database].spef
 write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $output.raw
 
+# The model follows only part of the tree's change with the slew at its clock
+# pin, so an output's insertion is taken here at an ideal clock edge, and an
+# input's in the flat timing with the driving cell. Either way the bounds
+# around the model come out pessimistic.
+set channel [open $::env(VIEW_INSERTION) w]
+puts $channel [format "%-10s %-10s %-6s %-5s %10s" kind name side check value]
+report_bounded_insertion $channel output
+close $channel
+
 # ----------------------------------------------------------------------------
 # Estimate note
 # ----------------------------------------------------------------------------

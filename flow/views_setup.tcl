@@ -42,6 +42,14 @@ set interfaces {
                 output {apb_prdata[*] apb_pready apb_pslverr irq}}
 }
 
+# Ports that the functional mode bounds with set_max_delay alone. They have
+# no hold bound, so only setup is reported for them.
+set bounded_ports {
+    scan       {input  {scan_in[*]}
+                output {scan_out[*]}}
+    reset      {input  {rst_n presetn}}
+}
+
 # ----------------------------------------------------------------------------
 # Routed block
 # ----------------------------------------------------------------------------
@@ -85,8 +93,72 @@ proc report_interfaces {channel} {
             }
         }
     }
+    dict for {name sides} $::bounded_ports {
+        dict for {side patterns} $sides {
+            set from [expr {$side eq "input" ? "-from" : "-to"}]
+            puts $channel [format "%-10s %-10s %-6s %-5s %10s" slack $name $side setup \
+                               [worst_slack max $from [get_ports $patterns]]]
+        }
+    }
     foreach {check delay} {setup max hold min} {
         puts $channel [format "%-10s %-10s %-6s %-5s %10s" slack block all $check \
                            [worst_slack $delay]]
     }
+}
+
+# ----------------------------------------------------------------------------
+# Clock insertion of the bounded ports
+# ----------------------------------------------------------------------------
+
+# A bound set with -ignore_clock_latency leaves out the clock path inside the
+# block, which a timing model folds into its arcs and checks. This gives, for
+# each bounded port of one side and each clock, the insertion of the worst path
+# from the block's clock pin: early at the capturing register of an input, late
+# at the launching register of an output.
+proc report_bounded_insertion {channel wanted} {
+    dict for {name sides} $::bounded_ports {
+        dict for {side patterns} $sides {
+            if {$side ne $wanted} {
+                continue
+            }
+            foreach port [get_ports $patterns] {
+                foreach clock [all_clocks] {
+                    if {$side eq "input"} {
+                        set paths [find_timing_paths -path_delay max -from $port -to $clock]
+                    } else {
+                        set paths [find_timing_paths -path_delay max -from $clock -to $port]
+                    }
+                    if {![llength $paths]} {
+                        continue
+                    }
+                    set path [lindex $paths 0]
+                    set source [lindex [get_property $clock sources] 0]
+                    if {$side eq "input"} {
+                        set register [clock_pin_of [get_property $path endpoint]]
+                        set insertion [expr {[get_property $register arrival_min_rise]
+                                             - [get_property $source arrival_min_rise]}]
+                        set edge early
+                    } else {
+                        set register [clock_pin_of [get_property $path startpoint]]
+                        set insertion [expr {[get_property $register arrival_max_rise]
+                                             - [get_property $source arrival_max_rise]}]
+                        set edge late
+                    }
+                    puts $channel [format "%-10s %-10s %-6s %-5s %10.1f" bounded \
+                                       [get_full_name $port] [get_name $clock] $edge $insertion]
+                }
+            }
+        }
+    }
+}
+
+# Clock pin of the register that owns a path's start or end pin
+proc clock_pin_of {pin} {
+    set instance [get_cells -of_objects $pin]
+    foreach candidate [get_pins -of_objects $instance -filter "direction == input"] {
+        if {[sta::is_clock $candidate]} {
+            return $candidate
+        }
+    }
+    error "no clock pin on [get_full_name $instance]"
 }

@@ -47,9 +47,11 @@ link_design model_top
 # ----------------------------------------------------------------------------
 
 # The model's arcs are nominal, so the block's derates apply to them here
-# as they do in the flat timing.
+# as they do in the flat timing. The bounds around the model replace those
+# that the block sets with -ignore_clock_latency.
 set block_corner $corner
 read_sdc $sdc
+read_sdc $::env(VIEW_MODEL_SDC)
 
 set report [open $output w]
 report_interfaces $report

@@ -17,6 +17,10 @@ from view_reports import read_report
 PESSIMISM_PS = 12.0
 OPTIMISM_PS = 1.0
 
+# Ports bounded without clock latency in the functional mode. The model's
+# read-back must find a timed path for each.
+BOUNDED = (("scan", "input", "setup"), ("scan", "output", "setup"), ("reset", "input", "setup"))
+
 POWER_RUNS = ("idle", "halfload", "workload")
 EDGES = ("west", "east", "north", "south")
 
@@ -57,6 +61,7 @@ def check_model(options):
     flat = read_report(options.flat)
     top = read_report(options.view)
     keys = [key for key in flat["slack"] if key[0] != "block"]
+    keys += [key for key in BOUNDED if key not in keys]
     rows, faults = compare(flat, top, keys)
     return table(rows), faults
 

@@ -56,12 +56,94 @@ def convert(line, clocks):
     return f"{command} [expr {{{value} {sign} {arrival}}}] {clock_option} {bound}{middle}{objects}"
 
 
+FRAGMENT = """\
+# ----------------------------------------------------------------------------
+# {name}    Port bounds around the {mode} timing model (ps)
+# ----------------------------------------------------------------------------
+
+# Written by make views. Read this file after {constraints} when the block
+# is timed through its Liberty model, with block_corner set as for that file.
+# The block bounds these ports with -ignore_clock_latency, but the model keeps
+# its clock insertion inside the arcs and checks. Each bound is therefore set
+# again from the clock to the port, with the insertion of the worst path
+# added at an output and taken off at an input. Set the block's own bounds
+# when the netlist is timed in place of the model.
+
+if {{![info exists block_corner]}} {{
+    error "set block_corner to one of {corners} before reading this file"
+}}
+
+# Port, clock, block bound and clock insertion of each input
+set bounded_inputs [dict get {{
+{inputs}
+}} $block_corner]
+
+# Port, clock, block bound and clock insertion of each output
+set bounded_outputs [dict get {{
+{outputs}
+}} $block_corner]
+
+foreach {{port clock bound insertion}} $bounded_inputs {{
+    set_max_delay -ignore_clock_latency [expr {{$bound - $insertion}}] \\
+        -from [get_ports $port] -to [get_clocks $clock]
+}}
+foreach {{port clock bound insertion}} $bounded_outputs {{
+    set_max_delay -ignore_clock_latency [expr {{$bound + $insertion}}] \\
+        -from [get_clocks $clock] -to [get_ports $port]
+}}
+"""
+
+PORT = re.compile(r"get_ports \{([^}]+)\}")
+
+
+def port_bounds(lines):
+    """Bound of every port that a set_max_delay without clocks names, as
+    {port: (side, bound)}."""
+    bounds = {}
+    text = "\n".join(lines).replace("\\\n", " ")
+    for line in text.splitlines():
+        if not line.startswith("set_max_delay") or "get_clocks" in line:
+            continue
+        bound = float(line.split()[-1])
+        for option, side in (("-from", "input"), ("-to", "output")):
+            at = line.find(f" {option} ")
+            if at < 0:
+                continue
+            rest = line[at + len(option) + 2:]
+            following = re.search(r" -(from|to|through) ", rest)
+            for port in PORT.findall(rest[:following.start()] if following else rest):
+                bounds[port] = (side, bound)
+    return bounds
+
+
+def fragment_rows(corners, bounds, side):
+    rows = {}
+    for corner, report in corners.items():
+        rows[corner] = []
+        for port, (port_side, bound) in sorted(bounds.items()):
+            if port_side != side:
+                continue
+            clocks = report["bounded"].get(port)
+            if not clocks:
+                raise ValueError(f"{corner} gives no clock insertion for {port}")
+            for clock, (edge, insertion) in sorted(clocks.items()):
+                rows[corner].append((port, clock, bound, insertion))
+    unknown = {port for report in corners.values() for port in report["bounded"]} - set(bounds)
+    if unknown:
+        raise ValueError(f"no bound in the constraints for {', '.join(sorted(unknown))}")
+    return "\n".join(f"    {corner} {{\n" + "\n".join(
+        f"        {{{port}}} {clock} {bound:.3f} {insertion:.1f}" for port, clock, bound, insertion in entries)
+        + "\n    }" for corner, entries in rows.items())
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--mode", required=True)
     parser.add_argument("--written", required=True, help="constraints as the timing tool wrote them")
     parser.add_argument("--reports", required=True, nargs=3, help="flat timing at SS, TT and FF")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--fragment", help="port bounds to apply around the timing model")
+    parser.add_argument("--insertion", nargs=3, help="insertion of the bounded outputs at SS, TT and FF")
     options = parser.parse_args()
 
     try:
@@ -73,6 +155,16 @@ def main():
         lines = Path(options.written).read_text().splitlines()
         body = [convert(line, clocks) for line in lines if not line.startswith("# generated-by")
                 and not line.startswith("# libraries")]
+        if options.fragment:
+            if not options.insertion:
+                raise ValueError("the port bounds need the outputs' insertion")
+            for corner, path in zip(CORNERS, options.insertion):
+                corners[corner]["bounded"].update(read_report(path, slack=False)["bounded"])
+            bounds = port_bounds(lines)
+            if not bounds:
+                raise ValueError(f"{options.written} bounds no port with set_max_delay")
+            inputs = fragment_rows(corners, bounds, "input")
+            outputs = fragment_rows(corners, bounds, "output")
     except (OSError, ValueError, KeyError) as error:
         print(f"integration_sdc: {error}", file=sys.stderr)
         return 2
@@ -95,6 +187,10 @@ def main():
     header = HEADER.format(name=name, mode=options.mode, corners=", ".join(CORNERS),
                            means=means, arrivals=arrivals, assignments=assignments)
     Path(options.output).write_text(header + "\n" + "\n".join(body) + "\n")
+    if options.fragment:
+        Path(options.fragment).write_text(FRAGMENT.format(
+            name=Path(options.fragment).name, mode=options.mode, constraints=name,
+            corners=", ".join(CORNERS), inputs=inputs, outputs=outputs))
     return 0
 
 

@@ -11,14 +11,15 @@ def number(text):
     return None if text == "none" else float(text)
 
 
-def read_report(path):
-    """Slacks, clock arrivals and reference registers of one timing report.
+def read_report(path, slack=True):
+    """Slacks, clock arrivals, reference registers and the clock insertion of
+    the bounded ports in one timing report.
     A line that does not parse is an error, and so is a report without a
-    slack row."""
+    slack row unless slack is False."""
     lines = Path(path).read_text().splitlines()
     if not lines or tuple(lines[0].split()) != COLUMNS:
         raise ValueError(f"{path} does not start with the columns {' '.join(COLUMNS)}")
-    report = {"slack": {}, "insertion": {}, "reference": {}, "register": {}}
+    report = {"slack": {}, "insertion": {}, "reference": {}, "register": {}, "bounded": {}}
     for line in lines[1:]:
         words = line.split()
         if len(words) != len(COLUMNS) or words[0] not in report:
@@ -29,10 +30,12 @@ def read_report(path):
                 report["slack"][(name, side, check)] = number(value)
             elif kind == "register":
                 report["register"][name] = value
+            elif kind == "bounded":
+                report["bounded"].setdefault(name, {})[side] = (check, float(value))
             else:
                 report[kind].setdefault(name, {})[side] = float(value)
         except ValueError:
             raise ValueError(f"{path}: cannot read '{line}'")
-    if not report["slack"]:
+    if slack and not report["slack"]:
         raise ValueError(f"{path} holds no slack")
     return report
