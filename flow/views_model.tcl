@@ -20,10 +20,30 @@ report_bounded_insertion $channel output
 close $channel
 
 # ----------------------------------------------------------------------------
-# Estimate note
+# Header notes
 # ----------------------------------------------------------------------------
 
 set note "Estimate: the SRAM macros inside are timed with their typical view at the $corner corner."
+
+# The exceptions as the constraints state them. A model holds none of them.
+set channel [open $::env(VIEW_SDC)]
+set exceptions {}
+foreach line [split [read $channel] \n] {
+    if {[regexp {^set_(max_delay|min_delay|false_path|multicycle_path)\M} $line]} {
+        lappend exceptions "   $line"
+    }
+}
+close $channel
+if {![llength $exceptions]} {
+    error "no exception found in $::env(VIEW_SDC)"
+}
+set exception_note [join [list \
+    "Exceptions of the functional constraints, which this model does not hold:" \
+    {*}$exceptions \
+    "The clock crossings lie inside the block and were closed there. A top sets the" \
+    "port bounds around this model from ${top_module}_func_model.sdc, read after" \
+    "${top_module}_func.sdc, because the bounds ignore clock latency while the" \
+    "model keeps the clock insertion inside its arcs and checks."] "\n"]
 set channel [open $output.raw]
 set text [read $channel]
 close $channel
@@ -31,6 +51,6 @@ if {![regsub {comment : "[^"]*";} $text "comment : \"$note\";" text]} {
     error "no library comment in $output.raw"
 }
 set channel [open $output w]
-puts -nonewline $channel "/* $note */\n$text"
+puts -nonewline $channel "/* $note */\n/* $exception_note */\n$text"
 close $channel
 file delete $output.raw
