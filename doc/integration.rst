@@ -44,6 +44,7 @@ File                                Contents
 ``bufflehead_rsz_TT.spef``          Parasitics for the TT corner
 ``bufflehead_rsz_FF.spef``          Parasitics for the FF corner
 ``bufflehead_rsz_func.sdc``         Functional mode constraints, self-contained
+``bufflehead_rsz_func_model.sdc``   Port bounds set around a timing model, functional mode
 ``bufflehead_rsz_shift.sdc``        Scan shift mode constraints, self-contained
 ``power/*.rpt``                     Power of the idle, half-load and sustained windows
 ==================================  ==============================================================
@@ -60,6 +61,21 @@ the block's clock insertion inside the arcs. The arcs are nominal, so the
 chip must apply the block's derates to the model (5 % early and late, as in
 the constraints). The models were written from constraints without a driving
 cell, and the chip's own driver of ``clk`` and ``pclk`` is timed at the top.
+
+A model holds no timing exception. The header comment of each Liberty file
+lists the exceptions of the functional constraints. The clock crossing
+bounds between ``clk`` and ``pclk`` lie inside the block and were closed
+there. The bounds on ``scan_in``, ``scan_out``, ``rst_n`` and ``presetn``
+(section 6) ignore clock latency, while the model keeps the block's clock
+insertion inside its arcs and checks. A top that times the model must
+therefore read ``bufflehead_rsz_func_model.sdc`` after
+``bufflehead_rsz_func.sdc``. It sets each bound again from the port to the
+capturing clock, less the insertion at the capturing register, or from the
+launching clock to the port, plus the insertion at the launching register.
+The insertion is that of the worst path of each port and clock. Outputs take
+it at an ideal clock edge and inputs with the driving cell of the
+constraints, so that the bounds are pessimistic (section 11). The file is not
+read when the netlist is timed in place of the model.
 
 The constraint files read without the sign-off installation and source no
 other file. Each must be read once for each corner, with the Tcl variable
@@ -183,8 +199,10 @@ APB           ``apb_*``, ``irq``                                 pclk   4 ns    
 ============  =================================================  =====  =========  ==========
 
 In functional mode ``scan_en`` and ``scan_mode`` are held at 0, and
-``rst_n``, ``presetn``, ``scan_in`` and ``scan_out`` have no budget. Their paths inside the block are bounded to 678 ps without clock
-latency, as for asynchronous pins. In shift mode every port has a budget of
+``rst_n``, ``presetn``, ``scan_in`` and ``scan_out`` have no budget. Their
+paths inside the block are bounded to 678 ps without clock latency, as for
+asynchronous pins. Through a timing model these bounds are set by the file of
+section 2. In shift mode every port has a budget of
 4 ns on its own clock, with a minimum of 0 ps.
 
 7 Resets
@@ -307,8 +325,18 @@ that this register shares with the port register. A number at the port
 cannot do that, so the views read up to 10.6 ps pessimistic on outputs at
 SS. Inputs agree to 0.1 ps.
 
+The ports bounded without clock latency (section 6) are compared in the same
+way, for setup only because they have no hold bound. The model is timed with
+the bounds of ``bufflehead_rsz_func_model.sdc``, and the check fails when
+either side finds no path from ``scan_in``, to ``scan_out`` or from the
+resets. The model follows only part of the change of its clock insertion
+with the slew at its clock pin, so these rows read 2.0 to 9.4 ps pessimistic
+over the three corners.
+
 The table gives the worst slacks in ps at SS (setup) and FF (hold) for the
-views of run 16. The model column times the Liberty model in a small
+views of run 16. The rows of the scan ports and resets come from the views
+built with commit 3169b05 on the release 1.0 layout, rebuilt from commit
+4b3f815, whose other rows equal those of run 16. The model column times the Liberty model in a small
 top under the functional constraint file, and the constraint column times
 the flat block under that file.
 
@@ -325,6 +353,9 @@ Bus          input   SS setup  11.4       11.5        11.5
 Bus          output  SS setup  34.9       25.3        25.6
 APB          input   SS setup  5400.5     5400.5      5400.5
 APB          output  SS setup  5794.3     5787.4      5787.8
+Scan         input   SS setup  320.6      311.2       320.6
+Scan         output  SS setup  305.3      299.0       305.3
+Resets       input   SS setup  327.7      319.9       327.7
 Pixel in     input   FF hold   17.2       17.1        17.2
 Pixel in     output  FF hold   94.4       89.3        89.2
 Tensor out   input   FF hold   18.6       18.4        18.5
@@ -357,12 +388,12 @@ The following was not run or cannot be judged from the views:
   has not been compared with another extractor.
 * The abstract was routed against but not compared with the GDS, shape by
   shape.
-* The timing models have no power, noise or shift-mode data. They leave out
-  the exceptions that end at a port or pass through a pin, which in the
-  functional mode are the clock crossing bounds and the bound on
-  ``scan_out``. Timed through a model, that bound includes the block's
-  clock insertion and reads up to 102 ps short at SS. Those paths must be
-  timed on the netlist or in shift mode.
+* The timing models have no power, noise or shift-mode data. The clock
+  crossing bounds inside the block cannot be timed through a model. The
+  port bounds around a model were compared with the flat timing for the
+  worst path of each group only, and each port's insertion is taken from its
+  worst path, so a port with several registers (``rst_n``, ``presetn``) can
+  read differently on its other paths.
 * The constraint files hold one corner's clock arrival at a time. A session
   that loads several corners at once would time all of them with one. They
   were read by the flow's own timing tool only.

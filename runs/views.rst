@@ -110,14 +110,80 @@ Constraints  SS ``clk`` arrival at the mean (317.5 ps)       inputs 23 to 24 ps 
 Power        ``idle.rpt`` removed                            ``FAULT no idle.rpt``
 ===========  ==============================================  ====================================================
 
-6. Not checked
+6. Port bounds around the model
+===============================
+
+The views of this section were built with commit 3169b05 on the release 1.0
+layout, rebuilt from commit 4b3f815 and copied in unchanged, so only the view
+sessions ran. The other interfaces read the same slacks as the views of run 16.
+
+The functional constraints bound ``scan_in``, ``scan_out``, ``rst_n`` and
+``presetn`` to 678 ps with ``-ignore_clock_latency``. The timing model keeps
+the clock insertion inside its arcs and checks, so the same bounds at a top
+count it in. Timed through the SS model, ``scan_out`` read 272.9 ps short,
+and ``scan_in`` and the resets read 231.5 and 244.4 ps optimistic.
+
+The views now include ``bufflehead_rsz_func_model.sdc``, which sets each
+bound again between the port and each clock, with the insertion of the port's
+worst path added at an output and taken off at an input. The read-back
+reports the three groups for setup and compares them like the interfaces. A
+first version took both insertions from the flat timing, with the driving
+cell on ``clk``, and left ``scan_out`` 11.7 ps optimistic at SS. The model
+follows only part of the insertion's change with the slew at its clock pin.
+Outputs therefore take the insertion at an ideal clock edge, in the session
+that writes the model, and inputs keep the flat one. Both sides then read
+pessimistic, as the table shows in ps.
+
+==========================  =====  ===============  ==================  ==================
+SS setup                    Flat   Model, no bounds Model, flat         Model, ideal edge
+                                                    insertion           for outputs
+==========================  =====  ===============  ==================  ==================
+``scan_in``                 320.6  552.1            311.2               311.2
+``scan_out``                305.3  32.4             317.0               299.0
+``rst_n``, ``presetn``      327.7  572.1            319.9               319.9
+==========================  =====  ===============  ==================  ==================
+
+The three corners passed. Lines from the reports follow::
+
+   scan        input   setup      320.6     311.2    -9.4
+   scan        output  setup      305.3     299.0    -6.3
+   reset       input   setup      327.7     319.9    -7.8
+   PASS model build/views/work/top_SS.rpt
+
+   scan        output  setup      426.0     422.2    -3.8
+   PASS model build/views/work/top_TT.rpt
+
+   scan        output  setup      497.4     495.4    -2.0
+   PASS model build/views/work/top_FF.rpt
+
+The functional constraint files, read back on the flat block, agree with it
+to 0.0 ps on the three groups at every corner.
+
+The new read-back was run once on each bad input below, in
+``build/views_demo``, with the top session and check of ``make views``.
+Each failed as the table shows.
+
+=====================================  =============================================================
+Bad input                              Result
+=====================================  =============================================================
+Empty bounds file                      ``FAULT scan output setup: 32.4 ps against 305.3 ps flat``,
+                                       and the scan input and reset rows
+``scan_out`` insertion set to 0        ``FAULT scan output setup: 32.4 ps against 305.3 ps flat``
+Scan rows removed from the flat        ``FAULT scan input setup: no timed path (flat none, view
+timing                                 311.2)``, and the same for the outputs
+Bounds file missing                    the top session stopped at ``[ERROR STA-0340]``
+                                       with no report, so the check cannot run
+=====================================  =============================================================
+
+7. Not checked
 ==============
 
 The GDS holds the SRAMs as empty cells. The SPEF was not compared with
 another extractor, and the abstract was not compared with the GDS. The
 models carry no power, noise or shift-mode data and rest on the typical-only
-SRAM views. Through a model, the functional bound on ``scan_out`` includes
-the block's clock insertion and reads 101.9 ps short at SS. That path is
-outside the compared interfaces and is timed on the netlist. The
-half-load power ratio still misses its limit, which the views pass through
-unchanged.
+SRAM views. The clock crossing bounds lie inside the block and cannot be
+timed through a model. The port bounds around the model were compared on the
+worst path of each group, and each port's insertion comes from its own worst
+path, so the other paths of a port with several registers (the resets) were
+not compared. The half-load power ratio still misses its limit, which the
+views pass through unchanged.
