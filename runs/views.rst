@@ -134,14 +134,14 @@ Outputs therefore take the insertion at an ideal clock edge, in the session
 that writes the model, and inputs keep the flat one. Both sides then read
 pessimistic, as the table shows in ps.
 
-==========================  =====  ===============  ==================  ==================
-SS setup                    Flat   Model, no bounds Model, flat         Model, ideal edge
-                                                    insertion           for outputs
-==========================  =====  ===============  ==================  ==================
-``scan_in``                 320.6  552.1            311.2               311.2
-``scan_out``                305.3  32.4             317.0               299.0
-``rst_n``, ``presetn``      327.7  572.1            319.9               319.9
-==========================  =====  ===============  ==================  ==================
+==========================  =====  ================  ==================  ==================
+SS setup                    Flat   Model, no bounds  Model, flat         Model, ideal edge
+                                                     insertion           for outputs
+==========================  =====  ================  ==================  ==================
+``scan_in``                 320.6  552.1             311.2               311.2
+``scan_out``                305.3  32.4              317.0               299.0
+``rst_n``, ``presetn``      327.7  572.1             319.9               319.9
+==========================  =====  ================  ==================  ==================
 
 The three corners passed. Lines from the reports follow::
 
@@ -169,10 +169,10 @@ Bad input                              Result
 Empty bounds file                      ``FAULT scan output setup: 32.4 ps against 305.3 ps flat``,
                                        and the scan input and reset rows
 ``scan_out`` insertion set to 0        ``FAULT scan output setup: 32.4 ps against 305.3 ps flat``
-Scan rows removed from the flat        ``FAULT scan input setup: no timed path (flat none, view
-timing                                 311.2)``, and the same for the outputs
-Bounds file missing                    the top session stopped at ``[ERROR STA-0340]``
-                                       with no report, so the check cannot run
+Scan rows removed from the flat        ``FAULT scan input setup: no timed path``, and the same for
+timing                                 the outputs
+Bounds file missing                    the top session stopped on the missing file with no report,
+                                       so the check cannot run
 =====================================  =============================================================
 
 7. Not checked
