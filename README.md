@@ -88,6 +88,7 @@ reads each one back. None of them is committed.
 | `bufflehead_rsz_{SS,TT,FF}.lib`   | timing model of each corner (estimate)             |
 | `bufflehead_rsz_{SS,TT,FF}.spef`  | parasitics of each corner                          |
 | `bufflehead_rsz_{func,shift}.sdc` | self-contained constraints of each mode            |
+| `bufflehead_rsz_func_model.sdc`   | port bounds a top sets around the timing model     |
 | `power/*.rpt`                     | power of the idle, half-load and sustained windows |
 
 `doc/integration.rst` describes the views and what the chip must meet.
