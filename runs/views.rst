@@ -185,5 +185,4 @@ SRAM views. The clock crossing bounds lie inside the block and cannot be
 timed through a model. The port bounds around the model were compared on the
 worst path of each group, and each port's insertion comes from its own worst
 path, so the other paths of a port with several registers (the resets) were
-not compared. The half-load power ratio still misses its limit, which the
-views pass through unchanged.
+not compared.
