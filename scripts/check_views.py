@@ -10,12 +10,18 @@ from pathlib import Path
 
 from view_reports import read_report
 
-# Slack of a view against the flat timing, in ps. A view may be pessimistic
-# by the clock reconvergence credit that the flat timing takes between the
-# reference register and a port register (10.6 ps at most at SS), and
-# optimistic by rounding alone.
+# Slack of a view against the flat timing, in ps. A timing model and the
+# self-contained constraints may be pessimistic by the clock reconvergence
+# credit that the flat timing takes on each interface's worst path between
+# the reference register and the port register, which the flat report
+# gives, and by rounding. Rows without a credit keep the fixed bound. On the bounded ports it may be pessimistic by the derate
+# window of the clock insertion (10 % of the mean), because the model folds
+# the derated insertion into its arcs and the bounds file adds back the flat
+# insertion of one path.
 PESSIMISM_PS = 12.0
 OPTIMISM_PS = 1.0
+ROUNDING_PS = 1.5
+DERATE_WINDOW = 0.10
 
 # Ports bounded without clock latency in the functional mode. The model's
 # read-back must find a timed path for each.
@@ -29,7 +35,7 @@ EDGES = ("west", "east", "north", "south")
 # Timing
 # ----------------------------------------------------------------------------
 
-def compare(flat, view, keys):
+def compare(flat, view, keys, pessimism=lambda key: PESSIMISM_PS):
     rows = []
     faults = []
     for key in keys:
@@ -43,7 +49,7 @@ def compare(flat, view, keys):
             continue
         difference = value - reference
         rows.append((key, reference, value, difference))
-        if not -PESSIMISM_PS <= difference <= OPTIMISM_PS:
+        if not -pessimism(key) <= difference <= OPTIMISM_PS:
             faults.append(f"{name}: {value:.1f} ps against {reference:.1f} ps flat")
     return rows, faults
 
@@ -62,7 +68,22 @@ def check_model(options):
     top = read_report(options.view)
     keys = [key for key in flat["slack"] if key[0] != "block"]
     keys += [key for key in BOUNDED if key not in keys]
-    rows, faults = compare(flat, top, keys)
+    insertion = flat["insertion"].get("clk", {}).get("mean")
+    if insertion is None:
+        return [], ["flat report: no clk insertion"]
+
+    def pessimism(key):
+        if key in BOUNDED:
+            return DERATE_WINDOW * insertion + ROUNDING_PS
+        credit = flat["credit"].get(key)
+        if credit is None:
+            raise ValueError(f"flat report: no reconvergence credit for {' '.join(key)}")
+        return credit + ROUNDING_PS
+
+    try:
+        rows, faults = compare(flat, top, keys, pessimism)
+    except ValueError as error:
+        return [], [str(error)]
     return table(rows), faults
 
 
@@ -81,7 +102,13 @@ def constraint_messages(log):
 def check_sdc(options):
     flat = read_report(options.flat)
     view = read_report(options.view)
-    rows, faults = compare(flat, view, list(flat["slack"]))
+    # The constraint files fix each clock's arrival at the reference register,
+    # so they lose the reconvergence credit like a model does.
+    def pessimism(key):
+        credit = flat["credit"].get(key)
+        return PESSIMISM_PS if credit is None else credit + ROUNDING_PS
+
+    rows, faults = compare(flat, view, list(flat["slack"]), pessimism)
     messages = constraint_messages(options.log)
     faults += [f"while reading: {line}" for line in messages]
     return table(rows) + [f"messages while reading: {len(messages)}"], faults

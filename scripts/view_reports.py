@@ -19,15 +19,16 @@ def read_report(path, slack=True):
     lines = Path(path).read_text().splitlines()
     if not lines or tuple(lines[0].split()) != COLUMNS:
         raise ValueError(f"{path} does not start with the columns {' '.join(COLUMNS)}")
-    report = {"slack": {}, "insertion": {}, "reference": {}, "register": {}, "bounded": {}}
+    report = {"slack": {}, "credit": {}, "insertion": {}, "reference": {}, "register": {},
+              "bounded": {}}
     for line in lines[1:]:
         words = line.split()
         if len(words) != len(COLUMNS) or words[0] not in report:
             raise ValueError(f"{path}: cannot read '{line}'")
         kind, name, side, check, value = words
         try:
-            if kind == "slack":
-                report["slack"][(name, side, check)] = number(value)
+            if kind in ("slack", "credit"):
+                report[kind][(name, side, check)] = number(value)
             elif kind == "register":
                 report["register"][name] = value
             elif kind == "bounded":
