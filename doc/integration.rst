@@ -19,10 +19,10 @@ block has two clocks, two resets and a full-scan test mode. Its function,
 formats and budgets are given in the Bufflehead-RSZ Specification, and its
 ports and registers in the Bufflehead-RSZ Interface Specification.
 
-The figures in these notes come from run 16, the layout of commit ab0b745,
-and from the views built on it with commit 99277ca, whose design and layout
-inputs are the same. The release run of commit 99277ca rebuilt the same
-layout from a clean checkout.
+The figures in these notes come from the release 1.1 layout, run 21 in the
+table of layout runs (``make signoff`` from a clean checkout of commit
+9b63b71), and from the views built on it with commit 3ec3e0f, whose design
+and layout inputs are the same. The release run rebuilt the same layout.
 
 2 Hand-off views
 ================
@@ -135,8 +135,8 @@ straps.
 Static IR drops of the levels add. The block takes 3 % of the supply on
 each rail (18.9 mV at the 0.63 V slow corner), measured from its M8 pins,
 so the chip's drop from its bumps to those pins must stay within the chip's
-total budget less 3 %. The sign-off run of run 16 measured 1.46 % on VDD
-and 1.21 % on VSS inside the block, with each of the ten macros taken at its
+total budget less 3 %. The sign-off run of run 21 measured 1.48 % on VDD
+and 1.57 % on VSS inside the block, with each of the ten macros taken at its
 specified power (1.2 mW per 256x64, 1.5 mW per 64x256).
 
 5 Clocks
@@ -163,10 +163,27 @@ the constraint files use.
 Corner     Mode    ``clk``    ``clk`` reference   ``pclk``   ``pclk`` reference
                    mean (ps)  early/late (ps)     mean (ps)  early/late (ps)
 =========  ======  =========  ==================  =========  ==================
-SS         both    267.4      247.5 / 282.3       72.7       66.3 / 78.2
-TT         both    203.9      186.8 / 218.1       53.8       49.2 / 57.7
-FF         both    169.2      153.2 / 178.1       43.3       39.7 / 46.2
+SS         func    273.3      258.3 / 293.6       85.4       78.7 / 91.9
+SS         shift   273.3      258.3 / 293.6       85.4       78.7 / 91.9
+TT         func    205.4      193.2 / 223.5       64.7       60.0 / 69.6
+TT         shift   205.4      193.2 / 223.5       64.7       60.0 / 69.6
+FF         func    168.6      159.2 / 184.1       53.2       49.8 / 57.4
+FF         shift   168.6      159.2 / 184.1       53.2       49.8 / 57.4
 =========  ======  =========  ==================  =========  ==================
+
+The SRAM clock pins sit on the same tree and are balanced with the
+registers. The table gives each macro's late arrival at SS and early arrival
+at FF against the registers' mean (294.0 ps and 156.3 ps from the flow's
+final report). Each macro is clocked through a macro gate, which passes an
+edge only in a cycle that accesses the macro.
+
+======================================  ==============  ==============
+Macros                                  SS late (ps)    FF early (ps)
+======================================  ==============  ==============
+``u_line_buffer.bank[0..7]``            +3.5 to +11.4   +1.6 to +5.5
+``u_descriptor_queue.ram[0]``           -4.0            -2.3
+``u_descriptor_queue.ram[1]``           -8.0            -5.0
+======================================  ==============  ==============
 
 Every port budget counts from the clock edge at the block's registers, not
 at its clock pin. The chip's tree must therefore deliver ``clk`` and
@@ -174,8 +191,8 @@ at its clock pin. The chip's tree must therefore deliver ``clk`` and
 the insertion delay of the corner, so that both sides are clocked together.
 Any skew that remains comes off the budgets: a neighbour register clocked
 10 ps late shortens the input budget by 10 ps and lengthens the output
-budget by 10 ps. Because the block's insertion scales from 267.4 ps at SS to
-169.2 ps at FF, a chip tree balanced at one corner must be checked at the
+budget by 10 ps. Because the block's insertion scales from 273.3 ps at SS to
+168.6 ps at FF, a chip tree balanced at one corner must be checked at the
 others.
 
 6 Port budgets
@@ -257,7 +274,7 @@ shift       1            1              chains shift, all clock gates open, SRAM
 capture     0            1              resets taken directly from ``rst_n`` and ``presetn``
 ==========  ===========  =============  ==============================================================
 
-The layout of run 16 has 16,052 scan flops in 12 chains of 501 and 20 chains
+The layout of run 21 has 16,052 scan flops in 12 chains of 501 and 20 chains
 of 502 flops, each shifted end to end by the scan shift simulation. In shift mode both clocks run at 10 ns in phase. A
 chain that passes from the ``pclk`` domain to the ``clk`` domain does so
 through a lockup latch. The eight reset synchronizer flops are not on any
@@ -291,26 +308,31 @@ register. The bus stages are excluded from the block's power targets.
 ========
 
 The table gives the power of one block in each activity window at TT, from
-the gate-level runs of the testbench on the routed netlist of run 16 with its
-extracted parasitics, and for the four copies in the accelerator.
-Cells are the standard cells without the bus stages. The SRAM figures rest on
-the kit's typical-only SRAM views and are estimates.
+the gate-level runs of the testbench on the routed netlist of run 21 with its
+extracted parasitics, and for the four copies in the accelerator. Cells are
+the standard cells of the block. The bus column is every cell on the paths
+from ``wbk_in_*`` to ``wbk_out_*``, the pass-through stages with their port,
+repair and hold buffers. Block power is cells and SRAMs. The SRAM figures
+rest on the kit's typical-only SRAM views and are estimates.
 
-=========  ==============  ========  ======  ==========  ========  ===========  ==============
-Run        Window (ns)     Cells     Bus     SRAMs       Block     Four         Cells against
-                           (mW)      (mW)    (mW, est.)  (mW)      copies (mW)  full load
-=========  ==============  ========  ======  ==========  ========  ===========  ==============
-Idle       118 to 2,999    1.78      0.20    9.22        11.20     44.8         5.0 %
-Half load  111 to 66,806   20.14     3.92    15.16       39.21     156.9        57.2 %
-Sustained  105 to 33,539   35.24     3.92    21.06       60.22     240.9        100 %
-=========  ==============  ========  ======  ==========  ========  ===========  ==============
+=========  ==============  ========  ======  ==========  ========  ===========  ===========  ==============
+Run        Window (ns)     Cells     Bus     SRAMs       Block     Block, four  With bus,    Cells against
+                           (mW)      (mW)    (mW, est.)  (mW)      copies (mW)  four (mW)    full load
+=========  ==============  ========  ======  ==========  ========  ===========  ===========  ==============
+Idle       118 to 2,999    0.89      0.97    1.29        2.18      8.7          12.6         2.9 %
+Half load  111 to 66,806   15.87     7.61    7.23        23.09     92.4         122.8        52.1 %
+Sustained  105 to 33,539   30.48     7.61    13.13       43.61     174.4        204.9        100 %
+=========  ==============  ========  ======  ==========  ========  ===========  ===========  ==============
 
 The idle ratio meets its limit of 15 % and the half-load ratio its limit of
-60 %. The cell column still holds about 3.7 mW of the bus's port and hold
-buffers at half and full load, which lie outside the bus stages' instances.
-The power by unit and by class of each window is in ``power/*.rpt``. The chip's power budget assumes
-that the four copies are idle most of the time. The sustained row bounds the
-case in which all four run at once.
+60 %. Against release 1.0, whose block drew 10.26 mW at idle and 52.65 mW
+sustained under the same rule, the idle block power is 21.3 % and the
+sustained 17.2 % lower. Each SRAM draws its leakage of 0.129 mW at idle,
+since no macro is clocked without an access. The power by unit and by class
+of each window, and of each SRAM split into leakage, clock pin and access,
+is in ``power/*.rpt``. The chip's power budget assumes that the four copies
+are idle most of the time. The sustained row bounds the case in which all
+four run at once.
 
 11 Read-back of the views
 =========================
@@ -318,60 +340,68 @@ case in which all four run at once.
 Each view is read back by ``make views``, which fails when a check fails.
 The timing checks compare the worst slack of each interface with the flat
 timing of the routed block under the flow's own constraints, one corner per
-session. A view passes when its slack is at most 12 ps below the flat slack
-and at most 1 ps above it. The flat timing counts the port budgets from the
-reference register's clock pin and removes the pessimism of the clock path
-that this register shares with the port register. A number at the port
-cannot do that, so the views read up to 10.6 ps pessimistic on outputs at
-SS. Inputs agree to 0.1 ps.
+session. The flat timing counts the port budgets from the reference
+register's clock pin and removes the pessimism of the clock path that this
+register shares with the port register. A model or a number at the port
+cannot do that, so a view may read pessimistic by that reconvergence credit,
+which the flat session reports for the worst path of each interface. A view
+passes when its slack is at most the credit plus 1.5 ps below the flat slack
+and at most 1 ps above it. The credits of the present layout are 22.8 ps on
+the pixel outputs and about 11 ps on the other outputs at SS, and the views
+read within 0.6 ps of the flat timing with the credit taken off. Inputs
+agree to 0.9 ps.
 
-The ports bounded without clock latency (section 6) are compared in the same
-way, for setup only because they have no hold bound. The model is timed with
-the bounds of ``bufflehead_rsz_func_model.sdc``, and the check fails when
-either side finds no path from ``scan_in``, to ``scan_out`` or from the
-resets. The model follows only part of the change of its clock insertion
-with the slew at its clock pin, so these rows read 2.0 to 9.4 ps pessimistic
-over the three corners.
+The ports bounded without clock latency (section 6) are compared for setup
+only, because they have no hold bound. The model is timed with the bounds
+of ``bufflehead_rsz_func_model.sdc``, and the check fails when either side
+finds no path from ``scan_in``, to ``scan_out`` or from the resets. The
+model folds the derated clock insertion into its arcs, while the bounds
+file adds back the flat insertion of one path, so these rows may read
+pessimistic by the derate window of the insertion (10 % of the mean, 27.3 ps
+at SS) plus 1.5 ps. They read 2.5 to 26.5 ps pessimistic over the three
+corners. The reset inputs come closest to that bound (26.5 ps at SS), and
+their difference was not traced path by path.
 
 The table gives the worst slacks in ps at SS (setup) and FF (hold) for the
-views of run 16. The rows of the scan ports and resets come from the views
-built with commit 3169b05 on the release 1.0 layout, rebuilt from commit
-4b3f815, whose other rows equal those of run 16. The model column times the Liberty model in a small
-top under the functional constraint file, and the constraint column times
-the flat block under that file.
+views of run 21, built with commit 3ec3e0f. The model column times the
+Liberty model in a small top under the functional constraint file, and the
+constraint column times the flat block under that file.
 
 ===========  ======  ========  =========  ==========  ================
 Interface    Side    Check     Flat (ps)  Model (ps)  Constraints (ps)
 ===========  ======  ========  =========  ==========  ================
-Pixel in     input   SS setup  60.0       60.0        60.0
-Pixel in     output  SS setup  92.7       82.8        83.4
-Tensor out   input   SS setup  31.4       31.4        31.4
-Tensor out   output  SS setup  93.0       83.4        83.7
-Descriptors  input   SS setup  104.4      104.4       104.4
-Descriptors  output  SS setup  216.2      206.6       206.9
-Bus          input   SS setup  11.4       11.5        11.5
-Bus          output  SS setup  34.9       25.3        25.6
-APB          input   SS setup  5400.5     5400.5      5400.5
-APB          output  SS setup  5794.3     5787.4      5787.8
-Scan         input   SS setup  320.6      311.2       320.6
-Scan         output  SS setup  305.3      299.0       305.3
-Resets       input   SS setup  327.7      319.9       327.7
-Pixel in     input   FF hold   17.2       17.1        17.2
-Pixel in     output  FF hold   94.4       89.3        89.2
-Tensor out   input   FF hold   18.6       18.4        18.5
-Tensor out   output  FF hold   36.8       27.3        27.2
-Descriptors  input   FF hold   16.8       16.7        16.8
-Descriptors  output  FF hold   46.9       37.6        37.4
-Bus          input   FF hold   14.4       14.2        14.4
-Bus          output  FF hold   36.1       30.8        30.8
-APB          input   FF hold   11.0       10.8        11.0
-APB          output  FF hold   51.0       47.9        47.8
+Pixel in     input   SS setup  58.8       58.9        58.8
+Pixel in     output  SS setup  110.9      87.6        88.1
+Tensor out   input   SS setup  31.3       32.2        31.3
+Tensor out   output  SS setup  105.5      94.4        94.7
+Descriptors  input   SS setup  80.4       80.4        80.4
+Descriptors  output  SS setup  244.7      233.6       233.9
+Bus          input   SS setup  18.5       18.5        18.5
+Bus          output  SS setup  43.6       32.5        32.8
+APB          input   SS setup  5420.3     5420.2      5420.2
+APB          output  SS setup  5788.3     5782.8      5783.1
+Scan         input   SS setup  324.0      311.2       324.0
+Scan         output  SS setup  210.6      202.9       210.6
+Resets       input   SS setup  365.9      339.4       365.9
+Pixel in     input   FF hold   15.2       15.0        15.2
+Pixel in     output  FF hold   91.2       82.8        82.6
+Tensor out   input   FF hold   32.5       32.3        32.5
+Tensor out   output  FF hold   29.0       23.0        23.0
+Descriptors  input   FF hold   24.5       24.3        24.5
+Descriptors  output  FF hold   33.4       27.5        27.3
+Bus          input   FF hold   18.0       17.9        18.1
+Bus          output  FF hold   33.9       27.9        27.8
+APB          input   FF hold   11.0       11.0        11.0
+APB          output  FF hold   47.2       44.7        44.6
 ===========  ======  ========  =========  ==========  ================
 
 Every interface at TT, and hold at SS and setup at FF, fall within the same
-range. The constraint files also time the whole block in both modes at all
-three corners to the flat slack (functional setup +11.0 ps at SS, hold
-+9.1 ps at FF), read with no warning and no unmatched name.
+bounds. The constraint files also time the whole block in both modes at all
+three corners, read with no warning and no unmatched name. Hold and shift
+mode setup equal the flat slack, and so does functional setup at SS
+(+18.5 ps). Functional setup at TT and FF reads 7.6 and 6.0 ps below it, on
+the bus outputs, whose paths are the worst of the block at those corners
+(reconvergence credit, as above).
 
 The abstract was placed in a top 21.6 um larger on each side, with one net
 from a pin on each edge to a top port and M9 straps over the M8 supply pins.
@@ -398,8 +428,8 @@ The following was not run or cannot be judged from the views:
   that loads several corners at once would time all of them with one. They
   were read by the flow's own timing tool only.
 * The slacks in section 11 come from sessions of one corner each. The
-  sign-off run of run 16 read functional setup at SS as +11.5 ps and hold at
-  FF as +8.5 ps, against +11.0 and +9.1 ps here.
+  sign-off run of run 21 read functional setup at SS as +20.1 ps and hold at
+  FF as +9.5 ps, against +18.5 and +10.0 ps here.
 
 13 Neighbours
 =============

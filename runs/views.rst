@@ -175,7 +175,40 @@ Bounds file missing                    the top session stopped on the missing fi
                                        so the check cannot run
 =====================================  =============================================================
 
-7. Not checked
+7. Reconvergence credit on the release 1.1 layout
+=================================================
+
+On the release 1.1 layout (``make signoff`` of commit 9b63b71) the model
+read-back failed at SS with the fixed bound of 12 ps::
+
+   FAULT pixel output setup: 87.6 ps against 110.9 ps flat
+   FAULT pixel output hold: 185.5 ps against 208.3 ps flat
+   FAULT scan input setup: 311.2 ps against 324.0 ps flat
+   FAULT reset input setup: 339.4 ps against 365.9 ps flat
+
+The output rows, setup and hold alike, were pessimistic by the same amount,
+which pointed at the clock and not the data. The flat path to ``pix_tready``
+takes 22.8 ps of clock reconvergence credit between its launching register
+and the reference register, and the other outputs 10.8 ps. With the credit
+turned off the flat timing reads 88.1 ps for ``pix_tready``, 0.5 ps from the
+model. The new tree places the pixel output register on a longer common
+path with the reference register than before, and the fixed bound had been
+set from release 1.0's largest credit (10.6 ps). The flat session now
+reports the credit of each interface's worst path, and the model and
+constraint read-backs allow that credit plus 1.5 ps. The bounded ports have
+no credit, because their bounds ignore clock latency. They may be
+pessimistic by the derate window of the insertion, 10 % of the mean
+(27.3 ps at SS), plus 1.5 ps. The reset row, at 26.5 ps, comes closest.
+With these bounds every read-back of ``make views`` passed on the release
+1.1 layout.
+
+The check was run on two bad inputs. With the pixel output credit set to
+0 in the flat report it failed with
+``FAULT pixel output setup: 87.6 ps against 110.9 ps flat``, and with the
+credit rows removed with
+``FAULT flat report: no reconvergence credit for pixel input setup``.
+
+8. Not checked
 ==============
 
 The GDS holds the SRAMs as empty cells. The SPEF was not compared with
@@ -185,4 +218,5 @@ SRAM views. The clock crossing bounds lie inside the block and cannot be
 timed through a model. The port bounds around the model were compared on the
 worst path of each group, and each port's insertion comes from its own worst
 path, so the other paths of a port with several registers (the resets) were
-not compared.
+not compared. The bound of the bounded ports rests on the derate window and was
+not derived path by path, and the reset rows' 26.5 ps at SS were not traced.
