@@ -219,3 +219,21 @@ Mutants 103 and 112 change only the power while the units work, which
 neither the bench nor the gate timing check measures. Mutant 99 differs only
 inside a core reset, when the outputs are undefined.
 
+
+7. Release 1.1
+==============
+
+The sign-off run of commit 9b63b71 (run 21) drew its mutants from the RTL
+with the descriptor macro gates. It caught 27 of 30 over all modules, with
+mutant 3 proved equivalent and mutants 21 and 22 set aside by the command's
+rule, and 16 of 20 in the control logic, with mutant 111 set aside. The
+survivors are those of the earlier draws: 7, 16 and 29 over all modules
+(DR-30, DR-31, DR-33; mutant 29 is the pixel FIFO count, left undecided in
+this run), and 99, 103, 110 and 112 in the control logic (section 6). The
+changed RTL let no new mutant survive.
+
+No mutant of the new macro gates' enables was drawn. By reading, an enable
+stuck at 1 keeps a descriptor macro clocked in the gaps, which the gate
+timing check fails (closing cycle 0) and the bench does not see, and an
+enable stuck at 0 loses every queue write, which the bench fails. Neither
+was applied and run.

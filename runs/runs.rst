@@ -36,6 +36,10 @@ Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    St
 15    07206a7  hold ECO            +9.4     0.0      +3.9    0         0      12,489      8,730     78,543  5,819   hold and clock tree
 16    ab0b745  sign-off            +11.5    0.0      +8.5    0         0      12,504      8,730     78,691  5,739   hold and clock tree, signoff
 17    99277ca  sign-off, release   +11.5    0.0      +8.5    0         0      12,504      8,730     78,691  5,739   signoff
+18    6d1e663  final views         +8.6     0.0      +7.4    0         0      12,500      8,730     78,676  5,847   release 1.1 power
+19    6d1e663  final views         +20.5    0.0      +7.4    0         0      12,489      8,730     78,687  5,863   release 1.1 power
+20    6d1e663  final views         +20.5    0.0      +10.0   0         0      12,489      8,730     78,699  5,875   release 1.1 power
+21    9b63b71  sign-off            +20.1    0.0      +9.5    0         0      12,489      8,730     78,699  5,875   release 1.1 power, signoff
 ====  =======  ==================  =======  =======  ======  ========  =====  ==========  ========  ======  ======  =======================
 
 Runs 1 to 3 have no timing repair and ideal clocks. Run 5 is run 4 with
@@ -59,3 +63,16 @@ final report had +10.9 ps setup and +9.1 ps hold. Run 17 is ``make signoff``
 from a clean checkout of commit 99277ca, whose layout inputs equal run 16's.
 It rebuilt the same layout (equal final netlist and slack reports) and is
 the release run.
+
+Runs 18 to 20 are the layout trials of release 1.1 (Run record: release 1.1
+power), each from synthesis: run 18 is the RTL with the descriptor macro
+gates and the larger sink clusters, run 19 adds the 15 ps aim of setup
+repair at global routing and run 20 the 10 ps hold ECO margin, both in the
+working tree, and commit 9b63b71 holds them. Run 21 is ``make signoff`` from
+a clean checkout of commit 9b63b71, which rebuilt run 20's layout (equal
+power and slack reports). Its sign-off run passed, and the read-back of the
+timing model then failed on the reconvergence credit of the new tree
+(Run record: hand-off views, section 7). From run 18 on, the overflow column
+counts gcell edges short of tracks after global routing, and the last
+global routing report of runs 20 and 21 has 2 tracks over on 2 edges, none
+short.
