@@ -232,8 +232,13 @@ survivors are those of the earlier draws: 7, 16 and 29 over all modules
 this run), and 99, 103, 110 and 112 in the control logic (section 6). The
 changed RTL let no new mutant survive.
 
-No mutant of the new macro gates' enables was drawn. By reading, an enable
-stuck at 1 keeps a descriptor macro clocked in the gaps, which the gate
-timing check fails (closing cycle 0) and the bench does not see, and an
-enable stuck at 0 loses every queue write, which the bench fails. Neither
-was applied and run.
+No mutant of the new macro gates' enables was drawn. The enable of both
+gates stuck at 1 was applied by hand to the RTL and run through the gate
+timing check, which failed 4 of its 256 checks::
+
+   halfload: u_descriptor_queue.ram[1].u_macro_gate open in gap cycle 3, closed from 0
+   idle: u_descriptor_queue.ram[0].u_macro_gate open in gap cycle 3, closed from 0
+
+The bench alone does not see it, because the macros then only draw more
+power. An enable stuck at 0 would lose every queue write, which the bench
+would fail. That case was not applied and run.
