@@ -929,8 +929,10 @@ simulator at one lane, through a wrapper that sets the parameter, because the
 sign-off bench keeps the design's own. The wrapper passes ``+lanes=1``, with
 which the bench skips the request cycle limits of ``test=large`` and allows
 three times the cycles for every wait and its watchdog. All other checks
-apply. All twelve runs pass at one lane at commit 8501c7b. The request
-times of both lane counts below were measured at that commit, after a request
+apply. All twelve runs pass at one lane at commits 8501c7b and b117d2a,
+the RTL of release 1.1. The request times of both lane counts below were
+measured at commit 8501c7b, and the one-lane figures again at commit b117d2a
+with the same result, after a request
 began to wait for its frame's first beat (section 8). That wait adds two
 cycles to each timed request of ``test=large`` at either lane count against
 the figures of commit 25941c0, and leaves the back-to-back figures of
