@@ -594,6 +594,10 @@ of 20 in the control logic. The two that stay over all modules change no
 defined output (DR-30 and DR-31). The pixel FIFO count mutant (DR-33) was
 proved equivalent in that run, and left undecided in run 16.
 
+In the release 1.1 run (commit b117d2a, Run record: sign-off on the routed
+block, section 7) the mutation check caught 28 of 30 mutants over all
+modules and 16 of 20 in the control logic, with the same survivors.
+
 Open weaknesses stay listed in their rows: DR-28 (whole-beat fetch of zoom
 rows), DR-37 and DR-38 (power in two rare cases), the untested part of
 DR-43, and the cases of DR-48, DR-49 and DR-51 that no bench run reaches.

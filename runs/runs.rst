@@ -40,6 +40,7 @@ Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    St
 19    6d1e663  final views         +20.5    0.0      +7.4    0         0      12,489      8,730     78,687  5,863   release 1.1 power
 20    6d1e663  final views         +20.5    0.0      +10.0   0         0      12,489      8,730     78,699  5,875   release 1.1 power
 21    9b63b71  sign-off            +20.1    0.0      +9.5    0         0      12,489      8,730     78,699  5,875   release 1.1 power, signoff
+22    b117d2a  sign-off, release   +20.1    0.0      +9.5    0         0      12,489      8,730     78,699  5,875   signoff
 ====  =======  ==================  =======  =======  ======  ========  =====  ==========  ========  ======  ======  =======================
 
 Runs 1 to 3 have no timing repair and ideal clocks. Run 5 is run 4 with
@@ -75,4 +76,6 @@ timing model then failed on the reconvergence credit of the new tree
 (Run record: hand-off views, section 7). From run 18 on, the overflow column
 counts gcell edges short of tracks after global routing, and the last
 global routing report of runs 20 and 21 has 2 tracks over on 2 edges, none
-short.
+short. Run 22 is ``make signoff`` from a clean checkout of commit b117d2a, the
+release 1.1 run, which rebuilt the same layout again and passed the
+sign-off command and every project check.

@@ -167,3 +167,47 @@ on it: every bench run passes on the RTL and on both netlists from random
 start states, and 28 of 30 and 16 of 20 mutants are caught. The whole run was
 not repeated, because the RTL and the layout are those of the release.
 
+7. Release 1.1
+==============
+
+``make signoff`` ran from a clean checkout of commit b117d2a, beside the
+locked limits, with ``build/`` a link to an empty folder (run 22). It
+rebuilt the layout of runs 20 and 21, with equal power and slack reports,
+and the sign-off command ended as below.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 730 s
+   PASS  ir           2 of 2 items passed, 739 s
+   PASS  sdc          23 of 23 items passed, 1530 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bufflehead_rsz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup is +20.1 ps at SS and hold +9.5 ps at FF in both modes, against
++11.5 and +8.5 ps in release 1.0. Static IR drop is 1.48 % on VDD and 1.57 %
+on VSS, against 1.46 and 1.21 %. The mutation check caught 28 of 30 over all
+modules and 16 of 20 in the control logic. Coverage is 99.4 % of lines and
+99.2 % of branches. The figures were recorded into ``runs/signoff.csv``.
+
+The project's checks in the same run passed: scan shift through 32 chains of
+501 or 502 flops, the four-state checks on the RTL and the routed netlist,
+gate closing and opening cycles on the RTL and both netlists, 98.3 % of the
+flops gated, 10.8 % SLVT cells, power ratios of 2.9 % idle and 52.1 % half
+load, block power of 2.182 mW idle (21.3 % of release 1.0's 10.256 mW) and
+43.610 mW sustained (17.2 % below 52.650 mW), and the read-back of every
+hand-off view.
+
+.. code-block:: text
+
+   FIGURE idle_power_pct 2.9
+   FIGURE halfload_power_pct 52.1
+   FIGURE idle_block_mw 2.182
+   FIGURE sustained_block_mw 43.610
+   FIGURE idle_block_of_baseline_pct 21.273
+   FIGURE sustained_block_saving_pct 17.170
+
+Run 21, the same layout from commit 9b63b71, passed the sign-off command
+with 27 of 30 mutants, its prover leaving the pixel FIFO count mutant
+undecided, and failed the read-back of the timing model, which led to the
+reconvergence credit of the views check (Run record: hand-off views,
+section 7).
