@@ -211,3 +211,18 @@ with 27 of 30 mutants, its prover leaving the pixel FIFO count mutant
 undecided, and failed the read-back of the timing model, which led to the
 reconvergence credit of the views check (Run record: hand-off views,
 section 7).
+
+``signoff run --release`` on the same checkout, with nothing pending, ended
+as below. Its figures equal those of the ``make signoff`` run, and its record
+check compared all of them with ``runs/signoff.csv``. Its prover left the
+pixel FIFO count mutant undecided, so that draw caught 27 of 30, with 26
+needed. CI (``.ci/run`` with an empty home folder in a fresh clone of commit
+425ca24) passed.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS bufflehead_rsz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1 is declared on commit b117d2a.

@@ -29,7 +29,7 @@ four-state checks on the RTL and the routed netlist, the clock gate closing
 and opening cycles on the RTL and both netlists, the gated-flop share, the
 SLVT share, the power ratios and block power targets, and the read-back of
 the hand-off views. `signoff run --release` on the same checkout
-gave SIGNOFF PASS with the release bars (see `runs/signoff.rst`, section 7). `signoff/pending`
+gave SIGNOFF PASS with the release bars (29 checks passed, the record of `runs/signoff.csv` among them). `signoff/pending`
 is empty.
 
 Release 1.1 keeps release 1.0's ports, pin positions, LEF outline, function
@@ -59,7 +59,7 @@ corrected scope (Run record: power baseline).
 | Half-load / full-load cell power         | <= 60 %                | 52.1 %                      | 52.2 %                      | yes |
 | Idle block power                         | <= 3.418 mW (1/3)      | 2.182 mW (21.3 %)           | 10.256 mW                   | yes |
 | Sustained block power                    | <= 44.752 mW (-15 %)   | 43.610 mW (-17.2 %)         | 52.650 mW                   | yes |
-| Mutants caught, all modules              | >= 26 of 30            | 28 of 30                    | 28 of 30 (27 in `--release`) | yes |
+| Mutants caught, all modules              | >= 26 of 30            | 28 of 30 (27 in `--release`) | 28 of 30 (27 in `--release`) | yes |
 | Mutants caught, control logic            | >= 14 of 20            | 16 of 20                    | 16 of 20                    | yes |
 | Line and branch coverage                 | >= 90 %                | 99.4 %, 99.2 %              | 99.4 %, 99.2 %              | yes |
 
