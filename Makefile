@@ -414,6 +414,44 @@ targets:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Functional ECO sources and synthesis
+# ----------------------------------------------------------------------------
+
+# The release 1.2 change reaches the frozen base as patches, applied to a
+# copy of the RTL and testbench. rtl/ and tb/ stay the base's own files, so
+# that the base layout rebuilds from them unchanged.
+ECO_DIR       := $(BUILD)/eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_PATCHES   := eco/rtl.patch eco/testbench.patch
+TB_FILES       = $(shell find tb -type f | sort)
+
+.PHONY: eco-sources eco-synth
+
+$(ECO_SRC)/sources.sha: $(ECO_PATCHES) rtl/files.f $(RTL_FILES) $(TB_FILES) FORCE
+	$(call hash_inputs,$@,$(filter-out FORCE,$^),eco sources)
+
+$(ECO_SRC)/files.f: $(ECO_SRC)/sources.sha
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	sed 's#^rtl/#$(ECO_SRC)/rtl/#' rtl/files.f > $@
+
+eco-sources: $(ECO_SRC)/files.f
+
+$(ECO_SYNTH_DIR)/inputs.sha: $(ECO_SRC)/files.f constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(call hash_inputs,$@,$(filter-out FORCE,$^) $(wildcard $(ECO_SRC)/rtl/*.sv),TOP=$(TOP) LANES=$(LANES) $(SYNTH_VERSION))
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
+	$(call synthesize,$(TOP),$(ECO_SRC)/files.f,constraints/func.sdc,$(ECO_SYNTH_DIR),LANES=$(LANES)) \
+	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+
+eco-synth: $(ECO_NETLIST)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
