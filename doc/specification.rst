@@ -449,8 +449,10 @@ a descriptor of one beat included. The queue asserts this in simulation.
 The sequencer has a horizontal context and a vertical context, each loaded
 from the queue in order. The vertical context loads an entry only after the
 horizontal context has. The horizontal context loads the next entry only once
-a beat is offered outside an open frame (section 8), so a request that waits
-for its frame holds no unit awake. At full load the next frame is offered as
+a beat is offered outside an open frame and no loaded request is still waiting
+for that beat (section 8), so a request that waits for its frame holds no unit
+awake. After a discarded request the next entry is loaded when its own first
+beat has ended the discarded frame. At full load the next frame is offered as
 soon as the previous one closes at the port, and the load is hidden behind
 the filter work still queued.
 
@@ -683,8 +685,11 @@ A request in the queue does not wake anything until its data arrives. The
 horizontal context loads the next request only when ``frame_offered`` is set,
 a flag that ``pixel_input`` registers on the ungated clock while a beat is
 offered outside an open frame, or while a beat waits in the skid buffer with
-no frame command. ``h_wake`` is asserted from the cycle after the flag until
-the horizontal context and its pair commands are done. ``v_wake`` is asserted
+no frame command. The flag stays clear while a frame command is on its way to
+``pixel_input``, or is held there and its frame has not closed at the port,
+because the offered beat then belongs to that command. ``h_wake`` is asserted
+from the cycle after the flag until the horizontal context and its pair
+commands are done. ``v_wake`` is asserted
 while the vertical context loads a request, while a read waits only for its
 wake (its rows written), and while reads are in flight (credits other than
 16). A read that waited while ``v_wake`` was low issues only once ``v_wake``
@@ -694,6 +699,20 @@ back at the credit rate. The descriptor queue is woken by descriptor
 beats, by a load request of either context, and by ``v_wake``, which covers
 the retirement after each request's last read. It issues a read only in a
 cycle whose edge its gate passes.
+
+``pixel_input`` treats two states as idle although it holds a frame command
+or a beat. A discarded request's frame ends only at the next ``pix_tuser``
+beat (section 5.3), which may follow a long pause of the source. While such a
+frame is open, no beat is offered and none waits in the skid buffer, the unit
+gate closes and ``pix_tready`` falls at the same edge, so that no beat can be
+taken at an edge the unit does not see. An offered beat sets the enable
+again, and the beat is taken at the second edge after it is first offered. A
+beat that waits in the skid buffer with no frame command, which is the
+``pix_tuser`` beat that ended the previous frame, holds no gate open either.
+``pix_tready`` stays 0 until the next frame command, and ``h_wake`` opens the
+unit before that command arrives. The assertions ``ready_clocked`` and
+``command_clocked`` check in simulation that the unit gate passes every edge
+at which ``pix_tready``, ``frame_valid`` or ``row_valid`` is 1.
 
 A stage gate clocks each pipeline register group k. Its enable is the
 registered valid of the previous stage, or ``core_reset``. Valid bits and
@@ -806,6 +825,45 @@ opening is not bound.
 
 The pass-through stages follow ``wbk_in_valid`` and are excluded from the
 power figures. The check that runs these rules is described in section 13.
+
+Gaps within a request sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more kinds of gap leave the horizontal side with nothing to do. They are
+counted like the gap above, and cycle 0 is the first cycle after the edge
+that starts them.
+
+A discarded-frame gap starts at the edge that takes the last pixel beat of a
+discarded request's frame, when every earlier request has sent its last output
+beat and no descriptor is in flight. It ends at the next beat offered on the
+pixel or descriptor port. That beat is normally the ``pix_tuser`` beat that
+ends the discarded frame.
+
+A held-beat gap starts at the later of two edges: the edge that takes a
+``pix_tuser`` beat which ends an open frame (the frame of a discarded request,
+or a frame ended early under rule 6), and the edge that takes the last output
+beat of the request before it. It lasts while the next request cannot be
+loaded, because no descriptor has been offered for it or CONTROL.pause is 1,
+and ends at the next beat offered on the descriptor port or at the APB write
+that clears CONTROL.pause. A pixel beat offered in the meantime waits with
+``pix_tready`` at 0 and does not end it.
+
+In both kinds the closing cycles of the table above apply, apart from the
+rows below. After a discarded-frame gap the opening cycles of the table apply
+as well, apart from these rows, because the offered beat wakes
+``pixel_input`` directly. The opening cycles after a held-beat gap are not
+bound, since the time from its end to the load depends on the descriptor and
+on the pause synchronizer.
+
+The rows that differ from the table above are the following.
+
+============================================  ======  =====  ==========================================
+Gates                                         Closed  Opens  Last term to fall
+============================================  ======  =====  ==========================================
+``u_pixel_input.*``                           3       0      discarded frame idle, held beat
+``u_horizontal_filter.*``                     4       1      wake
+``u_line_buffer.u_unit_gate``                 5       2      write wake
+============================================  ======  =====  ==========================================
 
 9 Throughput
 ============
