@@ -10,10 +10,12 @@ set database $::env(FLOW_INPUT)
 read_routed_block $database $::env(VIEW_SDC) [file rootname $database].spef
 write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $output.raw
 
-# The model follows only part of the tree's change with the slew at its clock
-# pin, so an output's insertion is taken here at an ideal clock edge, and an
-# input's in the flat timing with the driving cell. Either way the bounds
-# around the model come out pessimistic.
+# The model's arcs follow the clock slew at its pin but leave out the delay
+# of the cell that drives the pin, which a top counts as latency and drops
+# from these bounds. An output's insertion is therefore taken here at an
+# ideal clock edge, and an input's in the flat timing with the driving cell,
+# so that the bounds come out pessimistic by the slew's effect on the tree or
+# by the cell's delay.
 set channel [open $::env(VIEW_INSERTION) w]
 puts $channel [format "%-10s %-10s %-6s %-5s %10s" kind name side check value]
 report_bounded_insertion $channel output

@@ -151,7 +151,7 @@ proc report_bounded_insertion {channel wanted} {
                     if {![llength $paths]} {
                         continue
                     }
-                    set path [lindex $paths 0]
+                    set path [worst_path $paths]
                     set source [lindex [get_property $clock sources] 0]
                     if {$side eq "input"} {
                         set register [clock_pin_of [get_property $path endpoint]]
@@ -170,6 +170,19 @@ proc report_bounded_insertion {channel wanted} {
             }
         }
     }
+}
+
+# The search gives one path for each path group, and a reset port reaches
+# recovery checks and data pins in different groups. The bound must follow
+# the path of least slack, whichever group comes first.
+proc worst_path {paths} {
+    set worst [lindex $paths 0]
+    foreach path $paths {
+        if {[get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
+    return $worst
 }
 
 # Clock pin of the register that owns a path's start or end pin
