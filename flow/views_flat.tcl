@@ -48,5 +48,6 @@ foreach clock [lsort [dict keys $references]] {
 }
 if {$mode eq "func"} {
     report_bounded_insertion $report input
+    report_bounded_paths $report
 }
 close $report

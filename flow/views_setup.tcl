@@ -100,6 +100,26 @@ proc report_interfaces {channel} {
                                [worst_slack max $from [get_ports $patterns]]]
         }
     }
+
+    # Each bounded port has its own bound for each clock, so each pair is
+    # reported as well.
+    dict for {name sides} $::bounded_ports {
+        dict for {side patterns} $sides {
+            foreach port [get_ports $patterns] {
+                foreach clock [all_clocks] {
+                    if {$side eq "input"} {
+                        set slack [worst_slack max -from $port -to $clock]
+                    } else {
+                        set slack [worst_slack max -from $clock -to $port]
+                    }
+                    if {$slack ne "none"} {
+                        puts $channel [format "%-10s %-10s %-6s %-5s %10s" port [get_full_name $port] \
+                                           [get_name $clock] setup $slack]
+                    }
+                }
+            }
+        }
+    }
     foreach {check delay} {setup max hold min} {
         puts $channel [format "%-10s %-10s %-6s %-5s %10s" slack block all $check \
                            [worst_slack $delay]]
@@ -194,4 +214,77 @@ proc clock_pin_of {pin} {
         }
     }
     error "no clock pin on [get_full_name $instance]"
+}
+
+# ----------------------------------------------------------------------------
+# Paths of the bounded ports
+# ----------------------------------------------------------------------------
+
+# Worst slack from each bounded port to each register it reaches, or from
+# each register to the port, with the registers' clock insertion and the
+# slew at each clock port. The read-back check derives the tolerance of the
+# bounded rows from these rows. A port with more paths than the limit stops
+# the session, because leaving registers out would narrow the tolerance.
+proc report_bounded_paths {channel} {
+    set limit 500
+    set registers {}
+    dict for {name sides} $::bounded_ports {
+        dict for {side patterns} $sides {
+            foreach port [get_ports $patterns] {
+                set count 0
+                foreach clock [all_clocks] {
+                    if {$side eq "input"} {
+                        set paths [find_timing_paths -path_delay max -from $port -to $clock \
+                                       -group_path_count $limit -endpoint_path_count 1]
+                    } else {
+                        set paths [find_timing_paths -path_delay max -from $clock -to $port \
+                                       -group_path_count $limit -endpoint_path_count $limit]
+                    }
+                    if {[llength $paths] >= $limit} {
+                        error "[get_full_name $port] has $limit paths or more to [get_name $clock]"
+                    }
+                    set slacks {}
+                    foreach path $paths {
+                        set pin [get_property $path [expr {$side eq "input" ? "endpoint" : "startpoint"}]]
+                        set register [get_full_name [clock_pin_of $pin]]
+                        set slack [get_property $path slack]
+                        if {![dict exists $slacks $register] || $slack < [dict get $slacks $register]} {
+                            dict set slacks $register $slack
+                        }
+                    }
+                    dict for {register slack} $slacks {
+                        puts $channel [format "%-10s %-10s %-6s %-5s %10.1f" path \
+                                           [get_full_name $port] [get_name $clock] $register $slack]
+                        dict set registers $register [get_name $clock]
+                        incr count
+                    }
+                }
+                puts $channel [format "%-10s %-10s %-6s %-5s %10d" group [get_full_name $port] \
+                                   $name $side $count]
+            }
+        }
+    }
+    report_register_insertion $channel $registers cell
+    foreach clock [all_clocks] {
+        set source [lindex [get_property $clock sources] 0]
+        foreach {edge property} {early slew_min late slew_max} {
+            foreach transition {rise fall} {
+                puts $channel [format "%-10s %-10s %-6s %-5s %10.2f" slew [get_full_name $source] \
+                                   $edge $transition [get_property $source ${property}_$transition]]
+            }
+        }
+    }
+}
+
+# Early and late clock insertion of each register clock pin, given as a
+# dictionary of pin and clock, labelled with the drive of the clock ports
+proc report_register_insertion {channel registers drive} {
+    dict for {register clock} $registers {
+        set pin [get_pins $register]
+        set source [lindex [get_property [get_clocks $clock] sources] 0]
+        foreach {edge property} {early arrival_min_rise late arrival_max_rise} {
+            set insertion [expr {[get_property $pin $property] - [get_property $source $property]}]
+            puts $channel [format "%-10s %-10s %-6s %-5s %10.1f" arrival $register $edge $drive $insertion]
+        }
+    }
 }
