@@ -213,9 +213,20 @@ $(VIEWS_WORK)/top_$(1).rpt: $(VIEWS_WORK)/top_$(1).sha
 	$$(call view_session,flow/views_top.tcl,$$@,VIEW_CORNER=$(1) VIEW_MODEL=$(VIEWS_DIR)/$(TOP)_$(1).lib \
 	    VIEW_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc VIEW_MODEL_SDC=$(MODEL_SDC) VIEW_NETLIST=$(FLOW_DIR)/final.v)
 
+# Clock insertion of the bounded ports' registers without the driving cell,
+# from which the check derives the tolerance of their rows
+$(VIEWS_WORK)/bounded_$(1).sha: $(VIEWS_WORK)/flat_func_$(1).rpt $(VIEWS_WORK)/model_func.sdc \
+                                flow/views_bounded.tcl $(VIEW_INPUTS) FORCE
+	$$(call hash_inputs,$$@,$$(filter-out FORCE,$$^),$(PNR_VERSION))
+
+$(VIEWS_WORK)/bounded_$(1).rpt: $(VIEWS_WORK)/bounded_$(1).sha
+	$$(call view_session,flow/views_bounded.tcl,$$@,VIEW_CORNER=$(1) VIEW_SDC=$(VIEWS_WORK)/model_func.sdc \
+	    VIEW_FLAT=$(VIEWS_WORK)/flat_func_$(1).rpt FLOW_INPUT=$(FINAL_DB))
+
 $(VIEWS_WORK)/model_$(1).pass: $(VIEWS_WORK)/top_$(1).rpt $(VIEWS_WORK)/flat_func_$(1).rpt \
-                               scripts/check_views.py scripts/view_reports.py
-	$$(call view_check,model,$$@,--flat $(VIEWS_WORK)/flat_func_$(1).rpt --view $$<)
+                               $(VIEWS_WORK)/bounded_$(1).rpt scripts/check_views.py scripts/view_reports.py
+	$$(call view_check,model,$$@,--flat $(VIEWS_WORK)/flat_func_$(1).rpt \
+	    --terms $(VIEWS_WORK)/bounded_$(1).rpt --view $$<)
 endef
 
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call flat_rules,$(mode),$(corner)))))

@@ -14,14 +14,12 @@ from view_reports import read_report
 # self-contained constraints may be pessimistic by the clock reconvergence
 # credit that the flat timing takes on each interface's worst path between
 # the reference register and the port register, which the flat report
-# gives, and by rounding. Rows without a credit keep the fixed bound. On the bounded ports it may be pessimistic by the derate
-# window of the clock insertion (10 % of the mean), because the model folds
-# the derated insertion into its arcs and the bounds file adds back the flat
-# insertion of one path.
+# gives, and by rounding. Rows without a credit keep the fixed bound. The
+# bounded ports' rows may be pessimistic by the clock terms that the bounds
+# around the model leave, derived path by path from the flat reports.
 PESSIMISM_PS = 12.0
 OPTIMISM_PS = 1.0
 ROUNDING_PS = 1.5
-DERATE_WINDOW = 0.10
 
 # Ports bounded without clock latency in the functional mode. The model's
 # read-back must find a timed path for each.
@@ -45,36 +43,39 @@ def compare(flat, view, keys, pessimism=lambda key: PESSIMISM_PS):
         if reference is None or value is None:
             shown = ["none" if x is None else f"{x:.1f}" for x in (reference, value)]
             faults.append(f"{name}: no timed path (flat {shown[0]}, view {shown[1]})")
-            rows.append((key, reference, value, None))
+            rows.append((key, reference, value, None, None))
             continue
         difference = value - reference
-        rows.append((key, reference, value, difference))
-        if not -pessimism(key) <= difference <= OPTIMISM_PS:
-            faults.append(f"{name}: {value:.1f} ps against {reference:.1f} ps flat")
+        allowed = pessimism(key)
+        rows.append((key, reference, value, difference, allowed))
+        if not -allowed <= difference <= OPTIMISM_PS:
+            faults.append(f"{name}: {value:.1f} ps against {reference:.1f} ps flat, "
+                          f"{allowed:.1f} ps allowed")
     return rows, faults
 
 
 def table(rows):
-    lines = [f"{'interface':<11} {'side':<7} {'check':<6} {'flat':>9} {'view':>9} {'diff':>7}"]
-    for (name, side, check), reference, value, difference in rows:
+    lines = [f"{'interface':<11} {'side':<7} {'check':<6} {'flat':>9} {'view':>9} {'diff':>7} {'allowed':>8}"]
+    for (name, side, check), reference, value, difference, allowed in rows:
         cells = [f"{x:9.1f}" if x is not None else f"{'none':>9}" for x in (reference, value)]
         change = f"{difference:+7.1f}" if difference is not None else f"{'-':>7}"
-        lines.append(f"{name:<11} {side:<7} {check:<6} {cells[0]} {cells[1]} {change}")
+        limit = f"{-allowed:8.1f}" if allowed is not None else f"{'-':>8}"
+        lines.append(f"{name:<11} {side:<7} {check:<6} {cells[0]} {cells[1]} {change} {limit}")
     return lines
 
 
 def check_model(options):
     flat = read_report(options.flat)
     top = read_report(options.view)
+    if not options.terms:
+        raise ValueError("the model check needs the insertion of the bounded ports' registers")
+    terms = read_report(options.terms, slack=False)
     keys = [key for key in flat["slack"] if key[0] != "block"]
     keys += [key for key in BOUNDED if key not in keys]
-    insertion = flat["insertion"].get("clk", {}).get("mean")
-    if insertion is None:
-        return [], ["flat report: no clk insertion"]
 
     def pessimism(key):
         if key in BOUNDED:
-            return DERATE_WINDOW * insertion + ROUNDING_PS
+            return bounded_pessimism(flat, terms, key) + ROUNDING_PS
         credit = flat["credit"].get(key)
         if credit is None:
             raise ValueError(f"flat report: no reconvergence credit for {' '.join(key)}")
@@ -82,9 +83,15 @@ def check_model(options):
 
     try:
         rows, faults = compare(flat, top, keys, pessimism)
+        lines = table(rows)
+        for key in BOUNDED:
+            if flat["slack"].get(key) is not None:
+                pair_lines, pair_faults = compare_pairs(flat, terms, top, key)
+                lines += pair_lines
+                faults += pair_faults
     except ValueError as error:
         return [], [str(error)]
-    return table(rows), faults
+    return lines, faults
 
 
 # Messages of the timing tool while it reads the constraints, between the two
@@ -112,6 +119,87 @@ def check_sdc(options):
     messages = constraint_messages(options.log)
     faults += [f"while reading: {line}" for line in messages]
     return table(rows) + [f"messages while reading: {len(messages)}"], faults
+
+
+# ----------------------------------------------------------------------------
+# Bounded ports
+# ----------------------------------------------------------------------------
+
+def insertion(report, register, edge, drive):
+    value = report["arrival"].get((register, edge, drive))
+    if value is None:
+        raise ValueError(f"no {edge} insertion of {register} with the {drive} drive")
+    return value
+
+
+def bounded_pairs(flat, terms, key):
+    """Worst flat slack of each port and clock of one bounded row, and the
+    most that the model with its bounds can read below it, in ps.
+
+    Each port and clock has one bound around the model, set from the clock
+    insertion K of the register on its worst path. The model has one arc for
+    the port and clock, the worst over its registers r, and each register's
+    insertion J(r) in it follows the clock slew at the model's pin but leaves
+    out the delay of the cell that drives the pin. An input then reads
+    pessimistic by the largest K - J(r) - (slack(r) - worst slack), with K
+    taken with the driving cell, and an output by the largest
+    J(r) - K - (slack(r) - worst slack), with K taken at an ideal edge."""
+    name, side, _ = key
+    edge = "early" if side == "input" else "late"
+    ports = [port for port, (group, port_side, _) in flat["group"].items()
+             if group == name and port_side == side]
+    if not ports:
+        raise ValueError(f"flat report: no port of {name} {side}")
+    pairs = {}
+    for port in ports:
+        listed = {clock: registers for (listed, clock), registers in flat["path"].items()
+                  if listed == port}
+        count = sum(len(registers) for registers in listed.values())
+        if count != flat["group"][port][2]:
+            raise ValueError(f"flat report: {port} lists {count} paths, not {flat['group'][port][2]}")
+        for clock, registers in listed.items():
+            worst = min(registers, key=registers.get)
+            least = registers[worst]
+            if side == "input":
+                bound = insertion(flat, worst, edge, "cell")
+                excess = max(bound - insertion(terms, register, edge, "transition") - (slack - least)
+                             for register, slack in registers.items())
+            else:
+                bound = insertion(terms, worst, edge, "ideal")
+                excess = max(insertion(terms, register, edge, "transition") - bound - (slack - least)
+                             for register, slack in registers.items())
+            reported = flat["port"].get((port, clock))
+            if reported is None or abs(reported - least) > 0.15:
+                raise ValueError(f"flat report: the paths of {port} and {clock} give {least:.1f} ps, "
+                                 f"its port row {reported}")
+            pairs[(port, clock)] = (least, excess)
+    return pairs
+
+
+def bounded_pessimism(flat, terms, key):
+    """Most that one bounded row can read below the flat timing, in ps."""
+    pairs = bounded_pairs(flat, terms, key).values()
+    worst = min(least for least, _ in pairs)
+    if abs(worst - flat["slack"][key]) > 0.15:
+        raise ValueError(f"flat report: the paths of {' '.join(key)} give {worst:.1f} ps, "
+                         f"the slack row {flat['slack'][key]:.1f} ps")
+    return worst - min(least - excess for least, excess in pairs)
+
+
+def compare_pairs(flat, terms, view, key):
+    """The same comparison for each port and clock of one bounded row."""
+    faults = []
+    pairs = bounded_pairs(flat, terms, key)
+    for (port, clock), (least, excess) in sorted(pairs.items()):
+        value = view["port"].get((port, clock))
+        allowed = excess + ROUNDING_PS
+        if value is None:
+            faults.append(f"{port} {clock} setup: no timed path (flat {least:.1f})")
+        elif not -allowed <= value - least <= OPTIMISM_PS:
+            faults.append(f"{port} {clock} setup: {value:.1f} ps against {least:.1f} ps flat, "
+                          f"{allowed:.1f} ps allowed")
+    name, side, _ = key
+    return [f"{'pairs':<11} {name:<7} {side:<6} {len(pairs)} ports and clocks compared"], faults
 
 
 # ----------------------------------------------------------------------------
@@ -185,6 +273,7 @@ def main():
     parser.add_argument("--view", required=True, help="report or folder of the view's read-back")
     parser.add_argument("--flat", help="flat timing of the routed block")
     parser.add_argument("--log", help="log of the session that read the constraints")
+    parser.add_argument("--terms", help="insertion of the bounded ports' registers without the driving cell")
     parser.add_argument("--output", help="file for the comparison and the verdict")
     options = parser.parse_args()
 
