@@ -354,18 +354,28 @@ agree to 0.9 ps.
 The ports bounded without clock latency (section 6) are compared for setup
 only, because they have no hold bound. The model is timed with the bounds
 of ``bufflehead_rsz_func_model.sdc``, and the check fails when either side
-finds no path from ``scan_in``, to ``scan_out`` or from the resets. The
-model folds the derated clock insertion into its arcs, while the bounds
-file adds back the flat insertion of one path, so these rows may read
-pessimistic by the derate window of the insertion (10 % of the mean, 27.3 ps
-at SS) plus 1.5 ps. They read 2.5 to 26.5 ps pessimistic over the three
-corners. The reset inputs come closest to that bound (26.5 ps at SS), and
-their difference was not traced path by path.
+finds no path from ``scan_in``, to ``scan_out`` or from the resets. Each
+bound is set from the register on the worst path of its port and clock. The
+model's insertion follows the clock slew at its pin but leaves out the delay
+of the cell that drives the pin, which the top times as clock latency and
+the bound ignores. An input, whose bound takes that delay in, therefore
+reads pessimistic by the cell's delay, and an output, whose bound is taken
+at an ideal edge, by the effect of the slew on the tree. The flat session
+lists every register behind each bounded port, and a second session times
+them without the driving cell. From these the check derives, for each port
+and clock, how far the model with its bounds may read below the flat
+timing, and allows that plus 1.5 ps. It compares each port and clock and
+each group. At SS the derived pessimism is 12.4 ps on the worst scan and
+reset inputs and 8.9 ps on the worst scan output, and every port and clock
+of the three corners reads within 0.6 ps below and 1.2 ps above it. The
+views of commit 705422e, on the database of the release run, gave these
+figures, and only the reset row of the model changed against run 21.
 
 The table gives the worst slacks in ps at SS (setup) and FF (hold) for the
-views of run 21, built with commit 3ec3e0f. The model column times the
-Liberty model in a small top under the functional constraint file, and the
-constraint column times the flat block under that file.
+views of run 21, built with commit 3ec3e0f, with the model's reset row from
+commit 705422e. The model column times the Liberty model in a small top
+under the functional constraint file, and the constraint column times the
+flat block under that file.
 
 ===========  ======  ========  =========  ==========  ================
 Interface    Side    Check     Flat (ps)  Model (ps)  Constraints (ps)
@@ -382,7 +392,7 @@ APB          input   SS setup  5420.3     5420.2      5420.2
 APB          output  SS setup  5788.3     5782.8      5783.1
 Scan         input   SS setup  324.0      311.2       324.0
 Scan         output  SS setup  210.6      202.9       210.6
-Resets       input   SS setup  365.9      339.4       365.9
+Resets       input   SS setup  365.9      352.9       365.9
 Pixel in     input   FF hold   15.2       15.0        15.2
 Pixel in     output  FF hold   91.2       82.8        82.6
 Tensor out   input   FF hold   32.5       32.3        32.5
@@ -420,10 +430,11 @@ The following was not run or cannot be judged from the views:
   shape.
 * The timing models have no power, noise or shift-mode data. The clock
   crossing bounds inside the block cannot be timed through a model. The
-  port bounds around a model were compared with the flat timing for the
-  worst path of each group only, and each port's insertion is taken from its
-  worst path, so a port with several registers (``rst_n``, ``presetn``) can
-  read differently on its other paths.
+  port bounds around a model were checked with the clock port driven as in
+  the constraints. A slower clock edge at the block's pin raises the
+  insertion that the model applies and takes pessimism off the input
+  bounds. At SS the worst scan and reset inputs kept 1.6 ps of it with a
+  120 ps edge, measured in the flat timing only.
 * The constraint files hold one corner's clock arrival at a time. A session
   that loads several corners at once would time all of them with one. They
   were read by the flow's own timing tool only.

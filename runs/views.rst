@@ -208,15 +208,142 @@ The check was run on two bad inputs. With the pixel output credit set to
 credit rows removed with
 ``FAULT flat report: no reconvergence credit for pixel input setup``.
 
-8. Not checked
+8. Bounded ports traced path by path
+====================================
+
+The release 1.1 run (run 22) was not rebuilt. Its final database, netlist
+and parasitics were copied into a fresh build, and the flat, constraint,
+model and read-back targets of ``make views`` were run at the three corners
+on commit 705422e (``make THREADS=4``). The GDS, abstract, netlist check and
+power windows were not rerun. The terms below were first traced in one-off
+sessions on the same database with full clock paths, which are not kept.
+
+The bounded rows compare a path that ignores clock latency in both views.
+Neither side applies the clock uncertainty, because a path delay bound is
+checked against the bound less the setup or recovery time alone. Both sides
+carry the same derates, since the model is written under the block's
+constraints. The derate window was therefore not a term. Two terms were
+found instead.
+
+The first is the register behind the bound. The insertion came from the
+first path that the search returned, and for ``rst_n`` that is the path
+group of the recovery checks. The worst reset path ends on a data pin::
+
+   Startpoint: rst_n (input port)
+   Endpoint: u_reset_control.core_reset$_DFF_P_
+   Path Group: path delay
+                    678.00  678.00   max_delay
+                    -33.74  644.26   library setup time
+                            365.86   slack (MET)
+
+Its register is clocked at 255.1 ps (early, SS), while the bound used the
+recovery path's synchronizer at 268.6 ps, which made 13.5 ps of the reset
+row's 26.5 ps. The bound now follows the path of least slack over all path
+groups.
+
+The second is the cell that drives the clock pin. The model's insertion
+follows the clock slew at its pin but not that cell's delay, which a top
+times as clock latency, as in this line of the read-back top::
+
+      3.76   32.54   12.86  690.86 ^ clk (in)
+
+A bound with ``-ignore_clock_latency`` drops it. Inputs take their insertion
+with the driving cell, so they read pessimistic by the cell's delay. Outputs
+take it at an ideal edge, so they read pessimistic by the effect of the
+clock slew on the tree. The flat session now lists every register that each
+bounded port reaches, with its slack and insertion, and a new session times
+those registers without the driving cell, at an ideal edge and at the slew
+of the driving cell. The check derives the pessimism of each port and clock
+from these rows over all its registers, allows it plus 1.5 ps of rounding,
+and compares each port and clock as well as each row. The table gives the
+terms of the worst path of each row at SS in ps.
+
+===========  ======================  =====  ====================  =================  =======  =========
+Row          Path                    Flat   Bound insertion       Insertion without  Derived  Read back
+                                            (K)                   the cell (J)
+===========  ======================  =====  ====================  =================  =======  =========
+Scan input   ``scan_in[23]`` to      324.0  251.0, with the cell  238.6              12.4     -12.8
+             ``capture_pixel[14]``
+Scan output  ``entry_data[914]`` to  210.6  272.7, ideal edge     281.6              8.9      -7.7
+             ``scan_out[31]``
+Resets       ``rst_n`` to            365.9  255.1, with the cell  242.7              12.4     -13.0
+             ``core_reset``                 (268.6 before)
+===========  ======================  =====  ====================  =================  =======  =========
+
+The next table gives each bounded row's difference from the flat timing and
+its allowance in ps, before and after, at the three corners.
+
+======  ===========  ======  ================  =====  ===============
+Corner  Row          Before  Before allowance  After  After allowance
+                             (10 % + 1.5)             (derived + 1.5)
+======  ===========  ======  ================  =====  ===============
+SS      Scan input   -12.8   28.8              -12.8  13.9
+SS      Scan output  -7.7    28.8              -7.7   10.4
+SS      Resets       -26.5   28.8              -13.0  13.9
+TT      Scan input   -8.4    22.0              -8.4   9.6
+TT      Scan output  -4.7    22.0              -4.7   6.6
+TT      Resets       -19.1   22.0              -8.3   9.6
+FF      Scan input   -5.8    18.4              -5.8   7.0
+FF      Scan output  -2.5    18.4              -2.5   4.7
+FF      Resets       -15.5   18.4              -5.8   7.0
+======  ===========  ======  ================  =====  ===============
+
+Every read-back passed. All 68 ports and clocks read within 0.6 ps below and
+1.2 ps above their derived pessimism. The read-back top gives the model's
+clock pin a slightly faster edge (32.5 and 34.5 ps, early and late, SS) than
+the driving cell gives the flat block's clock port (33.7 and 35.8 ps). The
+model's insertion is then a little smaller than derived, so inputs read
+slightly more pessimistic and outputs slightly less, as observed. Only the
+reset bound of ``clk`` changed in the bounds file, and every other row of
+the three model and six constraint read-backs equals the release run's.
+Lines from the SS check follow::
+
+   interface   side    check       flat      view    diff  allowed
+   scan        input   setup      324.0     311.2   -12.8    -13.9
+   scan        output  setup      210.6     202.9    -7.7    -10.4
+   reset       input   setup      365.9     352.9   -13.0    -13.9
+   pairs       reset   input  4 ports and clocks compared
+   PASS model build/views/work/top_SS.rpt
+
+The check was run on the bad inputs below at SS, with the top session and
+check of ``make views`` in ``build/views_demo``. The release run's bounds
+file takes ``rst_n`` from the recovery path's register. Each input failed
+as the table shows.
+
+==============================================  ===================================================================================
+Bad input                                       Result
+==============================================  ===================================================================================
+Bounds file of the release run                  ``FAULT reset input setup: 339.4 ps against 365.9 ps flat, 13.9 ps allowed``,
+                                                and the same at TT and FF
+``scan_in[23]`` bound 20 ps too large           ``FAULT scan_in[23] clk setup: 331.2 ps against 324.0 ps flat, 13.9 ps allowed``,
+                                                while the scan input row passed
+``scan_out[31]`` bound with the driving cell    ``FAULT scan_out[31] clk setup: 226.5 ps against 210.6 ps flat, 10.4 ps allowed``,
+                                                and the scan output row
+Insertion without the cell not given            the check could not run
+One path row of ``rst_n`` removed               ``FAULT flat report: rst_n lists 5 paths, not 6``
+Worst path row of ``rst_n`` removed             ``FAULT flat report: the paths of rst_n and clk give 440.0 ps, its port row 365.9``
+Ideal insertion of ``entry_data[914]`` removed  the fault names the missing late insertion at the ideal edge
+==============================================  ===================================================================================
+
+The allowance is one-sided like that of the other rows. A bound that errs
+towards the flat timing by less than its derived pessimism and the 1 ps
+allowed above it still passes, for example an input bound at SS that is up
+to 13.4 ps too large. The bound of an output and the check's ideal insertion
+are measured in two sessions under the same constraints, so a fault common
+to both would not show. The session without the driving cell was also run
+at SS with a 120 ps edge on ``clk``. The worst scan and reset input
+registers then still lie 1.6 ps below the insertion of their bounds, so
+those bounds stay pessimistic for an edge that slow at the block's pin. This
+was measured on those two registers only and not through the model.
+
+9. Not checked
 ==============
 
 The GDS holds the SRAMs as empty cells. The SPEF was not compared with
 another extractor, and the abstract was not compared with the GDS. The
 models carry no power, noise or shift-mode data and rest on the typical-only
 SRAM views. The clock crossing bounds lie inside the block and cannot be
-timed through a model. The port bounds around the model were compared on the
-worst path of each group, and each port's insertion comes from its own worst
-path, so the other paths of a port with several registers (the resets) were
-not compared. The bound of the bounded ports rests on the derate window and was
-not derived path by path, and the reset rows' 26.5 ps at SS were not traced.
+timed through a model. The bounded ports have no hold bound, so only setup
+was compared for them. Up to 1.2 ps of their read-back rests on the
+rounding allowance, because the clock slew at the model's pin in the
+read-back top was not derived path by path.
