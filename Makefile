@@ -9,6 +9,34 @@ BUILD     := build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR  := $(BUILD)/flow
 
+# The release 1.2 change is a metal-only ECO on the base layout, built from
+# its own sources in $(BUILD)/eco.
+ECO_DIR       := $(BUILD)/eco
+ECO_SRC       := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_FLOW_DIR  := $(ECO_DIR)/flow
+
+# Level that the views and the project's checks judge: the base layout, or
+# with LEVEL=eco the release's ECO layout and its patched sources.
+LEVEL ?= base
+ifeq ($(LEVEL),eco)
+LEVEL_BUILD   := $(ECO_DIR)
+LEVEL_FLOW    := $(ECO_FLOW_DIR)
+LEVEL_SYNTH   := $(ECO_SYNTH_DIR)
+LEVEL_DESIGN  := eco/design.json
+LEVEL_SOURCE  := $(ECO_SRC)
+else ifeq ($(LEVEL),base)
+LEVEL_BUILD   := $(BUILD)
+LEVEL_FLOW    := $(FLOW_DIR)
+LEVEL_SYNTH   := $(SYNTH_DIR)
+LEVEL_DESIGN  := design.json
+LEVEL_SOURCE  := .
+else
+$(error LEVEL is base or eco)
+endif
+LEVEL_NETLIST := $(LEVEL_SYNTH)/$(TOP).v
+
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
@@ -150,12 +178,12 @@ picture: $(FLOW_DIR)/final.png
 # Every view is written from the final database, one corner per session. The
 # timing sessions rerun on content like the layout stages. The checks read
 # each view back and compare it with the flat timing of the routed block.
-VIEWS_DIR    := $(BUILD)/views
+VIEWS_DIR    := $(LEVEL_BUILD)/views
 VIEWS_WORK   := $(VIEWS_DIR)/work
 VIEW_CORNERS := SS TT FF
 VIEW_MODES   := func shift
-FINAL_DB     := $(FLOW_DIR)/final.odb
-VIEW_INPUTS  := $(FINAL_DB) $(FLOW_DIR)/final.spef flow/settings.tcl flow/views_setup.tcl tools/tools.mk
+FINAL_DB     := $(LEVEL_FLOW)/final.odb
+VIEW_INPUTS  := $(FINAL_DB) $(LEVEL_FLOW)/final.spef flow/settings.tcl flow/views_setup.tcl tools/tools.mk
 MODEL_SDC    := $(VIEWS_DIR)/$(TOP)_func_model.sdc
 MODEL_INSERTION := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/model_$(corner)_insertion.rpt)
 
@@ -205,13 +233,13 @@ $(VIEWS_WORK)/model_$(1)_insertion.rpt: $(VIEWS_DIR)/$(TOP)_$(1).lib
 	@test -f $$@
 
 $(VIEWS_WORK)/top_$(1).sha: $(VIEWS_DIR)/$(TOP)_$(1).lib $(VIEWS_DIR)/$(TOP)_func.sdc $(MODEL_SDC) \
-                            $(FLOW_DIR)/final.v flow/views_top.tcl flow/settings.tcl flow/views_setup.tcl \
+                            $(LEVEL_FLOW)/final.v flow/views_top.tcl flow/settings.tcl flow/views_setup.tcl \
                             tools/tools.mk FORCE
 	$$(call hash_inputs,$$@,$$(filter-out FORCE,$$^),$(PNR_VERSION))
 
 $(VIEWS_WORK)/top_$(1).rpt: $(VIEWS_WORK)/top_$(1).sha
 	$$(call view_session,flow/views_top.tcl,$$@,VIEW_CORNER=$(1) VIEW_MODEL=$(VIEWS_DIR)/$(TOP)_$(1).lib \
-	    VIEW_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc VIEW_MODEL_SDC=$(MODEL_SDC) VIEW_NETLIST=$(FLOW_DIR)/final.v)
+	    VIEW_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc VIEW_MODEL_SDC=$(MODEL_SDC) VIEW_NETLIST=$(LEVEL_FLOW)/final.v)
 
 # Clock insertion of the bounded ports' registers without the driving cell,
 # from which the check derives the tolerance of their rows
@@ -253,7 +281,7 @@ $(MODEL_SDC): $(VIEWS_DIR)/$(TOP)_func.sdc
 	@test -f $@
 
 # Abstract placed, routed and checked in a small top
-$(VIEWS_DIR)/$(TOP).lef: $(FLOW_DIR)/final.lef
+$(VIEWS_DIR)/$(TOP).lef: $(LEVEL_FLOW)/final.lef
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -269,37 +297,38 @@ $(VIEWS_WORK)/lef.pass: $(VIEWS_WORK)/lef.rpt scripts/check_views.py
 
 # The kit has one set of RC rules, so the parasitics are the same at every
 # corner.
-$(VIEWS_DIR)/$(TOP)_%.spef: $(FLOW_DIR)/final.spef
+$(VIEWS_DIR)/$(TOP)_%.spef: $(LEVEL_FLOW)/final.spef
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).gds: $(FLOW_DIR)/final.gds
+$(VIEWS_DIR)/$(TOP).gds: $(LEVEL_FLOW)/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # The netlist is handed over only once it is proved equal to the RTL.
-$(VIEWS_DIR)/$(TOP).v: $(FLOW_DIR)/final.v
-	$(call check_equivalence,$(TOP),$<,$(SYNTH_DIR),$(BUILD)/equivalence)
+$(VIEWS_DIR)/$(TOP).v: $(LEVEL_FLOW)/final.v
+	$(call check_equivalence,$(TOP),$<,$(LEVEL_SYNTH),$(LEVEL_BUILD)/equivalence)
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # Power reports of the three windows. A missed power ratio or target still
 # leaves complete reports, and its own check reports the miss, so only that
 # outcome is let through here.
-POWER_INPUTS := $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef scripts/power_ratios.py scripts/power_ratios.tcl \
+POWER_INPUTS := $(LEVEL_FLOW)/final.v $(LEVEL_FLOW)/final.spef scripts/power_ratios.py scripts/power_ratios.tcl \
                 scripts/bus_scope.py \
-                design.json rtl/files.f $(RTL_FILES) $(wildcard tb/*.sv tb/sram/*.sv tests/cases/*)
+                $(LEVEL_DESIGN) $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+                    print(*design["files"], *design["bench"]["files"])' $(LEVEL_DESIGN)) $(wildcard tests/cases/*)
 
 $(VIEWS_WORK)/power.sha: $(POWER_INPUTS) FORCE
 	$(call hash_inputs,$@,$(filter-out FORCE,$^),power)
 
 $(VIEWS_WORK)/power.pass: $(VIEWS_WORK)/power.sha scripts/check_views.py
-	rm -rf $(BUILD)/power/*.rpt $(VIEWS_DIR)/power
+	rm -rf $(LEVEL_BUILD)/power/*.rpt $(VIEWS_DIR)/power
 	$(MAKE) --no-print-directory power-run > $(VIEWS_WORK)/power.log 2>&1 \
 	    || grep -q '^power \(ratios\|targets\) missed' $(VIEWS_WORK)/power.log \
 	    || { tail -20 $(VIEWS_WORK)/power.log; exit 1; }
 	mkdir -p $(VIEWS_DIR)/power
-	cp $(BUILD)/power/*.rpt $(VIEWS_DIR)/power/
+	cp $(LEVEL_BUILD)/power/*.rpt $(VIEWS_DIR)/power/
 	$(call view_check,power,$@,--view $(VIEWS_DIR)/power)
 
 VIEW_FILES  := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v) \
@@ -327,8 +356,8 @@ check-route: $(FLOW_DIR)/final.odb $(SHIFT_SLACK)
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
-equivalence: $(FLOW_DIR)/final.v
-	$(call check_equivalence,$(TOP),$<,$(SYNTH_DIR),$(BUILD)/equivalence)
+equivalence: $(LEVEL_FLOW)/final.v
+	$(call check_equivalence,$(TOP),$<,$(LEVEL_SYNTH),$(LEVEL_BUILD)/equivalence)
 
 ci:
 	python3 -m pytest -q tests/test_model.py tests/test_cases.py
@@ -350,14 +379,14 @@ FORCE:
 
 .PHONY: scan-shift xcheck xcheck-netlist
 
-scan-shift: $(FLOW_DIR)/final.v
-	python3 scripts/scan_shift.py --netlist $< --work $(BUILD)/scan_shift
+scan-shift: $(LEVEL_FLOW)/final.v
+	python3 scripts/scan_shift.py --netlist $< --work $(LEVEL_BUILD)/scan_shift
 
 xcheck:
-	scripts/xcheck.sh
+	DESIGN_JSON=$(LEVEL_DESIGN) XCHECK_DIR=$(LEVEL_BUILD)/xcheck scripts/xcheck.sh
 
-xcheck-netlist: $(FLOW_DIR)/final.v
-	scripts/xcheck.sh --netlist $<
+xcheck-netlist: $(LEVEL_FLOW)/final.v
+	XCHECK_DIR=$(LEVEL_BUILD)/xcheck/netlist scripts/xcheck.sh --netlist $<
 
 # ----------------------------------------------------------------------------
 # Bench runs outside sign-off
@@ -384,11 +413,11 @@ bench-limits:
 
 # Clock gates closed between requests, on the RTL and both netlists. Every
 # level runs even when an earlier one misses.
-gate-timing: $(NETLIST) $(FLOW_DIR)/final.v
+gate-timing: $(LEVEL_NETLIST) $(LEVEL_FLOW)/final.v
 	@status=0; \
-	python3 scripts/gate_timing.py --work $(BUILD)/gate_timing/rtl || status=1; \
-	python3 scripts/gate_timing.py --netlist $(NETLIST) --work $(BUILD)/gate_timing/synth || status=1; \
-	python3 scripts/gate_timing.py --netlist $(FLOW_DIR)/final.v --work $(BUILD)/gate_timing/final || status=1; \
+	python3 scripts/gate_timing.py --work $(LEVEL_BUILD)/gate_timing/rtl || status=1; \
+	python3 scripts/gate_timing.py --netlist $(LEVEL_NETLIST) --work $(LEVEL_BUILD)/gate_timing/synth || status=1; \
+	python3 scripts/gate_timing.py --netlist $(LEVEL_FLOW)/final.v --work $(LEVEL_BUILD)/gate_timing/final || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -397,18 +426,18 @@ gate-timing: $(NETLIST) $(FLOW_DIR)/final.v
 
 .PHONY: targets gated-flops vt-share power-run power-ratios
 
-gated-flops: $(FLOW_DIR)/final.v
+gated-flops: $(LEVEL_FLOW)/final.v
 	python3 scripts/gated_flops.py $<
 
-vt-share: $(FLOW_DIR)/final.def
+vt-share: $(LEVEL_FLOW)/final.def
 	python3 scripts/vt_share.py $<
 
 # The power run writes the reports of the three windows and misses when a
 # ratio or a target does. power-ratios reruns it only when its inputs change,
 # and judges both from the last run's log.
-power-run: $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef scripts/power_ratios.tcl scripts/bus_scope.py
-	python3 scripts/power_ratios.py --netlist $(FLOW_DIR)/final.v \
-	    --spef $(FLOW_DIR)/final.spef --work $(BUILD)/power
+power-run: $(LEVEL_FLOW)/final.v $(LEVEL_FLOW)/final.spef scripts/power_ratios.tcl scripts/bus_scope.py
+	DESIGN_JSON=$(LEVEL_DESIGN) python3 scripts/power_ratios.py --netlist $(LEVEL_FLOW)/final.v \
+	    --spef $(LEVEL_FLOW)/final.spef --work $(LEVEL_BUILD)/power
 
 power-ratios: $(VIEWS_WORK)/power.pass
 	@grep '^FIGURE idle_power_pct' $(VIEWS_WORK)/power.log
@@ -431,10 +460,6 @@ targets:
 # The release 1.2 change reaches the frozen base as patches, applied to a
 # copy of the RTL and testbench. rtl/ and tb/ stay the base's own files, so
 # that the base layout rebuilds from them unchanged.
-ECO_DIR       := $(BUILD)/eco
-ECO_SRC       := $(ECO_DIR)/src
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_PATCHES   := eco/rtl.patch eco/testbench.patch
 TB_FILES       = $(shell find tb -type f | sort)
 

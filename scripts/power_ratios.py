@@ -31,12 +31,10 @@ SUSTAINED_TARGET_SAVING_PCT = 15.0
 LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
 THRESHOLDS = ("RVT", "LVT", "SLVT")
 
-BENCH_FILES = [
-    "tb/sram/fakeram_256x64.sv",
-    "tb/sram/fakeram7_64x256.sv",
-    "tb/passthrough_agent.sv",
-    "tb/bufflehead_rsz_tb.sv",
-]
+# Sources of the level being measured. The release's patched copy has its own
+# design description.
+DESIGN = json.loads((ROOT / os.environ.get("DESIGN_JSON", "design.json")).read_text())
+BENCH_FILES = DESIGN["bench"]["files"]
 
 VERILATOR_WARNINGS = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
                       "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY"]
@@ -164,8 +162,7 @@ def build_bench(netlist, models, work):
 def build_rtl_bench(work):
     folder = work / "rtl"
     folder.mkdir(parents=True, exist_ok=True)
-    sources = [line.strip() for line in (ROOT / "rtl/files.f").read_text().splitlines()
-               if line.strip() and not line.lstrip().startswith(("//", "#", "+", "-"))]
+    sources = DESIGN["files"]
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", THREADS,
                *VERILATOR_WARNINGS, "--top-module", "bufflehead_rsz_tb",
                "--Mdir", str(folder / "obj"), "-o", "bench",
@@ -245,8 +242,7 @@ def pin_saif(path, netlist):
 
 
 def period_ns():
-    design = json.loads((ROOT / "design.json").read_text())
-    return str(design["clocks"][0]["period_ns"])
+    return str(DESIGN["clocks"][0]["period_ns"])
 
 
 # ============================================================================

@@ -36,12 +36,12 @@ if [[ -n $netlist ]]; then
 else
     # The kit's clock gate model relies on timing checks, so the behavioural
     # model from the testbench stands in for it.
-    python3 - design.json "$work/files.f" "$@" <<'EOF' || fail "no file list"
+    python3 - "${DESIGN_JSON:-design.json}" "$work/files.f" "$@" <<'EOF' || fail "no file list"
 import json, os, sys
 design = json.load(open(sys.argv[1]))
 replacements = {os.path.basename(path): path for path in sys.argv[3:]}
 sources = ["tb/ICGx1_ASAP7_75t_R.sv"]
-sources += [path for path in design["bench"]["files"] if path.startswith("tb/sram/")]
+sources += [path for path in design["bench"]["files"] if "tb/sram/" in path]
 for path in design["files"]:
     sources.append(replacements.pop(os.path.basename(path), path))
 if replacements:
