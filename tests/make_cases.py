@@ -182,13 +182,19 @@ class Case:
         self.seed = (self.seed * 75 + 74) % 0x7FF1 + 1
         return self.seed
 
-    def request(self, d, seed=None, frame=None, timed=False, limit=0):
-        """One descriptor and its well-formed frame (frame = sent size)."""
+    def request(self, d, seed=None, frame=None, timed=False, limit=0, length=8):
+        """One descriptor and its well-formed frame (frame = sent size).
+
+        A length below 8 ends the descriptor with desc_last on its beat
+        length - 1, which queues it to be discarded. A frame of fewer rows
+        than the descriptor's stays open until the next pix_tuser beat.
+        """
         seed = self.next_seed() if seed is None else seed
         width, height = frame or (d.frame_width, d.frame_height)
         limit = cycle_limit(d) if timed else limit
-        self.requests.append((len(self.descriptors), len(self.records), limit))
-        self.add_descriptor(d)
+        cut = length == 8 and descriptor_ok(d) and height < d.frame_height
+        self.requests.append((len(self.descriptors), len(self.records), limit, length, cut))
+        self.add_descriptor(d, length - 1, length)
         self.records.append(frame_record(width, height, seed))
 
     def descriptor(self, d, last_beat=7, length=8):
@@ -255,10 +261,12 @@ class Case:
         summary += [0] * (SUMMARY_REQUEST_BASE - len(summary))
         for index, (discarded, beats) in enumerate(requests):
             pixels = sum(2 if keep == 0xFFFF else 1 for _, keep, _ in beats)
-            first_descriptor, first_record, limit = NO_INDEX, NO_INDEX, 0
+            first_descriptor, first_record, limit, length, cut = NO_INDEX, NO_INDEX, 0, 8, False
             if self.regular and len(requests) == len(self.requests):
-                first_descriptor, first_record, limit = self.requests[index]
-            summary += [pixels, (int(discarded) << 31) | len(beats),
+                first_descriptor, first_record, limit, length, cut = self.requests[index]
+            assert len(beats) < 1 << 24
+            summary += [pixels,
+                        (int(discarded) << 31) | (int(cut) << 30) | ((8 - length) << 24) | len(beats),
                         first_descriptor, first_record, limit]
 
         write_hex(out_dir / f"{self.name}_descriptors.hex",
@@ -287,8 +295,8 @@ def request_view(item):
 def check_library(case, requests):
     """Requests used one at a time by the testbench must not depend on order."""
     assert len(requests) == len(case.requests)
-    for index, (descriptor_index, record_index, _) in enumerate(case.requests):
-        alone = Engine().run(case.descriptors[descriptor_index:descriptor_index + 8],
+    for index, (descriptor_index, record_index, _, length, _) in enumerate(case.requests):
+        alone = Engine().run(case.descriptors[descriptor_index:descriptor_index + length],
                              list(expand(case.records[record_index])))
         assert [request_view(item) for item in alone.requests] == [requests[index]]
 
@@ -633,10 +641,59 @@ def case_resets():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Gaps between requests
+# ----------------------------------------------------------------------------
+
+def case_short_descriptor():
+    """Descriptors cut short by desc_last, each sent alone by the testbench."""
+    case = Case("short_descriptor")
+
+    # 64 copies of request 0 leave a valid entry at every queue address
+    case.request(whole(8, 1, (1, 1)))
+    for length in (1, 2, 4, 7):
+        case.request(whole(16, 4, (8, 2)), length=length)
+    for index in range(3):
+        case.request(good(index))
+    return case
+
+
+def case_late_descriptor():
+    case = Case("late_descriptor")
+    case.request(whole(8, 1, (2, 1)))
+    case.request(whole(16, 4, (8, 2), matrix=YCBCR, offset=YCBCR_OFFSET))
+    case.request(whole(16, 4, (8, 2)), length=1)
+    return case
+
+
+def case_discard_idle():
+    """Discarded requests, each followed by a quiet source."""
+    case = Case("discard_idle")
+    case.request(whole(16, 4, (8, 2), matrix=YCBCR, offset=YCBCR_OFFSET))
+    rejected = whole(16, 4, (8, 2))
+    rejected.out_width = 0
+    case.request(rejected)
+    case.request(whole(16, 4, (8, 2)), length=1)
+    single = whole(8, 1, (1, 1))
+    single.frame_width = 0
+    case.request(single, frame=(8, 1))
+    return case
+
+
+def case_load_meet():
+    case = Case("load_meet")
+    case.request(whole(64, 16, (64, 16), fmt=0, matrix=NORMALIZE, offset=NORMALIZE_OFFSET))
+    case.request(whole(8, 2, (2, 1)))
+    case.request(whole(16, 4, (8, 2), matrix=YCBCR, offset=YCBCR_OFFSET))
+    return case
+
+
 CASES = [
     (case_workload, True), (case_large, True), (case_limits, True), (case_idle, True), (lambda: case_random(1), False),
     (lambda: case_random(2), False), (lambda: case_random(3), False),
     (case_edges, False), (case_errors, False), (case_apb, True), (case_resets, True),
+    (case_short_descriptor, True), (case_late_descriptor, True), (case_discard_idle, True),
+    (case_load_meet, True),
 ]
 
 
@@ -648,7 +705,7 @@ def main():
     for build, library in CASES:
         case = build()
         result = case.write(args.out, library=library)
-        print(f"{case.name:10s} requests {len(result.requests):3d}  "
+        print(f"{case.name:16s} requests {len(result.requests):3d}  "
               f"beats {len(result.out_beats):6d}  completed {result.completed:3d}  "
               f"rejected {result.rejected:2d}  stream errors {result.stream_errors:3d}")
 
