@@ -680,6 +680,25 @@ def case_discard_idle():
     return case
 
 
+def case_held_beat():
+    """Frames that reach the port before their request can load.
+
+    The testbench sends these requests one at a time and in another order,
+    which gives the same output, so the case is checked whole. The frame cut
+    to 3 of its 8 rows is ended by the next pix_tuser beat.
+    """
+    case = Case("held_beat")
+    case.request(whole(16, 8, (8, 4)), frame=(16, 3))
+    rejected = whole(16, 4, (8, 2))
+    rejected.out_width = 0
+    case.request(rejected)
+    discarded = whole(8, 1, (1, 1))
+    discarded.frame_width = 0
+    case.request(discarded, frame=(64, 40))
+    case.request(whole(16, 4, (8, 2), matrix=YCBCR, offset=YCBCR_OFFSET))
+    return case
+
+
 def case_load_meet():
     case = Case("load_meet")
     case.request(whole(64, 16, (64, 16), fmt=0, matrix=NORMALIZE, offset=NORMALIZE_OFFSET))
@@ -693,7 +712,7 @@ CASES = [
     (lambda: case_random(2), False), (lambda: case_random(3), False),
     (case_edges, False), (case_errors, False), (case_apb, True), (case_resets, True),
     (case_short_descriptor, True), (case_late_descriptor, True), (case_discard_idle, True),
-    (case_load_meet, True),
+    (case_load_meet, True), (case_held_beat, False),
 ]
 
 
