@@ -321,10 +321,10 @@ index fa2ccc7..4b56622 100644
      endcase
  
 diff --git a/tb/gate_monitor.sv b/tb/gate_monitor.sv
-index f011638..5bd8db9 100644
+index f011638..b454f85 100644
 --- a/tb/gate_monitor.sv
 +++ b/tb/gate_monitor.sv
-@@ -9,8 +9,15 @@
+@@ -9,8 +9,34 @@
  package gate_gap_state;
      bit     in_gap;
      longint gap_cycle;
@@ -337,20 +337,41 @@ index f011638..5bd8db9 100644
 +    longint window_end = -1;
 +    longint window_offer_cycle = -1;
 +    int     windows;
++
++    // Last cycle of each window in which some gate was open, and that gate
++    longint window_latest [int];
++    string  window_latest_gate [int];
++
++    // Gate instance below the design top, from a probe's path
++    function automatic string gate_path(input string probe);
++        string path;
++        path = probe;
++        for (int index = 0; index + 5 <= probe.len(); index++) begin
++            if (probe.substr(index, index + 4) == ".dut.") begin
++                path = probe.substr(index + 5, probe.len() - 1);
++            end
++        end
++        if (path.len() > 12 && path.substr(path.len() - 12, path.len() - 1) == ".u_icg.probe") begin
++            path = path.substr(0, path.len() - 13);
++        end
++        return path;
++    endfunction
  endpackage
  
  // ============================================================================
-@@ -21,40 +28,205 @@ endpackage
+@@ -21,40 +47,252 @@ endpackage
  // of both resets, and ends when a beat is offered on the pixel or descriptor
  // port. After a release the count starts at -RESET_CYCLES, because the
  // enables are forced open until the synchronized resets fall.
 +//
-+// Two windows follow the same closing rules. One runs from the last beat
-+// taken in a discarded request's frame to the next offered beat. The other
-+// runs from a pix_tuser beat that ends an open frame while its own request
-+// cannot load, for want of a descriptor or because CONTROL.pause is 1, to
-+// the next descriptor beat or the write that clears pause. Both need every
-+// earlier request to have sent its last output beat.
++// Windows follow the same closing rules. One runs from the last beat taken
++// in a discarded request's frame to the next offered beat. The others run
++// while a beat waits for a request that cannot load, for want of a
++// descriptor or because CONTROL.pause is 1, until the next descriptor beat
++// or the write that clears pause. That beat is a pix_tuser beat that ended
++// an open frame and waits in the skid buffer, or a pix_tuser beat offered
++// outside an open frame. All need every earlier request to have sent its
++// last output beat.
  module gate_gap #(
      parameter int RESET_CYCLES = 8
  ) (
@@ -389,15 +410,21 @@ index f011638..5bd8db9 100644
  
 +    localparam int AFTER_DISCARD = 1;
 +    localparam int HELD_BEAT     = 2;
++    localparam int WAITING_BEAT  = 3;
++
++    // Windows long enough for every gate to close are reported as they end,
++    // with the last cycle in which a gate was open, so that the steps of a
++    // run can be told apart in its log.
++    localparam int REPORT_CYCLES = 16;
 +
      logic   reset_seen = 1'b0;
      logic   ready_seen = 1'b1;
      longint ready_first = -1;
      longint ready_last  = -1;
  
-+    // A descriptor is in flight from its first beat to its queue write, two
-+    // edges after its last beat. A last output beat in that time starts the
-+    // gap at the edge of the write instead, with cycle 0 after it.
++    // A descriptor is in flight from its first offered beat to its queue
++    // write, two edges after its last beat. A last output beat in that time
++    // starts the gap at the edge of the write instead, with cycle 0 after it.
 +    int     descriptor_beat = 0;
 +    int     write_edges = 0;
 +    bit     in_flight;
@@ -413,6 +440,11 @@ index f011638..5bd8db9 100644
 +    bit     held_good = 1'b0;
 +    bit     held_waiting = 1'b0;
 +    int     window_kind = 0;
++    realtime window_start;
++    int     report_window = -1;
++    int     report_kind;
++    longint report_cycles;
++    realtime report_start;
 +
 +    // CONTROL.pause as written on the APB side
 +    bit     pause = 1'b0;
@@ -436,8 +468,21 @@ index f011638..5bd8db9 100644
 +        bit pixel_taken;
 +        bit frame_ended;
 +        bit held_start;
++        bit waiting_start;
 +        bit window_ended;
 +        int outstanding;
++
++        if (report_window >= 0) begin
++            $display("WINDOW %0d %s from %0.3f ns, %0d cycles, %s", report_window,
++                     report_kind == AFTER_DISCARD ? "after a discarded request"
++                     : report_kind == HELD_BEAT ? "beat held without its request"
++                     : "beat offered without its request", report_start, report_cycles,
++                     window_latest.exists(report_window)
++                     ? $sformatf("last open in cycle %0d: %s", window_latest[report_window],
++                                 window_latest_gate[report_window])
++                     : "no gate open");
++            report_window = -1;
++        end
 +
 +        offered     = pix_tvalid === 1'b1 || desc_valid === 1'b1;
 +        last_beat   = ten_tvalid === 1'b1 && ten_tready === 1'b1 && ten_tlast === 1'b1;
@@ -477,7 +522,7 @@ index f011638..5bd8db9 100644
 +                frame_left_open = beat_open_end;
 +            end
 +        end
-+        in_flight = descriptor_beat != 0 || write_edges != 0;
++        in_flight = desc_valid === 1'b1 || descriptor_beat != 0 || write_edges != 0;
 +        outstanding = good_frames - completed;
 +
 +        // Beat held without its request: wait for the requests before it
@@ -488,8 +533,14 @@ index f011638..5bd8db9 100644
 +        end
 +        if (held_waiting && outstanding - (held_good ? 1 : 0) == 0) begin
 +            held_waiting = 1'b0;
-+            held_start = (descriptors < frames || pause) && desc_valid !== 1'b1 && descriptor_beat == 0;
++            held_start = (descriptors < frames || pause) && !in_flight;
 +        end
++
++        // Beat offered without its request, which waits on the port
++        waiting_start = resets_n === 1'b1 && window_kind == 0 && !held_waiting && !frame_left_open
++                        && pix_tvalid === 1'b1 && pix_tuser === 1'b1 && !pixel_taken
++                        && outstanding == 0 && !in_flight
++                        && (descriptors <= frames || pause);
 +
 +        // Windows. One that ends at an edge can be followed by another
 +        // that starts at the same edge.
@@ -501,6 +552,12 @@ index f011638..5bd8db9 100644
 +        end else if (window_kind != 0 && (desc_valid === 1'b1 || pause_cleared
 +                                          || (window_kind == AFTER_DISCARD && pix_tvalid === 1'b1))) begin
 +            window_ended = 1'b1;
++            if (window_cycle + 1 >= REPORT_CYCLES) begin
++                report_window = windows;
++                report_kind = window_kind;
++                report_cycles = window_cycle + 1;
++                report_start = window_start;
++            end
 +            in_window <= 1'b0;
 +            window_end <= window_cycle;
 +            window_offer_cycle <= window_kind == AFTER_DISCARD && !pause_cleared ? 0 : -1;
@@ -512,12 +569,21 @@ index f011638..5bd8db9 100644
 +            windows <= windows + 1;
 +            window_offer_cycle <= -1;
 +            window_kind = HELD_BEAT;
++            window_start = $realtime;
 +        end else if (resets_n === 1'b1 && pixel_taken && beat_discarded && outstanding == 0 && !in_flight) begin
 +            in_window <= 1'b1;
 +            window_cycle <= 0;
 +            windows <= windows + 1;
 +            window_offer_cycle <= -1;
 +            window_kind = AFTER_DISCARD;
++            window_start = $realtime;
++        end else if (waiting_start) begin
++            in_window <= 1'b1;
++            window_cycle <= 0;
++            windows <= windows + 1;
++            window_offer_cycle <= -1;
++            window_kind = WAITING_BEAT;
++            window_start = $realtime;
 +        end else if (!window_ended) begin
 +            window_cycle <= window_cycle + 1;
 +            window_offer_cycle <= window_offer_cycle < 0 ? -1 : window_offer_cycle + 1;
@@ -556,7 +622,7 @@ index f011638..5bd8db9 100644
          end else begin
              gap_cycle   <= gap_cycle + 1;
              offer_cycle <= offer_cycle < 0 ? -1 : offer_cycle + 1;
-@@ -78,6 +250,8 @@ module gate_gap #(
+@@ -78,6 +316,8 @@ module gate_gap #(
  
      final begin
          $display("GAPS %0d", gaps);
@@ -565,7 +631,7 @@ index f011638..5bd8db9 100644
          $display("READY after an offer from %0d to %0d cycles", ready_first, ready_last);
      end
  
-@@ -90,8 +264,10 @@ endmodule
+@@ -90,8 +330,10 @@ endmodule
  // Bound into every clock gate cell. The gate counts as open on each edge of
  // its clock input with the enable at 1, which is an edge that it passes. A
  // stage gate below a closed unit gate therefore counts as closed. The probe
@@ -578,7 +644,7 @@ index f011638..5bd8db9 100644
  module gate_probe (
      input  logic CLK,
      input  logic ENA
-@@ -103,6 +279,14 @@ module gate_probe (
+@@ -103,6 +345,23 @@ module gate_probe (
      longint first_open = -1;
      longint open_late  = 0;
      int     opened_gap = 0;
@@ -590,10 +656,19 @@ index f011638..5bd8db9 100644
 +    int     window_opened     = 0;
 +    int     open_window       = -1;
 +    longint open_window_cycle = -1;
++
++    // The pass-through stages follow the write-back bus and are not judged
++    string  name;
++    bit     reported;
++
++    initial begin
++        name = gate_path($sformatf("%m"));
++        reported = name.len() < 14 || name.substr(0, 13) != "u_bus_pipeline";
++    end
  
      always @(posedge CLK) begin
          if (in_gap && ENA !== 1'b0) begin
-@@ -112,18 +296,64 @@ module gate_probe (
+@@ -112,18 +371,68 @@ module gate_probe (
              if (gap_cycle >= 0) begin
                  open_late++;
              end
@@ -612,6 +687,10 @@ index f011638..5bd8db9 100644
 +        if (in_window && ENA !== 1'b0) begin
 +            if (window_cycle > window_last_open) begin
 +                window_last_open = window_cycle;
++            end
++            if (reported && (!window_latest.exists(windows) || window_cycle > window_latest[windows])) begin
++                window_latest[windows] = window_cycle;
++                window_latest_gate[windows] = name;
 +            end
 +            open_window = windows;
 +            open_window_cycle = window_cycle;
@@ -661,7 +740,7 @@ index f011638..5bd8db9 100644
      end
  
  endmodule
-@@ -137,14 +367,27 @@ module gate_bench;
+@@ -137,14 +446,27 @@ module gate_bench;
      bufflehead_rsz_tb bench ();
  
      gate_gap gap (
