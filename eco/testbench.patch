@@ -1,6 +1,6 @@
 # Testbench of release 1.2 against release 1.1: gap runs and gate monitor windows. make applies it to a copy of tb/.
 diff --git a/tb/bufflehead_rsz_tb.sv b/tb/bufflehead_rsz_tb.sv
-index fa2ccc7..4b56622 100644
+index fa2ccc7..d7c078e 100644
 --- a/tb/bufflehead_rsz_tb.sv
 +++ b/tb/bufflehead_rsz_tb.sv
 @@ -230,6 +230,8 @@ module bufflehead_rsz_tb;
@@ -51,7 +51,7 @@ index fa2ccc7..4b56622 100644
            void'(stream_queue.pop_front());
            pixel_row = 0;
            pixel_beat = 0;
-@@ -704,17 +717,34 @@ module bufflehead_rsz_tb;
+@@ -704,17 +717,42 @@ module bufflehead_rsz_tb;
      end
    endtask
  
@@ -70,9 +70,13 @@ index fa2ccc7..4b56622 100644
 -    send_descriptor_beats(request_descriptor[r], 8);
 -    send_record(request_record[r], not_before);
 -    if (!request_discarded[r]) begin
-+    send_descriptor_beats(request_descriptor[r], request_length[r]);
++    send_descriptor(r);
 +    send_frame(r, not_before);
 +    expect_request(r);
++  endtask
++
++  task automatic send_descriptor(input int r);
++    send_descriptor_beats(request_descriptor[r], request_length[r]);
 +  endtask
 +
 +  task automatic send_frame(input int r, input longint not_before = 0);
@@ -81,16 +85,20 @@ index fa2ccc7..4b56622 100644
 +
 +  int           requests_expected = 0;
 +  int           rejections_expected = 0;
++  int           stream_errors_expected = 0;
 +
++  // A request that is not discarded and whose frame is left open is ended
++  // by the next pix_tuser beat, which counts a stream error
 +  task automatic expect_request(input int r);
 +    if (request_discarded[r]) begin
 +      rejections_expected++;
 +    end else begin
 +      requests_expected++;
++      stream_errors_expected += request_open_end[r] ? 1 : 0;
        expected_queue.push_back(r);
      end
    endtask
-@@ -1520,6 +1550,218 @@ module bufflehead_rsz_tb;
+@@ -1520,6 +1558,363 @@ module bufflehead_rsz_tb;
      apb_check(ADDR_STATUS, 32'h0);
    endtask
  
@@ -143,7 +151,7 @@ index fa2ccc7..4b56622 100644
 +  task automatic check_expected_totals();
 +    clk_cycles(100);
 +    pclk_cycles(4);
-+    check_counters(requests_expected, rejections_expected, 0);
++    check_counters(requests_expected, rejections_expected, stream_errors_expected);
 +    apb_check(ADDR_STATUS, 32'h0);
 +    if (requests_done != requests_expected) begin
 +      error($sformatf("%0d requests completed, %0d sent", requests_done, requests_expected));
@@ -280,6 +288,151 @@ index fa2ccc7..4b56622 100644
 +    check_expected_totals();
 +  endtask
 +
++  task automatic wait_descriptors();
++    while (descriptor_queue.size() != 0) begin
++      clk_cycles(1);
++    end
++    clk_cycles(4);
++  endtask
++
++  task automatic wait_until(input longint end_cycle);
++    while (cycle < end_cycle) begin
++      clk_cycles(1);
++    end
++  endtask
++
++  task automatic wait_frames(input int count, input string what);
++    int waited;
++    waited = 0;
++    while (frames_opened < count && waited < 3000) begin
++      clk_cycles(1);
++      waited++;
++    end
++    if (frames_opened < count) begin
++      error($sformatf("%s: %0d frames opened, expected %0d", what, frames_opened, count));
++    end
++  endtask
++
++  // No beat may be taken while the request for it cannot load
++  task automatic hold_check(input int cycles, input string what);
++    int taken;
++    taken = pixel_beats_accepted;
++    clk_cycles(cycles);
++    if (pixel_beats_accepted != taken) begin
++      error($sformatf("%0d beats taken %s", pixel_beats_accepted - taken, what));
++    end
++  endtask
++
++  // Each discarded request is queued with the next request behind it, and its
++  // frame is followed by 300 quiet cycles before the next frame. The next
++  // request must not load until its own first beat has ended the discarded
++  // frame.
++  task automatic run_discard_gap();
++    longint start;
++    load_case("discard_idle");
++    send_request(I_GOOD);
++    wait_outputs(3000, "first request");
++    clk_cycles(40);
++    for (int r = I_DISCARD; r < I_DISCARD + 3; r++) begin
++      step($sformatf("discarded request %0d and the next one queued before a quiet source", r));
++      send_descriptor(r);
++      send_descriptor(I_GOOD);
++      wait_descriptors();
++      send_frame(r);
++      expect_request(r);
++      while (!pixel_source_idle()) begin
++        clk_cycles(1);
++      end
++      start = cycle;
++      clk_cycles(150);
++      level_check(1, "with a request queued behind a discarded one");
++      wait_until(start + 300);
++      send_frame(I_GOOD);
++      expect_request(I_GOOD);
++      wait_outputs(3000, "request after a discarded one");
++      clk_cycles(40);
++    end
++    check_expected_totals();
++  endtask
++
++  // Request numbers in the held_beat vectors
++  localparam int H_CUT     = 0;
++  localparam int H_REJECT  = 1;
++  localparam int H_DISCARD = 2;
++  localparam int H_NEXT    = 3;
++
++  // The next request's frame reaches the port before that request can load,
++  // and waits there 300 cycles. It waits on the port with no descriptor or
++  // with CONTROL.pause at 1, and in the skid buffer after its pix_tuser beat
++  // has ended a discarded frame or a frame cut short.
++  task automatic run_held_beat();
++    int opened;
++    load_case("held_beat");
++    send_request(H_NEXT);
++    wait_outputs(3000, "first request");
++    clk_cycles(40);
++
++    step("frame offered before its descriptor");
++    send_frame(H_NEXT);
++    hold_check(300, "with no descriptor queued");
++    send_descriptor(H_NEXT);
++    expect_request(H_NEXT);
++    wait_outputs(3000, "request sent after its frame");
++    clk_cycles(40);
++
++    step("frame offered while paused with its request queued");
++    apb_write(ADDR_CONTROL, 32'h1);
++    send_descriptor(H_NEXT);
++    wait_descriptors();
++    send_frame(H_NEXT);
++    hold_check(300, "while paused");
++    level_check(1, "while paused with a request queued");
++    apb_write(ADDR_CONTROL, 32'h0);
++    expect_request(H_NEXT);
++    wait_outputs(3000, "request after the pause");
++    clk_cycles(40);
++
++    step("pix_tuser beat ends a discarded frame before its descriptor");
++    opened = frames_opened;
++    send_request(H_REJECT);
++    send_frame(H_NEXT);
++    wait_frames(opened + 2, "discarded frame and the next one");
++    hold_check(300, "after the pix_tuser beat with no descriptor queued");
++    send_descriptor(H_NEXT);
++    expect_request(H_NEXT);
++    wait_outputs(3000, "request after its held beat");
++    clk_cycles(40);
++
++    // The pause is written while the long discarded frame is still taken
++    step("pix_tuser beat ends a discarded frame while paused");
++    opened = frames_opened;
++    send_request(H_DISCARD);
++    wait_frames(opened + 1, "long discarded frame");
++    apb_write(ADDR_CONTROL, 32'h1);
++    send_descriptor(H_NEXT);
++    wait_descriptors();
++    if (frames_opened != opened + 1) begin
++      error("the long discarded frame ended before the pause and the next descriptor");
++    end
++    send_frame(H_NEXT);
++    wait_frames(opened + 2, "frame after the long discarded frame");
++    hold_check(300, "after the pix_tuser beat while paused");
++    apb_write(ADDR_CONTROL, 32'h0);
++    expect_request(H_NEXT);
++    wait_outputs(3000, "request after its held beat and the pause");
++    clk_cycles(40);
++
++    step("pix_tuser beat ends a frame cut short before its descriptor");
++    send_request(H_CUT);
++    send_frame(H_NEXT);
++    wait_outputs(3000, "request with a frame cut short");
++    hold_check(300, "after the request with a frame cut short");
++    send_descriptor(H_NEXT);
++    expect_request(H_NEXT);
++    wait_outputs(3000, "request after its held beat");
++    check_expected_totals();
++  endtask
++
 +  // Request numbers in the load_meet vectors
 +  localparam int M_LONG  = 0;
 +  localparam int M_SHORT = 1;
@@ -309,7 +462,7 @@ index fa2ccc7..4b56622 100644
    // ==========================================================================
    // Main sequence
    // ==========================================================================
-@@ -1612,6 +1854,10 @@ module bufflehead_rsz_tb;
+@@ -1612,6 +2007,12 @@ module bufflehead_rsz_tb;
        "errors":   run_mix("errors");
        "apb":      run_apb();
        "resets":   run_resets();
@@ -317,6 +470,8 @@ index fa2ccc7..4b56622 100644
 +      "late_descriptor":  run_late_descriptor();
 +      "load_meet":        run_load_meet();
 +      "discard_idle":     run_discard_idle();
++      "discard_gap":      run_discard_gap();
++      "held_beat":        run_held_beat();
        default:    error($sformatf("unknown test %s", test_name));
      endcase
  
