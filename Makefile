@@ -411,13 +411,20 @@ bench-limits:
 
 .PHONY: gate-timing
 
+# The release's extra runs reach the gaps after discarded requests and the
+# held beats, which the release 1.1 runs do not.
+GATE_RUNS_eco  := halfload idle short_descriptor late_descriptor discard_idle load_meet discard_gap held_beat
+GATE_OPTIONS    = $(if $(filter eco,$(LEVEL)),--source $(ECO_SRC) --runs $(GATE_RUNS_eco))
+
 # Clock gates closed between requests, on the RTL and both netlists. Every
 # level runs even when an earlier one misses.
-gate-timing: $(LEVEL_NETLIST) $(LEVEL_FLOW)/final.v
+gate-timing: $(LEVEL_NETLIST) $(LEVEL_FLOW)/final.v $(if $(filter eco,$(LEVEL)),$(ECO_SRC)/files.f)
 	@status=0; \
-	python3 scripts/gate_timing.py --work $(LEVEL_BUILD)/gate_timing/rtl || status=1; \
-	python3 scripts/gate_timing.py --netlist $(LEVEL_NETLIST) --work $(LEVEL_BUILD)/gate_timing/synth || status=1; \
-	python3 scripts/gate_timing.py --netlist $(LEVEL_FLOW)/final.v --work $(LEVEL_BUILD)/gate_timing/final || status=1; \
+	python3 scripts/gate_timing.py $(GATE_OPTIONS) --work $(LEVEL_BUILD)/gate_timing/rtl || status=1; \
+	python3 scripts/gate_timing.py $(GATE_OPTIONS) --netlist $(LEVEL_NETLIST) \
+	    --work $(LEVEL_BUILD)/gate_timing/synth || status=1; \
+	python3 scripts/gate_timing.py $(GATE_OPTIONS) --netlist $(LEVEL_FLOW)/final.v \
+	    --work $(LEVEL_BUILD)/gate_timing/final || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
