@@ -9,7 +9,7 @@
 set top_module            bufflehead_rsz
 set setup_corner          SS
 set hold_corner           FF
-set tree_stages           {clock_tree scan_hold global_route detail_route route_extract eco_hold final final_shift}
+set tree_stages           {clock_tree scan_hold global_route detail_route route_extract eco_hold final final_shift eco}
 set vt_flavors            {LVT SLVT RVT}
 set sram_masters          {fakeram_256x64 fakeram7_64x256}
 set tap_master            TAPCELL_ASAP7_75t_L
