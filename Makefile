@@ -97,51 +97,111 @@ route: detail_route
 # ----------------------------------------------------------------------------
 
 # The final stage writes its DEF, netlist, abstract and parasitics itself,
-# the DEF before extraction changes the database.
-FINAL_VIEWS := $(addprefix $(FLOW_DIR)/final.,def v lef spef)
-$(FINAL_VIEWS): $(FLOW_DIR)/final.odb
-	@test -f $@
-
-SHIFT_SLACK := $(FLOW_DIR)/reports/final_shift_slack.rpt
-$(SHIFT_SLACK): $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/shift_timing.tcl \
-                flow/slack_report.tcl constraints/shift.sdc $(LAYOUT_INPUTS)
-	FLOW_STAGE=final_shift FLOW_MODE=shift FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_REPORTS=$(FLOW_DIR)/reports \
-	    $(call layout,flow/shift_timing.tcl,$(FLOW_DIR)/logs/final_shift.log) > /dev/null \
-	    || { tail -20 $(FLOW_DIR)/logs/final_shift.log; exit 1; }
-
-$(FLOW_DIR)/final_%.sdc: constraints/%.sdc
-	cp $< $@
-
+# the DEF before extraction changes the database. The same rules serve the
+# base layout and the ECO.
+#
 # Stream merge by the platform's KLayout scripts. Its technology file finds
-# the LEFs relative to the DEF's folder. The kit has no GDS of the fake
-# SRAMs, which stay empty cells.
+# the LEFs relative to the DEF's folder, so every layout folder has its own.
+# The kit has no GDS of the fake SRAMs, which stay empty cells.
 PLATFORM     := $(FLOW_HOME)/platforms/asap7
 CELL_GDS     := $(foreach tag,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 LAYOUT_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                 $(foreach tag,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
                 $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_64x256.lef
 
-$(FLOW_DIR)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	    --lef-files $(LAYOUT_LEFS) --reference-dir $(FLOW_DIR)
+# $(call final_view_rules,LAYOUT_DIR)
+define final_view_rules
+$(addprefix $(1)/final.,def v lef spef) $(1)/reports/final_slack.rpt: $(1)/final.odb
+	@test -f $$@
 
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$< \
-	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$@ \
-	    -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/final_gds.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/logs/final_gds.log; exit 1; }
+$(1)/reports/final_shift_slack.rpt: $(1)/final.odb $(1)/final.spef flow/shift_timing.tcl \
+                                    flow/slack_report.tcl constraints/shift.sdc $(LAYOUT_INPUTS)
+	FLOW_STAGE=final_shift FLOW_MODE=shift FLOW_INPUT=$$< FLOW_OUTPUT=$$@ FLOW_REPORTS=$(1)/reports \
+	    $$(call layout,flow/shift_timing.tcl,$(1)/logs/final_shift.log) > /dev/null \
+	    || { tail -20 $(1)/logs/final_shift.log; exit 1; }
 
-$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def scripts/layout_picture.py
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd layout=$< -rd picture=$@ -rd width=900 \
-	    -r scripts/layout_picture.py > $(FLOW_DIR)/logs/final_png.log 2>&1 \
-	    || { tail -20 $(FLOW_DIR)/logs/final_png.log; exit 1; }
+$(1)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
+	    --lef-files $(LAYOUT_LEFS) --reference-dir $(1)
+
+$(1)/final.gds: $(1)/final.def $(1)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$$< \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$$@ \
+	    -rd tech_file=$(1)/klayout.lyt -rd layer_map= \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/final_gds.log 2>&1 \
+	    || { tail -20 $(1)/logs/final_gds.log; exit 1; }
+
+$(1)/final.png: $(1)/final.def scripts/layout_picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd layout=$$< -rd picture=$$@ -rd width=900 \
+	    -r scripts/layout_picture.py > $(1)/logs/final_png.log 2>&1 \
+	    || { tail -20 $(1)/logs/final_png.log; exit 1; }
+endef
+
+$(eval $(call final_view_rules,$(FLOW_DIR)))
+
+FINAL_VIEWS := $(addprefix $(FLOW_DIR)/final.,def v lef spef)
+SHIFT_SLACK := $(FLOW_DIR)/reports/final_shift_slack.rpt
+
+$(FLOW_DIR)/final_%.sdc: constraints/%.sdc
+	cp $< $@
 
 final: $(FINAL_VIEWS) $(SHIFT_SLACK) $(FLOW_DIR)/final.gds \
        $(FLOW_DIR)/final_func.sdc $(FLOW_DIR)/final_shift.sdc
 # The README's picture is this file, committed with its generator.
 picture: $(FLOW_DIR)/final.png
 	cp $< doc/layout.png
+
+# ----------------------------------------------------------------------------
+# Metal-only ECO
+# ----------------------------------------------------------------------------
+
+# A functional change on the routed base layout, made with metal and vias
+# alone. The patch is a list of patch_net, patch_connect and patch_disconnect
+# commands, which flow/eco.tcl defines. The ECO's final views come from the
+# base's own final scripts.
+ECO_DIR      := $(BUILD)/eco
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_PATCH    := $(ECO_DIR)/patch/patch.tcl
+ECO_BASE     := $(FLOW_DIR)/final.odb
+
+.PHONY: eco-final eco-check-route
+
+$(ECO_FLOW_DIR)/eco.sha: $(ECO_BASE) $(ECO_PATCH) flow/eco.tcl $(LAYOUT_INPUTS) \
+                         $(wildcard $(FLOW_HOOKS)/eco.tcl) FORCE
+	$(call hash_inputs,$@,$(filter-out FORCE,$^),$(PNR_VERSION))
+
+$(ECO_FLOW_DIR)/eco.odb: $(ECO_FLOW_DIR)/eco.sha
+	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
+	FLOW_STAGE=eco FLOW_INPUT=$(ECO_BASE) FLOW_PATCH=$(ECO_PATCH) FLOW_OUTPUT=$@ \
+	    FLOW_REPORTS=$(ECO_FLOW_DIR)/reports \
+	    $(call layout,flow/eco.tcl,$(ECO_FLOW_DIR)/logs/eco.log) > /dev/null \
+	    || { tail -20 $(ECO_FLOW_DIR)/logs/eco.log; exit 1; }
+
+$(ECO_FLOW_DIR)/final.sha: $(ECO_FLOW_DIR)/eco.odb flow/final.tcl $(REPORT_SCRIPTS) flow/slack_report.tcl \
+                           $(LAYOUT_INPUTS) $(wildcard $(FLOW_HOOKS)/final.tcl) FORCE
+	$(call hash_inputs,$@,$(filter-out FORCE,$^),$(PNR_VERSION))
+
+$(ECO_FLOW_DIR)/final.odb: $(ECO_FLOW_DIR)/final.sha
+	FLOW_STAGE=final FLOW_INPUT=$(ECO_FLOW_DIR)/eco.odb FLOW_OUTPUT=$@ \
+	    FLOW_REPORTS=$(ECO_FLOW_DIR)/reports \
+	    $(call layout,flow/final.tcl,$(ECO_FLOW_DIR)/logs/final.log) > /dev/null \
+	    || { tail -20 $(ECO_FLOW_DIR)/logs/final.log; exit 1; }
+
+$(eval $(call final_view_rules,$(ECO_FLOW_DIR)))
+
+# Worst and total slack of the ECO beside the base's, by check and corner
+ECO_SLACK_REPORTS  := $(ECO_FLOW_DIR)/reports/final_slack.rpt $(ECO_FLOW_DIR)/reports/final_shift_slack.rpt
+BASE_SLACK_REPORTS := $(FLOW_DIR)/reports/final_slack.rpt $(SHIFT_SLACK)
+
+$(ECO_FLOW_DIR)/reports/eco_slack.rpt: $(BASE_SLACK_REPORTS) $(ECO_SLACK_REPORTS) scripts/compare_slack.py
+	python3 scripts/compare_slack.py --base $(BASE_SLACK_REPORTS) --eco $(ECO_SLACK_REPORTS) --output $@
+
+eco-final: $(addprefix $(ECO_FLOW_DIR)/final.,def v spef gds png) $(ECO_FLOW_DIR)/reports/eco_slack.rpt
+	@cat $(ECO_FLOW_DIR)/reports/eco_nets.rpt $(ECO_FLOW_DIR)/reports/eco_slack.rpt
+
+eco-check-route: $(ECO_SLACK_REPORTS)
+	python3 scripts/check_route.py --route $(ECO_FLOW_DIR)/reports/eco_route.rpt \
+	    --slack $(ECO_SLACK_REPORTS) --pending signoff/pending
 
 # ----------------------------------------------------------------------------
 # Hand-off views
