@@ -164,7 +164,7 @@ ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_PATCH    := $(ECO_DIR)/patch/patch.tcl
 ECO_BASE     := $(FLOW_DIR)/final.odb
 
-.PHONY: eco-final eco-check-route
+.PHONY: eco-final eco-masks eco-check-route
 
 $(ECO_FLOW_DIR)/eco.sha: $(ECO_BASE) $(ECO_PATCH) flow/eco.tcl $(LAYOUT_INPUTS) \
                          $(wildcard $(FLOW_HOOKS)/eco.tcl) FORCE
@@ -202,6 +202,12 @@ eco-final: $(addprefix $(ECO_FLOW_DIR)/final.,def v spef gds png) $(ECO_FLOW_DIR
 eco-check-route: $(ECO_SLACK_REPORTS)
 	python3 scripts/check_route.py --route $(ECO_FLOW_DIR)/reports/eco_route.rpt \
 	    --slack $(ECO_SLACK_REPORTS) --pending signoff/pending
+
+# Only metal and via layers may differ from the base's masks.
+eco-masks: $(FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/klayout.lyt scripts/compare_masks.py
+	python3 scripts/compare_masks.py --tech $(ECO_FLOW_DIR)/klayout.lyt \
+	    --base $(FLOW_DIR)/final.gds --eco $(ECO_FLOW_DIR)/final.gds \
+	    --output $(ECO_FLOW_DIR)/reports/eco_masks.rpt
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -380,7 +386,7 @@ equivalence: $(FLOW_DIR)/final.v
 	$(call check_equivalence,$(TOP),$<,$(SYNTH_DIR),$(BUILD)/equivalence)
 
 ci:
-	python3 -m pytest -q tests/test_model.py tests/test_cases.py
+	python3 -m pytest -q tests/test_model.py tests/test_cases.py tests/test_compare_masks.py
 	python3 scripts/gate_timing.py --work $(BUILD)/gate_timing/rtl
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) check-route
