@@ -164,6 +164,15 @@ the project's own checks and the views. `make bench-lanes1` runs the twelve
 bench runs at `LANES` = 1, and `make bench-limits` times the requests that the
 known limits hold back (Bufflehead-RSZ Specification, sections 9.3 and 9.4).
 
+`make eco-final` applies the patch `ECO_PATCH` (by default
+`build/eco/patch/patch.tcl`) to the routed layout with metal and vias alone,
+reroutes the patched nets and writes the final views of the ECO into
+`build/eco/flow`, with its worst slacks beside the base layout's.
+`make eco-masks` compares the two GDS files layer by layer and fails if a
+layer other than a metal or a via differs, and `make ci` also runs the tests
+of that comparison. `signoff/bufflehead_rsz_eco.toml` is the sign-off
+configuration of the ECO.
+
 The project needs the sign-off command `signoff`, which judges everything the
 project builds, and the team's synthesis, place-and-route, simulation and
 equivalence tools, with OpenROAD, Yosys, Verilator and KLayout. The tools, their
