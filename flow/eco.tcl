@@ -4,6 +4,10 @@
 
 source flow/setup.tcl
 
+# ----------------------------------------------------------------------------
+# Base wiring
+# ----------------------------------------------------------------------------
+
 # Opcodes and coordinates of every net's wire, in database order
 proc wire_signatures {} {
     set signatures {}
@@ -77,8 +81,9 @@ proc patch_connect {inst_name pin_name net_name} {
 global_route -start_incremental
 source $::env(FLOW_PATCH)
 
-# Only the wires of nets whose pins changed are removed. Power and ground
-# keep their special wiring.
+# Only the wires of nets whose pins changed are removed, and the router
+# keeps the others where it can. A pin must not move on or off a supply net,
+# because that wiring is special and is never rerouted.
 foreach name [dict keys $patched_nets] {
     set net [$block findNet $name]
     if {[$net getSigType] in {POWER GROUND}} {
