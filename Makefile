@@ -187,8 +187,6 @@ picture: $(FLOW_DIR)/final.png
 # alone. The patch is a list of patch_net, patch_connect and patch_disconnect
 # commands, which flow/eco.tcl defines. The ECO's final views come from the
 # base's own final scripts.
-ECO_DIR      := $(BUILD)/eco
-ECO_FLOW_DIR := $(ECO_DIR)/flow
 ECO_PATCH    := $(ECO_DIR)/patch/patch.tcl
 ECO_BASE     := $(FLOW_DIR)/final.odb
 
