@@ -47,6 +47,10 @@ add_pdn_stripe -grid sram -layer M5 -width [lindex $m5_strap 0] \
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
-pdngen
+# Build options from the stage's hook
+if {![info exists grid_build_options]} {
+    set grid_build_options {}
+}
+pdngen {*}$grid_build_options
 
 write_db $output
