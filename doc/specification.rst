@@ -1122,7 +1122,10 @@ split. Tensor out leaves on the north edge above the output unit.
 
 The power grid has M1 and M2 rails, M5 and M6 straps over the whole core and
 the macros, and M7 and M8 straps above them. M5 straps over each macro reach
-its M4 supply rails. The M8 straps are the block's supply pins. Signals may
+its M4 supply rails. Where the macro halos cut the M5 pattern short, each
+rail end that runs more than half a pitch past the last strap of its net
+gets an M5 strap of its own near the end (section 15.5). The M8 straps are
+the block's supply pins. Signals may
 route on M1 to M7, and the router uses M2 to M7 for signals and M4 to M7 for
 the clock trees. Static IR drop must stay within 3% of the supply on each
 rail, measured from the supply pins.
@@ -1262,3 +1265,11 @@ The IR-drop limit is 3% of the supply, 18.9 mV at the 0.63 V slow corner,
 measured from the M8 supply pins to the rails. The macros take 12.6 mW
 (8 x 1.2 mW and 2 x 1.5 mW), about 20 mA at 0.63 V. The standard-cell current
 is taken from the sustained run.
+
+The rows of a pin channel are 9.94 um long, and the M5 straps of the two
+nets stand 2.7 um apart, so the halos can leave a net with one strap in a
+channel and about 5 um of bare rail at each end. An M1 and M2 rail pair has
+about 28 ohm/um (1.268 and 0.832 ohm per square at 18 nm). The bus repeaters
+at a channel foot draw up to 70 uA on one rail, which dropped 5.9 mV along
+such an end, a third of the limit. With a strap within 0.7 um of each rail
+end, the same point reads 1.7 mV from the supply pins.
