@@ -81,6 +81,37 @@ set slew_margin           10
 set cap_margin            10
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Every cluster holds the same set of cells: kind, master and count. ASAP7
+# has no mux cell, so an AO22 with an inverter serves as one.
+set spare_kit {
+    inv    INVx1_ASAP7_75t_L    3
+    ao22   AO22x1_ASAP7_75t_L   2
+    and2   AND2x2_ASAP7_75t_L   1
+    or2    OR2x2_ASAP7_75t_L    1
+    nand2  NAND2x1_ASAP7_75t_L  1
+    nor2   NOR2x1_ASAP7_75t_L   1
+    ao21   AO21x1_ASAP7_75t_L   1
+    oa21   OA21x2_ASAP7_75t_L   1
+    oai21  OAI21x1_ASAP7_75t_L  1
+    xor2   XOR2x1_ASAP7_75t_L   1
+    buf    BUFx2_ASAP7_75t_L    1
+}
+set spare_flop            SDFHx1_ASAP7_75t_L
+set spare_tie             TIELOx1_ASAP7_75t_L
+set spare_tie_fanout      16
+
+# Cluster centres: a grid of columns by rows over the core, less the points
+# under a macro or its halo, then two clusters for each control unit and
+# one beside each unit clock gate
+set spare_grid            {10 5}
+set spare_units           {u_sequencer u_descriptor_port u_descriptor_queue u_pixel_input}
+set spare_unit_gates      *.u_unit_gate.u_icg
+set spare_cluster_width   2.5
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 
