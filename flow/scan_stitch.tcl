@@ -136,7 +136,8 @@ foreach flop $flops {
     }
 }
 
-# First stages of synchronizers take their data from the other domain.
+# First stages of synchronizers take their data from the other domain, and
+# second stages from a first stage.
 set first_stages {}
 foreach flop $flops {
     set origin [source_register [$flop findITerm D]]
@@ -144,6 +145,14 @@ foreach flop $flops {
         dict set first_stages $flop 1
     }
 }
+set synchronizer_stages $first_stages
+foreach flop $flops {
+    if {[dict exists $first_stages [source_register [$flop findITerm D]]]} {
+        dict set synchronizer_stages $flop 1
+    }
+}
+
+set spare_flops [lmap flop $flops {expr {[string match spare_* [$flop getName]] ? $flop : [continue]}}]
 
 # ----------------------------------------------------------------------------
 # Chain order
@@ -231,6 +240,43 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lset stripes $chain $members
 }
 
+# Spare flops hold a tied bit, which must not reach a scan output, and stay
+# clear of the synchronizers. Each spare is taken out of the order and put
+# back at the nearest position after the APB flops with an ordinary flop on
+# either side, never last.
+proc ordinary {flop} {
+    expr {![dict exists $::synchronizer_stages $flop] && ![string match spare_* [$flop getName]]}
+}
+proc place_spares {order apb_count} {
+    set rest {}
+    set spares {}
+    foreach flop $order {
+        if {[string match spare_* [$flop getName]]} {
+            lappend spares [list $flop [llength $rest]]
+        } else {
+            lappend rest $flop
+        }
+    }
+    foreach entry $spares {
+        lassign $entry spare wanted
+        set chosen -1
+        for {set distance 0} {$chosen < 0 && $distance < [llength $rest]} {incr distance} {
+            foreach position [list [expr {$wanted - $distance}] [expr {$wanted + $distance}]] {
+                if {$position >= max(1, $apb_count) && $position < [llength $rest] &&
+                    [ordinary [lindex $rest [expr {$position - 1}]]] && [ordinary [lindex $rest $position]]} {
+                    set chosen $position
+                    break
+                }
+            }
+        }
+        if {$chosen < 0} {
+            error "no place for spare flop [$spare getName] in its chain"
+        }
+        set rest [linsert $rest $chosen $spare]
+    }
+    return $rest
+}
+
 set chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set members [lindex $stripes $chain]
@@ -258,7 +304,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
         lappend ends {*}$part
     }
-    set order $ends
+    set order [place_spares $ends [llength $apb]]
     lappend chains $order
 }
 
@@ -420,6 +466,8 @@ puts $summary [format "%-32s %d to %d" "flops a chain" \
     [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
 puts $summary [format "%-32s %d" "flops" [llength $flops]]
 puts $summary [format "%-32s %d" "synchronizer first stages" [dict size $first_stages]]
+puts $summary [format "%-32s %d" "synchronizer stages" [dict size $synchronizer_stages]]
+puts $summary [format "%-32s %d" "spare flops" [llength $spare_flops]]
 puts $summary [format "%-32s %d" "lockup latches" $lockups]
 puts $summary [format "%-32s %d" "clock gates on scan_en" $gates]
 puts $summary [format "%-32s %d in %d levels" "scan_en buffers" $buffers $level]
