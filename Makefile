@@ -79,7 +79,7 @@ $(eval $(call stage_rules,global_route,$(FLOW_DIR)/scan_hold.odb,$(REPORT_SCRIPT
 $(eval $(call stage_rules,detail_route,$(FLOW_DIR)/global_route.odb))
 $(eval $(call stage_rules,route_extract,$(FLOW_DIR)/detail_route.odb))
 $(eval $(call stage_rules,eco_hold,$(FLOW_DIR)/route_extract.odb,constraints/shift.sdc))
-$(eval $(call stage_rules,final,$(FLOW_DIR)/eco_hold.odb,$(REPORT_SCRIPTS) flow/slack_report.tcl))
+$(eval $(call stage_rules,final,$(FLOW_DIR)/eco_hold.odb,$(REPORT_SCRIPTS) flow/slack_report.tcl flow/spare_report.tcl))
 
 # DEF views for sign-off and checks
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb flow/write_def.tcl

@@ -6,6 +6,7 @@ source flow/setup.tcl
 source flow/placement_reports.tcl
 source flow/clock_reports.tcl
 source flow/slack_report.tcl
+source flow/spare_report.tcl
 
 # ----------------------------------------------------------------------------
 # Views
@@ -18,6 +19,12 @@ write_db  $output
 write_def $base.def
 write_verilog -remove_cells $physical_masters $base.v
 write_abstract_lef $base.lef
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+report_spares $reports/spares.tsv $reports/final_spares.rpt
 
 # ----------------------------------------------------------------------------
 # Extraction
