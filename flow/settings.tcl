@@ -99,7 +99,10 @@ set spare_kit {
     xor2   XOR2x1_ASAP7_75t_L   1
     buf    BUFx2_ASAP7_75t_L    1
 }
-set spare_flop            SDFHx1_ASAP7_75t_L
+
+# The flop is RVT, because timing repair in detailed placement swaps a flop
+# with slack to RVT, and the spare flops are not kept from repair.
+set spare_flop            SDFHx1_ASAP7_75t_R
 set spare_tie             TIELOx1_ASAP7_75t_L
 set spare_tie_fanout      16
 
