@@ -13,7 +13,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth layout place placed-def route final picture views check-floorplan check-route \
-        early equivalence ci clean-flow FORCE
+        check-spares early equivalence ci clean-flow FORCE
 
 all: final
 
@@ -310,6 +310,9 @@ check-floorplan: $(FLOW_DIR)/scan_swap.def $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --start $(FLOW_DIR)/scan_swap.def \
 	    --placed $(PLACED_DEF) --settings flow/settings.tcl
 
+check-spares: $(FLOW_DIR)/final.def
+	python3 scripts/check_spares.py --def $< --settings flow/settings.tcl
+
 check-route: $(FLOW_DIR)/final.odb $(SHIFT_SLACK)
 	python3 scripts/check_route.py --route $(FLOW_DIR)/reports/eco_hold_route.rpt \
 	    --slack $(FLOW_DIR)/reports/final_slack.rpt $(SHIFT_SLACK) --pending signoff/pending
@@ -327,6 +330,7 @@ ci:
 	$(MAKE) check-route
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-spares
 	$(MAKE) equivalence
 
 clean-flow:
@@ -425,7 +429,7 @@ targets:
 signoff: final
 	@status=0; \
 	signoff run signoff/$(TOP).toml --record --out $(BUILD)/signoff || status=1; \
-	for check in scan-shift xcheck xcheck-netlist gate-timing targets views; do \
+	for check in scan-shift xcheck xcheck-netlist gate-timing check-spares targets views; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
