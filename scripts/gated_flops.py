@@ -22,8 +22,11 @@ INSTANCE = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^)]*?)\s*\)")
 
 
+# Spare flops sit on the ungated clock and count as ungated flops of their own.
 def unit_of(instance):
     name = instance.lstrip("\\")
+    if name.startswith("spare_"):
+        return "(spare cells)"
     return name.split(".", 1)[0] if "." in name else "(top)"
 
 
