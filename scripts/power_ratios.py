@@ -489,6 +489,8 @@ def classify(netlist):
         match = UNIT.match(instance)
         if match:
             unit = match.group(1)
+        elif instance.startswith("spare_"):
+            unit = "spare cells"
         else:
             if instance in clock:
                 units = netlist.sink_units(instance, lambda load: load in clock)
