@@ -41,7 +41,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth layout place placed-def route final picture views check-floorplan check-route \
-        early equivalence ci clean-flow FORCE
+        check-spares early equivalence ci clean-flow FORCE
 
 all: final
 
@@ -98,7 +98,8 @@ $(eval $(call stage_rules,power,$(FLOW_DIR)/macros.odb))
 $(eval $(call stage_rules,pins,$(FLOW_DIR)/power.odb))
 $(eval $(call stage_rules,scan_swap,$(FLOW_DIR)/pins.odb))
 $(eval $(call stage_rules,global_place,$(FLOW_DIR)/scan_swap.odb,flow/placement_reports.tcl))
-$(eval $(call stage_rules,scan_stitch,$(FLOW_DIR)/global_place.odb))
+$(eval $(call stage_rules,spares,$(FLOW_DIR)/global_place.odb))
+$(eval $(call stage_rules,scan_stitch,$(FLOW_DIR)/spares.odb))
 $(eval $(call stage_rules,detail_place,$(FLOW_DIR)/scan_stitch.odb,flow/placement_reports.tcl))
 $(eval $(call stage_rules,clock_tree,$(FLOW_DIR)/detail_place.odb,$(REPORT_SCRIPTS)))
 $(eval $(call stage_rules,scan_hold,$(FLOW_DIR)/clock_tree.odb,constraints/shift.sdc))
@@ -106,7 +107,7 @@ $(eval $(call stage_rules,global_route,$(FLOW_DIR)/scan_hold.odb,$(REPORT_SCRIPT
 $(eval $(call stage_rules,detail_route,$(FLOW_DIR)/global_route.odb))
 $(eval $(call stage_rules,route_extract,$(FLOW_DIR)/detail_route.odb))
 $(eval $(call stage_rules,eco_hold,$(FLOW_DIR)/route_extract.odb,constraints/shift.sdc))
-$(eval $(call stage_rules,final,$(FLOW_DIR)/eco_hold.odb,$(REPORT_SCRIPTS) flow/slack_report.tcl))
+$(eval $(call stage_rules,final,$(FLOW_DIR)/eco_hold.odb,$(REPORT_SCRIPTS) flow/slack_report.tcl flow/spare_report.tcl))
 
 # DEF views for sign-off and checks
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb flow/write_def.tcl
@@ -413,6 +414,9 @@ check-floorplan: $(FLOW_DIR)/scan_swap.def $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --start $(FLOW_DIR)/scan_swap.def \
 	    --placed $(PLACED_DEF) --settings flow/settings.tcl
 
+check-spares: $(FLOW_DIR)/final.def
+	python3 scripts/check_spares.py --def $< --settings flow/settings.tcl
+
 check-route: $(FLOW_DIR)/final.odb $(SHIFT_SLACK)
 	python3 scripts/check_route.py --route $(FLOW_DIR)/reports/eco_hold_route.rpt \
 	    --slack $(FLOW_DIR)/reports/final_slack.rpt $(SHIFT_SLACK) --pending signoff/pending
@@ -430,6 +434,7 @@ ci:
 	$(MAKE) check-route
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) check-spares
 	$(MAKE) equivalence
 
 clean-flow:
@@ -569,7 +574,7 @@ eco-synth: $(ECO_NETLIST)
 signoff: final
 	@status=0; \
 	signoff run signoff/$(TOP).toml --record --out $(BUILD)/signoff || status=1; \
-	for check in scan-shift xcheck xcheck-netlist gate-timing targets views; do \
+	for check in scan-shift xcheck xcheck-netlist gate-timing check-spares targets views; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
