@@ -1331,3 +1331,76 @@ about 28 ohm/um (1.268 and 0.832 ohm per square at 18 nm). The bus repeaters
 at a channel foot draw up to 70 uA on one rail, which dropped 5.9 mV along
 such an end, a third of the limit. With a strap within 0.7 um of each rail
 end, the same point reads 1.7 mV from the supply pins.
+
+16 Metal-only changes
+=====================
+
+Release 1.2 is a functional change made on the routed base layout with metal
+and via layers alone. The base is built from the release 1.1 RTL with the
+spare cells of section 14.1, signed off, and kept. The change then reaches
+it as a patch of the RTL and the testbench, and a layout stage rewires spare
+cells on the base's routed database. Every base cell stays where it is, with
+its master, and the fill is unchanged.
+
+16.1 Sources
+------------
+
+The change is held as two patches, one of the RTL and one of the
+testbench, which the build applies to a copy of ``rtl/`` and ``tb/``. The
+base's own sources and scripts stay as they are, so that the build rebuilds
+the base unchanged. The patched RTL is synthesized by the base's synthesis
+script with the same settings. Registers keep their names in both netlists,
+because synthesis keeps every register of the RTL.
+
+16.2 Patch
+----------
+
+The patch is computed by a script from the two synthesized netlists and the
+base's routed netlist, and nothing in it is edited by hand. The steps are as
+follows.
+
+1. Every register input, clock gate enable, macro input and output port is
+   a root. The function of each root's fan-in cone, with register outputs,
+   input ports and macro outputs as its leaves, is simulated in both
+   synthesized netlists with 16,384 random vectors. A root whose values
+   differ is changed. A changed clock pin or output port stops the script.
+2. The changed roots' cones in the new netlist are cut wherever a node has
+   the same values as a net of the routed netlist, or their complement. The
+   logic between the cut points and the roots is all that the patch builds.
+3. That logic is mapped by synthesis onto the masters of the free spare
+   cells alone, and each gate is given the nearest free spare of its master,
+   or a cell that the change leaves dead. A hold buffer chain in front of a
+   changed register stays, and the patch rewires its input.
+4. Cells whose outputs no longer reach a live load are dead. Their outputs
+   are disconnected and their inputs tied low, and they stay placed.
+5. The script applies the patch to a copy of the routed netlist and
+   simulates every root against the new netlist with fresh vectors. The
+   patched database is proved equal to the new synthesized netlist before
+   routing.
+
+The patch is a list of three commands, which create a net, connect a pin to
+a net and disconnect a pin.
+
+16.3 Layout stage
+-----------------
+
+The ECO stage reads the base's routed database and applies the patch inside
+an incremental global route. Only the nets whose pins changed lose their
+wires, and the global and detailed routers route them again. The router may
+move another net's wire to make room, so the stage compares every net's wire
+before and after and reports each one that changed. The stage runs no
+placement, repair, filler or tie insertion. Setup and hold are mended with
+spare cells and wiring alone, by choosing other spares for the patch. The
+base's final scripts then extract the layout and write its views.
+
+16.4 Checks
+-----------
+
+The ECO has its own sign-off configuration with the same limits. Its frozen
+table starts from the base's routed layout and keeps ports, pin shapes, pin
+order, outline, placement, base layers and the clock tree. Equivalence is
+judged against the new synthesized netlist, and the RTL check against the
+patched RTL. The GDS of the ECO is compared with the base's layer by layer,
+and only metal and via layers may differ. The base rebuilt for the ECO must
+equal the signed-off base, which the build checks by the digest of its final
+DEF.
