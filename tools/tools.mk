@@ -35,3 +35,14 @@ EQUIV         := eqcheck
 
 # $(call check_equivalence,TOP,NETLIST,SYNTH_DIR,WORK_DIR)
 check_equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4)
+
+# $(call check_patch_equivalence,TOP,NEW_NETLIST,PATCHED_NETLIST,WORK_DIR)
+check_patch_equivalence = tools/equivalence_patch.sh $(1) $(2) $(3) $(4)
+
+# ----------------------------------------------------------------------------
+# Functional patch
+# ----------------------------------------------------------------------------
+
+# Maps the patch logic onto the masters of the free spare and dead cells.
+# Arguments: Verilog file, top module, file of masters, output netlist.
+PATCH_MAPPER  := tools/map_patch.sh
