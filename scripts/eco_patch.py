@@ -1,0 +1,1501 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# eco_patch.py    Functional patch mapped onto spare and dead cells
+# ----------------------------------------------------------------------------
+
+import argparse
+import gzip
+import hashlib
+import os
+import re
+import subprocess
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+import numpy as np
+
+LIBRARY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE", "SEQ")
+VT_FLAVORS = ("LVT", "SLVT", "RVT")
+SRAM_LIBRARIES = ("fakeram_256x64.lib", "fakeram7_64x256.lib")
+PHYSICAL_MASTERS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+HELD_INPUTS = {"scan_en": 0, "scan_mode": 0}
+
+# The scan outputs are tied low in the RTL and driven by the chains in the
+# layout, so they are compared in neither.
+UNCOMPARED_OUTPUTS = re.compile(r"^scan_out(\[\d+\])?$")
+NET_PREFIX = "eco_net_"
+
+# Each block of 512 vectors draws every leaf with one of these chances of a
+# one, so that wide AND and OR terms of control logic also switch.
+BLOCK = 512
+BIASES = (0.5, 0.5, 0.5, 0.25, 0.75, 0.125, 0.875, 0.0625, 0.9375)
+
+
+class PatchError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Liberty functions
+# ----------------------------------------------------------------------------
+
+FUNCTION_TOKEN = re.compile(r"\s*([A-Za-z_][\w\[\]]*|[01]|[!'*&+|^()])")
+
+
+def parse_function(text):
+    tokens = FUNCTION_TOKEN.findall(text)
+    if "".join(tokens) != re.sub(r"\s+", "", text):
+        raise PatchError(f"unreadable Liberty function '{text}'")
+    position = 0
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return tokens[position - 1]
+
+    def primary():
+        token = take()
+        if token == "!":
+            node = ("not", primary())
+        elif token == "(":
+            node = disjunction()
+            if take() != ")":
+                raise PatchError(f"unbalanced Liberty function '{text}'")
+        elif token in ("0", "1"):
+            node = ("const", int(token))
+        elif token and re.match(r"[A-Za-z_]", token):
+            node = ("var", token)
+        else:
+            raise PatchError(f"unreadable Liberty function '{text}'")
+        while peek() == "'":
+            take()
+            node = ("not", node)
+        return node
+
+    def exclusive():
+        node = primary()
+        while peek() == "^":
+            take()
+            node = ("xor", node, primary())
+        return node
+
+    def conjunction():
+        node = exclusive()
+        while peek() is not None and peek() not in ("+", "|", ")"):
+            if peek() in ("*", "&"):
+                take()
+            node = ("and", node, exclusive())
+        return node
+
+    def disjunction():
+        node = conjunction()
+        while peek() in ("+", "|"):
+            take()
+            node = ("or", node, conjunction())
+        return node
+
+    tree = disjunction()
+    if peek() is not None:
+        raise PatchError(f"unreadable Liberty function '{text}'")
+    return tree
+
+
+def tree_variables(tree, found=None):
+    found = set() if found is None else found
+    if tree[0] == "var":
+        found.add(tree[1])
+    for child in tree[1:]:
+        if isinstance(child, tuple):
+            tree_variables(child, found)
+    return found
+
+
+def python_expression(tree):
+    kind = tree[0]
+    if kind == "var":
+        return tree[1]
+    if kind == "const":
+        return "_mask" if tree[1] else "0"
+    if kind == "not":
+        return f"({python_expression(tree[1])} ^ _mask)"
+    operator = {"and": "&", "or": "|", "xor": "^"}[kind]
+    return f"({python_expression(tree[1])} {operator} {python_expression(tree[2])})"
+
+
+def verilog_expression(tree, names):
+    kind = tree[0]
+    if kind == "var":
+        return names[tree[1]]
+    if kind == "const":
+        return f"1'b{tree[1]}"
+    if kind == "not":
+        return f"~{verilog_expression(tree[1], names)}"
+    operator = {"and": "&", "or": "|", "xor": "^"}[kind]
+    return f"({verilog_expression(tree[1], names)} {operator} {verilog_expression(tree[2], names)})"
+
+
+def compile_outputs(trees, arguments):
+    body = ", ".join(python_expression(tree) for tree in trees)
+    return eval(f"lambda _mask, {', '.join(arguments)}: ({body},)" if arguments
+                else f"lambda _mask: ({body},)")
+
+
+# ----------------------------------------------------------------------------
+# Liberty cells
+# ----------------------------------------------------------------------------
+
+GROUP = re.compile(r"^\s*(\w+)\s*\(([^)]*)\)\s*\{")
+ATTRIBUTE = re.compile(r"^\s*(\w+)\s*:\s*\"?([^\";]*?)\"?\s*;")
+
+
+class Master:
+    def __init__(self, name):
+        self.name = name
+        self.area = 0.0
+        self.directions = {}
+        self.bus_types = {}
+        self.bits = {}
+        self.trees = {}
+        self.clock_pins = set()
+        self.storage = None
+        self.state = None
+        self.inputs = []
+        self.outputs = []
+        self.evaluate = None
+
+    def finish(self, types):
+        for bus, bus_type in self.bus_types.items():
+            if bus_type not in types:
+                raise PatchError(f"{self.name}: bus type {bus_type} of {bus} is not defined")
+            first, last = types[bus_type]
+            step = 1 if last >= first else -1
+            self.bits[bus] = [f"{bus}[{index}]" for index in range(first, last + step, step)]
+        for pin in self.directions:
+            self.bits.setdefault(pin, [pin])
+        self.inputs = [bit for pin, way in self.directions.items() if way == "input" for bit in self.bits[pin]]
+        self.outputs = [bit for pin, way in self.directions.items() if way == "output" for bit in self.bits[pin]]
+        if self.storage is None and self.outputs and all(pin in self.trees for pin in self.outputs):
+            used = set()
+            for pin in self.outputs:
+                tree_variables(self.trees[pin], used)
+            if not used <= set(self.inputs):
+                raise PatchError(f"{self.name}: functions read pins {sorted(used - set(self.inputs))}")
+            self.evaluate = compile_outputs([self.trees[pin] for pin in self.outputs], self.inputs)
+
+    @property
+    def kind(self):
+        if self.storage == "flop":
+            return "register"
+        if self.evaluate is None:
+            return "box"
+        return "logic"
+
+    def is_buffer(self):
+        return (self.kind == "logic" and len(self.inputs) == 1 and len(self.outputs) == 1
+                and self.trees[self.outputs[0]] == ("var", self.inputs[0]))
+
+
+def read_liberty(paths):
+    masters = {}
+    for path in paths:
+        opener = gzip.open if path.suffix == ".gz" else open
+        with opener(path, "rt") as channel:
+            lines = channel.read().splitlines()
+        stack = []
+        types = {}
+        cell = None
+        for line in lines:
+            opens = line.count("{")
+            closes = line.count("}")
+            if opens:
+                match = GROUP.match(line)
+                kind, argument = (match.group(1), match.group(2).strip().strip('"')) if match else ("", "")
+                stack.append((kind, argument))
+                if kind == "cell" and len(stack) == 2:
+                    cell = Master(argument)
+                    cell_types = dict(types)
+                elif cell is not None and kind in ("ff", "latch", "statetable") and len(stack) == 3:
+                    cell.storage = {"ff": "flop", "latch": "latch", "statetable": "table"}[kind]
+                    if kind == "ff":
+                        cell.state = [name.strip() for name in argument.split(",")] + [None]
+                for _ in range(closes):
+                    kind, argument = stack.pop()
+                    if kind == "cell" and len(stack) == 1:
+                        cell.finish(cell_types)
+                        if cell.name not in masters:
+                            masters[cell.name] = cell
+                        cell = None
+                continue
+            if closes:
+                for _ in range(closes):
+                    kind, argument = stack.pop()
+                    if kind == "cell" and len(stack) == 1:
+                        cell.finish(cell_types)
+                        if cell.name not in masters:
+                            masters[cell.name] = cell
+                        cell = None
+                continue
+            if ":" not in line or not stack:
+                continue
+            group, name = stack[-1]
+            if group not in ("type", "cell", "pin", "bus", "ff") or (group == "pin" and len(stack) != 3):
+                continue
+            match = ATTRIBUTE.match(line)
+            if not match:
+                continue
+            attribute, value = match.groups()
+            if group == "type":
+                if attribute in ("bit_from", "bit_to"):
+                    bounds = (types if cell is None else cell_types).setdefault(name, [0, 0])
+                    bounds[0 if attribute == "bit_from" else 1] = int(value)
+            elif cell is None:
+                continue
+            elif group == "cell" and attribute == "area":
+                cell.area = float(value)
+            elif group in ("pin", "bus") and len(stack) == 3:
+                if attribute == "direction":
+                    cell.directions[name] = value.strip()
+                elif attribute == "function":
+                    cell.trees[name] = parse_function(value)
+                elif attribute == "bus_type":
+                    cell.bus_types[name] = value.strip()
+                elif attribute == "clock" and value.strip() == "true":
+                    cell.clock_pins.add(name)
+            elif group == "ff" and attribute == "next_state":
+                cell.state[2] = parse_function(value)
+            elif group == "ff" and attribute == "clocked_on":
+                cell.clock_pins |= tree_variables(parse_function(value))
+    return masters
+
+
+def library_paths(lib_dir):
+    paths = []
+    for vt in VT_FLAVORS:
+        for group in LIBRARY_GROUPS:
+            found = sorted(lib_dir.glob(f"asap7sc7p5t_{group}_{vt}_SS_nldm_*.lib*"))
+            if not found:
+                raise PatchError(f"no {group} {vt} library at the slow corner in {lib_dir}")
+            paths += found
+    for name in SRAM_LIBRARIES:
+        if not (lib_dir / name).exists():
+            raise PatchError(f"missing library {lib_dir / name}")
+        paths.append(lib_dir / name)
+    return paths
+
+
+# ----------------------------------------------------------------------------
+# Structural Verilog
+# ----------------------------------------------------------------------------
+
+VERILOG_TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;.:=#]")
+VERILOG_COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/|\(\*.*?\*\)", re.S)
+
+
+def database_name(token):
+    # The layout database keeps an escaped name with its brackets escaped,
+    # which is also how it writes the name to DEF and reads it in Tcl.
+    if token.startswith("\\"):
+        return token[1:].replace("[", "\\[").replace("]", "\\]")
+    return token
+
+
+def verilog_name(name):
+    if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", name):
+        return name
+    return "\\" + name.replace("\\[", "[").replace("\\]", "]") + " "
+
+
+class Instance:
+    __slots__ = ("name", "master", "pins")
+
+    def __init__(self, name, master, pins):
+        self.name = name
+        self.master = master
+        self.pins = pins
+
+
+class Netlist:
+    def __init__(self, top):
+        self.top = top
+        self.inputs = []
+        self.outputs = []
+        self.instances = {}
+
+    def copy(self):
+        other = Netlist(self.top)
+        other.inputs = list(self.inputs)
+        other.outputs = list(self.outputs)
+        other.instances = {name: Instance(name, instance.master, dict(instance.pins))
+                           for name, instance in self.instances.items()}
+        return other
+
+
+def assignment_master():
+    master = Master("assign")
+    master.directions = {"A": "input", "Y": "output"}
+    master.trees = {"Y": ("var", "A")}
+    master.finish({})
+    return master
+
+
+ASSIGNMENT = assignment_master()
+
+
+def read_verilog(path, masters, top=None):
+    text = VERILOG_COMMENT.sub(" ", Path(path).read_text())
+    tokens = VERILOG_TOKEN.findall(text)
+    position = 0
+
+    def take(expected=None):
+        nonlocal position
+        if position >= len(tokens):
+            raise PatchError(f"{path}: unexpected end")
+        token = tokens[position]
+        position += 1
+        if expected is not None and token != expected:
+            raise PatchError(f"{path}: '{expected}' expected, '{token}' found near token {position}")
+        return token
+
+    def peek():
+        return tokens[position] if position < len(tokens) else None
+
+    def bounds():
+        take("[")
+        high = int(take())
+        take(":")
+        low = int(take())
+        take("]")
+        return high, low
+
+    def span(high, low):
+        step = -1 if high >= low else 1
+        return range(high, low + step, step)
+
+    netlist = None
+    while position < len(tokens):
+        if take() != "module":
+            continue
+        name = take()
+        if top is None or name == top:
+            netlist = Netlist(name)
+            break
+    if netlist is None:
+        raise PatchError(f"{path}: module {top} not found")
+
+    while take() != ";":
+        pass
+
+    vectors = {}
+
+    def expression():
+        token = take()
+        if token == "{":
+            bits = []
+            while True:
+                bits += expression()
+                if take() in ("}",):
+                    return bits
+        if "'" in token:
+            match = re.fullmatch(r"(\d*)'[sS]?([bBhHdDoO])([0-9a-fA-FxXzZ_]+)", token)
+            width = int(match.group(1) or 32)
+            digits = match.group(3).replace("_", "").lower()
+            base = {"b": 2, "o": 8, "d": 10, "h": 16}[match.group(2).lower()]
+            value = int(re.sub("[xz]", "0", digits), base)
+            return [f"1'b{(value >> index) & 1}" for index in reversed(range(width))]
+        if token.isdigit():
+            value = int(token)
+            return [f"1'b{(value >> index) & 1}" for index in reversed(range(32))]
+        name = database_name(token)
+        if peek() == "[":
+            take("[")
+            high = int(take())
+            if peek() == ":":
+                take(":")
+                low = int(take())
+                take("]")
+                return [f"{name}[{index}]" for index in span(high, low)]
+            take("]")
+            return [f"{name}[{high}]"]
+        if name in vectors:
+            return [f"{name}[{index}]" for index in span(*vectors[name])]
+        return [name]
+
+    while True:
+        token = take()
+        if token == "endmodule":
+            break
+        if token in ("input", "output", "inout", "wire", "tri", "supply0", "supply1"):
+            width = bounds() if peek() == "[" else None
+            names = []
+            while True:
+                names.append(database_name(take()))
+                if take() == ";":
+                    break
+            for name in names:
+                bits = [name] if width is None else [f"{name}[{index}]" for index in span(*width)]
+                if width is not None:
+                    vectors[name] = width
+                if token == "input":
+                    netlist.inputs += bits
+                elif token == "output":
+                    netlist.outputs += bits
+                elif token == "inout":
+                    raise PatchError(f"{path}: inout port {name} is not handled")
+                elif token in ("supply0", "supply1"):
+                    raise PatchError(f"{path}: supply net {name} is not handled")
+            continue
+        if token == "assign":
+            left = expression()
+            take("=")
+            right = expression()
+            take(";")
+            if len(left) != len(right):
+                raise PatchError(f"{path}: assignment of unequal widths to {left[0]}")
+            for target, source in zip(left, right):
+                name = f"assign_{len(netlist.instances)}"
+                netlist.instances[name] = Instance(name, ASSIGNMENT, {"A": source, "Y": target})
+            continue
+        master_name = token
+        if peek() == "#":
+            raise PatchError(f"{path}: parameters on {master_name} are not handled")
+        instance_name = database_name(take())
+        take("(")
+        connections = {}
+        while peek() != ")":
+            take(".")
+            pin = take()
+            take("(")
+            connections[pin] = [] if peek() == ")" else expression()
+            take(")")
+            if peek() == ",":
+                take(",")
+        take(")")
+        take(";")
+        master = masters.get(master_name)
+        if master is None:
+            if PHYSICAL_MASTERS.match(master_name):
+                continue
+            raise PatchError(f"{path}: no Liberty cell {master_name} (instance {instance_name})")
+        pins = {}
+        for pin, bits in connections.items():
+            if pin not in master.bits:
+                raise PatchError(f"{path}: {master_name} has no pin {pin} (instance {instance_name})")
+            if not bits:
+                continue
+            if len(bits) != len(master.bits[pin]):
+                raise PatchError(f"{path}: {instance_name}/{pin} has {len(bits)} bits, "
+                                 f"{master_name} {len(master.bits[pin])}")
+            pins.update(zip(master.bits[pin], bits))
+        netlist.instances[instance_name] = Instance(instance_name, master, pins)
+    return netlist
+
+
+# ----------------------------------------------------------------------------
+# Connectivity and simulation
+# ----------------------------------------------------------------------------
+
+def is_constant(net):
+    return net.startswith("1'b")
+
+
+class Design:
+    """Drivers, loads and evaluation order of one netlist."""
+
+    def __init__(self, netlist, label):
+        self.netlist = netlist
+        self.label = label
+        self.drivers = {}
+        self.loads = defaultdict(list)
+        self.order = []
+
+        def drive(net, source):
+            if net in self.drivers:
+                raise PatchError(f"{label}: net {net} has several drivers "
+                                 f"({self.drivers[net][0]}, {source[0]})")
+            self.drivers[net] = source
+
+        for port in netlist.inputs:
+            drive(port, ("", port))
+        for instance in netlist.instances.values():
+            outputs = set(instance.master.outputs)
+            for pin, net in instance.pins.items():
+                if is_constant(net):
+                    if pin in outputs:
+                        raise PatchError(f"{label}: output {instance.name}/{pin} tied to a constant")
+                    continue
+                if pin in outputs:
+                    drive(net, (instance.name, pin))
+                else:
+                    self.loads[net].append((instance.name, pin))
+        for port in netlist.outputs:
+            self.loads[port].append(("", port))
+
+        # Combinational order
+        waiting = {}
+        readers = defaultdict(list)
+        ready = []
+        logic = [instance for instance in netlist.instances.values() if instance.master.kind == "logic"]
+        for instance in logic:
+            count = 0
+            for pin in instance.master.inputs:
+                net = instance.pins.get(pin)
+                source = self.drivers.get(net)
+                if source and source[0] in netlist.instances \
+                        and netlist.instances[source[0]].master.kind == "logic":
+                    count += 1
+                    readers[source[0]].append(instance.name)
+            waiting[instance.name] = count
+            if count == 0:
+                ready.append(instance.name)
+        while ready:
+            name = ready.pop()
+            self.order.append(netlist.instances[name])
+            for reader in readers[name]:
+                waiting[reader] -= 1
+                if waiting[reader] == 0:
+                    ready.append(reader)
+        if len(self.order) != len(logic):
+            looped = sorted(name for name, count in waiting.items() if count > 0)
+            raise PatchError(f"{label}: combinational loop through {looped[:5]}")
+
+    def leaf_of(self, net):
+        source = self.drivers.get(net)
+        if source is None:
+            return None
+        instance_name, pin = source
+        if instance_name == "":
+            return f"port:{pin}"
+        instance = self.netlist.instances.get(instance_name)
+        if instance is None or instance.master.kind == "logic":
+            return None
+        if instance.master.kind == "register":
+            return f"reg:{instance_name}"
+        return f"box:{instance_name}/{pin}"
+
+    def simulate(self, leaves):
+        mask = leaves.mask
+        values = {}
+        for port in self.netlist.inputs:
+            values[port] = leaves.value(f"port:{port}")
+        for instance in self.netlist.instances.values():
+            kind = instance.master.kind
+            if kind == "register":
+                for pin, value in leaves.register_outputs(instance).items():
+                    net = instance.pins.get(pin)
+                    if net:
+                        values[net] = value
+            elif kind == "box":
+                for pin in instance.master.outputs:
+                    net = instance.pins.get(pin)
+                    if net:
+                        values[net] = leaves.value(f"box:{instance.name}/{pin}")
+        constants = {"1'b0": 0, "1'b1": mask}
+
+        def read(net):
+            if net is None:
+                return 0
+            if net in values:
+                return values[net]
+            return constants.get(net, 0)
+
+        for instance in self.order:
+            master = instance.master
+            pins = instance.pins
+            results = master.evaluate(mask, *[read(pins.get(pin)) for pin in master.inputs])
+            for pin, value in zip(master.outputs, results):
+                net = pins.get(pin)
+                if net is not None:
+                    values[net] = value
+        values.update(constants)
+        return values
+
+    def support(self, net, memo, limit=20000):
+        """Leaves that a net depends on structurally, or None past the limit."""
+        if net in memo:
+            return memo[net]
+        stack = [net]
+        visited = set()
+        found = set()
+        while stack:
+            current = stack.pop()
+            if current in visited or is_constant(current):
+                continue
+            visited.add(current)
+            if len(visited) > limit:
+                memo[net] = None
+                return None
+            leaf = self.leaf_of(current)
+            if leaf is not None:
+                found.add(leaf)
+                continue
+            source = self.drivers.get(current)
+            if source is None:
+                continue
+            instance = self.netlist.instances[source[0]]
+            stack += [instance.pins[pin] for pin in instance.master.inputs if pin in instance.pins]
+        memo[net] = frozenset(found)
+        return memo[net]
+
+
+class Leaves:
+    """Random values of every leaf, drawn from its name, so that all
+    netlists see the same values for the same register, port or macro pin."""
+
+    def __init__(self, vectors, seed):
+        if vectors % BLOCK:
+            raise PatchError(f"the vector count must be a multiple of {BLOCK}")
+        self.vectors = vectors
+        self.seed = seed
+        self.mask = (1 << vectors) - 1
+        self.cache = {}
+        self.state_polarity = {}
+
+    def value(self, key):
+        if key in self.cache:
+            return self.cache[key]
+        if key.startswith("port:") and key[5:] in HELD_INPUTS:
+            value = self.mask if HELD_INPUTS[key[5:]] else 0
+        else:
+            digest = hashlib.blake2b(f"{self.seed}:{key}".encode(), digest_size=8).digest()
+            generator = np.random.default_rng(int.from_bytes(digest, "little"))
+            blocks = self.vectors // BLOCK
+            chances = generator.choice(BIASES, size=blocks)
+            bits = generator.random((blocks, BLOCK)) < chances[:, None]
+            value = int.from_bytes(np.packbits(bits.ravel(), bitorder="little").tobytes(), "little")
+        self.cache[key] = value
+        return value
+
+    def register_outputs(self, instance):
+        # The leaf is the value the register stores from D. Whether the first
+        # state variable holds it or its complement depends on the cell.
+        master = instance.master
+        if master.name not in self.state_polarity:
+            variable, inverse, next_state = master.state
+            if "D" not in master.inputs or next_state is None:
+                raise PatchError(f"register cell {master.name} has no D pin or next state")
+            arguments = {pin: 0 for pin in master.inputs}
+            arguments["D"] = 1
+            probe = compile_outputs([next_state], list(arguments))(1, *arguments.values())[0]
+            self.state_polarity[master.name] = (
+                variable, inverse, probe == 1,
+                compile_outputs([master.trees[pin] for pin in master.outputs], [variable, inverse]))
+        variable, inverse, same, outputs = self.state_polarity[master.name]
+        stored = self.value(f"reg:{instance.name}")
+        state = stored if same else stored ^ self.mask
+        return dict(zip(master.outputs, outputs(self.mask, state, state ^ self.mask)))
+
+
+# ----------------------------------------------------------------------------
+# Layout positions and spares
+# ----------------------------------------------------------------------------
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        master = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+            elif master and len(words) >= 4 and words[0] == "SIZE":
+                sizes[master] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def_positions(path, sizes):
+    """Cell centres and port positions in microns."""
+    positions = {}
+    ports = {}
+    units = 1000.0
+    section = None
+    port = None
+    component = re.compile(r"^\s*-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as channel:
+        for line in channel:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                units = float(words[3])
+            elif words[0] in ("COMPONENTS", "PINS"):
+                section = words[0]
+            elif words[0] == "END" and len(words) > 1 and words[1] == section:
+                section = None
+            elif words[0] == "NETS":
+                break
+            elif section == "COMPONENTS":
+                match = component.match(line)
+                if match:
+                    name, master, x, y = match.groups()
+                    width, height = sizes.get(master, (0.0, 0.0))
+                    positions[name] = (int(x) / units + width / 2, int(y) / units + height / 2)
+            elif section == "PINS":
+                if words[0] == "-":
+                    port = words[1]
+                match = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                if match and port:
+                    ports[port] = (int(match.group(1)) / units, int(match.group(2)) / units)
+    return positions, ports
+
+
+def read_inventory(path):
+    lines = [line.split("\t") for line in Path(path).read_text().splitlines() if line.strip()]
+    if not lines:
+        raise PatchError(f"{path}: empty spare inventory")
+    header = [word.strip().lower() for word in lines[0]]
+    for column in ("name", "master", "kind"):
+        if column not in header:
+            raise PatchError(f"{path}: no column '{column}' in the header")
+    spares = []
+    for number, words in enumerate(lines[1:], start=2):
+        if len(words) != len(header):
+            raise PatchError(f"{path}:{number}: {len(words)} columns, header has {len(header)}")
+        spares.append(dict(zip(header, (word.strip() for word in words))))
+    return spares
+
+
+def manhattan(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+# ----------------------------------------------------------------------------
+# Changed roots
+# ----------------------------------------------------------------------------
+
+def roots_of(netlist):
+    """Every input pin of registers, clock gates and macros, and every output
+    port, as (instance, pin) with an empty instance for a port."""
+    roots = []
+    for name in sorted(netlist.instances):
+        instance = netlist.instances[name]
+        if instance.master.kind in ("register", "box"):
+            roots += [(name, pin) for pin in instance.master.inputs if pin in instance.pins]
+    roots += [("", port) for port in netlist.outputs if not UNCOMPARED_OUTPUTS.match(port)]
+    return roots
+
+
+def root_net(netlist, root):
+    instance_name, pin = root
+    if instance_name == "":
+        return pin
+    return netlist.instances[instance_name].pins.get(pin)
+
+
+def root_label(root):
+    return root[1] if root[0] == "" else f"{root[0]}/{root[1]}"
+
+
+def check_registers(new, base, routed):
+    def registers(netlist):
+        return {name for name, instance in netlist.instances.items() if instance.master.kind == "register"}
+
+    added = sorted(registers(new) - registers(base))
+    dropped = sorted(registers(base) - registers(new))
+    if added or dropped:
+        raise PatchError(f"register names differ between the synthesized netlists: "
+                         f"{len(added)} new ({added[:5]}), {len(dropped)} gone ({dropped[:5]})")
+    unmatched = sorted(registers(new) - registers(routed))
+    if unmatched:
+        raise PatchError(f"{len(unmatched)} registers are missing from the routed netlist: {unmatched[:5]}")
+    for name in sorted(registers(new)):
+        if routed.instances[name].master.kind != "register":
+            raise PatchError(f"{name} is no register in the routed netlist")
+
+
+def changed_roots(new, new_values, base, base_values, routed, routed_values):
+    changed = []
+    for root in roots_of(new.netlist):
+        net = root_net(new.netlist, root)
+        if root[0] and root[0] not in base.netlist.instances:
+            raise PatchError(f"{root_label(root)} has no counterpart in the base synthesized netlist")
+        base_net = root_net(base.netlist, root)
+        if base_net is None:
+            raise PatchError(f"{root_label(root)} is unconnected in the base synthesized netlist")
+        if new_values.get(net, 0) == base_values.get(base_net, 0):
+            continue
+        changed.append(root)
+
+    # The routed netlist must agree with the base synthesized one at every
+    # root, or the wrong base was given.
+    disagree = []
+    for root in roots_of(base.netlist):
+        if root[0] and root[0] not in routed.netlist.instances:
+            raise PatchError(f"{root_label(root)} of the base is missing from the routed netlist")
+        routed_net = root_net(routed.netlist, root)
+        if routed_values.get(routed_net, 0) != base_values.get(root_net(base.netlist, root), 0):
+            disagree.append(root_label(root))
+    if disagree:
+        raise PatchError(f"the routed netlist differs from the base synthesized netlist at "
+                         f"{len(disagree)} roots, such as {disagree[:5]}")
+
+    clocks = [root for root in changed
+              if root[0] and root[1] in new.netlist.instances[root[0]].master.clock_pins]
+    if clocks:
+        raise PatchError(f"clock pins change, which a metal change cannot follow: "
+                         f"{[root_label(root) for root in clocks]}")
+    ports = [root for root in changed if root[0] == ""]
+    if ports:
+        raise PatchError(f"output ports change, which the patch commands cannot reconnect: "
+                         f"{[root_label(root) for root in ports]}")
+    return changed
+
+
+# ----------------------------------------------------------------------------
+# Cut points
+# ----------------------------------------------------------------------------
+
+class Cutter:
+    """Finds, for each node of the new cone, a routed net of the same
+    function or its complement."""
+
+    def __init__(self, routed, routed_values, new, new_values, positions, ports, mask):
+        self.routed = routed
+        self.new = new
+        self.new_values = new_values
+        self.positions = positions
+        self.ports = ports
+        self.mask = mask
+        self.routed_support = {}
+        self.new_support = {}
+        self.index = defaultdict(list)
+
+        clock_nets = set()
+        for instance in routed.netlist.instances.values():
+            for pin in instance.master.clock_pins:
+                if pin in instance.pins:
+                    clock_nets.add(instance.pins[pin])
+        for net, source in routed.drivers.items():
+            if net in clock_nets or net not in routed_values:
+                continue
+            value = routed_values[net]
+            if value in (0, mask):
+                instance = routed.netlist.instances.get(source[0])
+                if instance is None or instance.master.inputs or instance.master.kind != "logic":
+                    continue
+            self.index[value].append(net)
+
+    def position_of_driver(self, net):
+        instance_name, pin = self.routed.drivers[net]
+        if instance_name == "":
+            return self.ports.get(pin)
+        return self.positions.get(instance_name)
+
+    def match(self, net, near):
+        value = self.new_values.get(net)
+        if value is None:
+            return None
+        wanted = self.new.support(net, self.new_support)
+        candidates = []
+        for inverted, signature in ((False, value), (True, value ^ self.mask)):
+            for candidate in self.index.get(signature, ()):
+                if signature not in (0, self.mask):
+                    found = self.routed.support(candidate, self.routed_support)
+                    if found is None or wanted is None or not found <= wanted:
+                        continue
+                where = self.position_of_driver(candidate)
+                distance = manhattan(where, near) if where and near else float("inf")
+                candidates.append((round(distance, 3), inverted, candidate))
+        if not candidates:
+            return None
+        distance, inverted, candidate = min(candidates)
+        return candidate, inverted, distance
+
+    def cone(self, roots, rewire_points):
+        """Cells of the new netlist between the cut points and the roots."""
+        cuts = {}
+        cells = []
+        seen = set()
+        for root in roots:
+            near = self.positions.get(rewire_points[root][0])
+            stack = [root_net(self.new.netlist, root)]
+            while stack:
+                net = stack.pop()
+                if net in seen or is_constant(net):
+                    continue
+                seen.add(net)
+                found = self.match(net, near)
+                if found:
+                    cuts[net] = found
+                    continue
+                source = self.new.drivers.get(net)
+                if source is None:
+                    raise PatchError(f"net {net} of the new netlist has no driver")
+                instance = self.new.netlist.instances.get(source[0])
+                if instance is None or instance.master.kind != "logic":
+                    raise PatchError(f"{self.new.leaf_of(net)} of the new netlist has no match in the "
+                                     f"routed netlist")
+                if instance.name not in {cell.name for cell in cells}:
+                    cells.append(instance)
+                stack += [instance.pins[pin] for pin in instance.master.inputs if pin in instance.pins]
+        return cells, cuts
+
+
+def rewire_point(routed, root):
+    """Pin to reconnect for a root: the input of the hold buffer chain in
+    front of it, or the root itself."""
+    instance_name, pin = root
+    net = routed.netlist.instances[instance_name].pins[pin]
+    while True:
+        source = routed.drivers.get(net)
+        if source is None or len(routed.loads[net]) != 1:
+            break
+        driver = routed.netlist.instances.get(source[0])
+        if driver is None or not driver.master.is_buffer():
+            break
+        instance_name, pin = driver.name, driver.master.inputs[0]
+        net = driver.pins.get(pin)
+        if net is None:
+            break
+    return instance_name, pin
+
+
+# ----------------------------------------------------------------------------
+# Patch logic
+# ----------------------------------------------------------------------------
+
+def write_cone_module(path, roots, cells, cuts, new):
+    """The new logic between the cut points and the roots, as expressions
+    for the mapper."""
+    names = {}
+    inputs = {}
+    for net, (cut, inverted, _) in sorted(cuts.items(), key=lambda item: item[1][0]):
+        if cut not in inputs:
+            inputs[cut] = f"cut_{len(inputs)}"
+    lines = []
+    for net, (cut, inverted, _) in sorted(cuts.items()):
+        names[net] = f"node_{len(names)}"
+        lines.append(f"  assign {names[net]} = {'~' if inverted else ''}{inputs[cut]};")
+    for instance in sorted(cells, key=lambda cell: cell.name):
+        for pin in instance.master.outputs:
+            net = instance.pins.get(pin)
+            if net is not None and net not in names:
+                names[net] = f"node_{len(names)}"
+    for instance in sorted(cells, key=lambda cell: cell.name):
+        pins = {pin: (names[net] if net in names else f"1'b{net[-1]}" if is_constant(net) else None)
+                for pin, net in instance.pins.items()}
+        for pin in instance.master.outputs:
+            net = instance.pins.get(pin)
+            if net is None or net in cuts:
+                continue
+            missing = tree_variables(instance.master.trees[pin]) - {key for key, value in pins.items() if value}
+            if missing:
+                raise PatchError(f"{instance.name}: pins {sorted(missing)} of the cone are unconnected")
+            lines.append(f"  assign {names[net]} = {verilog_expression(instance.master.trees[pin], pins)};")
+    outputs = {}
+    for root in roots:
+        outputs[root] = f"root_{len(outputs)}"
+        lines.append(f"  assign {outputs[root]} = {names[root_net(new.netlist, root)]};")
+
+    ports = list(inputs.values()) + list(outputs.values())
+    text = [f"module eco_patch_logic ({', '.join(ports)});"]
+    text += [f"  input {name};" for name in inputs.values()]
+    text += [f"  output {name};" for name in outputs.values()]
+    text += [f"  wire {name};" for name in names.values()]
+    text += lines
+    text.append("endmodule")
+    Path(path).write_text("\n".join(text) + "\n")
+    return inputs, outputs
+
+
+def map_logic(mapper, work, module, allowed, masters, log):
+    masters_file = work / "patch_masters.txt"
+    masters_file.write_text("\n".join(sorted(allowed)) + "\n")
+    mapped = work / "patch_mapped.v"
+    mapped.unlink(missing_ok=True)
+    with open(log, "a") as channel:
+        status = subprocess.run([mapper, str(module), "eco_patch_logic", str(masters_file), str(mapped)],
+                                stdout=channel, stderr=subprocess.STDOUT).returncode
+    if status != 0 or not mapped.exists():
+        raise PatchError(f"mapping the patch logic failed (exit {status}), see {log}")
+    netlist = read_verilog(mapped, masters, "eco_patch_logic")
+    foreign = sorted({instance.master.name for instance in netlist.instances.values()
+                      if instance.master.name not in allowed and instance.master.name != "assign"})
+    if foreign:
+        raise PatchError(f"the mapped patch uses masters that are not spares: {foreign}")
+    return netlist
+
+
+# ----------------------------------------------------------------------------
+# Dead cells
+# ----------------------------------------------------------------------------
+
+def live_cells(design, removed_pins=(), extra_nets=()):
+    """Logic cells whose outputs reach a register, clock gate, macro, port
+    or one of the extra nets."""
+    removed = set(removed_pins)
+    stack = list(extra_nets)
+    for name, instance in design.netlist.instances.items():
+        if instance.master.kind in ("register", "box"):
+            stack += [net for pin, net in instance.pins.items()
+                      if pin in instance.master.inputs and (name, pin) not in removed]
+    stack += design.netlist.outputs
+    live = set()
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        source = design.drivers.get(net)
+        if source is None or source[0] == "":
+            continue
+        instance = design.netlist.instances[source[0]]
+        if instance.master.kind != "logic" or instance.name in live:
+            continue
+        live.add(instance.name)
+        stack += [net for pin, net in instance.pins.items()
+                  if pin in instance.master.inputs and (instance.name, pin) not in removed]
+    return live
+
+
+# ----------------------------------------------------------------------------
+# Placement of the patch gates
+# ----------------------------------------------------------------------------
+
+def centroid(points):
+    points = [point for point in points if point is not None]
+    if not points:
+        return None
+    return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+
+
+def assign_cells(gates, candidates, net_points, positions, rounds=8):
+    """Gives each patch gate a free spare or dead cell of its master, the one
+    nearest the centroid of the pins it connects, and repeats with the
+    chosen places until the choice holds."""
+    anchors = {}
+    for gate in gates:
+        anchors[gate["name"]] = centroid([point for net in gate["pins"].values()
+                                          for point in net_points(net, None, {})])
+    fallback = centroid(list(anchors.values()))
+    if fallback is None:
+        raise PatchError("the patch gates connect to nothing that has a position")
+    estimates = {name: anchor or fallback for name, anchor in anchors.items()}
+    chosen = {}
+    for _ in range(rounds):
+        taken = set()
+        previous = dict(chosen)
+        for gate in gates:
+            points = []
+            for net in gate["pins"].values():
+                points += net_points(net, estimates[gate["name"]], {
+                    other["name"]: estimates[other["name"]] for other in gates
+                    if other is not gate and net in other["pins"].values()})
+            target = centroid(points) or estimates[gate["name"]]
+            options = [(round(manhattan(positions[cell], target), 3), cell)
+                       for cell in candidates.get(gate["master"], ()) if cell not in taken]
+            if not options:
+                raise PatchError(f"no free spare or dead cell of {gate['master']} is left")
+            distance, cell = min(options)
+            chosen[gate["name"]] = cell
+            taken.add(cell)
+        estimates = {name: positions[cell] for name, cell in chosen.items()}
+        if chosen == previous:
+            break
+    return chosen
+
+
+# ----------------------------------------------------------------------------
+# Patch commands
+# ----------------------------------------------------------------------------
+
+def apply_commands(netlist, commands):
+    """The patch commands applied to a copy of the routed netlist, with the
+    checks that the layout session would make."""
+    patched = netlist.copy()
+    known_nets = set()
+    for instance in patched.instances.values():
+        known_nets.update(instance.pins.values())
+    known_nets.update(patched.inputs)
+    known_nets.update(patched.outputs)
+    for command in commands:
+        verb = command[0]
+        if verb == "patch_net":
+            known_nets.add(command[1])
+            continue
+        instance = patched.instances.get(command[1])
+        if instance is None:
+            raise PatchError(f"{verb}: no instance {command[1]}")
+        if command[2] not in instance.master.inputs + instance.master.outputs:
+            raise PatchError(f"{verb}: {instance.master.name} has no pin {command[2]}")
+        if verb == "patch_connect":
+            if command[3] not in known_nets:
+                raise PatchError(f"patch_connect: net {command[3]} was never made")
+            instance.pins[command[2]] = command[3]
+        elif verb == "patch_disconnect":
+            instance.pins.pop(command[2], None)
+        else:
+            raise PatchError(f"unknown patch command {verb}")
+    return patched
+
+
+def tcl_word(text):
+    return text if re.fullmatch(r"[\w.]+", text) else "{" + text + "}"
+
+
+def write_commands(path, commands, source):
+    lines = [
+        "# ----------------------------------------------------------------------------",
+        "# patch.tcl    Functional patch of the routed base layout",
+        "# ----------------------------------------------------------------------------",
+        "",
+        f"# Generated by {source}, do not edit.",
+        "",
+    ]
+    group = None
+    for command in commands:
+        if command[-1] != group:
+            group = command[-1]
+            lines += ["", f"# {group}"] if lines[-1] != "" else [f"# {group}"]
+        lines.append(" ".join([command[0]] + [tcl_word(word) for word in command[1:-1]]))
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+def free_spares(inventory, routed, positions):
+    spares = defaultdict(list)
+    tied = {}
+    for spare in inventory:
+        instance = routed.netlist.instances.get(spare["name"])
+        if instance is None:
+            raise PatchError(f"spare {spare['name']} is missing from the routed netlist")
+        if instance.master.name != spare["master"]:
+            raise PatchError(f"spare {spare['name']} is {instance.master.name}, the inventory says "
+                             f"{spare['master']}")
+        if spare["name"] not in positions:
+            if "x" not in spare or "y" not in spare:
+                raise PatchError(f"spare {spare['name']} has no position")
+            positions[spare["name"]] = (float(spare["x"]), float(spare["y"]))
+        if instance.master.kind != "logic" or not instance.master.inputs:
+            continue
+        if any(routed.loads.get(instance.pins.get(pin)) for pin in instance.master.outputs):
+            continue
+        spares[instance.master.name].append(spare["name"])
+        tied[spare["name"]] = sorted({instance.pins[pin] for pin in instance.master.inputs
+                                      if pin in instance.pins})
+    return spares, tied
+
+
+def resolve_mapped(mapped):
+    """Each net of the mapped patch traced through its assignments."""
+    through = {}
+    for instance in mapped.instances.values():
+        if instance.master.name == "assign":
+            through[instance.pins["Y"]] = instance.pins["A"]
+
+    def resolve(net):
+        for _ in range(len(through) + 1):
+            if net not in through:
+                return net
+            net = through[net]
+        raise PatchError("the mapped patch has a loop of assignments")
+    return resolve
+
+
+def build_patch(arguments, masters, new, routed, changed, values, positions, ports, inventory, leaves, log):
+    new_values, routed_values = values
+    work = arguments.out
+
+    # Rewire points and cut points
+    rewire = {root: rewire_point(routed, root) for root in changed}
+    cutter = Cutter(routed, routed_values, new, new_values, positions, ports, leaves.mask)
+    cells, cuts = cutter.cone(changed, rewire)
+    cone_path = work / "patch_cone.v"
+    inputs, outputs = write_cone_module(cone_path, changed, cells, cuts, new)
+    cut_of_input = {name: net for net, name in inputs.items()}
+
+    spares, tied = free_spares(inventory, routed, positions)
+    live_before = live_cells(routed)
+
+    # Mapping, again without any master that runs out
+    allowed = set(spares)
+    while True:
+        mapped = map_logic(arguments.mapper, work, cone_path, allowed, masters, log)
+        resolve = resolve_mapped(mapped)
+        gates = []
+        for name in sorted(mapped.instances):
+            instance = mapped.instances[name]
+            if instance.master.name == "assign":
+                continue
+            gates.append({"name": name, "master": instance.master.name,
+                          "pins": {pin: resolve(net) for pin, net in instance.pins.items()}})
+
+        # Nets of the patch in terms of the routed netlist
+        eco_nets = {}
+        existing = set(routed.drivers) | set(routed.loads)
+
+        def routed_net(net):
+            if net in cut_of_input:
+                return cut_of_input[net]
+            if is_constant(net):
+                raise PatchError("the mapped patch ties a pin to a constant")
+            if net not in eco_nets:
+                name = f"{NET_PREFIX}{len(eco_nets)}"
+                if name in existing:
+                    raise PatchError(f"net {name} exists in the routed netlist")
+                eco_nets[net] = name
+            return eco_nets[net]
+
+        for gate in gates:
+            gate["pins"] = {pin: routed_net(net) for pin, net in sorted(gate["pins"].items())}
+        root_nets = {root: routed_net(resolve(name)) for root, name in outputs.items()}
+
+        used_inputs = {net for gate in gates for net in gate["pins"].values() if net in cut_of_input.values()}
+        used_inputs |= {net for net in root_nets.values() if net in cut_of_input.values()}
+        live_after = live_cells(routed, removed_pins=rewire.values(), extra_nets=used_inputs)
+        dead = sorted(live_before - live_after)
+        candidates = defaultdict(list)
+        for master, names in spares.items():
+            candidates[master] += names
+        for name in dead:
+            candidates[routed.netlist.instances[name].master.name].append(name)
+        short = sorted(master for master in {gate["master"] for gate in gates}
+                       if sum(gate["master"] == master for gate in gates) > len(candidates[master]))
+        if not short:
+            break
+        allowed -= set(short)
+        with open(log, "a") as channel:
+            channel.write(f"eco_patch: too few spare or dead cells of {short}, mapping again without\n")
+
+    # Cells for the gates
+    def net_points(net, near, others):
+        points = []
+        if net in eco_nets.values():
+            points += list(others.values())
+            points += [positions.get(rewire[root][0]) for root, root_net_name in root_nets.items()
+                       if root_net_name == net]
+            return points
+        pins = [routed.drivers.get(net)] + routed.loads.get(net, [])
+        places = [ports.get(pin) if name == "" else positions.get(name) for name, pin in
+                  (entry for entry in pins if entry)]
+        places = [place for place in places if place]
+        if near is None:
+            source = routed.drivers.get(net)
+            place = source and (ports.get(source[1]) if source[0] == "" else positions.get(source[0]))
+            return [place] if place else places[:1]
+        return [min(places, key=lambda place: (manhattan(place, near), place))] if places else []
+
+    chosen = assign_cells(gates, candidates, net_points, positions) if gates else {}
+
+    # Commands
+    commands = []
+    for net in sorted(set(eco_nets.values()), key=lambda name: int(name[len(NET_PREFIX):])):
+        commands.append(("patch_net", net, "new nets"))
+    for gate in gates:
+        cell = chosen[gate["name"]]
+        instance = routed.netlist.instances[cell]
+        for pin in instance.master.inputs + instance.master.outputs:
+            if pin in gate["pins"]:
+                commands.append(("patch_connect", cell, pin, gate["pins"][pin], "patch gates"))
+            elif pin in instance.pins:
+                commands.append(("patch_disconnect", cell, pin, "patch gates"))
+    for root in changed:
+        instance_name, pin = rewire[root]
+        commands.append(("patch_connect", instance_name, pin, root_nets[root], "changed roots"))
+    reused = set(chosen.values())
+    for name in dead:
+        if name in reused:
+            continue
+        instance = routed.netlist.instances[name]
+        for pin in instance.master.inputs + instance.master.outputs:
+            if pin in instance.pins:
+                commands.append(("patch_disconnect", name, pin, "dead cells"))
+
+    return {
+        "rewire": rewire, "cells": cells, "cuts": cuts, "gates": gates, "chosen": chosen,
+        "dead": dead, "reused": reused, "eco_nets": eco_nets, "root_nets": root_nets,
+        "commands": commands, "mapped": mapped, "inputs": inputs, "outputs": outputs, "tied": tied,
+        "spares": spares,
+    }
+
+
+# ----------------------------------------------------------------------------
+# Checks of the patched netlist
+# ----------------------------------------------------------------------------
+
+def check_patched(patched, new, routed, leaves, dead, reused):
+    design = Design(patched, "patched netlist")
+    values = design.simulate(leaves)
+    new_values = new.simulate(leaves)
+    wrong = []
+    for root in roots_of(new.netlist):
+        if new_values.get(root_net(new.netlist, root), 0) != values.get(root_net(patched, root), 0):
+            wrong.append(root_label(root))
+    if wrong:
+        raise PatchError(f"the patched netlist differs from the new one at {len(wrong)} roots, "
+                         f"such as {wrong[:5]}")
+    for name in dead:
+        if name not in reused and patched.instances[name].pins:
+            raise PatchError(f"dead cell {name} is still connected")
+    before = {net for net, loads in routed.loads.items() if loads and net not in routed.drivers}
+    after = {net for net, loads in design.loads.items() if loads and net not in design.drivers}
+    floating = sorted(after - before)
+    if floating:
+        raise PatchError(f"the patch leaves nets with loads and no driver: {floating[:5]}")
+
+
+# ----------------------------------------------------------------------------
+# Outputs
+# ----------------------------------------------------------------------------
+
+def write_patch_verilog(path, patch, routed):
+    chosen = patch["chosen"]
+    ports = sorted({net for gate in patch["gates"] for net in gate["pins"].values()
+                    if not net.startswith(NET_PREFIX)} | set(patch["root_nets"].values()))
+    inputs = [net for net in ports if not net.startswith(NET_PREFIX)]
+    outputs = sorted({net for net in patch["root_nets"].values() if net.startswith(NET_PREFIX)})
+    wires = sorted(set(patch["eco_nets"].values()) - set(outputs))
+    lines = [f"module eco_patch_logic ({', '.join(verilog_name(net).strip() for net in inputs + outputs)});"]
+    lines += [f"  input {verilog_name(net)};" for net in inputs]
+    lines += [f"  output {verilog_name(net)};" for net in outputs]
+    lines += [f"  wire {verilog_name(net)};" for net in wires]
+    for gate in patch["gates"]:
+        cell = chosen[gate["name"]]
+        connections = ", ".join(f".{pin}({verilog_name(net)})" for pin, net in gate["pins"].items())
+        lines.append(f"  {routed.netlist.instances[cell].master.name} {verilog_name(cell)} ({connections});")
+    lines.append("endmodule")
+    header = ["// Generated by scripts/eco_patch.py: the patch logic on its spare and dead cells.", ""]
+    Path(path).write_text("\n".join(header + lines) + "\n")
+
+
+def write_report(path, patch, changed, new, routed, positions, touched):
+    lines = ["# Functional patch report, written by scripts/eco_patch.py", ""]
+
+    def table(title, header, rows):
+        lines.append(f"[{title}]")
+        lines.append("\t".join(header))
+        lines.extend("\t".join(str(value) for value in row) for row in rows)
+        lines.append("")
+
+    def place(name):
+        where = positions.get(name)
+        return ("", "") if where is None else (f"{where[0]:.3f}", f"{where[1]:.3f}")
+
+    cells = patch["cells"]
+    table("summary", ["item", "count"], [
+        ("changed roots", len(changed)),
+        ("new cone cells", len(cells)),
+        ("cut points", len({cut for cut, _, _ in patch["cuts"].values()})),
+        ("patch gates", len(patch["gates"])),
+        ("gates on spares", sum(cell not in patch["dead"] for cell in patch["chosen"].values())),
+        ("gates on dead cells", sum(cell in patch["dead"] for cell in patch["chosen"].values())),
+        ("dead cells disconnected", len(set(patch["dead"]) - patch["reused"])),
+        ("new nets", len(set(patch["eco_nets"].values()))),
+        ("nets touched", len(touched)),
+        ("patch commands", len(patch["commands"])),
+    ])
+    table("changed roots", ["root", "rewire point", "net", "hold buffers kept"], [
+        (root_label(root), root_label(patch["rewire"][root]), patch["root_nets"][root],
+         "no" if patch["rewire"][root] == root else "yes") for root in changed])
+    table("cone", ["new cell", "master"], [(cell.name, cell.master.name)
+                                          for cell in sorted(cells, key=lambda cell: cell.name)])
+    table("cut points", ["new net", "routed net", "inverted", "distance um"], [
+        (net, cut, "yes" if inverted else "no", f"{distance:.3f}")
+        for net, (cut, inverted, distance) in sorted(patch["cuts"].items())])
+    table("gates", ["gate", "master", "cell", "from", "x um", "y um", "pins"], [
+        (gate["name"], gate["master"], patch["chosen"][gate["name"]],
+         "dead" if patch["chosen"][gate["name"]] in patch["dead"] else "spare",
+         *place(patch["chosen"][gate["name"]]),
+         " ".join(f"{pin}={net}" for pin, net in gate["pins"].items())) for gate in patch["gates"]])
+    table("dead cells", ["cell", "master", "x um", "y um", "reused"], [
+        (name, routed.netlist.instances[name].master.name, *place(name),
+         "yes" if name in patch["reused"] else "no") for name in patch["dead"]])
+    table("nets touched", ["net", "pins added", "pins removed"], [
+        (net, added, removed) for net, (added, removed) in sorted(touched.items())])
+    Path(path).write_text("\n".join(lines))
+
+
+def touched_nets(routed, patched):
+    before = defaultdict(set)
+    after = defaultdict(set)
+    for name, instance in routed.instances.items():
+        for pin, net in instance.pins.items():
+            before[net].add((name, pin))
+    for name, instance in patched.instances.items():
+        for pin, net in instance.pins.items():
+            after[net].add((name, pin))
+    touched = {}
+    for net in set(before) | set(after):
+        added = len(after[net] - before[net])
+        removed = len(before[net] - after[net])
+        if added or removed:
+            touched[net] = (added, removed)
+    return touched
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Functional patch from two synthesized netlists, "
+                                                 "mapped onto the spare and dead cells of a routed layout")
+    parser.add_argument("--base", type=Path, required=True, help="base synthesized netlist")
+    parser.add_argument("--new", type=Path, required=True, help="new synthesized netlist")
+    parser.add_argument("--routed", type=Path, required=True, help="base routed netlist")
+    parser.add_argument("--def", dest="def_file", type=Path, required=True, help="base routed DEF")
+    parser.add_argument("--spares", type=Path, required=True, help="spare inventory (TSV)")
+    parser.add_argument("--mapper", type=Path, required=True, help="mapping wrapper: module, top, masters, output")
+    parser.add_argument("--out", type=Path, required=True, help="output folder")
+    parser.add_argument("--top", default="bufflehead_rsz")
+    parser.add_argument("--vectors", type=int, default=16384)
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    log = arguments.out / "map.log"
+    log.write_text("")
+    platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"
+
+    # Inputs
+    masters = read_liberty(library_paths(platform / "lib" / "NLDM"))
+    new = Design(read_verilog(arguments.new, masters, arguments.top), "new synthesized netlist")
+    base = Design(read_verilog(arguments.base, masters, arguments.top), "base synthesized netlist")
+    routed = Design(read_verilog(arguments.routed, masters, arguments.top), "routed netlist")
+    sizes = read_lef_sizes(sorted((platform / "lef").glob("*.lef")))
+    positions, ports = read_def_positions(arguments.def_file, sizes)
+    inventory = read_inventory(arguments.spares)
+    check_registers(new.netlist, base.netlist, routed.netlist)
+
+    # Changed roots
+    leaves = Leaves(arguments.vectors, arguments.seed)
+    new_values = new.simulate(leaves)
+    routed_values = routed.simulate(leaves)
+    changed = changed_roots(new, new_values, base, base.simulate(leaves), routed, routed_values)
+    print(f"changed roots: {len(changed)}")
+    for root in changed:
+        print(f"  {root_label(root)}")
+
+    # Patch
+    if changed:
+        patch = build_patch(arguments, masters, new, routed, changed, (new_values, routed_values),
+                            positions, ports, inventory, leaves, log)
+    else:
+        patch = {"rewire": {}, "cells": [], "cuts": {}, "gates": [], "chosen": {}, "dead": [],
+                 "reused": set(), "eco_nets": {}, "root_nets": {}, "commands": []}
+    patched = apply_commands(routed.netlist, patch["commands"])
+    check_leaves = Leaves(arguments.vectors, arguments.seed + 1)
+    check_patched(patched, new, routed, check_leaves, patch["dead"], patch["reused"])
+    touched = touched_nets(routed.netlist, patched)
+
+    write_commands(arguments.out / "patch.tcl", patch["commands"], "scripts/eco_patch.py")
+    write_patch_verilog(arguments.out / "patch_logic.v", patch, routed)
+    write_report(arguments.out / "patch.rpt", patch, changed, new, routed, positions, touched)
+    print(f"cone cells {len(patch['cells'])}, cut points {len(patch['cuts'])}, "
+          f"gates {len(patch['gates'])}, dead cells {len(patch['dead'])}, nets touched {len(touched)}")
+    print(f"patch written to {arguments.out / 'patch.tcl'}")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except PatchError as error:
+        print(f"eco_patch: error: {error}", file=sys.stderr)
+        sys.exit(1)
