@@ -126,10 +126,18 @@ def python_expression(tree):
     return f"({python_expression(tree[1])} {operator} {python_expression(tree[2])})"
 
 
-def verilog_expression(tree, names):
+def substitute(tree, mapping):
+    if tree[0] in ("var", "input"):
+        return mapping(tree)
+    if tree[0] == "const":
+        return tree
+    return (tree[0],) + tuple(substitute(child, mapping) for child in tree[1:])
+
+
+def verilog_expression(tree, names=None):
     kind = tree[0]
     if kind == "var":
-        return names[tree[1]]
+        return tree[1] if names is None else names[tree[1]]
     if kind == "const":
         return f"1'b{tree[1]}"
     if kind == "not":
@@ -613,6 +621,44 @@ class Design:
         values.update(constants)
         return values
 
+    def evaluate(self, nets, leaves, values):
+        """Values of the given nets alone, from their fan-in cones."""
+        mask = leaves.mask
+        stack = list(nets)
+        while stack:
+            net = stack[-1]
+            if net in values:
+                stack.pop()
+                continue
+            if net is None or is_constant(net):
+                values[net] = mask if net == "1'b1" else 0
+                stack.pop()
+                continue
+            source = self.drivers.get(net)
+            if source is None:
+                values[net] = 0
+            elif source[0] == "":
+                values[net] = leaves.value(f"port:{source[1]}")
+            else:
+                instance = self.netlist.instances[source[0]]
+                kind = instance.master.kind
+                if kind == "register":
+                    values[net] = leaves.register_outputs(instance)[source[1]]
+                elif kind == "box":
+                    values[net] = leaves.value(f"box:{instance.name}/{source[1]}")
+                else:
+                    inputs = [instance.pins.get(pin) for pin in instance.master.inputs]
+                    pending = [input_net for input_net in inputs if input_net not in values]
+                    if pending:
+                        stack += pending
+                        continue
+                    results = instance.master.evaluate(mask, *[values[input_net] for input_net in inputs])
+                    for pin, value in zip(instance.master.outputs, results):
+                        if instance.pins.get(pin) is not None:
+                            values[instance.pins[pin]] = value
+            stack.pop()
+        return values
+
     def support(self, net, memo, limit=20000):
         """Leaves that a net depends on structurally, or None past the limit."""
         if net in memo:
@@ -687,6 +733,26 @@ class Leaves:
         stored = self.value(f"reg:{instance.name}")
         state = stored if same else stored ^ self.mask
         return dict(zip(master.outputs, outputs(self.mask, state, state ^ self.mask)))
+
+
+class Patterns(Leaves):
+    """Every combination of a few leaves, for exact checks on small cones."""
+
+    def __init__(self, keys):
+        self.keys = sorted(keys)
+        self.vectors = 1 << len(self.keys)
+        self.mask = (1 << self.vectors) - 1
+        self.cache = {}
+        self.state_polarity = {}
+        for index, key in enumerate(self.keys):
+            half = 1 << index
+            unit = ((1 << half) - 1) << half
+            self.cache[key] = unit * (self.mask // ((1 << (2 * half)) - 1))
+
+    def value(self, key):
+        if key.startswith("port:") and key[5:] in HELD_INPUTS:
+            return self.mask if HELD_INPUTS[key[5:]] else 0
+        return self.cache.get(key, 0)
 
 
 # ----------------------------------------------------------------------------
@@ -863,13 +929,13 @@ class Cutter:
         self.new_support = {}
         self.index = defaultdict(list)
 
-        clock_nets = set()
+        self.clock_nets = set()
         for instance in routed.netlist.instances.values():
             for pin in instance.master.clock_pins:
                 if pin in instance.pins:
-                    clock_nets.add(instance.pins[pin])
+                    self.clock_nets.add(instance.pins[pin])
         for net, source in routed.drivers.items():
-            if net in clock_nets or net not in routed_values:
+            if net in self.clock_nets or net not in routed_values:
                 continue
             value = routed_values[net]
             if value in (0, mask):
@@ -904,34 +970,31 @@ class Cutter:
         distance, inverted, candidate = min(candidates)
         return candidate, inverted, distance
 
-    def cone(self, roots, rewire_points):
-        """Cells of the new netlist between the cut points and the roots."""
+    def cone(self, root, near):
+        """Cells of the new netlist between the cut points and one root."""
         cuts = {}
-        cells = []
+        cells = {}
         seen = set()
-        for root in roots:
-            near = self.positions.get(rewire_points[root][0])
-            stack = [root_net(self.new.netlist, root)]
-            while stack:
-                net = stack.pop()
-                if net in seen or is_constant(net):
-                    continue
-                seen.add(net)
-                found = self.match(net, near)
-                if found:
-                    cuts[net] = found
-                    continue
-                source = self.new.drivers.get(net)
-                if source is None:
-                    raise PatchError(f"net {net} of the new netlist has no driver")
-                instance = self.new.netlist.instances.get(source[0])
-                if instance is None or instance.master.kind != "logic":
-                    raise PatchError(f"{self.new.leaf_of(net)} of the new netlist has no match in the "
-                                     f"routed netlist")
-                if instance.name not in {cell.name for cell in cells}:
-                    cells.append(instance)
-                stack += [instance.pins[pin] for pin in instance.master.inputs if pin in instance.pins]
-        return cells, cuts
+        stack = [root_net(self.new.netlist, root)]
+        while stack:
+            net = stack.pop()
+            if net in seen or is_constant(net):
+                continue
+            seen.add(net)
+            found = self.match(net, near)
+            if found:
+                cuts[net] = found
+                continue
+            source = self.new.drivers.get(net)
+            if source is None:
+                raise PatchError(f"net {net} of the new netlist has no driver")
+            instance = self.new.netlist.instances.get(source[0])
+            if instance is None or instance.master.kind != "logic":
+                raise PatchError(f"{self.new.leaf_of(net)} of the new netlist has no match in the "
+                                 f"routed netlist")
+            cells[instance.name] = instance
+            stack += [instance.pins[pin] for pin in instance.master.inputs if pin in instance.pins]
+        return [cells[name] for name in sorted(cells)], cuts
 
 
 def rewire_point(routed, root):
@@ -957,54 +1020,220 @@ def rewire_point(routed, root):
 # Patch logic
 # ----------------------------------------------------------------------------
 
-def write_cone_module(path, roots, cells, cuts, new):
-    """The new logic between the cut points and the roots, as expressions
-    for the mapper."""
+def cone_implementation(root, cells, cuts, new, prefix):
+    """The new cone of a root down to its cut points."""
     names = {}
-    inputs = {}
-    for net, (cut, inverted, _) in sorted(cuts.items(), key=lambda item: item[1][0]):
-        if cut not in inputs:
-            inputs[cut] = f"cut_{len(inputs)}"
-    lines = []
+
+    def node(net):
+        if net not in names:
+            names[net] = f"{prefix}_{len(names)}"
+        return names[net]
+
+    assigns = []
     for net, (cut, inverted, _) in sorted(cuts.items()):
-        names[net] = f"node_{len(names)}"
-        lines.append(f"  assign {names[net]} = {'~' if inverted else ''}{inputs[cut]};")
-    for instance in sorted(cells, key=lambda cell: cell.name):
-        for pin in instance.master.outputs:
+        assigns.append((node(net), ("not", ("input", cut)) if inverted else ("input", cut)))
+    for instance in cells:
+        pins = {}
+        for pin in instance.master.inputs:
             net = instance.pins.get(pin)
-            if net is not None and net not in names:
-                names[net] = f"node_{len(names)}"
-    for instance in sorted(cells, key=lambda cell: cell.name):
-        pins = {pin: (names[net] if net in names else f"1'b{net[-1]}" if is_constant(net) else None)
-                for pin, net in instance.pins.items()}
+            if net is not None:
+                pins[pin] = ("const", int(net[-1])) if is_constant(net) else ("var", node(net))
         for pin in instance.master.outputs:
             net = instance.pins.get(pin)
             if net is None or net in cuts:
                 continue
-            missing = tree_variables(instance.master.trees[pin]) - {key for key, value in pins.items() if value}
+            missing = tree_variables(instance.master.trees[pin]) - set(pins)
             if missing:
                 raise PatchError(f"{instance.name}: pins {sorted(missing)} of the cone are unconnected")
-            lines.append(f"  assign {names[net]} = {verilog_expression(instance.master.trees[pin], pins)};")
-    outputs = {}
-    for root in roots:
-        outputs[root] = f"root_{len(outputs)}"
-        lines.append(f"  assign {outputs[root]} = {names[root_net(new.netlist, root)]};")
+            assigns.append((node(net), substitute(instance.master.trees[pin], lambda leaf: pins[leaf[1]])))
+    return {"method": "cone", "assigns": assigns, "output": ("var", node(root_net(new.netlist, root))),
+            "inputs": {cut for cut, _, _ in cuts.values()}, "cells": cells, "cuts": cuts}
 
-    ports = list(inputs.values()) + list(outputs.values())
-    text = [f"module eco_patch_logic ({', '.join(ports)});"]
+
+def write_patch_module(path, implementations):
+    """The logic of every changed root, with the routed nets it reads as
+    inputs, for the mapper."""
+    used = sorted(set().union(*(implementation["inputs"] for implementation in implementations.values())))
+    inputs = {net: f"cut_{index}" for index, net in enumerate(used)}
+    outputs = {root: f"root_{index}" for index, root in enumerate(implementations)}
+
+    def port(leaf):
+        return ("var", inputs[leaf[1]]) if leaf[0] == "input" else leaf
+
+    wires = []
+    lines = []
+    for root, implementation in implementations.items():
+        for name, tree in implementation["assigns"]:
+            wires.append(name)
+            lines.append(f"  assign {name} = {verilog_expression(substitute(tree, port))};")
+        lines.append(f"  assign {outputs[root]} = {verilog_expression(substitute(implementation['output'], port))};")
+    text = [f"module eco_patch_logic ({', '.join(list(inputs.values()) + list(outputs.values()))});"]
     text += [f"  input {name};" for name in inputs.values()]
     text += [f"  output {name};" for name in outputs.values()]
-    text += [f"  wire {name};" for name in names.values()]
+    text += [f"  wire {name};" for name in wires]
     text += lines
     text.append("endmodule")
     Path(path).write_text("\n".join(text) + "\n")
     return inputs, outputs
 
 
-def map_logic(mapper, work, module, allowed, masters, log):
-    masters_file = work / "patch_masters.txt"
+# ----------------------------------------------------------------------------
+# Resubstitution
+# ----------------------------------------------------------------------------
+
+def minimize(on, dont_care, count):
+    """Sum of products over count variables: prime implicants of the on and
+    don't-care minterms, and a greedy cover of the on minterms."""
+    full = (1 << count) - 1
+    terms = {(minterm, full) for minterm in on | dont_care}
+    primes = set()
+    while terms:
+        merged = set()
+        used = set()
+        ordered = sorted(terms)
+        for first_index, first in enumerate(ordered):
+            for second in ordered[first_index + 1:]:
+                difference = first[0] ^ second[0]
+                if first[1] == second[1] and bin(difference).count("1") == 1:
+                    merged.add((first[0] & ~difference, first[1] & ~difference))
+                    used |= {first, second}
+        primes |= terms - used
+        terms = merged
+
+    def covers(prime, minterm):
+        return (minterm & prime[1]) == prime[0]
+
+    cover = []
+    remaining = set(on)
+    while remaining:
+        best = max(sorted(primes), key=lambda prime: (sum(covers(prime, minterm) for minterm in remaining),
+                                                      -bin(prime[1]).count("1")))
+        cover.append(best)
+        remaining = {minterm for minterm in remaining if not covers(best, minterm)}
+    return cover
+
+
+def sum_of_products(cover, divisors):
+    if not cover:
+        return ("const", 0)
+    products = []
+    for value, care in cover:
+        literals = [("input", net) if (value >> index) & 1 else ("not", ("input", net))
+                    for index, net in enumerate(divisors) if (care >> index) & 1]
+        if not literals:
+            return ("const", 1)
+        product = literals[0]
+        for literal in literals[1:]:
+            product = ("and", product, literal)
+        products.append(product)
+    tree = products[0]
+    for product in products[1:]:
+        tree = ("or", tree, product)
+    return tree
+
+
+def resubstitution(root, near, new, routed, cutter, pool_nets, samples, max_leaves, max_divisors):
+    """The new function of a root written over a few routed nets. The nets
+    are chosen on the random vectors and checked on every combination of
+    the leaves that the root depends on."""
+    new_net = root_net(new.netlist, root)
+    support = new.support(new_net, cutter.new_support)
+    if support is None:
+        return None
+    keys = {key for key in support if not (key.startswith("port:") and key[5:] in HELD_INPUTS)}
+    if len(keys) > max_leaves:
+        return None
+    patterns = Patterns(keys)
+    exact_target = new.evaluate([new_net], patterns, {})[new_net]
+    if exact_target in (0, patterns.mask):
+        return None
+
+    # Divisors: routed nets that depend on no other leaves
+    new_values, routed_values, sample_mask = samples
+    pool = []
+    for net in sorted(pool_nets):
+        if net in cutter.clock_nets or net not in routed.drivers or net not in routed_values:
+            continue
+        found = routed.support(net, cutter.routed_support)
+        if found and found <= support and routed_values[net] not in (0, sample_mask):
+            pool.append(net)
+    exact = {}
+
+    def distance(net):
+        where = cutter.position_of_driver(net)
+        return round(manhattan(where, near), 3) if where and near else float("inf")
+
+    def conflicts(cubes, target, mask):
+        return sum((cube & target).bit_count() * (cube & ~target & mask).bit_count() for cube in cubes)
+
+    def split(cubes, value, mask):
+        return [part for cube in cubes for part in (cube & value, cube & ~value & mask) if part]
+
+    # Greedy choice of the net that separates most pairs of differing
+    # vectors, first on the random vectors, then on all combinations
+    divisors = []
+    for values, target, mask in ((routed_values, new_values[new_net], sample_mask),
+                                 (exact, exact_target, patterns.mask)):
+        if values is exact:
+            routed.evaluate(pool, patterns, exact)
+        cubes = [mask]
+        for net in divisors:
+            cubes = split(cubes, values[net], mask)
+        remaining = conflicts(cubes, target, mask)
+        while remaining and len(divisors) < max_divisors:
+            best = None
+            for net in pool:
+                if net in divisors:
+                    continue
+                parts = split(cubes, values[net], mask)
+                key = (conflicts(parts, target, mask), distance(net), net)
+                if best is None or key < best[0]:
+                    best = (key, parts)
+            if best is None or best[0][0] >= remaining:
+                return None
+            divisors.append(best[0][2])
+            cubes = best[1]
+            remaining = best[0][0]
+        if remaining:
+            return None
+
+    on, dont_care = set(), set()
+    for minterm in range(1 << len(divisors)):
+        cube = patterns.mask
+        for index, net in enumerate(divisors):
+            cube &= exact[net] if (minterm >> index) & 1 else ~exact[net] & patterns.mask
+        if not cube:
+            dont_care.add(minterm)
+        elif cube & exact_target:
+            on.add(minterm)
+    tree = sum_of_products(minimize(on, dont_care, len(divisors)), divisors)
+    return {"method": "resubstitution", "assigns": [], "output": tree, "inputs": set(divisors),
+            "cells": [], "cuts": {}, "divisors": divisors, "leaves": len(keys)}
+
+
+def divisor_pool(routed, net, limit=3000):
+    """Nets of the routed fan-in cone of a net."""
+    pool = set()
+    stack = [net]
+    while stack and len(pool) < limit:
+        current = stack.pop()
+        if current in pool or current is None or is_constant(current):
+            continue
+        pool.add(current)
+        if routed.leaf_of(current) is not None:
+            continue
+        source = routed.drivers.get(current)
+        if source is None:
+            continue
+        instance = routed.netlist.instances[source[0]]
+        stack += [instance.pins.get(pin) for pin in instance.master.inputs]
+    return pool
+
+
+def map_logic(mapper, module, allowed, masters, log):
+    masters_file = module.with_name(f"{module.stem}_masters.txt")
     masters_file.write_text("\n".join(sorted(allowed)) + "\n")
-    mapped = work / "patch_mapped.v"
+    mapped = module.with_name(f"{module.stem}_mapped.v")
     mapped.unlink(missing_ok=True)
     with open(log, "a") as channel:
         status = subprocess.run([mapper, str(module), "eco_patch_logic", str(masters_file), str(mapped)],
@@ -1203,21 +1432,51 @@ def build_patch(arguments, masters, new, routed, changed, values, positions, por
     new_values, routed_values = values
     work = arguments.out
 
-    # Rewire points and cut points
-    rewire = {root: rewire_point(routed, root) for root in changed}
-    cutter = Cutter(routed, routed_values, new, new_values, positions, ports, leaves.mask)
-    cells, cuts = cutter.cone(changed, rewire)
-    cone_path = work / "patch_cone.v"
-    inputs, outputs = write_cone_module(cone_path, changed, cells, cuts, new)
-    cut_of_input = {name: net for net, name in inputs.items()}
-
     spares, tied = free_spares(inventory, routed, positions)
     live_before = live_cells(routed)
+    allowed = set(spares)
+
+    # Routed nets of every leaf, for the divisors
+    leaf_nets = defaultdict(set)
+    for net in routed.drivers:
+        leaf = routed.leaf_of(net)
+        if leaf is not None:
+            leaf_nets[leaf].add(net)
+
+    # Each root as its cone down to the cut points, or over a few routed
+    # nets, whichever maps to fewer gates
+    rewire = {root: rewire_point(routed, root) for root in changed}
+    cutter = Cutter(routed, routed_values, new, new_values, positions, ports, leaves.mask)
+    trials = work / "trials"
+    trials.mkdir(exist_ok=True)
+    implementations = {}
+    for index, root in enumerate(changed):
+        near = positions.get(rewire[root][0])
+        cells, cuts = cutter.cone(root, near)
+        options = [cone_implementation(root, cells, cuts, new, f"r{index}_n")]
+        support = new.support(root_net(new.netlist, root), cutter.new_support) or set()
+        old_net = routed.netlist.instances[rewire[root][0]].pins[rewire[root][1]]
+        pool = divisor_pool(routed, old_net) | options[0]["inputs"]
+        pool |= {net for key in support for net in leaf_nets.get(key, ())}
+        found = resubstitution(root, near, new, routed, cutter, pool, (new_values, routed_values, leaves.mask),
+                               arguments.max_leaves, arguments.max_divisors)
+        if found:
+            options.append(found)
+        for option in options:
+            trial = trials / f"root_{index}_{option['method']}.v"
+            write_patch_module(trial, {root: option})
+            trial_netlist = map_logic(arguments.mapper, trial, allowed, masters, log)
+            option["trial_gates"] = sum(instance.master.name != "assign"
+                                        for instance in trial_netlist.instances.values())
+        implementations[root] = min(options, key=lambda option: (option["trial_gates"], len(option["inputs"])))
+
+    cone_path = work / "patch_cone.v"
+    inputs, outputs = write_patch_module(cone_path, implementations)
+    cut_of_input = {name: net for net, name in inputs.items()}
 
     # Mapping, again without any master that runs out
-    allowed = set(spares)
     while True:
-        mapped = map_logic(arguments.mapper, work, cone_path, allowed, masters, log)
+        mapped = map_logic(arguments.mapper, cone_path, allowed, masters, log)
         resolve = resolve_mapped(mapped)
         gates = []
         for name in sorted(mapped.instances):
@@ -1309,7 +1568,7 @@ def build_patch(arguments, masters, new, routed, changed, values, positions, por
                 commands.append(("patch_disconnect", name, pin, "dead cells"))
 
     return {
-        "rewire": rewire, "cells": cells, "cuts": cuts, "gates": gates, "chosen": chosen,
+        "rewire": rewire, "implementations": implementations, "gates": gates, "chosen": chosen,
         "dead": dead, "reused": reused, "eco_nets": eco_nets, "root_nets": root_nets,
         "commands": commands, "mapped": mapped, "inputs": inputs, "outputs": outputs, "tied": tied,
         "spares": spares,
@@ -1378,11 +1637,13 @@ def write_report(path, patch, changed, new, routed, positions, touched):
         where = positions.get(name)
         return ("", "") if where is None else (f"{where[0]:.3f}", f"{where[1]:.3f}")
 
-    cells = patch["cells"]
+    implementations = patch["implementations"]
+    read = set().union(set(), *(option["inputs"] for option in implementations.values()))
     table("summary", ["item", "count"], [
         ("changed roots", len(changed)),
-        ("new cone cells", len(cells)),
-        ("cut points", len({cut for cut, _, _ in patch["cuts"].values()})),
+        ("roots by their new cone", sum(option["method"] == "cone" for option in implementations.values())),
+        ("roots by resubstitution", sum(option["method"] != "cone" for option in implementations.values())),
+        ("routed nets read", len(read)),
         ("patch gates", len(patch["gates"])),
         ("gates on spares", sum(cell not in patch["dead"] for cell in patch["chosen"].values())),
         ("gates on dead cells", sum(cell in patch["dead"] for cell in patch["chosen"].values())),
@@ -1391,14 +1652,19 @@ def write_report(path, patch, changed, new, routed, positions, touched):
         ("nets touched", len(touched)),
         ("patch commands", len(patch["commands"])),
     ])
-    table("changed roots", ["root", "rewire point", "net", "hold buffers kept"], [
+    table("changed roots", ["root", "rewire point", "net", "hold buffers kept", "method", "routed nets read",
+                            "gates alone"], [
         (root_label(root), root_label(patch["rewire"][root]), patch["root_nets"][root],
-         "no" if patch["rewire"][root] == root else "yes") for root in changed])
-    table("cone", ["new cell", "master"], [(cell.name, cell.master.name)
-                                          for cell in sorted(cells, key=lambda cell: cell.name)])
-    table("cut points", ["new net", "routed net", "inverted", "distance um"], [
-        (net, cut, "yes" if inverted else "no", f"{distance:.3f}")
-        for net, (cut, inverted, distance) in sorted(patch["cuts"].items())])
+         "no" if patch["rewire"][root] == root else "yes", implementations[root]["method"],
+         len(implementations[root]["inputs"]), implementations[root]["trial_gates"]) for root in changed])
+    table("cone", ["root", "new cell", "master"], [
+        (root_label(root), cell.name, cell.master.name)
+        for root in changed for cell in implementations[root]["cells"]])
+    table("cut points", ["root", "new net", "routed net", "inverted", "distance um"], [
+        (root_label(root), net, cut, "yes" if inverted else "no", f"{distance:.3f}")
+        for root in changed for net, (cut, inverted, distance) in sorted(implementations[root]["cuts"].items())])
+    table("divisors", ["root", "routed net"], [
+        (root_label(root), net) for root in changed for net in implementations[root].get("divisors", ())])
     table("gates", ["gate", "master", "cell", "from", "x um", "y um", "pins"], [
         (gate["name"], gate["master"], patch["chosen"][gate["name"]],
          "dead" if patch["chosen"][gate["name"]] in patch["dead"] else "spare",
@@ -1447,6 +1713,9 @@ def main():
     parser.add_argument("--top", default="bufflehead_rsz")
     parser.add_argument("--vectors", type=int, default=16384)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--max-leaves", type=int, default=24,
+                        help="most leaves of a root for the exhaustive resubstitution")
+    parser.add_argument("--max-divisors", type=int, default=6, help="most routed nets of a resubstitution")
     arguments = parser.parse_args()
 
     arguments.out.mkdir(parents=True, exist_ok=True)
@@ -1478,7 +1747,7 @@ def main():
         patch = build_patch(arguments, masters, new, routed, changed, (new_values, routed_values),
                             positions, ports, inventory, leaves, log)
     else:
-        patch = {"rewire": {}, "cells": [], "cuts": {}, "gates": [], "chosen": {}, "dead": [],
+        patch = {"rewire": {}, "implementations": {}, "gates": [], "chosen": {}, "dead": [],
                  "reused": set(), "eco_nets": {}, "root_nets": {}, "commands": []}
     patched = apply_commands(routed.netlist, patch["commands"])
     check_leaves = Leaves(arguments.vectors, arguments.seed + 1)
@@ -1488,8 +1757,9 @@ def main():
     write_commands(arguments.out / "patch.tcl", patch["commands"], "scripts/eco_patch.py")
     write_patch_verilog(arguments.out / "patch_logic.v", patch, routed)
     write_report(arguments.out / "patch.rpt", patch, changed, new, routed, positions, touched)
-    print(f"cone cells {len(patch['cells'])}, cut points {len(patch['cuts'])}, "
-          f"gates {len(patch['gates'])}, dead cells {len(patch['dead'])}, nets touched {len(touched)}")
+    inputs = set().union(set(), *(option["inputs"] for option in patch["implementations"].values()))
+    print(f"routed nets read {len(inputs)}, gates {len(patch['gates'])}, "
+          f"dead cells {len(patch['dead'])}, nets touched {len(touched)}")
     print(f"patch written to {arguments.out / 'patch.tcl'}")
 
 
