@@ -918,7 +918,7 @@ class Cutter:
     """Finds, for each node of the new cone, a routed net of the same
     function or its complement."""
 
-    def __init__(self, routed, routed_values, new, new_values, positions, ports, mask):
+    def __init__(self, routed, routed_values, new, new_values, positions, ports, mask, changing):
         self.routed = routed
         self.new = new
         self.new_values = new_values
@@ -934,8 +934,9 @@ class Cutter:
             for pin in instance.master.clock_pins:
                 if pin in instance.pins:
                     self.clock_nets.add(instance.pins[pin])
+        self.changing = changing
         for net, source in routed.drivers.items():
-            if net in self.clock_nets or net not in routed_values:
+            if net in self.clock_nets or net in changing or net not in routed_values:
                 continue
             value = routed_values[net]
             if value in (0, mask):
@@ -999,21 +1000,24 @@ class Cutter:
 
 def rewire_point(routed, root):
     """Pin to reconnect for a root: the input of the hold buffer chain in
-    front of it, or the root itself."""
+    front of it, or the root itself. The chain's nets take the new function.
+    The buffer of an input port is no part of a chain."""
     instance_name, pin = root
     net = routed.netlist.instances[instance_name].pins[pin]
+    chain = set()
     while True:
         source = routed.drivers.get(net)
         if source is None or len(routed.loads[net]) != 1:
             break
         driver = routed.netlist.instances.get(source[0])
-        if driver is None or not driver.master.is_buffer():
+        if driver is None or not driver.master.is_buffer() or driver.master.inputs[0] not in driver.pins:
             break
+        if routed.drivers.get(driver.pins[driver.master.inputs[0]], ("x",))[0] == "":
+            break
+        chain.add(net)
         instance_name, pin = driver.name, driver.master.inputs[0]
-        net = driver.pins.get(pin)
-        if net is None:
-            break
-    return instance_name, pin
+        net = driver.pins[pin]
+    return (instance_name, pin), chain
 
 
 # ----------------------------------------------------------------------------
@@ -1152,7 +1156,8 @@ def resubstitution(root, near, new, routed, cutter, pool_nets, samples, max_leav
     new_values, routed_values, sample_mask = samples
     pool = []
     for net in sorted(pool_nets):
-        if net in cutter.clock_nets or net not in routed.drivers or net not in routed_values:
+        if net in cutter.clock_nets or net in cutter.changing or net not in routed.drivers \
+                or net not in routed_values:
             continue
         found = routed.support(net, cutter.routed_support)
         if found and found <= support and routed_values[net] not in (0, sample_mask):
@@ -1445,8 +1450,12 @@ def build_patch(arguments, masters, new, routed, changed, values, positions, por
 
     # Each root as its cone down to the cut points, or over a few routed
     # nets, whichever maps to fewer gates
-    rewire = {root: rewire_point(routed, root) for root in changed}
-    cutter = Cutter(routed, routed_values, new, new_values, positions, ports, leaves.mask)
+    rewire = {}
+    changing = set()
+    for root in changed:
+        rewire[root], chain = rewire_point(routed, root)
+        changing |= chain
+    cutter = Cutter(routed, routed_values, new, new_values, positions, ports, leaves.mask, changing)
     trials = work / "trials"
     trials.mkdir(exist_ok=True)
     implementations = {}
