@@ -1484,8 +1484,14 @@ def build_patch(arguments, masters, new, routed, changed, values, positions, por
     cut_of_input = {name: net for net, name in inputs.items()}
 
     # Mapping, again without any master that runs out
+    shortages = []
     while True:
-        mapped = map_logic(arguments.mapper, cone_path, allowed, masters, log)
+        try:
+            mapped = map_logic(arguments.mapper, cone_path, allowed, masters, log)
+        except PatchError as error:
+            if not shortages:
+                raise
+            raise PatchError(f"the spares cannot hold the patch: {'; '.join(shortages)} ({error})")
         resolve = resolve_mapped(mapped)
         gates = []
         for name in sorted(mapped.instances):
@@ -1528,9 +1534,11 @@ def build_patch(arguments, masters, new, routed, changed, values, positions, por
                        if sum(gate["master"] == master for gate in gates) > len(candidates[master]))
         if not short:
             break
+        for master in short:
+            shortages.append(f"{sum(gate['master'] == master for gate in gates)} gates of {master}, "
+                             f"{len(candidates[master])} free cells")
+        print(f"too few free cells of {', '.join(short)}, mapping again without")
         allowed -= set(short)
-        with open(log, "a") as channel:
-            channel.write(f"eco_patch: too few spare or dead cells of {short}, mapping again without\n")
 
     # Cells for the gates
     def net_points(net, near, others):
