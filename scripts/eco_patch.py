@@ -687,6 +687,18 @@ class Design:
         return memo[net]
 
 
+def register_state(master):
+    """State variables of a register cell, and whether the first holds the
+    value stored from D (the leaf) or its complement."""
+    variable, inverse, next_state = master.state
+    if "D" not in master.inputs or next_state is None:
+        raise PatchError(f"register cell {master.name} has no D pin or next state")
+    arguments = {pin: 0 for pin in master.inputs}
+    arguments["D"] = 1
+    probe = compile_outputs([next_state], list(arguments))(1, *arguments.values())[0]
+    return variable, inverse, probe == 1
+
+
 class Leaves:
     """Random values of every leaf, drawn from its name, so that all
     netlists see the same values for the same register, port or macro pin."""
@@ -716,18 +728,11 @@ class Leaves:
         return value
 
     def register_outputs(self, instance):
-        # The leaf is the value the register stores from D. Whether the first
-        # state variable holds it or its complement depends on the cell.
         master = instance.master
         if master.name not in self.state_polarity:
-            variable, inverse, next_state = master.state
-            if "D" not in master.inputs or next_state is None:
-                raise PatchError(f"register cell {master.name} has no D pin or next state")
-            arguments = {pin: 0 for pin in master.inputs}
-            arguments["D"] = 1
-            probe = compile_outputs([next_state], list(arguments))(1, *arguments.values())[0]
+            variable, inverse, same = register_state(master)
             self.state_polarity[master.name] = (
-                variable, inverse, probe == 1,
+                variable, inverse, same,
                 compile_outputs([master.trees[pin] for pin in master.outputs], [variable, inverse]))
         variable, inverse, same, outputs = self.state_polarity[master.name]
         stored = self.value(f"reg:{instance.name}")
@@ -1082,6 +1087,95 @@ def write_patch_module(path, implementations):
 
 
 # ----------------------------------------------------------------------------
+# Solver queries
+# ----------------------------------------------------------------------------
+
+def smt_expression(tree, names):
+    kind = tree[0]
+    if kind == "var":
+        return names[tree[1]]
+    if kind == "const":
+        return "true" if tree[1] else "false"
+    if kind == "not":
+        return f"(not {smt_expression(tree[1], names)})"
+    return f"({kind} {smt_expression(tree[1], names)} {smt_expression(tree[2], names)})"
+
+
+class Formula:
+    """Fan-in cones of nets from several netlists as one SMT-LIB problem,
+    with a shared variable for each leaf."""
+
+    def __init__(self):
+        self.lines = ["(set-logic QF_UF)"]
+        self.leaves = {}
+        self.symbols = {}
+
+    def leaf(self, key):
+        if key.startswith("port:") and key[5:] in HELD_INPUTS:
+            return "true" if HELD_INPUTS[key[5:]] else "false"
+        if key not in self.leaves:
+            self.leaves[key] = f"leaf{len(self.leaves)}"
+            self.lines.append(f"(declare-const {self.leaves[key]} Bool)")
+        return self.leaves[key]
+
+    def define(self, label, net, expression):
+        symbol = f"{label}{len(self.symbols)}"
+        self.symbols[(label, net)] = symbol
+        self.lines.append(f"(define-fun {symbol} () Bool {expression})")
+
+    def net(self, design, label, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if (label, current) in self.symbols:
+                stack.pop()
+                continue
+            source = design.drivers.get(current)
+            if current is None or is_constant(current) or source is None:
+                self.define(label, current, "true" if current == "1'b1" else "false")
+            elif source[0] == "":
+                self.define(label, current, self.leaf(f"port:{source[1]}"))
+            else:
+                instance = design.netlist.instances[source[0]]
+                master = instance.master
+                if master.kind == "register":
+                    variable, inverse, same = register_state(master)
+                    stored = self.leaf(f"reg:{instance.name}")
+                    state = stored if same else f"(not {stored})"
+                    names = {variable: state, inverse: f"(not {state})"}
+                    self.define(label, current, smt_expression(master.trees[source[1]], names))
+                elif master.kind == "box":
+                    self.define(label, current, self.leaf(f"box:{instance.name}/{source[1]}"))
+                else:
+                    inputs = {pin: instance.pins.get(pin) for pin in master.inputs}
+                    pending = [net for net in inputs.values() if (label, net) not in self.symbols]
+                    if pending:
+                        stack += pending
+                        continue
+                    names = {pin: self.symbols[(label, net)] for pin, net in inputs.items()}
+                    self.define(label, current, smt_expression(master.trees[source[1]], names))
+            stack.pop()
+        return self.symbols[(label, net)]
+
+
+def solve(solver, formula, queries, timeout):
+    """Runs each query (a list of assertions) on the formula and gives True
+    for satisfiable, False for unsatisfiable, or None if any is undecided."""
+    lines = list(formula.lines)
+    for assertions in queries:
+        lines += ["(push)", f"(assert (and true {' '.join(assertions)}))", "(check-sat)", "(pop)"]
+    try:
+        result = subprocess.run([solver, "-in", f"-T:{timeout}"], input="\n".join(lines) + "\n",
+                                capture_output=True, text=True)
+    except OSError as error:
+        raise PatchError(f"the solver {solver} cannot run: {error}")
+    answers = result.stdout.split()
+    if len(answers) != len(queries) or not set(answers) <= {"sat", "unsat"}:
+        return None
+    return [answer == "sat" for answer in answers]
+
+
+# ----------------------------------------------------------------------------
 # Resubstitution
 # ----------------------------------------------------------------------------
 
@@ -1136,21 +1230,18 @@ def sum_of_products(cover, divisors):
     return tree
 
 
-def resubstitution(root, near, new, routed, cutter, pool_nets, samples, max_leaves, max_divisors):
+def resubstitution(root, near, new, routed, cutter, pool_nets, samples, limits, solver):
     """The new function of a root written over a few routed nets. The nets
-    are chosen on the random vectors and checked on every combination of
-    the leaves that the root depends on."""
+    are chosen on the random vectors. The function is then taken from every
+    combination of the root's leaves where they are few, and from the solver
+    where they are many."""
+    max_leaves, max_divisors, timeout = limits
     new_net = root_net(new.netlist, root)
     support = new.support(new_net, cutter.new_support)
     if support is None:
         return None
     keys = {key for key in support if not (key.startswith("port:") and key[5:] in HELD_INPUTS)}
-    if len(keys) > max_leaves:
-        return None
-    patterns = Patterns(keys)
-    exact_target = new.evaluate([new_net], patterns, {})[new_net]
-    if exact_target in (0, patterns.mask):
-        return None
+    patterns = Patterns(keys) if len(keys) <= max_leaves else None
 
     # Divisors: routed nets that depend on no other leaves
     new_values, routed_values, sample_mask = samples
@@ -1162,7 +1253,6 @@ def resubstitution(root, near, new, routed, cutter, pool_nets, samples, max_leav
         found = routed.support(net, cutter.routed_support)
         if found and found <= support and routed_values[net] not in (0, sample_mask):
             pool.append(net)
-    exact = {}
 
     def distance(net):
         where = cutter.position_of_driver(net)
@@ -1176,11 +1266,16 @@ def resubstitution(root, near, new, routed, cutter, pool_nets, samples, max_leav
 
     # Greedy choice of the net that separates most pairs of differing
     # vectors, first on the random vectors, then on all combinations
+    rounds = [(routed_values, new_values[new_net], sample_mask)]
+    exact = {}
+    if patterns:
+        exact_target = new.evaluate([new_net], patterns, {})[new_net]
+        routed.evaluate(pool, patterns, exact)
+        rounds.append((exact, exact_target, patterns.mask))
     divisors = []
-    for values, target, mask in ((routed_values, new_values[new_net], sample_mask),
-                                 (exact, exact_target, patterns.mask)):
-        if values is exact:
-            routed.evaluate(pool, patterns, exact)
+    for values, target, mask in rounds:
+        if target in (0, mask):
+            return None
         cubes = [mask]
         for net in divisors:
             cubes = split(cubes, values[net], mask)
@@ -1202,18 +1297,42 @@ def resubstitution(root, near, new, routed, cutter, pool_nets, samples, max_leav
         if remaining:
             return None
 
-    on, dont_care = set(), set()
+    # Value of the root for each combination of the divisors
+    values, target, mask = rounds[-1]
+    possible = {}
     for minterm in range(1 << len(divisors)):
-        cube = patterns.mask
+        cube = mask
         for index, net in enumerate(divisors):
-            cube &= exact[net] if (minterm >> index) & 1 else ~exact[net] & patterns.mask
-        if not cube:
-            dont_care.add(minterm)
-        elif cube & exact_target:
-            on.add(minterm)
+            cube &= values[net] if (minterm >> index) & 1 else ~values[net] & mask
+        possible[minterm] = {value for value, part in ((1, cube & target), (0, cube & ~target & mask)) if part}
+    if not patterns:
+        formula = Formula()
+        root_symbol = formula.net(new, "new", new_net)
+        symbols = [formula.net(routed, "routed", net) for net in divisors]
+        queries = []
+        asked = []
+        for minterm in range(1 << len(divisors)):
+            for value in (1, 0):
+                if value in possible[minterm]:
+                    continue
+                literals = [symbol if (minterm >> index) & 1 else f"(not {symbol})"
+                            for index, symbol in enumerate(symbols)]
+                queries.append(literals + [root_symbol if value else f"(not {root_symbol})"])
+                asked.append((minterm, value))
+        answers = solve(solver, formula, queries, timeout)
+        if answers is None:
+            return None
+        for (minterm, value), satisfiable in zip(asked, answers):
+            if satisfiable:
+                possible[minterm].add(value)
+    if any(len(values) > 1 for values in possible.values()):
+        return None
+    on = {minterm for minterm, values in possible.items() if values == {1}}
+    dont_care = {minterm for minterm, values in possible.items() if not values}
     tree = sum_of_products(minimize(on, dont_care, len(divisors)), divisors)
     return {"method": "resubstitution", "assigns": [], "output": tree, "inputs": set(divisors),
-            "cells": [], "cuts": {}, "divisors": divisors, "leaves": len(keys)}
+            "cells": [], "cuts": {}, "divisors": divisors, "leaves": len(keys),
+            "proof": "all combinations" if patterns else "solver"}
 
 
 def divisor_pool(routed, net, limit=3000):
@@ -1468,7 +1587,8 @@ def build_patch(arguments, masters, new, routed, changed, values, positions, por
         pool = divisor_pool(routed, old_net) | options[0]["inputs"]
         pool |= {net for key in support for net in leaf_nets.get(key, ())}
         found = resubstitution(root, near, new, routed, cutter, pool, (new_values, routed_values, leaves.mask),
-                               arguments.max_leaves, arguments.max_divisors)
+                               (arguments.max_leaves, arguments.max_divisors, arguments.solver_timeout),
+                               arguments.solver)
         if found:
             options.append(found)
         for option in options:
@@ -1732,7 +1852,9 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--max-leaves", type=int, default=24,
                         help="most leaves of a root for the exhaustive resubstitution")
-    parser.add_argument("--max-divisors", type=int, default=6, help="most routed nets of a resubstitution")
+    parser.add_argument("--max-divisors", type=int, default=8, help="most routed nets of a resubstitution")
+    parser.add_argument("--solver", default="z3", help="SMT solver that reads SMT-LIB on its input")
+    parser.add_argument("--solver-timeout", type=int, default=120, help="seconds for the queries of one root")
     arguments = parser.parse_args()
 
     arguments.out.mkdir(parents=True, exist_ok=True)
