@@ -621,8 +621,10 @@ class Design:
         values.update(constants)
         return values
 
-    def evaluate(self, nets, leaves, values):
-        """Values of the given nets alone, from their fan-in cones."""
+    def evaluate(self, nets, leaves, values, overrides=None):
+        """Values of the given nets alone, from their fan-in cones, with the
+        overridden input pins (instance, pin) held at the given values."""
+        overrides = overrides or {}
         mask = leaves.mask
         stack = list(nets)
         while stack:
@@ -648,11 +650,14 @@ class Design:
                     values[net] = leaves.value(f"box:{instance.name}/{source[1]}")
                 else:
                     inputs = [instance.pins.get(pin) for pin in instance.master.inputs]
-                    pending = [input_net for input_net in inputs if input_net not in values]
+                    pending = [input_net for pin, input_net in zip(instance.master.inputs, inputs)
+                               if input_net not in values and (instance.name, pin) not in overrides]
                     if pending:
                         stack += pending
                         continue
-                    results = instance.master.evaluate(mask, *[values[input_net] for input_net in inputs])
+                    results = instance.master.evaluate(mask, *[
+                        overrides.get((instance.name, pin), values.get(input_net))
+                        for pin, input_net in zip(instance.master.inputs, inputs)])
                     for pin, value in zip(instance.master.outputs, results):
                         if instance.pins.get(pin) is not None:
                             values[instance.pins[pin]] = value
@@ -1055,7 +1060,8 @@ def cone_implementation(root, cells, cuts, new, prefix):
             if missing:
                 raise PatchError(f"{instance.name}: pins {sorted(missing)} of the cone are unconnected")
             assigns.append((node(net), substitute(instance.master.trees[pin], lambda leaf: pins[leaf[1]])))
-    return {"method": "cone", "assigns": assigns, "output": ("var", node(root_net(new.netlist, root))),
+    return {"method": "cone", "roots": [root], "assigns": assigns,
+            "output": ("var", node(root_net(new.netlist, root))),
             "inputs": {cut for cut, _, _ in cuts.values()}, "cells": cells, "cuts": cuts}
 
 
@@ -1090,10 +1096,10 @@ def write_patch_module(path, implementations):
 # Solver queries
 # ----------------------------------------------------------------------------
 
-def smt_expression(tree, names):
+def smt_expression(tree, names=None):
     kind = tree[0]
     if kind == "var":
-        return names[tree[1]]
+        return tree[1] if names is None else names[tree[1]]
     if kind == "const":
         return "true" if tree[1] else "false"
     if kind == "not":
@@ -1123,7 +1129,8 @@ class Formula:
         self.symbols[(label, net)] = symbol
         self.lines.append(f"(define-fun {symbol} () Bool {expression})")
 
-    def net(self, design, label, net):
+    def net(self, design, label, net, overrides=None):
+        overrides = overrides or {}
         stack = [net]
         while stack:
             current = stack[-1]
@@ -1148,11 +1155,13 @@ class Formula:
                     self.define(label, current, self.leaf(f"box:{instance.name}/{source[1]}"))
                 else:
                     inputs = {pin: instance.pins.get(pin) for pin in master.inputs}
-                    pending = [net for net in inputs.values() if (label, net) not in self.symbols]
+                    pending = [net for pin, net in inputs.items()
+                               if (label, net) not in self.symbols and (instance.name, pin) not in overrides]
                     if pending:
                         stack += pending
                         continue
-                    names = {pin: self.symbols[(label, net)] for pin, net in inputs.items()}
+                    names = {pin: overrides.get((instance.name, pin)) or self.symbols[(label, net)]
+                             for pin, net in inputs.items()}
                     self.define(label, current, smt_expression(master.trees[source[1]], names))
             stack.pop()
         return self.symbols[(label, net)]
@@ -1230,63 +1239,42 @@ def sum_of_products(cover, divisors):
     return tree
 
 
-def resubstitution(root, near, new, routed, cutter, pool_nets, samples, limits, solver):
-    """The new function of a root written over a few routed nets. The nets
-    are chosen on the random vectors. The function is then taken from every
-    combination of the root's leaves where they are few, and from the solver
-    where they are many."""
-    max_leaves, max_divisors, timeout = limits
-    new_net = root_net(new.netlist, root)
-    support = new.support(new_net, cutter.new_support)
-    if support is None:
-        return None
-    keys = {key for key in support if not (key.startswith("port:") and key[5:] in HELD_INPUTS)}
-    patterns = Patterns(keys) if len(keys) <= max_leaves else None
+def evaluate_tree(tree, values, mask):
+    kind = tree[0]
+    if kind in ("var", "input"):
+        return values[tree[1]]
+    if kind == "const":
+        return mask if tree[1] else 0
+    if kind == "not":
+        return evaluate_tree(tree[1], values, mask) ^ mask
+    first = evaluate_tree(tree[1], values, mask)
+    second = evaluate_tree(tree[2], values, mask)
+    return {"and": first & second, "or": first | second, "xor": first ^ second}[kind]
 
-    # Divisors: routed nets that depend on no other leaves
-    new_values, routed_values, sample_mask = samples
-    pool = []
-    for net in sorted(pool_nets):
-        if net in cutter.clock_nets or net in cutter.changing or net not in routed.drivers \
-                or net not in routed_values:
-            continue
-        found = routed.support(net, cutter.routed_support)
-        if found and found <= support and routed_values[net] not in (0, sample_mask):
-            pool.append(net)
 
-    def distance(net):
-        where = cutter.position_of_driver(net)
-        return round(manhattan(where, near), 3) if where and near else float("inf")
-
-    def conflicts(cubes, target, mask):
-        return sum((cube & target).bit_count() * (cube & ~target & mask).bit_count() for cube in cubes)
-
-    def split(cubes, value, mask):
-        return [part for cube in cubes for part in (cube & value, cube & ~value & mask) if part]
-
-    # Greedy choice of the net that separates most pairs of differing
-    # vectors, first on the random vectors, then on all combinations
-    rounds = [(routed_values, new_values[new_net], sample_mask)]
-    exact = {}
-    if patterns:
-        exact_target = new.evaluate([new_net], patterns, {})[new_net]
-        routed.evaluate(pool, patterns, exact)
-        rounds.append((exact, exact_target, patterns.mask))
+def choose_divisors(pool, rounds, max_divisors, distance):
+    """Adds, one at a time, the net that separates most pairs of vectors
+    where the function must differ, until none is left. Each round gives
+    the values of the nets and the vectors that must be 1 and 0."""
     divisors = []
-    for values, target, mask in rounds:
-        if target in (0, mask):
-            return None
+    for values, on, off, mask in rounds:
+        def conflicts(cubes):
+            return sum((cube & on).bit_count() * (cube & off).bit_count() for cube in cubes)
+
+        def split(cubes, value):
+            return [part for cube in cubes for part in (cube & value, cube & ~value & mask) if part]
+
         cubes = [mask]
         for net in divisors:
-            cubes = split(cubes, values[net], mask)
-        remaining = conflicts(cubes, target, mask)
+            cubes = split(cubes, values[net])
+        remaining = conflicts(cubes)
         while remaining and len(divisors) < max_divisors:
             best = None
             for net in pool:
                 if net in divisors:
                     continue
-                parts = split(cubes, values[net], mask)
-                key = (conflicts(parts, target, mask), distance(net), net)
+                parts = split(cubes, values[net])
+                key = (conflicts(parts), distance(net), net)
                 if best is None or key < best[0]:
                     best = (key, parts)
             if best is None or best[0][0] >= remaining:
@@ -1296,43 +1284,227 @@ def resubstitution(root, near, new, routed, cutter, pool_nets, samples, limits, 
             remaining = best[0][0]
         if remaining:
             return None
+    return divisors
 
-    # Value of the root for each combination of the divisors
-    values, target, mask = rounds[-1]
+
+def seen_values(divisors, values, on, off, mask):
+    """The values the function must take for each combination of the
+    divisors among the given vectors."""
     possible = {}
     for minterm in range(1 << len(divisors)):
         cube = mask
         for index, net in enumerate(divisors):
             cube &= values[net] if (minterm >> index) & 1 else ~values[net] & mask
-        possible[minterm] = {value for value, part in ((1, cube & target), (0, cube & ~target & mask)) if part}
-    if not patterns:
-        formula = Formula()
-        root_symbol = formula.net(new, "new", new_net)
-        symbols = [formula.net(routed, "routed", net) for net in divisors]
-        queries = []
-        asked = []
-        for minterm in range(1 << len(divisors)):
-            for value in (1, 0):
-                if value in possible[minterm]:
-                    continue
-                literals = [symbol if (minterm >> index) & 1 else f"(not {symbol})"
-                            for index, symbol in enumerate(symbols)]
-                queries.append(literals + [root_symbol if value else f"(not {root_symbol})"])
-                asked.append((minterm, value))
-        answers = solve(solver, formula, queries, timeout)
-        if answers is None:
+        possible[minterm] = {value for value, part in ((1, cube & on), (0, cube & off)) if part}
+    return possible
+
+
+class Rewriter:
+    """Writes a new function over a few routed nets, either for a root as a
+    whole or for one input pin in its old cone."""
+
+    def __init__(self, new, routed, cutter, leaves, samples, limits, solver):
+        self.new = new
+        self.routed = routed
+        self.cutter = cutter
+        self.leaves = leaves
+        self.new_values, self.routed_values = samples
+        self.max_leaves, self.max_divisors, self.timeout = limits
+        self.solver = solver
+
+    def leaf_keys(self, roots):
+        keys = set()
+        for root in roots:
+            support = self.new.support(root_net(self.new.netlist, root), self.cutter.new_support)
+            if support is None:
+                return None
+            keys |= support
+        return {key for key in keys if not (key.startswith("port:") and key[5:] in HELD_INPUTS)}
+
+    def pool(self, nets, keys, excluded):
+        mask = self.leaves.mask
+        pool = []
+        for net in sorted(nets):
+            if net in self.cutter.clock_nets or net in self.cutter.changing or net in excluded \
+                    or net not in self.routed.drivers or net not in self.routed_values:
+                continue
+            found = self.routed.support(net, self.cutter.routed_support)
+            if found and found <= keys and self.routed_values[net] not in (0, mask):
+                pool.append(net)
+        return pool
+
+    def distance(self, near):
+        def measure(net):
+            where = self.cutter.position_of_driver(net)
+            return round(manhattan(where, near), 3) if where and near else float("inf")
+        return measure
+
+    def root(self, root, near, pool_nets):
+        """The root's new function over routed nets. The nets are chosen on
+        the random vectors, and the function is taken from every combination
+        of the root's leaves where they are few, and from the solver where
+        they are many."""
+        new_net = root_net(self.new.netlist, root)
+        keys = self.leaf_keys([root])
+        if keys is None:
             return None
-        for (minterm, value), satisfiable in zip(asked, answers):
-            if satisfiable:
-                possible[minterm].add(value)
-    if any(len(values) > 1 for values in possible.values()):
-        return None
-    on = {minterm for minterm, values in possible.items() if values == {1}}
-    dont_care = {minterm for minterm, values in possible.items() if not values}
-    tree = sum_of_products(minimize(on, dont_care, len(divisors)), divisors)
-    return {"method": "resubstitution", "assigns": [], "output": tree, "inputs": set(divisors),
-            "cells": [], "cuts": {}, "divisors": divisors, "leaves": len(keys),
-            "proof": "all combinations" if patterns else "solver"}
+        pool = self.pool(pool_nets, keys, set())
+        mask = self.leaves.mask
+        target = self.new_values[new_net]
+        rounds = [(self.routed_values, target, ~target & mask, mask)]
+        patterns = Patterns(keys) if len(keys) <= self.max_leaves else None
+        if patterns:
+            exact = self.routed.evaluate(pool, patterns, {})
+            exact_target = self.new.evaluate([new_net], patterns, {})[new_net]
+            rounds.append((exact, exact_target, ~exact_target & patterns.mask, patterns.mask))
+        divisors = choose_divisors(pool, rounds, self.max_divisors, self.distance(near))
+        if divisors is None:
+            return None
+        possible = seen_values(divisors, *rounds[-1])
+
+        # The solver settles every combination the vectors did not show
+        if not patterns:
+            formula = Formula()
+            root_symbol = formula.net(self.new, "new", new_net)
+            symbols = [formula.net(self.routed, "routed", net) for net in divisors]
+            queries = []
+            asked = []
+            for minterm in range(1 << len(divisors)):
+                for value in (1, 0):
+                    if value in possible[minterm]:
+                        continue
+                    literals = [symbol if (minterm >> index) & 1 else f"(not {symbol})"
+                                for index, symbol in enumerate(symbols)]
+                    queries.append(literals + [root_symbol if value else f"(not {root_symbol})"])
+                    asked.append((minterm, value))
+            answers = solve(self.solver, formula, queries, self.timeout)
+            if answers is None:
+                return None
+            for (minterm, value), satisfiable in zip(asked, answers):
+                if satisfiable:
+                    possible[minterm].add(value)
+        tree = self.table_tree(possible, divisors)
+        if tree is None:
+            return None
+        return {"method": "resubstitution", "roots": [root], "assigns": [], "output": tree,
+                "inputs": set(divisors), "cells": [], "cuts": {}, "divisors": divisors,
+                "proof": "all combinations" if patterns else "solver"}
+
+    def table_tree(self, possible, divisors):
+        if any(len(values) > 1 for values in possible.values()):
+            return None
+        on = {minterm for minterm, values in possible.items() if values == {1}}
+        dont_care = {minterm for minterm, values in possible.items() if not values}
+        if not on or len(on) + len(dont_care) == len(possible):
+            return None
+        return sum_of_products(minimize(on, dont_care, len(divisors)), divisors)
+
+    def pin(self, point, roots, rewire_nets, forward, near, pool_nets):
+        """A new function for one input pin in the old cones of the roots,
+        such that every root then takes its new function. The pin's cell
+        must feed these roots alone."""
+        keys = self.leaf_keys(roots)
+        if keys is None:
+            return None
+        pool = self.pool(pool_nets, keys, forward)
+        patterns = Patterns(keys) if len(keys) <= self.max_leaves else None
+
+        def cares(leaves, new_values):
+            mask = leaves.mask
+            may_be_one, may_be_zero = mask, mask
+            for root in roots:
+                target = new_values[root_net(self.new.netlist, root)]
+                net = rewire_nets[root]
+                low = self.routed.evaluate([net], leaves, {}, {point: 0})[net]
+                high = self.routed.evaluate([net], leaves, {}, {point: mask})[net]
+                may_be_zero &= ~(low ^ target) & mask
+                may_be_one &= ~(high ^ target) & mask
+            if (may_be_one | may_be_zero) != mask:
+                return None
+            return may_be_one & ~may_be_zero, may_be_zero & ~may_be_one
+
+        found = cares(self.leaves, self.new_values)
+        if found is None:
+            return None
+        rounds = [(self.routed_values, *found, self.leaves.mask)]
+        if patterns:
+            exact_new = self.new.evaluate([root_net(self.new.netlist, root) for root in roots], patterns, {})
+            found = cares(patterns, exact_new)
+            if found is None:
+                return None
+            rounds.append((self.routed.evaluate(pool, patterns, {}), *found, patterns.mask))
+        divisors = choose_divisors(pool, rounds, self.max_divisors, self.distance(near))
+        if divisors is None:
+            return None
+        tree = self.table_tree(seen_values(divisors, *rounds[-1]), divisors)
+        if tree is None:
+            return None
+
+        # Where the leaves are many, the solver proves the rewritten roots
+        if not patterns:
+            formula = Formula()
+            symbols = {net: formula.net(self.routed, "routed", net) for net in divisors}
+            expression = smt_expression(substitute(tree, lambda leaf: ("var", symbols[leaf[1]])))
+            queries = []
+            for root in roots:
+                new_symbol = formula.net(self.new, "new", root_net(self.new.netlist, root))
+                patched = formula.net(self.routed, "patched", rewire_nets[root], {point: expression})
+                queries.append([f"(xor {new_symbol} {patched})"])
+            answers = solve(self.solver, formula, queries, self.timeout)
+            if answers is None or any(answers):
+                return None
+        return {"method": "pin", "roots": list(roots), "assigns": [], "output": tree, "inputs": set(divisors),
+                "cells": [], "cuts": {}, "divisors": divisors, "point": point,
+                "proof": "all combinations" if patterns else "solver"}
+
+
+def forward_cone(routed, instance_name, sinks, limit=400):
+    """Nets after a cell up to the given sink pins, and the sinks reached, or
+    None where the cell also feeds anything else."""
+    instance = routed.netlist.instances[instance_name]
+    stack = [instance.pins[pin] for pin in instance.master.outputs if pin in instance.pins]
+    nets = set()
+    reached = set()
+    while stack:
+        net = stack.pop()
+        if net in nets:
+            continue
+        nets.add(net)
+        if len(nets) > limit:
+            return None
+        for load in routed.loads.get(net, ()):
+            if load in sinks:
+                reached.add(load)
+                continue
+            cell = routed.netlist.instances.get(load[0])
+            if cell is None or cell.master.kind != "logic":
+                return None
+            stack += [cell.pins[pin] for pin in cell.master.outputs if pin in cell.pins]
+    return nets, reached
+
+
+def rewrite_points(routed, net, depth):
+    """Input pins of the logic cells in the old cone of a net, nearest
+    first, to the given depth."""
+    points = []
+    level = [net]
+    seen = set()
+    for _ in range(depth):
+        following = []
+        for current in level:
+            source = routed.drivers.get(current)
+            if current in seen or source is None or source[0] == "":
+                continue
+            seen.add(current)
+            instance = routed.netlist.instances[source[0]]
+            if instance.master.kind != "logic":
+                continue
+            for pin in instance.master.inputs:
+                if pin in instance.pins:
+                    points.append((instance.name, pin))
+                    following.append(instance.pins[pin])
+        level = following
+    return points
 
 
 def divisor_pool(routed, net, limit=3000):
@@ -1567,37 +1739,87 @@ def build_patch(arguments, masters, new, routed, changed, values, positions, por
         if leaf is not None:
             leaf_nets[leaf].add(net)
 
-    # Each root as its cone down to the cut points, or over a few routed
-    # nets, whichever maps to fewer gates
+    # Rewire points, and the chains behind them that take the new function
     rewire = {}
     changing = set()
     for root in changed:
         rewire[root], chain = rewire_point(routed, root)
         changing |= chain
+    rewire_nets = {root: routed.netlist.instances[rewire[root][0]].pins[rewire[root][1]] for root in changed}
     cutter = Cutter(routed, routed_values, new, new_values, positions, ports, leaves.mask, changing)
-    trials = work / "trials"
-    trials.mkdir(exist_ok=True)
-    implementations = {}
+    rewriter = Rewriter(new, routed, cutter, leaves, (new_values, routed_values),
+                        (arguments.max_leaves, arguments.max_divisors, arguments.solver_timeout), arguments.solver)
+
+    # Each root as its new cone down to the cut points, or as a function of
+    # a few routed nets
+    options = []
     for index, root in enumerate(changed):
         near = positions.get(rewire[root][0])
         cells, cuts = cutter.cone(root, near)
-        options = [cone_implementation(root, cells, cuts, new, f"r{index}_n")]
-        support = new.support(root_net(new.netlist, root), cutter.new_support) or set()
-        old_net = routed.netlist.instances[rewire[root][0]].pins[rewire[root][1]]
-        pool = divisor_pool(routed, old_net) | options[0]["inputs"]
-        pool |= {net for key in support for net in leaf_nets.get(key, ())}
-        found = resubstitution(root, near, new, routed, cutter, pool, (new_values, routed_values, leaves.mask),
-                               (arguments.max_leaves, arguments.max_divisors, arguments.solver_timeout),
-                               arguments.solver)
+        cone = cone_implementation(root, cells, cuts, new, f"r{index}_n")
+        options.append(cone)
+        keys = rewriter.leaf_keys([root]) or set()
+        pool = divisor_pool(routed, rewire_nets[root]) | cone["inputs"]
+        pool |= {net for key in keys for net in leaf_nets.get(key, ())}
+        found = rewriter.root(root, near, pool)
         if found:
             options.append(found)
-        for option in options:
-            trial = trials / f"root_{index}_{option['method']}.v"
-            write_patch_module(trial, {root: option})
-            trial_netlist = map_logic(arguments.mapper, trial, allowed, masters, log)
-            option["trial_gates"] = sum(instance.master.name != "assign"
-                                        for instance in trial_netlist.instances.values())
-        implementations[root] = min(options, key=lambda option: (option["trial_gates"], len(option["inputs"])))
+    for option in options:
+        option["target"] = rewire[option["roots"][0]]
+        option["forward"] = set()
+
+    # Or as a new function of one input pin in the old cones, where the pin's
+    # cell feeds changed roots alone
+    sinks = {rewire[root]: root for root in changed}
+    points = []
+    for root in changed:
+        for point in rewrite_points(routed, rewire_nets[root], arguments.rewrite_depth):
+            if point not in points and point not in sinks:
+                points.append(point)
+    for point in points:
+        found = forward_cone(routed, point[0], sinks)
+        if found is None or not found[1]:
+            continue
+        forward, reached = found
+        roots = sorted(sinks[sink] for sink in reached)
+        keys = rewriter.leaf_keys(roots) or set()
+        pool = set().union(*(divisor_pool(routed, rewire_nets[root]) for root in roots))
+        pool |= {net for key in keys for net in leaf_nets.get(key, ())}
+        option = rewriter.pin(point, roots, rewire_nets, forward, positions.get(point[0]), pool)
+        if option:
+            option["target"] = point
+            option["forward"] = forward
+            options.append(option)
+
+    # Gates of each way alone
+    trials = work / "trials"
+    trials.mkdir(exist_ok=True)
+    for index, option in enumerate(options):
+        trial = trials / f"option_{index}.v"
+        write_patch_module(trial, {index: option})
+        trial_netlist = map_logic(arguments.mapper, trial, allowed, masters, log)
+        option["trial_gates"] = sum(instance.master.name != "assign" for instance in trial_netlist.instances.values())
+
+    # Fewest gates for each root covered once. A way whose inputs another
+    # chosen way changes is dropped and the choice made again.
+    dropped = set()
+    while True:
+        ranked = sorted((index for index in range(len(options)) if index not in dropped),
+                        key=lambda index: (options[index]["trial_gates"] / len(options[index]["roots"]),
+                                           options[index]["trial_gates"], len(options[index]["inputs"]), index))
+        implementations = {}
+        covered = set()
+        for index in ranked:
+            if covered.isdisjoint(options[index]["roots"]):
+                implementations[index] = options[index]
+                covered |= set(options[index]["roots"])
+        changed_nets = set().union(*(option["forward"] for option in implementations.values()))
+        clashes = [index for index, option in implementations.items()
+                   if option["inputs"] & changed_nets and not option["inputs"] & option["forward"]]
+        if not clashes:
+            break
+        dropped |= {index for index, option in implementations.items() if option["forward"] and
+                    any(options[clash]["inputs"] & option["forward"] for clash in clashes)}
 
     cone_path = work / "patch_cone.v"
     inputs, outputs = write_patch_module(cone_path, implementations)
@@ -1639,11 +1861,12 @@ def build_patch(arguments, masters, new, routed, changed, values, positions, por
 
         for gate in gates:
             gate["pins"] = {pin: routed_net(net) for pin, net in sorted(gate["pins"].items())}
-        root_nets = {root: routed_net(resolve(name)) for root, name in outputs.items()}
+        target_nets = {key: routed_net(resolve(name)) for key, name in outputs.items()}
 
         used_inputs = {net for gate in gates for net in gate["pins"].values() if net in cut_of_input.values()}
-        used_inputs |= {net for net in root_nets.values() if net in cut_of_input.values()}
-        live_after = live_cells(routed, removed_pins=rewire.values(), extra_nets=used_inputs)
+        used_inputs |= {net for net in target_nets.values() if net in cut_of_input.values()}
+        targets = [option["target"] for option in implementations.values()]
+        live_after = live_cells(routed, removed_pins=targets, extra_nets=used_inputs)
         dead = sorted(live_before - live_after)
         candidates = defaultdict(list)
         for master, names in spares.items():
@@ -1665,8 +1888,8 @@ def build_patch(arguments, masters, new, routed, changed, values, positions, por
         points = []
         if net in eco_nets.values():
             points += list(others.values())
-            points += [positions.get(rewire[root][0]) for root, root_net_name in root_nets.items()
-                       if root_net_name == net]
+            points += [positions.get(implementations[key]["target"][0]) for key, target_net in target_nets.items()
+                       if target_net == net]
             return points
         pins = [routed.drivers.get(net)] + routed.loads.get(net, [])
         places = [ports.get(pin) if name == "" else positions.get(name) for name, pin in
@@ -1692,9 +1915,9 @@ def build_patch(arguments, masters, new, routed, changed, values, positions, por
                 commands.append(("patch_connect", cell, pin, gate["pins"][pin], "patch gates"))
             elif pin in instance.pins:
                 commands.append(("patch_disconnect", cell, pin, "patch gates"))
-    for root in changed:
-        instance_name, pin = rewire[root]
-        commands.append(("patch_connect", instance_name, pin, root_nets[root], "changed roots"))
+    for key, option in implementations.items():
+        instance_name, pin = option["target"]
+        commands.append(("patch_connect", instance_name, pin, target_nets[key], "changed roots"))
     reused = set(chosen.values())
     for name in dead:
         if name in reused:
@@ -1706,7 +1929,7 @@ def build_patch(arguments, masters, new, routed, changed, values, positions, por
 
     return {
         "rewire": rewire, "implementations": implementations, "gates": gates, "chosen": chosen,
-        "dead": dead, "reused": reused, "eco_nets": eco_nets, "root_nets": root_nets,
+        "dead": dead, "reused": reused, "eco_nets": eco_nets, "target_nets": target_nets,
         "commands": commands, "mapped": mapped, "inputs": inputs, "outputs": outputs, "tied": tied,
         "spares": spares,
     }
@@ -1744,9 +1967,9 @@ def check_patched(patched, new, routed, leaves, dead, reused):
 def write_patch_verilog(path, patch, routed):
     chosen = patch["chosen"]
     ports = sorted({net for gate in patch["gates"] for net in gate["pins"].values()
-                    if not net.startswith(NET_PREFIX)} | set(patch["root_nets"].values()))
+                    if not net.startswith(NET_PREFIX)} | set(patch["target_nets"].values()))
     inputs = [net for net in ports if not net.startswith(NET_PREFIX)]
-    outputs = sorted({net for net in patch["root_nets"].values() if net.startswith(NET_PREFIX)})
+    outputs = sorted({net for net in patch["target_nets"].values() if net.startswith(NET_PREFIX)})
     wires = sorted(set(patch["eco_nets"].values()) - set(outputs))
     lines = [f"module eco_patch_logic ({', '.join(verilog_name(net).strip() for net in inputs + outputs)});"]
     lines += [f"  input {verilog_name(net)};" for net in inputs]
@@ -1776,10 +1999,15 @@ def write_report(path, patch, changed, new, routed, positions, touched):
 
     implementations = patch["implementations"]
     read = set().union(set(), *(option["inputs"] for option in implementations.values()))
+    methods = [option["method"] for option in implementations.values()]
+    covering = {root: key for key, option in implementations.items() for root in option["roots"]}
     table("summary", ["item", "count"], [
         ("changed roots", len(changed)),
-        ("roots by their new cone", sum(option["method"] == "cone" for option in implementations.values())),
-        ("roots by resubstitution", sum(option["method"] != "cone" for option in implementations.values())),
+        ("roots by their new cone", sum(len(option["roots"]) for option in implementations.values()
+                                        if option["method"] == "cone")),
+        ("roots by resubstitution", methods.count("resubstitution")),
+        ("roots by a rewritten pin", sum(len(option["roots"]) for option in implementations.values()
+                                         if option["method"] == "pin")),
         ("routed nets read", len(read)),
         ("patch gates", len(patch["gates"])),
         ("gates on spares", sum(cell not in patch["dead"] for cell in patch["chosen"].values())),
@@ -1789,19 +2017,22 @@ def write_report(path, patch, changed, new, routed, positions, touched):
         ("nets touched", len(touched)),
         ("patch commands", len(patch["commands"])),
     ])
-    table("changed roots", ["root", "rewire point", "net", "hold buffers kept", "method", "routed nets read",
-                            "gates alone"], [
-        (root_label(root), root_label(patch["rewire"][root]), patch["root_nets"][root],
-         "no" if patch["rewire"][root] == root else "yes", implementations[root]["method"],
-         len(implementations[root]["inputs"]), implementations[root]["trial_gates"]) for root in changed])
+    table("changed roots", ["root", "method", "reconnected pin", "net", "hold buffers kept", "routed nets read",
+                            "gates alone", "proof"], [
+        (root_label(root), implementations[covering[root]]["method"],
+         root_label(implementations[covering[root]]["target"]), patch["target_nets"][covering[root]],
+         "yes" if patch["rewire"][root] != root else "no", len(implementations[covering[root]]["inputs"]),
+         implementations[covering[root]]["trial_gates"], implementations[covering[root]].get("proof", "simulation"))
+        for root in changed])
     table("cone", ["root", "new cell", "master"], [
-        (root_label(root), cell.name, cell.master.name)
-        for root in changed for cell in implementations[root]["cells"]])
+        (root_label(option["roots"][0]), cell.name, cell.master.name)
+        for option in implementations.values() for cell in option["cells"]])
     table("cut points", ["root", "new net", "routed net", "inverted", "distance um"], [
-        (root_label(root), net, cut, "yes" if inverted else "no", f"{distance:.3f}")
-        for root in changed for net, (cut, inverted, distance) in sorted(implementations[root]["cuts"].items())])
-    table("divisors", ["root", "routed net"], [
-        (root_label(root), net) for root in changed for net in implementations[root].get("divisors", ())])
+        (root_label(option["roots"][0]), net, cut, "yes" if inverted else "no", f"{distance:.3f}")
+        for option in implementations.values() for net, (cut, inverted, distance) in sorted(option["cuts"].items())])
+    table("divisors", ["reconnected pin", "routed net"], [
+        (root_label(option["target"]), net) for option in implementations.values()
+        for net in option.get("divisors", ())])
     table("gates", ["gate", "master", "cell", "from", "x um", "y um", "pins"], [
         (gate["name"], gate["master"], patch["chosen"][gate["name"]],
          "dead" if patch["chosen"][gate["name"]] in patch["dead"] else "spare",
@@ -1855,6 +2086,8 @@ def main():
     parser.add_argument("--max-divisors", type=int, default=8, help="most routed nets of a resubstitution")
     parser.add_argument("--solver", default="z3", help="SMT solver that reads SMT-LIB on its input")
     parser.add_argument("--solver-timeout", type=int, default=120, help="seconds for the queries of one root")
+    parser.add_argument("--rewrite-depth", type=int, default=4,
+                        help="levels of the old cone whose input pins may be rewritten")
     arguments = parser.parse_args()
 
     arguments.out.mkdir(parents=True, exist_ok=True)
@@ -1887,7 +2120,7 @@ def main():
                             positions, ports, inventory, leaves, log)
     else:
         patch = {"rewire": {}, "implementations": {}, "gates": [], "chosen": {}, "dead": [],
-                 "reused": set(), "eco_nets": {}, "root_nets": {}, "commands": []}
+                 "reused": set(), "eco_nets": {}, "target_nets": {}, "commands": []}
     patched = apply_commands(routed.netlist, patch["commands"])
     check_leaves = Leaves(arguments.vectors, arguments.seed + 1)
     check_patched(patched, new, routed, check_leaves, patch["dead"], patch["reused"])
