@@ -217,9 +217,7 @@ def read_liberty(paths):
         types = {}
         cell = None
         for line in lines:
-            opens = line.count("{")
-            closes = line.count("}")
-            if opens:
+            if "{" in line:
                 match = GROUP.match(line)
                 kind, argument = (match.group(1), match.group(2).strip().strip('"')) if match else ("", "")
                 stack.append((kind, argument))
@@ -230,24 +228,13 @@ def read_liberty(paths):
                     cell.storage = {"ff": "flop", "latch": "latch", "statetable": "table"}[kind]
                     if kind == "ff":
                         cell.state = [name.strip() for name in argument.split(",")] + [None]
-                for _ in range(closes):
-                    kind, argument = stack.pop()
-                    if kind == "cell" and len(stack) == 1:
-                        cell.finish(cell_types)
-                        if cell.name not in masters:
-                            masters[cell.name] = cell
-                        cell = None
-                continue
-            if closes:
-                for _ in range(closes):
-                    kind, argument = stack.pop()
-                    if kind == "cell" and len(stack) == 1:
-                        cell.finish(cell_types)
-                        if cell.name not in masters:
-                            masters[cell.name] = cell
-                        cell = None
-                continue
-            if ":" not in line or not stack:
+            for _ in range(line.count("}")):
+                kind, argument = stack.pop()
+                if kind == "cell" and len(stack) == 1:
+                    cell.finish(cell_types)
+                    masters.setdefault(cell.name, cell)
+                    cell = None
+            if "{" in line or "}" in line or ":" not in line or not stack:
                 continue
             group, name = stack[-1]
             if group not in ("type", "cell", "pin", "bus", "ff") or (group == "pin" and len(stack) != 3):
@@ -312,7 +299,7 @@ def database_name(token):
 
 
 def verilog_name(name):
-    if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", name):
+    if re.fullmatch(r"[A-Za-z_][\w$]*", name):
         return name
     return "\\" + name.replace("\\[", "[").replace("\\]", "]") + " "
 
@@ -405,7 +392,7 @@ def read_verilog(path, masters, top=None):
             bits = []
             while True:
                 bits += expression()
-                if take() in ("}",):
+                if take() == "}":
                     return bits
         if "'" in token:
             match = re.fullmatch(r"(\d*)'[sS]?([bBhHdDoO])([0-9a-fA-FxXzZ_]+)", token)
@@ -1813,13 +1800,11 @@ def build_patch(arguments, masters, new, routed, changed, values, positions, por
             if covered.isdisjoint(options[index]["roots"]):
                 implementations[index] = options[index]
                 covered |= set(options[index]["roots"])
-        changed_nets = set().union(*(option["forward"] for option in implementations.values()))
-        clashes = [index for index, option in implementations.items()
-                   if option["inputs"] & changed_nets and not option["inputs"] & option["forward"]]
-        if not clashes:
+        clashing = {index for index, option in implementations.items()
+                    if any(option["forward"] & other["inputs"] for other in implementations.values())}
+        if not clashing:
             break
-        dropped |= {index for index, option in implementations.items() if option["forward"] and
-                    any(options[clash]["inputs"] & option["forward"] for clash in clashes)}
+        dropped |= clashing
 
     cone_path = work / "patch_cone.v"
     inputs, outputs = write_patch_module(cone_path, implementations)
