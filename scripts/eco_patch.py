@@ -1309,7 +1309,15 @@ class Rewriter:
         return {key for key in keys if not (key.startswith("port:") and key[5:] in HELD_INPUTS)}
 
     def pool(self, nets, keys, excluded):
+        # Copies of each net through buffers and inverters join the pool, so
+        # that the nearest copy can be read.
         mask = self.leaves.mask
+        nets = set(nets)
+        for net in list(nets):
+            value = self.routed_values.get(net)
+            if value is not None and value not in (0, mask):
+                nets.update(self.cutter.index.get(value, ()))
+                nets.update(self.cutter.index.get(value ^ mask, ()))
         pool = []
         for net in sorted(nets):
             if net in self.cutter.clock_nets or net in self.cutter.changing or net in excluded \
