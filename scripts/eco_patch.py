@@ -1681,7 +1681,6 @@ def write_commands(path, commands, source):
 
 def free_spares(inventory, routed, positions):
     spares = defaultdict(list)
-    tied = {}
     for spare in inventory:
         instance = routed.netlist.instances.get(spare["name"])
         if instance is None:
@@ -1698,9 +1697,7 @@ def free_spares(inventory, routed, positions):
         if any(routed.loads.get(instance.pins.get(pin)) for pin in instance.master.outputs):
             continue
         spares[instance.master.name].append(spare["name"])
-        tied[spare["name"]] = sorted({instance.pins[pin] for pin in instance.master.inputs
-                                      if pin in instance.pins})
-    return spares, tied
+    return spares
 
 
 def resolve_mapped(mapped):
@@ -1723,7 +1720,7 @@ def build_patch(arguments, masters, new, routed, changed, values, positions, por
     new_values, routed_values = values
     work = arguments.out
 
-    spares, tied = free_spares(inventory, routed, positions)
+    spares = free_spares(inventory, routed, positions)
     live_before = live_cells(routed)
     allowed = set(spares)
 
@@ -1795,8 +1792,8 @@ def build_patch(arguments, masters, new, routed, changed, values, positions, por
         trial_netlist = map_logic(arguments.mapper, trial, allowed, masters, log)
         option["trial_gates"] = sum(instance.master.name != "assign" for instance in trial_netlist.instances.values())
 
-    # Fewest gates for each root covered once. A way whose inputs another
-    # chosen way changes is dropped and the choice made again.
+    # Fewest gates for each root covered once. A pin rewrite that changes
+    # the inputs of another chosen way is dropped and the choice made again.
     dropped = set()
     while True:
         ranked = sorted((index for index in range(len(options)) if index not in dropped),
@@ -1923,8 +1920,7 @@ def build_patch(arguments, masters, new, routed, changed, values, positions, por
     return {
         "rewire": rewire, "implementations": implementations, "gates": gates, "chosen": chosen,
         "dead": dead, "reused": reused, "eco_nets": eco_nets, "target_nets": target_nets,
-        "commands": commands, "mapped": mapped, "inputs": inputs, "outputs": outputs, "tied": tied,
-        "spares": spares,
+        "commands": commands,
     }
 
 
