@@ -320,7 +320,7 @@ equivalence: $(FLOW_DIR)/final.v
 	$(call check_equivalence,$(TOP),$<,$(SYNTH_DIR),$(BUILD)/equivalence)
 
 ci:
-	python3 -m pytest -q tests/test_model.py tests/test_cases.py
+	python3 -m pytest -q tests/test_model.py tests/test_cases.py tests/test_eco_patch.py
 	python3 scripts/gate_timing.py --work $(BUILD)/gate_timing/rtl
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) check-route

@@ -54,6 +54,8 @@ def parse_function(text):
 
     def take():
         nonlocal position
+        if position >= len(tokens):
+            raise PatchError(f"unfinished Liberty function '{text}'")
         position += 1
         return tokens[position - 1]
 
