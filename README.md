@@ -153,7 +153,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's unit tests and the vector check, the clock gate timing
+It runs the model's unit tests and the vector check, the unit tests of the
+functional patch script, the clock gate timing
 check on the RTL, the sign-off command on the RTL and testbench (`lock`,
 `design`, `bench`, `coverage`, `mutants`), the full flow through detailed
 routing and the hold ECO with its route and timing check, the early sign-off
@@ -163,6 +164,14 @@ rebuilds everything, runs the whole sign-off command with `--record` and then
 the project's own checks and the views. `make bench-lanes1` runs the twelve
 bench runs at `LANES` = 1, and `make bench-limits` times the requests that the
 known limits hold back (Bufflehead-RSZ Specification, sections 9.3 and 9.4).
+
+A functional change on the routed layout is computed by `scripts/eco_patch.py`
+from the synthesized netlists before and after the change. It maps the changed
+logic onto free spare cells and onto cells that the change leaves unused, and
+writes the patch commands for the layout's ECO stage with a report of every
+reconnected pin. `flow/patch_check.tcl` applies the patch to the base database,
+and the netlist it writes is proved equal to the new synthesis by the
+equivalence check (`tools/equivalence_patch.sh`).
 
 The project needs the sign-off command `signoff`, which judges everything the
 project builds, and the team's synthesis, place-and-route, simulation and
