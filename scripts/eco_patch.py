@@ -1055,22 +1055,22 @@ def cone_implementation(root, cells, cuts, new, prefix):
 
 
 def write_patch_module(path, implementations):
-    """The logic of every changed root, with the routed nets it reads as
+    """The logic of every chosen way, with the routed nets it reads as
     inputs, for the mapper."""
     used = sorted(set().union(*(implementation["inputs"] for implementation in implementations.values())))
     inputs = {net: f"cut_{index}" for index, net in enumerate(used)}
-    outputs = {root: f"root_{index}" for index, root in enumerate(implementations)}
+    outputs = {key: f"root_{index}" for index, key in enumerate(implementations)}
 
     def port(leaf):
         return ("var", inputs[leaf[1]]) if leaf[0] == "input" else leaf
 
     wires = []
     lines = []
-    for root, implementation in implementations.items():
+    for key, implementation in implementations.items():
         for name, tree in implementation["assigns"]:
             wires.append(name)
             lines.append(f"  assign {name} = {verilog_expression(substitute(tree, port))};")
-        lines.append(f"  assign {outputs[root]} = {verilog_expression(substitute(implementation['output'], port))};")
+        lines.append(f"  assign {outputs[key]} = {verilog_expression(substitute(implementation['output'], port))};")
     text = [f"module eco_patch_logic ({', '.join(list(inputs.values()) + list(outputs.values()))});"]
     text += [f"  input {name};" for name in inputs.values()]
     text += [f"  output {name};" for name in outputs.values()]
