@@ -1612,7 +1612,7 @@ def assign_cells(gates, candidates, net_points, positions, rounds=8):
                        for cell in candidates.get(gate["master"], ()) if cell not in taken]
             if not options:
                 raise PatchError(f"no free spare or dead cell of {gate['master']} is left")
-            distance, cell = min(options)
+            cell = min(options)[1]
             chosen[gate["name"]] = cell
             taken.add(cell)
         estimates = {name: positions[cell] for name, cell in chosen.items()}
