@@ -191,9 +191,37 @@ picture: $(FLOW_DIR)/final.png
 ECO_PATCH    := $(ECO_DIR)/patch/patch.tcl
 ECO_BASE     := $(FLOW_DIR)/final.odb
 
-.PHONY: eco-final eco-masks eco-check-route
+.PHONY: eco-patch eco-patch-check eco-final eco-masks eco-check-route
 
-$(ECO_FLOW_DIR)/eco.sha: $(ECO_BASE) $(ECO_PATCH) flow/eco.tcl $(LAYOUT_INPUTS) \
+# The patch, computed from the two synthesized netlists and the routed base
+ECO_PATCH_DIR := $(ECO_DIR)/patch
+SPARE_LIST    := $(FLOW_DIR)/reports/spares.tsv
+PATCH_INPUTS  := $(NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(SPARE_LIST) \
+                 scripts/eco_patch.py $(PATCH_MAPPER) tools/map_patch.tcl tools/tools.mk
+
+$(SPARE_LIST): $(FLOW_DIR)/final.odb
+	@test -f $@
+
+$(ECO_PATCH_DIR)/inputs.sha: $(PATCH_INPUTS) FORCE
+	$(call hash_inputs,$@,$(filter-out FORCE,$^),patch $(SYNTH_VERSION))
+
+$(ECO_PATCH): $(ECO_PATCH_DIR)/inputs.sha
+	python3 scripts/eco_patch.py --base $(NETLIST) --new $(ECO_NETLIST) \
+	    --routed $(FLOW_DIR)/final.v --def $(FLOW_DIR)/final.def --spares $(SPARE_LIST) \
+	    --mapper $(PATCH_MAPPER) --out $(ECO_PATCH_DIR) > $(ECO_PATCH_DIR)/patch.log 2>&1 \
+	    || { tail -20 $(ECO_PATCH_DIR)/patch.log; exit 1; }
+
+eco-patch: $(ECO_PATCH)
+
+# The patch applied to the base database, and the netlist so written proved
+# equal to the new synthesis before any routing
+eco-patch-check: $(ECO_PATCH) $(ECO_BASE) flow/patch_check.tcl flow/patch_commands.tcl
+	FLOW_INPUT=$(ECO_BASE) PATCH_FILE=$(ECO_PATCH) FLOW_OUTPUT=$(ECO_PATCH_DIR)/patched.v \
+	    $(call layout,flow/patch_check.tcl,$(ECO_PATCH_DIR)/patch_check.log) > /dev/null \
+	    || { tail -20 $(ECO_PATCH_DIR)/patch_check.log; exit 1; }
+	$(call check_patch_equivalence,$(TOP),$(ECO_NETLIST),$(ECO_PATCH_DIR)/patched.v,$(ECO_PATCH_DIR)/equivalence)
+
+$(ECO_FLOW_DIR)/eco.sha: $(ECO_BASE) $(ECO_PATCH) flow/eco.tcl flow/patch_commands.tcl $(LAYOUT_INPUTS) \
                          $(wildcard $(FLOW_HOOKS)/eco.tcl) FORCE
 	$(call hash_inputs,$@,$(filter-out FORCE,$^),$(PNR_VERSION))
 

@@ -31,48 +31,7 @@ set base_wires [wire_signatures]
 # Patch commands
 # ----------------------------------------------------------------------------
 
-set patched_nets {}
-
-proc patch_pin {inst_name pin_name} {
-    set inst [$::block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        error "patch: no instance $inst_name"
-    }
-    set pin [$inst findITerm $pin_name]
-    if {$pin eq "NULL"} {
-        error "patch: $inst_name has no pin $pin_name"
-    }
-    return $pin
-}
-
-proc patch_net {name} {
-    if {[$::block findNet $name] eq "NULL"} {
-        odb::dbNet_create $::block $name
-    }
-}
-
-proc patch_disconnect {inst_name pin_name} {
-    set pin [patch_pin $inst_name $pin_name]
-    set net [$pin getNet]
-    if {$net ne "NULL"} {
-        dict set ::patched_nets [$net getName] 1
-        $pin disconnect
-    }
-}
-
-proc patch_connect {inst_name pin_name net_name} {
-    set net [$::block findNet $net_name]
-    if {$net eq "NULL"} {
-        error "patch: no net $net_name"
-    }
-    set pin [patch_pin $inst_name $pin_name]
-    if {[$pin getNet] eq $net} {
-        return
-    }
-    patch_disconnect $inst_name $pin_name
-    $pin connect $net
-    dict set ::patched_nets $net_name 1
-}
+source flow/patch_commands.tcl
 
 # ----------------------------------------------------------------------------
 # Edits and global routes
@@ -82,13 +41,9 @@ global_route -start_incremental
 source $::env(FLOW_PATCH)
 
 # Only the wires of nets whose pins changed are removed, and the router
-# keeps the others where it can. A pin must not move on or off a supply net,
-# because that wiring is special and is never rerouted.
+# keeps the others where it can.
 foreach name [dict keys $patched_nets] {
     set net [$block findNet $name]
-    if {[$net getSigType] in {POWER GROUND}} {
-        error "patch: $name is a supply net"
-    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire

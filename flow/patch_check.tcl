@@ -11,63 +11,7 @@ set block [ord::get_db_block]
 # Patch commands
 # ----------------------------------------------------------------------------
 
-proc patch_pin {instance_name pin} {
-    set instance [$::block findInst $instance_name]
-    if {$instance eq "NULL"} {
-        error "patch: no instance $instance_name"
-    }
-    set iterm [$instance findITerm $pin]
-    if {$iterm eq "NULL"} {
-        error "patch: $instance_name has no pin $pin"
-    }
-    return $iterm
-}
-
-# Spares, their tie cells and tie nets are dont_touch, and the database
-# refuses any pin change on them (ODB-0370). The mark is lifted for the one
-# change and set again.
-proc patch_change {iterm net action} {
-    set held {}
-    foreach object [list [$iterm getInst] [$iterm getNet] $net] {
-        if {$object ne "NULL" && $object ne "" && [$object isDoNotTouch]} {
-            $object setDoNotTouch 0
-            lappend held $object
-        }
-    }
-    if {$action eq "connect"} {
-        $iterm connect $net
-    } else {
-        $iterm disconnect
-    }
-    foreach object $held {
-        $object setDoNotTouch 1
-    }
-}
-
-proc patch_net {name} {
-    if {[$::block findNet $name] eq "NULL"} {
-        odb::dbNet_create $::block $name
-    }
-}
-
-proc patch_connect {instance_name pin net_name} {
-    set net [$::block findNet $net_name]
-    if {$net eq "NULL"} {
-        error "patch: no net $net_name"
-    }
-    set iterm [patch_pin $instance_name $pin]
-    if {[$iterm getNet] ne "NULL"} {
-        patch_change $iterm "" disconnect
-    }
-    patch_change $iterm $net connect
-}
-
-proc patch_disconnect {instance_name pin} {
-    set iterm [patch_pin $instance_name $pin]
-    if {[$iterm getNet] ne "NULL"} {
-        patch_change $iterm "" disconnect
-    }
-}
+source flow/patch_commands.tcl
 
 source $::env(PATCH_FILE)
 

@@ -13,8 +13,10 @@ proc input_pins {master} {
 }
 
 # Writes the inventory of the spare cells, one line each, and a summary.
-# Fails when a spare of the plan is missing, resized, or connected or
-# buffered since the spare stage.
+# Fails when a spare of the plan is missing or resized, when a free spare is
+# connected or buffered since the spare stage, or when a spare that a
+# functional patch uses has an input that no net drives. A gate is used once
+# its output drives a net, a flop once its D leaves the tie net.
 proc report_spares {inventory summary} {
     set property [odb::dbIntProperty_find $::block spare_clusters]
     if {$property eq "NULL"} {
@@ -40,6 +42,8 @@ proc report_spares {inventory summary} {
     set faults {}
     set lines {}
     set counts {}
+    set used {}
+    set ::dead_ties {}
     set area 0.0
     for {set index 0} {$index < $clusters} {incr index} {
         set cluster [format c%02d $index]
@@ -55,8 +59,32 @@ proc report_spares {inventory summary} {
                 lappend faults "$name is $found, planned $master"
             }
             set kind [lindex [split $suffix _] 0]
+            set state free
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    continue
+                }
+                if {$kind eq "flop" && [[$iterm getMTerm] getName] eq "D"
+                    && ![string match spare_${cluster}_low_* [$net getName]]} {
+                    set state used
+                } elseif {$kind ni {flop tie} && [$iterm isOutputSignal]} {
+                    set state used
+                }
+            }
+            if {$state eq "used"} {
+                dict incr used $kind
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+                        lappend faults "$name/[[$iterm getMTerm] getName] of a used spare is open"
+                    }
+                }
+            }
 
             foreach iterm [$inst getITerms] {
+                if {$state eq "used" && $kind ne "tie"} {
+                    continue
+                }
                 if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
                     continue
                 }
@@ -74,9 +102,23 @@ proc report_spares {inventory summary} {
                         lappend faults "$name drives '$net_name', not a tie net of its cluster"
                         continue
                     }
+                    # A cell that a patch leaves dead has its inputs tied
+                    # here, and drives nothing.
                     foreach load [$net getITerms] {
-                        if {![string match spare_${cluster}_* [[$load getInst] getName]]} {
-                            lappend faults "$name drives [[$load getInst] getName]"
+                        set load_inst [$load getInst]
+                        if {[string match spare_${cluster}_* [$load_inst getName]]} {
+                            continue
+                        }
+                        set drives 0
+                        foreach other [$load_inst getITerms] {
+                            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                                set drives 1
+                            }
+                        }
+                        if {$drives || [$load isOutputSignal]} {
+                            lappend faults "$name drives [$load_inst getName]"
+                        } else {
+                            dict incr ::dead_ties [$load_inst getName]
                         }
                     }
                     if {[llength [$net getBTerms]]} {
@@ -91,7 +133,7 @@ proc report_spares {inventory summary} {
 
             lassign [$inst getLocation] x y
             lappend lines [join [list $name $found $kind [format %.3f [to_microns $x]] \
-                                     [format %.3f [to_microns $y]] $cluster] \t]
+                                     [format %.3f [to_microns $y]] $cluster $state] \t]
             dict incr counts $kind
             set area [expr {$area + [to_microns [[$inst getMaster] getWidth]] * \
                                     [to_microns [[$inst getMaster] getHeight]]}]
@@ -111,7 +153,7 @@ proc report_spares {inventory summary} {
     }
 
     set channel [open $inventory w]
-    puts $channel [join {name master kind x y cluster} \t]
+    puts $channel [join {name master kind x y cluster state} \t]
     foreach line [lsort $lines] {
         puts $channel $line
     }
@@ -120,8 +162,10 @@ proc report_spares {inventory summary} {
     set channel [open $summary w]
     puts $channel [format "%-24s %6d" clusters $clusters]
     dict for {kind count} $counts {
-        puts $channel [format "%-24s %6d" "$kind cells" $count]
+        set taken [expr {[dict exists $used $kind] ? [dict get $used $kind] : 0}]
+        puts $channel [format "%-24s %6d %6d used" "$kind cells" $count $taken]
     }
+    puts $channel [format "%-24s %6d" "dead cells tied" [dict size $::dead_ties]]
     puts $channel [format "%-24s %9.2f um2" area $area]
     puts $channel [format "%-24s %6d" faults [llength $faults]]
     foreach fault [lrange $faults 0 99] {

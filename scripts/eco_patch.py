@@ -1718,6 +1718,18 @@ def resolve_mapped(mapped):
     return resolve
 
 
+def spare_tie_nets(routed, positions):
+    """The nets driven by the spare clusters' tie-low cells, with the cells'
+    places."""
+    nets = []
+    for net, (name, _) in routed.drivers.items():
+        if name.startswith("spare_") and routed.netlist.instances[name].master.name.startswith("TIELO"):
+            nets.append((net, positions[name]))
+    if not nets:
+        raise PatchError("the routed netlist has no spare tie-low net")
+    return sorted(nets)
+
+
 def build_patch(arguments, masters, new, routed, changed, values, positions, ports, inventory, leaves, log):
     new_values, routed_values = values
     work = arguments.out
@@ -1899,12 +1911,23 @@ def build_patch(arguments, masters, new, routed, changed, values, positions, por
     commands = []
     for net in sorted(set(eco_nets.values()), key=lambda name: int(name[len(NET_PREFIX):])):
         commands.append(("patch_net", net, "new nets"))
+    # An input that the patch leaves unused stays on, or goes to, the nearest
+    # spare tie-low net, because a floating gate input draws crossbar current.
+    tie_nets = spare_tie_nets(routed, positions)
+
+    def nearest_tie(cell):
+        place = positions[cell]
+        return min(tie_nets, key=lambda entry: (manhattan(entry[1], place), entry[0]))[0]
+
     for gate in gates:
         cell = chosen[gate["name"]]
         instance = routed.netlist.instances[cell]
         for pin in instance.master.inputs + instance.master.outputs:
             if pin in gate["pins"]:
                 commands.append(("patch_connect", cell, pin, gate["pins"][pin], "patch gates"))
+            elif pin in instance.master.inputs:
+                if instance.pins.get(pin) not in {net for net, _ in tie_nets}:
+                    commands.append(("patch_connect", cell, pin, nearest_tie(cell), "patch gates"))
             elif pin in instance.pins:
                 commands.append(("patch_disconnect", cell, pin, "patch gates"))
     for key, option in implementations.items():
@@ -1915,7 +1938,9 @@ def build_patch(arguments, masters, new, routed, changed, values, positions, por
         if name in reused:
             continue
         instance = routed.netlist.instances[name]
-        for pin in instance.master.inputs + instance.master.outputs:
+        for pin in instance.master.inputs:
+            commands.append(("patch_connect", name, pin, nearest_tie(name), "dead cells"))
+        for pin in instance.master.outputs:
             if pin in instance.pins:
                 commands.append(("patch_disconnect", name, pin, "dead cells"))
 
@@ -1941,9 +1966,16 @@ def check_patched(patched, new, routed, leaves, dead, reused):
     if wrong:
         raise PatchError(f"the patched netlist differs from the new one at {len(wrong)} roots, "
                          f"such as {wrong[:5]}")
+    ties = {net for net, (name, _) in design.drivers.items()
+            if name.startswith("spare_") and patched.instances[name].master.name.startswith("TIELO")}
     for name in dead:
-        if name not in reused and patched.instances[name].pins:
-            raise PatchError(f"dead cell {name} is still connected")
+        if name in reused:
+            continue
+        instance = patched.instances[name]
+        if any(pin in instance.pins for pin in instance.master.outputs):
+            raise PatchError(f"dead cell {name} still drives a net")
+        if any(instance.pins.get(pin) not in ties for pin in instance.master.inputs):
+            raise PatchError(f"dead cell {name} has an input off the tie-low nets")
     before = {net for net, loads in routed.loads.items() if loads and net not in routed.drivers}
     after = {net for net, loads in design.loads.items() if loads and net not in design.drivers}
     floating = sorted(after - before)
