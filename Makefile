@@ -442,7 +442,7 @@ check-floorplan: $(FLOW_DIR)/scan_swap.def $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --start $(FLOW_DIR)/scan_swap.def \
 	    --placed $(PLACED_DEF) --settings flow/settings.tcl
 
-check-spares: $(FLOW_DIR)/final.def
+check-spares: $(LEVEL_FLOW)/final.def
 	python3 scripts/check_spares.py --def $< --settings flow/settings.tcl
 
 check-route: $(FLOW_DIR)/final.odb $(SHIFT_SLACK)
@@ -595,14 +595,34 @@ eco-synth: $(ECO_NETLIST)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff
+.PHONY: signoff signoff-base check-base
 
-# The whole sign-off run on the final layout, then the project's own checks.
-# Every check runs even when an earlier one misses.
-signoff: final
+# The base that the ECO starts from must be the one that was signed off. The
+# digest of its final DEF was taken from the base's sign-off run, and the
+# layout repeats exactly at a fixed thread count.
+BASE_DIGEST := runs/base_digest.sha256
+
+check-base: $(FLOW_DIR)/final.def
+	sha256sum --check --strict $(BASE_DIGEST)
+
+# Release 1.2: the base rebuilt and held to its digest, the ECO on it, the
+# ECO's whole sign-off run, then the project's own checks on the ECO. Every
+# check runs even when an earlier one misses.
+signoff: final eco-final
 	@status=0; \
-	signoff run signoff/$(TOP).toml --record --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory check-base || status=1; \
+	signoff run signoff/$(TOP)_eco.toml --record --out $(BUILD)/signoff || status=1; \
+	for check in eco-patch-check eco-check-route eco-masks scan-shift xcheck xcheck-netlist \
+	             gate-timing check-spares targets views; do \
+	    $(MAKE) --no-print-directory LEVEL=eco $$check || status=1; \
+	done; \
+	exit $$status
+
+# The base's own sign-off run and checks
+signoff-base: final
+	@status=0; \
+	signoff run signoff/$(TOP).toml --record --out $(BUILD)/signoff-base || status=1; \
 	for check in scan-shift xcheck xcheck-netlist gate-timing check-spares targets views; do \
-	    $(MAKE) --no-print-directory $$check || status=1; \
+	    $(MAKE) --no-print-directory LEVEL=base $$check || status=1; \
 	done; \
 	exit $$status

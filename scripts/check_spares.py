@@ -224,8 +224,18 @@ def check_cells(design, settings, plan, clusters):
     return faults, ", ".join(f"{counts[kind]} {kind}" for kind in kinds)
 
 
+def drives_nothing(netlist, owner):
+    return all(netlist.net_of.get((owner, pin)) is None for pin in OUTPUT_PINS)
+
+
+# A spare that a functional patch uses (a gate whose output drives a net, a
+# flop whose D has left the tie) needs every input driven. A tie may also
+# hold the inputs of cells that a patch left dead, which drive nothing and
+# are not counted against the tie fanout.
 def check_connections(netlist, settings, pins, plan, clusters):
     faults = []
+    used = collections.Counter()
+    dead = set()
     fanout = int(settings["spare_tie_fanout"][0])
     for cluster in clusters:
         for suffix, master in plan.items():
@@ -233,15 +243,31 @@ def check_connections(netlist, settings, pins, plan, clusters):
             if name not in netlist.masters or netlist.masters[name] != master:
                 continue
             kind = suffix.split("_")[0]
+            if kind == "flop":
+                taken = not tied(netlist, netlist.net_of.get((name, "D")), cluster)
+            else:
+                taken = kind != "tie" and any(netlist.net_of.get((name, pin)) is not None
+                                              for pin, direction in pins[master].items()
+                                              if direction == "OUTPUT")
+            if taken:
+                used[kind] += 1
+                for pin, direction in pins[master].items():
+                    if direction == "INPUT" and netlist.net_of.get((name, pin)) is None:
+                        faults.append(f"{name}/{pin} of a used spare is open")
+                continue
             for pin, direction in pins[master].items():
                 net = netlist.net_of.get((name, pin))
                 if kind == "tie":
                     loads = [entry for entry in netlist.nets.get(net, []) if entry != (name, pin)]
+                    own = [owner for owner, _ in loads if owner.startswith(f"spare_{cluster}_")]
                     foreign = [owner for owner, _ in loads if not owner.startswith(f"spare_{cluster}_")]
-                    if foreign:
-                        faults.append(f"{name} drives {foreign[0]}")
-                    if len(loads) > fanout:
-                        faults.append(f"{name} drives {len(loads)} inputs, more than {fanout}")
+                    for owner in foreign:
+                        if owner == "PIN" or not drives_nothing(netlist, owner):
+                            faults.append(f"{name} drives {owner}")
+                        else:
+                            dead.add(owner)
+                    if len(own) > fanout:
+                        faults.append(f"{name} drives {len(own)} spare inputs, more than {fanout}")
                 elif kind == "flop":
                     if pin == "D" and not tied(netlist, net, cluster):
                         faults.append(f"{name}/D is not on a tie cell of {cluster}")
@@ -249,7 +275,8 @@ def check_connections(netlist, settings, pins, plan, clusters):
                     faults.append(f"{name}/{pin} is connected to {net}")
                 elif direction == "INPUT" and not tied(netlist, net, cluster):
                     faults.append(f"{name}/{pin} is not on a tie cell of {cluster}")
-    return faults
+    note = (", ".join(f"{count} {kind}" for kind, count in sorted(used.items())) or "none") + " used"
+    return faults, f"{note}, {len(dead)} dead cells tied"
 
 
 def tied(netlist, net, cluster):
@@ -344,11 +371,12 @@ def main():
     if missing or not gates:
         cells.insert(0, f"the plan finds no cells of {missing or settings['spare_unit_gates']}")
     flops, flops_note = check_flops(netlist, settings, plan, clusters)
+    connections, connections_note = check_connections(netlist, settings, pins, plan, clusters)
     results = [
         ("clusters", [], f"{grid} grid, {units} unit, {gates} unit gate"),
         ("cells", cells, cells_note),
-        ("connections", check_connections(netlist, settings, pins, plan, clusters),
-         "gate inputs and flop data on tie cells of their cluster, gate outputs open"),
+        ("connections", connections,
+         f"free spares tied to their cluster with outputs open, {connections_note}"),
         ("flops", flops, flops_note),
     ]
     for name, faults, note in results:
