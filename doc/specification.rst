@@ -1022,7 +1022,7 @@ and stage gates stop each register group whose input is not valid. Macro
 gates stop the clock of every SRAM that is not accessed. Idle power is then
 mainly the clock root, the ungated enable registers, the pass-through bus and
 leakage. At least 90% of the flops outside the pass-through stages must be
-behind a gate.
+behind a gate, and the spare flops of section 14.1 count as ungated flops.
 
 The pass-through stages are found by connectivity. They are every cell on a
 path from a ``wbk_in_*`` port to a ``wbk_out_*`` port through functional pins
@@ -1069,8 +1069,9 @@ lockup latch. ``scan_en`` is the test enable of all clock gates and is
 distributed by a buffer tree. It also holds the SRAM chip enables off during
 shift. In ``scan_mode`` the synchronized resets are bypassed by ``rst_n`` and
 ``presetn``. In the RTL, ``scan_in`` is unused and ``scan_out`` is tied to 0,
-and the chains drive it after stitching. In the present layout, 16,050 scan
-flops form chains of 501 or 502 flops.
+and the chains drive it after stitching. In the present layout, 16,108 scan
+flops, 56 of them spare flops (section 14.1), form chains of 503 or 504
+flops.
 
 The gate timing of section 8.1 is checked by a monitor bound to every clock
 gate cell, outside the sign-off testbench, in the half-load and idle runs on
@@ -1126,6 +1127,95 @@ its M4 supply rails. The M8 straps are the block's supply pins. Signals may
 route on M1 to M7, and the router uses M2 to M7 for signals and M4 to M7 for
 the clock trees. Static IR drop must stay within 3% of the supply on each
 rail, measured from the supply pins.
+
+14.1 Spare cells
+----------------
+
+The layout carries spare cells, so that a later functional change can be
+made on the metal and via layers alone. They are added in clusters after
+global placement and before the scan chains are stitched, and every cluster
+holds the same cells. The mix follows the cell kinds that synthesis uses in
+the control logic that such a change is most likely to touch: the sequencer,
+the descriptor port and queue, the pixel input, and the fan-in of the wake
+and enable registers of the unit gates. Each synthesized function is counted
+as the simplest spare kind that covers it, and eleven gates of a cluster are
+shared out by these counts with the largest remainder. A NAND2 and a NOR2,
+from which any function can be built, and a buffer for a new long net bring
+the gates to fourteen. ASAP7 has no mux cell, so an AO22 with an inverter
+serves as one, and an XNOR2 or an AOI21 is built from an XOR2 or an AO21 and
+an inverter.
+
+The table gives the cells of one cluster. The shares are those of the 7,223
+logic cells of the four control units and of the fan-in cones of their 103
+wake and enable registers, in the synthesis of release 1.1
+(``python3 scripts/spare_mix.py``).
+
+=====  =======================  =======================  =====  =======
+Kind   Master                   Synthesized functions    Share  Cluster
+=====  =======================  =======================  =====  =======
+inv    ``INVx1_ASAP7_75t_L``    INV                      28.6%  3
+ao22   ``AO22x1_ASAP7_75t_L``   AO22 to AO332, MAJ       22.2%  2
+and2   ``AND2x2_ASAP7_75t_L``   AND2 to AND5             8.7%   1
+oa21   ``OA21x2_ASAP7_75t_L``   OA21 to OA332            8.1%   1
+or2    ``OR2x2_ASAP7_75t_L``    OR2 to OR5               7.9%   1
+oai21  ``OAI21x1_ASAP7_75t_L``  OAI21, OAI22             7.4%   1
+xor2   ``XOR2x1_ASAP7_75t_L``   XOR2, XNOR2, full adder  7.0%   1
+ao21   ``AO21x1_ASAP7_75t_L``   AO21, AO221              5.2%   1
+nor2   ``NOR2x1_ASAP7_75t_L``   NOR2                     2.7%   1
+nand2  ``NAND2x1_ASAP7_75t_L``  NAND2                    1.5%   1
+aoi21  none                     AOI21 to AOI221          0.5%   0
+buf    ``BUFx2_ASAP7_75t_L``    BUF                      0.2%   1
+flop   ``SDFHx1_ASAP7_75t_R``   scan flop                       1
+tie    ``TIELOx1_ASAP7_75t_L``  tie low                         2
+=====  =======================  =======================  =====  =======
+
+The gates are LVT, the default flavour, so that a change on a late path such
+as a clock-gate enable gets fast cells. The flop is RVT, because the spare
+flops are open to timing repair, which moved LVT spare flops to RVT
+(section 15.6).
+
+Cluster centres are placed as follows, and the clusters are numbered in this
+order from ``c00``:
+
+* a grid of 10 columns by 5 rows over the core, about 25.8 um apart, row by
+  row from the south-west corner, without the points under a macro or its
+  halo,
+* two clusters for each control unit (``u_sequencer``,
+  ``u_descriptor_port``, ``u_descriptor_queue``, ``u_pixel_input``), at the
+  placed centroids of the west and the east half of its cells,
+* one cluster beside each unit clock gate, whose enable register stands
+  beside it, in the order of the gate names.
+
+A unit centroid under a keep-out moves 1 um past the nearest side of the
+keep-out. Detailed placement then legalizes the cells around each centre.
+
+Every input of a spare gate, and the data input of the spare flop, is tied
+low by a tie cell of its own cluster, with at most 16 inputs on each tie
+cell, and the gate outputs are left unconnected. The gates, the tie cells and
+their nets are excluded from repair, so that sizing, buffering and buffer
+removal leave them as built. The spare flop is an ordinary sink of the
+ungated clock tree of ``clk`` and takes part in scan like any other flop. It
+cannot be excluded from repair, because the tree builder refuses to connect
+the clock pin of such a cell. No spare clock gate is provided. A gate added
+by a metal change would alter the clock tree, which such a change must keep,
+and a gate with a tied enable would be a constant clock for timing.
+
+The spare flops are stitched into the chains by location with the other
+flops, so the chains stay 32 and balanced. A spare flop must never be the
+last flop of a chain, where its tied bit would drive the scan output, and
+must never neighbour a synchronizer stage in its chain. The stitch therefore
+puts each spare back at the nearest position after the APB flops that has an
+ordinary flop on either side.
+
+Spare instances are named ``spare_<cluster>_<kind>_<n>``, with n counted
+from 0 for each kind in the cluster (``spare_c07_nand2_0``,
+``spare_c07_flop_0``, ``spare_c07_tie_1``), and tie nets
+``spare_<cluster>_low_<n>``. The final stage writes the inventory of the final
+database, one tab-separated line for each spare cell with its name, master,
+kind, lower-left corner x and y in um, and cluster, into
+``build/flow/reports/spares.tsv``. The stage fails when a spare of the plan
+is missing or resized, or when a gate output or tie net has been connected or
+buffered. ``make check-spares`` holds the final DEF to this section.
 
 15 Sizes and margins
 ====================
@@ -1262,3 +1352,50 @@ The IR-drop limit is 3% of the supply, 18.9 mV at the 0.63 V slow corner,
 measured from the M8 supply pins to the rails. The macros take 12.6 mW
 (8 x 1.2 mW and 2 x 1.5 mW), about 20 mA at 0.63 V. The standard-cell current
 is taken from the sustained run.
+
+15.6 Spare cells
+----------------
+
+The 784 spare gates are 1.0% of the 78,699 placed cells of release 1.1,
+enough for a change of a few control terms in several units at once. The grid
+pitch of about 25.8 um puts every point of the core outside the keep-outs
+within about 18 um of a grid cluster, half the diagonal of a grid cell, so a
+new term gets short wires wherever it lands. The clusters of the control units
+and unit gates add 19 more where the change is expected. One flop in every
+cluster gives 56 spare flops, close to two for each of the 32 chains.
+
+The first build with LVT spare flops (run 23) came out with all 56 swapped to
+RVT by the timing repair of detailed placement, and its final stage failed
+them as resized. The flops are therefore built as RVT.
+
+The table compares the base layout of release 1.2 with release 1.1 (run 22).
+The base layout is run 24 (commit d249274, ``make THREADS=8 final``). Its
+timing is from ``signoff run --only slack,electrical,structure,equiv``, and
+its power from the project's power script on the routed netlist at the
+typical corner.
+
+=================================  ============  ============
+Figure                             Release 1.1   Run 24
+=================================  ============  ============
+Placed cells                       78,699        79,853
+Spare cells                        none          952
+Standard-cell area (um2)           12,489        12,610
+Hold cells                         5,875         6,016
+Clock buffers                      810           870
+Gated flops                        98.3%         97.9%
+SLVT cells                         10.8%         10.4%
+Setup, SS (ps)                     +20.1         +25.0
+Hold, FF, both modes (ps)          +9.5          +7.4
+Idle block power (mW)              2.182         2.404
+Sustained block power (mW)         43.610        43.970
+Idle cell ratio                    2.9%          3.6%
+Half-load cell ratio               52.1%         52.4%
+=================================  ============  ============
+
+The spare cells take 97.98 um2, 0.29% of the core. They draw 0.101 mW in
+every window, almost all of it in the clock pins of the spare flops, and the
+gates leak under 1 uW at the typical corner. The rest of the power increase
+is in the clock root and the tree, which reaches the 56 spare flops spread
+over the core with 60 more buffers. The spare flops lower the gated share by
+0.4 points. Both block power targets hold. The read-back of the timing models
+misses its bound on one row (Run record: spare cells, section 4).
