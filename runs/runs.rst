@@ -41,6 +41,8 @@ Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    St
 20    6d1e663  final views         +20.5    0.0      +10.0   0         0      12,489      8,730     78,699  5,875   release 1.1 power
 21    9b63b71  sign-off            +20.1    0.0      +9.5    0         0      12,489      8,730     78,699  5,875   release 1.1 power, signoff
 22    b117d2a  sign-off, release   +20.1    0.0      +9.5    0         0      12,489      8,730     78,699  5,875   signoff
+23    8ce1f97  final views         n/r      n/r      n/r     0         0      12,687      8,730     80,130  5,933   spares
+24    d249274  final views         +25.0    0.0      +7.4    0         0      12,610      8,730     79,853  6,016   spares
 ====  =======  ==================  =======  =======  ======  ========  =====  ==========  ========  ======  ======  =======================
 
 Runs 1 to 3 have no timing repair and ideal clocks. Run 5 is run 4 with
@@ -79,3 +81,10 @@ global routing report of runs 20 and 21 has 2 tracks over on 2 edges, none
 short. Run 22 is ``make signoff`` from a clean checkout of commit b117d2a, the
 release 1.1 run, which rebuilt the same layout again and passed the
 sign-off command and every project check.
+
+Runs 23 and 24 build the base layout of release 1.2, the release 1.1 RTL
+with spare cells (Run record: spare cells), with eight threads. Run 23 had
+LVT spare flops, which timing repair swapped to RVT, so its final stage
+failed them as resized before it timed the layout. Its area is the global
+routing report's. Run 24 has RVT spare flops, and its slack is that of the
+sign-off command's slack check alone.
