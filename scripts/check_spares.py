@@ -204,7 +204,7 @@ class Netlist:
 # Checks
 # ----------------------------------------------------------------------------
 
-def check_cells(design, settings, plan, clusters):
+def check_cells(design, plan, clusters):
     faults = []
     components = design["components"]
     spares = {name for name in components if name.startswith("spare_")}
@@ -257,7 +257,7 @@ def tied(netlist, net, cluster):
     return pin == "L" and owner is not None and owner.startswith(f"spare_{cluster}_tie_")
 
 
-def check_flops(netlist, settings, plan, clusters):
+def check_flops(netlist, settings, clusters):
     faults = []
     count = int(settings["scan_chains"][0])
     chains = []
@@ -340,10 +340,10 @@ def main():
     clusters = [f"c{index:02d}" for index in range(grid + units + gates)]
     netlist = Netlist(design)
 
-    cells, cells_note = check_cells(design, settings, plan, clusters)
+    cells, cells_note = check_cells(design, plan, clusters)
     if missing or not gates:
         cells.insert(0, f"the plan finds no cells of {missing or settings['spare_unit_gates']}")
-    flops, flops_note = check_flops(netlist, settings, plan, clusters)
+    flops, flops_note = check_flops(netlist, settings, clusters)
     results = [
         ("clusters", [], f"{grid} grid, {units} unit, {gates} unit gate"),
         ("cells", cells, cells_note),
