@@ -464,6 +464,12 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) check-spares
 	$(MAKE) equivalence
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(BUILD)/signoff-ci-eco
+	$(MAKE) LEVEL=eco gate-timing-rtl
+	$(MAKE) eco-patch-check
+	$(MAKE) eco-check-route
+	$(MAKE) LEVEL=eco check-spares
+	$(MAKE) LEVEL=eco equivalence
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -506,7 +512,7 @@ bench-limits:
 # Gate timing
 # ----------------------------------------------------------------------------
 
-.PHONY: gate-timing
+.PHONY: gate-timing gate-timing-rtl
 
 # The release's extra runs reach the gaps after discarded requests and the
 # held beats, which the release 1.1 runs do not.
@@ -515,6 +521,9 @@ GATE_OPTIONS    = $(if $(filter eco,$(LEVEL)),--source $(ECO_SRC) --runs $(GATE_
 
 # Clock gates closed between requests, on the RTL and both netlists. Every
 # level runs even when an earlier one misses.
+gate-timing-rtl: $(if $(filter eco,$(LEVEL)),$(ECO_SRC)/files.f)
+	python3 scripts/gate_timing.py $(GATE_OPTIONS) --work $(LEVEL_BUILD)/gate_timing/rtl
+
 gate-timing: $(LEVEL_NETLIST) $(LEVEL_FLOW)/final.v $(if $(filter eco,$(LEVEL)),$(ECO_SRC)/files.f)
 	@status=0; \
 	python3 scripts/gate_timing.py $(GATE_OPTIONS) --work $(LEVEL_BUILD)/gate_timing/rtl || status=1; \
