@@ -24,8 +24,12 @@ of the plan as changed for the power of release 1.1 (macro gates on the
 descriptor SRAMs, gate opening cycles, larger sink clusters, the bus scope by
 connectivity and the block power targets), and DR-52 from the power
 baseline of the release layout, which the RTL change of release 1.1 answers.
-The findings are listed below with their failing case, severity, fix and
-cover.
+DR-53 to DR-67 come from a review, made in the same way, of the plan as
+changed for release 1.2: the idle states of ``pixel_input`` and the gaps
+within a request sequence (the answer to DR-37 and DR-38), the spare cells of
+the base layout and the metal-only change method. They are open until the
+specification answers them. The findings are listed below with their failing
+case, severity, fix and cover.
 
 .. list-table::
    :header-rows: 1
@@ -564,6 +568,198 @@ cover.
        DR-51 covered this change.
      - The twelve bench runs, ``make gate-timing`` and the power run of the
        release 1.1 sign-off (Run record: release 1.1 power).
+   * - DR-53
+     - serious
+     - A discarded frame is open with the ``pixel_input`` gate closed, and the
+       source offers the ``pix_tuser`` beat that ends it in cycle m. With the
+       two enable registers of section 8 (E, then the register beside the
+       gate), the gate first passes edge m+3. Read as edge m+2, "taken at the
+       second edge after it is first offered" needs ``pix_tready`` at 1 in
+       cycle m+1 and a capture at m+2, which the gate does not pass. The beat
+       is handshaken but not captured, the discarded frame then consumes the
+       next request's frame, and every later request is paired with the frame
+       after its own.
+     - State that ``pix_tready`` rises and falls only at the edges at which
+       the register beside the unit gate of ``pixel_input`` does, so that it
+       is 1 only in a cycle whose closing edge the gate passes, and that a
+       beat first offered in cycle m is taken at edge m+3 at the earliest.
+     - None yet. The assertion ``ready_clocked`` sees it only in a bench run
+       that pauses the source inside a discarded frame and resumes it with the
+       ``pix_tuser`` beat in each cycle around the gate closing.
+   * - DR-54
+     - major
+     - ``make gate-timing`` runs on the idle run (no request) and the
+       half-load run (the sustained request at half the rate). As section 12
+       defines them, neither holds a rejected descriptor, a frame ended by
+       ``pix_tuser`` or a pause, so no gap of section 8.1 "Gaps within a
+       request sequence" is ever checked. The main case of DR-38, the next
+       frame offered after a normal frame end with no descriptor queued or
+       with CONTROL.pause at 1, is in no gap kind. The gap after ``ten_tlast``
+       ends at once because a beat is already offered, and the held-beat gap
+       needs a beat that ended an open frame.
+     - Define a gap for a beat offered outside an open frame with no request
+       loadable, with the held-beat rows, and run the monitor on a bench run
+       with rejected descriptors, early ``pix_tuser`` beats, frames ahead of
+       their descriptors and pauses. The monitor fails when a gap kind of
+       section 8.1 is never reached.
+     - None yet.
+   * - DR-55
+     - major
+     - Section 8 asserts ``h_wake`` from the cycle after ``frame_offered``,
+       and the flag is set while a beat waits in the skid buffer with no frame
+       command. In a held-beat gap the flag stays set for the whole gap, so
+       ``h_wake`` holds the sequencer, ``pixel_input`` and the horizontal
+       filter open against their closing cycles (3, 3 and 4), and DR-38 stays
+       as it was.
+     - State that ``h_wake`` follows the flag only while an entry is loadable
+       (h != wr) and pause is 0, and that both terms are taken on the ungated
+       clock.
+     - None yet. ``make gate-timing`` sees it once a run reaches a held-beat
+       gap (DR-54).
+   * - DR-56
+     - major
+     - Changed roots and cut points are found with 16,384 random vectors. A
+       change of the writer rule of section 6.3 from G - v_oldest < 8 to < 7
+       differs only where the 16-bit difference is 7, with a probability of
+       2^-16 per vector, so the root is missed with a probability of
+       (1 - 2^-16)^16384 = e^-0.25 = 78%. A node that differs from a routed
+       net only there is cut onto that net in the same way. The proof of
+       step 5 then fails, and the method has no way to add the root.
+     - Decide each root and each cut point with the equivalence checker, and
+       use the random vectors only to find differences early. A root that is
+       not proved equal counts as changed.
+     - The proof of step 5 and the sign-off equivalence fail such a patch
+       rather than pass it. None yet for the detection itself.
+   * - DR-57
+     - major
+     - Section 16 matches registers by name and gives no rule for a register
+       that the patched RTL adds or drops. Every spare flop is a sink of the
+       ungated clock and no spare clock gate exists, so a register added in a
+       gated unit (``pixel_input``, the sequencer) is built on an ungated flop
+       and loads its next state at edges that its unit gate blocks. The root
+       simulation and an equivalence check with registers matched by name
+       compare next-state functions only and do not see the clock.
+     - Require every register that a metal-only change adds to be written on
+       the ungated clock with its enable in its next-state logic, match it to
+       a spare flop by a written list, and stop the script when the clock net
+       of a matched flop differs from the new netlist's. A register that
+       synthesis of the patched RTL drops keeps its flop with its data input
+       tied low.
+     - None yet. The sign-off gate-level simulation sees it only where a
+       bench run changes such a register's input while its gate is closed.
+   * - DR-58
+     - major
+     - Step 4 counts a cell as dead when its outputs reach no live load. A
+       flop that the change leaves without functional loads still drives the
+       scan input of the next flop. If scan pins are not live loads, as in the
+       pass-through scope of section 12, its output is disconnected, which
+       breaks its chain, and tying all its inputs low ties its clock pin,
+       which changes the frozen clock tree.
+     - Count scan inputs as live loads, never disconnect a flop's output or
+       clock pin, and tie only data inputs.
+     - None yet. The scan shift simulation (``make scan-shift``) on the ECO's
+       final netlist and the frozen clock tree would fail such a patch.
+   * - DR-59
+     - major
+     - Step 3 keeps a hold buffer chain in front of a changed register and
+       rewires the chain's input. Hold repair places one chain in front of a
+       group of loads, so a chain that also feeds an unchanged register
+       changes that register too, and the proof of step 5 fails. Where the new
+       cone adds a short path to a register without a chain, the only mend is
+       a spare ``BUFx2`` (one per cluster) or a detour, because no spare is a
+       delay cell and dead cells are reused only for spare masters. The base
+       needed 6,016 hold cells for 16,108 flops and has 7.4 ps of hold slack
+       at FF.
+     - Rewire a chain only when every load it drives is a changed root with
+       the same new function, and otherwise take the new logic to the
+       register's own pin. Allow dead buffers and delay cells, which stay
+       placed, to be reused for hold.
+     - None yet. The proof of step 5, and hold at FF in the ECO's sign-off.
+   * - DR-60
+     - major
+     - The ECO's equivalence is judged against the synthesized netlist of the
+       patched RTL, and the patched RTL is checked by simulation only. No proof
+       connects the patched RTL to a netlist, so a fault of that synthesis is
+       carried into the layout and passes the ECO's equivalence.
+     - Prove the ECO's final netlist equal to the patched RTL, as is done for
+       the base, or also prove the patched synthesized netlist equal to it.
+     - None yet.
+   * - DR-61
+     - minor
+     - Section 15.6 places every point outside the keep-outs within about
+       18 um of a grid cluster. With the grid points at the centres of a
+       10 x 5 division, as the half diagonal implies, the columns at x = 64.5
+       and 90.3 um fall under the halos of the west line-buffer pair (x 45.0
+       to 65.7 and 75.7 to 96.4 um) in the three lower rows. The pin channel
+       between them has no grid cluster, and its point (70.7, 12.9) um is
+       32 um from the nearest one at (38.7, 12.9) um. The 13 points removed
+       agree with the 56 clusters (37 + 19).
+     - Give the distance as measured from the inventory, or add a cluster to
+       each pin channel of the line-buffer array.
+     - None yet. The distances follow from ``spares.tsv``.
+   * - DR-62
+     - minor
+     - The Bufflehead-RSZ Interface Specification, section 3.1, says that after
+       a gap ``pix_tready`` rises 11 cycles after the first offered beat. After
+       a discarded-frame gap the offered beat wakes ``pixel_input`` directly
+       and is taken within three edges, so the statement is false there.
+     - Restrict the statement to gaps after a last output beat or a reset,
+       and give the rise after a pause inside a discarded frame.
+     - None yet.
+   * - DR-63
+     - minor
+     - Three cases of the gap rules of section 8.1. After two rejected
+       descriptors, a second frame made only of the ``pix_tuser`` beat that
+       ended the first has its last beat taken before its request loads, so
+       its gap starts before the load, and the queue read, the sequencer and
+       the frame command then open gates inside it, which the monitor fails.
+       An APB reset alone inside a held-beat gap held by CONTROL.pause returns
+       pause to 0 and the request loads, while the gap ends only at an APB
+       write. A pause of the source inside a discarded frame before its last
+       beat, and the rest of a discarded-frame gap after a descriptor beat
+       has ended it, are not checked.
+     - Start a discarded-frame gap at the later of its last beat and the load
+       of its request, end a held-beat gap also when a reset returns pause to
+       0, and count each pause inside a discarded frame as a gap.
+     - None yet.
+   * - DR-64
+     - minor
+     - The rebuilt base is held to the digest of the final DEF of run 24,
+       which was built with ``make THREADS=8 final``. The plan pins neither the
+       thread count nor the tool versions for the rebuild, so a step whose
+       result depends on them changes the DEF and the ECO cannot be built.
+     - Record the thread count and the tool versions beside the digest and
+       build the base with them, or show once that another thread count gives
+       the same digest.
+     - None yet. The digest check fails the build rather than passing it.
+   * - DR-65
+     - minor
+     - The router may move another net's wire in the ECO stage, which only
+       reports it. A clock net moved this way changes the insertion and skew
+       of a tree that the frozen table keeps, and a moved bus wire eats into
+       the 288 ps of the bus entry.
+     - Keep the clock nets and the bus nets out of the reroute, and fail the
+       stage when one of them changes.
+     - Sign-off timing at both corners sees the effect. None yet for the
+       clock nets themselves.
+   * - DR-66
+     - minor
+     - Step 4 ties the inputs of dead cells low, but the ECO stage inserts no
+       tie cells, and the two tie cells of each cluster already carry 16
+       inputs each (31 gate inputs and the flop's data input). The plan names
+       no tie for a dead cell away from a used cluster.
+     - Tie dead inputs to a tie cell that the patch has freed within a stated
+       distance, and otherwise leave them connected.
+     - None yet.
+   * - DR-67
+     - minor
+     - Section 6.2 says that a request waiting for its frame holds no unit
+       awake. A request loaded on a beat without ``pix_tuser``, which rule 2
+       then drops, waits with its frame command held in ``pixel_input``. That
+       is neither idle state of section 8, so ``pixel_input`` and the
+       horizontal context stay awake until the frame arrives.
+     - Add the state to the idle states, or list it as a known weakness.
+     - None yet.
 
 2 Checks without a finding
 ==========================
@@ -601,3 +797,4 @@ modules and 16 of 20 in the control logic, with the same survivors.
 Open weaknesses stay listed in their rows: DR-28 (whole-beat fetch of zoom
 rows), DR-37 and DR-38 (power in two rare cases), the untested part of
 DR-43, and the cases of DR-48, DR-49 and DR-51 that no bench run reaches.
+DR-53 to DR-67 are open.
