@@ -163,9 +163,11 @@ A beat is transferred on a ``clk`` edge with ``pix_tvalid`` and
 ``pix_tready`` both 1. ``pix_tready`` can be 1 only while a request that has
 been loaded into the horizontal stage is waiting for its frame or reading it.
 It can also fall at any time for flow control. A request is loaded only after
-a beat has been offered outside an open frame, so after a gap ``pix_tready``
-rises 11 ``clk`` cycles after the first offered beat, when a request is
-queued and the queue is otherwise idle. At full load the next frame is loaded
+a beat has been offered outside an open frame, so after a gap that follows
+a last output beat or a reset, ``pix_tready`` rises 11 ``clk`` cycles after
+the first offered beat, when a request is queued and the queue is otherwise
+idle. Inside a discarded request's frame, once the source pauses, the beat
+that it offers next is taken two or more edges after the offer. At full load the next frame is loaded
 as soon as the previous one closes. The outcome of each beat is
 given below, where B = ceil(``frame_width``/8) is the number of beats in a
 row.

@@ -688,8 +688,10 @@ offered outside an open frame, or while a beat waits in the skid buffer with
 no frame command. The flag stays clear while a frame command is on its way to
 ``pixel_input``, or is held there and its frame has not closed at the port,
 because the offered beat then belongs to that command. ``h_wake`` is asserted
-from the cycle after the flag until the horizontal context and its pair
-commands are done. ``v_wake`` is asserted
+from the cycle after the flag, while an entry can be loaded and CONTROL.pause
+is 0, until the horizontal context and its pair commands are done. The flag
+alone wakes nothing, so a beat that waits for its descriptor or for the end
+of a pause holds no gate open. ``v_wake`` is asserted
 while the vertical context loads a request, while a read waits only for its
 wake (its rows written), and while reads are in flight (credits other than
 16). A read that waited while ``v_wake`` was low issues only once ``v_wake``
@@ -706,7 +708,11 @@ beat (section 5.3), which may follow a long pause of the source. While such a
 frame is open, no beat is offered and none waits in the skid buffer, the unit
 gate closes and ``pix_tready`` falls at the same edge, so that no beat can be
 taken at an edge the unit does not see. An offered beat sets the enable
-again, and the beat is taken at the second edge after it is first offered. A
+again. ``pix_tready`` is a register of the unit's gated clock, so it rises
+only at an edge that the gate passes and is 1 only in a cycle whose closing
+edge the gate passes. A beat offered while the unit sleeps is therefore
+taken two or more edges after it is first offered, at an edge that the gate
+passes. A
 beat that waits in the skid buffer with no frame command, which is the
 ``pix_tuser`` beat that ended the previous frame, holds no gate open either.
 ``pix_tready`` stays 0 until the next frame command, and ``h_wake`` opens the
@@ -847,6 +853,11 @@ loaded, because no descriptor has been offered for it or CONTROL.pause is 1,
 and ends at the next beat offered on the descriptor port or at the APB write
 that clears CONTROL.pause. A pixel beat offered in the meantime waits with
 ``pix_tready`` at 0 and does not end it.
+
+A beat offered outside an open frame while its request cannot be loaded
+(no descriptor has been offered for it, or CONTROL.pause is 1) starts a
+held-beat gap in the same way at the edge after the offer, and the gap ends
+in the same way.
 
 In both kinds the closing cycles of the table above apply, apart from the
 rows below. After a discarded-frame gap the opening cycles of the table apply
@@ -1427,9 +1438,11 @@ end, the same point reads 1.7 mV from the supply pins.
 
 The 784 spare gates are 1.0% of the 78,699 placed cells of release 1.1,
 enough for a change of a few control terms in several units at once. The grid
-pitch of about 25.8 um puts every point of the core outside the keep-outs
-within about 18 um of a grid cluster, half the diagonal of a grid cell, so a
-new term gets short wires wherever it lands. The clusters of the control units
+pitch of about 25.8 um puts most of the core outside the keep-outs within
+about 18 um of a grid cluster, half the diagonal of a grid cell. Grid points
+that fall under a macro halo are dropped, so the pin channels of the
+line-buffer array are farther from a grid cluster, up to about 32 um in the
+channel between the west pair. The clusters of the control units
 and unit gates add 19 more where the change is expected. One flop in every
 cluster gives 56 spare flops, close to two for each of the 32 chains.
 
@@ -1508,8 +1521,12 @@ follows.
    cells alone, and each gate is given the nearest free spare of its master,
    or a cell that the change leaves dead. A hold buffer chain in front of a
    changed register stays, and the patch rewires its input.
-4. Cells whose outputs no longer reach a live load are dead. Their outputs
-   are disconnected and their inputs tied low, and they stay placed.
+4. Cells whose outputs no longer reach a live load are dead. Every input of
+   a register, clock gate or macro is a live load, scan and clock pins
+   included, so only combinational cells can be dead. Their outputs are
+   disconnected and their inputs tied to the nearest spare tie-low net, and
+   they stay placed. A tie output is static, so these inputs are not counted
+   against the tie fanout of section 14.1.
 5. The script applies the patch to a copy of the routed netlist and
    simulates every root against the new netlist with fresh vectors. The
    patched database is proved equal to the new synthesized netlist before
@@ -1517,6 +1534,16 @@ follows.
 
 The patch is a list of three commands, which create a net, connect a pin to
 a net and disconnect a pin.
+
+The method covers changes of next-state and enable logic. A change that adds,
+drops or renames a register, or changes a clock pin or an output port, stops
+the script, because a spare flop sits on the ungated clock and a gated
+register cannot be rebuilt on it without changing the clock tree. The random
+vectors find changed roots and cut points, and a root that differs only in
+rare states can be missed. Such a miss cannot pass, because the patched
+database and the ECO's final netlist are both proved equal to the new
+synthesized netlist, and the final netlist is also compared with the patched
+RTL.
 
 16.3 Layout stage
 -----------------
