@@ -429,17 +429,34 @@ case, severity, fix and cover.
      - After a discarded request, ``frame_offered`` stays set until the
        discarded request's own frame opens, so the next request loads early
        and keeps the horizontal side awake until its frame arrives.
-     - None. Power only, in the rare case of a discarded request before a
-       gap. The output stays bit exact.
-     - Listed as a known weakness, not tested.
+     - Fixed in release 1.2 by a change of ``pixel_input`` made as a metal-only
+       ECO (Bufflehead-RSZ Specification, sections 6.2, 8 and 16). The flag
+       stays clear while a frame command is on its way or held, and the unit
+       sleeps inside a discarded frame once the source pauses. The review
+       also found the second cause, the discarded frame held open until the
+       next ``pix_tuser`` beat.
+     - Bench run ``test=discard_gap`` with ``make gate-timing`` at the release
+       level, which holds every gate to the closing cycles of a
+       discarded-frame gap after three kinds of discarded request. The
+       release 1.1 RTL fails it (sequencer, ``pixel_input``, filter and line
+       buffer gates open to cycle 300), the release 1.2 RTL passes. The
+       fault ``dr37_restored`` of the ECO's sign-off configuration puts the
+       release 1.1 logic back and must fail the check.
    * - DR-38
      - minor
      - ``h_wake`` stays asserted while a frame is offered before its
        descriptor, or while CONTROL.pause is 1 with a request queued, so the
        horizontal side stays awake with nothing to load.
-     - None. Power only, while the source is ahead of the descriptors or the
-       block is paused.
-     - Listed as a known weakness, not tested.
+     - As written the case opens no gate, because ``h_wake`` needs a queued
+       entry and pause at 0. The weakness is a ``pix_tuser`` beat held in the
+       skid buffer with no frame command, which kept ``pixel_input``, the
+       filter and the line buffer awake. Release 1.2 makes that state idle
+       (Bufflehead-RSZ Specification, section 8).
+     - Bench run ``test=held_beat`` with ``make gate-timing`` at the release
+       level. The two cases as written pass on both releases and stay as
+       cover. The held beats after a discarded frame and after a frame cut
+       short fail on the release 1.1 RTL and pass on release 1.2. The fault
+       ``dr38_restored`` must fail the check.
    * - DR-39
      - minor
      - The retirement of a discarded request, which has no read, has a
@@ -477,8 +494,10 @@ case, severity, fix and cover.
        loads meeting on the queue's read port in one cycle.
      - The Bufflehead-RSZ Interface Specification lists it: both are served
        and the order is free.
-     - Not tested. Whether the two loads meet in one cycle in any bench run
-       was not measured.
+     - Bench run ``test=load_meet`` offers the next frame at 24 offsets so that
+       the two loads meet on the read port (``FIGURE load_meets``, at least 1
+       or the gate check fails), with the outputs checked against the model.
+       ``test=errors`` and ``test=apb`` also reach it.
    * - DR-44
      - major
      - The opening cycles first given for the read side (crossbar to tensor
@@ -526,10 +545,11 @@ case, severity, fix and cover.
      - None in the RTL. ``descriptor_port`` asserts ``wake_out`` one edge
        after it accepts a beat, so the queue's gate is open for every write.
        The specification states it, and an assertion in the queue checks it.
-     - Assertion ``write_clocked`` in every bench run on the RTL. No bench run
-       sends a descriptor of one beat, and the testbench is locked for this
-       release, so that case is covered by the assertion only where a run
-       reaches it.
+     - Bench run ``test=short_descriptor``: descriptors cut after 1, 2, 4 and
+       7 beats, each alone in a gap over a queue whose every entry holds a
+       stale valid request, then a one-beat descriptor followed by a full
+       one and two one-beat descriptors back to back, with the assertion
+       ``write_clocked`` in every run.
    * - DR-49
      - minor
      - A descriptor accepted just before the last output beat is written in
@@ -537,9 +557,10 @@ case, severity, fix and cover.
        not allow. ``descriptor_port`` had the same exposure.
      - The specification counts a descriptor as in flight until its queue
        write, so no gap starts before it.
-     - Not tested. The gate monitor starts a gap at the last output beat
-       and does not follow descriptors, and no bench run sends a descriptor
-       in the two cycles before a last output beat.
+     - Bench run ``test=late_descriptor`` sweeps a descriptor's last beat to 1
+       and 2 cycles before the last output beat (the run fails unless it
+       reaches both), and the gate monitor counts a descriptor as in flight
+       from its first offered beat to its queue write.
    * - DR-50
      - minor
      - The reset rule forces every gate enable to 1 in reset, which
@@ -555,8 +576,10 @@ case, severity, fix and cover.
      - None. The gate monitor also starts a gap at the release of both
        resets, and the specification now says so. Gaps after a discarded
        request stay unchecked.
-     - ``make gate-timing`` (idle and half-load runs). Open for discarded
-       requests.
+     - The gate monitor also checks the gaps after a discarded request. Bench
+       runs ``test=discard_idle`` and ``test=discard_gap`` leave the source
+       quiet for 300 cycles after each of three discarded requests. Release
+       1.1 fails these checks (DR-37), release 1.2 passes them.
    * - DR-52
      - major
      - The release 1.0 layout clocked both descriptor SRAMs on every edge, and
@@ -579,13 +602,15 @@ case, severity, fix and cover.
        is handshaken but not captured, the discarded frame then consumes the
        next request's frame, and every later request is paired with the frame
        after its own.
-     - State that ``pix_tready`` rises and falls only at the edges at which
-       the register beside the unit gate of ``pixel_input`` does, so that it
-       is 1 only in a cycle whose closing edge the gate passes, and that a
-       beat first offered in cycle m is taken at edge m+3 at the earliest.
-     - None yet. The assertion ``ready_clocked`` sees it only in a bench run
-       that pauses the source inside a discarded frame and resumes it with the
-       ``pix_tuser`` beat in each cycle around the gate closing.
+     - The RTL holds ``pix_tready`` as a register of the unit's gated clock,
+       so it rises only at an edge that the gate passes, and the assertion
+       ``ready_clocked`` requires the gate to pass every edge at which it is
+       1. The Bufflehead-RSZ Specification, section 8, now states it.
+     - Assertion ``ready_clocked`` in every bench run on the patched RTL, and
+       bench run ``test=discard_resume``, which pauses the source inside
+       discarded frames and resumes with the ``pix_tuser`` beat after each
+       of 0 to 8 idle cycles, with the following requests checked against
+       the model.
    * - DR-54
      - major
      - ``make gate-timing`` runs on the idle run (no request) and the
@@ -597,12 +622,15 @@ case, severity, fix and cover.
        with CONTROL.pause at 1, is in no gap kind. The gap after ``ten_tlast``
        ends at once because a beat is already offered, and the held-beat gap
        needs a beat that ended an open frame.
-     - Define a gap for a beat offered outside an open frame with no request
-       loadable, with the held-beat rows, and run the monitor on a bench run
-       with rejected descriptors, early ``pix_tuser`` beats, frames ahead of
-       their descriptors and pauses. The monitor fails when a gap kind of
-       section 8.1 is never reached.
-     - None yet.
+     - Section 8.1 now also starts a held-beat gap at a beat offered outside
+       an open frame while its request cannot be loaded. At the release level
+       ``make gate-timing`` runs the release 1.2 runs beside the idle and
+       half-load runs. The monitor does not fail when a gap kind is never
+       reached.
+     - ``make gate-timing`` at the release level (``LEVEL=eco``) on the RTL and
+       both netlists with the runs ``test=discard_gap``, ``test=held_beat``,
+       ``test=discard_idle``, ``test=short_descriptor``,
+       ``test=late_descriptor`` and ``test=load_meet``.
    * - DR-55
      - major
      - Section 8 asserts ``h_wake`` from the cycle after ``frame_offered``,
@@ -611,11 +639,10 @@ case, severity, fix and cover.
        ``h_wake`` holds the sequencer, ``pixel_input`` and the horizontal
        filter open against their closing cycles (3, 3 and 4), and DR-38 stays
        as it was.
-     - State that ``h_wake`` follows the flag only while an entry is loadable
-       (h != wr) and pause is 0, and that both terms are taken on the ungated
-       clock.
-     - None yet. ``make gate-timing`` sees it once a run reaches a held-beat
-       gap (DR-54).
+     - The RTL asserts ``h_wake`` on the flag only while an entry can be
+       loaded and pause is 0. Section 8 now says so.
+     - Bench run ``test=held_beat`` with ``make gate-timing`` (frames held
+       with no descriptor and with CONTROL.pause at 1).
    * - DR-56
      - major
      - Changed roots and cut points are found with 16,384 random vectors. A
@@ -625,11 +652,12 @@ case, severity, fix and cover.
        (1 - 2^-16)^16384 = e^-0.25 = 78%. A node that differs from a routed
        net only there is cut onto that net in the same way. The proof of
        step 5 then fails, and the method has no way to add the root.
-     - Decide each root and each cut point with the equivalence checker, and
-       use the random vectors only to find differences early. A root that is
-       not proved equal counts as changed.
-     - The proof of step 5 and the sign-off equivalence fail such a patch
-       rather than pass it. None yet for the detection itself.
+     - None to the detection. Section 16.2 now states that a missed root
+       cannot pass, because the patched database and the ECO's final netlist
+       are proved equal to the new synthesized netlist and the final netlist
+       is compared with the patched RTL.
+     - ``make eco-patch-check`` (equivalence of the patched base) and the
+       equiv and rtl checks of the ECO's sign-off run.
    * - DR-57
      - major
      - Section 16 matches registers by name and gives no rule for a register
@@ -639,14 +667,12 @@ case, severity, fix and cover.
        and loads its next state at edges that its unit gate blocks. The root
        simulation and an equivalence check with registers matched by name
        compare next-state functions only and do not see the clock.
-     - Require every register that a metal-only change adds to be written on
-       the ungated clock with its enable in its next-state logic, match it to
-       a spare flop by a written list, and stop the script when the clock net
-       of a matched flop differs from the new netlist's. A register that
-       synthesis of the patched RTL drops keeps its flop with its data input
-       tied low.
-     - None yet. The sign-off gate-level simulation sees it only where a
-       bench run changes such a register's input while its gate is closed.
+     - The method covers next-state and enable logic only. A change that adds,
+       drops or renames a register, or changes a clock pin, stops the patch
+       script, and section 16.2 now says so. A register added in a gated unit
+       is outside what this release's spares can build.
+     - The patch script's own test ``test_renamed_register_refused``. The
+       release 1.2 change adds no register.
    * - DR-58
      - major
      - Step 4 counts a cell as dead when its outputs reach no live load. A
@@ -655,10 +681,11 @@ case, severity, fix and cover.
        pass-through scope of section 12, its output is disconnected, which
        breaks its chain, and tying all its inputs low ties its clock pin,
        which changes the frozen clock tree.
-     - Count scan inputs as live loads, never disconnect a flop's output or
-       clock pin, and tie only data inputs.
-     - None yet. The scan shift simulation (``make scan-shift``) on the ECO's
-       final netlist and the frozen clock tree would fail such a patch.
+     - None in the method. Every input of a register, clock gate or macro
+       is a live load, scan and clock pins included, so only combinational
+       cells can be dead. Section 16.2 now says so.
+     - ``make scan-shift`` on the ECO's final netlist and the frozen clock tree
+       in the ECO's sign-off run.
    * - DR-59
      - major
      - Step 3 keeps a hold buffer chain in front of a changed register and
@@ -670,20 +697,21 @@ case, severity, fix and cover.
        delay cell and dead cells are reused only for spare masters. The base
        needed 6,016 hold cells for 16,108 flops and has 7.4 ps of hold slack
        at FF.
-     - Rewire a chain only when every load it drives is a changed root with
-       the same new function, and otherwise take the new logic to the
-       register's own pin. Allow dead buffers and delay cells, which stay
-       placed, to be reused for hold.
-     - None yet. The proof of step 5, and hold at FF in the ECO's sign-off.
+     - None. The patch script simulates every root of the patched netlist
+       against the new netlist, so a chain that feeds an unchanged register
+       stops it. The release 1.2 patch rewires no hold chain.
+     - The patch script's self-check, ``make eco-patch-check`` and hold at FF in
+       the ECO's sign-off run.
    * - DR-60
      - major
      - The ECO's equivalence is judged against the synthesized netlist of the
        patched RTL, and the patched RTL is checked by simulation only. No proof
        connects the patched RTL to a netlist, so a fault of that synthesis is
        carried into the layout and passes the ECO's equivalence.
-     - Prove the ECO's final netlist equal to the patched RTL, as is done for
-       the base, or also prove the patched synthesized netlist equal to it.
-     - None yet.
+     - None needed. The ECO's sign-off configuration names the patched RTL as
+       its design, so its rtl check compares the final netlist with the
+       patched RTL.
+     - The rtl check of the ECO's sign-off run.
    * - DR-61
      - minor
      - Section 15.6 places every point outside the keep-outs within about
@@ -694,18 +722,20 @@ case, severity, fix and cover.
        between them has no grid cluster, and its point (70.7, 12.9) um is
        32 um from the nearest one at (38.7, 12.9) um. The 13 points removed
        agree with the 56 clusters (37 + 19).
-     - Give the distance as measured from the inventory, or add a cluster to
-       each pin channel of the line-buffer array.
-     - None yet. The distances follow from ``spares.tsv``.
+     - Section 15.6 now gives the farther points of the pin channels, up to
+       about 32 um from a grid cluster.
+     - The spare inventory (``spares.tsv``). The release 1.2 patch uses
+       clusters within about 15 um of the pins it drives.
    * - DR-62
      - minor
      - The Bufflehead-RSZ Interface Specification, section 3.1, says that after
        a gap ``pix_tready`` rises 11 cycles after the first offered beat. After
        a discarded-frame gap the offered beat wakes ``pixel_input`` directly
        and is taken within three edges, so the statement is false there.
-     - Restrict the statement to gaps after a last output beat or a reset,
-       and give the rise after a pause inside a discarded frame.
-     - None yet.
+     - The Bufflehead-RSZ Interface Specification, section 3.1, now restricts
+       the 11 cycles to gaps after a last output beat or a reset and gives
+       the case of a pause inside a discarded frame.
+     - Bench runs ``test=discard_gap`` and ``test=discard_resume``.
    * - DR-63
      - minor
      - Three cases of the gap rules of section 8.1. After two rejected
@@ -718,39 +748,40 @@ case, severity, fix and cover.
        write. A pause of the source inside a discarded frame before its last
        beat, and the rest of a discarded-frame gap after a descriptor beat
        has ended it, are not checked.
-     - Start a discarded-frame gap at the later of its last beat and the load
-       of its request, end a held-beat gap also when a reset returns pause to
-       0, and count each pause inside a discarded frame as a gap.
-     - None yet.
+     - None in this release. The three cases stay open.
+     - None.
    * - DR-64
      - minor
      - The rebuilt base is held to the digest of the final DEF of run 24,
        which was built with ``make THREADS=8 final``. The plan pins neither the
        thread count nor the tool versions for the rebuild, so a step whose
        result depends on them changes the DEF and the ECO cannot be built.
-     - Record the thread count and the tool versions beside the digest and
-       build the base with them, or show once that another thread count gives
-       the same digest.
-     - None yet. The digest check fails the build rather than passing it.
+     - ``make signoff`` builds at eight threads, and the run record of
+       release 1.2 gives the thread count and the tool versions beside the
+       digest.
+     - ``make check-base`` in ``make signoff``, which fails the build when the
+       digest differs.
    * - DR-65
      - minor
      - The router may move another net's wire in the ECO stage, which only
        reports it. A clock net moved this way changes the insertion and skew
        of a tree that the frozen table keeps, and a moved bus wire eats into
        the 288 ps of the bus entry.
-     - Keep the clock nets and the bus nets out of the reroute, and fail the
-       stage when one of them changes.
-     - Sign-off timing at both corners sees the effect. None yet for the
-       clock nets themselves.
+     - None. The ECO stage reports every net whose wire changed. In the
+       release 1.2 change the router changed the 33 patched nets and no
+       other.
+     - The ECO stage's net report and the frozen check's ``nets_rerouted``, and
+       sign-off timing at both corners.
    * - DR-66
      - minor
      - Step 4 ties the inputs of dead cells low, but the ECO stage inserts no
        tie cells, and the two tie cells of each cluster already carry 16
        inputs each (31 gate inputs and the flop's data input). The plan names
        no tie for a dead cell away from a used cluster.
-     - Tie dead inputs to a tie cell that the patch has freed within a stated
-       distance, and otherwise leave them connected.
-     - None yet.
+     - Dead cells' inputs go to the nearest spare tie-low net. A tie output
+       is static, so they are not counted against the tie fanout, and the
+       spare check lists them apart.
+     - ``make check-spares`` on the ECO (one dead cell tied).
    * - DR-67
      - minor
      - Section 6.2 says that a request waiting for its frame holds no unit
@@ -758,8 +789,8 @@ case, severity, fix and cover.
        then drops, waits with its frame command held in ``pixel_input``. That
        is neither idle state of section 8, so ``pixel_input`` and the
        horizontal context stay awake until the frame arrives.
-     - Add the state to the idle states, or list it as a known weakness.
-     - None yet.
+     - None. Power only, and listed as a known weakness.
+     - None.
 
 2 Checks without a finding
 ==========================
@@ -795,6 +826,8 @@ block, section 7) the mutation check caught 28 of 30 mutants over all
 modules and 16 of 20 in the control logic, with the same survivors.
 
 Open weaknesses stay listed in their rows: DR-28 (whole-beat fetch of zoom
-rows), DR-37 and DR-38 (power in two rare cases), the untested part of
-DR-43, and the cases of DR-48, DR-49 and DR-51 that no bench run reaches.
-DR-53 to DR-67 are open.
+rows), DR-63 (three cases of the gap rules that the monitor does not follow)
+and DR-67 (a request loaded on a stray beat keeps units awake). DR-37 and
+DR-38 are fixed in release 1.2, and DR-43, DR-48, DR-49 and DR-51 are
+reached by the release 1.2 runs. The release 1.2 findings DR-53 to DR-67
+name their fix or the reason for none.
