@@ -604,7 +604,7 @@ eco-synth: $(ECO_NETLIST)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-base check-base
+.PHONY: signoff signoff-base check-base base-threads
 
 # The base that the ECO starts from must be the one that was signed off. The
 # digest of its final DEF was taken from the base's sign-off run, and the
@@ -614,10 +614,13 @@ BASE_DIGEST := runs/base_digest.sha256
 check-base: $(FLOW_DIR)/final.def
 	sha256sum --check --strict $(BASE_DIGEST)
 
+base-threads:
+	@test "$(THREADS)" = 8 || { echo "the base's digest was taken at THREADS=8, not $(THREADS)"; exit 1; }
+
 # Release 1.2: the base rebuilt and held to its digest, the ECO on it, the
 # ECO's whole sign-off run, then the project's own checks on the ECO. Every
 # check runs even when an earlier one misses.
-signoff: final eco-final
+signoff: base-threads final eco-final
 	@status=0; \
 	$(MAKE) --no-print-directory check-base || status=1; \
 	signoff run signoff/$(TOP)_eco.toml --record --out $(BUILD)/signoff || status=1; \
