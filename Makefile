@@ -17,9 +17,9 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_FLOW_DIR  := $(ECO_DIR)/flow
 
-# Level that the views and the project's checks judge: the base layout, or
-# with LEVEL=eco the release's ECO layout and its patched sources.
-LEVEL ?= base
+# Level that the views and the project's checks judge: the release's ECO
+# layout and its patched sources, or with LEVEL=base the base layout.
+LEVEL ?= eco
 ifeq ($(LEVEL),eco)
 LEVEL_BUILD   := $(ECO_DIR)
 LEVEL_FLOW    := $(ECO_FLOW_DIR)
@@ -177,7 +177,7 @@ $(FLOW_DIR)/final_%.sdc: constraints/%.sdc
 final: $(FINAL_VIEWS) $(SHIFT_SLACK) $(FLOW_DIR)/final.gds \
        $(FLOW_DIR)/final_func.sdc $(FLOW_DIR)/final_shift.sdc
 # The README's picture is this file, committed with its generator.
-picture: $(FLOW_DIR)/final.png
+picture: $(LEVEL_FLOW)/final.png
 	cp $< doc/layout.png
 
 # ----------------------------------------------------------------------------
@@ -462,8 +462,8 @@ ci:
 	$(MAKE) check-route
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	$(MAKE) check-spares
-	$(MAKE) equivalence
+	$(MAKE) LEVEL=base check-spares
+	$(MAKE) LEVEL=base equivalence
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(BUILD)/signoff-ci-eco
 	$(MAKE) LEVEL=eco gate-timing-rtl
 	$(MAKE) eco-patch-check
