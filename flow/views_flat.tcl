@@ -47,6 +47,7 @@ foreach clock [lsort [dict keys $references]] {
     puts $report [format "%-10s %-10s %-6s %-5s %s" register $clock pin - [lindex $pins 0]]
 }
 if {$mode eq "func"} {
+    report_ports $report
     report_bounded_insertion $report input
     report_bounded_paths $report
 }

@@ -146,6 +146,23 @@ proc report_interfaces {channel} {
     set ::sta_crpr_enabled 1
 }
 
+# Worst setup and hold slack of every interface port on its own. A model
+# that is optimistic on one port can hide a miss at the top even where
+# another port is the worst of its interface.
+proc report_ports {channel} {
+    dict for {name sides} $::interfaces {
+        dict for {side patterns} $sides {
+            set from [expr {$side eq "input" ? "-from" : "-to"}]
+            foreach port [get_ports $patterns] {
+                foreach {check delay} {setup max hold min} {
+                    puts $channel [format "%-10s %-10s %-6s %-5s %10s" pin [get_full_name $port] $side \
+                                       $check [worst_slack $delay $from $port]]
+                }
+            }
+        }
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Clock insertion of the bounded ports
 # ----------------------------------------------------------------------------

@@ -55,4 +55,5 @@ read_sdc $::env(VIEW_MODEL_SDC)
 
 set report [open $output w]
 report_interfaces $report
+report_ports $report
 close $report

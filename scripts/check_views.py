@@ -16,7 +16,8 @@ from view_reports import read_report
 # the reference register and the port register, which the flat report
 # gives, and by rounding. Rows without a credit keep the fixed bound. The
 # bounded ports' rows may be pessimistic by the clock terms that the bounds
-# around the model leave, derived path by path from the flat reports.
+# around the model leave, derived path by path from the flat reports. The
+# model is also held to the optimism bound on every interface port alone.
 PESSIMISM_PS = 12.0
 OPTIMISM_PS = 1.0
 ROUNDING_PS = 1.5
@@ -84,6 +85,9 @@ def check_model(options):
     try:
         rows, faults = compare(flat, top, keys, pessimism)
         lines = table(rows)
+        port_lines, port_faults = compare_ports(flat, top)
+        lines += port_lines
+        faults += port_faults
         for key in BOUNDED:
             if flat["slack"].get(key) is not None:
                 pair_lines, pair_faults = compare_pairs(flat, terms, top, key)
@@ -92,6 +96,38 @@ def check_model(options):
     except ValueError as error:
         return [], [str(error)]
     return lines, faults
+
+
+def compare_ports(flat, view):
+    """Optimism of the model on each interface port alone. Only the upper
+    bound applies, because a port's reconvergence credit is not reported."""
+    if not flat["pin"]:
+        raise ValueError("flat report: no port rows")
+    faults = []
+    worst = None
+    compared = untimed = 0
+    for key in sorted(set(flat["pin"]) | set(view["pin"])):
+        name = " ".join(key)
+        if key not in flat["pin"] or key not in view["pin"]:
+            faults.append(f"port {name}: no row in the {'view' if key in flat['pin'] else 'flat report'}")
+            continue
+        reference, value = flat["pin"][key], view["pin"][key]
+        if reference is None and value is None:
+            untimed += 1
+            continue
+        if reference is None or value is None:
+            shown = ["none" if x is None else f"{x:.1f}" for x in (reference, value)]
+            faults.append(f"port {name}: timed on one side only (flat {shown[0]}, view {shown[1]})")
+            continue
+        compared += 1
+        difference = value - reference
+        if worst is None or difference > worst[0]:
+            worst = (difference, name)
+        if difference > OPTIMISM_PS:
+            faults.append(f"port {name}: {value:.1f} ps against {reference:.1f} ps flat")
+    shown = "none" if worst is None else f"{worst[0]:+.1f} ({worst[1]})"
+    return [f"{'ports':<11} {compared} port checks compared, {untimed} untimed on both sides, "
+            f"most optimistic {shown}"], faults
 
 
 # Messages of the timing tool while it reads the constraints, between the two

@@ -12,15 +12,15 @@ def number(text):
 
 
 def read_report(path, slack=True):
-    """Slacks, clock arrivals, reference registers, the clock insertion of
-    the bounded ports and their paths register by register in one timing
-    report.
+    """Slacks by interface and by port, clock arrivals, reference
+    registers, the clock insertion of the bounded ports and their paths
+    register by register in one timing report.
     A line that does not parse is an error, and so is a report without a
     slack row unless slack is False."""
     lines = Path(path).read_text().splitlines()
     if not lines or tuple(lines[0].split()) != COLUMNS:
         raise ValueError(f"{path} does not start with the columns {' '.join(COLUMNS)}")
-    report = {"slack": {}, "credit": {}, "insertion": {}, "reference": {}, "register": {},
+    report = {"slack": {}, "credit": {}, "pin": {}, "insertion": {}, "reference": {}, "register": {},
               "bounded": {}, "port": {}, "path": {}, "group": {}, "arrival": {}, "slew": {}}
     for line in lines[1:]:
         words = line.split()
@@ -28,7 +28,7 @@ def read_report(path, slack=True):
             raise ValueError(f"{path}: cannot read '{line}'")
         kind, name, side, check, value = words
         try:
-            if kind in ("slack", "credit"):
+            if kind in ("slack", "credit", "pin"):
                 report[kind][(name, side, check)] = number(value)
             elif kind == "register":
                 report["register"][name] = value
