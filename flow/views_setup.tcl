@@ -125,21 +125,24 @@ proc report_interfaces {channel} {
                            [worst_slack $delay]]
     }
 
-    # Reconvergence credit of each interface's worst path. A timing model
-    # fixes the reference register's arrival and cannot take it.
+    # Reconvergence credit of each interface's worst path, and of the bounded
+    # ports' setup, which counts from a reference register in shift mode. A
+    # timing model fixes the reference register's arrival and cannot take it.
     set ::sta_crpr_enabled 0
-    dict for {name sides} $::interfaces {
-        dict for {side patterns} $sides {
-            set ports [get_ports $patterns]
-            set from [expr {$side eq "input" ? "-from" : "-to"}]
-            foreach {check delay} {setup max hold min} {
-                set without [worst_slack $delay $from $ports]
-                set ::sta_crpr_enabled 1
-                set with [worst_slack $delay $from $ports]
-                set ::sta_crpr_enabled 0
-                set credit [expr {$with eq "none" || $without eq "none" ? "none" \
-                                  : [format %.1f [expr {$with - $without}]]}]
-                puts $channel [format "%-10s %-10s %-6s %-5s %10s" credit $name $side $check $credit]
+    foreach {groups checks} [list $::interfaces {setup max hold min} $::bounded_ports {setup max}] {
+        dict for {name sides} $groups {
+            dict for {side patterns} $sides {
+                set ports [get_ports $patterns]
+                set from [expr {$side eq "input" ? "-from" : "-to"}]
+                foreach {check delay} $checks {
+                    set without [worst_slack $delay $from $ports]
+                    set ::sta_crpr_enabled 1
+                    set with [worst_slack $delay $from $ports]
+                    set ::sta_crpr_enabled 0
+                    set credit [expr {$with eq "none" || $without eq "none" ? "none" \
+                                      : [format %.1f [expr {$with - $without}]]}]
+                    puts $channel [format "%-10s %-10s %-6s %-5s %10s" credit $name $side $check $credit]
+                }
             }
         }
     }
