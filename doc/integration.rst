@@ -351,6 +351,18 @@ the pixel outputs and about 11 ps on the other outputs at SS, and the views
 read within 0.6 ps of the flat timing with the credit taken off. Inputs
 agree to 0.9 ps.
 
+The model is also compared port by port, and must read at most 1 ps above
+the flat timing on every interface port, for setup and hold. A top can
+therefore take the model as at most 1 ps optimistic on any port, at the
+clock and data edges of the constraints' driving cell. On the release 1.2
+base and ECO (commit 7905a64) the most optimistic port read 0.3 ps above
+the flat timing, at FF. Away from that drive, the model's setup table for
+``ten_tready`` followed the flat timing to 0.04 ps for clock edges of 0 to
+80 ps at the block's pin, measured at SS on that port only. In shift mode
+the scan ports count from a reference register like the interfaces, and
+their rows may read pessimistic by their own reconvergence credit (16.6 ps
+on the scan outputs at TT).
+
 The ports bounded without clock latency (section 6) are compared for setup
 only, because they have no hold bound. The model is timed with the bounds
 of ``bufflehead_rsz_func_model.sdc``, and the check fails when either side
@@ -428,6 +440,8 @@ The following was not run or cannot be judged from the views:
   has not been compared with another extractor.
 * The abstract was routed against but not compared with the GDS, shape by
   shape.
+* The model is held to an upper bound on each port, and to a lower bound
+  only on the worst port of each interface.
 * The timing models have no power, noise or shift-mode data. The clock
   crossing bounds inside the block cannot be timed through a model. The
   port bounds around a model were checked with the clock port driven as in

@@ -336,8 +336,112 @@ registers then still lie 1.6 ps below the insertion of their bounds, so
 those bounds stay pessimistic for an edge that slow at the block's pin. This
 was measured on those two registers only and not through the model.
 
-9. Not checked
-==============
+9. Release 1.2 base and ECO
+===========================
+
+The final databases, netlists and parasitics of the release 1.2 base and
+ECO layouts were copied into a fresh build, and the model and constraint
+read-back targets of ``make views`` were run at SS, TT and FF with
+``LEVEL=base`` and ``LEVEL=eco`` (``make THREADS=4``, with ``-o`` on the
+final databases) on commit 7905a64. The GDS, abstract, netlist check and
+power windows were not rerun. The base and the ECO read the same figures
+on every row given here.
+
+The spare cell run (Run record: spare cells, section 4) failed the model
+read-back on the setup of ``ten_tready``, 2.1 ps above the flat timing at
+SS. That miss did not recur. The base copied here is a different build from
+that run. Its flat ``ten_tready`` setup is 44.2 ps at SS against 45.5 ps,
+and the worst path ends on ``u_tensor_output.ten_tvalid$_DFFE_PP_`` rather
+than ``count[3]``, through the same unit gate. The table gives the row in
+ps.
+
+=======  ======  =====  ====  ==========
+Corner   Flat    Model  Diff  Spare run
+=======  ======  =====  ====  ==========
+SS       44.2    44.2   +0.0  +2.1
+TT       135.8   135.9  +0.1  +2.1
+FF       190.0   190.2  +0.2  +1.1
+=======  ======  =====  ====  ==========
+
+The path was then timed flat at SS under the constraints that the model is
+written from, in one-off sessions that are not kept. With the launch of
+``ten_tready`` held at a fixed time, the setup that the path needs follows
+the model's table to 0.04 ps or better at every clock pin slew from 0 to
+80 ps and data slew from 0 to 40 ps. Both fall as the clock edge slows,
+because the tree's insertion grows. The table gives the need of the falling
+data edge at zero data slew in ps.
+
+=========================  ======  ======  ======
+Clock pin slew (ps)        0       20      40
+=========================  ======  ======  ======
+Model table                31.24   26.70   22.43
+Flat, fixed launch         31.24   26.70   22.43
+Flat, reference held       31.25   31.73   32.16
+Reference register, late   267.89  272.92  277.62
+=========================  ======  ======  ======
+
+The constraints count the input budget from the clock pin of a reference
+register (``spare_c00_flop_0`` on this base), whose arrival grows with the
+clock slew as well. A need taken from the slack with that arrival held at
+its zero-slew value rises with the slew, as the third row shows. The spare
+cell run's figures of 31.9, 32.4 and 32.8 ps show the same pattern, so the
+flat path does not in fact rise where the model falls. Its 2.2 ps at zero
+slew could not be measured again, because that database was not available.
+
+The model check had compared only the worst port of each interface. The
+flat and top sessions now give the worst setup and hold slack of every
+interface port, and the check holds each port to the same 1 ps above the
+flat timing. A port's reconvergence credit is not reported, so there is no
+lower bound per port. All 2,978 timed port checks passed at each corner,
+and 186 checks of unused inputs (64 bits of ``pix_tdata``, 29 of
+``apb_pwdata``) found no path on either side. The most optimistic reads
+were +0.1 ps at SS, +0.2 ps at TT and +0.3 ps at FF, all on inputs::
+
+   tensor      input   setup       44.2      44.2    +0.0     -1.5
+   ports       2978 port checks compared, 186 untimed on both sides, most optimistic +0.1 (apb_paddr[10] input hold)
+   PASS model build/eco/views/work/top_SS.rpt
+
+The shift mode constraint read-back failed at TT on the scan outputs, which
+read 16.6 ps below the flat timing against the fixed 12 ps. In shift mode
+the scan ports count from a reference register, so the flat timing takes
+reconvergence credit on them, which the flat session reported only for the
+five interfaces. The credit is now reported for the bounded ports' setup
+too. It is 10.5, 16.6 and 5.8 ps on the scan outputs at SS, TT and FF,
+equal to each difference, and 0.0 on every other bounded row. The table
+gives the scan output row in ps.
+
+======  ======  ======  =====  ==============  =============
+Corner  Flat    View    Diff   Allowed before  Allowed after
+======  ======  ======  =====  ==============  =============
+SS      5588.0  5577.5  -10.5  12.0            12.0
+TT      5698.0  5681.4  -16.6  12.0 (failed)   18.1
+FF      5741.4  5735.6  -5.8   12.0            7.3
+======  ======  ======  =====  ==============  =============
+
+Every model and constraint read-back then passed at the three corners, on
+the base and on the ECO.
+
+The changed checks were run on the bad inputs below, at SS for the model
+and at TT for the shift constraints, in ``build/views_demo`` with the top
+session and check of ``make views``. Each failed as the table shows.
+
+==============================================  =====================================================================
+Bad input                                       Result
+==============================================  =====================================================================
+Setup arc of ``pix_tdata[96]`` lowered by 5 ps  ``FAULT port pix_tdata[96] input setup: 162.3 ps against 157.2 ps
+                                                flat``, while the pixel input row passed, as did the previous check
+Setup arc of ``ten_tready`` lowered by 2.1 ps   ``FAULT tensor input setup: 46.3 ps against 44.2 ps flat, 1.5 ps
+                                                allowed``, and the port row
+Port rows removed from the flat timing          ``FAULT flat report: no port rows``
+Setup row of ``ten_tready`` removed from the    ``FAULT port ten_tready input setup: no row in the view``
+top report
+Scan output credit set to 0 in shift mode       ``FAULT scan output setup: 5681.4 ps against 5698.0 ps flat, 1.5 ps
+                                                allowed``
+Bounded ports' credit rows removed              the same fault with 12.0 ps allowed
+==============================================  =====================================================================
+
+10. Not checked
+===============
 
 The GDS holds the SRAMs as empty cells. The SPEF was not compared with
 another extractor, and the abstract was not compared with the GDS. The
@@ -346,4 +450,7 @@ SRAM views. The clock crossing bounds lie inside the block and cannot be
 timed through a model. The bounded ports have no hold bound, so only setup
 was compared for them. Up to 1.2 ps of their read-back rests on the
 rounding allowance, because the clock slew at the model's pin in the
-read-back top was not derived path by path.
+read-back top was not derived path by path. Each port of the model is held to
+an upper bound only. The model's tables were compared with the flat timing
+away from the constraints' drive on ``ten_tready`` alone, at SS on the
+base.
