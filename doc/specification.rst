@@ -1467,7 +1467,9 @@ gates leak under 1 uW at the typical corner. The rest of the power increase
 is in the clock root and the tree, which reaches the 56 spare flops spread
 over the core with 60 more buffers. The spare flops lower the gated share by
 0.4 points. Both block power targets hold. The read-back of the timing models
-misses its bound on one row (Run record: spare cells, section 4).
+missed its bound on one row in that run (Run record: spare cells, section 4)
+and passes on the release 1.2 base and ECO (Run record: hand-off views,
+section 9).
 
 16 Metal-only changes
 =====================
