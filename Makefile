@@ -604,7 +604,7 @@ eco-synth: $(ECO_NETLIST)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-base check-base base-threads
+.PHONY: signoff signoff-base check-base base-threads base-digest
 
 # The base that the ECO starts from must be the one that was signed off. The
 # digest of its final DEF was taken from the base's sign-off run, and the
@@ -613,6 +613,10 @@ BASE_DIGEST := runs/base_digest.sha256
 
 check-base: $(FLOW_DIR)/final.def
 	sha256sum --check --strict $(BASE_DIGEST)
+
+# Writes the digest from the base's own sign-off build.
+base-digest: $(FLOW_DIR)/final.def
+	sha256sum $< > $(BASE_DIGEST)
 
 base-threads:
 	@test "$(THREADS)" = 8 || { echo "the base's digest was taken at THREADS=8, not $(THREADS)"; exit 1; }
