@@ -516,7 +516,8 @@ bench-limits:
 
 # The release's extra runs reach the gaps after discarded requests and the
 # held beats, which the release 1.1 runs do not.
-GATE_RUNS_eco  := halfload idle short_descriptor late_descriptor discard_idle load_meet discard_gap held_beat
+GATE_RUNS_eco  := halfload idle short_descriptor late_descriptor discard_idle load_meet discard_gap held_beat \
+                  discard_resume
 GATE_OPTIONS    = $(if $(filter eco,$(LEVEL)),--source $(ECO_SRC) --runs $(GATE_RUNS_eco))
 
 # Clock gates closed between requests, on the RTL and both netlists. Every

@@ -1,6 +1,6 @@
 # Testbench of release 1.2 against release 1.1: gap runs and gate monitor windows. make applies it to a copy of tb/.
 diff --git a/tb/bufflehead_rsz_tb.sv b/tb/bufflehead_rsz_tb.sv
-index fa2ccc7..d7c078e 100644
+index fa2ccc7..3640a8e 100644
 --- a/tb/bufflehead_rsz_tb.sv
 +++ b/tb/bufflehead_rsz_tb.sv
 @@ -230,6 +230,8 @@ module bufflehead_rsz_tb;
@@ -30,7 +30,7 @@ index fa2ccc7..d7c078e 100644
    } stream_item_t;
  
    stream_item_t stream_queue [$];
-@@ -352,6 +358,11 @@ module bufflehead_rsz_tb;
+@@ -352,6 +358,15 @@ module bufflehead_rsz_tb;
    int           frames_opened = 0;
    longint       frame_start_cycle = 0;
  
@@ -39,10 +39,14 @@ index fa2ccc7..d7c078e 100644
 +  bit           pixel_discarded = 1'b0;
 +  bit           pixel_open_end = 1'b0;
 +
++  // The source offers no new beat once pixel_pause_at beats have been taken
++  // (-1 never pauses), which holds it inside a frame
++  int           pixel_pause_at = -1;
++
    function automatic void next_pixel_beat();
      int kind;
      int low;
-@@ -395,6 +406,8 @@ module bufflehead_rsz_tb;
+@@ -395,12 +410,15 @@ module bufflehead_rsz_tb;
          if (!pixel_active && stream_queue.size() != 0
              && cycle >= longint'(stream_queue[0].not_before)) begin
            pixel_record = stream_queue[0].record;
@@ -51,7 +55,35 @@ index fa2ccc7..d7c078e 100644
            void'(stream_queue.pop_front());
            pixel_row = 0;
            pixel_beat = 0;
-@@ -704,17 +717,42 @@ module bufflehead_rsz_tb;
+           pixel_active = 1'b1;
+         end
+-        if (pixel_active && !chance(pixel_random, pixel_gap_percent)) begin
++        if (pixel_active && !(pixel_pause_at >= 0 && pixel_beats_accepted >= pixel_pause_at)
++            && !chance(pixel_random, pixel_gap_percent)) begin
+           next_pixel_beat();
+           pixel_presenting = 1'b1;
+         end
+@@ -424,6 +442,19 @@ module bufflehead_rsz_tb;
+     end
+   end
+ 
++  // Idle cycles of the source before the beat it last offered after a pause
++  int           source_idle = 0;
++  int           source_idle_before_offer = 0;
++  bit           source_was_valid = 1'b0;
++
++  always @(posedge clk) begin
++    if (pix_tvalid === 1'b1 && !source_was_valid) begin
++      source_idle_before_offer = source_idle;
++    end
++    source_idle = pix_tvalid === 1'b1 ? 0 : source_idle + 1;
++    source_was_valid = pix_tvalid === 1'b1;
++  end
++
+   function automatic bit pixel_source_idle();
+     return stream_queue.size() == 0 && !pixel_active && !pixel_presenting;
+   endfunction
+@@ -704,17 +735,42 @@ module bufflehead_rsz_tb;
      end
    endtask
  
@@ -98,7 +130,7 @@ index fa2ccc7..d7c078e 100644
        expected_queue.push_back(r);
      end
    endtask
-@@ -1520,6 +1558,363 @@ module bufflehead_rsz_tb;
+@@ -1520,6 +1576,442 @@ module bufflehead_rsz_tb;
      apb_check(ADDR_STATUS, 32'h0);
    endtask
  
@@ -433,6 +465,85 @@ index fa2ccc7..d7c078e 100644
 +    check_expected_totals();
 +  endtask
 +
++  // The pixel_input gate closes two to three cycles into a pause of the
++  // source inside a discarded frame. Each pause below ends after 0 to 8 idle
++  // cycles, so the next beat, or the pix_tuser beat that ends the frame, is
++  // offered before, at and after the closing edge. The pause falls after the
++  // first beat, after the first row and after the last beat.
++  localparam int RESUME_IDLE_MAX = 8;
++  localparam int RESUME_PLACES   = 3;
++
++  function automatic int frame_beats(input int r);
++    logic [63:0] record;
++    record = stream_memory[request_record[r]];
++    return (int'(record[12:0]) + 7) / 8 * int'(record[28:16]);
++  endfunction
++
++  task automatic run_discard_resume();
++    bit reached [I_DISCARD:I_DISCARD + 2][RESUME_PLACES][RESUME_IDLE_MAX + 1];
++    load_case("discard_idle");
++    foreach (reached[r, place, idle]) begin
++      reached[r][place][idle] = 1'b0;
++    end
++    send_request(I_GOOD);
++    wait_outputs(3000, "first request");
++    clk_cycles(40);
++
++    for (int r = I_DISCARD; r < I_DISCARD + 3; r++) begin
++      int beats;
++      int places [RESUME_PLACES];
++      beats = frame_beats(r);
++      places = '{1, 2, beats};
++      for (int place = 0; place < RESUME_PLACES; place++) begin
++        // A one-beat frame has only the pause after its last beat
++        if (places[place] > beats || (place < RESUME_PLACES - 1 && places[place] == beats)) begin
++          continue;
++        end
++        step($sformatf("discarded request %0d paused after beat %0d of %0d", r, places[place],
++                       beats));
++        for (int idle = 0; idle <= RESUME_IDLE_MAX; idle++) begin
++          int waited;
++          send_descriptor(r);
++          send_descriptor(I_GOOD);
++          wait_descriptors();
++          pixel_pause_at = pixel_beats_accepted + places[place];
++          send_frame(r);
++          expect_request(r);
++          send_frame(I_GOOD);
++          expect_request(I_GOOD);
++
++          waited = 0;
++          while (pixel_beats_accepted < pixel_pause_at && waited < 3000) begin
++            clk_cycles(1);
++            waited++;
++          end
++          if (pixel_beats_accepted < pixel_pause_at) begin
++            error($sformatf("discarded request %0d: %0d of %0d beats taken before the pause", r,
++                            pixel_beats_accepted - (pixel_pause_at - places[place]),
++                            places[place]));
++          end
++          source_idle_before_offer = 0;
++          clk_cycles(idle);
++          pixel_pause_at = -1;
++
++          wait_outputs(3000, "request after a paused discarded frame");
++          if (source_idle_before_offer <= RESUME_IDLE_MAX) begin
++            reached[r][place][source_idle_before_offer] = 1'b1;
++          end
++          clk_cycles(40);
++        end
++      end
++    end
++
++    foreach (reached[r, place, idle]) begin
++      if (!reached[r][place][idle] && (place == RESUME_PLACES - 1 || frame_beats(r) > 2)) begin
++        error($sformatf("discarded request %0d: no resume after %0d idle cycles in pause %0d of 3",
++                        r, idle, place + 1));
++      end
++    end
++    check_expected_totals();
++  endtask
++
 +  // Request numbers in the load_meet vectors
 +  localparam int M_LONG  = 0;
 +  localparam int M_SHORT = 1;
@@ -462,7 +573,7 @@ index fa2ccc7..d7c078e 100644
    // ==========================================================================
    // Main sequence
    // ==========================================================================
-@@ -1612,6 +2007,12 @@ module bufflehead_rsz_tb;
+@@ -1612,6 +2104,13 @@ module bufflehead_rsz_tb;
        "errors":   run_mix("errors");
        "apb":      run_apb();
        "resets":   run_resets();
@@ -472,6 +583,7 @@ index fa2ccc7..d7c078e 100644
 +      "discard_idle":     run_discard_idle();
 +      "discard_gap":      run_discard_gap();
 +      "held_beat":        run_held_beat();
++      "discard_resume":   run_discard_resume();
        default:    error($sformatf("unknown test %s", test_name));
      endcase
  

@@ -57,7 +57,8 @@ top      = "bufflehead_rsz_tb"
 files    = ["build/eco/src/tb/sram/fakeram_256x64.sv", "build/eco/src/tb/sram/fakeram7_64x256.sv",
             "build/eco/src/tb/passthrough_agent.sv", "build/eco/src/tb/bufflehead_rsz_tb.sv"]
 plusargs = ["+test=short_descriptor", "+test=late_descriptor", "+test=discard_idle",
-            "+test=load_meet", "+test=discard_gap", "+test=held_beat"]
+            "+test=load_meet", "+test=discard_gap", "+test=held_beat",
+            "+test=discard_resume"]
 
 # ----------------------------------------------------------------------------
 # Scan
