@@ -1,6 +1,6 @@
 # Testbench of release 1.2 against release 1.1: gap runs and gate monitor windows. make applies it to a copy of tb/.
 diff --git a/tb/bufflehead_rsz_tb.sv b/tb/bufflehead_rsz_tb.sv
-index fa2ccc7..3640a8e 100644
+index fa2ccc7..af81453 100644
 --- a/tb/bufflehead_rsz_tb.sv
 +++ b/tb/bufflehead_rsz_tb.sv
 @@ -230,6 +230,8 @@ module bufflehead_rsz_tb;
@@ -130,7 +130,7 @@ index fa2ccc7..3640a8e 100644
        expected_queue.push_back(r);
      end
    endtask
-@@ -1520,6 +1576,442 @@ module bufflehead_rsz_tb;
+@@ -1520,6 +1576,443 @@ module bufflehead_rsz_tb;
      apb_check(ADDR_STATUS, 32'h0);
    endtask
  
@@ -527,6 +527,7 @@ index fa2ccc7..3640a8e 100644
 +          pixel_pause_at = -1;
 +
 +          wait_outputs(3000, "request after a paused discarded frame");
++          $display("resumed after %0d idle cycles", source_idle_before_offer);
 +          if (source_idle_before_offer <= RESUME_IDLE_MAX) begin
 +            reached[r][place][source_idle_before_offer] = 1'b1;
 +          end
@@ -573,7 +574,7 @@ index fa2ccc7..3640a8e 100644
    // ==========================================================================
    // Main sequence
    // ==========================================================================
-@@ -1612,6 +2104,13 @@ module bufflehead_rsz_tb;
+@@ -1612,6 +2105,13 @@ module bufflehead_rsz_tb;
        "errors":   run_mix("errors");
        "apb":      run_apb();
        "resets":   run_resets();
