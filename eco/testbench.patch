@@ -1,6 +1,6 @@
 # Testbench of release 1.2 against release 1.1: gap runs and gate monitor windows. make applies it to a copy of tb/.
 diff --git a/tb/bufflehead_rsz_tb.sv b/tb/bufflehead_rsz_tb.sv
-index fa2ccc7..af81453 100644
+index fa2ccc7..5250b36 100644
 --- a/tb/bufflehead_rsz_tb.sv
 +++ b/tb/bufflehead_rsz_tb.sv
 @@ -230,6 +230,8 @@ module bufflehead_rsz_tb;
@@ -130,7 +130,7 @@ index fa2ccc7..af81453 100644
        expected_queue.push_back(r);
      end
    endtask
-@@ -1520,6 +1576,443 @@ module bufflehead_rsz_tb;
+@@ -1520,6 +1576,511 @@ module bufflehead_rsz_tb;
      apb_check(ADDR_STATUS, 32'h0);
    endtask
  
@@ -545,6 +545,74 @@ index fa2ccc7..af81453 100644
 +    check_expected_totals();
 +  endtask
 +
++  // Three cases of the gap rules that no other run reaches. Request 3 of the
++  // discard_idle vectors has a frame of one pix_tuser beat, which also ends
++  // the frame before it.
++  task automatic run_gap_rules();
++    longint start;
++    load_case("discard_idle");
++    send_request(I_GOOD);
++    wait_outputs(3000, "first request");
++    clk_cycles(40);
++
++    step("two discarded requests, the second frame made of the beat that ends the first");
++    send_descriptor(I_DISCARD);
++    send_descriptor(I_DISCARD + 2);
++    send_descriptor(I_GOOD);
++    wait_descriptors();
++    send_frame(I_DISCARD);
++    expect_request(I_DISCARD);
++    send_frame(I_DISCARD + 2);
++    expect_request(I_DISCARD + 2);
++    while (!pixel_source_idle()) begin
++      clk_cycles(1);
++    end
++    start = cycle;
++    clk_cycles(150);
++    level_check(1, "with a request queued behind two discarded ones");
++    wait_until(start + 300);
++    send_frame(I_GOOD);
++    expect_request(I_GOOD);
++    wait_outputs(3000, "request after two discarded ones");
++    clk_cycles(40);
++
++    step("descriptor sent inside the quiet source after a discarded frame");
++    send_request(I_DISCARD);
++    while (!pixel_source_idle()) begin
++      clk_cycles(1);
++    end
++    clk_cycles(150);
++    send_descriptor(I_GOOD);
++    wait_descriptors();
++    clk_cycles(150);
++    send_frame(I_GOOD);
++    expect_request(I_GOOD);
++    wait_outputs(3000, "request after a descriptor in the quiet source");
++    clk_cycles(40);
++    check_expected_totals();
++
++    // The request runs while the APB side is still in reset, so its completion
++    // may not be counted. Only the outputs and STATUS are checked after it.
++    step("APB reset alone while a beat waits with CONTROL.pause at 1");
++    apb_write(ADDR_CONTROL, 32'h1);
++    send_descriptor(I_GOOD);
++    wait_descriptors();
++    send_frame(I_GOOD);
++    hold_check(300, "while paused");
++    expect_request(I_GOOD);
++    @(negedge pclk);
++    apb_reset(minimum_reset_ns());
++    pclk_cycles(8);
++    apb_check(ADDR_CONTROL, 32'h0);
++    wait_outputs(3000, "request released by the APB reset");
++    clk_cycles(100);
++    pclk_cycles(4);
++    apb_check(ADDR_STATUS, 32'h0);
++    if (requests_done != requests_expected) begin
++      error($sformatf("%0d requests completed, %0d sent", requests_done, requests_expected));
++    end
++  endtask
++
 +  // Request numbers in the load_meet vectors
 +  localparam int M_LONG  = 0;
 +  localparam int M_SHORT = 1;
@@ -574,7 +642,7 @@ index fa2ccc7..af81453 100644
    // ==========================================================================
    // Main sequence
    // ==========================================================================
-@@ -1612,6 +2105,13 @@ module bufflehead_rsz_tb;
+@@ -1612,6 +2173,14 @@ module bufflehead_rsz_tb;
        "errors":   run_mix("errors");
        "apb":      run_apb();
        "resets":   run_resets();
@@ -585,6 +653,7 @@ index fa2ccc7..af81453 100644
 +      "discard_gap":      run_discard_gap();
 +      "held_beat":        run_held_beat();
 +      "discard_resume":   run_discard_resume();
++      "gap_rules":        run_gap_rules();
        default:    error($sformatf("unknown test %s", test_name));
      endcase
  

@@ -58,7 +58,7 @@ files    = ["build/eco/src/tb/sram/fakeram_256x64.sv", "build/eco/src/tb/sram/fa
             "build/eco/src/tb/passthrough_agent.sv", "build/eco/src/tb/bufflehead_rsz_tb.sv"]
 plusargs = ["+test=short_descriptor", "+test=late_descriptor", "+test=discard_idle",
             "+test=load_meet", "+test=discard_gap", "+test=held_beat",
-            "+test=discard_resume"]
+            "+test=discard_resume", "+test=gap_rules"]
 
 # ----------------------------------------------------------------------------
 # Scan
