@@ -516,6 +516,7 @@ bench-limits:
 
 # The release's extra runs reach the gaps after discarded requests and the
 # held beats, which the release 1.1 runs do not.
+#
 # The gap_rules run is left out. Its first step, two discarded requests whose
 # second frame is the pix_tuser beat that ends the first, fails the check
 # until the gap rules answer design review finding DR-63.
