@@ -839,20 +839,25 @@ Two more kinds of gap leave the horizontal side with nothing to do. They are
 counted like the gap above, and cycle 0 is the first cycle after the edge
 that starts them.
 
-A discarded-frame gap starts at the edge that takes the last pixel beat of a
-discarded request's frame, when every earlier request has sent its last output
-beat and no descriptor is in flight. It ends at the next beat offered on the
-pixel or descriptor port. That beat is normally the ``pix_tuser`` beat that
-ends the discarded frame.
+A discarded-frame gap starts at the later of two edges: the edge that takes
+the last pixel beat of a discarded request's frame, and the edge at which
+``pixel_input`` takes the frame command of that request. Every earlier request
+must have sent its last output beat and no descriptor may be in flight. It ends
+at the next beat offered on the pixel or descriptor port. That beat is normally
+the ``pix_tuser`` beat that ends the discarded frame. The frame command comes
+later only for a frame of one ``pix_tuser`` beat that ended the frame before
+it, because that beat is taken into the skid buffer before its request is
+loaded.
 
 A held-beat gap starts at the later of two edges: the edge that takes a
 ``pix_tuser`` beat which ends an open frame (the frame of a discarded request,
 or a frame ended early under rule 6), and the edge that takes the last output
 beat of the request before it. It lasts while the next request cannot be
-loaded, because no descriptor has been offered for it or CONTROL.pause is 1,
-and ends at the next beat offered on the descriptor port or at the APB write
-that clears CONTROL.pause. A pixel beat offered in the meantime waits with
-``pix_tready`` at 0 and does not end it.
+loaded, because no descriptor has been offered for it or CONTROL.pause is 1.
+It ends at the next beat offered on the descriptor port, at the APB write that
+clears CONTROL.pause, or at a reset, which also returns CONTROL.pause to 0. A
+pixel beat offered in the meantime waits with ``pix_tready`` at 0 and does not
+end it.
 
 A beat offered outside an open frame while its request cannot be loaded
 (no descriptor has been offered for it, or CONTROL.pause is 1) starts a

@@ -658,10 +658,10 @@ index fa2ccc7..5250b36 100644
      endcase
  
 diff --git a/tb/gate_monitor.sv b/tb/gate_monitor.sv
-index f011638..b454f85 100644
+index f011638..872a757 100644
 --- a/tb/gate_monitor.sv
 +++ b/tb/gate_monitor.sv
-@@ -9,8 +9,34 @@
+@@ -9,8 +9,39 @@
  package gate_gap_state;
      bit     in_gap;
      longint gap_cycle;
@@ -678,6 +678,11 @@ index f011638..b454f85 100644
 +    // Last cycle of each window in which some gate was open, and that gate
 +    longint window_latest [int];
 +    string  window_latest_gate [int];
++
++    // Enables of the gate that takes a frame command into pixel_input and of
++    // the unit gate above it, before the edge
++    bit     load_enable;
++    bit     load_clock_enable;
 +
 +    // Gate instance below the design top, from a probe's path
 +    function automatic string gate_path(input string probe);
@@ -696,16 +701,17 @@ index f011638..b454f85 100644
  endpackage
  
  // ============================================================================
-@@ -21,40 +47,252 @@ endpackage
+@@ -21,40 +52,283 @@ endpackage
  // of both resets, and ends when a beat is offered on the pixel or descriptor
  // port. After a release the count starts at -RESET_CYCLES, because the
  // enables are forced open until the synchronized resets fall.
 +//
 +// Windows follow the same closing rules. One runs from the last beat taken
-+// in a discarded request's frame to the next offered beat. The others run
-+// while a beat waits for a request that cannot load, for want of a
-+// descriptor or because CONTROL.pause is 1, until the next descriptor beat
-+// or the write that clears pause. That beat is a pix_tuser beat that ended
++// in a discarded request's frame, or from the load of that request if it
++// comes later, to the next offered beat. The others run while a beat waits
++// for a request that cannot load, for want of a descriptor or because
++// CONTROL.pause is 1, until the next descriptor beat, the write that clears
++// pause or a reset. That beat is a pix_tuser beat that ended
 +// an open frame and waits in the skid buffer, or a pix_tuser beat offered
 +// outside an open frame. All need every earlier request to have sent its
 +// last output beat.
@@ -773,6 +779,8 @@ index f011638..b454f85 100644
 +    int     frames = 0;
 +    int     good_frames = 0;
 +    int     completed = 0;
++    bit     discard_waiting = 1'b0;
++    int     late_loads = 0;
 +    bit     frame_left_open = 1'b0;
 +    bit     held_good = 1'b0;
 +    bit     held_waiting = 1'b0;
@@ -806,6 +814,8 @@ index f011638..b454f85 100644
 +        bit frame_ended;
 +        bit held_start;
 +        bit waiting_start;
++        bit discard_start;
++        bit loaded;
 +        bit window_ended;
 +        int outstanding;
 +
@@ -825,6 +835,7 @@ index f011638..b454f85 100644
 +        last_beat   = ten_tvalid === 1'b1 && ten_tready === 1'b1 && ten_tlast === 1'b1;
 +        pixel_taken = pix_tvalid === 1'b1 && pix_tready === 1'b1;
 +        frame_ended = pixel_taken && pix_tuser === 1'b1 && frame_left_open;
++        loaded      = load_enable && load_clock_enable;
 +
 +        if (resets_n !== 1'b1) begin
 +            descriptor_beat = 0;
@@ -879,10 +890,35 @@ index f011638..b454f85 100644
 +                        && outstanding == 0 && !in_flight
 +                        && (descriptors <= frames || pause);
 +
++        // Discarded frame whose request is not loaded yet. A one-beat frame
++        // whose pix_tuser beat ended the frame before it is taken into the
++        // skid buffer ahead of its load, so the window waits for the edge
++        // that takes its frame command. Every other beat is taken after the
++        // load of its request.
++        discard_start = 1'b0;
++        if (resets_n !== 1'b1 || offered) begin
++            discard_waiting = 1'b0;
++        end
++        if (discard_waiting && loaded) begin
++            discard_waiting = 1'b0;
++            discard_start = 1'b1;
++            late_loads++;
++        end
++        if (resets_n === 1'b1 && pixel_taken && beat_discarded && outstanding == 0 && !in_flight) begin
++            discard_waiting = frame_ended;
++            discard_start = !frame_ended;
++        end
++
 +        // Windows. One that ends at an edge can be followed by another
 +        // that starts at the same edge.
 +        window_ended = 1'b0;
 +        if (resets_n !== 1'b1) begin
++            if (window_kind != 0 && window_cycle + 1 >= REPORT_CYCLES) begin
++                report_window = windows;
++                report_kind = window_kind;
++                report_cycles = window_cycle + 1;
++                report_start = window_start;
++            end
 +            in_window <= 1'b0;
 +            window_offer_cycle <= -1;
 +            window_kind = 0;
@@ -907,7 +943,7 @@ index f011638..b454f85 100644
 +            window_offer_cycle <= -1;
 +            window_kind = HELD_BEAT;
 +            window_start = $realtime;
-+        end else if (resets_n === 1'b1 && pixel_taken && beat_discarded && outstanding == 0 && !in_flight) begin
++        end else if (discard_start) begin
 +            in_window <= 1'b1;
 +            window_cycle <= 0;
 +            windows <= windows + 1;
@@ -959,16 +995,17 @@ index f011638..b454f85 100644
          end else begin
              gap_cycle   <= gap_cycle + 1;
              offer_cycle <= offer_cycle < 0 ? -1 : offer_cycle + 1;
-@@ -78,6 +316,8 @@ module gate_gap #(
+@@ -78,6 +352,9 @@ module gate_gap #(
  
      final begin
          $display("GAPS %0d", gaps);
 +        $display("WINDOWS %0d", windows);
 +        $display("DEFERRED %0d", deferred);
++        $display("DISCARDED FRAMES STARTED AT THEIR LOAD %0d", late_loads);
          $display("READY after an offer from %0d to %0d cycles", ready_first, ready_last);
      end
  
-@@ -90,8 +330,10 @@ endmodule
+@@ -90,8 +367,10 @@ endmodule
  // Bound into every clock gate cell. The gate counts as open on each edge of
  // its clock input with the enable at 1, which is an edge that it passes. A
  // stage gate below a closed unit gate therefore counts as closed. The probe
@@ -981,7 +1018,7 @@ index f011638..b454f85 100644
  module gate_probe (
      input  logic CLK,
      input  logic ENA
-@@ -103,6 +345,23 @@ module gate_probe (
+@@ -103,6 +382,40 @@ module gate_probe (
      longint first_open = -1;
      longint open_late  = 0;
      int     opened_gap = 0;
@@ -998,14 +1035,31 @@ index f011638..b454f85 100644
 +    string  name;
 +    bit     reported;
 +
++    bit     load_gate;
++    bit     load_clock_gate;
++
 +    initial begin
 +        name = gate_path($sformatf("%m"));
 +        reported = name.len() < 14 || name.substr(0, 13) != "u_bus_pipeline";
++        load_gate = name == "u_pixel_input.u_pending_gate";
++        load_clock_gate = name == "u_pixel_input.u_unit_gate";
++    end
++
++    // The pending gate's enable is the frame command handshake outside reset.
++    // Both enables are read by the gap tracking at the clock edge, which
++    // avoids a race with this probe's own edge on the gated clock.
++    always @(ENA) begin
++        if (load_gate) begin
++            load_enable = ENA === 1'b1;
++        end
++        if (load_clock_gate) begin
++            load_clock_enable = ENA === 1'b1;
++        end
 +    end
  
      always @(posedge CLK) begin
          if (in_gap && ENA !== 1'b0) begin
-@@ -112,18 +371,68 @@ module gate_probe (
+@@ -112,18 +425,68 @@ module gate_probe (
              if (gap_cycle >= 0) begin
                  open_late++;
              end
@@ -1077,7 +1131,7 @@ index f011638..b454f85 100644
      end
  
  endmodule
-@@ -137,14 +446,27 @@ module gate_bench;
+@@ -137,14 +500,27 @@ module gate_bench;
      bufflehead_rsz_tb bench ();
  
      gate_gap gap (
