@@ -516,12 +516,8 @@ bench-limits:
 
 # The release's extra runs reach the gaps after discarded requests and the
 # held beats, which the release 1.1 runs do not.
-#
-# The gap_rules run is left out. Its first step, two discarded requests whose
-# second frame is the pix_tuser beat that ends the first, fails the check
-# until the gap rules answer design review finding DR-63.
 GATE_RUNS_eco  := halfload idle short_descriptor late_descriptor discard_idle load_meet discard_gap held_beat \
-                  discard_resume
+                  discard_resume gap_rules
 GATE_OPTIONS    = $(if $(filter eco,$(LEVEL)),--source $(ECO_SRC) --runs $(GATE_RUNS_eco))
 
 # Clock gates closed between requests, on the RTL and both netlists. Every
