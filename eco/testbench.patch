@@ -658,10 +658,10 @@ index fa2ccc7..5250b36 100644
      endcase
  
 diff --git a/tb/gate_monitor.sv b/tb/gate_monitor.sv
-index f011638..872a757 100644
+index f011638..8a5b59d 100644
 --- a/tb/gate_monitor.sv
 +++ b/tb/gate_monitor.sv
-@@ -9,8 +9,39 @@
+@@ -9,8 +9,40 @@
  package gate_gap_state;
      bit     in_gap;
      longint gap_cycle;
@@ -683,6 +683,7 @@ index f011638..872a757 100644
 +    // the unit gate above it, before the edge
 +    bit     load_enable;
 +    bit     load_clock_enable;
++    int     load_probes;
 +
 +    // Gate instance below the design top, from a probe's path
 +    function automatic string gate_path(input string probe);
@@ -701,7 +702,7 @@ index f011638..872a757 100644
  endpackage
  
  // ============================================================================
-@@ -21,40 +52,283 @@ endpackage
+@@ -21,40 +53,283 @@ endpackage
  // of both resets, and ends when a beat is offered on the pixel or descriptor
  // port. After a release the count starts at -RESET_CYCLES, because the
  // enables are forced open until the synchronized resets fall.
@@ -995,9 +996,15 @@ index f011638..872a757 100644
          end else begin
              gap_cycle   <= gap_cycle + 1;
              offer_cycle <= offer_cycle < 0 ? -1 : offer_cycle + 1;
-@@ -78,6 +352,9 @@ module gate_gap #(
+@@ -76,8 +351,15 @@ module gate_gap #(
+         end
+     end
  
++    // Without both probes no discarded-frame gap could start at a load
      final begin
++        if (load_probes != 2) begin
++            $error("found %0d of the 2 pixel_input gates that show a frame command load", load_probes);
++        end
          $display("GAPS %0d", gaps);
 +        $display("WINDOWS %0d", windows);
 +        $display("DEFERRED %0d", deferred);
@@ -1005,7 +1012,7 @@ index f011638..872a757 100644
          $display("READY after an offer from %0d to %0d cycles", ready_first, ready_last);
      end
  
-@@ -90,8 +367,10 @@ endmodule
+@@ -90,8 +372,10 @@ endmodule
  // Bound into every clock gate cell. The gate counts as open on each edge of
  // its clock input with the enable at 1, which is an edge that it passes. A
  // stage gate below a closed unit gate therefore counts as closed. The probe
@@ -1018,7 +1025,7 @@ index f011638..872a757 100644
  module gate_probe (
      input  logic CLK,
      input  logic ENA
-@@ -103,6 +382,40 @@ module gate_probe (
+@@ -103,6 +387,41 @@ module gate_probe (
      longint first_open = -1;
      longint open_late  = 0;
      int     opened_gap = 0;
@@ -1043,6 +1050,7 @@ index f011638..872a757 100644
 +        reported = name.len() < 14 || name.substr(0, 13) != "u_bus_pipeline";
 +        load_gate = name == "u_pixel_input.u_pending_gate";
 +        load_clock_gate = name == "u_pixel_input.u_unit_gate";
++        load_probes += load_gate || load_clock_gate ? 1 : 0;
 +    end
 +
 +    // The pending gate's enable is the frame command handshake outside reset.
@@ -1059,7 +1067,7 @@ index f011638..872a757 100644
  
      always @(posedge CLK) begin
          if (in_gap && ENA !== 1'b0) begin
-@@ -112,18 +425,68 @@ module gate_probe (
+@@ -112,18 +431,68 @@ module gate_probe (
              if (gap_cycle >= 0) begin
                  open_late++;
              end
@@ -1131,7 +1139,7 @@ index f011638..872a757 100644
      end
  
  endmodule
-@@ -137,14 +500,27 @@ module gate_bench;
+@@ -137,14 +506,27 @@ module gate_bench;
      bufflehead_rsz_tb bench ();
  
      gate_gap gap (
