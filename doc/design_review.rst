@@ -748,8 +748,18 @@ case, severity, fix and cover.
        write. A pause of the source inside a discarded frame before its last
        beat, and the rest of a discarded-frame gap after a descriptor beat
        has ended it, are not checked.
-     - None in this release. The three cases stay open.
-     - None.
+     - Section 8.1 now starts a discarded-frame gap at the later of its last
+       beat and the edge at which ``pixel_input`` takes the request's frame
+       command, and ends a held-beat gap also at a reset. The gate monitor
+       follows both rules and stops the run if it cannot see the load. A
+       pause of the source inside a discarded frame before its last beat, and
+       the rest of a gap after a descriptor beat has ended it, stay
+       unchecked.
+     - Bench run ``test=gap_rules`` in ``make gate-timing`` at the release
+       level, whose first step starts its gap at the frame command, 13 cycles
+       after the beat, and whose third step ends a paused gap with an APB
+       reset alone. The check fails with the ``pixel_input`` closing cycle set
+       to 2.
    * - DR-64
      - minor
      - The rebuilt base is held to the digest of the final DEF of run 24,
@@ -826,8 +836,8 @@ block, section 7) the mutation check caught 28 of 30 mutants over all
 modules and 16 of 20 in the control logic, with the same survivors.
 
 Open weaknesses stay listed in their rows: DR-28 (whole-beat fetch of zoom
-rows), DR-63 (three cases of the gap rules that the monitor does not follow)
-and DR-67 (a request loaded on a stray beat keeps units awake). DR-37 and
+rows), DR-63 (two stretches of a discarded frame that the monitor does not
+check) and DR-67 (a request loaded on a stray beat keeps units awake). DR-37 and
 DR-38 are fixed in release 1.2, and DR-43, DR-48, DR-49 and DR-51 are
 reached by the release 1.2 runs. The release 1.2 findings DR-53 to DR-67
 name their fix or the reason for none.
