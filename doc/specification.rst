@@ -1153,6 +1153,20 @@ the RTL, the synthesized netlist and the final netlist (``make gate-timing``).
 A gate open in a gap cycle at or after its closing limit fails the check, and
 so does a gate that opens after an offer before its opening cycle.
 
+Release 1.2 adds eight bench runs beside the twelve of release 1.1, as a
+second bench of the same top in the sign-off configuration of the ECO. They
+reach the gaps within a request sequence and the cases that the twelve runs
+do not: ``test=discard_gap`` and ``test=discard_idle`` (discarded requests
+before a gap), ``test=held_beat`` (frames held before their descriptor or
+during a pause), ``test=discard_resume`` (the source resumed around the gate
+closing inside discarded frames), ``test=gap_rules`` (discarded frames made
+of one beat, and a paused gap ended by an APB reset), ``test=short_descriptor``
+(descriptors of one to seven beats in gaps), ``test=late_descriptor`` (a
+descriptor ending just before a last output beat) and ``test=load_meet``
+(both loads on the queue's read port in one cycle). At the release level
+``make gate-timing`` runs the gate check on these runs and on the half-load
+and idle runs.
+
 14 Floorplan and power grid
 ===========================
 
