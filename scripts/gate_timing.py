@@ -157,10 +157,12 @@ def simulate(work, files, run):
     return text
 
 
-def load_meets(text, run):
+# The probe is bound to the RTL's queue, which a netlist does not keep, so
+# the meeting is counted and required on the RTL alone.
+def load_meets(text, run, rtl):
     """Reads of the queue that both contexts wanted, where a probe counts them."""
     found = MEETS_LINE.findall(text)
-    if not found and run_name(run) != MEET_RUN:
+    if not found and (run_name(run) != MEET_RUN or not rtl):
         return None
     if len(found) != 1:
         raise CannotRun(f"the {run_name(run)} run printed {len(found)} load meet figures")
@@ -274,7 +276,7 @@ def main():
         figures = []
         for run in options.runs + options.measure:
             text = simulate(work, files, run)
-            meets = load_meets(text, run)
+            meets = load_meets(text, run, not options.netlist)
             gaps = re.search(r"^GAPS (\d+)$", text, re.M)
             windows = re.search(r"^WINDOWS (\d+)$", text, re.M)
             figures.append(f"{run_name(run):<36} gaps {gaps.group(1) if gaps else '-':>5}  "
