@@ -8,6 +8,7 @@ top=$1
 netlist=$2
 synth_dir=$3
 work=$4
+file_list=${5:-rtl/files.f}
 
 # The checker refuses paths through links and inputs in its own folder.
 mkdir -p "$work"
@@ -32,7 +33,7 @@ for library in "${libraries[@]}"; do
 done
 
 # Reference
-sources=$(grep -v -e '^\s*\(//\|#\|$\)' -e '^[-+]' rtl/files.f)
+sources=$(grep -v -e '^\s*\(//\|#\|$\)' -e '^[-+]' "$file_list")
 gatesyn ref --top "$top" "${library_options[@]}" --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/reference.v" $sources \
     > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; exit 1; }

@@ -33,8 +33,8 @@ layout = FLOW_HOOKS=$(FLOW_HOOKS) $(PNR) $(PNR_FLAGS) -log $(2) $(1)
 SIM           := poppy
 EQUIV         := eqcheck
 
-# $(call check_equivalence,TOP,NETLIST,SYNTH_DIR,WORK_DIR)
-check_equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4)
+# $(call check_equivalence,TOP,NETLIST,SYNTH_DIR,WORK_DIR,FILE_LIST)
+check_equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
 
 # $(call check_patch_equivalence,TOP,NEW_NETLIST,PATCHED_NETLIST,WORK_DIR)
 check_patch_equivalence = tools/equivalence_patch.sh $(1) $(2) $(3) $(4)
