@@ -26,12 +26,14 @@ LEVEL_FLOW    := $(ECO_FLOW_DIR)
 LEVEL_SYNTH   := $(ECO_SYNTH_DIR)
 LEVEL_DESIGN  := eco/design.json
 LEVEL_SOURCE  := $(ECO_SRC)
+LEVEL_FILES   := $(ECO_SRC)/files.f
 else ifeq ($(LEVEL),base)
 LEVEL_BUILD   := $(BUILD)
 LEVEL_FLOW    := $(FLOW_DIR)
 LEVEL_SYNTH   := $(SYNTH_DIR)
 LEVEL_DESIGN  := design.json
 LEVEL_SOURCE  := .
+LEVEL_FILES   := rtl/files.f
 else
 $(error LEVEL is base or eco)
 endif
@@ -399,8 +401,8 @@ $(VIEWS_DIR)/$(TOP).gds: $(LEVEL_FLOW)/final.gds
 	cp $< $@
 
 # The netlist is handed over only once it is proved equal to the RTL.
-$(VIEWS_DIR)/$(TOP).v: $(LEVEL_FLOW)/final.v
-	$(call check_equivalence,$(TOP),$<,$(LEVEL_SYNTH),$(LEVEL_BUILD)/equivalence)
+$(VIEWS_DIR)/$(TOP).v: $(LEVEL_FLOW)/final.v $(LEVEL_FILES)
+	$(call check_equivalence,$(TOP),$<,$(LEVEL_SYNTH),$(LEVEL_BUILD)/equivalence,$(LEVEL_FILES))
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -452,8 +454,8 @@ check-route: $(FLOW_DIR)/final.odb $(SHIFT_SLACK)
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
-equivalence: $(LEVEL_FLOW)/final.v
-	$(call check_equivalence,$(TOP),$<,$(LEVEL_SYNTH),$(LEVEL_BUILD)/equivalence)
+equivalence: $(LEVEL_FLOW)/final.v $(LEVEL_FILES)
+	$(call check_equivalence,$(TOP),$<,$(LEVEL_SYNTH),$(LEVEL_BUILD)/equivalence,$(LEVEL_FILES))
 
 ci:
 	python3 -m pytest -q tests/test_model.py tests/test_cases.py tests/test_compare_masks.py tests/test_eco_patch.py
