@@ -19,16 +19,20 @@ block has two clocks, two resets and a full-scan test mode. Its function,
 formats and budgets are given in the Bufflehead-RSZ Specification, and its
 ports and registers in the Bufflehead-RSZ Interface Specification.
 
-The figures in these notes come from the release 1.1 layout, run 21 in the
-table of layout runs (``make signoff`` from a clean checkout of commit
-9b63b71), and from the views built on it with commit 3ec3e0f, whose design
-and layout inputs are the same. The release run rebuilt the same layout.
+The block is delivered as release 1.2, a metal-only change on a base layout
+with spare cells (section 14). Sections 10 and 14 give the release 1.2 layout
+(run 27 in the table of layout runs, the same layout as run 28, ``make
+signoff`` from a clean checkout of commit b33947b), and section 11 the views
+read back on it. Sections 3 to 9 give the release 1.1 layout (run 21, commit
+9b63b71) where release 1.2 was not measured again. Ports, pins and outline
+are the same in every release, and the clock tree and placement of release
+1.2 differ from release 1.1's by the spare cells.
 
 2 Hand-off views
 ================
 
-``make views`` writes every view into ``build/views`` from the final routed
-database and reads each one back. Nothing in that folder is committed. The
+``make views`` writes every view into ``build/eco/views`` from the final routed
+database of the release and reads each one back. Nothing in that folder is committed. The
 files are listed below.
 
 ==================================  ==============================================================
@@ -308,9 +312,10 @@ register. The bus stages are excluded from the block's power targets.
 ========
 
 The table gives the power of one block in each activity window at TT, from
-the gate-level runs of the testbench on the routed netlist of run 21 with its
-extracted parasitics, and for the four copies in the accelerator. Cells are
-the standard cells of the block. The bus column is every cell on the paths
+the gate-level runs of the testbench on the routed netlist of the release 1.2
+ECO (run 27, the same layout as run 28) with its extracted parasitics, and
+for the four copies in the accelerator. Cells are the standard cells of the
+block, the spare cells among them. The bus column is every cell on the paths
 from ``wbk_in_*`` to ``wbk_out_*``, the pass-through stages with their port,
 repair and hold buffers. Block power is cells and SRAMs. The SRAM figures
 rest on the kit's typical-only SRAM views and are estimates.
@@ -319,15 +324,22 @@ rest on the kit's typical-only SRAM views and are estimates.
 Run        Window (ns)     Cells     Bus     SRAMs       Block     Block, four  With bus,    Cells against
                            (mW)      (mW)    (mW, est.)  (mW)      copies (mW)  four (mW)    full load
 =========  ==============  ========  ======  ==========  ========  ===========  ===========  ==============
-Idle       118 to 2,999    0.89      0.97    1.29        2.18      8.7          12.6         2.9 %
-Half load  111 to 66,806   15.87     7.61    7.23        23.09     92.4         122.8        52.1 %
-Sustained  105 to 33,539   30.48     7.61    13.13       43.61     174.4        204.9        100 %
+Idle       118 to 2,999    1.15      0.93    1.29        2.44      9.8          13.5         3.7 %
+Half load  111 to 66,806   16.25     7.56    7.23        23.48     93.9         124.1        52.4 %
+Sustained  105 to 33,539   30.99     7.56    13.13       44.12     176.5        206.7        100 %
 =========  ==============  ========  ======  ==========  ========  ===========  ===========  ==============
+
+Against release 1.1 (2.18, 23.09 and 43.61 mW of block power in the three
+windows) the block draws 0.26, 0.39 and 0.51 mW more. The 56 spare flops sit
+on the ungated clock and draw about 0.10 mW in their clock pins, and the tree
+that reaches them holds about 60 more buffers. The change of release 1.2
+saves power only after discarded requests and while frames wait, which none
+of the three windows holds.
 
 The idle ratio meets its limit of 15 % and the half-load ratio its limit of
 60 %. Against release 1.0, whose block drew 10.26 mW at idle and 52.65 mW
-sustained under the same rule, the idle block power is 21.3 % and the
-sustained 17.2 % lower. Each SRAM draws its leakage of 0.129 mW at idle,
+sustained under the same rule, the idle block power is 23.8 % of it and the
+sustained 16.2 % lower. Each SRAM draws its leakage of 0.129 mW at idle,
 since no macro is clocked without an access. The power by unit and by class
 of each window, and of each SRAM split into leakage, clock pin and access,
 is in ``power/*.rpt``. The chip's power budget assumes that the four copies
@@ -478,3 +490,39 @@ The block expects the following of the units around it:
   accesses only while ``presetn`` is high.
 * The interrupt controller takes ``irq`` as a level in the ``pclk`` domain.
 * The matrix cluster meets the bus rules of section 9.
+
+14 Spare cells and the release 1.2 change
+=========================================
+
+The base layout carries 952 spare cells in 56 clusters (Bufflehead-RSZ
+Specification, section 14.1). The release 1.2 change used 11 of them. The
+table gives the spare gates and flops left free, by region and kind, from the
+spare inventory of the ECO's final database (``reports/spares.tsv``). The
+grid region is the 37 clusters of the 10 by 5 grid, each unit has a west and
+an east cluster, and the unit gate region is the 11 clusters beside the unit
+clock gates. Every cluster also has two tie-low cells.
+
+=================  ===  ====  ====  ===  =====  ====  ====  ====  =====  ====  ===  ====  =====
+Region             inv  ao22  and2  or2  nand2  nor2  ao21  oa21  oai21  xor2  buf  flop  Total
+=================  ===  ====  ====  ===  =====  ====  ====  ====  =====  ====  ===  ====  =====
+Grid               111  74    37    37   37     37    37    37    37     37    37   37    555
+Sequencer          6    4     2     2    2      2     2     2     2      2     2    2     30
+Descriptor port    6    4     2     2    2      2     2     2     2      2     2    2     30
+Descriptor queue   6    4     2     2    2      2     2     2     2      2     2    2     30
+Pixel input        6    4     2     2    1      1     1     2     2      2     2    2     27
+Unit gates         31   22    10    11   10     9     9     11    11     11    11   11    157
+=================  ===  ====  ====  ===  =====  ====  ====  ====  =====  ====  ===  ====  =====
+
+The change rebuilt the next-state logic of six registers of ``pixel_input``
+(``frame_offered``, ``pix_tready``, ``skid_gate_enable[0]`` and ``[1]``,
+``unit_enable`` and ``wake_out``) with 11 spare gates of clusters c44 (pixel
+input, east), c51 and c52 (beside unit gates): three AO21, three NOR2, two
+NAND2, two INV and one AND2. One AND5 of the base is left dead, with its
+output open and its inputs on a spare tie. The patch changed the pins of 33
+nets, 11 of them new, and the router rerouted those 33 and no other. No cell
+was added, removed, resized or moved. The GDS differs from the base's on the
+layers M2 to M7 and V1 to V6 and on no other. Setup at SS reads +2.0 ps against the base's
++22.4 ps, on the new path from ``pix_tvalid`` to ``wake_out`` (Run record:
+release 1.2 metal-only ECO, section 4), and hold is unchanged at +8.8 ps.
+A chip that takes release 1.2 in place of the base changes only those twelve masks.
+

@@ -1493,7 +1493,9 @@ Idle cell ratio                    2.9%          3.6%
 Half-load cell ratio               52.1%         52.4%
 =================================  ============  ============
 
-The spare cells take 97.98 um2, 0.29% of the core. They draw 0.101 mW in
+The release 1.2 base (run 25) adds the rail-end feeds of section 15.5 to
+run 24 and is the layout that was signed off and carries the change of
+section 16. The spare cells take 97.98 um2, 0.29% of the core. They draw 0.101 mW in
 every window, almost all of it in the clock pins of the spare flops, and the
 gates leak under 1 uW at the typical corner. The rest of the power increase
 is in the clock root and the tree, which reaches the 56 spare flops spread

@@ -94,8 +94,8 @@ cells_moved        0
 nets_rerouted      33
 =================  =====
 
-The GDS of the ECO differs from the base's on twelve layers, all metal or
-via, and on none of the base layers (``make eco-masks``)::
+The GDS of the ECO differs from the base's on twelve layers, M2 to M7 and
+V1 to V6, and on none of the base layers (``make eco-masks``)::
 
    PASS masks: 43 layers compared, 12 differ, all metal or via (20/0 21/0 25/0 30/0 35/0 40/0 45/0 50/0 55/0 60/0 65/0 70/0)
 

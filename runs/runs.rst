@@ -43,6 +43,10 @@ Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    St
 22    b117d2a  sign-off, release   +20.1    0.0      +9.5    0         0      12,489      8,730     78,699  5,875   signoff
 23    8ce1f97  final views         n/r      n/r      n/r     0         0      12,687      8,730     80,130  5,933   spares
 24    d249274  final views         +25.0    0.0      +7.4    0         0      12,610      8,730     79,853  6,016   spares
+25    b3f131e  sign-off            +22.4    0.0      +8.8    0         0      12,393      8,730     78,651  5,038   metal eco
+26    a71662b  ECO, sign-off       +2.0     0.0      +8.8    0         0      12,393      8,730     78,651  5,038   metal eco
+27    a71662b  ECO, sign-off       +2.0     0.0      +8.8    0         0      12,393      8,730     78,651  5,038   metal eco, signoff
+28    b33947b  ECO, sign-off       +2.0     0.0      +8.8    0         0      12,393      8,730     78,651  5,038   metal eco, signoff
 ====  =======  ==================  =======  =======  ======  ========  =====  ==========  ========  ======  ======  =======================
 
 Runs 1 to 3 have no timing repair and ideal clocks. Run 5 is run 4 with
@@ -88,3 +92,20 @@ LVT spare flops, which timing repair swapped to RVT, so its final stage
 failed them as resized before it timed the layout. Its area is the global
 routing report's. Run 24 has RVT spare flops, and its slack is that of the
 sign-off command's slack check alone.
+
+Run 25 is ``make signoff`` from a clean checkout of commit b3f131e, the base
+layout of release 1.2: the spare cells and the rail-end feeds of the power
+grid (Run record: static IR drop on VSS), built with eight threads. Its
+sign-off run passed (Run record: release 1.2 metal-only ECO, section 1).
+From run 25 on, the areas and cell counts are the sign-off command's, and
+the hold column counts the cells that hold repair and the hold ECO name.
+Run 26 is the ECO of release 1.2 on run 25's database, built in the working
+tree with the layout inputs of commit a71662b and signed off with the whole sign-off command
+without ``--record``, whose only miss was the record. Run 27 is ``make
+signoff`` from a clean checkout of commit a71662b, which rebuilt the base,
+held it to the digest of run 25, built the ECO and passed the sign-off
+command. Its read-back of the views then failed, because the netlist view's
+equivalence check took the release 1.1 RTL as its reference. Run 28 is
+``make signoff`` from a clean checkout of commit b33947b, which names each
+level's own sources, the release run of release 1.2.
+
