@@ -466,6 +466,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) LEVEL=base check-spares
 	$(MAKE) LEVEL=base equivalence
+	$(MAKE) eco-sources
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(BUILD)/signoff-ci-eco
 	$(MAKE) LEVEL=eco gate-timing-rtl
 	$(MAKE) eco-patch-check
