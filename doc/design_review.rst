@@ -835,6 +835,10 @@ In the release 1.1 run (commit b117d2a, Run record: sign-off on the routed
 block, section 7) the mutation check caught 28 of 30 mutants over all
 modules and 16 of 20 in the control logic, with the same survivors.
 
+In the release 1.2 run (commit b33947b, Run record: sign-off on the routed
+block, section 8) the mutation check on the patched RTL caught 28 of 30
+mutants over all modules and 16 of 20 in the control logic.
+
 Open weaknesses stay listed in their rows: DR-28 (whole-beat fetch of zoom
 rows), DR-63 (two stretches of a discarded frame that the monitor does not
 check) and DR-67 (a request loaded on a stray beat keeps units awake). DR-37 and

@@ -226,3 +226,82 @@ needed. CI (``.ci/run`` with an empty home folder in a fresh clone of commit
    SIGNOFF PASS bufflehead_rsz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Release 1.1 is declared on commit b117d2a.
+
+8. Release 1.2
+==============
+
+The release 1.2 base, commit b3f131e, was signed off by ``make signoff``
+from a clean checkout of that commit (run 25, Run record: release 1.2
+metal-only ECO, section 1). Its sign-off command ended as below. Setup is
++22.4 ps at SS, hold +8.8 ps at FF, and the static IR drop 1.08 % on VDD and
+0.71 % on VSS. Its figures are the ``bufflehead_rsz`` rows of
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1279 s
+   SIGNOFF PASS bufflehead_rsz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make signoff`` then ran from a clean checkout of commit b33947b, beside the
+locked limits, with ``build/`` a link to an empty folder (run 28). It rebuilt
+the base, found its final DEF equal to the digest of run 25, built the ECO on
+it, and ran the whole sign-off command of the ECO's configuration, which
+ended as below. Its figures are the ``bufflehead_rsz_eco`` rows of
+``runs/signoff.csv``, equal to those of run 27 from commit a71662b.
+
+.. code-block:: text
+
+   build/flow/final.def: OK
+   PASS  frozen       7 of 7 items passed, 368 s
+   PASS  faults       4 of 4 items passed, 58 s
+   SIGNOFF PASS bufflehead_rsz_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+Setup is +2.0 ps at SS and hold +8.8 ps at FF in both modes, and the static
+IR drop is 1.08 % on VDD and 0.71 % on VSS. The frozen check kept ports, pins,
+pin order, outline, placement, base layers and clock tree, with no cell
+added, removed, resized or moved and 33 nets rerouted. Equivalence was proved
+against the synthesized netlist of the patched RTL, and the rtl check compared
+the final netlist with the patched RTL. The four faults of the configuration
+(the release 1.1 logic of DR-37 and of DR-38, and the descriptor macro gate
+enable held at 0 and at 1) each turned a passing item into a failing one.
+The mutation check caught 28 of 30 over all modules and 16 of 20 in the
+control logic, and coverage is 99.4 % of lines and 99.2 % of branches.
+
+The project's checks in the same run passed: the patch's equivalence before
+routing, the ECO's route check, the mask comparison (twelve metal and via
+layers differ), scan shift through 32 chains of 503 or 504 flops, the
+four-state checks on the patched RTL and the routed netlist, the gate timing
+check on the RTL and both netlists with the ten runs of the release, the
+spare check, 97.9 % of the flops gated, 10.2 % SLVT cells, power ratios of
+3.7 % idle and 52.4 % half load, block power of 2.438 mW idle and 44.116 mW
+sustained, and the read-back of every hand-off view.
+
+.. code-block:: text
+
+   PASS masks: 43 layers compared, 12 differ, all metal or via
+   FIGURE idle_block_mw 2.438
+   FIGURE sustained_block_mw 44.116
+   FIGURE sustained_block_saving_pct 16.208
+
+Run 27, from commit a71662b, passed the sign-off command with the same
+figures and failed the read-back of the netlist view, whose equivalence
+check took the release 1.1 RTL as its reference:
+
+.. code-block:: text
+
+   tools/equivalence.sh bufflehead_rsz build/eco/flow/final.v build/eco/synth build/eco/equivalence
+   [eqcheck] diagnosis: 386 registers have no partner
+   [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+
+``signoff run --release`` on the same checkout, with nothing pending, ended
+as below. Its figures equal those of the ``make signoff`` run, and its record
+check compared all of them with ``runs/signoff.csv``. The mutation draw again
+caught 28 of 30 and 16 of 20. The release bars do not count the extra bench
+of the eight release 1.2 runs.
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 376 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS bufflehead_rsz_eco: 31 passed; not applicable: antenna, rebuilt, levels
