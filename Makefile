@@ -6,8 +6,6 @@ TOP       := bufflehead_rsz
 LANES     := 2
 THREADS   ?= 8
 BUILD     := build
-SYNTH_DIR := $(BUILD)/synth
-FLOW_DIR  := $(BUILD)/flow
 
 # The release 1.2 change is a metal-only ECO on the base layout, built from
 # its own sources in $(BUILD)/eco.
@@ -17,9 +15,32 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_FLOW_DIR  := $(ECO_DIR)/flow
 
+# Speed grade. The 1.475 GHz grade is the release 1.2 base and its ECO. The
+# 1.6 GHz grade is a layout of its own from the release 1.2 RTL, that is the
+# base's RTL with the ECO's patch, in $(BUILD)/g1600.
+GRADE ?= 1475
+ifeq ($(GRADE),1475)
+GRADE_BUILD   := $(BUILD)
+FUNC_SDC      := constraints/func.sdc
+SYNTH_LIST    := rtl/files.f
+GRADE_INPUTS  :=
+LEVEL         ?= eco
+else ifeq ($(GRADE),1600)
+GRADE_BUILD   := $(BUILD)/g1600
+FUNC_SDC      := constraints/func_1600.sdc
+SYNTH_LIST    := $(ECO_SRC)/files.f
+GRADE_INPUTS  := flow/settings_1600.tcl
+LEVEL         := grade
+export SPEED_GRADE := 1600
+else
+$(error GRADE is 1475 or 1600)
+endif
+SYNTH_DIR := $(GRADE_BUILD)/synth
+FLOW_DIR  := $(GRADE_BUILD)/flow
+
 # Level that the views and the project's checks judge: the release's ECO
-# layout and its patched sources, or with LEVEL=base the base layout.
-LEVEL ?= eco
+# layout and its patched sources, with LEVEL=base the base layout, and with
+# GRADE=1600 the 1.6 GHz layout.
 ifeq ($(LEVEL),eco)
 LEVEL_BUILD   := $(ECO_DIR)
 LEVEL_FLOW    := $(ECO_FLOW_DIR)
@@ -34,8 +55,15 @@ LEVEL_SYNTH   := $(SYNTH_DIR)
 LEVEL_DESIGN  := design.json
 LEVEL_SOURCE  := .
 LEVEL_FILES   := rtl/files.f
+else ifeq ($(LEVEL),grade)
+LEVEL_BUILD   := $(GRADE_BUILD)
+LEVEL_FLOW    := $(FLOW_DIR)
+LEVEL_SYNTH   := $(SYNTH_DIR)
+LEVEL_DESIGN  := design_1600.json
+LEVEL_SOURCE  := $(ECO_SRC)
+LEVEL_FILES   := $(ECO_SRC)/files.f
 else
-$(error LEVEL is base or eco)
+$(error LEVEL is base or eco, or grade with GRADE=1600)
 endif
 LEVEL_NETLIST := $(LEVEL_SYNTH)/$(TOP).v
 
@@ -63,11 +91,16 @@ endef
 NETLIST   := $(SYNTH_DIR)/$(TOP).v
 RTL_FILES  = $(shell grep -v -e '^\s*\(//\|\#\|$$\)' -e '^[-+]' rtl/files.f)
 
-$(SYNTH_DIR)/inputs.sha: rtl/files.f $(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE
-	$(call hash_inputs,$@,$(filter-out FORCE,$^),TOP=$(TOP) LANES=$(LANES) $(SYNTH_VERSION))
+# The 1.6 GHz grade's patched sources are made in the same run, so they are
+# named by a pattern that the shell expands.
+SYNTH_SOURCES = $(if $(filter 1475,$(GRADE)),$(RTL_FILES))
+SYNTH_HASHED  = $(if $(filter 1475,$(GRADE)),,$(ECO_SRC)/rtl/*.sv)
+
+$(SYNTH_DIR)/inputs.sha: $(SYNTH_LIST) $(SYNTH_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(call hash_inputs,$@,$(filter-out FORCE,$^) $(SYNTH_HASHED),TOP=$(TOP) LANES=$(LANES) $(SYNTH_VERSION))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
-	$(call synthesize,$(TOP),rtl/files.f,constraints/func.sdc,$(SYNTH_DIR),LANES=$(LANES)) \
+	$(call synthesize,$(TOP),$(SYNTH_LIST),$(FUNC_SDC),$(SYNTH_DIR),LANES=$(LANES)) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 
 synth: $(NETLIST)
@@ -76,7 +109,7 @@ synth: $(NETLIST)
 # Layout
 # ----------------------------------------------------------------------------
 
-LAYOUT_INPUTS  := flow/setup.tcl flow/settings.tcl constraints/func.sdc tools/tools.mk
+LAYOUT_INPUTS  := flow/setup.tcl flow/settings.tcl $(FUNC_SDC) $(GRADE_INPUTS) tools/tools.mk
 REPORT_SCRIPTS := flow/placement_reports.tcl flow/clock_reports.tcl
 
 # $(call stage_rules,STAGE,INPUT,OTHER_SCRIPTS)
@@ -173,7 +206,10 @@ $(eval $(call final_view_rules,$(FLOW_DIR)))
 FINAL_VIEWS := $(addprefix $(FLOW_DIR)/final.,def v lef spef)
 SHIFT_SLACK := $(FLOW_DIR)/reports/final_shift_slack.rpt
 
-$(FLOW_DIR)/final_%.sdc: constraints/%.sdc
+$(FLOW_DIR)/final_func.sdc: $(FUNC_SDC)
+	cp $< $@
+
+$(FLOW_DIR)/final_shift.sdc: constraints/shift.sdc
 	cp $< $@
 
 final: $(FINAL_VIEWS) $(SHIFT_SLACK) $(FLOW_DIR)/final.gds \
@@ -290,13 +326,17 @@ view_session = @mkdir -p $(VIEWS_WORK); \
 # $(call view_check,CHECK,OUTPUT,OPTIONS)
 view_check = python3 scripts/check_views.py $(1) $(3) --output $(basename $(2)).txt && touch $(2)
 
+# $(call mode_sdc,MODE)
+mode_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),constraints/$(1).sdc)
+
 # Flat timing and the constraints as applied, for each mode and corner
 define flat_rules
-$(VIEWS_WORK)/flat_$(1)_$(2).sha: constraints/$(1).sdc flow/views_flat.tcl $(VIEW_INPUTS) FORCE
+$(VIEWS_WORK)/flat_$(1)_$(2).sha: $(call mode_sdc,$(1)) flow/views_flat.tcl $(VIEW_INPUTS) FORCE
 	$$(call hash_inputs,$$@,$$(filter-out FORCE,$$^),$(PNR_VERSION))
 
 $(VIEWS_WORK)/flat_$(1)_$(2).rpt: $(VIEWS_WORK)/flat_$(1)_$(2).sha
-	$$(call view_session,flow/views_flat.tcl,$$@,VIEW_MODE=$(1) VIEW_CORNER=$(2) FLOW_INPUT=$(FINAL_DB))
+	$$(call view_session,flow/views_flat.tcl,$$@,VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+	    VIEW_SDC=$(call mode_sdc,$(1)) FLOW_INPUT=$(FINAL_DB))
 endef
 
 # Integration constraints read back on the block
@@ -358,7 +398,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rules,$(corner))))
 
 # The model is written without a driving cell on the ports, because the
 # clock port's driver would otherwise be counted into every arc.
-$(VIEWS_WORK)/model_func.sdc: constraints/func.sdc
+$(VIEWS_WORK)/model_func.sdc: $(FUNC_SDC)
 	@mkdir -p $(VIEWS_WORK)
 	grep -v '^set_driving_cell' $< > $@
 

@@ -28,7 +28,7 @@ report_tree clock_tree_built
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------

@@ -2,7 +2,14 @@
 # setup.tcl    Libraries and design for every layout stage
 # ----------------------------------------------------------------------------
 
+# The 1.6 GHz grade reads its own settings and functional constraints after
+# those of the 1.475 GHz grade.
+set speed_grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1475}]
+set func_sdc    constraints/func.sdc
 source flow/settings.tcl
+if {$speed_grade != 1475} {
+    source flow/settings_$speed_grade.tcl
+}
 
 set stage    $::env(FLOW_STAGE)
 set input    $::env(FLOW_INPUT)
@@ -63,7 +70,8 @@ if {$stage in $tree_stages && $stage ne "clock_tree"} {
     set ::clock_tree_built 1
 }
 set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
-read_sdc constraints/$mode.sdc
+set mode_sdc [expr {$mode eq "func" ? $func_sdc : "constraints/$mode.sdc"}]
+read_sdc $mode_sdc
 if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }

@@ -6,7 +6,7 @@ source flow/views_setup.tcl
 
 set mode     $::env(VIEW_MODE)
 set database $::env(FLOW_INPUT)
-read_routed_block $database constraints/$mode.sdc [file rootname $database].spef
+read_routed_block $database $::env(VIEW_SDC) [file rootname $database].spef
 
 # ----------------------------------------------------------------------------
 # Constraints as applied
