@@ -120,4 +120,32 @@ set_io_pin_constraint -region [format "bottom:%.2f-%.2f" $core_x0 $array_x0] \
 
 place_pins -hor_layers $pin_layer_edge -ver_layers $pin_layer_top
 
+# ----------------------------------------------------------------------------
+# Positions of an earlier release
+# ----------------------------------------------------------------------------
+
+# A later speed grade moves every pin to its release 1.2 position, so that a
+# chip takes either grade in one slot.
+if {$pin_table ne ""} {
+    set listed {}
+    set channel [open $pin_table]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        lassign $line name layer x y width height
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "pin table names $name, which the netlist lacks"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        dict set listed $name 1
+    }
+    close $channel
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+            error "pin [$bterm getName] is missing from $pin_table"
+        }
+    }
+}
+
 write_db $output
