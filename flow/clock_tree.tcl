@@ -36,6 +36,10 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+if {$bus_entry_hold_target ne ""} {
+    source flow/bus_entry_hold.tcl
+    estimate_parasitics -placement
+}
 repair_timing -setup -setup_margin $tree_setup_margin
 repair_hold $hold_margin
 

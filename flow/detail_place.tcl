@@ -18,6 +18,33 @@ unset_case_analysis [get_ports $test_ports]
 # A buffer on every switching port. Those of the bus join the region of
 # their stage, which detailed placement would otherwise push them out of.
 buffer_ports
+# The buffers of the bus entry's data bits take the slowest drive and
+# threshold, for hold at FF. The valid bit keeps its fast buffer, because it
+# also feeds the stage 1 gate's enable.
+if {$bus_entry_buffer ne ""} {
+    set master [$db findMaster $bus_entry_buffer]
+    foreach bterm [$block getBTerms] {
+        if {![string match wbk_in_* [$bterm getName]]} {
+            continue
+        }
+        set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+        if {[llength [[[$buffer findITerm Y] getNet] getITerms]] == 2} {
+            $buffer swapMaster $master
+        }
+    }
+}
+if {$keep_port_buffers} {
+    foreach bterm [$block getBTerms] {
+        set iterms [[$bterm getNet] getITerms]
+        if {[llength $iterms] != 1} {
+            continue
+        }
+        set inst [[lindex $iterms 0] getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set_dont_touch [get_cells [$inst getName]]
+        }
+    }
+}
 foreach bterm [$block getBTerms] {
     if {![string match wbk_* [$bterm getName]]} {
         continue

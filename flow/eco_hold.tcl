@@ -58,6 +58,13 @@ set index 0
 dict for {pin slack} $misses {
     set deficit [expr {$eco_hold_margin - $slack}]
     set cell [lindex $hold_cells [expr {min(3, int($deficit / $eco_hold_step))}]]
+
+    # The bus entry nets are kept from repair, and released here for their
+    # last delay cell.
+    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+    }
     insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
         -buffer_name eco_hold_$index -net_name eco_hold_net_$index
     puts $report [format "%-64s %8.1f  %s" $pin $slack $cell]

@@ -61,6 +61,7 @@ set m8_strap              {1.6   21.6}
 set pin_layer_edge        M4
 set pin_layer_top         M5
 set bus_pin_layer         M6
+set pin_table             {}
 
 # ----------------------------------------------------------------------------
 # Placement and scan
@@ -74,6 +75,8 @@ set scan_fanout           24
 set lockup_master         DLLx1_ASAP7_75t_L
 set test_ports            {scan_en scan_mode}
 set place_setup_margin    10
+set keep_port_buffers     0
+set bus_entry_buffer      {}
 
 # Slew and load margins of design repair, in percent, for the wires that
 # routing adds
@@ -132,6 +135,11 @@ set clock_cluster_size    48
 set clock_cluster_span    80
 set tree_setup_margin     10
 set hold_margin           10
+
+# Hold at the bus entry by one delay cell per bit when a target is set: the
+# cells with their delay at FF into one register input, in ps
+set bus_entry_hold_target {}
+set bus_entry_delays      {}
 
 # Hold repair takes the kit's delay cells, which the bar on fractional
 # drives (*xp*) excludes everywhere else. One gives about three times the
