@@ -24,12 +24,17 @@ GRADE_BUILD   := $(BUILD)
 FUNC_SDC      := constraints/func.sdc
 SYNTH_LIST    := rtl/files.f
 GRADE_INPUTS  :=
+GRADE_CONFIG  := signoff/$(TOP).toml
+GRADE_DIGEST  := runs/base_digest.sha256
 LEVEL         ?= eco
+export SPEED_GRADE := 1475
 else ifeq ($(GRADE),1600)
 GRADE_BUILD   := $(BUILD)/g1600
 FUNC_SDC      := constraints/func_1600.sdc
 SYNTH_LIST    := $(ECO_SRC)/files.f
-GRADE_INPUTS  := flow/settings_1600.tcl
+GRADE_INPUTS  := flow/settings_1600.tcl flow/pins_release12.txt
+GRADE_CONFIG  := signoff/$(TOP)_1600.toml
+GRADE_DIGEST  := runs/g1600_digest.sha256
 LEVEL         := grade
 export SPEED_GRADE := 1600
 else
@@ -71,7 +76,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth layout place placed-def route final picture views check-floorplan check-route \
-        check-spares early equivalence ci clean-flow FORCE
+        check-spares early equivalence ci clean-flow path-classes compare-lef FORCE
 
 all: final
 
@@ -136,7 +141,7 @@ $(eval $(call stage_rules,global_place,$(FLOW_DIR)/scan_swap.odb,flow/placement_
 $(eval $(call stage_rules,spares,$(FLOW_DIR)/global_place.odb))
 $(eval $(call stage_rules,scan_stitch,$(FLOW_DIR)/spares.odb))
 $(eval $(call stage_rules,detail_place,$(FLOW_DIR)/scan_stitch.odb,flow/placement_reports.tcl))
-$(eval $(call stage_rules,clock_tree,$(FLOW_DIR)/detail_place.odb,$(REPORT_SCRIPTS)))
+$(eval $(call stage_rules,clock_tree,$(FLOW_DIR)/detail_place.odb,$(REPORT_SCRIPTS) flow/bus_entry_hold.tcl))
 $(eval $(call stage_rules,scan_hold,$(FLOW_DIR)/clock_tree.odb,constraints/shift.sdc))
 $(eval $(call stage_rules,global_route,$(FLOW_DIR)/scan_hold.odb,$(REPORT_SCRIPTS)))
 $(eval $(call stage_rules,detail_route,$(FLOW_DIR)/global_route.odb))
@@ -450,12 +455,12 @@ $(VIEWS_DIR)/$(TOP).v: $(LEVEL_FLOW)/final.v $(LEVEL_FILES)
 # leaves complete reports, and its own check reports the miss, so only that
 # outcome is let through here.
 POWER_INPUTS := $(LEVEL_FLOW)/final.v $(LEVEL_FLOW)/final.spef scripts/power_ratios.py scripts/power_ratios.tcl \
-                scripts/bus_scope.py \
+                scripts/bus_scope.py $(FUNC_SDC) \
                 $(LEVEL_DESIGN) $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
                     print(*design["files"], *design["bench"]["files"])' $(LEVEL_DESIGN)) $(wildcard tests/cases/*)
 
 $(VIEWS_WORK)/power.sha: $(POWER_INPUTS) FORCE
-	$(call hash_inputs,$@,$(filter-out FORCE,$^),power)
+	$(call hash_inputs,$@,$(filter-out FORCE,$^),power $(POWER_OPTIONS))
 
 $(VIEWS_WORK)/power.pass: $(VIEWS_WORK)/power.sha scripts/check_views.py
 	rm -rf $(LEVEL_BUILD)/power/*.rpt $(VIEWS_DIR)/power
@@ -477,6 +482,43 @@ views: $(VIEW_FILES) $(VIEW_CHECKS)
 	@grep -h '^\(PASS\|FAIL\)' $(VIEW_CHECKS:.pass=.txt)
 
 # ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+
+# Worst endpoints of the routed layout by class, setup at SS and hold at FF,
+# each corner in a session of its own
+PATH_DIR          := $(LEVEL_BUILD)/paths
+PATH_SETUP_LIMIT  := 60
+PATH_HOLD_LIMIT   := 25
+
+$(PATH_DIR)/endpoints_%.tsv: $(FINAL_DB) $(LEVEL_FLOW)/final.spef $(FUNC_SDC) flow/path_classes.tcl \
+                             flow/views_setup.tcl flow/settings.tcl tools/tools.mk
+	@mkdir -p $(PATH_DIR)
+	VIEW_CORNER=$* VIEW_SDC=$(FUNC_SDC) FLOW_INPUT=$(FINAL_DB) FLOW_OUTPUT=$@ \
+	    PATH_SLACK_MAX=$(if $(filter FF,$*),$(PATH_HOLD_LIMIT),$(PATH_SETUP_LIMIT)) \
+	    $(call layout,flow/path_classes.tcl,$(PATH_DIR)/endpoints_$*.log) > /dev/null \
+	    || { tail -20 $(PATH_DIR)/endpoints_$*.log; exit 1; }
+
+path-classes: $(PATH_DIR)/endpoints_SS.tsv $(PATH_DIR)/endpoints_FF.tsv scripts/path_classes.py
+	python3 scripts/path_classes.py --setup $(PATH_DIR)/endpoints_SS.tsv --hold $(PATH_DIR)/endpoints_FF.tsv \
+	    --setup-limit $(PATH_SETUP_LIMIT) --hold-limit $(PATH_HOLD_LIMIT) --output $(PATH_DIR)/classes.txt
+
+# ----------------------------------------------------------------------------
+# Slot of the two grades
+# ----------------------------------------------------------------------------
+
+# The 1.6 GHz grade's abstract against the 1.475 GHz grade's: outline, pins,
+# pin order, shapes and layers. Only the 1.6 GHz build runs it, on both
+# grades' final abstracts.
+GRADE_REFERENCE_LEF := $(BUILD)/flow/final.lef
+
+compare-lef: $(FLOW_DIR)/final.lef scripts/compare_lef.py
+	@test "$(GRADE)" = 1600 || { echo "compare-lef compares the 1.6 GHz grade: make GRADE=1600 compare-lef"; exit 1; }
+	$(MAKE) --no-print-directory GRADE=1475 $(GRADE_REFERENCE_LEF)
+	python3 scripts/compare_lef.py --reference $(GRADE_REFERENCE_LEF) --candidate $(FLOW_DIR)/final.lef \
+	    --output $(FLOW_DIR)/reports/lef_compare.rpt
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -492,7 +534,7 @@ check-route: $(FLOW_DIR)/final.odb $(SHIFT_SLACK)
 	    --slack $(FLOW_DIR)/reports/final_slack.rpt $(SHIFT_SLACK) --pending signoff/pending
 
 early: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+	signoff run $(GRADE_CONFIG) --early $(PLACED_DEF)
 
 equivalence: $(LEVEL_FLOW)/final.v $(LEVEL_FILES)
 	$(call check_equivalence,$(TOP),$<,$(LEVEL_SYNTH),$(LEVEL_BUILD)/equivalence,$(LEVEL_FILES))
@@ -513,6 +555,12 @@ ci:
 	$(MAKE) eco-check-route
 	$(MAKE) LEVEL=eco check-spares
 	$(MAKE) LEVEL=eco equivalence
+	signoff run signoff/$(TOP)_1600.toml --only lock,design --out $(BUILD)/signoff-ci-1600
+	$(MAKE) GRADE=1600 check-route
+	$(MAKE) GRADE=1600 early
+	$(MAKE) GRADE=1600 compare-lef
+	$(MAKE) GRADE=1600 check-spares
+	$(MAKE) GRADE=1600 equivalence
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -561,15 +609,15 @@ bench-limits:
 # held beats, which the release 1.1 runs do not.
 GATE_RUNS_eco  := halfload idle short_descriptor late_descriptor discard_idle load_meet discard_gap held_beat \
                   discard_resume gap_rules
-GATE_OPTIONS    = $(if $(filter eco,$(LEVEL)),--source $(ECO_SRC) --runs $(GATE_RUNS_eco))
+GATE_OPTIONS    = $(if $(filter eco grade,$(LEVEL)),--source $(ECO_SRC) --runs $(GATE_RUNS_eco))
 
 # Clock gates closed between requests, on the RTL and both netlists. Every
 # level runs even when an earlier one misses.
-gate-timing-rtl: $(if $(filter eco,$(LEVEL)),$(ECO_SRC)/files.f)
-	python3 scripts/gate_timing.py $(GATE_OPTIONS) --work $(LEVEL_BUILD)/gate_timing/rtl
+gate-timing-rtl: $(if $(filter eco grade,$(LEVEL)),$(ECO_SRC)/files.f)
+	DESIGN_JSON=$(LEVEL_DESIGN) python3 scripts/gate_timing.py $(GATE_OPTIONS) --work $(LEVEL_BUILD)/gate_timing/rtl
 
-gate-timing: $(LEVEL_NETLIST) $(LEVEL_FLOW)/final.v $(if $(filter eco,$(LEVEL)),$(ECO_SRC)/files.f)
-	@status=0; \
+gate-timing: $(LEVEL_NETLIST) $(LEVEL_FLOW)/final.v $(if $(filter eco grade,$(LEVEL)),$(ECO_SRC)/files.f)
+	@status=0; export DESIGN_JSON=$(LEVEL_DESIGN); \
 	python3 scripts/gate_timing.py $(GATE_OPTIONS) --work $(LEVEL_BUILD)/gate_timing/rtl || status=1; \
 	python3 scripts/gate_timing.py $(GATE_OPTIONS) --netlist $(LEVEL_NETLIST) \
 	    --work $(LEVEL_BUILD)/gate_timing/synth || status=1; \
@@ -592,9 +640,15 @@ vt-share: $(LEVEL_FLOW)/final.def
 # The power run writes the reports of the three windows and misses when a
 # ratio or a target does. power-ratios reruns it only when its inputs change,
 # and judges both from the last run's log.
+# The 1.6 GHz grade's limits: the idle budget of the 1.475 GHz grade, and
+# sustained power with energy per cycle at most 10 % above release 1.2's
+# 44.116 mW at 1.475 GHz.
+POWER_LIMITS_1600 := --idle-max-mw 3.418 --sustained-max-mw 52.64
+POWER_OPTIONS      = --sdc $(FUNC_SDC) $(if $(filter grade,$(LEVEL)),$(POWER_LIMITS_1600))
+
 power-run: $(LEVEL_FLOW)/final.v $(LEVEL_FLOW)/final.spef scripts/power_ratios.tcl scripts/bus_scope.py
 	DESIGN_JSON=$(LEVEL_DESIGN) python3 scripts/power_ratios.py --netlist $(LEVEL_FLOW)/final.v \
-	    --spef $(LEVEL_FLOW)/final.spef --work $(LEVEL_BUILD)/power
+	    --spef $(LEVEL_FLOW)/final.spef --work $(LEVEL_BUILD)/power $(POWER_OPTIONS)
 
 power-ratios: $(VIEWS_WORK)/power.pass
 	@grep '^FIGURE idle_power_pct' $(VIEWS_WORK)/power.log
@@ -648,19 +702,18 @@ eco-synth: $(ECO_NETLIST)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-base check-base base-threads base-digest
+.PHONY: signoff signoff-base signoff-1600 signoff-grade check-base base-threads base-digest
 
 # The base that the ECO starts from must be the one that was signed off. The
 # digest of its final DEF was taken from the base's sign-off run, and the
-# layout repeats exactly at a fixed thread count.
-BASE_DIGEST := runs/base_digest.sha256
-
+# layout repeats exactly at a fixed thread count. The 1.6 GHz grade's layout
+# is held to its own digest alike.
 check-base: $(FLOW_DIR)/final.def
-	sha256sum --check --strict $(BASE_DIGEST)
+	sha256sum --check --strict $(GRADE_DIGEST)
 
-# Writes the digest from the base's own sign-off build.
+# Writes the digest from the grade's own sign-off build.
 base-digest: $(FLOW_DIR)/final.def
-	sha256sum $< > $(BASE_DIGEST)
+	sha256sum $< > $(GRADE_DIGEST)
 
 base-threads:
 	@test "$(THREADS)" = 8 || { echo "the base's digest was taken at THREADS=8, not $(THREADS)"; exit 1; }
@@ -675,6 +728,22 @@ signoff: base-threads final eco-final
 	for check in eco-patch-check eco-check-route eco-masks scan-shift xcheck xcheck-netlist \
 	             gate-timing check-spares targets views; do \
 	    $(MAKE) --no-print-directory LEVEL=eco $$check || status=1; \
+	done; \
+	exit $$status
+
+# Release 1.3's second grade: the 1.6 GHz layout rebuilt and held to its
+# digest, its whole sign-off run, then the project's checks at its clock
+signoff-1600:
+	$(MAKE) --no-print-directory GRADE=1600 signoff-grade
+
+signoff-grade: base-threads final eco-sources
+	@test "$(GRADE)" = 1600 || { echo "signoff-grade judges the 1.6 GHz grade: make signoff-1600"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory GRADE=1600 check-base || status=1; \
+	signoff run $(GRADE_CONFIG) --record --out $(BUILD)/signoff-1600 || status=1; \
+	for check in compare-lef check-route scan-shift xcheck xcheck-netlist gate-timing check-spares \
+	             targets views; do \
+	    $(MAKE) --no-print-directory GRADE=1600 $$check || status=1; \
 	done; \
 	exit $$status
 

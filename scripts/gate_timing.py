@@ -26,7 +26,8 @@ MEETS_LINE = re.compile(r"^FIGURE load_meets (\d+)$", re.M)
 # The run built to bring both loads onto the queue's read port in one cycle
 MEET_RUN = "test=load_meet"
 MODULE = re.compile(r"^module\s+(\w+).*?^endmodule\s*\n?", re.S | re.M)
-PERIOD_NS = json.loads((ROOT / "design.json").read_text())["clocks"][0]["period_ns"]
+# The clock of the grade being judged, from its design description
+PERIOD_NS = json.loads((ROOT / os.environ.get("DESIGN_JSON", "design.json")).read_text())["clocks"][0]["period_ns"]
 
 
 class CannotRun(Exception):

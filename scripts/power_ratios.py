@@ -249,7 +249,7 @@ def period_ns():
 # Power
 # ============================================================================
 
-def measure(work, netlist, spef, scope):
+def measure(work, netlist, spef, scope, sdc):
     platform = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lib/NLDM"
     libraries_tt = [str(path) for path in libraries("TT")]
     libraries_tt += [str(path) for path in sorted(platform.glob("fakeram*.lib"))]
@@ -259,7 +259,7 @@ def measure(work, netlist, spef, scope):
                  str(work / f"{name}_instances.txt")]
     environment = dict(os.environ, POWER_LIBS=" ".join(libraries_tt),
                        POWER_NETLIST=str(netlist), POWER_SPEF=str(spef),
-                       POWER_SDC=str(ROOT / "constraints/func.sdc"), POWER_GROUPS=str(scope),
+                       POWER_SDC=str(ROOT / sdc), POWER_GROUPS=str(scope),
                        POWER_SCOPE="power_bench/bench/dut", POWER_RUNS=" ".join(runs))
     log = work / "power.log"
     with open(log, "w") as handle:
@@ -602,6 +602,11 @@ def main():
     parser.add_argument("--idle-max", type=float, default=IDLE_MAX_PCT)
     parser.add_argument("--halfload-max", type=float, default=HALFLOAD_MAX_PCT)
     parser.add_argument("--stage", choices=("all", "build", "simulate", "power"), default="all")
+    parser.add_argument("--sdc", default="constraints/func.sdc", help="functional constraints of the grade")
+    parser.add_argument("--idle-max-mw", type=float,
+                        help="idle block power limit of a grade, in place of a third of release 1.0's")
+    parser.add_argument("--sustained-max-mw", type=float,
+                        help="sustained block power limit of a grade, in place of the saving on release 1.0")
     options = parser.parse_args()
 
     netlist = (ROOT / options.netlist).resolve()
@@ -664,7 +669,7 @@ def main():
               f"{sum(group == 'cells' for group in groups.values())} block cells")
 
         # Power per window
-        results = measure(work, netlist, spef, work / "scope.txt")
+        results = measure(work, netlist, spef, work / "scope.txt", options.sdc)
         check_scope(cells, groups, work, results)
         listings = {name: bus_scope.read_listing(work / f"{name}_instances.txt") for name in RUNS}
         split = split_macros(work, listings)
@@ -708,10 +713,18 @@ def main():
 
         # Targets of the next release
         short = []
-        if idle_share_pct > 100.0 * IDLE_TARGET_SHARE:
+        if options.idle_max_mw is not None:
+            print(f"FIGURE idle_block_limit_mw {options.idle_max_mw:.3f}")
+            if block["idle"] > options.idle_max_mw:
+                short.append(f"idle block {block['idle']:.3f} mW over {options.idle_max_mw:.3f} mW")
+        elif idle_share_pct > 100.0 * IDLE_TARGET_SHARE:
             short.append(f"idle block {block['idle']:.3f} mW over a third of "
                          f"{BASELINE_IDLE_BLOCK_MW:.3f} mW")
-        if saving_pct < SUSTAINED_TARGET_SAVING_PCT:
+        if options.sustained_max_mw is not None:
+            print(f"FIGURE sustained_block_limit_mw {options.sustained_max_mw:.3f}")
+            if block["workload"] > options.sustained_max_mw:
+                short.append(f"sustained block {block['workload']:.3f} mW over {options.sustained_max_mw:.3f} mW")
+        elif saving_pct < SUSTAINED_TARGET_SAVING_PCT:
             short.append(f"sustained block {block['workload']:.3f} mW is {saving_pct:.1f}% "
                          f"below {BASELINE_SUSTAINED_BLOCK_MW:.3f} mW, not "
                          f"{SUSTAINED_TARGET_SAVING_PCT:.0f}%")
