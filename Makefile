@@ -219,9 +219,9 @@ $(FLOW_DIR)/final_shift.sdc: constraints/shift.sdc
 
 final: $(FINAL_VIEWS) $(SHIFT_SLACK) $(FLOW_DIR)/final.gds \
        $(FLOW_DIR)/final_func.sdc $(FLOW_DIR)/final_shift.sdc
-# The README's picture is this file, committed with its generator.
+# The README's pictures are these files, committed with their generator.
 picture: $(LEVEL_FLOW)/final.png
-	cp $< doc/layout.png
+	cp $< doc/layout$(if $(filter grade,$(LEVEL)),_1600).png
 
 # ----------------------------------------------------------------------------
 # Metal-only ECO
