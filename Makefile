@@ -361,13 +361,15 @@ endef
 
 # Timing model of each corner, and its read-back in a small top
 define model_rules
-$(VIEWS_WORK)/model_$(1).sha: $(VIEWS_WORK)/model_func.sdc flow/views_model.tcl $(VIEW_INPUTS) FORCE
+$(VIEWS_WORK)/model_$(1).sha: $(VIEWS_WORK)/model_func.sdc flow/views_model.tcl scripts/model_arcs.py \
+                              $(VIEW_INPUTS) FORCE
 	$$(call hash_inputs,$$@,$$(filter-out FORCE,$$^),$(PNR_VERSION))
 
 $(VIEWS_DIR)/$(TOP)_$(1).lib: $(VIEWS_WORK)/model_$(1).sha
 	$$(call view_session,flow/views_model.tcl,$$@,VIEW_CORNER=$(1) \
 	    VIEW_SDC=$(VIEWS_WORK)/model_func.sdc VIEW_INSERTION=$(VIEWS_WORK)/model_$(1)_insertion.rpt \
-	    FLOW_INPUT=$(FINAL_DB))
+	    VIEW_INNER_ARCS=$(VIEWS_WORK)/model_$(1)_arcs.txt FLOW_INPUT=$(FINAL_DB))
+	python3 scripts/model_arcs.py --lib $$@ --arcs $(VIEWS_WORK)/model_$(1)_arcs.txt
 
 $(VIEWS_WORK)/model_$(1)_insertion.rpt: $(VIEWS_DIR)/$(TOP)_$(1).lib
 	@test -f $$@
@@ -501,7 +503,10 @@ $(PATH_DIR)/endpoints_%.tsv: $(FINAL_DB) $(LEVEL_FLOW)/final.spef $(FUNC_SDC) fl
 
 path-classes: $(PATH_DIR)/endpoints_SS.tsv $(PATH_DIR)/endpoints_FF.tsv scripts/path_classes.py
 	python3 scripts/path_classes.py --setup $(PATH_DIR)/endpoints_SS.tsv --hold $(PATH_DIR)/endpoints_FF.tsv \
-	    --setup-limit $(PATH_SETUP_LIMIT) --hold-limit $(PATH_HOLD_LIMIT) --output $(PATH_DIR)/classes.txt
+	    --setup-limit $(PATH_SETUP_LIMIT) --hold-limit $(PATH_HOLD_LIMIT) \
+	    --setup-paths $(PATH_DIR)/endpoints_SS_paths.rpt --output $(PATH_DIR)/classes.txt
+	@for corner in SS FF; do echo "Bus stage clock offsets at $$corner"; \
+	    cat $(PATH_DIR)/endpoints_$${corner}_offsets.txt || exit 1; done
 
 # ----------------------------------------------------------------------------
 # Slot of the two grades

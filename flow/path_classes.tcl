@@ -55,6 +55,36 @@ foreach path $paths {
 }
 close $table
 
+# Late clock arrival of the bus stages against the mean late arrival of all
+# clk registers
+set groups {all * {bus stage 1} u_bus_pipeline.stage1_* {bus stage 2} u_bus_pipeline.wbk_out_*}
+set offsets [open [file rootname $output]_offsets.txt w]
+set all_mean ""
+foreach {name pattern} $groups {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -edge_triggered -rise_clock clk] {
+        set inst [get_full_name [get_cells -of_objects $pin]]
+        if {![string match $pattern $inst] || [get_property [get_cells -of_objects $pin] is_macro]} {
+            continue
+        }
+        set rise [get_property $pin arrival_max_rise]
+        if {$rise ne "" && $rise ne "INF"} {
+            lappend arrivals $rise
+        }
+    }
+    if {![llength $arrivals]} {
+        error "no register matches $pattern"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {$all_mean eq ""} {
+        set all_mean $mean
+    }
+    puts $offsets [format "%-12s %6d registers  mean %6.1f  offset %+6.1f  from %6.1f to %6.1f ps" $name \
+        [llength $arrivals] $mean [expr {$mean - $all_mean}] [tcl::mathfunc::min {*}$arrivals] \
+        [tcl::mathfunc::max {*}$arrivals]]
+}
+close $offsets
+
 # Full reports of the worst paths, for the make-up of each class's delay
 report_checks -path_delay $check -group_path_count 2500 -endpoint_path_count 1 \
     -fields {fanout cap slew} -digits 1 > [file rootname $output]_paths.rpt

@@ -174,3 +174,7 @@ set fill_masters          {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Cells without logic, left out of the netlist
 set physical_masters      {TAPCELL_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Arcs from one output of a cell to another, which the timing model writer
+# leaves out: cells, from pin, to pin
+set model_inner_arcs      {FAx1_ASAP7_75t_* CON SN}

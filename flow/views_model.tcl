@@ -10,6 +10,47 @@ set database $::env(FLOW_INPUT)
 read_routed_block $database $::env(VIEW_SDC) [file rootname $database].spef
 write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $output.raw
 
+# ----------------------------------------------------------------------------
+# Arcs that the model leaves out
+# ----------------------------------------------------------------------------
+
+# The model writer leaves out arcs from one output of a cell to another, such
+# as a full adder's carry output to its sum output, so a port whose worst
+# path runs through one reads optimistic in the model. Each port's worst
+# slack is taken with and without those arcs, and the difference is added to
+# the port's checks or arcs in the model afterwards.
+proc port_slacks {} {
+    set slacks {}
+    foreach port [get_ports *] {
+        if {[get_property $port direction] ni {input output}} {
+            continue
+        }
+        set from [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+        foreach {check delay} {setup max hold min} {
+            dict set slacks [list [get_full_name $port] $check] [worst_slack $delay $from $port]
+        }
+    }
+    return $slacks
+}
+
+set with_arcs [port_slacks]
+foreach {cells from to} $model_inner_arcs {
+    set_disable_timing -from $from -to $to [get_lib_cells */$cells]
+}
+set without_arcs [port_slacks]
+set channel [open $::env(VIEW_INNER_ARCS) w]
+puts $channel [format "%-24s %-5s %10s %10s" port check with without]
+dict for {key slack} $with_arcs {
+    set other [dict get $without_arcs $key]
+    if {$slack ne $other} {
+        puts $channel [format "%-24s %-5s %10s %10s" {*}$key $slack $other]
+    }
+}
+close $channel
+foreach {cells from to} $model_inner_arcs {
+    unset_disable_timing -from $from -to $to [get_lib_cells */$cells]
+}
+
 # The model's arcs follow the clock slew at its pin but leave out the delay
 # of the cell that drives the pin, which a top counts as latency and drops
 # from these bounds. An output's insertion is therefore taken here at an
