@@ -142,13 +142,29 @@ def constraint_messages(log):
             if re.search(r"\b(WARNING|ERROR|Error|Warning)\b", line)]
 
 
+def block_credit(flat, view, key):
+    """Credit of the interface row that holds the block's worst path on both
+    sides, or None where no such row matches."""
+    check = key[2]
+    for row, value in flat["slack"].items():
+        if row[0] == "block" or row[2] != check or row not in flat["credit"]:
+            continue
+        if value == flat["slack"].get(key) and view["slack"].get(row) == view["slack"].get(key):
+            return flat["credit"][row]
+    return None
+
+
 def check_sdc(options):
     flat = read_report(options.flat)
     view = read_report(options.view)
     # The constraint files fix each clock's arrival at the reference register,
-    # so they lose the reconvergence credit like a model does.
+    # so they lose the reconvergence credit like a model does. The block's
+    # worst path may be a port path, and then its row takes that port row's
+    # credit.
     def pessimism(key):
         credit = flat["credit"].get(key)
+        if credit is None and key[0] == "block":
+            credit = block_credit(flat, view, key)
         return PESSIMISM_PS if credit is None else credit + ROUNDING_PS
 
     rows, faults = compare(flat, view, list(flat["slack"]), pessimism)
