@@ -23,11 +23,12 @@ set bus_entry_buffer      BUFx2_ASAP7_75t_R
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The stage 1 registers are clocked about 20 ps after the mean arrival at FF,
-# which the input bound counts from, and 9 ps before it at SS. Each bus entry
-# bit gets one delay cell in place of the chain of up to four that hold
-# repair built. The estimate before routing missed the routed hold of these
-# bits by up to 15 ps either way, so every bit below the target takes the
-# largest cell, and the RVT port buffer adds the rest.
+# Hold at the bus entry needs about 48 ps of data delay at FF, for the
+# reference register's spread between its early and late arrival, the
+# register's offset, the uncertainty and the hold time. Each bit gets one
+# delay cell in place of the chain of up to four that hold repair built. The
+# estimate before routing missed the routed hold of these bits by up to 15 ps
+# either way, so every bit below the target takes the largest cell, and the
+# RVT port buffer adds the rest.
 set bus_entry_hold_target 16
 set bus_entry_delays      {HB4xp67_ASAP7_75t_R 45}
