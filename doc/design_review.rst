@@ -27,9 +27,12 @@ baseline of the release layout, which the RTL change of release 1.1 answers.
 DR-53 to DR-67 come from a review, made in the same way, of the plan as
 changed for release 1.2: the idle states of ``pixel_input`` and the gaps
 within a request sequence (the answer to DR-37 and DR-38), the spare cells of
-the base layout and the metal-only change method. They are open until the
-specification answers them. The findings are listed below with their failing
-case, severity, fix and cover.
+the base layout and the metal-only change method. DR-68 to DR-75 come from a
+review, made in the same way against the requirements and the job of the
+second grade, of the plan of the 1.6 GHz speed grade: its path classes, the
+margins, the bus hold window and the power cost (specification, section
+17). They are open until the specification answers them. The findings are
+listed below with their failing case, severity, fix and cover.
 
 .. list-table::
    :header-rows: 1
@@ -801,6 +804,101 @@ case, severity, fix and cover.
        horizontal context stay awake until the frame arrives.
      - None. Power only, and listed as a known weakness.
      - None.
+
+   * - DR-68
+     - major
+     - The 1.6 GHz plan expected about 60 ps of data delay at FF on a bus
+       entry bit against a need of 51.7 ps, which is below the 10 ps margin
+       of the hold ECO, so the ECO would add a second delay cell to every
+       bit. A heavier single cell at about 80 ps would give equal margin at
+       both corners.
+     - Measured on run 35: the worst bits need about 48 ps and the
+       ``HB4xp67`` at the pin with the RVT port buffer gives 56.8 ps. The
+       ``HB4xp67`` is the kit's largest delay cell. 480 of 513 bits carry one
+       delay cell, and 33 bits that routed at +6.6 to +10 ps take a second,
+       smaller cell from the hold ECO. Listed as a partial miss of a bus
+       entry without chains (specification, section 17.4).
+     - Delay cells per bit on the final netlist (Run record: 1.6 GHz speed
+       grade, section 2), ``make GRADE=1600 path-classes``.
+   * - DR-69
+     - major
+     - The plan keeps the 1.475 GHz clock tree settings, and the trial's
+       stage 1 registers were clocked 20 ps after the reference at FF and
+       9 ps before it at SS, a subtree whose wire delay does not shrink at FF.
+       The tree builder's 30 ps skew bound is larger than the margin left.
+     - ``make path-classes`` reports the offset of both bus stages from the
+       mean at each corner. On run 35 stage 1 is within 9 ps of the mean at
+       SS and 7 ps at FF, and the late arrival of the reference register
+       that the budgets count from is within 6 ps of the mean at both
+       corners. Most of the hold need is the reference's spread between its
+       early and late arrival, 25.9 ps at FF. No subtree of the bus's own was
+       built, and the tree's corner tracking stays a weakness of the grade.
+     - Bus stage offsets of every grade build, ``make GRADE=1600
+       path-classes``.
+   * - DR-70
+     - major
+     - The valid bit has no hold window of its own. It keeps a fast buffer
+       for the stage 1 gate and takes its delay cell at the register input,
+       which raises the register's hold time.
+     - Measured on run 35: the valid register holds +15.7 ps at FF with its
+       ``HB4xp67``, and the gate's enable path keeps its fast buffer.
+     - Hold report of ``wbk_in_valid`` in the run record, gate enables in
+       ``make GRADE=1600 path-classes``.
+   * - DR-71
+     - major
+     - The grade measures 48.110 mW of sustained block power, over the
+       44.752 mW of sections 1.1 and 12, which section 17 did not replace.
+       The cost of each margin source was not given.
+     - Section 17 gives the grade's targets (3.418 and 52.64 mW) and section
+       17.6 its cost against the 1.475 GHz grade. The power check takes the
+       grade's limits as options.
+     - ``make GRADE=1600 power-ratios``. The same check with the 1.475 GHz
+       limit of 44.752 mW fails on the grade's figures (Run record: 1.6 GHz
+       speed grade, section 3).
+   * - DR-72
+     - minor
+     - The plan kept only nets from repair, while repair also resizes and
+       removes cells, and nets kept from repair cannot take a cell from the
+       hold ECO. Section 7.4 gave the ECO a 3 ps margin and section 17.4 a
+       10 ps one.
+     - The port buffers and the delay cells are kept whole, and every net
+       from pin to register. The hold ECO releases the net of each endpoint
+       that it mends, at 10 ps everywhere, and section 7.4 now says so.
+     - Delay cells per bit on the final netlist. No check of the masters
+       stage by stage was written.
+   * - DR-73
+     - minor
+     - A chip needs more than the outline and pins to take either grade: the
+       external budgets shrink by 18 to 28 ps, the grade's tree is rebuilt,
+       and four engines draw 16 mW more at sustained load.
+     - The Bufflehead-RSZ Integration Notes give each grade's budgets,
+       timing, power and abstract comparison, and which grade a chip at each
+       clock takes.
+     - ``make GRADE=1600 compare-lef`` and the views read-back of the grade.
+       The 1.6 GHz model was not timed at 678 ps in a top.
+   * - DR-74
+     - minor
+     - The trial's figures disagree: the bus entry class reads -0.2 ps while
+       the sign-off command read +8.9 ps, and hold reads +9.7 ps while the
+       removal of ``rst_n`` missed by 14 ps.
+     - Section 17.3 states that the classes are on the flow's extraction and
+       the sign-off figures on its own, and that the +9.7 ps is the
+       functional mode's hold. The removal miss is the shift mode's, fixed
+       by keeping the port buffers.
+     - Sign-off run of the grade, ``slack`` and ``electrical``.
+   * - DR-75
+     - minor
+     - Statements of section 17 without a figure or at odds with other
+       sections: the class table without a launch column, the bus exit
+       margin, the gate setup, the hold window table, the crossings bound,
+       the grade's RTL, the base behind the cost figures, the IR figure, the
+       delay of the cell pair, and 147 ps of delay cells on the descriptor
+       port's setup path.
+     - Section 17 rewritten with the launch and capture columns, measured
+       terms of one bus bit, the crossings bound of the functional mode, the
+       IR figures of run 35 and the base of run 25. The descriptor port
+       keeps its hold cells and 23 ps of setup, and is not changed.
+     - Sign-off run of the grade.
 
 2 Checks without a finding
 ==========================

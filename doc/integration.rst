@@ -526,3 +526,109 @@ layers M2 to M7 and V1 to V6 and on no other. Setup at SS reads +2.0 ps against 
 release 1.2 metal-only ECO, section 4), and hold is unchanged at +8.8 ps.
 A chip that takes release 1.2 in place of the base changes only those twelve masks.
 
+
+15 Speed grades
+===============
+
+Release 1.3 delivers the block in two speed grades of one function, the
+1.475 GHz grade of sections 1 to 14 and a 1.6 GHz grade. Both have the same
+outline, pins, pin order, layers and pin shapes, so a chip takes either in
+one slot. A chip clocked at 1.6 GHz must take the 1.6 GHz grade. A chip
+clocked at 1.475 GHz may take either: every internal port budget of the
+1.6 GHz grade is shorter than the 1.475 GHz grade's, so the faster grade
+meets the 1.475 GHz external budgets as well, with the same 0 ps minimum.
+The hand-off views of the 1.6 GHz grade are written by ``make GRADE=1600
+views`` into ``build/g1600/views`` and read back in the same way as those
+of section 2.
+
+15.1 Port budgets
+-----------------
+
+Each core-clock port keeps its share of the period. The table gives the
+external delays that the chip must meet in each grade, with a minimum of
+0 ps on every port. The APB, the interrupt and the shift mode are the same
+in both grades.
+
+============  =====  ============  ============
+Interface     Clock  1.475 GHz     1.6 GHz
+============  =====  ============  ============
+Pixel in      clk    270 ps        249 ps
+Tensor out    clk    305 ps        282 ps
+Descriptors   clk    240 ps        222 ps
+Bus           clk    370 ps        342 ps
+APB           pclk   4 ns          4 ns
+============  =====  ============  ============
+
+The bus neighbours are distant, and their wire does not shrink with the
+period, so the 28 ps less on each side of the bus is the tightest change
+for the chip.
+
+15.2 Clocks
+-----------
+
+The 1.6 GHz grade's tree is its own, built by the same settings. The table
+gives its insertion as section 5 gives the 1.475 GHz grade's, from the views
+of run 35 (the release layout of the grade, identical to the release run's).
+
+=========  =========  ==================  =========  ==================
+Corner     ``clk``    ``clk`` reference   ``pclk``   ``pclk`` reference
+           mean (ps)  early/late (ps)     mean (ps)  early/late (ps)
+=========  =========  ==================  =========  ==================
+SS         292.9      274.8 / 319.6       84.6       77.9 / 91.7
+TT         223.2      205.2 / 237.6       64.7       59.9 / 70.0
+FF         185.5      171.2 / 197.1       53.5       49.9 / 57.9
+=========  =========  ==================  =========  ==================
+
+The insertion is about 20 ps longer at SS and 17 ps longer at FF than the
+figures of section 5, so a chip that takes either grade in one slot must
+balance its tree for the grade that it takes.
+
+15.3 Timing, power and size
+---------------------------
+
+The table compares the grades' sign-off figures and power, each from its
+release run, at the same windows and bus scope. Power is per block at TT.
+
+==============================  =============  =============
+Figure                          1.475 GHz      1.6 GHz
+==============================  =============  =============
+Setup at SS, func               +2.0 ps        +5.3 ps
+Hold at FF, func and shift      +8.8 ps        +8.3 ps
+Static IR drop, VDD / VSS       1.08 / 0.71 %  0.90 / 0.74 %
+Idle block power                2.438 mW       2.702 mW
+Sustained block power           44.116 mW      48.110 mW
+Sustained, four copies          176.5 mW       192.4 mW
+Placed standard cells           78,651         79,963
+SLVT cells                      10.2 %         17.3 %
+==============================  =============  =============
+
+The 1.6 GHz grade takes 0.5 % more energy per sustained cycle. The chip's
+power budget for four engines at full load rises by 16.0 mW with it.
+
+15.4 Abstract
+-------------
+
+``make GRADE=1600 compare-lef`` compares the 1.6 GHz grade's abstract with
+the 1.475 GHz grade's: macro, class, size, origin, symmetry, every pin with
+its direction, use, layer and shapes, the pin order, the supply pins and the
+obstructed layers. The obstruction shapes themselves follow the routing
+inside each grade and are not compared. The two abstracts of the release
+run agree in all 1,654 pins. The check fails on any difference, and failed
+on the first layout of the grade, whose pins the placer had put in other
+positions (592 differences).
+
+15.5 Timing models
+------------------
+
+The timing model writer leaves out arcs from one output of a cell to
+another, such as a full adder's carry output to its sum output. Where a
+port's worst path runs through one, the model reads optimistic, which the
+read-back found on ``ten_tready`` input setup in the 1.6 GHz grade (1.3 ps
+at SS on run 35, up to 2.6 ps at TT on a trial layout). The model step
+therefore times every port with and without those arcs and raises the
+port's setup or hold checks in the model by the difference, with a note in
+the Liberty header. On run 35 it raised ``ten_tready`` setup by 1.3 ps at SS
+and nothing at TT and FF, and every port then read within 1 ps of the flat
+timing. An output whose clock-to-output arc would need the same correction
+stops the model step, because one delay table cannot hold it for both
+checks.

@@ -11,9 +11,12 @@ Bufflehead-RSZ Interface Specification
 
 Bufflehead-RSZ has the ports listed below. The delay is the external delay of
 the port, counted from the mean clock arrival at the registers, with a minimum
-of 0. In shift mode the delay of every port is 4 ns at 100 MHz. Ports are
-driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF. Formats and arithmetic
-are defined in the Bufflehead-RSZ Specification, sections 3 and 4.
+of 0, for the 1.475 GHz grade. The 1.6 GHz grade has the same ports with the
+external delays of the Bufflehead-RSZ Specification, section 17.1, and a
+625 ps core clock. In shift mode the delay of every port is 4 ns at 100 MHz.
+Ports are driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF. Formats and
+arithmetic are defined in the Bufflehead-RSZ Specification, sections 3 and
+4.
 
 =================  ===  =====  =====  =====  ======  ============================================================
 Port               Dir  Width  Clock  Edge   Delay   Description

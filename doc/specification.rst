@@ -18,7 +18,8 @@ descriptors and are held 64 deep. Each descriptor is paired with one source
 frame, in order.
 
 The block is one flat level named ``bufflehead_rsz`` in ASAP7, with ten SRAM
-macros, timed at 678 ps (1.475 GHz) at the SS corner. The accelerator
+macros, timed at 678 ps (1.475 GHz) at the SS corner, with a second speed
+grade at 625 ps (1.6 GHz) in the same outline (section 17). The accelerator
 carries four copies that are idle most of the time, so clock gating is part
 of the architecture and not a flow option. The
 parameter ``LANES`` (1 or 2, 2 in the product) sets the number of pixels that
@@ -650,7 +651,7 @@ count from the mean arrival at the registers, so the depth of the tree does
 not reduce them, but the 5 % derates act on the whole insertion on both
 sides of a port path. SLVT buffers cut the insertion by about a fifth against
 LVT. Hold is repaired with the kit's delay cells, and a hold ECO on the
-routed database fixes the last endpoints within 3 ps of a miss. Together
+routed database fixes the last endpoints below a margin of 10 ps. Together
 they took the hold cells from 8,001 to 5,739 (Run record: hold cells, clock
 tree and the hold ECO). The latencies of the present layout are given in the
 Bufflehead-RSZ Integration Notes, section 5.
@@ -1591,3 +1592,218 @@ patched RTL. The GDS of the ECO is compared with the base's layer by layer,
 and only metal and via layers may differ. The base rebuilt for the ECO must
 equal the signed-off base, which the build checks by the digest of its final
 DEF.
+
+17 Speed grades
+===============
+
+The block is built in two speed grades of one function, with the same
+macros, ports, outline, pin positions and pin order, so that a chip takes
+either grade in one slot. The 1.475 GHz grade is the release 1.2 base, laid
+out from the release 1.1 RTL with spare cells, and its metal-only change,
+which brings it to the release 1.2 RTL (section 16). The 1.6 GHz grade is a
+layout of its own from the release 1.2 RTL, closed at 625 ps at SS, 0.63 V,
+100 C. Uncertainty, derates, the APB clock and the shift mode are the same in
+both grades. The 1.6 GHz grade is held to the targets below, and to those of
+section 1.1 that the table does not replace.
+
+======================  =====================================================
+Target                  1.6 GHz grade
+======================  =====================================================
+Core clock              625 ps at SS, 0.63 V, 100 C, hold also checked at FF
+Port budgets            section 17.1
+Static IR drop          3% of the supply on each rail, macro power of 17.2
+Idle block power        at most 3.418 mW, the idle budget of the 1.475 GHz
+                        grade
+Sustained block power   at most 52.64 mW, energy per cycle at most 10% above
+                        release 1.2's 44.116 mW at 1.475 GHz
+======================  =====================================================
+
+17.1 Clock and port budgets
+---------------------------
+
+Each core-clock port keeps the share of the period that it has at 1.475 GHz,
+rounded up to the picosecond. The internal budgets at 625 ps follow from the
+rule of section 15.1 and are given below.
+
+======================  ========  ===========  ========  =================
+Interface               Period    External     Internal  At 1.475 GHz
+======================  ========  ===========  ========  =================
+Pixel in                625 ps    249 ps       356 ps    388 ps
+Tensor out              625 ps    282 ps       323 ps    353 ps
+Descriptors             625 ps    222 ps       383 ps    418 ps
+Pass-through bus        625 ps    342 ps       263 ps    288 ps
+APB and interrupt       10 ns     4 ns         5,980 ps  5,980 ps
+Shift mode, all ports   10 ns     4 ns         5,980 ps  5,980 ps
+======================  ========  ===========  ========  =================
+
+In the functional mode the crossings between the two clocks and the paths
+from the reset and scan ports are bounded by one core period, 625 ps.
+
+17.2 Macro currents
+-------------------
+
+The macro power of the IR-drop analysis scales with the clock, to 1.31 mW
+per 256x64 macro and 1.63 mW per 64x256 macro. The ten macros then take
+13.74 mW, about 21.8 mA at 0.63 V. The grid of section 14 is unchanged, and
+on the layout of run 35 the sign-off command read a static drop of 0.90% on
+VDD and 0.74% on VSS.
+
+17.3 Path classes
+-----------------
+
+The grade was planned from a trial layout (run 29), which placed the release
+1.2 RTL with the release flow at 625 ps, with scan, clock gates, derates and
+uncertainty in, synthesized at the new period. Its endpoints were grouped by
+class, setup at SS below 60 ps and hold at FF below 25 ps, each corner in a
+session of its own on the flow's extraction. The worst setup path of each
+class is given below in ps, with the launch clock arrival (a port path
+starts at the mean arrival plus its external delay), clock to output, logic
+with its cell count, delay cells, and the capture margin, which is the
+uncertainty, the reconvergence credit and the setup time. The capture clock
+arrival closes the sum.
+
+=====================  =====  ======  ======  =====  ===========  ======  =======  ======
+Class                  Ends   Slack   Launch  Clock  Logic        Delay   Capture  Margin
+                                              to Q   (cells)      cells
+=====================  =====  ======  ======  =====  ===========  ======  =======  ======
+Gate enables           2      +44.1   625.3   port   23.6 (1)     0       156.7    -85.5
+Bus entry              513    -0.2    625.3   port   0 (0)        206.8   247.5    -38.7
+Bus exit               89     +34.1   284.2   75.7   117.0 (2)    0       243.0    -352.8
+Pixel input            57     +20.3   280.3   113.9  399.9 (13)   32.1    243.9    -22.5
+Descriptor port        5      +23.0   505.3   port   141.4 (6)    147.3   244.3    -48.5
+SRAM read, crossbar    229    +30.8   280.7   54.0   458.8 (17)   0       238.9    -39.6
+Multiplier, matrix     700    +16.5   277.6   53.7   490.0 (17)   0       237.7    -24.7
+Conversion             68     +13.0   565.3   port   208.0 (9)    31.3    241.1    -45.3
+Sequencer              107    +34.2   284.4   62.3   459.9 (19)   0       243.0    -27.3
+=====================  =====  ======  ======  =====  ===========  ======  =======  ======
+
+The bus exit's margin holds its 342 ps output delay. The conversion class
+is the path from ``ten_tready`` into the output unit's credit count, and the
+gate enables are ``wbk_in_valid`` into the stage 1 gate and ``ten_tready``
+into the output gate. Hold at FF was +10.1 ps or more in every class, at the
+margin of hold repair, mostly on scan inputs.
+
+Every class met 625 ps apart from the bus entry, by -0.2 ps on the flow's
+extraction. The sign-off command's own extraction read +8.9 ps of setup at
+SS and +9.7 ps of hold at FF in the functional mode for the whole layout,
+the bus entry included. The margin came from synthesis at the new period and
+from timing repair, which raised the SLVT share from 10.2% to 18.4% of cells
+and upsized the cells of the deep arithmetic and selection paths. The
+floorplan, the macro placement and the clock tree settings are those of the
+1.475 GHz grade, and no path needed useful skew or a change of the RTL. The
+RTL therefore stays the release 1.2 RTL, and the 1.475 GHz grade remains the
+release 1.2 base and its metal-only change.
+
+Each class and the source of its margin are described below.
+
+* Gate enables. A gate is clocked at the head of its subtree, about 90 ps
+  before the registers at SS, and its setup time is about 65 ps, so its
+  enable has the least time of any port path. The stage 1 gate stands
+  beside the ``wbk_in_valid`` pin, and the valid bit keeps a fast SLVT port
+  buffer and no delay cell on the gate's branch.
+* Bus entry. Four delay cells in series took 206.8 ps on the worst bit, left
+  there by hold repair at several stages. Section 17.4 gives the plan that
+  replaces them.
+* Bus exit. Stage 2 drives the east pins through its port buffer and one
+  repeater, unchanged.
+* Pixel input, SRAM read and crossbar, multiplier and matrix, sequencer.
+  Register-to-register paths of 13 to 19 cells. Their margin comes from
+  synthesis at 625 ps, SLVT cells and sizing.
+* Descriptor port and conversion. Port paths from ``desc_valid`` and
+  ``ten_tready`` into the ready and credit logic. They pay the derate on the
+  whole clock insertion, about 36 ps at SS. The descriptor path also carries
+  147.3 ps of delay cells that hold repair put on its shared input, and keeps
+  23.0 ps of setup with them.
+
+17.4 Bus entry hold window
+--------------------------
+
+The bus entry has 263 ps inside the block, and its input bound is 0 ps on
+the early side. Both count from a reference register near the mean clock
+arrival, taken at its late arrival for setup and at its early arrival for
+hold. On the layout of run 35 the two lie 44.8 ps apart at SS and 25.9 ps
+apart at FF, and the reference's late arrival is within 6 ps of the mean
+late arrival of the ``clk`` registers at both corners. The stage 1 registers
+lie within 9 ps of that mean at SS and 7 ps at FF. The hold of a bit
+therefore needs the reference's spread, its register's offset, the
+uncertainty and the hold time, about 48 ps of data delay at FF on the worst
+bits. The terms of one bit of run 35 (``wbk_in_data[1]``) are given below,
+in ps, with the derates in the clock arrivals.
+
+==========================================  ======  ======
+Term                                        SS      FF
+==========================================  ======  ======
+Reference arrival                           319.6   171.2
+Register arrival                            275.6   204.6
+Uncertainty                                 20.0    8.0
+Setup or hold time of the register          13.7    7.0
+Delay cell at the pin, ``HB4xp67``          103.5   40.8
+Port buffer, RVT ``BUFx2``                  40.8    16.0
+Slack                                       +57.7   +9.8
+==========================================  ======  ======
+
+The plan gives every bus bit one delay cell. On a data bit it stands at the
+pin, in front of the port buffer, which is an RVT ``BUFx2``. The buffer then
+drives the register with a sharp edge, which keeps the register's hold time
+lower than a delay cell at the register input would. The valid bit also
+feeds the stage 1 gate, so it keeps its fast SLVT buffer and takes its
+delay cell at the register, where it holds +15.7 ps at FF. The
+``HB4xp67`` is the kit's largest delay cell, and its estimate before routing
+missed the routed hold by 10 to 15 ps either way, so every bit takes it.
+The delay cells, the port buffers and every net from the pin to the
+register are kept from timing repair, so no stage adds a second cell. The
+hold ECO on the routed layout (section 7.4) releases a kept net only where
+it mends that endpoint, at the same 10 ps margin as everywhere else. In run
+35 it gave 33 of the 513 bits a second, smaller cell, on bits that routed at
++6.6 to +10 ps. The other 480 carry one delay cell each, against up to four
+in the trial.
+
+17.5 Layout
+-----------
+
+The grade's layout settings are those of the 1.475 GHz grade with the
+following changes, all made by the layout scripts.
+
+* The pins are placed from a table of the release 1.2 positions, which is
+  generated from the 1.475 GHz grade's abstract. A comparison of the two
+  abstracts checks size, pins, pin order, layers and shapes.
+* The port buffers are kept from timing repair, which neither sizes nor
+  removes them. In the trial setup repair had removed the buffer of
+  ``rst_n``, whose port then met logic directly and missed its removal check
+  in the shift mode by 14 ps at FF.
+* The bus entry takes the delay cells of section 17.4.
+* The timing models are raised by the paths through arcs from one cell
+  output to another, which the model writer leaves out (Bufflehead-RSZ
+  Integration Notes, section 15.5). This step serves both grades.
+
+The floorplan, the macro placement, the power grid, the clock tree settings
+and the spare cells of section 14.1 are those of the 1.475 GHz grade.
+
+17.6 Cost
+---------
+
+The grade's margin costs area and power, which the table compares with the
+1.475 GHz grade's base layout (run 25 rebuilt, the same DEF) and the release
+1.2 power, both at TT. The grade's figures are from run 35.
+
+============================  ==============  ==============  ==============
+Figure                        1.475 GHz       1.6 GHz         Change
+============================  ==============  ==============  ==============
+Placed standard cells         78,651          79,963          +1,312
+Standard-cell area            12,393 um2      12,511 um2      +118 um2
+SLVT cells                    10.2%           17.3%           +7.1 points
+Delay cells                   5,282           5,968           +686
+Clock buffers                 882             916             +34
+Idle block power              2.438 mW        2.702 mW        +0.264 mW
+Sustained block power         44.116 mW       48.110 mW       +3.994 mW
+Energy per sustained cycle    29.91 pJ        30.07 pJ        +0.5%
+============================  ==============  ==============  ==============
+
+The clock alone raises sustained power by 8.5%, to 47.86 mW at the same
+energy per cycle, so the grade's own cost is 0.25 mW in the sustained
+window. Most of the new SLVT cells are in the vertical filter (+2,000), the
+colour matrix (+1,200) and the horizontal filter (+570), the three units of
+the deepest arithmetic, and about 1,700 more are repair and tree buffers.
+The bus entry holds 546 delay cells, against 1,069 in the trial, so the
+rest of the layout holds 5,422. Idle power at the same energy per cycle
+would be 2.645 mW, and the grade draws 0.057 mW more.
