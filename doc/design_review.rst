@@ -937,6 +937,13 @@ In the release 1.2 run (commit b33947b, Run record: sign-off on the routed
 block, section 8) the mutation check on the patched RTL caught 28 of 30
 mutants over all modules and 16 of 20 in the control logic.
 
+In the release 1.3 runs (commit 534be8f, Run record: 1.6 GHz speed grade,
+section 5) the mutation check on the release 1.2 RTL caught 28 of 30 mutants
+over all modules and 16 of 20 in the control logic, in the sign-off of each
+grade. DR-68 and DR-69 stay open as weaknesses of the 1.6 GHz grade: 33 bus
+entry bits carry two delay cells, and the clock tree's corner tracking was
+not improved.
+
 Open weaknesses stay listed in their rows: DR-28 (whole-beat fetch of zoom
 rows), DR-63 (two stretches of a discarded frame that the monitor does not
 check) and DR-67 (a request loaded on a stray beat keeps units awake). DR-37 and

@@ -629,6 +629,7 @@ therefore times every port with and without those arcs and raises the
 port's setup or hold checks in the model by the difference, with a note in
 the Liberty header. On run 35 it raised ``ten_tready`` setup by 1.3 ps at SS
 and nothing at TT and FF, and every port then read within 1 ps of the flat
-timing. An output whose clock-to-output arc would need the same correction
+timing. The same step serves the 1.475 GHz grade, whose SS model it raised
+by 0.5 ps on ``pix_tvalid`` hold in run 39. An output whose clock-to-output arc would need the same correction
 stops the model step, because one delay table cannot hold it for both
 checks.

@@ -1804,6 +1804,8 @@ energy per cycle, so the grade's own cost is 0.25 mW in the sustained
 window. Most of the new SLVT cells are in the vertical filter (+2,000), the
 colour matrix (+1,200) and the horizontal filter (+570), the three units of
 the deepest arithmetic, and about 1,700 more are repair and tree buffers.
-The bus entry holds 546 delay cells, against 1,069 in the trial, so the
-rest of the layout holds 5,422. Idle power at the same energy per cycle
+Leakage in the sustained window at TT rises from 1.441 to 1.522 mW, macros
+included, and 0.082 mW of the rise is in SLVT cells (runs 39 and 38). The
+bus entry holds 546 delay cells, against 1,069 in the trial, so the rest of
+the layout holds 5,422. Idle power at the same energy per cycle
 would be 2.645 mW, and the grade draws 0.057 mW more.

@@ -47,6 +47,17 @@ Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    St
 26    a71662b  ECO, sign-off       +2.0     0.0      +8.8    0         0      12,393      8,730     78,651  5,038   metal eco
 27    a71662b  ECO, sign-off       +2.0     0.0      +8.8    0         0      12,393      8,730     78,651  5,038   metal eco, signoff
 28    b33947b  ECO, sign-off       +2.0     0.0      +8.8    0         0      12,393      8,730     78,651  5,038   metal eco, signoff
+29    52d775d  final views         +6.8     0.0      +10.1   0         0      12,552      8,730     80,317  6,411   speed grade
+30    37b2015  final views         +9.0     0.0      +10.1   0         0      n/r         8,730     n/r     n/r     speed grade
+31    37b2015  final views         +17.0    0.0      +10.2   0         0      n/r         8,730     n/r     n/r     speed grade
+32    37b2015  final views         +24.6    0.0      +10.0   0         0      n/r         8,730     n/r     n/r     speed grade
+33    37b2015  final views         +0.8     0.0      +10.0   0         0      n/r         8,730     n/r     n/r     speed grade
+34    37b2015  final views         +1.5     0.0      +10.0   0         0      n/r         8,730     n/r     n/r     speed grade
+35    a7169ff  final views         +2.5     0.0      +10.0   0         0      12,511      8,730     79,963  6,562   speed grade
+36    60b8adf  final views         +14.1    0.0      +10.0   0         0      n/r         8,730     n/r     n/r     speed grade
+37    60b8adf  final views         +18.8    0.0      +10.0   0         0      n/r         8,730     n/r     n/r     speed grade
+38    534be8f  sign-off, release   +5.3     0.0      +8.3    0         0      12,511      8,730     79,963  6,562   speed grade
+39    534be8f  ECO, sign-off       +2.0     0.0      +8.8    0         0      12,393      8,730     78,651  5,045   speed grade
 ====  =======  ==================  =======  =======  ======  ========  =====  ==========  ========  ======  ======  =======================
 
 Runs 1 to 3 have no timing repair and ideal clocks. Run 5 is run 4 with
@@ -109,3 +120,13 @@ equivalence check took the release 1.1 RTL as its reference. Run 28 is
 ``make signoff`` from a clean checkout of commit b33947b, which names each
 level's own sources, the release run of release 1.2.
 
+Runs 29 to 38 are of the 1.6 GHz grade at 625 ps, and runs 29 to 37 give
+the flow's own slack. Runs 38 and 39 are ``make signoff-1600`` and ``make
+signoff`` from clean checkouts of commit 534be8f, the release runs of release
+1.3 for the two grades, with the sign-off command's figures. Runs 30 to 34, 36 and 37 were built from the named
+commit with the grade's layout scripts changed in the working tree, as the
+speed grade record describes, and only their slacks were kept. Run 35 is the
+grade's layout from commit a7169ff on, rebuilt with the same DEF digest at
+every later commit. The hold cells of runs 29 to 39 count every cell that
+hold repair, the hold ECO and the bus entry stage put in, by their instance
+names. Counted so, run 25 has 5,045 against the 5,038 of the table.

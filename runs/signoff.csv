@@ -18,6 +18,25 @@ bufflehead_rsz,setup_slack_ns,0.022385
 bufflehead_rsz,synth_cells,66048
 bufflehead_rsz,timed_endpoints,68175
 bufflehead_rsz,wire_length_um,657656
+bufflehead_rsz_1600,bench_idle_end_ns,2759
+bufflehead_rsz_1600,bench_idle_start_ns,117
+bufflehead_rsz_1600,bench_large_request_cycles,53982
+bufflehead_rsz_1600,bench_load_end_ns,30974
+bufflehead_rsz_1600,bench_load_start_ns,104
+bufflehead_rsz_1600,bench_request_cycles,16384
+bufflehead_rsz_1600,cell_area_um2,12510.5
+bufflehead_rsz_1600,core_area_um2,33285.1
+bufflehead_rsz_1600,die_area_um2,34975.4
+bufflehead_rsz_1600,excepted_endpoints,218
+bufflehead_rsz_1600,exceptions,12
+bufflehead_rsz_1600,hold_slack_ns,0.00831
+bufflehead_rsz_1600,max_delays_ns,0.625
+bufflehead_rsz_1600,period_ns,0.625
+bufflehead_rsz_1600,power_mw,69.2654
+bufflehead_rsz_1600,setup_slack_ns,0.00532
+bufflehead_rsz_1600,synth_cells,65370
+bufflehead_rsz_1600,timed_endpoints,68169
+bufflehead_rsz_1600,wire_length_um,660583
 bufflehead_rsz_eco,bench_idle_end_ns,2999
 bufflehead_rsz_eco,bench_idle_start_ns,118
 bufflehead_rsz_eco,bench_large_request_cycles,53982

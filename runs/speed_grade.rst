@@ -70,17 +70,18 @@ is shown below, with its FF hold report after it.
     185.9  185.9   clock network delay (propagated)       FF, register
      28.8   slack (MET)
 
-The register is clocked 36.8 ps after the derated mean at FF, 20 ps of it
-before derates, while at SS it is clocked 9 ps before the mean. Its subtree
-starts at the stage 1 gate in the north-west corner, which the
-``wbk_in_valid`` pin holds there, and runs down the west edge on long wires.
+At FF the register is clocked 36.8 ps after the reference register that the
+input bound counts from, with the derates of both clock paths in, so each
+bit needs that delay, the uncertainty and the hold time before its register.
+Hold repair met it with several cells on most bits.
 
 2. Runs to the grade's layout
 =============================
 
 Each run below changed the layout scripts of the grade alone. The 1.475 GHz
-base was rebuilt after each change of a shared script and gave the digest of
-release 1.2 every time. The slacks are the flow's own, at SS and FF.
+base was rebuilt three times after changes of shared scripts, and in both
+release runs, and gave the digest of release 1.2 every time. The slacks are
+the flow's own, at SS and FF.
 
 ====  ===========================================================  ======  ======  =========
 Run   Change                                                        Setup   Hold    Bus bits
@@ -106,8 +107,8 @@ Run 30 named the new cells by the names given to ``insert_buffer``, which
 appends a suffix, so nothing was kept, and later repair added cells on every
 bit. Run 31 kept the register's net, and hold repair then put its cells
 between the pin and the port buffer. Run 32 kept every net from the pin to
-the register and stopped in the hold ECO (RSZ-3017) on a kept net, so the
-ECO now releases the net of each endpoint that it mends. Of the bits below
+the register and stopped in the hold ECO, which may not add a cell on a
+kept net, so the ECO now releases the net of each endpoint that it mends. Of the bits below
 the ECO's 10 ps margin, none was below 6.6 ps.
 
 The estimate at the tree was 10 to 15 ps from the routed hold of the same
@@ -129,15 +130,16 @@ synchronizer in the ``clk`` domain, -34.7 ps at FF in run 36 and -42.4 ps in
 run 37. The two clocks are in phase at their pins in that mode and the
 ``pclk`` tree is 140 ps shorter at FF, so the path needs about 150 ps of
 delay. The flow's hold ECO gives each endpoint one delay cell, at most an
-``HB4xp67`` of about 48 ps, which run 35's earlier repair had not left
-short. Both runs were set aside, and the grade keeps the tree as built.
+``HB4xp67`` of about 48 ps, and in run 35 the repair before routing had left
+that path within its reach. Both runs were set aside, and the grade keeps
+the tree as built.
 
 The clock tree moved between runs that changed only the placement. The
 unit gates of run 35 are clocked about 30 ps later than in the trial
 (139.8 against 111.2 ps at SS for the horizontal filter's gate), and the
 registers' insertion ranged 275 to 338 ps against 243 to 315 ps. The derate
-on the longer insertion costs the port paths about 3 ps, and the setup
-margin of run 35 is the smallest of the runs.
+on the longer insertion costs the port paths about 3 ps, and the tree is the
+largest single cause of the differences of setup slack between these runs.
 
 3. Sign-off of run 35
 =====================
@@ -212,3 +214,67 @@ it must:
 
    FIGURE sustained_block_limit_mw 44.752
    power targets missed: sustained block 48.110 mW over 44.752 mW
+
+5. Release runs
+===============
+
+``make signoff-1600`` from a clean checkout of commit 534be8f, with
+``build/`` a link to an empty folder (run 38, eight threads, 57 minutes),
+rebuilt the grade, found its final DEF equal to ``runs/g1600_digest.sha256``
+and ran the whole sign-off with ``--record``. Its figures are those of run
+35: +5.3 ps of setup at SS, +8.3 ps of hold at FF, a static drop of 0.90% on
+VDD and 0.74% on VSS, 28 of 30 mutants caught (16 of 20 in the control
+logic), and 99.4% of lines and 99.2% of branches covered.
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 313 s
+   PASS  clocks       16 of 16 items passed, 1578 s
+   PASS  ir           2 of 2 items passed, 868 s
+   SIGNOFF PASS bufflehead_rsz_1600: 28 passed; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+Every project check that followed passed: the abstract comparison (1,654
+pins), the route check, scan shift, both four-state checks, the gate timing
+at three levels, the spare check, 97.9% gated flops, 17.3% SLVT cells, the
+power ratios (4.2% and 52.7%) and targets (2.702 and 48.110 mW), and the
+read-back of every view. ``make signoff`` from a second clean checkout of the
+same commit (run 39) rebuilt the 1.475 GHz grade with the release 1.2 digest
+and gave SIGNOFF PASS for the ECO's configuration, 30 checks, with +2.0 ps
+of setup and +8.8 ps of hold as in release 1.2.
+
+``signoff run --release`` on run 38's checkout gave SIGNOFF PASS with 29
+checks, the record among them (30 minutes). On run 39's checkout it gave
+SIGNOFF PASS for the ECO's configuration with 31 checks, the record among
+them.
+
+The worst setup path of the grade at SS ends in the horizontal filter's
+product register. A delay cell of the hold ECO stands in front of it, which
+takes 38.7 ps of the path. The ECO places its cells by hold slack alone.
+
+.. code-block:: text
+
+   0.3167 ^ u_horizontal_filter.tap_pixel_high[80]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_SL)
+   0.3937 ^ u_horizontal_filter.tap_pixel_high[80]$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)
+   ...    twelve cells of the multiplier's adders
+   0.8346 ^ u_horizontal_filter._27881_/SN (FAx1_ASAP7_75t_SL)
+   0.8732 ^ eco_hold_2020535/Y (HB1xp67_ASAP7_75t_R)
+   0.9042 ^ u_horizontal_filter.product_high[102]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_R)
+  -0.0200    clock uncertainty
+   0.0240    clock reconvergence pessimism
+  -0.0296    library setup time
+   0.0053    slack (MET)
+
+The worst hold path at FF is a bus entry bit with its one delay cell, in
+both modes.
+
+.. code-block:: text
+
+   0.1766 ^ u_tensor_output.entry_data[1448]$_DFFE_PP_/CLK    reference register
+   0.1779 v wbk_in_data[48] (in)
+   0.2180 v bus_entry_delay_4639881/Y (HB4xp67_ASAP7_75t_R)
+   0.2340 v input6647/Y (BUFx2_ASAP7_75t_R)
+   0.2112 ^ u_bus_pipeline.stage1_data[48]$_DFF_P_/CLK
+   0.0080    clock uncertainty
+   0.0071    library hold time
+   0.0083    slack (MET)
