@@ -19,8 +19,10 @@ block has two clocks, two resets and a full-scan test mode. Its function,
 formats and budgets are given in the Bufflehead-RSZ Specification, and its
 ports and registers in the Bufflehead-RSZ Interface Specification.
 
-The block is delivered as release 1.2, a metal-only change on a base layout
-with spare cells (section 14). Sections 10 and 14 give the release 1.2 layout
+The block is delivered as release 1.3 in two speed grades of one outline,
+at 1.475 GHz and 1.6 GHz (section 15). The 1.475 GHz grade is release 1.2,
+a metal-only change on a base layout with spare cells (section 14), and
+sections 2 to 14 describe it. Sections 10 and 14 give the release 1.2 layout
 (run 27 in the table of layout runs, the same layout as run 28, ``make
 signoff`` from a clean checkout of commit b33947b), and section 11 the views
 read back on it. Sections 3 to 9 give the release 1.1 layout (run 21, commit
