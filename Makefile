@@ -17,13 +17,16 @@ ECO_FLOW_DIR  := $(ECO_DIR)/flow
 
 # Speed grade. The 1.475 GHz grade is the release 1.2 base and its ECO. The
 # 1.6 GHz grade is a layout of its own from the release 1.2 RTL, that is the
-# base's RTL with the ECO's patch, in $(BUILD)/g1600.
+# base's RTL with the ECO's patch, in $(BUILD)/g1600. The compact derivative
+# is the 1.475 GHz grade in a smaller outline, laid out from the same RTL in
+# $(BUILD)/compact.
 GRADE ?= 1475
 ifeq ($(GRADE),1475)
 GRADE_BUILD   := $(BUILD)
 FUNC_SDC      := constraints/func.sdc
 SYNTH_LIST    := rtl/files.f
 GRADE_INPUTS  :=
+GRADE_SETTINGS :=
 GRADE_CONFIG  := signoff/$(TOP).toml
 GRADE_DIGEST  := runs/base_digest.sha256
 LEVEL         ?= eco
@@ -33,19 +36,30 @@ GRADE_BUILD   := $(BUILD)/g1600
 FUNC_SDC      := constraints/func_1600.sdc
 SYNTH_LIST    := $(ECO_SRC)/files.f
 GRADE_INPUTS  := flow/settings_1600.tcl flow/pins_release12.txt
+GRADE_SETTINGS := flow/settings_1600.tcl
 GRADE_CONFIG  := signoff/$(TOP)_1600.toml
 GRADE_DIGEST  := runs/g1600_digest.sha256
 LEVEL         := grade
 export SPEED_GRADE := 1600
+else ifeq ($(GRADE),compact)
+GRADE_BUILD   := $(BUILD)/compact
+FUNC_SDC      := constraints/func.sdc
+SYNTH_LIST    := $(ECO_SRC)/files.f
+GRADE_INPUTS  := flow/settings_compact.tcl $(wildcard flow/pins_compact.txt)
+GRADE_SETTINGS := flow/settings_compact.tcl
+GRADE_CONFIG  := signoff/$(TOP)_compact.toml
+GRADE_DIGEST  := runs/compact_digest.sha256
+LEVEL         := compact
+export SPEED_GRADE := compact
 else
-$(error GRADE is 1475 or 1600)
+$(error GRADE is 1475, 1600 or compact)
 endif
 SYNTH_DIR := $(GRADE_BUILD)/synth
 FLOW_DIR  := $(GRADE_BUILD)/flow
 
 # Level that the views and the project's checks judge: the release's ECO
-# layout and its patched sources, with LEVEL=base the base layout, and with
-# GRADE=1600 the 1.6 GHz layout.
+# layout and its patched sources, with LEVEL=base the base layout, with
+# GRADE=1600 the 1.6 GHz layout and with GRADE=compact the derivative's.
 ifeq ($(LEVEL),eco)
 LEVEL_BUILD   := $(ECO_DIR)
 LEVEL_FLOW    := $(ECO_FLOW_DIR)
@@ -67,8 +81,15 @@ LEVEL_SYNTH   := $(SYNTH_DIR)
 LEVEL_DESIGN  := design_1600.json
 LEVEL_SOURCE  := $(ECO_SRC)
 LEVEL_FILES   := $(ECO_SRC)/files.f
+else ifeq ($(LEVEL),compact)
+LEVEL_BUILD   := $(GRADE_BUILD)
+LEVEL_FLOW    := $(FLOW_DIR)
+LEVEL_SYNTH   := $(SYNTH_DIR)
+LEVEL_DESIGN  := eco/design.json
+LEVEL_SOURCE  := $(ECO_SRC)
+LEVEL_FILES   := $(ECO_SRC)/files.f
 else
-$(error LEVEL is base or eco, or grade with GRADE=1600)
+$(error LEVEL is base or eco, grade with GRADE=1600, or compact with GRADE=compact)
 endif
 LEVEL_NETLIST := $(LEVEL_SYNTH)/$(TOP).v
 
@@ -220,8 +241,10 @@ $(FLOW_DIR)/final_shift.sdc: constraints/shift.sdc
 final: $(FINAL_VIEWS) $(SHIFT_SLACK) $(FLOW_DIR)/final.gds \
        $(FLOW_DIR)/final_func.sdc $(FLOW_DIR)/final_shift.sdc
 # The README's pictures are these files, committed with their generator.
+PICTURE_SUFFIX := $(if $(filter grade,$(LEVEL)),_1600)$(if $(filter compact,$(LEVEL)),_compact)
+
 picture: $(LEVEL_FLOW)/final.png
-	cp $< doc/layout$(if $(filter grade,$(LEVEL)),_1600).png
+	cp $< doc/layout$(PICTURE_SUFFIX).png
 
 # ----------------------------------------------------------------------------
 # Metal-only ECO
@@ -529,10 +552,10 @@ compare-lef: $(FLOW_DIR)/final.lef scripts/compare_lef.py
 
 check-floorplan: $(FLOW_DIR)/scan_swap.def $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --start $(FLOW_DIR)/scan_swap.def \
-	    --placed $(PLACED_DEF) --settings flow/settings.tcl
+	    --placed $(PLACED_DEF) --settings flow/settings.tcl $(GRADE_SETTINGS)
 
 check-spares: $(LEVEL_FLOW)/final.def
-	python3 scripts/check_spares.py --def $< --settings flow/settings.tcl
+	python3 scripts/check_spares.py --def $< --settings flow/settings.tcl $(GRADE_SETTINGS)
 
 check-route: $(FLOW_DIR)/final.odb $(SHIFT_SLACK)
 	python3 scripts/check_route.py --route $(FLOW_DIR)/reports/eco_hold_route.rpt \
@@ -614,14 +637,14 @@ bench-limits:
 # held beats, which the release 1.1 runs do not.
 GATE_RUNS_eco  := halfload idle short_descriptor late_descriptor discard_idle load_meet discard_gap held_beat \
                   discard_resume gap_rules
-GATE_OPTIONS    = $(if $(filter eco grade,$(LEVEL)),--source $(ECO_SRC) --runs $(GATE_RUNS_eco))
+GATE_OPTIONS    = $(if $(filter eco grade compact,$(LEVEL)),--source $(ECO_SRC) --runs $(GATE_RUNS_eco))
 
 # Clock gates closed between requests, on the RTL and both netlists. Every
 # level runs even when an earlier one misses.
-gate-timing-rtl: $(if $(filter eco grade,$(LEVEL)),$(ECO_SRC)/files.f)
+gate-timing-rtl: $(if $(filter eco grade compact,$(LEVEL)),$(ECO_SRC)/files.f)
 	DESIGN_JSON=$(LEVEL_DESIGN) python3 scripts/gate_timing.py $(GATE_OPTIONS) --work $(LEVEL_BUILD)/gate_timing/rtl
 
-gate-timing: $(LEVEL_NETLIST) $(LEVEL_FLOW)/final.v $(if $(filter eco grade,$(LEVEL)),$(ECO_SRC)/files.f)
+gate-timing: $(LEVEL_NETLIST) $(LEVEL_FLOW)/final.v $(if $(filter eco grade compact,$(LEVEL)),$(ECO_SRC)/files.f)
 	@status=0; export DESIGN_JSON=$(LEVEL_DESIGN); \
 	python3 scripts/gate_timing.py $(GATE_OPTIONS) --work $(LEVEL_BUILD)/gate_timing/rtl || status=1; \
 	python3 scripts/gate_timing.py $(GATE_OPTIONS) --netlist $(LEVEL_NETLIST) \
@@ -649,7 +672,11 @@ vt-share: $(LEVEL_FLOW)/final.def
 # sustained power with energy per cycle at most 10 % above release 1.2's
 # 44.116 mW at 1.475 GHz.
 POWER_LIMITS_1600 := --idle-max-mw 3.418 --sustained-max-mw 52.64
-POWER_OPTIONS      = --sdc $(FUNC_SDC) $(if $(filter grade,$(LEVEL)),$(POWER_LIMITS_1600))
+# The compact derivative may not buy its area with power: release 1.2's idle
+# and sustained block power are its limits.
+POWER_LIMITS_compact := --idle-max-mw 2.438 --sustained-max-mw 44.116
+POWER_OPTIONS      = --sdc $(FUNC_SDC) $(if $(filter grade,$(LEVEL)),$(POWER_LIMITS_1600)) \
+                     $(if $(filter compact,$(LEVEL)),$(POWER_LIMITS_compact))
 
 power-run: $(LEVEL_FLOW)/final.v $(LEVEL_FLOW)/final.spef scripts/power_ratios.tcl scripts/bus_scope.py
 	DESIGN_JSON=$(LEVEL_DESIGN) python3 scripts/power_ratios.py --netlist $(LEVEL_FLOW)/final.v \

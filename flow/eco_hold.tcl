@@ -47,6 +47,79 @@ set report [open $reports/eco_hold.rpt w]
 puts $report [format "%-24s %8d" "hold endpoints" [dict size $misses]]
 
 # ----------------------------------------------------------------------------
+# Setup guard
+# ----------------------------------------------------------------------------
+
+# A delay cell at the endpoint also delays the endpoint's setup paths. With
+# a guard set, the cell goes on the first input pin of the worst hold path,
+# counted back from the endpoint, whose functional setup slack at SS keeps
+# the guard after the cell's own delay there.
+proc hold_path_pins {pin} {
+    set worst {}
+    foreach value {0 1} {
+        set_case_analysis $value [get_ports $::test_ports]
+        foreach end [find_timing_paths -path_delay min -to [get_pins $pin] \
+                         -group_path_count 1 -endpoint_path_count 1] {
+            if {$worst eq "" || [$end slack] < [lindex $worst 0]} {
+                set pins {}
+                foreach path_pin [lrange [[$end path] pins] 0 end-1] {
+                    if {[get_property $path_pin direction] eq "input"} {
+                        lappend pins [get_full_name $path_pin]
+                    }
+                }
+                set worst [list [$end slack] $pins]
+            }
+        }
+    }
+    set_case_analysis 1 [get_ports $::test_ports]
+    if {$worst eq ""} {
+        error "hold ECO: no hold path ends at $pin"
+    }
+    return [lindex $worst 1]
+}
+
+proc delay_cell {slack} {
+    set deficit [expr {$::eco_hold_margin - $slack}]
+    return [lindex $::hold_cells [expr {min(3, int($deficit / $::eco_hold_step))}]]
+}
+
+set load_pins {}
+dict for {pin slack} $misses {
+    dict set load_pins $pin [list $pin]
+}
+if {$eco_hold_setup_guard ne ""} {
+    dict for {pin slack} $misses {
+        dict set load_pins $pin [hold_path_pins $pin]
+    }
+
+    # The functional mode's constraints replace the shift mode's from here.
+    set_mode func
+    read_sdc $func_sdc
+    set_propagated_clock [all_clocks]
+
+    puts $report [format "%-24s %8.1f ps" "setup guard" $eco_hold_setup_guard]
+    dict for {pin slack} $misses {
+        set cost [dict get $eco_hold_setup_cost [delay_cell $slack]]
+        set best {}
+        foreach candidate [dict get $load_pins $pin] {
+            set setup [get_property [get_pins $candidate] slack_max]
+            if {$setup - $cost >= $eco_hold_setup_guard} {
+                set best [list $candidate $setup]
+                break
+            }
+            if {$best eq "" || $setup > [lindex $best 1]} {
+                set best [list $candidate $setup]
+            }
+        }
+        lassign $best chosen setup
+        set kept [expr {$setup - $cost >= $eco_hold_setup_guard ? "kept" : "MISSED"}]
+        puts $report [format "guard %-58s at %-58s setup %8.1f cost %5.1f %s" \
+                          $pin $chosen $setup $cost $kept]
+        dict set load_pins $pin [list $chosen]
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
 
@@ -56,16 +129,16 @@ remove_fillers
 global_route -start_incremental
 set index 0
 dict for {pin slack} $misses {
-    set deficit [expr {$eco_hold_margin - $slack}]
-    set cell [lindex $hold_cells [expr {min(3, int($deficit / $eco_hold_step))}]]
+    set cell [delay_cell $slack]
+    set load_pin [lindex [dict get $load_pins $pin] 0]
 
     # The bus entry nets are kept from repair, and released here for their
     # last delay cell.
-    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
+    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $load_pin]]]]
     if {$net ne "NULL" && [$net isDoNotTouch]} {
         $net setDoNotTouch 0
     }
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pin] \
         -buffer_name eco_hold_$index -net_name eco_hold_net_$index
     puts $report [format "%-64s %8.1f  %s" $pin $slack $cell]
     incr index

@@ -152,6 +152,12 @@ set hold_cells            {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7
 set eco_hold_margin       10
 set eco_hold_step         8
 
+# With a guard in ps, the hold ECO keeps that much setup slack at SS on the
+# paths it delays, at each delay cell's SS delay into about 3 fF
+set eco_hold_setup_guard  {}
+set eco_hold_setup_cost   {HB1xp67_ASAP7_75t_R 55 HB2xp67_ASAP7_75t_R 70
+                           HB3xp67_ASAP7_75t_R 90 HB4xp67_ASAP7_75t_R 110}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------

@@ -39,12 +39,14 @@ Pin = collections.namedtuple("Pin", "name layer x y use")
 # Readers
 # ----------------------------------------------------------------------------
 
-def read_settings(path):
+def read_settings(paths):
+    """A later file overrides an earlier one, as the flow sources them."""
     settings = {}
-    for line in Path(path).read_text().splitlines():
-        match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip("{}").split()
+    for path in paths:
+        for line in Path(path).read_text().splitlines():
+            match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}").split()
     return settings
 
 
@@ -297,7 +299,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--start", required=True, help="DEF before placement, scan flops in")
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
-    parser.add_argument("--settings", required=True, help="the layout settings")
+    parser.add_argument("--settings", required=True, nargs="+", help="the layout settings, in the order sourced")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
     arguments = parser.parse_args()
 

@@ -23,11 +23,15 @@ SPARE = re.compile(r"^spare_(c\d+)_([a-z0-9]+)_(\d+)$")
 # Readers
 # ----------------------------------------------------------------------------
 
-def read_settings(path):
-    """Settings of the layout, braced values over several lines included."""
-    text = Path(path).read_text()
-    return {name: value.strip("{}").split()
-            for name, value in re.findall(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M)}
+def read_settings(paths):
+    """Settings of the layout, braced values over several lines included. A
+    later file overrides an earlier one, as the flow sources them."""
+    settings = {}
+    for path in paths:
+        text = Path(path).read_text()
+        settings.update({name: value.strip("{}").split()
+                         for name, value in re.findall(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", text, re.M)})
+    return settings
 
 
 def read_connections(path):
@@ -344,7 +348,7 @@ def check_flops(netlist, settings, clusters):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of the final layout")
-    parser.add_argument("--settings", required=True, help="the layout settings")
+    parser.add_argument("--settings", required=True, nargs="+", help="the layout settings, in the order sourced")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
     arguments = parser.parse_args()
 
