@@ -13,6 +13,7 @@ from pathlib import Path
 LISTED = 40
 SUPPLY_USES = ("POWER", "GROUND")
 HEADER_ITEMS = ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY")
+SIDES = ("west", "east", "south", "north")
 
 NUMBER = r"[-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?"
 PATTERNS = {
@@ -212,14 +213,111 @@ def compare(reference, candidate):
     return differences
 
 
-def summary(reference, candidate):
+class Placement:
+    def __init__(self, side, layers, sizes, along):
+        self.side = side
+        self.layers = layers
+        self.sizes = sizes
+        self.along = along
+
+
+def placement(abstract, pin):
+    """Side, layers, shape sizes and centre along the side of one pin."""
+    width, height = (Decimal(value) for value in abstract.header["SIZE"].split(" BY "))
+    origin_x, origin_y = (Decimal(value) for value in abstract.header.get("ORIGIN", "0 0").split())
+    sides = set()
+    layers = set()
+    sizes = []
+    boxes = []
+    for shape in pin.shapes.elements():
+        layer, *corners = shape.split()
+        x0, y0, x1, y1 = (Decimal(value) for value in corners)
+        x0, x1, y0, y1 = x0 + origin_x, x1 + origin_x, y0 + origin_y, y1 + origin_y
+        sides.update(side for side, touches in
+                     zip(SIDES, (x0 == 0, x1 == width, y0 == 0, y1 == height)) if touches)
+        layers.add(layer)
+        sizes.append(f"{layer} {exact(x1 - x0)} x {exact(y1 - y0)}")
+        boxes.append((x0, y0, x1, y1))
+    side = " and ".join(sorted(sides)) or "none"
+    along = None
+    if len(sides) == 1 and boxes:
+        axis = 1 if side in ("west", "east") else 0
+        along = (min(box[axis] for box in boxes) + max(box[axis + 2] for box in boxes)) / 2
+    return Placement(side, " ".join(sorted(layers)) or "none", ", ".join(sorted(sizes)) or "none", along)
+
+
+def compare_free(reference, candidate):
+    """Pins alike in side, layer, size and order, wherever they lie on the outline."""
+    differences = []
+
+    def differ(item, ours, theirs):
+        if ours != theirs:
+            differences.append(f"{item}: {ours} in reference, {theirs} in candidate")
+
+    differ("MACRO", reference.name, candidate.name)
+    for key in HEADER_ITEMS:
+        if key != "SIZE":
+            differ(key, reference.header.get(key, "absent"), candidate.header.get(key, "absent"))
+
+    differences += [f"pin {name}: missing in candidate" for name in reference.pins if name not in candidate.pins]
+    differences += [f"pin {name}: only in candidate" for name in candidate.pins if name not in reference.pins]
+
+    shared = [name for name in reference.pins if name in candidate.pins]
+    places = {}
+    for name in shared:
+        ours = reference.pins[name]
+        theirs = candidate.pins[name]
+        differ(f"pin {name} DIRECTION", ours.direction, theirs.direction)
+        differ(f"pin {name} USE", ours.use, theirs.use)
+        ours_placed = placement(reference, ours)
+        theirs_placed = placement(candidate, theirs)
+        differ(f"pin {name} layer", ours_placed.layers, theirs_placed.layers)
+        if ours.use in SUPPLY_USES or theirs.use in SUPPLY_USES:
+            continue
+        for label, placed in (("reference", ours_placed), ("candidate", theirs_placed)):
+            if placed.side == "none":
+                differences.append(f"pin {name}: on no edge in {label}")
+            elif placed.along is None:
+                differences.append(f"pin {name}: on the {placed.side} edges in {label}, not on one side")
+        differ(f"pin {name} side", ours_placed.side, theirs_placed.side)
+        if ours_placed.layers == theirs_placed.layers:
+            differ(f"pin {name} shape size", ours_placed.sizes, theirs_placed.sizes)
+        places[name] = (ours_placed, theirs_placed)
+
+    for side in SIDES:
+        names = [name for name, (ours, theirs) in places.items()
+                 if ours.side == theirs.side == side and ours.along is not None]
+        ours = sorted(names, key=lambda name: (places[name][0].along, name))
+        theirs = sorted(names, key=lambda name: (places[name][1].along, name))
+        for position, (our_name, their_name) in enumerate(zip(ours, theirs), 1):
+            differ(f"pin order on the {side} side, pin {position}", our_name, their_name)
+
+    differ("supply pins", supply_text(reference), supply_text(candidate))
+    differ("obstructed layers", " ".join(sorted(reference.obstructed - candidate.obstructed)) or "none",
+           " ".join(sorted(candidate.obstructed - reference.obstructed)) or "none")
+    return differences
+
+
+def side_counts(abstract):
+    counts = dict.fromkeys(SIDES + ("other",), 0)
+    for pin in abstract.pins.values():
+        if pin.use not in SUPPLY_USES:
+            side = placement(abstract, pin).side
+            counts[side if side in SIDES else "other"] += 1
+    return [counts[side] for side in SIDES + ("other",)]
+
+
+def summary(reference, candidate, sides=False):
     columns = []
     for abstract in (reference, candidate):
         pins = abstract.pins.values()
         columns.append([abstract.name] + [abstract.header.get(key, "absent") for key in HEADER_ITEMS]
                        + [len(pins), sum(sum(pin.shapes.values()) for pin in pins),
-                          sum(pin.use in SUPPLY_USES for pin in pins), len(abstract.obstructed)])
+                          sum(pin.use in SUPPLY_USES for pin in pins), len(abstract.obstructed)]
+                       + (side_counts(abstract) if sides else []))
     items = ("MACRO",) + HEADER_ITEMS + ("pins", "pin shapes", "supply pins", "obstructed layers")
+    if sides:
+        items += tuple(f"{side} side pins" for side in SIDES) + ("pins off one side",)
     lines = [f"{'item':<18} {'reference':>20} {'candidate':>20}"]
     for item, ours, theirs in zip(items, *columns):
         lines.append(f"{item:<18} {ours:>20} {theirs:>20}")
@@ -235,14 +333,26 @@ def main():
     parser.add_argument("--reference", required=True, help="LEF abstract the slot was planned with")
     parser.add_argument("--candidate", required=True, help="LEF abstract of the other speed grade")
     parser.add_argument("--output", required=True, help="report file")
+    parser.add_argument("--positions", choices=("exact", "free"), default="exact",
+                        help="free lets the outline size and the pin positions differ")
     arguments = parser.parse_args()
+    free = arguments.positions == "free"
 
     lines = [f"reference      {arguments.reference}",
-             f"candidate      {arguments.candidate}",
-             "compared       MACRO, " + ", ".join(HEADER_ITEMS) + ", pin names and order,",
-             "               DIRECTION, USE, pin shapes (layer and RECT, exact), supply pins,",
-             "               obstructed layers",
-             "not compared   obstruction shapes, which follow the routing inside the block"]
+             f"candidate      {arguments.candidate}"]
+    if free:
+        lines += ["positions      free (the outline size and the pin positions may differ)",
+                  "compared       MACRO, CLASS, FOREIGN, ORIGIN, SYMMETRY, pin names, DIRECTION,",
+                  "               USE, side, layer and shape size of each signal pin, order of",
+                  "               the signal pins along each side, supply pins by name, USE and",
+                  "               layer, obstructed layers",
+                  "not compared   SIZE (both listed), pin positions, supply pin shapes, the order",
+                  "               of the pins in the file, obstruction shapes"]
+    else:
+        lines += ["compared       MACRO, " + ", ".join(HEADER_ITEMS) + ", pin names and order,",
+                  "               DIRECTION, USE, pin shapes (layer and RECT, exact), supply pins,",
+                  "               obstructed layers",
+                  "not compared   obstruction shapes, which follow the routing inside the block"]
     try:
         reference = read_abstract(arguments.reference)
         candidate = read_abstract(arguments.candidate)
@@ -250,14 +360,18 @@ def main():
         lines.append(f"FAIL cannot compare abstracts: {error}")
         status = 2
     else:
-        differences = compare(reference, candidate)
-        lines.extend(summary(reference, candidate))
+        differences = compare_free(reference, candidate) if free else compare(reference, candidate)
+        lines.extend(summary(reference, candidate, sides=free))
         lines.extend(f"    {line}" for line in differences[:LISTED])
         if len(differences) > LISTED:
             lines.append(f"    ... and {len(differences) - LISTED} more")
         if differences:
             count = f"{len(differences)} difference" + ("s" if len(differences) > 1 else "")
-            lines.append(f"FAIL abstracts: {count} in MACRO {reference.name}")
+            lines.append(f"FAIL abstracts: {count} in MACRO {reference.name}"
+                         + (" with positions free" if free else ""))
+        elif free:
+            lines.append(f"PASS abstracts: MACRO {reference.name} keeps the side, layer, size and order "
+                         f"of every pin, {len(reference.pins)} pins compared with positions free")
         else:
             lines.append(f"PASS abstracts: MACRO {reference.name} fits the same slot, "
                          f"{len(reference.pins)} pins compared")

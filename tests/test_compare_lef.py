@@ -20,6 +20,16 @@ PINS = [
     ("VSS", "INOUT", "GROUND", "M8", "0.5 4 19.66 5"),
 ]
 
+# The same pins on a larger outline, each moved along its own side
+MOVED_SIZE = "24.192 BY 12.96"
+MOVED = [
+    ("clk", "INPUT", "CLOCK", "M4", "0 2.4 0.084 2.424"),
+    ("data_in", "INPUT", "SIGNAL", "M4", "0 4.8 0.084 4.824"),
+    ("data_out", "OUTPUT", "SIGNAL", "M5", "24.108 7.2 24.192 7.224"),
+    ("VDD", "INOUT", "POWER", "M8", "0.5 1.2 23.69 2.2"),
+    ("VSS", "INOUT", "GROUND", "M8", "0.5 4.8 23.69 5.8"),
+]
+
 
 # ----------------------------------------------------------------------------
 # Abstracts
@@ -36,16 +46,16 @@ def write_lef(path, pins=PINS, size=SIZE, obstruction=OBSTRUCTION):
     return path
 
 
-def changed(name, layer=None, rect=None):
+def changed(name, layer=None, rect=None, pins=PINS):
     return [(pin, direction, use, layer or old_layer, rect or old_rect) if pin == name else
             (pin, direction, use, old_layer, old_rect)
-            for pin, direction, use, old_layer, old_rect in PINS]
+            for pin, direction, use, old_layer, old_rect in pins]
 
 
-def run(tmp_path, reference, candidate):
+def run(tmp_path, reference, candidate, *options):
     report = tmp_path / "compare_lef.rpt"
     result = subprocess.run([sys.executable, str(SCRIPT), "--reference", str(reference),
-                             "--candidate", str(candidate), "--output", str(report)],
+                             "--candidate", str(candidate), "--output", str(report), *options],
                             capture_output=True, text=True)
     assert report.read_text() == result.stdout
     return result.returncode, result.stdout
@@ -126,3 +136,61 @@ def test_missing_file_cannot_run(tmp_path):
     status, output = run(tmp_path, reference, tmp_path / "absent.lef")
     assert status == 2, output
     assert "FAIL cannot compare abstracts" in output
+
+
+# ----------------------------------------------------------------------------
+# Tests with positions free
+# ----------------------------------------------------------------------------
+
+def run_free(tmp_path, pins):
+    reference = write_lef(tmp_path / "reference.lef")
+    candidate = write_lef(tmp_path / "candidate.lef", pins, size=MOVED_SIZE)
+    return run(tmp_path, reference, candidate, "--positions", "free")
+
+
+def test_free_moved_pins_in_order_pass(tmp_path):
+    status, output = run_free(tmp_path, MOVED)
+    assert status == 0, output
+    assert f"{SIZE:>20} {MOVED_SIZE:>20}" in output
+    assert "not compared   SIZE (both listed), pin positions" in output
+    assert "PASS abstracts: MACRO block keeps the side, layer, size and order of every pin, 5 pins" in output
+
+    exact_status, exact_output = run(tmp_path, tmp_path / "reference.lef", tmp_path / "candidate.lef")
+    assert exact_status == 1, exact_output
+
+
+def test_free_pin_on_another_side_fails(tmp_path):
+    status, output = run_free(tmp_path, changed("data_in", rect="4 0 4.084 0.024", pins=MOVED))
+    assert status == 1, output
+    assert "pin data_in side: west in reference, south in candidate" in output
+    assert "FAIL abstracts: 1 difference in MACRO block with positions free" in output
+
+
+def test_free_swapped_pins_fail(tmp_path):
+    swapped = changed("clk", rect="0 4.8 0.084 4.824", pins=MOVED)
+    swapped = changed("data_in", rect="0 2.4 0.084 2.424", pins=swapped)
+    status, output = run_free(tmp_path, swapped)
+    assert status == 1, output
+    assert "pin order on the west side, pin 1: clk in reference, data_in in candidate" in output
+    assert "pin order on the west side, pin 2: data_in in reference, clk in candidate" in output
+    assert "FAIL abstracts: 2 differences" in output
+
+
+def test_free_changed_layer_fails(tmp_path):
+    status, output = run_free(tmp_path, changed("data_out", layer="M6", pins=MOVED))
+    assert status == 1, output
+    assert "pin data_out layer: M5 in reference, M6 in candidate" in output
+    assert "FAIL abstracts: 1 difference" in output
+
+
+def test_free_changed_shape_size_fails(tmp_path):
+    status, output = run_free(tmp_path, changed("data_in", rect="0 4.8 0.1 4.824", pins=MOVED))
+    assert status == 1, output
+    assert "pin data_in shape size: M4 0.084 x 0.024 in reference, M4 0.1 x 0.024 in candidate" in output
+
+
+def test_free_pin_off_the_edges_fails(tmp_path):
+    status, output = run_free(tmp_path, changed("clk", rect="1 2.4 1.084 2.424", pins=MOVED))
+    assert status == 1, output
+    assert "pin clk: on no edge in candidate" in output
+    assert "pin clk side: west in reference, none in candidate" in output
