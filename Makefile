@@ -540,11 +540,27 @@ path-classes: $(PATH_DIR)/endpoints_SS.tsv $(PATH_DIR)/endpoints_FF.tsv scripts/
 # grades' final abstracts.
 GRADE_REFERENCE_LEF := $(BUILD)/flow/final.lef
 
+# The derivative's abstract is held to the same pins, sides, order and layers,
+# with positions free.
 compare-lef: $(FLOW_DIR)/final.lef scripts/compare_lef.py
-	@test "$(GRADE)" = 1600 || { echo "compare-lef compares the 1.6 GHz grade: make GRADE=1600 compare-lef"; exit 1; }
+	@test "$(GRADE)" != 1475 || { echo "compare-lef compares another grade with this one: make GRADE=1600 compare-lef"; exit 1; }
 	$(MAKE) --no-print-directory GRADE=1475 $(GRADE_REFERENCE_LEF)
 	python3 scripts/compare_lef.py --reference $(GRADE_REFERENCE_LEF) --candidate $(FLOW_DIR)/final.lef \
-	    --output $(FLOW_DIR)/reports/lef_compare.rpt
+	    $(if $(filter compact,$(GRADE)),--positions free) --output $(FLOW_DIR)/reports/lef_compare.rpt
+
+# The derivative's pins: the release 1.2 pins, in their order along each
+# edge, mapped onto the tracks of the derivative's outline. The table is
+# committed, and this target writes it again after a change of the outline.
+.PHONY: pin-table
+pin-table: $(FLOW_DIR)/power.def $(GRADE_REFERENCE_LEF) scripts/pin_table.py
+	@test "$(GRADE)" = compact || { echo "pin-table maps the derivative's pins: make GRADE=compact pin-table"; exit 1; }
+	python3 scripts/pin_table.py --lef $(GRADE_REFERENCE_LEF) --def $(FLOW_DIR)/power.def \
+	    --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef --output flow/pins_compact.txt
+
+ifneq ($(GRADE),1475)
+$(GRADE_REFERENCE_LEF):
+	$(MAKE) --no-print-directory GRADE=1475 $@
+endif
 
 # ----------------------------------------------------------------------------
 # Checks
