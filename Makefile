@@ -532,6 +532,26 @@ path-classes: $(PATH_DIR)/endpoints_SS.tsv $(PATH_DIR)/endpoints_FF.tsv scripts/
 	    cat $(PATH_DIR)/endpoints_$${corner}_offsets.txt || exit 1; done
 
 # ----------------------------------------------------------------------------
+# Congestion map
+# ----------------------------------------------------------------------------
+
+# Routing demand over capacity by tile, from the guides of the global routing
+# stage's database, routed once more
+CONGESTION_DIR := $(GRADE_BUILD)/congestion
+
+$(CONGESTION_DIR)/route.guide: $(FLOW_DIR)/global_route.odb flow/congestion_map.tcl $(LAYOUT_INPUTS)
+	@mkdir -p $(CONGESTION_DIR)
+	FLOW_STAGE=congestion_map FLOW_INPUT=$< FLOW_OUTPUT=$@ FLOW_REPORTS=$(CONGESTION_DIR) \
+	    $(call layout,flow/congestion_map.tcl,$(CONGESTION_DIR)/congestion_map.log) > /dev/null \
+	    || { tail -20 $(CONGESTION_DIR)/congestion_map.log; exit 1; }
+
+.PHONY: congestion-map
+congestion-map: $(CONGESTION_DIR)/route.guide $(FLOW_DIR)/global_route.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py --guide $< --def $(FLOW_DIR)/global_route.def \
+	    --picture $(CONGESTION_DIR)/congestion_map.png --report $(CONGESTION_DIR)/congestion_map.rpt
+	@sed -n '/^map /,/^$$/p' $(CONGESTION_DIR)/congestion_map.rpt
+
+# ----------------------------------------------------------------------------
 # Slot of the two grades
 # ----------------------------------------------------------------------------
 
@@ -568,7 +588,7 @@ endif
 
 check-floorplan: $(FLOW_DIR)/scan_swap.def $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --start $(FLOW_DIR)/scan_swap.def \
-	    --placed $(PLACED_DEF) --settings flow/settings.tcl $(GRADE_SETTINGS)
+	    --placed $(PLACED_DEF) --settings flow/settings.tcl $(GRADE_SETTINGS) --pending signoff/pending
 
 check-spares: $(LEVEL_FLOW)/final.def
 	python3 scripts/check_spares.py --def $< --settings flow/settings.tcl $(GRADE_SETTINGS)
@@ -585,7 +605,7 @@ equivalence: $(LEVEL_FLOW)/final.v $(LEVEL_FILES)
 
 ci:
 	python3 -m pytest -q tests/test_model.py tests/test_cases.py tests/test_compare_masks.py tests/test_eco_patch.py \
-	    tests/test_area_budget.py
+	    tests/test_area_budget.py tests/test_compare_lef.py tests/test_pin_table.py
 	python3 scripts/gate_timing.py --work $(BUILD)/gate_timing/rtl
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) check-route
@@ -606,6 +626,13 @@ ci:
 	$(MAKE) GRADE=1600 compare-lef
 	$(MAKE) GRADE=1600 check-spares
 	$(MAKE) GRADE=1600 equivalence
+	signoff run signoff/$(TOP)_compact.toml --only lock,design --out $(BUILD)/signoff-ci-compact
+	$(MAKE) GRADE=compact check-route
+	$(MAKE) GRADE=compact early
+	$(MAKE) GRADE=compact check-floorplan
+	$(MAKE) GRADE=compact compare-lef
+	$(MAKE) GRADE=compact check-spares
+	$(MAKE) GRADE=compact equivalence
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -751,7 +778,7 @@ eco-synth: $(ECO_NETLIST)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-base signoff-1600 signoff-grade check-base base-threads base-digest
+.PHONY: signoff signoff-base signoff-1600 signoff-compact signoff-grade check-base base-threads base-digest
 
 # The base that the ECO starts from must be the one that was signed off. The
 # digest of its final DEF was taken from the base's sign-off run, and the
@@ -780,19 +807,25 @@ signoff: base-threads final eco-final
 	done; \
 	exit $$status
 
-# Release 1.3's second grade: the 1.6 GHz layout rebuilt and held to its
-# digest, its whole sign-off run, then the project's checks at its clock
+# Release 1.3's second grade and release 1.4's compact derivative: the layout
+# rebuilt and held to its digest, its whole sign-off run, then the project's
+# checks on it
 signoff-1600:
 	$(MAKE) --no-print-directory GRADE=1600 signoff-grade
 
+signoff-compact:
+	$(MAKE) --no-print-directory GRADE=compact signoff-grade
+
+GRADE_CHECKS := compare-lef check-route scan-shift xcheck xcheck-netlist gate-timing check-spares targets views \
+                $(if $(filter compact,$(GRADE)),check-floorplan)
+
 signoff-grade: base-threads final eco-sources
-	@test "$(GRADE)" = 1600 || { echo "signoff-grade judges the 1.6 GHz grade: make signoff-1600"; exit 1; }
+	@test "$(GRADE)" != 1475 || { echo "signoff-grade judges another grade: make signoff-1600 or signoff-compact"; exit 1; }
 	@status=0; \
-	$(MAKE) --no-print-directory GRADE=1600 check-base || status=1; \
-	signoff run $(GRADE_CONFIG) --record --out $(BUILD)/signoff-1600 || status=1; \
-	for check in compare-lef check-route scan-shift xcheck xcheck-netlist gate-timing check-spares \
-	             targets views; do \
-	    $(MAKE) --no-print-directory GRADE=1600 $$check || status=1; \
+	$(MAKE) --no-print-directory GRADE=$(GRADE) check-base || status=1; \
+	signoff run $(GRADE_CONFIG) --record --out $(BUILD)/signoff-$(GRADE) || status=1; \
+	for check in $(GRADE_CHECKS); do \
+	    $(MAKE) --no-print-directory GRADE=$(GRADE) $$check || status=1; \
 	done; \
 	exit $$status
 

@@ -192,6 +192,27 @@ proc stripe_order {members} {
     return $order
 }
 
+# With scan_group_by_gate set, the flops behind one clock gate follow each
+# other in the chain, in the order in which the stripe's path first meets
+# them. A link inside one gate's branch of the tree shares nearly all of its
+# clock path, while a link between two branches pays the derate on both and
+# needed a delay cell on every third such link in the 1.475 GHz grade.
+proc clock_gate_of {flop} {
+    set driver [driver_of [[$flop findITerm CLK] getNet]]
+    if {$driver ne "" && [regexp {^ICG} [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] getName]
+    }
+    return ""
+}
+
+proc gate_groups {order} {
+    set groups [dict create]
+    foreach flop $order {
+        dict lappend groups [clock_gate_of $flop] $flop
+    }
+    return [concat {*}[dict values $groups]]
+}
+
 set by_x [lmap entry [lsort -integer -index 1 [lmap flop $flops {list $flop {*}[centre $flop]}]] {
     lindex $entry 0
 }]
@@ -247,6 +268,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 proc ordinary {flop} {
     expr {![dict exists $::synchronizer_stages $flop] && ![string match spare_* [$flop getName]]}
 }
+# In chains grouped by clock gate the order no longer follows the die, so a
+# spare flop goes between the two flops nearest to it. Put into a long link
+# instead, it drives half of that link and is resized by repair.
+proc nearest_link {order spare apb_count} {
+    lassign [centre $spare] x y
+    set best -1
+    set best_length 0
+    for {set position [expr {max(1, $apb_count)}]} {$position < [llength $order]} {incr position} {
+        lassign [centre [lindex $order [expr {$position - 1}]]] x0 y0
+        lassign [centre [lindex $order $position]] x1 y1
+        set length [expr {abs($x - $x0) + abs($y - $y0) + abs($x1 - $x) + abs($y1 - $y)}]
+        if {$best < 0 || $length < $best_length} {
+            set best $position
+            set best_length $length
+        }
+    }
+    return [expr {max($best, 0)}]
+}
+
 proc place_spares {order apb_count} {
     set rest {}
     set spares {}
@@ -259,6 +299,9 @@ proc place_spares {order apb_count} {
     }
     foreach entry $spares {
         lassign $entry spare wanted
+        if {$::scan_group_by_gate} {
+            set wanted [nearest_link $rest $spare $apb_count]
+        }
         set chosen -1
         for {set distance 0} {$chosen < 0 && $distance < [llength $rest]} {incr distance} {
             foreach position [list [expr {$wanted - $distance}] [expr {$wanted + $distance}]] {
@@ -294,7 +337,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     # lockup latch at the end of the APB part, which are not flops of its own
     # clock, so a flop that is not a first stage is moved to each end.
     set ends {}
-    foreach part [list [stripe_order $apb] [stripe_order $core]] {
+    set parts [list [stripe_order $apb] [stripe_order $core]]
+    if {$scan_group_by_gate} {
+        set parts [lmap part $parts {gate_groups $part}]
+    }
+    foreach part $parts {
         if {[llength $part]} {
             for {set last [expr {[llength $part] - 1}]} {$last >= 0 && [dict exists $first_stages [lindex $part $last]]} {incr last -1} {}
             if {$last < 0} {

@@ -72,6 +72,7 @@ set bus_stage_width       8.0
 set scan_chains           32
 set scan_buffer           BUFx4_ASAP7_75t_L
 set scan_fanout           24
+set scan_group_by_gate    0
 set lockup_master         DLLx1_ASAP7_75t_L
 set test_ports            {scan_en scan_mode}
 set place_setup_margin    10

@@ -16,12 +16,48 @@ set core_height           119.07
 # Macros
 # ----------------------------------------------------------------------------
 
-set west_band_width       43.4
-set pin_channel_width     12.9
+# The pin channels keep their release 1.2 width, because the trial's most
+# crowded gcells lay at the bank pins there. The west band and the east
+# region give up the rest of the width.
+set west_band_width       42.8
+set pin_channel_width     14.0
 set filter_channel_width  24.0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_table             flow/pins_compact.txt
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
 set place_density         0.78
+
+# Port buffers kept from repair, and one delay cell per bus entry bit, as in
+# the 1.6 GHz grade
+set keep_port_buffers     1
+set bus_entry_buffer      BUFx2_ASAP7_75t_R
+
+# Chains keep the flops of one clock gate together, which the 1.475 GHz
+# grade's 2,559 scan-path delay cells call for
+set scan_group_by_gate    1
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Grid points about 26 um apart, as in the 1.475 GHz grade
+set spare_grid            {9 5}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set bus_entry_hold_target 16
+set bus_entry_delays      {HB4xp67_ASAP7_75t_R 45}
+
+# The hold ECO keeps its delay cells off paths with less setup slack than
+# this after the cell
+set eco_hold_setup_guard  15

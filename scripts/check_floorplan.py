@@ -12,6 +12,8 @@ import sys
 from pathlib import Path
 
 UTILIZATION_TOLERANCE = 0.03
+REQUIRED_UTILIZATION = 0.60
+OPEN_KEY = "floorplan-utilization"
 EDGE_TOLERANCE_UM = 1.0
 TOP_SIGNAL_LAYER = 7
 
@@ -135,6 +137,28 @@ def check_utilization(start, settings, sizes):
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
         return [f"{note}, planned {100 * target:.0f}%"], note
     return [], note
+
+
+def check_requirement(start, sizes, pending):
+    """The requirements' starting utilization, whatever the settings plan.
+    A miss listed in the open items is reported as open."""
+    x0, y0, x1, y1 = core_box(start)
+    area = sum(sizes[component.master][0] * sizes[component.master][1]
+               for component in start["components"].values() if component.master in sizes)
+    utilization = area / ((x1 - x0) * (y1 - y0))
+    note = f"starting utilization {100 * utilization:.1f}% against the requirements' {100 * REQUIRED_UTILIZATION:.0f}%"
+    if abs(utilization - REQUIRED_UTILIZATION) <= UTILIZATION_TOLERANCE:
+        return [], note, False
+    if OPEN_KEY in pending:
+        return [], f"{note}, listed as {OPEN_KEY}", True
+    return [note], note, False
+
+
+def read_pending(path):
+    if path is None or not Path(path).exists():
+        return []
+    return [line.split()[0] for line in Path(path).read_text().splitlines()
+            if line.split() and not line.startswith("#")]
 
 
 def macro_box(component, sizes):
@@ -301,6 +325,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF after detailed placement")
     parser.add_argument("--settings", required=True, nargs="+", help="the layout settings, in the order sourced")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"))
+    parser.add_argument("--pending", help="the sign-off open items")
     arguments = parser.parse_args()
 
     try:
@@ -310,14 +335,17 @@ def main():
             raise FileNotFoundError(f"no LEF in {arguments.lef}")
         start = read_def(arguments.start)
         placed = read_def(arguments.placed)
+        pending = read_pending(arguments.pending)
     except (OSError, AttributeError, ValueError) as error:
         print(f"FAIL cannot run: {error}")
         return 2
 
     utilization, utilization_note = check_utilization(start, settings, sizes)
     chains, chains_note = check_chains(placed, settings)
+    requirement, requirement_note, opened = check_requirement(start, sizes, pending)
     results = [
         ("utilization", utilization, utilization_note),
+        ("outline target", requirement, requirement_note),
         ("halos", check_halos(placed, settings, sizes), ""),
         ("ports", check_ports(placed), ""),
         ("macros", check_macros(placed, sizes), ""),
@@ -325,7 +353,8 @@ def main():
         ("routing layers", check_layers(settings), ""),
     ]
     for name, faults, note in results:
-        print(f"{'FAIL' if faults else 'PASS'} {name}{': ' + note if note else ''}")
+        verdict = "FAIL" if faults else "OPEN" if name == "outline target" and opened else "PASS"
+        print(f"{verdict} {name}{': ' + note if note else ''}")
         for fault in faults[:10]:
             print(f"    {fault}")
         if len(faults) > 10:
