@@ -97,11 +97,11 @@ edge and layer, read from the abstract.
 =====  =====  ====  =========================================================================
 Edge   Layer  Pins  Interfaces
 =====  =====  ====  =========================================================================
-West   M4     260   ``pix_*``, from y = 66.7 to 129.7 um
+West   M4     260   ``pix_*``, from y = 66.7 to 129.2 um
 West   M6     513   ``wbk_in_data``, ``wbk_in_valid``
 East   M6     513   ``wbk_out_data``, ``wbk_out_valid``
-North  M5     147   ``ten_*``, from x = 170.1 to 244.1 um
-South  M5     219   ``desc_*`` (x = 215.4 to 224.1 um), ``apb_*``, ``irq``, clocks, resets, scan
+North  M5     147   ``ten_*``, from x = 170.1 to 247.9 um
+South  M5     219   ``desc_*`` (x = 213.3 to 223.5 um), ``apb_*``, ``irq``, clocks, resets, scan
 =====  =====  ====  =========================================================================
 
 Signal pins are 24 nm wide on M4 and M5 (84 nm deep) and 32 nm wide on M6
@@ -110,7 +110,7 @@ from y = 3.216 to 130.192 um, with bit i of ``wbk_in_data`` and
 ``wbk_out_data`` on the same track, so that each bit crosses the block in a
 straight line. The chip must route the bus to and from those tracks on M6.
 On the south edge ``clk`` is at x = 111.56 um, below the middle of the
-line-buffer array, and ``pclk`` at x = 39.28 um. The APB, interrupt, reset
+line-buffer array, and ``pclk`` at x = 32.94 um. The APB, interrupt, reset
 and scan pins lie between x = 2.2 and 49.1 um, and the descriptor pins
 between the array and the descriptor macros.
 
