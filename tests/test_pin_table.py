@@ -38,6 +38,20 @@ END M6
 # Track offsets and pitches in nm, as the ASAP7 track set-up makes them
 TRACKS = [("X", 12, 48, "M5"), ("Y", 12, 48, "M4"), ("Y", 16, 64, "M6")]
 
+MACRO_LEF = """\
+VERSION 5.8 ;
+MACRO ram
+  CLASS BLOCK ;
+  SIZE 4.8 BY 3 ;
+END ram
+END LIBRARY
+"""
+
+# South pins for the macro tests: clk in front of the RAM, desc_valid to its
+# right in the reference
+ANCHORED_PINS = [pin if pin[0] != "desc_valid" else ("desc_valid", "INPUT", "SIGNAL", "M5", "14.4 0 14.424 0.084")
+                 for pin in REFERENCE_PINS]
+
 
 # ----------------------------------------------------------------------------
 # Views
@@ -53,7 +67,7 @@ def write_lef(path, pins=REFERENCE_PINS, size=REFERENCE_SIZE):
     return path
 
 
-def write_def(path, width, height, tracks=TRACKS, straps=(2817, 5517), extra=""):
+def write_def(path, width, height, tracks=TRACKS, straps=(2817, 5517), extra="", components=()):
     """DEF in nm of a die with a core inset by 2.16 um and M6 straps at the given y."""
     margin = 2160
     lines = ["VERSION 5.8 ;", "DESIGN block ;", "UNITS DISTANCE MICRONS 1000 ;",
@@ -64,6 +78,10 @@ def write_def(path, width, height, tracks=TRACKS, straps=(2817, 5517), extra="")
     for axis, offset, pitch, layer in tracks:
         span = width if axis == "X" else height
         lines.append(f"TRACKS {axis} {offset} DO {(span - offset) // pitch + 1} STEP {pitch} LAYER {layer} ;")
+    if components:
+        lines.append(f"COMPONENTS {len(components)} ;")
+        lines += [f"    - {component} ;" for component in components]
+        lines.append("END COMPONENTS")
     lines.append("SPECIALNETS 2 ;")
     for net, y in zip(("VDD", "VSS"), straps):
         lines += [f"    - {net} ( * {net} ) + USE POWER",
@@ -74,12 +92,12 @@ def write_def(path, width, height, tracks=TRACKS, straps=(2817, 5517), extra="")
     return path
 
 
-def run(tmp_path, lef, layout):
+def run(tmp_path, lef, layout, extra=()):
     technology = tmp_path / "tech.lef"
     technology.write_text(TECHNOLOGY)
     table = tmp_path / "pins.txt"
     result = subprocess.run([sys.executable, str(SCRIPT), "--lef", str(lef), "--def", str(layout),
-                             "--tech-lef", str(technology), "--output", str(table)],
+                             "--tech-lef", str(technology), "--output", str(table), *extra],
                             capture_output=True, text=True)
     rows = {}
     if result.returncode == 0:
@@ -165,3 +183,61 @@ def test_unread_tracks_fail(tmp_path):
     status, output, _ = run(tmp_path, lef, layout)
     assert status == 2, output
     assert "cannot read the DEF statement 'TRACKS Y 16" in output
+
+
+# ----------------------------------------------------------------------------
+# Macros against the south edge
+# ----------------------------------------------------------------------------
+
+# The RAM spans 7.0 to 13.8 um with its 1 um halo in the reference and moves
+# right to 9.0 to 15.8 um on the smaller outline, whose core ends at 18.36 um.
+REFERENCE_RAM = "u_ram ram + FIXED ( 8000 2160 ) N + HALO 1000 1000 1000 1000"
+SMALL_RAM = "u_ram ram + FIXED ( 10000 2160 ) FN + HALO 1000 1000 1000 1000"
+
+
+def anchored(tmp_path, small_ram=SMALL_RAM, anchors=True):
+    lef = write_lef(tmp_path / "reference.lef", ANCHORED_PINS)
+    reference = write_def(tmp_path / "reference.def", 24192, 12960, components=[REFERENCE_RAM])
+    small = write_def(tmp_path / "small.def", 20520, 10800, components=[small_ram])
+    macro_lef = tmp_path / "ram.lef"
+    macro_lef.write_text(MACRO_LEF)
+    extra = ["--reference-def", str(reference), "--macro-lef", str(macro_lef)] if anchors else []
+    return run(tmp_path, lef, small, extra)
+
+
+def test_pins_keep_their_place_beside_a_macro(tmp_path):
+    status, output, rows = anchored(tmp_path)
+    assert status == 0, output
+    assert "macros fixing the mapping: west 0, east 0, south 1, north 0" in output
+    assert 9000 <= rows["clk"][1] <= 15800 and on_track(rows["clk"][1], 12, 48)
+    assert 15800 < rows["desc_valid"][1] < 18360 and on_track(rows["desc_valid"][1], 12, 48)
+
+    # Scaled from core to core, desc_valid would land in front of the RAM
+    status, output, rows = anchored(tmp_path, anchors=False)
+    assert status == 0, output
+    assert 9000 <= rows["desc_valid"][1] <= 15800
+
+
+def test_reference_onto_itself_keeps_positions(tmp_path):
+    lef = write_lef(tmp_path / "reference.lef", ANCHORED_PINS)
+    reference = write_def(tmp_path / "reference.def", 24192, 12960, components=[REFERENCE_RAM])
+    macro_lef = tmp_path / "ram.lef"
+    macro_lef.write_text(MACRO_LEF)
+    status, output, rows = run(tmp_path, lef, reference,
+                               ["--reference-def", str(reference), "--macro-lef", str(macro_lef)])
+    assert status == 0, output
+    for name, _, _, layer, rect in ANCHORED_PINS[:9]:
+        x0, y0, x1, y1 = (round(float(value) * 1000) for value in rect.split())
+        assert rows[name] == (layer, (x0 + x1) / 2, (y0 + y1) / 2, x1 - x0, y1 - y0), name
+
+
+def test_macro_missing_from_the_new_layout_fails(tmp_path):
+    status, output, _ = anchored(tmp_path, small_ram=SMALL_RAM.replace("u_ram", "u_ram_0"))
+    assert status == 2, output
+    assert "macro u_ram stands against the south edge in the reference DEF but not in the new DEF" in output
+
+
+def test_macro_without_a_size_fails(tmp_path):
+    status, output, _ = anchored(tmp_path, small_ram=SMALL_RAM.replace(" ram ", " rom "))
+    assert status == 2, output
+    assert "u_ram of the new DEF has a halo, but no macro LEF gives the size of rom" in output
