@@ -574,8 +574,11 @@ compare-lef: $(FLOW_DIR)/final.lef scripts/compare_lef.py
 .PHONY: pin-table
 pin-table: $(FLOW_DIR)/power.def $(GRADE_REFERENCE_LEF) scripts/pin_table.py
 	@test "$(GRADE)" = compact || { echo "pin-table maps the derivative's pins: make GRADE=compact pin-table"; exit 1; }
+	$(MAKE) --no-print-directory GRADE=1475 $(BUILD)/flow/power.def
 	python3 scripts/pin_table.py --lef $(GRADE_REFERENCE_LEF) --def $(FLOW_DIR)/power.def \
-	    --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef --output flow/pins_compact.txt
+	    --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef --reference-def $(BUILD)/flow/power.def \
+	    $(foreach master,fakeram_256x64 fakeram7_64x256,--macro-lef $(PLATFORM)/lef/$(master).lef) \
+	    --output flow/pins_compact.txt
 
 ifneq ($(GRADE),1475)
 $(GRADE_REFERENCE_LEF):

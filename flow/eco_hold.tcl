@@ -83,27 +83,61 @@ proc delay_cell {slack} {
     return [lindex $::hold_cells [expr {min(3, int($deficit / $::eco_hold_step))}]]
 }
 
-set load_pins {}
-dict for {pin slack} $misses {
-    dict set load_pins $pin [list $pin]
+proc insert_delay_cell {pin load_pin slack index} {
+    set cell [delay_cell $slack]
+
+    # The bus entry nets are kept from repair, and released here for their
+    # last delay cell.
+    set net [$::block findNet [get_full_name [get_nets -of_objects [get_pins $load_pin]]]]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+    }
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pin] \
+        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    return $cell
 }
+
+proc worst_setup {} {
+    set worst {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 1] {
+        set slack [expr {[$end slack] * 1e12}]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set guarded 0
 if {$eco_hold_setup_guard ne ""} {
+    set guarded 1
+    set load_pins {}
     dict for {pin slack} $misses {
         dict set load_pins $pin [hold_path_pins $pin]
     }
 
     # The functional mode's constraints replace the shift mode's from here.
+    # Each cell goes in as soon as its pin is chosen, so that the next
+    # endpoint sees the setup that the earlier cells took. A pin is taken
+    # only where the path keeps the guard, and the layout's worst slack,
+    # after the cell's delay with the late derate.
     set_mode func
     read_sdc $func_sdc
     set_propagated_clock [all_clocks]
-
+    set before [worst_setup]
+    set floor [expr {max($eco_hold_setup_guard, $before)}]
     puts $report [format "%-24s %8.1f ps" "setup guard" $eco_hold_setup_guard]
+    puts $report [format "%-24s %8.1f ps" "setup WNS before" $before]
+
+    remove_fillers
+    global_route -start_incremental
+    set index 0
     dict for {pin slack} $misses {
-        set cost [dict get $eco_hold_setup_cost [delay_cell $slack]]
+        set cost [expr {1.05 * [dict get $eco_hold_setup_cost [delay_cell $slack]]}]
         set best {}
         foreach candidate [dict get $load_pins $pin] {
             set setup [get_property [get_pins $candidate] slack_max]
-            if {$setup - $cost >= $eco_hold_setup_guard} {
+            if {$setup - $cost >= $floor} {
                 set best [list $candidate $setup]
                 break
             }
@@ -112,11 +146,13 @@ if {$eco_hold_setup_guard ne ""} {
             }
         }
         lassign $best chosen setup
-        set kept [expr {$setup - $cost >= $eco_hold_setup_guard ? "kept" : "MISSED"}]
-        puts $report [format "guard %-58s at %-58s setup %8.1f cost %5.1f %s" \
-                          $pin $chosen $setup $cost $kept]
-        dict set load_pins $pin [list $chosen]
+        set kept [expr {$setup - $cost >= $floor ? "kept" : "MISSED"}]
+        set cell [insert_delay_cell $pin $chosen $slack $index]
+        puts $report [format "%-64s %8.1f  %s" $pin $slack $cell]
+        puts $report [format "    at %-58s setup %8.1f cost %5.1f %s" $chosen $setup $cost $kept]
+        incr index
     }
+    puts $report [format "%-24s %8.1f ps" "setup WNS after" [worst_setup]]
 }
 
 # ----------------------------------------------------------------------------
@@ -125,23 +161,15 @@ if {$eco_hold_setup_guard ne ""} {
 
 # One delay cell for each endpoint, sized by its deficit. The cells go in
 # on free sites next to the endpoint, and only they are legalized.
-remove_fillers
-global_route -start_incremental
-set index 0
-dict for {pin slack} $misses {
-    set cell [delay_cell $slack]
-    set load_pin [lindex [dict get $load_pins $pin] 0]
-
-    # The bus entry nets are kept from repair, and released here for their
-    # last delay cell.
-    set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $load_pin]]]]
-    if {$net ne "NULL" && [$net isDoNotTouch]} {
-        $net setDoNotTouch 0
+if {!$guarded} {
+    remove_fillers
+    global_route -start_incremental
+    set index 0
+    dict for {pin slack} $misses {
+        set cell [insert_delay_cell $pin $pin $slack $index]
+        puts $report [format "%-64s %8.1f  %s" $pin $slack $cell]
+        incr index
     }
-    insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pin] \
-        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-    puts $report [format "%-64s %8.1f  %s" $pin $slack $cell]
-    incr index
 }
 
 set fixed {}

@@ -270,7 +270,9 @@ proc ordinary {flop} {
 }
 # In chains grouped by clock gate the order no longer follows the die, so a
 # spare flop goes between the two flops nearest to it. Put into a long link
-# instead, it drives half of that link and is resized by repair.
+# instead, it drives half of that link and is resized by repair. A link
+# inside one gate's run counts longer by a penalty, because a spare there
+# splits the run into two links between clock branches.
 proc nearest_link {order spare apb_count} {
     lassign [centre $spare] x y
     set best -1
@@ -279,6 +281,10 @@ proc nearest_link {order spare apb_count} {
         lassign [centre [lindex $order [expr {$position - 1}]]] x0 y0
         lassign [centre [lindex $order $position]] x1 y1
         set length [expr {abs($x - $x0) + abs($y - $y0) + abs($x1 - $x) + abs($y1 - $y)}]
+        set previous [lindex $order [expr {$position - 1}]]
+        if {[clock_gate_of $previous] eq [clock_gate_of [lindex $order $position]]} {
+            set length [expr {$length + [to_dbu $::spare_gate_link_penalty]}]
+        }
         if {$best < 0 || $length < $best_length} {
             set best $position
             set best_length $length

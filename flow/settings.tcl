@@ -171,6 +171,11 @@ set route_adjustment      0.10
 # slack came out 8.6 ps with a 5 ps aim and the smaller tree
 set route_setup_margin    15
 
+# With a share of paths in percent, repair at global routing first gives
+# their slack above the setup aim back to leakage and area, by threshold
+# swaps and smaller cells
+set power_recovery        {}
+
 # Fillers go in after detailed routing, so only those without metal of
 # their own beyond the rails are used.
 set fill_masters          {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

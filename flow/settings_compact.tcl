@@ -43,13 +43,24 @@ set bus_entry_buffer      BUFx2_ASAP7_75t_R
 # Chains keep the flops of one clock gate together, which the 1.475 GHz
 # grade's 2,559 scan-path delay cells call for
 set scan_group_by_gate    1
+set spare_gate_link_penalty 20.0
 
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# Grid points about 26 um apart, as in the 1.475 GHz grade
-set spare_grid            {9 5}
+# The 1.475 GHz grade's grid of 10 by 5 over the smaller core, about 23.8 um
+# apart. Each grid point off the macros carries a spare flop on the ungated
+# clock, which the tree must reach in every window.
+set spare_grid            {10 5}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# SLVT cells other than the clock buffers took 0.14 mW of leakage at TT in
+# run 42, most of the cells' leakage, on paths with slack to spare
+set power_recovery        100
 
 # ----------------------------------------------------------------------------
 # Clock tree
