@@ -167,7 +167,12 @@ $(eval $(call stage_rules,scan_hold,$(FLOW_DIR)/clock_tree.odb,constraints/shift
 $(eval $(call stage_rules,global_route,$(FLOW_DIR)/scan_hold.odb,$(REPORT_SCRIPTS)))
 $(eval $(call stage_rules,detail_route,$(FLOW_DIR)/global_route.odb))
 $(eval $(call stage_rules,route_extract,$(FLOW_DIR)/detail_route.odb))
-$(eval $(call stage_rules,eco_hold,$(FLOW_DIR)/route_extract.odb,constraints/shift.sdc))
+
+# The compact derivative swaps SLVT cells to LVT on the routed layout ahead
+# of the hold ECO.
+ECO_HOLD_INPUT := $(if $(filter compact,$(GRADE)),$(FLOW_DIR)/power_recovery.odb,$(FLOW_DIR)/route_extract.odb)
+$(eval $(call stage_rules,power_recovery,$(FLOW_DIR)/route_extract.odb))
+$(eval $(call stage_rules,eco_hold,$(ECO_HOLD_INPUT),constraints/shift.sdc))
 $(eval $(call stage_rules,final,$(FLOW_DIR)/eco_hold.odb,$(REPORT_SCRIPTS) flow/slack_report.tcl flow/spare_report.tcl))
 
 # DEF views for sign-off and checks

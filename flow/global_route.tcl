@@ -15,9 +15,6 @@ global_route
 
 estimate_parasitics -global_routing
 repair_design_in_both_modes
-if {$power_recovery ne ""} {
-    repair_timing -recover_power $power_recovery -setup_margin $route_setup_margin
-}
 repair_timing -setup -setup_margin $route_setup_margin
 repair_hold $hold_margin
 

@@ -9,7 +9,7 @@
 set top_module            bufflehead_rsz
 set setup_corner          SS
 set hold_corner           FF
-set tree_stages           {clock_tree scan_hold global_route detail_route route_extract eco_hold final final_shift eco}
+set tree_stages           {clock_tree scan_hold global_route detail_route route_extract power_recovery eco_hold final final_shift eco}
 set vt_flavors            {LVT SLVT RVT}
 set sram_masters          {fakeram_256x64 fakeram7_64x256}
 set tap_master            TAPCELL_ASAP7_75t_L
@@ -171,10 +171,12 @@ set route_adjustment      0.10
 # slack came out 8.6 ps with a 5 ps aim and the smaller tree
 set route_setup_margin    15
 
-# With a share of paths in percent, repair at global routing first gives
-# their slack above the setup aim back to leakage and area, by threshold
-# swaps and smaller cells
-set power_recovery        {}
+# Cells whose paths keep this much setup slack at SS go to the slower
+# flavour of each step on the routed layout, as long as the worst slack
+# stays above the floor, in ps. Only a layout that sets them runs that stage.
+set power_recovery_slack  {}
+set power_recovery_floor  15
+set power_recovery_steps  {SL L}
 
 # Fillers go in after detailed routing, so only those without metal of
 # their own beyond the rails are used.

@@ -55,16 +55,13 @@ set spare_gate_link_penalty 20.0
 set spare_grid            {10 5}
 
 # ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-# SLVT cells other than the clock buffers took 0.14 mW of leakage at TT in
-# run 42, most of the cells' leakage, on paths with slack to spare
-set power_recovery        100
-
-# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+
+# BUFx12 branches drew most of the tree's internal power, and a BUFx8 drives
+# a cluster of the denser layout within the slew limit. The root keeps its
+# BUFx12.
+set clock_buffers         {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
 set bus_entry_hold_target 16
 set bus_entry_delays      {HB4xp67_ASAP7_75t_R 45}
@@ -72,3 +69,14 @@ set bus_entry_delays      {HB4xp67_ASAP7_75t_R 45}
 # The hold ECO keeps its delay cells off paths with less setup slack than
 # this after the cell
 set eco_hold_setup_guard  15
+
+# ----------------------------------------------------------------------------
+# Routed layout
+# ----------------------------------------------------------------------------
+
+# SLVT cells other than the clock buffers leaked 0.14 mW at TT in run 42,
+# most of the cells' leakage, and LVT leaks about a thirteenth of it. The
+# floor is the flow's own slack, which read 7 ps below the sign-off command's
+# in run 43.
+set power_recovery_slack  40
+set power_recovery_floor  10
