@@ -58,6 +58,21 @@ Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    St
 37    60b8adf  final views         +18.8    0.0      +10.0   0         0      n/r         8,730     n/r     n/r     speed grade
 38    534be8f  sign-off, release   +5.3     0.0      +8.3    0         0      12,511      8,730     79,963  6,562   speed grade
 39    534be8f  ECO, sign-off       +2.0     0.0      +8.8    0         0      12,393      8,730     78,651  5,045   speed grade
+40    8d74b5d  final views         +21.3    0.0      +10.0   3         0      12,386      8,730     78,892  5,884   compact
+41    1ec1fa5  final views         +17.0    0.0      +10.0   5         0      12,452      8,730     79,754  6,986   compact
+42    0b19155  final views         +19.1    0.0      +10.0   1         0      12,299      8,730     77,305  4,125   compact
+43    6a996fd  sign-off            +26.5    0.0      +8.9    1         0      12,299      8,730     77,305  4,125   compact
+44    d1f9960  final views         +14.7    0.0      +10.4   6         0      12,282      8,730     76,734  3,682   compact
+45    d1f9960  final views         +15.1    0.0      +10.8   8         0      12,282      8,730     76,730  3,691   compact
+46    d1f9960  final views         +15.2    0.0      +10.1   7         0      12,299      8,730     77,538  4,404   compact
+47    d1f9960  final views         +15.7    0.0      +10.5   8         0      12,282      8,730     76,732  3,695   compact
+48    d1f9960  final views         +15.2    0.0      +10.0   7         0      12,299      8,730     77,540  4,408   compact
+49    d1f9960  final views         +16.0    0.0      +10.0   10        0      12,310      8,730     77,669  4,353   compact
+50    d1f9960  final views         +16.4    0.0      +10.0   2         0      12,283      8,730     77,639  4,449   compact
+51    d1f9960  final views         +16.4    0.0      +10.0   2         0      12,283      8,730     77,639  4,449   compact
+52    d1f9960  final views         +11.1    0.0      +10.0   2         0      12,283      8,730     77,639  4,449   compact
+53    6a84b0d  final views         +11.1    0.0      +10.0   2         0      12,283      8,730     77,639  4,449   compact
+54    e820110  sign-off, release   +13.8    0.0      +7.4    2         0      12,283      8,730     77,639  4,449   compact
 ====  =======  ==================  =======  =======  ======  ========  =====  ==========  ========  ======  ======  =======================
 
 Runs 1 to 3 have no timing repair and ideal clocks. Run 5 is run 4 with
@@ -130,3 +145,14 @@ grade's layout from commit a7169ff on, rebuilt with the same DEF digest at
 every later commit. The hold cells of runs 29 to 39 count every cell that
 hold repair, the hold ECO and the bus entry stage put in, by their instance
 names. Counted so, run 25 has 5,045 against the 5,038 of the table.
+
+Runs 40 to 54 are of the compact derivative at 678 ps, in its 29,917 um2
+outline (Run record: compact derivative). Run 40 is the trial, and runs 41
+and 45 to 52 were built from the named commit with the derivative's layout
+settings changed in the working tree, as the record describes. Runs 43 and
+54 give the sign-off command's figures, the others the flow's own. The
+overflow column counts the gcell edges over the adjusted capacity after
+global routing, all with free tracks, where the earlier rows count those
+without free tracks. Run 53 is the derivative's layout from commit 6a84b0d
+on, the DEF of its digest, and run 54 is ``make signoff-compact`` from a
+clean checkout of commit e820110, the release run of release 1.4.

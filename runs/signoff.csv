@@ -37,6 +37,25 @@ bufflehead_rsz_1600,setup_slack_ns,0.00532
 bufflehead_rsz_1600,synth_cells,65370
 bufflehead_rsz_1600,timed_endpoints,68169
 bufflehead_rsz_1600,wire_length_um,660583
+bufflehead_rsz_compact,bench_idle_end_ns,2999
+bufflehead_rsz_compact,bench_idle_start_ns,118
+bufflehead_rsz_compact,bench_large_request_cycles,53982
+bufflehead_rsz_compact,bench_load_end_ns,33539
+bufflehead_rsz_compact,bench_load_start_ns,105
+bufflehead_rsz_compact,bench_request_cycles,16384
+bufflehead_rsz_compact,cell_area_um2,12283
+bufflehead_rsz_compact,core_area_um2,28355.3
+bufflehead_rsz_compact,die_area_um2,29917.1
+bufflehead_rsz_compact,excepted_endpoints,218
+bufflehead_rsz_compact,exceptions,12
+bufflehead_rsz_compact,hold_slack_ns,0.007419
+bufflehead_rsz_compact,max_delays_ns,0.678
+bufflehead_rsz_compact,period_ns,0.678
+bufflehead_rsz_compact,power_mw,63.5257
+bufflehead_rsz_compact,setup_slack_ns,0.013767
+bufflehead_rsz_compact,synth_cells,65754
+bufflehead_rsz_compact,timed_endpoints,68155
+bufflehead_rsz_compact,wire_length_um,646885
 bufflehead_rsz_eco,bench_idle_end_ns,2999
 bufflehead_rsz_eco,bench_idle_start_ns,118
 bufflehead_rsz_eco,bench_large_request_cycles,53982
