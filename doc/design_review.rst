@@ -31,7 +31,12 @@ the base layout and the metal-only change method. DR-68 to DR-75 come from a
 review, made in the same way against the requirements and the job of the
 second grade, of the plan of the 1.6 GHz speed grade: its path classes, the
 margins, the bus hold window and the power cost (specification, section
-17). They are open until the specification answers them. The findings are
+17). DR-76 to DR-90 come from a review, made in the same way against the
+requirements and the derivative's targets, of the plan of the compact
+derivative: the area budget and outline, the floorplan and the centre's
+congestion, the tree and the bus hold window, the hold ECO's guard, the scan
+order and the power cost (specification, section 18). They are open until the
+specification answers them. The findings are
 listed below with their failing case, severity, fix and cover.
 
 .. list-table::
@@ -899,6 +904,150 @@ listed below with their failing case, severity, fix and cover.
        IR figures of run 35 and the base of run 25. The descriptor port
        keeps its hold cells and 23 ps of setup, and is not changed.
      - Sign-off run of the grade.
+   * - DR-76
+     - major
+     - The hold ECO's setup guard kept 15 ps after the cell, below the
+       layout's worst setup slack, left out the late derate on the cell and
+       chose every pin on the timing before any cell. A pin at +125 ps taking
+       an ``HB4xp67`` would end at +15 ps, and two cells on one path could
+       each pass on their own.
+     - The guard keeps the larger of 15 ps and the layout's worst setup
+       slack before the ECO, counts the cell's delay with the 5% late
+       derate, and places each cell before it chooses the next, so that
+       later endpoints see the earlier cells. The report gives the worst
+       setup slack before and after.
+     - The ECO run on run 42's routed database with its margin raised from
+       10 to 13 ps: 109 cells, all kept, and the final stage read +19.1 ps
+       of setup at SS before and after, with hold at +13.0 ps at FF
+       (Run record: compact derivative, section 3).
+   * - DR-77
+     - major
+     - The hold ECO traces its endpoints in the shift mode's constraints
+       only, so an endpoint that misses hold only in the functional mode,
+       such as a bus entry bit on its 0 ps input bound, would go unmended.
+     - None needed. The shift mode's constraints hold every functional hold
+       path as well, with the same 0 ps lower bound on every port, and add
+       the scan paths (section 7.4). In run 41 the ECO found and mended 237
+       bus entry bits in that mode.
+     - Run 41's ECO report, and the sign-off command's hold checks of both
+       modes at FF on every release run.
+   * - DR-78
+     - major
+     - Spare flops placed between their nearest flops would lose the rules of
+       section 14.1 (after the APB flops, no synchronizer neighbour), break
+       chain balance, and split a clock gate's run in two.
+     - The nearest pair only gives the starting position; the rules of
+       section 14.1 still choose the position, the spares are counted in the
+       stripes before the chains are cut, and a link inside one gate's run
+       counts 20 um longer, so spares go between two gates' runs where one
+       is near.
+     - The spare check (``make GRADE=compact check-spares``), which holds
+       every spare flop's chain neighbours and the chain lengths, and the
+       scan shift simulation through all 32 chains.
+   * - DR-79
+     - note
+     - The order of the gate runs in a stripe and the place of the APB flops
+       are not stated.
+     - Section 18.4 states it: the APB flops lead each chain, with one
+       lockup latch after them, and the gate runs follow in the order in
+       which the stripe's path meets them, the ungated flops forming one run.
+     - The floorplan check of the chains, and ``crossings`` in the sign-off
+       command.
+   * - DR-80
+     - major
+     - The power limits equal the 1.475 GHz grade's own figures and the plan
+       gave none for the derivative. Run 42 drew 2.468 mW idle, 0.030 mW over
+       its limit, and 44.099 mW sustained, 0.017 mW under. Run 44 drew
+       2.450 mW and 44.544 mW, with 0.41 mW more in the clock tree alone.
+     - A stage on the routed layout swaps SLVT logic cells to LVT wherever
+       setup keeps 10 ps, and the tree's buffers below its root are BUFx4
+       and BUFx8 (section 18.7). Larger sink clusters and a second swap to
+       RVT were tried and not kept. Run 53 draws 2.331 mW idle and
+       44.112 mW sustained, and section 18.8 gives both ratios and the gated
+       share of the release run.
+     - Power runs of runs 40 to 53 (Run record: compact derivative, section
+       3) and of the release run (``make GRADE=compact power-ratios``).
+   * - DR-81
+     - minor
+     - With fewer cells and more SLVT clock buffers, an SLVT share above
+       34.38% in the 1.475 GHz grade would put the derivative over 35%.
+     - None needed: the 1.475 GHz grade holds 10.2% and run 42 12.3%.
+     - ``make GRADE=compact vt-share`` in the release run.
+   * - DR-82
+     - major
+     - The grid's current density rises with the smaller core, so a drop
+       above about 2.4% in the 1.475 GHz grade would pass 3% here, and the
+       plan argued the wrong way.
+     - Section 18.4 corrected. The 1.475 GHz grade drops 1.08% on VDD and
+       0.71% on VSS, so the derivative has room. Measured on run 42 by the
+       sign-off command.
+     - ``ir`` in the sign-off command on every release run.
+   * - DR-83
+     - minor
+     - The filter channel's 24 um include its two 2 um halos, so 20 um of
+       rows hold about 75% of the crossbar and vertical filter, not 90%.
+     - Section 18.4 corrected. The rest stands in the north band above the
+       channel, and the SRAM read and crossbar class keeps +34 ps in run 42.
+     - Path classes of runs 42 and 44.
+   * - DR-84
+     - minor
+     - The bus stage regions take 8 um of the west band and of the east
+       region, so the rest of each would run denser than planned.
+     - None needed: the regions are inclusive, so other cells may stand in
+       them, and they hold 20 to 24% of their rows with the bus registers.
+       Section 18.4 states it.
+     - Region utilization after placement in runs 42 and 44.
+   * - DR-85
+     - minor
+     - The stage 2 region lies over the read pins of the descriptor macros,
+       where M4 is full.
+     - None: the trial and every run routed with no violation there. The
+       map shows the M4 column at those pins in the 1.475 GHz grade too.
+     - Congestion maps of runs 25, 40 and 42, router violations of every run.
+   * - DR-86
+     - minor
+     - Linear scaling put 17 descriptor data pins in front of the lower
+       descriptor macro's halo and seven south pins into bank 0's halo.
+     - The pin table is mapped piecewise, with anchors at the macros that
+       stand against the edge, so a pin keeps its stretch between macros.
+       Five pins lay inside bank 0's halo in release 1.2 already and stay
+       there.
+     - ``make GRADE=compact pin-table`` and the abstract comparison by side
+       and order.
+   * - DR-87
+     - note
+     - The trial's +21.3 ps disagrees with its bus entry class at +11.7 ps.
+     - The +21.3 ps is the flow's final report, in a session with both
+       corners loaded. The path classes time one corner a session, as the
+       sign-off command does, and read the same bus entry register 9.6 ps
+       lower. Section 18.3 says so and defines the margin column.
+     - Path classes and sign-off of the release run.
+   * - DR-88
+     - note
+     - The bus entry hold budget borrows the 1.6 GHz grade's reference
+       spread, and the register range at SS (33.4 ps) is above the tree's
+       30 ps skew target.
+     - Section 18.5 gives the derivative's own reference arrivals from its
+       views and the terms of its worst bit. The 30 ps is the tree builder's
+       target, not a limit of the sign-off command, whose clock and port
+       skew checks pass.
+     - Views of the release run and ``clocks`` in the sign-off command.
+   * - DR-89
+     - note
+     - The die is 1.965 to 1, only the core is 2 to 1, and the 1.475 GHz
+       grade's start is 60.0%, not 59.9%.
+     - The outline keeps the 1.475 GHz grade's rule, a 2:1 core in a
+       2.16 um margin (section 15.2). The 59.9% is section 15.2's figure
+       for the present netlist with its own cell count.
+     - Floorplan check of the release run.
+   * - DR-90
+     - note
+     - One spare grid column fell inside the stage 2 region.
+     - None needed. The region is inclusive, so the spares stand at their
+       centres beside the stage 2 registers, and the 10 by 5 grid still has
+       one column there (x = 204.6 um). Their flops' chain neighbours follow
+       the rules of section 14.1 like any other spare's.
+     - Spare inventory of the final stage and the spare check.
 
 2 Checks without a finding
 ==========================
@@ -913,6 +1062,12 @@ read in one cycle.
 With the arithmetic stages split and the capture stages added, the credit
 loop of the RTL is 22 cycles. 16 credits then allow 0.73 reads per cycle
 against the 0.5 of the sustained case, so the output FIFO stays 16 deep.
+
+The review of the compact derivative recomputed the outline and area
+arithmetic (a 238.14 x 119.07 um core, 29,917 um2 of die, 70.4% at the start)
+and the spare cluster count, and found no fault. Its count of the M6 tracks
+over the inner bank columns puts the block's centre at about 57 to 72% of
+the free tracks, the bus included.
 
 3 Status
 ========
@@ -943,6 +1098,13 @@ over all modules and 16 of 20 in the control logic, in the sign-off of each
 grade. DR-68 and DR-69 stay open as weaknesses of the 1.6 GHz grade: 33 bus
 entry bits carry two delay cells, and the clock tree's corner tracking was
 not improved.
+
+In the release 1.4 run of the compact derivative (commit e820110, Run
+record: compact derivative, section 4) the mutation check on the release 1.2
+RTL caught 28 of 30 mutants over all modules and 16 of 20 in the control
+logic. DR-76 to DR-90 name their fix or the reason for none. The
+derivative's start at 70.9% against the requirements' 60% stays open, and
+its sustained power meets its limit by 0.004 mW (DR-80).
 
 Open weaknesses stay listed in their rows: DR-28 (whole-beat fetch of zoom
 rows), DR-63 (two stretches of a discarded frame that the monitor does not

@@ -19,8 +19,9 @@ block has two clocks, two resets and a full-scan test mode. Its function,
 formats and budgets are given in the Bufflehead-RSZ Specification, and its
 ports and registers in the Bufflehead-RSZ Interface Specification.
 
-The block is delivered as release 1.3 in two speed grades of one outline,
-at 1.475 GHz and 1.6 GHz (section 15). The 1.475 GHz grade is release 1.2,
+The block is delivered as release 1.4 in two speed grades of one outline,
+at 1.475 GHz and 1.6 GHz (section 15), and a compact derivative of the
+1.475 GHz grade in a smaller outline (section 16). The 1.475 GHz grade is release 1.2,
 a metal-only change on a base layout with spare cells (section 14), and
 sections 2 to 14 describe it. Sections 10 and 14 give the release 1.2 layout
 (run 27 in the table of layout runs, the same layout as run 28, ``make
@@ -635,3 +636,90 @@ timing. The same step serves the 1.475 GHz grade, whose SS model it raised
 by 0.5 ps on ``pix_tvalid`` hold in run 39. An output whose clock-to-output arc would need the same correction
 stops the model step, because one delay table cannot hold it for both
 checks.
+
+16 Compact derivative
+=====================
+
+Release 1.4 adds a compact derivative of the 1.475 GHz grade, for a chip
+that needs area back from each of its four engines. It has the function,
+the ports, the clocks and the port budgets of the 1.475 GHz grade (sections
+5 and 6), and the same hand-off views, written by ``make GRADE=compact
+views`` into ``build/compact/views`` and read back in the same way as those
+of section 2. It is not a drop-in replacement: its outline is smaller and
+its pins stand at other positions, in the same order along each edge.
+
+16.1 Outline and pins
+---------------------
+
+The derivative's outline is 242.46 x 123.39 um (29,917 um2), a core of
+238.14 x 119.07 um inside the same 2.16 um margin. Every pin keeps the edge,
+layer, size and order along its edge of release 1.2, so the chip's routing
+to the block keeps its topology, and only the positions along each edge
+scale. The table gives the pins of each edge and layer from the
+derivative's pin table (``flow/pins_compact.txt``), which the layout places
+exactly.
+
+=====  =====  ====  ==================================================================
+Edge   Layer  Pins  Interfaces
+=====  =====  ====  ==================================================================
+West   M4     260   ``pix_*``, from y = 61.7 to 119.4 um
+West   M6     513   ``wbk_in_data``, ``wbk_in_valid``, from y = 3.152 to 120.272 um
+East   M6     513   ``wbk_out_data``, ``wbk_out_valid``, on the tracks of the entry
+North  M5     147   ``ten_*``, from x = 157.3 to 229.1 um
+South  M5     219   ``desc_*`` (x = 196.5 to 204.1 um), ``apb_*``, ``irq``, clocks,
+                    resets, scan (x = 2.2 to 44.8 um)
+=====  =====  ====  ==================================================================
+
+Pin shapes are those of section 3. On the south edge ``clk`` is at
+x = 106.19 um and ``pclk`` at x = 30.06 um. Each bus bit enters and leaves
+on one M6 track, so it still crosses the block in a straight line. The
+abstract comparison (``make GRADE=compact compare-lef``) holds the
+derivative's abstract to the 1.475 GHz grade's by pin names, directions,
+sides, layers, shape sizes and order along each side, with the outline and
+the positions free.
+
+16.2 Clocks
+-----------
+
+The derivative's tree is its own, built with BUFx4 and BUFx8 buffers below
+its BUFx12 root. The table gives its insertion as section 5 gives the
+1.475 GHz grade's, from the views of the release run (run 54).
+
+=========  =========  ==================  =========  ==================
+Corner     ``clk``    ``clk`` reference   ``pclk``   ``pclk`` reference
+           mean (ps)  early/late (ps)     mean (ps)  early/late (ps)
+=========  =========  ==================  =========  ==================
+SS         281.4      260.4 / 308.4       84.7       77.7 / 91.2
+TT         212.0      195.0 / 225.7       64.5       59.4 / 69.2
+FF         173.9      166.9 / 192.8       53.2       49.2 / 56.9
+=========  =========  ==================  =========  ==================
+
+The insertion is about 8 ps longer at SS and 5 ps longer at FF than the
+figures of section 5, so a chip tree balanced for the 1.475 GHz grade must
+be checked again for the derivative. The port budgets are those of section
+6, counted from the block's registers as there.
+
+16.3 Timing, power and size
+---------------------------
+
+The table compares the derivative's sign-off figures and power with both
+grades, each from its release run, at the same windows and bus scope. Power
+is per block at TT.
+
+==============================  =============  =============  =============
+Figure                          1.475 GHz      1.6 GHz        Compact
+==============================  =============  =============  =============
+Die area                        34,975 um2     34,975 um2     29,917 um2
+Setup at SS, func               +2.0 ps        +5.3 ps        +13.8 ps
+Hold at FF, func and shift      +8.8 ps        +8.3 ps        +7.4 ps
+Static IR drop, VDD / VSS       1.08 / 0.71 %  0.90 / 0.74 %  0.96 / 0.84 %
+Idle block power                2.438 mW       2.702 mW       2.331 mW
+Sustained block power           44.116 mW      48.110 mW      44.112 mW
+Sustained, four copies          176.5 mW       192.4 mW       176.4 mW
+Placed standard cells           78,651         79,963         77,639
+SLVT cells                      10.2 %         17.3 %         8.3 %
+==============================  =============  =============  =============
+
+Four derivatives take 20,232 um2 less die than four 1.475 GHz grades, at the
+same power. Its timing models and constraints are read back as in section
+11, and every check passed on the release run.

@@ -1809,3 +1809,393 @@ included, and 0.082 mW of the rise is in SLVT cells (runs 39 and 38). The
 bus entry holds 546 delay cells, against 1,069 in the trial, so the rest of
 the layout holds 5,422. Idle power at the same energy per cycle
 would be 2.645 mW, and the grade draws 0.057 mW more.
+
+18 Compact derivative
+=====================
+
+The compact derivative is the 1.475 GHz grade in a smaller outline, for a
+chip that carries four engines and needs area back from each. It has the
+function, the release 1.2 RTL, the macros, the clocks, the port budgets and
+the pin sides of the 1.475 GHz grade, and the pins keep their release 1.2
+order along each edge, so that the chip's routing to the block keeps its
+topology. Only the positions along each edge move. The derivative is held
+to the targets below and to those of section 1.1 that the table does not
+replace.
+
+======================  =====================================================
+Target                  Compact derivative
+======================  =====================================================
+Core clock              678 ps at SS, 0.63 V, 100 C, hold also checked at FF
+Outline                 rectangle, 2:1 east-west, die at most 30,000 um2
+Standard-cell area      at most 12,393 um2 placed, spare cells included, the
+                        figure of the 1.475 GHz grade's base (section 17.6)
+Idle block power        at most 2.438 mW, the 1.475 GHz grade's figure
+Sustained block power   at most 44.116 mW, the 1.475 GHz grade's figure
+Static IR drop          3% of the supply on each rail, 1.2 and 1.5 mW a macro
+======================  =====================================================
+
+The die area limit puts the starting utilization at about 70%. The
+requirements plan the outline at 60% starting utilization, which the two
+speed grades keep, so the derivative departs from that target by design.
+
+18.1 Area budget
+----------------
+
+The derivative was planned from the area of the 1.475 GHz grade's base
+layout (run 25 rebuilt, the same DEF), which ``scripts/area_budget.py``
+sorts by kind, by unit and, for the delay cells, by cause (Run record: area
+budget of the release 1.2 base). The table gives the placed standard cells
+by kind.
+
+=====================  ========  ==========  ======
+Kind                   Cells     Area (um2)  Share
+=====================  ========  ==========  ======
+Logic                  49,280    5,364.1     43.3%
+Flops                  16,071    5,893.4     47.6%
+Clock gates            128       75.4        0.6%
+Clock tree buffers     882       145.2       1.2%
+Repair buffers         5,355     391.7       3.2%
+Scan enable tree       701       75.4        0.6%
+Delay cells            5,282     349.6       2.8%
+Spare cells            952       98.0        0.8%
+Total                  78,651    12,392.7    100%
+=====================  ========  ==========  ======
+
+Logic and flops are fixed by the RTL and the 32 scan chains. Of the cells
+that the layout adds, the delay cells and hold buffers are traced to their
+causes below, with the fix at each cause and the area that it would return.
+The returns are estimates from run 25.
+
+=========================  =======  =========  ==================================  ===========
+Cause                      Cells    Area       Fix at the cause                    Return
+=========================  =======  =========  ==================================  ===========
+Scan shift                 2,604    153.1 um2  chains ordered by clock gate        106-139 um2
+Bus entry                  1,088    82.0 um2   one delay cell a bit                about 5 um2
+SRAM inputs                1,000    73.5 um2   inputs launched on the falling      up to 73 um2
+                                               edge, an RTL change
+Other ports                323      26.8 um2   a minimum input delay               about 27 um2
+Register to register       349      20.5 um2   none                                none
+Descriptor port            90       7.7 um2    a minimum input delay               about 8 um2
+Reset                      4        0.3 um2    none                                none
+=========================  =======  =========  ==================================  ===========
+
+A scan link between two flops of one clock gate shares nearly all of its
+clock path, so the derate that hold pays on the rest is small. In run 25
+only 33 of 8,037 such links needed a delay cell, against 2,571 cells on the
+8,050 links between two gates. The derivative's chains therefore keep the
+flops of each clock gate together (section 18.4). The SRAM inputs and the
+port minimum delays would change the RTL or the port budgets, which the
+derivative keeps, so they stay. The bus wires between the two stages carry
+at least 957 repair buffers over about 260 um in run 25, and the narrower die
+shortens them.
+
+18.2 Outline
+------------
+
+The outline follows section 15.2 at 70% starting utilization. The release
+1.2 netlist has 11,244 um2 of standard cells with the flops counted as scan
+flops, and the macros take 8,730 um2, which gives a core of 28,535 um2 and a
+derived core of 238.896 x 119.61 um. The limit of 30,000 um2 on the die,
+with the 2.16 um margin on each side, allows a 2:1 core of 238.140 x 119.07
+um, on whole sites (0.054 um) and rows (0.27 um), and this core is taken.
+
+=================================  ==================  ==================
+Quantity                           1.475 GHz grade     Compact derivative
+=================================  ==================  ==================
+Core (um)                          257.904 x 129.06    238.140 x 119.07
+Rows                               478                 441
+Die (um)                           262.224 x 133.38    242.460 x 123.39
+Die area                           34,975 um2          29,917 um2
+Starting utilization               59.9%               70.4%
+North band above the banks         39 um               29 um
+=================================  ==================  ==================
+
+The floorplan check (``make check-floorplan``), which counts the well taps
+as well, reads 60.5% for the 1.475 GHz grade and 70.9% for the derivative.
+It holds each layout to its own plan and to the requirements' 60%, and the
+derivative's miss of the latter stands in the open items of sign-off as
+``floorplan-utilization``.
+
+18.3 Trial
+----------
+
+The floorplan was planned from a trial layout (run 40), which placed and
+routed the release 1.2 netlist in the derivative's outline with the
+1.475 GHz grade's floorplan scaled to it: macros in the same arrangement,
+the west band, pin channels and filter channel narrowed by the ratio of the
+core widths (0.923), pins placed by the interface rules of section 15.3, and
+a placement density of 0.78 for the higher utilization. It reached detailed
+routing with no router violation, +21.3 ps of setup at SS and +10.0 ps of
+hold at FF, with 12,386 um2 of standard cells (78,892 cells, 6,183 delay
+cells).
+
+Global routing left 3 gcell edges over capacity after its repair rounds,
+against 1 in the 1.475 GHz grade. The usage by layer is given below.
+
+======  ==============  ==================
+Layer   1.475 GHz grade Trial
+======  ==============  ==================
+M2      18.0%           21.2%
+M3      24.0%           27.7%
+M4      36.0%           40.8%
+M5      13.9%           16.2%
+M6      36.0%           41.2%
+M7      15.9%           18.0%
+======  ==============  ==================
+
+The congestion map (``make GRADE=compact congestion-map``) divides the nets
+whose route guides cross a 2.85 um tile by the tracks through it. It shows
+one hot spot, at the east side of the west band beside bank column 0, where
+the horizontal filter's arithmetic meets the write data of the eight banks.
+The 1.475 GHz grade has the same spot, at 157% of the tile capacity over all
+layers, against 198% in the trial. A second column of hot tiles on M4 lies
+along the pins of the descriptor macros. The block's centre, where the
+crossbar's 512 bits meet the bus's M6 tracks, is not among the hot spots.
+The router's own most crowded gcells lay at the bank pins on the east side
+of the first pin channel.
+
+The path classes of the trial, setup at SS and hold at FF on the routed
+layout, are given below in ps (``make GRADE=compact path-classes``). Each
+corner is timed in a session of its own, as the sign-off command does. The
+margin is the uncertainty, the reconvergence credit and the setup time,
+taken from the capture clock arrival. The flow's final report, which loads
+both corners in one session, read +21.3 ps for the trial, and the path
+classes read the worst bus entry bit 9.6 ps lower.
+
+=====================  ======  ======  ======  ===========  ======  =======  ======
+Class                  Slack   Launch  Clock   Logic        Delay   Capture  Margin
+                                       to Q    (cells)      cells
+=====================  ======  ======  ======  ===========  ======  =======  ======
+Gate enables           +59.5   292.8   port    119.0 (5)    0       193.3    -86.5
+Bus entry              +11.7   292.8   port    0 (0)        202.9   253.5    -51.6
+Pixel input            +41.9   292.8   port    278.0 (9)    0       249.7    -38.1
+Descriptor port        +51.3   292.8   port    224.2 (7)    78.5    249.6    -38.0
+SRAM read, crossbar    +35.3   285.6   49.5    511.8 (17)   0       247.7    -43.4
+Multiplier, matrix     +30.0   289.3   66.2    521.7 (17)   0       252.4    -23.0
+Conversion             +27.3   292.8   port    204.6 (8)    34.0    245.8    -54.1
+Sequencer              +43.7   291.7   76.9    481.5 (14)   0       247.9    -31.9
+=====================  ======  ======  ======  ===========  ======  =======  ======
+
+Every class met the period at the smaller outline, the bus entry by the
+least. The bus entry carried up to three delay cells in series, and the
+worst hold paths below 25 ps at FF were scan links between two clock gates,
+at the margin of hold repair.
+
+18.4 Floorplan
+--------------
+
+The derivative keeps the 1.475 GHz grade's arrangement, because its data
+still flows from the west edge through the banks to the east and north
+edges. The eight line-buffer banks stand in two rows of four against the
+south edge, each pair facing one pin channel (MY on its west side, R0 on its
+east side), with the crossbar and the vertical filter in the channel between
+the pairs. The two descriptor macros stand stacked against the east edge,
+R0, pins facing west. The 119.07 um core still holds the two bank rows
+(88 um with their halos) under a north band of 29 um, and the descriptor
+stack (97.6 um) under a band of 19.5 um. The table gives the widths across
+the core, west to east. Each channel width runs from macro edge to macro
+edge, so a 2 um halo on each side comes off its rows.
+
+============================  ==========  ==========  ===============================
+Stretch                       1.475 GHz   Compact     Holds
+============================  ==========  ==========  ===============================
+West band                     47.0 um     42.8 um     pixel input, horizontal filter,
+                                                      bus stage 1, APB, resets
+Bank column                   16.72 um    16.72 um    one bank of each row
+Pin channel (two)             14.0 um     14.0 um     two banks' pins, their
+                                                      registers and hold cells
+Filter channel                26.0 um     24.0 um     crossbar, vertical filter
+East region                   56.8 um     43.2 um     colour matrix, conversion,
+                                                      descriptor port, bus stage 2
+Descriptor macros             33.25 um    33.25 um    descriptor queue
+============================  ==========  ==========  ===============================
+
+The widths follow from what each stretch holds.
+
+* Pin channels. Each faces the pin edges of four banks, two on each side,
+  with 139 signal pins a bank on M4 over its 42 um edge. The trial narrowed
+  them to 12.9 um and placed the router's most crowded gcells at the bank
+  pins of one of them, so the derivative keeps the release 1.2 width of
+  14 um, 10 um of rows. The registers and hold cells of the two banks on one
+  side need about 2 um of that at the placement density.
+* Filter channel. Its 24 um leave 20 um of rows, which hold about 1,230
+  um2 at 70% over the 88 um of the bank rows, 75% of the crossbar
+  (296 um2) and the vertical filter (1,337 um2). The rest stands in the
+  north band above the channel, as it did in the trial.
+* West band and east region take the rest of the width, 86.0 um between
+  them, in the trial's ratio. Both placed at 65 to 66% in the trial, against
+  73% in the array and the north band.
+
+Two unit regions hold the bus stages: stage 1 an 8 um strip along the west
+edge with its 513 registers and clock gate (about 190 um2 in 953 um2), and
+stage 2 an 8 um strip along the west side of the descriptor macros with its
+513 registers, their port buffers and clock gate (about 230 um2). The
+regions are inclusive, so they keep their members and other cells may fill
+the rest of them. The rest of the block is placed at a target density of
+0.78, above the 0.66 that the standard cells take of the free rows at the
+start, as 0.65 was above 0.51 in the 1.475 GHz grade.
+
+The bus crosses the block on M6, each bit on one track from its entry pin
+to its exit pin. The grid's M6 straps leave 1,664 tracks of the core's
+height free, of which the bus takes 513 (31%). The rest carries the write
+data to the banks and the read data to the crossbar over the bank columns,
+where M1 to M4 are blocked. M6 was 41% used after global routing in the
+trial, against 36% in the 1.475 GHz grade, and no M6 gcell edge stayed over
+capacity.
+
+The power grid of section 14 is laid over the new core with the same
+straps and pitches (M5 and M6 at 5.4 um, M7 at 10.8 um, M8 at 21.6 um). The
+block's power does not shrink with the core, so the current per strap rises
+with the density, by about 1.2 to 1.3 times. The 1.475 GHz grade drops
+1.08% on VDD and 0.71% on VSS against the 3% limit, which leaves room for
+that rise.
+
+The pins take the release 1.2 positions mapped onto the new outline
+(``make GRADE=compact pin-table``, table ``flow/pins_compact.txt``). Each
+pin keeps its edge, layer and size. Its position along the edge is mapped
+piecewise, with the macros that stand against the edge as anchors, so that
+a pin keeps its stretch between macros, and then put on the nearest free
+track of its layer in the order of release 1.2. Each bus bit keeps one M6
+track from entry to exit, clear of the straps. ``make GRADE=compact
+compare-lef`` holds the derivative's abstract to the 1.475 GHz grade's by
+pin names, directions, sides, layers, shape sizes and order along each side.
+
+The spare cells are those of section 14.1, with the grid of 10 columns by
+5 rows laid over the smaller core, about 23.8 um apart.
+
+The scan chains are cut into stripes as in section 13, spare flops
+included, so the chains stay balanced. The APB flops lead each chain, with
+one lockup latch after them. Within the core part of a stripe, the flops of
+one clock gate follow each other, in the order in which the stripe's path
+meets the gates, and the ungated flops form one run. A link inside one
+gate's branch of the tree shares nearly all of its clock path, where a link
+between two branches pays the derate on both (section 18.1). A spare flop
+starts from the link between the two flops of its chain nearest to it, a
+link inside one gate's run counting 20 um longer, and the rules of section
+14.1 then choose its position. Placed by the order alone, spares fell into
+long links between two gates, and repair resized 18 of them.
+
+18.5 Clock tree and bus entry hold
+----------------------------------
+
+The tree is built with the 1.475 GHz grade's settings (section 7.4), with
+BUFx4 and BUFx8 buffers below the BUFx12 root (section 18.7). In the
+1.6 GHz grade the insertion ran from 275 to 338 ps at SS, and the bus
+reference register's early and late arrivals lay 25.9 ps apart at FF. The
+table gives the register arrivals of ``clk`` in the derivative's layout
+(run 53, the digest's DEF) by corner, from ``make GRADE=compact
+path-classes``, each corner in a session of its own.
+
+=======================  ==============  ==============
+Register arrivals        SS              FF
+=======================  ==============  ==============
+All registers, mean      303.3 ps        186.8 ps
+All registers, range     275.5-320.2 ps  168.3-200.2 ps
+Bus stage 1, mean        290.1 ps        186.9 ps
+Bus stage 2, mean        306.3 ps        189.3 ps
+=======================  ==============  ==============
+
+The smaller buffers lengthen the tree by about 37 ps at SS against run 42,
+which had the BUFx12 branches. The views of the release run (run 54) put
+the reference register's early and late arrivals at 260.4 and 308.4 ps at SS
+and 166.9 and 192.8 ps at FF, 25.9 ps apart at FF as in the 1.6 GHz grade
+(Bufflehead-RSZ Integration Notes, section 16.2). The port budgets count from the mean arrival,
+so the insertion itself takes nothing from them, and the spread of the
+register arrivals stays within 45 ps at SS and 32 ps at FF.
+
+The bus entry's hold need at FF follows as in section 17.4: the reference's
+early-late spread, stage 1's offset from the mean, the uncertainty (8 ps)
+and the register's hold time. Every bit takes the ``HB4xp67`` at its pin
+ahead of an RVT ``BUFx2`` port buffer, as in the 1.6 GHz grade. Stage 1
+stands 0.1 ps after the mean at FF, so the bits need about the 48 ps of
+section 17.4, which the delay cell (about 41 ps) and the port buffer (about
+16 ps) give. In run 53 the worst bus entry bit held +15.7 ps of hold at FF on
+the flow's extraction with its one delay cell, 178 bits lay below 25 ps, and
+the hold ECO added no second cell on any bit. Setup at SS keeps +19.4 ps on
+the worst bit, with stage 1 clocked 13.2 ps before the mean.
+
+18.6 Hold ECO
+-------------
+
+The hold ECO of section 7.4 puts one delay cell on each endpoint below its
+margin. In the derivative it first checks what the cell costs in setup. It
+traces the endpoint's worst hold path in the shift mode's constraints,
+which hold every functional hold path as well, then switches to the
+functional constraints, and takes the first input pin of that path,
+counted back from the endpoint, whose setup slack at SS stays at or above
+the larger of 15 ps and the layout's worst setup slack after the cell's
+delay with the 5% late derate. The delays are taken at about 3 fF from the
+kit's SS tables: 55, 70, 90 and 110 ps for ``HB1xp67`` to ``HB4xp67``. Each
+cell is placed before the next endpoint is judged, so later endpoints see
+the earlier cells. The report gives every choice, ``MISSED`` where no pin of
+the path keeps the guard, and the worst setup slack before and after.
+
+Run on run 42's routed layout with its margin raised from 10 to 13 ps, the
+ECO placed 109 cells, all within the guard, and the final stage read
++19.1 ps of setup at SS before and after, with +13.0 ps of hold at FF. In
+run 53 it placed two cells, at their endpoints, with the worst setup slack
+unchanged.
+
+18.7 Threshold recovery and clock buffers
+-----------------------------------------
+
+The derivative's block power limits are the 1.475 GHz grade's own figures,
+and its power moved by up to 0.45 mW between layouts that differed only in
+placement, mostly in the clock tree (Run record: compact derivative,
+section 3). Two changes take power out at its causes.
+
+Timing repair swaps cells to SLVT wherever a path misses its aim, and keeps
+them there when later stages gain slack. In run 42 the SLVT cells other than
+the clock buffers leaked 0.14 mW at TT, most of the standard cells' leakage,
+where an LVT cell leaks about a thirteenth of its SLVT twin. A stage on the
+routed layout, ahead of the hold ECO, therefore swaps every SLVT logic cell
+whose worst path keeps 40 ps of setup at SS to its LVT twin, of the same
+footprint and pins, and takes the swaps back path by path wherever a path
+falls within 1 ps of a floor of 10 ps, the flow's own slack, which read
+7 ps below the sign-off command's in run 43. The clock tree, the clock
+gates, the registers and the cells kept from repair stay as built, because
+a register's clock pin load differs between the flavours. The routes and
+the parasitics stay valid, and the stage fails if the worst slack ends below
+its floor. The swaps took 0.20 mW off the sustained power of run 44. A
+second step from LVT to RVT raised it by 0.06 to 0.09 mW, because the slower
+edges cost more in the cells that they drive, and is not taken.
+
+The tree's buffers below its BUFx12 root are BUFx4 and BUFx8. The BUFx12
+branches drew most of the tree's internal power, and a BUFx8 drives a
+cluster of the denser layout within the slew limit. The tree then has more
+and smaller buffers, and its share of sustained power fell by 0.4 mW
+against run 44.
+
+18.8 Cost
+---------
+
+The table compares the derivative's release run (run 54, the same DEF as
+run 53) with the 1.475 GHz grade's base layout (run 25 rebuilt) and the
+release 1.2 power, both at TT. Layout and timing are the sign-off command's
+figures, power the project's power runs.
+
+============================  ==============  ==============  ==============
+Figure                        1.475 GHz       Compact         Change
+============================  ==============  ==============  ==============
+Die area                      34,975 um2      29,917 um2      -14.5%
+Placed standard cells         78,651          77,639          -1,012
+Standard-cell area            12,393 um2      12,283 um2      -110 um2
+SLVT cells                    10.2%           8.3%            -1.9 points
+Delay cells                   5,282           3,794           -1,488
+Clock buffers                 882             1,132           +250
+Spare cells                   952             833             -119
+Setup at SS, func             +22.4 ps        +13.8 ps        -8.6 ps
+Hold at FF                    +8.8 ps         +7.4 ps         -1.4 ps
+Static IR drop, VDD / VSS     1.08 / 0.71%    0.96 / 0.84%
+Idle block power              2.438 mW        2.331 mW        -0.107 mW
+Sustained block power         44.116 mW       44.112 mW       -0.004 mW
+============================  ==============  ==============  ==============
+
+The area comes back in the outline, 5,058 um2 of die, while the standard
+cells stay within the 1.475 GHz grade's area: the chains ordered by clock
+gate return about 2,500 delay cells, and the larger tree and the port
+buffers kept from repair take part of it. Setup at SS is the base's,
+before its metal-only change, which left +2.0 ps. The derivative's power
+sits at its limits, by 0.107 mW idle and 0.004 mW sustained, because the
+tree's share moves by up to 0.4 mW between placements (section 18.7).
+
