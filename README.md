@@ -7,8 +7,9 @@ crops a region of interest, resizes it with a separable 4-tap Keys cubic filter
 writes FP16 or INT8 tensors in HWC order on a 128-bit AXI4-Stream. Requests are
 64-byte descriptors held 64 deep. The block is one flat ASAP7 level with ten
 SRAM macros (eight 256x64 line buffers and two 64x256 descriptor memories),
-in two speed grades of one function and one outline: 678 ps (1.475 GHz) and
-625 ps (1.6 GHz) at SS, 0.63 V, 100 C.
+in two speed grades of one function and one outline, 678 ps (1.475 GHz) and
+625 ps (1.6 GHz) at SS, 0.63 V, 100 C, and in a compact derivative of the
+1.475 GHz grade, 14% smaller.
 
 ![Routed layout, 1.475 GHz grade](doc/layout.png)
 
@@ -20,7 +21,157 @@ coloured by the unit whose instance name they start with. Buffers added by
 the layout take the colour of the unit that most of their loads belong to,
 and the clock root and top-level cells are grey. The macros are outlined and
 the ports are drawn on their edges. `doc/layout_1600.png` is the 1.6 GHz
-grade's layout (run 35), drawn by `make GRADE=1600 picture`.
+grade's layout (run 35), drawn by `make GRADE=1600 picture`, and
+`doc/layout_compact.png` the compact derivative's (run 53, the same DEF as
+the release run 54), drawn by `make GRADE=compact picture`.
+
+## Release 1.4
+
+Release 1.4 is commit e820110. It adds a compact derivative of the 1.475 GHz
+grade beside the two speed grades of release 1.3: the same function, RTL,
+macros, clocks, port budgets and pin sides, with the release 1.2 pin order
+along each edge, in a 2:1 outline of 29,917 um2 instead of 34,975 um2
+(Bufflehead-RSZ Specification, section 18). It is laid out from the release
+1.2 RTL in `build/compact` (`GRADE=compact`), so all three layouts come from
+one RTL and one commit. The two speed grades are unchanged: on this commit
+their final DEFs rebuild to `runs/base_digest.sha256` and
+`runs/g1600_digest.sha256` at eight threads.
+
+`make signoff-compact` from a clean checkout of that commit, with `build/` a
+link to an empty folder (run 54), built the derivative, found its final DEF
+equal to `runs/compact_digest.sha256`, and gave **SIGNOFF PASS** for
+`signoff/bufflehead_rsz_compact.toml` (28 checks passed) with `--record`.
+Every project check at 678 ps passed: the abstract comparison with the 1.475
+GHz grade by side and order, the route check, the floorplan check (its
+requirement line open, below), scan shift through all 32 chains, both
+four-state checks, gate timing at three levels, the spare check, the
+gated-flop and SLVT shares, the power ratios and the derivative's power
+limits, and the read-back of every view. `signoff run --release` on the same
+checkout then gave SIGNOFF PASS with the release bars (29 checks, the record of
+`runs/signoff.csv` among them). On the same commit the 1.475 GHz base and the
+1.6 GHz grade rebuilt to their digests in a second clean checkout, so neither
+grade was signed off again. `signoff/pending` holds one row of the project's
+own, `floorplan-utilization`: the derivative starts at 70.9% utilization
+against the requirements' 60%, which its die limit rules out (below). CI
+(`.ci/run`, empty HOME, fresh clone) passed on commit f91d542, whose code is
+the release's, in 27 minutes.
+
+The table gives each target of the derivative against both grades and the
+earlier releases. The derivative is held to its own limits
+(`signoff/bufflehead_rsz_compact.limits.toml`): the 1.475 GHz limits with a
+die of at most 30,000 um2, and, from its plan, release 1.2's idle and
+sustained block power and standard-cell area. Layout, timing, mutation and
+coverage figures are the sign-off command's, the others the project's checks
+in the same runs. Power is measured at TT on the routed netlist from the
+testbench's activity, and block power counts the standard cells and the
+SRAMs without the pass-through stages.
+
+| Target                                   | Limit, 1.475 / 1.6 GHz / compact | Compact              | 1.6 GHz grade        | 1.475 GHz grade      | Release 1.2          | Release 1.1          | Release 1.0          | Met |
+|------------------------------------------|----------------------------------|----------------------|----------------------|----------------------|----------------------|----------------------|----------------------|-----|
+| Setup at SS, func (678 / 625 / 678 ps)   | slack >= 0                       | +13.8 ps             | +5.3 ps              | +2.0 ps              | +2.0 ps              | +20.1 ps             | +11.5 ps             | yes |
+| Hold at FF, func and shift               | slack >= 0                       | +7.4 ps              | +8.3 ps              | +8.8 ps              | +8.8 ps              | +9.5 ps              | +8.5 ps              | yes |
+| Sustained 256x256 to 128x128 request     | <= 17,000 cycles                 | 16,384 cycles        | 16,384 cycles        | 16,384 cycles        | 16,384 cycles        | 16,384 cycles        | 16,384 cycles        | yes |
+| Router violations, unrouted nets         | 0                                | 0, 0                 | 0, 0                 | 0, 0                 | 0, 0                 | 0, 0                 | 0, 0                 | yes |
+| Signal routing layers                    | M1 to M7                         | M1 to M7             | M1 to M7             | M1 to M7             | M1 to M7             | M1 to M7             | M1 to M7             | yes |
+| Die area                                 | <= 34,976 / 34,976 / 30,000 um2  | 29,917 um2           | 34,975 um2           | 34,975 um2           | 34,975 um2           | 34,975 um2           | 34,975 um2           | yes |
+| Starting utilization                     | 60 %                             | 70.9 %               | 60.4 %               | 60.5 %               | 60.5 %               | -                    | -                    | no, compact |
+| Pins and pin order of release 1.2        | equal abstracts / sides and order | 1,654 pins in order  | 1,654 pins equal     | release 1.2          | -                    | -                    | -                    | yes |
+| Standard-cell area, spares included      | compact: <= 12,393 um2           | 12,283 um2           | 12,511 um2           | 12,393 um2           | 12,393 um2           | 12,489 um2           | 12,504 um2           | yes |
+| Scan                                     | 32 balanced chains               | 32 of 503 or 504     | 32 of 503 or 504     | 32 of 503 or 504     | 32 of 503 or 504     | 32 of 501 or 502     | 32 of 501 or 502     | yes |
+| Static IR drop, VDD / VSS                | <= 3 %                           | 0.96 % / 0.84 %      | 0.90 % / 0.74 %      | 1.08 % / 0.71 %      | 1.08 % / 0.71 %      | 1.48 % / 1.57 %      | 1.46 % / 1.21 %      | yes |
+| SLVT share                               | <= 35 % of cells                 | 8.3 %                | 17.3 %               | 10.2 %               | 10.2 %               | 10.8 %               | 10.9 %               | yes |
+| Flops behind clock gates (no bus stages) | >= 90 %                          | 98.0 %               | 97.9 %               | 97.9 %               | 97.9 %               | 98.3 %               | 98.3 %               | yes |
+| Idle / full-load cell power              | <= 15 %                          | 3.4 %                | 4.2 %                | 3.7 %                | 3.7 %                | 2.9 %                | 3.3 %                | yes |
+| Half-load / full-load cell power         | <= 60 %                          | 52.3 %               | 52.7 %               | 52.4 %               | 52.4 %               | 52.1 %               | 52.2 %               | yes |
+| Idle block power                         | <= 3.418 / 3.418 / 2.438 mW      | 2.331 mW             | 2.702 mW             | 2.438 mW             | 2.438 mW             | 2.182 mW             | 10.256 mW            | yes |
+| Sustained block power                    | <= 44.752 / 52.64 / 44.116 mW    | 44.112 mW            | 48.110 mW            | 44.116 mW            | 44.116 mW            | 43.610 mW            | 52.650 mW            | yes |
+| Mutants caught, all modules              | >= 26 of 30                      | 28 of 30             | 28 of 30             | 28 of 30             | 28 of 30             | 28 of 30             | 28 of 30             | yes |
+| Mutants caught, control logic            | >= 14 of 20                      | 16 of 20             | 16 of 20             | 16 of 20             | 16 of 20             | 16 of 20             | 16 of 20             | yes |
+| Line and branch coverage                 | >= 90 %                          | 99.4 %, 99.2 %       | 99.4 %, 99.2 %       | 99.4 %, 99.2 %       | 99.4 %, 99.2 %       | 99.4 %, 99.2 %       | 99.4 %, 99.2 %       | yes |
+
+The derivative holds 77,639 placed standard cells, 833 of them spare cells,
+and 12,283 um2 of standard cells beside 8,730 um2 of macros, in a
+242.46 x 123.39 um die. The SRAM figures rest on the kit's typical-only SRAM
+views and are estimates. The 1.475 GHz column is the release 1.2 layout,
+whose base (before the metal-only change) reads +22.4 ps of setup.
+
+### What changed
+
+* The derivative was planned from an area budget of the 1.475 GHz grade's
+  base (`scripts/area_budget.py`, Run record: area budget of the release 1.2
+  base) and a trial in the new outline with the floorplan scaled (run 40),
+  with its congestion by layer and map (`make GRADE=compact
+  congestion-map`, `scripts/congestion_map.py`) and its path classes. The
+  trial routed clean at +21.3 ps, and its hot spot lies in the west band, as
+  in the 1.475 GHz grade, not at the block's centre (specification,
+  sections 18.1 to 18.3).
+* The floorplan keeps the arrangement of macros and regions, with the pin
+  channels at their release 1.2 width and the west band, filter channel and
+  east region narrowed, a placement density of 0.78 and the 10 by 5 spare
+  grid over the smaller core (section 18.4).
+* The pins come from a committed table (`flow/pins_compact.txt`, `make
+  GRADE=compact pin-table`): the release 1.2 pins in their order along each
+  edge, mapped onto the new edges with the macros as anchors.
+  `scripts/compare_lef.py --positions free` holds the two abstracts to the
+  same pins, sides, layers, shape sizes and order (`make GRADE=compact
+  compare-lef`), and was seen to fail on a pin on the wrong side and on two
+  swapped pins (`tests/test_compare_lef.py`).
+* Scan chains keep the flops of one clock gate together, which took the
+  delay cells from 6,136 to 3,576 (runs 41 and 42) and the standard-cell
+  area under the limit. Spare flops go between two gates' runs near them.
+* Each bus entry bit carries one delay cell ahead of an RVT port buffer, as
+  in the 1.6 GHz grade, and no bit needs a second (section 18.5).
+* The hold ECO places each delay cell on the first pin of the worst hold
+  path whose setup keeps 15 ps and the layout's worst slack after the cell
+  (section 18.6). On run 42 with a raised margin it placed 109 cells and
+  left the worst setup slack unchanged.
+* Two changes take power out at its causes: SLVT logic cells go to LVT on
+  the routed layout wherever setup keeps 10 ps (a `power_recovery` stage),
+  and the clock tree has BUFx4 and BUFx8 buffers below its BUFx12 root
+  (section 18.7). Together they took idle block power from 2.450 to 2.331 mW
+  and sustained from 44.544 to 44.112 mW against run 44.
+* The plan was reviewed against the requirements and the derivative's
+  targets, with findings DR-76 to DR-90 in the Bufflehead-RSZ Design Review.
+* The floorplan check now also holds each layout to the requirements' 60%
+  starting utilization, and the spare and floorplan checks read a grade's
+  own settings. CI adds the derivative's lock and design checks, its flow
+  through detailed routing and the hold ECO, its early run, the floorplan,
+  abstract, spare and equivalence checks.
+
+### What stays open
+
+* The derivative starts at 70.9% utilization against the requirements' 60%,
+  because its limits cap the die at 30,000 um2. This is listed in
+  `signoff/pending` as `floorplan-utilization`, the only open item, so the
+  pending list is not empty.
+* The derivative meets sustained block power by 0.004 mW. The tree's share of
+  power moved by up to 0.4 mW between layouts that differed only in
+  placement, so the margin rests on the layout repeating exactly, which its
+  digest checks.
+* The release 1.3 items stay open: DR-68 (33 bus entry bits of the 1.6 GHz
+  grade carry two delay cells; the derivative's carry one), DR-69 (the
+  tree's corner tracking), DR-73 (the 1.6 GHz model not timed at 678 ps), the
+  1.475 GHz grade's 2.0 ps ECO setup margin, DR-28, DR-57, DR-63 and DR-67.
+  The SRAM cells of the GDS are empty and the SRAM views typical-only.
+* Stage 2 of the bus stands on the descriptor macros' read pins, where M4 is
+  full (DR-85), and the congestion map's west band hot spot reads 214% of
+  the tile capacity against 157% in the 1.475 GHz grade. Both routed with no
+  violation.
+
+### Building
+
+From a clean checkout of commit e820110 with `build/` a link to an empty
+folder, `make signoff-compact` builds the derivative (`build/compact`),
+holds its final DEF to `runs/compact_digest.sha256`, runs its whole sign-off
+(`signoff/bufflehead_rsz_compact.toml`) with `--record` and then the
+project's checks: the abstract comparison by side and order, the route
+check, the floorplan check, scan shift, the four-state checks, gate timing
+at three levels, the spare check, the gated-flop and SLVT shares, the power
+ratios and the derivative's power limits, and the views (`make
+GRADE=compact views`, into `build/compact/views`). `make signoff` and `make
+signoff-1600` build and sign off the two grades as in release 1.3. All three
+layouts repeat exactly at eight threads, the default. Any make target takes
+`GRADE=compact` to act on the derivative.
 
 ## Release 1.3
 
@@ -50,38 +201,9 @@ grade and 31 for the 1.475 GHz grade, the record of
 commit bceea36, whose code is the release's, from a fresh clone with an
 empty HOME in 24 minutes.
 
-The table gives each target against the releases. The 1.6 GHz grade is held
-to its own limits (`signoff/bufflehead_rsz_1600.limits.toml`) where the
-column shows two. Layout, timing, mutation and coverage figures are the
-sign-off command's, the others the project's checks in the same runs. Power
-is measured at TT on the routed netlist from the testbench's activity at the
-grade's clock, and block power counts the standard cells and the SRAMs
-without the pass-through stages.
-
-| Target                                   | Limit, 1.475 / 1.6 GHz         | 1.6 GHz grade        | 1.475 GHz grade      | Release 1.2          | Release 1.1          | Release 1.0          | Met |
-|------------------------------------------|--------------------------------|----------------------|----------------------|----------------------|----------------------|----------------------|-----|
-| Setup at SS, func (678 / 625 ps)         | slack >= 0                     | +5.3 ps              | +2.0 ps              | +2.0 ps              | +20.1 ps             | +11.5 ps             | yes |
-| Hold at FF, func and shift               | slack >= 0                     | +8.3 ps              | +8.8 ps              | +8.8 ps              | +9.5 ps              | +8.5 ps              | yes |
-| Sustained 256x256 to 128x128 request     | <= 17,000 cycles               | 16,384 cycles        | 16,384 cycles        | 16,384 cycles        | 16,384 cycles        | 16,384 cycles        | yes |
-| Router violations, unrouted nets         | 0                              | 0, 0                 | 0, 0                 | 0, 0                 | 0, 0                 | 0, 0                 | yes |
-| Signal routing layers                    | M1 to M7                       | M1 to M7             | M1 to M7             | M1 to M7             | M1 to M7             | M1 to M7             | yes |
-| Die area                                 | <= 34,976 um2                  | 34,975 um2           | 34,975 um2           | 34,975 um2           | 34,975 um2           | 34,975 um2           | yes |
-| Outline, pins and pin order of 1.2       | equal abstracts                | 1,654 pins equal     | release 1.2          | -                    | -                    | -                    | yes |
-| Scan                                     | 32 balanced chains             | 32 of 503 or 504     | 32 of 503 or 504     | 32 of 503 or 504     | 32 of 501 or 502     | 32 of 501 or 502     | yes |
-| Static IR drop, VDD / VSS                | <= 3 %                         | 0.90 % / 0.74 %      | 1.08 % / 0.71 %      | 1.08 % / 0.71 %      | 1.48 % / 1.57 %      | 1.46 % / 1.21 %      | yes |
-| SLVT share                               | <= 35 % of cells               | 17.3 %               | 10.2 %               | 10.2 %               | 10.8 %               | 10.9 %               | yes |
-| Flops behind clock gates (no bus stages) | >= 90 %                        | 97.9 %               | 97.9 %               | 97.9 %               | 98.3 %               | 98.3 %               | yes |
-| Idle / full-load cell power              | <= 15 %                        | 4.2 %                | 3.7 %                | 3.7 %                | 2.9 %                | 3.3 %                | yes |
-| Half-load / full-load cell power         | <= 60 %                        | 52.7 %               | 52.4 %               | 52.4 %               | 52.1 %               | 52.2 %               | yes |
-| Idle block power                         | <= 3.418 mW                    | 2.702 mW             | 2.438 mW             | 2.438 mW             | 2.182 mW             | 10.256 mW            | yes |
-| Sustained block power                    | <= 44.752 / 52.64 mW           | 48.110 mW            | 44.116 mW            | 44.116 mW            | 43.610 mW            | 52.650 mW            | yes |
-| Mutants caught, all modules              | >= 26 of 30                    | 28 of 30             | 28 of 30             | 28 of 30             | 28 of 30             | 28 of 30             | yes |
-| Mutants caught, control logic            | >= 14 of 20                    | 16 of 20             | 16 of 20             | 16 of 20             | 16 of 20             | 16 of 20             | yes |
-| Line and branch coverage                 | >= 90 %                        | 99.4 %, 99.2 %       | 99.4 %, 99.2 %       | 99.4 %, 99.2 %       | 99.4 %, 99.2 %       | 99.4 %, 99.2 %       | yes |
-
-The 1.6 GHz layout holds 79,963 placed standard cells, 952 of them spare
-cells, and 12,511 um2 of standard cells beside 8,730 um2 of macros. The SRAM
-figures rest on the kit's typical-only SRAM views and are estimates.
+The figures of both grades stand in the table of release 1.4 above. The
+1.6 GHz layout holds 79,963 placed standard cells, 952 of them spare cells,
+and 12,511 um2 of standard cells beside 8,730 um2 of macros.
 
 ### What changed
 
@@ -345,7 +467,9 @@ netlist. For the 1.6 GHz grade it then runs the sign-off command's lock and
 design checks on its configuration, its flow through detailed routing and
 the hold ECO with the route and timing check, the early sign-off run, the
 abstract comparison, the spare check and the equivalence check of its final
-netlist. `make final` builds the base layout to GDS and `make eco-final` the
+netlist. For the compact derivative it runs the same, with the floorplan
+check and the abstract comparison by side and order, and the unit tests of
+the abstract comparison and the pin table. `make final` builds the base layout to GDS and `make eco-final` the
 ECO on it. `make signoff` rebuilds both, holds the base to its digest, runs
 the ECO's whole sign-off command with `--record` and then the project's own
 checks and the views on the ECO. `make bench-lanes1` runs the twelve
