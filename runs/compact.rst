@@ -143,10 +143,10 @@ stopped, because the layout settings changed in the working tree while the
 command ran. The power run on run 42's netlist gave 2.468 mW idle, 0.030 mW
 over the derivative's limit, and 44.099 mW sustained, 0.017 mW under it.
 
-The review of the plan (DR-76 to DR-90 in the Bufflehead-RSZ Design Review)
-then asked for a hold ECO guard that keeps the layout's worst slack, spare
-flops between two clock gates' runs, and pins anchored at the macros, and
-for the power figures. The hold ECO with the new guard was run on run 42's
+The review findings on the plan (DR-76 to DR-90 in the Bufflehead-RSZ Design
+Review) then called for a hold ECO guard that keeps the layout's worst slack,
+spare flops between two clock gates' runs, pins anchored at the macros, and
+the power figures. The hold ECO with the new guard was run on run 42's
 routed database with its margin raised from 10 to 13 ps, so that it had
 work to do: it placed 109 cells, all kept within the guard, and the final
 stage read +19.1 ps of setup at SS before and after, and +13.0 ps of hold at
