@@ -431,8 +431,10 @@ sign-off command and the project's checks of that release.
 
 `make views` writes the views of the 1.475 GHz grade, the ECO layout, into
 `build/eco/views` and reads each one back (`make views LEVEL=base` does the
-same for the base into `build/views`), and `make GRADE=1600 views` those of
-the 1.6 GHz grade into `build/g1600/views`. None of them is committed.
+same for the base into `build/views`), `make GRADE=1600 views` those of
+the 1.6 GHz grade into `build/g1600/views`, and `make GRADE=compact views`
+those of the compact derivative into `build/compact/views`. None of them is
+committed.
 
 | File                              | View                                               |
 |-----------------------------------|----------------------------------------------------|
