@@ -285,13 +285,9 @@ sustained, and the read-back of every hand-off view.
 
 Run 27, from commit a71662b, passed the sign-off command with the same
 figures and failed the read-back of the netlist view, whose equivalence
-check took the release 1.1 RTL as its reference:
-
-.. code-block:: text
-
-   tools/equivalence.sh bufflehead_rsz build/eco/flow/final.v build/eco/synth build/eco/equivalence
-   [eqcheck] diagnosis: 386 registers have no partner
-   [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+check took the release 1.1 RTL as its reference. The equivalence check
+(``tools/equivalence.sh``) found 386 registers without a partner and
+reported the two not equivalent.
 
 ``signoff run --release`` on the same checkout, with nothing pending, ended
 as below. Its figures equal those of the ``make signoff`` run, and its record
