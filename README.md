@@ -54,7 +54,8 @@ grade was signed off again. `signoff/pending` holds one row of the project's
 own, `floorplan-utilization`: the derivative starts at 70.9% utilization
 against the requirements' 60%, which its die limit rules out (below). CI
 (`.ci/run`, empty HOME, fresh clone) passed on commit f91d542, whose code is
-the release's, in 27 minutes.
+the release's, in 27 minutes, and again on f9c50a7, which declares the
+release, in 22 minutes.
 
 The table gives each target of the derivative against both grades and the
 earlier releases. The derivative is held to its own limits
