@@ -26,15 +26,21 @@ for vt in LVT SLVT RVT; do
         libraries+=("$lib_dir/asap7sc7p5t_$group")
     done
 done
-libraries+=("$lib_dir/fakeram_256x64.lib" "$lib_dir/fakeram7_64x256.lib")
+for master in ${GRADE_SRAMS:-fakeram_256x64 fakeram7_64x256}; do
+    libraries+=("$lib_dir/$master.lib")
+done
 library_options=()
 for library in "${libraries[@]}"; do
     library_options+=(--lib "$library")
 done
 
-# Reference
+# Reference, with the top parameters of a derivative (GRADE_PARAMETERS)
 sources=$(grep -v -e '^\s*\(//\|#\|$\)' -e '^[-+]' "$file_list")
-gatesyn ref --top "$top" "${library_options[@]}" --remove-port scan_out \
+parameter_options=()
+for parameter in ${GRADE_PARAMETERS:-}; do
+    parameter_options+=(-G "$parameter")
+done
+gatesyn ref --top "$top" "${library_options[@]}" "${parameter_options[@]}" --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/reference.v" $sources \
     > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; exit 1; }
 

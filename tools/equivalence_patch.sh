@@ -25,7 +25,9 @@ for vt in LVT SLVT RVT; do
         libraries+=("$lib_dir/asap7sc7p5t_$group")
     done
 done
-libraries+=("$lib_dir/fakeram_256x64.lib" "$lib_dir/fakeram7_64x256.lib")
+for master in ${GRADE_SRAMS:-fakeram_256x64 fakeram7_64x256}; do
+    libraries+=("$lib_dir/$master.lib")
+done
 
 # Both netlists with the scan outputs made inner wires. Synthesis ties them
 # low and the layout drives them from the chains.

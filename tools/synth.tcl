@@ -14,7 +14,8 @@ set_thread_count $::env(THREADS)
 # ----------------------------------------------------------------------------
 
 # The slow corner, with LVT first because the first file sets the units.
-# SLVT and RVT follow for synthesis to mix, and the macros come last.
+# SLVT and RVT follow for synthesis to mix, and the macros come last. A
+# derivative with other macros names them in GRADE_SRAMS.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach vt {LVT SLVT RVT} {
     read_liberty [list \
@@ -24,7 +25,11 @@ foreach vt {LVT SLVT RVT} {
         $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
         $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
 }
-read_liberty [list $lib_dir/fakeram_256x64.lib $lib_dir/fakeram7_64x256.lib]
+set sram_masters {fakeram_256x64 fakeram7_64x256}
+if {[info exists ::env(GRADE_SRAMS)]} {
+    set sram_masters $::env(GRADE_SRAMS)
+}
+read_liberty [lmap master $sram_masters {string cat $lib_dir/ $master .lib}]
 
 # The layout's barred cells, and the scan flops, which replace the plain
 # flops after the floorplan. DFFHQx4 has no scan twin.
