@@ -70,7 +70,7 @@ set core    [$block getCoreArea]
 set core_x0 [to_microns [$core xMin]]
 set core_y0 [to_microns [$core yMin]]
 set core_y1 [to_microns [$core yMax]]
-set queue_x0 [tcl::mathfunc::min {*}[lmap inst [instances_of fakeram7_64x256] {
+set queue_x0 [tcl::mathfunc::min {*}[lmap inst [instances_of $queue_master] {
     to_microns [[$inst getBBox] xMin]}]]
 set east_edge [expr {$queue_x0 - $macro_halo}]
 

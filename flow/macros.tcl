@@ -31,30 +31,42 @@ proc place {inst x y orientation} {
 # Line buffer banks
 # ----------------------------------------------------------------------------
 
-# Two rows of four against the south edge, banks 0 to 3 in the lower row.
-# Each pair faces one pin channel: MY on its west side, R0 on its east side.
-# The crossbar and vertical filter take the channel between the pairs.
-set banks [indexed_macros fakeram_256x64]
+# Rows of banks against the south edge, bank 0 at the west end of the lowest
+# row. Each pair faces one pin channel: MY on its west side, R0 on its east
+# side. The crossbar and vertical filter take the channel between the middle
+# pairs, and the other pairs stand back to back with their halos meeting.
+set banks [indexed_macros $bank_master]
 if {[llength $banks] != 8} {
     error "expected 8 line buffer banks, found [llength $banks]"
 }
-set bank_master [[lindex $banks 0] getMaster]
-set bank_width  [to_microns [$bank_master getWidth]]
-set bank_height [to_microns [$bank_master getHeight]]
+set bank_master_object [[lindex $banks 0] getMaster]
+set bank_width  [to_microns [$bank_master_object getWidth]]
+set bank_height [to_microns [$bank_master_object getHeight]]
+set column_count [expr {[llength $banks] / $bank_rows}]
 
-set pair_width [expr {2 * $bank_width + $pin_channel_width}]
-set array_x0   [expr {$core_x0 + $west_band_width}]
-set columns [list \
-    $array_x0 \
-    [expr {$array_x0 + $bank_width + $pin_channel_width}] \
-    [expr {$array_x0 + $pair_width + $filter_channel_width}] \
-    [expr {$array_x0 + 2 * $pair_width + $filter_channel_width - $bank_width}]]
-set orientations {MY R0 MY R0}
-set rows [list $core_y0 [expr {$core_y0 + $bank_height + 2 * $macro_halo}]]
+set columns {}
+set orientations {}
+set x [expr {$core_x0 + $west_band_width}]
+for {set column 0} {$column < $column_count} {incr column} {
+    lappend columns $x
+    lappend orientations [expr {$column % 2 ? "R0" : "MY"}]
+    set x [expr {$x + $bank_width}]
+    if {$column % 2 == 0} {
+        set x [expr {$x + $pin_channel_width}]
+    } elseif {$column + 1 == $column_count / 2} {
+        set x [expr {$x + $filter_channel_width}]
+    } else {
+        set x [expr {$x + 2 * $macro_halo}]
+    }
+}
+set rows {}
+for {set row 0} {$row < $bank_rows} {incr row} {
+    lappend rows [expr {$core_y0 + $row * ($bank_height + 2 * $macro_halo)}]
+}
 
 foreach bank $banks index {0 1 2 3 4 5 6 7} {
-    set column [expr {$index % 4}]
-    place $bank [lindex $columns $column] [lindex $rows [expr {$index / 4}]] \
+    set column [expr {$index % $column_count}]
+    place $bank [lindex $columns $column] [lindex $rows [expr {$index / $column_count}]] \
         [lindex $orientations $column]
 }
 
@@ -64,13 +76,13 @@ foreach bank $banks index {0 1 2 3 4 5 6 7} {
 
 # Stacked against the east edge, pins facing west. The read pins lie in the
 # lowest 12 um of each, so the two never share a stretch of the channel.
-set queues [indexed_macros fakeram7_64x256]
+set queues [indexed_macros $queue_master]
 if {[llength $queues] != 2} {
     error "expected 2 descriptor macros, found [llength $queues]"
 }
-set queue_master [[lindex $queues 0] getMaster]
-set queue_x [expr {$core_x1 - [to_microns [$queue_master getWidth]]}]
-set queue_pitch [expr {[to_microns [$queue_master getHeight]] + 2 * $macro_halo}]
+set queue_master_object [[lindex $queues 0] getMaster]
+set queue_x [expr {$core_x1 - [to_microns [$queue_master_object getWidth]]}]
+set queue_pitch [expr {[to_microns [$queue_master_object getHeight]] + 2 * $macro_halo}]
 
 foreach queue $queues index {0 1} {
     place $queue $queue_x [expr {$core_y0 + $index * $queue_pitch}] R0
@@ -80,8 +92,9 @@ foreach queue $queues index {0 1} {
 # Rows and well taps
 # ----------------------------------------------------------------------------
 
+# Row pieces narrower than row_min_width are dropped.
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
 # Narrow row pieces beside the macros, by column. Each holds an end cap,
 # which is a well tap, at both of its ends.

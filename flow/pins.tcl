@@ -21,8 +21,8 @@ proc macro_span {master_name} {
     }
     return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
 }
-lassign [macro_span fakeram_256x64] array_x0 array_x1
-lassign [macro_span fakeram7_64x256] queue_x0 queue_x1
+lassign [macro_span $bank_master] array_x0 array_x1
+lassign [macro_span $queue_master] queue_x0 queue_x1
 
 proc port_names {pattern} {
     set names [lmap port [get_ports $pattern] {get_full_name $port}]

@@ -20,14 +20,12 @@ proc floorplan_regions {} {
     set queue_xs {}
     foreach inst [$::block getInsts] {
         set box [$inst getBBox]
-        switch [[$inst getMaster] getName] {
-            fakeram_256x64 {
-                lappend array_xs [$box xMin] [$box xMax]
-                lappend array_ys [$box yMax]
-            }
-            fakeram7_64x256 {
-                lappend queue_xs [$box xMin]
-            }
+        set master [[$inst getMaster] getName]
+        if {$master eq $::bank_master} {
+            lappend array_xs [$box xMin] [$box xMax]
+            lappend array_ys [$box yMax]
+        } elseif {$master eq $::queue_master} {
+            lappend queue_xs [$box xMin]
         }
     }
     set x0 [$core xMin]

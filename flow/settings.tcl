@@ -39,10 +39,14 @@ set core_height           129.06
 # the APB registers and reset control. The channel between the bank pairs
 # holds the crossbar and the vertical filter, each pin channel the bank
 # registers and their hold buffers. Widths run from macro edge to macro edge.
+set bank_master           fakeram_256x64
+set queue_master          fakeram7_64x256
+set bank_rows             2
 set macro_halo            2.0
 set west_band_width       47.0
 set pin_channel_width     14.0
 set filter_channel_width  26.0
+set row_min_width         0.0
 
 # ----------------------------------------------------------------------------
 # Power grid
