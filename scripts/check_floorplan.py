@@ -183,6 +183,14 @@ def check_halos(placed, settings, sizes):
                 break
     if not macros:
         faults.append("no macros found")
+
+    # Row pieces beside the macros are removed or kept at least this wide
+    shortest = float(settings.get("row_min_width", ["0"])[0])
+    for site, row_x, row_y, count, step in placed["rows"]:
+        if count * step < shortest - 1e-6:
+            faults.append(f"a row piece at ({row_x:.2f}, {row_y:.2f}) is {count * step:.2f} um wide, "
+                          f"below {shortest:g} um")
+            break
     return faults
 
 
@@ -207,19 +215,23 @@ def check_ports(placed):
     return faults
 
 
-def check_macros(placed, sizes):
+def check_macros(placed, settings, sizes):
     faults = []
     components = placed["components"].values()
-    banks = sorted((c for c in components if c.master == "fakeram_256x64"), key=lambda c: (c.x, c.y))
-    queues = [c for c in components if c.master == "fakeram7_64x256"]
+    bank_master = settings.get("bank_master", ["fakeram_256x64"])[0]
+    queue_master = settings.get("queue_master", ["fakeram7_64x256"])[0]
+    rows = int(settings.get("bank_rows", ["2"])[0])
+    banks = sorted((c for c in components if c.master == bank_master), key=lambda c: (c.x, c.y))
+    queues = [c for c in components if c.master == queue_master]
     if len(banks) != 8 or len(queues) != 2:
-        return [f"found {len(banks)} line buffer banks and {len(queues)} descriptor macros, planned 8 and 2"]
+        return [f"found {len(banks)} line buffer banks ({bank_master}) and {len(queues)} descriptor macros "
+                f"({queue_master}), planned 8 and 2"]
     for macro in banks + queues:
         if macro.orient not in ("N", "FN"):
             faults.append(f"{macro.name} is {macro.orient}; only R0 (N) and MY (FN) are allowed")
 
-    # Two rows of four, MY on the west and R0 on the east side of each pair
-    columns = [banks[index:index + 2] for index in range(0, 8, 2)]
+    # Rows of banks, MY on the west and R0 on the east side of each pair
+    columns = [banks[index:index + rows] for index in range(0, 8, rows)]
     for index, column in enumerate(columns):
         wanted = "FN" if index % 2 == 0 else "N"
         if len({macro.x for macro in column}) != 1:
@@ -229,6 +241,8 @@ def check_macros(placed, sizes):
     x0, y0, x1, y1 = core_box(placed)
     if min(macro.y for macro in banks) > y0 + 0.5:
         faults.append("the line buffers do not stand against the south edge")
+    if len({macro.y for macro in banks}) != rows:
+        faults.append(f"the line buffers stand in {len({macro.y for macro in banks})} rows, planned {rows}")
 
     # Descriptor macros stacked against the east edge, pins facing west
     for macro in queues:
@@ -348,7 +362,7 @@ def main():
         ("outline target", requirement, requirement_note),
         ("halos", check_halos(placed, settings, sizes), ""),
         ("ports", check_ports(placed), ""),
-        ("macros", check_macros(placed, sizes), ""),
+        ("macros", check_macros(placed, settings, sizes), ""),
         ("scan chains", chains, chains_note),
         ("routing layers", check_layers(settings), ""),
     ]

@@ -353,6 +353,24 @@ def placed_macros(layout, sizes, halo, label):
     return macros
 
 
+def paired_macros(old_macros, new_macros, pairs):
+    """Only the anchored macros, each reference macro under its new name.
+    Names are compared without the DEF's escapes."""
+    old_named = {name.replace("\\", ""): boxes for name, boxes in old_macros.items()}
+    new_named = {name.replace("\\", ""): boxes for name, boxes in new_macros.items()}
+    old_kept, new_kept = {}, {}
+    for old_name, new_name in pairs:
+        if old_name not in old_named:
+            raise MappingError(f"anchor {old_name} is no macro of the reference DEF")
+        if new_name not in new_named:
+            raise MappingError(f"anchor {new_name} is no macro of the new DEF")
+        if new_name in old_kept:
+            raise MappingError(f"macro {new_name} is anchored twice")
+        old_kept[new_name] = old_named[old_name]
+        new_kept[new_name] = new_named[new_name]
+    return old_kept, new_kept
+
+
 def edge_spans(layout, macros, origin):
     """Spans along each edge of the macros that stand against it, halo included."""
     core = layout["core"]
@@ -630,8 +648,11 @@ def write_mapped(options):
         if options.reference_def:
             old_layout = read_layout(Path(options.reference_def).read_text())
             sizes = macro_sizes([Path(name).read_text() for name in options.macro_lef], layout["units"])
-            anchors = (old_layout, placed_macros(old_layout, sizes, options.halo, "reference"),
-                       placed_macros(layout, sizes, options.halo, "new"))
+            old_macros = placed_macros(old_layout, sizes, options.halo, "reference")
+            new_macros = placed_macros(layout, sizes, options.halo, "new")
+            if options.anchor:
+                old_macros, new_macros = paired_macros(old_macros, new_macros, options.anchor)
+            anchors = (old_layout, old_macros, new_macros)
         lines, cores, summary = map_pins(table, reference, layout, Path(options.tech_lef).read_text(), anchors)
     except (OSError, ValueError, MappingError) as error:
         print(f"pin_table: {error}", file=sys.stderr)
@@ -657,6 +678,9 @@ def main():
     parser.add_argument("--reference-def",
                         help="DEF of the reference layout, whose macros at the edges fix the mapping")
     parser.add_argument("--macro-lef", action="append", default=[], help="LEF with the sizes of the macros")
+    parser.add_argument("--anchor", nargs=2, action="append", default=[], metavar=("REFERENCE", "NEW"),
+                        help="a reference macro and the new macro that takes its place as a fixed point; "
+                             "when given, only the macros so named fix the mapping")
     parser.add_argument("--halo", type=float, default=2.0,
                         help="halo in um of a macro that has none in its DEF (default 2.0)")
     options = parser.parse_args()
@@ -666,6 +690,8 @@ def main():
         parser.error("--reference-def needs --def, --tech-lef and at least one --macro-lef")
     if options.macro_lef and not options.reference_def:
         parser.error("--macro-lef goes with --reference-def")
+    if options.anchor and not options.reference_def:
+        parser.error("--anchor goes with --reference-def")
     if options.halo < 0:
         parser.error("--halo must not be negative")
     if options.layout:

@@ -241,3 +241,45 @@ def test_macro_without_a_size_fails(tmp_path):
     status, output, _ = anchored(tmp_path, small_ram=SMALL_RAM.replace(" ram ", " rom "))
     assert status == 2, output
     assert "u_ram of the new DEF has a halo, but no macro LEF gives the size of rom" in output
+
+
+# ----------------------------------------------------------------------------
+# Named anchors
+# ----------------------------------------------------------------------------
+
+# The new outline holds two RAMs against the south edge, of which the second
+# takes the place of the reference RAM.
+SECOND_RAM = "u_ram_b ram + FIXED ( 10000 2160 ) FN + HALO 1000 1000 1000 1000"
+FIRST_RAM = "u_ram_a ram + FIXED ( 3500 2160 ) N + HALO 1000 1000 1000 1000"
+
+
+def named(tmp_path, pairs):
+    lef = write_lef(tmp_path / "reference.lef", ANCHORED_PINS)
+    reference = write_def(tmp_path / "reference.def", 24192, 12960, components=[REFERENCE_RAM])
+    small = write_def(tmp_path / "small.def", 20520, 10800, components=[FIRST_RAM, SECOND_RAM])
+    macro_lef = tmp_path / "ram.lef"
+    macro_lef.write_text(MACRO_LEF)
+    extra = ["--reference-def", str(reference), "--macro-lef", str(macro_lef)]
+    for old, new in pairs:
+        extra += ["--anchor", old, new]
+    return run(tmp_path, lef, small, extra)
+
+
+def test_named_anchor_takes_the_place_of_a_reference_macro(tmp_path):
+    status, output, rows = named(tmp_path, [("u_ram", "u_ram_b")])
+    assert status == 0, output
+    assert "macros fixing the mapping: west 0, east 0, south 1, north 0" in output
+    assert 9000 <= rows["clk"][1] <= 15800
+    assert 15800 < rows["desc_valid"][1] < 18360
+
+
+def test_unnamed_macros_without_anchors_fail(tmp_path):
+    status, output, _ = named(tmp_path, [])
+    assert status == 2, output
+    assert "macro u_ram stands against the south edge in the reference DEF but not in the new DEF" in output
+
+
+def test_anchor_naming_no_macro_fails(tmp_path):
+    status, output, _ = named(tmp_path, [("u_ram", "u_ram_c")])
+    assert status == 2, output
+    assert "anchor u_ram_c is no macro of the new DEF" in output
