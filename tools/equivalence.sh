@@ -38,8 +38,10 @@ gatesyn ref --top "$top" "${library_options[@]}" --remove-port scan_out \
     --findings "$work/in/findings.txt" -o "$work/in/reference.v" $sources \
     > "$work/reference.log" 2>&1 || { tail -20 "$work/reference.log"; exit 1; }
 
-# Netlist with the scan outputs made inner wires
-sed -e '/^module /,/);/{/^ *scan_out,$/d}' -e 's/^ output \[31:0\] scan_out;$/ wire [31:0] scan_out;/' \
+# Netlist with the scan outputs made inner wires. The layout writes one port
+# a line, synthesis several.
+sed -e '/^module /,/);/{/^ *scan_out,$/d; s/, scan_out);$/);/}' \
+    -e 's/^\( *\)output \[31:0\] scan_out;$/\1wire [31:0] scan_out;/' \
     "$netlist" > "$work/in/netlist.v"
 if grep -q 'output.*scan_out' "$work/in/netlist.v"; then
     echo "the scan outputs are still ports of the netlist copy" >&2
