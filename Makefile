@@ -97,7 +97,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth layout place placed-def route final picture views check-floorplan check-route \
-        check-spares early equivalence ci clean-flow path-classes compare-lef FORCE
+        check-spares early equivalence ci clean-flow path-classes compare-lef release12-equivalence FORCE
 
 all: final
 
@@ -781,6 +781,26 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
 	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 
 eco-synth: $(ECO_NETLIST)
+
+# The release 1.2 synthesis netlist, rebuilt from the release commit's own
+# sources and scripts, proved against today's RTL at the default row width
+RELEASE12_COMMIT  := b33947b
+RELEASE12_TREE    := $(BUILD)/release12/tree
+RELEASE12_NETLIST := $(RELEASE12_TREE)/build/eco/synth/$(TOP).v
+
+$(RELEASE12_NETLIST):
+	rm -rf $(RELEASE12_TREE)
+	mkdir -p $(RELEASE12_TREE)
+	git archive $(RELEASE12_COMMIT) | tar -x -C $(RELEASE12_TREE)
+	$(MAKE) -C $(RELEASE12_TREE) --no-print-directory THREADS=$(THREADS) eco-synth
+
+release12-equivalence: $(RELEASE12_NETLIST) $(ECO_NETLIST)
+	@if cmp -s $(RELEASE12_NETLIST) $(ECO_NETLIST); then \
+	    echo "the synthesis netlist is equal to release 1.2's"; \
+	else \
+	    echo "the synthesis netlist differs from release 1.2's"; \
+	fi
+	$(call check_equivalence,$(TOP),$(RELEASE12_NETLIST),$(RELEASE12_TREE)/build/eco/synth,$(BUILD)/release12/equivalence,$(ECO_SRC)/files.f)
 
 # ----------------------------------------------------------------------------
 # Sign-off
