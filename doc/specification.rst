@@ -2199,3 +2199,356 @@ before its metal-only change, which left +2.0 ps. The derivative's power
 sits at its limits, by 0.107 mW idle and 0.004 mW sustained, because the
 tree's share moves by up to 0.4 mW between placements (section 18.7).
 
+19 Wide derivative
+==================
+
+The wide derivative (``bufflehead_rsz_wide``, release 1.5) is the 1.475 GHz
+grade with output rows of up to 1024 pixels. Each line-buffer bank is a
+256x128 macro that holds four pixels a word, and the rest of the block is that
+grade's.
+
+19.1 Purpose and selection
+--------------------------
+
+The derivative serves requests whose output rows are wider than 512 pixels. It
+keeps the function, the clocks, the modes, the port names, budgets and edges,
+the scan chains and every target of the 1.475 GHz grade (section 1.1), the 2:1
+outline at 60% starting utilization among them. Of the targets, only the macro
+power of the IR-drop analysis differs (section 19.3). The two speed grades and
+the compact derivative are called the grades in this section.
+
+One RTL serves all builds. The top-level parameter ``MAX_OUT_WIDTH`` is 512 or
+1024, 512 by default, and 1024 selects the derivative. Synthesis sets it as it
+sets ``LANES``. Because the sign-off testbench and the gate-level runs cannot
+override a parameter, the macro ``BUFFLEHEAD_MAX_OUT_WIDTH`` sets the default
+of the parameter where it is defined, and the design description of the
+derivative defines it as 1024. The logic of the derivative stands in generate
+blocks that the default does not build, and the bank loop of the grades keeps
+its name (``bank``) beside the new one (``wide_bank``). With the default the
+RTL therefore gives the released netlists.
+
+19.2 Descriptor
+---------------
+
+In the derivative ``out_width`` takes bit 42 of beat 1 as its most significant
+bit. The field is given below in the form of section 3.2, and all other fields
+are unchanged.
+
+====  =======  =============  ==================================
+Beat  Bits     Field          Meaning
+====  =======  =============  ==================================
+1     [42:32]  ``out_width``  output width in pixels, 1 to 1024
+====  =======  =============  ==================================
+
+In the derivative the checks of section 5.1 reject an ``out_width`` of 0 or
+above 1024. Such a descriptor is queued marked to be discarded and counted
+once as rejected, and its frame is read and dropped, as in the grades for a
+width above 512. In the grades bit 42 stays reserved and ignored, and their
+check stays at 512. A descriptor with bit 42 at 0 and a width of at most 512
+gives the same output in every build.
+
+19.3 Line-buffer word and memories
+----------------------------------
+
+A line-buffer word holds four horizontally filtered pixels of one source row.
+Pixel 4k+j of a row is in bits [30j+29:30j] of word k, which puts pair 2k in
+bits [59:0] and pair 2k+1 in bits [119:60]. Bits [127:120] are 0, and the
+channels lie within a pixel as in section 3.3. Each bank holds one source row,
+and global row G is in bank G mod 8 as in section 6.3.
+
+The eight banks are 256x128 macros of the kit, beside the two descriptor
+macros of the grades. The instances are given below.
+
+==================================  ===================  =========  ============  ================================
+Instances                           Macro                Words      Size (um)     Use
+==================================  ===================  =========  ============  ================================
+``u_line_buffer.wide_bank[0..7]``   ``fakeram_256x128``  256 x 128  16.72 x 84.0  one filtered source row per bank
+``u_descriptor_queue.ram[0..1]``    ``fakeram7_64x256``  64 x 256   33.25 x 46.8  half of each of 64 descriptors
+==================================  ===================  =========  ============  ================================
+
+The ten macros take 14,348 um2 (8 x 1,404.5 um2 and 2 x 1,556.1 um2), against
+8,730 um2 in the grades. The 256x128 has no write mask, and every write
+replaces a whole word (section 19.4). Its signal pins lie on M4 along its west
+side in R0, at the pitch of the 256x64, with the read data in the lowest 36.6
+um, the write data from 39.2 to 75.8 um and the address and controls at the
+top. The typical view of the kit gives it the timing of the 256x64 (section
+10), the same energy per clock transition and per input transition and the
+same leakage. Its power figures are therefore estimates, as in the grades. The
+simulation model of the 256x128 behaves as the models of section 10.
+
+SRAM power for the IR-drop analysis is 2.4 mW per 256x128 macro, the 1.2 mW of
+a 256x64 scaled by the bits of each access, and 1.5 mW per 64x256 macro. The
+ten macros then take 22.2 mW, about 35 mA at 0.63 V, against 12.6 mW in the
+grades.
+
+19.4 Write packing
+------------------
+
+The horizontal filter is unchanged apart from its wider pair address. At two
+lanes it produces one pair of pixels (60 bits) a cycle with its pair index p,
+the index of its first pixel divided by 2, which takes 9 bits for 1024 pixels,
+and it flags the last pair of each row. Because the macro has no write mask,
+the line buffer holds an even pair in a 60-bit pack register and writes the
+whole word in the cycle of the odd pair. The cases are given below.
+
+=====  =======  ==============================================================
+Pair   Row end  Action at the macro pins
+=====  =======  ==============================================================
+even   no       pair taken into the pack register, no macro access
+even   yes      word {zeros, even pair} written to word p >> 1
+odd    either   word {zeros, odd pair, pack register} written to word p >> 1
+=====  =======  ==============================================================
+
+A row whose last pair is even (``out_width`` mod 4 = 1 or 2) writes its last
+word with the even pair alone and zeros in bits [127:60], in the cycle of that
+pair. In a row of odd width the pixel slot past the row end holds what the
+idle lane of the filter gives, which is zero (section 3.3), and it is never
+read out, because the lane-valid bit of the read drops it as in the grades.
+The macro write of the last pair of a row therefore falls in the same cycle as
+in the grades, and the rows-written count and the start of the reads (section
+6.3) are unchanged.
+
+One pack register serves all eight banks, since the filter writes one row at a
+time and the pairs of a row in order. Its gate passes only the edges that take
+an even pair. At one lane the filter already writes its pixels in pairs, and
+the same packing applies.
+
+19.5 Read cadence
+-----------------
+
+The vertical sequencer issues at most one read a cycle, one pixel pair per
+tap, with a 9-bit pair address, as in the grades. A word holds two pairs. Each
+bank therefore keeps the upper pair of the last word that it read from its
+macro in a 60-bit hold register at the macro pins, together with the word
+address as a tag and a valid bit. A reset and every write to the bank clear
+the valid bit, and every macro read of the bank loads bits [119:60] into the
+hold register and its word address into the tag. A read of pair p at a bank is
+served as below.
+
+====================================  ============  ===========================
+Read                                  Macro         Capture register takes
+====================================  ============  ===========================
+p even                                read          bits [59:0] of the word
+p odd, tag valid and equal to p >> 1  not enabled   the hold register
+p odd, any other case                 read          bits [119:60] of the word
+====================================  ============  ===========================
+
+At two lanes a row reads its pairs in order, and the macro of a tap is read
+every other cycle during a row. At one lane each pair is read twice, once for
+each pixel, and both reads of an odd pair are served from the hold register,
+so again half the reads reach the macro. The hold register is loaded at the
+same edge as the capture register of its macro read. A read served from it
+issues at least one cycle after the read that set the tag and captures at
+least one edge later, and it therefore finds the pair of that read.
+
+The capture register stays at the macro pins and selects one of its three
+60-bit sources. The read remains registered at the pins, with one gate level
+added after the clock to output of the macro, and the capture register drives
+the crossbar as in the grades. A read reaches the crossbar three cycles after
+it issues, as before. The macro gate passes only the writes and reads of its
+macro, and the gate of the hold register only the macro reads. A read served
+from the hold register clocks neither. The sequencer never writes a bank
+inside its read window, which the line buffer asserts in simulation as in the
+grades.
+
+19.6 Crossbar
+-------------
+
+The crossbar is that of the grades. It carries 512 bits, one 60-bit pair and
+four zero bits from each of the eight banks, to the four vertical taps, with
+one 8:1 selection per bit in the cycle after the registered read.
+
+The pair is selected at each macro so that the centre of the block keeps the
+number of tracks of the grades, because the 512-bit pass-through bus also
+crosses it on M6. A crossbar of whole words would carry 1024 bits, double the
+wires into the taps and add a 2:1 level after the 8:1 selection, for which the
+678 ps period leaves no room (section 11). Selecting at the macros costs the
+hold register and a 3:1 selection at the capture register in each bank, beside
+the 64 more write-data flops (60 of them carrying pixels) that the wider word
+takes in any case. Section 19.9 counts them.
+
+19.7 Widths
+-----------
+
+The widths that change with the widest row are given below for both builds.
+All other widths of section 4.6 cover 1024 pixels as they stand.
+
+=============================================  ===============  ===============
+Quantity                                       Grades           Wide derivative
+=============================================  ===============  ===============
+``out_width`` field                            10 bits          11 bits
+Horizontal position relative to the ROI        30 bits signed   31 bits signed
+Pixel counters                                 10 bits          11 bits
+Pair address                                   8 bits           9 bits
+Commands and reads per row                     9 bits           10 bits
+Line-buffer macro address, a word              8 bits           8 bits
+Write data register, per bank                  64 bits          128 bits
+Capture register, per bank                     64 bits          60 bits
+Hold register, per bank                        none             60 bits
+=============================================  ===============  ===============
+
+The pixel counters are ``command_pixel`` and ``current_pixel``, and the
+counters of commands and reads per row are ``last_command``,
+``commands_left``, ``read_last`` and ``current_reads_left``. The pair address
+runs from the sequencer through the horizontal filter to the line buffer,
+whose macro address is its upper 8 bits. The horizontal position reaches
+1,073,152,000 (``out_width`` 1024 at step 8). The sequencer holds it in 32
+bits with the ROI origin added, and the position of any command stays below
+2^31 (2,146,631,680 at ``roi_x`` 8190), so that register keeps its width.
+
+19.8 Request cycles
+-------------------
+
+A request takes at least the largest of the three counts of section 9.1, plus
+the gap: the frame's input beats, the needed rows times
+ceil(``out_width``/LANES) pair commands, and the read commands at the credit
+rate. Packing changes none of them. The counts are given below at two lanes,
+each request alone with the source valid and the sink ready, apart from the
+sustained case, whose requests run back to back.
+
+=======================  =====================  =======  ==========  ========  ========
+Request                  Steps                  Input    Horizontal  Reads     Largest
+=======================  =====================  =======  ==========  ========  ========
+256x256 to 128x128       2 on both axes         8,192    16,384      11,264    16,384
+1024x1024 to 1024x1024   1 on both axes         131,072  524,288     720,896   720,896
+128x256 to 1024x128      1/8 across, 2 down     4,096    131,072     90,112    131,072
+=======================  =====================  =======  ==========  ========  ========
+
+The sustained case is unchanged, 16,384 cycles plus the gap against the limit
+of 17,000. A 1024-wide row takes 512 pair commands at two lanes, and a request
+whose horizontal work decides takes 512 cycles per needed source row, as the
+128-wide ROI does. At a vertical step of 1 or less the reads decide, as in
+section 9.3, and the 1024x1024 request takes 704 cycles per output row. The
+derivative's testbench prints the cycles of its 1024-wide request on a figure
+line of its own beside ``FIGURE request_cycles``, and the measured cycles are
+added to this table from the derivative's first bench run.
+
+19.9 Area and power
+-------------------
+
+The figures of this section are estimates from the release 1.2 base (run 25
+rebuilt), its area budget and the power baseline. The first synthesis and
+layout of the derivative give the measured figures, which are added beside
+these.
+
+The registers that the derivative adds are counted below from sections 19.4 to
+19.7.
+
+======================================  ========  =====  ===========
+Registers                               Per bank  Banks  Flops
+======================================  ========  =====  ===========
+Write data, 64 to 128 bits              +64       8      +512
+Capture, 64 to 60 bits                  0         8      0
+Hold register                           +60       8      +480
+Word tag and valid bit                  +9        8      +72
+Pack register                                            +60
+Read selection, two stages                               about +20
+Counters and pair addresses                              +21
+Total                                                    about +1,165
+======================================  ========  =====  ===========
+
+The capture register loses no flop, because synthesis of release 1.2 already
+drops the four zero bits that the crossbar never selects, while it keeps all
+64 bits of the write data registers. The counters and pair addresses are the
+registers of section 19.7 in the sequencer and the pair address stages of the
+horizontal filter, one bit each. The scan chains grow to about 540 flops.
+Every added register is behind a clock gate.
+
+The standard-cell area is estimated below from the placed cells of the base,
+which include the buffers and hold cells of its layout.
+
+=========================================  ============  ===========================================
+Term                                       Area (um2)    Derivation
+=========================================  ============  ===========================================
+Placed standard cells of the base          12,392.7      section 18.1
+Added flops                                +425          1,165 ``SDFHx1`` at 0.3645 um2
+Capture and write selections, tags         +110          480 AO222, 60 AO22, 60 AND2, 8 compares
+Hold cells at 512 more SRAM data pins      +35           0.068 um2 an end, as at the SRAM pins of the base
+Clock and scan enable trees                +16           0.0137 um2 a flop, as in the base
+Bus repeaters across the wider die         +18           103.6 um2 of the bus unit, 262 to 308 um
+Estimate                                   about 13,000
+Plan                                       13,400        line buffer and crossbar twice, rounded up
+=========================================  ============  ===========================================
+
+The figures of the base per unit and per cause are those of the Run record:
+area budget of the release 1.2 base, sections 3 and 4. The plan adds the
+line-buffer unit (586.4 um2) and the crossbar (295.9 um2) of the base once
+more, 13,275 um2, and rounds up. It covers the estimate with about 3% to
+spare.
+
+The outline follows section 15.2 at 60%. The cells of the plan and the 14,348
+um2 of macros give a core of 46,247 um2, and a 2:1 core of 304.128 x 152.28 um
+(564 rows) on whole sites and rows. With the margin of 2.16 um on each side
+the die is 308.448 x 156.60 um (48,303 um2), against 34,975 um2 for the 1.475
+GHz grade. The first synthesis of the derivative replaces the plan, as it did
+for the grades. Counted as synthesized, the 11,244 um2 of the release 1.2
+netlist and the added 535 um2 would give a core of about 43,550 um2 (295 x 148
+um).
+
+Block power is estimated below for the windows of section 12 at TT. The views
+of the kit charge 1.345 pJ on each clock transition at a macro, the same for
+both line-buffer macros, and the macro gates pass only the cycles that access
+their macro. In the sustained window the banks of the grades take one write
+and two tap reads a cycle. Packing halves the writes and the hold register
+halves the reads, which halves the clock power of the macros. The write data
+pins toggle at about the rate of the grades, 128 bits every other cycle
+against 64 every cycle, and the views charge 0.013 pJ per input transition,
+which stayed below 0.01 mW in every window of the grades.
+
+===================================  ==============  ================  =========================================
+Term (estimates)                     1.475 GHz       Wide derivative   Derivation
+===================================  ==============  ================  =========================================
+Line-buffer macro accesses a cycle   3               1.5               sustained window
+Line-buffer macro clock pins         11.83 mW        5.92 mW           power baseline, section 3.2, halved
+Line-buffer flop loads a cycle       about 270       about 360         sections 19.4 and 19.5
+Line-buffer standard cells           2.15 mW         about 2.9 mW      power baseline, section 3.3, scaled
+Macro leakage                        1.289 mW        1.289 mW          128.9 uW a macro in both views
+Sustained block power                44.116 mW       about 39 mW       release 1.2, with the two changes above
+Idle block power                     2.438 mW        about 2.5 mW      longer clock root, added leakage
+===================================  ==============  ================  =========================================
+
+The line-buffer standard cells of the baseline are the unit's 15.026 mW less
+its eight macros, scaled by the flop loads a cycle. At idle the macros are
+gated and draw their leakage alone, and the added flops leak under 0.01 mW.
+The clock root, 0.406 mW at idle in the baseline, spans a die about 18% wider.
+Both estimates stay inside the targets of the 1.475 GHz grade, 3.418 and
+44.752 mW. The figures of the power baseline are those of the Run record:
+power baseline.
+
+19.10 Floorplan frame
+---------------------
+
+The floorplan is decided by a trial layout within the frame below. The widths
+are those of the core of the plan, and the frame holds at the smaller core of
+the first synthesis as well.
+
+* Bank row. The 256x128 macros are 84 um tall, 88 um with their 2 um halos,
+  more than half of the core height. The eight banks therefore form one row
+  against the south edge, with a north band of about 64 um above them.
+* Pin channels. The banks face shared pin channels in pairs, the west bank in
+  MY and the east bank in R0, as in the grades. A channel faces two banks of
+  267 signal pins over 84 um each, and their registers come to about 530
+  flops. A channel of the grades faces four banks of 139 pins over 42 um and
+  holds 528, and the 14 um width of the grades is the starting point.
+* Filter channel. The crossbar and the vertical filter stand between the
+  middle two pairs. With the widths of the grades (pin channels of 14 um, a
+  filter channel of 26 um and 4 um between the backs of two pairs) the row
+  spans about 224 um, and the outer pin channels lie about 88 um from the
+  middle of the filter channel, near the 100 um that section 11 allows one
+  8-to-1 selection.
+* Descriptor macros. They stand stacked against the east edge, both R0 with
+  their pins facing west, as in the grades, and take 97.6 um of the core
+  height with their halos.
+* West band and east region. About 80 um of the width remains beside the bank
+  row for them and the descriptor macros, against 137 um in the 1.475 GHz
+  grade. More of the west and east units than in the grades therefore extend
+  into the north band.
+* North band. The sequencer stands in the north band above the bank row.
+* Write data. The packed words run from the west band along the whole bank
+  row, about 200 um from its west end to the last pin channel, on a path
+  between registers that holds wire and repeaters alone.
+* Bus and pins. The pass-through bus crosses the block on M6, each bit on one
+  track from its entry pin to its exit pin, and shares the tracks over the
+  bank row with the write data and the crossbar. The pins keep the edges of
+  section 2 and the order of release 1.2 along each edge.
+
