@@ -2223,9 +2223,10 @@ sets ``LANES``. Because the sign-off testbench and the gate-level runs cannot
 override a parameter, the macro ``BUFFLEHEAD_MAX_OUT_WIDTH`` sets the default
 of the parameter where it is defined, and the design description of the
 derivative defines it as 1024. The logic of the derivative stands in generate
-blocks that the default does not build, and the bank loop of the grades keeps
-its name (``bank``) beside the new one (``wide_bank``). With the default the
-RTL therefore gives the released netlists.
+blocks that the default does not build (``g_quad_words`` in the line buffer),
+and the bank loop of the grades keeps its name (``bank``) and runs no
+iteration in the derivative. With the default the RTL therefore gives the
+released netlists.
 
 19.2 Descriptor
 ---------------
@@ -2259,12 +2260,12 @@ and global row G is in bank G mod 8 as in section 6.3.
 The eight banks are 256x128 macros of the kit, beside the two descriptor
 macros of the grades. The instances are given below.
 
-==================================  ===================  =========  ============  ================================
-Instances                           Macro                Words      Size (um)     Use
-==================================  ===================  =========  ============  ================================
-``u_line_buffer.wide_bank[0..7]``   ``fakeram_256x128``  256 x 128  16.72 x 84.0  one filtered source row per bank
-``u_descriptor_queue.ram[0..1]``    ``fakeram7_64x256``  64 x 256   33.25 x 46.8  half of each of 64 descriptors
-==================================  ===================  =========  ============  ================================
+==========================================  ===================  =========  ============  ================================
+Instances                                   Macro                Words      Size (um)     Use
+==========================================  ===================  =========  ============  ================================
+``u_line_buffer.g_quad_words.bank[0..7]``   ``fakeram_256x128``  256 x 128  16.72 x 84.0  one filtered source row per bank
+``u_descriptor_queue.ram[0..1]``            ``fakeram7_64x256``  64 x 256   33.25 x 46.8  half of each of 64 descriptors
+==========================================  ===================  =========  ============  ================================
 
 The ten macros take 14,348 um2 (8 x 1,404.5 um2 and 2 x 1,556.1 um2), against
 8,730 um2 in the grades. The 256x128 has no write mask, and every write
@@ -2288,15 +2289,16 @@ The horizontal filter is unchanged apart from its wider pair address. At two
 lanes it produces one pair of pixels (60 bits) a cycle with its pair index p,
 the index of its first pixel divided by 2, which takes 9 bits for 1024 pixels,
 and it flags the last pair of each row. Because the macro has no write mask,
-the line buffer holds an even pair in a 60-bit pack register and writes the
-whole word in the cycle of the odd pair. The cases are given below.
+each bank takes an even pair into the lower half of its 120-bit write register
+and writes the whole word in the cycle of the odd pair. The cases are given
+below.
 
 =====  =======  ==============================================================
 Pair   Row end  Action at the macro pins
 =====  =======  ==============================================================
-even   no       pair taken into the pack register, no macro access
-even   yes      word {zeros, even pair} written to word p >> 1
-odd    either   word {zeros, odd pair, pack register} written to word p >> 1
+even   no       pair taken into the lower half, no macro access
+even   yes      pair into the lower half and zeros into the upper, word written
+odd    either   pair into the upper half, word {zeros, odd pair, lower} written
 =====  =======  ==============================================================
 
 A row whose last pair is even (``out_width`` mod 4 = 1 or 2) writes its last
@@ -2308,10 +2310,13 @@ The macro write of the last pair of a row therefore falls in the same cycle as
 in the grades, and the rows-written count and the start of the reads (section
 6.3) are unchanged.
 
-One pack register serves all eight banks, since the filter writes one row at a
-time and the pairs of a row in order. Its gate passes only the edges that take
-an even pair. At one lane the filter already writes its pixels in pairs, and
-the same packing applies.
+The word is written to word p >> 1 one cycle after the pair arrives, as a pair
+was in the grades. The two halves of the write register have a clock gate
+each, so the write bus from the filter stays at one pair (60 bits) across the
+row of banks. The filter writes the pairs of a row in order and one row at a
+time, so the lower half always holds the even neighbour of an odd pair. At one
+lane the filter already writes its pixels in pairs, and the same packing
+applies.
 
 19.5 Read cadence
 -----------------
@@ -2319,10 +2324,11 @@ the same packing applies.
 The vertical sequencer issues at most one read a cycle, one pixel pair per
 tap, with a 9-bit pair address, as in the grades. A word holds two pairs. Each
 bank therefore keeps the upper pair of the last word that it read from its
-macro in a 60-bit hold register at the macro pins, together with the word
-address as a tag and a valid bit. A reset and every write to the bank clear
-the valid bit, and every macro read of the bank loads bits [119:60] into the
-hold register and its word address into the tag. A read of pair p at a bank is
+macro in a 60-bit hold register at the macro pins. The address register at the
+macro pins holds the word address of the bank's last access and serves as the
+tag, and a valid bit records that this access was a read. A reset and every
+write to the bank clear the valid bit, and every macro read of the bank loads
+bits [119:60] into the hold register and sets the valid bit. A read of pair p at a bank is
 served as below.
 
 ====================================  ============  ===========================
@@ -2346,8 +2352,8 @@ The capture register stays at the macro pins and selects one of its three
 added after the clock to output of the macro, and the capture register drives
 the crossbar as in the grades. A read reaches the crossbar three cycles after
 it issues, as before. The macro gate passes only the writes and reads of its
-macro, and the gate of the hold register only the macro reads. A read served
-from the hold register clocks neither. The sequencer never writes a bank
+macro. The hold register shares the capture register's gate and loads only on
+a macro read, and a read served from it clocks no macro. The sequencer never writes a bank
 inside its read window, which the line buffer asserts in simulation as in the
 grades.
 
@@ -2437,21 +2443,22 @@ The registers that the derivative adds are counted below from sections 19.4 to
 ======================================  ========  =====  ===========
 Registers                               Per bank  Banks  Flops
 ======================================  ========  =====  ===========
-Write data, 64 to 128 bits              +64       8      +512
+Write data, 64 to 120 bits              +56       8      +448
 Capture, 64 to 60 bits                  0         8      0
 Hold register                           +60       8      +480
-Word tag and valid bit                  +9        8      +72
-Pack register                                            +60
-Read selection, two stages                               about +20
+Valid bit and two reuse stages          +3        8      +24
+Read half selection, two stages                          +2
 Counters and pair addresses                              +21
-Total                                                    about +1,165
+Total                                                    +975
 ======================================  ========  =====  ===========
 
 The capture register loses no flop, because synthesis of release 1.2 already
 drops the four zero bits that the crossbar never selects, while it keeps all
-64 bits of the write data registers. The counters and pair addresses are the
-registers of section 19.7 in the sequencer and the pair address stages of the
-horizontal filter, one bit each. The scan chains grow to about 540 flops.
+64 bits of the write data registers, and the derivative keeps 120. The first
+synthesis of the derivative gives 17,032 registers against 16,060 for release
+1.2, 972 more. The counters and pair addresses are the registers of section
+19.7 in the sequencer and the pair address stages of the horizontal filter,
+one bit each. The scan chains grow to about 532 flops.
 Every added register is behind a clock gate.
 
 The standard-cell area is estimated below from the placed cells of the base,
@@ -2461,8 +2468,8 @@ which include the buffers and hold cells of its layout.
 Term                                       Area (um2)    Derivation
 =========================================  ============  ===========================================
 Placed standard cells of the base          12,392.7      section 18.1
-Added flops                                +425          1,165 ``SDFHx1`` at 0.3645 um2
-Capture and write selections, tags         +110          480 AO222, 60 AO22, 60 AND2, 8 compares
+Added flops                                +355          975 ``SDFHx1`` at 0.3645 um2
+Capture and write selections, tags         +110          480 AO222, 480 AND2, 8 compares
 Hold cells at 512 more SRAM data pins      +35           0.068 um2 an end, as at the SRAM pins of the base
 Clock and scan enable trees                +16           0.0137 um2 a flop, as in the base
 Bus repeaters across the wider die         +18           103.6 um2 of the bus unit, 262 to 308 um
