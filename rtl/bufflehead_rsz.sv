@@ -2,8 +2,15 @@
 // bufflehead_rsz.sv    Resize, crop and normalize engine top level
 // ----------------------------------------------------------------------------
 
+// The derivative with 1024-pixel rows defines this to 1024, because the
+// sign-off benches and gate-level runs cannot override a parameter.
+`ifndef BUFFLEHEAD_MAX_OUT_WIDTH
+`define BUFFLEHEAD_MAX_OUT_WIDTH 512
+`endif
+
 module bufflehead_rsz #(
-    parameter int LANES = 2
+    parameter int LANES         = 2,
+    parameter int MAX_OUT_WIDTH = `BUFFLEHEAD_MAX_OUT_WIDTH
 ) (
     input  logic          clk,
     input  logic          rst_n,
@@ -116,7 +123,9 @@ module bufflehead_rsz #(
     logic         queue_write_commit;
     logic         entry_available;
 
-    descriptor_port u_descriptor_port (
+    descriptor_port #(
+        .MAX_OUT_WIDTH (MAX_OUT_WIDTH)
+    ) u_descriptor_port (
         .clk                 (clk),
         .core_reset          (core_reset),
         .scan_en             (scan_en),
@@ -193,7 +202,7 @@ module bufflehead_rsz #(
     logic [LANES*6-1:0]   hcmd_phase;
     logic [LANES-1:0]     hcmd_lane_valid;
     logic [2:0]           hcmd_bank;
-    logic [7:0]           hcmd_address;
+    logic [$clog2(MAX_OUT_WIDTH)-2:0] hcmd_address;
     logic                 hcmd_row_end;
     logic                 row_written;
 
@@ -205,7 +214,7 @@ module bufflehead_rsz #(
 
     logic                 read_valid;
     logic [7:0]           read_bank_enable;
-    logic [7:0]           read_address;
+    logic [$clog2(MAX_OUT_WIDTH)-2:0] read_address;
     logic [11:0]          read_tap_bank;
     logic [5:0]           read_phase;
     logic [LANES-1:0]     read_lane_valid;
@@ -215,7 +224,8 @@ module bufflehead_rsz #(
     logic                 credit_return;
 
     sequencer #(
-        .LANES (LANES)
+        .LANES         (LANES),
+        .MAX_OUT_WIDTH (MAX_OUT_WIDTH)
     ) u_sequencer (
         .clk                (clk),
         .core_reset         (core_reset),
@@ -316,11 +326,12 @@ module bufflehead_rsz #(
     logic        horizontal_wake;
     logic        line_write_valid;
     logic [2:0]  line_write_bank;
-    logic [7:0]  line_write_address;
+    logic [$clog2(MAX_OUT_WIDTH)-2:0] line_write_address;
     logic [63:0] line_write_data;
 
     horizontal_filter #(
-        .LANES (LANES)
+        .LANES         (LANES),
+        .MAX_OUT_WIDTH (MAX_OUT_WIDTH)
     ) u_horizontal_filter (
         .clk              (clk),
         .core_reset       (core_reset),
@@ -363,7 +374,8 @@ module bufflehead_rsz #(
     logic                 read_data_request_end;
 
     line_buffer #(
-        .LANES (LANES)
+        .LANES         (LANES),
+        .MAX_OUT_WIDTH (MAX_OUT_WIDTH)
     ) u_line_buffer (
         .clk                     (clk),
         .core_reset              (core_reset),
@@ -375,6 +387,7 @@ module bufflehead_rsz #(
         .write_bank              (line_write_bank),
         .write_address           (line_write_address),
         .write_data              (line_write_data),
+        .write_row_end           (row_written),
         .read_valid              (read_valid),
         .read_bank_enable        (read_bank_enable),
         .read_address            (read_address),

@@ -2,7 +2,9 @@
 // descriptor_port.sv    Descriptor beat assembly, checks and queue writes
 // ----------------------------------------------------------------------------
 
-module descriptor_port (
+module descriptor_port #(
+    parameter int MAX_OUT_WIDTH = 512
+) (
     input  logic          clk,
     input  logic          core_reset,
     input  logic          scan_en,
@@ -21,6 +23,8 @@ module descriptor_port (
 
     output logic          descriptor_rejected
 );
+
+    localparam int WIDTH_BITS = $clog2(MAX_OUT_WIDTH) + 1;
 
     // ------------------------------------------------------------------------
     // Port handshake
@@ -157,7 +161,7 @@ module descriptor_port (
     logic [12:0] roi_y;
     logic [12:0] roi_width;
     logic [12:0] roi_height;
-    logic [9:0]  out_width;
+    logic [WIDTH_BITS-1:0] out_width;
     logic [12:0] out_height;
 
     assign stored_frame_width  = half_data[12:0];
@@ -166,7 +170,7 @@ module descriptor_port (
     assign roi_y               = half_data[60:48];
     assign roi_width           = beat_data[12:0];
     assign roi_height          = beat_data[28:16];
-    assign out_width           = beat_data[41:32];
+    assign out_width           = beat_data[32 +: WIDTH_BITS];
     assign out_height          = beat_data[60:48];
 
     logic [19:0] step_x;
@@ -186,11 +190,11 @@ module descriptor_port (
     assign x_outside = ({1'b0, roi_x} + {1'b0, roi_width}) > {1'b0, stored_frame_width};
     assign y_outside = ({1'b0, roi_y} + {1'b0, roi_height}) > {1'b0, stored_frame_height};
 
-    // The 10-bit out_width field can exceed the 512-pixel line buffer row
+    // The out_width field can exceed the line buffer row by one bit
     assign beat1_error = (roi_width == 13'd0)
                        | (roi_height == 13'd0)
-                       | (out_width == 10'd0)
-                       | (out_width > 10'd512)
+                       | (out_width == '0)
+                       | (out_width > WIDTH_BITS'(MAX_OUT_WIDTH))
                        | (out_height == 13'd0)
                        | x_outside
                        | y_outside;

@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module horizontal_filter #(
-    parameter int LANES = 2
+    parameter int LANES         = 2,
+    parameter int MAX_OUT_WIDTH = 512
 ) (
     input  logic                 clk,
     input  logic                 core_reset,
@@ -24,19 +25,20 @@ module horizontal_filter #(
     input  logic [LANES*6-1:0]   hcmd_phase,
     input  logic [LANES-1:0]     hcmd_lane_valid,
     input  logic [2:0]           hcmd_bank,
-    input  logic [7:0]           hcmd_address,
+    input  logic [$clog2(MAX_OUT_WIDTH)-2:0] hcmd_address,
     input  logic                 hcmd_row_end,
 
     output logic                 write_valid,
     output logic [2:0]           write_bank,
-    output logic [7:0]           write_address,
+    output logic [$clog2(MAX_OUT_WIDTH)-2:0] write_address,
     output logic [63:0]          write_data,
     output logic                 row_written
 );
 
-    localparam int TAPS   = 4;
-    localparam int WINDOW = 8;
-    localparam int TAG    = 5;
+    localparam int TAPS      = 4;
+    localparam int WINDOW    = 8;
+    localparam int TAG       = 5;
+    localparam int PAIR_BITS = $clog2(MAX_OUT_WIDTH) - 1;
 
     typedef struct packed {
         logic [3:0]              window_beat;
@@ -45,7 +47,7 @@ module horizontal_filter #(
         logic [LANES*6-1:0]      phase;
         logic [LANES-1:0]        lane_valid;
         logic [2:0]              bank;
-        logic [7:0]              address;
+        logic [PAIR_BITS-1:0]    address;
         logic                    row_end;
     } command_t;
 
@@ -282,7 +284,7 @@ module horizontal_filter #(
     logic [LANES*6-1:0]      extract_phase;
     logic [LANES-1:0]        extract_lane_valid;
     logic [2:0]              extract_bank;
-    logic [7:0]              extract_address;
+    logic [PAIR_BITS-1:0]    extract_address;
     logic                    extract_row_end;
 
     always_ff @(posedge unit_clk) begin
@@ -324,7 +326,7 @@ module horizontal_filter #(
     logic signed [9:0]       coefficient [LANES][TAPS];
     logic [LANES-1:0]        tap_lane_valid;
     logic [2:0]              tap_bank;
-    logic [7:0]              tap_address;
+    logic [PAIR_BITS-1:0]    tap_address;
     logic                    tap_row_end;
 
     for (genvar pixel = 0; pixel < 24; pixel++) begin : g_window_pixel
@@ -396,7 +398,7 @@ module horizontal_filter #(
     logic [LANES-1:0][2:0][TAPS-1:0][12:0] product_low;
     logic [LANES-1:0]                      product_lane_valid;
     logic [2:0]                            product_bank;
-    logic [7:0]                            product_address;
+    logic [PAIR_BITS-1:0]                  product_address;
     logic                                  product_row_end;
 
     always_ff @(posedge unit_clk) begin
@@ -443,7 +445,7 @@ module horizontal_filter #(
     logic [LANES-1:0][2:0][14:0] partial_low;
     logic [LANES-1:0]            partial_lane_valid;
     logic [2:0]                  partial_bank;
-    logic [7:0]                  partial_address;
+    logic [PAIR_BITS-1:0]        partial_address;
     logic                        partial_row_end;
 
     always_ff @(posedge unit_clk) begin

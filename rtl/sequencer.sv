@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module sequencer #(
-    parameter int LANES = 2
+    parameter int LANES         = 2,
+    parameter int MAX_OUT_WIDTH = 512
 ) (
     input  logic                  clk,
     input  logic                  core_reset,
@@ -42,7 +43,7 @@ module sequencer #(
     output logic [LANES*6-1:0]    hcmd_phase,
     output logic [LANES-1:0]      hcmd_lane_valid,
     output logic [2:0]            hcmd_bank,
-    output logic [7:0]            hcmd_address,
+    output logic [$clog2(MAX_OUT_WIDTH)-2:0] hcmd_address,
     output logic                  hcmd_row_end,
     input  logic                  row_written,
 
@@ -54,7 +55,7 @@ module sequencer #(
 
     output logic                  read_valid,
     output logic [7:0]            read_bank_enable,
-    output logic [7:0]            read_address,
+    output logic [$clog2(MAX_OUT_WIDTH)-2:0] read_address,
     output logic [11:0]           read_tap_bank,
     output logic [5:0]            read_phase,
     output logic [LANES-1:0]      read_lane_valid,
@@ -114,8 +115,8 @@ module sequencer #(
     logic [22:0]           request_position_step;
     logic [12:0]           request_column_low;
     logic [12:0]           request_column_high;
-    logic [9:0]            request_out_width;
-    logic [8:0]            request_last_command;
+    logic [$clog2(MAX_OUT_WIDTH):0]   request_out_width;
+    logic [$clog2(MAX_OUT_WIDTH)-1:0] request_last_command;
     logic [3:0]            request_first_beat;
     logic [3:0]            request_row_beats;
     logic                  needed_valid;
@@ -126,7 +127,8 @@ module sequencer #(
     logic [15:0]           written_upto;
 
     sequencer_rows #(
-        .LANES (LANES)
+        .LANES         (LANES),
+        .MAX_OUT_WIDTH (MAX_OUT_WIDTH)
     ) u_rows (
         .clk                   (unit_clk),
         .core_reset            (core_reset),
@@ -165,7 +167,8 @@ module sequencer #(
     );
 
     sequencer_pairs #(
-        .LANES (LANES)
+        .LANES         (LANES),
+        .MAX_OUT_WIDTH (MAX_OUT_WIDTH)
     ) u_pairs (
         .clk                   (unit_clk),
         .core_reset            (core_reset),
@@ -205,7 +208,8 @@ module sequencer #(
     // ------------------------------------------------------------------------
 
     sequencer_vertical #(
-        .LANES (LANES)
+        .LANES         (LANES),
+        .MAX_OUT_WIDTH (MAX_OUT_WIDTH)
     ) u_vertical (
         .clk                (unit_clk),
         .core_reset         (core_reset),

@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module sequencer_pairs #(
-    parameter int LANES = 2
+    parameter int LANES         = 2,
+    parameter int MAX_OUT_WIDTH = 512
 ) (
     input  logic                  clk,
     input  logic                  core_reset,
@@ -16,8 +17,8 @@ module sequencer_pairs #(
     input  logic [22:0]           request_position_step,
     input  logic [12:0]           request_column_low,
     input  logic [12:0]           request_column_high,
-    input  logic [9:0]            request_out_width,
-    input  logic [8:0]            request_last_command,
+    input  logic [$clog2(MAX_OUT_WIDTH):0]   request_out_width,
+    input  logic [$clog2(MAX_OUT_WIDTH)-1:0] request_last_command,
     input  logic [3:0]            request_first_beat,
     input  logic [3:0]            request_row_beats,
 
@@ -36,14 +37,17 @@ module sequencer_pairs #(
     output logic [LANES*6-1:0]    hcmd_phase,
     output logic [LANES-1:0]      hcmd_lane_valid,
     output logic [2:0]            hcmd_bank,
-    output logic [7:0]            hcmd_address,
+    output logic [$clog2(MAX_OUT_WIDTH)-2:0] hcmd_address,
     output logic                  hcmd_row_end,
 
     input  logic                  row_written,
     output logic [15:0]           written_upto
 );
 
-    localparam int COMMAND_WIDTH = 4 + 4 + LANES * 20 + LANES * 6 + LANES + 3 + 8 + 1;
+    localparam int WIDTH_BITS   = $clog2(MAX_OUT_WIDTH) + 1;
+    localparam int COMMAND_BITS = $clog2(MAX_OUT_WIDTH);
+    localparam int PAIR_BITS    = $clog2(MAX_OUT_WIDTH) - 1;
+    localparam int COMMAND_WIDTH = 4 + 4 + LANES * 20 + LANES * 6 + LANES + 3 + PAIR_BITS + 1;
     localparam int WRITTEN_DEPTH = 8;
 
     // ------------------------------------------------------------------------
@@ -155,22 +159,22 @@ module sequencer_pairs #(
     logic [22:0]  position_step;
     logic [12:0]  column_low;
     logic [12:0]  column_high;
-    logic [9:0]   out_width;
-    logic [8:0]   last_command;
+    logic [WIDTH_BITS-1:0]   out_width;
+    logic [COMMAND_BITS-1:0] last_command;
     logic [3:0]   first_beat;
     logic [3:0]   row_beats;
 
-    logic [8:0]   commands_left;
-    logic [9:0]   command_pixel;
+    logic [COMMAND_BITS-1:0] commands_left;
+    logic [WIDTH_BITS-1:0]   command_pixel;
     logic [2:0]   command_bank;
     logic [3:0]   command_beat_base;
     logic [3:0]   next_row_beat;
 
     logic [3:0]   start_first_beat;
     logic [3:0]   start_row_beats;
-    logic [8:0]   start_last_command;
+    logic [COMMAND_BITS-1:0] start_last_command;
 
-    assign command_row_end    = (commands_left == 9'd0);
+    assign command_row_end    = (commands_left == '0);
     assign start_first_beat   = pending_first ? request_first_beat   : first_beat;
     assign start_row_beats    = pending_first ? request_row_beats    : row_beats;
     assign start_last_command = pending_first ? request_last_command : last_command;
@@ -182,15 +186,15 @@ module sequencer_pairs #(
                                                         : row_position[lane];
             end
             commands_left     <= start_last_command;
-            command_pixel     <= 10'd0;
+            command_pixel     <= '0;
             command_bank      <= pending_row[2:0];
             command_beat_base <= next_row_beat - start_first_beat;
         end else if (command_valid && advance) begin
             for (int lane = 0; lane < LANES; lane++) begin
                 command_position[lane] <= command_position[lane] + {9'd0, position_step};
             end
-            commands_left <= commands_left - 9'd1;
-            command_pixel <= command_pixel + 10'(LANES);
+            commands_left <= commands_left - COMMAND_BITS'(1);
+            command_pixel <= command_pixel + WIDTH_BITS'(LANES);
         end
 
         if (request_take) begin
@@ -222,7 +226,7 @@ module sequencer_pairs #(
     logic [6:0]        column_low_bits;
     logic [6:0]        column_high_bits;
     logic [2:0]        column_bank;
-    logic [7:0]        column_address;
+    logic [PAIR_BITS-1:0] column_address;
     logic              column_row_end;
     logic [3:0]        column_beat_base;
 
@@ -250,12 +254,12 @@ module sequencer_pairs #(
                 end
                 column_index[lane]      <= command_position[lane][23:17];
                 column_phase[lane]      <= command_position[lane][16:11];
-                column_lane_valid[lane] <= (command_pixel + 10'(lane)) < out_width;
+                column_lane_valid[lane] <= (command_pixel + WIDTH_BITS'(lane)) < out_width;
             end
             column_low_bits  <= column_low[6:0];
             column_high_bits <= column_high[6:0];
             column_bank      <= command_bank;
-            column_address   <= command_pixel[8:1];
+            column_address   <= command_pixel[WIDTH_BITS-2:1];
             column_row_end   <= command_row_end;
             column_beat_base <= command_beat_base;
         end

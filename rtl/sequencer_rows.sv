@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module sequencer_rows #(
-    parameter int LANES = 2
+    parameter int LANES         = 2,
+    parameter int MAX_OUT_WIDTH = 512
 ) (
     input  logic                  clk,
     input  logic                  core_reset,
@@ -38,8 +39,8 @@ module sequencer_rows #(
     output logic [22:0]           request_position_step,
     output logic [12:0]           request_column_low,
     output logic [12:0]           request_column_high,
-    output logic [9:0]            request_out_width,
-    output logic [8:0]            request_last_command,
+    output logic [$clog2(MAX_OUT_WIDTH):0]   request_out_width,
+    output logic [$clog2(MAX_OUT_WIDTH)-1:0] request_last_command,
     output logic [3:0]            request_first_beat,
     output logic [3:0]            request_row_beats,
 
@@ -49,7 +50,9 @@ module sequencer_rows #(
     output logic                  needed_first
 );
 
-    localparam int LANE_SHIFT = (LANES == 2) ? 1 : 0;
+    localparam int LANE_SHIFT   = (LANES == 2) ? 1 : 0;
+    localparam int WIDTH_BITS   = $clog2(MAX_OUT_WIDTH) + 1;
+    localparam int COMMAND_BITS = $clog2(MAX_OUT_WIDTH);
 
     typedef enum logic [2:0] {
         IDLE    = 3'd0,
@@ -64,7 +67,7 @@ module sequencer_rows #(
     logic   [15:0]       global_row;
     logic                taps_valid;
 
-    logic   [9:0]        out_width;
+    logic   [WIDTH_BITS-1:0] out_width;
     logic   [12:0]       out_height;
     logic   [19:0]       step_x;
     logic   [19:0]       step_y;
@@ -235,7 +238,7 @@ module sequencer_rows #(
             roi_y         <= load_data[60:48];
             roi_width     <= load_data[76:64];
             roi_height    <= load_data[92:80];
-            out_width     <= load_data[105:96];
+            out_width     <= load_data[96 +: WIDTH_BITS];
             out_height    <= load_data[124:112];
             step_x        <= load_data[147:128];
             step_y        <= load_data[179:160];
@@ -261,7 +264,7 @@ module sequencer_rows #(
             end
             request_position_step <= 23'({step_x, 1'b0}) << LANE_SHIFT;
             request_column_high   <= roi_x + roi_width - 13'd1;
-            request_last_command  <= 9'((out_width - 10'd1) >> LANE_SHIFT);
+            request_last_command  <= COMMAND_BITS'((out_width - WIDTH_BITS'(1)) >> LANE_SHIFT);
         end
         if (state == PREPARE) begin
             for (int lane = 0; lane < LANES; lane++) begin

@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 
 module sequencer_vertical #(
-    parameter int LANES = 2
+    parameter int LANES         = 2,
+    parameter int MAX_OUT_WIDTH = 512
 ) (
     input  logic                  clk,
     input  logic                  core_reset,
@@ -32,7 +33,7 @@ module sequencer_vertical #(
 
     output logic                  read_valid,
     output logic [7:0]            read_bank_enable,
-    output logic [7:0]            read_address,
+    output logic [$clog2(MAX_OUT_WIDTH)-2:0] read_address,
     output logic [11:0]           read_tap_bank,
     output logic [5:0]            read_phase,
     output logic [LANES-1:0]      read_lane_valid,
@@ -42,7 +43,9 @@ module sequencer_vertical #(
     input  logic                  credit_return
 );
 
-    localparam int LANE_SHIFT = (LANES == 2) ? 1 : 0;
+    localparam int LANE_SHIFT   = (LANES == 2) ? 1 : 0;
+    localparam int WIDTH_BITS   = $clog2(MAX_OUT_WIDTH) + 1;
+    localparam int COMMAND_BITS = $clog2(MAX_OUT_WIDTH);
     localparam int CREDITS    = 16;
 
     typedef enum logic [1:0] {
@@ -140,11 +143,11 @@ module sequencer_vertical #(
 
     logic [12:0]  roi_height;
     logic [12:0]  out_height;
-    logic [9:0]   out_width;
+    logic [WIDTH_BITS-1:0]   out_width;
     logic [19:0]  step_y;
     logic [15:0]  request_base;
     logic [12:0]  row_last;
-    logic [8:0]   read_last;
+    logic [COMMAND_BITS-1:0] read_last;
 
     assign v_load_request = (state == LOAD);
     assign loaded         = (state == LOAD) & v_load_valid & ~load_data[511];
@@ -160,13 +163,13 @@ module sequencer_vertical #(
         if (loaded) begin
             roi_height <= load_data[92:80];
             out_height <= load_data[124:112];
-            out_width  <= load_data[105:96];
+            out_width  <= load_data[96 +: WIDTH_BITS];
             step_y     <= load_data[179:160];
         end
         if (state == SETUP) begin
             request_base <= base;
             row_last     <= roi_height - 13'd1;
-            read_last    <= 9'((out_width - 10'd1) >> LANE_SHIFT);
+            read_last    <= COMMAND_BITS'((out_width - WIDTH_BITS'(1)) >> LANE_SHIFT);
         end
     end
 
@@ -269,8 +272,8 @@ module sequencer_vertical #(
     logic [5:0]   current_phase;
     logic         current_first;
     logic         current_last;
-    logic [9:0]   current_pixel;
-    logic [8:0]   current_reads_left;
+    logic [WIDTH_BITS-1:0]   current_pixel;
+    logic [COMMAND_BITS-1:0] current_reads_left;
     logic [15:0]  written_distance;
     logic         rows_written;
 
@@ -280,7 +283,7 @@ module sequencer_vertical #(
     assign rows_written     = ~written_distance[15] & (written_distance != 16'd0);
     assign read_wanted      = current_valid & rows_written;
     assign issue            = read_wanted & read_awake & (credits != 5'd0);
-    assign row_done         = (current_reads_left == 9'd0);
+    assign row_done         = (current_reads_left == '0);
     assign next_take        = next_valid & (~current_valid | (issue & row_done));
     assign row_advance      = ~next_valid | next_take;
 
@@ -292,26 +295,26 @@ module sequencer_vertical #(
             current_phase       <= next_phase;
             current_first       <= next_first;
             current_last        <= next_last;
-            current_pixel       <= 10'd0;
+            current_pixel       <= '0;
             current_reads_left  <= read_last;
         end else if (issue) begin
             current_first       <= 1'b0;
-            current_pixel       <= current_pixel + 10'(LANES);
-            current_reads_left  <= current_reads_left - 9'd1;
+            current_pixel       <= current_pixel + WIDTH_BITS'(LANES);
+            current_reads_left  <= current_reads_left - COMMAND_BITS'(1);
         end
     end
 
     always_ff @(posedge read_clk) begin
         if (issue) begin
             read_bank_enable   <= current_bank_enable;
-            read_address       <= current_pixel[8:1];
+            read_address       <= current_pixel[WIDTH_BITS-2:1];
             read_tap_bank      <= current_tap_bank;
             read_phase         <= current_phase;
             read_select        <= (LANES == 1) & current_pixel[0];
             read_request_start <= current_first;
             read_request_end   <= current_last & row_done;
             for (int lane = 0; lane < LANES; lane++) begin
-                read_lane_valid[lane] <= (current_pixel + 10'(lane)) < out_width;
+                read_lane_valid[lane] <= (current_pixel + WIDTH_BITS'(lane)) < out_width;
             end
         end
     end
