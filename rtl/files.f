@@ -2,6 +2,7 @@ rtl/clock_gate.sv
 rtl/sync_2ff.sv
 rtl/reset_sync.sv
 rtl/linebuf_ram.sv
+rtl/linebuf_ram_wide.sv
 rtl/descriptor_ram.sv
 rtl/reset_control.sv
 rtl/apb_registers.sv
