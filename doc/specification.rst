@@ -1932,16 +1932,16 @@ cells).
 Global routing left 3 gcell edges over capacity after its repair rounds,
 against 1 in the 1.475 GHz grade. The usage by layer is given below.
 
-======  ==============  ==================
-Layer   1.475 GHz grade Trial
-======  ==============  ==================
-M2      18.0%           21.2%
-M3      24.0%           27.7%
-M4      36.0%           40.8%
-M5      13.9%           16.2%
-M6      36.0%           41.2%
-M7      15.9%           18.0%
-======  ==============  ==================
+======  ===============  ==================
+Layer   1.475 GHz grade  Trial
+======  ===============  ==================
+M2      18.0%            21.2%
+M3      24.0%            27.7%
+M4      36.0%            40.8%
+M5      13.9%            16.2%
+M6      36.0%            41.2%
+M7      15.9%            18.0%
+======  ===============  ==================
 
 The congestion map (``make GRADE=compact congestion-map``) divides the nets
 whose route guides cross a 2.85 um tile by the tracks through it. It shows
