@@ -242,6 +242,7 @@ module line_buffer #(
             logic         lower_clk;
             logic         upper_clk;
             logic         macro_clk;
+            logic         hold_clk;
             logic         capture_clk;
             logic [7:0]   address;
             logic [59:0]  lower_in;
@@ -312,6 +313,17 @@ module line_buffer #(
             );
 
             // Read data capture, one pair of the word
+            clock_gate u_hold_gate (
+                .clk         (unit_clk),
+                .enable      (core_reset | read_pending[i]),
+                .test_enable (scan_en),
+                .gated_clk   (hold_clk)
+            );
+
+            always_ff @(posedge hold_clk) begin
+                upper_pair <= macro_out[119:60];
+            end
+
             clock_gate u_capture_gate (
                 .clk         (unit_clk),
                 .enable      (core_reset | read_pending[i] | reuse_2[i]),
@@ -320,9 +332,6 @@ module line_buffer #(
             );
 
             always_ff @(posedge capture_clk) begin
-                if (read_pending[i]) begin
-                    upper_pair <= macro_out[119:60];
-                end
                 if (!read_pending[i]) begin
                     data_out <= upper_pair;
                 end else if (upper_2) begin
