@@ -39,6 +39,15 @@ if {$keep_port_buffers} {
         if {[llength $iterms] != 1} {
             continue
         }
+        set free 0
+        foreach pattern $free_port_buffers {
+            if {[string match $pattern [$bterm getName]]} {
+                set free 1
+            }
+        }
+        if {$free} {
+            continue
+        }
         set inst [[lindex $iterms 0] getInst]
         if {[string match BUF* [[$inst getMaster] getName]]} {
             set_dont_touch [get_cells [$inst getName]]

@@ -63,9 +63,16 @@ proc hold_path_pins {pin} {
             if {$worst eq "" || [$end slack] < [lindex $worst 0]} {
                 set pins {}
                 foreach path_pin [lrange [[$end path] pins] 0 end-1] {
-                    if {[get_property $path_pin direction] eq "input"} {
-                        lappend pins [get_full_name $path_pin]
+                    if {[get_property $path_pin direction] ne "input"} {
+                        continue
                     }
+                    # A cell kept from repair, such as a port buffer, takes
+                    # no delay cell before its input.
+                    set owner [$::block findInst [get_full_name [get_cells -of_objects $path_pin]]]
+                    if {$owner ne "NULL" && [$owner isDoNotTouch]} {
+                        continue
+                    }
+                    lappend pins [get_full_name $path_pin]
                 }
                 set worst [list [$end slack] $pins]
             }

@@ -92,9 +92,8 @@ foreach queue $queues index {0 1} {
 # Rows and well taps
 # ----------------------------------------------------------------------------
 
-# Row pieces narrower than row_min_width are dropped.
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
-    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Narrow row pieces beside the macros, by column. Each holds an end cap,
 # which is a well tap, at both of its ends.

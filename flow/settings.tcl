@@ -46,7 +46,6 @@ set macro_halo            2.0
 set west_band_width       47.0
 set pin_channel_width     14.0
 set filter_channel_width  26.0
-set row_min_width         0.0
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -81,6 +80,7 @@ set lockup_master         DLLx1_ASAP7_75t_L
 set test_ports            {scan_en scan_mode}
 set place_setup_margin    10
 set keep_port_buffers     0
+set free_port_buffers     {}
 set bus_entry_buffer      {}
 
 # Slew and load margins of design repair, in percent, for the wires that

@@ -183,14 +183,6 @@ def check_halos(placed, settings, sizes):
                 break
     if not macros:
         faults.append("no macros found")
-
-    # Row pieces beside the macros are removed or kept at least this wide
-    shortest = float(settings.get("row_min_width", ["0"])[0])
-    for site, row_x, row_y, count, step in placed["rows"]:
-        if count * step < shortest - 1e-6:
-            faults.append(f"a row piece at ({row_x:.2f}, {row_y:.2f}) is {count * step:.2f} um wide, "
-                          f"below {shortest:g} um")
-            break
     return faults
 
 
