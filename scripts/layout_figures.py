@@ -14,7 +14,8 @@ import vt_share
 
 PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 LEF_NAMES = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-             "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef", "fakeram7_64x256.lef"]
+             "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef", "fakeram_256x128.lef",
+             "fakeram7_64x256.lef"]
 
 
 def master_areas():
