@@ -19,8 +19,12 @@ ECO_FLOW_DIR  := $(ECO_DIR)/flow
 # 1.6 GHz grade is a layout of its own from the release 1.2 RTL, that is the
 # base's RTL with the ECO's patch, in $(BUILD)/g1600. The compact derivative
 # is the 1.475 GHz grade in a smaller outline, laid out from the same RTL in
-# $(BUILD)/compact.
+# $(BUILD)/compact. The wide derivative takes rows up to 1024 pixels in
+# 256x128 line buffer banks, from the same RTL with MAX_OUT_WIDTH=1024, in
+# $(BUILD)/wide.
 GRADE ?= 1475
+SYNTH_PARAMETERS := LANES=$(LANES)
+SRAM_MASTERS  := fakeram_256x64 fakeram7_64x256
 ifeq ($(GRADE),1475)
 GRADE_BUILD   := $(BUILD)
 FUNC_SDC      := constraints/func.sdc
@@ -51,15 +55,30 @@ GRADE_CONFIG  := signoff/$(TOP)_compact.toml
 GRADE_DIGEST  := runs/compact_digest.sha256
 LEVEL         := compact
 export SPEED_GRADE := compact
+else ifeq ($(GRADE),wide)
+GRADE_BUILD   := $(BUILD)/wide
+FUNC_SDC      := constraints/func.sdc
+SYNTH_LIST    := $(ECO_SRC)/files.f
+GRADE_INPUTS  := flow/settings_wide.tcl $(wildcard flow/pins_wide.txt)
+GRADE_SETTINGS := flow/settings_wide.tcl
+GRADE_CONFIG  := signoff/$(TOP)_wide.toml
+GRADE_DIGEST  := runs/wide_digest.sha256
+LEVEL         := wide
+SYNTH_PARAMETERS := LANES=$(LANES) MAX_OUT_WIDTH=1024
+SRAM_MASTERS  := fakeram_256x128 fakeram7_64x256
+export SPEED_GRADE := wide
+export GRADE_SRAMS := $(SRAM_MASTERS)
+export GRADE_PARAMETERS := MAX_OUT_WIDTH=1024
 else
-$(error GRADE is 1475, 1600 or compact)
+$(error GRADE is 1475, 1600, compact or wide)
 endif
 SYNTH_DIR := $(GRADE_BUILD)/synth
 FLOW_DIR  := $(GRADE_BUILD)/flow
 
 # Level that the views and the project's checks judge: the release's ECO
 # layout and its patched sources, with LEVEL=base the base layout, with
-# GRADE=1600 the 1.6 GHz layout and with GRADE=compact the derivative's.
+# GRADE=1600 the 1.6 GHz layout, with GRADE=compact and GRADE=wide the
+# derivative's.
 ifeq ($(LEVEL),eco)
 LEVEL_BUILD   := $(ECO_DIR)
 LEVEL_FLOW    := $(ECO_FLOW_DIR)
@@ -88,8 +107,15 @@ LEVEL_SYNTH   := $(SYNTH_DIR)
 LEVEL_DESIGN  := eco/design.json
 LEVEL_SOURCE  := $(ECO_SRC)
 LEVEL_FILES   := $(ECO_SRC)/files.f
+else ifeq ($(LEVEL),wide)
+LEVEL_BUILD   := $(GRADE_BUILD)
+LEVEL_FLOW    := $(FLOW_DIR)
+LEVEL_SYNTH   := $(SYNTH_DIR)
+LEVEL_DESIGN  := design_wide.json
+LEVEL_SOURCE  := $(ECO_SRC)
+LEVEL_FILES   := $(ECO_SRC)/files.f
 else
-$(error LEVEL is base or eco, grade with GRADE=1600, or compact with GRADE=compact)
+$(error LEVEL is base or eco, grade with GRADE=1600, compact with GRADE=compact or wide with GRADE=wide)
 endif
 LEVEL_NETLIST := $(LEVEL_SYNTH)/$(TOP).v
 
@@ -123,10 +149,10 @@ SYNTH_SOURCES = $(if $(filter 1475,$(GRADE)),$(RTL_FILES))
 SYNTH_HASHED  = $(if $(filter 1475,$(GRADE)),,$(ECO_SRC)/rtl/*.sv)
 
 $(SYNTH_DIR)/inputs.sha: $(SYNTH_LIST) $(SYNTH_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
-	$(call hash_inputs,$@,$(filter-out FORCE,$^) $(SYNTH_HASHED),TOP=$(TOP) LANES=$(LANES) $(SYNTH_VERSION))
+	$(call hash_inputs,$@,$(filter-out FORCE,$^) $(SYNTH_HASHED),TOP=$(TOP) $(SYNTH_PARAMETERS) $(SYNTH_VERSION))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
-	$(call synthesize,$(TOP),$(SYNTH_LIST),$(FUNC_SDC),$(SYNTH_DIR),LANES=$(LANES)) \
+	$(call synthesize,$(TOP),$(SYNTH_LIST),$(FUNC_SDC),$(SYNTH_DIR),$(SYNTH_PARAMETERS)) \
 	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 
 synth: $(NETLIST)
@@ -168,9 +194,9 @@ $(eval $(call stage_rules,global_route,$(FLOW_DIR)/scan_hold.odb,$(REPORT_SCRIPT
 $(eval $(call stage_rules,detail_route,$(FLOW_DIR)/global_route.odb))
 $(eval $(call stage_rules,route_extract,$(FLOW_DIR)/detail_route.odb))
 
-# The compact derivative swaps SLVT cells to LVT on the routed layout ahead
-# of the hold ECO.
-ECO_HOLD_INPUT := $(if $(filter compact,$(GRADE)),$(FLOW_DIR)/power_recovery.odb,$(FLOW_DIR)/route_extract.odb)
+# The derivatives swap SLVT cells to LVT on the routed layout ahead of the
+# hold ECO.
+ECO_HOLD_INPUT := $(if $(filter compact wide,$(GRADE)),$(FLOW_DIR)/power_recovery.odb,$(FLOW_DIR)/route_extract.odb)
 $(eval $(call stage_rules,power_recovery,$(FLOW_DIR)/route_extract.odb))
 $(eval $(call stage_rules,eco_hold,$(ECO_HOLD_INPUT),constraints/shift.sdc))
 $(eval $(call stage_rules,final,$(FLOW_DIR)/eco_hold.odb,$(REPORT_SCRIPTS) flow/slack_report.tcl flow/spare_report.tcl))
@@ -202,7 +228,7 @@ PLATFORM     := $(FLOW_HOME)/platforms/asap7
 CELL_GDS     := $(foreach tag,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 LAYOUT_LEFS  := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                 $(foreach tag,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
-                $(PLATFORM)/lef/fakeram_256x64.lef $(PLATFORM)/lef/fakeram7_64x256.lef
+                $(foreach master,$(SRAM_MASTERS),$(PLATFORM)/lef/$(master).lef)
 
 # $(call final_view_rules,LAYOUT_DIR)
 define final_view_rules
@@ -246,7 +272,7 @@ $(FLOW_DIR)/final_shift.sdc: constraints/shift.sdc
 final: $(FINAL_VIEWS) $(SHIFT_SLACK) $(FLOW_DIR)/final.gds \
        $(FLOW_DIR)/final_func.sdc $(FLOW_DIR)/final_shift.sdc
 # The README's pictures are these files, committed with their generator.
-PICTURE_SUFFIX := $(if $(filter grade,$(LEVEL)),_1600)$(if $(filter compact,$(LEVEL)),_compact)
+PICTURE_SUFFIX := $(if $(filter grade,$(LEVEL)),_1600)$(if $(filter compact wide,$(LEVEL)),_$(LEVEL))
 
 picture: $(LEVEL_FLOW)/final.png
 	cp $< doc/layout$(PICTURE_SUFFIX).png
@@ -571,12 +597,28 @@ compare-lef: $(FLOW_DIR)/final.lef scripts/compare_lef.py
 	@test "$(GRADE)" != 1475 || { echo "compare-lef compares another grade with this one: make GRADE=1600 compare-lef"; exit 1; }
 	$(MAKE) --no-print-directory GRADE=1475 $(GRADE_REFERENCE_LEF)
 	python3 scripts/compare_lef.py --reference $(GRADE_REFERENCE_LEF) --candidate $(FLOW_DIR)/final.lef \
-	    $(if $(filter compact,$(GRADE)),--positions free) --output $(FLOW_DIR)/reports/lef_compare.rpt
+	    $(if $(filter compact wide,$(GRADE)),--positions free) --output $(FLOW_DIR)/reports/lef_compare.rpt
 
 # The derivative's pins: the release 1.2 pins, in their order along each
 # edge, mapped onto the tracks of the derivative's outline. The table is
 # committed, and this target writes it again after a change of the outline.
 .PHONY: pin-table
+ifeq ($(GRADE),wide)
+# The wide derivative's banks stand in one row, so the outer banks of each
+# release 1.2 pair anchor the mapping along the south edge, and the clock pin
+# keeps its place below the filter channel.
+PIN_ANCHORS := $(foreach pair,0:0 1:3 2:4 3:7,--anchor 'u_line_buffer.bank[$(firstword $(subst :, ,$(pair)))].u_wrap.u_ram' \
+                   'u_line_buffer.g_quad_words.bank[$(lastword $(subst :, ,$(pair)))].u_wrap.u_ram') \
+               $(foreach queue,0 1,--anchor 'u_descriptor_queue.ram[$(queue)].u_wrap.u_ram' \
+                   'u_descriptor_queue.ram[$(queue)].u_wrap.u_ram')
+
+pin-table: $(FLOW_DIR)/power.def $(GRADE_REFERENCE_LEF) scripts/pin_table.py
+	$(MAKE) --no-print-directory GRADE=1475 $(BUILD)/flow/power.def
+	python3 scripts/pin_table.py --lef $(GRADE_REFERENCE_LEF) --def $(FLOW_DIR)/power.def \
+	    --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef --reference-def $(BUILD)/flow/power.def \
+	    $(foreach master,fakeram_256x64 $(SRAM_MASTERS),--macro-lef $(PLATFORM)/lef/$(master).lef) \
+	    $(PIN_ANCHORS) --output flow/pins_wide.txt
+else
 pin-table: $(FLOW_DIR)/power.def $(GRADE_REFERENCE_LEF) scripts/pin_table.py
 	@test "$(GRADE)" = compact || { echo "pin-table maps the derivative's pins: make GRADE=compact pin-table"; exit 1; }
 	$(MAKE) --no-print-directory GRADE=1475 $(BUILD)/flow/power.def
@@ -584,6 +626,7 @@ pin-table: $(FLOW_DIR)/power.def $(GRADE_REFERENCE_LEF) scripts/pin_table.py
 	    --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef --reference-def $(BUILD)/flow/power.def \
 	    $(foreach master,fakeram_256x64 fakeram7_64x256,--macro-lef $(PLATFORM)/lef/$(master).lef) \
 	    --output flow/pins_compact.txt
+endif
 
 ifneq ($(GRADE),1475)
 $(GRADE_REFERENCE_LEF):
@@ -689,14 +732,14 @@ bench-limits:
 # held beats, which the release 1.1 runs do not.
 GATE_RUNS_eco  := halfload idle short_descriptor late_descriptor discard_idle load_meet discard_gap held_beat \
                   discard_resume gap_rules
-GATE_OPTIONS    = $(if $(filter eco grade compact,$(LEVEL)),--source $(ECO_SRC) --runs $(GATE_RUNS_eco))
+GATE_OPTIONS    = $(if $(filter eco grade compact wide,$(LEVEL)),--source $(ECO_SRC) --runs $(GATE_RUNS_eco))
 
 # Clock gates closed between requests, on the RTL and both netlists. Every
 # level runs even when an earlier one misses.
-gate-timing-rtl: $(if $(filter eco grade compact,$(LEVEL)),$(ECO_SRC)/files.f)
+gate-timing-rtl: $(if $(filter eco grade compact wide,$(LEVEL)),$(ECO_SRC)/files.f)
 	DESIGN_JSON=$(LEVEL_DESIGN) python3 scripts/gate_timing.py $(GATE_OPTIONS) --work $(LEVEL_BUILD)/gate_timing/rtl
 
-gate-timing: $(LEVEL_NETLIST) $(LEVEL_FLOW)/final.v $(if $(filter eco grade compact,$(LEVEL)),$(ECO_SRC)/files.f)
+gate-timing: $(LEVEL_NETLIST) $(LEVEL_FLOW)/final.v $(if $(filter eco grade compact wide,$(LEVEL)),$(ECO_SRC)/files.f)
 	@status=0; export DESIGN_JSON=$(LEVEL_DESIGN); \
 	python3 scripts/gate_timing.py $(GATE_OPTIONS) --work $(LEVEL_BUILD)/gate_timing/rtl || status=1; \
 	python3 scripts/gate_timing.py $(GATE_OPTIONS) --netlist $(LEVEL_NETLIST) \
@@ -727,8 +770,10 @@ POWER_LIMITS_1600 := --idle-max-mw 3.418 --sustained-max-mw 52.64
 # The compact derivative may not buy its area with power: release 1.2's idle
 # and sustained block power are its limits.
 POWER_LIMITS_compact := --idle-max-mw 2.438 --sustained-max-mw 44.116
+# The wide derivative keeps the 1.475 GHz grade's limits.
+POWER_LIMITS_wide  := --idle-max-mw 3.418 --sustained-max-mw 44.752
 POWER_OPTIONS      = --sdc $(FUNC_SDC) $(if $(filter grade,$(LEVEL)),$(POWER_LIMITS_1600)) \
-                     $(if $(filter compact,$(LEVEL)),$(POWER_LIMITS_compact))
+                     $(if $(filter compact,$(LEVEL)),$(POWER_LIMITS_compact))$(if $(filter wide,$(LEVEL)), $(POWER_LIMITS_wide))
 
 power-run: $(LEVEL_FLOW)/final.v $(LEVEL_FLOW)/final.spef scripts/power_ratios.tcl scripts/bus_scope.py
 	DESIGN_JSON=$(LEVEL_DESIGN) python3 scripts/power_ratios.py --netlist $(LEVEL_FLOW)/final.v \
@@ -806,7 +851,7 @@ release12-equivalence: $(RELEASE12_NETLIST) $(ECO_NETLIST)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-base signoff-1600 signoff-compact signoff-grade check-base base-threads base-digest
+.PHONY: signoff signoff-base signoff-1600 signoff-compact signoff-wide signoff-grade check-base base-threads base-digest
 
 # The base that the ECO starts from must be the one that was signed off. The
 # digest of its final DEF was taken from the base's sign-off run, and the
@@ -835,20 +880,22 @@ signoff: base-threads final eco-final
 	done; \
 	exit $$status
 
-# Release 1.3's second grade and release 1.4's compact derivative: the layout
-# rebuilt and held to its digest, its whole sign-off run, then the project's
-# checks on it
+# Release 1.3's second grade and the derivatives: the layout rebuilt and held
+# to its digest, its whole sign-off run, then the project's checks on it
 signoff-1600:
 	$(MAKE) --no-print-directory GRADE=1600 signoff-grade
 
 signoff-compact:
 	$(MAKE) --no-print-directory GRADE=compact signoff-grade
 
+signoff-wide:
+	$(MAKE) --no-print-directory GRADE=wide signoff-grade
+
 GRADE_CHECKS := compare-lef check-route scan-shift xcheck xcheck-netlist gate-timing check-spares targets views \
-                $(if $(filter compact,$(GRADE)),check-floorplan)
+                $(if $(filter compact wide,$(GRADE)),check-floorplan)
 
 signoff-grade: base-threads final eco-sources
-	@test "$(GRADE)" != 1475 || { echo "signoff-grade judges another grade: make signoff-1600 or signoff-compact"; exit 1; }
+	@test "$(GRADE)" != 1475 || { echo "signoff-grade judges another grade: make signoff-1600, signoff-compact or signoff-wide"; exit 1; }
 	@status=0; \
 	$(MAKE) --no-print-directory GRADE=$(GRADE) check-base || status=1; \
 	signoff run $(GRADE_CONFIG) --record --out $(BUILD)/signoff-$(GRADE) || status=1; \
