@@ -224,6 +224,13 @@ The checks are those of the Bufflehead-RSZ Specification, section 5.1. A
 descriptor queued to be discarded consumes one frame and emits nothing.
 Descriptors are accepted while CONTROL.pause is 1.
 
+The wide derivative (Bufflehead-RSZ Specification, section 19) takes
+``out_width`` from beat 1 bits [42:32] and accepts 1 to 1024 pixels. Its
+check rejects 0 and every width above 1024, with the outcome above. The
+grades read bits [41:32], ignore bit 42 and reject widths above 512. A
+descriptor with bit 42 at 0 and a width of at most 512 has the same outcome
+and output in every build.
+
 3.3 Tensor out
 --------------
 

@@ -2458,7 +2458,7 @@ drops the four zero bits that the crossbar never selects, while it keeps all
 synthesis of the derivative gives 17,032 registers against 16,060 for release
 1.2, 972 more. The counters and pair addresses are the registers of section
 19.7 in the sequencer and the pair address stages of the horizontal filter,
-one bit each. The scan chains grow to about 532 flops.
+one bit each. The scan chains grow to about 534 flops, spare flops included.
 Every added register is behind a clock gate.
 
 The standard-cell area is estimated below from the placed cells of the base,
@@ -2469,9 +2469,9 @@ Term                                       Area (um2)    Derivation
 =========================================  ============  ===========================================
 Placed standard cells of the base          12,392.7      section 18.1
 Added flops                                +355          975 ``SDFHx1`` at 0.3645 um2
-Capture and write selections, tags         +110          480 AO222, 480 AND2, 8 compares
-Hold cells at 512 more SRAM data pins      +35           0.068 um2 an end, as at the SRAM pins of the base
-Clock and scan enable trees                +16           0.0137 um2 a flop, as in the base
+Capture and write selections, tags         +140          480 AO222, 480 AND2, 8 compares
+Hold cells at 448 more SRAM data pins      +30           0.068 um2 an end, as at the SRAM pins of the base
+Clock and scan enable trees                +13           0.0137 um2 a flop, as in the base
 Bus repeaters across the wider die         +18           103.6 um2 of the bus unit, 262 to 308 um
 Estimate                                   about 13,000
 Plan                                       13,400        line buffer and crossbar twice, rounded up
@@ -2526,8 +2526,10 @@ power baseline.
 ---------------------
 
 The floorplan is decided by a trial layout within the frame below. The widths
-are those of the core of the plan, and the frame holds at the smaller core of
-the first synthesis as well.
+are those of the core of the plan. The first synthesis gives a smaller core
+(about 295 x 148 um), which leaves less width beside the bank row, and the
+trial's regions and densities are stated on that core in the run record of
+the derivative.
 
 * Bank row. The 256x128 macros are 84 um tall, 88 um with their 2 um halos,
   more than half of the core height. The eight banks therefore form one row
@@ -2551,9 +2553,11 @@ the first synthesis as well.
   grade. More of the west and east units than in the grades therefore extend
   into the north band.
 * North band. The sequencer stands in the north band above the bank row.
-* Write data. The packed words run from the west band along the whole bank
-  row, about 200 um from its west end to the last pin channel, on a path
-  between registers that holds wire and repeaters alone.
+* Write data. The filter's pair bus (60 bits with its pair address and bank)
+  runs from the filter's write register along the whole bank row, about
+  200 um to the last pin channel, on a path between registers that holds wire
+  and repeaters alone. The words are packed in each bank's own write register
+  (section 19.4), so no 120-bit word crosses the row.
 * Bus and pins. The pass-through bus crosses the block on M6, each bit on one
   track from its entry pin to its exit pin, and shares the tracks over the
   bank row with the write data and the crossbar. The pins keep the edges of
