@@ -35,8 +35,12 @@ margins, the bus hold window and the power cost (specification, section
 requirements and the derivative's targets, of the plan of the compact
 derivative: the area budget and outline, the floorplan and the centre's
 congestion, the tree and the bus hold window, the hold ECO's guard, the scan
-order and the power cost (specification, section 18). They are open until the
-specification answers them. The findings are
+order and the power cost (specification, section 18). DR-91 to DR-96 come
+from a review, made in the same way against the requirements and the job of
+the wide derivative, of its plan: the descriptor and word format, packing and
+read cadence, crossbar, floorplan and the centre's tracks, IR drop under the
+larger macros and the power cost (specification, section 19). They are open
+until the specification answers them. The findings are
 listed below with their failing case, severity, fix and cover.
 
 .. list-table::
@@ -1048,6 +1052,61 @@ listed below with their failing case, severity, fix and cover.
        one column there (x = 204.6 um). Their flops' chain neighbours follow
        the rules of section 14.1 like any other spare's.
      - Spare inventory of the final stage and the spare check.
+   * - DR-91
+     - minor
+     - Section 19.4 packs each word in the bank's own write register, but
+       section 19.10 had packed words run from the west band. Read that
+       way, the layout needs a 120-bit packing register that no table
+       counts and 60 more M6 tracks over the first bank columns.
+     - Section 19.10 now gives the 60-bit pair bus along the row. The RTL
+       loads the two halves of each bank's write register through a gate
+       each.
+     - The trial's global route and its M6 usage over the bank row
+       (Run record: wide derivative).
+   * - DR-92
+     - minor
+     - The hold register shared the capture register's gate, which opens on
+       every read of the bank, so each hold flop needed a recirculating
+       selection (480 in all, about 63 um2) and was clocked twice as often
+       as it loads.
+     - Fixed in the RTL. The hold register has a gate of its own that opens
+       on a macro read. The first synthesis fell from 69,366 to 68,213
+       cells.
+     - Area budget at the first synthesis and the sustained power run.
+   * - DR-93
+     - minor
+     - Beside the bank row only 32 to 41 um of width remain for the west
+       band and the east region, so at least 1,000 um2 of the pixel input
+       and horizontal filter move into the north band, with the start of the
+       write data and the west hot spot. The frame was stated on the plan's
+       core, which the floorplan check would read at about 57%.
+     - Section 19.10 names the first synthesis's core, and the run record
+       gives the trial's regions and densities on it.
+     - Trial placement with the congestion map, and the floorplan check.
+   * - DR-94
+     - minor
+     - Section 19.2 changes ``out_width`` to bits [42:32] with a limit of
+       1024, but the interface notes kept the grades' field, so a bench
+       written from them would expect a 600-pixel descriptor to be rejected.
+     - The interface notes, section 3.2, give the derivative's field and
+       check.
+     - The derivative's bench (widths 513 to 1024 accepted, 0, 1025 and 2047
+       rejected).
+   * - DR-95
+     - note
+     - The crossbar's longest wire grows by 25 to 50 um (about 20 ps at SS)
+       with one row of eight banks, and the read command to the outer banks
+       gains the 8-bit tag compare, with no budget for either.
+     - The budget is taken from the trial's path classes. The fallback is a
+       register stage after the crossbar, which makes the credit loop 23
+       cycles and the 1024 x 1024 request 753,664 cycles.
+     - Path classes of the trial at SS (Run record: wide derivative).
+   * - DR-96
+     - note
+     - Slips in section 19.9: chains of about 534 flops with the spare flops,
+       13.4 um2 of tree cells and 448 new write pins needing hold cells.
+     - Corrected in section 19.9.
+     - Scan shift run of the derivative.
 
 2 Checks without a finding
 ==========================
