@@ -1128,6 +1128,17 @@ and the spare cluster count, and found no fault. Its count of the M6 tracks
 over the inner bank columns puts the block's centre at about 57 to 72% of
 the free tracks, the bus included.
 
+The review of the wide derivative recomputed the following and found no
+fault: the descriptor field and the position widths, packing of rows that end
+zero to three pixels into a word at one and two lanes and after a core reset,
+every case of read reuse that could find a stale pair (a new output row, taps
+clamped to one bank, one lane, credit stalls, writes into a tapped bank), the
+capture timing (about 320 of 658 ps), the M6 tracks at the centre (about 50%
+with the 512-bit crossbar against 70% with whole words), one row of banks,
+the macro pins, the IR estimate (about 1.2%), the power estimate (at most
+about 40.6 mW sustained and 2.5 mW idle), the request cycles, the credits,
+and the scan, gating and SLVT shares.
+
 3 Status
 ========
 
