@@ -612,8 +612,8 @@ equivalence: $(LEVEL_FLOW)/final.v $(LEVEL_FILES)
 	$(call check_equivalence,$(TOP),$<,$(LEVEL_SYNTH),$(LEVEL_BUILD)/equivalence,$(LEVEL_FILES))
 
 ci:
-	python3 -m pytest -q tests/test_model.py tests/test_cases.py tests/test_compare_masks.py tests/test_eco_patch.py \
-	    tests/test_area_budget.py tests/test_compare_lef.py tests/test_pin_table.py
+	python3 -m pytest -q tests/test_model.py tests/test_model_wide.py tests/test_cases.py tests/test_compare_masks.py \
+	    tests/test_eco_patch.py tests/test_area_budget.py tests/test_compare_lef.py tests/test_pin_table.py
 	python3 scripts/gate_timing.py --work $(BUILD)/gate_timing/rtl
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) check-route

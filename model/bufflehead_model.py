@@ -15,6 +15,7 @@ STEP_ONE         = 0x10000
 STEP_MIN         = 0x02000
 STEP_MAX         = 0x80000
 OUT_WIDTH_MAX    = 512
+WIDE_WIDTH_MAX   = 1024
 MATRIX_ONE       = 1 << 14
 
 DESCRIPTOR_BEATS = 8
@@ -87,10 +88,21 @@ def _check_signed(name, value, width):
         raise ValueError(f"{name} = {value} does not fit {width} signed bits")
 
 
-def descriptor_beats(d):
+def descriptor_fields(max_out_width=OUT_WIDTH_MAX):
+    # out_width takes the bits that hold the widest row: [41:32] in the
+    # grades, where bit 42 is reserved, and [42:32] in the wide derivative.
+    if max_out_width not in (OUT_WIDTH_MAX, WIDE_WIDTH_MAX):
+        raise ValueError(f"widest output row {max_out_width} is neither "
+                         f"{OUT_WIDTH_MAX} nor {WIDE_WIDTH_MAX}")
+    width = max_out_width.bit_length()
+    return tuple((name, beat, lsb, width if name == "out_width" else size)
+                 for name, beat, lsb, size in DESCRIPTOR_FIELDS)
+
+
+def descriptor_beats(d, max_out_width=OUT_WIDTH_MAX):
     beats = [0] * DESCRIPTOR_BEATS
 
-    for name, beat, lsb, width in DESCRIPTOR_FIELDS:
+    for name, beat, lsb, width in descriptor_fields(max_out_width):
         value = getattr(d, name)
         _check_unsigned(name, value, width)
         beats[beat] |= value << lsb
@@ -109,9 +121,9 @@ def descriptor_beats(d):
     return beats
 
 
-def parse_descriptor(beats):
+def parse_descriptor(beats, max_out_width=OUT_WIDTH_MAX):
     values = {}
-    for name, beat, lsb, width in DESCRIPTOR_FIELDS:
+    for name, beat, lsb, width in descriptor_fields(max_out_width):
         values[name] = (beats[beat] >> lsb) & ((1 << width) - 1)
 
     matrix = [[_to_signed(beats[MATRIX_BEAT + row] >> (MATRIX_WIDTH * column), MATRIX_WIDTH)
@@ -123,11 +135,11 @@ def parse_descriptor(beats):
     return Descriptor(matrix=matrix, offset=offset, **values)
 
 
-def descriptor_ok(d):
+def descriptor_ok(d, max_out_width=OUT_WIDTH_MAX):
     sizes = (d.frame_width, d.frame_height, d.roi_width, d.roi_height, d.out_width, d.out_height)
     if min(sizes) == 0:
         return False
-    if d.out_width > OUT_WIDTH_MAX:
+    if d.out_width > max_out_width:
         return False
     if d.roi_x + d.roi_width > d.frame_width:
         return False
@@ -445,7 +457,7 @@ class Request:
     finished: bool = False
 
 
-def queue_descriptors(desc_beats):
+def queue_descriptors(desc_beats, max_out_width=OUT_WIDTH_MAX):
     requests = []
     pending = []
     for data, last in desc_beats:
@@ -453,8 +465,8 @@ def queue_descriptors(desc_beats):
         if not last and len(pending) < DESCRIPTOR_BEATS:
             continue
         if last and len(pending) == DESCRIPTOR_BEATS:
-            d = parse_descriptor(pending)
-            requests.append(Request(descriptor=d, discarded=not descriptor_ok(d)))
+            d = parse_descriptor(pending, max_out_width)
+            requests.append(Request(descriptor=d, discarded=not descriptor_ok(d, max_out_width)))
         else:
             requests.append(Request(descriptor=None, discarded=True))
         pending = []
@@ -496,8 +508,12 @@ def _frame_source(d, frame):
 
 
 class Engine:
+    def __init__(self, max_out_width=OUT_WIDTH_MAX):
+        descriptor_fields(max_out_width)
+        self.max_out_width = max_out_width
+
     def run(self, desc_beats, pix_beats):
-        requests = queue_descriptors(desc_beats)
+        requests = queue_descriptors(desc_beats, self.max_out_width)
         stream = PixelStream(pix_beats)
 
         for request in requests:
