@@ -1,0 +1,29 @@
+// ----------------------------------------------------------------------------
+// fakeram_256x128.sv    Simulation model of the 256 x 128 SRAM macro
+// ----------------------------------------------------------------------------
+
+module fakeram_256x128 (
+    output logic [127:0] rd_out,
+    input  logic [7:0]   addr_in,
+    input  logic         we_in,
+    input  logic [127:0] wd_in,
+    input  logic         clk,
+    input  logic         ce_in
+);
+
+    logic [127:0] memory [256];
+
+    // The kit model ORs a write into the old word. This one overwrites it,
+    // returns the old word on a read during a write and gives X when disabled.
+    always_ff @(posedge clk) begin
+        if (ce_in) begin
+            if (we_in) begin
+                memory[addr_in] <= wd_in;
+            end
+            rd_out <= memory[addr_in];
+        end else begin
+            rd_out <= 'x;
+        end
+    end
+
+endmodule
