@@ -4,7 +4,9 @@
 # ----------------------------------------------------------------------------
 """Write the testbench vectors of tests/cases from the reference model.
 
-Usage: python3 tests/make_cases.py [--out DIR]
+Usage: python3 tests/make_cases.py [--out DIR] [--wide]
+
+--wide writes the wide derivative's vectors (wide_*) alone.
 """
 
 import argparse
@@ -16,6 +18,8 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
 from model.bufflehead_model import (  # noqa: E402
+    OUT_WIDTH_MAX,
+    WIDE_WIDTH_MAX,
     Descriptor,
     Engine,
     descriptor_beats,
@@ -170,8 +174,9 @@ def cycle_limit(d):
 # ----------------------------------------------------------------------------
 
 class Case:
-    def __init__(self, name):
+    def __init__(self, name, max_out_width=OUT_WIDTH_MAX):
         self.name = name
+        self.max_out_width = max_out_width
         self.descriptors = []
         self.records = []
         self.requests = []
@@ -192,7 +197,7 @@ class Case:
         seed = self.next_seed() if seed is None else seed
         width, height = frame or (d.frame_width, d.frame_height)
         limit = cycle_limit(d) if timed else limit
-        cut = length == 8 and descriptor_ok(d) and height < d.frame_height
+        cut = length == 8 and descriptor_ok(d, self.max_out_width) and height < d.frame_height
         self.requests.append((len(self.descriptors), len(self.records), limit, length, cut))
         self.add_descriptor(d, length - 1, length)
         self.records.append(frame_record(width, height, seed))
@@ -203,7 +208,7 @@ class Case:
         self.add_descriptor(d, last_beat, length)
 
     def add_descriptor(self, d, last_beat=7, length=8):
-        beats = descriptor_beats(d)
+        beats = descriptor_beats(d, self.max_out_width)
         for index in range(length):
             self.descriptors.append((beats[index], int(index == last_beat)))
 
@@ -239,7 +244,7 @@ class Case:
 
     def write(self, out_dir, library=False):
         pixel_beats = [beat for record in self.records for beat in expand(record)]
-        result = Engine().run(self.descriptors, pixel_beats)
+        result = Engine(self.max_out_width).run(self.descriptors, pixel_beats)
         requests = [request_view(item) for item in result.requests]
         if library:
             check_library(self, requests)
@@ -295,9 +300,10 @@ def request_view(item):
 def check_library(case, requests):
     """Requests used one at a time by the testbench must not depend on order."""
     assert len(requests) == len(case.requests)
+    engine = Engine(case.max_out_width)
     for index, (descriptor_index, record_index, _, length, _) in enumerate(case.requests):
-        alone = Engine().run(case.descriptors[descriptor_index:descriptor_index + length],
-                             list(expand(case.records[record_index])))
+        alone = engine.run(case.descriptors[descriptor_index:descriptor_index + length],
+                           list(expand(case.records[record_index])))
         assert [request_view(item) for item in alone.requests] == [requests[index]]
 
 
@@ -515,8 +521,8 @@ def good(index):
     return whole(*frame, out, fmt=index & 1, matrix=YCBCR, offset=YCBCR_OFFSET)
 
 
-def case_errors():
-    case = Case("errors")
+def case_errors(name="errors", max_out_width=OUT_WIDTH_MAX):
+    case = Case(name, max_out_width)
     count = 0
 
     def goods(number):
@@ -531,7 +537,7 @@ def case_errors():
     base = whole(16, 4, (8, 2))
     failures = [("frame_width", 0), ("frame_height", 0), ("roi_width", 0),
                 ("roi_height", 0), ("out_width", 0), ("out_height", 0),
-                ("out_width", 513), ("roi_x", 1), ("roi_y", 1),
+                ("out_width", max_out_width + 1), ("roi_x", 1), ("roi_y", 1),
                 ("step_x", STEP_MIN - 1), ("step_x", STEP_MAX + 1),
                 ("step_y", STEP_MIN - 1), ("step_y", STEP_MAX + 1)]
     for field, value in failures:
@@ -707,6 +713,157 @@ def case_load_meet():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Wide derivative
+# ----------------------------------------------------------------------------
+
+def bound_cycles(d):
+    """Cycles of a request at two lanes: input beats, pair commands and reads at the credit rate."""
+    pairs = (d.out_width + 1) // 2
+    beats = (d.frame_width + 7) // 8 * d.frame_height
+    return max(beats, len(needed_rows(d)) * pairs, -(-d.out_height * pairs * 22 // 16))
+
+
+# Request numbers of the pair sent back to back in the wide_large vectors
+WIDE_PAIR = 3
+
+
+def case_wide_large():
+    """Requests sent alone at full rate and timed, then two sent back to back.
+
+    The pair's limit word holds the limit of both together, from the first
+    beat of the first frame to the last output beat of the second.
+    """
+    case = Case("wide_large", WIDE_WIDTH_MAX)
+
+    # The sustained case's shape at 1024 pixels, with its 16,384 pair commands
+    d = whole(2048, 32, (1024, 16), fmt=0, matrix=NORMALIZE, offset=NORMALIZE_OFFSET)
+    case.request(d, seed=0x8005, limit=bound_cycles(d) + REQUEST_SLACK)
+
+    d = make((200, 10), (40, 1, 128, 8), (1024, 8), step=(STEP_MIN, ONE), matrix=YCBCR,
+             offset=YCBCR_OFFSET)
+    case.request(d, limit=bound_cycles(d) + REQUEST_SLACK)
+
+    # Step 8 across the widest frame, whose width field has 13 bits
+    d = whole(8191, 3, (1024, 1), step=(STEP_MAX, 2 * ONE), fmt=0)
+    case.request(d, limit=bound_cycles(d) + REQUEST_SLACK)
+
+    assert len(case.requests) == WIDE_PAIR
+    first = whole(1024, 8, (1024, 4), step=(ONE, 2 * ONE), fmt=0, matrix=NORMALIZE,
+                  offset=NORMALIZE_OFFSET)
+    second = whole(256, 8, (128, 4), matrix=YCBCR, offset=YCBCR_OFFSET)
+    case.request(first, limit=bound_cycles(first) + REQUEST_SLACK)
+    case.request(second, limit=bound_cycles(first) + bound_cycles(second) + REQUEST_SLACK)
+    return case
+
+
+def case_wide_edges():
+    case = Case("wide_edges", WIDE_WIDTH_MAX)
+    narrow = iter([(1, 1), (2, 3), (3, 2), (4, 5), (5, 4), (7, 3), (128, 2), (257, 3), (511, 2),
+                   (512, 2), (6, 2), (9, 1)])
+
+    def narrow_request():
+        width, height = next(narrow)
+        case.request(whole(width + 3, height + 1, (width, height), fmt=width & 1, matrix=YCBCR,
+                           offset=YCBCR_OFFSET))
+
+    # Rows that end one, two and three pixels into a word and on a word end
+    for width in (513, 514, 515, 516, 1021, 1022, 1023, 1024):
+        case.request(whole(width, 3, (width, 2), step=(ONE, 0x18000), fmt=width & 1))
+        narrow_request()
+
+    # Widths across the range, upscaled and downscaled
+    for roi_width, out_width, fmt in ((100, 600, 0), (1400, 640, 1), (350, 700, 0), (767, 767, 1),
+                                      (2000, 768, 0), (801, 801, 1), (225, 900, 0), (1920, 960, 1),
+                                      (4000, 1000, 0)):
+        case.request(make((roi_width + 11, 5), (7, 1, roi_width, 3), (out_width, 2), fmt=fmt,
+                          matrix=NORMALIZE, offset=NORMALIZE_OFFSET))
+    narrow_request()
+
+    # ROIs against the right edge of wide frames, the widest among them
+    case.request(make((3000, 5), (1500, 1, 1500, 3), (1000, 2)))
+    case.request(make((8191, 2), (7161, 0, 1030, 2), (1024, 1), fmt=0))
+    case.request(make((2000, 3), (1900, 0, 100, 3), (800, 2), step=(STEP_MIN, 0x18000)))
+    narrow_request()
+
+    # Reads outnumber pair commands in a vertical upscale of a full row
+    case.request(whole(1024, 2, (1024, 4), step=(ONE, 0x8000), fmt=0, matrix=YCBCR,
+                       offset=YCBCR_OFFSET))
+    narrow_request()
+    return case
+
+
+def case_wide_errors():
+    case = case_errors("wide_errors", WIDE_WIDTH_MAX)
+
+    def wide_good(seed):
+        case.request(whole(1024, 3, (1024, 2), step=(ONE, 0x18000), fmt=seed & 1))
+
+    # out_width above 1024, all eleven bits of it, and 0, each with a frame
+    # that a good request of its sizes would take
+    for out_width, frame in ((1025, (1100, 3)), (2047, (2100, 2)), (0, (1024, 2))):
+        d = whole(*frame, (1024, 2))
+        d.out_width = out_width
+        assert not descriptor_ok(d, WIDE_WIDTH_MAX)
+        case.request(d)
+        wide_good(out_width)
+
+    # Stream faults in wide rows
+    case.descriptor(whole(1024, 4, (1024, 2), fmt=0))
+    case.beats(1024, 4, early_last={1: 70})
+    wide_good(1)
+    case.request(whole(1024, 6, (1024, 3)), frame=(1024, 3))
+    wide_good(2)
+    return case
+
+
+def random_wide_descriptor(rng):
+    # Two in three requests are wider than the grades allow
+    if rng.randrange(3):
+        out_width = rng.randrange(OUT_WIDTH_MAX + 1, WIDE_WIDTH_MAX + 1)
+    else:
+        out_width = rng.randrange(1, OUT_WIDTH_MAX + 1)
+    roi_width = min(8191, max(1, int(out_width * 2.0 ** rng.uniform(-3.0, 3.0))))
+    frame_width = min(8191, roi_width + rng.randrange(64))
+    frame_height = rng.randrange(1, 13)
+    roi_height = rng.randrange(1, frame_height + 1)
+    roi_x = rng.randrange(0, frame_width - roi_width + 1)
+    roi_y = rng.randrange(0, frame_height - roi_height + 1)
+    step_x = min(STEP_MAX, max(STEP_MIN, step_for(roi_width, out_width) + rng.randrange(-2, 3)))
+    step_y = random_step(rng)
+    out_height = min(12, max(1, roi_height * ONE // step_y + rng.randrange(-2, 3)))
+    matrix, offset = random_matrix(rng)
+    return make((frame_width, frame_height), (roi_x, roi_y, roi_width, roi_height),
+                (out_width, out_height), step=(step_x, step_y),
+                fmt=rng.randrange(2), matrix=matrix, offset=offset)
+
+
+def case_wide_random(seed):
+    rng = random.Random(0x57 * 1000 + seed)
+    case = Case(f"wide_random_{seed}", WIDE_WIDTH_MAX)
+    case.seed = seed
+    budget = 20000
+    last_ok = False
+    while budget > 0:
+        d = random_wide_descriptor(rng)
+        if rng.randrange(10) == 0:
+            if rng.randrange(2):
+                d.out_width = rng.choice([0, WIDE_WIDTH_MAX + 1 + rng.randrange(WIDE_WIDTH_MAX)])
+            else:
+                d = break_descriptor(rng, d)
+                d.out_width = min(d.out_width, WIDE_WIDTH_MAX)
+        cost = work_cycles(d)
+        if cost > budget and case.requests:
+            break
+        budget -= cost
+        case.request(d)
+        last_ok = descriptor_ok(d, WIDE_WIDTH_MAX)
+
+    if not last_ok:
+        case.request(whole(20, 6, (10, 3)))
+    return case
+
+
 CASES = [
     (case_workload, True), (case_large, True), (case_limits, True), (case_idle, True), (lambda: case_random(1), False),
     (lambda: case_random(2), False), (lambda: case_random(3), False),
@@ -715,13 +872,19 @@ CASES = [
     (case_load_meet, True), (case_held_beat, False),
 ]
 
+WIDE_CASES = [
+    (case_wide_large, True), (case_wide_edges, False), (case_wide_errors, False),
+    (lambda: case_wide_random(1), False), (lambda: case_wide_random(2), False),
+]
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--wide", action="store_true", help="the wide derivative's vectors alone")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
-    for build, library in CASES:
+    for build, library in WIDE_CASES if args.wide else CASES + WIDE_CASES:
         case = build()
         result = case.write(args.out, library=library)
         print(f"{case.name:16s} requests {len(result.requests):3d}  "
