@@ -26,8 +26,10 @@ MEETS_LINE = re.compile(r"^FIGURE load_meets (\d+)$", re.M)
 # The run built to bring both loads onto the queue's read port in one cycle
 MEET_RUN = "test=load_meet"
 MODULE = re.compile(r"^module\s+(\w+).*?^endmodule\s*\n?", re.S | re.M)
-# The clock of the grade being judged, from its design description
-PERIOD_NS = json.loads((ROOT / os.environ.get("DESIGN_JSON", "design.json")).read_text())["clocks"][0]["period_ns"]
+# The clock and macros of the grade being judged, from its design description
+DESIGN = json.loads((ROOT / os.environ.get("DESIGN_JSON", "design.json")).read_text())
+PERIOD_NS = DESIGN["clocks"][0]["period_ns"]
+DEFINES = {**(DESIGN.get("defines") or {}), **(DESIGN["bench"].get("defines") or {})}
 
 
 class CannotRun(Exception):
@@ -120,9 +122,14 @@ def write_files(work, design, gate_cells, source, rtl):
                      ".core_reset(core_reset), .h_wants(h_wants), .v_wants(v_wants), "
                      ".read_issue(read_issue));\n")
     binds.write_text("".join(lines))
+
+    # Every macro model of the source folder, which holds the grade's own
     bench = [str(source / path) for path in json.loads((ROOT / "design.json").read_text())["bench"]["files"]]
+    models = sorted(str(path) for path in (source / "tb/sram").glob("*.sv"))
+    if not models:
+        raise CannotRun(f"no macro models in {source / 'tb/sram'}")
     files = work / "files.f"
-    sources = ([path for path in bench if "/tb/sram/" in path] + design
+    sources = ([f"+define+{name}={value}" for name, value in DEFINES.items()] + models + design
                + [path for path in bench if "/tb/sram/" not in path]
                + [str(source / "tb/gate_monitor.sv"), str(binds)])
     files.write_text("\n".join(sources) + "\n")

@@ -19,7 +19,8 @@ CELL_MODELS = [
     "asap7sc7p5t_SEQ_RVT_TT_220101.v",
     "empty.v",
 ]
-SRAM_MODELS = ["tb/sram/fakeram_256x64.sv", "tb/sram/fakeram7_64x256.sv"]
+# The grades' macro models, then the wide derivative's
+SRAM_FOLDERS = ["tb/sram", "tb/wide"]
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
 
 
@@ -125,6 +126,21 @@ def write_cell_models(path):
                     out.write("\n`endcelldefine\n")
 
 
+def sram_models(netlist):
+    """Simulation model of each SRAM macro that the netlist instantiates."""
+    masters = sorted(set(re.findall(r"^\s*(fakeram\w+)\s", open(netlist).read(), re.M)))
+    if not masters:
+        raise ScanError(f"no SRAM macro in {netlist}")
+    models = []
+    for master in masters:
+        found = [path for path in (os.path.join(folder, f"{master}.sv") for folder in SRAM_FOLDERS)
+                 if os.path.exists(path)]
+        if not found:
+            raise ScanError(f"no simulation model of {master} in {', '.join(SRAM_FOLDERS)}")
+        models.append(found[0])
+    return models
+
+
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
@@ -132,7 +148,7 @@ def write_cell_models(path):
 def simulate(work, netlist, cells, chains):
     files = os.path.join(work, "files.f")
     with open(files, "w") as out:
-        out.write("\n".join([cells, *SRAM_MODELS, netlist, "tb/scan_shift_tb.sv"]) + "\n")
+        out.write("\n".join([cells, *sram_models(netlist), netlist, "tb/scan_shift_tb.sv"]) + "\n")
     plusargs = [f"+chains={len(chains)}"]
     for index, (flops, _, inversions) in enumerate(chains):
         plusargs += [f"+length{index}={len(flops)}", f"+invert{index}={inversions % 2}"]

@@ -31,8 +31,10 @@ if [[ -n $netlist ]]; then
     [[ -f $netlist ]] || fail "no netlist $netlist"
     python3 -c 'import sys; sys.path.insert(0, "scripts"); import scan_shift; scan_shift.write_cell_models(sys.argv[1])' \
         "$work/cells.v" || fail "no cell models"
-    printf '%s\n' "$work/cells.v" tb/sram/fakeram_256x64.sv tb/sram/fakeram7_64x256.sv \
-        "$netlist" scripts/xcheck.sv > "$work/files.f"
+    models=$(python3 -c 'import sys; sys.path.insert(0, "scripts"); import scan_shift; print(*scan_shift.sram_models(sys.argv[1]))' \
+        "$netlist") || fail "no SRAM models"
+    # shellcheck disable=SC2086
+    printf '%s\n' "$work/cells.v" $models "$netlist" scripts/xcheck.sv > "$work/files.f"
 else
     # The kit's clock gate model relies on timing checks, so the behavioural
     # model from the testbench stands in for it.
