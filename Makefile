@@ -783,6 +783,58 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
 eco-synth: $(ECO_NETLIST)
 
 # ----------------------------------------------------------------------------
+# Wide derivative's testbench
+# ----------------------------------------------------------------------------
+
+# The derivative's bench is the release 1.2 bench with runs of 1024-pixel rows
+# added by a patch. It is built with the 256x128 macro's model in a copy of
+# the release 1.2 sources, whose RTL takes BUFFLEHEAD_MAX_OUT_WIDTH from
+# design_wide.json.
+WIDE_SRC         := $(BUILD)/wide/src
+WIDE_DESIGN      := design_wide.json
+WIDE_PATCH       := tb/wide/testbench.patch
+WIDE_LANES1_RUNS := test=wide_large test=wide_edges test=wide_errors test=wide_random,seed=1
+
+.PHONY: wide-sources wide-vectors wide-bench wide-bench-simulator wide-bench-lanes1 wide-gate-timing-rtl
+
+$(WIDE_SRC)/files.f: $(ECO_SRC)/files.f $(WIDE_PATCH) tb/wide/fakeram_256x128.sv
+	rm -rf $(WIDE_SRC)
+	mkdir -p $(WIDE_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(WIDE_SRC)/
+	cp tb/wide/fakeram_256x128.sv $(WIDE_SRC)/tb/sram/
+	patch -p1 -s --no-backup-if-mismatch -d $(WIDE_SRC) < $(WIDE_PATCH)
+	sed 's#^$(ECO_SRC)/#$(WIDE_SRC)/#' $(ECO_SRC)/files.f > $@
+
+wide-sources: $(WIDE_SRC)/files.f
+
+# Writes the derivative's vectors alone; make_cases.py without --wide writes
+# every vector of tests/cases.
+wide-vectors:
+	python3 tests/make_cases.py --wide
+
+# The sign-off runs in Verilator, then in the simulator
+wide-bench: wide-sources
+	DESIGN_JSON=$(WIDE_DESIGN) tb/run.sh verilator
+	@grep -h '^FIGURE wide_' $(BUILD)/tb/verilator/test_wide_large.log
+
+wide-bench-simulator: wide-sources
+	DESIGN_JSON=$(WIDE_DESIGN) tb/run.sh simulator
+	@grep -h '^FIGURE wide_' $(BUILD)/tb/simulator/test_wide_large.log
+
+# The short runs of 1024-pixel rows at LANES = 1, without the request cycle
+# limits, which are stated for two lanes
+wide-bench-lanes1: wide-sources
+	DESIGN_JSON=$(WIDE_DESIGN) tb/run.sh simulator --lanes 1 $(WIDE_LANES1_RUNS)
+
+# Clock gates closed between requests on the derivative's RTL, in the
+# release's runs and between the requests of 1024-pixel rows sent alone
+WIDE_GATE_RUNS := $(GATE_RUNS_eco) wide_large
+
+wide-gate-timing-rtl: wide-sources
+	DESIGN_JSON=$(WIDE_DESIGN) python3 scripts/gate_timing.py --source $(WIDE_SRC) --runs $(WIDE_GATE_RUNS) \
+	    --work $(BUILD)/wide/gate_timing/rtl
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
