@@ -22,6 +22,7 @@ from model.bufflehead_model import (  # noqa: E402
     WIDE_WIDTH_MAX,
     Descriptor,
     Engine,
+    axis_plan,
     descriptor_beats,
     descriptor_ok,
     needed_rows,
@@ -717,11 +718,27 @@ def case_load_meet():
 # Wide derivative
 # ----------------------------------------------------------------------------
 
-def bound_cycles(d):
-    """Cycles of a request at two lanes: input beats, pair commands and reads at the credit rate."""
-    pairs = (d.out_width + 1) // 2
-    beats = (d.frame_width + 7) // 8 * d.frame_height
-    return max(beats, len(needed_rows(d)) * pairs, -(-d.out_height * pairs * 22 // 16))
+def sequence_cycles(requests):
+    """Cycles of requests sent back to back at two lanes, the source valid and the sink ready.
+
+    The horizontal side takes each request's input beats and pair commands in
+    turn. A request's reads start once the rows of its first output row are
+    written and the reads before it are done, and they run at the credit rate
+    of 16 in 22 cycles. Its last output row is read only after its last row is
+    written, so a request alone takes the reads of one output row beyond its
+    horizontal work.
+    """
+    horizontal = reads = 0
+    for d in requests:
+        pairs = (d.out_width + 1) // 2
+        beats = (d.frame_width + 7) // 8
+        rows = needed_rows(d)
+        first = [row for row in rows if row <= axis_plan(d.step_y, 1, d.roi_height)[0][3]]
+        row_reads = -(-pairs * 22 // 16)
+        start = horizontal + max((d.roi_y + first[-1] + 1) * beats, len(first) * pairs)
+        horizontal += max(d.frame_height * beats, len(rows) * pairs)
+        reads = max(max(reads, start) + d.out_height * row_reads, horizontal + row_reads)
+    return reads
 
 
 # Request numbers of the pair sent back to back in the wide_large vectors
@@ -738,22 +755,22 @@ def case_wide_large():
 
     # The sustained case's shape at 1024 pixels, with its 16,384 pair commands
     d = whole(2048, 32, (1024, 16), fmt=0, matrix=NORMALIZE, offset=NORMALIZE_OFFSET)
-    case.request(d, seed=0x8005, limit=bound_cycles(d) + REQUEST_SLACK)
+    case.request(d, seed=0x8005, limit=sequence_cycles([d]) + REQUEST_SLACK)
 
     d = make((200, 10), (40, 1, 128, 8), (1024, 8), step=(STEP_MIN, ONE), matrix=YCBCR,
              offset=YCBCR_OFFSET)
-    case.request(d, limit=bound_cycles(d) + REQUEST_SLACK)
+    case.request(d, limit=sequence_cycles([d]) + REQUEST_SLACK)
 
     # Step 8 across the widest frame, whose width field has 13 bits
     d = whole(8191, 3, (1024, 1), step=(STEP_MAX, 2 * ONE), fmt=0)
-    case.request(d, limit=bound_cycles(d) + REQUEST_SLACK)
+    case.request(d, limit=sequence_cycles([d]) + REQUEST_SLACK)
 
     assert len(case.requests) == WIDE_PAIR
     first = whole(1024, 8, (1024, 4), step=(ONE, 2 * ONE), fmt=0, matrix=NORMALIZE,
                   offset=NORMALIZE_OFFSET)
     second = whole(256, 8, (128, 4), matrix=YCBCR, offset=YCBCR_OFFSET)
-    case.request(first, limit=bound_cycles(first) + REQUEST_SLACK)
-    case.request(second, limit=bound_cycles(first) + bound_cycles(second) + REQUEST_SLACK)
+    case.request(first, limit=sequence_cycles([first]) + REQUEST_SLACK)
+    case.request(second, limit=sequence_cycles([first, second]) + REQUEST_SLACK)
     return case
 
 
