@@ -82,12 +82,14 @@ def table_rules(rows):
 # Sources
 # ============================================================================
 
+# The design description names the RTL files, which the source folder holds
+# in its rtl folder.
 def rtl_sources(replacements, source):
-    design = json.loads((ROOT / "design.json").read_text())
     named = {Path(path).name: path for path in replacements}
     sources = [str(source / "tb/ICGx1_ASAP7_75t_R.sv")]
-    for path in design["files"]:
-        sources.append(named.pop(Path(path).name, str(source / path)))
+    for path in DESIGN["files"]:
+        name = Path(path).name
+        sources.append(named.pop(name, str(source / "rtl" / name)))
     if named:
         raise CannotRun(f"no design source named {', '.join(named)}")
     missing = [path for path in sources if not Path(path).exists()]
