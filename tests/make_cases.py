@@ -33,6 +33,7 @@ from model.bufflehead_model import (  # noqa: E402
 # ----------------------------------------------------------------------------
 
 MASK32 = 0xFFFF_FFFF
+MASK64 = (1 << 64) - 1
 ONE = 0x10000
 STEP_MIN = 0x02000
 STEP_MAX = 0x80000
@@ -170,6 +171,15 @@ def cycle_limit(d):
     return command_cycles(d) + REQUEST_SLACK
 
 
+def reserved_bits(max_out_width):
+    """Bits of each descriptor beat that no field uses."""
+    full = Descriptor(frame_width=0x1FFF, frame_height=0x1FFF, roi_x=0x1FFF, roi_y=0x1FFF,
+                      roi_width=0x1FFF, roi_height=0x1FFF, out_width=2 * max_out_width - 1,
+                      out_height=0x1FFF, step_x=0xFFFFF, step_y=0xFFFFF, format=1,
+                      matrix=[[-1] * 3 for _ in range(3)], offset=[-1] * 3)
+    return [~word & MASK64 for word in descriptor_beats(full, max_out_width)]
+
+
 # ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
@@ -188,19 +198,20 @@ class Case:
         self.seed = (self.seed * 75 + 74) % 0x7FF1 + 1
         return self.seed
 
-    def request(self, d, seed=None, frame=None, timed=False, limit=0, length=8):
+    def request(self, d, seed=None, frame=None, timed=False, limit=0, length=8, reserved=False):
         """One descriptor and its well-formed frame (frame = sent size).
 
         A length below 8 ends the descriptor with desc_last on its beat
         length - 1, which queues it to be discarded. A frame of fewer rows
         than the descriptor's stays open until the next pix_tuser beat.
+        reserved sets every bit that no field uses.
         """
         seed = self.next_seed() if seed is None else seed
         width, height = frame or (d.frame_width, d.frame_height)
         limit = cycle_limit(d) if timed else limit
         cut = length == 8 and descriptor_ok(d, self.max_out_width) and height < d.frame_height
         self.requests.append((len(self.descriptors), len(self.records), limit, length, cut))
-        self.add_descriptor(d, length - 1, length)
+        self.add_descriptor(d, length - 1, length, reserved)
         self.records.append(frame_record(width, height, seed))
 
     def descriptor(self, d, last_beat=7, length=8):
@@ -208,8 +219,10 @@ class Case:
         self.regular = False
         self.add_descriptor(d, last_beat, length)
 
-    def add_descriptor(self, d, last_beat=7, length=8):
+    def add_descriptor(self, d, last_beat=7, length=8, reserved=False):
         beats = descriptor_beats(d, self.max_out_width)
+        if reserved:
+            beats = [word | unused for word, unused in zip(beats, reserved_bits(self.max_out_width))]
         for index in range(length):
             self.descriptors.append((beats[index], int(index == last_beat)))
 
@@ -807,6 +820,11 @@ def case_wide_edges():
     case.request(whole(1024, 2, (1024, 4), step=(ONE, 0x8000), fmt=0, matrix=YCBCR,
                        offset=YCBCR_OFFSET))
     narrow_request()
+
+    # Reserved bits set, bits 47:43 of beat 1 above the wide field and bit 63
+    # of beat 7 among them
+    case.request(whole(1030, 3, (1023, 2), fmt=0), reserved=True)
+    case.request(whole(20, 3, (12, 2)), reserved=True)
     return case
 
 
