@@ -655,8 +655,8 @@ equivalence: $(LEVEL_FLOW)/final.v $(LEVEL_FILES)
 	$(call check_equivalence,$(TOP),$<,$(LEVEL_SYNTH),$(LEVEL_BUILD)/equivalence,$(LEVEL_FILES))
 
 ci:
-	python3 -m pytest -q tests/test_model.py tests/test_cases.py tests/test_compare_masks.py tests/test_eco_patch.py \
-	    tests/test_area_budget.py tests/test_compare_lef.py tests/test_pin_table.py
+	python3 -m pytest -q tests/test_model.py tests/test_model_wide.py tests/test_cases.py tests/test_compare_masks.py \
+	    tests/test_eco_patch.py tests/test_area_budget.py tests/test_compare_lef.py tests/test_pin_table.py
 	python3 scripts/gate_timing.py --work $(BUILD)/gate_timing/rtl
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) check-route
@@ -846,6 +846,58 @@ release12-equivalence: $(RELEASE12_NETLIST) $(ECO_NETLIST)
 	    echo "the synthesis netlist differs from release 1.2's"; \
 	fi
 	$(call check_equivalence,$(TOP),$(RELEASE12_NETLIST),$(RELEASE12_TREE)/build/eco/synth,$(BUILD)/release12/equivalence,$(ECO_SRC)/files.f)
+
+# ----------------------------------------------------------------------------
+# Wide derivative's testbench
+# ----------------------------------------------------------------------------
+
+# The derivative's bench is the release 1.2 bench with runs of 1024-pixel rows
+# added by a patch. It is built with the 256x128 macro's model in a copy of
+# the release 1.2 sources, whose RTL takes BUFFLEHEAD_MAX_OUT_WIDTH from
+# design_wide.json.
+WIDE_SRC         := $(BUILD)/wide/src
+WIDE_DESIGN      := design_wide.json
+WIDE_PATCH       := tb/wide/testbench.patch
+WIDE_LANES1_RUNS := test=wide_large test=wide_edges test=wide_errors test=wide_random,seed=1
+
+.PHONY: wide-sources wide-vectors wide-bench wide-bench-simulator wide-bench-lanes1 wide-gate-timing-rtl
+
+$(WIDE_SRC)/files.f: $(ECO_SRC)/files.f $(WIDE_PATCH) tb/wide/fakeram_256x128.sv
+	rm -rf $(WIDE_SRC)
+	mkdir -p $(WIDE_SRC)
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(WIDE_SRC)/
+	cp tb/wide/fakeram_256x128.sv $(WIDE_SRC)/tb/sram/
+	patch -p1 -s --no-backup-if-mismatch -d $(WIDE_SRC) < $(WIDE_PATCH)
+	sed 's#^$(ECO_SRC)/#$(WIDE_SRC)/#' $(ECO_SRC)/files.f > $@
+
+wide-sources: $(WIDE_SRC)/files.f
+
+# Writes the derivative's vectors alone; make_cases.py without --wide writes
+# every vector of tests/cases.
+wide-vectors:
+	python3 tests/make_cases.py --wide
+
+# The sign-off runs in Verilator, then in the simulator
+wide-bench: wide-sources
+	DESIGN_JSON=$(WIDE_DESIGN) tb/run.sh verilator
+	@grep -h '^FIGURE wide_' $(BUILD)/tb/verilator/test_wide_large.log
+
+wide-bench-simulator: wide-sources
+	DESIGN_JSON=$(WIDE_DESIGN) tb/run.sh simulator
+	@grep -h '^FIGURE wide_' $(BUILD)/tb/simulator/test_wide_large.log
+
+# The short runs of 1024-pixel rows at LANES = 1, without the request cycle
+# limits, which are stated for two lanes
+wide-bench-lanes1: wide-sources
+	DESIGN_JSON=$(WIDE_DESIGN) tb/run.sh simulator --lanes 1 $(WIDE_LANES1_RUNS)
+
+# Clock gates closed between requests on the derivative's RTL, in the
+# release's runs and between the requests of 1024-pixel rows sent alone
+WIDE_GATE_RUNS := $(GATE_RUNS_eco) wide_large
+
+wide-gate-timing-rtl: wide-sources
+	DESIGN_JSON=$(WIDE_DESIGN) python3 scripts/gate_timing.py --source $(WIDE_SRC) --runs $(WIDE_GATE_RUNS) \
+	    --work $(BUILD)/wide/gate_timing/rtl
 
 # ----------------------------------------------------------------------------
 # Sign-off
