@@ -16,10 +16,11 @@ set_clock_uncertainty -hold  8  [all_clocks]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
-# On-chip variation, and more on the SRAMs, whose Liberty is a typical view
+# On-chip variation, and more on the SRAMs, whose Liberty is a typical view.
+# The pattern takes the line buffer macro of every grade and derivative.
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
-set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
+set sram_cells [get_lib_cells {*/fakeram*}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
 
