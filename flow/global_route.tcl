@@ -17,6 +17,9 @@ estimate_parasitics -global_routing
 repair_design_in_both_modes
 repair_timing -setup -setup_margin $route_setup_margin
 repair_hold $hold_margin
+if {$repair_after_hold} {
+    repair_design_in_both_modes
+}
 
 detailed_placement
 check_placement -verbose

@@ -175,6 +175,10 @@ set route_adjustment      0.10
 # slack came out 8.6 ps with a 5 ps aim and the smaller tree
 set route_setup_margin    15
 
+# Design repair once more after hold repair, for the delay cells that hold
+# repair puts on long nets
+set repair_after_hold     0
+
 # Cells whose paths keep this much setup slack at SS go to the slower
 # flavour of each step on the routed layout, as long as the worst slack
 # stays above the floor, in ps. Only a layout that sets them runs that stage.

@@ -70,6 +70,14 @@ set bus_entry_delays      {HB4xp67_ASAP7_75t_R 45}
 set eco_hold_setup_guard  15
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# In run 59 an HB1 delay cell drove the write data pins of both descriptor
+# macros, 50 um apart, at 0.45 ns of slew at SS against the 0.32 ns limit.
+set repair_after_hold     1
+
+# ----------------------------------------------------------------------------
 # Routed layout
 # ----------------------------------------------------------------------------
 
