@@ -684,6 +684,14 @@ ci:
 	$(MAKE) GRADE=compact compare-lef
 	$(MAKE) GRADE=compact check-spares
 	$(MAKE) GRADE=compact equivalence
+	$(MAKE) wide-sources
+	signoff run signoff/$(TOP)_wide.toml --only lock,design --out $(BUILD)/signoff-ci-wide
+	$(MAKE) GRADE=wide check-route
+	$(MAKE) GRADE=wide early
+	$(MAKE) GRADE=wide check-floorplan
+	$(MAKE) GRADE=wide compare-lef
+	$(MAKE) GRADE=wide check-spares
+	$(MAKE) GRADE=wide equivalence
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -946,7 +954,7 @@ signoff-wide:
 GRADE_CHECKS := compare-lef check-route scan-shift xcheck xcheck-netlist gate-timing check-spares targets views \
                 $(if $(filter compact wide,$(GRADE)),check-floorplan)
 
-signoff-grade: base-threads final eco-sources
+signoff-grade: base-threads final eco-sources $(if $(filter wide,$(GRADE)),wide-sources)
 	@test "$(GRADE)" != 1475 || { echo "signoff-grade judges another grade: make signoff-1600, signoff-compact or signoff-wide"; exit 1; }
 	@status=0; \
 	$(MAKE) --no-print-directory GRADE=$(GRADE) check-base || status=1; \
