@@ -13,7 +13,7 @@ import pya
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
 lef_files = (
     [platform + "/lef/asap7sc7p5t_28_%s_1x_220121a.lef" % flavor for flavor in ("L", "SL", "R")]
-    + [platform + "/lef/%s.lef" % master for master in ("fakeram_256x64", "fakeram7_64x256")]
+    + [platform + "/lef/%s.lef" % master for master in ("fakeram_256x64", "fakeram_256x128", "fakeram7_64x256")]
 )
 
 # ============================================================================
