@@ -11,7 +11,8 @@ Every run below is of the full-size block at ``LANES`` = 2, timed at SS
 specification's uncertainty. Slack is in ps and TNS in ns. The hold column
 gives the worst hold slack of both modes once the shift-mode repair exists
 (run 7 on). Areas are in um2, standard cells apart from the ten macros,
-which take 8,730 um2 in every run. Placed cells count every standard cell of
+which take 8,730 um2 in every run of the grades and 14,348 um2 in the wide
+derivative's. Placed cells count every standard cell of
 the layout except taps and fillers, so repair, clock tree and hold cells are
 in and the macros are not. The record column names the file in this folder that explains the run.
 
@@ -73,6 +74,12 @@ Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    St
 52    d1f9960  final views         +11.1    0.0      +10.0   2         0      12,283      8,730     77,639  4,449   compact
 53    6a84b0d  final views         +11.1    0.0      +10.0   2         0      12,283      8,730     77,639  4,449   compact
 54    e820110  sign-off, release   +13.8    0.0      +7.4    2         0      12,283      8,730     77,639  4,449   compact
+55    9bbe481  final views         -25.9    -1.4     +10.0   n/r       0      n/r         14,348    n/r     n/r     wide
+56    9bbe481  final views         +11.1    0.0      +10.0   2         0      12,984      14,348    82,334  5,376   wide
+57    9bbe481  hold ECO            +11.8    0.0      n/r     32        0      13,040      14,348    82,069  5,074   wide
+58    ad6275d  final views         +11.6    0.0      +9.9    3         0      13,003      14,348    82,420  5,537   wide
+59    51ace09  final views         +11.4    0.0      +10.0   1         0      12,965      14,348    81,906  5,016   wide
+60    b4b8939  final views         +11.4    0.0      +10.0   8         0      12,965      14,348    81,898  4,998   wide
 ====  =======  ==================  =======  =======  ======  ========  =====  ==========  ========  ======  ======  =======================
 
 Runs 1 to 3 have no timing repair and ideal clocks. Run 5 is run 4 with
@@ -156,3 +163,11 @@ global routing, all with free tracks, where the earlier rows count those
 without free tracks. Run 53 is the derivative's layout from commit 6a84b0d
 on, the DEF of its digest, and run 54 is ``make signoff-compact`` from a
 clean checkout of commit e820110, the release run of release 1.4.
+
+Runs 55 to 60 are of the wide derivative at 678 ps, in its 45,370 um2
+outline with eight 256x128 line buffer banks (Run record: wide derivative).
+Runs 55 to 57 were built from the named commit with the derivative's layout
+settings in the working tree, and their figures marked n/r were overwritten
+before they were read. Run 57's final stage failed on a resized spare flop.
+All six give the flow's own slack. Run 60 is the derivative's layout from
+commit b4b8939 on, the DEF of its digest.

@@ -1,0 +1,213 @@
+.. ----------------------------------------------------------------------------
+.. wide.rst    Run record: the wide derivative
+.. ----------------------------------------------------------------------------
+
+=================================
+Run record: wide derivative
+=================================
+
+1. Outline and floorplan
+========================
+
+The wide derivative was laid out from the release 1.2 sources with
+``MAX_OUT_WIDTH`` = 1024 (``make GRADE=wide final``, eight threads). Its
+first synthesis has 68,213 cells and 17,032 registers. The floorplan stage
+counts 17,024 flops as scan flops, 11,701.4 um2 of standard cells and
+14,348.0 um2 of macros, which at 60% give a core of 43,415.7 um2. The 2:1
+core on whole sites and rows is 294.678 x 147.42 um (546 rows), in a die of
+298.998 x 151.74 um (45,370 um2), and it is frozen in
+``flow/settings_wide.tcl``. The floorplan check reads a starting utilization
+of 60.4% with the well taps.
+
+The banks are 84 um tall, 86 um with the halo above them, so they stand in
+one row against the south edge under a north band of 61.4 um. The table
+gives the widths across the core, west to east, each from macro edge to
+macro edge as in the grades.
+
+================================  =========  ====================================
+Stretch                           Width      Holds
+================================  =========  ====================================
+West band                         20.0 um    bus stage 1, APB, resets, pixel input
+Banks 0 and 1 (MY, R0)            16.72 um   each bank
+Pin channel (four)                14.0 um    two banks' registers and hold cells
+Backs of two pairs (two)          4.0 um     the halos alone
+Filter channel                    22.0 um    crossbar, vertical filter
+East region                       21.67 um   descriptor port, bus stage 2
+Descriptor macros                 33.25 um   descriptor queue, stacked R0
+================================  =========  ====================================
+
+The pin channels keep the width of the grades, and their rows stand 84 um
+tall with an end cap at both ends. The horizontal filter, the sequencer, the
+colour matrix, the conversion and the tensor output take the north band.
+After detailed placement the north band and the bank row are 52% filled,
+the west band 38% and the east region 40%. The pins come from
+``flow/pins_wide.txt`` (``make GRADE=wide pin-table``), the release 1.2 pins
+in their order along each edge. The four banks of release 1.2's lower row
+anchor the south edge's mapping at the outer banks of each half of the row
+(bank 0 at bank 0, bank 1 at bank 3, bank 2 at bank 4, bank 3 at bank 7), so
+the clock pin stays below the filter channel and the descriptor pins between
+the last bank and the descriptor macros. The largest move off the mapped
+position was 0.94 um. The spare grid is 12 by 6,
+24.6 um apart, which gives 40 grid clusters beside 19 unit clusters.
+
+2. Runs
+=======
+
+Run 55 was the trial in this frame, with the pins placed by the interface
+rules and the settings of the compact derivative. Each run below kept the
+changes of the one before, apart from run 57.
+
+====  ===========================================================  ======  ======  ========  ========  ======
+Run   Change                                                       Setup   Hold    Overflow  Area      Placed
+                                                                                             (um2)     cells
+====  ===========================================================  ======  ======  ========  ========  ======
+55    trial, scan output buffers kept from repair                  -25.9   +10.0   n/r       n/r       n/r
+56    scan output buffers open to repair                           +11.1   +10.0   2         12,984    82,334
+57    run 56 with the pin channel rows removed                     +11.8   n/r     32        13,040    82,069
+58    release 1.2 pin table                                        +11.6   +9.9    3         13,003    82,420
+59    line buffer macros derated by 10%                            +11.4   +10.0   1         12,965    81,906
+60    design repair after hold repair                              +11.4   +10.0   8         12,965    81,898
+====  ===========================================================  ======  ======  ========  ========  ======
+
+Slack is the flow's own at SS and FF in ps, overflow the gcell edges over
+the adjusted capacity after global routing, all with free tracks. Every run
+routed with no router violation and no unrouted net. Runs 55 to 57 were
+built from commit 9bbe481 with the derivative's settings in the working
+tree, and runs 58 to 60 from commits ad6275d, 51ace09 and b4b8939. Run 60's
+final DEF is the derivative's digest (``runs/wide_digest.sha256``). Figures
+marked n/r were overwritten before they were read.
+
+2.1 Scan outputs
+----------------
+
+In run 55 setup repair after detailed placement stopped at -68 ps on
+``scan_out[31]``, whose chain ends in the easternmost stripe, about 270 um
+from its pin at the west end of the south edge. The repair works on the
+worst endpoint first, and while that one did not move it left the others.
+The detailed placement ended at -56.9 ps on the colour matrix, against
++8.1 ps in the 1.475 GHz grade, and the layout at -25.9 ps with 213 failing
+endpoints (TNS -1.43 ns). The output's port buffer was kept from repair,
+as every port buffer of the derivatives is, so the long wire behind it could
+not be buffered. With the scan outputs' buffers open to repair
+(``free_port_buffers``) detailed placement ended at +20.2 ps and the layout
+at +11.1 ps.
+
+Run 55's hold ECO also stopped at first, on a bus entry bit whose only
+candidate pin of the guard lay at its kept port buffer. The ECO now passes
+over the pins of kept cells.
+
+2.2 Pin channels
+----------------
+
+Run 57 removed the 9.94 um rows of the four pin channels, so that the bank
+registers and their hold cells stood in the north band and only wires ran
+down the channels. Global routing then ended with 32 gcell edges over the
+adjusted capacity against 2, and a spare flop was resized, which the final
+stage failed. The map over all layers read as below. The channels keep
+their rows.
+
+==================  ==========  ==========  ==========
+Map, all layers     Run 56      Run 57      Run 60
+==================  ==========  ==========  ==========
+Mean                40.4%       43.5%       40.4%
+99th percentile     120.6%      127.2%      113.7%
+Hottest tile        149.5%      170.4%      154.9%
+Tiles over 100%     118         179         114
+==================  ==========  ==========  ==========
+
+2.3 Macro derate and slew
+-------------------------
+
+The constraints named ``fakeram_256x64`` for the 10% derate of the SRAMs,
+so runs 55 to 58 timed the 256x128 banks at the 5% of the standard cells.
+The sign-off command's early run failed on the missing cell, and the
+constraints now derate every SRAM by its pattern (run 59). The three
+released layouts rebuilt to their digests with the new constraints.
+
+The sign-off command's slack and electrical checks on run 59 passed setup
+(+8.4 ps) and hold (+7.6 ps) and failed two pins on slew at SS:
+
+.. code-block:: text
+
+   slew/func/SS: 2 pins over; worst hold14331/Y 0.4529 ns (at most 0.32),
+                 hold14344/Y 0.4505 ns (at most 0.32)
+
+Each was an ``HB1xp67`` that hold repair had put at global routing on a write
+data bit of the descriptor queue, beside the pin of the upper macro, driving
+the same pin of the lower macro 50 um away. Design repair after hold repair
+(``repair_after_hold``, run 60) made both ``BUFx2``, and the same checks then
+passed.
+
+3. Layout of run 60
+===================
+
+The layout holds 81,898 placed standard cells in 12,965 um2, 1,003 of them
+spare cells (103.2 um2), with 4,166 delay cells, 4,998 hold cells in all and
+1,272 clock buffers. SLVT cells are 7.7% of the cells, after threshold
+recovery kept 4,829 of 7,128 swaps to LVT. The 32 chains hold 533 or 534
+flops. The router's usage by layer is given beside the 1.475 GHz grade's base.
+
+======  ======  ======
+Layer   Run 25  Run 60
+======  ======  ======
+M2      18.0%   16.6%
+M3      24.0%   23.4%
+M4      36.0%   35.6%
+M5      13.9%   12.6%
+M6      36.0%   37.2%
+M7      15.9%   14.9%
+======  ======  ======
+
+The hottest tiles of the map (``wide_congestion_run60.png``) lie on M3 in
+the east region, beside the write data pins of the upper descriptor macro,
+and in the north band above the first pin channel, where the horizontal
+filter's arithmetic meets its write data, as in the grades' west band. M6
+reaches 122% at the foot of the second pin channel, where the read data of
+banks 2 and 3 leave for the crossbar.
+
+The worst setup path of each class at SS, from ``make GRADE=wide
+path-classes`` on the flow's extraction, is given below in ps.
+
+=====================  ======  ==============  ======  =======  ======
+Class                  Slack   Logic (cells)   Delay   Capture  Margin
+                                               cells
+=====================  ======  ==============  ======  =======  ======
+Gate enables           +36.8   17.7 (1)        0       169.4    -90.2
+Bus entry              +43.2   58.8 (1)        101.7   280.3    -46.3
+Bus exit               +55.1   105.8 (2)       0       286.1    -8.7
+Pixel input            +17.4   510.5 (18)      0       293.5    -32.5
+Descriptor port        +34.7   525.2 (14)      0       285.1    -30.1
+SRAM read, crossbar    +11.4   542.3 (14)      0       290.9    -27.8
+Multiplier, matrix     +11.8   493.5 (14)      0       284.6    -17.7
+Conversion             +11.9   247.1 (9)       0       271.3    -53.3
+Sequencer              +11.6   554.9 (15)      0       282.5    +3.4
+=====================  ======  ==============  ======  =======  ======
+
+Hold at FF was +10.0 ps or more in every class, and the worst bus entry bit
+held +12.9 ps. The register arrivals of ``clk`` ran from 303.9 to 353.3 ps at
+SS (mean 332.1 ps) and from 188.1 to 216.3 ps at FF (mean 205.5 ps). Bus
+stage 1 stood 4.6 ps before the mean at SS and 3.7 ps after it at FF. Every
+bus entry bit took one ``HB4xp67``, 335 of them short of the 16 ps target on
+the estimate before routing, and the hold ECO placed 71 cells.
+
+4. Checks
+=========
+
+The following were run on run 60's layout.
+
+=============================================  ==========================================
+Check                                          Result
+=============================================  ==========================================
+``make GRADE=wide early``                      5 checks passed (early run's best verdict)
+``signoff run ... --only slack,electrical``    passed, +10.2 ps setup at SS, +8.7 ps hold
+                                               at FF
+``make GRADE=wide check-floorplan``            7 passed, starting utilization 60.4%
+``make GRADE=wide check-route``                passed, 87,706 nets
+``make GRADE=wide check-spares``               4 passed, 59 clusters
+``make GRADE=wide compare-lef``                1,654 pins in side, layer and order
+``make GRADE=wide equivalence``                equivalent to the RTL at 1024 pixels
+=============================================  ==========================================
+
+The whole sign-off run, the power windows and their limits, scan shift, the
+four-state checks, gate timing on the netlists and the views were not run on
+this layout.
