@@ -242,3 +242,47 @@ timing check, which failed 4 of its 256 checks::
 The bench alone does not see it, because the macros then only draw more
 power. An enable stuck at 0 would lose every queue write, which the bench
 would fail. That case was not applied and run.
+
+
+8. Wide derivative
+==================
+
+The mutation check of the wide derivative's configuration drew its mutants
+from the release 1.2 RTL built with ``BUFFLEHEAD_MAX_OUT_WIDTH`` at 1024, on
+commit 46286e6 with the derivative's bench (``signoff run
+signoff/bufflehead_rsz_wide.toml --only design,bench,coverage,mutants``,
+214 s). It caught 27 of 30 over all modules and 16 of 20 in the control
+logic, against bars of 26 and 14. Coverage by the derivative's own bench
+was 99.2% of lines and 99.0% of branches. The survivors are given below.
+
+=======  ===========================================  ============================================
+Mutant   Site                                         Reason
+=======  ===========================================  ============================================
+7        ``color_matrix.sv:114``, partial-sum gate    section 2.3, as in the grades
+         enable stuck at 1
+15       ``line_buffer.sv:224``, reset value of       see below
+         ``reuse_2`` bit 3 set to 1
+29       ``pixel_input.sv:479``, FIFO count bit       section 2.5, as in the grades
+99, 103, control-logic survivors of the grades       section 6
+110, 112
+=======  ===========================================  ============================================
+
+Mutant 15 is the one survivor in the derivative's own logic. The reuse stage
+of bank 3 then reads 1 during a core reset instead of 0. In the first cycle
+after the reset it holds the capture gate of that bank open once more, and
+the capture register takes the hold register's stale pair. No read is in
+flight, so ``read_data_valid`` is 0 and the crossbar does not take the pair,
+and every later read loads the capture register again before its data is
+used. The stage itself falls to 0 at that first edge. The outputs and the
+state that reaches them are therefore those of the correct design, and no
+bench run can tell the two apart. The gate timing check was run on a copy of
+the RTL with this mutation applied and passed its 2,592 checks, because the
+extra opening falls in the cycles after a reset in which the gate rules let
+every enable stand open. The mutant is listed as one that no test at the
+ports can catch.
+
+The branch of ``line_buffer.sv`` that reads an odd pair from the macro, when
+the bank's last read was not its word, is never reached by the bench. An odd
+pair always follows its even pair on the same bank with no write between, so
+the branch is a guard, and coverage counts it as the one unreached branch of
+the derivative's logic.
