@@ -35,6 +35,8 @@ THRESHOLDS = ("RVT", "LVT", "SLVT")
 # design description.
 DESIGN = json.loads((ROOT / os.environ.get("DESIGN_JSON", "design.json")).read_text())
 BENCH_FILES = DESIGN["bench"]["files"]
+DEFINES = [f"+define+{name}={value}" for name, value in
+           {**(DESIGN.get("defines") or {}), **(DESIGN["bench"].get("defines") or {})}.items()]
 
 VERILATOR_WARNINGS = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT",
                       "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY"]
@@ -151,7 +153,7 @@ def build_bench(netlist, models, work):
                "--trace-saif", "--trace-underscore",
                "--x-initial", "unique", "--x-assign", "unique", "-j", THREADS,
                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1",
-               *VERILATOR_WARNINGS, "--top-module", "power_bench",
+               *VERILATOR_WARNINGS, *DEFINES, "--top-module", "power_bench",
                "--Mdir", str(work / "obj"), "-o", "bench",
                str(models), *[str(ROOT / path) for path in BENCH_FILES[:2]],
                str(netlist), *[str(ROOT / path) for path in BENCH_FILES[2:]], str(wrapper)]
@@ -164,7 +166,7 @@ def build_rtl_bench(work):
     folder.mkdir(parents=True, exist_ok=True)
     sources = DESIGN["files"]
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", THREADS,
-               *VERILATOR_WARNINGS, "--top-module", "bufflehead_rsz_tb",
+               *VERILATOR_WARNINGS, *DEFINES, "--top-module", "bufflehead_rsz_tb",
                "--Mdir", str(folder / "obj"), "-o", "bench",
                str(ROOT / "tb/ICGx1_ASAP7_75t_R.sv"), *[str(ROOT / path) for path in sources],
                *[str(ROOT / path) for path in BENCH_FILES]]
