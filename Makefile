@@ -112,7 +112,7 @@ LEVEL_BUILD   := $(GRADE_BUILD)
 LEVEL_FLOW    := $(FLOW_DIR)
 LEVEL_SYNTH   := $(SYNTH_DIR)
 LEVEL_DESIGN  := design_wide.json
-LEVEL_SOURCE  := $(ECO_SRC)
+LEVEL_SOURCE  := $(BUILD)/wide/src
 LEVEL_FILES   := $(ECO_SRC)/files.f
 else
 $(error LEVEL is base or eco, grade with GRADE=1600, compact with GRADE=compact or wide with GRADE=wide)
@@ -740,14 +740,16 @@ bench-limits:
 # held beats, which the release 1.1 runs do not.
 GATE_RUNS_eco  := halfload idle short_descriptor late_descriptor discard_idle load_meet discard_gap held_beat \
                   discard_resume gap_rules
-GATE_OPTIONS    = $(if $(filter eco grade compact wide,$(LEVEL)),--source $(ECO_SRC) --runs $(GATE_RUNS_eco))
+GATE_RUNS_wide := $(GATE_RUNS_eco) wide_large
+GATE_OPTIONS    = $(if $(filter eco grade compact wide,$(LEVEL)),--source $(LEVEL_SOURCE) \
+                  --runs $(if $(filter wide,$(LEVEL)),$(GATE_RUNS_wide),$(GATE_RUNS_eco)))
 
 # Clock gates closed between requests, on the RTL and both netlists. Every
 # level runs even when an earlier one misses.
-gate-timing-rtl: $(if $(filter eco grade compact wide,$(LEVEL)),$(ECO_SRC)/files.f)
+gate-timing-rtl: $(if $(filter eco grade compact wide,$(LEVEL)),$(LEVEL_SOURCE)/files.f)
 	DESIGN_JSON=$(LEVEL_DESIGN) python3 scripts/gate_timing.py $(GATE_OPTIONS) --work $(LEVEL_BUILD)/gate_timing/rtl
 
-gate-timing: $(LEVEL_NETLIST) $(LEVEL_FLOW)/final.v $(if $(filter eco grade compact wide,$(LEVEL)),$(ECO_SRC)/files.f)
+gate-timing: $(LEVEL_NETLIST) $(LEVEL_FLOW)/final.v $(if $(filter eco grade compact wide,$(LEVEL)),$(LEVEL_SOURCE)/files.f)
 	@status=0; export DESIGN_JSON=$(LEVEL_DESIGN); \
 	python3 scripts/gate_timing.py $(GATE_OPTIONS) --work $(LEVEL_BUILD)/gate_timing/rtl || status=1; \
 	python3 scripts/gate_timing.py $(GATE_OPTIONS) --netlist $(LEVEL_NETLIST) \
