@@ -206,8 +206,16 @@ Check                                          Result
 ``make GRADE=wide check-spares``               4 passed, 59 clusters
 ``make GRADE=wide compare-lef``                1,654 pins in side, layer and order
 ``make GRADE=wide equivalence``                equivalent to the RTL at 1024 pixels
+``signoff run ... --only power,ir``            passed, static drop 0.85% on VDD and
+                                               0.69% on VSS
 =============================================  ==========================================
 
-The whole sign-off run, the power windows and their limits, scan shift, the
-four-state checks, gate timing on the netlists and the views were not run on
-this layout.
+The static drop was taken at 2.4 mW per 256x128 macro and 1.5 mW per 64x256
+macro, from the sign-off command's workload on the final netlist. Its worst
+VDD point lies at a bus stage 1 register in the south-west corner (5.94 mV)
+and its worst VSS point at a clock tree buffer in the north band (4.85 mV),
+against 18.9 mV allowed. The SRAM figures rest on the kit's typical-only
+views and are estimates.
+
+The whole sign-off run, scan shift, the four-state checks, gate timing on
+the netlists and the views were not run on this layout.
