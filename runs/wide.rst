@@ -217,5 +217,26 @@ and its worst VSS point at a clock tree buffer in the north band (4.85 mV),
 against 18.9 mV allowed. The SRAM figures rest on the kit's typical-only
 views and are estimates.
 
-The whole sign-off run, scan shift, the four-state checks, gate timing on
-the netlists and the views were not run on this layout.
+The project's power run (``make GRADE=wide power-run``) on run 60's routed
+netlist at TT gives the figures below beside the 1.475 GHz grade's release
+1.2 layout. Block power counts the standard cells and the SRAMs without the
+pass-through stages.
+
+=====================================  ==============  ==============  ==============
+Figure                                 Limit           Release 1.2     Run 60
+=====================================  ==============  ==============  ==============
+Idle block power                       3.418 mW        2.438 mW        2.508 mW
+Sustained block power                  44.752 mW       44.116 mW       40.131 mW
+Sustained SRAM power                                                   7.283 mW
+Idle / full-load cell power            15%             3.7%            3.7%
+Half-load / full-load cell power       60%             52.4%           52.4%
+=====================================  ==============  ==============  ==============
+
+Sustained power falls by 4.0 mW against release 1.2, as the plan expected
+from the halved macro accesses, and idle power rises by 0.07 mW with the
+wider die and the added flops.
+
+A clean worktree of commit 87da012 rebuilt run 60 to its digest at eight
+threads, and the 1.475 GHz base, the 1.6 GHz grade and the compact derivative
+to theirs. The whole sign-off run, scan shift, the four-state checks, gate
+timing on the netlists and the views were not run on this layout.
