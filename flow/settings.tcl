@@ -39,6 +39,9 @@ set core_height           129.06
 # the APB registers and reset control. The channel between the bank pairs
 # holds the crossbar and the vertical filter, each pin channel the bank
 # registers and their hold buffers. Widths run from macro edge to macro edge.
+set bank_master           fakeram_256x64
+set queue_master          fakeram7_64x256
+set bank_rows             2
 set macro_halo            2.0
 set west_band_width       47.0
 set pin_channel_width     14.0
@@ -77,6 +80,7 @@ set lockup_master         DLLx1_ASAP7_75t_L
 set test_ports            {scan_en scan_mode}
 set place_setup_margin    10
 set keep_port_buffers     0
+set free_port_buffers     {}
 set bus_entry_buffer      {}
 
 # Slew and load margins of design repair, in percent, for the wires that
@@ -170,6 +174,10 @@ set route_adjustment      0.10
 # Setup repair at global routing aims 15 ps above zero, because the routed
 # slack came out 8.6 ps with a 5 ps aim and the smaller tree
 set route_setup_margin    15
+
+# Design repair once more after hold repair, for the delay cells that hold
+# repair puts on long nets
+set repair_after_hold     0
 
 # Cells whose paths keep this much setup slack at SS go to the slower
 # flavour of each step on the routed layout, as long as the worst slack
