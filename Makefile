@@ -671,6 +671,7 @@ ci:
 	$(MAKE) eco-check-route
 	$(MAKE) LEVEL=eco check-spares
 	$(MAKE) LEVEL=eco equivalence
+	$(MAKE) release12-equivalence
 	signoff run signoff/$(TOP)_1600.toml --only lock,design --out $(BUILD)/signoff-ci-1600
 	$(MAKE) GRADE=1600 check-route
 	$(MAKE) GRADE=1600 early
@@ -685,7 +686,8 @@ ci:
 	$(MAKE) GRADE=compact check-spares
 	$(MAKE) GRADE=compact equivalence
 	$(MAKE) wide-sources
-	signoff run signoff/$(TOP)_wide.toml --only lock,design --out $(BUILD)/signoff-ci-wide
+	signoff run signoff/$(TOP)_wide.toml --only lock,design,bench --out $(BUILD)/signoff-ci-wide
+	$(MAKE) wide-gate-timing-rtl
 	$(MAKE) GRADE=wide check-route
 	$(MAKE) GRADE=wide early
 	$(MAKE) GRADE=wide check-floorplan
