@@ -12,7 +12,8 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 LEF_NAMES = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-             "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef", "fakeram7_64x256.lef"]
+             "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x64.lef", "fakeram_256x128.lef",
+             "fakeram7_64x256.lef"]
 
 # Kinds, first match. Each rule tests the master or the instance name.
 KINDS = [
