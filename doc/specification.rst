@@ -2424,10 +2424,26 @@ The sustained case is unchanged, 16,384 cycles plus the gap against the limit
 of 17,000. A 1024-wide row takes 512 pair commands at two lanes, and a request
 whose horizontal work decides takes 512 cycles per needed source row, as the
 128-wide ROI does. At a vertical step of 1 or less the reads decide, as in
-section 9.3, and the 1024x1024 request takes 704 cycles per output row. The
-derivative's testbench prints the cycles of its 1024-wide request on a figure
-line of its own beside ``FIGURE request_cycles``, and the measured cycles are
-added to this table from the derivative's first bench run.
+section 9.3, and the 1024x1024 request takes 704 cycles per output row.
+
+The derivative's testbench prints the cycles of a 1024-wide request beside
+``FIGURE request_cycles``, from the first beat of its frame to its last output
+beat, with the request sent alone. Its shape is the sustained case's at 1024
+pixels, a 2048x32 frame resized to 1024x16, which needs 16,384 pair commands.
+The measured cycles of the derivative's RTL (run ``wide_large``, on the commit
+of release 1.5) are given below.
+
+==========================================  ==============  =====================
+Request                                     Largest count   Measured cycles
+==========================================  ==============  =====================
+256x256 to 128x128, back to back            16,384          16,384 (limit 17,000)
+2048x32 to 1024x16, alone                   16,384          17,306
+1024x8 to 1024x4, then 256x8 to 128x4       (pair)          5,373 for the pair
+==========================================  ==============  =====================
+
+A request sent alone also waits for the reads of its last output row (704
+cycles at 1024 pixels) and the pipeline behind them, which requests back to
+back overlap with the next request's work.
 
 19.9 Area and power
 -------------------
@@ -2563,3 +2579,13 @@ the derivative.
   bank row with the write data and the crossbar. The pins keep the edges of
   section 2 and the order of release 1.2 along each edge.
 
+
+The layout took the frame onto the core of the first synthesis, 294.678 x
+147.42 um at 60% (Run record: wide derivative, section 1). From west to east
+the core holds a 20 um west band, the row of banks with pin channels of
+14 um, 4 um between the backs of two pairs and a filter channel of 22 um,
+an east region of 21.67 um and the descriptor macros. The horizontal filter,
+the sequencer, the colour matrix, the conversion and the tensor output stand
+in the north band of 61.4 um, and the pin channels keep rows of 9.94 um
+width. The 60-bit pair bus leaves the filter's write register in the north
+band above the first pin channel.
