@@ -190,7 +190,53 @@ stage 1 stood 4.6 ps before the mean at SS and 3.7 ps after it at FF. Every
 bus entry bit took one ``HB4xp67``, 335 of them short of the 16 ps target on
 the estimate before routing, and the hold ECO placed 71 cells.
 
-4. Checks
+4. Area budget
+==============
+
+The first synthesis of the derivative gives 68,213 cells with 17,032
+registers, against 65,764 cells with 16,060 registers for release 1.2 (both
+by the same synthesis script at eight threads). The derivative's routed
+layout was counted by ``scripts/area_budget.py`` on the final DEF and netlist
+of the release run (the DEF of run 60), beside the Run record: area budget of
+the release 1.2 base. The table gives the placed standard cells by kind.
+
+=====================  ================  ================  =========
+Kind                   1.475 GHz base    Wide derivative   Change
+                       (um2, cells)      (um2, cells)      (um2)
+=====================  ================  ================  =========
+Logic                  5,364.1, 49,280   5,471.2, 50,762   +107.1
+Flops                  5,893.4, 16,071   6,255.5, 17,036   +362.1
+Clock gates            75.4, 128         78.6, 144         +3.2
+Clock tree buffers     145.2, 882        161.4, 1,272      +16.2
+Repair buffers         391.7, 5,355      528.2, 6,842      +136.5
+Scan enable tree       75.4, 701         74.2, 673         -1.2
+Delay cells            349.6, 5,282      292.2, 4,166      -57.4
+Spare cells            98.0, 952         103.2, 1,003      +5.2
+Total                  12,392.7, 78,651  12,964.6, 81,898  +571.9
+Macros, apart          8,730.1, 10       14,348.0, 10      +5,617.9
+=====================  ================  ================  =========
+
+The units that the derivative changes are given below in um2, the rest
+within 40 um2 of the base.
+
+===================  ========  ========  ========================================
+Unit                 Base      Wide      Cause
+===================  ========  ========  ========================================
+u_line_buffer        586.4     1,174.3   120-bit write and 60-bit hold registers
+                                         per bank, reuse tags (350 um2 of flops),
+                                         the capture selections, 16 more gates
+u_bank_crossbar      295.9     319.1     repair buffers on the longer read wires
+u_bus_pipeline       605.0     626.7     repair buffers across the wider die
+u_horizontal_filter  3,144.0   3,084.6   fewer delay cells
+===================  ========  ========  ========================================
+
+The repair buffers grow by 1,487 cells, most of them on the longer wires of
+the wider die (the bus, the crossbar and the scan outputs), and the delay
+cells fall by 1,116, because the chains are ordered by clock gate as in the
+compact derivative. The 571.9 um2 of added standard cells stay inside the
+specification's estimate of 13,000 um2 (section 19.9).
+
+5. Checks
 =========
 
 The following were run on run 60's layout.
