@@ -72,6 +72,12 @@ export GRADE_PARAMETERS := MAX_OUT_WIDTH=1024
 else
 $(error GRADE is 1475, 1600, compact or wide)
 endif
+
+# A grade built from a wide target's recipe must not take the wide macros
+# and parameters from the environment.
+ifneq ($(GRADE),wide)
+unexport GRADE_SRAMS GRADE_PARAMETERS
+endif
 SYNTH_DIR := $(GRADE_BUILD)/synth
 FLOW_DIR  := $(GRADE_BUILD)/flow
 

@@ -723,3 +723,57 @@ SLVT cells                      10.2 %         17.3 %         8.3 %
 Four derivatives take 20,232 um2 less die than four 1.475 GHz grades, at the
 same power. Its timing models and constraints are read back as in section
 11, and every check passed on the release run.
+
+17 Wide derivative
+==================
+
+Release 1.5 adds a wide derivative of the 1.475 GHz grade, for a chip that
+needs output rows of up to 1024 pixels. It has the function, the ports, the
+clocks, the port budgets and the pin sides of the 1.475 GHz grade (sections
+5 and 6), with eight 256x128 line-buffer macros in place of the 256x64 ones,
+and the same hand-off views, written by ``make GRADE=wide views`` into
+``build/wide/views`` and read back in the same way as those of section 2.
+It is not a drop-in replacement: its outline is larger, its pins stand at
+other positions in the same order along each edge, and its descriptor field
+``out_width`` is one bit wider.
+
+17.1 Descriptor
+---------------
+
+The derivative reads ``out_width`` from beat 1 bits [42:32] and accepts 1 to
+1024 pixels. A descriptor with a width of 0 or above 1024 is queued to be
+discarded and counted as rejected, as in the grades above 512 (interface
+notes, section 3.2). The grades ignore bit 42, so software that keeps it at
+0 and widths at 512 or below gets the same output from every build. The
+cycles of a request follow section 19.8 of the Bufflehead-RSZ Specification.
+A 2048x32 frame resized to 1024x16 took 17,306 cycles sent alone, and the
+sustained 256x256 to 128x128 case keeps its 16,384 cycles.
+
+17.2 Outline and pins
+---------------------
+
+The derivative's outline is 298.998 x 151.74 um (45,370 um2), a core of
+294.678 x 147.42 um inside the same 2.16 um margin, sized at 60% starting
+utilization of its own first synthesis. Every pin keeps the edge, layer, size
+and order along its edge of release 1.2, and only the positions along each
+edge move. The table gives the pins of each edge and layer from the
+derivative's pin table (``flow/pins_wide.txt``), which the layout places
+exactly.
+
+=====  =====  ====  ==================================================================
+Edge   Layer  Pins  Interfaces
+=====  =====  ====  ==================================================================
+West   M4     260   ``pix_*``, from y = 75.9 to 147.3 um
+West   M6     513   ``wbk_in_data``, ``wbk_in_valid``, from y = 3.344 to 148.240 um
+East   M6     513   ``wbk_out_data``, ``wbk_out_valid``, on the tracks of the entry
+North  M5     147   ``ten_*``, from x = 194.1 to 282.9 um
+South  M5     219   ``desc_*`` (x = 257.7 to 262.1 um), ``apb_*``, ``irq``, ``pclk``,
+                    resets, scan (x = 2.2 to 22.0 um), ``clk``
+=====  =====  ====  ==================================================================
+
+On the south edge ``clk`` is at x = 133.644 um, below the filter channel at
+the middle of the bank row, and ``pclk`` at x = 14.46 um. Each bus bit enters
+and leaves on one M6 track. The abstract comparison (``make GRADE=wide
+compare-lef``) holds the derivative's abstract to the 1.475 GHz grade's by
+pin names, directions, sides, layers, shape sizes and order along each side,
+with the outline and the positions free.
