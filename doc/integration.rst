@@ -777,3 +777,56 @@ and leaves on one M6 track. The abstract comparison (``make GRADE=wide
 compare-lef``) holds the derivative's abstract to the 1.475 GHz grade's by
 pin names, directions, sides, layers, shape sizes and order along each side,
 with the outline and the positions free.
+
+17.3 Clocks
+-----------
+
+The derivative's tree is its own, built with BUFx4 and BUFx8 buffers below
+its BUFx12 root across a die 14% wider than the grades'. The table gives its
+insertion as section 5 gives the 1.475 GHz grade's, from the views of the
+release run (run 61).
+
+=========  =========  ==================  =========  ==================
+Corner     ``clk``    ``clk`` reference   ``pclk``   ``pclk`` reference
+           mean (ps)  early/late (ps)     mean (ps)  early/late (ps)
+=========  =========  ==================  =========  ==================
+SS         309.9      286.1 / 328.9       88.2       80.4 / 94.2
+TT         233.6      217.8 / 247.3       67.3       61.6 / 71.7
+FF         192.2      182.7 / 208.6       55.5       51.1 / 59.0
+=========  =========  ==================  =========  ==================
+
+The insertion is about 37 ps longer at SS and 24 ps longer at FF than the
+figures of section 5, so a chip tree balanced for the 1.475 GHz grade must
+be balanced again for the derivative. The port budgets are those of section
+6, counted from the block's registers as there.
+
+17.4 Timing, power and size
+---------------------------
+
+The table compares the derivative's sign-off figures and power with the
+1.475 GHz grade, each from its release run, at the same windows and bus
+scope. Power is per block at TT.
+
+==============================  =============  ===================
+Figure                          1.475 GHz      Wide derivative
+==============================  =============  ===================
+Die area                        34,975 um2     45,370 um2
+Widest output row               512 pixels     1024 pixels
+Setup at SS, func               +2.0 ps        +10.2 ps
+Hold at FF, func and shift      +8.8 ps        +8.7 ps
+Static IR drop, VDD / VSS       1.08 / 0.71 %  0.85 / 0.69 %
+Idle block power                2.438 mW       2.508 mW
+Sustained block power           44.116 mW      40.131 mW
+Sustained, four copies          176.5 mW       160.5 mW
+SRAM share of sustained power   -              7.283 mW (estimate)
+Placed standard cells           78,651         81,898
+Standard-cell area              12,393 um2     12,965 um2
+SLVT cells                      10.2 %         7.7 %
+==============================  =============  ===================
+
+The derivative draws less sustained power than the 1.475 GHz grade, because
+packing halves the line-buffer writes and the hold register halves the
+reads. Four derivatives take 41,580 um2 more die than four 1.475 GHz grades.
+The SRAM figures rest on the kit's typical-only views and are estimates. Its
+timing models and constraints are read back as in section 11, and every
+check passed on the release run.
