@@ -75,3 +75,24 @@ bufflehead_rsz_eco,setup_slack_ns,0.001955
 bufflehead_rsz_eco,synth_cells,65754
 bufflehead_rsz_eco,timed_endpoints,68175
 bufflehead_rsz_eco,wire_length_um,657759
+bufflehead_rsz_wide,bench_idle_end_ns,2999
+bufflehead_rsz_wide,bench_idle_start_ns,118
+bufflehead_rsz_wide,bench_large_request_cycles,53982
+bufflehead_rsz_wide,bench_load_end_ns,33539
+bufflehead_rsz_wide,bench_load_start_ns,105
+bufflehead_rsz_wide,bench_request_cycles,16384
+bufflehead_rsz_wide,bench_wide_pair_cycles,5373
+bufflehead_rsz_wide,bench_wide_request_cycles,17306
+bufflehead_rsz_wide,cell_area_um2,12964.6
+bufflehead_rsz_wide,core_area_um2,43441.4
+bufflehead_rsz_wide,die_area_um2,45370
+bufflehead_rsz_wide,excepted_endpoints,210
+bufflehead_rsz_wide,exceptions,12
+bufflehead_rsz_wide,hold_slack_ns,0.008719
+bufflehead_rsz_wide,max_delays_ns,0.678
+bufflehead_rsz_wide,period_ns,0.678
+bufflehead_rsz_wide,power_mw,69.868
+bufflehead_rsz_wide,setup_slack_ns,0.010225
+bufflehead_rsz_wide,synth_cells,68203
+bufflehead_rsz_wide,timed_endpoints,72991
+bufflehead_rsz_wide,wire_length_um,787195
