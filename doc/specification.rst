@@ -2538,6 +2538,13 @@ Both estimates stay inside the targets of the 1.475 GHz grade, 3.418 and
 44.752 mW. The figures of the power baseline are those of the Run record:
 power baseline.
 
+The release run of the derivative (run 61) measured the figures below beside
+these estimates. The layout holds 12,965 um2 of standard cells, and at TT
+the block draws 2.508 mW at idle and 40.131 mW sustained, 7.283 mW of it in
+the SRAMs by the kit's typical-only views (an estimate). Both power figures
+lie within 1.2 mW of the estimates and inside the targets of the 1.475 GHz
+grade.
+
 19.10 Floorplan frame
 ---------------------
 

@@ -80,6 +80,7 @@ Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    St
 58    ad6275d  final views         +11.6    0.0      +9.9    3         0      13,003      14,348    82,420  5,537   wide
 59    51ace09  final views         +11.4    0.0      +10.0   1         0      12,965      14,348    81,906  5,016   wide
 60    b4b8939  final views         +11.4    0.0      +10.0   8         0      12,965      14,348    81,898  4,998   wide
+61    a13019d  sign-off, release   +10.2    0.0      +8.7    8         0      12,965      14,348    81,898  4,998   wide
 ====  =======  ==================  =======  =======  ======  ========  =====  ==========  ========  ======  ======  =======================
 
 Runs 1 to 3 have no timing repair and ideal clocks. Run 5 is run 4 with
@@ -170,4 +171,6 @@ Runs 55 to 57 were built from the named commit with the derivative's layout
 settings in the working tree, and their figures marked n/r were overwritten
 before they were read. Run 57's final stage failed on a resized spare flop.
 All six give the flow's own slack. Run 60 is the derivative's layout from
-commit b4b8939 on, the DEF of its digest.
+commit b4b8939 on, the DEF of its digest, and run 61 is ``make
+signoff-wide`` from a clean checkout of commit a13019d, the release run of
+release 1.5, with the sign-off command's figures.

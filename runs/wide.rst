@@ -285,4 +285,83 @@ wider die and the added flops.
 A clean worktree of commit 87da012 rebuilt run 60 to its digest at eight
 threads, and the 1.475 GHz base, the 1.6 GHz grade and the compact derivative
 to theirs. The whole sign-off run, scan shift, the four-state checks, gate
-timing on the netlists and the views were not run on this layout.
+timing on the netlists and the views were run on this layout in the release
+run (section 6).
+
+6. Release run
+==============
+
+A first ``make signoff-wide`` from a clean checkout of commit 1dfb29d gave
+SIGNOFF PASS and passed every project check but the abstract comparison. That
+check builds the 1.475 GHz grade's abstract in a second make, which took the
+wide derivative's macro list from the environment and failed its synthesis
+on the 256x64 bank wrapper. The working builds had that abstract already, so
+the fault showed only in a clean checkout. Commit a13019d drops the two
+variables from the environment for every other grade.
+
+Run 61 is ``make signoff-wide`` from a clean checkout of commit a13019d, with
+``build/`` a link to an empty folder and eight threads. It built the
+derivative, found its final DEF equal to ``runs/wide_digest.sha256`` (run
+60's), and the sign-off command gave SIGNOFF PASS for
+``signoff/bufflehead_rsz_wide.toml`` with ``--record`` (28 checks passed,
+in 33 minutes). The project checks that followed ran while the machine's
+disk filled with the builds of earlier runs: scan shift, both four-state
+checks, gate timing, the route and spare checks and the gated-flop and SLVT
+shares passed, and the abstract comparison, the power run, the views and the
+floorplan check stopped on writes that found no space. With the old builds
+removed, those four were run again on the same build (``make GRADE=wide
+compare-lef targets views check-floorplan``). Every project check then
+passed: the abstract comparison by side and order
+(1,654 pins), the route check, scan shift through all 32 chains of 533 or
+534 flops, both four-state checks, gate timing on the RTL and both netlists,
+the spare check (59 clusters), 98.0% of flops gated, 7.7% SLVT, the power
+ratios (3.7% idle, 52.4% half load) and limits (2.508 and 40.131 mW), the
+views with their read-back, and the floorplan check at 60.4%. A second clean
+checkout of the same commit rebuilt the 1.475 GHz base, the 1.6 GHz grade
+and the compact derivative to their digests at eight threads (7 minutes).
+
+The sign-off command's figures are given below.
+
+.. code-block:: text
+
+   setup/func/SS   0.010225 ns, ten_tready to u_tensor_output.count[4]
+   hold/func/FF    0.008719 ns, wbk_in_data[7] to u_bus_pipeline.stage1_data[7]
+   drop/VDD        0.84829 % (at most 3), 5.94 mV at u_bus_pipeline.stage1_data[77]
+   drop/VSS        0.69343 % (at most 3), 4.85 mV at clkbuf_leaf_20_clk
+   die_area_um2    45370.0   cell_area_um2 12964.6   placed_cells 81898
+   mutants 27 of 30, control 16 of 20, lines 99.2 %, branches 99.0 %
+
+The worst setup path at SS enters on ``ten_tready`` at its 305 ps budget,
+counted from the reference register's arrival, and runs through the output
+FIFO's count adder, 8 logic cells:
+
+.. code-block:: text
+
+      0.3367   reference register clock arrival
+      0.6417 v input external delay
+      0.6664 v input6984/Y (BUFx3_ASAP7_75t_SL)
+      0.6792 ^ u_tensor_output._10248_/Y (INVx3_ASAP7_75t_SL)
+      ...
+      0.8896 ^ u_tensor_output._11868_/Y (AND2x2_ASAP7_75t_SL)
+      0.8897 ^ u_tensor_output.count[4]$_DFF_P_/D (SDFHx2_ASAP7_75t_R)
+      0.9533 ^ u_tensor_output.count[4]$_DFF_P_/CLK
+     -0.0200   clock uncertainty
+     -0.0334   library setup time
+      0.0102   slack (MET)
+
+The worst hold path at FF is a bus entry bit through its one delay cell and
+its port buffer:
+
+.. code-block:: text
+
+      0.1827 v input external delay (reference register's early arrival)
+      0.2240 v bus_entry_delay_5049950/Y (HB4xp67_ASAP7_75t_R)
+      0.2379 v input7474/Y (BUFx2_ASAP7_75t_R)
+      0.2380 v u_bus_pipeline.stage1_data[7]$_DFF_P_/D
+      0.2129 ^ u_bus_pipeline.stage1_data[7]$_DFF_P_/CLK
+      0.0080   clock uncertainty
+      0.0083   library hold time
+      0.0087   slack (MET)
+
+The sign-off command reads the worst setup 1.2 ps and the worst hold 1.3 ps
+below the flow's own extraction (+11.4 and +10.0 ps).
