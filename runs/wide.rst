@@ -365,3 +365,8 @@ its port buffer:
 
 The sign-off command reads the worst setup 1.2 ps and the worst hold 1.3 ps
 below the flow's own extraction (+11.4 and +10.0 ps).
+
+``signoff run signoff/bufflehead_rsz_wide.toml --release`` on the same
+checkout then gave SIGNOFF PASS with the release bars (29 checks passed, the
+record among them, in 35 minutes), and the derivative's recorded figures
+were committed in ``runs/signoff.csv``.
