@@ -8,8 +8,9 @@ writes FP16 or INT8 tensors in HWC order on a 128-bit AXI4-Stream. Requests are
 64-byte descriptors held 64 deep. The block is one flat ASAP7 level with ten
 SRAM macros (eight 256x64 line buffers and two 64x256 descriptor memories),
 in two speed grades of one function and one outline, 678 ps (1.475 GHz) and
-625 ps (1.6 GHz) at SS, 0.63 V, 100 C, and in a compact derivative of the
-1.475 GHz grade, 14% smaller.
+625 ps (1.6 GHz) at SS, 0.63 V, 100 C, in a compact derivative of the
+1.475 GHz grade, 14% smaller, and in a wide derivative of the 1.475 GHz grade
+whose output rows reach 1024 pixels in eight 256x128 line buffers.
 
 ![Routed layout, 1.475 GHz grade](doc/layout.png)
 
@@ -23,7 +24,166 @@ and the clock root and top-level cells are grey. The macros are outlined and
 the ports are drawn on their edges. `doc/layout_1600.png` is the 1.6 GHz
 grade's layout (run 35), drawn by `make GRADE=1600 picture`, and
 `doc/layout_compact.png` the compact derivative's (run 53, the same DEF as
-the release run 54), drawn by `make GRADE=compact picture`.
+the release run 54), drawn by `make GRADE=compact picture`, and
+`doc/layout_wide.png` the wide derivative's (run 60, the same DEF as the
+release run 61), drawn by `make GRADE=wide picture`.
+
+## Release 1.5
+
+Release 1.5 is commit a13019d. It adds a wide derivative of the 1.475 GHz
+grade beside the two speed grades and the compact derivative of release 1.4:
+output rows of up to 1024 pixels, with eight 256x128 line-buffer macros of
+four pixels a word in place of the 256x64 ones, the same two descriptor
+macros, and the function, clocks, modes, port names and budgets, pin sides
+and targets of the 1.475 GHz grade, the 2:1 outline at 60% starting
+utilization among them (Bufflehead-RSZ Specification, section 19). One RTL
+serves every layout. The top-level parameter `MAX_OUT_WIDTH` (512 by
+default, set to 1024 through the define `BUFFLEHEAD_MAX_OUT_WIDTH` in
+`design_wide.json`) selects the derivative, and with the default the base
+and release 1.2 synthesis netlists are byte-identical to those of release
+1.4. `make release12-equivalence` rebuilds the release 1.2 synthesis netlist
+from its commit b33947b and proves it equal to the current RTL. The
+derivative is laid out from the release 1.2 sources in `build/wide`
+(`GRADE=wide`).
+
+`make signoff-wide` from a clean checkout of that commit, with `build/` a
+link to an empty folder (run 61), built the derivative, found its final DEF
+equal to `runs/wide_digest.sha256`, and gave **SIGNOFF PASS** for
+`signoff/bufflehead_rsz_wide.toml` (28 checks passed) with `--record`.
+Four of the project checks that followed (the abstract comparison, the power
+run, the views and the floorplan check) stopped on a full disk of the
+machine and were run again on the same build once the disk had room (Run
+record: wide derivative, section 6). Every project check at 678 ps passed:
+the abstract comparison with the 1.475 GHz grade by side and order, the
+route check, the floorplan check, scan shift through all 32 chains, both
+four-state checks, gate timing at three levels, the spare check, the
+gated-flop and SLVT shares, the power ratios and the derivative's power
+limits, and the read-back of every view.
+`signoff run --release` on the same checkout then gave SIGNOFF PASS with the
+release bars (29 checks, the record of `runs/signoff.csv` among them). On the same commit the 1.475 GHz base, the 1.6 GHz grade and
+the compact derivative rebuilt to their digests in a second clean checkout,
+so none of them was signed off again. `signoff/pending` holds the compact
+derivative's row `floorplan-utilization` alone, and no row of the wide
+derivative. CI (`.ci/run`, empty HOME, fresh clone) passed on commit dc4e01d,
+whose code is the release's, in 41 minutes beside the release bars' run.
+
+The table gives each target of the derivative beside the released layouts.
+The derivative is held to the 1.475 GHz grade's limits
+(`signoff/bufflehead_rsz_wide.limits.toml`, with 2.4 mW per 256x128 macro for
+IR drop and no die limit) and to its power targets. Layout, timing, mutation
+and coverage figures are the sign-off command's, the others the project's
+checks in the same run. Power is measured at TT on the routed netlist from
+the testbench's activity, and block power counts the standard cells and the
+SRAMs without the pass-through stages. The other columns are those of their
+release runs (release 1.4 below).
+
+| Target                                   | Limit, wide                 | Wide                 | 1.475 GHz grade      | 1.6 GHz grade        | Compact              | Met |
+|------------------------------------------|-----------------------------|----------------------|----------------------|----------------------|----------------------|-----|
+| Setup at SS, func (678 ps)               | slack >= 0                  | +10.2 ps             | +2.0 ps              | +5.3 ps (625 ps)     | +13.8 ps             | yes |
+| Hold at FF, func and shift               | slack >= 0                  | +8.7 ps              | +8.8 ps              | +8.3 ps              | +7.4 ps              | yes |
+| Sustained 256x256 to 128x128 request     | <= 17,000 cycles            | 16,384 cycles        | 16,384 cycles        | 16,384 cycles        | 16,384 cycles        | yes |
+| 2048x32 to 1024x16 request, alone        | reported                    | 17,306 cycles        | -                    | -                    | -                    | -   |
+| Widest output row                        | 1024 pixels                 | 1024 pixels          | 512 pixels           | 512 pixels           | 512 pixels           | yes |
+| Router violations, unrouted nets         | 0                           | 0, 0                 | 0, 0                 | 0, 0                 | 0, 0                 | yes |
+| Signal routing layers                    | M1 to M7                    | M1 to M7             | M1 to M7             | M1 to M7             | M1 to M7             | yes |
+| Outline, 2:1 core                        | 60 % starting utilization   | 60.4 %, 45,370 um2   | 60.5 %, 34,975 um2   | 60.4 %, 34,975 um2   | 70.9 %, 29,917 um2   | yes |
+| Pins and pin order of release 1.2        | sides and order             | 1,654 pins in order  | release 1.2          | 1,654 pins equal     | 1,654 pins in order  | yes |
+| Standard-cell area, spares included      | -                           | 12,965 um2           | 12,393 um2           | 12,511 um2           | 12,283 um2           | -   |
+| Scan                                     | 32 balanced chains          | 32 of 533 or 534     | 32 of 503 or 504     | 32 of 503 or 504     | 32 of 503 or 504     | yes |
+| Static IR drop, VDD / VSS                | <= 3 %                      | 0.85 % / 0.69 %      | 1.08 % / 0.71 %      | 0.90 % / 0.74 %      | 0.96 % / 0.84 %      | yes |
+| SLVT share                               | <= 35 % of cells            | 7.7 %                | 10.2 %               | 17.3 %               | 8.3 %                | yes |
+| Flops behind clock gates (no bus stages) | >= 90 %                     | 98.0 %               | 97.9 %               | 97.9 %               | 98.0 %               | yes |
+| Idle / full-load cell power              | <= 15 %                     | 3.7 %                | 3.7 %                | 4.2 %                | 3.4 %                | yes |
+| Half-load / full-load cell power         | <= 60 %                     | 52.4 %               | 52.4 %               | 52.7 %               | 52.3 %               | yes |
+| Idle block power                         | <= 3.418 mW                 | 2.508 mW             | 2.438 mW             | 2.702 mW             | 2.331 mW             | yes |
+| Sustained block power                    | <= 44.752 mW                | 40.131 mW            | 44.116 mW            | 48.110 mW            | 44.112 mW            | yes |
+| Mutants caught, all modules              | >= 26 of 30                 | 27 of 30             | 28 of 30             | 28 of 30             | 28 of 30             | yes |
+| Mutants caught, control logic            | >= 14 of 20                 | 16 of 20             | 16 of 20             | 16 of 20             | 16 of 20             | yes |
+| Line and branch coverage                 | >= 90 %                     | 99.2 %, 99.0 %       | 99.4 %, 99.2 %       | 99.4 %, 99.2 %       | 99.4 %, 99.2 %       | yes |
+
+The derivative holds 81,898 placed standard cells, 1,003 of them spare
+cells, and 12,965 um2 of standard cells beside 14,348 um2 of macros, in a
+298.998 x 151.74 um die. Of its sustained block power, 7.283 mW is the SRAMs',
+an estimate from the kit's typical-only views (the 256x128 view charges the
+same energy per clock edge as the 256x64). The SRAM figures rest on those
+views and are estimates.
+
+### What changed
+
+* The specification gained section 19 before the RTL: the 11-bit
+  `out_width` in beat 1 bits [42:32] (bit 42 reserved and ignored in the
+  grades, whose check stays at 512), the four-pixel word, whole-word writes
+  packed in each bank's write register with a zero-padded last word, the
+  read cadence, the crossbar, the widths, the request cycles and the cost
+  against the 1.475 GHz grade. The interface notes give the field.
+* RTL: each 256x128 bank takes an even pair into the lower half of its write
+  register and writes the word with the odd pair, so the write bus stays at
+  one pair. An odd pair is served from a hold register with the upper half
+  of the word that the bank read last, so a bank's macro is read every other
+  cycle at two lanes, and the capture register selects the pair at the macro
+  pins, so the crossbar stays at 512 bits and the centre keeps the grades'
+  tracks. The logic of the derivative stands in generate blocks that the
+  default does not build.
+* The derivative's bench (`tb/wide/testbench.patch` on a copy of the release
+  1.2 bench, `tests/cases/wide_*` from the model with `MAX_OUT_WIDTH` 1024)
+  covers widths 513 to 1024, 1024 at steps 1/8 and 8, rows ending one to
+  three pixels into a word, ROIs against the right edge of wide frames,
+  1024- and 128-pixel requests back to back, widths 0, 1025 and 2047
+  rejected, and the sustained case. The grades' random runs and the release
+  1.2 runs stand beside it as a second bench.
+* The outline is sized from the first synthesis (68,213 cells) at 60%: a
+  294.678 x 147.42 um core. The 84 um banks stand in one row against the
+  south edge, in pairs facing 14 um pin channels, with the crossbar and the
+  vertical filter in a 22 um channel between the middle pairs and most of
+  the logic in the north band (Run record: wide derivative). Pins come from a
+  committed table (`flow/pins_wide.txt`) in release 1.2's order, and the
+  abstract comparison holds them to the 1.475 GHz grade by side and order.
+  Release 1.4's scan order by clock gate, one delay cell per bus entry bit,
+  the hold ECO's setup guard, the tree of BUFx4 and BUFx8 buffers and the
+  threshold recovery stage are applied, and the spare grid is 12 by 6.
+* The SRAM derate of the constraints takes every SRAM master by pattern, so
+  the 256x128 banks are timed with their 10%. The three released layouts
+  rebuild to their digests with it.
+* The plan was reviewed against the requirements and the job, with findings
+  DR-91 to DR-96 in the Bufflehead-RSZ Design Review. The hold register got a
+  clock gate of its own from DR-92.
+* CI adds the release 1.2 netlist proof, the derivative's lock, design and
+  bench checks, its RTL gate timing, its flow through detailed routing and
+  the hold ECO, its early run, and the floorplan, abstract, spare and
+  equivalence checks.
+
+### What stays open
+
+* The compact derivative's `floorplan-utilization` row (70.9% against 60%)
+  stays in `signoff/pending`, as in release 1.4.
+* One mutant of the derivative's logic survives: the reset value of one
+  reuse stage, which only opens a capture gate once in the first cycle after
+  a reset and which no port shows (Run record: mutant survivors, section 8).
+  The branch that reads an odd pair from the macro is a guard that the bench
+  never reaches.
+* The pin channels keep rows of 9.94 um width beside the 84 um banks, as in
+  the grades. Removing them worsened routing (run 57).
+* A 1024 x 1024 request (720,896 cycles) is too long for the bench and was
+  not run. The bench measures 1024-pixel rows on shorter frames.
+* The release 1.3 and 1.4 items stay open: DR-68, DR-69, DR-73, the 1.475 GHz
+  grade's 2.0 ps ECO setup margin, DR-28, DR-57, DR-63 and DR-67. The SRAM
+  cells of the GDS are empty and the SRAM views typical-only.
+
+### Building
+
+From a clean checkout of commit a13019d with `build/` a link to an empty
+folder, `make signoff-wide` builds the derivative (`build/wide`), holds its
+final DEF to `runs/wide_digest.sha256`, runs its whole sign-off
+(`signoff/bufflehead_rsz_wide.toml`) with `--record` and then the project's
+checks and the views (`make GRADE=wide views`, into `build/wide/views`). Any
+make target takes `GRADE=wide` to act on the derivative, and `make
+wide-bench` runs its bench. `make signoff`, `make signoff-1600` and `make
+signoff-compact` build and sign off the grades and the compact derivative as
+in release 1.4. All four layouts repeat exactly at eight threads, the
+default. Releases 1.0 to 1.4 stay buildable from their own commits
+(99277ca, b117d2a, b33947b, 534be8f and e820110): check one out into a folder
+of its own, link `build/` to an empty folder and run the `make` target that
+its section names.
 
 ## Release 1.4
 
@@ -433,9 +593,10 @@ sign-off command and the project's checks of that release.
 `make views` writes the views of the 1.475 GHz grade, the ECO layout, into
 `build/eco/views` and reads each one back (`make views LEVEL=base` does the
 same for the base into `build/views`), `make GRADE=1600 views` those of
-the 1.6 GHz grade into `build/g1600/views`, and `make GRADE=compact views`
-those of the compact derivative into `build/compact/views`. None of them is
-committed.
+the 1.6 GHz grade into `build/g1600/views`, `make GRADE=compact views`
+those of the compact derivative into `build/compact/views`, and `make
+GRADE=wide views` those of the wide derivative into `build/wide/views`. None
+of them is committed.
 
 | File                              | View                                               |
 |-----------------------------------|----------------------------------------------------|
@@ -472,7 +633,13 @@ the hold ECO with the route and timing check, the early sign-off run, the
 abstract comparison, the spare check and the equivalence check of its final
 netlist. For the compact derivative it runs the same, with the floorplan
 check and the abstract comparison by side and order, and the unit tests of
-the abstract comparison and the pin table. `make final` builds the base layout to GDS and `make eco-final` the
+the abstract comparison and the pin table. It proves the release 1.2
+synthesis netlist, rebuilt from its commit, against the current RTL. For the
+wide derivative it runs the sign-off command's lock, design and bench checks
+on its configuration, the gate timing check on its RTL, its flow through
+detailed routing and the hold ECO with the route and timing check, the early
+run, the floorplan, abstract, spare and equivalence checks, and the model's
+tests at 1024 pixels. `make final` builds the base layout to GDS and `make eco-final` the
 ECO on it. `make signoff` rebuilds both, holds the base to its digest, runs
 the ECO's whole sign-off command with `--record` and then the project's own
 checks and the views on the ECO. `make bench-lanes1` runs the twelve
