@@ -65,7 +65,8 @@ the compact derivative rebuilt to their digests in a second clean checkout,
 so none of them was signed off again. `signoff/pending` holds the compact
 derivative's row `floorplan-utilization` alone, and no row of the wide
 derivative. CI (`.ci/run`, empty HOME, fresh clone) passed on commit dc4e01d,
-whose code is the release's, in 41 minutes beside the release bars' run.
+whose code is the release's, in 41 minutes beside the release bars' run,
+and again on commit 40477de, which declares the release, in 37 minutes.
 
 The table gives each target of the derivative beside the released layouts.
 The derivative is held to the 1.475 GHz grade's limits
