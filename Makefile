@@ -7,38 +7,48 @@ LANES     := 2
 THREADS   ?= 8
 BUILD     := build
 
-# The release 1.2 change is a metal-only ECO on the base layout, built from
-# its own sources in $(BUILD)/eco.
+# A metal-only ECO on the routed 1.475 GHz layout is built from its own
+# sources in $(BUILD)/eco, the RTL with eco/rtl.patch applied.
 ECO_DIR       := $(BUILD)/eco
 ECO_SRC       := $(ECO_DIR)/src
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(TOP).v
 ECO_FLOW_DIR  := $(ECO_DIR)/flow
 
-# Speed grade. The 1.475 GHz grade is the release 1.2 base and its ECO. The
-# 1.6 GHz grade is a layout of its own from the release 1.2 RTL, that is the
-# base's RTL with the ECO's patch, in $(BUILD)/g1600. The compact derivative
-# is the 1.475 GHz grade in a smaller outline, laid out from the same RTL in
-# $(BUILD)/compact. The wide derivative takes rows up to 1024 pixels in
-# 256x128 line buffer banks, from the same RTL with MAX_OUT_WIDTH=1024, in
-# $(BUILD)/wide.
+# The testbench of record is tb/ with the release 1.2 runs of
+# eco/testbench.patch, built in $(BUILD)/bench.
+BENCH_DIR     := $(BUILD)/bench
+BENCH_MAIN    := $(BENCH_DIR)/tb/bufflehead_rsz_tb.sv
+WIDE_SRC      := $(BUILD)/wide/src
+WIDE_MAIN     := $(WIDE_SRC)/tb/bufflehead_rsz_tb.sv
+
+# Release 1.2, rebuilt from its commit in $(BUILD)/release12
+RELEASE12_COMMIT  := b33947b
+RELEASE12_TREE    := $(BUILD)/release12/tree
+RELEASE12_NETLIST := $(RELEASE12_TREE)/build/eco/synth/$(TOP).v
+RELEASE12_LEF     := $(RELEASE12_TREE)/build/flow/final.lef
+
+# Speed grade. Every grade is laid out from rtl/. The 1.475 GHz grade is in
+# $(BUILD), the 1.6 GHz grade in $(BUILD)/g1600. The compact derivative is
+# the 1.475 GHz grade in a smaller outline, in $(BUILD)/compact. The wide
+# derivative takes rows up to 1024 pixels in 256x128 line buffer banks, with
+# MAX_OUT_WIDTH=1024, in $(BUILD)/wide.
 GRADE ?= 1475
 SYNTH_PARAMETERS := LANES=$(LANES)
 SRAM_MASTERS  := fakeram_256x64 fakeram7_64x256
+SYNTH_LIST    := rtl/files.f
 ifeq ($(GRADE),1475)
 GRADE_BUILD   := $(BUILD)
 FUNC_SDC      := constraints/func.sdc
-SYNTH_LIST    := rtl/files.f
-GRADE_INPUTS  :=
-GRADE_SETTINGS :=
+GRADE_INPUTS  := flow/settings_1475.tcl flow/pins_release12.txt
+GRADE_SETTINGS := flow/settings_1475.tcl
 GRADE_CONFIG  := signoff/$(TOP).toml
 GRADE_DIGEST  := runs/base_digest.sha256
-LEVEL         ?= eco
+LEVEL         := base
 export SPEED_GRADE := 1475
 else ifeq ($(GRADE),1600)
 GRADE_BUILD   := $(BUILD)/g1600
 FUNC_SDC      := constraints/func_1600.sdc
-SYNTH_LIST    := $(ECO_SRC)/files.f
 GRADE_INPUTS  := flow/settings_1600.tcl flow/pins_release12.txt
 GRADE_SETTINGS := flow/settings_1600.tcl
 GRADE_CONFIG  := signoff/$(TOP)_1600.toml
@@ -48,7 +58,6 @@ export SPEED_GRADE := 1600
 else ifeq ($(GRADE),compact)
 GRADE_BUILD   := $(BUILD)/compact
 FUNC_SDC      := constraints/func.sdc
-SYNTH_LIST    := $(ECO_SRC)/files.f
 GRADE_INPUTS  := flow/settings_compact.tcl $(wildcard flow/pins_compact.txt)
 GRADE_SETTINGS := flow/settings_compact.tcl
 GRADE_CONFIG  := signoff/$(TOP)_compact.toml
@@ -58,7 +67,6 @@ export SPEED_GRADE := compact
 else ifeq ($(GRADE),wide)
 GRADE_BUILD   := $(BUILD)/wide
 FUNC_SDC      := constraints/func.sdc
-SYNTH_LIST    := $(ECO_SRC)/files.f
 GRADE_INPUTS  := flow/settings_wide.tcl $(wildcard flow/pins_wide.txt)
 GRADE_SETTINGS := flow/settings_wide.tcl
 GRADE_CONFIG  := signoff/$(TOP)_wide.toml
@@ -81,47 +89,26 @@ endif
 SYNTH_DIR := $(GRADE_BUILD)/synth
 FLOW_DIR  := $(GRADE_BUILD)/flow
 
-# Level that the views and the project's checks judge: the release's ECO
-# layout and its patched sources, with LEVEL=base the base layout, with
-# GRADE=1600 the 1.6 GHz layout, with GRADE=compact and GRADE=wide the
-# derivative's.
-ifeq ($(LEVEL),eco)
-LEVEL_BUILD   := $(ECO_DIR)
-LEVEL_FLOW    := $(ECO_FLOW_DIR)
-LEVEL_SYNTH   := $(ECO_SYNTH_DIR)
-LEVEL_DESIGN  := eco/design.json
-LEVEL_SOURCE  := $(ECO_SRC)
-LEVEL_FILES   := $(ECO_SRC)/files.f
-else ifeq ($(LEVEL),base)
-LEVEL_BUILD   := $(BUILD)
+# Level that the views and the project's checks judge: the grade's own
+# layout, that is the 1.475 GHz layout (base), the 1.6 GHz layout (grade)
+# or a derivative's (compact, wide). Each takes its RTL from rtl/ and its
+# testbench from the bench folder.
+LEVEL_BUILD   := $(GRADE_BUILD)
 LEVEL_FLOW    := $(FLOW_DIR)
 LEVEL_SYNTH   := $(SYNTH_DIR)
-LEVEL_DESIGN  := design.json
-LEVEL_SOURCE  := .
 LEVEL_FILES   := rtl/files.f
+LEVEL_SOURCE  := $(BENCH_DIR)
+ifeq ($(LEVEL),base)
+LEVEL_DESIGN  := design.json
 else ifeq ($(LEVEL),grade)
-LEVEL_BUILD   := $(GRADE_BUILD)
-LEVEL_FLOW    := $(FLOW_DIR)
-LEVEL_SYNTH   := $(SYNTH_DIR)
 LEVEL_DESIGN  := design_1600.json
-LEVEL_SOURCE  := $(ECO_SRC)
-LEVEL_FILES   := $(ECO_SRC)/files.f
 else ifeq ($(LEVEL),compact)
-LEVEL_BUILD   := $(GRADE_BUILD)
-LEVEL_FLOW    := $(FLOW_DIR)
-LEVEL_SYNTH   := $(SYNTH_DIR)
-LEVEL_DESIGN  := eco/design.json
-LEVEL_SOURCE  := $(ECO_SRC)
-LEVEL_FILES   := $(ECO_SRC)/files.f
+LEVEL_DESIGN  := design.json
 else ifeq ($(LEVEL),wide)
-LEVEL_BUILD   := $(GRADE_BUILD)
-LEVEL_FLOW    := $(FLOW_DIR)
-LEVEL_SYNTH   := $(SYNTH_DIR)
 LEVEL_DESIGN  := design_wide.json
-LEVEL_SOURCE  := $(BUILD)/wide/src
-LEVEL_FILES   := $(ECO_SRC)/files.f
+LEVEL_SOURCE  := $(WIDE_SRC)
 else
-$(error LEVEL is base or eco, grade with GRADE=1600, compact with GRADE=compact or wide with GRADE=wide)
+$(error LEVEL follows GRADE: base, grade, compact or wide)
 endif
 LEVEL_NETLIST := $(LEVEL_SYNTH)/$(TOP).v
 
@@ -149,13 +136,8 @@ endef
 NETLIST   := $(SYNTH_DIR)/$(TOP).v
 RTL_FILES  = $(shell grep -v -e '^\s*\(//\|\#\|$$\)' -e '^[-+]' rtl/files.f)
 
-# The 1.6 GHz grade's patched sources are made in the same run, so they are
-# named by a pattern that the shell expands.
-SYNTH_SOURCES = $(if $(filter 1475,$(GRADE)),$(RTL_FILES))
-SYNTH_HASHED  = $(if $(filter 1475,$(GRADE)),,$(ECO_SRC)/rtl/*.sv)
-
-$(SYNTH_DIR)/inputs.sha: $(SYNTH_LIST) $(SYNTH_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
-	$(call hash_inputs,$@,$(filter-out FORCE,$^) $(SYNTH_HASHED),TOP=$(TOP) $(SYNTH_PARAMETERS) $(SYNTH_VERSION))
+$(SYNTH_DIR)/inputs.sha: $(SYNTH_LIST) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(call hash_inputs,$@,$(filter-out FORCE,$^),TOP=$(TOP) $(SYNTH_PARAMETERS) $(SYNTH_VERSION))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	$(call synthesize,$(TOP),$(SYNTH_LIST),$(FUNC_SDC),$(SYNTH_DIR),$(SYNTH_PARAMETERS)) \
@@ -200,9 +182,9 @@ $(eval $(call stage_rules,global_route,$(FLOW_DIR)/scan_hold.odb,$(REPORT_SCRIPT
 $(eval $(call stage_rules,detail_route,$(FLOW_DIR)/global_route.odb))
 $(eval $(call stage_rules,route_extract,$(FLOW_DIR)/detail_route.odb))
 
-# The derivatives swap SLVT cells to LVT on the routed layout ahead of the
-# hold ECO.
-ECO_HOLD_INPUT := $(if $(filter compact wide,$(GRADE)),$(FLOW_DIR)/power_recovery.odb,$(FLOW_DIR)/route_extract.odb)
+# The 1.475 GHz grade and the derivatives swap SLVT cells to LVT on the
+# routed layout ahead of the hold ECO.
+ECO_HOLD_INPUT := $(if $(filter 1475 compact wide,$(GRADE)),$(FLOW_DIR)/power_recovery.odb,$(FLOW_DIR)/route_extract.odb)
 $(eval $(call stage_rules,power_recovery,$(FLOW_DIR)/route_extract.odb))
 $(eval $(call stage_rules,eco_hold,$(ECO_HOLD_INPUT),constraints/shift.sdc))
 $(eval $(call stage_rules,final,$(FLOW_DIR)/eco_hold.odb,$(REPORT_SCRIPTS) flow/slack_report.tcl flow/spare_report.tcl))
@@ -592,17 +574,11 @@ congestion-map: $(CONGESTION_DIR)/route.guide $(FLOW_DIR)/global_route.def scrip
 # Slot of the two grades
 # ----------------------------------------------------------------------------
 
-# The 1.6 GHz grade's abstract against the 1.475 GHz grade's: outline, pins,
-# pin order, shapes and layers. Only the 1.6 GHz build runs it, on both
-# grades' final abstracts.
-GRADE_REFERENCE_LEF := $(BUILD)/flow/final.lef
-
-# The derivative's abstract is held to the same pins, sides, order and layers,
-# with positions free.
-compare-lef: $(FLOW_DIR)/final.lef scripts/compare_lef.py
-	@test "$(GRADE)" != 1475 || { echo "compare-lef compares another grade with this one: make GRADE=1600 compare-lef"; exit 1; }
-	$(MAKE) --no-print-directory GRADE=1475 $(GRADE_REFERENCE_LEF)
-	python3 scripts/compare_lef.py --reference $(GRADE_REFERENCE_LEF) --candidate $(FLOW_DIR)/final.lef \
+# Each grade's abstract against release 1.2's, which chips already take:
+# outline, pins, pin order, shapes and layers. The derivatives' abstracts are
+# held to the same pins, sides, order and layers, with positions free.
+compare-lef: $(FLOW_DIR)/final.lef $(RELEASE12_LEF) scripts/compare_lef.py
+	python3 scripts/compare_lef.py --reference $(RELEASE12_LEF) --candidate $(FLOW_DIR)/final.lef \
 	    $(if $(filter compact wide,$(GRADE)),--positions free) --output $(FLOW_DIR)/reports/lef_compare.rpt
 
 # The derivative's pins: the release 1.2 pins, in their order along each
@@ -618,26 +594,22 @@ PIN_ANCHORS := $(foreach pair,0:0 1:3 2:4 3:7,--anchor 'u_line_buffer.bank[$(fir
                $(foreach queue,0 1,--anchor 'u_descriptor_queue.ram[$(queue)].u_wrap.u_ram' \
                    'u_descriptor_queue.ram[$(queue)].u_wrap.u_ram')
 
-pin-table: $(FLOW_DIR)/power.def $(GRADE_REFERENCE_LEF) scripts/pin_table.py
+pin-table: $(FLOW_DIR)/power.def $(RELEASE12_LEF) scripts/pin_table.py
 	$(MAKE) --no-print-directory GRADE=1475 $(BUILD)/flow/power.def
-	python3 scripts/pin_table.py --lef $(GRADE_REFERENCE_LEF) --def $(FLOW_DIR)/power.def \
+	python3 scripts/pin_table.py --lef $(RELEASE12_LEF) --def $(FLOW_DIR)/power.def \
 	    --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef --reference-def $(BUILD)/flow/power.def \
 	    $(foreach master,fakeram_256x64 $(SRAM_MASTERS),--macro-lef $(PLATFORM)/lef/$(master).lef) \
 	    $(PIN_ANCHORS) --output flow/pins_wide.txt
 else
-pin-table: $(FLOW_DIR)/power.def $(GRADE_REFERENCE_LEF) scripts/pin_table.py
+pin-table: $(FLOW_DIR)/power.def $(RELEASE12_LEF) scripts/pin_table.py
 	@test "$(GRADE)" = compact || { echo "pin-table maps the derivative's pins: make GRADE=compact pin-table"; exit 1; }
 	$(MAKE) --no-print-directory GRADE=1475 $(BUILD)/flow/power.def
-	python3 scripts/pin_table.py --lef $(GRADE_REFERENCE_LEF) --def $(FLOW_DIR)/power.def \
+	python3 scripts/pin_table.py --lef $(RELEASE12_LEF) --def $(FLOW_DIR)/power.def \
 	    --tech-lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef --reference-def $(BUILD)/flow/power.def \
 	    $(foreach master,fakeram_256x64 fakeram7_64x256,--macro-lef $(PLATFORM)/lef/$(master).lef) \
 	    --output flow/pins_compact.txt
 endif
 
-ifneq ($(GRADE),1475)
-$(GRADE_REFERENCE_LEF):
-	$(MAKE) --no-print-directory GRADE=1475 $@
-endif
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -660,23 +632,17 @@ early: $(PLACED_DEF)
 equivalence: $(LEVEL_FLOW)/final.v $(LEVEL_FILES)
 	$(call check_equivalence,$(TOP),$<,$(LEVEL_SYNTH),$(LEVEL_BUILD)/equivalence,$(LEVEL_FILES))
 
-ci:
+ci: bench-sources
 	python3 -m pytest -q tests/test_model.py tests/test_model_wide.py tests/test_cases.py tests/test_compare_masks.py \
 	    tests/test_eco_patch.py tests/test_area_budget.py tests/test_compare_lef.py tests/test_pin_table.py
-	python3 scripts/gate_timing.py --work $(BUILD)/gate_timing/rtl
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+	$(MAKE) gate-timing-rtl
 	$(MAKE) check-route
 	$(MAKE) early
 	$(MAKE) check-floorplan
-	$(MAKE) LEVEL=base check-spares
-	$(MAKE) LEVEL=base equivalence
-	$(MAKE) eco-sources
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(BUILD)/signoff-ci-eco
-	$(MAKE) LEVEL=eco gate-timing-rtl
-	$(MAKE) eco-patch-check
-	$(MAKE) eco-check-route
-	$(MAKE) LEVEL=eco check-spares
-	$(MAKE) LEVEL=eco equivalence
+	$(MAKE) compare-lef
+	$(MAKE) check-spares
+	$(MAKE) equivalence
 	$(MAKE) release12-equivalence
 	signoff run signoff/$(TOP)_1600.toml --only lock,design --out $(BUILD)/signoff-ci-1600
 	$(MAKE) GRADE=1600 check-route
@@ -744,20 +710,20 @@ bench-limits:
 
 .PHONY: gate-timing gate-timing-rtl
 
-# The release's extra runs reach the gaps after discarded requests and the
-# held beats, which the release 1.1 runs do not.
-GATE_RUNS_eco  := halfload idle short_descriptor late_descriptor discard_idle load_meet discard_gap held_beat \
-                  discard_resume gap_rules
-GATE_RUNS_wide := $(GATE_RUNS_eco) wide_large
-GATE_OPTIONS    = $(if $(filter eco grade compact wide,$(LEVEL)),--source $(LEVEL_SOURCE) \
-                  --runs $(if $(filter wide,$(LEVEL)),$(GATE_RUNS_wide),$(GATE_RUNS_eco)))
+# The release 1.2 runs reach the gaps after discarded requests and the held
+# beats, which the release 1.1 runs do not.
+GATE_RUNS_release := halfload idle short_descriptor late_descriptor discard_idle load_meet discard_gap \
+                     held_beat discard_resume gap_rules
+GATE_RUNS_wide    := $(GATE_RUNS_release) wide_large
+GATE_OPTIONS       = --source $(LEVEL_SOURCE) --runs $(if $(filter wide,$(LEVEL)),$(GATE_RUNS_wide),$(GATE_RUNS_release))
+GATE_SOURCES      := $(if $(filter wide,$(LEVEL)),$(WIDE_MAIN),$(BENCH_MAIN))
 
 # Clock gates closed between requests, on the RTL and both netlists. Every
 # level runs even when an earlier one misses.
-gate-timing-rtl: $(if $(filter eco grade compact wide,$(LEVEL)),$(LEVEL_SOURCE)/files.f)
+gate-timing-rtl: $(GATE_SOURCES)
 	DESIGN_JSON=$(LEVEL_DESIGN) python3 scripts/gate_timing.py $(GATE_OPTIONS) --work $(LEVEL_BUILD)/gate_timing/rtl
 
-gate-timing: $(LEVEL_NETLIST) $(LEVEL_FLOW)/final.v $(if $(filter eco grade compact wide,$(LEVEL)),$(LEVEL_SOURCE)/files.f)
+gate-timing: $(LEVEL_NETLIST) $(LEVEL_FLOW)/final.v $(GATE_SOURCES)
 	@status=0; export DESIGN_JSON=$(LEVEL_DESIGN); \
 	python3 scripts/gate_timing.py $(GATE_OPTIONS) --work $(LEVEL_BUILD)/gate_timing/rtl || status=1; \
 	python3 scripts/gate_timing.py $(GATE_OPTIONS) --netlist $(LEVEL_NETLIST) \
@@ -784,14 +750,16 @@ vt-share: $(LEVEL_FLOW)/final.def
 # The 1.6 GHz grade's limits: the idle budget of the 1.475 GHz grade, and
 # sustained power with energy per cycle at most 10 % above release 1.2's
 # 44.116 mW at 1.475 GHz.
-POWER_LIMITS_1600 := --idle-max-mw 3.418 --sustained-max-mw 52.64
+POWER_LIMITS_grade := --idle-max-mw 3.418 --sustained-max-mw 52.64
 # The compact derivative may not buy its area with power: release 1.2's idle
 # and sustained block power are its limits.
 POWER_LIMITS_compact := --idle-max-mw 2.438 --sustained-max-mw 44.116
 # The wide derivative keeps the 1.475 GHz grade's limits.
 POWER_LIMITS_wide  := --idle-max-mw 3.418 --sustained-max-mw 44.752
-POWER_OPTIONS      = --sdc $(FUNC_SDC) $(if $(filter grade,$(LEVEL)),$(POWER_LIMITS_1600)) \
-                     $(if $(filter compact,$(LEVEL)),$(POWER_LIMITS_compact))$(if $(filter wide,$(LEVEL)), $(POWER_LIMITS_wide))
+# Release 1.6 lays out the 1.475 GHz grade anew, for at least 2 % less idle
+# and sustained block power than release 1.2's 2.438 and 44.116 mW.
+POWER_LIMITS_base  := --idle-max-mw 2.389 --sustained-max-mw 43.233
+POWER_OPTIONS      = --sdc $(FUNC_SDC) $(POWER_LIMITS_$(LEVEL))
 
 power-run: $(LEVEL_FLOW)/final.v $(LEVEL_FLOW)/final.spef scripts/power_ratios.tcl scripts/bus_scope.py
 	DESIGN_JSON=$(LEVEL_DESIGN) python3 scripts/power_ratios.py --netlist $(LEVEL_FLOW)/final.v \
@@ -812,26 +780,46 @@ targets:
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Testbench of record
+# ----------------------------------------------------------------------------
+
+# tb/ with the release 1.2 runs that eco/testbench.patch adds. The patch is
+# applied to a copy, because tb/ and the patch are kept as they were frozen.
+BENCH_PATCH := eco/testbench.patch
+TB_FILES     = $(shell find tb -type f | sort)
+
+.PHONY: bench-sources eco-sources eco-synth
+
+$(BENCH_DIR)/sources.sha: $(BENCH_PATCH) $(TB_FILES) FORCE
+	$(call hash_inputs,$@,$(filter-out FORCE,$^),bench sources)
+
+$(BENCH_MAIN): $(BENCH_DIR)/sources.sha
+	rm -rf $(BENCH_DIR)/tb
+	cp -r tb $(BENCH_DIR)/
+	patch -p1 -s --no-backup-if-mismatch -d $(BENCH_DIR) < $(BENCH_PATCH)
+
+$(filter-out $(BENCH_MAIN),$(patsubst tb/%,$(BENCH_DIR)/tb/%,$(TB_FILES))): $(BENCH_MAIN)
+	@test -f $@
+
+bench-sources: $(BENCH_MAIN)
+
+# ----------------------------------------------------------------------------
 # Functional ECO sources and synthesis
 # ----------------------------------------------------------------------------
 
-# The release 1.2 change reaches the frozen base as patches, applied to a
-# copy of the RTL and testbench. rtl/ and tb/ stay the base's own files, so
-# that the base layout rebuilds from them unchanged.
-ECO_PATCHES   := eco/rtl.patch eco/testbench.patch
-TB_FILES       = $(shell find tb -type f | sort)
+# A metal-only change on the routed layout starts from the RTL with its
+# change as eco/rtl.patch, in a copy, so that the frozen layout rebuilds from
+# rtl/ unchanged. The release 1.6 layout has no such change yet, and these
+# targets stop at the missing patch until one is written.
+ECO_RTL_PATCH := eco/rtl.patch
 
-.PHONY: eco-sources eco-synth
-
-$(ECO_SRC)/sources.sha: $(ECO_PATCHES) rtl/files.f $(RTL_FILES) $(TB_FILES) FORCE
+$(ECO_SRC)/sources.sha: $(ECO_RTL_PATCH) rtl/files.f $(RTL_FILES) $(BENCH_MAIN) FORCE
 	$(call hash_inputs,$@,$(filter-out FORCE,$^),eco sources)
 
 $(ECO_SRC)/files.f: $(ECO_SRC)/sources.sha
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
-	done
+	cp -r rtl $(BENCH_DIR)/tb $(ECO_SRC)/
+	patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_RTL_PATCH)
 	sed 's#^rtl/#$(ECO_SRC)/rtl/#' rtl/files.f > $@
 
 eco-sources: $(ECO_SRC)/files.f
@@ -845,50 +833,60 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
 
 eco-synth: $(ECO_NETLIST)
 
-# The release 1.2 synthesis netlist, rebuilt from the release commit's own
-# sources and scripts, proved against today's RTL at the default row width
-RELEASE12_COMMIT  := b33947b
-RELEASE12_TREE    := $(BUILD)/release12/tree
-RELEASE12_NETLIST := $(RELEASE12_TREE)/build/eco/synth/$(TOP).v
+# ----------------------------------------------------------------------------
+# Release 1.2 netlist and abstract
+# ----------------------------------------------------------------------------
 
-$(RELEASE12_NETLIST):
+# The release 1.2 synthesis netlist, rebuilt from the release commit's own
+# sources and scripts as its metal change's netlist, proved against rtl/ at
+# the default row width
+
+$(RELEASE12_TREE)/Makefile:
 	rm -rf $(RELEASE12_TREE)
 	mkdir -p $(RELEASE12_TREE)
 	git archive $(RELEASE12_COMMIT) | tar -x -C $(RELEASE12_TREE)
+
+$(RELEASE12_NETLIST): $(RELEASE12_TREE)/Makefile
 	$(MAKE) -C $(RELEASE12_TREE) --no-print-directory THREADS=$(THREADS) eco-synth
 
-release12-equivalence: $(RELEASE12_NETLIST) $(ECO_NETLIST)
-	@if cmp -s $(RELEASE12_NETLIST) $(ECO_NETLIST); then \
+# The release 1.2 abstract is the base layout's, which its metal change kept,
+# rebuilt at eight threads and held to that layout's digest
+$(RELEASE12_LEF): $(RELEASE12_TREE)/Makefile
+	$(MAKE) -C $(RELEASE12_TREE) --no-print-directory THREADS=8 check-base
+
+release12-equivalence: $(RELEASE12_NETLIST)
+	$(MAKE) --no-print-directory GRADE=1475 $(BUILD)/synth/$(TOP).v
+	@if cmp -s $(RELEASE12_NETLIST) $(BUILD)/synth/$(TOP).v; then \
 	    echo "the synthesis netlist is equal to release 1.2's"; \
 	else \
 	    echo "the synthesis netlist differs from release 1.2's"; \
 	fi
-	$(call check_equivalence,$(TOP),$(RELEASE12_NETLIST),$(RELEASE12_TREE)/build/eco/synth,$(BUILD)/release12/equivalence,$(ECO_SRC)/files.f)
+	$(call check_equivalence,$(TOP),$(RELEASE12_NETLIST),$(RELEASE12_TREE)/build/eco/synth,$(BUILD)/release12/equivalence,rtl/files.f)
 
 # ----------------------------------------------------------------------------
 # Wide derivative's testbench
 # ----------------------------------------------------------------------------
 
-# The derivative's bench is the release 1.2 bench with runs of 1024-pixel rows
-# added by a patch. It is built with the 256x128 macro's model in a copy of
-# the release 1.2 sources, whose RTL takes BUFFLEHEAD_MAX_OUT_WIDTH from
-# design_wide.json.
-WIDE_SRC         := $(BUILD)/wide/src
+# The derivative's bench is the testbench of record with runs of 1024-pixel
+# rows added by a patch, built with the 256x128 macro's model in a copy. The
+# RTL takes BUFFLEHEAD_MAX_OUT_WIDTH from design_wide.json.
 WIDE_DESIGN      := design_wide.json
 WIDE_PATCH       := tb/wide/testbench.patch
 WIDE_LANES1_RUNS := test=wide_large test=wide_edges test=wide_errors test=wide_random,seed=1
 
 .PHONY: wide-sources wide-vectors wide-bench wide-bench-simulator wide-bench-lanes1 wide-gate-timing-rtl
 
-$(WIDE_SRC)/files.f: $(ECO_SRC)/files.f $(WIDE_PATCH) tb/wide/fakeram_256x128.sv
+$(WIDE_MAIN): $(BENCH_MAIN) $(WIDE_PATCH) tb/wide/fakeram_256x128.sv
 	rm -rf $(WIDE_SRC)
 	mkdir -p $(WIDE_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(WIDE_SRC)/
+	cp -r $(BENCH_DIR)/tb $(WIDE_SRC)/
 	cp tb/wide/fakeram_256x128.sv $(WIDE_SRC)/tb/sram/
 	patch -p1 -s --no-backup-if-mismatch -d $(WIDE_SRC) < $(WIDE_PATCH)
-	sed 's#^$(ECO_SRC)/#$(WIDE_SRC)/#' $(ECO_SRC)/files.f > $@
 
-wide-sources: $(WIDE_SRC)/files.f
+$(WIDE_SRC)/tb/sram/fakeram_256x128.sv $(WIDE_SRC)/tb/sram/fakeram7_64x256.sv $(WIDE_SRC)/tb/passthrough_agent.sv: $(WIDE_MAIN)
+	@test -f $@
+
+wide-sources: $(WIDE_MAIN)
 
 # Writes the derivative's vectors alone; make_cases.py without --wide writes
 # every vector of tests/cases.
@@ -911,7 +909,7 @@ wide-bench-lanes1: wide-sources
 
 # Clock gates closed between requests on the derivative's RTL, in the
 # release's runs and between the requests of 1024-pixel rows sent alone
-WIDE_GATE_RUNS := $(GATE_RUNS_eco) wide_large
+WIDE_GATE_RUNS := $(GATE_RUNS_wide)
 
 wide-gate-timing-rtl: wide-sources
 	DESIGN_JSON=$(WIDE_DESIGN) python3 scripts/gate_timing.py --source $(WIDE_SRC) --runs $(WIDE_GATE_RUNS) \
@@ -921,12 +919,10 @@ wide-gate-timing-rtl: wide-sources
 # Sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: signoff signoff-base signoff-1600 signoff-compact signoff-wide signoff-grade check-base base-threads base-digest
+.PHONY: signoff signoff-1600 signoff-compact signoff-wide signoff-grade check-base base-threads base-digest
 
-# The base that the ECO starts from must be the one that was signed off. The
-# digest of its final DEF was taken from the base's sign-off run, and the
-# layout repeats exactly at a fixed thread count. The 1.6 GHz grade's layout
-# is held to its own digest alike.
+# Every layout repeats exactly at a fixed thread count, so each grade's
+# final DEF is held to the digest of its own sign-off build.
 check-base: $(FLOW_DIR)/final.def
 	sha256sum --check --strict $(GRADE_DIGEST)
 
@@ -935,23 +931,18 @@ base-digest: $(FLOW_DIR)/final.def
 	sha256sum $< > $(GRADE_DIGEST)
 
 base-threads:
-	@test "$(THREADS)" = 8 || { echo "the base's digest was taken at THREADS=8, not $(THREADS)"; exit 1; }
+	@test "$(THREADS)" = 8 || { echo "the layouts' digests were taken at THREADS=8, not $(THREADS)"; exit 1; }
 
-# Release 1.2: the base rebuilt and held to its digest, the ECO on it, the
-# ECO's whole sign-off run, then the project's own checks on the ECO. Every
-# check runs even when an earlier one misses.
-signoff: base-threads final eco-final
-	@status=0; \
-	$(MAKE) --no-print-directory check-base || status=1; \
-	signoff run signoff/$(TOP)_eco.toml --record --out $(BUILD)/signoff || status=1; \
-	for check in eco-patch-check eco-check-route eco-masks scan-shift xcheck xcheck-netlist \
-	             gate-timing check-spares targets views; do \
-	    $(MAKE) --no-print-directory LEVEL=eco $$check || status=1; \
-	done; \
-	exit $$status
+# Each grade: the layout rebuilt and held to its digest, its whole sign-off
+# run, then the project's checks on it. Every check runs even when an earlier
+# one misses.
+GRADE_CHECKS := compare-lef check-route check-floorplan scan-shift xcheck xcheck-netlist gate-timing \
+                check-spares targets views $(if $(filter 1475,$(GRADE)),revision-targets)
+GRADE_CHECKS := $(filter-out $(if $(filter 1600,$(GRADE)),check-floorplan),$(GRADE_CHECKS))
 
-# Release 1.3's second grade and the derivatives: the layout rebuilt and held
-# to its digest, its whole sign-off run, then the project's checks on it
+signoff:
+	$(MAKE) --no-print-directory GRADE=1475 signoff-grade
+
 signoff-1600:
 	$(MAKE) --no-print-directory GRADE=1600 signoff-grade
 
@@ -961,24 +952,11 @@ signoff-compact:
 signoff-wide:
 	$(MAKE) --no-print-directory GRADE=wide signoff-grade
 
-GRADE_CHECKS := compare-lef check-route scan-shift xcheck xcheck-netlist gate-timing check-spares targets views \
-                $(if $(filter compact wide,$(GRADE)),check-floorplan)
-
-signoff-grade: base-threads final eco-sources $(if $(filter wide,$(GRADE)),wide-sources)
-	@test "$(GRADE)" != 1475 || { echo "signoff-grade judges another grade: make signoff-1600, signoff-compact or signoff-wide"; exit 1; }
+signoff-grade: base-threads final bench-sources $(if $(filter wide,$(GRADE)),wide-sources)
 	@status=0; \
 	$(MAKE) --no-print-directory GRADE=$(GRADE) check-base || status=1; \
-	signoff run $(GRADE_CONFIG) --record --out $(BUILD)/signoff-$(GRADE) || status=1; \
+	signoff run $(GRADE_CONFIG) --record --out $(BUILD)/signoff$(if $(filter-out 1475,$(GRADE)),-$(GRADE)) || status=1; \
 	for check in $(GRADE_CHECKS); do \
 	    $(MAKE) --no-print-directory GRADE=$(GRADE) $$check || status=1; \
-	done; \
-	exit $$status
-
-# The base's own sign-off run and checks
-signoff-base: final
-	@status=0; \
-	signoff run signoff/$(TOP).toml --record --out $(BUILD)/signoff-base || status=1; \
-	for check in scan-shift xcheck xcheck-netlist gate-timing check-spares targets views; do \
-	    $(MAKE) --no-print-directory LEVEL=base $$check || status=1; \
 	done; \
 	exit $$status

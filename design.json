@@ -54,10 +54,10 @@
   "bench": {
     "top": "bufflehead_rsz_tb",
     "files": [
-      "tb/sram/fakeram_256x64.sv",
-      "tb/sram/fakeram7_64x256.sv",
-      "tb/passthrough_agent.sv",
-      "tb/bufflehead_rsz_tb.sv"
+      "build/bench/tb/sram/fakeram_256x64.sv",
+      "build/bench/tb/sram/fakeram7_64x256.sv",
+      "build/bench/tb/passthrough_agent.sv",
+      "build/bench/tb/bufflehead_rsz_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -2,14 +2,12 @@
 # setup.tcl    Libraries and design for every layout stage
 # ----------------------------------------------------------------------------
 
-# The 1.6 GHz grade reads its own settings and functional constraints after
-# those of the 1.475 GHz grade.
+# Each grade reads its own settings, and the 1.6 GHz grade its functional
+# constraints, after the common ones.
 set speed_grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1475}]
 set func_sdc    constraints/func.sdc
 source flow/settings.tcl
-if {$speed_grade != 1475} {
-    source flow/settings_$speed_grade.tcl
-}
+source flow/settings_$speed_grade.tcl
 
 set stage    $::env(FLOW_STAGE)
 set input    $::env(FLOW_INPUT)

@@ -82,14 +82,14 @@ def table_rules(rows):
 # Sources
 # ============================================================================
 
-# The design description names the RTL files, which the source folder holds
-# in its rtl folder.
+# The design description names the RTL files. The source folder holds the
+# testbench.
 def rtl_sources(replacements, source):
     named = {Path(path).name: path for path in replacements}
     sources = [str(source / "tb/ICGx1_ASAP7_75t_R.sv")]
     for path in DESIGN["files"]:
         name = Path(path).name
-        sources.append(named.pop(name, str(source / "rtl" / name)))
+        sources.append(named.pop(name, str(ROOT / path)))
     if named:
         raise CannotRun(f"no design source named {', '.join(named)}")
     missing = [path for path in sources if not Path(path).exists()]
@@ -126,7 +126,8 @@ def write_files(work, design, gate_cells, source, rtl):
     binds.write_text("".join(lines))
 
     # Every macro model of the source folder, which holds the grade's own
-    bench = [str(source / path) for path in json.loads((ROOT / "design.json").read_text())["bench"]["files"]]
+    bench = [str(source / re.sub(r"^.*?(?=\btb/)", "", path))
+             for path in json.loads((ROOT / "design.json").read_text())["bench"]["files"]]
     models = sorted(str(path) for path in (source / "tb/sram").glob("*.sv"))
     if not models:
         raise CannotRun(f"no macro models in {source / 'tb/sram'}")
@@ -253,7 +254,7 @@ def main():
     parser = argparse.ArgumentParser(description="Clock gate closing and opening check")
     parser.add_argument("--netlist", help="gate-level netlist, otherwise the RTL")
     parser.add_argument("--source", default=".",
-                        help="folder holding the rtl and tb folders to simulate, such as a patched copy")
+                        help="folder holding the tb folder to simulate, such as the patched testbench")
     parser.add_argument("--spec", default=str(SPEC), help="specification that holds the rules")
     parser.add_argument("--work", default="build/gate_timing/rtl")
     parser.add_argument("--runs", nargs="*", default=list(RUNS),

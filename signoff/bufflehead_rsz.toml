@@ -30,11 +30,25 @@ sdc  = ["constraints/shift.sdc"]
 # The kit's models OR a write into the old word; these overwrite.
 [[macro]]
 name  = "fakeram_256x64"
-model = ["tb/sram/fakeram_256x64.sv"]
+model = ["build/bench/tb/sram/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram7_64x256"
-model = ["tb/sram/fakeram7_64x256.sv"]
+model = ["build/bench/tb/sram/fakeram7_64x256.sv"]
+
+# ----------------------------------------------------------------------------
+# Release 1.2 runs
+# ----------------------------------------------------------------------------
+
+# The twelve runs of release 1.1 fill the bench's list, so the runs of the
+# release 1.2 change stand beside them as a second bench of the same top.
+[[extra_bench]]
+top      = "bufflehead_rsz_tb"
+files    = ["build/bench/tb/sram/fakeram_256x64.sv", "build/bench/tb/sram/fakeram7_64x256.sv",
+            "build/bench/tb/passthrough_agent.sv", "build/bench/tb/bufflehead_rsz_tb.sv"]
+plusargs = ["+test=short_descriptor", "+test=late_descriptor", "+test=discard_idle",
+            "+test=load_meet", "+test=discard_gap", "+test=held_beat",
+            "+test=discard_resume", "+test=gap_rules"]
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -122,3 +136,38 @@ reason = "Gray-coded event counters and queue level, one bit changing per core c
 [power]
 workload = "test=workload"
 mode     = "func"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# The release 1.1 logic of each power weakness, put back into the RTL.
+# Outputs stay bit exact, so only the gate timing check sees them.
+[[fault]]
+name    = "dr37_restored"
+patch   = "eco/faults/dr37_restored.patch"
+build   = "make --no-print-directory bench-sources"
+command = "python3 scripts/gate_timing.py --source build/bench --runs discard_gap --work build/fault/dr37"
+says    = "GATE TIMING FAIL"
+
+[[fault]]
+name    = "dr38_restored"
+patch   = "eco/faults/dr38_restored.patch"
+build   = "make --no-print-directory bench-sources"
+command = "python3 scripts/gate_timing.py --source build/bench --runs held_beat --work build/fault/dr38"
+says    = "GATE TIMING FAIL"
+
+# The descriptor macro gate stuck. Held at 0 the macro misses its writes,
+# which the assertion write_clocked reports in the bench. Held at 1 the macro
+# is clocked in every gap.
+[[fault]]
+patch = "eco/faults/macro_gate_low.patch"
+build = "make --no-print-directory bench-sources"
+fails = "bench"
+
+[[fault]]
+name    = "macro_gate_high"
+patch   = "eco/faults/macro_gate_high.patch"
+build   = "make --no-print-directory bench-sources"
+command = "python3 scripts/gate_timing.py --source build/bench --runs idle --work build/fault/macro_gate_high"
+says    = "GATE TIMING FAIL"

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include  = "signoff/bufflehead_rsz_compact.limits.toml"
-design   = "eco/design.json"
+design   = "design.json"
 patience = 3
 
 [files]
@@ -30,11 +30,11 @@ sdc  = ["constraints/shift.sdc"]
 # The kit's models OR a write into the old word; these overwrite.
 [[macro]]
 name  = "fakeram_256x64"
-model = ["build/eco/src/tb/sram/fakeram_256x64.sv"]
+model = ["build/bench/tb/sram/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram7_64x256"
-model = ["build/eco/src/tb/sram/fakeram7_64x256.sv"]
+model = ["build/bench/tb/sram/fakeram7_64x256.sv"]
 
 # ----------------------------------------------------------------------------
 # Release 1.2 runs
@@ -44,8 +44,8 @@ model = ["build/eco/src/tb/sram/fakeram7_64x256.sv"]
 # release 1.2 change stand beside them as a second bench of the same top.
 [[extra_bench]]
 top      = "bufflehead_rsz_tb"
-files    = ["build/eco/src/tb/sram/fakeram_256x64.sv", "build/eco/src/tb/sram/fakeram7_64x256.sv",
-            "build/eco/src/tb/passthrough_agent.sv", "build/eco/src/tb/bufflehead_rsz_tb.sv"]
+files    = ["build/bench/tb/sram/fakeram_256x64.sv", "build/bench/tb/sram/fakeram7_64x256.sv",
+            "build/bench/tb/passthrough_agent.sv", "build/bench/tb/bufflehead_rsz_tb.sv"]
 plusargs = ["+test=short_descriptor", "+test=late_descriptor", "+test=discard_idle",
             "+test=load_meet", "+test=discard_gap", "+test=held_beat",
             "+test=discard_resume", "+test=gap_rules"]
