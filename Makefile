@@ -569,6 +569,31 @@ path-classes: $(PATH_DIR)/endpoints_SS.tsv $(PATH_DIR)/endpoints_FF.tsv scripts/
 	    cat $(PATH_DIR)/endpoints_$${corner}_offsets.txt || exit 1; done
 
 # ----------------------------------------------------------------------------
+# Clock segments
+# ----------------------------------------------------------------------------
+
+# Clock path of every clk register by tree segment, late at SS and early at
+# FF, each corner in a session of its own. The FF session also splits the
+# hold need of the input ports.
+SEGMENT_DIR := $(LEVEL_BUILD)/clock_segments
+
+$(SEGMENT_DIR)/segments_%.tsv: $(FINAL_DB) $(LEVEL_FLOW)/final.spef $(FUNC_SDC) flow/clock_segments.tcl \
+                               flow/views_setup.tcl flow/settings.tcl tools/tools.mk
+	@mkdir -p $(SEGMENT_DIR)
+	VIEW_CORNER=$* VIEW_SDC=$(FUNC_SDC) FLOW_INPUT=$(FINAL_DB) FLOW_OUTPUT=$@ \
+	    $(call layout,flow/clock_segments.tcl,$(SEGMENT_DIR)/segments_$*.log) > /dev/null \
+	    || { tail -20 $(SEGMENT_DIR)/segments_$*.log; exit 1; }
+
+$(SEGMENT_DIR)/segments_FF_ports.tsv: $(SEGMENT_DIR)/segments_FF.tsv
+	@test -f $@
+
+.PHONY: clock-segments
+clock-segments: $(addprefix $(SEGMENT_DIR)/segments_,SS.tsv FF.tsv FF_ports.tsv) scripts/clock_segments.py
+	python3 scripts/clock_segments.py --slow $(SEGMENT_DIR)/segments_SS.tsv \
+	    --fast $(SEGMENT_DIR)/segments_FF.tsv --ports $(SEGMENT_DIR)/segments_FF_ports.tsv \
+	    --output $(SEGMENT_DIR)/segments.txt
+
+# ----------------------------------------------------------------------------
 # Congestion map
 # ----------------------------------------------------------------------------
 
