@@ -761,7 +761,7 @@ gate-timing: $(LEVEL_NETLIST) $(LEVEL_FLOW)/final.v $(GATE_SOURCES)
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: targets gated-flops vt-share power-run power-ratios
+.PHONY: targets gated-flops vt-share power-run power-ratios revision-targets
 
 gated-flops: $(LEVEL_FLOW)/final.v
 	python3 scripts/gated_flops.py $<
@@ -781,9 +781,6 @@ POWER_LIMITS_grade := --idle-max-mw 3.418 --sustained-max-mw 52.64
 POWER_LIMITS_compact := --idle-max-mw 2.438 --sustained-max-mw 44.116
 # The wide derivative keeps the 1.475 GHz grade's limits.
 POWER_LIMITS_wide  := --idle-max-mw 3.418 --sustained-max-mw 44.752
-# Release 1.6 lays out the 1.475 GHz grade anew, for at least 2 % less idle
-# and sustained block power than release 1.2's 2.438 and 44.116 mW.
-POWER_LIMITS_base  := --idle-max-mw 2.389 --sustained-max-mw 43.233
 POWER_OPTIONS      = --sdc $(FUNC_SDC) $(POWER_LIMITS_$(LEVEL))
 
 power-run: $(LEVEL_FLOW)/final.v $(LEVEL_FLOW)/final.spef scripts/power_ratios.tcl scripts/bus_scope.py
@@ -795,6 +792,16 @@ power-ratios: $(VIEWS_WORK)/power.pass
 	@grep '^FIGURE halfload_power_pct' $(VIEWS_WORK)/power.log
 	@grep '^FIGURE \(idle\|sustained\)_block_' $(VIEWS_WORK)/power.log
 	@if grep '^power \(ratios\|targets\) missed' $(VIEWS_WORK)/power.log; then exit 1; fi
+
+# The release 1.6 targets of the 1.475 GHz grade against release 1.2's
+# figures, from the grade's sign-off report, its final DEF, its clock
+# segments and its power run. A miss listed in signoff/pending is reported
+# as open.
+revision-targets: $(FLOW_DIR)/final.def $(addprefix $(SEGMENT_DIR)/segments_,SS.tsv FF.tsv) \
+                  $(VIEWS_WORK)/power.pass scripts/revision_targets.py scripts/clock_segments.py
+	python3 scripts/revision_targets.py --report $(BUILD)/signoff/report.json --def $(FLOW_DIR)/final.def \
+	    --slow $(SEGMENT_DIR)/segments_SS.tsv --fast $(SEGMENT_DIR)/segments_FF.tsv \
+	    --power $(VIEWS_WORK)/power.log --pending signoff/pending --output $(LEVEL_BUILD)/revision_targets.txt
 
 # Runs every check even when one misses, and fails if any did.
 targets:
