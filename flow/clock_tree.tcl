@@ -15,9 +15,13 @@ source flow/clock_reports.tcl
 # pins stay on their nets, because the tree builder balances them with the
 # registers. The clock report gives each SRAM's offset from the mean.
 set_wire_rc -clock -layer $clock_wire_layer
+set tree_options {}
+if {$clock_gate_copies} {
+    lappend tree_options -clone_clock_gates
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_skew -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_span
+    -sink_clustering_max_diameter $clock_cluster_span {*}$tree_options
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement

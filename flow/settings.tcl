@@ -138,6 +138,10 @@ set clock_skew            30
 # clusters took 1,239 buffers on the release layout, these 889.
 set clock_cluster_size    48
 set clock_cluster_span    80
+
+# Copies of a clock gate beside each group of its registers, which take the
+# place of a buffer level below the gate
+set clock_gate_copies     0
 set tree_setup_margin     10
 set hold_margin           10
 
