@@ -22,6 +22,7 @@ RUNS = ("halfload", "idle")
 GATE_LINE = re.compile(r"^GATE (\S+) last_open (-?\d+) first_open (-?\d+) open_cycles (\d+)"
                        r"(?: window_last_open (-?\d+) window_first_open (-?\d+))?$", re.M)
 MEETS_LINE = re.compile(r"^FIGURE load_meets (\d+)$", re.M)
+CAPTURES_LINE = re.compile(r"^FIGURE bank_captures (\d+)$", re.M)
 
 # The run built to bring both loads onto the queue's read port in one cycle
 MEET_RUN = "test=load_meet"
@@ -123,6 +124,14 @@ def write_files(work, design, gate_cells, source, rtl):
         lines.append("bind descriptor_queue queue_meet_probe meet_probe (.clk(clk), "
                      ".core_reset(core_reset), .h_wants(h_wants), .v_wants(v_wants), "
                      ".read_issue(read_issue));\n")
+    bank_probe = rtl and re.search(r"^module bank_read_probe\b", monitor, re.M) is not None
+    if bank_probe:
+        capture_enables = ", ".join(f"g_quad_words.bank[{bank}].u_capture_gate.enable"
+                                    for bank in reversed(range(8)))
+        lines.append("bind line_buffer bank_read_probe read_probe (.clk(clk), "
+                     ".core_reset(core_reset), .read_valid(read_valid), "
+                     ".read_bank_enable(read_bank_enable), .read_pending(read_pending), "
+                     f".upper_2(g_quad_words.upper_2), .capture_enable({{{capture_enables}}}));\n")
     binds.write_text("".join(lines))
 
     # Every macro model of the source folder, which holds the grade's own
@@ -136,7 +145,7 @@ def write_files(work, design, gate_cells, source, rtl):
                + [path for path in bench if "/tb/sram/" not in path]
                + [str(source / "tb/gate_monitor.sv"), str(binds)])
     files.write_text("\n".join(sources) + "\n")
-    return files
+    return files, bank_probe
 
 
 # ============================================================================
@@ -181,6 +190,18 @@ def load_meets(text, run, rtl):
     if run_name(run) == MEET_RUN and meets == 0:
         raise CannotRun(f"the {MEET_RUN} run never brought both loads onto the read port")
     return meets
+
+
+# The bank read probe fails its run on a wrong read itself. Its figure shows
+# that it was bound and ran to the end.
+def bank_captures(text, run, bank_probe):
+    """Bank reads whose capture the probe checked, where it is bound."""
+    found = CAPTURES_LINE.findall(text)
+    if not bank_probe:
+        return None
+    if len(found) != 1:
+        raise CannotRun(f"the {run_name(run)} run printed {len(found)} bank capture figures")
+    return int(found[0])
 
 
 def gate_name(path):
@@ -281,18 +302,20 @@ def main():
         else:
             design, cells = rtl_sources(options.replacements, source)
             expected = None
-        files = write_files(work, design, cells, source, not options.netlist)
+        files, bank_probe = write_files(work, design, cells, source, not options.netlist)
         report = []
         failures = []
         figures = []
         for run in options.runs + options.measure:
             text = simulate(work, files, run)
             meets = load_meets(text, run, not options.netlist)
+            captures = bank_captures(text, run, bank_probe)
             gaps = re.search(r"^GAPS (\d+)$", text, re.M)
             windows = re.search(r"^WINDOWS (\d+)$", text, re.M)
             figures.append(f"{run_name(run):<36} gaps {gaps.group(1) if gaps else '-':>5}  "
                            f"windows {windows.group(1) if windows else '-':>5}  "
-                           f"load_meets {'-' if meets is None else meets:>4}")
+                           f"load_meets {'-' if meets is None else meets:>4}  "
+                           f"bank_captures {'-' if captures is None else captures:>7}")
             if run in options.runs:
                 lines, missed = check(text, rules, run_name(run), expected)
                 report += lines
