@@ -2347,15 +2347,27 @@ same edge as the capture register of its macro read. A read served from it
 issues at least one cycle after the read that set the tag and captures at
 least one edge later, and it therefore finds the pair of that read.
 
+The third row of the table is never used, and its branch stays as a guard.
+The sequencer reads a row with one set of tap banks and its pair addresses in
+order from pair 0, so an odd pair always follows the macro read of its even
+neighbour at the same bank with no other read between. No write reaches a tap
+bank in that time, because a row is written only into a bank whose row is no
+longer read (section 6.3) and the oldest row moves only once the last read of
+a row has issued. A reset also returns the sequencer to pair 0 of a new row.
+
 The capture register stays at the macro pins and selects one of its three
 60-bit sources. The read remains registered at the pins, with one gate level
 added after the clock to output of the macro, and the capture register drives
 the crossbar as in the grades. A read reaches the crossbar three cycles after
 it issues, as before. The macro gate passes only the writes and reads of its
-macro. The hold register shares the capture register's gate and loads only on
-a macro read, and a read served from it clocks no macro. The sequencer never writes a bank
-inside its read window, which the line buffer asserts in simulation as in the
-grades.
+macro. The hold register has a gate of its own that passes only the edge of a
+macro read, and a read served from the hold register clocks no macro. Outside
+a core reset the capture gate of a bank is enabled in exactly the cycles two
+after the line buffer takes a read of that bank, whichever source serves it.
+The sequencer never writes a bank inside its read window, which the line
+buffer asserts in simulation as in the grades. The gate timing check of
+section 13 binds a probe into the derivative's line buffer that fails a run
+in which a capture gate breaks this rule or an odd pair is read from a macro.
 
 19.6 Crossbar
 -------------
