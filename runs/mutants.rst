@@ -247,6 +247,9 @@ would fail. That case was not applied and run.
 8. Wide derivative
 ==================
 
+8.1 Draw
+--------
+
 The mutation check of the wide derivative's configuration drew its mutants
 from the release 1.2 RTL built with ``BUFFLEHEAD_MAX_OUT_WIDTH`` at 1024, on
 commit 46286e6 with the derivative's bench (``signoff run
@@ -255,34 +258,141 @@ signoff/bufflehead_rsz_wide.toml --only design,bench,coverage,mutants``,
 logic, against bars of 26 and 14. Coverage by the derivative's own bench
 was 99.2% of lines and 99.0% of branches. The survivors are given below.
 
-=======  ===========================================  ============================================
-Mutant   Site                                         Reason
-=======  ===========================================  ============================================
-7        ``color_matrix.sv:114``, partial-sum gate    section 2.3, as in the grades
-         enable stuck at 1
-15       ``line_buffer.sv:224``, reset value of       see below
-         ``reuse_2`` bit 3 set to 1
-29       ``pixel_input.sv:479``, FIFO count bit       section 2.5, as in the grades
-99, 103, control-logic survivors of the grades       section 6
+=========  ===========================================  ============================================
+Mutant     Site                                         Reason
+=========  ===========================================  ============================================
+7          ``color_matrix.sv:114``, partial-sum gate    section 2.3, as in the grades
+           enable stuck at 1
+15         ``line_buffer.sv:224``, reset value of       no port shows it, caught by the gate timing
+           ``reuse_2`` bit 3 set to 1                   check of the RTL (section 8.2)
+29         ``pixel_input.sv:479``, FIFO count bit       section 2.5, as in the grades
+99, 103,   control-logic survivors of the grades        section 6
 110, 112
-=======  ===========================================  ============================================
+=========  ===========================================  ============================================
+
+8.2 Reuse stage reset (mutant 15)
+---------------------------------
 
 Mutant 15 is the one survivor in the derivative's own logic. The reuse stage
 of bank 3 then reads 1 during a core reset instead of 0. In the first cycle
 after the reset it holds the capture gate of that bank open once more, and
-the capture register takes the hold register's stale pair. No read is in
-flight, so ``read_data_valid`` is 0 and the crossbar does not take the pair,
-and every later read loads the capture register again before its data is
-used. The stage itself falls to 0 at that first edge. The outputs and the
-state that reaches them are therefore those of the correct design, and no
-bench run can tell the two apart. The gate timing check was run on a copy of
-the RTL with this mutation applied and passed its 2,592 checks, because the
-extra opening falls in the cycles after a reset in which the gate rules let
-every enable stand open. The mutant is listed as one that no test at the
-ports can catch.
+the capture register takes the hold register's pair. During the reset both
+registers load in every cycle and the macro is not enabled, so that pair is
+already the capture register's content. No read is in flight, so
+``read_data_valid`` is 0 and the crossbar does not take the pair, and every
+later read loads the capture register again before its data is used. The
+stage itself falls to 0 at that first edge. The outputs and the state that
+reaches them are therefore those of the correct design, and no bench run
+can tell the two apart. Before the probe below, the gate timing check passed
+its 2,592 checks on a copy of the RTL with this mutation, because the extra
+opening falls in the cycles after a reset in which the gate rules let every
+enable stand open.
 
-The branch of ``line_buffer.sv`` that reads an odd pair from the macro, when
-the bank's last read was not its word, is never reached by the bench. An odd
-pair always follows its even pair on the same bank with no write between, so
-the branch is a guard, and coverage counts it as the one unreached branch of
-the derivative's logic.
+The fault is caught by the rule of the capture gates (Bufflehead-RSZ
+Specification, section 19.5): outside a core reset the capture gate of a
+bank is enabled in exactly the cycles two after the line buffer takes a read
+of that bank. The sign-off bench cannot hold the design to it, because the
+sign-off command fails a bench that reaches inside the design. A first
+version bound the check into the line buffer from the derivative's bench,
+and the design check failed on it::
+
+   fail bench/inside: 1 places where the bench reaches inside the design: .../wide/src/tb/bufflehead_rsz_tb.sv:2287 bind line_buffer
+
+The check is therefore a probe in the gate monitor of the derivative's
+bench patch (``bank_read_probe`` in ``tb/gate_monitor.sv`` of
+``tb/wide/testbench.patch``). ``scripts/gate_timing.py`` binds it into the
+RTL's line buffer, as it binds the queue probe, and requires its figure
+``bank_captures`` from every run. A run in which it fires fails the check.
+The netlists have no line buffer module, so the probe runs on the RTL alone.
+``make wide-gate-timing-rtl``, which CI runs, passes on the RTL with 55,680
+checked captures in ``test=wide_large``. With the mutation applied to a copy
+of ``rtl/line_buffer.sv`` in the build folder, each of its eleven runs fails
+in the first cycle after the first reset, for example::
+
+   capture gates enabled 00001000, banks read two cycles before 00000000
+   gate_timing: the test=halfload run did not pass (simulator exit 1), see .../wide/gate_timing/mutant15/test_halfload.log
+   GATE TIMING FAIL
+
+The table gives the verdicts on mutant 15 before and after the probe.
+
+==========================================  ================  ====================
+Check                                       Before            After
+==========================================  ================  ====================
+Sign-off mutants, all modules               survives          survives
+Gate timing check of the derivative's RTL   passes            fails, 11 of 11 runs
+Derivative's bench runs, both simulators    pass              pass
+==========================================  ================  ====================
+
+8.3 Odd pair read from the macro
+--------------------------------
+
+The capture register takes bits [119:60] straight from the macro when a bank
+reads an odd pair and its tag is not valid or names another word
+(``line_buffer.sv``, the ``upper_2`` branch of the capture register). No input
+reaches this branch. The vertical sequencer reads each output row with one
+set of tap banks (``current_bank_enable``) and pair addresses counting up
+from 0, one read a cycle at most and each pair twice at one lane. Every odd
+read at a bank therefore follows the read of its even neighbour at the same
+bank with no other read between, and that even read is a macro read, which
+sets the valid bit and loads the address register with the word. Only a
+write to the bank could clear them in between. A row is read only after its
+newest tap row has been written, and rows are written in order, so every
+write during its reads belongs to a row above its taps. A row is started only
+while it lies less than eight rows above ``oldest_row``, so its bank is none
+of the four tap banks. ``oldest_row`` moves only when the last read of a row
+issues, after both reads of every pair, and the older row's last read reaches
+its macro two edges later while the next row's first write comes no sooner
+than six. A core reset clears the sequencer with the line buffer, and the
+next read is pair 0 of a new row. The reuse condition is therefore true for
+every odd read, and the branch is a guard.
+
+The same probe fails a run when the branch is taken, that is when a bank's
+read is pending with ``upper_2`` at 1. On a copy of the RTL whose reuse
+condition was forced to 0, every odd pair took the branch and the probe
+failed in each run tried::
+
+   odd pair read from the macro of banks 00000111
+
+The same copy passed all twelve runs of the derivative's bench in
+Verilator without the probe, bit-exact against the model, so the guard
+serves its pair correctly when it is taken. No bench case was added, since
+none can reach the branch, and coverage keeps it as the one unreached branch
+of the derivative's logic.
+
+8.4 Runs and results
+--------------------
+
+The runs below were made on commit 48163c8. The RTL is unchanged, and the
+bench file itself is unchanged, since the patch adds only the probe to the
+gate monitor.
+
+=====================================================  ==========================================
+Run                                                    Result
+=====================================================  ==========================================
+``make wide-bench`` (Verilator, twelve runs)           12 pass, 16,384 and 17,306 cycles as before
+``make wide-bench-simulator`` (twelve runs)            12 pass
+``make wide-bench-lanes1`` (four runs)                 4 pass
+``make wide-gate-timing-rtl`` (eleven runs)            2,592 gate checks, 0 failed, probe silent
+Gate timing of the RTL, all 24 runs of both benches    probe silent, 851,369 captures checked
+Four wide runs at one lane in the gate bench           probe silent, 327,104 captures checked
+Gate timing with mutant 15 by hand, each run alone     11 of 11 fail on the capture gate rule
+Gate timing with reuse forced off, two runs            2 of 2 fail on the odd pair rule
+Gate timing with the probe's figure removed, one run   fails, no ``bank_captures`` figure
+``signoff run ... --only lock,design,bench,mutants``   SIGNOFF PARTIAL, 4 checks passed, mutants 440 s
+=====================================================  ==========================================
+
+The 24 runs are the twelve of the bench and the twelve of the second bench
+in the sign-off configuration, given to ``scripts/gate_timing.py`` by hand
+with ``--measure`` beside the eleven that ``make wide-gate-timing-rtl``
+checks. The one-lane runs used a one-off top that sets ``LANES`` to 1 around
+the gate bench, which no make target builds. The sign-off run
+(``--out build/signoff-wide-mutants``) drew the same mutants as before::
+
+   pass all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 2 set aside)
+   pass control: 80 % (at least 70), 16 of 20 caught (2 others proved equivalent, 1 set aside)
+   note: survivor 15 (all): rtl/line_buffer.sv:224: bit 3 of a constant inverted in 'if (core_reset) begin', in the logic of u_line_buffer.g_quad_words.reuse_2 (Yosys's $mux, pin B, bit 3 of 8)
+
+Mutant 15 stays a survivor in the sign-off count, because only the gate
+timing check catches it, and the survivors are those of section 8.1.
+Coverage and the gate-level runs were not repeated, since the RTL and the
+bench file are unchanged.
