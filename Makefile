@@ -176,7 +176,7 @@ $(eval $(call stage_rules,global_place,$(FLOW_DIR)/scan_swap.odb,flow/placement_
 $(eval $(call stage_rules,spares,$(FLOW_DIR)/global_place.odb))
 $(eval $(call stage_rules,scan_stitch,$(FLOW_DIR)/spares.odb))
 $(eval $(call stage_rules,detail_place,$(FLOW_DIR)/scan_stitch.odb,flow/placement_reports.tcl))
-$(eval $(call stage_rules,clock_tree,$(FLOW_DIR)/detail_place.odb,$(REPORT_SCRIPTS) flow/bus_entry_hold.tcl))
+$(eval $(call stage_rules,clock_tree,$(FLOW_DIR)/detail_place.odb,$(REPORT_SCRIPTS) flow/bus_entry_hold.tcl flow/sram_clock_lead.tcl))
 $(eval $(call stage_rules,scan_hold,$(FLOW_DIR)/clock_tree.odb,constraints/shift.sdc))
 $(eval $(call stage_rules,global_route,$(FLOW_DIR)/scan_hold.odb,$(REPORT_SCRIPTS)))
 $(eval $(call stage_rules,detail_route,$(FLOW_DIR)/global_route.odb))
@@ -659,7 +659,8 @@ equivalence: $(LEVEL_FLOW)/final.v $(LEVEL_FILES)
 
 ci: bench-sources
 	python3 -m pytest -q tests/test_model.py tests/test_model_wide.py tests/test_cases.py tests/test_compare_masks.py \
-	    tests/test_eco_patch.py tests/test_area_budget.py tests/test_compare_lef.py tests/test_pin_table.py
+	    tests/test_eco_patch.py tests/test_area_budget.py tests/test_compare_lef.py tests/test_pin_table.py \
+	    tests/test_clock_segments.py
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) gate-timing-rtl
 	$(MAKE) check-route

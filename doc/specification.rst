@@ -2608,3 +2608,167 @@ the sequencer, the colour matrix, the conversion and the tensor output stand
 in the north band of 61.4 um, and the pin channels keep rows of 9.94 um
 width. The 60-bit pair bus leaves the filter's write register in the north
 band above the first pin channel.
+
+20 Full-layer revision of the 1.475 GHz grade
+=============================================
+
+Release 1.6 lays the 1.475 GHz grade out anew from the RTL that every other
+layout ships. Release 1.2 shipped this grade as its base layout with a
+metal-only change, whose RTL stood beside ``rtl/`` as a patch. The revision
+keeps the die, the outline and release 1.2's pin positions, so that a chip
+that took release 1.2 takes release 1.6 in the same slot.
+
+20.1 Targets
+------------
+
+Every target of section 1.1 and the limits of the grade stand unchanged. The
+revision adds the targets below, each measured by the project's scripts on
+the release run's layout beside release 1.2's figure.
+
+=====================================  ======================  ======================
+Figure                                 Release 1.2             Release 1.6
+=====================================  ======================  ======================
+Setup at SS, both modes                +2.0 ps                 at least +10 ps
+Hold at FF, both modes                 +8.8 ps                 at least +5 ps
+Delay cells                            5,282                   at most 3,700
+Mean ``clk`` insertion at SS           289.0 ps                at most 231.2 ps
+Register arrival range at SS           23.5 ps                 at most 23.5 ps
+Register arrival range at FF           23.2 ps                 at most 23.2 ps
+Idle block power                       2.438 mW                at most 2.389 mW
+Sustained block power                  44.116 mW               at most 43.233 mW
+=====================================  ======================  ======================
+
+Setup and hold are the sign-off command's. The insertion and the range are
+taken over the clock pins of every register on ``clk``, the spare flops
+included and the clock gates and SRAMs left out, late at SS and early at FF
+(``make clock-segments``). Power is the block power of section 12 on the
+routed netlist at TT, in the same windows and bus scope as release 1.2.
+``make revision-targets`` holds the layout to the table.
+
+20.2 RTL of record
+------------------
+
+``rtl/`` holds the release 1.2 change of section 6.2 (the pixel input's
+discard gaps and held beats). Its synthesis netlist at the default row width
+is byte-identical to release 1.2's, and is proved equal to the netlist that
+release 1.2's own sources give, rebuilt from the release commit. The 1.6 GHz
+grade and both derivatives are built from ``rtl/`` and give their released
+netlists and layouts, which stay held to their digests. The testbench of
+record is ``tb/`` with the release 1.2 runs that that release's testbench
+patch adds, applied to a copy. The method of section 16 stays for the next
+metal-only change, which will start from this layout with its RTL change
+as a patch. Release 1.2's base and metal-only change rebuild from their
+own commit.
+
+20.3 Clock tree of release 1.2
+------------------------------
+
+Release 1.2's tree holds 862 SLVT buffers below a ``BUFx12`` root and 128
+clock gates, and a register sees 7.9 cells from the pin on average, nine at
+most. The tree builder balances every branch against the deepest, which
+passes two buffers, the unit gate, one or two buffers, the stage gate and
+two leaf buffers below the root. The table gives the mean insertion by
+segment on the routed layout (Run record: clock tree).
+
+=====================================  ==============  ==============
+Segment                                SS              FF
+=====================================  ==============  ==============
+Port to the root buffer                45.7 ps         21.4 ps
+Trunk buffers (2.5 on average)         105.5 ps        59.7 ps
+Unit gate                              27.8 ps         14.6 ps
+Buffers between the gates              44.1 ps         23.6 ps
+Stage gate                             23.4 ps         11.4 ps
+Leaf buffers (1.6 on average)          58.9 ps         31.7 ps
+Mean register arrival                  289.0 ps        154.5 ps
+=====================================  ==============  ==============
+
+Over half the insertion lies ahead of the first gate. The tree's buffers and
+gates draw 0.791 of the 2.437 mW of idle block power and 7.685 of the
+44.116 mW of sustained block power, and the buffers shared by several units,
+which run in every window, 0.516 mW of it.
+
+20.4 Clock tree design
+----------------------
+
+Each change was built through routing from synthesis, and judged by the
+flow's final report and the power script. The table gives the runs.
+
+=======  ==========================================  =========  =======  =================
+Run      Tree                                        Mean SS    Delay    Idle / sustained
+                                                                cells    power
+=======  ==========================================  =========  =======  =================
+67       Release 1.2's tree settings                 289.5 ps   3,779    2.384 / 44.586 mW
+63       Gate copies, ``BUFx24`` root, ``BUFx16f``   248.2 ps   3,924    2.759 / 46.832 mW
+69       Gate copies                                 264.3 ps   3,511    2.776 / 46.077 mW
+68       ``BUFx4`` and ``BUFx8`` below the root      294.8 ps   3,890    2.351 / 44.403 mW
+70       Run 68 with hold repaired to 8 ps           295.7 ps   3,828    2.352 / 44.437 mW
+71       Run 70 with SRAM clocks one buffer ahead    295.4 ps   3,661    2.347 / 44.400 mW
+=======  ==========================================  =========  =======  =================
+
+* Gate copies. The tree builder can copy a clock gate beside each group of
+  its registers, so that a copy drives its group directly and takes the
+  place of the buffer level below the gate. The copies shortened the tree by
+  25 ps at SS, but each copy is a latch and a gate clocked in every cycle of
+  its parent, and 621 of them took 1.5 to 2.2 mW more in the sustained
+  window than the buffers that they replaced. They are not used.
+* Root and trunk. ``BUFx24`` and ``BUFx16f`` cells on the trunk took 16 ps
+  more off the insertion with the copies, and 0.3 mW of idle power, since
+  the trunk runs in every cycle. They are not used. Routing every net above
+  the leaves on M6 and M7 changed nothing (run 65), because the router
+  already takes the trunk's long wires there (the root net's 74 um run is
+  on M7).
+* Buffers. Below the ``BUFx12`` root the tree takes SLVT ``BUFx4`` and
+  ``BUFx8``, as the compact derivative does (section 18.7). It is about
+  5 ps longer than with ``BUFx12`` branches and draws less power.
+* SRAM clocks. The tree builder balances each SRAM clock pin with the
+  registers. Every SRAM input needs about 50 ps of hold at every corner,
+  which delay cells fill. After the tree is built, each SRAM's macro gate,
+  which drives the SRAM alone, moves onto the net ahead of the buffer that
+  drives it (``flow/sram_clock_lead.tcl``). The SRAMs are then clocked 2 to
+  22 ps at SS and 3 to 16 ps at FF before the register mean, setup into the
+  SRAM pins stays short, and the delay cells fell by 167 (runs 70 and 71).
+* Leaves. Clusters of up to 48 registers within 80 um, and a skew bound of
+  30 ps, as in release 1.2. Bounds of 20 and 25 ps lengthened the tree by
+  65 ps at the clock stage.
+
+The unit and stage gates stay where synthesis and placement put them,
+beside their enable registers (section 11). Moving the unit gates to the
+centre of their sinks gained 2 ps at the clock stage and is not done.
+
+20.5 Hold need
+--------------
+
+A port's hold need at FF is the sum of the derate over the insertion (5%
+early on the reference register, 5% late on the capture register), the
+capture register's offset from the reference, the spread that the Liberty
+pin capacitance ranges give between early and late arrivals, the hold
+uncertainty of 8 ps and the register's hold time. The flow repairs hold to
+8 ps above it, and the hold ECO on the routed layout mends what is left at
+the same margin, so that sign-off keeps the 5 ps target with the 1.3 ps by
+which it read hold below the flow in release 1.5. In release 1.2 the need
+was 29.8, 40.1 and 28.7 ps at the pixel, descriptor and bus inputs, of which
+the derate was 16.2 to 16.5 ps. The derate scales with the insertion, so a
+tree of release 1.2's depth keeps it, and the delay cells fall by the SRAM
+clock lead and by the bus entry's one delay cell a bit (section 17.4).
+
+20.6 Floorplan and flow
+-----------------------
+
+The floorplan is release 1.2's (section 14): the same outline, macro
+places, regions, grid and spare plan, and release 1.2's pin table. The flow
+takes from the derivatives what their runs showed: port buffers kept from
+repair with the scan outputs' left open, one delay cell per bus entry bit,
+scan chains ordered by clock gate, the hold ECO's setup guard of 15 ps,
+design repair after hold repair, and threshold recovery. Recovery keeps a
+floor of 15 ps, so that no path it slows ends below the setup target, and
+runs ahead of the hold ECO, whose guard keeps the same 15 ps.
+
+20.7 Cost
+---------
+
+The revision holds the grade's power limits of section 12. It does not reach
+the 2 % power targets nor the shorter tree. The settings that shortened the
+tree drew more power than the buffers they replaced, and the layouts built
+with release 1.2's depth of tree differ from release 1.2's power by up to
+0.47 mW either way, mostly in register sizes and the tree's leaves
+(Run record: release 1.6).

@@ -24,6 +24,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_max_diameter $clock_cluster_span {*}$tree_options
 set_propagated_clock [all_clocks]
 
+# SRAM clocks ahead of the registers
+if {$sram_clock_lead} {
+    source flow/sram_clock_lead.tcl
+}
+
 estimate_parasitics -placement
 report_tree clock_tree_built
 

@@ -142,6 +142,10 @@ set clock_cluster_span    80
 # Copies of a clock gate beside each group of its registers, which take the
 # place of a buffer level below the gate
 set clock_gate_copies     0
+
+# SRAM clocks one buffer up the tree, ahead of the registers
+set sram_clock_lead       0
+
 set tree_setup_margin     10
 set hold_margin           10
 

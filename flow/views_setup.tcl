@@ -2,7 +2,9 @@
 # views_setup.tcl    One-corner timing session for the hand-off views
 # ----------------------------------------------------------------------------
 
+set speed_grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 1475}]
 source flow/settings.tcl
+source flow/settings_$speed_grade.tcl
 
 set corner   $::env(VIEW_CORNER)
 set output   $::env(FLOW_OUTPUT)
