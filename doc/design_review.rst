@@ -39,9 +39,13 @@ order and the power cost (specification, section 18). DR-91 to DR-96 come
 from a review, made in the same way against the requirements and the job of
 the wide derivative, of its plan: the descriptor and word format, packing and
 read cadence, crossbar, floorplan and the centre's tracks, IR drop under the
-larger macros and the power cost (specification, section 19). They are open
-until the specification answers them. The findings are
-listed below with their failing case, severity, fix and cover.
+larger macros and the power cost (specification, section 19). DR-97 to DR-111
+come from a review, made in the same way against the requirements and the job
+of release 1.6, of the plan of the 1.475 GHz grade's full-layer revision: the
+fold of the release 1.2 change and the digests, the clock tree design, the
+hold need by cause, the flow changes and the power cost (specification,
+section 20). The findings are listed below with their failing case,
+severity, fix and cover.
 
 .. list-table::
    :header-rows: 1
@@ -1107,6 +1111,116 @@ listed below with their failing case, severity, fix and cover.
        13.4 um2 of tree cells and 448 new write pins needing hold cells.
      - Corrected in section 19.9.
      - Scan shift run of the derivative.
+   * - DR-97
+     - serious
+     - Once ``rtl/`` holds the change, a rebuild of release 1.2's base and
+       metal-only change from today's sources would start from the wrong RTL.
+     - Release 1.2 rebuilds from its own commit. Make takes the release
+       commit into a work tree, rebuilds its synthesis netlist for the
+       equivalence proof and its base layout, held to its digest, for the
+       abstract comparison. The README gives the commands.
+     - ``make release12-equivalence`` and ``make compare-lef``.
+   * - DR-98
+     - serious
+     - A patch applied again to sources that already hold it stops the build
+       or, taken as reversed, removes the change, and the bench then drops
+       the release 1.2 runs silently.
+     - ``eco/rtl.patch`` is removed in the commit of the fold, and every
+       grade synthesizes ``rtl/files.f``. The testbench patch is locked and
+       is applied to a fresh copy of ``tb/``, which never holds it.
+     - The synthesis netlist compared byte for byte with release 1.2's, the
+       three layouts' digests, the release 1.2 runs in the sign-off's second
+       bench.
+   * - DR-99
+     - serious
+     - The best tree read 257.2 ps on placement parasitics, about 240 ps
+       routed, above the target of 231.2 ps.
+     - Confirmed: the shortest routed tree was 248.2 ps (run 63), and it
+       cost 2.7 mW of sustained power. The target is listed as missed with
+       its best figure.
+     - ``make revision-targets``, open item ``revision-insertion``.
+   * - DR-100
+     - minor
+     - A skew bound of 30 ps lets the register range exceed release 1.2's
+       23.5 and 23.2 ps.
+     - Bounds of 20 and 25 ps lengthened the tree by 65 ps at the clock
+       stage. The range is listed as missed with its figure.
+     - ``make revision-targets``, open item ``revision-spread``.
+   * - DR-101
+     - serious
+     - A shorter tree removes at most one delay cell per port path, so it
+       cannot take 1,582 cells out.
+     - Most of the cut comes from elsewhere: one delay cell per bus entry
+       bit, hold repaired to 8 ps, and the SRAM clocks one buffer ahead of
+       the registers, which took 167 cells off the SRAM inputs (run 71,
+       3,661 cells).
+     - ``make revision-targets``, delay cells of the final DEF.
+   * - DR-102
+     - serious
+     - A shorter tree clocks the block earlier, so a chip balanced to
+       release 1.2 sees other insertion at its ports.
+     - The release tree's depth is release 1.2's, within about 7 ps at SS.
+       The integration notes give the insertion at each corner from the
+       views, and the Liberty model carries it.
+     - ``make views`` (model read-back at SS, TT and FF).
+   * - DR-103
+     - serious
+     - A gate copy stands beside its registers, away from the enable
+       register, on the late enable path.
+     - Gate copies are not used in the release tree. Every gate enable is
+       timed in the flow's gate report and by sign-off's gating check.
+     - Sign-off slack, gating checks at SS.
+   * - DR-104
+     - serious
+     - The copies and the larger trunk cells run in every cycle and can cost
+       more power than the buffers that they replace.
+     - Confirmed by the power runs: 1.5 to 2.2 mW more in the sustained
+       window (runs 63 and 69). Neither is used.
+     - Power runs of runs 63, 67, 68, 69 and 71 (Run record: release 1.6).
+   * - DR-105
+     - serious
+     - Threshold recovery may leave a path at +10 ps, the setup target, so
+       that a small loss after it fails the target.
+     - The recovery floor is 15 ps, and the hold ECO after it keeps a guard
+       of 15 ps on the paths that it delays.
+     - Sign-off setup at SS against the target of +10 ps.
+   * - DR-106
+     - minor
+     - Gate copies without the test enable break the chains, and chains
+       ordered before the copies hop between copies.
+     - No copies in the release tree.
+     - ``make scan-shift`` through the 32 chains.
+   * - DR-107
+     - minor
+     - Gate copies have no counterpart in the RTL for the equivalence proof.
+     - No copies in the release tree.
+     - ``make equivalence`` in CI.
+   * - DR-108
+     - minor
+     - Clusters driven by a copy may exceed the clock slew limit.
+     - No copies. Sign-off holds the clock pin slew at TT to 60 ps.
+     - Sign-off clocks check.
+   * - DR-109
+     - minor
+     - SRAM clock pins have no bound of their own, and a late SRAM clock adds
+       hold need at some 1,100 SRAM inputs.
+     - The SRAMs are clocked ahead of the registers on purpose (2 to 22 ps
+       at SS), so their inputs need less hold. The SRAM figures rest on
+       typical-only views and are estimates.
+     - SRAM offsets in the flow's clock report and ``make clock-segments``.
+   * - DR-110
+     - minor
+     - Routing every clock net above the leaves on M6 and M7 puts via stacks
+       through the centre, where the crossbar and the bus need those layers.
+     - Tried in run 65: the router already took the long trunk wires to M6
+       and M7, and nothing changed. The rule is not kept.
+     - Global route overflow of the release run.
+   * - DR-111
+     - minor
+     - The plan's buffer counts mix bases (862, 967, 530) and stages.
+     - The run record gives the tree's cells on the routed layout of each
+       run, by master.
+     - ``make clock-segments`` (buffers and gates by level and master).
 
 2 Checks without a finding
 ==========================
