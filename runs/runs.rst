@@ -81,6 +81,17 @@ Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    St
 59    51ace09  final views         +11.4    0.0      +10.0   1         0      12,965      14,348    81,906  5,016   wide
 60    b4b8939  final views         +11.4    0.0      +10.0   8         0      12,965      14,348    81,898  4,998   wide
 61    a13019d  sign-off, release   +10.2    0.0      +8.7    8         0      12,965      14,348    81,898  4,998   wide
+62    a166d49  final views         +11.1    0.0      +10.1   5         0      12,507      8,730     77,814  3,780   release 1.6
+63    a166d49  final views         +11.2    0.0      +10.1   3         0      12,770      8,730     78,678  3,924   release 1.6
+64    a166d49  void                n/r      n/r      n/r     n/r       n/r    n/r         8,730     n/r     n/r     release 1.6
+65    a166d49  final views         +11.2    0.0      +10.1   3         0      12,770      8,730     78,678  3,924   release 1.6
+66    a166d49  final views         +0.5     0.0      +8.0    9         0      12,733      8,730     78,328  3,711   release 1.6
+67    a166d49  final views         +15.9    0.0      +10.0   5         0      12,507      8,730     77,813  3,779   release 1.6
+68    a166d49  final views         +16.2    0.0      +10.1   4         0      12,498      8,730     78,097  3,890   release 1.6
+69    a166d49  final views         +7.9     0.0      +10.0   9         0      12,654      8,730     78,054  3,511   release 1.6
+70    c052ad3  final views         +17.2    0.0      +8.1    3         0      12,508      8,730     77,970  3,828   release 1.6
+71    6ed8297  final views         +16.1    0.0      +8.3    3         0      12,486      8,730     77,719  3,661   release 1.6
+72    c052ad3  threshold recovery  n/r      n/r      n/r     3         0      n/r         8,730     n/r     n/r     release 1.6
 ====  =======  ==================  =======  =======  ======  ========  =====  ==========  ========  ======  ======  =======================
 
 Runs 1 to 3 have no timing repair and ideal clocks. Run 5 is run 4 with
@@ -174,3 +185,14 @@ All six give the flow's own slack. Run 60 is the derivative's layout from
 commit b4b8939 on, the DEF of its digest, and run 61 is ``make
 signoff-wide`` from a clean checkout of commit a13019d, the release run of
 release 1.5, with the sign-off command's figures.
+
+Runs 62 to 72 are of the 1.475 GHz grade laid out anew from the RTL that
+holds the release 1.2 change, in release 1.2's die and pins (Run record:
+release 1.6, 1.475 GHz grade revision). Runs 63 to 70 and 72 were built from
+the named commit with the grade's layout settings changed in the working
+tree, as the record describes, and give the flow's own figures. Run 64 is
+void (its clock stage wrote its database elsewhere) and run 72 stopped in
+threshold recovery. The overflow column counts gcell edges over capacity
+after global routing, as for runs 40 on. Run 71 is the grade's layout from
+commit 6ed8297 on.
+

@@ -1,0 +1,121 @@
+.. ----------------------------------------------------------------------------
+.. release16.rst    Run record: the 1.475 GHz grade laid out anew
+.. ----------------------------------------------------------------------------
+
+=================================================
+Run record: release 1.6, 1.475 GHz grade revision
+=================================================
+
+1. Starting point
+=================
+
+Release 1.2 shipped the 1.475 GHz grade as its base layout (runs 25 and 28)
+with a metal-only change. In commit a166d49 ``rtl/`` takes that change, and
+its synthesis netlist at the default row width is byte for byte the release
+1.2 change's netlist. Every run below was built with ``make final`` at eight
+threads from synthesis, in release 1.2's die and with release 1.2's pin
+table (``flow/settings_1475.tcl``). The release 1.2 base's tree, measured
+segment by segment in the Run record: clock tree, is the reference: a mean
+``clk`` insertion of 289.0 ps at SS and 154.5 ps at FF within 23.5 and
+23.2 ps, 862 buffers, and 32.5 % of idle and 17.4 % of sustained block
+power.
+
+2. Runs
+=======
+
+The table gives each run's change and its figures from the flow's final
+report (setup at SS and the worst hold at FF of both modes), the final DEF
+(delay cells) and the power script (idle and sustained block power at TT).
+The mean insertion is the flow's report over the register clock pins. Each
+run kept the settings of the run before unless the change says otherwise.
+
+====  ================================================  ======  =====  =====  ========  =======  ================
+Run   Change                                            Setup   Hold   Delay  Mean SS   Over-    Idle / sustained
+                                                        (ps)    (ps)   cells  (ps)      flow     (mW)
+====  ================================================  ======  =====  =====  ========  =======  ================
+62    Release 1.2 tree settings, the derivatives'       +11.1   +10.1  3,780  289.5     5        n/r
+      flow settings, recovery floor 10 ps
+63    Gate copies, ``BUFx24`` root, ``BUFx16f`` trunk   +11.2   +10.1  3,924  248.2     3        2.759 / 46.832
+64    Trunk nets on M6 and M7 set at the clock stage    void    void   void   void      void     void
+65    Trunk nets on M6 and M7 set before global route   +11.2   +10.1  3,924  248.2     3        as run 63
+66    Hold repaired to 6 ps, hold ECO at 8 ps           +0.5    +8.0   3,711  247.8     9        n/r
+67    Run 62 with the recovery floor at 15 ps           +15.9   +10.0  3,779  289.5     5        2.384 / 44.586
+68    ``BUFx4`` and ``BUFx8`` below the root            +16.2   +10.1  3,890  294.8     4        2.351 / 44.403
+69    Gate copies with release 1.2's buffers            +7.9    +10.0  3,511  264.3     9        2.776 / 46.077
+70    Run 68 with hold repaired to 8 ps, ECO at 8 ps    +17.2   +8.1   3,828  295.7     3        2.352 / 44.437
+71    Run 70 with the SRAM clocks one buffer ahead      +16.1   +8.3   3,661  295.4     3        2.347 / 44.400
+72    Run 71 with registers in threshold recovery       failed  n/r    n/r    n/r       3        n/r
+====  ================================================  ======  =====  =====  ========  =======  ================
+
+Every run routed with no router violation and no unrouted net. Run 64's
+clock stage wrote its database to a stray file, because the new block in
+the stage reused the stage's output variable, so the later stages took run
+63's tree. It gives no figures, and the block moved to the global routing
+stage as a procedure for run 65. Run 65 gave the same DEF as run 63, byte
+for byte: the router had already taken the trunk's long wires to the upper
+layers (the root net runs 74 um on M7). Run 66's global routing stage read
+-47.8 ps on a vertical filter sum register, where run 63 had +20.9 ps with
+the same tree, and repair left +0.5 ps after routing. Run 72's threshold
+recovery stopped at +1.4 ps against its floor of 15 ps: a register swapped
+to a slower flavour moves the clock of its neighbours on the leaf, so the
+paths that missed did not hold the swapped cells that the stage takes back.
+
+3. Clock tree
+=============
+
+The copies of the clock gates and the larger trunk cells shortened the tree
+(runs 63 and 69), and the copies also took delay cells out, 3,511 in run 69.
+The power runs showed their cost. The table splits the sustained block
+power of three runs by class, in mW.
+
+==================  ===========  =======  =======  =======
+Class               Release 1.2  Run 63   Run 69   Run 71
+==================  ===========  =======  =======  =======
+Clock buffers       6.858        7.057    n/r      7.025
+Clock gates         0.827        3.048    n/r      0.695
+Registers           15.136       15.419   n/r      15.436
+Logic               5.953        5.917    n/r      5.897
+Hold cells          0.195        0.196    n/r      0.180
+Other buffers       2.017        2.065    n/r      2.037
+SRAMs (estimate)    13.129       13.129   13.129   13.129
+Block               44.116       46.832   46.077   44.400
+==================  ===========  =======  =======  =======
+
+Run 63's 621 gate copies draw 2.2 mW more than release 1.2's 128 gates,
+since each copy is a latch and a gate clocked in every cycle of its parent,
+and its ``BUFx24`` and ``BUFx16f`` trunk cells draw 0.19 mW more in every
+window (the clock root, 0.709 against 0.516 mW). Both run over the grade's
+sustained limit of 44.752 mW, so neither is used. The tree of the release
+keeps release 1.2's depth with smaller buffers, 0.18 mW below run 67's, and
+its tree draws 0.718 mW idle (30.6 % of block power) and 7.720 mW sustained
+(17.4 %).
+
+The SRAM clock lead (``flow/sram_clock_lead.tcl``) found every SRAM behind
+a macro gate that drives it alone, and moved each macro gate one buffer up
+the tree. At the clock stage the SRAMs then came 2.7 to 21.2 ps before the
+register mean at SS and 3.4 to 15.3 ps at FF, where they had stood 5.4 ps
+before to 9.2 ps after it at SS and within 6.5 ps of it at FF in run 68. The delay cells fell from 3,828 to 3,661 and power did not
+move.
+
+4. Power against release 1.2
+============================
+
+Run 71 is 0.284 mW above release 1.2 in the sustained window and 0.090 mW
+below it idle. The registers draw 0.30 mW more, of which 0.26 mW in the
+horizontal filter, where timing repair left more registers in larger sizes
+and faster flavours, and the clock buffers 0.17 mW more, most of it in the
+sequencer's and the pixel input's leaves. Runs 67, 68, 70 and 71, whose
+trees differ only in the buffers and the SRAM lead, lie within 0.19 mW of
+each other. Register threshold recovery, the one step left on the
+registers' side, failed in run 72. The 2 % targets are open items, with the
+figures of the release run.
+
+5. Not done
+===========
+
+A tree with one gate level, which would take a gate and a buffer level off
+every register's path, needs the unit and stage enables merged in the RTL
+and is kept for a later revision. The register sizes that timing repair
+chooses were not constrained, and a register recovery that first rebuilds
+the leaves was not tried. Run 62's power and run 69's split by class were
+not read.
