@@ -34,8 +34,8 @@ are the same in every release, and the clock tree and placement of release
 2 Hand-off views
 ================
 
-``make views`` writes every view into ``build/eco/views`` from the final routed
-database of the release and reads each one back. Nothing in that folder is committed. The
+``make views`` writes every view into ``build/views`` from the final routed
+database of the 1.475 GHz grade and reads each one back. Nothing in that folder is committed. The
 files are listed below.
 
 ==================================  ==============================================================
@@ -161,35 +161,37 @@ Clock     Functional mode                 Shift mode
 
 Uncertainty is 20 ps for setup and 8 ps for hold on both clocks. The block's
 own trees delay each clock from its pin to the registers by the insertion
-delay below, which is the same in both modes. The mean is taken over the
-register clock pins, midway between early and late arrival. The reference
-register is the register nearest that mean, whose early and late arrivals
-the constraint files use.
+delay below, which is the same in both modes, from the views of release
+1.6 (run 74). The mean is taken over the register clock pins, midway between
+early and late arrival. The reference register is the register nearest that
+mean, whose early and late arrivals the constraint files use. Section 18
+gives release 1.2's figures beside them.
 
 =========  ======  =========  ==================  =========  ==================
 Corner     Mode    ``clk``    ``clk`` reference   ``pclk``   ``pclk`` reference
                    mean (ps)  early/late (ps)     mean (ps)  early/late (ps)
 =========  ======  =========  ==================  =========  ==================
-SS         func    273.3      258.3 / 293.6       85.4       78.7 / 91.9
-SS         shift   273.3      258.3 / 293.6       85.4       78.7 / 91.9
-TT         func    205.4      193.2 / 223.5       64.7       60.0 / 69.6
-TT         shift   205.4      193.2 / 223.5       64.7       60.0 / 69.6
-FF         func    168.6      159.2 / 184.1       53.2       49.8 / 57.4
-FF         shift   168.6      159.2 / 184.1       53.2       49.8 / 57.4
+SS         func    274.6      249.2 / 289.0       95.9       88.6 / 102.6
+SS         shift   274.6      249.2 / 289.0       95.9       88.6 / 102.6
+TT         func    206.4      191.5 / 221.3       71.5       66.0 / 76.1
+TT         shift   206.4      191.5 / 221.3       71.5       66.0 / 76.1
+FF         func    168.8      156.6 / 181.6       58.2       53.7 / 61.5
+FF         shift   168.8      156.6 / 181.6       58.2       53.7 / 61.5
 =========  ======  =========  ==================  =========  ==================
 
-The SRAM clock pins sit on the same tree and are balanced with the
-registers. The table gives each macro's late arrival at SS and early arrival
-at FF against the registers' mean (294.0 ps and 156.3 ps from the flow's
-final report). Each macro is clocked through a macro gate, which passes an
-edge only in a cycle that accesses the macro.
+The SRAM clock pins sit on the same tree, one buffer ahead of the
+registers, so that their inputs need less hold. The table gives each macro's
+late arrival at SS and early arrival at FF against the registers' mean
+(295.4 ps and 156.6 ps from the flow's final report). Each macro is clocked
+through a macro gate, which passes an edge only in a cycle that accesses the
+macro.
 
 ======================================  ==============  ==============
 Macros                                  SS late (ps)    FF early (ps)
 ======================================  ==============  ==============
-``u_line_buffer.bank[0..7]``            +3.5 to +11.4   +1.6 to +5.5
-``u_descriptor_queue.ram[0]``           -4.0            -2.3
-``u_descriptor_queue.ram[1]``           -8.0            -5.0
+``u_line_buffer.bank[0..7]``            -21.6 to -2.4   -12.0 to -3.5
+``u_descriptor_queue.ram[0]``           -18.4           -16.1
+``u_descriptor_queue.ram[1]``           -15.4           -13.3
 ======================================  ==============  ==============
 
 Every port budget counts from the clock edge at the block's registers, not
@@ -198,8 +200,8 @@ at its clock pin. The chip's tree must therefore deliver ``clk`` and
 the insertion delay of the corner, so that both sides are clocked together.
 Any skew that remains comes off the budgets: a neighbour register clocked
 10 ps late shortens the input budget by 10 ps and lengthens the output
-budget by 10 ps. Because the block's insertion scales from 273.3 ps at SS to
-168.6 ps at FF, a chip tree balanced at one corner must be checked at the
+budget by 10 ps. Because the block's insertion scales from 274.6 ps at SS to
+168.8 ps at FF, a chip tree balanced at one corner must be checked at the
 others.
 
 6 Port budgets
@@ -315,9 +317,9 @@ register. The bus stages are excluded from the block's power targets.
 ========
 
 The table gives the power of one block in each activity window at TT, from
-the gate-level runs of the testbench on the routed netlist of the release 1.2
-ECO (run 27, the same layout as run 28) with its extracted parasitics, and
-for the four copies in the accelerator. Cells are the standard cells of the
+the gate-level runs of the testbench on the routed netlist of release 1.6
+(run 74, the same layout as run 71) with its extracted parasitics, and for
+the four copies in the accelerator. Cells are the standard cells of the
 block, the spare cells among them. The bus column is every cell on the paths
 from ``wbk_in_*`` to ``wbk_out_*``, the pass-through stages with their port,
 repair and hold buffers. Block power is cells and SRAMs. The SRAM figures
@@ -327,22 +329,22 @@ rest on the kit's typical-only SRAM views and are estimates.
 Run        Window (ns)     Cells     Bus     SRAMs       Block     Block, four  With bus,    Cells against
                            (mW)      (mW)    (mW, est.)  (mW)      copies (mW)  four (mW)    full load
 =========  ==============  ========  ======  ==========  ========  ===========  ===========  ==============
-Idle       118 to 2,999    1.15      0.93    1.29        2.44      9.8          13.5         3.7 %
-Half load  111 to 66,806   16.25     7.56    7.23        23.48     93.9         124.1        52.4 %
-Sustained  105 to 33,539   30.99     7.56    13.13       44.12     176.5        206.7        100 %
+Idle       118 to 2,999    1.06      0.90    1.29        2.35      9.4          13.0         3.4 %
+Half load  111 to 66,806   16.35     7.57    7.23        23.57     94.3         124.6        52.3 %
+Sustained  105 to 33,539   31.27     7.57    13.13       44.40     177.6        207.9        100 %
 =========  ==============  ========  ======  ==========  ========  ===========  ===========  ==============
 
-Against release 1.1 (2.18, 23.09 and 43.61 mW of block power in the three
-windows) the block draws 0.26, 0.39 and 0.51 mW more. The 56 spare flops sit
-on the ungated clock and draw about 0.10 mW in their clock pins, and the tree
-that reaches them holds about 60 more buffers. The change of release 1.2
-saves power only after discarded requests and while frames wait, which none
-of the three windows holds.
+Against release 1.2 (2.44, 23.48 and 44.12 mW of block power in the three
+windows) the block draws 0.09 mW less idle and 0.09 and 0.28 mW more at half
+and full load. The 56 spare flops sit on the ungated clock and draw about
+0.10 mW in their clock pins. The change of release 1.2 saves power only
+after discarded requests and while frames wait, which none of the three
+windows holds.
 
 The idle ratio meets its limit of 15 % and the half-load ratio its limit of
 60 %. Against release 1.0, whose block drew 10.26 mW at idle and 52.65 mW
-sustained under the same rule, the idle block power is 23.8 % of it and the
-sustained 16.2 % lower. Each SRAM draws its leakage of 0.129 mW at idle,
+sustained under the same rule, the idle block power is 22.9 % of it and the
+sustained 15.7 % lower. Each SRAM draws its leakage of 0.129 mW at idle,
 since no macro is clocked without an access. The power by unit and by class
 of each window, and of each SRAM split into leakage, clock pin and access,
 is in ``power/*.rpt``. The chip's power budget assumes that the four copies
@@ -830,3 +832,68 @@ reads. Four derivatives take 41,580 um2 more die than four 1.475 GHz grades.
 The SRAM figures rest on the kit's typical-only views and are estimates. Its
 timing models and constraints are read back as in section 11, and every
 check passed on the release run.
+
+18 Release 1.6
+==============
+
+Release 1.6 lays the 1.475 GHz grade out anew from the RTL of record, in
+release 1.2's die and at release 1.2's pin positions. A chip that took
+release 1.2 takes it in the same slot: the abstract comparison (``make
+compare-lef``) finds the outline, all 1,654 pins, their positions, shapes,
+layers and order, and the obstructed layers equal to release 1.2's abstract,
+which make rebuilds from the release commit. The function is release 1.2's,
+with the change of its metal-only revision (section 14). The ports' budgets,
+clocks and modes are unchanged.
+
+18.1 Clocks
+-----------
+
+The tree is new, so the insertion moves by a few ps. The table gives both
+layouts' figures from their views, in ps, as section 5 gives them. A chip
+tree balanced for release 1.2 needs no change for the clock ``clk`` beyond
+the 1.3 ps of the mean at SS, and ``pclk`` arrives about 10 ps later at SS
+and 5 ps later at FF.
+
+=======  ==================  ==================  ==================  ==================
+Corner   ``clk`` mean,       ``clk`` reference,  ``pclk`` mean,      ``pclk`` reference,
+         1.2 / 1.6           1.2 / 1.6           1.2 / 1.6           1.2 / 1.6
+=======  ==================  ==================  ==================  ==================
+SS       273.3 / 274.6       258.3-293.6 /       85.4 / 95.9         78.7-91.9 /
+                             249.2-289.0                             88.6-102.6
+TT       205.4 / 206.4       193.2-223.5 /       64.7 / 71.5         60.0-69.6 /
+                             191.5-221.3                             66.0-76.1
+FF       168.6 / 168.8       159.2-184.1 /       53.2 / 58.2         49.8-57.4 /
+                             156.6-181.6                             53.7-61.5
+=======  ==================  ==================  ==================  ==================
+
+The SRAM clocks stand ahead of the registers in release 1.6 (section 5),
+where release 1.2 had the line buffer banks after them. Their hold at the
+macro pins is the block's own.
+
+18.2 Timing, power and size
+---------------------------
+
+The table compares the sign-off figures and power of both layouts, each
+from its release run, at the same windows and bus scope. Power is per block
+at TT.
+
+==============================  =============  =============
+Figure                          Release 1.2    Release 1.6
+==============================  =============  =============
+Die area                        34,975 um2     34,975 um2
+Setup at SS, func and shift     +2.0 ps        +19.6 ps
+Hold at FF, func and shift      +8.8 ps        +6.4 ps
+Static IR drop, VDD / VSS       1.08 / 0.71 %  0.89 / 0.70 %
+Idle block power                2.438 mW       2.347 mW
+Sustained block power           44.116 mW      44.400 mW
+Sustained, four copies          176.5 mW       177.6 mW
+Placed standard cells           78,651         77,719
+Standard-cell area              12,393 um2     12,345 um2
+Delay cells                     5,282          3,661
+SLVT cells                      10.2 %         7.9 %
+==============================  =============  =============
+
+The SRAM figures rest on the kit's typical-only views and are estimates. The
+timing models and constraints are read back as in section 11, and every
+check passed on the release run.
+

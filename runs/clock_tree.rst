@@ -342,7 +342,62 @@ between the two registers ranges from -10 to +6 ps, and it follows the
 reference register that was picked, which in the derivatives stands 4 to
 6 ps after the mean.
 
-7. Not measured
+7. Release 1.6 tree
+===================
+
+The same measurement on the release 1.6 layout of the 1.475 GHz grade (run
+71, the DEF of release run 74, ``make clock-segments``) gives the table
+below beside the release 1.2 base. The tree keeps release 1.2's depth, with
+SLVT ``BUFx4`` and ``BUFx8`` buffers below the ``BUFx12`` root and the SRAM
+clocks one buffer up the tree (Run record: release 1.6, 1.475 GHz grade
+revision).
+
+=========================  ==============  ==============  ==============  ==============
+Segment (ps)               1.2, SS         1.6, SS         1.2, FF         1.6, FF
+=========================  ==============  ==============  ==============  ==============
+Port to root buffer        45.7 (15.8 %)   38.9 (13.2 %)   21.4 (13.8 %)   18.7 (11.9 %)
+Trunk buffers              105.5 (36.5 %)  88.9 (30.1 %)   59.7 (38.6 %)   47.8 (30.5 %)
+Unit gate                  27.8 (9.6 %)    35.0 (11.8 %)   14.7 (9.4 %)    18.8 (11.9 %)
+Buffers between gates      44.0 (10.3 %)   62.7 (14.2 %)   23.6 (10.4 %)   34.5 (14.8 %)
+Stage gate                 23.4 (7.1 %)    23.5 (7.0 %)    11.4 (6.5 %)    11.4 (6.4 %)
+Leaf buffers               58.9 (19.9 %)   70.1 (23.1 %)   31.7 (20.0 %)   37.8 (23.5 %)
+Wire into the clock pin    2.3 (0.8 %)     1.7 (0.6 %)     1.9 (1.2 %)     1.4 (0.9 %)
+Mean insertion             289.0           295.5           154.5           156.6
+Range                      275.3-298.8     279.7-318.6     142.1-165.3     143.1-166.5
+=========================  ==============  ==============  ==============  ==============
+
+The trunk is shorter by 0.6 buffers on a mean path, and the smaller buffers
+below the gates give that time back, 0.8 buffers more between and below
+the gates. The tree holds 1,120 buffers (40 ``BUFx12``, 423 ``BUFx8`` and 657
+``BUFx4``) and the 128 clock gates, and draws 0.718 of the 2.347 mW of idle
+block power (30.6 %) and 7.720 of the 44.400 mW sustained (17.4 %). The
+SRAMs stand 2.4 to 21.6 ps before the register mean at SS and 3.5 to
+16.2 ps before it at FF. Bus stage 1 lies 5.1 ps before the mean at SS and
+4.7 ps after it at FF, stage 2 0.2 ps before and 5.2 ps after.
+
+The hold need of the worst endpoint of each input interface at FF, split as
+in section 6, is given next in ps.
+
+=========================================  ==========  ==========  ==========
+Part                                       Pixel       Descriptor  Bus
+=========================================  ==========  ==========  ==========
+Derate, early on the reference             8.2         8.2         8.2
+Derate, late on the capture                8.8         8.5         9.0
+Capture later than the reference           3.4         -2.3        6.9
+Pin capacitance range, early to late       6.8         8.1         7.3
+Hold uncertainty                           8.0         8.0         8.0
+Library hold time                          7.1         0.9         8.6
+Hold need                                  42.3        31.5        48.0
+Data path without delay cells              16.2        12.9        15.9
+Delay cells (count)                        43.0 (1)    41.5 (1)    40.3 (1)
+Slack                                      16.9        22.8        8.2
+=========================================  ==========  ==========  ==========
+
+The derate terms are within 0.5 ps of release 1.2's, as the insertion is.
+The worst endpoints are other registers than in release 1.2, with other hold
+times, and each takes one delay cell.
+
+8. Not measured
 ===============
 
 The following were not measured in this run.

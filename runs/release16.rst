@@ -97,7 +97,41 @@ register mean at SS and 3.4 to 15.3 ps at FF, where they had stood 5.4 ps
 before to 9.2 ps after it at SS and within 6.5 ps of it at FF in run 68. The delay cells fell from 3,828 to 3,661 and power did not
 move.
 
-4. Power against release 1.2
+4. Congestion and paths of run 71
+=================================
+
+Global routing left 3 gcell edges over capacity, and detailed routing
+finished with no violation. The congestion map (``make congestion-map``,
+``runs/release16_congestion_run71.png``) has its hottest tiles in the
+horizontal filter west of the first bank column, where the guides ask up
+to 273 % of M2's tracks with pin access counted. 1,222 of the 3,278 M2
+tiles and 31 of the M5 tiles read over 100 % by that count, and M6 and M7,
+where the bus and the clock trunk run, stay at 38 and 18 % on average.
+
+The path classes at SS (``make path-classes``) give the worst setup of each
+class in ps below. Every class keeps over 16 ps, the gate enables 47.8 ps.
+
+==========================  =========  ======  ==============================================
+Class                       Endpoints  Worst   Worst path
+                            < 60 ps    (ps)
+==========================  =========  ======  ==============================================
+Gate enables                2          +47.8   ``ten_tready`` to the output gate
+Bus entry                   68         +31.9   ``wbk_in_data[297]`` to stage 1
+Bus exit                    29         +21.3   stage 2 to ``wbk_out_data[300]``
+Pixel input                 16         +34.7   ROI register to ``single_roi_beat``
+Descriptor port             4          +17.5   lane data to ``descriptor_rejected``
+SRAM read and crossbar      195        +17.3   crossbar tap to a vertical product
+Multiplier and matrix       668        +16.1   captured pixel to a matrix product
+Conversion                  66         +16.1   captured sum to the integer stage
+Sequencer                   220        +24.3   ROI column to the request position
+==========================  =========  ======  ==============================================
+
+At FF the worst hold of each class lies between +8.2 ps (bus entry) and
++14.5 ps (descriptor port into the descriptor SRAM). Bus stage 1 stands
+5.1 ps before the register mean at SS and 3.9 ps after it at FF, stage 2
+0.2 ps before and 5.3 ps after.
+
+5. Power against release 1.2
 ============================
 
 Run 71 is 0.284 mW above release 1.2 in the sustained window and 0.090 mW
@@ -110,7 +144,7 @@ each other. Register threshold recovery, the one step left on the
 registers' side, failed in run 72. The 2 % targets are open items, with the
 figures of the release run.
 
-5. Not done
+6. Not done
 ===========
 
 A tree with one gate level, which would take a gate and a buffer level off
