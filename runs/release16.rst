@@ -144,7 +144,69 @@ each other. Register threshold recovery, the one step left on the
 registers' side, failed in run 72. The 2 % targets are open items, with the
 figures of the release run.
 
-6. Not done
+6. Release runs
+===============
+
+Run 73 was ``make signoff`` from a clean checkout of commit 2a13a58 at eight
+threads. It rebuilt run 71's final DEF byte for byte and gave SIGNOFF PASS
+(28 checks, lock not compared in that folder), and every project check
+passed but the digest check, whose file still held release 1.2's DEF. The
+digest was committed (50b0ed2), and run 74 repeated ``make signoff`` from a
+clean checkout of that commit beside the lock. The sign-off command's
+figures of the layout are below.
+
+===============================  ===========================================
+Figure                           Run 74
+===============================  ===========================================
+Setup at SS, func / shift        +19.6 ps / +4,823.9 ps
+Hold at FF, func and shift       +6.4 ps
+Hold at SS and TT                +23.0 ps, +13.3 ps
+Static IR drop, VDD / VSS        0.89 % (6.24 mV) / 0.70 % (4.93 mV)
+Placed cells, cell area          77,719, 12,345 um2
+Clock skew, clock pin slew       32.3 ps, 35.8 ps
+Router violations, DRC           0, 0
+Mutants, control logic           27 of 30, 16 of 20
+Lines and branches covered       99.4 %, 99.2 %
+===============================  ===========================================
+
+The three survivors over all modules are those of earlier releases: 7
+(DR-31), 15 (DR-30) and 29, the pixel FIFO count (DR-33), which run 73's draw
+set aside by the command's rule. Run 73 caught 28 of 30.
+
+The worst setup path at SS runs from a partial sum register of the colour
+matrix through its adder to a sum register. Its launch clock passes the
+unit gate and the partial gate, the capture clock the sum gate.
+
+.. code-block:: text
+
+   Startpoint: u_color_matrix.partial_high[0][1][0]$_DFF_P_
+   Endpoint: u_color_matrix.sums[55]$_DFF_P_
+        0.0393 ^ clkbuf_0_clk/Y (BUFx12_ASAP7_75t_SL)
+        0.1920 ^ u_color_matrix.u_unit_gate.u_icg/GCLK (ICGx8DC_ASAP7_75t_R)
+        0.2937 ^ u_color_matrix.partial_high[0][1][0]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_SL)
+        0.4346 ^ u_color_matrix._14532_/CON (FAx1_ASAP7_75t_L)
+        0.8980 v u_color_matrix.sums[55]$_DFF_P_/D
+        0.0196   slack (MET)
+
+The worst hold path at FF is a bus entry bit, whose stage 1 register is
+clocked after the reference register and takes its one delay cell.
+
+.. code-block:: text
+
+   Startpoint: wbk_in_data[60] (input port clocked by clk)
+   Endpoint: u_bus_pipeline.stage1_data[60]$_DFF_P_
+        0.1589 ^ u_horizontal_filter.extract_pixels[201]$_DFF_P_/CLK (reference)
+        0.2003 v bus_entry_delay_4518336/Y (HB4xp67_ASAP7_75t_R)
+        0.2148 v u_bus_pipeline.stage1_data[60]$_DFF_P_/D (SDFHx3_ASAP7_75t_R)
+        0.1918 ^ u_bus_pipeline.stage1_data[60]$_DFF_P_/CLK
+        0.0086   library hold time
+        0.0064   slack (MET)
+
+Sign-off reads hold 1.9 ps below the flow's +8.3 ps. The flow picks the
+ports' reference register before it reads the parasitics, and sign-off
+after, and the flow's hold margin of 8 ps leaves the 5 ps target 1.4 ps.
+
+7. Not done
 ===========
 
 A tree with one gate level, which would take a gate and a buffer level off
