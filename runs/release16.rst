@@ -206,7 +206,24 @@ Sign-off reads hold 1.9 ps below the flow's +8.3 ps. The flow picks the
 ports' reference register before it reads the parasitics, and sign-off
 after, and the flow's hold margin of 8 ps leaves the 5 ps target 1.4 ps.
 
-7. Not done
+7. CI
+=====
+
+CI (``make ci`` through ``.ci/run``) builds the release 1.6 layout in place of
+release 1.2's base and its metal-only change. For the 1.475 GHz grade it runs
+the sign-off command's lock, design, bench, coverage and mutant checks, the
+clock gate timing check on the RTL, the flow through detailed routing and
+the hold ECO with the route and timing check, the early run on the placed
+design, the floorplan check, the abstract comparison with release 1.2's
+abstract (release 1.2's layout built from its commit and held to its
+digest), the spare check, the equivalence check of the final netlist and
+the proof of release 1.2's synthesis netlist against ``rtl/``. The other
+three layouts follow as in release 1.5. The whole sign-off command, the
+views, the power run, scan shift, the four-state checks, gate timing on the
+netlists and the revision targets run in ``make signoff`` alone, because
+CI already takes about 40 minutes against its aim of 30.
+
+8. Not done
 ===========
 
 A tree with one gate level, which would take a gate and a buffer level off

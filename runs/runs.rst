@@ -92,6 +92,8 @@ Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    St
 70    c052ad3  final views         +17.2    0.0      +8.1    3         0      12,508      8,730     77,970  3,828   release 1.6
 71    6ed8297  final views         +16.1    0.0      +8.3    3         0      12,486      8,730     77,719  3,661   release 1.6
 72    c052ad3  threshold recovery  n/r      n/r      n/r     3         0      n/r         8,730     n/r     n/r     release 1.6
+73    2a13a58  sign-off            +19.6    0.0      +6.4    3         0      12,345      8,730     77,719  3,661   release 1.6
+74    50b0ed2  sign-off, release   +19.6    0.0      +6.4    3         0      12,345      8,730     77,719  3,661   release 1.6
 ====  =======  ==================  =======  =======  ======  ========  =====  ==========  ========  ======  ======  =======================
 
 Runs 1 to 3 have no timing repair and ideal clocks. Run 5 is run 4 with
@@ -194,5 +196,8 @@ tree, as the record describes, and give the flow's own figures. Run 64 is
 void (its clock stage wrote its database elsewhere) and run 72 stopped in
 threshold recovery. The overflow column counts gcell edges over capacity
 after global routing, as for runs 40 on. Run 71 is the grade's layout from
-commit 6ed8297 on.
+commit 6ed8297 on. Runs 73 and 74 are ``make signoff`` from clean checkouts
+of the named commits, with the sign-off command's figures and run 71's DEF.
+Run 73 failed only the digest check, whose file still held release 1.2's
+DEF, and run 74 is the release run of release 1.6.
 
