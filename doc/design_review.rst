@@ -1176,7 +1176,8 @@ severity, fix and cover.
        more power than the buffers that they replace.
      - Confirmed by the power runs: 1.5 to 2.2 mW more in the sustained
        window (runs 63 and 69). Neither is used.
-     - Power runs of runs 63, 67, 68, 69 and 71 (Run record: release 1.6).
+     - Power runs of runs 63, 67, 68, 69 and 71 (Run record: release 1.6,
+       1.475 GHz grade revision).
    * - DR-105
      - serious
      - Threshold recovery may leave a path at +10 ps, the setup target, so

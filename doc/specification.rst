@@ -2771,4 +2771,4 @@ the 2 % power targets nor the shorter tree. The settings that shortened the
 tree drew more power than the buffers they replaced, and the layouts built
 with release 1.2's depth of tree differ from release 1.2's power by up to
 0.47 mW either way, mostly in register sizes and the tree's leaves
-(Run record: release 1.6).
+(Run record: release 1.6, 1.475 GHz grade revision).
