@@ -2766,9 +2766,10 @@ runs ahead of the hold ECO, whose guard keeps the same 15 ps.
 20.7 Cost
 ---------
 
-The revision holds the grade's power limits of section 12. It does not reach
-the 2 % power targets nor the shorter tree. The settings that shortened the
-tree drew more power than the buffers they replaced, and the layouts built
-with release 1.2's depth of tree differ from release 1.2's power by up to
-0.47 mW either way, mostly in register sizes and the tree's leaves
-(Run record: release 1.6, 1.475 GHz grade revision).
+The revision holds the grade's power limits of section 12 and the idle
+power target. It does not reach the sustained power target nor the shorter
+tree. The settings that shortened the tree drew more power than the buffers
+they replaced, and the layouts built with release 1.2's depth of tree drew
+0.28 to 0.47 mW more than release 1.2 in the sustained window and 0.05 to
+0.09 mW less idle, the difference mostly in register sizes and the tree's
+leaves (Run record: release 1.6, 1.475 GHz grade revision).
