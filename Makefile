@@ -185,9 +185,10 @@ $(eval $(call stage_rules,route_extract,$(FLOW_DIR)/detail_route.odb))
 # The 1.475 GHz grade and the derivatives swap SLVT cells to LVT on the
 # routed layout ahead of the hold ECO.
 ECO_HOLD_INPUT := $(if $(filter 1475 compact wide,$(GRADE)),$(FLOW_DIR)/power_recovery.odb,$(FLOW_DIR)/route_extract.odb)
-$(eval $(call stage_rules,power_recovery,$(FLOW_DIR)/route_extract.odb))
-$(eval $(call stage_rules,eco_hold,$(ECO_HOLD_INPUT),constraints/shift.sdc))
-$(eval $(call stage_rules,final,$(FLOW_DIR)/eco_hold.odb,$(REPORT_SCRIPTS) flow/slack_report.tcl flow/spare_report.tcl))
+$(eval $(call stage_rules,power_recovery,$(FLOW_DIR)/route_extract.odb,flow/read_parasitics.tcl))
+$(eval $(call stage_rules,eco_hold,$(ECO_HOLD_INPUT),constraints/shift.sdc flow/read_parasitics.tcl))
+$(eval $(call stage_rules,final,$(FLOW_DIR)/eco_hold.odb,$(REPORT_SCRIPTS) flow/slack_report.tcl flow/spare_report.tcl \
+                             flow/read_parasitics.tcl))
 
 # DEF views for sign-off and checks
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb flow/write_def.tcl
@@ -224,7 +225,8 @@ $(addprefix $(1)/final.,def v lef spef) $(1)/reports/final_slack.rpt: $(1)/final
 	@test -f $$@
 
 $(1)/reports/final_shift_slack.rpt: $(1)/final.odb $(1)/final.spef flow/shift_timing.tcl \
-                                    flow/slack_report.tcl constraints/shift.sdc $(LAYOUT_INPUTS)
+                                    flow/slack_report.tcl flow/read_parasitics.tcl constraints/shift.sdc \
+                                    $(LAYOUT_INPUTS)
 	FLOW_STAGE=final_shift FLOW_MODE=shift FLOW_INPUT=$$< FLOW_OUTPUT=$$@ FLOW_REPORTS=$(1)/reports \
 	    $$(call layout,flow/shift_timing.tcl,$(1)/logs/final_shift.log) > /dev/null \
 	    || { tail -20 $(1)/logs/final_shift.log; exit 1; }
@@ -318,7 +320,7 @@ $(ECO_FLOW_DIR)/eco.odb: $(ECO_FLOW_DIR)/eco.sha
 	    || { tail -20 $(ECO_FLOW_DIR)/logs/eco.log; exit 1; }
 
 $(ECO_FLOW_DIR)/final.sha: $(ECO_FLOW_DIR)/eco.odb flow/final.tcl $(REPORT_SCRIPTS) flow/slack_report.tcl \
-                           $(LAYOUT_INPUTS) $(wildcard $(FLOW_HOOKS)/final.tcl) FORCE
+                           flow/spare_report.tcl flow/read_parasitics.tcl $(LAYOUT_INPUTS) $(wildcard $(FLOW_HOOKS)/final.tcl) FORCE
 	$(call hash_inputs,$@,$(filter-out FORCE,$^),$(PNR_VERSION))
 
 $(ECO_FLOW_DIR)/final.odb: $(ECO_FLOW_DIR)/final.sha

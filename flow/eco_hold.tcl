@@ -7,10 +7,9 @@
 # the paths between the two clocks.
 set ::env(FLOW_MODE) shift
 source flow/setup.tcl
+source flow/read_parasitics.tcl
 
-foreach corner $corners {
-    read_spef -corner $corner [file rootname $input].spef
-}
+read_parasitics [file rootname $input].spef
 
 # ----------------------------------------------------------------------------
 # Endpoints below the margin

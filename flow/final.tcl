@@ -7,6 +7,7 @@ source flow/placement_reports.tcl
 source flow/clock_reports.tcl
 source flow/slack_report.tcl
 source flow/spare_report.tcl
+source flow/read_parasitics.tcl
 
 # ----------------------------------------------------------------------------
 # Views
@@ -32,9 +33,7 @@ report_spares $reports/spares.tsv $reports/final_spares.rpt
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $base.spef
-foreach corner $corners {
-    read_spef -corner $corner $base.spef
-}
+read_parasitics $base.spef
 
 # ----------------------------------------------------------------------------
 # Timing

@@ -3,10 +3,9 @@
 # ----------------------------------------------------------------------------
 
 source flow/setup.tcl
+source flow/read_parasitics.tcl
 
-foreach corner $corners {
-    read_spef -corner $corner [file rootname $input].spef
-}
+read_parasitics [file rootname $input].spef
 
 proc worst_setup {} {
     set worst {}

@@ -6,14 +6,13 @@ source flow/views_setup.tcl
 
 set database $::env(FLOW_INPUT)
 read_db $database
+read_spef [file rootname $database].spef
 
 # The check reads the messages between these two lines.
 set block_corner $corner
 puts "views: reading constraints $::env(VIEW_SDC)"
 read_sdc $::env(VIEW_SDC)
 puts "views: constraints read"
-
-read_spef [file rootname $database].spef
 
 set report [open $output w]
 report_interfaces $report

@@ -56,14 +56,15 @@ set bounded_ports {
 # Routed block
 # ----------------------------------------------------------------------------
 
-# The block as the flow times it, on its extracted parasitics. The SPEF is
-# read after the constraints, as in the final stage.
+# The block on its extracted parasitics. The constraints are read after the
+# SPEF, as in sign-off, because the port budgets take their reference
+# register from the clock arrivals that the parasitics give.
 proc read_routed_block {database sdc spef} {
     read_db $database
+    read_spef $spef
     set ::clock_tree_built 1
     read_sdc $sdc
     set_propagated_clock [all_clocks]
-    read_spef $spef
 }
 
 # ----------------------------------------------------------------------------
