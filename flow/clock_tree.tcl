@@ -28,6 +28,9 @@ set_propagated_clock [all_clocks]
 if {$sram_clock_lead} {
     source flow/sram_clock_lead.tcl
 }
+if {[llength $clock_lead_gates]} {
+    source flow/gate_clock_lead.tcl
+}
 
 estimate_parasitics -placement
 report_tree clock_tree_built

@@ -100,7 +100,24 @@ proc insert_delay_cell {pin load_pin slack index} {
     }
     insert_buffer -buffer_cell $cell -load_pins [get_pins $load_pin] \
         -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+
+    # A deficit beyond one cell's delay, where design repair took the shift
+    # mode's hold buffers off a path that the functional mode does not time
+    # for hold, gets the largest cell again in series.
+    for {set extra 1} {$extra < [cells_for $slack]} {incr extra} {
+        insert_buffer -buffer_cell [lindex $::hold_cells end] -load_pins [get_pins $load_pin] \
+            -buffer_name eco_hold_${index}_$extra -net_name eco_hold_net_${index}_$extra
+        append cell " +[lindex $::hold_cells end]"
+    }
     return $cell
+}
+
+proc cells_for {slack} {
+    if {$::eco_hold_chain_delay eq ""} {
+        return 1
+    }
+    set deficit [expr {$::eco_hold_margin - $slack}]
+    return [expr {max(1, int(ceil($deficit / $::eco_hold_chain_delay)))}]
 }
 
 proc worst_setup {} {
@@ -139,7 +156,7 @@ if {$eco_hold_setup_guard ne ""} {
     global_route -start_incremental
     set index 0
     dict for {pin slack} $misses {
-        set cost [expr {1.05 * [dict get $eco_hold_setup_cost [delay_cell $slack]]}]
+        set cost [expr {1.05 * [cells_for $slack] * [dict get $eco_hold_setup_cost [delay_cell $slack]]}]
         set best {}
         foreach candidate [dict get $load_pins $pin] {
             set setup [get_property [get_pins $candidate] slack_max]

@@ -146,6 +146,9 @@ set clock_gate_copies     0
 # SRAM clocks one buffer up the tree, ahead of the registers
 set sram_clock_lead       0
 
+# Clock gates whose registers are clocked one buffer ahead of the tree
+set clock_lead_gates      {}
+
 set tree_setup_margin     10
 set hold_margin           10
 
@@ -164,6 +167,10 @@ set hold_cells            {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7
 # hold came out at +7.4 ps at FF, at 10 ps it is +10.0 ps for 13 cells.
 set eco_hold_margin       10
 set eco_hold_step         8
+
+# With a delay in ps, a deficit larger than that takes further HB4 cells in
+# series, one for each such delay.
+set eco_hold_chain_delay  {}
 
 # With a guard in ps, the hold ECO keeps that much setup slack at SS on the
 # paths it delays, at each delay cell's SS delay into about 3 fF
