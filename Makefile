@@ -553,6 +553,41 @@ path-classes: $(PATH_DIR)/endpoints_SS.tsv $(PATH_DIR)/endpoints_FF.tsv scripts/
 	    cat $(PATH_DIR)/endpoints_$${corner}_offsets.txt || exit 1; done
 
 # ----------------------------------------------------------------------------
+# Flow against sign-off
+# ----------------------------------------------------------------------------
+
+# The final stage's worst setup at SS and hold at FF beside the sign-off
+# figures of the same layout. Each mode and corner is timed on the final
+# database once with the flow's SPEF and once with sign-off's, each in a
+# session of its own, which splits every difference into the two-corner
+# session, the extraction, and the reference register with the timer.
+SIGNOFF_DIR      := $(BUILD)/signoff$(if $(filter-out 1475,$(GRADE)),-$(GRADE))
+FLOW_SIGNOFF_DIR := $(LEVEL_BUILD)/flow_signoff
+FLOW_SLACK       := $(LEVEL_FLOW)/reports/final_slack.rpt $(LEVEL_FLOW)/reports/final_shift_slack.rpt
+
+# $(call flow_signoff_rules,MODE,CORNER,SOURCE,SPEF)
+define flow_signoff_rules
+$(FLOW_SIGNOFF_DIR)/$(1)_$(2)_$(3).txt: $(FINAL_DB) $(4) $(call mode_sdc,$(1)) flow/flow_signoff.tcl \
+                                        flow/views_setup.tcl flow/settings.tcl $(GRADE_SETTINGS) tools/tools.mk
+	@mkdir -p $(FLOW_SIGNOFF_DIR)
+	VIEW_CORNER=$(2) VIEW_SDC=$(call mode_sdc,$(1)) VIEW_SPEF=$(4) FLOW_INPUT=$(FINAL_DB) FLOW_OUTPUT=$$@ \
+	    $$(call layout,flow/flow_signoff.tcl,$(FLOW_SIGNOFF_DIR)/$(1)_$(2)_$(3).log) > /dev/null \
+	    || { tail -20 $(FLOW_SIGNOFF_DIR)/$(1)_$(2)_$(3).log; exit 1; }
+endef
+
+$(foreach mode,func shift,$(foreach corner,SS FF, \
+    $(eval $(call flow_signoff_rules,$(mode),$(corner),flow,$(LEVEL_FLOW)/final.spef)) \
+    $(eval $(call flow_signoff_rules,$(mode),$(corner),signoff,$(SIGNOFF_DIR)/parasitics/$(corner).spef))))
+
+FLOW_SIGNOFF_SESSIONS := $(foreach mode,func shift,$(foreach corner,SS FF,$(foreach source,flow signoff, \
+                             $(FLOW_SIGNOFF_DIR)/$(mode)_$(corner)_$(source).txt)))
+
+.PHONY: flow-signoff
+flow-signoff: $(FLOW_SIGNOFF_SESSIONS) $(FLOW_SLACK) $(LEVEL_FLOW)/final.def scripts/flow_signoff.py
+	python3 scripts/flow_signoff.py --flow-slack $(FLOW_SLACK) --signoff $(SIGNOFF_DIR) \
+	    --sessions $(FLOW_SIGNOFF_DIR) --layout $(LEVEL_FLOW)/final.def --output $(LEVEL_BUILD)/flow_signoff.txt
+
+# ----------------------------------------------------------------------------
 # Clock segments
 # ----------------------------------------------------------------------------
 
