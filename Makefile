@@ -697,7 +697,7 @@ equivalence: $(LEVEL_FLOW)/final.v $(LEVEL_FILES)
 ci: bench-sources
 	python3 -m pytest -q tests/test_model.py tests/test_model_wide.py tests/test_cases.py tests/test_compare_masks.py \
 	    tests/test_eco_patch.py tests/test_area_budget.py tests/test_compare_lef.py tests/test_pin_table.py \
-	    tests/test_clock_segments.py
+	    tests/test_clock_segments.py tests/test_flow_signoff.py
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) gate-timing-rtl
 	$(MAKE) check-route
