@@ -86,8 +86,9 @@ endif
 ifneq ($(GRADE),wide)
 unexport GRADE_SRAMS GRADE_PARAMETERS
 endif
-SYNTH_DIR := $(GRADE_BUILD)/synth
-FLOW_DIR  := $(GRADE_BUILD)/flow
+SYNTH_DIR   := $(GRADE_BUILD)/synth
+FLOW_DIR    := $(GRADE_BUILD)/flow
+SIGNOFF_DIR := $(BUILD)/signoff$(if $(filter-out 1475,$(GRADE)),-$(GRADE))
 
 # Level that the views and the project's checks judge: the grade's own
 # layout, that is the 1.475 GHz layout (base), the 1.6 GHz layout (grade)
@@ -662,7 +663,7 @@ equivalence: $(LEVEL_FLOW)/final.v $(LEVEL_FILES)
 ci: bench-sources
 	python3 -m pytest -q tests/test_model.py tests/test_model_wide.py tests/test_cases.py tests/test_compare_masks.py \
 	    tests/test_eco_patch.py tests/test_area_budget.py tests/test_compare_lef.py tests/test_pin_table.py \
-	    tests/test_clock_segments.py
+	    tests/test_clock_segments.py tests/test_revision_targets.py
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) gate-timing-rtl
 	$(MAKE) check-route
@@ -796,15 +797,20 @@ power-ratios: $(VIEWS_WORK)/power.pass
 	@grep '^FIGURE \(idle\|sustained\)_block_' $(VIEWS_WORK)/power.log
 	@if grep '^power \(ratios\|targets\) missed' $(VIEWS_WORK)/power.log; then exit 1; fi
 
-# The release 1.6 targets of the 1.475 GHz grade against release 1.2's
-# figures, from the grade's sign-off report, its final DEF, its clock
-# segments and its power run. A miss listed in signoff/pending is reported
-# as open.
+# A grade's revision targets against its last release's figures: release
+# 1.6 of the 1.475 GHz grade against release 1.2, release 1.7 of the 1.6 GHz
+# grade against release 1.3. They are read from the grade's own sign-off
+# report, final DEF, clock segments and power run, and for the 1.6 GHz grade
+# from the flow's timing against sign-off (make flow-signoff). A miss listed
+# in signoff/pending is reported as open.
+REVISION_FLOW := $(if $(filter 1600,$(GRADE)),--flow-signoff $(LEVEL_BUILD)/flow_signoff.txt)
+
 revision-targets: $(FLOW_DIR)/final.def $(addprefix $(SEGMENT_DIR)/segments_,SS.tsv FF.tsv) \
                   $(VIEWS_WORK)/power.pass scripts/revision_targets.py scripts/clock_segments.py
-	python3 scripts/revision_targets.py --report $(BUILD)/signoff/report.json --def $(FLOW_DIR)/final.def \
-	    --slow $(SEGMENT_DIR)/segments_SS.tsv --fast $(SEGMENT_DIR)/segments_FF.tsv \
-	    --power $(VIEWS_WORK)/power.log --pending signoff/pending --output $(LEVEL_BUILD)/revision_targets.txt
+	python3 scripts/revision_targets.py --grade $(GRADE) --report $(SIGNOFF_DIR)/report.json \
+	    --def $(FLOW_DIR)/final.def --slow $(SEGMENT_DIR)/segments_SS.tsv --fast $(SEGMENT_DIR)/segments_FF.tsv \
+	    --power $(VIEWS_WORK)/power.log $(REVISION_FLOW) --pending signoff/pending \
+	    --output $(LEVEL_BUILD)/revision_targets.txt
 
 # Runs every check even when one misses, and fails if any did.
 targets:
@@ -972,7 +978,7 @@ base-threads:
 # run, then the project's checks on it. Every check runs even when an earlier
 # one misses.
 GRADE_CHECKS := compare-lef check-route check-floorplan scan-shift xcheck xcheck-netlist gate-timing \
-                check-spares targets views $(if $(filter 1475,$(GRADE)),revision-targets)
+                check-spares targets views $(if $(filter 1475 1600,$(GRADE)),revision-targets)
 GRADE_CHECKS := $(filter-out $(if $(filter 1600,$(GRADE)),check-floorplan),$(GRADE_CHECKS))
 
 signoff:
@@ -990,7 +996,7 @@ signoff-wide:
 signoff-grade: base-threads final bench-sources $(if $(filter wide,$(GRADE)),wide-sources)
 	@status=0; \
 	$(MAKE) --no-print-directory GRADE=$(GRADE) check-base || status=1; \
-	signoff run $(GRADE_CONFIG) --record --out $(BUILD)/signoff$(if $(filter-out 1475,$(GRADE)),-$(GRADE)) || status=1; \
+	signoff run $(GRADE_CONFIG) --record --out $(SIGNOFF_DIR) || status=1; \
 	for check in $(GRADE_CHECKS); do \
 	    $(MAKE) --no-print-directory GRADE=$(GRADE) $$check || status=1; \
 	done; \

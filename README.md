@@ -789,14 +789,15 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's unit tests, the vector check and the unit tests of the
 project's scripts (functional patch, mask and abstract comparisons, pin
-table, area budget, clock segments), then, for the 1.475 GHz grade, the
-sign-off command on the RTL and the testbench of record (`lock`, `design`,
-`bench`, `coverage`, `mutants`), the clock gate timing check on the RTL, the
-full flow through detailed routing and the hold ECO with its route and
-timing check, the early sign-off run on the placed design, the floorplan
-check, the abstract comparison with release 1.2's abstract, the spare check
-and the equivalence check of the final netlist, and the proof of the release
-1.2 synthesis netlist, rebuilt from its commit, against `rtl/`. For the
+table, area budget, clock segments, revision targets), then, for the
+1.475 GHz grade, the sign-off command on the RTL and the testbench of record
+(`lock`, `design`, `bench`, `coverage`, `mutants`), the clock gate timing
+check on the RTL, the full flow through detailed routing and the hold ECO
+with its route and timing check, the early sign-off run on the placed
+design, the floorplan check, the abstract comparison with release 1.2's
+abstract, the spare check and the equivalence check of the final netlist,
+and the proof of the release 1.2 synthesis netlist, rebuilt from its commit,
+against `rtl/`. For the
 1.6 GHz grade it then runs the sign-off command's lock and design checks on
 its configuration, its flow through detailed routing and the hold ECO with
 the route and timing check, the early sign-off run, the abstract comparison,
@@ -809,7 +810,12 @@ ECO with the route and timing check, the early run, and the floorplan,
 abstract, spare and equivalence checks. `make final` builds the 1.475 GHz
 layout to GDS, and `make signoff` rebuilds it, holds it to its digest, runs
 its whole sign-off command with `--record` and then the project's own checks,
-the views and the revision targets. `make bench-lanes1` runs the twelve
+the views and the revision targets. `make signoff-1600` does the same for the
+1.6 GHz grade, whose revision targets (`make GRADE=1600 revision-targets`)
+are release 1.7's beside release 1.3's figures. They include the bus entry
+bits that carry more than one delay cell, the static drop of each rail and
+the flow's timing against sign-off, which is read from the last line of
+`build/g1600/flow_signoff.txt`. `make bench-lanes1` runs the twelve
 bench runs at `LANES` = 1, and `make bench-limits` times the requests that the
 known limits hold back (Bufflehead-RSZ Specification, sections 9.3 and 9.4).
 
