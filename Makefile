@@ -676,6 +676,7 @@ ci: bench-sources
 	signoff run signoff/$(TOP)_1600.toml --only lock,design --out $(BUILD)/signoff-ci-1600
 	$(MAKE) GRADE=1600 check-route
 	$(MAKE) GRADE=1600 early
+	$(MAKE) GRADE=1600 check-floorplan
 	$(MAKE) GRADE=1600 compare-lef
 	$(MAKE) GRADE=1600 check-spares
 	$(MAKE) GRADE=1600 equivalence
@@ -979,7 +980,6 @@ base-threads:
 # one misses.
 GRADE_CHECKS := compare-lef check-route check-floorplan scan-shift xcheck xcheck-netlist gate-timing \
                 check-spares targets views $(if $(filter 1475 1600,$(GRADE)),revision-targets)
-GRADE_CHECKS := $(filter-out $(if $(filter 1600,$(GRADE)),check-floorplan),$(GRADE_CHECKS))
 
 signoff:
 	$(MAKE) --no-print-directory GRADE=1475 signoff-grade

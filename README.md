@@ -800,10 +800,10 @@ and the proof of the release 1.2 synthesis netlist, rebuilt from its commit,
 against `rtl/`. For the
 1.6 GHz grade it then runs the sign-off command's lock and design checks on
 its configuration, its flow through detailed routing and the hold ECO with
-the route and timing check, the early sign-off run, the abstract comparison,
-the spare check and the equivalence check of its final netlist. For the
-compact derivative it runs the same with the floorplan check and the
-abstract comparison by side and order. For the wide derivative it runs the
+the route and timing check, the early sign-off run, the floorplan check, the
+abstract comparison, the spare check and the equivalence check of its final
+netlist. For the compact derivative it runs the same with the abstract
+comparison by side and order. For the wide derivative it runs the
 sign-off command's lock, design and bench checks on its configuration, the
 gate timing check on its RTL, its flow through detailed routing and the hold
 ECO with the route and timing check, the early run, and the floorplan,
