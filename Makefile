@@ -788,7 +788,12 @@ POWER_LIMITS_compact := --idle-max-mw 2.438 --sustained-max-mw 44.116
 POWER_LIMITS_wide  := --idle-max-mw 3.418 --sustained-max-mw 44.752
 POWER_OPTIONS      = --sdc $(FUNC_SDC) $(POWER_LIMITS_$(LEVEL))
 
-power-run: $(LEVEL_FLOW)/final.v $(LEVEL_FLOW)/final.spef scripts/power_ratios.tcl scripts/bus_scope.py
+# The wide derivative's runs read the bench that wide-sources writes, as
+# design_wide.json lists it.
+POWER_BENCH := $(if $(filter wide,$(LEVEL)),$(filter $(WIDE_SRC)/%,$(POWER_INPUTS)))
+
+power-run: $(LEVEL_FLOW)/final.v $(LEVEL_FLOW)/final.spef scripts/power_ratios.tcl scripts/bus_scope.py \
+           $(POWER_BENCH)
 	DESIGN_JSON=$(LEVEL_DESIGN) python3 scripts/power_ratios.py --netlist $(LEVEL_FLOW)/final.v \
 	    --spef $(LEVEL_FLOW)/final.spef --work $(LEVEL_BUILD)/power $(POWER_OPTIONS)
 
