@@ -177,17 +177,17 @@ $(eval $(call stage_rules,global_place,$(FLOW_DIR)/scan_swap.odb,flow/placement_
 $(eval $(call stage_rules,spares,$(FLOW_DIR)/global_place.odb))
 $(eval $(call stage_rules,scan_stitch,$(FLOW_DIR)/spares.odb))
 $(eval $(call stage_rules,detail_place,$(FLOW_DIR)/scan_stitch.odb,flow/placement_reports.tcl))
-$(eval $(call stage_rules,clock_tree,$(FLOW_DIR)/detail_place.odb,$(REPORT_SCRIPTS) flow/bus_entry_hold.tcl flow/sram_clock_lead.tcl))
+$(eval $(call stage_rules,clock_tree,$(FLOW_DIR)/detail_place.odb,$(REPORT_SCRIPTS) flow/bus_entry_hold.tcl flow/sram_clock_lead.tcl \
+                             flow/gate_clock_lead.tcl))
 $(eval $(call stage_rules,scan_hold,$(FLOW_DIR)/clock_tree.odb,constraints/shift.sdc))
 $(eval $(call stage_rules,global_route,$(FLOW_DIR)/scan_hold.odb,$(REPORT_SCRIPTS)))
 $(eval $(call stage_rules,detail_route,$(FLOW_DIR)/global_route.odb))
 $(eval $(call stage_rules,route_extract,$(FLOW_DIR)/detail_route.odb))
 
-# The 1.475 GHz grade and the derivatives swap SLVT cells to LVT on the
-# routed layout ahead of the hold ECO.
-ECO_HOLD_INPUT := $(if $(filter 1475 compact wide,$(GRADE)),$(FLOW_DIR)/power_recovery.odb,$(FLOW_DIR)/route_extract.odb)
+# Every grade swaps SLVT cells to LVT on the routed layout ahead of the hold
+# ECO.
 $(eval $(call stage_rules,power_recovery,$(FLOW_DIR)/route_extract.odb,flow/read_parasitics.tcl))
-$(eval $(call stage_rules,eco_hold,$(ECO_HOLD_INPUT),constraints/shift.sdc flow/read_parasitics.tcl))
+$(eval $(call stage_rules,eco_hold,$(FLOW_DIR)/power_recovery.odb,constraints/shift.sdc flow/read_parasitics.tcl))
 $(eval $(call stage_rules,final,$(FLOW_DIR)/eco_hold.odb,$(REPORT_SCRIPTS) flow/slack_report.tcl flow/spare_report.tcl \
                              flow/read_parasitics.tcl))
 
