@@ -44,7 +44,12 @@ come from a review, made in the same way against the requirements and the job
 of release 1.6, of the plan of the 1.475 GHz grade's full-layer revision: the
 fold of the release 1.2 change and the digests, the clock tree design, the
 hold need by cause, the flow changes and the power cost (specification,
-section 20). The findings are listed below with their failing case,
+section 20). DR-112 to DR-121 come from a review, made in the same way
+against the requirements and the job of release 1.7, of the plan of the
+1.6 GHz grade's revision: the timing sessions' reference register and its
+effect on the released layouts, the tree and the bus stage clocks, the bus
+entry's hold need by cause, the floorplan and the power cost (specification,
+section 21). The findings are listed below with their failing case,
 severity, fix and cover.
 
 .. list-table::
@@ -1222,6 +1227,114 @@ severity, fix and cover.
      - The run record gives the tree's cells on the routed layout of each
        run, by master.
      - ``make clock-segments`` (buffers and gates by level and master).
+   * - DR-112
+     - serious
+     - Clocking bus stage 1 earlier takes the same time off the setup of
+       ``wbk_in_valid`` into the stage 1 gate's enable, which the plan gave
+       33 ps before the move. A 23 to 24 ps lead at SS would leave 9 to 10 ps,
+       below the target and the 15 ps recovery floor.
+     - Measured with the move in place: the enable keeps 33.8 ps of setup at
+       SS (run 79), because the valid register that drives it is on the free
+       clock and its delay cell stands at the register, not ahead of the
+       enable.
+     - ``make GRADE=1600 path-classes`` (class gate enables) on every run, and
+       sign-off's setup at SS on the release run.
+   * - DR-113
+     - major
+     - The stage 1 lead at SS was an estimate. At 44 ps, the mean delay of a
+       trunk buffer, stage 1 would stand 44 ps before the mean, beyond the
+       31.25 ps allowed for registers on port paths.
+     - The moved buffer is the fanout-one ``BUFx12`` right ahead of the gate.
+       Measured on run 79: stage 1 at -16.9 ps mean and -22.7 ps at its
+       earliest at SS, -3.9 ps at FF.
+     - Bus stage offsets of ``make GRADE=1600 path-classes`` and
+       ``clock-segments``, and sign-off's port skew check on the release run.
+   * - DR-114
+     - major
+     - The tree that the plan keeps misses the register arrival range of
+       release 1.3 (36.6 and 27.2 ps on run 76 against 28.4 and 18.9 ps) before
+       the stage 1 lead, which can only widen it.
+     - The SRAM clock lead was found to make the line buffer's registers late
+       and is not taken. Without it the range is 35.3 and 24.0 ps over all
+       registers and 26.4 and 24.0 ps without the led stage 1 (run 79). The
+       target stays as stated, and a miss is listed with both figures.
+     - ``make GRADE=1600 revision-targets`` (range rows) and
+       ``clock-segments`` on the release run.
+   * - DR-115
+     - major
+     - The reference register made the flow 1.0 ps more pessimistic on hold,
+       so reading it after the parasitics alone does not close the gap, which
+       is mostly extraction (+2.9 ps). An 8 ps repair target then leaves
+       about 5.1 ps at sign-off.
+     - The flow's extraction keeps the platform's via resistances, because
+       the kit's LEF gives none and sign-off's own values are not the
+       project's to copy. The gap is measured and split on every layout
+       (``make flow-signoff``), and sign-off's own hold is the figure held to
+       the 5 ps target. The release 1.6 layout read +6.4 ps at sign-off with
+       the same 8 ps repair.
+     - ``make flow-signoff`` on each released layout, and sign-off's hold on
+       the release run.
+   * - DR-116
+     - major
+     - Per-bit sizing at the tree uses a gain with a spread of 9 ps per cell,
+       and a bit that routes short gets a second cell from the ECO, against
+       the target of none.
+     - The gains were measured per cell on run 77 and the sizing uses their
+       mean less 3 ps, with the target 8 ps above the ECO's margin, and the
+       stage 1 gate moves before the sizing. On runs 78 to 80 the ECO placed
+       no cell on a bus entry bit.
+     - Delay cells per bus entry bit in ``make GRADE=1600 revision-targets``,
+       and the hold ECO report of every run.
+   * - DR-117
+     - major
+     - Reading the constraints after the parasitics moves the compact and
+       wide layouts. Their views can change even where a DEF does not, and
+       a chip can no longer rebuild their released layout from head.
+     - Both derivatives are signed off again from a clean checkout at their
+       release targets, with new digests, and their releases stay buildable
+       from their own commits. The 1.475 GHz views were written again at head
+       and compared with release 1.6's.
+     - ``make GRADE=compact signoff-compact``, ``make signoff-wide`` and the
+       view comparison in the Run record: release 1.7.
+   * - DR-118
+     - major
+     - The 2 % sustained power cut (0.96 mW) has no budget. Threshold
+       recovery removes leakage only, and the tree keeps the buffer list that
+       drew more power in the 1.475 GHz grade.
+     - Measured on each candidate: 48.10 to 48.22 mW with release 1.3's
+       buffer list and 47.55 mW with ``BUFx4`` and ``BUFx8``, whose setup
+       failed. The target is listed as missed with these attempts. The limits
+       stay as the job states them (2.648 and 47.148 mW).
+     - The power script on runs 78 to 81 and on the release run.
+   * - DR-119
+     - minor
+     - The segment table of release 1.3's tree does not add up to the mean
+       arrival, and the derates imply other arrivals than the offsets.
+     - Each segment is the mean over the registers that pass it, and not
+       every register passes every segment, so the segments are not meant to
+       add up. The derates are 5 % of each register's own insertion without
+       derate (181.8 and 194.8 ps), and the parts of the hold need add up to
+       it.
+     - ``make clock-segments`` (segment counts per row and the hold need
+       table).
+   * - DR-120
+     - minor
+     - Design repair takes the shift mode's hold cells off the pause
+       synchronizer's input, and the ECO puts a chain of delay cells back.
+     - The functional mode does not time that crossing for hold, so repair
+       in that mode may use the cells. The ECO's chain restores hold in the
+       shift mode (three ``HB4xp67`` for a 93 ps deficit on run 79), and
+       its setup stays 419 ps.
+     - The hold ECO report and sign-off's shift-mode hold on the release run.
+   * - DR-121
+     - minor
+     - Per-bit delay cells change the capacitance that each bus entry pin
+       shows, which the equal abstract does not cover.
+     - The abstract comparison covers geometry. Each pin's capacitance is in
+       the Liberty views of the release run, from which the chip times the
+       neighbour's drive, and the kit has no antenna rules.
+     - ``make GRADE=1600 compare-lef`` and the Liberty views of the release
+       run.
 
 2 Checks without a finding
 ==========================

@@ -2773,3 +2773,160 @@ they replaced, and the layouts built with release 1.2's depth of tree drew
 0.28 to 0.47 mW more than release 1.2 in the sustained window and 0.05 to
 0.09 mW less idle, the difference mostly in register sizes and the tree's
 leaves (Run record: release 1.6, 1.475 GHz grade revision).
+
+21 Revision of the 1.6 GHz grade
+================================
+
+Release 1.7 lays the 1.6 GHz grade out anew from the RTL of record, with the
+flow of release 1.6 and the changes below. Release 1.3 had laid it out with
+the release 1.2 flow at 625 ps. The revision keeps the die, the outline and
+release 1.2's pin positions, so that a chip that took release 1.3 takes
+release 1.7 in the same slot. The RTL does not change.
+
+21.1 Targets
+------------
+
+Every target of section 1.1 at the grade's period and the grade's limits of
+section 17 stand unchanged. The revision adds the targets below, each
+measured by the project's scripts on the release run's layout beside
+release 1.3's figure (run 35).
+
+=======================================  ======================  ======================
+Figure                                   Release 1.3             Release 1.7
+=======================================  ======================  ======================
+Setup at SS, both modes                  +5.3 ps                 at least +10 ps
+Hold at FF, both modes                   +8.3 ps                 at least +5 ps
+Delay cells                              5,968                   at most 4,200
+Bus entry bits with two delay cells      33                      none
+Register arrival range at SS             28.4 ps                 at most 28.4 ps
+Register arrival range at FF             18.9 ps                 at most 18.9 ps
+Idle block power                         2.702 mW                at most 2.648 mW
+Sustained block power                    48.110 mW               at most 47.148 mW
+Static IR drop, each rail                0.90 / 0.74 %           at most 3 %
+Flow against sign-off                    not compared            within 2 ps, or by cause
+=======================================  ======================  ======================
+
+Setup and hold are the sign-off command's. The flow's figures are its final
+worst setup at SS and hold at FF in both modes. The range and the mean
+insertion are taken as in section 20.1. ``make GRADE=1600 revision-targets``
+holds the layout to the table.
+
+21.2 Timing sessions against sign-off
+-------------------------------------
+
+The port budgets count from a reference register near the mean clock
+arrival, which the constraints pick from the arrivals at the moment they are
+read. Sign-off reads the extracted SPEF first and the constraints after it,
+one mode and corner per session. The flow's threshold recovery, hold ECO,
+final and shift timing stages, and the sessions of the views, path classes
+and clock segments, read the constraints first. From this release each of
+them reads the constraints again after the SPEF, or reads the SPEF first
+(``flow/read_parasitics.tcl``).
+
+The change moves no cell of the 1.475 GHz layout, whose final DEF keeps its
+digest. In the compact and wide derivatives it moves the reference
+register, the hold ECO mends other bus entry endpoints, and both final DEFs
+move. Both are signed off again from a clean checkout at their release
+targets.
+
+``make flow-signoff`` compares the flow's final figures with the sign-off
+command's on the same layout, and splits each difference into three parts,
+each measured by one-corner sessions on the final database: the final stage
+timing both corners in one session, the extraction (the same session with
+sign-off's SPEF in place of the flow's), and the reference register with the
+timer (the rest). The flow extracts with the platform's via resistances,
+sign-off with its own, and the router's sessions pick their reference
+register through their own version of the constraints' helper. On the
+1.475 GHz layout the flow reads setup 3.5 ps below sign-off, of which
+3.6 ps is extraction, and hold 1.9 ps above it, 2.9 ps extraction and
+-1.0 ps reference. Timing both corners in one session changes nothing.
+
+21.3 Clock tree of release 1.3
+------------------------------
+
+Release 1.3's tree holds 904 SLVT buffers (148 ``BUFx12``, 458 ``BUFx8``,
+298 ``BUFx4``) below a ``BUFx12`` root and 128 clock gates, measured by
+segment in the Run record: clock tree, section 8. Its mean insertion is
+314.3 ps at SS and 172.5 ps at FF, the register arrivals range over 28.4 and
+18.9 ps, and it draws 35.1 % of the idle and 17.7 % of the sustained block
+power. Bus stage 1 stands 2.5 ps before the mean at SS and 2.3 ps after it at
+FF, so that the bus entry's hold need at FF is 46.9 ps: 18.8 ps of derate,
+6.2 ps of clock offset against the reference register, 6.8 ps of pin
+capacitance range, 8 ps of uncertainty and 7.0 ps of hold time.
+
+21.4 Clock tree design
+----------------------
+
+The tree keeps release 1.3's buffer list. Release 1.6's ``BUFx4`` and
+``BUFx8`` below the root cost 12 to 22 ps of setup at 625 ps, because the
+register arrivals spread further (runs 75 and 81). The SRAM clock lead of
+section 20.4 moves each macro gate onto the net ahead of its buffer, which
+loads that net, and clocked the line buffer's and descriptor queue's own
+registers 10 to 23 ps after the mean at SS (run 78). The grade therefore
+keeps the SRAM clock pins on the register tree.
+
+The stage 1 gate of the pass-through bus moves one buffer up the tree after
+the tree is built (``flow/gate_clock_lead.tcl``), the fanout-one ``BUFx12``
+ahead of it, so that stage 1 stands 16.9 ps before the mean at SS and
+3.9 ps before it at FF (run 79) instead of 0.5 ps and 7.6 ps after it
+(run 76). Registers on port paths may stand 31.25 ps from the mean (5 % of
+the period), which leaves 8.5 ps at SS for the earliest stage 1 register.
+Stage 2 stays with the tree. The stage 1 valid register, which feeds the
+stage 1 gate's enable, is on the free clock and keeps its place, and the
+enable path from ``wbk_in_valid`` keeps 33.8 ps of setup at SS.
+
+21.5 Bus entry and hold repair
+------------------------------
+
+Each bus entry bit below a hold target of 16 ps at the tree takes one delay
+cell ahead of its RVT port buffer, the smallest of ``HB1xp67`` to
+``HB4xp67`` whose routed gain over the estimate at the tree fills the
+deficit. The gains were measured per cell on run 77 (4 to 10 ps for
+``HB1xp67``, 14 to 27, 27 to 39 and 39 to 50 ps for the others), and the
+flow sizes on the mean less 3 ps. A bit with a long wire so takes a small
+cell and keeps its setup at SS. The hold ECO mends the rest at 8 ps with a
+setup guard of 15 ps. Where a deficit exceeds one ``HB4xp67``, it places one
+more for each 45 ps. This serves the pause synchronizer's input in the shift
+mode, whose hold buffers design repair removes because the functional mode
+does not time that crossing for hold.
+
+21.6 Floorplan and flow
+-----------------------
+
+Floorplan, macro places, regions, power grid, spare plan and pin table are
+release 1.2's. The table states for each step of release 1.6's flow whether
+the grade takes it, with the run that decided it.
+
+=========================================  =======  ==================================================
+Step of release 1.6                        Taken    Figure
+=========================================  =======  ==================================================
+Port buffers kept from repair              yes      the reset port's buffer kept (release 1.3, run 29)
+One delay cell per bus entry bit           yes      no bit with two cells (run 79)
+Scan chains ordered by clock gate          yes      32 chains of 503 and 504 flops
+``BUFx4`` and ``BUFx8`` below the root     no       setup +3.4 ps (run 75) and -5.9 ps (run 81)
+SRAM clock lead                            no       register range 46.5 ps at SS (run 78)
+Hold repaired to 8 ps, ECO at 8 ps         yes      hold +8.1 ps in the flow (run 79)
+Hold ECO setup guard of 15 ps              yes      no guarded cell below the guard (run 79)
+Design repair after hold repair            yes      as in the 1.475 GHz grade
+Threshold recovery, floor 15 ps            yes      SLVT cells 17.3 % to 12.6 % (run 79)
+=========================================  =======  ==================================================
+
+The grade adds the stage 1 clock lead, the per-bit sizing of the bus entry
+cells and the ECO's cells in series, and repairs setup after the tree and at
+global routing to 20 and 25 ps, 10 ps above release 1.3, because the flow's
+worst setup moved by 11 ps between runs that changed only the bus stage
+clocks (runs 76 and 77).
+
+21.7 Cost
+---------
+
+The revision holds the grade's power limits of section 17 and the idle
+power target. It does not reach the sustained power target. With release
+1.3's buffer list the layouts drew 48.10 to 48.22 mW in the sustained
+window, within 0.11 mW of release 1.3, at either repair margin and with or
+without the SRAM clock lead (runs 78 to 80). ``BUFx4`` and ``BUFx8`` below
+the root drew 47.55 mW, still above the target, and missed setup by 5.9 ps
+(run 81). The registers, the SRAM clocks and the tree draw 38 mW of the
+sustained power, set by the RTL's clock gating and the period, and the
+threshold recovery and the fewer delay cells save only their leakage and
+the hold cells' switching.

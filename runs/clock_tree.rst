@@ -397,14 +397,86 @@ The derate terms are within 0.5 ps of release 1.2's, as the insertion is.
 The worst endpoints are other registers than in release 1.2, with other hold
 times, and each takes one delay cell.
 
-8. Not measured
+8. Release 1.3 tree of the 1.6 GHz grade
+=========================================
+
+The 1.6 GHz grade's tree of release 1.3 (run 35, the database of the
+release 1.3 build, final DEF ``0b4ac576``) was measured the same way, with
+the grade's functional constraints at 625 ps, one session a corner on the
+routed database and its parasitics. The grade was built with the
+release 1.2 tree settings: SLVT ``BUFx4``, ``BUFx8`` and ``BUFx12`` below the
+``BUFx12`` root, and the SRAM clock pins on the register tree. The table gives
+it beside the 1.475 GHz grade's trees of releases 1.2 and 1.6 (section 7),
+as the mean of each segment over the registers that pass it, cell and wire
+delay together, with its share of the summed insertion.
+
+=========================  ==============  ==============  ==============  ==============
+Segment (ps)               1.3, SS         1.3, FF         1.2, SS         1.6, SS
+=========================  ==============  ==============  ==============  ==============
+Port to root buffer        47.4 (15.1 %)   21.8 (12.7 %)   45.7 (15.8 %)   38.9 (13.2 %)
+Trunk buffers              116.1 (36.9 %)  69.9 (40.5 %)   105.5 (36.5 %)  88.9 (30.1 %)
+Unit gate                  26.0 (8.2 %)    13.9 (8.0 %)    27.8 (9.6 %)    35.0 (11.8 %)
+Buffers between gates      55.3 (12.5 %)   29.5 (12.2 %)   44.0 (10.3 %)   62.7 (14.2 %)
+Stage gate                 24.5 (6.9 %)    12.2 (6.3 %)    23.4 (7.1 %)    23.5 (7.0 %)
+Leaf buffers               63.3 (19.6 %)   34.0 (19.2 %)   58.9 (19.9 %)   70.1 (23.1 %)
+Wire into the clock pin    2.2 (0.7 %)     1.9 (1.1 %)     2.3 (0.8 %)     1.7 (0.6 %)
+Mean insertion             314.3           172.5           289.0           295.5
+Range                      297.2-325.6     161.4-180.3     275.3-298.8     279.7-318.6
+=========================  ==============  ==============  ==============  ==============
+
+The grade's tree is 25 ps longer at SS than release 1.2's of the same
+settings, most of it on the trunk (2.62 buffers on a mean path against
+2.5) and between the gates (1.66 against 1.5). Its register arrivals range
+over 28.4 ps at SS and 18.9 ps at FF. A register sees 8.33 cells from the
+pin on average and nine at most. The tree holds 904 buffers (148
+``BUFx12``, 458 ``BUFx8`` and 298 ``BUFx4``) and the 128 clock gates. The
+power script was run on the layout as this release's flow rebuilds it from
+release 1.3's settings, with the same tree and 23 fewer hold ECO cells,
+whose block power equals release 1.3's recorded 2.702 and 48.110 mW. There
+the tree draws 0.949 mW of the idle block power (35.1 %) and 8.531 mW of the
+sustained (17.7 %): the buffers 0.924 and 7.744 mW, the gates 0.025 and
+0.787 mW.
+
+Bus stage 1 lies 2.5 ps before the register mean at SS and 2.3 ps after it
+at FF, and stage 2 3.3 ps before and 3.1 ps after. Both stages so move
+later against the mean from SS to FF, which is the corner tracking of
+design review finding DR-69. The SRAMs stand 12.6 ps before the mean to
+6.3 ps after it at SS, and 11.2 ps before to 2.0 ps after at FF.
+
+The hold need of the worst endpoint of each input interface at FF, split as
+in section 6, is given next in ps. The flow's hold margin and the hold ECO's
+were 10 ps in release 1.3.
+
+=========================================  ==========  ==========  ==========
+Part                                       Pixel       Descriptor  Bus
+=========================================  ==========  ==========  ==========
+Derate, early on the reference             9.1         9.1         9.1
+Derate, late on the capture                9.4         9.4         9.7
+Capture later than the reference           -0.6        -1.3        6.2
+Pin capacitance range, early to late       6.4         7.3         6.8
+Hold uncertainty                           8.0         8.0         8.0
+Library hold time                          5.1         3.1         7.0
+Hold need                                  37.5        35.5        46.9
+Data path without delay cells              69.7        37.8        17.4
+Delay cells (count)                        0.0 (0)     12.4 (1)    40.8 (1)
+Slack                                      32.2        14.7        11.3
+=========================================  ==========  ==========  ==========
+
+The reference register (``u_pixel_input.g_skid[1].stored[106]``) stands
+0.2 ps after the FF mean. The bus entry's need is the largest, for the
+stage 1 register that is clocked 6.2 ps after the reference and for its
+hold time, and it takes the kit's largest delay cell.
+
+9. Not measured
 ===============
 
 The following were not measured in this run.
 
 * The sign-off command's own reference registers and port hold figures. No
   sign-off run was made.
-* The TT corner, the shift mode, the ECO layout and the 1.6 GHz grade.
+* The TT corner, the shift mode and the ECO layout. The 1.6 GHz grade's
+  tree is in section 8 and in the Run record: release 1.7, 1.6 GHz grade
+  revision.
 * Cell and wire delays without derate by segment. Only the register
   arrivals were read without derate.
 * The setup side of the reference register pick. At SS the base layout's
