@@ -562,7 +562,6 @@ path-classes: $(PATH_DIR)/endpoints_SS.tsv $(PATH_DIR)/endpoints_FF.tsv scripts/
 # database once with the flow's SPEF and once with sign-off's, each in a
 # session of its own, which splits every difference into the two-corner
 # session, the extraction, and the reference register with the timer.
-SIGNOFF_DIR      := $(BUILD)/signoff$(if $(filter-out 1475,$(GRADE)),-$(GRADE))
 FLOW_SIGNOFF_DIR := $(LEVEL_BUILD)/flow_signoff
 FLOW_SLACK       := $(LEVEL_FLOW)/reports/final_slack.rpt $(LEVEL_FLOW)/reports/final_shift_slack.rpt
 
@@ -1019,7 +1018,7 @@ base-threads:
 # run, then the project's checks on it. Every check runs even when an earlier
 # one misses.
 GRADE_CHECKS := compare-lef check-route check-floorplan scan-shift xcheck xcheck-netlist gate-timing \
-                check-spares targets views $(if $(filter 1475 1600,$(GRADE)),revision-targets)
+                check-spares targets views flow-signoff $(if $(filter 1475 1600,$(GRADE)),revision-targets)
 
 signoff:
 	$(MAKE) --no-print-directory GRADE=1475 signoff-grade

@@ -1,0 +1,171 @@
+.. ----------------------------------------------------------------------------
+.. release17.rst    Run record: the 1.6 GHz grade laid out anew
+.. ----------------------------------------------------------------------------
+
+=================================================
+Run record: release 1.7, 1.6 GHz grade revision
+=================================================
+
+1. Starting point
+=================
+
+Release 1.3 shipped the 1.6 GHz grade as run 35, the release 1.2 flow at
+625 ps. Its tree, measured segment by segment in the Run record: clock tree,
+section 8, is the reference: a mean ``clk`` insertion of 314.3 ps at SS and
+172.5 ps at FF within 28.4 and 18.9 ps, 904 buffers, and 35.1 % of idle and
+17.7 % of sustained block power. Its bus entry needed 46.9 ps at FF, and 33
+of its bits carried two delay cells.
+
+Every run below was built with ``make GRADE=1600 final`` at eight threads
+from synthesis, in release 1.2's die and with release 1.2's pin table. Runs
+75 to 81 ran on the working tree over commits 6715be1 to f8290c6 with the
+settings given, and run 82 on commit 356f087, whose settings are run 79's.
+
+2. Timing sessions against sign-off
+===================================
+
+Commit 6715be1 makes every session that reads a SPEF read the constraints
+after it. On the 1.475 GHz layout it moved the reference register of the
+two-corner sessions (the final stage's, the hold ECO's) but no slack and no
+cell, and the final DEF kept its digest (``b88327e9``). On the compact
+derivative the hold ECO found 10 endpoints below its margin instead of 2 and
+added eight delay cells on bus entry bits; on the wide derivative it found
+72 instead of 71, and threshold recovery took other cells back. Both final
+DEFs moved (``47dcff9b`` and ``7b0197f3``), and both were signed off again
+(section 5).
+
+``make flow-signoff`` compares each layout's flow figures with its sign-off
+run and splits the difference (Bufflehead-RSZ Specification, section 21.2).
+On the 1.475 GHz layout at head, against release run 74, it gives the table
+below in ps. A part is the flow's figure less the next session's.
+
+======  =====  ======  =====  ========  ==========  =======  ==========  =========
+Check   Mode   Corner  Flow   Sign-off  Difference  Corners  Extraction  Reference
+======  =====  ======  =====  ========  ==========  =======  ==========  =========
+Setup   func   SS      16.1   19.6      -3.5        0.0      -3.6        0.0
+Hold    func   FF      8.3    6.4       1.9         0.0      2.9         -1.0
+Setup   shift  SS      4819.5 4823.9    -4.4        0.0      -2.6        -1.8
+Hold    shift  FF      8.3    6.4       1.9         0.0      2.9         -1.0
+======  =====  ======  =====  ========  ==========  =======  ==========  =========
+
+With sign-off's SPEF the flow's session finds sign-off's worst endpoints
+(``u_color_matrix.sums[55]`` for setup, bus entry bit 60 for hold), so the
+extraction decides which path is worst. The rest is the reference register:
+the router's session picked ``u_sequencer.u_pairs.output_command[16]`` at FF
+and sign-off ``u_horizontal_filter.extract_pixels[201]``, because the router
+takes the constraints' helper in a version of its own. The same table for
+the other layouts is in section 5.
+
+3. Runs
+=======
+
+The table gives each run's change and its figures from the flow's final
+report (setup at SS and the worst hold at FF of both modes), the final DEF
+(delay cells), the clock segments (mean insertion and register range at SS)
+and the power script (idle and sustained block power at TT). Each run kept
+the settings of the run before unless the change says otherwise.
+
+====  ================================================  ======  =====  =====  ================  ================
+Run   Change                                            Setup   Hold   Delay  Mean SS, range    Idle / sustained
+                                                        (ps)    (ps)   cells  SS / FF (ps)      (mW)
+====  ================================================  ======  =====  =====  ================  ================
+75    Release 1.6's flow and settings at 625 ps         +3.4    -23.9  3,143  297.3, 47.5/24.8  n/r
+76    Release 1.3's buffer list, bus cells per bit,     +16.1   +8.0   2,879  293.0, 36.6/27.2  2.595 / 48.054
+      ECO cells in series
+77    Stage 1 gate one buffer up the tree               +5.4    +8.0   3,134  n/r               n/r
+78    Bus cell gains from run 77, repair margins        +16.1   +8.0   3,091  292.1, 46.5/27.5  2.579 / 48.099
+      20 and 25 ps
+79    SRAM clocks on the register tree                  +16.0   +8.1   3,505  292.5, 35.4/24.0  2.585 / 48.126
+80    Run 79 with repair margins 10 and 15 ps           +15.1   +8.1   3,585  292.9, 35.4/24.6  2.589 / 48.216
+81    Run 80 with ``BUFx4`` and ``BUFx8`` below root    -5.9    +8.2   3,476  296.8, 50.5/26.1  2.424 / 47.548
+82    Run 79's settings, committed (same DEF)           +16.0   +8.1   3,505  292.5, 35.4/24.0  as run 79
+====  ================================================  ======  =====  =====  ================  ================
+
+Every run routed with no router violation, and global routing left 4 to 12
+overflowing gcell edges, which detailed routing cleared. Standard cells took
+12,466 to 12,542 um2 and the placed cells 76,953 to 77,611 (run 79: 12,541
+um2, 77,600 cells).
+
+Run 75. Release 1.6's flow at 625 ps met setup by 3.4 ps only. The worst
+paths of every core class lost 30 to 40 ps to the clock skew between launch
+and capture, and the register arrivals ranged over 47.5 ps at SS. The shift
+mode failed hold by 23.9 ps on the pause synchronizer's input
+(``u_apb_registers.u_pause_sync.meta``), a crossing from ``pclk`` that only
+the shift mode times for hold: the scan hold stage had mended it, design
+repair at global routing took the buffers off, and the ECO's one ``HB4xp67``
+gave 59 of the 91 ps needed. The bus entry took ``HB4xp67`` on every bit,
+and bit 305, whose port buffer drives a long wire, had 2.2 ps of setup.
+
+.. code-block:: text
+
+   bus entry   297.2   342    0.0   75.3     1  101.7  14.1   248.7   -41.1    2.2
+   (launch, external, clock to output, logic, cells, delay cells, wire,
+    capture, margin, slack at SS in ps; make GRADE=1600 path-classes)
+
+Run 76. Release 1.3's buffer list gave +16.1 ps and a range of 36.6 ps. The
+hold ECO now places one more ``HB4xp67`` for each 45 ps of a deficit, which
+mended the pause synchronizer (three cells for 95.5 ps). The bus entry took
+the smallest cell for each bit's deficit, but stage 1 was clocked 7.6 ps
+after the mean at FF, 457 bits stayed short of the 16 ps target at the tree
+with the largest cell, and the ECO placed a second cell on 67 of them.
+
+Run 77. The stage 1 gate moved onto the net ahead of its fanout-one
+``BUFx12`` (``flow/gate_clock_lead.tcl``), which clocked stage 1 16.6 ps
+before the mean at SS and 3.6 ps before it at FF. Five bits still took a
+second cell, all with ``HB1xp67`` cells sized on a gain of 18 ps. The routed
+gain of each cell over its estimate at the tree was measured on this run:
+
+=============  ====  ===========================
+Cell           Bits  Gain, least / mean / most
+=============  ====  ===========================
+``HB1xp67``    5     4.4 / 7.9 / 10.1 ps
+``HB2xp67``    34    13.7 / 19.6 / 26.9 ps
+``HB3xp67``    65    27.3 / 31.8 / 39.3 ps
+``HB4xp67``    356   39.3 / 43.8 / 50.1 ps
+=============  ====  ===========================
+
+Its setup fell to +5.4 ps, in the SRAM read and multiplier classes, with the
+launch register clocked 12.8 ps after the capture register.
+
+Run 78. The sizing took the mean gains less 3 ps, and setup repair after the
+tree and at global routing aimed 10 ps higher (20 and 25 ps). No bus entry
+bit took a second cell, and setup came back to +16.1 ps. The range grew to
+46.5 ps: the line buffer's and the descriptor queue's own registers stood
+10 to 23 ps after the mean at SS, below the nets onto which the SRAM clock
+lead had moved the macro gates.
+
+Run 79. Without the SRAM clock lead the range fell to 35.4 ps at SS and
+24.0 ps at FF, 26.4 ps at SS without the stage 1 registers, which stand
+16.9 ps before the mean by design. The SRAM inputs' hold took 414 more delay
+cells than run 78, 3,505 in all. Setup +16.0 ps, hold +8.1 ps.
+
+Runs 80 and 81 tested the power. The release 1.3 margins gave 0.09 mW more
+than run 79, within the runs' scatter. ``BUFx4`` and ``BUFx8`` below the root
+drew 0.58 mW less, still 0.40 mW above the target, and missed setup by
+5.9 ps on 51 endpoints.
+
+4. Power by class
+=================
+
+The power script books each cell to a class. The table gives the sustained
+window of release 1.3 (rebuilt layout, section 8 of the Run record: clock
+tree) and run 78, in mW at TT.
+
+====================  ===========  ======
+Class                 Release 1.3  Run 78
+====================  ===========  ======
+Clock buffers         7.744        7.504
+Clock gates           0.787        0.910
+Registers             16.740       16.917
+Combinational         6.018        6.056
+Hold cells            0.307        0.183
+Other buffers         2.401        2.416
+SRAM clocks           12.817       12.817
+SRAM access           0.006        0.006
+SRAM leakage          1.289        1.289
+Block                 48.110       48.099
+====================  ===========  ======
+
+The hold cells and the tree's buffers save 0.36 mW, and the larger registers
+and clock gates that repair chose take 0.30 mW back. The registers, SRAM
+clocks and tree draw 38 mW, which only the RTL's clock gating can lower.
