@@ -94,6 +94,14 @@ Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    St
 72    c052ad3  threshold recovery  n/r      n/r      n/r     3         0      n/r         8,730     n/r     n/r     release 1.6
 73    2a13a58  sign-off            +19.6    0.0      +6.4    3         0      12,345      8,730     77,719  3,661   release 1.6
 74    50b0ed2  sign-off, release   +19.6    0.0      +6.4    3         0      12,345      8,730     77,719  3,661   release 1.6
+75    6715be1  final views         +3.4     0.0      -23.9   4         0      12,466      8,730     77,216  3,143   release 1.7
+76    6715be1  final views         +16.1    0.0      +8.0    12        0      12,495      8,730     76,953  2,879   release 1.7
+77    317c9be  final views         +5.4     0.0      +8.0    7         0      12,484      8,730     77,110  3,134   release 1.7
+78    317c9be  final views         +16.1    0.0      +8.0    10        0      12,525      8,730     77,353  3,091   release 1.7
+79    f8290c6  final views         +16.0    0.0      +8.1    11        0      12,541      8,730     77,600  3,505   release 1.7
+80    f8290c6  final views         +15.1    0.0      +8.1    11        0      12,542      8,730     77,527  3,585   release 1.7
+81    f8290c6  final views         -5.9     -0.1     +8.2    7         0      12,513      8,730     77,611  3,476   release 1.7
+82    356f087  final views         +16.0    0.0      +8.1    11        0      12,541      8,730     77,600  3,505   release 1.7
 ====  =======  ==================  =======  =======  ======  ========  =====  ==========  ========  ======  ======  =======================
 
 Runs 1 to 3 have no timing repair and ideal clocks. Run 5 is run 4 with
@@ -201,3 +209,9 @@ of the named commits, with the sign-off command's figures and run 71's DEF.
 Run 73 failed only the digest check, whose file still held release 1.2's
 DEF, and run 74 is the release run of release 1.6.
 
+Runs 75 to 81 are of the 1.6 GHz grade laid out anew from ``rtl/`` with
+release 1.6's flow, in release 1.2's die and pins (Run record: release 1.7,
+1.6 GHz grade revision). They were built on the named commit with the
+grade's settings changed in the working tree, as the record describes, and
+give the flow's own figures. Run 75's hold is the shift mode's. Run 82 is
+the grade's layout from commit 356f087 on, the same DEF as run 79.
