@@ -169,3 +169,166 @@ Block                 48.110       48.099
 The hold cells and the tree's buffers save 0.36 mW, and the larger registers
 and clock gates that repair chose take 0.30 mW back. The registers, SRAM
 clocks and tree draw 38 mW, which only the RTL's clock gating can lower.
+
+5. Release runs
+===============
+
+Four clean checkouts were signed off one after the other, each with
+``build/`` a link to an empty folder and eight threads. Run 83 is ``make
+signoff-compact`` from commit 4577f74, run 84 ``make signoff-wide`` from
+commit f14199a, run 85 ``make signoff-1600`` from commit 3458ccd, and run 86
+``signoff run signoff/bufflehead_rsz_1600.toml --release`` in run 85's
+folder. The code of the three commits is the same for these layouts. Each
+run built its layout, found the final DEF equal to its digest, and gave
+SIGNOFF PASS with ``--record``, and every project check passed.
+
+Run 85 took 48 minutes. Its sign-off command passed 28 checks, the lock
+among them, and wrote the grade's figures to ``runs/signoff.csv``. The
+project checks then ran in the same folder, each with PASS: the abstract
+comparison (1,654 pins, positions equal to release 1.2's), the route check,
+the floorplan check (60.4 % starting utilization, 32 chains of 503 to 504
+flops), scan shift, both four-state checks, gate timing at three levels, the
+spare check, 97.9 % of flops gated, 12.6 % SLVT cells, the power ratios
+(3.8 % and 52.5 %) and limits, the views' read-back, the flow against
+sign-off and the revision targets. Run 86, the release run on the same
+folder, passed 29 checks in 23 minutes, the record among them. In that
+folder ``make check-base`` and ``make GRADE=compact check-base`` rebuilt the
+1.475 GHz layout and the compact derivative to their digests. Run 83 took
+45 minutes and run 84 52 minutes.
+
+The sign-off figures of the four layouts at head are given below. The
+1.475 GHz column is release run 74, whose DEF the flow at head rebuilds.
+
+==============================  =========  =========  =========  =========
+Figure                          1.475 GHz  1.6 GHz    Compact    Wide
+==============================  =========  =========  =========  =========
+Run                             74         85         83         84
+Setup at SS, func (ps)          +19.6      +17.9      +13.8      +13.9
+Hold at FF, both modes (ps)     +6.4       +7.9       +8.2       +8.7
+Static IR drop, VDD / VSS (%)   0.89/0.70  0.93/0.70  0.96/0.84  0.85/0.69
+Port skew at the registers (ps) 14.2       19.7       23.2       18.5
+Delay cells                     3,661      3,505      3,802      4,167
+Bus entry bits with two         0          0          8          60
+Mutants caught, all / control   27 / 16    28 / 16    28 / 16    27 / 16
+==============================  =========  =========  =========  =========
+
+``make flow-signoff`` on each layout gives the flow's final figures against
+the sign-off command's, split as in section 2, in ps.
+
+=========  ============  =====  ========  ==========  ==========  =========
+Layout     Check         Flow   Sign-off  Difference  Extraction  Reference
+=========  ============  =====  ========  ==========  ==========  =========
+1.475 GHz  setup func    16.1   19.6      -3.5        -3.6        0.0
+1.475 GHz  hold func     8.3    6.4       1.9         2.9         -1.0
+1.475 GHz  setup shift   4819.5 4823.9    -4.4        -2.6        -1.8
+1.6 GHz    setup func    16.0   17.9      -1.9        -1.4        -0.5
+1.6 GHz    hold func     8.1    7.9       0.2         0.1         0.0
+1.6 GHz    setup shift   4832.8 4839.0    -6.2        -3.3        -2.9
+Compact    setup func    11.1   13.8      -2.7        -2.7        0.0
+Compact    hold func     10.0   8.2       1.8         2.3         -0.5
+Compact    setup shift   4835.0 4841.1    -6.1        -3.3        -2.8
+Wide       setup func    11.4   13.9      -2.5        -2.5        0.0
+Wide       hold func     10.0   8.7       1.3         2.4         -1.9
+Wide       setup shift   4840.3 4846.4    -6.1        -3.4        -2.7
+=========  ============  =====  ========  ==========  ==========  =========
+
+The shift mode's hold equals the functional mode's on every layout. The
+part of the two-corner session is 0.0 ps in every row. Differences over
+2 ps come from the extraction, where the flow reads setup 1.4 to 3.6 ps
+lower than sign-off, and in the shift mode's setup, whose worst path is
+the scan chain's lockup latch, from the reference register and the timer
+too. The shift mode's setup slack is above 4.8 ns on every layout.
+
+The worst paths of the 1.6 GHz grade at sign-off, from run 85's timing
+reports, are given next: setup at SS in the functional mode, a multiplier
+product of the horizontal filter, and hold at FF, a scan shift path between
+neighbouring colour matrix registers.
+
+.. code-block:: text
+
+   Startpoint: u_horizontal_filter.tap_coefficient_low[114]$_DFF_P_
+   Endpoint:   u_horizontal_filter.product_low[298]$_DFF_P_
+   ...
+      0.2928 ^ u_horizontal_filter.tap_coefficient_low[114]$_DFF_P_/CLK
+      0.3714 v .../QN (SDFHx1)
+      0.4974 ^ u_horizontal_filter._25768_/CON (FAx1_ASAP7_75t_L)
+      ...
+      0.8272 ^ u_horizontal_filter.product_low[298]$_DFF_P_/D
+      0.8764 ^ u_horizontal_filter.product_low[298]$_DFF_P_/CLK (capture)
+     -0.0200   clock uncertainty
+      0.0176   clock reconvergence pessimism
+     -0.0290   library setup time
+      0.0179   slack (MET)
+
+   Startpoint: u_color_matrix.active_matrix[77]$_DFF_P_
+   Endpoint:   u_color_matrix.active_matrix[79]$_DFF_P_ (SI)
+      0.1633 ^ u_color_matrix.active_matrix[77]$_DFF_P_/CLK
+      0.1875 v u_color_matrix.active_matrix[79]$_DFF_P_/SI
+      0.1897 ^ u_color_matrix.active_matrix[79]$_DFF_P_/CLK
+      0.0080   clock uncertainty
+     -0.0260   clock reconvergence pessimism
+      0.0078   library hold time
+      0.0079   slack (MET)
+
+``make GRADE=1600 revision-targets`` on run 85 gave the table below.
+
+.. code-block:: text
+
+   figure                          release 1.3  release 1.7    target  result
+   setup at SS, both modes (ps)           +5.3        +17.9  >= +10.0  met
+   hold at FF, both modes (ps)            +8.3         +7.9   >= +5.0  met
+   delay cells                            5968         3505   <= 4200  met
+   bus entry bits with 2+ delay cells       33            0      <= 0  met
+   register arrival range at SS (ps)      28.4         35.3   <= 28.4  missed, listed as grade-spread
+   register arrival range at FF (ps)      18.9         24.0   <= 18.9  missed, listed as grade-spread
+   idle block power (mW)                 2.702        2.585  <= 2.648  met
+   sustained block power (mW)           48.110       48.126 <= 47.148  missed, listed as grade-power
+   static IR drop, VDD (%)                0.90         0.93   <= 3.00  met
+   static IR drop, VSS (%)                0.74         0.70   <= 3.00  met
+   flow timing against sign-off              -         PASS      PASS  met
+   mean clk insertion at SS: 292.5 ps, release 1.3 314.3 ps
+   bus stage 1 offset from the mean at SS: -16.9 ps, at FF: -3.7 ps
+   bus stage 2 offset from the mean at SS: -4.5 ps, at FF: +4.1 ps
+
+The tree of run 85 draws 0.868 mW of the idle block power (33.6 %) and
+8.417 mW of the sustained (17.5 %), against release 1.3's 0.949 and
+8.531 mW.
+
+6. Views
+========
+
+``make GRADE=1600 views`` in run 85 wrote and read back every view of the
+grade. ``make views`` at head on the 1.475 GHz layout wrote Liberty models,
+LEF, netlist, SPEF, model constraints and power reports equal to release
+1.6's byte for byte. Its integration constraints of both modes differ in the
+arrival of the reference register, which the constraints now pick after the
+parasitics (Integration Notes, section 19.3).
+
+The wide derivative's views and path classes of release 1.5 were compared
+with the same views written with the banks timed, on the same layout
+(``7c97f75e``): in two worktrees of commits a13019d and 50b0ed2, with the
+layout copied in and the final database marked old. The sessions of release
+1.5 read the 256x64 views and logged the 256x128 banks as cells without
+timing; those of 50b0ed2 read the banks' views and checked 1,040 bank
+inputs. The Liberty models differ in the area only (15,999.465 against
+27,006.994 um2, the eight banks), in none of 21,470 timing values and 1,652
+pin capacitances a corner. The integration constraints put the SRAM derate
+on ``fakeram_256x64``, and read back in a session with the derivative's
+libraries they stop on it. The path classes of release 1.5 miss 193 hold
+endpoints at the bank inputs (worst +13.3 ps at FF). LEF, netlist, SPEF, GDS
+and power reports are the same. The a13019d folder rebuilt the layout once
+more at four threads in its power sub-make, which passes no ``-o``, and gave
+the same DEF. Release 1.7 replaces the wide views with run 84's.
+
+7. Not checked
+==============
+
+* The 1.475 GHz layout was not signed off again, since its DEF did not move.
+  Its flow figures are compared with release run 74.
+* The release 1.3 tree's power was measured on that layout as the flow at
+  head rebuilds it (the same tree, 23 fewer hold ECO cells), whose block power
+  equals release 1.3's record.
+* The register arrival range without the stage 1 registers is not a target
+  of its own; it is given for the cause of the miss.
+* Views of the compact derivative were written again in run 83 and not
+  compared with release 1.4's.

@@ -102,6 +102,10 @@ Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    St
 80    f8290c6  final views         +15.1    0.0      +8.1    11        0      12,542      8,730     77,527  3,585   release 1.7
 81    f8290c6  final views         -5.9     -0.1     +8.2    7         0      12,513      8,730     77,611  3,476   release 1.7
 82    356f087  final views         +16.0    0.0      +8.1    11        0      12,541      8,730     77,600  3,505   release 1.7
+83    4577f74  sign-off            +13.8    0.0      +8.2    n/r       0      12,283      8,730     77,647  3,802   release 1.7
+84    f14199a  sign-off            +13.9    0.0      +8.7    n/r       0      12,965      14,348    81,899  4,167   release 1.7
+85    3458ccd  sign-off            +17.9    0.0      +7.9    11        0      12,401      8,730     77,600  3,505   release 1.7
+86    3458ccd  sign-off, release   +17.9    0.0      +7.9    11        0      12,401      8,730     77,600  3,505   release 1.7
 ====  =======  ==================  =======  =======  ======  ========  =====  ==========  ========  ======  ======  =======================
 
 Runs 1 to 3 have no timing repair and ideal clocks. Run 5 is run 4 with
@@ -215,3 +219,9 @@ release 1.6's flow, in release 1.2's die and pins (Run record: release 1.7,
 grade's settings changed in the working tree, as the record describes, and
 give the flow's own figures. Run 75's hold is the shift mode's. Run 82 is
 the grade's layout from commit 356f087 on, the same DEF as run 79.
+Runs 83 and 84 are ``make signoff-compact`` and ``make signoff-wide`` from
+clean checkouts of the named commits, the compact and wide derivatives
+signed off again after their final DEFs moved, with the sign-off command's
+figures. Run 85 is ``make signoff-1600`` from a clean checkout of commit
+3458ccd with run 82's DEF, and run 86 the release run on the same folder,
+the release runs of release 1.7.
