@@ -1404,6 +1404,16 @@ logic. DR-76 to DR-90 name their fix or the reason for none. The
 derivative's start at 70.9% against the requirements' 60% stays open, and
 its sustained power meets its limit by 0.004 mW (DR-80).
 
+In the release 1.7 run of the 1.6 GHz grade (commit 3458ccd, Run record:
+release 1.7, 1.6 GHz grade revision, section 5) the mutation check caught
+28 of 30 mutants over all modules and 16 of 20 in the control logic. Its
+layout closes DR-68 and DR-69 for that grade: every bus entry bit carries one
+delay cell, and bus stage 1 is clocked before the mean at both corners. The
+compact and wide derivatives, signed off again in release 1.7, carry 8 and
+60 bus entry bits with two delay cells, which no target of theirs bounds.
+DR-112 to DR-121 name their fix or the
+reason for none.
+
 Open weaknesses stay listed in their rows: DR-28 (whole-beat fetch of zoom
 rows), DR-63 (two stretches of a discarded frame that the monitor does not
 check) and DR-67 (a request loaded on a stray beat keeps units awake). DR-37 and

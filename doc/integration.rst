@@ -19,17 +19,19 @@ block has two clocks, two resets and a full-scan test mode. Its function,
 formats and budgets are given in the Bufflehead-RSZ Specification, and its
 ports and registers in the Bufflehead-RSZ Interface Specification.
 
-The block is delivered as release 1.4 in two speed grades of one outline,
-at 1.475 GHz and 1.6 GHz (section 15), and a compact derivative of the
-1.475 GHz grade in a smaller outline (section 16). The 1.475 GHz grade is release 1.2,
-a metal-only change on a base layout with spare cells (section 14), and
-sections 2 to 14 describe it. Sections 10 and 14 give the release 1.2 layout
-(run 27 in the table of layout runs, the same layout as run 28, ``make
-signoff`` from a clean checkout of commit b33947b), and section 11 the views
-read back on it. Sections 3 to 9 give the release 1.1 layout (run 21, commit
-9b63b71) where release 1.2 was not measured again. Ports, pins and outline
-are the same in every release, and the clock tree and placement of release
-1.2 differ from release 1.1's by the spare cells.
+The block is delivered as release 1.7 in two speed grades of one outline,
+at 1.475 GHz and 1.6 GHz (section 15), a compact derivative of the
+1.475 GHz grade in a smaller outline (section 16) and a wide derivative with
+1024-pixel rows (section 17). The 1.475 GHz grade is release 1.6's layout
+(section 18), the 1.6 GHz grade release 1.7's (section 19), and both
+derivatives were signed off again in release 1.7 (section 19.4). Sections 2
+to 14 describe the 1.475 GHz grade as release 1.2 delivered it, a metal-only
+change on a base layout with spare cells. Sections 10 and 14 give the
+release 1.2 layout (run 27 in the table of layout runs, the same layout as
+run 28, ``make signoff`` from a clean checkout of commit b33947b), and
+section 11 the views read back on it. Sections 3 to 9 give the release 1.1
+layout (run 21, commit 9b63b71) where release 1.2 was not measured again.
+Ports, pins and outline are the same in every release of the two grades.
 
 2 Hand-off views
 ================
@@ -833,6 +835,30 @@ The SRAM figures rest on the kit's typical-only views and are estimates. Its
 timing models and constraints are read back as in section 11, and every
 check passed on the release run.
 
+17.5 Views with the banks timed
+-------------------------------
+
+The timing sessions that wrote release 1.5's views and path classes read
+the 256x64 line-buffer views of the grades and left the derivative's 256x128
+banks without timing. Written again on the same layout with the banks timed,
+the views differ in three places:
+
+* The Liberty models at SS, TT and FF give the block an area of 15,999 um2,
+  11,008 um2 (the eight banks) short of the 27,007 um2 that the banks timed
+  give. No timing table or pin capacitance differs, because no port reaches
+  a bank without a register in between.
+* The integration constraints of both modes put the SRAM derate of 10 % on
+  ``fakeram_256x64``, which the derivative does not hold, so the banks kept
+  the 5 % of the cells, and a session that reads the derivative's own
+  libraries stops on the unknown cell. The mean ``clk`` arrival in their
+  header moves by 0.1 ps.
+* The path classes miss 193 hold endpoints at the bank inputs, the worst at
+  +13.3 ps at FF.
+
+The LEF, the netlist, the SPEF, the GDS and the power reports are the same.
+Release 1.7 replaces the derivative's views with those of its signed-off
+layout (section 19.4), which are written with the banks timed.
+
 18 Release 1.6
 ==============
 
@@ -897,3 +923,121 @@ The SRAM figures rest on the kit's typical-only views and are estimates. The
 timing models and constraints are read back as in section 11, and every
 check passed on the release run.
 
+
+19 Release 1.7
+==============
+
+Release 1.7 lays the 1.6 GHz grade out anew from the RTL of record, in
+release 1.2's die and at release 1.2's pin positions. A chip that took
+release 1.3 takes it in the same slot: the abstract comparison (``make
+GRADE=1600 compare-lef``) finds the outline, all 1,654 pins, their
+positions, shapes, layers and order, and the obstructed layers equal to
+release 1.2's abstract, which release 1.3's abstract also equals. Function,
+port budgets (section 15.1), clocks and modes are unchanged.
+
+19.1 Clocks
+-----------
+
+The tree is new. The table gives both layouts' figures from their views,
+in ps, as section 15.2 gives them.
+
+=======  ==================  ==================  ==================  ==================
+Corner   ``clk`` mean,       ``clk`` reference,  ``pclk`` mean,      ``pclk`` reference,
+         1.3 / 1.7           1.3 / 1.7           1.3 / 1.7           1.3 / 1.7
+=======  ==================  ==================  ==================  ==================
+SS       292.9 / 271.6       274.8-319.6 /       84.6 / 84.2         77.9-91.7 /
+                             250.1-293.2                             77.4-91.0
+TT       223.2 / 205.9       205.2-237.6 /       64.7 / 64.4         59.9-70.0 /
+                             190.5-221.3                             59.4-69.4
+FF       185.5 / 170.0       171.2-197.1 /       53.5 / 53.4         49.9-57.9 /
+                             157.2-182.7                             49.5-57.3
+=======  ==================  ==================  ==================  ==================
+
+The ``clk`` insertion is 21 ps shorter at SS and 15 ps shorter at FF, so a
+chip tree balanced for release 1.3 must be balanced again for the clock
+``clk``. ``pclk`` is within 0.5 ps of release 1.3's.
+
+Bus stage 1 is clocked about 17 ps before the register mean at SS and 4 ps
+before it at FF, and stage 2 with the mean, so that the bus entry's hold is
+met with one delay cell a bit. Both stay within 31.25 ps of the mean, as the
+sign-off command holds registers on port paths. The SRAM clocks stay on the
+register tree, as in release 1.3.
+
+19.2 Timing, power and size
+---------------------------
+
+The table compares the sign-off figures and power of both layouts, each
+from its release run, at the same windows and bus scope. Power is per block
+at TT.
+
+==============================  =============  =============
+Figure                          Release 1.3    Release 1.7
+==============================  =============  =============
+Die area                        34,975 um2     34,975 um2
+Setup at SS, func and shift     +5.3 ps        +17.9 ps
+Hold at FF, func and shift      +8.3 ps        +7.9 ps
+Static IR drop, VDD / VSS       0.90 / 0.74 %  0.93 / 0.70 %
+Idle block power                2.702 mW       2.585 mW
+Sustained block power           48.110 mW      48.126 mW
+Sustained, four copies          192.4 mW       192.5 mW
+Placed standard cells           79,963         77,600
+Standard-cell area              12,511 um2     12,401 um2
+Delay cells                     5,968          3,505
+SLVT cells                      17.3 %         12.6 %
+==============================  =============  =============
+
+The timing models of the revision are written at 625 ps. A chip clocked at
+1.475 GHz that takes the 1.6 GHz grade times the block with the 1.6 GHz
+models and its own 678 ps period, which leaves every internal port budget
+of section 15.1 with 53 ps more than at 625 ps (DR-73). The SRAM figures rest
+on the kit's typical-only views and are estimates.
+
+19.3 Other layouts
+------------------
+
+The timing sessions of the flow now read the constraints after the
+extracted parasitics, so that the ports' reference register is the one that
+the layout's wires give (Bufflehead-RSZ Specification, section 21.2). The
+1.475 GHz layout of release 1.6 keeps its final DEF and its sign-off. Its
+Liberty models, LEF, netlist, SPEF, power reports and model constraints are
+unchanged, and its integration constraints of both modes give the
+reference register's arrival as follows, in ps, from ``make views`` at
+head.
+
+=======  ==========================  ==========================
+Corner   ``clk`` reference,          ``pclk`` reference,
+         release 1.6 / at head       release 1.6 / at head
+=======  ==========================  ==========================
+SS       249.2-289.0 / 254.2-295.0   88.6-102.6 / 88.7-103.0
+TT       191.5-221.3 / 190.9-221.9   66.0-76.1 / 66.4-76.6
+FF       156.6-181.6 / 156.8-180.7   53.7-61.5 / 54.2-62.1
+=======  ==========================  ==========================
+
+The compact and wide derivatives' final DEFs moved, because their hold ECO
+found other endpoints below its margin, and both were signed off again from
+clean checkouts with ``make signoff-compact`` and ``make signoff-wide``
+(section 19.4). Their ports, pins and outlines are unchanged.
+
+19.4 Derivatives signed off again
+---------------------------------
+
+The table gives both derivatives' sign-off figures and power before and
+after, each from its release run (runs 54 and 61, and runs 83 and 84). Power
+is per block at TT.
+
+==============================  ============  ============  ============  ============
+Figure                          Compact 1.4   Compact 1.7   Wide 1.5      Wide 1.7
+==============================  ============  ============  ============  ============
+Setup at SS, func               +13.8 ps      +13.8 ps      +10.2 ps      +13.9 ps
+Hold at FF, func and shift      +7.4 ps       +8.2 ps       +8.7 ps       +8.7 ps
+Static IR drop, VDD / VSS       0.96 / 0.84   0.96 / 0.84   0.85 / 0.69   0.85 / 0.69
+Idle block power                2.331 mW      2.331 mW      2.508 mW      2.508 mW
+Sustained block power           44.112 mW     44.112 mW     40.131 mW     40.131 mW
+Placed standard cells           77,639        77,647        81,898        81,899
+Delay cells                     3,794         3,802         4,166         4,167
+==============================  ============  ============  ============  ============
+
+Their views are written again from these layouts, the wide derivative's
+with the banks timed (section 17.5). Their trees are those of their
+releases, and only the routing around the hold ECO's cells moved, so the
+clock insertion tables of sections 16.2 and 17.3 were not measured again.
