@@ -137,7 +137,13 @@ lead had moved the macro gates.
 Run 79. Without the SRAM clock lead the range fell to 35.4 ps at SS and
 24.0 ps at FF, 26.4 ps at SS without the stage 1 registers, which stand
 16.9 ps before the mean by design. The SRAM inputs' hold took 414 more delay
-cells than run 78, 3,505 in all. Setup +16.0 ps, hold +8.1 ps.
+cells than run 78, 3,505 in all. Setup +16.0 ps, hold +8.1 ps. A scratch
+session that built the tree alone on run 78's placement, with the register
+arrivals estimated from the placement, gave a range of 22.9 ps without the
+SRAM clock lead and 55.2 ps with it. The 1.475 GHz layout of release 1.6 has
+the same lead, so leaving its SRAM clocks on the register tree may narrow
+its range too (``revision-spread``); that grade was not laid out again to
+measure it.
 
 Runs 80 and 81 tested the power. The release 1.3 margins gave 0.09 mW more
 than run 79, within the runs' scatter. ``BUFx4`` and ``BUFx8`` below the root
@@ -320,11 +326,20 @@ and power reports are the same. The a13019d folder rebuilt the layout once
 more at four threads in its power sub-make, which passes no ``-o``, and gave
 the same DEF. Release 1.7 replaces the wide views with run 84's.
 
+CI (``.ci/run`` with an empty HOME on a fresh clone of commit 8f75ca1,
+whose code is the release's) passed in 28 minutes. It builds every layout
+through the hold ECO, the 1.6 GHz grade's with release 1.7's settings, and
+its folder held all four final DEFs equal to their digests. The grades'
+sign-off runs, power runs and views stay outside CI for time.
+
 7. Not checked
 ==============
 
 * The 1.475 GHz layout was not signed off again, since its DEF did not move.
-  Its flow figures are compared with release run 74.
+  Its flow figures are compared with release run 74, and its whole ``make
+  signoff`` was not run at head.
+* The congestion map was read on run 82 only. The trials were judged by
+  their path classes, clock segments and power.
 * The release 1.3 tree's power was measured on that layout as the flow at
   head rebuilds it (the same tree, 23 fewer hold ECO cells), whose block power
   equals release 1.3's record.
