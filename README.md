@@ -24,11 +24,185 @@ loads belong to, and the clock root and top-level cells are grey. The macros
 are outlined and the ports are drawn on their edges.
 `doc/layout_release12.png` is release 1.2's layout of the grade (its
 metal-only change on its base, runs 27 and 28), `doc/layout_1600.png` the
-1.6 GHz grade's (run 35), drawn by `make GRADE=1600 picture`,
+1.6 GHz grade's as release 1.7 lays it out (run 82, the same DEF as the
+release run 85), drawn by `make GRADE=1600 picture`,
+`doc/layout_1600_release13.png` release 1.3's layout of that grade (run 35),
 `doc/layout_compact.png` the compact derivative's (run 53, the same DEF as
 the release run 54), drawn by `make GRADE=compact picture`, and
 `doc/layout_wide.png` the wide derivative's (run 60, the same DEF as the
 release run 61), drawn by `make GRADE=wide picture`.
+
+## Release 1.7
+
+Release 1.7 is commit 3458ccd. It lays the 1.6 GHz grade out anew from
+`rtl/` with release 1.6's flow, in release 1.2's die and at release 1.2's
+pin positions, so that a chip that took release 1.3 takes release 1.7 in
+the same slot (Bufflehead-RSZ Specification, section 21). The RTL does not
+change. The flow's timing sessions now read the constraints after the
+extracted parasitics, as sign-off does. That moved the compact and wide
+derivatives' layouts, which were signed off again at their release targets,
+and left the 1.475 GHz layout of release 1.6 and its sign-off as they were.
+
+`make signoff-1600` from a clean checkout of commit 3458ccd, with `build/` a
+link to an empty folder (run 85), built the grade, found its final DEF equal
+to `runs/g1600_digest.sha256`, and gave **SIGNOFF PASS** for
+`signoff/bufflehead_rsz_1600.toml` (28 checks passed, the lock among them)
+with `--record`. Every project check at 625 ps passed: the abstract
+comparison with release 1.2's abstract, positions included, the route check,
+the floorplan check, scan shift through all 32 chains, both four-state
+checks, gate timing at three levels, the spare check with release 1.2's
+spare plan, the gated-flop and SLVT shares, the power ratios and the grade's
+power limits, the read-back of every view, and the flow's timing against
+sign-off. `make GRADE=1600 revision-targets` held the layout to the
+release's targets beside release 1.3's figures and reported two of them
+missed and listed as open items. `signoff run signoff/bufflehead_rsz_1600.toml --release` on the same
+checkout then gave SIGNOFF PASS with the release bars (29 checks, the lock
+and the record of `runs/signoff.csv` among them, run 86). In the same folder the
+1.475 GHz layout and the compact derivative rebuilt to their digests (`make
+check-base`, `make GRADE=compact check-base`). `make signoff-compact` from a
+clean checkout of commit 4577f74 (run 83) and `make signoff-wide` from a
+clean checkout of commit f14199a (run 84), whose code is the release's, gave
+SIGNOFF PASS for both derivatives with every project check passing. CI
+(`.ci/run`, empty HOME, fresh clone) passed on commit 8f75ca1, whose code is
+the release's, in 28 minutes, and its folder held all four final DEFs equal
+to their digests. CI lays out the 1.6 GHz grade as release 1.7 does, in
+place of release 1.3's, because `make GRADE=1600 check-route` builds the
+layout that the grade's settings give, and runs its route, timing, early,
+floorplan, abstract, spare and equivalence checks. The grade's sign-off, power
+run and views stay outside CI for its time.
+
+The table gives the release's targets beside release 1.3's layout of the
+grade, the 1.475 GHz grade of release 1.6 and both derivatives as signed off
+again. Timing and IR drop are the sign-off command's, the others the
+project's scripts on each release run's layout. Power is measured at TT on
+the routed netlist from the testbench's activity, in the same windows and
+bus scope. The last column judges release 1.7.
+
+| Target                                   | Limit or target          | Release 1.7        | Release 1.3        | 1.475 GHz (1.6)    | Compact            | Wide               | Met |
+|------------------------------------------|--------------------------|--------------------|--------------------|--------------------|--------------------|--------------------|-----|
+| Setup at SS, func and shift              | >= +10 ps                | +17.9 ps           | +5.3 ps            | +19.6 ps (678 ps)  | +13.8 ps (678 ps)  | +13.9 ps (678 ps)    | yes |
+| Hold at FF, func and shift               | >= +5 ps                 | +7.9 ps            | +8.3 ps            | +6.4 ps            | +8.2 ps            | +8.7 ps              | yes |
+| Delay cells                              | <= 4,200                 | 3,505              | 5,968              | 3,661              | 3,802              | 4,167              | yes |
+| Bus entry bits with two delay cells      | none                     | 0                  | 33                 | 0                  | 8                  | 60                 | yes |
+| Mean `clk` insertion at SS               | reported                 | 292.5 ps           | 314.3 ps           | 295.5 ps           | n/m                | n/m                | -   |
+| Register arrival range, SS / FF          | <= 28.4 / 18.9 ps        | 35.3 / 24.0 ps     | 28.4 / 18.9 ps     | 38.9 / 23.3 ps     | n/m                | n/m                | no  |
+| Bus stage 1 / 2 offset, SS               | reported                 | -16.9 / -4.5 ps    | -2.5 / -3.3 ps     | -5.1 / -0.2 ps     | n/m                | n/m                | -   |
+| Bus stage 1 / 2 offset, FF               | reported                 | -3.7 / +4.1 ps     | +2.3 / +3.1 ps     | +4.7 / +5.2 ps     | n/m                | n/m                | -   |
+| Idle block power                         | <= 2.648 mW              | 2.585 mW           | 2.702 mW           | 2.347 mW           | 2.331 mW           | 2.508 mW              | yes |
+| Sustained block power                    | <= 47.148 mW             | 48.126 mW          | 48.110 mW          | 44.400 mW          | 44.112 mW          | 40.131 mW              | no  |
+| Grade's block power limits               | <= 3.418 / 52.64 mW      | met                | met                | own, met           | own, met           | own, met           | yes |
+| Static IR drop, VDD / VSS                | <= 3 %                   | 0.93 % / 0.70 %    | 0.90 % / 0.74 %    | 0.89 % / 0.70 %    | 0.96 % / 0.84 %    | 0.85 % / 0.69 %                | yes |
+| Flow against sign-off                    | within 2 ps, or by cause | by cause           | n/m                | by cause           | by cause           | by cause           | yes |
+| Die, pins of release 1.2                 | same die, positions      | equal              | equal              | equal              | 29,917 um2, order  | 45,370 um2, order  | yes |
+| Outline, 2:1 core                        | 60 % starting            | 60.4 %             | 60.4 %             | 60.4 %             | 70.9 %             | 60.4 %             | yes |
+| Scan                                     | 32 balanced chains       | 32 of 503 or 504   | 32 of 503 or 504   | 32 of 503 or 504   | 32 of 503 or 504   | 32 of 533 or 534   | yes |
+| SLVT share                               | <= 35 % of cells         | 12.6 %             | 17.3 %             | 7.9 %              | 8.3 %              | 7.7 %              | yes |
+| Flops behind clock gates (no bus stages) | >= 90 %                  | 97.9 %             | 97.9 %             | 97.9 %             | 98.0 %             | 98.0 %             | yes |
+| Idle / full-load cell power              | <= 15 %                  | 3.8 %              | 4.2 %              | 3.4 %              | 3.4 %              | 3.7 %           | yes |
+| Half-load / full-load cell power         | <= 60 %                  | 52.5 %             | 52.7 %             | 52.3 %             | 52.3 %             | 52.4 %           | yes |
+| Sustained 256x256 to 128x128 request     | <= 17,000 cycles         | 16,384 cycles      | 16,384 cycles      | 16,384 cycles      | 16,384 cycles      | 16,384 cycles      | yes |
+| Router violations, unrouted nets         | 0                        | 0, 0               | 0, 0               | 0, 0               | 0, 0               | 0, 0               | yes |
+| Mutants caught, all / control logic      | >= 26 of 30 / 14 of 20   | 28, 16             | 28, 16             | 27, 16             | 28, 16             | 27, 16               | yes |
+| Line and branch coverage                 | >= 90 %                  | 99.4 %, 99.2 %     | 99.4 %, 99.2 %     | 99.4 %, 99.2 %     | 99.4 %, 99.2 %     | 99.2 %, 99.0 %               | yes |
+
+n/m: not measured in this release. The compact and wide columns are their
+runs 83 and 84, the 1.475 GHz column release 1.6's run 74. The flow's
+figures read within 2 ps of sign-off on the 1.6 GHz grade's functional
+setup and hold and its shift hold. Its shift setup reads 6.2 ps lower,
+3.3 ps of it extraction and 2.9 ps the reference register and timer, and the
+other layouts' differences over 2 ps split the same way (Run record:
+release 1.7, section 5).
+
+The layout holds 77,600 placed standard cells, 952 of them spare cells, and
+12,401 um2 of standard cells (12,511 um2 in release 1.3). Its tree draws
+0.868 mW of the idle and 8.417 mW of the sustained block power, 33.6 %
+and 17.5 % (release 1.3: 0.949 and 8.531 mW, 35.1 % and 17.7 %). Of the sustained block
+power, 14.113 mW is the SRAMs', an estimate from the kit's typical-only
+views.
+
+### What changed
+
+* The timing sessions that read a SPEF read the constraints after it, so
+  that the ports' reference register is picked on the layout's parasitics
+  (`flow/read_parasitics.tcl`, and the view, path class and clock segment
+  sessions). `make flow-signoff` times each mode and corner on the final
+  database with the flow's SPEF and with sign-off's and splits each
+  difference from sign-off into the two-corner session, the extraction and
+  the reference register (Run record: release 1.7, sections 2 and 5).
+* Release 1.3's tree was measured by segment (`make GRADE=1600
+  clock-segments`, Run record: clock tree, section 8).
+* The grade's layout (`flow/settings_1600.tcl`) takes release 1.6's steps
+  except two: BUFx4 and BUFx8 alone below the root cost 12 to 22 ps of setup
+  at 625 ps, and the SRAM clock lead made the line buffer's own registers up
+  to 23 ps late. It keeps release 1.3's buffer list and the SRAM clocks on
+  the register tree. The bus stage 1 gate moves one buffer up the tree
+  after it is built (`flow/gate_clock_lead.tcl`), so that stage 1 is
+  clocked 16.9 ps before the mean at SS and 3.7 ps before it at FF. Each bus
+  entry bit takes the smallest delay cell that fills its deficit, sized on
+  the gains measured on run 77, and no bit takes a second one. Setup repair
+  after the tree and at global routing aims at 20 and 25 ps. The hold ECO
+  places further HB4 cells in series where a deficit exceeds one
+  (`eco_hold_chain_delay`), which the pause synchronizer's input needs in
+  the shift mode.
+* `make GRADE=1600 revision-targets` holds the layout to release 1.7's
+  targets, and the grade's project checks include the floorplan check.
+  `make signoff-GRADE` runs `make flow-signoff` for every grade.
+* The compact and wide derivatives were signed off again with their new
+  digests. The wide derivative's views are written with its 256x128 banks
+  timed. Release 1.5's wide views gave the block's area 11,008 um2 short in
+  the Liberty models and put the SRAM derate on a macro that the derivative
+  does not hold in its integration constraints, and its path classes missed
+  193 hold endpoints at the bank inputs. No timing table, pin capacitance,
+  LEF, netlist, SPEF, GDS or power figure differed (Integration Notes,
+  section 17.5). The views of the signed-off layout replace them.
+* The 1.475 GHz grade's integration constraints written at head give the
+  reference register's arrival of the new pick, up to 6 ps later at SS than
+  release 1.6's. Its other views are unchanged (Integration Notes, section
+  19.3).
+* `make GRADE=wide power-run` depends on the wide sources that it reads.
+* The review of the plan (DR-112 to DR-121) is in the design review.
+
+### What stays open
+
+* Two of the release's targets are missed and listed in `signoff/pending`:
+  the register arrival range (35.3 ps at SS and 24.0 ps at FF against 28.4
+  and 18.9 ps, `grade-spread`) and the sustained block power (48.126 mW
+  against 47.148 mW, `grade-power`), each after the attempts that the run
+  record gives. The stage 1 registers stand 16.9 ps before the mean by
+  design, and without them the range at SS is 26.4 ps. The registers, SRAM
+  clocks and tree draw 38 mW of the sustained power, which only the RTL's
+  clock gating can lower.
+* The flow's setup in the shift mode reads 6.2 ps below sign-off's, of which
+  3.3 ps is extraction and 2.9 ps the reference register and the timer,
+  because the router takes the constraints' helper in a version of its own
+  and the flow extracts with the platform's via resistances. The shift
+  mode's setup slack is over 4.8 ns. The functional setup and hold, and the
+  shift hold, read within 2 ps.
+* The three missed targets of release 1.6 stay listed (`revision-insertion`,
+  `revision-spread`, `revision-power`). The SRAM clock lead that widened
+  the 1.6 GHz grade's range (runs 78 and 79) is also in that grade's
+  layout, so leaving the SRAM clocks on the register tree may narrow its
+  range, at the cost of the 167 delay cells that the lead saved. The
+  1.475 GHz layout was not laid out again to measure it.
+* The compact derivative's `floorplan-utilization` row, DR-28, DR-57, DR-63,
+  DR-67 and DR-73 stay open as before. DR-68 and DR-69 are closed for the
+  1.6 GHz grade. The SRAM cells of the GDS are empty and the SRAM views
+  typical-only.
+
+### Building
+
+From a clean checkout of commit 3458ccd with `build/` a link to an empty
+folder, `make signoff-1600` builds the grade, holds its final DEF to
+`runs/g1600_digest.sha256`, runs its whole sign-off with `--record`, then the
+project's checks, the views (`make GRADE=1600 views`, into
+`build/g1600/views`), the flow against sign-off and the revision targets.
+`make signoff`, `make signoff-compact` and `make signoff-wide` do the same
+for the other layouts. All four repeat exactly at eight threads, the
+default. Releases 1.0 to 1.6 stay buildable from their own commits (99277ca,
+b117d2a, b33947b, 534be8f, e820110, a13019d and 50b0ed2): check one out into
+a folder of its own, link `build/` to an empty folder and run its `make
+signoff` (`make signoff-1600` for release 1.3's 1.6 GHz grade,
+`make signoff-compact` for release 1.4, `make signoff-wide` for release 1.5).
 
 ## Release 1.6
 
@@ -815,7 +989,9 @@ the views and the revision targets. `make signoff-1600` does the same for the
 are release 1.7's beside release 1.3's figures. They include the bus entry
 bits that carry more than one delay cell, the static drop of each rail and
 the flow's timing against sign-off, which is read from the last line of
-`build/g1600/flow_signoff.txt`. `make bench-lanes1` runs the twelve
+`build/g1600/flow_signoff.txt`. `make flow-signoff` (with `GRADE=`) writes
+that file for any grade from its final database and its sign-off folder,
+and every `make signoff-GRADE` runs it. `make bench-lanes1` runs the twelve
 bench runs at `LANES` = 1, and `make bench-limits` times the requests that the
 known limits hold back (Bufflehead-RSZ Specification, sections 9.3 and 9.4).
 
