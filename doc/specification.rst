@@ -2836,7 +2836,7 @@ timing both corners in one session, the extraction (the same session with
 sign-off's SPEF in place of the flow's), and the reference register with the
 timer (the rest). The flow extracts with the platform's via resistances,
 sign-off with its own, and the router's sessions pick their reference
-register through their own version of the constraints' helper. On the
+register through their own version of the constraints' arrival procedures. On the
 1.475 GHz layout the flow reads setup 3.5 ps below sign-off, of which
 3.6 ps is extraction, and hold 1.9 ps above it, 2.9 ps extraction and
 -1.0 ps reference. Timing both corners in one session changes nothing.

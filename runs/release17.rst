@@ -53,7 +53,7 @@ With sign-off's SPEF the flow's session finds sign-off's worst endpoints
 extraction decides which path is worst. The rest is the reference register:
 the router's session picked ``u_sequencer.u_pairs.output_command[16]`` at FF
 and sign-off ``u_horizontal_filter.extract_pixels[201]``, because the router
-takes the constraints' helper in a version of its own. The same table for
+takes the constraints' arrival procedures in a version of its own. The same table for
 the other layouts is in section 5.
 
 3. Runs

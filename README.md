@@ -174,7 +174,7 @@ views.
   clock gating can lower.
 * The flow's setup in the shift mode reads 6.2 ps below sign-off's, of which
   3.3 ps is extraction and 2.9 ps the reference register and the timer,
-  because the router takes the constraints' helper in a version of its own
+  because the router takes the constraints' arrival procedures in a version of its own
   and the flow extracts with the platform's via resistances. The shift
   mode's setup slack is over 4.8 ns. The functional setup and hold, and the
   shift hold, read within 2 ps.
