@@ -488,9 +488,11 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(LEVEL_FLOW)/final.spef
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).gds: $(LEVEL_FLOW)/final.gds
+# The stream writer dates the library and every structure, so the view is
+# written with those dates set to zero and repeats byte for byte.
+$(VIEWS_DIR)/$(TOP).gds: $(LEVEL_FLOW)/final.gds scripts/gds_view.py
 	@mkdir -p $(VIEWS_DIR)
-	cp $< $@
+	python3 scripts/gds_view.py --input $< --output $@
 
 # The netlist is handed over only once it is proved equal to the RTL.
 $(VIEWS_DIR)/$(TOP).v: $(LEVEL_FLOW)/final.v $(LEVEL_FILES)
@@ -527,6 +529,74 @@ VIEW_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/model_$(corner).pa
 
 views: $(VIEW_FILES) $(VIEW_CHECKS)
 	@grep -h '^\(PASS\|FAIL\)' $(VIEW_CHECKS:.pass=.txt)
+
+# Manifest of the views: each file's size and SHA-256 with the commit, run
+# and final DEF that wrote them. views-manifest writes it from a release run
+# (VIEWS_RUN names the run), views-compare holds the views in the folder to
+# it, and views-check rebuilds them first.
+VIEWS_MANIFEST := runs/views_$(GRADE).manifest
+VIEWS_FORBID   := $(CURDIR) $(realpath $(BUILD)) $(realpath $(BUILD)/..) $(FLOW_HOME) /tmp/ $(HOME) $(shell hostname)
+
+.PHONY: views-manifest views-compare views-check
+views-manifest: views
+	@test -n "$(VIEWS_RUN)" || { echo "VIEWS_RUN names the run that wrote the views"; exit 1; }
+	@git diff --quiet HEAD -- rtl constraints flow scripts tools Makefile \
+	    || { echo "the views' sources differ from the commit"; exit 1; }
+	python3 scripts/view_manifest.py write --layout $(GRADE) --commit $$(git rev-parse HEAD) \
+	    --run "$(VIEWS_RUN)" --views $(VIEWS_DIR) --final-def $(LEVEL_FLOW)/final.def \
+	    --manifest $(VIEWS_MANIFEST) --forbid $(VIEWS_FORBID)
+
+views-compare: views
+	python3 scripts/view_manifest.py check --views $(VIEWS_DIR) --final-def $(LEVEL_FLOW)/final.def \
+	    --manifest $(VIEWS_MANIFEST) --forbid $(VIEWS_FORBID) --output $(LEVEL_BUILD)/views_manifest.txt
+
+views-check:
+	rm -rf $(VIEWS_DIR)
+	$(MAKE) --no-print-directory GRADE=$(GRADE) views-compare
+
+# ----------------------------------------------------------------------------
+# Views in a chip at another clock
+# ----------------------------------------------------------------------------
+
+# The layout timed flat with a chip's constraints (by default the 1.475 GHz
+# ones), its integration constraints written from that timing, and its own
+# timing models read in the small top under them. chip-timing sets these
+# beside the same figures at the layout's own period from the views, and
+# CHIP_REFERENCE can name the views work folder of a layout built for the
+# chip's period.
+CHIP_SDC := constraints/func.sdc
+CHIP_DIR := $(LEVEL_BUILD)/chip_timing
+
+# $(call chip_session,SCRIPT,OUTPUT,VARIABLES)
+chip_session = @mkdir -p $(CHIP_DIR); \
+    $(3) FLOW_OUTPUT=$(2) $(call layout,$(1),$(CHIP_DIR)/$(notdir $(basename $(2))).log) > /dev/null \
+    || { tail -20 $(CHIP_DIR)/$(notdir $(basename $(2))).log; exit 1; }
+
+define chip_rules
+$(CHIP_DIR)/flat_func_$(1).rpt: $(CHIP_SDC) flow/views_flat.tcl $(VIEW_INPUTS)
+	$$(call chip_session,flow/views_flat.tcl,$$@,VIEW_MODE=func VIEW_CORNER=$(1) \
+	    VIEW_SDC=$(CHIP_SDC) FLOW_INPUT=$(FINAL_DB))
+
+$(CHIP_DIR)/top_$(1).rpt: $(VIEWS_DIR)/$(TOP)_$(1).lib $(CHIP_DIR)/$(TOP)_func.sdc $(LEVEL_FLOW)/final.v \
+                          flow/views_top.tcl flow/settings.tcl flow/views_setup.tcl tools/tools.mk
+	$$(call chip_session,flow/views_top.tcl,$$@,VIEW_CORNER=$(1) VIEW_MODEL=$(VIEWS_DIR)/$(TOP)_$(1).lib \
+	    VIEW_SDC=$(CHIP_DIR)/$(TOP)_func.sdc VIEW_MODEL_SDC=$(CHIP_DIR)/$(TOP)_func_model.sdc \
+	    VIEW_NETLIST=$(LEVEL_FLOW)/final.v)
+endef
+
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call chip_rules,$(corner))))
+
+$(CHIP_DIR)/$(TOP)_func.sdc: $(foreach corner,$(VIEW_CORNERS),$(CHIP_DIR)/flat_func_$(corner).rpt) \
+                             $(MODEL_INSERTION) scripts/integration_sdc.py scripts/view_reports.py
+	python3 scripts/integration_sdc.py --mode func --written $(CHIP_DIR)/flat_func_SS.sdc \
+	    --reports $(foreach corner,$(VIEW_CORNERS),$(CHIP_DIR)/flat_func_$(corner).rpt) --output $@ \
+	    --fragment $(CHIP_DIR)/$(TOP)_func_model.sdc --insertion $(MODEL_INSERTION)
+
+.PHONY: chip-timing
+chip-timing: views $(foreach corner,$(VIEW_CORNERS),$(CHIP_DIR)/top_$(corner).rpt) scripts/chip_timing.py
+	python3 scripts/chip_timing.py --own-sdc $(FUNC_SDC) --chip-sdc $(CHIP_SDC) \
+	    --own $(VIEWS_WORK) --chip $(CHIP_DIR) $(if $(CHIP_REFERENCE),--reference $(CHIP_REFERENCE)) \
+	    --output $(LEVEL_BUILD)/chip_timing.txt
 
 # ----------------------------------------------------------------------------
 # Path classes
@@ -697,7 +767,8 @@ equivalence: $(LEVEL_FLOW)/final.v $(LEVEL_FILES)
 ci: bench-sources
 	python3 -m pytest -q tests/test_model.py tests/test_model_wide.py tests/test_cases.py tests/test_compare_masks.py \
 	    tests/test_eco_patch.py tests/test_area_budget.py tests/test_compare_lef.py tests/test_pin_table.py \
-	    tests/test_clock_segments.py tests/test_flow_signoff.py tests/test_revision_targets.py
+	    tests/test_clock_segments.py tests/test_flow_signoff.py tests/test_revision_targets.py \
+	    tests/test_view_manifest.py
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 	$(MAKE) gate-timing-rtl
 	$(MAKE) check-route
