@@ -1123,7 +1123,8 @@ severity, fix and cover.
      - Release 1.2 rebuilds from its own commit. Make takes the release
        commit into a work tree, rebuilds its synthesis netlist for the
        equivalence proof and its base layout, held to its digest, for the
-       abstract comparison. The README gives the commands.
+       abstract comparison. The Bufflehead-RSZ Release Notes, section 3.3,
+       give the commands.
      - ``make release12-equivalence`` and ``make compare-lef``.
    * - DR-98
      - serious
