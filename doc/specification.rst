@@ -2930,3 +2930,56 @@ the root drew 47.55 mW, still above the target, and missed setup by 5.9 ps
 sustained power, set by the RTL's clock gating and the period, and the
 threshold recovery and the fewer delay cells save only their leakage and
 the hold cells' switching.
+
+22 Hand-off set
+===============
+
+Release 1.8 hands over the four layouts of this block from one commit: the
+1.475 GHz grade of release 1.6, the 1.6 GHz grade of release 1.7, and the
+compact and wide derivatives of sections 18 and 19, signed off again in
+release 1.7. It changes no RTL, constraint or layout script, and each final
+DEF keeps the digest of its release.
+
+22.1 Sign-off on one commit
+---------------------------
+
+Each layout is built from a clean checkout of the release commit with an
+empty build folder at eight threads, held to its digest, and signed off by
+``make signoff``, ``make signoff-1600``, ``make signoff-compact`` or ``make
+signoff-wide`` with the record, every project check of the layout, and then
+the sign-off command's release run in the same folder. The layouts are
+signed off one after the other.
+
+22.2 Views and their manifest
+-----------------------------
+
+The views of each layout are those of the Bufflehead-RSZ Integration Notes.
+A manifest for each layout lists every file of the views folder with its
+size and SHA-256, and names the commit, the run and the final DEF from which
+they were written. The table gives the targets of ``make`` that write and
+hold the views to it.
+
+==============================  ===========================================================
+Target                          Action
+==============================  ===========================================================
+``views-manifest``              writes the manifest from the views of a release run
+``views-compare``               compares the views in the build folder with the manifest
+``views-check``                 deletes the views, writes them again, and compares them
+==============================  ===========================================================
+
+The comparison fails on a view whose bytes differ, a listed view that is
+missing, a view that is not listed, another final DEF, or a view that holds
+a path or the name of the machine that wrote it. Every byte is compared.
+The stream writer dates the library and each structure of the GDS, so the
+GDS view is written with those dates set to zero.
+
+22.3 A grade at another clock
+-----------------------------
+
+``make chip-timing`` times a layout flat, and its timing models in a small
+top, under a chip's functional constraints (by default those of the
+1.475 GHz grade) and writes the worst slack of each interface over the three
+corners beside the same at the layout's own period. The integration
+constraints at the chip's period are written from the flat timing as the
+views write them. The Bufflehead-RSZ Integration Notes give the 1.6 GHz
+grade's figures at 678 ps.
