@@ -10,35 +10,48 @@ Bufflehead-RSZ Integration Notes
 =======
 
 Bufflehead-RSZ is delivered as one flat hard block, ``bufflehead_rsz``, with
-ten SRAM macros inside. Its outline is a rectangle twice as wide as it is
-tall, 262.224 x 133.38 um, with a core of 257.904 x 129.06 um inside a
-margin of 2.16 um, derived as the Bufflehead-RSZ Specification, section 15.2,
-describes. Data enters on the west edge and leaves on the north edge, and the
-matrix cluster's write-back bus crosses the block from west to east. The
-block has two clocks, two resets and a full-scan test mode. Its function,
-formats and budgets are given in the Bufflehead-RSZ Specification, and its
-ports and registers in the Bufflehead-RSZ Interface Specification.
+ten SRAM macros inside. Data enters on the west edge and leaves on the north
+edge, and the matrix cluster's write-back bus crosses the block from west to
+east. The block has two clocks, two resets and a full-scan test mode. Its
+function, formats and budgets are given in the Bufflehead-RSZ Specification,
+and its ports and registers in the Bufflehead-RSZ Interface Specification.
 
-The block is delivered as release 1.7 in two speed grades of one outline,
-at 1.475 GHz and 1.6 GHz (section 15), a compact derivative of the
-1.475 GHz grade in a smaller outline (section 16) and a wide derivative with
-1024-pixel rows (section 17). The 1.475 GHz grade is release 1.6's layout
-(section 18), the 1.6 GHz grade release 1.7's (section 19), and both
-derivatives were signed off again in release 1.7 (section 19.4). Sections 2
-to 14 describe the 1.475 GHz grade as release 1.2 delivered it, a metal-only
-change on a base layout with spare cells. Sections 10 and 14 give the
-release 1.2 layout (run 27 in the table of layout runs, the same layout as
-run 28, ``make signoff`` from a clean checkout of commit b33947b), and
-section 11 the views read back on it. Sections 3 to 9 give the release 1.1
-layout (run 21, commit 9b63b71) where release 1.2 was not measured again.
-Ports, pins and outline are the same in every release of the two grades.
+Four products are built from one RTL, and the table lists them with the
+section that describes each. The two speed grades share one outline,
+262.224 x 133.38 um with a core of 257.904 x 129.06 um inside a margin of
+2.16 um, derived as the Bufflehead-RSZ Specification, section 15.2,
+describes. They also share one set of pins, so a chip takes either grade in
+one slot. The compact and wide derivatives have the 1.475 GHz grade's
+ports, clocks and port budgets in outlines of their own.
+
+======================  =======  ============  ===================  ========  =========  ============
+Product                 Section  Core clock    Outline (um)         Layout,   Sign-off   Final DEF
+                                                                    release   run        digest
+======================  =======  ============  ===================  ========  =========  ============
+1.475 GHz grade         15       678 ps        262.224 x 133.38     1.6       74         ``b88327e9``
+1.6 GHz grade           16       625 ps        262.224 x 133.38     1.7       85         ``04ada451``
+Compact derivative      17       678 ps        242.46 x 123.39      1.4       83         ``47dcff9b``
+Wide derivative         18       678 ps        298.998 x 151.74     1.5       84         ``7b0197f3``
+======================  =======  ============  ===================  ========  =========  ============
+
+The digests are the first eight hex digits of each final DEF's SHA-256,
+which ``runs/base_digest.sha256``, ``runs/g1600_digest.sha256``,
+``runs/compact_digest.sha256`` and ``runs/wide_digest.sha256`` hold in full.
+The compact and wide derivatives were signed off again in release 1.7,
+whose timing sessions moved their final DEFs (sections 17.1 and 18.1). Each
+sign-off run rebuilt its layout from a clean checkout, found the final DEF
+equal to its digest and gave SIGNOFF PASS. The figures of each product's
+section name the runs that made them, which the table of layout runs lists.
 
 2 Hand-off views
 ================
 
-``make views`` writes every view into ``build/views`` from the final routed
-database of the 1.475 GHz grade and reads each one back. Nothing in that folder is committed. The
-files are listed below.
+``make views`` writes every view of the 1.475 GHz grade into
+``build/views`` from its final routed database and reads each one back.
+``make GRADE=1600 views``, ``make GRADE=compact views`` and ``make
+GRADE=wide views`` do the same for the other products, into
+``build/g1600/views``, ``build/compact/views`` and ``build/wide/views``.
+Nothing in these folders is committed. Every product has the files below.
 
 ==================================  ==============================================================
 File                                Contents
@@ -95,7 +108,11 @@ delays include that corner's clock arrival (section 5).
 ======
 
 Each interface has its pins on one edge. The table gives the pins of each
-edge and layer, read from the abstract.
+edge and layer of both speed grades, read from the abstract. The abstract
+comparison found both grades' abstracts, supply pins included, equal to
+release 1.2's (runs 74 and 85). The derivatives keep every pin's edge,
+layer, shape and order along its edge at other positions (sections 17.2 and
+18.3).
 
 =====  =====  ====  =========================================================================
 Edge   Layer  Pins  Interfaces
@@ -125,8 +142,10 @@ obstructions on M1 to M7 are not reserved for the chip and must not be used.
 4 Power grid and IR drop
 ========================
 
-The block's supply pins are its M8 straps, 1.6 um wide and 257.904 um long
-(x = 2.16 to 260.064 um), which the table lists.
+The supply pins of both speed grades are their M8 straps, 1.6 um wide and
+257.904 um long (x = 2.16 to 260.064 um), which the table lists. The
+derivatives' straps lie over their own outlines, and their abstracts give
+the positions.
 
 =======  =====================================================
 Supply   Strap centres (y, um)
@@ -139,14 +158,23 @@ Below them the grid has M7 straps (0.544 um at 10.8 um), M5 and M6 straps
 (at 5.4 um) over the core and the macros, and M1 and M2 rails. The chip must
 strap every M8 pin from M9. The abstract check did so with M9 straps of
 1.6 um at a 21.6 um pitch, which placed 12 vias on each of the twelve M8
-straps.
+straps of the grades.
 
 Static IR drops of the levels add. The block takes 3 % of the supply on
 each rail (18.9 mV at the 0.63 V slow corner), measured from its M8 pins,
 so the chip's drop from its bumps to those pins must stay within the chip's
-total budget less 3 %. The sign-off run of run 21 measured 1.48 % on VDD
-and 1.57 % on VSS inside the block, with each of the ten macros taken at its
-specified power (1.2 mW per 256x64, 1.5 mW per 64x256).
+total budget less 3 %. The sign-off command measures the drop inside the
+block with each macro at the power given below, and each product's section
+gives the figures of its sign-off run.
+
+====================  ==========  ==========  ===========
+Product               256x64      64x256      256x128
+====================  ==========  ==========  ===========
+1.475 GHz grade       1.2 mW      1.5 mW      none
+1.6 GHz grade         1.31 mW     1.63 mW     none
+Compact derivative    1.2 mW      1.5 mW      none
+Wide derivative       none        1.5 mW      2.4 mW
+====================  ==========  ==========  ===========
 
 5 Clocks
 ========
@@ -154,47 +182,22 @@ specified power (1.2 mW per 256x64, 1.5 mW per 64x256).
 The block needs the clocks below. The clock gates are inside the block, so
 ``clk`` is delivered ungated.
 
-========  ==============================  ============================
-Clock     Functional mode                 Shift mode
-========  ==============================  ============================
-``clk``   678 ps (1.475 GHz)              10 ns
-``pclk``  10 ns, asynchronous to ``clk``  10 ns, in phase with ``clk``
-========  ==============================  ============================
+========  ===========================================  ============================
+Clock     Functional mode                              Shift mode
+========  ===========================================  ============================
+``clk``   678 ps (1.475 GHz), 625 ps (1.6 GHz) in the  10 ns
+          1.6 GHz grade
+``pclk``  10 ns, asynchronous to ``clk``               10 ns, in phase with ``clk``
+========  ===========================================  ============================
 
 Uncertainty is 20 ps for setup and 8 ps for hold on both clocks. The block's
-own trees delay each clock from its pin to the registers by the insertion
-delay below, which is the same in both modes, from the views of release
-1.6 (run 74). The mean is taken over the register clock pins, midway between
-early and late arrival. The reference register is the register nearest that
-mean, whose early and late arrivals the constraint files use. Section 18
-gives release 1.2's figures beside them.
-
-=========  ======  =========  ==================  =========  ==================
-Corner     Mode    ``clk``    ``clk`` reference   ``pclk``   ``pclk`` reference
-                   mean (ps)  early/late (ps)     mean (ps)  early/late (ps)
-=========  ======  =========  ==================  =========  ==================
-SS         func    274.6      249.2 / 289.0       95.9       88.6 / 102.6
-SS         shift   274.6      249.2 / 289.0       95.9       88.6 / 102.6
-TT         func    206.4      191.5 / 221.3       71.5       66.0 / 76.1
-TT         shift   206.4      191.5 / 221.3       71.5       66.0 / 76.1
-FF         func    168.8      156.6 / 181.6       58.2       53.7 / 61.5
-FF         shift   168.8      156.6 / 181.6       58.2       53.7 / 61.5
-=========  ======  =========  ==================  =========  ==================
-
-The SRAM clock pins sit on the same tree, one buffer ahead of the
-registers, so that their inputs need less hold. The table gives each macro's
-late arrival at SS and early arrival at FF against the registers' mean
-(295.4 ps and 156.6 ps from the flow's final report). Each macro is clocked
-through a macro gate, which passes an edge only in a cycle that accesses the
-macro.
-
-======================================  ==============  ==============
-Macros                                  SS late (ps)    FF early (ps)
-======================================  ==============  ==============
-``u_line_buffer.bank[0..7]``            -21.6 to -2.4   -12.0 to -3.5
-``u_descriptor_queue.ram[0]``           -18.4           -16.1
-``u_descriptor_queue.ram[1]``           -15.4           -13.3
-======================================  ==============  ==============
+own trees delay each clock from its pin to the registers by an insertion
+delay, which is the same in both modes. Each product's section gives it at
+each corner from the views. The mean is taken over the register clock pins,
+midway between early and late arrival. The reference register is the
+register nearest that mean, whose early and late arrivals the constraint
+files use. Each macro is clocked through a macro gate, which passes an edge
+only in a cycle that accesses the macro.
 
 Every port budget counts from the clock edge at the block's registers, not
 at its clock pin. The chip's tree must therefore deliver ``clk`` and
@@ -202,36 +205,40 @@ at its clock pin. The chip's tree must therefore deliver ``clk`` and
 the insertion delay of the corner, so that both sides are clocked together.
 Any skew that remains comes off the budgets: a neighbour register clocked
 10 ps late shortens the input budget by 10 ps and lengthens the output
-budget by 10 ps. Because the block's insertion scales from 274.6 ps at SS to
-168.8 ps at FF, a chip tree balanced at one corner must be checked at the
-others.
+budget by 10 ps. The mean insertion of ``clk`` is 100 to 118 ps longer at SS
+than at FF in every product, so a chip tree balanced at one corner must be
+checked at the others. Every product has a tree of its own, and a chip that
+can take more than one product in a slot must balance its tree for the
+product that it takes.
 
 6 Port budgets
 ==============
 
-The block's constraints give each interface the external delays below. The
-minimum is 0 ps on every port, so the neighbour may launch and capture with
-no hold margin of its own beyond the block's.
+The block's constraints give each interface an external delay, the same
+for input and output, which each product's section lists (sections 15.2
+and 16.2). The minimum is 0 ps on every port, so the neighbour may launch
+and capture with no hold margin of its own beyond the block's. The table
+gives the ports of each interface and their clock.
 
-============  =================================================  =====  =========  ==========
-Interface     Ports                                              Clock  Input max  Output max
-============  =================================================  =====  =========  ==========
-Pixel in      ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``,      clk    270 ps     270 ps
+============  =================================================  =====
+Interface     Ports                                              Clock
+============  =================================================  =====
+Pixel in      ``pix_tdata``, ``pix_tvalid``, ``pix_tlast``,      clk
               ``pix_tuser``, ``pix_tready``
-Tensor out    ``ten_tdata``, ``ten_tkeep``, ``ten_tvalid``,      clk    305 ps     305 ps
+Tensor out    ``ten_tdata``, ``ten_tkeep``, ``ten_tvalid``,      clk
               ``ten_tlast``, ``ten_tready``
-Descriptors   ``desc_data``, ``desc_last``, ``desc_valid``,      clk    240 ps     240 ps
+Descriptors   ``desc_data``, ``desc_last``, ``desc_valid``,      clk
               ``desc_ready``
-Bus           ``wbk_in_*``, ``wbk_out_*``                        clk    370 ps     370 ps
-APB           ``apb_*``, ``irq``                                 pclk   4 ns       4 ns
-============  =================================================  =====  =========  ==========
+Bus           ``wbk_in_*``, ``wbk_out_*``                        clk
+APB           ``apb_*``, ``irq``                                 pclk
+============  =================================================  =====
 
 In functional mode ``scan_en`` and ``scan_mode`` are held at 0, and
 ``rst_n``, ``presetn``, ``scan_in`` and ``scan_out`` have no budget. Their
-paths inside the block are bounded to 678 ps without clock latency, as for
-asynchronous pins. Through a timing model these bounds are set by the file of
-section 2. In shift mode every port has a budget of
-4 ns on its own clock, with a minimum of 0 ps.
+paths inside the block are bounded to one core period without clock
+latency, as for asynchronous pins. Through a timing model these bounds are
+set by the file of section 2. In shift mode every port has a budget of 4 ns
+on its own clock, with a minimum of 0 ps.
 
 7 Resets
 ========
@@ -285,13 +292,15 @@ shift       1            1              chains shift, all clock gates open, SRAM
 capture     0            1              resets taken directly from ``rst_n`` and ``presetn``
 ==========  ===========  =============  ==============================================================
 
-The layout of run 21 has 16,052 scan flops in 12 chains of 501 and 20 chains
-of 502 flops, each shifted end to end by the scan shift simulation. In shift mode both clocks run at 10 ns in phase. A
-chain that passes from the ``pclk`` domain to the ``clk`` domain does so
-through a lockup latch. The eight reset synchronizer flops are not on any
-chain. The SRAM macros have no built-in test, and scan does not cover their
-contents. In the RTL ``scan_out`` is tied to 0, and the chains exist only in
-the netlist of the layout.
+The chains hold 503 or 504 flops each in both speed grades and the compact
+derivative, and 533 or 534 in the wide derivative (runs 74, 85, 83 and 84).
+The scan shift simulation of each sign-off run shifted every chain end to
+end. In shift mode both clocks run at 10 ns in phase. A chain that passes
+from the ``pclk`` domain to the ``clk`` domain does so through a lockup
+latch. The eight reset synchronizer flops are not on any chain. The SRAM
+macros have no built-in test, and scan does not cover their contents. In the
+RTL ``scan_out`` is tied to 0, and the chains exist only in the netlist of
+the layout.
 
 9 Pass-through bus
 ==================
@@ -304,7 +313,7 @@ at the west pins and stage 2 just west of the descriptor macros.
 The neighbour must meet the following:
 
 * drive ``wbk_in_data`` and ``wbk_in_valid`` from registers, within the
-  budget of section 6, and capture ``wbk_out_*`` within it,
+  budget of the product's section, and capture ``wbk_out_*`` within it,
 * hold ``wbk_in_valid`` at 0 during its reset and after power-up, which
   flushes both stages in two cycles,
 * ignore ``wbk_out_*`` in shift mode, when the bus registers are on the scan
@@ -318,57 +327,38 @@ register. The bus stages are excluded from the block's power targets.
 10 Power
 ========
 
-The table gives the power of one block in each activity window at TT, from
-the gate-level runs of the testbench on the routed netlist of release 1.6
-(run 74, the same layout as run 71) with its extracted parasitics, and for
-the four copies in the accelerator. Cells are the standard cells of the
-block, the spare cells among them. The bus column is every cell on the paths
-from ``wbk_in_*`` to ``wbk_out_*``, the pass-through stages with their port,
-repair and hold buffers. Block power is cells and SRAMs. The SRAM figures
-rest on the kit's typical-only SRAM views and are estimates.
+Each product's section gives the power of one block in each activity
+window at TT, from the gate-level runs of the testbench on the routed
+netlist with its extracted parasitics, and for the four copies in the
+accelerator. Cells are the standard cells of the block, the spare cells
+among them. The bus column is every cell on the paths from ``wbk_in_*`` to
+``wbk_out_*``, the pass-through stages with their port, repair and hold
+buffers. Block power is cells and SRAMs. The SRAM figures rest on the kit's
+typical-only SRAM views and are estimates.
 
-=========  ==============  ========  ======  ==========  ========  ===========  ===========  ==============
-Run        Window (ns)     Cells     Bus     SRAMs       Block     Block, four  With bus,    Cells against
-                           (mW)      (mW)    (mW, est.)  (mW)      copies (mW)  four (mW)    full load
-=========  ==============  ========  ======  ==========  ========  ===========  ===========  ==============
-Idle       118 to 2,999    1.06      0.90    1.29        2.35      9.4          13.0         3.4 %
-Half load  111 to 66,806   16.35     7.57    7.23        23.57     94.3         124.6        52.3 %
-Sustained  105 to 33,539   31.27     7.57    13.13       44.40     177.6        207.9        100 %
-=========  ==============  ========  ======  ==========  ========  ===========  ===========  ==============
-
-Against release 1.2 (2.44, 23.48 and 44.12 mW of block power in the three
-windows) the block draws 0.09 mW less idle and 0.09 and 0.28 mW more at half
-and full load. The 56 spare flops sit on the ungated clock and draw about
-0.10 mW in their clock pins. The change of release 1.2 saves power only
-after discarded requests and while frames wait, which none of the three
-windows holds.
-
-The idle ratio meets its limit of 15 % and the half-load ratio its limit of
-60 %. Against release 1.0, whose block drew 10.26 mW at idle and 52.65 mW
-sustained under the same rule, the idle block power is 22.9 % of it and the
-sustained 15.7 % lower. Each SRAM draws its leakage of 0.129 mW at idle,
-since no macro is clocked without an access. The power by unit and by class
-of each window, and of each SRAM split into leakage, clock pin and access,
-is in ``power/*.rpt``. The chip's power budget assumes that the four copies
-are idle most of the time. The sustained row bounds the case in which all
-four run at once.
+No macro is clocked without an access, so each SRAM draws its leakage alone
+at idle. The power by unit and by class of each window, and of each SRAM
+split into leakage, clock pin and access, is in ``power/*.rpt``. The chip's
+power budget assumes that the four copies are idle most of the time. The
+sustained figure bounds the case in which all four run at once.
 
 11 Read-back of the views
 =========================
 
 Each view is read back by ``make views``, which fails when a check fails.
-The timing checks compare the worst slack of each interface with the flat
-timing of the routed block under the flow's own constraints, one corner per
-session. The flat timing counts the port budgets from the reference
-register's clock pin and removes the pessimism of the clock path that this
-register shares with the port register. A model or a number at the port
-cannot do that, so a view may read pessimistic by that reconvergence credit,
-which the flat session reports for the worst path of each interface. A view
-passes when its slack is at most the credit plus 1.5 ps below the flat slack
-and at most 1 ps above it. The credits of the present layout are 22.8 ps on
-the pixel outputs and about 11 ps on the other outputs at SS, and the views
-read within 0.6 ps of the flat timing with the credit taken off. Inputs
-agree to 0.9 ps.
+The read-back passed on the sign-off run of every product (runs 74, 83, 84
+and 85). The timing checks compare the worst slack of each interface with
+the flat timing of the routed block under the flow's own constraints, one
+corner per session. The flat timing counts the port budgets from the
+reference register's clock pin and removes the pessimism of the clock path
+that this register shares with the port register. A model or a number at
+the port cannot do that, so a view may read pessimistic by that
+reconvergence credit, which the flat session reports for the worst path of
+each interface. A view passes when its slack is at most the credit plus
+1.5 ps below the flat slack and at most 1 ps above it. On release 1.1's
+layout (run 21) the credits were 22.8 ps on the pixel outputs and about
+11 ps on the other outputs at SS, and the views read within 0.6 ps of the
+flat timing with the credit taken off. Inputs agreed to 0.9 ps.
 
 The model is also compared port by port, and must read at most 1 ps above
 the flat timing on every interface port, for setup and hold. A top can
@@ -380,7 +370,7 @@ the flat timing, at FF. Away from that drive, the model's setup table for
 80 ps at the block's pin, measured at SS on that port only. In shift mode
 the scan ports count from a reference register like the interfaces, and
 their rows may read pessimistic by their own reconvergence credit (16.6 ps
-on the scan outputs at TT).
+on the scan outputs at TT on the release 1.2 base).
 
 The ports bounded without clock latency (section 6) are compared for setup
 only, because they have no hold bound. The model is timed with the bounds
@@ -396,17 +386,19 @@ lists every register behind each bounded port, and a second session times
 them without the driving cell. From these the check derives, for each port
 and clock, how far the model with its bounds may read below the flat
 timing, and allows that plus 1.5 ps. It compares each port and clock and
-each group. At SS the derived pessimism is 12.4 ps on the worst scan and
-reset inputs and 8.9 ps on the worst scan output, and every port and clock
-of the three corners reads within 0.6 ps below and 1.2 ps above it. The
-views of commit 705422e, on the database of the release run, gave these
-figures, and only the reset row of the model changed against run 21.
+each group. On release 1.1's layout the derived pessimism at SS was 12.4 ps
+on the worst scan and reset inputs and 8.9 ps on the worst scan output, and
+every port and clock of the three corners read within 0.6 ps below and
+1.2 ps above it. The views of commit 705422e, on the database of release
+1.1's release run (run 22), gave these figures, and only the reset row of
+the model changed against run 21.
 
 The table gives the worst slacks in ps at SS (setup) and FF (hold) for the
-views of run 21, built with commit 3ec3e0f, with the model's reset row from
-commit 705422e. The model column times the Liberty model in a small top
-under the functional constraint file, and the constraint column times the
-flat block under that file.
+views of release 1.1's layout (run 21), built with commit 3ec3e0f, with the
+model's reset row from commit 705422e. The model column times the Liberty
+model in a small top under the functional constraint file, and the
+constraint column times the flat block under that file. The table was not
+written again for the present layouts.
 
 ===========  ======  ========  =========  ==========  ================
 Interface    Side    Check     Flat (ps)  Model (ps)  Constraints (ps)
@@ -436,17 +428,17 @@ APB          input   FF hold   11.0       11.0        11.0
 APB          output  FF hold   47.2       44.7        44.6
 ===========  ======  ========  =========  ==========  ================
 
-Every interface at TT, and hold at SS and setup at FF, fall within the same
-bounds. The constraint files also time the whole block in both modes at all
-three corners, read with no warning and no unmatched name. Hold and shift
-mode setup equal the flat slack, and so does functional setup at SS
-(+18.5 ps). Functional setup at TT and FF reads 7.6 and 6.0 ps below it, on
-the bus outputs, whose paths are the worst of the block at those corners
-(reconvergence credit, as above).
+On that layout every interface at TT, and hold at SS and setup at FF, fell
+within the same bounds. The constraint files also time the whole block in
+both modes at all three corners, and read with no warning and no unmatched
+name. Hold and shift mode setup equalled the flat slack, and so did
+functional setup at SS (+18.5 ps). Functional setup at TT and FF read 7.6
+and 6.0 ps below it, on the bus outputs, whose paths were the worst of the
+block at those corners (reconvergence credit, as above).
 
-The abstract was placed in a top 21.6 um larger on each side, with one net
+The abstract is placed in a top 21.6 um larger on each side, with one net
 from a pin on each edge to a top port and M9 straps over the M8 supply pins.
-Routing left no violation, no unrouted net and no open.
+The check fails on a routing violation, an unrouted net or an open.
 
 12 Not checked
 ==============
@@ -466,14 +458,19 @@ The following was not run or cannot be judged from the views:
   port bounds around a model were checked with the clock port driven as in
   the constraints. A slower clock edge at the block's pin raises the
   insertion that the model applies and takes pessimism off the input
-  bounds. At SS the worst scan and reset inputs kept 1.6 ps of it with a
-  120 ps edge, measured in the flat timing only.
+  bounds. On release 1.1's layout at SS the worst scan and reset inputs
+  kept 1.6 ps of it with a 120 ps edge, measured in the flat timing only.
 * The constraint files hold one corner's clock arrival at a time. A session
   that loads several corners at once would time all of them with one. They
   were read by the flow's own timing tool only.
 * The slacks in section 11 come from sessions of one corner each. The
   sign-off run of run 21 read functional setup at SS as +20.1 ps and hold at
-  FF as +9.5 ps, against +18.5 and +10.0 ps here.
+  FF as +9.5 ps, against +18.5 and +10.0 ps there.
+* The 1.6 GHz grade's timing models were not timed in a top at 678 ps
+  (section 16.6).
+* The derivatives' clock insertion was not measured again after release 1.7
+  moved their final DEFs (sections 17.4 and 18.5), and the compact
+  derivative's views of run 83 were not compared with those of release 1.4.
 
 13 Neighbours
 =============
@@ -498,63 +495,231 @@ The block expects the following of the units around it:
 * The interrupt controller takes ``irq`` as a level in the ``pclk`` domain.
 * The matrix cluster meets the bus rules of section 9.
 
-14 Spare cells and the release 1.2 change
-=========================================
+14 Spare cells
+==============
 
-The base layout carries 952 spare cells in 56 clusters (Bufflehead-RSZ
-Specification, section 14.1). The release 1.2 change used 11 of them. The
-table gives the spare gates and flops left free, by region and kind, from the
-spare inventory of the ECO's final database (``reports/spares.tsv``). The
-grid region is the 37 clusters of the 10 by 5 grid, each unit has a west and
-an east cluster, and the unit gate region is the 11 clusters beside the unit
-clock gates. Every cluster also has two tie-low cells.
+Every layout carries spare cells in clusters, so that a later functional
+change can be made on the metal and via layers alone (Bufflehead-RSZ
+Specification, section 14.1). Each cluster holds 14 spare gates of eleven
+kinds, one spare flop on the ungated clock and two tie-low cells. The
+grades have 56 clusters, 952 spare cells in all: 37 on a 10 by 5 grid, two
+for each of the four control units and 11 beside the unit clock gates. The
+compact derivative has 833 spare cells in 49 clusters (run 54) and the wide
+derivative 1,003 in 59 clusters on a 12 by 6 grid (run 61). The spare check
+of every sign-off run found each spare of its plan in place and unused.
 
-=================  ===  ====  ====  ===  =====  ====  ====  ====  =====  ====  ===  ====  =====
-Region             inv  ao22  and2  or2  nand2  nor2  ao21  oa21  oai21  xor2  buf  flop  Total
-=================  ===  ====  ====  ===  =====  ====  ====  ====  =====  ====  ===  ====  =====
-Grid               111  74    37    37   37     37    37    37    37     37    37   37    555
-Sequencer          6    4     2     2    2      2     2     2     2      2     2    2     30
-Descriptor port    6    4     2     2    2      2     2     2     2      2     2    2     30
-Descriptor queue   6    4     2     2    2      2     2     2     2      2     2    2     30
-Pixel input        6    4     2     2    1      1     1     2     2      2     2    2     27
-Unit gates         31   22    10    11   10     9     9     11    11     11    11   11    157
-=================  ===  ====  ====  ===  =====  ====  ====  ====  =====  ====  ===  ====  =====
+Release 1.2 made its functional change on metal, on a base layout with these
+spares, with 11 spare gates of clusters c44 (pixel input, east), c51 and c52
+(beside unit gates). It rebuilt the next-state logic of six registers of
+``pixel_input`` and left one AND5 of the base dead (Run record: release 1.2
+metal-only ECO, section 4). Since release 1.6 ``rtl/`` holds that change,
+and every present layout was placed and routed anew from it, so none of
+their spares is used. The next metal-only change of the 1.475 GHz grade
+takes the method of release 1.2, which stays in the project
+(Bufflehead-RSZ Release Notes, section 3).
 
-The change rebuilt the next-state logic of six registers of ``pixel_input``
-(``frame_offered``, ``pix_tready``, ``skid_gate_enable[0]`` and ``[1]``,
-``unit_enable`` and ``wake_out``) with 11 spare gates of clusters c44 (pixel
-input, east), c51 and c52 (beside unit gates): three AO21, three NOR2, two
-NAND2, two INV and one AND2. One AND5 of the base is left dead, with its
-output open and its inputs on a spare tie. The patch changed the pins of 33
-nets, 11 of them new, and the router rerouted those 33 and no other. No cell
-was added, removed, resized or moved. The GDS differs from the base's on the
-layers M2 to M7 and V1 to V6 and on no other. Setup at SS reads +2.0 ps against the base's
-+22.4 ps, on the new path from ``pix_tvalid`` to ``wake_out`` (Run record:
-release 1.2 metal-only ECO, section 4), and hold is unchanged at +8.8 ps.
-A chip that takes release 1.2 in place of the base changes only those twelve masks.
+15 1.475 GHz grade
+==================
 
+15.1 Release and views
+----------------------
 
-15 Speed grades
-===============
+The 1.475 GHz grade is release 1.6's layout, laid out anew from the RTL of
+record in release 1.2's die and at release 1.2's pin positions. Its final
+DEF has the digest of ``runs/base_digest.sha256``. ``make signoff`` from a
+clean checkout of commit 50b0ed2 (run 74) rebuilt it to that digest and
+gave SIGNOFF PASS, and every project check passed. The figures of this
+section are run 74's unless another run is named. ``make views`` writes the
+grade's views into ``build/views``.
 
-Release 1.3 delivers the block in two speed grades of one function, the
-1.475 GHz grade of sections 1 to 14 and a 1.6 GHz grade. Both have the same
-outline, pins, pin order, layers and pin shapes, so a chip takes either in
-one slot. A chip clocked at 1.6 GHz must take the 1.6 GHz grade. A chip
-clocked at 1.475 GHz may take either: every internal port budget of the
-1.6 GHz grade is shorter than the 1.475 GHz grade's, so the faster grade
-meets the 1.475 GHz external budgets as well, with the same 0 ps minimum.
-The hand-off views of the 1.6 GHz grade are written by ``make GRADE=1600
-views`` into ``build/g1600/views`` and read back in the same way as those
-of section 2.
+Since release 1.7 the timing sessions of the flow and the views read the
+constraints after the extracted parasitics, so that the ports' reference
+register is the one that the layout's wires give (Bufflehead-RSZ
+Specification, section 21.2). The final DEF and the sign-off did not move.
+``make views`` on release 1.7's code wrote Liberty models, LEF, netlist,
+SPEF, model constraints and power reports equal to release 1.6's byte for
+byte. The integration constraints of both modes differ from release 1.6's
+in the reference register's arrival alone (section 15.3).
 
-15.1 Port budgets
+A chip that took release 1.2 takes this layout in the same slot. ``make
+compare-lef`` found the outline, all 1,654 pins with their positions,
+shapes, layers and order, the supply pins and the obstructed layers equal to
+release 1.2's abstract, which make rebuilds from its commit. The function is
+release 1.2's, with the change of its metal-only revision (section 14), and
+the port budgets, clocks and modes are unchanged.
+
+15.2 Port budgets
+-----------------
+
+The grade's functional constraints give each interface the external delay
+below, for input and output alike, with a minimum of 0 ps. The ports that
+are bounded without clock latency are bounded to 678 ps.
+
+============  =====  ==============
+Interface     Clock  External delay
+============  =====  ==============
+Pixel in      clk    270 ps
+Tensor out    clk    305 ps
+Descriptors   clk    240 ps
+Bus           clk    370 ps
+APB           pclk   4 ns
+============  =====  ==============
+
+15.3 Clocks
+-----------
+
+The table gives the grade's clock insertion in both modes. The means come
+from the views of run 74. The reference register's arrivals are those of
+the integration constraints that ``make views`` writes on release 1.7's
+code (Run record: release 1.7, section 6), which picks the register after
+the parasitics.
+
+=========  =========  ==================  =========  ==================
+Corner     ``clk``    ``clk`` reference   ``pclk``   ``pclk`` reference
+           mean (ps)  early/late (ps)     mean (ps)  early/late (ps)
+=========  =========  ==================  =========  ==================
+SS         274.6      254.2 / 295.0       95.9       88.7 / 103.0
+TT         206.4      190.9 / 221.9       71.5       66.4 / 76.6
+FF         168.8      156.8 / 180.7       58.2       54.2 / 62.1
+=========  =========  ==================  =========  ==================
+
+Release 1.6's views (run 74) picked the reference register before the
+parasitics, and gave the arrivals in the table below, in ps. The new pick
+is up to 6 ps later at SS.
+
+=======  ==========================  ==========================
+Corner   ``clk`` reference,          ``pclk`` reference,
+         release 1.6 (run 74)        release 1.6 (run 74)
+=======  ==========================  ==========================
+SS       249.2 / 289.0               88.6 / 102.6
+TT       191.5 / 221.3               66.0 / 76.1
+FF       156.6 / 181.6               53.7 / 61.5
+=======  ==========================  ==========================
+
+The SRAM clock pins sit on the same tree, one buffer ahead of the
+registers, so that their inputs need less hold. The table gives each macro's
+late arrival at SS and early arrival at FF against the registers' mean
+(295.4 ps and 156.6 ps), from the flow's final report of run 71, whose DEF
+run 74 rebuilt.
+
+======================================  ==============  ==============
+Macros                                  SS late (ps)    FF early (ps)
+======================================  ==============  ==============
+``u_line_buffer.bank[0..7]``            -21.6 to -2.4   -12.0 to -3.5
+``u_descriptor_queue.ram[0]``           -18.4           -16.1
+``u_descriptor_queue.ram[1]``           -15.4           -13.3
+======================================  ==============  ==============
+
+The tree is not release 1.2's, so the insertion moved by a few ps against
+release 1.2's views (run 28). The table gives release 1.2's figures beside
+the means of run 74, in ps. A chip tree balanced for release 1.2 needs no
+change for ``clk`` beyond the 1.3 ps of the mean at SS, and ``pclk``
+arrives about 10 ps later at SS and 5 ps later at FF. Release 1.2 had the
+line-buffer banks after the registers. The SRAMs' hold at their pins is the
+block's own.
+
+=======  ==============  ==================  ==============  ==================
+Corner   ``clk`` mean,   ``clk`` reference,  ``pclk`` mean,  ``pclk`` reference,
+         1.2 / 1.6       release 1.2         1.2 / 1.6       release 1.2
+=======  ==============  ==================  ==============  ==================
+SS       273.3 / 274.6   258.3 / 293.6       85.4 / 95.9     78.7 / 91.9
+TT       205.4 / 206.4   193.2 / 223.5       64.7 / 71.5     60.0 / 69.6
+FF       168.6 / 168.8   159.2 / 184.1       53.2 / 58.2     49.8 / 57.4
+=======  ==============  ==================  ==============  ==================
+
+15.4 Timing, size and IR drop
+-----------------------------
+
+The table gives the sign-off command's figures of run 74 beside those of
+release 1.2's layout of the grade, release run 28 (Bufflehead-RSZ Release
+Notes, section 7). Setup is at SS and hold at FF.
+
+==============================  ==================  ==================
+Figure                          Run 74              Release 1.2, run 28
+==============================  ==================  ==================
+Die area                        34,975 um2          34,975 um2
+Setup, func                     +19.6 ps            +2.0 ps
+Setup, shift                    +4,823.9 ps         n/r
+Hold, func and shift            +6.4 ps             +8.8 ps
+Hold at SS and TT               +23.0 / +13.3 ps    n/r
+Port skew at the registers      14.2 ps             n/r
+Static IR drop, VDD / VSS       0.89 / 0.70 %       1.08 / 0.71 %
+Placed standard cells           77,719              78,651
+Standard-cell area              12,345 um2          12,393 um2
+Macro area                      8,730 um2           8,730 um2
+Delay cells                     3,661               5,282
+SLVT cells                      7.9 %               10.2 %
+==============================  ==================  ==================
+
+n/r: not recorded. The static drop of run 74 is 6.24 mV on VDD and 4.93 mV
+on VSS. The placed cells include the 952 spare cells. The port skew at the
+registers is the sign-off command's (Run record: release 1.7, section 5).
+
+15.5 Power
+----------
+
+The table gives the power of run 74's routed netlist in each window, with
+the four copies and the cells' share of their full-load power.
+
+=========  ==============  ========  ======  ==========  ========  ===========  ===========  ==============
+Activity   Window (ns)     Cells     Bus     SRAMs       Block     Block, four  With bus,    Cells against
+                           (mW)      (mW)    (mW, est.)  (mW)      copies (mW)  four (mW)    full load
+=========  ==============  ========  ======  ==========  ========  ===========  ===========  ==============
+Idle       118 to 2,999    1.06      0.90    1.29        2.35      9.4          13.0         3.4 %
+Half load  111 to 66,806   16.35     7.57    7.23        23.57     94.3         124.6        52.3 %
+Sustained  105 to 33,539   31.27     7.57    13.13       44.40     177.6        207.9        100 %
+=========  ==============  ========  ======  ==========  ========  ===========  ===========  ==============
+
+The block draws 2.347 mW idle and 44.400 mW sustained. The idle ratio meets
+its limit of 15 % and the half-load ratio its limit of 60 %. The tree draws
+0.718 mW of the idle and 7.720 mW of the sustained block power, 30.6 % and
+17.4 %. Each SRAM draws its leakage of 0.129 mW at idle.
+
+Against release 1.2's layout (2.438 and 44.116 mW of idle and sustained
+block power, run 28) the block draws 0.09 mW less idle and 0.28 mW more at
+full load. The 56 spare flops sit on the ungated clock and draw about
+0.10 mW in their clock pins (run 24). Release 1.0's block drew 10.26 mW at idle and
+52.65 mW sustained under the same rule (Bufflehead-RSZ Release Notes,
+section 9).
+
+16 1.6 GHz grade
+================
+
+16.1 Release and views
+----------------------
+
+The 1.6 GHz grade is release 1.7's layout, laid out anew from the RTL of
+record with release 1.6's flow, in release 1.2's die and at release 1.2's
+pin positions, and closed at 625 ps at SS. Its final DEF has the digest of
+``runs/g1600_digest.sha256``. ``make signoff-1600`` from a clean checkout of
+commit 3458ccd (run 85) rebuilt it to that digest and gave SIGNOFF PASS, and
+every project check passed. The figures of this section are run 85's unless
+another run is named. ``make GRADE=1600 views`` writes the grade's views
+into ``build/g1600/views`` and reads them back as in section 11.
+
+The grade has the function, macros, outline, pins, pin order, layers and pin
+shapes of the 1.475 GHz grade, so a chip takes either grade in one slot.
+Uncertainty, derates, the APB clock and the shift mode are the same in both
+grades. It differs from the 1.475 GHz grade in its core clock, its port
+budgets, its clock tree and the figures below. A chip that took release
+1.3's layout of the grade takes this one in the same slot.
+
+``make GRADE=1600 compare-lef`` found the outline, all 1,654 pins with their
+positions, shapes, layers and order, the supply pins and the obstructed
+layers equal to release 1.2's abstract, which release 1.3's abstract and the
+1.475 GHz grade's also equal. The obstruction shapes follow the routing
+inside each layout and are not compared. The check fails on any difference,
+and failed on release 1.3's first layout of the grade, whose pins the placer
+had put in other positions (592 differences).
+
+16.2 Port budgets
 -----------------
 
 Each core-clock port keeps its share of the period. The table gives the
-external delays that the chip must meet in each grade, with a minimum of
-0 ps on every port. The APB, the interrupt and the shift mode are the same
-in both grades.
+external delays that the chip must meet in each grade, for input and output
+alike, with a minimum of 0 ps on every port. The APB, the interrupt and the
+shift mode are the same in both grades. The ports that are bounded without
+clock latency are bounded to 625 ps.
 
 ============  =====  ============  ============
 Interface     Clock  1.475 GHz     1.6 GHz
@@ -570,12 +735,34 @@ The bus neighbours are distant, and their wire does not shrink with the
 period, so the 28 ps less on each side of the bus is the tightest change
 for the chip.
 
-15.2 Clocks
+16.3 Clocks
 -----------
 
-The 1.6 GHz grade's tree is its own, built by the same settings. The table
-gives its insertion as section 5 gives the 1.475 GHz grade's, from the views
-of run 35 (the release layout of the grade, identical to the release run's).
+The grade's tree is its own. The table gives its insertion in both modes
+from the views of run 85, as section 15.3 gives the 1.475 GHz grade's.
+
+=========  =========  ==================  =========  ==================
+Corner     ``clk``    ``clk`` reference   ``pclk``   ``pclk`` reference
+           mean (ps)  early/late (ps)     mean (ps)  early/late (ps)
+=========  =========  ==================  =========  ==================
+SS         271.6      250.1 / 293.2       84.2       77.4 / 91.0
+TT         205.9      190.5 / 221.3       64.4       59.4 / 69.4
+FF         170.0      157.2 / 182.7       53.4       49.5 / 57.3
+=========  =========  ==================  =========  ==================
+
+The mean ``clk`` insertion is within 3 ps of the 1.475 GHz grade's at every
+corner, and ``pclk`` arrives about 12 ps earlier at SS and 5 ps earlier at
+FF. The SRAM clock pins stay on the register tree. Bus stage 1 is clocked
+16.9 ps before the register mean at SS and 3.7 ps before it at FF, so that
+the bus entry's hold is met with one delay cell a bit, and stage 2 within
+5 ps of the mean (revision targets of run 85). Both stay within 31.25 ps of
+the mean, as the sign-off command holds registers on port paths.
+
+Release 1.3's tree of the grade was longer. The table gives the insertion
+of release 1.3's views (run 35, the layout of its release run 38), in ps. A
+chip tree balanced for release 1.3 must be balanced again for ``clk``, whose
+mean is now 21 ps shorter at SS and 15 ps shorter at FF. ``pclk`` is within
+0.5 ps of release 1.3's.
 
 =========  =========  ==================  =========  ==================
 Corner     ``clk``    ``clk`` reference   ``pclk``   ``pclk`` reference
@@ -586,73 +773,96 @@ TT         223.2      205.2 / 237.6       64.7       59.9 / 70.0
 FF         185.5      171.2 / 197.1       53.5       49.9 / 57.9
 =========  =========  ==================  =========  ==================
 
-The insertion is about 20 ps longer at SS and 17 ps longer at FF than the
-figures of section 5, so a chip that takes either grade in one slot must
-balance its tree for the grade that it takes.
+16.4 Timing, power, size and IR drop
+------------------------------------
 
-15.3 Timing, power and size
----------------------------
+The table gives the sign-off command's figures and the power of run 85
+beside the 1.475 GHz grade's (run 74) and release 1.3's layout of the grade,
+release run 38 (Bufflehead-RSZ Release Notes, section 6). Setup is at SS
+and hold at FF. Power is per block at TT, in the same windows and bus scope.
 
-The table compares the grades' sign-off figures and power, each from its
-release run, at the same windows and bus scope. Power is per block at TT.
+==============================  =============  =============  =============
+Figure                          Run 85         1.475 GHz,     Release 1.3,
+                                               run 74         run 38
+==============================  =============  =============  =============
+Die area                        34,975 um2     34,975 um2     34,975 um2
+Setup, func                     +17.9 ps       +19.6 ps       +5.3 ps
+Setup, shift                    +4,839.0 ps    +4,823.9 ps    n/r
+Hold, func and shift            +7.9 ps        +6.4 ps        +8.3 ps
+Port skew at the registers      19.7 ps        14.2 ps        n/r
+Static IR drop, VDD / VSS       0.93 / 0.70 %  0.89 / 0.70 %  0.90 / 0.74 %
+Idle block power                2.585 mW       2.347 mW       2.702 mW
+Sustained block power           48.126 mW      44.400 mW      48.110 mW
+Sustained, four copies          192.5 mW       177.6 mW       192.4 mW
+Idle / full-load cell power     3.8 %          3.4 %          4.2 %
+Half-load / full-load           52.5 %         52.3 %         52.7 %
+Placed standard cells           77,600         77,719         79,963
+Standard-cell area              12,401 um2     12,345 um2     12,511 um2
+Delay cells                     3,505          3,661          5,968
+SLVT cells                      12.6 %         7.9 %          17.3 %
+==============================  =============  =============  =============
 
-==============================  =============  =============
-Figure                          1.475 GHz      1.6 GHz
-==============================  =============  =============
-Setup at SS, func               +2.0 ps        +5.3 ps
-Hold at FF, func and shift      +8.8 ps        +8.3 ps
-Static IR drop, VDD / VSS       1.08 / 0.71 %  0.90 / 0.74 %
-Idle block power                2.438 mW       2.702 mW
-Sustained block power           44.116 mW      48.110 mW
-Sustained, four copies          176.5 mW       192.4 mW
-Placed standard cells           78,651         79,963
-SLVT cells                      10.2 %         17.3 %
-==============================  =============  =============
+n/r: not recorded. The placed cells include the 952 spare cells. Four
+engines of this grade at full load draw 14.9 mW more than four of the
+1.475 GHz grade. The tree draws 0.868 mW of the idle and 8.417 mW of the
+sustained block power, and the SRAMs 14.113 mW of the sustained, an
+estimate. The SRAM figures rest on the kit's typical-only views.
 
-The 1.6 GHz grade takes 0.5 % more energy per sustained cycle. The chip's
-power budget for four engines at full load rises by 16.0 mW with it.
-
-15.4 Abstract
--------------
-
-``make GRADE=1600 compare-lef`` compares the 1.6 GHz grade's abstract with
-the 1.475 GHz grade's: macro, class, size, origin, symmetry, every pin with
-its direction, use, layer and shapes, the pin order, the supply pins and the
-obstructed layers. The obstruction shapes themselves follow the routing
-inside each grade and are not compared. The two abstracts of the release
-run agree in all 1,654 pins. The check fails on any difference, and failed
-on the first layout of the grade, whose pins the placer had put in other
-positions (592 differences).
-
-15.5 Timing models
+16.5 Timing models
 ------------------
 
-The timing model writer leaves out arcs from one output of a cell to
-another, such as a full adder's carry output to its sum output. Where a
-port's worst path runs through one, the model reads optimistic, which the
-read-back found on ``ten_tready`` input setup in the 1.6 GHz grade (1.3 ps
-at SS on run 35, up to 2.6 ps at TT on a trial layout). The model step
+The timing models of the grade are written at 625 ps. The timing model
+writer leaves out arcs from one output of a cell to another, such as a full
+adder's carry output to its sum output. Where a port's worst path runs
+through one, the model reads optimistic, which the read-back found on
+``ten_tready`` input setup in release 1.3's layout of the grade (1.3 ps at
+SS on run 35, up to 2.6 ps at TT on a trial layout). The model step
 therefore times every port with and without those arcs and raises the
 port's setup or hold checks in the model by the difference, with a note in
-the Liberty header. On run 35 it raised ``ten_tready`` setup by 1.3 ps at SS
-and nothing at TT and FF, and every port then read within 1 ps of the flat
-timing. The same step serves the 1.475 GHz grade, whose SS model it raised
-by 0.5 ps on ``pix_tvalid`` hold in run 39. An output whose clock-to-output arc would need the same correction
-stops the model step, because one delay table cannot hold it for both
-checks.
+the Liberty header. On run 35 it raised ``ten_tready`` setup by 1.3 ps at
+SS and nothing at TT and FF, and every port then read within 1 ps of the
+flat timing. The same step writes the models of every product. An output
+whose clock-to-output arc would need the same correction stops the model
+step, because one delay table cannot hold it for both checks.
 
-16 Compact derivative
+16.6 In a 1.475 GHz chip
+------------------------
+
+A chip clocked at 1.6 GHz must take the 1.6 GHz grade. A chip clocked at
+1.475 GHz may take either grade. Every internal port budget of the 1.6 GHz
+grade is shorter than the 1.475 GHz grade's, so the faster grade meets the
+1.475 GHz external budgets of section 15.2 as well, with the same 0 ps
+minimum. Such a chip times the block with the 1.6 GHz models and its own
+678 ps period, which leaves every internal port budget of section 16.2 with
+53 ps more than at 625 ps (DR-73). It must balance its tree for the grade
+that it takes (section 16.3). The 1.6 GHz models have not been timed in a
+top at 678 ps.
+
+17 Compact derivative
 =====================
 
-Release 1.4 adds a compact derivative of the 1.475 GHz grade, for a chip
-that needs area back from each of its four engines. It has the function,
-the ports, the clocks and the port budgets of the 1.475 GHz grade (sections
-5 and 6), and the same hand-off views, written by ``make GRADE=compact
-views`` into ``build/compact/views`` and read back in the same way as those
-of section 2. It is not a drop-in replacement: its outline is smaller and
-its pins stand at other positions, in the same order along each edge.
+17.1 Release and views
+----------------------
 
-16.1 Outline and pins
+The compact derivative is the 1.475 GHz grade in a smaller outline, for a
+chip that needs area back from each of its four engines. It has the
+function, the RTL, the macros, the ports, the clocks and the port budgets
+of the 1.475 GHz grade, and was laid out in release 1.4 (release run 54).
+In release 1.7 the timing sessions' new order of reading (section 15.1)
+made the hold ECO find other endpoints below its margin, which moved the
+final DEF, and the derivative was signed off again. ``make
+signoff-compact`` from a clean checkout of commit 4577f74 (run 83) rebuilt
+it to the digest of ``runs/compact_digest.sha256`` and gave SIGNOFF PASS,
+and every project check passed. The figures of this section are run 83's
+unless another run is named. ``make GRADE=compact views`` writes its views
+into ``build/compact/views`` and reads them back as in section 11.
+
+The derivative is not a drop-in replacement for either grade. Its outline is
+smaller, its pins stand at other positions in the same order along each
+edge, and its tree and figures are its own. Ports, pins and outline did not
+move in release 1.7.
+
+17.2 Outline and pins
 ---------------------
 
 The derivative's outline is 242.46 x 123.39 um (29,917 um2), a core of
@@ -682,12 +892,20 @@ derivative's abstract to the 1.475 GHz grade's by pin names, directions,
 sides, layers, shape sizes and order along each side, with the outline and
 the positions free.
 
-16.2 Clocks
+17.3 Port budgets
+-----------------
+
+The derivative is timed under the 1.475 GHz grade's functional constraints,
+and its port budgets are those of section 15.2.
+
+17.4 Clocks
 -----------
 
 The derivative's tree is its own, built with BUFx4 and BUFx8 buffers below
-its BUFx12 root. The table gives its insertion as section 5 gives the
-1.475 GHz grade's, from the views of the release run (run 54).
+its BUFx12 root. The table gives its insertion as section 15.3 gives the
+1.475 GHz grade's, from the views of release 1.4's run 54. Run 83 kept that
+tree, and only the routing around the hold ECO's cells moved, so the table
+was not measured again.
 
 =========  =========  ==================  =========  ==================
 Corner     ``clk``    ``clk`` reference   ``pclk``   ``pclk`` reference
@@ -698,62 +916,89 @@ TT         212.0      195.0 / 225.7       64.5       59.4 / 69.2
 FF         173.9      166.9 / 192.8       53.2       49.2 / 56.9
 =========  =========  ==================  =========  ==================
 
-The insertion is about 8 ps longer at SS and 5 ps longer at FF than the
-figures of section 5, so a chip tree balanced for the 1.475 GHz grade must
-be checked again for the derivative. The port budgets are those of section
-6, counted from the block's registers as there.
+The mean ``clk`` insertion is about 7 ps longer at SS and 5 ps longer at FF
+than the 1.475 GHz grade's, so a chip tree balanced for that grade must be
+checked again for the derivative.
 
-16.3 Timing, power and size
----------------------------
+17.5 Timing, power, size and IR drop
+------------------------------------
 
-The table compares the derivative's sign-off figures and power with both
-grades, each from its release run, at the same windows and bus scope. Power
-is per block at TT.
+The table gives the sign-off command's figures and the power of run 83
+beside the 1.475 GHz grade's (run 74) and the derivative's release run 54
+of release 1.4 (Bufflehead-RSZ Release Notes, section 5). Setup is at SS
+and hold at FF. Power is per block at TT, in the same windows and bus scope.
 
 ==============================  =============  =============  =============
-Figure                          1.475 GHz      1.6 GHz        Compact
+Figure                          Run 83         1.475 GHz,     Release 1.4,
+                                               run 74         run 54
 ==============================  =============  =============  =============
-Die area                        34,975 um2     34,975 um2     29,917 um2
-Setup at SS, func               +2.0 ps        +5.3 ps        +13.8 ps
-Hold at FF, func and shift      +8.8 ps        +8.3 ps        +7.4 ps
-Static IR drop, VDD / VSS       1.08 / 0.71 %  0.90 / 0.74 %  0.96 / 0.84 %
-Idle block power                2.438 mW       2.702 mW       2.331 mW
-Sustained block power           44.116 mW      48.110 mW      44.112 mW
-Sustained, four copies          176.5 mW       192.4 mW       176.4 mW
-Placed standard cells           78,651         79,963         77,639
-SLVT cells                      10.2 %         17.3 %         8.3 %
+Die area                        29,917 um2     34,975 um2     29,917 um2
+Starting utilization            70.9 %         60.4 %         70.9 %
+Setup, func                     +13.8 ps       +19.6 ps       +13.8 ps
+Setup, shift                    +4,841.1 ps    +4,823.9 ps    n/r
+Hold, func and shift            +8.2 ps        +6.4 ps        +7.4 ps
+Port skew at the registers      23.2 ps        14.2 ps        n/r
+Static IR drop, VDD / VSS       0.96 / 0.84 %  0.89 / 0.70 %  0.96 / 0.84 %
+Idle block power                2.331 mW       2.347 mW       2.331 mW
+Sustained block power           44.112 mW      44.400 mW      44.112 mW
+Sustained, four copies          176.4 mW       177.6 mW       176.4 mW
+Idle / full-load cell power     3.4 %          3.4 %          3.4 %
+Half-load / full-load           52.3 %         52.3 %         52.3 %
+Placed standard cells           77,647         77,719         77,639
+Standard-cell area              12,283 um2     12,345 um2     12,283 um2
+Delay cells                     3,802          3,661          3,794
+Bus entry bits with two         8              0              0
+delay cells
+SLVT cells                      8.3 %          7.9 %          8.3 %
 ==============================  =============  =============  =============
 
-Four derivatives take 20,232 um2 less die than four 1.475 GHz grades, at the
-same power. Its timing models and constraints are read back as in section
-11, and every check passed on the release run.
+n/r: not recorded. Four derivatives take 20,232 um2 less die than four
+1.475 GHz grades and draw 1.2 mW less at full load. The derivative starts
+at 70.9 % utilization against the 60 % of the specification, because its
+limits cap the die at 30,000 um2, and the miss stands in the pending list as
+``floorplan-utilization``. The SRAM figures rest on the kit's typical-only
+views and are estimates.
 
-17 Wide derivative
+18 Wide derivative
 ==================
 
-Release 1.5 adds a wide derivative of the 1.475 GHz grade, for a chip that
-needs output rows of up to 1024 pixels. It has the function, the ports, the
-clocks, the port budgets and the pin sides of the 1.475 GHz grade (sections
-5 and 6), with eight 256x128 line-buffer macros in place of the 256x64 ones,
-and the same hand-off views, written by ``make GRADE=wide views`` into
-``build/wide/views`` and read back in the same way as those of section 2.
-It is not a drop-in replacement: its outline is larger, its pins stand at
-other positions in the same order along each edge, and its descriptor field
-``out_width`` is one bit wider.
+18.1 Release and views
+----------------------
 
-17.1 Descriptor
+The wide derivative is the 1.475 GHz grade for a chip that needs output
+rows of up to 1024 pixels. It has the function, the ports, the clocks, the
+port budgets and the pin sides of the 1.475 GHz grade, with eight 256x128
+line-buffer macros in place of the 256x64 ones, and was laid out in release
+1.5 (release run 61). In release 1.7 the timing sessions' new order of
+reading (section 15.1) made the hold ECO find other endpoints, which moved
+the final DEF, and the derivative was signed off again. ``make
+signoff-wide`` from a clean checkout of commit f14199a (run 84) rebuilt it
+to the digest of ``runs/wide_digest.sha256`` and gave SIGNOFF PASS, and
+every project check passed. The figures of this section are run 84's unless
+another run is named. ``make GRADE=wide views`` writes its views into
+``build/wide/views`` with the banks timed (section 18.7) and reads them back
+as in section 11.
+
+The derivative is not a drop-in replacement for either grade. Its outline is
+larger, its pins stand at other positions in the same order along each
+edge, its tree and figures are its own, and its descriptor field
+``out_width`` is one bit wider. Ports, pins and outline did not move in
+release 1.7.
+
+18.2 Descriptor
 ---------------
 
 The derivative reads ``out_width`` from beat 1 bits [42:32] and accepts 1 to
 1024 pixels. A descriptor with a width of 0 or above 1024 is queued to be
-discarded and counted as rejected, as in the grades above 512 (interface
-notes, section 3.2). The grades ignore bit 42, so software that keeps it at
-0 and widths at 512 or below gets the same output from every build. The
-cycles of a request follow section 19.8 of the Bufflehead-RSZ Specification.
-A 2048x32 frame resized to 1024x16 took 17,306 cycles sent alone, and the
-sustained 256x256 to 128x128 case keeps its 16,384 cycles.
+discarded and counted as rejected, as in the grades above 512
+(Bufflehead-RSZ Interface Specification, section 3.2). The grades ignore
+bit 42, so software that keeps it at 0 and widths at 512 or below gets the
+same output from every product. The cycles of a request follow section 19.8
+of the Bufflehead-RSZ Specification. A 2048x32 frame resized to 1024x16
+took 17,306 cycles sent alone, and the sustained 256x256 to 128x128 case
+keeps its 16,384 cycles (run 61).
 
-17.2 Outline and pins
+18.3 Outline and pins
 ---------------------
 
 The derivative's outline is 298.998 x 151.74 um (45,370 um2), a core of
@@ -782,13 +1027,20 @@ compare-lef``) holds the derivative's abstract to the 1.475 GHz grade's by
 pin names, directions, sides, layers, shape sizes and order along each side,
 with the outline and the positions free.
 
-17.3 Clocks
+18.4 Port budgets
+-----------------
+
+The derivative is timed under the 1.475 GHz grade's functional constraints,
+and its port budgets are those of section 15.2.
+
+18.5 Clocks
 -----------
 
 The derivative's tree is its own, built with BUFx4 and BUFx8 buffers below
 its BUFx12 root across a die 14% wider than the grades'. The table gives its
-insertion as section 5 gives the 1.475 GHz grade's, from the views of the
-release run (run 61).
+insertion as section 15.3 gives the 1.475 GHz grade's, from the views of
+release 1.5's run 61. Run 84 kept that tree, and only the routing around the
+hold ECO's cells moved, so the table was not measured again.
 
 =========  =========  ==================  =========  ==================
 Corner     ``clk``    ``clk`` reference   ``pclk``   ``pclk`` reference
@@ -799,245 +1051,72 @@ TT         233.6      217.8 / 247.3       67.3       61.6 / 71.7
 FF         192.2      182.7 / 208.6       55.5       51.1 / 59.0
 =========  =========  ==================  =========  ==================
 
-The insertion is about 37 ps longer at SS and 24 ps longer at FF than the
-figures of section 5, so a chip tree balanced for the 1.475 GHz grade must
-be balanced again for the derivative. The port budgets are those of section
-6, counted from the block's registers as there.
+The mean ``clk`` insertion is about 35 ps longer at SS and 23 ps longer at
+FF than the 1.475 GHz grade's, so a chip tree balanced for that grade must
+be balanced again for the derivative.
 
-17.4 Timing, power and size
----------------------------
+18.6 Timing, power, size and IR drop
+------------------------------------
 
-The table compares the derivative's sign-off figures and power with the
-1.475 GHz grade, each from its release run, at the same windows and bus
-scope. Power is per block at TT.
+The table gives the sign-off command's figures and the power of run 84
+beside the 1.475 GHz grade's (run 74) and the derivative's release run 61
+of release 1.5 (Bufflehead-RSZ Release Notes, section 4). Setup is at SS
+and hold at FF. Power is per block at TT, in the same windows and bus scope.
 
-==============================  =============  ===================
-Figure                          1.475 GHz      Wide derivative
-==============================  =============  ===================
-Die area                        34,975 um2     45,370 um2
-Widest output row               512 pixels     1024 pixels
-Setup at SS, func               +2.0 ps        +10.2 ps
-Hold at FF, func and shift      +8.8 ps        +8.7 ps
-Static IR drop, VDD / VSS       1.08 / 0.71 %  0.85 / 0.69 %
-Idle block power                2.438 mW       2.508 mW
-Sustained block power           44.116 mW      40.131 mW
-Sustained, four copies          176.5 mW       160.5 mW
-SRAM share of sustained power   -              7.283 mW (estimate)
-Placed standard cells           78,651         81,898
-Standard-cell area              12,393 um2     12,965 um2
-SLVT cells                      10.2 %         7.7 %
-==============================  =============  ===================
+==============================  =============  =============  =============
+Figure                          Run 84         1.475 GHz,     Release 1.5,
+                                               run 74         run 61
+==============================  =============  =============  =============
+Die area                        45,370 um2     34,975 um2     45,370 um2
+Widest output row               1024 pixels    512 pixels     1024 pixels
+Setup, func                     +13.9 ps       +19.6 ps       +10.2 ps
+Setup, shift                    +4,846.4 ps    +4,823.9 ps    n/r
+Hold, func and shift            +8.7 ps        +6.4 ps        +8.7 ps
+Port skew at the registers      18.5 ps        14.2 ps        n/r
+Static IR drop, VDD / VSS       0.85 / 0.69 %  0.89 / 0.70 %  0.85 / 0.69 %
+Idle block power                2.508 mW       2.347 mW       2.508 mW
+Sustained block power           40.131 mW      44.400 mW      40.131 mW
+Sustained, four copies          160.5 mW       177.6 mW       160.5 mW
+SRAM share of sustained power   n/r            13.129 mW      7.283 mW
+Idle / full-load cell power     3.7 %          3.4 %          3.7 %
+Half-load / full-load           52.4 %         52.3 %         52.4 %
+Placed standard cells           81,899         77,719         81,898
+Standard-cell area              12,965 um2     12,345 um2     12,965 um2
+Macro area                      14,348 um2     8,730 um2      14,348 um2
+Delay cells                     4,167          3,661          4,166
+Bus entry bits with two         60             0              n/r
+delay cells
+SLVT cells                      7.7 %          7.9 %          7.7 %
+==============================  =============  =============  =============
 
-The derivative draws less sustained power than the 1.475 GHz grade, because
-packing halves the line-buffer writes and the hold register halves the
-reads. Four derivatives take 41,580 um2 more die than four 1.475 GHz grades.
-The SRAM figures rest on the kit's typical-only views and are estimates. Its
-timing models and constraints are read back as in section 11, and every
-check passed on the release run.
+n/r: not recorded. The derivative draws less sustained power than the
+1.475 GHz grade, because packing halves the line-buffer writes and the hold
+register halves the reads. Four derivatives take 41,580 um2 more die than
+four 1.475 GHz grades and draw 17.1 mW less at full load. The SRAM figures
+rest on the kit's typical-only views and are estimates.
 
-17.5 Views with the banks timed
+18.7 Views with the banks timed
 -------------------------------
 
+The views of run 84, and every view that ``make GRADE=wide views`` writes
+since release 1.6, are timed with the derivative's own 256x128 bank views.
 The timing sessions that wrote release 1.5's views and path classes read
-the 256x64 line-buffer views of the grades and left the derivative's 256x128
-banks without timing. Written again on the same layout with the banks timed,
-the views differ in three places:
+the 256x64 line-buffer views of the grades and left the 256x128 banks
+without timing. Written again on release 1.5's layout with the banks timed,
+the views differed in three places:
 
-* The Liberty models at SS, TT and FF give the block an area of 15,999 um2,
+* The Liberty models at SS, TT and FF gave the block an area of 15,999 um2,
   11,008 um2 (the eight banks) short of the 27,007 um2 that the banks timed
-  give. No timing table or pin capacitance differs, because no port reaches
+  give. No timing table or pin capacitance differed, because no port reaches
   a bank without a register in between.
 * The integration constraints of both modes put the SRAM derate of 10 % on
   ``fakeram_256x64``, which the derivative does not hold, so the banks kept
   the 5 % of the cells, and a session that reads the derivative's own
   libraries stops on the unknown cell. The mean ``clk`` arrival in their
-  header moves by 0.1 ps.
-* The path classes miss 193 hold endpoints at the bank inputs, the worst at
-  +13.3 ps at FF.
+  header moved by 0.1 ps.
+* The path classes missed 193 hold endpoints at the bank inputs, the worst
+  at +13.3 ps at FF.
 
-The LEF, the netlist, the SPEF, the GDS and the power reports are the same.
-Release 1.7 replaces the derivative's views with those of its signed-off
-layout (section 19.4), which are written with the banks timed.
-
-18 Release 1.6
-==============
-
-Release 1.6 lays the 1.475 GHz grade out anew from the RTL of record, in
-release 1.2's die and at release 1.2's pin positions. A chip that took
-release 1.2 takes it in the same slot: the abstract comparison (``make
-compare-lef``) finds the outline, all 1,654 pins, their positions, shapes,
-layers and order, and the obstructed layers equal to release 1.2's abstract,
-which make rebuilds from the release commit. The function is release 1.2's,
-with the change of its metal-only revision (section 14). The ports' budgets,
-clocks and modes are unchanged.
-
-18.1 Clocks
------------
-
-The tree is new, so the insertion moves by a few ps. The table gives both
-layouts' figures from their views, in ps, as section 5 gives them. A chip
-tree balanced for release 1.2 needs no change for the clock ``clk`` beyond
-the 1.3 ps of the mean at SS, and ``pclk`` arrives about 10 ps later at SS
-and 5 ps later at FF.
-
-=======  ==================  ==================  ==================  ==================
-Corner   ``clk`` mean,       ``clk`` reference,  ``pclk`` mean,      ``pclk`` reference,
-         1.2 / 1.6           1.2 / 1.6           1.2 / 1.6           1.2 / 1.6
-=======  ==================  ==================  ==================  ==================
-SS       273.3 / 274.6       258.3-293.6 /       85.4 / 95.9         78.7-91.9 /
-                             249.2-289.0                             88.6-102.6
-TT       205.4 / 206.4       193.2-223.5 /       64.7 / 71.5         60.0-69.6 /
-                             191.5-221.3                             66.0-76.1
-FF       168.6 / 168.8       159.2-184.1 /       53.2 / 58.2         49.8-57.4 /
-                             156.6-181.6                             53.7-61.5
-=======  ==================  ==================  ==================  ==================
-
-The SRAM clocks stand ahead of the registers in release 1.6 (section 5),
-where release 1.2 had the line buffer banks after them. Their hold at the
-macro pins is the block's own.
-
-18.2 Timing, power and size
----------------------------
-
-The table compares the sign-off figures and power of both layouts, each
-from its release run, at the same windows and bus scope. Power is per block
-at TT.
-
-==============================  =============  =============
-Figure                          Release 1.2    Release 1.6
-==============================  =============  =============
-Die area                        34,975 um2     34,975 um2
-Setup at SS, func and shift     +2.0 ps        +19.6 ps
-Hold at FF, func and shift      +8.8 ps        +6.4 ps
-Static IR drop, VDD / VSS       1.08 / 0.71 %  0.89 / 0.70 %
-Idle block power                2.438 mW       2.347 mW
-Sustained block power           44.116 mW      44.400 mW
-Sustained, four copies          176.5 mW       177.6 mW
-Placed standard cells           78,651         77,719
-Standard-cell area              12,393 um2     12,345 um2
-Delay cells                     5,282          3,661
-SLVT cells                      10.2 %         7.9 %
-==============================  =============  =============
-
-The SRAM figures rest on the kit's typical-only views and are estimates. The
-timing models and constraints are read back as in section 11, and every
-check passed on the release run.
-
-
-19 Release 1.7
-==============
-
-Release 1.7 lays the 1.6 GHz grade out anew from the RTL of record, in
-release 1.2's die and at release 1.2's pin positions. A chip that took
-release 1.3 takes it in the same slot: the abstract comparison (``make
-GRADE=1600 compare-lef``) finds the outline, all 1,654 pins, their
-positions, shapes, layers and order, and the obstructed layers equal to
-release 1.2's abstract, which release 1.3's abstract also equals. Function,
-port budgets (section 15.1), clocks and modes are unchanged.
-
-19.1 Clocks
------------
-
-The tree is new. The table gives both layouts' figures from their views,
-in ps, as section 15.2 gives them.
-
-=======  ==================  ==================  ==================  ==================
-Corner   ``clk`` mean,       ``clk`` reference,  ``pclk`` mean,      ``pclk`` reference,
-         1.3 / 1.7           1.3 / 1.7           1.3 / 1.7           1.3 / 1.7
-=======  ==================  ==================  ==================  ==================
-SS       292.9 / 271.6       274.8-319.6 /       84.6 / 84.2         77.9-91.7 /
-                             250.1-293.2                             77.4-91.0
-TT       223.2 / 205.9       205.2-237.6 /       64.7 / 64.4         59.9-70.0 /
-                             190.5-221.3                             59.4-69.4
-FF       185.5 / 170.0       171.2-197.1 /       53.5 / 53.4         49.9-57.9 /
-                             157.2-182.7                             49.5-57.3
-=======  ==================  ==================  ==================  ==================
-
-The ``clk`` insertion is 21 ps shorter at SS and 15 ps shorter at FF, so a
-chip tree balanced for release 1.3 must be balanced again for the clock
-``clk``. ``pclk`` is within 0.5 ps of release 1.3's.
-
-Bus stage 1 is clocked about 17 ps before the register mean at SS and 4 ps
-before it at FF, and stage 2 with the mean, so that the bus entry's hold is
-met with one delay cell a bit. Both stay within 31.25 ps of the mean, as the
-sign-off command holds registers on port paths. The SRAM clocks stay on the
-register tree, as in release 1.3.
-
-19.2 Timing, power and size
----------------------------
-
-The table compares the sign-off figures and power of both layouts, each
-from its release run, at the same windows and bus scope. Power is per block
-at TT.
-
-==============================  =============  =============
-Figure                          Release 1.3    Release 1.7
-==============================  =============  =============
-Die area                        34,975 um2     34,975 um2
-Setup at SS, func and shift     +5.3 ps        +17.9 ps
-Hold at FF, func and shift      +8.3 ps        +7.9 ps
-Static IR drop, VDD / VSS       0.90 / 0.74 %  0.93 / 0.70 %
-Idle block power                2.702 mW       2.585 mW
-Sustained block power           48.110 mW      48.126 mW
-Sustained, four copies          192.4 mW       192.5 mW
-Placed standard cells           79,963         77,600
-Standard-cell area              12,511 um2     12,401 um2
-Delay cells                     5,968          3,505
-SLVT cells                      17.3 %         12.6 %
-==============================  =============  =============
-
-The timing models of the revision are written at 625 ps. A chip clocked at
-1.475 GHz that takes the 1.6 GHz grade times the block with the 1.6 GHz
-models and its own 678 ps period, which leaves every internal port budget
-of section 15.1 with 53 ps more than at 625 ps (DR-73). The SRAM figures rest
-on the kit's typical-only views and are estimates.
-
-19.3 Other layouts
-------------------
-
-The timing sessions of the flow now read the constraints after the
-extracted parasitics, so that the ports' reference register is the one that
-the layout's wires give (Bufflehead-RSZ Specification, section 21.2). The
-1.475 GHz layout of release 1.6 keeps its final DEF and its sign-off. Its
-Liberty models, LEF, netlist, SPEF, power reports and model constraints are
-unchanged, and its integration constraints of both modes give the
-reference register's arrival as follows, in ps, from ``make views`` at
-head.
-
-=======  ==========================  ==========================
-Corner   ``clk`` reference,          ``pclk`` reference,
-         release 1.6 / at head       release 1.6 / at head
-=======  ==========================  ==========================
-SS       249.2-289.0 / 254.2-295.0   88.6-102.6 / 88.7-103.0
-TT       191.5-221.3 / 190.9-221.9   66.0-76.1 / 66.4-76.6
-FF       156.6-181.6 / 156.8-180.7   53.7-61.5 / 54.2-62.1
-=======  ==========================  ==========================
-
-The compact and wide derivatives' final DEFs moved, because their hold ECO
-found other endpoints below its margin, and both were signed off again from
-clean checkouts with ``make signoff-compact`` and ``make signoff-wide``
-(section 19.4). Their ports, pins and outlines are unchanged.
-
-19.4 Derivatives signed off again
----------------------------------
-
-The table gives both derivatives' sign-off figures and power before and
-after, each from its release run (runs 54 and 61, and runs 83 and 84). Power
-is per block at TT.
-
-==============================  ============  ============  ============  ============
-Figure                          Compact 1.4   Compact 1.7   Wide 1.5      Wide 1.7
-==============================  ============  ============  ============  ============
-Setup at SS, func               +13.8 ps      +13.8 ps      +10.2 ps      +13.9 ps
-Hold at FF, func and shift      +7.4 ps       +8.2 ps       +8.7 ps       +8.7 ps
-Static IR drop, VDD / VSS       0.96 / 0.84   0.96 / 0.84   0.85 / 0.69   0.85 / 0.69
-Idle block power                2.331 mW      2.331 mW      2.508 mW      2.508 mW
-Sustained block power           44.112 mW     44.112 mW     40.131 mW     40.131 mW
-Placed standard cells           77,639        77,647        81,898        81,899
-Delay cells                     3,794         3,802         4,166         4,167
-==============================  ============  ============  ============  ============
-
-Their views are written again from these layouts, the wide derivative's
-with the banks timed (section 17.5). Their trees are those of their
-releases, and only the routing around the hold ECO's cells moved, so the
-clock insertion tables of sections 16.2 and 17.3 were not measured again.
+The LEF, the netlist, the SPEF, the GDS and the power reports were the same
+(Run record: release 1.7, section 6). Release 1.7 replaced the derivative's
+views with those of run 84 (Bufflehead-RSZ Release Notes, section 2).
