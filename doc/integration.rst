@@ -56,7 +56,8 @@ Nothing in these folders is committed. Every product has the files below.
 ==================================  ==============================================================
 File                                Contents
 ==================================  ==============================================================
-``bufflehead_rsz.gds``              Layout, merged from the routed DEF and the kit's cell layouts
+``bufflehead_rsz.gds``              Layout, merged from the routed DEF and the kit's cell layouts,
+                                    with its dates set to zero
 ``bufflehead_rsz.lef``              Abstract with pins, obstructions and the M8 supply pins
 ``bufflehead_rsz.v``                Final netlist without tap and filler cells
 ``bufflehead_rsz_SS.lib``           Timing model at SS (0.63 V, 100 C), functional mode
@@ -71,11 +72,13 @@ File                                Contents
 ``power/*.rpt``                     Power of the idle, half-load and sustained windows
 ==================================  ==============================================================
 
-The netlist is copied only after the equivalence check has proved it equal to
-the RTL in functional mode. The kit has one set of RC rules, so the three
-SPEF files are the same extraction under three names. The timing models and
-the SRAM power rest on the kit's typical-only SRAM views and are estimates
-(section 10).
+The netlist is copied only after the equivalence check has proved it equal
+to the RTL in functional mode. The GDS is written with the dates of its
+library and of every structure set to zero, so that it repeats byte for byte
+from one build to the next. No other view carries a date, a host name or a
+build path. The kit has one set of RC rules, so the three SPEF files are the
+same extraction under three names. The timing models and the SRAM power rest
+on the kit's typical-only SRAM views and are estimates (section 10).
 
 The timing models cover the functional mode only. Each holds the arcs and
 the setup and hold checks of every port against ``clk`` or ``pclk``, with
@@ -103,6 +106,28 @@ The constraint files read without the sign-off installation and source no
 other file. Each must be read once for each corner, with the Tcl variable
 ``block_corner`` set to ``SS``, ``TT`` or ``FF`` beforehand, because the port
 delays include that corner's clock arrival (section 5).
+
+2.1 Manifests
+-------------
+
+Each layout's views are listed in a committed manifest, which gives every
+view's size and SHA-256 with the commit, the final DEF's digest and the run
+that wrote them. The manifests are ``runs/views_1475.manifest``,
+``runs/views_1600.manifest``, ``runs/views_compact.manifest`` and
+``runs/views_wide.manifest``. ``make GRADE=<grade> views-check`` removes the
+product's views, builds them again from its final database and compares
+them with its manifest. It fails on a view that differs, is missing or is
+not listed, and on a view that holds a path or the host name of the
+machine that built it. A chip team that builds the views from a checkout of
+the release can thus show that it holds the bytes that the manifest's run
+wrote. The four products are checked as follows.
+
+.. code-block:: text
+
+   make views-check
+   make GRADE=1600 views-check
+   make GRADE=compact views-check
+   make GRADE=wide views-check
 
 3 Pins
 ======
@@ -530,7 +555,8 @@ DEF has the digest of ``runs/base_digest.sha256``. ``make signoff`` from a
 clean checkout of commit 50b0ed2 (run 74) rebuilt it to that digest and
 gave SIGNOFF PASS, and every project check passed. The figures of this
 section are run 74's unless another run is named. ``make views`` writes the
-grade's views into ``build/views``.
+grade's views into ``build/views``, and ``runs/views_1475.manifest`` lists
+them (section 2.1).
 
 Since release 1.7 the timing sessions of the flow and the views read the
 constraints after the extracted parasitics, so that the ports' reference
@@ -695,7 +721,8 @@ pin positions, and closed at 625 ps at SS. Its final DEF has the digest of
 commit 3458ccd (run 85) rebuilt it to that digest and gave SIGNOFF PASS, and
 every project check passed. The figures of this section are run 85's unless
 another run is named. ``make GRADE=1600 views`` writes the grade's views
-into ``build/g1600/views`` and reads them back as in section 11.
+into ``build/g1600/views`` and reads them back as in section 11, and
+``runs/views_1600.manifest`` lists them (section 2.1).
 
 The grade has the function, macros, outline, pins, pin order, layers and pin
 shapes of the 1.475 GHz grade, so a chip takes either grade in one slot.
@@ -855,7 +882,8 @@ signoff-compact`` from a clean checkout of commit 4577f74 (run 83) rebuilt
 it to the digest of ``runs/compact_digest.sha256`` and gave SIGNOFF PASS,
 and every project check passed. The figures of this section are run 83's
 unless another run is named. ``make GRADE=compact views`` writes its views
-into ``build/compact/views`` and reads them back as in section 11.
+into ``build/compact/views`` and reads them back as in section 11, and
+``runs/views_compact.manifest`` lists them (section 2.1).
 
 The derivative is not a drop-in replacement for either grade. Its outline is
 smaller, its pins stand at other positions in the same order along each
@@ -977,7 +1005,7 @@ to the digest of ``runs/wide_digest.sha256`` and gave SIGNOFF PASS, and
 every project check passed. The figures of this section are run 84's unless
 another run is named. ``make GRADE=wide views`` writes its views into
 ``build/wide/views`` with the banks timed (section 18.7) and reads them back
-as in section 11.
+as in section 11, and ``runs/views_wide.manifest`` lists them (section 2.1).
 
 The derivative is not a drop-in replacement for either grade. Its outline is
 larger, its pins stand at other positions in the same order along each
