@@ -654,7 +654,7 @@ LVT. Hold is repaired with the kit's delay cells, and a hold ECO on the
 routed database fixes the last endpoints below a margin of 10 ps. Together
 they took the hold cells from 8,001 to 5,739 (Run record: hold cells, clock
 tree and the hold ECO). The latencies of the present layout are given in the
-Bufflehead-RSZ Integration Notes, section 5.
+Bufflehead-RSZ Integration Notes, section 15.3.
 
 8 Clock gating
 ==============
@@ -1774,7 +1774,7 @@ following changes, all made by the layout scripts.
 * The bus entry takes the delay cells of section 17.4.
 * The timing models are raised by the paths through arcs from one cell
   output to another, which the model writer leaves out (Bufflehead-RSZ
-  Integration Notes, section 15.5). This step serves both grades.
+  Integration Notes, section 16.5). This step serves both grades.
 
 The floorplan, the macro placement, the power grid, the clock tree settings
 and the spare cells of section 14.1 are those of the 1.475 GHz grade.
@@ -2099,7 +2099,7 @@ The smaller buffers lengthen the tree by about 37 ps at SS against run 42,
 which had the BUFx12 branches. The views of the release run (run 54) put
 the reference register's early and late arrivals at 260.4 and 308.4 ps at SS
 and 166.9 and 192.8 ps at FF, 25.9 ps apart at FF as in the 1.6 GHz grade
-(Bufflehead-RSZ Integration Notes, section 16.2). The port budgets count from the mean arrival,
+(Bufflehead-RSZ Integration Notes, section 17.4). The port budgets count from the mean arrival,
 so the insertion itself takes nothing from them, and the spread of the
 register arrivals stays within 45 ps at SS and 32 ps at FF.
 

@@ -308,7 +308,7 @@ grade. ``make views`` at head on the 1.475 GHz layout wrote Liberty models,
 LEF, netlist, SPEF, model constraints and power reports equal to release
 1.6's byte for byte. Its integration constraints of both modes differ in the
 arrival of the reference register, which the constraints now pick after the
-parasitics (Integration Notes, section 19.3).
+parasitics (Integration Notes, section 15.3).
 
 The wide derivative's views and path classes of release 1.5 were compared
 with the same views written with the banks timed, on the same layout
