@@ -704,9 +704,9 @@ its limit of 15 % and the half-load ratio its limit of 60 %. The tree draws
 Against release 1.2's layout (2.438 and 44.116 mW of idle and sustained
 block power, run 28) the block draws 0.09 mW less idle and 0.28 mW more at
 full load. The 56 spare flops sit on the ungated clock and draw about
-0.10 mW in their clock pins (run 24). Release 1.0's block drew 10.26 mW at idle and
-52.65 mW sustained under the same rule (Bufflehead-RSZ Release Notes,
-section 9).
+0.10 mW in their clock pins (run 24). Release 1.0's block drew 10.26 mW at
+idle and 52.65 mW sustained under the same rule (Bufflehead-RSZ Release
+Notes, section 9).
 
 16 1.6 GHz grade
 ================
@@ -993,8 +993,8 @@ views and are estimates.
 18.1 Release and views
 ----------------------
 
-The wide derivative is the 1.475 GHz grade for a chip that needs output
-rows of up to 1024 pixels. It has the function, the ports, the clocks, the
+The wide derivative extends the 1.475 GHz grade to output rows of up to
+1024 pixels. It has the function, the ports, the clocks, the
 port budgets and the pin sides of the 1.475 GHz grade, with eight 256x128
 line-buffer macros in place of the 256x64 ones, and was laid out in release
 1.5 (release run 61). In release 1.7 the timing sessions' new order of
