@@ -156,11 +156,11 @@ power, 14.113 mW is the SRAMs', an estimate from the kit's typical-only views.
   does not hold in its integration constraints, and its path classes missed
   193 hold endpoints at the bank inputs. No timing table, pin capacitance,
   LEF, netlist, SPEF, GDS or power figure differed (Integration Notes, section
-  17.5). The views of the signed-off layout replace them.
+  18.7). The views of the signed-off layout replace them.
 * The 1.475 GHz grade's integration constraints written at head give the
   reference register's arrival of the new pick, up to 6 ps later at SS than
   release 1.6's. Its other views are unchanged (Integration Notes, section
-  19.3).
+  15.3).
 * ``make GRADE=wide power-run`` depends on the wide sources that it reads.
 * The review of the plan (DR-112 to DR-121) is in the design review.
 

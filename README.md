@@ -183,8 +183,8 @@ The documents are listed below with the sections that a chip team needs.
 
 | Document | File | Contents |
 | --- | --- | --- |
-| Bufflehead-RSZ Specification | `doc/specification.rst` | the plan, the 1.6 GHz grade, the derivatives and releases 1.6 and 1.7 in sections 17 to 21 |
-| Bufflehead-RSZ Integration Notes | `doc/integration.rst` | 1.475 GHz grade in sections 1 to 14 and 18, 1.6 GHz grade in 15 and 19, compact in 16, wide in 17, both derivatives in 19.4 |
+| Bufflehead-RSZ Specification | `doc/specification.rst` | the plan, the 1.6 GHz grade, the derivatives, releases 1.6 and 1.7 and the hand-off set in sections 17 to 22 |
+| Bufflehead-RSZ Integration Notes | `doc/integration.rst` | the views and general rules in sections 1 to 14, then one section per product: 1.475 GHz grade 15, 1.6 GHz grade 16, compact 17, wide 18 |
 | Bufflehead-RSZ Interface Specification | `doc/interface.rst` | ports, registers, transfers, conflicts and resets |
 | Bufflehead-RSZ Design Review | `doc/design_review.rst` | findings on the plan, their fix and cover |
 | Bufflehead-RSZ Release Notes | `doc/release_notes.rst` | releases 1.7 to 1.0, each with its figures, changes, open items and build |
