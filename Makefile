@@ -428,6 +428,18 @@ $(VIEWS_WORK)/top_$(1).rpt: $(VIEWS_WORK)/top_$(1).sha
 	$$(call view_session,flow/views_top.tcl,$$@,VIEW_CORNER=$(1) VIEW_MODEL=$(VIEWS_DIR)/$(TOP)_$(1).lib \
 	    VIEW_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc VIEW_MODEL_SDC=$(MODEL_SDC) VIEW_NETLIST=$(LEVEL_FLOW)/final.v)
 
+# The same top with the model's bounds set through the instance's pins, as a
+# chip sets them
+$(VIEWS_WORK)/top_instance_$(1).rpt: $(VIEWS_WORK)/top_$(1).sha
+	$$(call view_session,flow/views_top.tcl,$$@,VIEW_CORNER=$(1) VIEW_MODEL=$(VIEWS_DIR)/$(TOP)_$(1).lib \
+	    VIEW_SDC=$(VIEWS_DIR)/$(TOP)_func.sdc VIEW_MODEL_SDC=$(MODEL_SDC) VIEW_NETLIST=$(LEVEL_FLOW)/final.v \
+	    VIEW_INSTANCE=u_block)
+
+$(VIEWS_WORK)/model_instance_$(1).pass: $(VIEWS_WORK)/top_instance_$(1).rpt $(VIEWS_WORK)/flat_func_$(1).rpt \
+                                        $(VIEWS_WORK)/bounded_$(1).rpt scripts/check_views.py scripts/view_reports.py
+	$$(call view_check,model,$$@,--flat $(VIEWS_WORK)/flat_func_$(1).rpt \
+	    --terms $(VIEWS_WORK)/bounded_$(1).rpt --view $$<)
+
 # Clock insertion of the bounded ports' registers without the driving cell,
 # from which the check derives the tolerance of their rows
 $(VIEWS_WORK)/bounded_$(1).sha: $(VIEWS_WORK)/flat_func_$(1).rpt $(VIEWS_WORK)/model_func.sdc \
@@ -456,7 +468,7 @@ $(VIEWS_WORK)/model_func.sdc: $(FUNC_SDC)
 
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/flat_%_$(corner).rpt) \
                            scripts/integration_sdc.py scripts/view_reports.py
-	python3 scripts/integration_sdc.py --mode $* --written $(VIEWS_WORK)/flat_$*_SS.sdc \
+	python3 scripts/integration_sdc.py --mode $* --source $(call mode_sdc,$*) --written $(VIEWS_WORK)/flat_$*_SS.sdc \
 	    --reports $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/flat_$*_$(corner).rpt) --output $@ \
 	    $(if $(filter func,$*),--fragment $(MODEL_SDC) --insertion $(MODEL_INSERTION))
 
@@ -524,6 +536,7 @@ VIEW_FILES  := $(addprefix $(VIEWS_DIR)/$(TOP),.gds .lef .v) \
                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
                $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(MODEL_SDC)
 VIEW_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/model_$(corner).pass) \
+               $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/model_instance_$(corner).pass) \
                $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/sdc_$(mode)_$(corner).pass)) \
                $(VIEWS_WORK)/lef.pass $(VIEWS_WORK)/power.pass
 
@@ -540,7 +553,8 @@ VIEWS_FORBID   := $(CURDIR) $(realpath $(BUILD)) $(realpath $(BUILD)/..) $(FLOW_
 .PHONY: views-manifest views-compare views-check
 views-manifest: views
 	@test -n "$(VIEWS_RUN)" || { echo "VIEWS_RUN names the run that wrote the views"; exit 1; }
-	@git diff --quiet HEAD -- rtl constraints flow scripts tools Makefile \
+	@git diff --quiet HEAD -- rtl tb constraints flow scripts tools tests Makefile design.json design_1600.json \
+	    design_wide.json \
 	    || { echo "the views' sources differ from the commit"; exit 1; }
 	python3 scripts/view_manifest.py write --layout $(GRADE) --commit $$(git rev-parse HEAD) \
 	    --run "$(VIEWS_RUN)" --views $(VIEWS_DIR) --final-def $(LEVEL_FLOW)/final.def \
@@ -588,7 +602,7 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call chip_rules,$(corner))))
 
 $(CHIP_DIR)/$(TOP)_func.sdc: $(foreach corner,$(VIEW_CORNERS),$(CHIP_DIR)/flat_func_$(corner).rpt) \
                              $(MODEL_INSERTION) scripts/integration_sdc.py scripts/view_reports.py
-	python3 scripts/integration_sdc.py --mode func --written $(CHIP_DIR)/flat_func_SS.sdc \
+	python3 scripts/integration_sdc.py --mode func --source $(CHIP_SDC) --written $(CHIP_DIR)/flat_func_SS.sdc \
 	    --reports $(foreach corner,$(VIEW_CORNERS),$(CHIP_DIR)/flat_func_$(corner).rpt) --output $@ \
 	    --fragment $(CHIP_DIR)/$(TOP)_func_model.sdc --insertion $(MODEL_INSERTION)
 
@@ -1086,10 +1100,13 @@ base-threads:
 	@test "$(THREADS)" = 8 || { echo "the layouts' digests were taken at THREADS=8, not $(THREADS)"; exit 1; }
 
 # Each grade: the layout rebuilt and held to its digest, its whole sign-off
-# run, then the project's checks on it. Every check runs even when an earlier
-# one misses.
-GRADE_CHECKS := compare-lef check-route check-floorplan scan-shift xcheck xcheck-netlist gate-timing \
-                check-spares targets views flow-signoff $(if $(filter 1475 1600,$(GRADE)),revision-targets)
+# run, and the project's checks on it. The checks that read only the layout
+# run beside the sign-off command, with their output held until it ends, and
+# those that read its folder run after it. Every check runs even when an
+# earlier one misses.
+LAYOUT_CHECKS  := compare-lef check-route check-floorplan scan-shift xcheck xcheck-netlist gate-timing \
+                  check-spares targets views
+SIGNOFF_CHECKS := flow-signoff $(if $(filter 1475 1600,$(GRADE)),revision-targets)
 
 signoff:
 	$(MAKE) --no-print-directory GRADE=1475 signoff-grade
@@ -1106,8 +1123,16 @@ signoff-wide:
 signoff-grade: base-threads final bench-sources $(if $(filter wide,$(GRADE)),wide-sources)
 	@status=0; \
 	$(MAKE) --no-print-directory GRADE=$(GRADE) check-base || status=1; \
+	( checks=0; \
+	  for check in $(LAYOUT_CHECKS); do \
+	      $(MAKE) --no-print-directory GRADE=$(GRADE) $$check || checks=1; \
+	  done; \
+	  exit $$checks ) > $(LEVEL_BUILD)/layout_checks.log 2>&1 & \
+	checks=$$!; \
 	signoff run $(GRADE_CONFIG) --record --out $(SIGNOFF_DIR) || status=1; \
-	for check in $(GRADE_CHECKS); do \
+	wait $$checks || status=1; \
+	cat $(LEVEL_BUILD)/layout_checks.log; \
+	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory GRADE=$(GRADE) $$check || status=1; \
 	done; \
 	exit $$status

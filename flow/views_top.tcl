@@ -50,7 +50,22 @@ link_design model_top
 # as they do in the flat timing. The bounds around the model replace those
 # that the block sets with -ignore_clock_latency.
 set block_corner $corner
-read_sdc $sdc
+if {[info exists ::env(VIEW_INSTANCE)]} {
+    # A chip bounds these ports through the instance's pins, so the block's
+    # own port bounds are left out here and the model's are set on the pins.
+    set channel [open $sdc]
+    set text [regsub -all {\\\n\s*} [read $channel] " "]
+    close $channel
+    set kept [lsearch -all -inline -not -regexp [split $text \n] {^set_max_delay .*get_ports}]
+    set chip_sdc [file rootname $output]_chip.sdc
+    set channel [open $chip_sdc w]
+    puts $channel [join $kept \n]
+    close $channel
+    read_sdc $chip_sdc
+    set block_instance $::env(VIEW_INSTANCE)
+} else {
+    read_sdc $sdc
+}
 read_sdc $::env(VIEW_MODEL_SDC)
 
 set report [open $output w]

@@ -17,9 +17,13 @@ HEADER = """\
 # {name}    {mode} mode constraints of the routed block (ps, fF)
 # ----------------------------------------------------------------------------
 
-# Written by make views from constraints/{mode}.sdc as the timing tool applied
-# it to the routed block. Port budgets count from the block's clock arrival at
-# a reference register, early for hold and late for setup at the inputs, and
+# Constraints of record: {source}
+
+# Written by make views from the constraints of record as the timing tool
+# applied them to the routed block, which this file times as the top design.
+# A chip does not read it, but takes the port budgets and the bounds of the
+# model's constraints. Port budgets count from the block's clock arrival at a
+# reference register, early for hold and late for setup at the inputs, and
 # the reverse at the outputs. Set block_corner to SS, TT or FF before reading
 # the file, once for each corner.
 
@@ -29,6 +33,9 @@ if {{![info exists block_corner]}} {{
 
 # Mean clock arrival at the registers (ps), for reference
 {means}
+
+# Reference register of each clock
+{registers}
 
 # Clock arrival at the reference register, early and late (ps)
 set arrival [dict get {{
@@ -69,8 +76,19 @@ FRAGMENT = """\
 # added at an output and taken off at an input. Set the block's own bounds
 # when the netlist is timed in place of the model.
 
+# In a chip, set block_instance to the model's instance path and block_clocks
+# to the chip clock at each of the block's clock pins, and read this file
+# once for each instance. The bounds are then set through the instance's
+# pins, and the chip must not also bound these pins from its own ports.
+
 if {{![info exists block_corner]}} {{
     error "set block_corner to one of {corners} before reading this file"
+}}
+if {{![info exists block_instance]}} {{
+    set block_instance ""
+}}
+if {{![info exists block_clocks]}} {{
+    set block_clocks {{{clock_map}}}
 }}
 
 # Port, clock, block bound and clock insertion of each input
@@ -84,12 +102,24 @@ set bounded_outputs [dict get {{
 }} $block_corner]
 
 foreach {{port clock bound insertion}} $bounded_inputs {{
-    set_max_delay -ignore_clock_latency [expr {{$bound - $insertion}}] \\
-        -from [get_ports $port] -to [get_clocks $clock]
+    set chip_clock [get_clocks [dict get $block_clocks $clock]]
+    if {{$block_instance eq ""}} {{
+        set_max_delay -ignore_clock_latency [expr {{$bound - $insertion}}] \\
+            -from [get_ports $port] -to $chip_clock
+    }} else {{
+        set_max_delay -ignore_clock_latency [expr {{$bound - $insertion}}] \\
+            -through [get_pins $block_instance/$port] -to $chip_clock
+    }}
 }}
 foreach {{port clock bound insertion}} $bounded_outputs {{
-    set_max_delay -ignore_clock_latency [expr {{$bound + $insertion}}] \\
-        -from [get_clocks $clock] -to [get_ports $port]
+    set chip_clock [get_clocks [dict get $block_clocks $clock]]
+    if {{$block_instance eq ""}} {{
+        set_max_delay -ignore_clock_latency [expr {{$bound + $insertion}}] \\
+            -from $chip_clock -to [get_ports $port]
+    }} else {{
+        set_max_delay -ignore_clock_latency [expr {{$bound + $insertion}}] \\
+            -from $chip_clock -through [get_pins $block_instance/$port]
+    }}
 }}
 """
 
@@ -139,6 +169,7 @@ def fragment_rows(corners, bounds, side):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--mode", required=True)
+    parser.add_argument("--source", required=True, help="constraints file that the block was timed with")
     parser.add_argument("--written", required=True, help="constraints as the timing tool wrote them")
     parser.add_argument("--reports", required=True, nargs=3, help="flat timing at SS, TT and FF")
     parser.add_argument("--output", required=True)
@@ -183,14 +214,17 @@ def main():
     assignments = "\n".join(
         f"lassign [dict get $arrival {clock}]{' ' * (width - len(clock))}{clock}_early {clock}_late"
         for clock in clocks)
+    registers = "\n".join(f"#   {corner}  " + "  ".join(
+        f"{clock} {corners[corner]['register'][clock]}" for clock in clocks) for corner in CORNERS)
     name = Path(options.output).name
-    header = HEADER.format(name=name, mode=options.mode, corners=", ".join(CORNERS),
-                           means=means, arrivals=arrivals, assignments=assignments)
+    header = HEADER.format(name=name, mode=options.mode, source=options.source, corners=", ".join(CORNERS),
+                           means=means, registers=registers, arrivals=arrivals, assignments=assignments)
     Path(options.output).write_text(header + "\n" + "\n".join(body) + "\n")
     if options.fragment:
         Path(options.fragment).write_text(FRAGMENT.format(
             name=Path(options.fragment).name, mode=options.mode, constraints=name,
-            corners=", ".join(CORNERS), inputs=inputs, outputs=outputs))
+            corners=", ".join(CORNERS), inputs=inputs, outputs=outputs,
+            clock_map=" ".join(f"{clock} {clock}" for clock in clocks)))
     return 0
 
 

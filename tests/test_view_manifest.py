@@ -148,3 +148,14 @@ def test_cut_stream_fails():
         gds_view.clear_dates(data[:-2])
     with pytest.raises(gds_view.StreamError):
         gds_view.clear_dates(data + b"\x00\x04")
+
+
+def test_delivered_views_without_final_def(build):
+    run(build, "write")
+    arguments = [sys.executable, str(MANIFEST), "check", "--views", str(build / "views"),
+                 "--manifest", str(build / "views.manifest")]
+    result = subprocess.run(arguments, capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    assert "final DEF not compared" in result.stdout
+    (build / "views" / "block.lef").write_text("MACRO other\nEND other\n")
+    assert subprocess.run(arguments, capture_output=True, text=True).returncode == 1
