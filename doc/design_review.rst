@@ -49,8 +49,12 @@ against the requirements and the job of release 1.7, of the plan of the
 1.6 GHz grade's revision: the timing sessions' reference register and its
 effect on the released layouts, the tree and the bus stage clocks, the bus
 entry's hold need by cause, the floorplan and the power cost (specification,
-section 21). The findings are listed below with their failing case,
-severity, fix and cover.
+section 21). DR-122 to DR-136 come from a reading of the hand-off set of
+release 1.8 as a chip team's integration engineer would read it: the front
+page, the integration notes, the manifests and the 1.6 GHz grade's
+constraint and Liberty views, with timing sessions on those views
+(specification, section 22). The findings are listed below with their
+failing case, severity, fix and cover.
 
 .. list-table::
    :header-rows: 1
@@ -1336,6 +1340,126 @@ severity, fix and cover.
        neighbour's drive, and the kit has no antenna rules.
      - ``make GRADE=1600 compare-lef`` and the Liberty views of the release
        run.
+   * - DR-122
+     - serious
+     - A chip that holds the block as an instance cannot read the model's
+       port bounds: every bound names a block port with ``get_ports`` and a
+       block clock, so a top with instance ``u_rsz0`` and clock
+       ``core_clk`` drops all 68 bounds with warnings only.
+     - The bounds file takes the instance path and the chip's clock names
+       and then sets each bound through the instance's pins. The integration
+       constraints say that they time the block as the top design and that
+       a chip takes their budgets instead.
+     - ``make views`` times the model with the bounds on the instance's
+       pins at every corner (model_instance checks of runs 87, 89, 91 and
+       93), and a session with a wrong pin name failed the same check.
+   * - DR-123
+     - serious
+     - The shift constraints time every ``scan_in`` bit from the ``clk``
+       reference register. The eight chains that start on ``pclk``
+       registers read +96 to +105 ps of hold at FF, but -3.1 to -11.8 ps
+       when the chip advances each clock pin by its own insertion, as the
+       functional mode asks.
+     - Open. The integration notes state that the shift mode needs ``clk``
+       and ``pclk`` in phase at the block's pins, and give the figures for a
+       chip that cannot. Timing those bits from the ``pclk`` reference
+       changes the constraints, which release 1.8 does not.
+     - A timing session on run 85's views with the ``pclk`` reference.
+   * - DR-124
+     - minor
+     - The notes speak of committed manifests that did not exist, so
+       ``views-check`` failed.
+     - The manifests of the four layouts are committed from the release
+       runs.
+     - ``make GRADE=... views-check`` on the release runs' folders.
+   * - DR-125
+     - minor
+     - The manifest check needs the final DEF, which is not a view, so it
+       cannot check delivered files, and its guard leaves out the bench and
+       design files.
+     - The check runs on delivered views alone when no DEF is given, and
+       says so. The guard covers the bench, the tests and the design files.
+     - ``tests/test_view_manifest.py``.
+   * - DR-126
+     - minor
+     - A 678 ps chip that takes the 1.6 GHz grade has no constraints for it,
+       and the notes claimed 53 ps more budget where the 1.475 GHz budgets
+       leave 25 to 35 ps.
+     - ``make chip-timing`` writes the constraints at the chip's period and
+       times the layout and its models under them. The notes give each
+       interface's margin.
+     - ``make GRADE=1600 chip-timing`` on run 89's folder (DR-73).
+   * - DR-127
+     - minor
+     - The 1.6 GHz grade's constraints view named the 678 ps file as its
+       source.
+     - The view names its constraints of record.
+     - The views of run 89.
+   * - DR-128
+     - minor
+     - The constraint views carry no ``set_units``, so a chip whose first
+       library is in ns and pF misreads them.
+     - Not changed. The title line of each file and the integration notes
+       state ps and fF.
+     - None.
+   * - DR-129
+     - minor
+     - The GDS view references the SRAM masters without defining them,
+       which the notes called empty cells.
+     - The notes name the masters that the chip merges. The SRAM layouts
+       stay outside the view, as the kit gives none.
+     - None beyond the GDS merge of each release run.
+   * - DR-130
+     - minor
+     - The IR drop percentages are of 0.70 V and the notes gave the limit at
+       0.63 V. The block took the whole 3 % and left the chip no share.
+     - The notes give each drop in mV and the block's share of the chip's
+       budget.
+     - The ir check of each release run.
+   * - DR-131
+     - minor
+     - The power reports' total includes the bus, and they give no window
+       or period. Four-copy figures left out the bus, and block power was
+       not marked as an estimate.
+     - The notes define each report field and window, add the bus to the
+       four-copy figures, and mark block power as an estimate (SRAMs from
+       typical-only views).
+     - None.
+   * - DR-132
+     - minor
+     - Two figures were called the mean ``clk`` insertion at SS for one
+       layout (274.6 and 295.5 ps).
+     - The notes name the two measures apart and say which one a chip
+       balances to.
+     - None.
+   * - DR-133
+     - minor
+     - The Liberty area is not the block's footprint, and the kit views that
+       the netlist, SPEF and constraints need are not named.
+     - The notes say what the area holds and list the kit views with their
+       library names.
+     - None.
+   * - DR-134
+     - note
+     - The constraint views are Tcl programs that set global variables, the
+       model has no checks on ``scan_en``, ``scan_mode`` and the resets'
+       hold, and section 1 of the notes paired two derivatives with another
+       release's digests.
+     - The notes list the variables and the pins without checks, and give
+       the release of each digest.
+     - None.
+   * - DR-135
+     - note
+     - No view named the reference register, so a chip that times the
+       netlist at another derate cannot find it.
+     - Each constraints view names the register of each clock and corner.
+     - The views of runs 87, 89, 91 and 93.
+   * - DR-136
+     - note
+     - The IR analysis takes the requirements' macro powers, while the
+       1.6 GHz grade's power report gives 1.72 to 1.74 mW per bank.
+     - The notes say which powers the analysis takes.
+     - None.
 
 2 Checks without a finding
 ==========================
