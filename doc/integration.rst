@@ -17,22 +17,22 @@ function, formats and budgets are given in the Bufflehead-RSZ Specification,
 and its ports and registers in the Bufflehead-RSZ Interface Specification.
 
 Four products are built from one RTL, and the table lists them with the
-section that describes each. The two speed grades share one outline,
+section that describes each and the release of the present final DEF. The two speed grades share one outline,
 262.224 x 133.38 um with a core of 257.904 x 129.06 um inside a margin of
 2.16 um, derived as the Bufflehead-RSZ Specification, section 15.2,
 describes. They also share one set of pins, so a chip takes either grade in
 one slot. The compact and wide derivatives have the 1.475 GHz grade's
 ports, clocks and port budgets in outlines of their own.
 
-======================  =======  ============  ===================  ========  =========  ============
-Product                 Section  Core clock    Outline (um)         Layout,   Sign-off   Final DEF
-                                                                    release   run        digest
-======================  =======  ============  ===================  ========  =========  ============
-1.475 GHz grade         15       678 ps        262.224 x 133.38     1.6       74         ``b88327e9``
-1.6 GHz grade           16       625 ps        262.224 x 133.38     1.7       85         ``04ada451``
-Compact derivative      17       678 ps        242.46 x 123.39      1.4       83         ``47dcff9b``
-Wide derivative         18       678 ps        298.998 x 151.74     1.5       84         ``7b0197f3``
-======================  =======  ============  ===================  ========  =========  ============
+======================  =======  ============  ===================  ===============  =========  ============
+Product                 Section  Core clock    Outline (um)         Release          Sign-off   Final DEF
+                                                                                     run        digest
+======================  =======  ============  ===================  ===============  =========  ============
+1.475 GHz grade         15       678 ps        262.224 x 133.38     1.6              74         ``b88327e9``
+1.6 GHz grade           16       625 ps        262.224 x 133.38     1.7              85         ``04ada451``
+Compact derivative      17       678 ps        242.46 x 123.39      1.7 (first 1.4)  83         ``47dcff9b``
+Wide derivative         18       678 ps        298.998 x 151.74     1.7 (first 1.5)  84         ``7b0197f3``
+======================  =======  ============  ===================  ===============  =========  ============
 
 The digests are the first eight hex digits of each final DEF's SHA-256,
 which ``runs/base_digest.sha256``, ``runs/g1600_digest.sha256``,
@@ -76,50 +76,146 @@ The netlist is copied only after the equivalence check has proved it equal
 to the RTL in functional mode. The GDS is written with the dates of its
 library and of every structure set to zero, so that it repeats byte for byte
 from one build to the next. No other view carries a date, a host name or a
-build path. The kit has one set of RC rules, so the three SPEF files are the
-same extraction under three names. The timing models and the SRAM power rest
-on the kit's typical-only SRAM views and are estimates (section 10).
+build path. The GDS references the SRAM masters ``fakeram_256x64`` (or
+``fakeram_256x128`` in the wide derivative) and ``fakeram7_64x256`` without
+defining them, because the kit has no layout of them, and the chip merges
+its SRAM layouts under those names. The kit has one set of RC rules, so the
+three SPEF files are the same extraction under three names. The timing
+models and the SRAM power rest on the kit's typical-only SRAM views and are
+estimates (section 10).
 
-The timing models cover the functional mode only. Each holds the arcs and
-the setup and hold checks of every port against ``clk`` or ``pclk``, with
-the block's clock insertion inside the arcs. The arcs are nominal, so the
-chip must apply the block's derates to the model (5 % early and late, as in
-the constraints). The models were written from constraints without a driving
-cell, and the chip's own driver of ``clk`` and ``pclk`` is timed at the top.
+A chip reads neither ``bufflehead_rsz_func.sdc`` nor
+``bufflehead_rsz_shift.sdc``. Each times the block as the top design on its
+own ports, for the block's read-back and for a team that times the block
+alone. The chip writes its own constraints from the port budgets of section
+6 and of the product's section (15.2 or 16.2), with its own clocks and
+uncertainty, the block's derates on the model and ``scan_en`` and
+``scan_mode`` held at 0 in functional mode.
+
+The chip reads ``bufflehead_rsz_func_model.sdc`` once for each instance of
+the block in each corner's session. ``block_corner`` is set to the corner,
+``block_instance`` to the instance path and ``block_clocks`` to the chip
+clock at each clock pin of the block (by default ``{clk clk pclk pclk}``).
+The file then sets the bounds of ``rst_n``, ``presetn``, ``scan_in`` and
+``scan_out`` through the instance's pins, and the chip must not also bound
+those pins from its own ports. For the instance ``u_rsz0`` with the chip
+clocks ``core_clk`` and ``apb_clk`` at its clock pins, at SS:
+
+.. code-block:: tcl
+
+   set block_corner   SS
+   set block_instance u_rsz0
+   set block_clocks   {clk core_clk pclk apb_clk}
+   read_sdc bufflehead_rsz_func_model.sdc
+
+Without ``block_instance`` the file sets the bounds on ports of the same
+names, as in the block's own small top, which reads it after
+``bufflehead_rsz_func.sdc``. The headers of the model file and of the
+Liberty models describe that order.
+
+The timing models cover the functional mode only. Each holds the arcs of the
+interface and scan ports, with setup and hold checks on the inputs, against
+``clk`` or ``pclk``, and the block's clock insertion inside the arcs.
+``rst_n`` and ``presetn`` have a setup check against each clock, which
+stands for recovery, and no hold, recovery or removal check. ``scan_en`` and
+``scan_mode`` have no arc, nor have the input bits that the block ignores
+(bits 31:24 of each pixel slot of ``pix_tdata``, and ``apb_pwdata[31:3]``).
+No signal pin has a related power or ground pin. The arcs are nominal, so
+the chip must apply the block's derates to the model (5 % early and late, as
+in the constraints). The models were written from constraints without a
+driving cell, and the chip's own driver of ``clk`` and ``pclk`` is timed at
+the top. The area of a model is that of the netlist's cells and macros and
+not the outline (``SIZE`` in the abstract), for example 20,939 um2 against
+34,975 um2 in the 1.6 GHz grade (run 85).
 
 A model holds no timing exception. The header comment of each Liberty file
 lists the exceptions of the functional constraints. The clock crossing
 bounds between ``clk`` and ``pclk`` lie inside the block and were closed
 there. The bounds on ``scan_in``, ``scan_out``, ``rst_n`` and ``presetn``
 (section 6) ignore clock latency, while the model keeps the block's clock
-insertion inside its arcs and checks. A top that times the model must
-therefore read ``bufflehead_rsz_func_model.sdc`` after
-``bufflehead_rsz_func.sdc``. It sets each bound again from the port to the
-capturing clock, less the insertion at the capturing register, or from the
-launching clock to the port, plus the insertion at the launching register.
-The insertion is that of the worst path of each port and clock. Outputs take
-it at an ideal clock edge and inputs with the driving cell of the
-constraints, so that the bounds are pessimistic (section 11). The file is not
-read when the netlist is timed in place of the model.
+insertion inside its arcs and checks. The model file therefore sets each
+bound again from the pin to the capturing clock, less the insertion at the
+capturing register, or from the launching clock to the pin, plus the
+insertion at the launching register. The insertion is that of the worst path
+of each port and clock. Outputs take it at an ideal clock edge and inputs
+with the driving cell of the constraints, so that the bounds are
+pessimistic (section 11). The file is not read when the netlist is timed in
+place of the model.
 
-The constraint files read without the sign-off installation and source no
-other file. Each must be read once for each corner, with the Tcl variable
+The two constraint files read without the sign-off installation and source
+no other file. Each must be read once for each corner, with the Tcl variable
 ``block_corner`` set to ``SS``, ``TT`` or ``FF`` beforehand, because the port
-delays include that corner's clock arrival (section 5).
+delays include that corner's clock arrival (section 5). The header of each
+names the constraints of record (for example ``constraints/func_1600.sdc``
+in the 1.6 GHz grade's functional mode), the mean arrival of each clock at
+each corner, and the clock pin of each clock's reference register with its
+early and late arrival.
+
+Every view gives times in ps and capacitances in fF. The SDC views state
+these units in their title line and carry no ``set_units``. A timer takes
+the units of SDC from the first library that it reads, so a chip reads them
+after a library in ps and fF, such as the kit's cell Liberty, or converts
+them. The kit's SRAM Liberty is in ns and must not be read first.
+
+The SDC views are Tcl, that is SDC commands with Tcl control (``if``,
+``dict``, ``lassign``, ``error``). They set the global variables
+``arrival``, ``clk_early``, ``clk_late``, ``pclk_early`` and ``pclk_late``,
+and the model file also ``bounded_inputs``, ``bounded_outputs``, ``port``,
+``clock``, ``bound``, ``insertion``, ``chip_clock``, ``block_instance`` and
+``block_clocks``. They need a timer that reads SDC as Tcl, and a chip script
+must not rely on its own variables of these names across a read.
+
+The views name the kit's views below and hold none of them apart from the
+cell layouts in the GDS. The netlist uses ASAP7 7.5-track cells of three
+threshold flavours, whose names end in ``_L`` (LVT), ``_R`` (RVT) and
+``_SL`` (SLVT).
+
+==============  ===================================================  ==========================
+Kit view        Library names                                        Referenced by
+==============  ===================================================  ==========================
+Technology LEF  ``asap7_tech_1x_201209``                             abstract
+Cell LEF        ``asap7sc7p5t_28_L_1x_220121a``, and the same with   netlist
+                ``_R_`` and ``_SL_``
+Cell Liberty    ``asap7sc7p5t_GROUP_VT_CORNER_nldm_DATE``, with      netlist, constraints
+                GROUP AO, INVBUF, OA, SIMPLE and SEQ, VT LVT, RVT
+                and SLVT, CORNER SS, TT and FF, and DATE 211120
+                (220122 for INVBUF, 220123 for SEQ)
+Cell GDS        ``asap7sc7p5t_28_L_220121a``, and the same with      GDS, merged into it
+                ``_R_`` and ``_SL_``
+SRAM LEF        ``fakeram_256x64`` (``fakeram_256x128`` in the wide  netlist, GDS
+                derivative) and ``fakeram7_64x256``
+SRAM Liberty    the same names, one typical view for every corner    netlist, constraints
+==============  ===================================================  ==========================
+
+Each Liberty library is named as its file without the extension, and each
+SRAM library as its master. The constraint views set the 10 % SRAM derate on
+library cells named by library and cell (``fakeram7_64x256/fakeram7_64x256``),
+so a session that loads an SRAM Liberty under another library name loses
+that derate with a warning only.
 
 2.1 Manifests
 -------------
 
-Each layout's views are listed in a committed manifest, which gives every
-view's size and SHA-256 with the commit, the final DEF's digest and the run
-that wrote them. The manifests are ``runs/views_1475.manifest``,
-``runs/views_1600.manifest``, ``runs/views_compact.manifest`` and
-``runs/views_wide.manifest``. ``make GRADE=<grade> views-check`` removes the
-product's views, builds them again from its final database and compares
-them with its manifest. It fails on a view that differs, is missing or is
-not listed, and on a view that holds a path or the host name of the
+Each layout's views are listed in a manifest, committed with the release
+run that wrote them, which gives every view's size and SHA-256 with the
+commit, the final DEF's digest and the run. The manifests are
+``runs/views_1475.manifest``, ``runs/views_1600.manifest``,
+``runs/views_compact.manifest`` and ``runs/views_wide.manifest``.
+
+Delivered views are checked against the manifest without the layout. The
+command below compares every file of a views folder with the manifest, fails
+on a view that differs, is missing or is not listed, and reports that the
+final DEF was not compared.
+
+.. code-block:: text
+
+   python3 scripts/view_manifest.py check --views DIR --manifest runs/views_GRADE.manifest
+
+``make GRADE=<grade> views-check`` removes the product's views, builds them
+again from its final database and compares them with its manifest and the
+final DEF. It also fails on a view that holds a path or the host name of the
 machine that built it. A chip team that builds the views from a checkout of
-the release can thus show that it holds the bytes that the manifest's run
+the release can thus show that it holds the bytes that the release run
 wrote. The four products are checked as follows.
 
 .. code-block:: text
@@ -128,6 +224,9 @@ wrote. The four products are checked as follows.
    make GRADE=1600 views-check
    make GRADE=compact views-check
    make GRADE=wide views-check
+
+A manifest covers the views alone. It does not list the kit views that they
+need (section 2) or the versions of the tools that wrote them.
 
 3 Pins
 ======
@@ -400,7 +499,11 @@ on the scan outputs at TT on the release 1.2 base).
 The ports bounded without clock latency (section 6) are compared for setup
 only, because they have no hold bound. The model is timed with the bounds
 of ``bufflehead_rsz_func_model.sdc``, and the check fails when either side
-finds no path from ``scan_in``, to ``scan_out`` or from the resets. Each
+finds no path from ``scan_in``, to ``scan_out`` or from the resets. ``make
+views`` times the model a second time with the bounds set through the pins
+of an instance, as a chip sets them (section 2), and holds that session to
+the flat timing in the same way, so a pin name that matches nothing fails
+it. Each
 bound is set from the register on the worst path of its port and clock. The
 model's insertion follows the clock slew at its pin but leaves out the delay
 of the cell that drives the pin, which the top times as clock latency and
@@ -470,8 +573,9 @@ The check fails on a routing violation, an unrouted net or an open.
 
 The following was not run or cannot be judged from the views:
 
-* The GDS holds the SRAM macros as empty cells, because the kit has no
-  layout of them. DRC and LVS of the block cover the standard cells only.
+* The GDS references the SRAM masters without defining them, because the
+  kit has no layout of them. DRC and LVS of the block cover the standard
+  cells only.
 * The SPEF comes from the router's extraction with the kit's RC rules. It
   has not been compared with another extractor.
 * The abstract was routed against but not compared with the GDS, shape by
@@ -555,8 +659,9 @@ DEF has the digest of ``runs/base_digest.sha256``. ``make signoff`` from a
 clean checkout of commit 50b0ed2 (run 74) rebuilt it to that digest and
 gave SIGNOFF PASS, and every project check passed. The figures of this
 section are run 74's unless another run is named. ``make views`` writes the
-grade's views into ``build/views``, and ``runs/views_1475.manifest`` lists
-them (section 2.1).
+grade's views into ``build/views``. The hand-off views are those that the
+release run wrote on release 1.8's commit, which
+``runs/views_1475.manifest`` lists (section 2.1).
 
 Since release 1.7 the timing sessions of the flow and the views read the
 constraints after the extracted parasitics, so that the ports' reference
@@ -565,7 +670,10 @@ Specification, section 21.2). The final DEF and the sign-off did not move.
 ``make views`` on release 1.7's code wrote Liberty models, LEF, netlist,
 SPEF, model constraints and power reports equal to release 1.6's byte for
 byte. The integration constraints of both modes differ from release 1.6's
-in the reference register's arrival alone (section 15.3).
+in the reference register's arrival alone (section 15.3). Release 1.8's code
+also names the constraints of record and the reference registers in the
+headers of the constraint views, and lets the model bounds be set through
+an instance's pins (section 2).
 
 A chip that took release 1.2 takes this layout in the same slot. ``make
 compare-lef`` found the outline, all 1,654 pins with their positions,
@@ -596,9 +704,10 @@ APB           pclk   4 ns
 
 The table gives the grade's clock insertion in both modes. The means come
 from the views of run 74. The reference register's arrivals are those of
-the integration constraints that ``make views`` writes on release 1.7's
+the integration constraints that ``make views`` writes since release 1.7's
 code (Run record: release 1.7, section 6), which picks the register after
-the parasitics.
+the parasitics. The hand-off views of release 1.8 pick it in the same way,
+so these are the arrivals that a chip takes.
 
 =========  =========  ==================  =========  ==================
 Corner     ``clk``    ``clk`` reference   ``pclk``   ``pclk`` reference
@@ -610,8 +719,8 @@ FF         168.8      156.8 / 180.7       58.2       54.2 / 62.1
 =========  =========  ==================  =========  ==================
 
 Release 1.6's views (run 74) picked the reference register before the
-parasitics, and gave the arrivals in the table below, in ps. The new pick
-is up to 6 ps later at SS.
+parasitics, and gave the arrivals in the table below, in ps. They are not
+handed over. The new pick is up to 6 ps later at SS.
 
 =======  ==========================  ==========================
 Corner   ``clk`` reference,          ``pclk`` reference,
@@ -721,8 +830,9 @@ pin positions, and closed at 625 ps at SS. Its final DEF has the digest of
 commit 3458ccd (run 85) rebuilt it to that digest and gave SIGNOFF PASS, and
 every project check passed. The figures of this section are run 85's unless
 another run is named. ``make GRADE=1600 views`` writes the grade's views
-into ``build/g1600/views`` and reads them back as in section 11, and
-``runs/views_1600.manifest`` lists them (section 2.1).
+into ``build/g1600/views`` and reads them back as in section 11. The
+hand-off views are those that the release run wrote on release 1.8's
+commit, which ``runs/views_1600.manifest`` lists (section 2.1).
 
 The grade has the function, macros, outline, pins, pin order, layers and pin
 shapes of the 1.475 GHz grade, so a chip takes either grade in one slot.
@@ -882,8 +992,9 @@ signoff-compact`` from a clean checkout of commit 4577f74 (run 83) rebuilt
 it to the digest of ``runs/compact_digest.sha256`` and gave SIGNOFF PASS,
 and every project check passed. The figures of this section are run 83's
 unless another run is named. ``make GRADE=compact views`` writes its views
-into ``build/compact/views`` and reads them back as in section 11, and
-``runs/views_compact.manifest`` lists them (section 2.1).
+into ``build/compact/views`` and reads them back as in section 11. The
+hand-off views are those that the release run wrote on release 1.8's
+commit, which ``runs/views_compact.manifest`` lists (section 2.1).
 
 The derivative is not a drop-in replacement for either grade. Its outline is
 smaller, its pins stand at other positions in the same order along each
@@ -1005,7 +1116,9 @@ to the digest of ``runs/wide_digest.sha256`` and gave SIGNOFF PASS, and
 every project check passed. The figures of this section are run 84's unless
 another run is named. ``make GRADE=wide views`` writes its views into
 ``build/wide/views`` with the banks timed (section 18.7) and reads them back
-as in section 11, and ``runs/views_wide.manifest`` lists them (section 2.1).
+as in section 11. The hand-off views are those that the release run wrote
+on release 1.8's commit, which ``runs/views_wide.manifest`` lists (section
+2.1).
 
 The derivative is not a drop-in replacement for either grade. Its outline is
 larger, its pins stand at other positions in the same order along each
