@@ -306,34 +306,45 @@ Wide derivative       none        1.5 mW      2.4 mW
 The block needs the clocks below. The clock gates are inside the block, so
 ``clk`` is delivered ungated.
 
-========  ===========================================  ============================
+========  ===========================================  ==============================
 Clock     Functional mode                              Shift mode
-========  ===========================================  ============================
+========  ===========================================  ==============================
 ``clk``   678 ps (1.475 GHz), 625 ps (1.6 GHz) in the  10 ns
           1.6 GHz grade
-``pclk``  10 ns, asynchronous to ``clk``               10 ns, in phase with ``clk``
-========  ===========================================  ============================
+``pclk``  10 ns, asynchronous to ``clk``               10 ns, in phase with ``clk`` at
+                                                       the block's pins (section 8)
+========  ===========================================  ==============================
 
 Uncertainty is 20 ps for setup and 8 ps for hold on both clocks. The block's
 own trees delay each clock from its pin to the registers by an insertion
 delay, which is the same in both modes. Each product's section gives it at
-each corner from the views. The mean is taken over the register clock pins,
-midway between early and late arrival. The reference register is the
-register nearest that mean, whose early and late arrivals the constraint
-files use. Each macro is clocked through a macro gate, which passes an edge
-only in a cycle that accesses the macro.
+each corner from the views as the mean arrival, the mean over the register
+clock pins (neither macros nor clock gates) of the arrival midway between
+early and late, with the 5 % derates. The reference register is the
+register nearest that mean. The header of each constraint view names its
+clock pin for each clock and corner, with the early and late arrivals from
+which the port budgets count. Each macro is clocked through a macro gate,
+which passes an edge only in a cycle that accesses the macro.
 
-Every port budget counts from the clock edge at the block's registers, not
-at its clock pin. The chip's tree must therefore deliver ``clk`` and
-``pclk`` to the block's pins earlier than to the neighbouring registers by
-the insertion delay of the corner, so that both sides are clocked together.
-Any skew that remains comes off the budgets: a neighbour register clocked
-10 ps late shortens the input budget by 10 ps and lengthens the output
-budget by 10 ps. The mean insertion of ``clk`` is 100 to 118 ps longer at SS
-than at FF in every product, so a chip tree balanced at one corner must be
-checked at the others. Every product has a tree of its own, and a chip that
-can take more than one product in a slot must balance its tree for the
-product that it takes.
+The flow's clock report and the revision targets use other figures, the
+registers' late mean at SS and early mean at FF, which are the means of the
+late and of the early arrival over the ``clk`` register pins. With the 5 %
+late derate on the whole insertion, the late mean at SS is about 21 ps above
+the mean arrival (295.5 against 274.6 ps on run 74, 292.5 against 271.6 ps on
+run 85). A chip balances its tree to the mean arrival.
+
+In functional mode every port budget counts from the clock edge at the
+block's registers, not at its clock pin. The chip's tree must therefore
+deliver ``clk`` and ``pclk`` to the block's pins earlier than to the
+neighbouring registers by each clock's mean arrival at the corner, so that
+both sides are clocked together. Any skew that remains comes off the
+budgets: a neighbour register clocked 10 ps late shortens the input budget
+by 10 ps and lengthens the output budget by 10 ps. The mean arrival of
+``clk`` is 100 to 118 ps longer at SS than at FF in every product, so a chip
+tree balanced at one corner must be checked at the others. Every product has
+a tree of its own, and a chip that can take more than one product in a slot
+must balance its tree for the product that it takes. In shift mode the chip
+delivers both clocks in phase at the block's pins instead (section 8).
 
 6 Port budgets
 ==============
@@ -362,7 +373,8 @@ In functional mode ``scan_en`` and ``scan_mode`` are held at 0, and
 paths inside the block are bounded to one core period without clock
 latency, as for asynchronous pins. Through a timing model these bounds are
 set by the file of section 2. In shift mode every port has a budget of 4 ns
-on its own clock, with a minimum of 0 ps.
+with a minimum of 0 ps, on ``pclk`` for the APB ports and on ``clk`` for
+all others, the scan ports and resets included.
 
 7 Resets
 ========
@@ -419,12 +431,28 @@ capture     0            1              resets taken directly from ``rst_n`` and
 The chains hold 503 or 504 flops each in both speed grades and the compact
 derivative, and 533 or 534 in the wide derivative (runs 74, 85, 83 and 84).
 The scan shift simulation of each sign-off run shifted every chain end to
-end. In shift mode both clocks run at 10 ns in phase. A chain that passes
-from the ``pclk`` domain to the ``clk`` domain does so through a lockup
-latch. The eight reset synchronizer flops are not on any chain. The SRAM
-macros have no built-in test, and scan does not cover their contents. In the
-RTL ``scan_out`` is tied to 0, and the chains exist only in the netlist of
-the layout.
+end. A chain that passes from the ``pclk`` domain to the ``clk`` domain does
+so through a lockup latch. The eight reset synchronizer flops are not on any
+chain. The SRAM macros have no built-in test, and scan does not cover their
+contents. In the RTL ``scan_out`` is tied to 0, and the chains exist only in
+the netlist of the layout.
+
+In shift mode both clocks run at 10 ns, and the chip must deliver them in
+phase at the block's pins. The advance of each pin by its own mean arrival
+(section 5) is the rule of the functional mode only. The shift constraints
+create both clocks with one waveform and count the budgets of every
+``scan_in`` and ``scan_out`` bit and of both resets from the ``clk``
+reference register. Chains 1 to 8 start on ``pclk`` registers, and with the
+pins in phase the ``pclk`` reference register is clocked 107.7 ps before the
+``clk`` one at FF (49.5 against 157.2 ps early arrival, run 85). The hold of
+``scan_in[1]`` to ``scan_in[8]`` rests on that offset. A chip that advances
+each pin by its own insertion in shift mode reads their hold at -2.4 to
+-11.8 ps at FF, as run 85's netlist and SPEF gave when timed flat under the
+shift view with these bits counted from the ``pclk`` reference register.
+Such a chip must retime those eight bits to the ``pclk`` reference.
+``rst_n`` and ``presetn`` are static during shift, so their hold needs no
+check in that mode. The shift constraints of release 1.8 keep the ``clk``
+reference for these bits.
 
 9 Pass-through bus
 ==================
@@ -706,8 +734,7 @@ The table gives the grade's clock insertion in both modes. The means come
 from the views of run 74. The reference register's arrivals are those of
 the integration constraints that ``make views`` writes since release 1.7's
 code (Run record: release 1.7, section 6), which picks the register after
-the parasitics. The hand-off views of release 1.8 pick it in the same way,
-so these are the arrivals that a chip takes.
+the parasitics. The hand-off views of release 1.8 pick it in the same way.
 
 =========  =========  ==================  =========  ==================
 Corner     ``clk``    ``clk`` reference   ``pclk``   ``pclk`` reference
@@ -733,9 +760,9 @@ FF       156.6 / 181.6               53.7 / 61.5
 
 The SRAM clock pins sit on the same tree, one buffer ahead of the
 registers, so that their inputs need less hold. The table gives each macro's
-late arrival at SS and early arrival at FF against the registers' mean
-(295.4 ps and 156.6 ps), from the flow's final report of run 71, whose DEF
-run 74 rebuilt.
+late arrival at SS and early arrival at FF against the registers' late mean
+at SS and early mean at FF (295.4 ps and 156.6 ps, section 5), from the
+flow's final report of run 71, whose DEF run 74 rebuilt.
 
 ======================================  ==============  ==============
 Macros                                  SS late (ps)    FF early (ps)
@@ -887,13 +914,14 @@ TT         205.9      190.5 / 221.3       64.4       59.4 / 69.4
 FF         170.0      157.2 / 182.7       53.4       49.5 / 57.3
 =========  =========  ==================  =========  ==================
 
-The mean ``clk`` insertion is within 3 ps of the 1.475 GHz grade's at every
+The mean arrival of ``clk`` is within 3 ps of the 1.475 GHz grade's at every
 corner, and ``pclk`` arrives about 12 ps earlier at SS and 5 ps earlier at
 FF. The SRAM clock pins stay on the register tree. Bus stage 1 is clocked
-16.9 ps before the register mean at SS and 3.7 ps before it at FF, so that
-the bus entry's hold is met with one delay cell a bit, and stage 2 within
-5 ps of the mean (revision targets of run 85). Both stay within 31.25 ps of
-the mean, as the sign-off command holds registers on port paths.
+16.9 ps before the registers' late mean at SS and 3.7 ps before their early
+mean at FF, so that the bus entry's hold is met with one delay cell a bit,
+and stage 2 within 5 ps of those means (revision targets of run 85). Both
+stay within 31.25 ps of them, as the sign-off command holds registers on
+port paths.
 
 Release 1.3's tree of the grade was longer. The table gives the insertion
 of release 1.3's views (run 35, the layout of its release run 38), in ps. A
@@ -1055,7 +1083,7 @@ TT         212.0      195.0 / 225.7       64.5       59.4 / 69.2
 FF         173.9      166.9 / 192.8       53.2       49.2 / 56.9
 =========  =========  ==================  =========  ==================
 
-The mean ``clk`` insertion is about 7 ps longer at SS and 5 ps longer at FF
+The mean arrival of ``clk`` is about 7 ps longer at SS and 5 ps longer at FF
 than the 1.475 GHz grade's, so a chip tree balanced for that grade must be
 checked again for the derivative.
 
@@ -1192,7 +1220,7 @@ TT         233.6      217.8 / 247.3       67.3       61.6 / 71.7
 FF         192.2      182.7 / 208.6       55.5       51.1 / 59.0
 =========  =========  ==================  =========  ==================
 
-The mean ``clk`` insertion is about 35 ps longer at SS and 23 ps longer at
+The mean arrival of ``clk`` is about 35 ps longer at SS and 23 ps longer at
 FF than the 1.475 GHz grade's, so a chip tree balanced for that grade must
 be balanced again for the derivative.
 
