@@ -284,12 +284,19 @@ strap every M8 pin from M9. The abstract check did so with M9 straps of
 1.6 um at a 21.6 um pitch, which placed 12 vias on each of the twelve M8
 straps of the grades.
 
-Static IR drops of the levels add. The block takes 3 % of the supply on
-each rail (18.9 mV at the 0.63 V slow corner), measured from its M8 pins,
-so the chip's drop from its bumps to those pins must stay within the chip's
-total budget less 3 %. The sign-off command measures the drop inside the
-block with each macro at the power given below, and each product's section
-gives the figures of its sign-off run.
+Static IR drops of the levels add. The sign-off command measures the
+static drop inside the block from its M8 pins, with each macro at the power
+given below, and states it as a share of 0.70 V, the supply of its analysis.
+Its limit of 3 % is therefore 21.0 mV on each rail. At the slow corner's
+0.63 V the same drop is about 1 % (the 6.24 mV of run 74 is 0.89 % of
+0.70 V and 0.99 % of 0.63 V). Each product's section gives the drop of its
+sign-off run in mV and per cent.
+
+The block's share of the chip's static drop is its measured drop, at most
+6.73 mV on VDD and 5.88 mV on VSS over the four products (the compact
+derivative, run 83), and the chip keeps the rest of its total for its own
+grid from the bumps to the M8 pins. A slot that can take more than one
+product takes the largest drop of those products.
 
 ====================  ==========  ==========  ===========
 Product               256x64      64x256      256x128
@@ -299,6 +306,13 @@ Product               256x64      64x256      256x128
 Compact derivative    1.2 mW      1.5 mW      none
 Wide derivative       none        1.5 mW      2.4 mW
 ====================  ==========  ==========  ===========
+
+These macro powers are the requirements' (1.2 mW per 256x64 and 1.5 mW per
+64x256 macro), scaled with the clock in the 1.6 GHz grade (Bufflehead-RSZ
+Specification, section 17.2), and not the measured ones. The 1.6 GHz
+grade's power report gives 1.72 to 1.74 mW per line-buffer bank and 0.13 mW
+per descriptor macro in the sustained window at TT (run 85), 14.11 mW for
+the ten macros against the 13.74 mW taken here.
 
 5 Clocks
 ========
@@ -805,7 +819,8 @@ Setup, shift                    +4,823.9 ps         n/r
 Hold, func and shift            +6.4 ps             +8.8 ps
 Hold at SS and TT               +23.0 / +13.3 ps    n/r
 Port skew at the registers      14.2 ps             n/r
-Static IR drop, VDD / VSS       0.89 / 0.70 %       1.08 / 0.71 %
+Static IR drop, VDD / VSS       6.24 / 4.93 mV      n/r
+Same, % of 0.70 V               0.89 / 0.70 %       1.08 / 0.71 %
 Placed standard cells           77,719              78,651
 Standard-cell area              12,345 um2          12,393 um2
 Macro area                      8,730 um2           8,730 um2
@@ -813,9 +828,9 @@ Delay cells                     3,661               5,282
 SLVT cells                      7.9 %               10.2 %
 ==============================  ==================  ==================
 
-n/r: not recorded. The static drop of run 74 is 6.24 mV on VDD and 4.93 mV
-on VSS. The placed cells include the 952 spare cells. The port skew at the
-registers is the sign-off command's (Run record: release 1.7, section 5).
+n/r: not recorded. The placed cells include the 952 spare cells. The port
+skew at the registers is the sign-off command's (Run record: release 1.7,
+section 5).
 
 15.5 Power
 ----------
@@ -946,26 +961,27 @@ beside the 1.475 GHz grade's (run 74) and release 1.3's layout of the grade,
 release run 38 (Bufflehead-RSZ Release Notes, section 6). Setup is at SS
 and hold at FF. Power is per block at TT, in the same windows and bus scope.
 
-==============================  =============  =============  =============
-Figure                          Run 85         1.475 GHz,     Release 1.3,
-                                               run 74         run 38
-==============================  =============  =============  =============
-Die area                        34,975 um2     34,975 um2     34,975 um2
-Setup, func                     +17.9 ps       +19.6 ps       +5.3 ps
-Setup, shift                    +4,839.0 ps    +4,823.9 ps    n/r
-Hold, func and shift            +7.9 ps        +6.4 ps        +8.3 ps
-Port skew at the registers      19.7 ps        14.2 ps        n/r
-Static IR drop, VDD / VSS       0.93 / 0.70 %  0.89 / 0.70 %  0.90 / 0.74 %
-Idle block power                2.585 mW       2.347 mW       2.702 mW
-Sustained block power           48.126 mW      44.400 mW      48.110 mW
-Sustained, four copies          192.5 mW       177.6 mW       192.4 mW
-Idle / full-load cell power     3.8 %          3.4 %          4.2 %
-Half-load / full-load           52.5 %         52.3 %         52.7 %
-Placed standard cells           77,600         77,719         79,963
-Standard-cell area              12,401 um2     12,345 um2     12,511 um2
-Delay cells                     3,505          3,661          5,968
-SLVT cells                      12.6 %         7.9 %          17.3 %
-==============================  =============  =============  =============
+==============================  ==============  ==============  ==============
+Figure                          Run 85          1.475 GHz,      Release 1.3,
+                                                run 74          run 38
+==============================  ==============  ==============  ==============
+Die area                        34,975 um2      34,975 um2      34,975 um2
+Setup, func                     +17.9 ps        +19.6 ps        +5.3 ps
+Setup, shift                    +4,839.0 ps     +4,823.9 ps     n/r
+Hold, func and shift            +7.9 ps         +6.4 ps         +8.3 ps
+Port skew at the registers      19.7 ps         14.2 ps         n/r
+Static IR drop, VDD / VSS       6.51 / 4.91 mV  6.24 / 4.93 mV  n/r
+Same, % of 0.70 V               0.93 / 0.70 %   0.89 / 0.70 %   0.90 / 0.74 %
+Idle block power                2.585 mW        2.347 mW        2.702 mW
+Sustained block power           48.126 mW       44.400 mW       48.110 mW
+Sustained, four copies          192.5 mW        177.6 mW        192.4 mW
+Idle / full-load cell power     3.8 %           3.4 %           4.2 %
+Half-load / full-load           52.5 %          52.3 %          52.7 %
+Placed standard cells           77,600          77,719          79,963
+Standard-cell area              12,401 um2      12,345 um2      12,511 um2
+Delay cells                     3,505           3,661           5,968
+SLVT cells                      12.6 %          7.9 %           17.3 %
+==============================  ==============  ==============  ==============
 
 n/r: not recorded. The placed cells include the 952 spare cells. Four
 engines of this grade at full load draw 14.9 mW more than four of the
@@ -1095,29 +1111,29 @@ beside the 1.475 GHz grade's (run 74) and the derivative's release run 54
 of release 1.4 (Bufflehead-RSZ Release Notes, section 5). Setup is at SS
 and hold at FF. Power is per block at TT, in the same windows and bus scope.
 
-==============================  =============  =============  =============
-Figure                          Run 83         1.475 GHz,     Release 1.4,
-                                               run 74         run 54
-==============================  =============  =============  =============
-Die area                        29,917 um2     34,975 um2     29,917 um2
-Starting utilization            70.9 %         60.4 %         70.9 %
-Setup, func                     +13.8 ps       +19.6 ps       +13.8 ps
-Setup, shift                    +4,841.1 ps    +4,823.9 ps    n/r
-Hold, func and shift            +8.2 ps        +6.4 ps        +7.4 ps
-Port skew at the registers      23.2 ps        14.2 ps        n/r
-Static IR drop, VDD / VSS       0.96 / 0.84 %  0.89 / 0.70 %  0.96 / 0.84 %
-Idle block power                2.331 mW       2.347 mW       2.331 mW
-Sustained block power           44.112 mW      44.400 mW      44.112 mW
-Sustained, four copies          176.4 mW       177.6 mW       176.4 mW
-Idle / full-load cell power     3.4 %          3.4 %          3.4 %
-Half-load / full-load           52.3 %         52.3 %         52.3 %
-Placed standard cells           77,647         77,719         77,639
-Standard-cell area              12,283 um2     12,345 um2     12,283 um2
-Delay cells                     3,802          3,661          3,794
-Bus entry bits with two         8              0              0
-delay cells
-SLVT cells                      8.3 %          7.9 %          8.3 %
-==============================  =============  =============  =============
+==============================  ==============  ==============  ==============
+Figure                          Run 83          1.475 GHz,      Release 1.4,
+                                                run 74          run 54
+==============================  ==============  ==============  ==============
+Die area                        29,917 um2      34,975 um2      29,917 um2
+Starting utilization            70.9 %          60.4 %          70.9 %
+Setup, func                     +13.8 ps        +19.6 ps        +13.8 ps
+Setup, shift                    +4,841.1 ps     +4,823.9 ps     n/r
+Hold, func and shift            +8.2 ps         +6.4 ps         +7.4 ps
+Port skew at the registers      23.2 ps         14.2 ps         n/r
+Static IR drop, VDD / VSS       6.73 / 5.88 mV  6.24 / 4.93 mV  n/r
+Same, % of 0.70 V               0.96 / 0.84 %   0.89 / 0.70 %   0.96 / 0.84 %
+Idle block power                2.331 mW        2.347 mW        2.331 mW
+Sustained block power           44.112 mW       44.400 mW       44.112 mW
+Sustained, four copies          176.4 mW        177.6 mW        176.4 mW
+Idle / full-load cell power     3.4 %           3.4 %           3.4 %
+Half-load / full-load           52.3 %          52.3 %          52.3 %
+Placed standard cells           77,647          77,719          77,639
+Standard-cell area              12,283 um2      12,345 um2      12,283 um2
+Delay cells                     3,802           3,661           3,794
+Bus bits with two delay cells   8               0               0
+SLVT cells                      8.3 %           7.9 %           8.3 %
+==============================  ==============  ==============  ==============
 
 n/r: not recorded. Four derivatives take 20,232 um2 less die than four
 1.475 GHz grades and draw 1.2 mW less at full load. The derivative starts
@@ -1232,31 +1248,31 @@ beside the 1.475 GHz grade's (run 74) and the derivative's release run 61
 of release 1.5 (Bufflehead-RSZ Release Notes, section 4). Setup is at SS
 and hold at FF. Power is per block at TT, in the same windows and bus scope.
 
-==============================  =============  =============  =============
-Figure                          Run 84         1.475 GHz,     Release 1.5,
-                                               run 74         run 61
-==============================  =============  =============  =============
-Die area                        45,370 um2     34,975 um2     45,370 um2
-Widest output row               1024 pixels    512 pixels     1024 pixels
-Setup, func                     +13.9 ps       +19.6 ps       +10.2 ps
-Setup, shift                    +4,846.4 ps    +4,823.9 ps    n/r
-Hold, func and shift            +8.7 ps        +6.4 ps        +8.7 ps
-Port skew at the registers      18.5 ps        14.2 ps        n/r
-Static IR drop, VDD / VSS       0.85 / 0.69 %  0.89 / 0.70 %  0.85 / 0.69 %
-Idle block power                2.508 mW       2.347 mW       2.508 mW
-Sustained block power           40.131 mW      44.400 mW      40.131 mW
-Sustained, four copies          160.5 mW       177.6 mW       160.5 mW
-SRAM share of sustained power   n/r            13.129 mW      7.283 mW
-Idle / full-load cell power     3.7 %          3.4 %          3.7 %
-Half-load / full-load           52.4 %         52.3 %         52.4 %
-Placed standard cells           81,899         77,719         81,898
-Standard-cell area              12,965 um2     12,345 um2     12,965 um2
-Macro area                      14,348 um2     8,730 um2      14,348 um2
-Delay cells                     4,167          3,661          4,166
-Bus entry bits with two         60             0              n/r
-delay cells
-SLVT cells                      7.7 %          7.9 %          7.7 %
-==============================  =============  =============  =============
+==============================  ==============  ==============  ==============
+Figure                          Run 84          1.475 GHz,      Release 1.5,
+                                                run 74          run 61
+==============================  ==============  ==============  ==============
+Die area                        45,370 um2      34,975 um2      45,370 um2
+Widest output row               1024 pixels     512 pixels      1024 pixels
+Setup, func                     +13.9 ps        +19.6 ps        +10.2 ps
+Setup, shift                    +4,846.4 ps     +4,823.9 ps     n/r
+Hold, func and shift            +8.7 ps         +6.4 ps         +8.7 ps
+Port skew at the registers      18.5 ps         14.2 ps         n/r
+Static IR drop, VDD / VSS       5.94 / 4.85 mV  6.24 / 4.93 mV  n/r
+Same, % of 0.70 V               0.85 / 0.69 %   0.89 / 0.70 %   0.85 / 0.69 %
+Idle block power                2.508 mW        2.347 mW        2.508 mW
+Sustained block power           40.131 mW       44.400 mW       40.131 mW
+Sustained, four copies          160.5 mW        177.6 mW        160.5 mW
+SRAM share of sustained power   n/r             13.129 mW       7.283 mW
+Idle / full-load cell power     3.7 %           3.4 %           3.7 %
+Half-load / full-load           52.4 %          52.3 %          52.4 %
+Placed standard cells           81,899          77,719          81,898
+Standard-cell area              12,965 um2      12,345 um2      12,965 um2
+Macro area                      14,348 um2      8,730 um2       14,348 um2
+Delay cells                     4,167           3,661           4,166
+Bus bits with two delay cells   60              0               n/r
+SLVT cells                      7.7 %           7.9 %           7.7 %
+==============================  ==============  ==============  ==============
 
 n/r: not recorded. The derivative draws less sustained power than the
 1.475 GHz grade, because packing halves the line-buffer writes and the hold
