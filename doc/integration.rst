@@ -497,16 +497,51 @@ Each product's section gives the power of one block in each activity
 window at TT, from the gate-level runs of the testbench on the routed
 netlist with its extracted parasitics, and for the four copies in the
 accelerator. Cells are the standard cells of the block, the spare cells
-among them. The bus column is every cell on the paths from ``wbk_in_*`` to
+among them. The bus is every cell on the paths from ``wbk_in_*`` to
 ``wbk_out_*``, the pass-through stages with their port, repair and hold
-buffers. Block power is cells and SRAMs. The SRAM figures rest on the kit's
-typical-only SRAM views and are estimates.
+buffers. Block power is cells and SRAMs without the bus, as the power
+targets count it, and the chip adds the bus to it. The SRAM figures rest on
+the kit's typical-only SRAM views, so the SRAM and block figures are
+estimates.
+
+Each window is the span that the testbench prints in its RTL run at the
+product's clock period, and the gate-level run traces the same span. The
+table gives the windows in ns, with their length in parentheses (runs 74,
+83 and 84 at 678 ps, run 85 at 625 ps).
+
+==========  ==========================  ==========================
+Window      678 ps (1.475 GHz grade     625 ps (1.6 GHz grade)
+            and derivatives)
+==========  ==========================  ==========================
+Idle        118 to 2,999 (2,881)        117 to 2,759 (2,642)
+Half load   111 to 66,806 (66,695)      110 to 61,690 (61,580)
+Sustained   105 to 33,539 (33,434)      104 to 30,974 (30,870)
+==========  ==========================  ==========================
 
 No macro is clocked without an access, so each SRAM draws its leakage alone
-at idle. The power by unit and by class of each window, and of each SRAM
-split into leakage, clock pin and access, is in ``power/*.rpt``. The chip's
-power budget assumes that the four copies are idle most of the time. The
-sustained figure bounds the case in which all four run at once.
+at idle. The chip's power budget assumes that the four copies are idle most
+of the time. The sustained figure bounds the case in which all four run at
+once. The reports of the views folder are listed below. None states its
+window, clock period or corner.
+
+================================================  ===============================================
+Report                                            Contents
+================================================  ===============================================
+``idle.rpt``, ``halfload.rpt``, ``workload.rpt``  ``cells_mw``, ``bus_mw`` and ``macros_mw`` of
+                                                  one window, and ``total_mw``, their sum
+``*_breakdown.rpt``                               block power of one window by unit and class
+``macros.rpt``                                    leakage, clock-pin and access power of each
+                                                  SRAM in each window
+``summary.rpt``                                   block power of each window, the two ratios of
+                                                  cell power, power by unit and class, and the
+                                                  baseline lines
+================================================  ===============================================
+
+``workload.rpt`` holds the sustained window. Block power is ``total_mw``
+less ``bus_mw``. The baseline lines of ``summary.rpt``
+(``idle_block_baseline_mw``, ``sustained_block_baseline_mw`` and the shares
+taken from them) compare every product with release 1.0's block of the
+1.475 GHz grade, 10.256 mW idle and 52.650 mW sustained.
 
 11 Read-back of the views
 =========================
@@ -835,17 +870,19 @@ section 5).
 15.5 Power
 ----------
 
-The table gives the power of run 74's routed netlist in each window, with
-the four copies and the cells' share of their full-load power.
+The table gives the power of run 74's routed netlist in each window of
+section 10, with the four copies and the cells' share of their full-load
+power.
 
-=========  ==============  ========  ======  ==========  ========  ===========  ===========  ==============
-Activity   Window (ns)     Cells     Bus     SRAMs       Block     Block, four  With bus,    Cells against
-                           (mW)      (mW)    (mW, est.)  (mW)      copies (mW)  four (mW)    full load
-=========  ==============  ========  ======  ==========  ========  ===========  ===========  ==============
-Idle       118 to 2,999    1.06      0.90    1.29        2.35      9.4          13.0         3.4 %
-Half load  111 to 66,806   16.35     7.57    7.23        23.57     94.3         124.6        52.3 %
-Sustained  105 to 33,539   31.27     7.57    13.13       44.40     177.6        207.9        100 %
-=========  ==============  ========  ======  ==========  ========  ===========  ===========  ==============
+=========  ========  ======  ==========  ==========  ============  ============  ==============
+Activity   Cells     Bus     SRAMs       Block       Block, four   With bus,     Cells against
+           (mW)      (mW)    (mW, est.)  (mW, est.)  copies (mW,   four (mW,     full load
+                                                     est.)         est.)
+=========  ========  ======  ==========  ==========  ============  ============  ==============
+Idle       1.06      0.90    1.29        2.35        9.4           13.0          3.4 %
+Half load  16.35     7.57    7.23        23.57       94.3          124.6         52.3 %
+Sustained  31.27     7.57    13.13       44.40       177.6         207.9         100 %
+=========  ========  ======  ==========  ==========  ============  ============  ==============
 
 The block draws 2.347 mW idle and 44.400 mW sustained. The idle ratio meets
 its limit of 15 % and the half-load ratio its limit of 60 %. The tree draws
@@ -972,9 +1009,12 @@ Hold, func and shift            +7.9 ps         +6.4 ps         +8.3 ps
 Port skew at the registers      19.7 ps         14.2 ps         n/r
 Static IR drop, VDD / VSS       6.51 / 4.91 mV  6.24 / 4.93 mV  n/r
 Same, % of 0.70 V               0.93 / 0.70 %   0.89 / 0.70 %   0.90 / 0.74 %
-Idle block power                2.585 mW        2.347 mW        2.702 mW
-Sustained block power           48.126 mW       44.400 mW       48.110 mW
-Sustained, four copies          192.5 mW        177.6 mW        192.4 mW
+Idle block power, est.          2.585 mW        2.347 mW        2.702 mW
+Sustained block power, est.     48.126 mW       44.400 mW       48.110 mW
+Sustained, four copies, est.    192.5 mW        177.6 mW        192.4 mW
+Bus stages, idle                0.938 mW        0.90 mW         0.952 mW
+Bus stages, sustained           8.176 mW        7.57 mW         8.085 mW
+With bus, four copies, est.     225.2 mW        207.9 mW        224.8 mW
 Idle / full-load cell power     3.8 %           3.4 %           4.2 %
 Half-load / full-load           52.5 %          52.3 %          52.7 %
 Placed standard cells           77,600          77,719          79,963
@@ -985,7 +1025,7 @@ SLVT cells                      12.6 %          7.9 %           17.3 %
 
 n/r: not recorded. The placed cells include the 952 spare cells. Four
 engines of this grade at full load draw 14.9 mW more than four of the
-1.475 GHz grade. The tree draws 0.868 mW of the idle and 8.417 mW of the
+1.475 GHz grade, and 17.3 mW more with the bus. The tree draws 0.868 mW of the idle and 8.417 mW of the
 sustained block power, and the SRAMs 14.113 mW of the sustained, an
 estimate. The SRAM figures rest on the kit's typical-only views.
 
@@ -1123,9 +1163,12 @@ Hold, func and shift            +8.2 ps         +6.4 ps         +7.4 ps
 Port skew at the registers      23.2 ps         14.2 ps         n/r
 Static IR drop, VDD / VSS       6.73 / 5.88 mV  6.24 / 4.93 mV  n/r
 Same, % of 0.70 V               0.96 / 0.84 %   0.89 / 0.70 %   0.96 / 0.84 %
-Idle block power                2.331 mW        2.347 mW        2.331 mW
-Sustained block power           44.112 mW       44.400 mW       44.112 mW
-Sustained, four copies          176.4 mW        177.6 mW        176.4 mW
+Idle block power, est.          2.331 mW        2.347 mW        2.331 mW
+Sustained block power, est.     44.112 mW       44.400 mW       44.112 mW
+Sustained, four copies, est.    176.4 mW        177.6 mW        176.4 mW
+Bus stages, idle                0.925 mW        0.90 mW         n/r
+Bus stages, sustained           7.456 mW        7.57 mW         n/r
+With bus, four copies, est.     206.3 mW        207.9 mW        n/r
 Idle / full-load cell power     3.4 %           3.4 %           3.4 %
 Half-load / full-load           52.3 %          52.3 %          52.3 %
 Placed standard cells           77,647          77,719          77,639
@@ -1136,7 +1179,8 @@ SLVT cells                      8.3 %           7.9 %           8.3 %
 ==============================  ==============  ==============  ==============
 
 n/r: not recorded. Four derivatives take 20,232 um2 less die than four
-1.475 GHz grades and draw 1.2 mW less at full load. The derivative starts
+1.475 GHz grades and draw 1.2 mW less at full load, 1.6 mW less with the
+bus. The derivative starts
 at 70.9 % utilization against the 60 % of the specification, because its
 limits cap the die at 30,000 um2, and the miss stands in the pending list as
 ``floorplan-utilization``. The SRAM figures rest on the kit's typical-only
@@ -1260,9 +1304,12 @@ Hold, func and shift            +8.7 ps         +6.4 ps         +8.7 ps
 Port skew at the registers      18.5 ps         14.2 ps         n/r
 Static IR drop, VDD / VSS       5.94 / 4.85 mV  6.24 / 4.93 mV  n/r
 Same, % of 0.70 V               0.85 / 0.69 %   0.89 / 0.70 %   0.85 / 0.69 %
-Idle block power                2.508 mW        2.347 mW        2.508 mW
-Sustained block power           40.131 mW       44.400 mW       40.131 mW
-Sustained, four copies          160.5 mW        177.6 mW        160.5 mW
+Idle block power, est.          2.508 mW        2.347 mW        2.508 mW
+Sustained block power, est.     40.131 mW       44.400 mW       40.131 mW
+Sustained, four copies, est.    160.5 mW        177.6 mW        160.5 mW
+Bus stages, idle                0.839 mW        0.90 mW         n/r
+Bus stages, sustained           8.161 mW        7.57 mW         n/r
+With bus, four copies, est.     193.2 mW        207.9 mW        n/r
 SRAM share of sustained power   n/r             13.129 mW       7.283 mW
 Idle / full-load cell power     3.7 %           3.4 %           3.7 %
 Half-load / full-load           52.4 %          52.3 %          52.4 %
@@ -1277,7 +1324,8 @@ SLVT cells                      7.7 %           7.9 %           7.7 %
 n/r: not recorded. The derivative draws less sustained power than the
 1.475 GHz grade, because packing halves the line-buffer writes and the hold
 register halves the reads. Four derivatives take 41,580 um2 more die than
-four 1.475 GHz grades and draw 17.1 mW less at full load. The SRAM figures
+four 1.475 GHz grades and draw 17.1 mW less at full load, 14.7 mW less with
+the bus. The SRAM figures
 rest on the kit's typical-only views and are estimates.
 
 18.7 Views with the banks timed
