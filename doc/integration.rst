@@ -672,8 +672,9 @@ The following was not run or cannot be judged from the views:
 * The slacks in section 11 come from sessions of one corner each. The
   sign-off run of run 21 read functional setup at SS as +20.1 ps and hold at
   FF as +9.5 ps, against +18.5 and +10.0 ps there.
-* The 1.6 GHz grade's timing models were not timed in a top at 678 ps
-  (section 16.6).
+* The 1.6 GHz grade's timing models are timed at 678 ps only in the small
+  top of ``make GRADE=1600 chip-timing``, without a chip's tree (section
+  16.6).
 * The derivatives' clock insertion was not measured again after release 1.7
   moved their final DEFs (sections 17.4 and 18.5), and the compact
   derivative's views of run 83 were not compared with those of release 1.4.
@@ -1053,11 +1054,33 @@ A chip clocked at 1.6 GHz must take the 1.6 GHz grade. A chip clocked at
 1.475 GHz may take either grade. Every internal port budget of the 1.6 GHz
 grade is shorter than the 1.475 GHz grade's, so the faster grade meets the
 1.475 GHz external budgets of section 15.2 as well, with the same 0 ps
-minimum. Such a chip times the block with the 1.6 GHz models and its own
-678 ps period, which leaves every internal port budget of section 16.2 with
-53 ps more than at 625 ps (DR-73). It must balance its tree for the grade
-that it takes (section 16.3). The 1.6 GHz models have not been timed in a
-top at 678 ps.
+minimum. Such a chip times the grade under its own constraints at 678 ps
+with the 1.475 GHz budgets, and with the model bounds at 678 ps. It must
+balance its tree for the grade that it takes (section 16.3).
+
+``make GRADE=1600 chip-timing`` writes such constraints from
+``constraints/func.sdc`` (678 ps and the 1.475 GHz budgets), with their
+model bounds, into ``build/g1600/chip_timing``. It times the layout flat and
+its models in the small top under them, and writes the worst slack of each
+interface beside that at 625 ps into ``build/g1600/chip_timing.txt``. These
+constraints are not among the views, and no manifest lists them.
+
+Against 625 ps with the grade's own budgets, the block's share of each
+budget grows by the period difference of 53 ps less the larger external
+delay. The table gives the share in ps.
+
+=============  ========================  ========================  ====
+Interface      625 ps, 1.6 GHz budgets   678 ps, 1.475 GHz         Gain
+                                         budgets
+=============  ========================  ========================  ====
+Pixel in       376 (625 - 249)           408 (678 - 270)           32
+Tensor out     343 (625 - 282)           373 (678 - 305)           30
+Descriptors    403 (625 - 222)           438 (678 - 240)           35
+Bus            283 (625 - 342)           308 (678 - 370)           25
+=============  ========================  ========================  ====
+
+The Run record of release 1.8 gives the slack of each interface from this
+target (DR-73).
 
 17 Compact derivative
 =====================
