@@ -290,13 +290,7 @@ given below, and states it as a share of 0.70 V, the supply of its analysis.
 Its limit of 3 % is therefore 21.0 mV on each rail. At the slow corner's
 0.63 V the same drop is about 1 % (the 6.24 mV of run 74 is 0.89 % of
 0.70 V and 0.99 % of 0.63 V). Each product's section gives the drop of its
-sign-off run in mV and per cent.
-
-The block's share of the chip's static drop is its measured drop, at most
-6.73 mV on VDD and 5.88 mV on VSS over the four products (the compact
-derivative, run 83), and the chip keeps the rest of its total for its own
-grid from the bumps to the M8 pins. A slot that can take more than one
-product takes the largest drop of those products.
+sign-off run in mV and per cent, and the table gives the macro powers.
 
 ====================  ==========  ==========  ===========
 Product               256x64      64x256      256x128
@@ -308,11 +302,18 @@ Wide derivative       none        1.5 mW      2.4 mW
 ====================  ==========  ==========  ===========
 
 These macro powers are the requirements' (1.2 mW per 256x64 and 1.5 mW per
-64x256 macro), scaled with the clock in the 1.6 GHz grade (Bufflehead-RSZ
-Specification, section 17.2), and not the measured ones. The 1.6 GHz
+64x256 macro), scaled with the clock in the 1.6 GHz grade and with the bits
+of each access in the wide derivative (Bufflehead-RSZ Specification,
+sections 17.2 and 19.3), and not the measured ones. The 1.6 GHz
 grade's power report gives 1.72 to 1.74 mW per line-buffer bank and 0.13 mW
 per descriptor macro in the sustained window at TT (run 85), 14.11 mW for
 the ten macros against the 13.74 mW taken here.
+
+The block's share of the chip's static drop is its measured drop, at most
+6.73 mV on VDD and 5.88 mV on VSS over the four products (the compact
+derivative, run 83), and the chip keeps the rest of its total for its own
+grid from the bumps to the M8 pins. A slot that can take more than one
+product takes the largest drop of those products.
 
 5 Clocks
 ========
