@@ -34,9 +34,10 @@ every project check passed on its layout.
 | Wide derivative | 678 ps | 1.7 (first 1.5) | f14199a | `7b0197f3` (`runs/wide_digest.sha256`) | 84 (`make signoff-wide`) |
 
 The next table gives each layout's figures from its sign-off run. Timing, IR
-drop, die and cell area are the sign-off command's, the others the project's
-scripts on the same layout, with power per block at TT from the testbench's
-activity. Each layout is held to its own limits in `signoff/`.
+drop (of 0.70 V), die and cell area are the sign-off command's, the others
+the project's scripts on the same layout. Power is at TT from the
+testbench's activity, per block without the bus unless stated. Each layout
+is held to its own limits in `signoff/`.
 
 | Figure                           | 1.475 GHz     | 1.6 GHz       | Compact       | Wide          |
 |----------------------------------|---------------|---------------|---------------|---------------|
@@ -44,10 +45,13 @@ activity. Each layout is held to its own limits in `signoff/`.
 | Setup at SS, both modes          | +19.6 ps      | +17.9 ps      | +13.8 ps      | +13.9 ps      |
 | Hold at FF, both modes           | +6.4 ps       | +7.9 ps       | +8.2 ps       | +8.7 ps       |
 | Static IR drop, VDD / VSS        | 0.89 / 0.70 % | 0.93 / 0.70 % | 0.96 / 0.84 % | 0.85 / 0.69 % |
+| Static IR drop, mV               | 6.24 / 4.93   | 6.51 / 4.91   | 6.73 / 5.88   | 5.94 / 4.85   |
 | Die                              | 34,975 um2    | 34,975 um2    | 29,917 um2    | 45,370 um2    |
 | Standard-cell area               | 12,345 um2    | 12,401 um2    | 12,283 um2    | 12,965 um2    |
-| Idle block power                 | 2.347 mW      | 2.585 mW      | 2.331 mW      | 2.508 mW      |
-| Sustained block power            | 44.400 mW     | 48.126 mW     | 44.112 mW     | 40.131 mW     |
+| Idle block power (est.)          | 2.347 mW      | 2.585 mW      | 2.331 mW      | 2.508 mW      |
+| Sustained block power (est.)     | 44.400 mW     | 48.126 mW     | 44.112 mW     | 40.131 mW     |
+| Bus stages, sustained            | 7.57 mW       | 8.176 mW      | 7.456 mW      | 8.161 mW      |
+| Sustained, four with bus (est.)  | 207.9 mW      | 225.2 mW      | 206.3 mW      | 193.2 mW      |
 | Idle / full-load cell power      | 3.4 %         | 3.8 %         | 3.4 %         | 3.7 %         |
 | Half-load / full-load cell power | 52.3 %        | 52.5 %        | 52.3 %        | 52.4 %        |
 | SLVT share of cells              | 7.9 %         | 12.6 %        | 8.3 %         | 7.7 %         |
@@ -96,13 +100,13 @@ back. `make GRADE=... views-check` rebuilds them and compares each with the
 layout's committed manifest `runs/views_GRADE.manifest`. Any other target takes
 `GRADE` as well.
 
-Earlier releases build from their own commits in the same way, in a folder of
-their own with `build/` linked to an empty folder. Releases 1.0 to 1.7 are
-commits 99277ca, b117d2a, b33947b, 534be8f, e820110, a13019d, 50b0ed2 and
-3458ccd. The layout that each release brought is signed off by `make signoff`
-(1.0 to 1.2 and 1.6), `make signoff-1600` (1.3 and 1.7), `make
-signoff-compact` (1.4) or `make signoff-wide` (1.5), and from release 1.3 on
-the earlier layouts' targets work on the same commit.
+Earlier releases build from their own commits in the same way, each in a
+folder of its own. Releases 1.0 to 1.7 are commits 99277ca, b117d2a,
+b33947b, 534be8f, e820110, a13019d, 50b0ed2 and 3458ccd. The layout that
+each release brought is signed off by `make signoff` (1.0 to 1.2 and 1.6),
+`make signoff-1600` (1.3 and 1.7), `make signoff-compact` (1.4) or `make
+signoff-wide` (1.5), and from release 1.3 on the earlier layouts' targets
+work on the same commit.
 
     git worktree add ../bufflehead-1.4 e820110
     cd ../bufflehead-1.4 && ln -s EMPTY_FOLDER build && make signoff-compact
@@ -112,19 +116,24 @@ the earlier layouts' targets work on the same commit.
 The views themselves are not committed. Their manifests, with each view's
 size and SHA-256, the commit and the run, are committed with release 1.8 as
 `runs/views_1475.manifest`, `views_1600.manifest`, `views_compact.manifest`
-and `views_wide.manifest`. Each views folder holds the following files, which
-the Bufflehead-RSZ Integration Notes, section 2, describe.
+and `views_wide.manifest`. Delivered views are checked against their
+manifest by
+
+    python3 scripts/view_manifest.py check --views DIR --manifest runs/views_GRADE.manifest
+
+Each views folder holds the files below, which the Bufflehead-RSZ
+Integration Notes, section 2, describe with their use in a chip.
 
 | File | View |
 | --- | --- |
-| `bufflehead_rsz.gds` | layout, with empty SRAM cells |
+| `bufflehead_rsz.gds` | layout, SRAM masters referenced only |
 | `bufflehead_rsz.lef` | abstract |
 | `bufflehead_rsz.v` | final netlist, proved equal to the RTL |
 | `bufflehead_rsz_{SS,TT,FF}.lib` | timing model of each corner (estimate) |
 | `bufflehead_rsz_{SS,TT,FF}.spef` | parasitics of each corner |
-| `bufflehead_rsz_{func,shift}.sdc` | self-contained constraints of each mode |
-| `bufflehead_rsz_func_model.sdc` | port bounds a top sets around the model |
-| `power/*.rpt` | idle, half-load and sustained power |
+| `bufflehead_rsz_{func,shift}.sdc` | constraints of each mode, the block as top, not for a chip |
+| `bufflehead_rsz_func_model.sdc` | port bounds a chip sets around each model instance |
+| `power/*.rpt` | idle, half-load and sustained (`workload`) power |
 
 ## Tools
 
@@ -161,7 +170,7 @@ figure.
 | Item | Layout | Figure |
 | --- | --- | --- |
 | `floorplan-utilization` | compact | 70.9 % starting utilization against the requirements' 60 %, with the die capped at 30,000 um2 (run 83) |
-| `revision-insertion` | 1.475 GHz | mean `clk` insertion at SS 295.5 ps against at most 231.2 ps (run 74) |
+| `revision-insertion` | 1.475 GHz | registers' late mean `clk` arrival at SS 295.5 ps against at most 231.2 ps (run 74) |
 | `revision-spread` | 1.475 GHz | register arrival range 38.9 ps at SS and 23.3 ps at FF against 23.5 and 23.2 ps (run 74) |
 | `revision-power` | 1.475 GHz | sustained block power 44.400 mW against at most 43.233 mW (run 74) |
 | `grade-spread` | 1.6 GHz | register arrival range 35.3 ps at SS and 24.0 ps at FF against 28.4 and 18.9 ps (run 85) |
@@ -172,10 +181,12 @@ figure.
 | DR-67 | all | a request loaded on a stray beat keeps units awake until its frame arrives, power only, with no test |
 | DR-73 | 1.6 GHz | timing models read back at 625 ps only and not timed in a top at 678 ps |
 
-The SRAM cells of the GDS are empty, and the SRAM timing and power rest on the
-kit's typical-only views, so they are estimates (13.129 mW of the 1.475 GHz
-grade's sustained power, run 74). The flow reads the 1.6 GHz grade's
-shift-mode setup 6.2 ps below sign-off (run 85), with over 4.8 ns of slack.
+The GDS references the SRAM masters without layouts, which the kit lacks, and
+the SRAM timing and power rest on the kit's typical-only views, so they are
+estimates (13.129 mW of the 1.475 GHz grade's sustained power, run 74). The
+flow reads the 1.6 GHz grade's shift-mode setup 6.2 ps below sign-off (run
+85), with over 4.8 ns of slack. In shift mode `clk` and `pclk` must arrive in
+phase at the block's pins (Integration Notes, section 8).
 
 ## Where things are
 
