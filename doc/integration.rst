@@ -334,8 +334,8 @@ Uncertainty is 20 ps for setup and 8 ps for hold on both clocks. The block's
 own trees delay each clock from its pin to the registers by an insertion
 delay, which is the same in both modes. Each product's section gives it at
 each corner from the views as the mean arrival, the mean over the register
-clock pins (neither macros nor clock gates) of the arrival midway between
-early and late, with the 5 % derates. The reference register is the
+clock pins of the arrival midway between early and late, with the 5 %
+derates. The reference register is the
 register nearest that mean. The header of each constraint view names its
 clock pin for each clock and corner, with the early and late arrivals from
 which the port budgets count. Each macro is clocked through a macro gate,
@@ -500,8 +500,8 @@ netlist with its extracted parasitics, and for the four copies in the
 accelerator. Cells are the standard cells of the block, the spare cells
 among them. The bus is every cell on the paths from ``wbk_in_*`` to
 ``wbk_out_*``, the pass-through stages with their port, repair and hold
-buffers. Block power is cells and SRAMs without the bus, as the power
-targets count it, and the chip adds the bus to it. The SRAM figures rest on
+buffers. Block power is cells and SRAMs without the bus, which the power
+targets leave out, and the chip adds the bus to it. The SRAM figures rest on
 the kit's typical-only SRAM views, so the SRAM and block figures are
 estimates.
 
@@ -577,11 +577,7 @@ on the scan outputs at TT on the release 1.2 base).
 The ports bounded without clock latency (section 6) are compared for setup
 only, because they have no hold bound. The model is timed with the bounds
 of ``bufflehead_rsz_func_model.sdc``, and the check fails when either side
-finds no path from ``scan_in``, to ``scan_out`` or from the resets. ``make
-views`` times the model a second time with the bounds set through the pins
-of an instance, as a chip sets them (section 2), and holds that session to
-the flat timing in the same way, so a pin name that matches nothing fails
-it. Each
+finds no path from ``scan_in``, to ``scan_out`` or from the resets. Each
 bound is set from the register on the worst path of its port and clock. The
 model's insertion follows the clock slew at its pin but leaves out the delay
 of the cell that drives the pin, which the top times as clock latency and
@@ -598,6 +594,11 @@ every port and clock of the three corners read within 0.6 ps below and
 1.2 ps above it. The views of commit 705422e, on the database of release
 1.1's release run (run 22), gave these figures, and only the reset row of
 the model changed against run 21.
+
+``make views`` times the model a second time with the bounds set through the
+pins of an instance, as a chip sets them (section 2), and holds that session
+to the flat timing in the same way. A pin name that matches nothing
+therefore fails the check.
 
 The table gives the worst slacks in ps at SS (setup) and FF (hold) for the
 views of release 1.1's layout (run 21), built with commit 3ec3e0f, with the
