@@ -17,22 +17,22 @@ function, formats and budgets are given in the Bufflehead-RSZ Specification,
 and its ports and registers in the Bufflehead-RSZ Interface Specification.
 
 Four products are built from one RTL, and the table lists them with the
-section that describes each. The two speed grades share one outline,
+section that describes each and the release of the present final DEF. The two speed grades share one outline,
 262.224 x 133.38 um with a core of 257.904 x 129.06 um inside a margin of
 2.16 um, derived as the Bufflehead-RSZ Specification, section 15.2,
 describes. They also share one set of pins, so a chip takes either grade in
 one slot. The compact and wide derivatives have the 1.475 GHz grade's
 ports, clocks and port budgets in outlines of their own.
 
-======================  =======  ============  ===================  ========  =========  ============
-Product                 Section  Core clock    Outline (um)         Layout,   Sign-off   Final DEF
-                                                                    release   run        digest
-======================  =======  ============  ===================  ========  =========  ============
-1.475 GHz grade         15       678 ps        262.224 x 133.38     1.6       74         ``b88327e9``
-1.6 GHz grade           16       625 ps        262.224 x 133.38     1.7       85         ``04ada451``
-Compact derivative      17       678 ps        242.46 x 123.39      1.4       83         ``47dcff9b``
-Wide derivative         18       678 ps        298.998 x 151.74     1.5       84         ``7b0197f3``
-======================  =======  ============  ===================  ========  =========  ============
+======================  =======  ============  ===================  ===============  =========  ============
+Product                 Section  Core clock    Outline (um)         Release          Sign-off   Final DEF
+                                                                                     run        digest
+======================  =======  ============  ===================  ===============  =========  ============
+1.475 GHz grade         15       678 ps        262.224 x 133.38     1.6              74         ``b88327e9``
+1.6 GHz grade           16       625 ps        262.224 x 133.38     1.7              85         ``04ada451``
+Compact derivative      17       678 ps        242.46 x 123.39      1.7 (first 1.4)  83         ``47dcff9b``
+Wide derivative         18       678 ps        298.998 x 151.74     1.7 (first 1.5)  84         ``7b0197f3``
+======================  =======  ============  ===================  ===============  =========  ============
 
 The digests are the first eight hex digits of each final DEF's SHA-256,
 which ``runs/base_digest.sha256``, ``runs/g1600_digest.sha256``,
@@ -76,50 +76,146 @@ The netlist is copied only after the equivalence check has proved it equal
 to the RTL in functional mode. The GDS is written with the dates of its
 library and of every structure set to zero, so that it repeats byte for byte
 from one build to the next. No other view carries a date, a host name or a
-build path. The kit has one set of RC rules, so the three SPEF files are the
-same extraction under three names. The timing models and the SRAM power rest
-on the kit's typical-only SRAM views and are estimates (section 10).
+build path. The GDS references the SRAM masters ``fakeram_256x64`` (or
+``fakeram_256x128`` in the wide derivative) and ``fakeram7_64x256`` without
+defining them, because the kit has no layout of them, and the chip merges
+its SRAM layouts under those names. The kit has one set of RC rules, so the
+three SPEF files are the same extraction under three names. The timing
+models and the SRAM power rest on the kit's typical-only SRAM views and are
+estimates (section 10).
 
-The timing models cover the functional mode only. Each holds the arcs and
-the setup and hold checks of every port against ``clk`` or ``pclk``, with
-the block's clock insertion inside the arcs. The arcs are nominal, so the
-chip must apply the block's derates to the model (5 % early and late, as in
-the constraints). The models were written from constraints without a driving
-cell, and the chip's own driver of ``clk`` and ``pclk`` is timed at the top.
+A chip reads neither ``bufflehead_rsz_func.sdc`` nor
+``bufflehead_rsz_shift.sdc``. Each times the block as the top design on its
+own ports, for the block's read-back and for a team that times the block
+alone. The chip writes its own constraints from the port budgets of section
+6 and of the product's section (15.2 or 16.2), with its own clocks and
+uncertainty, the block's derates on the model and ``scan_en`` and
+``scan_mode`` held at 0 in functional mode.
+
+The chip reads ``bufflehead_rsz_func_model.sdc`` once for each instance of
+the block in each corner's session. ``block_corner`` is set to the corner,
+``block_instance`` to the instance path and ``block_clocks`` to the chip
+clock at each clock pin of the block (by default ``{clk clk pclk pclk}``).
+The file then sets the bounds of ``rst_n``, ``presetn``, ``scan_in`` and
+``scan_out`` through the instance's pins, and the chip must not also bound
+those pins from its own ports. For the instance ``u_rsz0`` with the chip
+clocks ``core_clk`` and ``apb_clk`` at its clock pins, at SS:
+
+.. code-block:: tcl
+
+   set block_corner   SS
+   set block_instance u_rsz0
+   set block_clocks   {clk core_clk pclk apb_clk}
+   read_sdc bufflehead_rsz_func_model.sdc
+
+Without ``block_instance`` the file sets the bounds on ports of the same
+names, as in the block's own small top, which reads it after
+``bufflehead_rsz_func.sdc``. The headers of the model file and of the
+Liberty models describe that order.
+
+The timing models cover the functional mode only. Each holds the arcs of the
+interface and scan ports, with setup and hold checks on the inputs, against
+``clk`` or ``pclk``, and the block's clock insertion inside the arcs.
+``rst_n`` and ``presetn`` have a setup check against each clock, which
+stands for recovery, and no hold, recovery or removal check. ``scan_en`` and
+``scan_mode`` have no arc, nor have the input bits that the block ignores
+(bits 31:24 of each pixel slot of ``pix_tdata``, and ``apb_pwdata[31:3]``).
+No signal pin has a related power or ground pin. The arcs are nominal, so
+the chip must apply the block's derates to the model (5 % early and late, as
+in the constraints). The models were written from constraints without a
+driving cell, and the chip's own driver of ``clk`` and ``pclk`` is timed at
+the top. The area of a model is that of the netlist's cells and macros and
+not the outline (``SIZE`` in the abstract), for example 20,939 um2 against
+34,975 um2 in the 1.6 GHz grade (run 85).
 
 A model holds no timing exception. The header comment of each Liberty file
 lists the exceptions of the functional constraints. The clock crossing
 bounds between ``clk`` and ``pclk`` lie inside the block and were closed
 there. The bounds on ``scan_in``, ``scan_out``, ``rst_n`` and ``presetn``
 (section 6) ignore clock latency, while the model keeps the block's clock
-insertion inside its arcs and checks. A top that times the model must
-therefore read ``bufflehead_rsz_func_model.sdc`` after
-``bufflehead_rsz_func.sdc``. It sets each bound again from the port to the
-capturing clock, less the insertion at the capturing register, or from the
-launching clock to the port, plus the insertion at the launching register.
-The insertion is that of the worst path of each port and clock. Outputs take
-it at an ideal clock edge and inputs with the driving cell of the
-constraints, so that the bounds are pessimistic (section 11). The file is not
-read when the netlist is timed in place of the model.
+insertion inside its arcs and checks. The model file therefore sets each
+bound again from the pin to the capturing clock, less the insertion at the
+capturing register, or from the launching clock to the pin, plus the
+insertion at the launching register. The insertion is that of the worst path
+of each port and clock. Outputs take it at an ideal clock edge and inputs
+with the driving cell of the constraints, so that the bounds are
+pessimistic (section 11). The file is not read when the netlist is timed in
+place of the model.
 
-The constraint files read without the sign-off installation and source no
-other file. Each must be read once for each corner, with the Tcl variable
+The two constraint files read without the sign-off installation and source
+no other file. Each must be read once for each corner, with the Tcl variable
 ``block_corner`` set to ``SS``, ``TT`` or ``FF`` beforehand, because the port
-delays include that corner's clock arrival (section 5).
+delays include that corner's clock arrival (section 5). The header of each
+names the constraints of record (for example ``constraints/func_1600.sdc``
+in the 1.6 GHz grade's functional mode), the mean arrival of each clock at
+each corner, and the clock pin of each clock's reference register with its
+early and late arrival.
+
+Every view gives times in ps and capacitances in fF. The SDC views state
+these units in their title line and carry no ``set_units``. A timer takes
+the units of SDC from the first library that it reads, so a chip reads them
+after a library in ps and fF, such as the kit's cell Liberty, or converts
+them. The kit's SRAM Liberty is in ns and must not be read first.
+
+The SDC views are Tcl, that is SDC commands with Tcl control (``if``,
+``dict``, ``lassign``, ``error``). They set the global variables
+``arrival``, ``clk_early``, ``clk_late``, ``pclk_early`` and ``pclk_late``,
+and the model file also ``bounded_inputs``, ``bounded_outputs``, ``port``,
+``clock``, ``bound``, ``insertion``, ``chip_clock``, ``block_instance`` and
+``block_clocks``. They need a timer that reads SDC as Tcl, and a chip script
+must not rely on its own variables of these names across a read.
+
+The views name the kit's views below and hold none of them apart from the
+cell layouts in the GDS. The netlist uses ASAP7 7.5-track cells of three
+threshold flavours, whose names end in ``_L`` (LVT), ``_R`` (RVT) and
+``_SL`` (SLVT).
+
+==============  ===================================================  ==========================
+Kit view        Library names                                        Referenced by
+==============  ===================================================  ==========================
+Technology LEF  ``asap7_tech_1x_201209``                             abstract
+Cell LEF        ``asap7sc7p5t_28_L_1x_220121a``, and the same with   netlist
+                ``_R_`` and ``_SL_``
+Cell Liberty    ``asap7sc7p5t_GROUP_VT_CORNER_nldm_DATE``, with      netlist, constraints
+                GROUP AO, INVBUF, OA, SIMPLE and SEQ, VT LVT, RVT
+                and SLVT, CORNER SS, TT and FF, and DATE 211120
+                (220122 for INVBUF, 220123 for SEQ)
+Cell GDS        ``asap7sc7p5t_28_L_220121a``, and the same with      GDS, merged into it
+                ``_R_`` and ``_SL_``
+SRAM LEF        ``fakeram_256x64`` (``fakeram_256x128`` in the wide  netlist, GDS
+                derivative) and ``fakeram7_64x256``
+SRAM Liberty    the same names, one typical view for every corner    netlist, constraints
+==============  ===================================================  ==========================
+
+Each Liberty library is named as its file without the extension, and each
+SRAM library as its master. The constraint views set the 10 % SRAM derate on
+library cells named by library and cell (``fakeram7_64x256/fakeram7_64x256``),
+so a session that loads an SRAM Liberty under another library name loses
+that derate with a warning only.
 
 2.1 Manifests
 -------------
 
-Each layout's views are listed in a committed manifest, which gives every
-view's size and SHA-256 with the commit, the final DEF's digest and the run
-that wrote them. The manifests are ``runs/views_1475.manifest``,
-``runs/views_1600.manifest``, ``runs/views_compact.manifest`` and
-``runs/views_wide.manifest``. ``make GRADE=<grade> views-check`` removes the
-product's views, builds them again from its final database and compares
-them with its manifest. It fails on a view that differs, is missing or is
-not listed, and on a view that holds a path or the host name of the
+Each layout's views are listed in a manifest, committed with the release
+run that wrote them, which gives every view's size and SHA-256 with the
+commit, the final DEF's digest and the run. The manifests are
+``runs/views_1475.manifest``, ``runs/views_1600.manifest``,
+``runs/views_compact.manifest`` and ``runs/views_wide.manifest``.
+
+Delivered views are checked against the manifest without the layout. The
+command below compares every file of a views folder with the manifest, fails
+on a view that differs, is missing or is not listed, and reports that the
+final DEF was not compared.
+
+.. code-block:: text
+
+   python3 scripts/view_manifest.py check --views DIR --manifest runs/views_GRADE.manifest
+
+``make GRADE=<grade> views-check`` removes the product's views, builds them
+again from its final database and compares them with its manifest and the
+final DEF. It also fails on a view that holds a path or the host name of the
 machine that built it. A chip team that builds the views from a checkout of
-the release can thus show that it holds the bytes that the manifest's run
+the release can thus show that it holds the bytes that the release run
 wrote. The four products are checked as follows.
 
 .. code-block:: text
@@ -128,6 +224,9 @@ wrote. The four products are checked as follows.
    make GRADE=1600 views-check
    make GRADE=compact views-check
    make GRADE=wide views-check
+
+A manifest covers the views alone. It does not list the kit views that they
+need (section 2) or the versions of the tools that wrote them.
 
 3 Pins
 ======
@@ -185,12 +284,13 @@ strap every M8 pin from M9. The abstract check did so with M9 straps of
 1.6 um at a 21.6 um pitch, which placed 12 vias on each of the twelve M8
 straps of the grades.
 
-Static IR drops of the levels add. The block takes 3 % of the supply on
-each rail (18.9 mV at the 0.63 V slow corner), measured from its M8 pins,
-so the chip's drop from its bumps to those pins must stay within the chip's
-total budget less 3 %. The sign-off command measures the drop inside the
-block with each macro at the power given below, and each product's section
-gives the figures of its sign-off run.
+Static IR drops of the levels add. The sign-off command measures the
+static drop inside the block from its M8 pins, with each macro at the power
+given below, and states it as a share of 0.70 V, the supply of its analysis.
+Its limit of 3 % is therefore 21.0 mV on each rail. At the slow corner's
+0.63 V the same drop is about 1 % (the 6.24 mV of run 74 is 0.89 % of
+0.70 V and 0.99 % of 0.63 V). Each product's section gives the drop of its
+sign-off run in mV and per cent, and the table gives the macro powers.
 
 ====================  ==========  ==========  ===========
 Product               256x64      64x256      256x128
@@ -201,40 +301,65 @@ Compact derivative    1.2 mW      1.5 mW      none
 Wide derivative       none        1.5 mW      2.4 mW
 ====================  ==========  ==========  ===========
 
+These macro powers are the requirements' (1.2 mW per 256x64 and 1.5 mW per
+64x256 macro), scaled with the clock in the 1.6 GHz grade and with the bits
+of each access in the wide derivative (Bufflehead-RSZ Specification,
+sections 17.2 and 19.3), and not the measured ones. The 1.6 GHz
+grade's power report gives 1.72 to 1.74 mW per line-buffer bank and 0.13 mW
+per descriptor macro in the sustained window at TT (run 85), 14.11 mW for
+the ten macros against the 13.74 mW taken here.
+
+The block's share of the chip's static drop is its measured drop, at most
+6.73 mV on VDD and 5.88 mV on VSS over the four products (the compact
+derivative, run 83), and the chip keeps the rest of its total for its own
+grid from the bumps to the M8 pins. A slot that can take more than one
+product takes the largest drop of those products.
+
 5 Clocks
 ========
 
 The block needs the clocks below. The clock gates are inside the block, so
 ``clk`` is delivered ungated.
 
-========  ===========================================  ============================
+========  ===========================================  ==============================
 Clock     Functional mode                              Shift mode
-========  ===========================================  ============================
+========  ===========================================  ==============================
 ``clk``   678 ps (1.475 GHz), 625 ps (1.6 GHz) in the  10 ns
           1.6 GHz grade
-``pclk``  10 ns, asynchronous to ``clk``               10 ns, in phase with ``clk``
-========  ===========================================  ============================
+``pclk``  10 ns, asynchronous to ``clk``               10 ns, in phase with ``clk`` at
+                                                       the block's pins (section 8)
+========  ===========================================  ==============================
 
 Uncertainty is 20 ps for setup and 8 ps for hold on both clocks. The block's
 own trees delay each clock from its pin to the registers by an insertion
 delay, which is the same in both modes. Each product's section gives it at
-each corner from the views. The mean is taken over the register clock pins,
-midway between early and late arrival. The reference register is the
-register nearest that mean, whose early and late arrivals the constraint
-files use. Each macro is clocked through a macro gate, which passes an edge
-only in a cycle that accesses the macro.
+each corner from the views as the mean arrival, the mean over the register
+clock pins of the arrival midway between early and late, with the 5 %
+derates. The reference register is the
+register nearest that mean. The header of each constraint view names its
+clock pin for each clock and corner, with the early and late arrivals from
+which the port budgets count. Each macro is clocked through a macro gate,
+which passes an edge only in a cycle that accesses the macro.
 
-Every port budget counts from the clock edge at the block's registers, not
-at its clock pin. The chip's tree must therefore deliver ``clk`` and
-``pclk`` to the block's pins earlier than to the neighbouring registers by
-the insertion delay of the corner, so that both sides are clocked together.
-Any skew that remains comes off the budgets: a neighbour register clocked
-10 ps late shortens the input budget by 10 ps and lengthens the output
-budget by 10 ps. The mean insertion of ``clk`` is 100 to 118 ps longer at SS
-than at FF in every product, so a chip tree balanced at one corner must be
-checked at the others. Every product has a tree of its own, and a chip that
-can take more than one product in a slot must balance its tree for the
-product that it takes.
+The flow's clock report and the revision targets use other figures, the
+registers' late mean at SS and early mean at FF, which are the means of the
+late and of the early arrival over the ``clk`` register pins. With the 5 %
+late derate on the whole insertion, the late mean at SS is about 21 ps above
+the mean arrival (295.5 against 274.6 ps on run 74, 292.5 against 271.6 ps on
+run 85). A chip balances its tree to the mean arrival.
+
+In functional mode every port budget counts from the clock edge at the
+block's registers, not at its clock pin. The chip's tree must therefore
+deliver ``clk`` and ``pclk`` to the block's pins earlier than to the
+neighbouring registers by each clock's mean arrival at the corner, so that
+both sides are clocked together. Any skew that remains comes off the
+budgets: a neighbour register clocked 10 ps late shortens the input budget
+by 10 ps and lengthens the output budget by 10 ps. The mean arrival of
+``clk`` is 100 to 118 ps longer at SS than at FF in every product, so a chip
+tree balanced at one corner must be checked at the others. Every product has
+a tree of its own, and a chip that can take more than one product in a slot
+must balance its tree for the product that it takes. In shift mode the chip
+delivers both clocks in phase at the block's pins instead (section 8).
 
 6 Port budgets
 ==============
@@ -263,7 +388,8 @@ In functional mode ``scan_en`` and ``scan_mode`` are held at 0, and
 paths inside the block are bounded to one core period without clock
 latency, as for asynchronous pins. Through a timing model these bounds are
 set by the file of section 2. In shift mode every port has a budget of 4 ns
-on its own clock, with a minimum of 0 ps.
+with a minimum of 0 ps, on ``pclk`` for the APB ports and on ``clk`` for
+all others, the scan ports and resets included.
 
 7 Resets
 ========
@@ -320,12 +446,28 @@ capture     0            1              resets taken directly from ``rst_n`` and
 The chains hold 503 or 504 flops each in both speed grades and the compact
 derivative, and 533 or 534 in the wide derivative (runs 74, 85, 83 and 84).
 The scan shift simulation of each sign-off run shifted every chain end to
-end. In shift mode both clocks run at 10 ns in phase. A chain that passes
-from the ``pclk`` domain to the ``clk`` domain does so through a lockup
-latch. The eight reset synchronizer flops are not on any chain. The SRAM
-macros have no built-in test, and scan does not cover their contents. In the
-RTL ``scan_out`` is tied to 0, and the chains exist only in the netlist of
-the layout.
+end. A chain that passes from the ``pclk`` domain to the ``clk`` domain does
+so through a lockup latch. The eight reset synchronizer flops are not on any
+chain. The SRAM macros have no built-in test, and scan does not cover their
+contents. In the RTL ``scan_out`` is tied to 0, and the chains exist only in
+the netlist of the layout.
+
+In shift mode both clocks run at 10 ns, and the chip must deliver them in
+phase at the block's pins. The advance of each pin by its own mean arrival
+(section 5) is the rule of the functional mode only. The shift constraints
+create both clocks with one waveform and count the budgets of every
+``scan_in`` and ``scan_out`` bit and of both resets from the ``clk``
+reference register. Chains 1 to 8 start on ``pclk`` registers, and with the
+pins in phase the ``pclk`` reference register is clocked 107.7 ps before the
+``clk`` one at FF (49.5 against 157.2 ps early arrival, run 85). The hold of
+``scan_in[1]`` to ``scan_in[8]`` rests on that offset. A chip that advances
+each pin by its own insertion in shift mode reads their hold at -2.4 to
+-11.8 ps at FF, as run 85's netlist and SPEF gave when timed flat under the
+shift view with these bits counted from the ``pclk`` reference register.
+Such a chip must retime those eight bits to the ``pclk`` reference.
+``rst_n`` and ``presetn`` are static during shift, so their hold needs no
+check in that mode. The shift constraints of release 1.8 keep the ``clk``
+reference for these bits.
 
 9 Pass-through bus
 ==================
@@ -356,16 +498,51 @@ Each product's section gives the power of one block in each activity
 window at TT, from the gate-level runs of the testbench on the routed
 netlist with its extracted parasitics, and for the four copies in the
 accelerator. Cells are the standard cells of the block, the spare cells
-among them. The bus column is every cell on the paths from ``wbk_in_*`` to
+among them. The bus is every cell on the paths from ``wbk_in_*`` to
 ``wbk_out_*``, the pass-through stages with their port, repair and hold
-buffers. Block power is cells and SRAMs. The SRAM figures rest on the kit's
-typical-only SRAM views and are estimates.
+buffers. Block power is cells and SRAMs without the bus, which the power
+targets leave out, and the chip adds the bus to it. The SRAM figures rest on
+the kit's typical-only SRAM views, so the SRAM and block figures are
+estimates.
+
+Each window is the span that the testbench prints in its RTL run at the
+product's clock period, and the gate-level run traces the same span. The
+table gives the windows in ns, with their length in parentheses (runs 74,
+83 and 84 at 678 ps, run 85 at 625 ps).
+
+==========  ==========================  ==========================
+Window      678 ps (1.475 GHz grade     625 ps (1.6 GHz grade)
+            and derivatives)
+==========  ==========================  ==========================
+Idle        118 to 2,999 (2,881)        117 to 2,759 (2,642)
+Half load   111 to 66,806 (66,695)      110 to 61,690 (61,580)
+Sustained   105 to 33,539 (33,434)      104 to 30,974 (30,870)
+==========  ==========================  ==========================
 
 No macro is clocked without an access, so each SRAM draws its leakage alone
-at idle. The power by unit and by class of each window, and of each SRAM
-split into leakage, clock pin and access, is in ``power/*.rpt``. The chip's
-power budget assumes that the four copies are idle most of the time. The
-sustained figure bounds the case in which all four run at once.
+at idle. The chip's power budget assumes that the four copies are idle most
+of the time. The sustained figure bounds the case in which all four run at
+once. The reports of the views folder are listed below. None states its
+window, clock period or corner.
+
+================================================  ===============================================
+Report                                            Contents
+================================================  ===============================================
+``idle.rpt``, ``halfload.rpt``, ``workload.rpt``  ``cells_mw``, ``bus_mw`` and ``macros_mw`` of
+                                                  one window, and ``total_mw``, their sum
+``*_breakdown.rpt``                               block power of one window by unit and class
+``macros.rpt``                                    leakage, clock-pin and access power of each
+                                                  SRAM in each window
+``summary.rpt``                                   block power of each window, the two ratios of
+                                                  cell power, power by unit and class, and the
+                                                  baseline lines
+================================================  ===============================================
+
+``workload.rpt`` holds the sustained window. Block power is ``total_mw``
+less ``bus_mw``. The baseline lines of ``summary.rpt``
+(``idle_block_baseline_mw``, ``sustained_block_baseline_mw`` and the shares
+taken from them) compare every product with release 1.0's block of the
+1.475 GHz grade, 10.256 mW idle and 52.650 mW sustained.
 
 11 Read-back of the views
 =========================
@@ -417,6 +594,11 @@ every port and clock of the three corners read within 0.6 ps below and
 1.2 ps above it. The views of commit 705422e, on the database of release
 1.1's release run (run 22), gave these figures, and only the reset row of
 the model changed against run 21.
+
+``make views`` times the model a second time with the bounds set through the
+pins of an instance, as a chip sets them (section 2), and holds that session
+to the flat timing in the same way. A pin name that matches nothing
+therefore fails the check.
 
 The table gives the worst slacks in ps at SS (setup) and FF (hold) for the
 views of release 1.1's layout (run 21), built with commit 3ec3e0f, with the
@@ -470,8 +652,9 @@ The check fails on a routing violation, an unrouted net or an open.
 
 The following was not run or cannot be judged from the views:
 
-* The GDS holds the SRAM macros as empty cells, because the kit has no
-  layout of them. DRC and LVS of the block cover the standard cells only.
+* The GDS references the SRAM masters without defining them, because the
+  kit has no layout of them. DRC and LVS of the block cover the standard
+  cells only.
 * The SPEF comes from the router's extraction with the kit's RC rules. It
   has not been compared with another extractor.
 * The abstract was routed against but not compared with the GDS, shape by
@@ -491,8 +674,9 @@ The following was not run or cannot be judged from the views:
 * The slacks in section 11 come from sessions of one corner each. The
   sign-off run of run 21 read functional setup at SS as +20.1 ps and hold at
   FF as +9.5 ps, against +18.5 and +10.0 ps there.
-* The 1.6 GHz grade's timing models were not timed in a top at 678 ps
-  (section 16.6).
+* The 1.6 GHz grade's timing models are timed at 678 ps only in the small
+  top of ``make GRADE=1600 chip-timing``, without a chip's tree (section
+  16.6).
 * The derivatives' clock insertion was not measured again after release 1.7
   moved their final DEFs (sections 17.4 and 18.5), and the compact
   derivative's views of run 83 were not compared with those of release 1.4.
@@ -555,8 +739,9 @@ DEF has the digest of ``runs/base_digest.sha256``. ``make signoff`` from a
 clean checkout of commit 50b0ed2 (run 74) rebuilt it to that digest and
 gave SIGNOFF PASS, and every project check passed. The figures of this
 section are run 74's unless another run is named. ``make views`` writes the
-grade's views into ``build/views``, and ``runs/views_1475.manifest`` lists
-them (section 2.1).
+grade's views into ``build/views``. The hand-off views are those that the
+release run wrote on release 1.8's commit, which
+``runs/views_1475.manifest`` lists (section 2.1).
 
 Since release 1.7 the timing sessions of the flow and the views read the
 constraints after the extracted parasitics, so that the ports' reference
@@ -565,7 +750,10 @@ Specification, section 21.2). The final DEF and the sign-off did not move.
 ``make views`` on release 1.7's code wrote Liberty models, LEF, netlist,
 SPEF, model constraints and power reports equal to release 1.6's byte for
 byte. The integration constraints of both modes differ from release 1.6's
-in the reference register's arrival alone (section 15.3).
+in the reference register's arrival alone (section 15.3). Release 1.8's code
+also names the constraints of record and the reference registers in the
+headers of the constraint views, and lets the model bounds be set through
+an instance's pins (section 2).
 
 A chip that took release 1.2 takes this layout in the same slot. ``make
 compare-lef`` found the outline, all 1,654 pins with their positions,
@@ -596,9 +784,9 @@ APB           pclk   4 ns
 
 The table gives the grade's clock insertion in both modes. The means come
 from the views of run 74. The reference register's arrivals are those of
-the integration constraints that ``make views`` writes on release 1.7's
+the integration constraints that ``make views`` writes since release 1.7's
 code (Run record: release 1.7, section 6), which picks the register after
-the parasitics.
+the parasitics. The hand-off views of release 1.8 pick it in the same way.
 
 =========  =========  ==================  =========  ==================
 Corner     ``clk``    ``clk`` reference   ``pclk``   ``pclk`` reference
@@ -610,8 +798,8 @@ FF         168.8      156.8 / 180.7       58.2       54.2 / 62.1
 =========  =========  ==================  =========  ==================
 
 Release 1.6's views (run 74) picked the reference register before the
-parasitics, and gave the arrivals in the table below, in ps. The new pick
-is up to 6 ps later at SS.
+parasitics, and gave the arrivals in the table below, in ps. They are not
+handed over. The new pick is up to 6 ps later at SS.
 
 =======  ==========================  ==========================
 Corner   ``clk`` reference,          ``pclk`` reference,
@@ -624,9 +812,9 @@ FF       156.6 / 181.6               53.7 / 61.5
 
 The SRAM clock pins sit on the same tree, one buffer ahead of the
 registers, so that their inputs need less hold. The table gives each macro's
-late arrival at SS and early arrival at FF against the registers' mean
-(295.4 ps and 156.6 ps), from the flow's final report of run 71, whose DEF
-run 74 rebuilt.
+late arrival at SS and early arrival at FF against the registers' late mean
+at SS and early mean at FF (295.4 ps and 156.6 ps, section 5), from the
+flow's final report of run 71, whose DEF run 74 rebuilt.
 
 ======================================  ==============  ==============
 Macros                                  SS late (ps)    FF early (ps)
@@ -669,7 +857,8 @@ Setup, shift                    +4,823.9 ps         n/r
 Hold, func and shift            +6.4 ps             +8.8 ps
 Hold at SS and TT               +23.0 / +13.3 ps    n/r
 Port skew at the registers      14.2 ps             n/r
-Static IR drop, VDD / VSS       0.89 / 0.70 %       1.08 / 0.71 %
+Static IR drop, VDD / VSS       6.24 / 4.93 mV      n/r
+Same, % of 0.70 V               0.89 / 0.70 %       1.08 / 0.71 %
 Placed standard cells           77,719              78,651
 Standard-cell area              12,345 um2          12,393 um2
 Macro area                      8,730 um2           8,730 um2
@@ -677,24 +866,26 @@ Delay cells                     3,661               5,282
 SLVT cells                      7.9 %               10.2 %
 ==============================  ==================  ==================
 
-n/r: not recorded. The static drop of run 74 is 6.24 mV on VDD and 4.93 mV
-on VSS. The placed cells include the 952 spare cells. The port skew at the
-registers is the sign-off command's (Run record: release 1.7, section 5).
+n/r: not recorded. The placed cells include the 952 spare cells. The port
+skew at the registers is the sign-off command's (Run record: release 1.7,
+section 5).
 
 15.5 Power
 ----------
 
-The table gives the power of run 74's routed netlist in each window, with
-the four copies and the cells' share of their full-load power.
+The table gives the power of run 74's routed netlist in each window of
+section 10, with the four copies and the cells' share of their full-load
+power.
 
-=========  ==============  ========  ======  ==========  ========  ===========  ===========  ==============
-Activity   Window (ns)     Cells     Bus     SRAMs       Block     Block, four  With bus,    Cells against
-                           (mW)      (mW)    (mW, est.)  (mW)      copies (mW)  four (mW)    full load
-=========  ==============  ========  ======  ==========  ========  ===========  ===========  ==============
-Idle       118 to 2,999    1.06      0.90    1.29        2.35      9.4          13.0         3.4 %
-Half load  111 to 66,806   16.35     7.57    7.23        23.57     94.3         124.6        52.3 %
-Sustained  105 to 33,539   31.27     7.57    13.13       44.40     177.6        207.9        100 %
-=========  ==============  ========  ======  ==========  ========  ===========  ===========  ==============
+=========  ========  ======  ==========  ==========  ============  ============  ==============
+Activity   Cells     Bus     SRAMs       Block       Block, four   With bus,     Cells against
+           (mW)      (mW)    (mW, est.)  (mW, est.)  copies (mW,   four (mW,     full load
+                                                     est.)         est.)
+=========  ========  ======  ==========  ==========  ============  ============  ==============
+Idle       1.06      0.90    1.29        2.35        9.4           13.0          3.4 %
+Half load  16.35     7.57    7.23        23.57       94.3          124.6         52.3 %
+Sustained  31.27     7.57    13.13       44.40       177.6         207.9         100 %
+=========  ========  ======  ==========  ==========  ============  ============  ==============
 
 The block draws 2.347 mW idle and 44.400 mW sustained. The idle ratio meets
 its limit of 15 % and the half-load ratio its limit of 60 %. The tree draws
@@ -721,8 +912,9 @@ pin positions, and closed at 625 ps at SS. Its final DEF has the digest of
 commit 3458ccd (run 85) rebuilt it to that digest and gave SIGNOFF PASS, and
 every project check passed. The figures of this section are run 85's unless
 another run is named. ``make GRADE=1600 views`` writes the grade's views
-into ``build/g1600/views`` and reads them back as in section 11, and
-``runs/views_1600.manifest`` lists them (section 2.1).
+into ``build/g1600/views`` and reads them back as in section 11. The
+hand-off views are those that the release run wrote on release 1.8's
+commit, which ``runs/views_1600.manifest`` lists (section 2.1).
 
 The grade has the function, macros, outline, pins, pin order, layers and pin
 shapes of the 1.475 GHz grade, so a chip takes either grade in one slot.
@@ -777,13 +969,14 @@ TT         205.9      190.5 / 221.3       64.4       59.4 / 69.4
 FF         170.0      157.2 / 182.7       53.4       49.5 / 57.3
 =========  =========  ==================  =========  ==================
 
-The mean ``clk`` insertion is within 3 ps of the 1.475 GHz grade's at every
+The mean arrival of ``clk`` is within 3 ps of the 1.475 GHz grade's at every
 corner, and ``pclk`` arrives about 12 ps earlier at SS and 5 ps earlier at
 FF. The SRAM clock pins stay on the register tree. Bus stage 1 is clocked
-16.9 ps before the register mean at SS and 3.7 ps before it at FF, so that
-the bus entry's hold is met with one delay cell a bit, and stage 2 within
-5 ps of the mean (revision targets of run 85). Both stay within 31.25 ps of
-the mean, as the sign-off command holds registers on port paths.
+16.9 ps before the registers' late mean at SS and 3.7 ps before their early
+mean at FF, so that the bus entry's hold is met with one delay cell a bit,
+and stage 2 within 5 ps of those means (revision targets of run 85). Both
+stay within 31.25 ps of them, as the sign-off command holds registers on
+port paths.
 
 Release 1.3's tree of the grade was longer. The table gives the insertion
 of release 1.3's views (run 35, the layout of its release run 38), in ps. A
@@ -808,30 +1001,34 @@ beside the 1.475 GHz grade's (run 74) and release 1.3's layout of the grade,
 release run 38 (Bufflehead-RSZ Release Notes, section 6). Setup is at SS
 and hold at FF. Power is per block at TT, in the same windows and bus scope.
 
-==============================  =============  =============  =============
-Figure                          Run 85         1.475 GHz,     Release 1.3,
-                                               run 74         run 38
-==============================  =============  =============  =============
-Die area                        34,975 um2     34,975 um2     34,975 um2
-Setup, func                     +17.9 ps       +19.6 ps       +5.3 ps
-Setup, shift                    +4,839.0 ps    +4,823.9 ps    n/r
-Hold, func and shift            +7.9 ps        +6.4 ps        +8.3 ps
-Port skew at the registers      19.7 ps        14.2 ps        n/r
-Static IR drop, VDD / VSS       0.93 / 0.70 %  0.89 / 0.70 %  0.90 / 0.74 %
-Idle block power                2.585 mW       2.347 mW       2.702 mW
-Sustained block power           48.126 mW      44.400 mW      48.110 mW
-Sustained, four copies          192.5 mW       177.6 mW       192.4 mW
-Idle / full-load cell power     3.8 %          3.4 %          4.2 %
-Half-load / full-load           52.5 %         52.3 %         52.7 %
-Placed standard cells           77,600         77,719         79,963
-Standard-cell area              12,401 um2     12,345 um2     12,511 um2
-Delay cells                     3,505          3,661          5,968
-SLVT cells                      12.6 %         7.9 %          17.3 %
-==============================  =============  =============  =============
+==============================  ==============  ==============  ==============
+Figure                          Run 85          1.475 GHz,      Release 1.3,
+                                                run 74          run 38
+==============================  ==============  ==============  ==============
+Die area                        34,975 um2      34,975 um2      34,975 um2
+Setup, func                     +17.9 ps        +19.6 ps        +5.3 ps
+Setup, shift                    +4,839.0 ps     +4,823.9 ps     n/r
+Hold, func and shift            +7.9 ps         +6.4 ps         +8.3 ps
+Port skew at the registers      19.7 ps         14.2 ps         n/r
+Static IR drop, VDD / VSS       6.51 / 4.91 mV  6.24 / 4.93 mV  n/r
+Same, % of 0.70 V               0.93 / 0.70 %   0.89 / 0.70 %   0.90 / 0.74 %
+Idle block power, est.          2.585 mW        2.347 mW        2.702 mW
+Sustained block power, est.     48.126 mW       44.400 mW       48.110 mW
+Sustained, four copies, est.    192.5 mW        177.6 mW        192.4 mW
+Bus stages, idle                0.938 mW        0.90 mW         0.952 mW
+Bus stages, sustained           8.176 mW        7.57 mW         8.085 mW
+With bus, four copies, est.     225.2 mW        207.9 mW        224.8 mW
+Idle / full-load cell power     3.8 %           3.4 %           4.2 %
+Half-load / full-load           52.5 %          52.3 %          52.7 %
+Placed standard cells           77,600          77,719          79,963
+Standard-cell area              12,401 um2      12,345 um2      12,511 um2
+Delay cells                     3,505           3,661           5,968
+SLVT cells                      12.6 %          7.9 %           17.3 %
+==============================  ==============  ==============  ==============
 
 n/r: not recorded. The placed cells include the 952 spare cells. Four
 engines of this grade at full load draw 14.9 mW more than four of the
-1.475 GHz grade. The tree draws 0.868 mW of the idle and 8.417 mW of the
+1.475 GHz grade, and 17.3 mW more with the bus. The tree draws 0.868 mW of the idle and 8.417 mW of the
 sustained block power, and the SRAMs 14.113 mW of the sustained, an
 estimate. The SRAM figures rest on the kit's typical-only views.
 
@@ -859,11 +1056,33 @@ A chip clocked at 1.6 GHz must take the 1.6 GHz grade. A chip clocked at
 1.475 GHz may take either grade. Every internal port budget of the 1.6 GHz
 grade is shorter than the 1.475 GHz grade's, so the faster grade meets the
 1.475 GHz external budgets of section 15.2 as well, with the same 0 ps
-minimum. Such a chip times the block with the 1.6 GHz models and its own
-678 ps period, which leaves every internal port budget of section 16.2 with
-53 ps more than at 625 ps (DR-73). It must balance its tree for the grade
-that it takes (section 16.3). The 1.6 GHz models have not been timed in a
-top at 678 ps.
+minimum. Such a chip times the grade under its own constraints at 678 ps
+with the 1.475 GHz budgets, and with the model bounds at 678 ps. It must
+balance its tree for the grade that it takes (section 16.3).
+
+``make GRADE=1600 chip-timing`` writes such constraints from
+``constraints/func.sdc`` (678 ps and the 1.475 GHz budgets), with their
+model bounds, into ``build/g1600/chip_timing``. It times the layout flat and
+its models in the small top under them, and writes the worst slack of each
+interface beside that at 625 ps into ``build/g1600/chip_timing.txt``. These
+constraints are not among the views, and no manifest lists them.
+
+Against 625 ps with the grade's own budgets, the block's share of each
+budget grows by the period difference of 53 ps less the larger external
+delay. The table gives the share in ps.
+
+=============  ========================  ========================  ====
+Interface      625 ps, 1.6 GHz budgets   678 ps, 1.475 GHz         Gain
+                                         budgets
+=============  ========================  ========================  ====
+Pixel in       376 (625 - 249)           408 (678 - 270)           32
+Tensor out     343 (625 - 282)           373 (678 - 305)           30
+Descriptors    403 (625 - 222)           438 (678 - 240)           35
+Bus            283 (625 - 342)           308 (678 - 370)           25
+=============  ========================  ========================  ====
+
+The Run record of release 1.8 gives the slack of each interface from this
+target (DR-73).
 
 17 Compact derivative
 =====================
@@ -882,8 +1101,9 @@ signoff-compact`` from a clean checkout of commit 4577f74 (run 83) rebuilt
 it to the digest of ``runs/compact_digest.sha256`` and gave SIGNOFF PASS,
 and every project check passed. The figures of this section are run 83's
 unless another run is named. ``make GRADE=compact views`` writes its views
-into ``build/compact/views`` and reads them back as in section 11, and
-``runs/views_compact.manifest`` lists them (section 2.1).
+into ``build/compact/views`` and reads them back as in section 11. The
+hand-off views are those that the release run wrote on release 1.8's
+commit, which ``runs/views_compact.manifest`` lists (section 2.1).
 
 The derivative is not a drop-in replacement for either grade. Its outline is
 smaller, its pins stand at other positions in the same order along each
@@ -944,7 +1164,7 @@ TT         212.0      195.0 / 225.7       64.5       59.4 / 69.2
 FF         173.9      166.9 / 192.8       53.2       49.2 / 56.9
 =========  =========  ==================  =========  ==================
 
-The mean ``clk`` insertion is about 7 ps longer at SS and 5 ps longer at FF
+The mean arrival of ``clk`` is about 7 ps longer at SS and 5 ps longer at FF
 than the 1.475 GHz grade's, so a chip tree balanced for that grade must be
 checked again for the derivative.
 
@@ -956,32 +1176,36 @@ beside the 1.475 GHz grade's (run 74) and the derivative's release run 54
 of release 1.4 (Bufflehead-RSZ Release Notes, section 5). Setup is at SS
 and hold at FF. Power is per block at TT, in the same windows and bus scope.
 
-==============================  =============  =============  =============
-Figure                          Run 83         1.475 GHz,     Release 1.4,
-                                               run 74         run 54
-==============================  =============  =============  =============
-Die area                        29,917 um2     34,975 um2     29,917 um2
-Starting utilization            70.9 %         60.4 %         70.9 %
-Setup, func                     +13.8 ps       +19.6 ps       +13.8 ps
-Setup, shift                    +4,841.1 ps    +4,823.9 ps    n/r
-Hold, func and shift            +8.2 ps        +6.4 ps        +7.4 ps
-Port skew at the registers      23.2 ps        14.2 ps        n/r
-Static IR drop, VDD / VSS       0.96 / 0.84 %  0.89 / 0.70 %  0.96 / 0.84 %
-Idle block power                2.331 mW       2.347 mW       2.331 mW
-Sustained block power           44.112 mW      44.400 mW      44.112 mW
-Sustained, four copies          176.4 mW       177.6 mW       176.4 mW
-Idle / full-load cell power     3.4 %          3.4 %          3.4 %
-Half-load / full-load           52.3 %         52.3 %         52.3 %
-Placed standard cells           77,647         77,719         77,639
-Standard-cell area              12,283 um2     12,345 um2     12,283 um2
-Delay cells                     3,802          3,661          3,794
-Bus entry bits with two         8              0              0
-delay cells
-SLVT cells                      8.3 %          7.9 %          8.3 %
-==============================  =============  =============  =============
+==============================  ==============  ==============  ==============
+Figure                          Run 83          1.475 GHz,      Release 1.4,
+                                                run 74          run 54
+==============================  ==============  ==============  ==============
+Die area                        29,917 um2      34,975 um2      29,917 um2
+Starting utilization            70.9 %          60.4 %          70.9 %
+Setup, func                     +13.8 ps        +19.6 ps        +13.8 ps
+Setup, shift                    +4,841.1 ps     +4,823.9 ps     n/r
+Hold, func and shift            +8.2 ps         +6.4 ps         +7.4 ps
+Port skew at the registers      23.2 ps         14.2 ps         n/r
+Static IR drop, VDD / VSS       6.73 / 5.88 mV  6.24 / 4.93 mV  n/r
+Same, % of 0.70 V               0.96 / 0.84 %   0.89 / 0.70 %   0.96 / 0.84 %
+Idle block power, est.          2.331 mW        2.347 mW        2.331 mW
+Sustained block power, est.     44.112 mW       44.400 mW       44.112 mW
+Sustained, four copies, est.    176.4 mW        177.6 mW        176.4 mW
+Bus stages, idle                0.925 mW        0.90 mW         n/r
+Bus stages, sustained           7.456 mW        7.57 mW         n/r
+With bus, four copies, est.     206.3 mW        207.9 mW        n/r
+Idle / full-load cell power     3.4 %           3.4 %           3.4 %
+Half-load / full-load           52.3 %          52.3 %          52.3 %
+Placed standard cells           77,647          77,719          77,639
+Standard-cell area              12,283 um2      12,345 um2      12,283 um2
+Delay cells                     3,802           3,661           3,794
+Bus bits with two delay cells   8               0               0
+SLVT cells                      8.3 %           7.9 %           8.3 %
+==============================  ==============  ==============  ==============
 
 n/r: not recorded. Four derivatives take 20,232 um2 less die than four
-1.475 GHz grades and draw 1.2 mW less at full load. The derivative starts
+1.475 GHz grades and draw 1.2 mW less at full load, 1.6 mW less with the
+bus. The derivative starts
 at 70.9 % utilization against the 60 % of the specification, because its
 limits cap the die at 30,000 um2, and the miss stands in the pending list as
 ``floorplan-utilization``. The SRAM figures rest on the kit's typical-only
@@ -1005,7 +1229,9 @@ to the digest of ``runs/wide_digest.sha256`` and gave SIGNOFF PASS, and
 every project check passed. The figures of this section are run 84's unless
 another run is named. ``make GRADE=wide views`` writes its views into
 ``build/wide/views`` with the banks timed (section 18.7) and reads them back
-as in section 11, and ``runs/views_wide.manifest`` lists them (section 2.1).
+as in section 11. The hand-off views are those that the release run wrote
+on release 1.8's commit, which ``runs/views_wide.manifest`` lists (section
+2.1).
 
 The derivative is not a drop-in replacement for either grade. Its outline is
 larger, its pins stand at other positions in the same order along each
@@ -1079,7 +1305,7 @@ TT         233.6      217.8 / 247.3       67.3       61.6 / 71.7
 FF         192.2      182.7 / 208.6       55.5       51.1 / 59.0
 =========  =========  ==================  =========  ==================
 
-The mean ``clk`` insertion is about 35 ps longer at SS and 23 ps longer at
+The mean arrival of ``clk`` is about 35 ps longer at SS and 23 ps longer at
 FF than the 1.475 GHz grade's, so a chip tree balanced for that grade must
 be balanced again for the derivative.
 
@@ -1091,36 +1317,40 @@ beside the 1.475 GHz grade's (run 74) and the derivative's release run 61
 of release 1.5 (Bufflehead-RSZ Release Notes, section 4). Setup is at SS
 and hold at FF. Power is per block at TT, in the same windows and bus scope.
 
-==============================  =============  =============  =============
-Figure                          Run 84         1.475 GHz,     Release 1.5,
-                                               run 74         run 61
-==============================  =============  =============  =============
-Die area                        45,370 um2     34,975 um2     45,370 um2
-Widest output row               1024 pixels    512 pixels     1024 pixels
-Setup, func                     +13.9 ps       +19.6 ps       +10.2 ps
-Setup, shift                    +4,846.4 ps    +4,823.9 ps    n/r
-Hold, func and shift            +8.7 ps        +6.4 ps        +8.7 ps
-Port skew at the registers      18.5 ps        14.2 ps        n/r
-Static IR drop, VDD / VSS       0.85 / 0.69 %  0.89 / 0.70 %  0.85 / 0.69 %
-Idle block power                2.508 mW       2.347 mW       2.508 mW
-Sustained block power           40.131 mW      44.400 mW      40.131 mW
-Sustained, four copies          160.5 mW       177.6 mW       160.5 mW
-SRAM share of sustained power   n/r            13.129 mW      7.283 mW
-Idle / full-load cell power     3.7 %          3.4 %          3.7 %
-Half-load / full-load           52.4 %         52.3 %         52.4 %
-Placed standard cells           81,899         77,719         81,898
-Standard-cell area              12,965 um2     12,345 um2     12,965 um2
-Macro area                      14,348 um2     8,730 um2      14,348 um2
-Delay cells                     4,167          3,661          4,166
-Bus entry bits with two         60             0              n/r
-delay cells
-SLVT cells                      7.7 %          7.9 %          7.7 %
-==============================  =============  =============  =============
+==============================  ==============  ==============  ==============
+Figure                          Run 84          1.475 GHz,      Release 1.5,
+                                                run 74          run 61
+==============================  ==============  ==============  ==============
+Die area                        45,370 um2      34,975 um2      45,370 um2
+Widest output row               1024 pixels     512 pixels      1024 pixels
+Setup, func                     +13.9 ps        +19.6 ps        +10.2 ps
+Setup, shift                    +4,846.4 ps     +4,823.9 ps     n/r
+Hold, func and shift            +8.7 ps         +6.4 ps         +8.7 ps
+Port skew at the registers      18.5 ps         14.2 ps         n/r
+Static IR drop, VDD / VSS       5.94 / 4.85 mV  6.24 / 4.93 mV  n/r
+Same, % of 0.70 V               0.85 / 0.69 %   0.89 / 0.70 %   0.85 / 0.69 %
+Idle block power, est.          2.508 mW        2.347 mW        2.508 mW
+Sustained block power, est.     40.131 mW       44.400 mW       40.131 mW
+Sustained, four copies, est.    160.5 mW        177.6 mW        160.5 mW
+Bus stages, idle                0.839 mW        0.90 mW         n/r
+Bus stages, sustained           8.161 mW        7.57 mW         n/r
+With bus, four copies, est.     193.2 mW        207.9 mW        n/r
+SRAM share of sustained power   n/r             13.129 mW       7.283 mW
+Idle / full-load cell power     3.7 %           3.4 %           3.7 %
+Half-load / full-load           52.4 %          52.3 %          52.4 %
+Placed standard cells           81,899          77,719          81,898
+Standard-cell area              12,965 um2      12,345 um2      12,965 um2
+Macro area                      14,348 um2      8,730 um2       14,348 um2
+Delay cells                     4,167           3,661           4,166
+Bus bits with two delay cells   60              0               n/r
+SLVT cells                      7.7 %           7.9 %           7.7 %
+==============================  ==============  ==============  ==============
 
 n/r: not recorded. The derivative draws less sustained power than the
 1.475 GHz grade, because packing halves the line-buffer writes and the hold
 register halves the reads. Four derivatives take 41,580 um2 more die than
-four 1.475 GHz grades and draw 17.1 mW less at full load. The SRAM figures
+four 1.475 GHz grades and draw 17.1 mW less at full load, 14.7 mW less with
+the bus. The SRAM figures
 rest on the kit's typical-only views and are estimates.
 
 18.7 Views with the banks timed
