@@ -1357,7 +1357,7 @@ failing case, severity, fix and cover.
      - serious
      - The shift constraints time every ``scan_in`` bit from the ``clk``
        reference register. The eight chains that start on ``pclk``
-       registers read +96 to +105 ps of hold at FF, but -3.1 to -11.8 ps
+       registers read +96 to +105 ps of hold at FF, but -2.4 to -11.8 ps
        when the chip advances each clock pin by its own insertion, as the
        functional mode asks.
      - Open. The integration notes state that the shift mode needs ``clk``
