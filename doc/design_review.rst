@@ -896,8 +896,11 @@ failing case, severity, fix and cover.
      - The Bufflehead-RSZ Integration Notes give each grade's budgets,
        timing, power and abstract comparison, and which grade a chip at each
        clock takes.
-     - ``make GRADE=1600 compare-lef`` and the views read-back of the grade.
-       The 1.6 GHz model was not timed at 678 ps in a top.
+     - ``make GRADE=1600 compare-lef``, the views read-back of the grade,
+       and ``make GRADE=1600 chip-timing`` on run 89's folder (release
+       1.8): the grade's models in the small top at 678 ps with the
+       1.475 GHz budgets meet every interface, setup +45.2 ps and hold
+       +9.5 ps at worst (Integration Notes, section 16.6). Closed.
    * - DR-74
      - minor
      - The trial's figures disagree: the bus entry class reads -0.2 ps while
@@ -1538,6 +1541,14 @@ compact and wide derivatives, signed off again in release 1.7, carry 8 and
 60 bus entry bits with two delay cells, which no target of theirs bounds.
 DR-112 to DR-121 name their fix or the
 reason for none.
+
+In the release 1.8 runs (commit 20c4ac9, Run record: release 1.8, the
+hand-off set, section 3) the mutation check caught 28 of 30 mutants over all
+modules in the sign-off of the 1.475 GHz and 1.6 GHz grades and the compact
+derivative, 27 of 30 in the wide derivative's, and 16 of 20 in the control
+logic in each.
+DR-122 to DR-136 name their fix or the reason for none, DR-73 is closed by
+the 1.6 GHz grade's timing at 678 ps, and DR-123 stays open.
 
 Open weaknesses stay listed in their rows: DR-28 (whole-beat fetch of zoom
 rows), DR-63 (two stretches of a discarded frame that the monitor does not

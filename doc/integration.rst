@@ -26,21 +26,24 @@ ports, clocks and port budgets in outlines of their own.
 
 ======================  =======  ============  ===================  ===============  =========  ============
 Product                 Section  Core clock    Outline (um)         Release          Sign-off   Final DEF
-                                                                                     run        digest
+                                                                                     runs       digest
 ======================  =======  ============  ===================  ===============  =========  ============
-1.475 GHz grade         15       678 ps        262.224 x 133.38     1.6              74         ``b88327e9``
-1.6 GHz grade           16       625 ps        262.224 x 133.38     1.7              85         ``04ada451``
-Compact derivative      17       678 ps        242.46 x 123.39      1.7 (first 1.4)  83         ``47dcff9b``
-Wide derivative         18       678 ps        298.998 x 151.74     1.7 (first 1.5)  84         ``7b0197f3``
+1.475 GHz grade         15       678 ps        262.224 x 133.38     1.6              87, 88     ``b88327e9``
+1.6 GHz grade           16       625 ps        262.224 x 133.38     1.7              89, 90     ``04ada451``
+Compact derivative      17       678 ps        242.46 x 123.39      1.7 (first 1.4)  91, 92     ``47dcff9b``
+Wide derivative         18       678 ps        298.998 x 151.74     1.7 (first 1.5)  93, 94     ``7b0197f3``
 ======================  =======  ============  ===================  ===============  =========  ============
 
 The digests are the first eight hex digits of each final DEF's SHA-256,
 which ``runs/base_digest.sha256``, ``runs/g1600_digest.sha256``,
 ``runs/compact_digest.sha256`` and ``runs/wide_digest.sha256`` hold in full.
 The compact and wide derivatives were signed off again in release 1.7,
-whose timing sessions moved their final DEFs (sections 17.1 and 18.1). Each
-sign-off run rebuilt its layout from a clean checkout, found the final DEF
-equal to its digest and gave SIGNOFF PASS. The figures of each product's
+whose timing sessions moved their final DEFs (sections 17.1 and 18.1).
+Release 1.8 signed all four off again on one commit, 20c4ac9, with the
+sign-off runs of the table and every figure of the earlier release runs
+(74, 85, 83 and 84) repeated. Each sign-off run rebuilt its layout from a
+clean checkout, found the final DEF equal to its digest and gave SIGNOFF
+PASS. The figures of each product's
 section name the runs that made them, which the table of layout runs lists.
 
 2 Hand-off views
@@ -739,8 +742,11 @@ DEF has the digest of ``runs/base_digest.sha256``. ``make signoff`` from a
 clean checkout of commit 50b0ed2 (run 74) rebuilt it to that digest and
 gave SIGNOFF PASS, and every project check passed. The figures of this
 section are run 74's unless another run is named. ``make views`` writes the
-grade's views into ``build/views``. The hand-off views are those that the
-release run wrote on release 1.8's commit, which
+grade's views into ``build/views``.
+Release 1.8 signed it off again with ``make signoff`` from a clean
+checkout of commit 20c4ac9 (run 87, release run 88), with the same
+figures. The
+hand-off views are those that run 87 wrote, which
 ``runs/views_1475.manifest`` lists (section 2.1).
 
 Since release 1.7 the timing sessions of the flow and the views read the
@@ -912,9 +918,12 @@ pin positions, and closed at 625 ps at SS. Its final DEF has the digest of
 commit 3458ccd (run 85) rebuilt it to that digest and gave SIGNOFF PASS, and
 every project check passed. The figures of this section are run 85's unless
 another run is named. ``make GRADE=1600 views`` writes the grade's views
-into ``build/g1600/views`` and reads them back as in section 11. The
-hand-off views are those that the release run wrote on release 1.8's
-commit, which ``runs/views_1600.manifest`` lists (section 2.1).
+into ``build/g1600/views`` and reads them back as in section 11.
+Release 1.8 signed it off again with ``make signoff-1600`` from a clean
+checkout of commit 20c4ac9 (run 89, release run 90), with the same
+figures. The
+hand-off views are those that run 89 wrote, which
+``runs/views_1600.manifest`` lists (section 2.1).
 
 The grade has the function, macros, outline, pins, pin order, layers and pin
 shapes of the 1.475 GHz grade, so a chip takes either grade in one slot.
@@ -1081,8 +1090,38 @@ Descriptors    403 (625 - 222)           438 (678 - 240)           35
 Bus            283 (625 - 342)           308 (678 - 370)           25
 =============  ========================  ========================  ====
 
-The Run record of release 1.8 gives the slack of each interface from this
-target (DR-73).
+``make GRADE=1600 chip-timing`` on the folder of run 89 gave the worst
+slack of each interface below, in ps, over SS, TT and FF, setup at SS and
+hold at FF, for the grade's timing models in the small top. The 1.475 GHz
+column is that grade's own models at 678 ps, from the views of run 87.
+
+=================  =============  =============  =============
+Interface, check   1.6 GHz at     1.6 GHz at     1.475 GHz at
+                   625 ps         678 ps         678 ps
+=================  =============  =============  =============
+Pixel in, setup    +22.6          +54.6          +30.6
+Pixel out, setup   +115.9         +147.9         +79.2
+Tensor in, setup   +22.6          +52.6          +22.7
+Tensor out, setup  +72.3          +102.3         +86.6
+Descr. in, setup   +29.9          +64.9          +56.4
+Descr. out, setup  +166.9         +201.9         +236.8
+Bus in, setup      +20.2          +45.2          +25.9
+Bus out, setup     +27.2          +52.2          +15.4
+Bus in, hold       +9.5           +9.5           +8.2
+Pixel in, hold     +23.7          +23.7          +17.0
+Tensor out, hold   +30.0          +30.0          +24.2
+=================  =============  =============  =============
+
+At 678 ps the 1.6 GHz models meet every interface with the gain of the
+table above, and hold does not change with the period. Against the
+1.475 GHz grade, a chip at 1.475 GHz that takes the 1.6 GHz grade gains
+setup at every interface except the descriptor outputs (35 ps less, at
++201.9 ps), and its worst hold, at the bus inputs, is 1.3 ps larger. The
+flat block gives the same picture within the model's pessimism (at most
+17.4 ps at the bus outputs). It must balance its tree to the grade's
+arrivals of section 16.3, and it draws the grade's power of section 16.4,
+which was measured at 625 ps only. These are block figures in the small
+top, without a chip's tree or wires.
 
 17 Compact derivative
 =====================
@@ -1101,9 +1140,12 @@ signoff-compact`` from a clean checkout of commit 4577f74 (run 83) rebuilt
 it to the digest of ``runs/compact_digest.sha256`` and gave SIGNOFF PASS,
 and every project check passed. The figures of this section are run 83's
 unless another run is named. ``make GRADE=compact views`` writes its views
-into ``build/compact/views`` and reads them back as in section 11. The
-hand-off views are those that the release run wrote on release 1.8's
-commit, which ``runs/views_compact.manifest`` lists (section 2.1).
+into ``build/compact/views`` and reads them back as in section 11.
+Release 1.8 signed it off again with ``make signoff-compact`` from a clean
+checkout of commit 20c4ac9 (run 91, release run 92), with the same
+figures. The
+hand-off views are those that run 91 wrote, which
+``runs/views_compact.manifest`` lists (section 2.1).
 
 The derivative is not a drop-in replacement for either grade. Its outline is
 smaller, its pins stand at other positions in the same order along each
@@ -1229,9 +1271,12 @@ to the digest of ``runs/wide_digest.sha256`` and gave SIGNOFF PASS, and
 every project check passed. The figures of this section are run 84's unless
 another run is named. ``make GRADE=wide views`` writes its views into
 ``build/wide/views`` with the banks timed (section 18.7) and reads them back
-as in section 11. The hand-off views are those that the release run wrote
-on release 1.8's commit, which ``runs/views_wide.manifest`` lists (section
-2.1).
+as in section 11.
+Release 1.8 signed it off again with ``make signoff-wide`` from a clean
+checkout of commit 20c4ac9 (run 93, release run 94), with the same
+figures. The
+hand-off views are those that run 93 wrote, which
+``runs/views_wide.manifest`` lists (section 2.1).
 
 The derivative is not a drop-in replacement for either grade. Its outline is
 larger, its pins stand at other positions in the same order along each

@@ -10,6 +10,71 @@ Each release of Bufflehead-RSZ is one commit of this repository, from whose
 clean checkout its layouts rebuild and sign off as its section describes.
 The newest release comes first.
 
+1 Release 1.8
+=============
+
+Release 1.8 is commit 20c4ac9. It hands over the four layouts of one
+``rtl/`` from that commit: the 1.475 GHz grade of release 1.6, the 1.6 GHz
+grade of release 1.7, and the compact and wide derivatives as release 1.7
+signed them off again (Bufflehead-RSZ Specification, section 22). No RTL,
+constraint, floorplan or layout script changed, and each final DEF kept its
+digest.
+
+Four clean checkouts of commit 20c4ac9, each with ``build/`` a link to an
+empty folder, were signed off one after the other: ``make signoff`` (run
+87), ``make signoff-1600`` (run 89), ``make signoff-compact`` (run 91) and
+``make signoff-wide`` (run 93). Each rebuilt its layout to its digest and
+gave **SIGNOFF PASS** with ``--record``, and every project check of its
+layout passed. ``signoff run signoff/<layout>.toml --release`` in the same
+folder then gave SIGNOFF PASS for each (runs 88, 90, 92 and 94). Every
+figure of the four layouts equals that of its earlier release run (74, 85,
+83 and 84), and ``runs/signoff.csv`` did not change.
+
+1.1 What changed
+----------------
+
+* The GDS view is written with the library's and the structures' dates set
+  to zero, so that every view of a layout repeats byte for byte.
+* A committed manifest of each layout's views (``runs/views_1475.manifest``,
+  ``views_1600.manifest``, ``views_compact.manifest``,
+  ``views_wide.manifest``) lists each file's size and SHA-256 with the
+  commit, the run and the final DEF. ``make GRADE=... views-check`` rebuilds
+  the views and compares them with it, and all four matched. The check also
+  runs on delivered views without the layout.
+* The model's port bounds can be set on an instance's pins with the chip's
+  clock names, and ``make views`` checks that form in the small top. The
+  integration constraints name their source, the reference register of each
+  clock and corner, and say that a chip takes their budgets and does not
+  read them.
+* ``make chip-timing`` times a layout under a chip's constraints. The
+  1.6 GHz grade at 678 ps with the 1.475 GHz budgets meets every interface
+  (setup +45.2 ps and hold +9.5 ps at worst in the small top, run 89's
+  folder), which closes DR-73.
+* ``make signoff`` runs the layout's own checks beside the sign-off command,
+  which took each ``make`` run from about 48 to about 27 minutes.
+* The README became the front page, releases 1.0 to 1.7 moved into these
+  notes, and the integration notes have one section per product. The
+  compact derivative's views were compared with release 1.4's, each
+  difference by cause (Run record: release 1.8, section 5).
+
+1.2 What stays open
+-------------------
+
+* DR-123: the shift constraints time the eight chains that start on
+  ``pclk`` from the ``clk`` reference register, so a chip must deliver both
+  clocks in phase at the block's pins in shift mode.
+* The pending rows of releases 1.4, 1.6 and 1.7 and the design review's
+  open rows DR-28, DR-57, DR-63 and DR-67, with the figures of the front
+  page.
+
+1.3 Building
+------------
+
+Each layout is signed off from a clean checkout of commit 20c4ac9 with
+``build/`` a link to an empty folder, by ``make signoff``, ``make
+signoff-1600``, ``make signoff-compact`` or ``make signoff-wide``, and its
+views are rebuilt and compared with ``make GRADE=... views-check``.
+
 2 Release 1.7
 =============
 

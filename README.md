@@ -14,7 +14,7 @@ one RTL gives four layouts: two speed grades and two derivatives of the
 
 The picture shows the 1.475 GHz grade's routed layout with its standard cells
 coloured by unit around the ten macros, drawn by `make picture` from the DEF
-of run 71, which release run 74 rebuilt.
+of run 71, which runs 74 and 87 rebuilt.
 
 ## Products
 
@@ -22,16 +22,17 @@ All four layouts have the same ports in the same order along each edge. The
 1.6 GHz grade keeps the 1.475 GHz grade's die and pin positions with port
 budgets of its own, the compact derivative has a die 14 % smaller, and the
 wide derivative has eight 256x128 line buffers in place of the 256x64 ones, so
-that output rows reach 1024 pixels. Each layout was signed off on its own
-commit from a clean checkout. Every sign-off run below gave SIGNOFF PASS, and
-every project check passed on its layout.
+that output rows reach 1024 pixels. Release 1.8 signed all four off on one
+commit, 20c4ac9, each from a clean checkout, one after the other. Every
+sign-off run below gave SIGNOFF PASS, every project check passed on its
+layout, and each layout's views equal its committed manifest.
 
-| Product | Clock at SS | Release | Commit | Final DEF digest | Sign-off runs |
+| Product | Clock at SS | Layout of release | Final DEF digest | Sign-off runs at 20c4ac9 | Views manifest |
 | --- | --- | --- | --- | --- | --- |
-| 1.475 GHz grade | 678 ps | 1.6 | 50b0ed2 | `b88327e9` (`runs/base_digest.sha256`) | 74 (`make signoff`, then `--release`) |
-| 1.6 GHz grade | 625 ps | 1.7 | 3458ccd | `04ada451` (`runs/g1600_digest.sha256`) | 85 (`make signoff-1600`), 86 (`--release`) |
-| Compact derivative | 678 ps | 1.7 (first 1.4) | 4577f74 | `47dcff9b` (`runs/compact_digest.sha256`) | 83 (`make signoff-compact`) |
-| Wide derivative | 678 ps | 1.7 (first 1.5) | f14199a | `7b0197f3` (`runs/wide_digest.sha256`) | 84 (`make signoff-wide`) |
+| 1.475 GHz grade | 678 ps | 1.6 | `b88327e9` (`runs/base_digest.sha256`) | 87 (`make signoff`), 88 (`--release`) | `runs/views_1475.manifest` |
+| 1.6 GHz grade | 625 ps | 1.7 | `04ada451` (`runs/g1600_digest.sha256`) | 89 (`make signoff-1600`), 90 (`--release`) | `runs/views_1600.manifest` |
+| Compact derivative | 678 ps | 1.7 (first 1.4) | `47dcff9b` (`runs/compact_digest.sha256`) | 91 (`make signoff-compact`), 92 (`--release`) | `runs/views_compact.manifest` |
+| Wide derivative | 678 ps | 1.7 (first 1.5) | `7b0197f3` (`runs/wide_digest.sha256`) | 93 (`make signoff-wide`), 94 (`--release`) | `runs/views_wide.manifest` |
 
 The next table gives each layout's figures from its sign-off run. Timing, IR
 drop (of 0.70 V), die and cell area are the sign-off command's, the others
@@ -41,7 +42,7 @@ is held to its own limits in `signoff/`.
 
 | Figure                           | 1.475 GHz     | 1.6 GHz       | Compact       | Wide          |
 |----------------------------------|---------------|---------------|---------------|---------------|
-| Run                              | 74            | 85            | 83            | 84            |
+| Run                              | 87            | 89            | 91            | 93            |
 | Setup at SS, both modes          | +19.6 ps      | +17.9 ps      | +13.8 ps      | +13.9 ps      |
 | Hold at FF, both modes           | +6.4 ps       | +7.9 ps       | +8.2 ps       | +8.7 ps       |
 | Static IR drop, VDD / VSS        | 0.89 / 0.70 % | 0.93 / 0.70 % | 0.96 / 0.84 % | 0.85 / 0.69 % |
@@ -60,7 +61,7 @@ is held to its own limits in `signoff/`.
 ## Targets
 
 The requirements' targets are given below against the 1.475 GHz grade's
-release run 74.
+run 87.
 
 | Target                                      | Requirement          | 1.475 GHz grade  | Met |
 |---------------------------------------------|----------------------|------------------|-----|
@@ -78,7 +79,7 @@ release run 74.
 
 The other layouts meet the same targets (Bufflehead-RSZ Release Notes,
 section 2), except the compact derivative's starting utilization of 70.9 %
-(run 83), which its die limit of 30,000 um2 rules out.
+(run 91), which its die limit of 30,000 um2 rules out.
 
 ## Building
 
@@ -97,7 +98,8 @@ digest, runs the sign-off command with `--record`, then the project's checks,
 the views and the flow against sign-off, and for the two grades the revision
 targets. `make GRADE=... views` writes a layout's views and reads each one
 back. `make GRADE=... views-check` rebuilds them and compares each with the
-layout's committed manifest `runs/views_GRADE.manifest`. Any other target takes
+layout's committed manifest `runs/views_GRADE.manifest`. Release 1.8 is
+commit 20c4ac9, and all four layouts sign off on it. Any other target takes
 `GRADE` as well.
 
 Earlier releases build from their own commits in the same way, each in a
@@ -169,21 +171,21 @@ figure.
 
 | Item | Layout | Figure |
 | --- | --- | --- |
-| `floorplan-utilization` | compact | 70.9 % starting utilization against the requirements' 60 %, with the die capped at 30,000 um2 (run 83) |
-| `revision-insertion` | 1.475 GHz | registers' late mean `clk` arrival at SS 295.5 ps against at most 231.2 ps (run 74) |
-| `revision-spread` | 1.475 GHz | register arrival range 38.9 ps at SS and 23.3 ps at FF against 23.5 and 23.2 ps (run 74) |
-| `revision-power` | 1.475 GHz | sustained block power 44.400 mW against at most 43.233 mW (run 74) |
-| `grade-spread` | 1.6 GHz | register arrival range 35.3 ps at SS and 24.0 ps at FF against 28.4 and 18.9 ps (run 85) |
-| `grade-power` | 1.6 GHz | sustained block power 48.126 mW against at most 47.148 mW (run 85) |
+| `floorplan-utilization` | compact | 70.9 % starting utilization against the requirements' 60 %, with the die capped at 30,000 um2 (run 91) |
+| `revision-insertion` | 1.475 GHz | registers' late mean `clk` arrival at SS 295.5 ps against at most 231.2 ps (run 87) |
+| `revision-spread` | 1.475 GHz | register arrival range 38.9 ps at SS and 23.3 ps at FF against 23.5 and 23.2 ps (run 87) |
+| `revision-power` | 1.475 GHz | sustained block power 44.400 mW against at most 43.233 mW (run 87) |
+| `grade-spread` | 1.6 GHz | register arrival range 35.3 ps at SS and 24.0 ps at FF against 28.4 and 18.9 ps (run 89) |
+| `grade-power` | 1.6 GHz | sustained block power 48.126 mW against at most 47.148 mW (run 89) |
 | DR-28 | all | zoom rows fetched as whole beats, 8,104 cycles for a 2048x16 to 512x4 zoom against 4,096 of commands (`test=limits` at commit ab0b745) |
-| DR-57 | 1.475 GHz | a metal-only change cannot add a register or clock gate with the 952 spare cells (run 74) |
+| DR-57 | 1.475 GHz | a metal-only change cannot add a register or clock gate with the 952 spare cells (run 87) |
 | DR-63 | all | the gate monitor leaves two stretches of a discarded frame unchecked |
 | DR-67 | all | a request loaded on a stray beat keeps units awake until its frame arrives, power only, with no test |
-| DR-73 | 1.6 GHz | timing models read back at 625 ps only and not timed in a top at 678 ps |
+| DR-123 | all | shift constraints time `scan_in[1]` to `scan_in[8]`, whose chains start on `pclk`, from the `clk` reference; with each clock pin advanced by its own insertion in shift mode their hold reads -2.4 to -11.8 ps at FF (session on run 85's views) |
 
 The GDS references the SRAM masters without layouts, which the kit lacks, and
 the SRAM timing and power rest on the kit's typical-only views, so they are
-estimates (13.129 mW of the 1.475 GHz grade's sustained power, run 74). The
+estimates (13.129 mW of the 1.475 GHz grade's sustained power, run 87). The
 flow reads the 1.6 GHz grade's shift-mode setup 6.2 ps below sign-off (run
 85), with over 4.8 ns of slack. In shift mode `clk` and `pclk` must arrive in
 phase at the block's pins (Integration Notes, section 8).
@@ -198,7 +200,7 @@ The documents are listed below with the sections that a chip team needs.
 | Bufflehead-RSZ Integration Notes | `doc/integration.rst` | the views and general rules in sections 1 to 14, then one section per product: 1.475 GHz grade 15, 1.6 GHz grade 16, compact 17, wide 18 |
 | Bufflehead-RSZ Interface Specification | `doc/interface.rst` | ports, registers, transfers, conflicts and resets |
 | Bufflehead-RSZ Design Review | `doc/design_review.rst` | findings on the plan, their fix and cover |
-| Bufflehead-RSZ Release Notes | `doc/release_notes.rst` | releases 1.7 to 1.0, each with its figures, changes, open items and build |
+| Bufflehead-RSZ Release Notes | `doc/release_notes.rst` | releases 1.8 to 1.0, each with its figures, changes, open items and build |
 | Layout runs | `runs/runs.rst` | table of every layout run, with a record of each in `runs/` |
 | Tools of the resize engine | `tools/README.rst` | team tools, their versions and the step that each runs |
 
