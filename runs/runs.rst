@@ -106,6 +106,14 @@ Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    St
 84    f14199a  sign-off            +13.9    0.0      +8.7    n/r       0      12,965      14,348    81,899  4,167   release 1.7
 85    3458ccd  sign-off            +17.9    0.0      +7.9    11        0      12,401      8,730     77,600  3,505   release 1.7
 86    3458ccd  sign-off, release   +17.9    0.0      +7.9    11        0      12,401      8,730     77,600  3,505   release 1.7
+87    20c4ac9  sign-off            +19.6    0.0      +6.4    3         0      12,345      8,730     77,719  3,661   release 1.8
+88    20c4ac9  sign-off, release   +19.6    0.0      +6.4    3         0      12,345      8,730     77,719  3,661   release 1.8
+89    20c4ac9  sign-off            +17.9    0.0      +7.9    11        0      12,401      8,730     77,600  3,505   release 1.8
+90    20c4ac9  sign-off, release   +17.9    0.0      +7.9    11        0      12,401      8,730     77,600  3,505   release 1.8
+91    20c4ac9  sign-off            +13.8    0.0      +8.2    n/r       0      12,283      8,730     77,647  3,802   release 1.8
+92    20c4ac9  sign-off, release   +13.8    0.0      +8.2    n/r       0      12,283      8,730     77,647  3,802   release 1.8
+93    20c4ac9  sign-off            +13.9    0.0      +8.7    n/r       0      12,965      14,348    81,899  4,167   release 1.8
+94    20c4ac9  sign-off, release   +13.9    0.0      +8.7    n/r       0      12,965      14,348    81,899  4,167   release 1.8
 ====  =======  ==================  =======  =======  ======  ========  =====  ==========  ========  ======  ======  =======================
 
 Runs 1 to 3 have no timing repair and ideal clocks. Run 5 is run 4 with
@@ -225,3 +233,10 @@ signed off again after their final DEFs moved, with the sign-off command's
 figures. Run 85 is ``make signoff-1600`` from a clean checkout of commit
 3458ccd with run 82's DEF, and run 86 the release run on the same folder,
 the release runs of release 1.7.
+
+Runs 87 to 94 are the release runs of release 1.8 (Run record: release 1.8,
+the hand-off set): ``make signoff``, ``make signoff-1600``, ``make
+signoff-compact`` and ``make signoff-wide`` from clean checkouts of commit
+20c4ac9, each followed by the sign-off command's release run on the same
+folder, with the sign-off command's figures. Their DEFs are those of runs
+74, 85, 83 and 84, and the overflow column repeats those runs' figures.
