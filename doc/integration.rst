@@ -231,6 +231,11 @@ wrote. The four products are checked as follows.
 A manifest covers the views alone. It does not list the kit views that they
 need (section 2) or the versions of the tools that wrote them.
 
+In release 1.8 each product's views were rebuilt by ``views-check`` in the
+folder of its sign-off run (runs 87, 89, 91 and 93), and all 20 files of
+each matched the manifest (Run record: release 1.8, the hand-off set,
+section 4).
+
 3 Pins
 ======
 
