@@ -405,7 +405,9 @@ code is the release's, passed. It ran beside the 1.6 GHz grade's sign-off and
 the 1.475 GHz grade's views check at a lower priority, and took 47.5 minutes,
 so its time is not that of an idle machine (release 1.7's CI, the same
 targets less one test file, took 28 minutes). Its folder held the four
-final DEFs equal to their digests.
+final DEFs equal to their digests. ``.ci/run`` ran again in the same way on
+a fresh clone of commit 232d4e9, on an otherwise idle machine, and passed in
+29.2 minutes, with the four final DEFs equal to their digests.
 
 9. What was not checked
 =======================
@@ -422,5 +424,4 @@ clock names equal the block's, so a chip's own clock names were not
 exercised. The views were rebuilt and compared in the folder that wrote
 them, and the GDS alone was compared across folders, so another machine's
 bytes were not compared. The reading of the hand-off set read the 1.6 GHz
-grade's views alone. The CI time on an idle machine was not measured for
-this release.
+grade's views alone.
