@@ -949,10 +949,12 @@ targets:
 # Testbench of record
 # ----------------------------------------------------------------------------
 
-# tb/ with the release 1.2 runs that eco/testbench.patch adds. The patch is
-# applied to a copy, because tb/ and the patch are kept as they were frozen.
-BENCH_PATCH := eco/testbench.patch
-TB_FILES     = $(shell find tb -type f | sort)
+# tb/ with the release 1.2 runs that eco/testbench.patch adds and the
+# shift-mode entry run of tb/shift_entry.patch. The patches are applied to a
+# copy, because tb/ and the first patch are kept as they were frozen.
+BENCH_PATCH       := eco/testbench.patch
+SHIFT_ENTRY_PATCH := tb/shift_entry.patch
+TB_FILES          = $(shell find tb -type f | sort)
 
 .PHONY: bench-sources eco-sources eco-synth
 
@@ -963,6 +965,7 @@ $(BENCH_MAIN): $(BENCH_DIR)/sources.sha
 	rm -rf $(BENCH_DIR)/tb
 	cp -r tb $(BENCH_DIR)/
 	patch -p1 -s --no-backup-if-mismatch -d $(BENCH_DIR) < $(BENCH_PATCH)
+	patch -p1 -s --no-backup-if-mismatch -d $(BENCH_DIR) < $(SHIFT_ENTRY_PATCH)
 
 $(filter-out $(BENCH_MAIN),$(patsubst tb/%,$(BENCH_DIR)/tb/%,$(TB_FILES))): $(BENCH_MAIN)
 	@test -f $@

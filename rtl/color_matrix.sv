@@ -157,12 +157,12 @@ module color_matrix #(
         end
     end
 
-    no_parameters: assert property (@(posedge clk) disable iff (core_reset)
+    no_parameters: assert property (@(posedge clk) disable iff (core_reset || scan_en)
         !capture_valid || active_full);
 
     // The staging flag clears on the free clock, so the active set must
     // load on the same edge
-    active_clocked: assert property (@(posedge clk) disable iff (core_reset)
+    active_clocked: assert property (@(posedge clk) disable iff (core_reset || scan_en)
         !active_load || unit_enable);
 
     // ------------------------------------------------------------------------

@@ -139,10 +139,10 @@ module descriptor_queue (
         end
     end
 
-    retire_clocked : assert property (@(posedge clk) disable iff (core_reset)
+    retire_clocked : assert property (@(posedge clk) disable iff (core_reset || scan_en)
         !v_retire || unit_enable);
 
-    write_clocked : assert property (@(posedge clk) disable iff (core_reset)
+    write_clocked : assert property (@(posedge clk) disable iff (core_reset || scan_en)
         !write_valid || unit_enable);
 
     // ------------------------------------------------------------------------

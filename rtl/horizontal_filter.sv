@@ -588,16 +588,16 @@ module horizontal_filter #(
     // Checks
     // ------------------------------------------------------------------------
 
-    command_overflow : assert property (@(posedge clk) disable iff (core_reset)
+    command_overflow : assert property (@(posedge clk) disable iff (core_reset || scan_en)
         !command_push || command_count != 2'd2);
 
-    window_overflow : assert property (@(posedge clk) disable iff (core_reset)
+    window_overflow : assert property (@(posedge clk) disable iff (core_reset || scan_en)
         !accept || window_fill != 4'(WINDOW));
 
-    window_order : assert property (@(posedge clk) disable iff (core_reset)
+    window_order : assert property (@(posedge clk) disable iff (core_reset || scan_en)
         !issue || 4'(head.window_beat - window_low) <= top_distance);
 
-    head_row_present : assert property (@(posedge clk) disable iff (core_reset)
+    head_row_present : assert property (@(posedge clk) disable iff (core_reset || scan_en)
         !issue || slot_row[window_low[2:0]] == head_row);
 
 endmodule

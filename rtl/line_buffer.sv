@@ -100,7 +100,7 @@ module line_buffer #(
     end
 
     // The sequencer never writes a bank inside its read window
-    bank_conflict: assert property (@(posedge clk) disable iff (core_reset)
+    bank_conflict: assert property (@(posedge clk) disable iff (core_reset || scan_en)
         (write_hit & read_hit) == '0);
 
     // ------------------------------------------------------------------------

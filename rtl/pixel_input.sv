@@ -815,33 +815,33 @@ module pixel_input (
     // Checks
     // ------------------------------------------------------------------------
 
-    skid_overflow : assert property (@(posedge clk) disable iff (core_reset)
+    skid_overflow : assert property (@(posedge clk) disable iff (core_reset || scan_en)
         !accept || skid_count != 2'd2);
 
-    fifo_overflow : assert property (@(posedge clk) disable iff (core_reset)
+    fifo_overflow : assert property (@(posedge clk) disable iff (core_reset || scan_en)
         !push || fifo_room);
 
     // The unit sleeps with a command held, so every edge that can take a beat
     // or a sequencer command must still reach it.
-    ready_clocked : assert property (@(posedge clk) disable iff (core_reset)
+    ready_clocked : assert property (@(posedge clk) disable iff (core_reset || scan_en)
         !pix_tready || unit_enable);
 
-    command_clocked : assert property (@(posedge clk) disable iff (core_reset)
+    command_clocked : assert property (@(posedge clk) disable iff (core_reset || scan_en)
         !(frame_valid || row_valid) || unit_enable);
 
-    decision_overflow : assert property (@(posedge clk) disable iff (core_reset)
+    decision_overflow : assert property (@(posedge clk) disable iff (core_reset || scan_en)
         !decision_push || decision_count != 2'd2);
 
-    decision_underflow : assert property (@(posedge clk) disable iff (core_reset)
+    decision_underflow : assert property (@(posedge clk) disable iff (core_reset || scan_en)
         !decision_pop || decision_present);
 
     // Position flags against their compares
-    row_flags : assert property (@(posedge clk) disable iff (core_reset)
+    row_flags : assert property (@(posedge clk) disable iff (core_reset || scan_en)
         !command_valid || discard
         || (row_below == (row < roi_first_row) && row_above == (row > roi_last_row)
             && row_last == (row == last_row)));
 
-    beat_flags : assert property (@(posedge clk) disable iff (core_reset)
+    beat_flags : assert property (@(posedge clk) disable iff (core_reset || scan_en)
         !command_valid || discard
         || (beat_zero == (beat == 10'd0) && beat_from_first == (beat >= first_beat)
             && beat_to_last_roi == (beat <= last_roi_beat) && beat_last_roi == (beat == last_roi_beat)

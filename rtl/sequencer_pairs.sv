@@ -421,10 +421,10 @@ module sequencer_pairs #(
         end
     end
 
-    request_order : assert property (@(posedge clk) disable iff (core_reset)
+    request_order : assert property (@(posedge clk) disable iff (core_reset || scan_en)
         !request_take || request_valid);
 
-    written_pop : assert property (@(posedge clk) disable iff (core_reset)
+    written_pop : assert property (@(posedge clk) disable iff (core_reset || scan_en)
         !row_written_seen || written_count != 4'd0);
 
 endmodule

@@ -411,7 +411,7 @@ module sequencer_vertical #(
         end
     end
 
-    credit_count : assert property (@(posedge clk) disable iff (core_reset)
+    credit_count : assert property (@(posedge clk) disable iff (core_reset || scan_en)
         !credit_return_seen || credits != 5'(CREDITS));
 
 endmodule

@@ -37,18 +37,19 @@ name  = "fakeram7_64x256"
 model = ["build/bench/tb/sram/fakeram7_64x256.sv"]
 
 # ----------------------------------------------------------------------------
-# Release 1.2 runs
+# Later runs
 # ----------------------------------------------------------------------------
 
 # The twelve runs of release 1.1 fill the bench's list, so the runs of the
-# release 1.2 change stand beside them as a second bench of the same top.
+# release 1.2 change and the shift-mode entry stand beside them as a second
+# bench of the same top.
 [[extra_bench]]
 top      = "bufflehead_rsz_tb"
 files    = ["build/bench/tb/sram/fakeram_256x64.sv", "build/bench/tb/sram/fakeram7_64x256.sv",
             "build/bench/tb/passthrough_agent.sv", "build/bench/tb/bufflehead_rsz_tb.sv"]
 plusargs = ["+test=short_descriptor", "+test=late_descriptor", "+test=discard_idle",
             "+test=load_meet", "+test=discard_gap", "+test=held_beat",
-            "+test=discard_resume", "+test=gap_rules"]
+            "+test=discard_resume", "+test=gap_rules", "+test=shift_entry"]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -41,10 +41,10 @@ model = ["build/wide/src/tb/sram/fakeram7_64x256.sv"]
 # ----------------------------------------------------------------------------
 
 # The derivative's own runs take five places of the bench's list, so the runs
-# of the release 1.2 change and the grades' random runs stand beside them as
-# a second bench of the same top. The grades' errors run is left out: it
-# expects a 513-pixel request to be rejected, which the derivative accepts,
-# and the derivative's errors run takes its place.
+# of the release 1.2 change, the grades' random runs and the shift-mode entry
+# stand beside them as a second bench of the same top. The grades' errors run
+# is left out: it expects a 513-pixel request to be rejected, which the
+# derivative accepts, and the derivative's errors run takes its place.
 [[extra_bench]]
 top      = "bufflehead_rsz_tb"
 files    = ["build/wide/src/tb/sram/fakeram_256x128.sv", "build/wide/src/tb/sram/fakeram7_64x256.sv",
@@ -53,7 +53,7 @@ plusargs = ["+test=short_descriptor", "+test=late_descriptor", "+test=discard_id
             "+test=load_meet", "+test=discard_gap", "+test=held_beat",
             "+test=discard_resume", "+test=gap_rules", "+test=random +seed=1",
             "+test=random +seed=2 +pclk_ns=10.07", "+test=random +seed=3",
-            "+test=resets +seed=2 +pclk_ns=9.95"]
+            "+test=resets +seed=2 +pclk_ns=9.95", "+test=shift_entry"]
 
 # ----------------------------------------------------------------------------
 # Scan

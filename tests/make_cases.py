@@ -661,6 +661,20 @@ def case_resets():
     return case
 
 
+def case_shift_entry():
+    """Requests that shift mode meets in flight, with stream faults among them."""
+    case = Case("shift_entry")
+    case.request(whole(64, 24, (20, 12), matrix=YCBCR, offset=YCBCR_OFFSET))
+    case.descriptor(whole(48, 20, (24, 10)))
+    case.beats(48, 20, early_last={6: 2})
+    case.request(whole(72, 30, (18, 15), fmt=0, matrix=NORMALIZE, offset=NORMALIZE_OFFSET))
+    case.request(whole(40, 28, (20, 14)), frame=(40, 12))
+    case.descriptor(whole(32, 16, (16, 8)))
+    case.beats(32, 16, late_last={3: 2})
+    case.request(whole(96, 40, (24, 12), fmt=0))
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Gaps between requests
 # ----------------------------------------------------------------------------
@@ -903,6 +917,7 @@ CASES = [
     (case_workload, True), (case_large, True), (case_limits, True), (case_idle, True), (lambda: case_random(1), False),
     (lambda: case_random(2), False), (lambda: case_random(3), False),
     (case_edges, False), (case_errors, False), (case_apb, True), (case_resets, True),
+    (case_shift_entry, False),
     (case_short_descriptor, True), (case_late_descriptor, True), (case_discard_idle, True),
     (case_load_meet, True), (case_held_beat, False),
 ]
