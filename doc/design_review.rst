@@ -53,7 +53,8 @@ section 21). DR-122 to DR-136 come from a reading of the hand-off set of
 release 1.8 as a chip team's integration engineer would read it: the front
 page, the integration notes, the manifests and the 1.6 GHz grade's
 constraint and Liberty views, with timing sessions on those views
-(specification, section 22). The findings are listed below with their
+(specification, section 22). DR-137 comes from the bench run that enters
+shift mode with requests in flight. The findings are listed below with their
 failing case, severity, fix and cover.
 
 .. list-table::
@@ -1463,6 +1464,17 @@ failing case, severity, fix and cover.
        1.6 GHz grade's power report gives 1.72 to 1.74 mW per bank.
      - The notes say which powers the analysis takes.
      - None.
+   * - DR-137
+     - minor
+     - A simulation that leaves shift mode before it applies the resets runs
+       two to three ``clk`` edges on scan data until the core reset reaches
+       the units, and an assertion can fail there (``row_flags`` in
+       ``pixel_input``, in Verilator, with the resets asserted in the cycle
+       that ``scan_en`` fell).
+     - None in the RTL, whose assertions are off while ``scan_en`` is 1. The
+       Integration Notes, section 8, ask for both resets low before
+       ``scan_mode`` falls.
+     - Bench run ``test=shift_entry``, which leaves shift mode that way.
 
 2 Checks without a finding
 ==========================

@@ -477,6 +477,16 @@ Such a chip must retime those eight bits to the ``pclk`` reference.
 check in that mode. The shift constraints of release 1.8 keep the ``clk``
 reference for these bits.
 
+The RTL's assertions are off while ``scan_en`` is 1, because every clock
+gate is then open and the invariants that rest on gating do not hold. After
+shift mode the registers hold scan data until the resets clear them. A chip
+simulation that runs with the assertions on must therefore assert both resets
+while ``scan_mode`` is still 1, which passes them to the registers at the
+first edge, and hold them for the minimum length after ``scan_mode`` falls.
+If ``scan_en`` falls first, the synchronized core reset reaches the units two
+to three ``clk`` edges after ``rst_n`` falls, and an assertion can fail on
+scan data in those edges.
+
 9 Pass-through bus
 ==================
 

@@ -1148,6 +1148,16 @@ and the chains drive it after stitching. In the present layout, 16,108 scan
 flops, 56 of them spare flops (section 14.1), form chains of 503 or 504
 flops.
 
+The RTL's assertions are disabled during a core reset and while ``scan_en``
+is 1, since shift mode opens every clock gate and the invariants that rest on
+gating do not hold there. Capture mode keeps them. The bench run
+``test=shift_entry`` enters shift mode in eight trials with requests in
+flight (a case of six requests with two stream faults and a frame cut short),
+holds it for 300 ``clk`` cycles with the functional inputs idle or random,
+leaves it with both resets low, and checks the whole case after the resets
+against the model. It stands beside the release 1.2 runs in the second bench
+of each sign-off configuration.
+
 The gate timing of section 8.1 is checked by a monitor bound to every clock
 gate cell, outside the sign-off testbench, in the half-load and idle runs on
 the RTL, the synthesized netlist and the final netlist (``make gate-timing``).
