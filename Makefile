@@ -7,14 +7,6 @@ LANES     := 2
 THREADS   ?= 8
 BUILD     := build
 
-# A metal-only ECO on the routed 1.475 GHz layout is built from its own
-# sources in $(BUILD)/eco, the RTL with eco/rtl.patch applied.
-ECO_DIR       := $(BUILD)/eco
-ECO_SRC       := $(ECO_DIR)/src
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_NETLIST   := $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_FLOW_DIR  := $(ECO_DIR)/flow
-
 # The testbench of record is tb/ with the release 1.2 runs of
 # eco/testbench.patch, built in $(BUILD)/bench.
 BENCH_DIR     := $(BUILD)/bench
@@ -208,8 +200,7 @@ route: detail_route
 # ----------------------------------------------------------------------------
 
 # The final stage writes its DEF, netlist, abstract and parasitics itself,
-# the DEF before extraction changes the database. The same rules serve the
-# base layout and the ECO.
+# the DEF before extraction changes the database.
 #
 # Stream merge by the platform's KLayout scripts. Its technology file finds
 # the LEFs relative to the DEF's folder, so every layout folder has its own.
@@ -267,90 +258,6 @@ PICTURE_SUFFIX := $(if $(filter grade,$(LEVEL)),_1600)$(if $(filter compact wide
 
 picture: $(LEVEL_FLOW)/final.png
 	cp $< doc/layout$(PICTURE_SUFFIX).png
-
-# ----------------------------------------------------------------------------
-# Metal-only ECO
-# ----------------------------------------------------------------------------
-
-# A functional change on the routed base layout, made with metal and vias
-# alone. The patch is a list of patch_net, patch_connect and patch_disconnect
-# commands, which flow/eco.tcl defines. The ECO's final views come from the
-# base's own final scripts.
-ECO_PATCH    := $(ECO_DIR)/patch/patch.tcl
-ECO_BASE     := $(FLOW_DIR)/final.odb
-
-.PHONY: eco-patch eco-patch-check eco-final eco-masks eco-check-route
-
-# The patch, computed from the two synthesized netlists and the routed base
-ECO_PATCH_DIR := $(ECO_DIR)/patch
-SPARE_LIST    := $(FLOW_DIR)/reports/spares.tsv
-PATCH_INPUTS  := $(NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(SPARE_LIST) \
-                 scripts/eco_patch.py $(PATCH_MAPPER) tools/map_patch.tcl tools/tools.mk
-
-$(SPARE_LIST): $(FLOW_DIR)/final.odb
-	@test -f $@
-
-$(ECO_PATCH_DIR)/inputs.sha: $(PATCH_INPUTS) FORCE
-	$(call hash_inputs,$@,$(filter-out FORCE,$^),patch $(SYNTH_VERSION))
-
-$(ECO_PATCH): $(ECO_PATCH_DIR)/inputs.sha
-	python3 scripts/eco_patch.py --base $(NETLIST) --new $(ECO_NETLIST) \
-	    --routed $(FLOW_DIR)/final.v --def $(FLOW_DIR)/final.def --spares $(SPARE_LIST) \
-	    --mapper $(PATCH_MAPPER) --out $(ECO_PATCH_DIR) > $(ECO_PATCH_DIR)/patch.log 2>&1 \
-	    || { tail -20 $(ECO_PATCH_DIR)/patch.log; exit 1; }
-
-eco-patch: $(ECO_PATCH)
-
-# The patch applied to the base database, and the netlist so written proved
-# equal to the new synthesis before any routing
-eco-patch-check: $(ECO_PATCH) $(ECO_BASE) flow/patch_check.tcl flow/patch_commands.tcl
-	FLOW_INPUT=$(ECO_BASE) PATCH_FILE=$(ECO_PATCH) FLOW_OUTPUT=$(ECO_PATCH_DIR)/patched.v \
-	    $(call layout,flow/patch_check.tcl,$(ECO_PATCH_DIR)/patch_check.log) > /dev/null \
-	    || { tail -20 $(ECO_PATCH_DIR)/patch_check.log; exit 1; }
-	$(call check_patch_equivalence,$(TOP),$(ECO_NETLIST),$(ECO_PATCH_DIR)/patched.v,$(ECO_PATCH_DIR)/equivalence)
-
-$(ECO_FLOW_DIR)/eco.sha: $(ECO_BASE) $(ECO_PATCH) flow/eco.tcl flow/patch_commands.tcl $(LAYOUT_INPUTS) \
-                         $(wildcard $(FLOW_HOOKS)/eco.tcl) FORCE
-	$(call hash_inputs,$@,$(filter-out FORCE,$^),$(PNR_VERSION))
-
-$(ECO_FLOW_DIR)/eco.odb: $(ECO_FLOW_DIR)/eco.sha
-	@mkdir -p $(ECO_FLOW_DIR)/logs $(ECO_FLOW_DIR)/reports
-	FLOW_STAGE=eco FLOW_INPUT=$(ECO_BASE) FLOW_PATCH=$(ECO_PATCH) FLOW_OUTPUT=$@ \
-	    FLOW_REPORTS=$(ECO_FLOW_DIR)/reports \
-	    $(call layout,flow/eco.tcl,$(ECO_FLOW_DIR)/logs/eco.log) > /dev/null \
-	    || { tail -20 $(ECO_FLOW_DIR)/logs/eco.log; exit 1; }
-
-$(ECO_FLOW_DIR)/final.sha: $(ECO_FLOW_DIR)/eco.odb flow/final.tcl $(REPORT_SCRIPTS) flow/slack_report.tcl \
-                           flow/spare_report.tcl flow/read_parasitics.tcl $(LAYOUT_INPUTS) $(wildcard $(FLOW_HOOKS)/final.tcl) FORCE
-	$(call hash_inputs,$@,$(filter-out FORCE,$^),$(PNR_VERSION))
-
-$(ECO_FLOW_DIR)/final.odb: $(ECO_FLOW_DIR)/final.sha
-	FLOW_STAGE=final FLOW_INPUT=$(ECO_FLOW_DIR)/eco.odb FLOW_OUTPUT=$@ \
-	    FLOW_REPORTS=$(ECO_FLOW_DIR)/reports \
-	    $(call layout,flow/final.tcl,$(ECO_FLOW_DIR)/logs/final.log) > /dev/null \
-	    || { tail -20 $(ECO_FLOW_DIR)/logs/final.log; exit 1; }
-
-$(eval $(call final_view_rules,$(ECO_FLOW_DIR)))
-
-# Worst and total slack of the ECO beside the base's, by check and corner
-ECO_SLACK_REPORTS  := $(ECO_FLOW_DIR)/reports/final_slack.rpt $(ECO_FLOW_DIR)/reports/final_shift_slack.rpt
-BASE_SLACK_REPORTS := $(FLOW_DIR)/reports/final_slack.rpt $(SHIFT_SLACK)
-
-$(ECO_FLOW_DIR)/reports/eco_slack.rpt: $(BASE_SLACK_REPORTS) $(ECO_SLACK_REPORTS) scripts/compare_slack.py
-	python3 scripts/compare_slack.py --base $(BASE_SLACK_REPORTS) --eco $(ECO_SLACK_REPORTS) --output $@
-
-eco-final: $(addprefix $(ECO_FLOW_DIR)/final.,def v spef gds png) $(ECO_FLOW_DIR)/reports/eco_slack.rpt
-	@cat $(ECO_FLOW_DIR)/reports/eco_nets.rpt $(ECO_FLOW_DIR)/reports/eco_slack.rpt
-
-eco-check-route: $(ECO_SLACK_REPORTS)
-	python3 scripts/check_route.py --route $(ECO_FLOW_DIR)/reports/eco_route.rpt \
-	    --slack $(ECO_SLACK_REPORTS) --pending signoff/pending
-
-# Only metal and via layers may differ from the base's masks.
-eco-masks: $(FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/final.gds $(ECO_FLOW_DIR)/klayout.lyt scripts/compare_masks.py
-	python3 scripts/compare_masks.py --tech $(ECO_FLOW_DIR)/klayout.lyt \
-	    --base $(FLOW_DIR)/final.gds --eco $(ECO_FLOW_DIR)/final.gds \
-	    --output $(ECO_FLOW_DIR)/reports/eco_masks.rpt
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -779,8 +686,8 @@ equivalence: $(LEVEL_FLOW)/final.v $(LEVEL_FILES)
 	$(call check_equivalence,$(TOP),$<,$(LEVEL_SYNTH),$(LEVEL_BUILD)/equivalence,$(LEVEL_FILES))
 
 ci: bench-sources
-	python3 -m pytest -q tests/test_model.py tests/test_model_wide.py tests/test_cases.py tests/test_compare_masks.py \
-	    tests/test_eco_patch.py tests/test_area_budget.py tests/test_compare_lef.py tests/test_pin_table.py \
+	python3 -m pytest -q tests/test_model.py tests/test_model_wide.py tests/test_cases.py \
+	    tests/test_area_budget.py tests/test_compare_lef.py tests/test_pin_table.py \
 	    tests/test_clock_segments.py tests/test_flow_signoff.py tests/test_revision_targets.py \
 	    tests/test_view_manifest.py
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
@@ -956,7 +863,7 @@ BENCH_PATCH       := eco/testbench.patch
 SHIFT_ENTRY_PATCH := tb/shift_entry.patch
 TB_FILES          = $(shell find tb -type f | sort)
 
-.PHONY: bench-sources eco-sources eco-synth
+.PHONY: bench-sources
 
 $(BENCH_DIR)/sources.sha: $(BENCH_PATCH) $(TB_FILES) FORCE
 	$(call hash_inputs,$@,$(filter-out FORCE,$^),bench sources)
@@ -971,36 +878,6 @@ $(filter-out $(BENCH_MAIN),$(patsubst tb/%,$(BENCH_DIR)/tb/%,$(TB_FILES))): $(BE
 	@test -f $@
 
 bench-sources: $(BENCH_MAIN)
-
-# ----------------------------------------------------------------------------
-# Functional ECO sources and synthesis
-# ----------------------------------------------------------------------------
-
-# A metal-only change on the routed layout starts from the RTL with its
-# change as eco/rtl.patch, in a copy, so that the frozen layout rebuilds from
-# rtl/ unchanged. The release 1.6 layout has no such change yet, and these
-# targets stop at the missing patch until one is written.
-ECO_RTL_PATCH := eco/rtl.patch
-
-$(ECO_SRC)/sources.sha: $(ECO_RTL_PATCH) rtl/files.f $(RTL_FILES) $(BENCH_MAIN) FORCE
-	$(call hash_inputs,$@,$(filter-out FORCE,$^),eco sources)
-
-$(ECO_SRC)/files.f: $(ECO_SRC)/sources.sha
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	cp -r rtl $(BENCH_DIR)/tb $(ECO_SRC)/
-	patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_RTL_PATCH)
-	sed 's#^rtl/#$(ECO_SRC)/rtl/#' rtl/files.f > $@
-
-eco-sources: $(ECO_SRC)/files.f
-
-$(ECO_SYNTH_DIR)/inputs.sha: $(ECO_SRC)/files.f constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE
-	$(call hash_inputs,$@,$(filter-out FORCE,$^) $(wildcard $(ECO_SRC)/rtl/*.sv),TOP=$(TOP) LANES=$(LANES) $(SYNTH_VERSION))
-
-$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha
-	$(call synthesize,$(TOP),$(ECO_SRC)/files.f,constraints/func.sdc,$(ECO_SYNTH_DIR),LANES=$(LANES)) \
-	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-
-eco-synth: $(ECO_NETLIST)
 
 # ----------------------------------------------------------------------------
 # Release 1.2 netlist and abstract
