@@ -35,14 +35,3 @@ EQUIV         := eqcheck
 
 # $(call check_equivalence,TOP,NETLIST,SYNTH_DIR,WORK_DIR,FILE_LIST)
 check_equivalence = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5)
-
-# $(call check_patch_equivalence,TOP,NEW_NETLIST,PATCHED_NETLIST,WORK_DIR)
-check_patch_equivalence = tools/equivalence_patch.sh $(1) $(2) $(3) $(4)
-
-# ----------------------------------------------------------------------------
-# Functional patch
-# ----------------------------------------------------------------------------
-
-# Maps the patch logic onto the masters of the free spare and dead cells.
-# Arguments: Verilog file, top module, file of masters, output netlist.
-PATCH_MAPPER  := tools/map_patch.sh
