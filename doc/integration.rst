@@ -741,9 +741,9 @@ spares, with 11 spare gates of clusters c44 (pixel input, east), c51 and c52
 ``pixel_input`` and left one AND5 of the base dead (Run record: release 1.2
 metal-only ECO, section 4). Since release 1.6 ``rtl/`` holds that change,
 and every present layout was placed and routed anew from it, so none of
-their spares is used. The next metal-only change of the 1.475 GHz grade
-takes the method of release 1.2, which stays in the project
-(Bufflehead-RSZ Release Notes, section 3).
+their spares is used. The scripts of that method stay in the project outside
+the build and CI, and run from the Makefile of release 1.2, commit b33947b
+(Bufflehead-RSZ Specification, section 16).
 
 15 1.475 GHz grade
 ==================

@@ -458,9 +458,8 @@ eight threads, the default. Release 1.2's base and metal-only change stay
 buildable from their own commit b33947b: check it out into a folder of its
 own, link ``build/`` to an empty folder and run ``make signoff``. The
 metal-only method (``scripts/eco_patch.py``, ``scripts/check_spares.py``,
-``scripts/compare_masks.py`` and ``flow/eco.tcl``, with their tests) stays for
-the next metal change of this layout, whose RTL change goes into
-``eco/rtl.patch``. Releases 1.0 to 1.5 stay buildable from their own commits
+``scripts/compare_masks.py`` and ``flow/eco.tcl``, with their tests) stayed
+in the build at this release for a next metal change of this layout. Releases 1.0 to 1.5 stay buildable from their own commits
 (99277ca, b117d2a, b33947b, 534be8f, e820110 and a13019d) in the same way.
 
 4 Release 1.5

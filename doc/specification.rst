@@ -1521,10 +1521,13 @@ section 9).
 
 Release 1.2 is a functional change made on the routed base layout with metal
 and via layers alone. The base is built from the release 1.1 RTL with the
-spare cells of section 14.1, signed off, and kept. The change then reaches
-it as a patch of the RTL and the testbench, and a layout stage rewires spare
+spare cells of section 14.1, signed off, and kept. The change then reaches it
+as a patch of the RTL and the testbench, and a layout stage rewires spare
 cells on the base's routed database. Every base cell stays where it is, with
-its master, and the fill is unchanged.
+its master, and the fill is unchanged. The present layouts are laid out from
+the RTL that holds it and need no metal-only change. The scripts of this
+section stay in the project outside the build and CI, and run from the
+Makefile of release 1.2, commit b33947b.
 
 16.1 Sources
 ------------
@@ -2665,10 +2668,9 @@ release 1.2's own sources give, rebuilt from the release commit. The 1.6 GHz
 grade and both derivatives are built from ``rtl/`` and give their released
 netlists and layouts, which stay held to their digests. The testbench of
 record is ``tb/`` with the release 1.2 runs that that release's testbench
-patch adds, applied to a copy. The method of section 16 stays for the next
-metal-only change, which will start from this layout with its RTL change
-as a patch. Release 1.2's base and metal-only change rebuild from their
-own commit.
+patch adds, applied to a copy. Release 1.2's base and metal-only change
+rebuild from their own commit, whose Makefile runs the scripts of section
+16.
 
 20.3 Clock tree of release 1.2
 ------------------------------
