@@ -747,7 +747,7 @@ xcheck-netlist: $(LEVEL_FLOW)/final.v
 # Bench runs outside sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: bench-lanes1 bench-limits
+.PHONY: bench-lanes1 bench-limits bench-roi-frames
 
 # The twelve runs at LANES = 1 in the simulator. The request cycle limits are
 # left out, because the throughput target is stated for two lanes only.
@@ -759,6 +759,23 @@ bench-lanes1:
 bench-limits:
 	tb/run.sh simulator +test=limits
 	@grep '^FIGURE limits_' build/tb/simulator/test_limits.log
+
+# The sustained case with its ROI inside larger frames, at two lanes, and the
+# 512-pixel frames and the plain case at one lane. run.sh names each log after
+# the folder of its vectors, so the log folders are made first.
+ROI_FRAMES_DIR    := $(BUILD)/roi_frames
+ROI_FRAMES        := 256x256 384x256_x0 384x256_x128 416x256_x0 448x256_x0 \
+                     512x256_x0 512x256_x256 256x288_y0 256x288_y32
+ROI_FRAMES_LANES1 := 256x256 512x256_x0 512x256_x256
+ROI_FRAMES_LOGS   := test_workload_cases_$(ROI_FRAMES_DIR)
+
+bench-roi-frames: bench-sources
+	python3 tests/make_cases.py --roi-frames $(ROI_FRAMES_DIR)
+	mkdir -p $(addsuffix /$(ROI_FRAMES_LOGS),build/tb/simulator build/tb/simulator-lanes1)
+	tb/run.sh simulator $(foreach variant,$(ROI_FRAMES),"+test=workload +cases=$(ROI_FRAMES_DIR)/$(variant)")
+	tb/run.sh simulator --lanes 1 $(foreach variant,$(ROI_FRAMES_LANES1),"+test=workload +cases=$(ROI_FRAMES_DIR)/$(variant)")
+	@cd build/tb && grep '^FIGURE request_cycles' simulator*/$(ROI_FRAMES_LOGS)/*.log \
+	    | sed 's|/$(ROI_FRAMES_LOGS)/| |; s|\.log:FIGURE||'
 
 # ----------------------------------------------------------------------------
 # Gate timing

@@ -4,9 +4,11 @@
 # ----------------------------------------------------------------------------
 """Write the testbench vectors of tests/cases from the reference model.
 
-Usage: python3 tests/make_cases.py [--out DIR] [--wide]
+Usage: python3 tests/make_cases.py [--out DIR] [--wide] [--roi-frames DIR]
 
---wide writes the wide derivative's vectors (wide_*) alone.
+--wide writes the wide derivative's vectors (wide_*) alone. --roi-frames
+writes the sustained case with its ROI inside larger frames alone, each
+variant as DIR/VARIANT/workload_*.hex.
 """
 
 import argparse
@@ -332,12 +334,35 @@ def write_hex(path, title, words, digits):
 # Sustained load
 # ----------------------------------------------------------------------------
 
-def case_workload():
+def case_workload(frame=(256, 256), origin=(0, 0)):
     case = Case("workload")
-    d = whole(256, 256, (128, 128), fmt=0, matrix=NORMALIZE, offset=NORMALIZE_OFFSET)
+    d = make(frame, (*origin, 256, 256), (128, 128), fmt=0, matrix=NORMALIZE,
+             offset=NORMALIZE_OFFSET)
     for _ in range(3):
         case.request(d, seed=0x8001)
+
+    # Rows below the ROI still pass the port after the last output beat, and
+    # the run counts the beats taken 200 cycles after that beat. A small
+    # request at the end takes its output past them.
+    if origin[1] + 256 < frame[1]:
+        case.request(whole(16, 4, (8, 2)))
     return case
+
+
+# The sustained case's ROI inside larger frames, written by --roi-frames: the
+# folder name, frame size and ROI origin of each. The workload run enforces no
+# request cycle limit, so the requests stay untimed like the sustained case.
+ROI_FRAMES = [
+    ("256x256",      (256, 256), (0, 0)),
+    ("384x256_x0",   (384, 256), (0, 0)),
+    ("384x256_x128", (384, 256), (128, 0)),
+    ("416x256_x0",   (416, 256), (0, 0)),
+    ("448x256_x0",   (448, 256), (0, 0)),
+    ("512x256_x0",   (512, 256), (0, 0)),
+    ("512x256_x256", (512, 256), (256, 0)),
+    ("256x288_y0",   (256, 288), (0, 0)),
+    ("256x288_y32",  (256, 288), (0, 32)),
+]
 
 
 def case_large():
@@ -932,7 +957,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "tests" / "cases")
     parser.add_argument("--wide", action="store_true", help="the wide derivative's vectors alone")
+    parser.add_argument("--roi-frames", type=pathlib.Path, metavar="DIR",
+                        help="the sustained case inside larger frames alone, a folder each")
     args = parser.parse_args()
+    if args.roi_frames:
+        for variant, frame, origin in ROI_FRAMES:
+            folder = args.roi_frames / variant
+            folder.mkdir(parents=True, exist_ok=True)
+            result = case_workload(frame, origin).write(folder)
+            print(f"{variant:16s} requests {len(result.requests):3d}  "
+                  f"beats {len(result.out_beats):6d}  consumed {result.consumed_beats:6d}")
+        return
     args.out.mkdir(parents=True, exist_ok=True)
     for build, library in WIDE_CASES if args.wide else CASES + WIDE_CASES:
         case = build()
