@@ -76,13 +76,14 @@ undefined while ``wbk_out_valid`` is 0, and ``apb_prdata`` and
 2.1 Access
 ----------
 
-The registers are on the APB slave, in the ``pclk`` domain, as 32-bit words
-at byte addresses. An access takes two ``pclk`` cycles with no wait state: a
+The registers are on the APB slave, in the ``pclk`` domain, as 32-bit words at
+byte addresses. An access takes two ``pclk`` cycles with no wait state: a
 setup cycle with ``apb_psel`` = 1 and ``apb_penable`` = 0, then an access
 cycle in which ``apb_pready`` is 1 from a register. A write takes effect at
-the edge that ends the access cycle. A read returns the value of the register
-at the edge that ends the setup cycle, so a read that follows a write returns
-the written value. The address is decoded on all 12 bits.
+the edge that ends the access cycle. A read returns the value that the
+register holds before the edge that ends the setup cycle, so a read that
+follows a write returns the written value. The address is decoded on all 12
+bits.
 
 The outcome of each kind of access is given below.
 
@@ -151,10 +152,16 @@ IRQ_STATUS bit clears it, and a write of 0 has no effect.
 The counters, STATUS and the IRQ_STATUS bits mirror core-domain state through
 two-flop synchronizers. A core counter changes one ``clk`` edge after its
 event. The change is seen in the counter register no later than the fourth
-``pclk`` edge after it, and the matching IRQ_STATUS bit and ``irq`` change at
-the same edge. STATUS follows the queue level with the same delay. Until then
-a read returns the old or the new value, and the order is free. A value read
-is always one that the core held, because the words cross as Gray codes.
+``pclk`` edge after it or, after a reset's release, the edge of section 5 at
+which core events first show, whichever is later. The matching IRQ_STATUS bit
+and ``irq`` change at the same edge. STATUS follows the queue level with the
+same delay. Until then a read returns the old or the new value, and the order
+is free. A value read is always one that the core held, because the words
+cross as Gray codes.
+
+The event of a stream error is the processing of the beat that shows the
+fault, which can follow the beat's transfer by any time while the pipeline
+behind it is stalled.
 
 3 Transfers
 ===========
@@ -162,18 +169,21 @@ is always one that the core held, because the words cross as Gray codes.
 3.1 Pixel in
 ------------
 
-A beat is transferred on a ``clk`` edge with ``pix_tvalid`` and
-``pix_tready`` both 1. ``pix_tready`` can be 1 only while a request that has
-been loaded into the horizontal stage is waiting for its frame or reading it.
-It can also fall at any time for flow control. A request is loaded only after
-a beat has been offered outside an open frame, so after a gap that follows
-a last output beat or a reset, ``pix_tready`` rises 11 ``clk`` cycles after
-the first offered beat, when a request is queued and the queue is otherwise
-idle. Inside a discarded request's frame, once the source pauses, the beat
-that it offers next is taken two or more edges after the offer. At full load the next frame is loaded
-as soon as the previous one closes. The outcome of each beat is
-given below, where B = ceil(``frame_width``/8) is the number of beats in a
-row.
+A beat is transferred on a ``clk`` edge with ``pix_tvalid`` and ``pix_tready``
+both 1. ``pix_tready`` can be 1 only while a request that has been loaded into
+the horizontal stage is waiting for its frame or reading it. It can also fall
+at any time for flow control. A request is loaded only after a beat has been
+offered outside an open frame. After a gap that follows a last output beat or
+a reset, with a request queued and the queue otherwise idle, ``pix_tready`` is
+set at the twelfth ``clk`` edge that samples the first offered beat, counting
+the first such edge as one, and the beat is transferred at the thirteenth.
+Both are up to two edges earlier when the beat is offered in the cycle right
+after a last output beat. Inside a discarded request's frame, a beat offered
+while the unit sleeps after a pause of the source is taken two or more edges
+after the offer (Bufflehead-RSZ Specification, section 8). At full load the
+next frame is loaded as soon as the previous one closes. The outcome of each
+beat is given below, where B = ceil(``frame_width``/8) is the number of beats
+in a row.
 
 =============================  =======================================  ==========================================================
 State                          Beat                                     Outcome
@@ -220,6 +230,15 @@ beat 7 without ``desc_last``                                         malformed, 
 ``rst_n`` during a descriptor                        0               partial descriptor cleared, not counted
 ===================================================  ==============  ============================================================
 
+``desc_ready`` is a register loaded at each ``clk`` edge with 1 when
+``desc_valid`` offers a beat that can be accepted. Beat 0, and a beat offered
+after a cycle without ``desc_valid``, is therefore transferred at the second
+edge that samples it at the earliest, and beats offered back to back after it
+within a descriptor at one per edge. ``desc_ready`` is 0 for the three cycles
+after the last beat of every descriptor. With ``desc_valid`` held at 1, beat 7
+is transferred at edge n and the next beat 0 at edge n+4, so a descriptor of
+eight beats takes 11 cycles.
+
 The checks are those of the Bufflehead-RSZ Specification, section 5.1. A
 descriptor queued to be discarded consumes one frame and emits nothing.
 Descriptors are accepted while CONTROL.pause is 1.
@@ -253,13 +272,13 @@ the order of the descriptors.
 3.4 Pass-through bus
 --------------------
 
-The bus has no flow control and no reset. The values of ``wbk_in_valid`` and
-``wbk_in_data`` at a ``clk`` edge appear on ``wbk_out_valid`` and
-``wbk_out_data`` after the second ``clk`` edge that follows, in every cycle
-and in both reset states of the block. ``wbk_out_data`` is undefined while
-``wbk_out_valid`` is 0. After power-up, ``wbk_out_valid`` is unknown until
-``wbk_in_valid`` has been 0 for two cycles. In shift mode the bus registers
-are on the scan chains, and ``wbk_out_*`` carry shift data.
+The bus has no flow control and no reset. The values that ``wbk_in_valid`` and
+``wbk_in_data`` hold in a ``clk`` cycle appear on ``wbk_out_valid`` and
+``wbk_out_data`` two cycles later, in every cycle and in both reset states of
+the block. ``wbk_out_data`` is undefined while ``wbk_out_valid`` is 0. After
+power-up, ``wbk_out_valid`` is unknown until ``wbk_in_valid`` has been 0 for
+two cycles. In shift mode the bus registers are on the scan chains, and
+``wbk_out_*`` carry shift data.
 
 3.5 Interrupt
 -------------
@@ -272,7 +291,7 @@ last such bit.
 ---------
 
 CONTROL.pause reaches the core through a two-flop synchronizer. A request
-whose load into the horizontal stage starts more than three ``clk`` edges
+whose load into the horizontal stage starts more than five ``clk`` edges
 after the write of CONTROL completes sees the new value. A load already
 started completes. Loaded requests complete while ``pause`` is 1.
 
@@ -286,7 +305,7 @@ listed below.
 Case                                              Outcome
 ================================================  ========================================================================
 descriptor beat 0 against a full queue            ``desc_ready`` is 0 and the beat waits. A retirement frees an entry, and
-                                                  beat 0 is accepted from the next cycle.
+                                                  beat 0 is accepted from the third ``clk`` edge after it.
 queue commit and retirement in one cycle          both take effect, STATUS.level is unchanged.
 queue write against queue read                    the write is performed in its cycle and the read waits for a cycle
                                                   without a write. Only the load latency changes.

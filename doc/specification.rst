@@ -773,11 +773,11 @@ unit of the read chain then closes one cycle after the unit before it. The
 horizontal side has closed before the last output beat, because that beat
 leaves at least 18 cycles after the last read, which follows the last write.
 
-After a gap the gates open in data-flow order. With a request queued, the
-cycles from the first offered pixel beat are as follows: the sequencer gate
-opens in cycle 1, the ``pixel_input`` and horizontal filter gates in cycle 2
-and 3, the descriptor queue gate in cycle 2, and ``pix_tready`` rises in
-cycle 11. The read chain opens for a few cycles while the vertical context
+After a gap the gates open in data-flow order. With a request queued, and
+cycle 0 the first cycle after the first edge that samples the offered pixel
+beat, the sequencer gate opens in cycle 1, the ``pixel_input`` and horizontal
+filter gates in cycles 2 and 3, the descriptor queue's unit gate in cycle 3,
+and ``pix_tready`` rises in cycle 11. The read chain opens for a few cycles while the vertical context
 loads the request (cycles 4 to 11) and again two cycles before the first
 read, which waits for the request's first rows. Most stage gates pass the
 edge that takes their first valid input and close after the edge that takes
@@ -908,7 +908,9 @@ for the unused beats of section 9.3.
 ------------------
 
 The stated case is a 256x256 frame taken whole as the ROI and resized to
-128x128 at two lanes, with requests back to back. The step is 2.0 on both
+128x128 at two lanes, with requests back to back. The limit of 17,000 cycles
+holds for a frame equal to the ROI or a few pixels larger, because beats
+outside the ROI cost time of their own (section 9.3). The step is 2.0 on both
 axes. Then p(j) = 0.5 + 2j, and the taps of output row j are rows 2j-1 to
 2j+2, so all 256 rows are needed. The counts are as follows.
 
@@ -936,8 +938,8 @@ needs 38,400 input beats, 480 needed rows and 53,760 horizontal cycles, so it
 takes at least 53,760 cycles.
 
 The run ``test=large`` sends each of its requests alone, with the source valid
-and the sink ready, and counts the cycles from the first source beat to the
-last output beat. A timed request fails the run when it takes more than its
+and the sink ready, and counts the cycles from the transfer of the first
+source beat to the transfer of the last output beat. A timed request fails the run when it takes more than its
 bound from section 9.1 plus 300 cycles. The figures below were measured at
 commit ab0b745.
 
@@ -954,15 +956,16 @@ Run                Request                                     Limit   Measured
 9.3 Known limits
 ----------------
 
-Two limits of the present RTL stay. Both keep the output bit exact and cost
-time only on some request shapes, and neither touches the sustained case. The
+Three limits of the present RTL stay. All keep the output bit exact and cost
+time only on some request shapes. The first two do not touch the sustained
+case, and the third applies to it when its frame is larger than its ROI. The
 bench run ``test=limits``, which is not in the sign-off run list, sends one
-request for each limit alone with the source valid and the sink ready. It
-prints the cycles from the first source beat to the last output beat beside
-the cycles that the request's commands alone need at one command per cycle
-in the busiest unit (section 9.1 without the credit factor). ``make
-bench-limits`` runs it and prints the figures again. The figures below were
-measured at commit ab0b745.
+request for each of the first two limits alone with the source valid and the
+sink ready. It prints the cycles from the transfer of the first source beat to
+the transfer of the last output beat beside the cycles that the request's
+commands alone need at one command per cycle in the busiest unit (section 9.1
+without the credit factor). ``make bench-limits`` runs it and prints the
+figures again. The figures below were measured at commit ab0b745.
 
 =======================  =========================================  ========  ========
 Limit                    Request                                    Commands  Measured
@@ -992,6 +995,31 @@ zoom above reads the left 64 columns of a 2048-pixel ROI. Its 16 rows need
 4,096 cycles of pair commands, and each row also passes about 250 unused
 beats, which brings it to 8,104 cycles. Requests that read their whole ROI
 are not affected. Pushing only the needed beats of each row would remove the
+cost.
+
+Beats of the frame outside the ROI pass the pixel port at one per cycle while
+the horizontal filter has no work for them. The filter window hides about 18
+of them in each ROI row, and every further one adds a cycle, so a row of the
+frame outside the ROI adds one cycle per beat. ``make bench-roi-frames`` runs
+the sustained case (``test=workload``) on frames larger than its 256x256 ROI,
+with the source valid and the sink ready, in the simulator, and prints the
+largest number of cycles between the last output beats of two requests. The
+figures below were measured at commit d27a5c1.
+
+=========  ============================  ==================  ==================
+Frame      ROI                           Two lanes           One lane
+=========  ============================  ==================  ==================
+256x256    the whole frame               16,384              32,768
+384x256    columns 0 to 255              16,395
+416x256    columns 0 to 255              16,909
+448x256    columns 0 to 255              17,933
+512x256    either half                   19,977 to 19,981    32,768 to 32,771
+256x288    32 rows above or below it     17,398 to 17,405
+=========  ============================  ==================  ==================
+
+At one lane each ROI row takes 128 pair commands, which cover the 32 beats
+outside it in a 512-pixel row, so that frame costs at most three cycles.
+Skipping the beats outside the ROI faster than one per cycle would remove the
 cost.
 
 9.4 One lane
@@ -2452,8 +2480,8 @@ whose horizontal work decides takes 512 cycles per needed source row, as the
 section 9.3, and the 1024x1024 request takes 704 cycles per output row.
 
 The derivative's testbench prints the cycles of a 1024-wide request beside
-``FIGURE request_cycles``, from the first beat of its frame to its last output
-beat, with the request sent alone. Its shape is the sustained case's at 1024
+``FIGURE request_cycles``, from the transfer of the first beat of its frame to
+the transfer of its last output beat, with the request sent alone. Its shape is the sustained case's at 1024
 pixels, a 2048x32 frame resized to 1024x16, which needs 16,384 pair commands.
 The measured cycles of the derivative's RTL (run ``wide_large``, on the commit
 of release 1.5) are given below.
