@@ -114,6 +114,19 @@ Run   Commit   Stage reached       WNS      TNS      Hold    Overflow  DRC    St
 92    20c4ac9  sign-off, release   +13.8    0.0      +8.2    n/r       0      12,283      8,730     77,647  3,802   release 1.8
 93    20c4ac9  sign-off            +13.9    0.0      +8.7    n/r       0      12,965      14,348    81,899  4,167   release 1.8
 94    20c4ac9  sign-off, release   +13.9    0.0      +8.7    n/r       0      12,965      14,348    81,899  4,167   release 1.8
+95    d27a5c1  sign-off            +19.6    0.0      +6.4    3         0      12,345      8,730     77,719  3,661   release 1.9
+96    d27a5c1  sign-off            +17.9    0.0      +7.9    11        0      12,401      8,730     77,600  3,505   release 1.9
+97    d27a5c1  sign-off            +13.8    0.0      +8.2    n/r       0      12,283      8,730     77,647  3,802   release 1.9
+98    d27a5c1  stopped             n/r      n/r      n/r     n/r       n/r    n/r         n/r       n/r     n/r     release 1.9
+99    d27a5c1  sign-off            +19.6    0.0      +6.4    3         0      12,345      8,730     77,719  3,661   release 1.9
+100   d27a5c1  stopped             n/r      n/r      n/r     n/r       n/r    n/r         n/r       n/r     n/r     release 1.9
+101   d27a5c1  sign-off            +17.9    0.0      +7.9    11        0      12,401      8,730     77,600  3,505   release 1.9
+102   d27a5c1  sign-off            +13.8    0.0      +8.2    n/r       0      12,283      8,730     77,647  3,802   release 1.9
+103   d27a5c1  sign-off            +13.9    0.0      +8.7    n/r       0      12,965      14,348    81,899  4,167   release 1.9
+104   d27a5c1  sign-off, release   +19.6    0.0      +6.4    3         0      12,345      8,730     77,719  3,661   release 1.9
+105   d27a5c1  sign-off, release   +17.9    0.0      +7.9    11        0      12,401      8,730     77,600  3,505   release 1.9
+106   d27a5c1  sign-off, release   +13.8    0.0      +8.2    n/r       0      12,283      8,730     77,647  3,802   release 1.9
+107   d27a5c1  sign-off, release   +13.9    0.0      +8.7    n/r       0      12,965      14,348    81,899  4,167   release 1.9
 ====  =======  ==================  =======  =======  ======  ========  =====  ==========  ========  ======  ======  =======================
 
 Runs 1 to 3 have no timing repair and ideal clocks. Run 5 is run 4 with
@@ -240,3 +253,15 @@ signoff-compact`` and ``make signoff-wide`` from clean checkouts of commit
 20c4ac9, each followed by the sign-off command's release run on the same
 folder, with the sign-off command's figures. Their DEFs are those of runs
 74, 85, 83 and 84, and the overflow column repeats those runs' figures.
+
+Runs 95 to 107 are the sign-off runs of release 1.9 (Run record: release
+1.9, assertions in shift mode), all of clean checkouts of commit d27a5c1
+with the sign-off command's figures. Runs 95 to 97 (``make signoff``,
+``make signoff-1600`` and ``make signoff-compact``) gave SIGNOFF PASS, and
+run 98 (``make signoff-wide``) was stopped with the machine that ran them,
+which took their folders. Runs 99, 101, 102 and 103 repeat the four on
+another machine, one after the other. Run 100, a ``make signoff-1600``
+started beside run 99, ran out of memory and was stopped. Runs 104 to 107 are the sign-off command's
+release runs on the folders of runs 99, 101, 102 and 103. Their DEFs are
+those of runs 74, 85, 83 and 84, and the overflow column repeats those
+runs' figures.
