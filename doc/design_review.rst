@@ -1131,7 +1131,7 @@ failing case, severity, fix and cover.
      - Release 1.2 rebuilds from its own commit. Make takes the release
        commit into a work tree, rebuilds its synthesis netlist for the
        equivalence proof and its base layout, held to its digest, for the
-       abstract comparison. The Bufflehead-RSZ Release Notes, section 3.3,
+       abstract comparison. The Bufflehead-RSZ Release Notes, section 4.3,
        give the commands.
      - ``make release12-equivalence`` and ``make compare-lef``.
    * - DR-98
@@ -1561,6 +1561,13 @@ derivative, 27 of 30 in the wide derivative's, and 16 of 20 in the control
 logic in each.
 DR-122 to DR-136 name their fix or the reason for none, DR-73 is closed by
 the 1.6 GHz grade's timing at 678 ps, and DR-123 stays open.
+
+In the release 1.9 runs (commit d27a5c1, Run record: release 1.9,
+assertions in shift mode, section 3) the mutation check caught 28 of 30
+mutants over all modules in the sign-off of the 1.475 GHz grade and the
+compact derivative, 27 of 30 in those of the 1.6 GHz grade and the wide
+derivative, where mutant 29 (DR-33) survived, and 16 of 20 in the control
+logic in each. DR-137 names no fix in the RTL and stays open.
 
 Open weaknesses stay listed in their rows: DR-28 (whole-beat fetch of zoom
 rows), DR-63 (two stretches of a discarded frame that the monitor does not

@@ -28,10 +28,10 @@ ports, clocks and port budgets in outlines of their own.
 Product                 Section  Core clock    Outline (um)         Release          Sign-off   Final DEF
                                                                                      runs       digest
 ======================  =======  ============  ===================  ===============  =========  ============
-1.475 GHz grade         15       678 ps        262.224 x 133.38     1.6              87, 88     ``b88327e9``
-1.6 GHz grade           16       625 ps        262.224 x 133.38     1.7              89, 90     ``04ada451``
-Compact derivative      17       678 ps        242.46 x 123.39      1.7 (first 1.4)  91, 92     ``47dcff9b``
-Wide derivative         18       678 ps        298.998 x 151.74     1.7 (first 1.5)  93, 94     ``7b0197f3``
+1.475 GHz grade         15       678 ps        262.224 x 133.38     1.6              99, 104    ``b88327e9``
+1.6 GHz grade           16       625 ps        262.224 x 133.38     1.7              101, 105   ``04ada451``
+Compact derivative      17       678 ps        242.46 x 123.39      1.7 (first 1.4)  102, 106   ``47dcff9b``
+Wide derivative         18       678 ps        298.998 x 151.74     1.7 (first 1.5)  103, 107   ``7b0197f3``
 ======================  =======  ============  ===================  ===============  =========  ============
 
 The digests are the first eight hex digits of each final DEF's SHA-256,
@@ -39,12 +39,12 @@ which ``runs/base_digest.sha256``, ``runs/g1600_digest.sha256``,
 ``runs/compact_digest.sha256`` and ``runs/wide_digest.sha256`` hold in full.
 The compact and wide derivatives were signed off again in release 1.7,
 whose timing sessions moved their final DEFs (sections 17.1 and 18.1).
-Release 1.8 signed all four off again on one commit, 20c4ac9, with the
-sign-off runs of the table and every figure of the earlier release runs
-(74, 85, 83 and 84) repeated. Each sign-off run rebuilt its layout from a
-clean checkout, found the final DEF equal to its digest and gave SIGNOFF
-PASS. The figures of each product's
-section name the runs that made them, which the table of layout runs lists.
+Release 1.9 signed all four off again on one commit, d27a5c1, with the
+sign-off runs of the table and every figure of the earlier release runs (74,
+85, 83 and 84) repeated. Each sign-off run rebuilt its layout from a clean
+checkout, found the final DEF equal to its digest and gave SIGNOFF PASS. The
+figures of each product's section name the runs that made them, which the
+table of layout runs lists.
 
 2 Hand-off views
 ================
@@ -231,10 +231,14 @@ wrote. The four products are checked as follows.
 A manifest covers the views alone. It does not list the kit views that they
 need (section 2) or the versions of the tools that wrote them.
 
-In release 1.8 each product's views were rebuilt by ``views-check`` in the
-folder of its sign-off run (runs 87, 89, 91 and 93), and all 20 files of
-each matched the manifest (Run record: release 1.8, the hand-off set,
-section 4).
+In release 1.9 each product's views were built by its sign-off run (runs 99,
+101, 102 and 103) and compared with release 1.8's manifest. Every file matched
+apart from ``power/idle.rpt``, and in the 1.475 GHz grade also
+``power/workload.rpt``, whose figures moved by 0.000001 mW. The
+gate-level power run starts from a random state, which the simulator draws
+differently for the testbench with its new run, and release 1.8's testbench
+on each of the four layouts gave release 1.8's bytes. The manifests were
+then written from these runs (Run record: release 1.9, section 4).
 
 3 Pins
 ======
@@ -474,7 +478,7 @@ each pin by its own insertion in shift mode reads their hold at -2.4 to
 shift view with these bits counted from the ``pclk`` reference register.
 Such a chip must retime those eight bits to the ``pclk`` reference.
 ``rst_n`` and ``presetn`` are static during shift, so their hold needs no
-check in that mode. The shift constraints of release 1.8 keep the ``clk``
+check in that mode. The shift constraints of release 1.9 keep the ``clk``
 reference for these bits.
 
 The RTL's assertions are off while ``scan_en`` is 1, because every clock
@@ -758,10 +762,10 @@ clean checkout of commit 50b0ed2 (run 74) rebuilt it to that digest and
 gave SIGNOFF PASS, and every project check passed. The figures of this
 section are run 74's unless another run is named. ``make views`` writes the
 grade's views into ``build/views``.
-Release 1.8 signed it off again with ``make signoff`` from a clean
-checkout of commit 20c4ac9 (run 87, release run 88), with the same
+Release 1.9 signed it off again with ``make signoff`` from a clean
+checkout of commit d27a5c1 (run 99, release run 104), with the same
 figures. The
-hand-off views are those that run 87 wrote, which
+hand-off views are those that run 99 wrote, which
 ``runs/views_1475.manifest`` lists (section 2.1).
 
 Since release 1.7 the timing sessions of the flow and the views read the
@@ -807,7 +811,7 @@ The table gives the grade's clock insertion in both modes. The means come
 from the views of run 74. The reference register's arrivals are those of
 the integration constraints that ``make views`` writes since release 1.7's
 code (Run record: release 1.7, section 6), which picks the register after
-the parasitics. The hand-off views of release 1.8 pick it in the same way.
+the parasitics. The hand-off views of release 1.9 pick it in the same way.
 
 =========  =========  ==================  =========  ==================
 Corner     ``clk``    ``clk`` reference   ``pclk``   ``pclk`` reference
@@ -867,7 +871,7 @@ FF       168.6 / 168.8   159.2 / 184.1       53.2 / 58.2     49.8 / 57.4
 
 The table gives the sign-off command's figures of run 74 beside those of
 release 1.2's layout of the grade, release run 28 (Bufflehead-RSZ Release
-Notes, section 7). Setup is at SS and hold at FF.
+Notes, section 8). Setup is at SS and hold at FF.
 
 ==============================  ==================  ==================
 Figure                          Run 74              Release 1.2, run 28
@@ -918,7 +922,7 @@ block power, run 28) the block draws 0.09 mW less idle and 0.28 mW more at
 full load. The 56 spare flops sit on the ungated clock and draw about
 0.10 mW in their clock pins (run 24). Release 1.0's block drew 10.26 mW at
 idle and 52.65 mW sustained under the same rule (Bufflehead-RSZ Release
-Notes, section 9).
+Notes, section 10).
 
 16 1.6 GHz grade
 ================
@@ -934,10 +938,10 @@ commit 3458ccd (run 85) rebuilt it to that digest and gave SIGNOFF PASS, and
 every project check passed. The figures of this section are run 85's unless
 another run is named. ``make GRADE=1600 views`` writes the grade's views
 into ``build/g1600/views`` and reads them back as in section 11.
-Release 1.8 signed it off again with ``make signoff-1600`` from a clean
-checkout of commit 20c4ac9 (run 89, release run 90), with the same
+Release 1.9 signed it off again with ``make signoff-1600`` from a clean
+checkout of commit d27a5c1 (run 101, release run 105), with the same
 figures. The
-hand-off views are those that run 89 wrote, which
+hand-off views are those that run 101 wrote, which
 ``runs/views_1600.manifest`` lists (section 2.1).
 
 The grade has the function, macros, outline, pins, pin order, layers and pin
@@ -1022,7 +1026,7 @@ FF         185.5      171.2 / 197.1       53.5       49.9 / 57.9
 
 The table gives the sign-off command's figures and the power of run 85
 beside the 1.475 GHz grade's (run 74) and release 1.3's layout of the grade,
-release run 38 (Bufflehead-RSZ Release Notes, section 6). Setup is at SS
+release run 38 (Bufflehead-RSZ Release Notes, section 7). Setup is at SS
 and hold at FF. Power is per block at TT, in the same windows and bus scope.
 
 ==============================  ==============  ==============  ==============
@@ -1156,10 +1160,10 @@ it to the digest of ``runs/compact_digest.sha256`` and gave SIGNOFF PASS,
 and every project check passed. The figures of this section are run 83's
 unless another run is named. ``make GRADE=compact views`` writes its views
 into ``build/compact/views`` and reads them back as in section 11.
-Release 1.8 signed it off again with ``make signoff-compact`` from a clean
-checkout of commit 20c4ac9 (run 91, release run 92), with the same
+Release 1.9 signed it off again with ``make signoff-compact`` from a clean
+checkout of commit d27a5c1 (run 102, release run 106), with the same
 figures. The
-hand-off views are those that run 91 wrote, which
+hand-off views are those that run 102 wrote, which
 ``runs/views_compact.manifest`` lists (section 2.1).
 
 The derivative is not a drop-in replacement for either grade. Its outline is
@@ -1230,7 +1234,7 @@ checked again for the derivative.
 
 The table gives the sign-off command's figures and the power of run 83
 beside the 1.475 GHz grade's (run 74) and the derivative's release run 54
-of release 1.4 (Bufflehead-RSZ Release Notes, section 5). Setup is at SS
+of release 1.4 (Bufflehead-RSZ Release Notes, section 6). Setup is at SS
 and hold at FF. Power is per block at TT, in the same windows and bus scope.
 
 ==============================  ==============  ==============  ==============
@@ -1287,10 +1291,10 @@ every project check passed. The figures of this section are run 84's unless
 another run is named. ``make GRADE=wide views`` writes its views into
 ``build/wide/views`` with the banks timed (section 18.7) and reads them back
 as in section 11.
-Release 1.8 signed it off again with ``make signoff-wide`` from a clean
-checkout of commit 20c4ac9 (run 93, release run 94), with the same
+Release 1.9 signed it off again with ``make signoff-wide`` from a clean
+checkout of commit d27a5c1 (run 103, release run 107), with the same
 figures. The
-hand-off views are those that run 93 wrote, which
+hand-off views are those that run 103 wrote, which
 ``runs/views_wide.manifest`` lists (section 2.1).
 
 The derivative is not a drop-in replacement for either grade. Its outline is
@@ -1374,7 +1378,7 @@ be balanced again for the derivative.
 
 The table gives the sign-off command's figures and the power of run 84
 beside the 1.475 GHz grade's (run 74) and the derivative's release run 61
-of release 1.5 (Bufflehead-RSZ Release Notes, section 4). Setup is at SS
+of release 1.5 (Bufflehead-RSZ Release Notes, section 5). Setup is at SS
 and hold at FF. Power is per block at TT, in the same windows and bus scope.
 
 ==============================  ==============  ==============  ==============
@@ -1437,4 +1441,4 @@ the views differed in three places:
 
 The LEF, the netlist, the SPEF, the GDS and the power reports were the same
 (Run record: release 1.7, section 6). Release 1.7 replaced the derivative's
-views with those of run 84 (Bufflehead-RSZ Release Notes, section 2).
+views with those of run 84 (Bufflehead-RSZ Release Notes, section 3).

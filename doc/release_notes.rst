@@ -10,7 +10,85 @@ Each release of Bufflehead-RSZ is one commit of this repository, from whose
 clean checkout its layouts rebuild and sign off as its section describes.
 The newest release comes first.
 
-1 Release 1.8
+1 Release 1.9
+=============
+
+Release 1.9 is commit d27a5c1. It hands over the four layouts of release
+1.8 from an ``rtl/`` whose assertions are off in shift mode, with the
+interface statements of the Bufflehead-RSZ Interface Specification and the
+throughput statements of the Bufflehead-RSZ Specification corrected.
+Assertions are not synthesized, so every synthesis netlist and final DEF is
+that of release 1.8, and so is every view apart from one or two power
+reports.
+
+Four clean checkouts of commit d27a5c1, each with ``build/`` a link to an
+empty folder, were signed off one after the other on one machine: ``make
+signoff`` (run 99), ``make signoff-1600`` (run 101), ``make
+signoff-compact`` (run 102) and ``make signoff-wide`` (run 103). Each
+rebuilt its layout to its digest and gave **SIGNOFF PASS** with
+``--record``, and every project check of its layout passed. ``signoff run
+signoff/<layout>.toml --release`` in the same folder then gave SIGNOFF PASS
+for each (runs 104, 105, 106 and 107). Every figure of the four layouts
+equals that of release 1.8 but one mutant count, and the targets of each
+stand as section 3 gives them. The mutation check caught 28 of 30 mutants
+of the whole design in runs 99 and 102 and 27 of 30 in runs 101 and 103,
+and 16 of 20 of the control logic in each. Mutant 29 (DR-33) was proved
+equivalent in the first two and survived in the others; in release 1.8 the
+1.6 GHz grade caught 28.
+
+1.1 What changed
+----------------
+
+* The RTL's twenty assertions, in seven modules, are disabled while
+  ``scan_en`` is 1 as well as during a core reset, because shift mode opens
+  every clock gate and the invariants that rest on gating do not hold there.
+  Capture mode keeps them. The bench run ``test=shift_entry`` enters shift
+  mode with requests in flight in eight trials, leaves it with both resets
+  low and checks the traffic after them against the model. It fails on
+  release 1.8's RTL at its first trial (``head_row_present`` in the
+  horizontal filter) and stands in the second bench of each sign-off
+  configuration.
+* The Interface Specification states when a read samples a register, when
+  a counter change shows after a reset, when a stream error happens, the
+  edges of ``pix_tready`` after a gap, the timing of ``desc_ready``, the
+  pass-through and pause latencies and the edge at which beat 0 meets a freed
+  queue entry. The Specification gives the cycle 0 of the gates' opening
+  count and the descriptor queue's opening cycle, counts request cycles from
+  transfer to transfer, and adds the beats outside the ROI as a known limit
+  (sections 8.1, 9.2 and 9.3), which ``make bench-roi-frames`` times.
+* The metal-only change's targets and the tests of its scripts left the
+  Makefile and ``make ci``. The scripts stay in the tree and run from
+  release 1.2's commit b33947b.
+* The views' manifests were written again from runs 99, 101, 102 and 103.
+  Against release 1.8's only ``power/idle.rpt`` differs, and in the 1.475
+  GHz grade also ``power/workload.rpt``, in the sixth decimal of the cell
+  power, because the gate-level power run starts from a random state that
+  the simulator draws differently for the changed testbench.
+
+1.2 What stays open
+-------------------
+
+* DR-123, the shift constraints' reference register for the chains that
+  start on ``pclk``, as in release 1.8.
+* DR-137: a simulation that lets ``scan_en`` fall before both resets are
+  low runs two to three ``clk`` edges on scan data, and an assertion can fail
+  there. The Integration Notes, section 8, ask for both resets low first.
+* The sustained case takes more than 17,000 cycles when its frame is more
+  than about 160 pixels wider or about 20 rows taller than its ROI
+  (Bufflehead-RSZ Specification, section 9.3).
+* The pending rows of releases 1.4, 1.6 and 1.7 and the design review's
+  open rows DR-28, DR-57, DR-63 and DR-67, with the figures of the front
+  page.
+
+1.3 Building
+------------
+
+Each layout is signed off from a clean checkout of commit d27a5c1 with
+``build/`` a link to an empty folder, by ``make signoff``, ``make
+signoff-1600``, ``make signoff-compact`` or ``make signoff-wide``, and its
+views are rebuilt and compared with ``make GRADE=... views-check``.
+
+2 Release 1.8
 =============
 
 Release 1.8 is commit 20c4ac9. It hands over the four layouts of one
@@ -30,7 +108,7 @@ folder then gave SIGNOFF PASS for each (runs 88, 90, 92 and 94). Every
 figure of the four layouts equals that of its earlier release run (74, 85,
 83 and 84), and ``runs/signoff.csv`` did not change.
 
-1.1 What changed
+2.1 What changed
 ----------------
 
 * The GDS view is written with the library's and the structures' dates set
@@ -57,7 +135,7 @@ figure of the four layouts equals that of its earlier release run (74, 85,
   compact derivative's views were compared with release 1.4's, each
   difference by cause (Run record: release 1.8, section 5).
 
-1.2 What stays open
+2.2 What stays open
 -------------------
 
 * DR-123: the shift constraints time the eight chains that start on
@@ -67,7 +145,7 @@ figure of the four layouts equals that of its earlier release run (74, 85,
   open rows DR-28, DR-57, DR-63 and DR-67, with the figures of the front
   page.
 
-1.3 Building
+2.3 Building
 ------------
 
 Each layout is signed off from a clean checkout of commit 20c4ac9 with
@@ -75,7 +153,7 @@ Each layout is signed off from a clean checkout of commit 20c4ac9 with
 signoff-1600``, ``make signoff-compact`` or ``make signoff-wide``, and its
 views are rebuilt and compared with ``make GRADE=... views-check``.
 
-2 Release 1.7
+3 Release 1.7
 =============
 
 Release 1.7 is commit 3458ccd. It lays the 1.6 GHz grade out anew from
@@ -187,7 +265,7 @@ mW of the idle and 8.417 mW of the sustained block power, 33.6 % and 17.5 %
 (release 1.3: 0.949 and 8.531 mW, 35.1 % and 17.7 %). Of the sustained block
 power, 14.113 mW is the SRAMs', an estimate from the kit's typical-only views.
 
-2.1 What changed
+3.1 What changed
 ----------------
 
 * The timing sessions that read a SPEF read the constraints after it, so that
@@ -229,7 +307,7 @@ power, 14.113 mW is the SRAMs', an estimate from the kit's typical-only views.
 * ``make GRADE=wide power-run`` depends on the wide sources that it reads.
 * The review of the plan (DR-112 to DR-121) is in the design review.
 
-2.2 What stays open
+3.2 What stays open
 -------------------
 
 * Two of the release's targets are missed and listed in ``signoff/pending``:
@@ -257,7 +335,7 @@ power, 14.113 mW is the SRAMs', an estimate from the kit's typical-only views.
   GHz grade. The SRAM cells of the GDS are empty and the SRAM views
   typical-only.
 
-2.3 Building
+3.3 Building
 ------------
 
 From a clean checkout of commit 3458ccd with ``build/`` a link to an empty
@@ -273,7 +351,7 @@ folder of its own, link ``build/`` to an empty folder and run its ``make
 signoff`` (``make signoff-1600`` for release 1.3's 1.6 GHz grade, ``make
 signoff-compact`` for release 1.4, ``make signoff-wide`` for release 1.5).
 
-3 Release 1.6
+4 Release 1.6
 =============
 
 Release 1.6 is commit 50b0ed2. It lays the 1.475 GHz grade out anew from the
@@ -372,7 +450,7 @@ mW of the idle and 7.720 mW of the sustained block power, 30.6 % and 17.4 %
 power, 13.129 mW is the SRAMs', an estimate from the kit's typical-only views.
 The other released layouts keep their figures of release 1.5 below.
 
-3.1 What changed
+4.1 What changed
 ----------------
 
 * ``rtl/`` holds the release 1.2 change, and ``eco/rtl.patch``, the ECO's
@@ -418,7 +496,7 @@ The other released layouts keep their figures of release 1.5 below.
   early, floorplan, abstract, spare and equivalence checks, then the other
   three layouts as before.
 
-3.2 What stays open
+4.2 What stays open
 -------------------
 
 * Three of the release's targets are missed and listed in ``signoff/pending``:
@@ -444,7 +522,7 @@ The other released layouts keep their figures of release 1.5 below.
   DR-67, DR-68, DR-69 and DR-73 stay open as before. The SRAM cells of the GDS
   are empty and the SRAM views typical-only.
 
-3.3 Building
+4.3 Building
 ------------
 
 From a clean checkout of commit 50b0ed2 with ``build/`` a link to an empty
@@ -462,7 +540,7 @@ metal-only method (``scripts/eco_patch.py``, ``scripts/check_spares.py``,
 in the build at this release for a next metal change of this layout. Releases 1.0 to 1.5 stay buildable from their own commits
 (99277ca, b117d2a, b33947b, 534be8f, e820110 and a13019d) in the same way.
 
-4 Release 1.5
+5 Release 1.5
 =============
 
 Release 1.5 is commit a13019d. It adds a wide derivative of the 1.475 GHz
@@ -565,7 +643,7 @@ estimate from the kit's typical-only views (the 256x128 view charges the same
 energy per clock edge as the 256x64). The SRAM figures rest on those views and
 are estimates.
 
-4.1 What changed
+5.1 What changed
 ----------------
 
 * The specification gained section 19 before the RTL: the 11-bit ``out_width``
@@ -610,7 +688,7 @@ are estimates.
   hold ECO, its early run, and the floorplan, abstract, spare and equivalence
   checks.
 
-4.2 What stays open
+5.2 What stays open
 -------------------
 
 * The compact derivative's ``floorplan-utilization`` row (70.9% against 60%)
@@ -628,7 +706,7 @@ are estimates.
   grade's 2.0 ps ECO setup margin, DR-28, DR-57, DR-63 and DR-67. The SRAM
   cells of the GDS are empty and the SRAM views typical-only.
 
-4.3 Building
+5.3 Building
 ------------
 
 From a clean checkout of commit a13019d with ``build/`` a link to an empty
@@ -645,7 +723,7 @@ commits (99277ca, b117d2a, b33947b, 534be8f and e820110): check one out into a
 folder of its own, link ``build/`` to an empty folder and run the ``make``
 target that its section names.
 
-5 Release 1.4
+6 Release 1.4
 =============
 
 Release 1.4 is commit e820110. It adds a compact derivative of the 1.475 GHz
@@ -738,7 +816,7 @@ and 12,283 um2 of standard cells beside 8,730 um2 of macros, in a 242.46 x
 are estimates. The 1.475 GHz column is the release 1.2 layout, whose base
 (before the metal-only change) reads +22.4 ps of setup.
 
-5.1 What changed
+6.1 What changed
 ----------------
 
 * The derivative was planned from an area budget of the 1.475 GHz grade's base
@@ -781,7 +859,7 @@ are estimates. The 1.475 GHz column is the release 1.2 layout, whose base
   detailed routing and the hold ECO, its early run, the floorplan, abstract,
   spare and equivalence checks.
 
-5.2 What stays open
+6.2 What stays open
 -------------------
 
 * The derivative starts at 70.9% utilization against the requirements' 60%,
@@ -802,7 +880,7 @@ are estimates. The 1.475 GHz column is the release 1.2 layout, whose base
   tile capacity against 157% in the 1.475 GHz grade. Both routed with no
   violation.
 
-5.3 Building
+6.3 Building
 ------------
 
 From a clean checkout of commit e820110 with ``build/`` a link to an empty
@@ -818,7 +896,7 @@ build and sign off the two grades as in release 1.3. All three layouts repeat
 exactly at eight threads, the default. Any make target takes ``GRADE=compact``
 to act on the derivative.
 
-6 Release 1.3
+7 Release 1.3
 =============
 
 Release 1.3 is commit 534be8f. It adds a 1.6 GHz speed grade of the block,
@@ -850,7 +928,7 @@ The figures of both grades stand in the table of release 1.4 above. The 1.6
 GHz layout holds 79,963 placed standard cells, 952 of them spare cells, and
 12,511 um2 of standard cells beside 8,730 um2 of macros.
 
-6.1 What changed
+7.1 What changed
 ----------------
 
 * The 1.6 GHz grade was planned from a trial layout at 625 ps (run 29), whose
@@ -879,7 +957,7 @@ GHz layout holds 79,963 placed standard cells, 952 of them spare cells, and
 * The plan of the grade was reviewed against the requirements, with findings
   DR-68 to DR-75 in the Bufflehead-RSZ Design Review.
 
-6.2 What stays open
+7.2 What stays open
 -------------------
 
 * 33 of the 513 bus entry bits carry two delay cells in series, because the
@@ -900,7 +978,7 @@ GHz layout holds 79,963 placed standard cells, 952 of them spare cells, and
   loaded on a stray beat keeps units awake). The SRAM cells of the GDS are
   empty and the SRAM views typical-only.
 
-6.3 Building
+7.3 Building
 ------------
 
 From a clean checkout of commit 534be8f with ``build/`` a link to an empty
@@ -914,7 +992,7 @@ spare check, the gated-flop and SLVT shares, the power ratios and targets, and
 the views. Both layouts repeat exactly at eight threads, the default. Any make
 target takes ``GRADE=1600`` to act on the 1.6 GHz grade.
 
-7 Release 1.2
+8 Release 1.2
 =============
 
 Release 1.2 is commit b33947b. It is a functional change made on metal and via
@@ -1018,7 +1096,7 @@ fixed in the base: rails in the pin channel between banks 0 and 1 had one M5
 strap of their net and about 5 um of unfed rail at each end, under the bus
 repeaters (Run record: static IR drop on VSS).
 
-7.1 What changed
+8.1 What changed
 ----------------
 
 Release 1.2 gives the block spare cells and then uses them once, for a
@@ -1057,7 +1135,7 @@ functional change made on metal and via layers alone:
 * The plan as changed was reviewed against the requirements, with findings
   DR-53 to DR-67 in the Bufflehead-RSZ Design Review.
 
-7.2 What stays open
+8.2 What stays open
 -------------------
 
 The following stay open, each listed in the Bufflehead-RSZ Design Review: zoom
@@ -1078,7 +1156,7 @@ its own, link ``build/`` to an empty folder and run ``make signoff`` (eight
 threads, the default, because the base's digest was taken at eight). ``make
 signoff-base`` runs the base's own sign-off and checks.
 
-8 Release 1.1
+9 Release 1.1
 =============
 
 Release 1.1 is commit b117d2a, signed off with SIGNOFF PASS and every project
@@ -1089,8 +1167,8 @@ connectivity (Run record: release 1.1 power). It stays buildable: check out
 that commit into a folder of its own, link ``build/`` to an empty folder, and
 run ``make signoff``.
 
-9 Release 1.0
-=============
+10 Release 1.0
+==============
 
 Release 1.0 is commit 99277ca, signed off with SIGNOFF PASS on the same
 targets (record in ``runs/signoff.rst``, section 5). It stays buildable: check

@@ -14,7 +14,7 @@ one RTL gives four layouts: two speed grades and two derivatives of the
 
 The picture shows the 1.475 GHz grade's routed layout with its standard cells
 coloured by unit around the ten macros, drawn by `make picture` from the DEF
-of run 71, which runs 74 and 87 rebuilt.
+of run 71, which runs 74, 87 and 99 rebuilt.
 
 ## Products
 
@@ -22,17 +22,18 @@ All four layouts have the same ports in the same order along each edge. The
 1.6 GHz grade keeps the 1.475 GHz grade's die and pin positions with port
 budgets of its own, the compact derivative has a die 14 % smaller, and the
 wide derivative has eight 256x128 line buffers in place of the 256x64 ones, so
-that output rows reach 1024 pixels. Release 1.8 signed all four off on one
-commit, 20c4ac9, each from a clean checkout, one after the other. Every
+that output rows reach 1024 pixels. Release 1.9 signed all four off on one
+commit, d27a5c1, each from a clean checkout, one after the other. Every
 sign-off run below gave SIGNOFF PASS, every project check passed on its
-layout, and each layout's views equal its committed manifest.
+layout, and each layout's views equal its committed manifest. Later commits
+change documents and run records only.
 
-| Product | Clock at SS | Layout of release | Final DEF digest | Sign-off runs at 20c4ac9 | Views manifest |
+| Product | Clock at SS | Layout of release | Final DEF digest | Sign-off runs at d27a5c1 | Views manifest |
 | --- | --- | --- | --- | --- | --- |
-| 1.475 GHz grade | 678 ps | 1.6 | `b88327e9` (`runs/base_digest.sha256`) | 87 (`make signoff`), 88 (`--release`) | `runs/views_1475.manifest` |
-| 1.6 GHz grade | 625 ps | 1.7 | `04ada451` (`runs/g1600_digest.sha256`) | 89 (`make signoff-1600`), 90 (`--release`) | `runs/views_1600.manifest` |
-| Compact derivative | 678 ps | 1.7 (first 1.4) | `47dcff9b` (`runs/compact_digest.sha256`) | 91 (`make signoff-compact`), 92 (`--release`) | `runs/views_compact.manifest` |
-| Wide derivative | 678 ps | 1.7 (first 1.5) | `7b0197f3` (`runs/wide_digest.sha256`) | 93 (`make signoff-wide`), 94 (`--release`) | `runs/views_wide.manifest` |
+| 1.475 GHz grade | 678 ps | 1.6 | `b88327e9` (`runs/base_digest.sha256`) | 99 (`make signoff`), 104 (`--release`) | `runs/views_1475.manifest` |
+| 1.6 GHz grade | 625 ps | 1.7 | `04ada451` (`runs/g1600_digest.sha256`) | 101 (`make signoff-1600`), 105 (`--release`) | `runs/views_1600.manifest` |
+| Compact derivative | 678 ps | 1.7 (first 1.4) | `47dcff9b` (`runs/compact_digest.sha256`) | 102 (`make signoff-compact`), 106 (`--release`) | `runs/views_compact.manifest` |
+| Wide derivative | 678 ps | 1.7 (first 1.5) | `7b0197f3` (`runs/wide_digest.sha256`) | 103 (`make signoff-wide`), 107 (`--release`) | `runs/views_wide.manifest` |
 
 The next table gives each layout's figures from its sign-off run. Timing, IR
 drop (of 0.70 V), die and cell area are the sign-off command's, the others
@@ -42,7 +43,7 @@ is held to its own limits in `signoff/`.
 
 | Figure                           | 1.475 GHz     | 1.6 GHz       | Compact       | Wide          |
 |----------------------------------|---------------|---------------|---------------|---------------|
-| Run                              | 87            | 89            | 91            | 93            |
+| Run                              | 99            | 101           | 102           | 103           |
 | Setup at SS, both modes          | +19.6 ps      | +17.9 ps      | +13.8 ps      | +13.9 ps      |
 | Hold at FF, both modes           | +6.4 ps       | +7.9 ps       | +8.2 ps       | +8.7 ps       |
 | Static IR drop, VDD / VSS        | 0.89 / 0.70 % | 0.93 / 0.70 % | 0.96 / 0.84 % | 0.85 / 0.69 % |
@@ -61,13 +62,13 @@ is held to its own limits in `signoff/`.
 ## Targets
 
 The requirements' targets are given below against the 1.475 GHz grade's
-run 87.
+run 99.
 
 | Target                                      | Requirement          | 1.475 GHz grade  | Met |
 |---------------------------------------------|----------------------|------------------|-----|
 | Setup at SS, func and shift                 | slack >= 0 at 678 ps | +19.6 ps         | yes |
 | Hold at FF, func and shift                  | slack >= 0           | +6.4 ps          | yes |
-| Sustained 256x256 to 128x128 request        | <= 17,000 cycles     | 16,384 cycles    | yes |
+| Sustained 256x256 to 128x128, frame = ROI   | <= 17,000 cycles     | 16,384 cycles    | yes |
 | Router violations, unrouted nets (M1 to M7) | 0                    | 0, 0             | yes |
 | Outline, 2:1 core                           | 60 % starting        | 60.4 %           | yes |
 | Scan                                        | 32 balanced chains   | 32 of 503 or 504 | yes |
@@ -78,8 +79,8 @@ run 87.
 | Flops behind clock gates (no bus stages)    | >= 90 %              | 97.9 %           | yes |
 
 The other layouts meet the same targets (Bufflehead-RSZ Release Notes,
-section 2), except the compact derivative's starting utilization of 70.9 %
-(run 91), which its die limit of 30,000 um2 rules out.
+section 3), except the compact derivative's starting utilization of 70.9 %
+(run 102), which its die limit of 30,000 um2 rules out.
 
 ## Building
 
@@ -98,25 +99,35 @@ digest, runs the sign-off command with `--record`, then the project's checks,
 the views and the flow against sign-off, and for the two grades the revision
 targets. `make GRADE=... views` writes a layout's views and reads each one
 back. `make GRADE=... views-check` rebuilds them and compares each with the
-layout's committed manifest `runs/views_GRADE.manifest`. Release 1.8 is
-commit 20c4ac9, and all four layouts sign off on it. Any other target takes
+layout's committed manifest `runs/views_GRADE.manifest`. Release 1.9 is
+commit d27a5c1, and all four layouts sign off on it. Any other target takes
 `GRADE` as well.
 
 Earlier releases build from their own commits in the same way, each in a
-folder of its own. Releases 1.0 to 1.7 are commits 99277ca, b117d2a,
-b33947b, 534be8f, e820110, a13019d, 50b0ed2 and 3458ccd. The layout that
-each release brought is signed off by `make signoff` (1.0 to 1.2 and 1.6),
-`make signoff-1600` (1.3 and 1.7), `make signoff-compact` (1.4) or `make
-signoff-wide` (1.5), and from release 1.3 on the earlier layouts' targets
-work on the same commit.
+folder of its own. Releases 1.0 to 1.8 are commits 99277ca, b117d2a,
+b33947b, 534be8f, e820110, a13019d, 50b0ed2, 3458ccd and 20c4ac9. The
+layout that each release brought is signed off by `make signoff` (1.0 to 1.2
+and 1.6), `make signoff-1600` (1.3 and 1.7), `make signoff-compact` (1.4) or
+`make signoff-wide` (1.5), and from release 1.3 on the earlier layouts'
+targets work on the same commit.
 
     git worktree add ../bufflehead-1.4 e820110
     cd ../bufflehead-1.4 && ln -s EMPTY_FOLDER build && make signoff-compact
 
+No present layout needs a metal-only change. The scripts of release 1.2's
+metal-only change stay in the tree outside the build and CI:
+`scripts/eco_patch.py`, `scripts/compare_masks.py`,
+`scripts/compare_slack.py`, `flow/eco.tcl`, `flow/patch_check.tcl`,
+`flow/patch_commands.tcl`, the patch mapping and patch equivalence in
+`tools/`, and their tests `tests/test_eco_patch.py` and
+`tests/test_compare_masks.py`. They run at commit b33947b, whose `make
+signoff` builds release 1.2's base layout and its metal-only change, and
+whose `make ci` runs the tests.
+
 ## Hand-off views
 
 The views themselves are not committed. Their manifests, with each view's
-size and SHA-256, the commit and the run, are committed with release 1.8 as
+size and SHA-256, the commit and the run, are committed with release 1.9 as
 `runs/views_1475.manifest`, `views_1600.manifest`, `views_compact.manifest`
 and `views_wide.manifest`. Delivered views are checked against their
 manifest by
@@ -160,32 +171,35 @@ runs the clock gate timing check on the RTL of the 1.475 GHz grade and the
 wide derivative, and proves the release 1.2 synthesis netlist, rebuilt from
 its commit, equal to `rtl/`. The whole sign-off, the power runs, the views and
 the revision targets run in the sign-off targets alone. Outside CI, `make
-bench-lanes1` runs the bench at `LANES` = 1 and `make bench-limits` times the
-requests that the known limits hold back.
+bench-lanes1` runs the bench at `LANES` = 1, `make bench-limits` times the
+requests that the known limits hold back, and `make bench-roi-frames` times
+the sustained case on frames larger than its ROI.
 
 ## Open items
 
-Six rows stand in `signoff/pending`, each with its cause, and five rows of
-the design review stay open. Each is given below with its
-figure.
+Six rows stand in `signoff/pending`, each with its cause, six rows of the
+design review stay open, and one known limit costs throughput. Each is given
+below with its figure.
 
 | Item | Layout | Figure |
 | --- | --- | --- |
-| `floorplan-utilization` | compact | 70.9 % starting utilization against the requirements' 60 %, with the die capped at 30,000 um2 (run 91) |
-| `revision-insertion` | 1.475 GHz | registers' late mean `clk` arrival at SS 295.5 ps against at most 231.2 ps (run 87) |
-| `revision-spread` | 1.475 GHz | register arrival range 38.9 ps at SS and 23.3 ps at FF against 23.5 and 23.2 ps (run 87) |
-| `revision-power` | 1.475 GHz | sustained block power 44.400 mW against at most 43.233 mW (run 87) |
-| `grade-spread` | 1.6 GHz | register arrival range 35.3 ps at SS and 24.0 ps at FF against 28.4 and 18.9 ps (run 89) |
-| `grade-power` | 1.6 GHz | sustained block power 48.126 mW against at most 47.148 mW (run 89) |
+| `floorplan-utilization` | compact | 70.9 % starting utilization against the requirements' 60 %, with the die capped at 30,000 um2 (run 102) |
+| `revision-insertion` | 1.475 GHz | registers' late mean `clk` arrival at SS 295.5 ps against at most 231.2 ps (run 99) |
+| `revision-spread` | 1.475 GHz | register arrival range 38.9 ps at SS and 23.3 ps at FF against 23.5 and 23.2 ps (run 99) |
+| `revision-power` | 1.475 GHz | sustained block power 44.400 mW against at most 43.233 mW (run 99) |
+| `grade-spread` | 1.6 GHz | register arrival range 35.3 ps at SS and 24.0 ps at FF against 28.4 and 18.9 ps (run 101) |
+| `grade-power` | 1.6 GHz | sustained block power 48.126 mW against at most 47.148 mW (run 101) |
 | DR-28 | all | zoom rows fetched as whole beats, 8,104 cycles for a 2048x16 to 512x4 zoom against 4,096 of commands (`test=limits` at commit ab0b745) |
-| DR-57 | 1.475 GHz | a metal-only change cannot add a register or clock gate with the 952 spare cells (run 87) |
+| DR-57 | 1.475 GHz | a metal-only change cannot add a register or clock gate with the 952 spare cells (run 99) |
 | DR-63 | all | the gate monitor leaves two stretches of a discarded frame unchecked |
 | DR-67 | all | a request loaded on a stray beat keeps units awake until its frame arrives, power only, with no test |
 | DR-123 | all | shift constraints time `scan_in[1]` to `scan_in[8]`, whose chains start on `pclk`, from the `clk` reference; with each clock pin advanced by its own insertion in shift mode their hold reads -2.4 to -11.8 ps at FF (session on run 85's views) |
+| DR-137 | all | a simulation that lets `scan_en` fall before both resets are low runs two to three `clk` edges on scan data, where an assertion can fail (`row_flags` in `pixel_input`, with the resets asserted in the cycle that `scan_en` fell) |
+| Beats outside the ROI | all | the sustained case takes 17,933 cycles in a 448x256 frame and 19,977 to 19,981 in a 512x256 frame against 16,384 in a 256x256 one (`make bench-roi-frames` at commit d27a5c1) |
 
 The GDS references the SRAM masters without layouts, which the kit lacks, and
 the SRAM timing and power rest on the kit's typical-only views, so they are
-estimates (13.129 mW of the 1.475 GHz grade's sustained power, run 87). The
+estimates (13.129 mW of the 1.475 GHz grade's sustained power, run 99). The
 flow reads the 1.6 GHz grade's shift-mode setup 6.2 ps below sign-off (run
 85), with over 4.8 ns of slack. In shift mode `clk` and `pclk` must arrive in
 phase at the block's pins (Integration Notes, section 8).
@@ -200,7 +214,7 @@ The documents are listed below with the sections that a chip team needs.
 | Bufflehead-RSZ Integration Notes | `doc/integration.rst` | the views and general rules in sections 1 to 14, then one section per product: 1.475 GHz grade 15, 1.6 GHz grade 16, compact 17, wide 18 |
 | Bufflehead-RSZ Interface Specification | `doc/interface.rst` | ports, registers, transfers, conflicts and resets |
 | Bufflehead-RSZ Design Review | `doc/design_review.rst` | findings on the plan, their fix and cover |
-| Bufflehead-RSZ Release Notes | `doc/release_notes.rst` | releases 1.8 to 1.0, each with its figures, changes, open items and build |
+| Bufflehead-RSZ Release Notes | `doc/release_notes.rst` | releases 1.9 to 1.0, each with its figures, changes, open items and build |
 | Layout runs | `runs/runs.rst` | table of every layout run, with a record of each in `runs/` |
 | Tools of the resize engine | `tools/README.rst` | team tools, their versions and the step that each runs |
 
@@ -212,7 +226,7 @@ release 1.5), `layout_release12.png` (runs 27 and 28) and
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog of the block, one module per file |
-| `tb/` | Testbench, one-lane wrapper, pass-through agent, SRAM models, gate monitor |
+| `tb/` | Testbench, one-lane wrapper, pass-through agent, SRAM models, gate monitor, shift-mode entry run |
 | `model/` | Bit-exact Python reference model |
 | `tests/` | Model tests, vector generator and vectors (`tests/cases/`) |
 | `constraints/` | Functional and shift-mode SDC |
